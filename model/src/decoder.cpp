@@ -19,6 +19,11 @@ int marker_sign(int symbol, int bit, int bits_per_symbol) {
     return ((word >> (31 - position % 32)) & 1u) ? -1 : 1;
 }
 
+bool marker_passes(const MarkerMatch& match, int setting) {
+    const int shift = (setting & marker_setting_mask) + 1;
+    return match.magnitude >= marker_magnitude_floor && std::ldexp(match.disagreement, shift) <= match.magnitude;
+}
+
 template <class P>
 Decoder<P>::Decoder(const DecoderConfig& config) : config_(config) {
     check_rows(config.rows);
@@ -158,19 +163,26 @@ void Decoder<P>::symbol(const std::array<double, 3>& values) {
     const int bits_per_symbol = config_.bits_per_symbol;
     for (int i = 0; i < bits_per_symbol; ++i) combined_.push_back(values[i]);
 
-    // correlate the last 32 symbols with the marker
+    // correlate the last 32 symbols with the marker, and sum their magnitudes
     history_.push_back(values);
     if (history_.size() > marker_symbols) history_.pop_front();
     const bool full = history_.size() == marker_symbols;
-    double correlation = 0;
+    MarkerMatch match;
     for (int j = 0; full && j < marker_symbols; ++j)
-        for (int i = 0; i < bits_per_symbol; ++i) correlation += marker_sign(j, i, bits_per_symbol) * history_[j][i];
+        for (int i = 0; i < bits_per_symbol; ++i) {
+            const double term = marker_sign(j, i, bits_per_symbol) * history_[j][i];
+            match.magnitude += std::abs(term);
+            if (term < 0) match.disagreement -= term;
+        }
+    match.correlation = match.magnitude - 2 * match.disagreement;
+    const double correlation = match.correlation;
+    match_ = match;
 
     // frame sync with flywheel
     const int data_symbols = coded_bits(config_.rows) / bits_per_symbol;
     switch (sync_) {
     case Sync::search:
-        if (full && correlation >= config_.acquire_threshold) {
+        if (full && marker_passes(match, config_.acquire_threshold)) {
             last_correlation_ = static_cast<int>(std::floor(correlation));
             ++counters_.acquisitions;
             sync_ = Sync::data;
@@ -192,7 +204,7 @@ void Decoder<P>::symbol(const std::array<double, 3>& values) {
             last_correlation_ = static_cast<int>(std::floor(correlation));
             sync_count_ = 0;
             received_.clear();
-            if (correlation >= config_.flywheel_threshold) {
+            if (marker_passes(match, config_.flywheel_threshold)) {
                 misses_ = 0;
                 sync_ = Sync::data;
             } else if (misses_ >= config_.flywheel_misses) {

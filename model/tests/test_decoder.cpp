@@ -126,8 +126,8 @@ static DecoderConfig config_for(const Link& link, int scale) {
     config.rows = link.rows;
     config.bits_per_symbol = link.bits_per_symbol;
     config.scale = scale;
-    config.acquire_threshold = 3 * marker_bits(link.bits_per_symbol);
-    config.flywheel_threshold = 2 * marker_bits(link.bits_per_symbol);
+    config.acquire_threshold = link.bits_per_symbol == 1 ? 3 : 2;
+    config.flywheel_threshold = 1;
     return config;
 }
 

@@ -10,8 +10,8 @@ module dec_sync
   input  logic [2:0][1:0]    bits_tmr,
   input  logic [2:0][1:0]    misses_tmr,
   input  logic [1:0]         bits_per_symbol,
-  input  logic [9:0]         acquire_threshold,
-  input  logic [9:0]         flywheel_threshold,
+  input  logic [1:0]         acquire_setting,
+  input  logic [1:0]         flywheel_setting,
 
   input  logic               sym_valid,
   input  logic [11:0]        sym_values,
@@ -118,7 +118,6 @@ module dec_sync
   logic [11:0] entry;
   logic [4:0] entry_step;
   logic entry_valid;
-  logic signed [10:0] sum;
   logic [2:0] sign;
 
   always_ff @(posedge clk) begin
@@ -135,33 +134,59 @@ module dec_sync
     endcase
   end
 
-  // apply the marker signs, then add the symbol's bits
-  logic signed [2:0][4:0] signed_bits;
-  logic signed_valid;
-  logic signed [5:0] term_held;
-  logic term_valid;
+  // split each bit into its magnitude and a disagreement flag
+  logic [2:0][2:0] magnitude_bits;
+  logic [2:0] against;
+  logic split_valid;
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 3; i++) begin
-      logic signed [4:0] value;
-      value = {entry[4*i+3], entry[4*i +: 4]};
-      if (i >= int'(bits_per_symbol)) signed_bits[i] <= 5'sd0;
-      else signed_bits[i] <= sign[i] ? -value : value;
+      logic [3:0] value;
+      value = entry[4*i +: 4];
+      magnitude_bits[i] <= i < int'(bits_per_symbol) ? (value[3] ? 3'(-value) : value[2:0]) : 3'd0;
+      against[i] <= value[3] ^ sign[i];
     end
-    signed_valid <= entry_valid && !rst;
-    term_held <= 6'(signed'(signed_bits[0])) + 6'(signed'(signed_bits[1])) + 6'(signed'(signed_bits[2]));
-    term_valid <= signed_valid && !rst;
-    if (pop) sum <= 11'sd0;
-    else if (term_valid) sum <= sum + 11'(term_held);
+    split_valid <= entry_valid && !rst;
   end
 
-  // compare with the thresholds while draining
-  logic above_acquire, above_flywheel;
+  // add the symbol's magnitudes, in all and where they disagree
+  logic [4:0] magnitude_term, disagreement_term;
+  logic term_valid;
+  logic [9:0] magnitude, disagreement;
 
   always_ff @(posedge clk) begin
-    above_acquire <= $signed({sum[10], sum}) >= $signed({2'b00, acquire_threshold});
-    above_flywheel <= $signed({sum[10], sum}) >= $signed({2'b00, flywheel_threshold});
+    magnitude_term <= 5'(magnitude_bits[0]) + 5'(magnitude_bits[1]) + 5'(magnitude_bits[2]);
+    disagreement_term <= (against[0] ? 5'(magnitude_bits[0]) : 5'd0) + (against[1] ? 5'(magnitude_bits[1]) : 5'd0) +
+                         (against[2] ? 5'(magnitude_bits[2]) : 5'd0);
+    term_valid <= split_valid && !rst;
+    if (pop) begin
+      magnitude <= 10'd0;
+      disagreement <= 10'd0;
+    end else if (term_valid) begin
+      magnitude <= magnitude + 10'(magnitude_term);
+      disagreement <= disagreement + 10'(disagreement_term);
+    end
   end
+
+  // setting of the check that the sync state makes next
+  logic [1:0] setting;
+
+  always_ff @(posedge clk) setting <= sync_state == SYNC_SEARCH ? acquire_setting : flywheel_setting;
+
+  // pass while draining when D 2^(s+1) <= E and E >= 32
+  logic [13:0] disagreement_scaled;
+  logic passed;
+
+  always_comb
+    case (setting)
+      2'd0: disagreement_scaled = {3'd0, disagreement, 1'b0};
+      2'd1: disagreement_scaled = {2'd0, disagreement, 2'd0};
+      2'd2: disagreement_scaled = {1'd0, disagreement, 3'd0};
+      default: disagreement_scaled = {disagreement, 4'd0};
+    endcase
+
+  always_ff @(posedge clk)
+    passed <= disagreement_scaled <= {4'd0, magnitude} && magnitude[9:5] != 5'd0;
 
   // Last word of a frame per copy, 12 R - 1 held as 3 R - 1 above two ones,
   // registered off the configuration. The data state ends on the word and
@@ -232,7 +257,7 @@ module dec_sync
           state_next[k][SW-1 -: 8] = sync_k == SYNC_DATA ? {WRITE, 5'd0} : {IDLE, 5'd0};
           case (sync_k)
             SYNC_SEARCH:
-              if (full && above_acquire) begin
+              if (full && passed) begin
                 acquire_k = 1'b1;
                 capture_k = 1'b1;
                 state_next[k][SW-9 -: 9] = {SYNC_DATA, 5'd0, 2'd0};
@@ -248,7 +273,7 @@ module dec_sync
                 capture_k = 1'b1;
                 state_next[k][SW-11 -: 5] = 5'd0;
                 state_next[k][12:1] = '0;
-                if (above_flywheel) begin
+                if (passed) begin
                   state_next[k][SW-9 -: 2] = SYNC_DATA;
                   state_next[k][SW-16 -: 2] = 2'd0;
                 end else if (ends_tmr[k][0]) begin
@@ -304,9 +329,9 @@ module dec_sync
   tmr_out #(.W(PW)) pulse_view (.clk(clk), .d(pulse_next), .q(pulses));
   assign {frame_done, dropped, acquired, lost_sync, capture} = pulses;
 
-  // keep the correlation of the last marker decision
+  // keep the correlation of the last marker decision, C = E - 2 D
   always_ff @(posedge clk)
-    if (capture) correlation <= sum;
+    if (capture) correlation <= $signed({1'b0, magnitude}) - $signed({disagreement, 1'b0});
 
   // frame handed over, from the buffer just filled
   assign frame_buffer = !view_buffer;

@@ -38,9 +38,9 @@ module decoder
   logic [6:0] control;
   logic [5:0] rows_raw;
   logic [3:0] scale;
-  logic [9:0] acquire, flywheel;
+  logic [1:0] acquire, flywheel;
   logic [2:0][3:0] unused_scale_tmr;
-  logic [2:0][9:0] unused_acquire_tmr, unused_flywheel_tmr;
+  logic [2:0][1:0] unused_acquire_tmr, unused_flywheel_tmr;
 
   cfg_reg #(.ADDR(REG_CONTROL), .W(7), .RESET(7'h4B)) control_reg (
     .clk(clk), .rst_tmr(rst_tmr), .cfg_wr(cfg_wr), .cfg_addr(cfg_addr), .cfg_wdata(cfg_wdata),
@@ -54,11 +54,11 @@ module decoder
     .clk(clk), .rst_tmr(rst_tmr), .cfg_wr(cfg_wr), .cfg_addr(cfg_addr), .cfg_wdata(cfg_wdata),
     .q_tmr(unused_scale_tmr), .q(scale));
 
-  cfg_reg #(.ADDR(REG_ACQUIRE), .W(10), .RESET(10'd192)) acquire_reg (
+  cfg_reg #(.ADDR(REG_ACQUIRE), .W(2), .RESET(2'd2)) acquire_reg (
     .clk(clk), .rst_tmr(rst_tmr), .cfg_wr(cfg_wr), .cfg_addr(cfg_addr), .cfg_wdata(cfg_wdata),
     .q_tmr(unused_acquire_tmr), .q(acquire));
 
-  cfg_reg #(.ADDR(REG_FLYWHEEL), .W(10), .RESET(10'd128)) flywheel_reg (
+  cfg_reg #(.ADDR(REG_FLYWHEEL), .W(2), .RESET(2'd1)) flywheel_reg (
     .clk(clk), .rst_tmr(rst_tmr), .cfg_wr(cfg_wr), .cfg_addr(cfg_addr), .cfg_wdata(cfg_wdata),
     .q_tmr(unused_flywheel_tmr), .q(flywheel));
 
@@ -126,7 +126,7 @@ module decoder
   dec_sync sync (
     .clk(clk), .rst_tmr(rst_tmr), .rst(rst_unit),
     .rows_tmr(rows_tmr), .bits_tmr(bits_tmr), .misses_tmr(misses_tmr),
-    .bits_per_symbol(bits_per_symbol), .acquire_threshold(acquire), .flywheel_threshold(flywheel),
+    .bits_per_symbol(bits_per_symbol), .acquire_setting(acquire), .flywheel_setting(flywheel),
     .sym_valid(sym_valid), .sym_values(sym_values),
     .decoder_idle_tmr(engine_idle_tmr), .frame_done(frame_done), .frame_buffer(frame_buffer),
     .ram_we(ram_we), .ram_addr(ram_addr), .ram_wdata(ram_wdata),
@@ -231,8 +231,8 @@ module decoder
         REG_CONTROL: cfg_rdata <= {25'd0, control};
         REG_ROWS: cfg_rdata <= {26'd0, rows_raw};
         REG_SCALE: cfg_rdata <= {28'd0, scale};
-        REG_ACQUIRE: cfg_rdata <= {22'd0, acquire};
-        REG_FLYWHEEL: cfg_rdata <= {22'd0, flywheel};
+        REG_ACQUIRE: cfg_rdata <= {30'd0, acquire};
+        REG_FLYWHEEL: cfg_rdata <= {30'd0, flywheel};
         REG_STATUS: cfg_rdata <= {26'd0, !engine_idle_tmr[0], usable_b, usable_a, prbs_locked, sync_state};
         REG_FRAMES_GOOD: cfg_rdata <= {16'd0, frames_good};
         REG_FRAMES_BAD: cfg_rdata <= {16'd0, frames_bad};

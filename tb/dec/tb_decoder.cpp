@@ -19,7 +19,8 @@ using namespace modem;
 namespace {
 
 // Planted faults: 1 gives the model a wrong combiner scale, 2 drops the
-// scrubber's collision flag, 3 keeps the RTL's pairing side from turning
+// scrubber's collision flag, 3 keeps the RTL's pairing side from turning,
+// 4 sets the acquire fraction to zero on both sides
 int plant_mode() {
     const char* value = std::getenv("DEC_PLANT");
     return value ? std::atoi(value) : 0;
@@ -65,6 +66,9 @@ struct Case {
     long block_from = -1;
     long block_to = -1;
     bool every_frame = false;
+    int lead_symbols = 40;
+    bool one_acquisition = false;
+    int old_acquire = 0;
     uint64_t seed = 1;
 };
 
@@ -78,7 +82,7 @@ Sent make_air(const Case& test, std::mt19937& rng) {
     const int bits_per_symbol = test.config.bits_per_symbol;
     Sent sent;
     Prbs15 prbs(0x2345);
-    for (int n = 0; n < 40 * bits_per_symbol; ++n) sent.air.push_back(rng() & 1u);
+    for (int n = 0; n < test.lead_symbols * bits_per_symbol; ++n) sent.air.push_back(rng() & 1u);
     for (int f = 0; f < test.frames; ++f) {
         const bool fill = !test.prbs && f % 3 == 2;
         const FrameType type = fill ? FrameType::fill : (f % 4 == 1 ? FrameType::command : FrameType::data);
@@ -449,6 +453,34 @@ bool run_case(const Case& test) {
         ok &= static_cast<int>(rtl_frames.size()) == sent.frames_out;
     }
 
+    // count the windows of the RTL's combined stream that a fixed threshold C >= old_acquire takes
+    if (test.old_acquire > 0) {
+        const int lead = test.lead_symbols;
+        const int period = frame_symbols(config.rows, bits_per_symbol);
+        int on_data = 0, on_markers = 0;
+        for (int end = marker_symbols - 1; (end + 1) * bits_per_symbol <= static_cast<int>(rtl_combined.size()); ++end) {
+            int correlation = 0;
+            for (int j = 0; j < marker_symbols; ++j)
+                for (int i = 0; i < bits_per_symbol; ++i)
+                    correlation += marker_sign(j, i, bits_per_symbol) *
+                                   rtl_combined[(end - marker_symbols + 1 + j) * bits_per_symbol + i];
+            const int start = end - marker_symbols + 1 - lead;
+            const bool marker = start >= 0 && start % period == 0 && start / period < test.frames;
+            if (correlation >= test.old_acquire) ++(marker ? on_markers : on_data);
+        }
+        std::printf("     a fixed threshold C >= %d takes %d data windows and %d of %d markers\n", test.old_acquire,
+                    on_data, on_markers, test.frames);
+        if (test.one_acquisition)
+            check(on_data > 0, test.name + ": the stream acquires on data under a fixed threshold");
+        else
+            check(on_markers < test.frames, test.name + ": the stream misses markers under a fixed threshold");
+    }
+    if (test.one_acquisition) {
+        const uint32_t acquisitions = bench.read(reg_acquisitions) & 0xFFFF;
+        check(acquisitions == 1, test.name + ": one acquisition, on the first marker");
+        ok &= acquisitions == 1;
+    }
+
     // compare counters
     top.rst = 0;
     const DecoderCounters& counters = model.counters();
@@ -504,8 +536,8 @@ DecoderConfig base(int rows, int bits_per_symbol, int scale) {
     config.rows = rows;
     config.bits_per_symbol = bits_per_symbol;
     config.scale = scale;
-    config.acquire_threshold = 3 * marker_bits(bits_per_symbol);
-    config.flywheel_threshold = 2 * marker_bits(bits_per_symbol);
+    config.acquire_threshold = bits_per_symbol == 1 ? 3 : 2;
+    config.flywheel_threshold = 1;
     return config;
 }
 
@@ -618,6 +650,35 @@ int main(int argc, char** argv) {
     full.a.noise = full.b.noise = 25.0;
     full.b.seed = 17;
     cases.push_back(full);
+
+    // Saturated random data for a frame's length ahead of the first marker.
+    // A fixed threshold at 3/7 of the saturated correlation takes about 1 %
+    // of these windows.
+    Case saturated;
+    saturated.name = "1 bit per symbol, saturated random data ahead of the first marker";
+    saturated.config = base(8, 1, 6);
+    saturated.lead_symbols = 2500;
+    saturated.b.seed = 22;
+    saturated.b.delay = 7;
+    saturated.b.index_offset = -1;
+    saturated.every_frame = true;
+    saturated.one_acquisition = true;
+    saturated.old_acquire = 96;
+    saturated.seed = 31;
+    if (plant_mode() == 4) saturated.config.acquire_threshold = 0;
+    cases.push_back(saturated);
+
+    // Soft values near 2, where a fixed threshold at 3 per soft bit never acquires
+    Case weak;
+    weak.name = "2 bits per symbol, soft values near 2";
+    weak.config = base(8, 2, 9);
+    weak.a.noise = weak.b.noise = 12.0;
+    weak.b.seed = 23;
+    weak.b.delay = 5;
+    weak.every_frame = true;
+    weak.old_acquire = 192;
+    weak.seed = 32;
+    cases.push_back(weak);
 
     const char* only = std::getenv("DEC_CASE");
     for (size_t n = 0; n < cases.size(); ++n)

@@ -56,8 +56,7 @@ struct CarrierConfig {
 
 // Soft-bit scaling per mode with the receive rms at 0.25 of full scale. The mean
 // Viterbi input stays near 3 to 5 from the 1e-5 point up to 15 dB, where the fixed
-// model rarely clips, so its float twin sees the same levels. Larger float values
-// upset the marker thresholds, which are absolute in both policies. When several
+// model rarely clips, so its float twin sees the same levels. When several
 // equal carriers share the port, each is weaker, so the soft shift drops by one
 // for every factor of 4 in their number.
 inline CarrierConfig carrier_for(Waveform mode, int sharing = 1) {
@@ -123,9 +122,9 @@ inline DecoderConfig decoder_config(const CarrierConfig& carrier, bool use_b) {
     config.ber_enable = carrier.prbs;
     config.scale = carrier.decoder_scale;
 
-    // scale the marker thresholds with the marker length
-    config.acquire_threshold = 96 * config.bits_per_symbol;
-    config.flywheel_threshold = 64 * config.bits_per_symbol;
+    // C >= 7/8 E in search at 1 bit per symbol and 3/4 E above, C >= E / 2 at a marker
+    config.acquire_threshold = config.bits_per_symbol == 1 ? 3 : 2;
+    config.flywheel_threshold = 1;
     return config;
 }
 

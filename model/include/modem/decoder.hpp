@@ -27,8 +27,9 @@ struct DecoderConfig {
     int bits_per_symbol = 2;
     int rows = rows_max;
     int scale = 7;
-    int acquire_threshold = 192;
-    int flywheel_threshold = 128;
+    // ACQUIRE and FLYWHEEL fields: the marker passes when C >= (1 - 2^-s) E
+    int acquire_threshold = 2;
+    int flywheel_threshold = 1;
     int flywheel_misses = 2;
     bool ber_enable = false;
 };
@@ -59,6 +60,20 @@ int combiner_weight_shift(unsigned larger_amp);
 // Marker sign for bit i of symbol j of the marker, +1 for a 0 bit
 int marker_sign(int symbol, int bit, int bits_per_symbol);
 
+// Marker rule: magnitude sum E at least this, and the setting held in two bits
+constexpr int marker_magnitude_floor = 32;
+constexpr int marker_setting_mask = 3;
+
+// Correlation C, magnitude sum E and disagreement sum D = (E - C) / 2 of a window
+struct MarkerMatch {
+    double correlation = 0;
+    double magnitude = 0;
+    double disagreement = 0;
+};
+
+// True when the window passes at setting s, that is D 2^(s+1) <= E and E >= the floor
+bool marker_passes(const MarkerMatch& match, int setting);
+
 template <class P>
 class Decoder {
 public:
@@ -74,6 +89,7 @@ public:
     const DecoderCounters& counters() const { return counters_; }
     const std::vector<double>& combined() const { return combined_; }
     int last_correlation() const { return last_correlation_; }
+    const MarkerMatch& last_match() const { return match_; }
     bool prbs_locked() const { return checker_.locked(); }
     const std::vector<std::vector<double>>& viterbi_inputs() const { return viterbi_inputs_; }
 
@@ -122,6 +138,7 @@ private:
     int sync_count_ = 0;
     int misses_ = 0;
     int last_correlation_ = 0;
+    MarkerMatch match_;
     std::vector<double> received_;
     std::vector<double> combined_;
     std::vector<std::vector<double>> viterbi_inputs_;
