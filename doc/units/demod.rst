@@ -265,7 +265,8 @@ listed are exact. ``sgn(x)`` is +1 for x >= 0.
    * - frequency
      - F24
      - f + G(e, ki) clamped to +-FREQ_LIMIT (DS-DQPSK: FREQ_LIMIT shifted
-       right by ceil(log2 N), since f is per chip there)
+       right by ceil(log2 N), since f is per chip there, and the tracking
+       ki raised by the same shift)
    * - phase
      - F24
      - phase + f + G(e, kp), f the new estimate, once per symbol
@@ -430,7 +431,14 @@ Another set needs a new build with other parameters.
 In DS-DQPSK the frequency word is per chip while the carrier error comes
 once per symbol, so the same ki gives an integral gain N times larger per
 symbol. The model divides the clamp itself, by the power of two at or above
-N, so FREQ_LIMIT keeps its meaning per symbol in every mode. The timing loop
+N, so FREQ_LIMIT keeps its meaning per symbol in every mode. It also raises
+the tracking ki by that shift, so the tracking loop has the damping per
+symbol that it has in DQPSK. With the full gain the frequency estimate
+wandered near 8 dB Eb/N0 (from 2.1e-3 to 1.0e-3 cycle per chip within a
+quarter frame, against a 4 kHz offset of 2.0e-3) until the lock average
+reached zero. The decoder's branch then dropped the symbols of the unlocked
+stretch, so every such event cost one sync loss, about once in 300 frames.
+The acquisition gains are unchanged. The timing loop
 there updates once per symbol. The model unit test uses timing kp 8 and
 ki 14 and carrier 8, 17 (acquisition 6, 13) with an 8-chip code. In a chain
 run with a 4 kHz carrier offset at 2 Mchip/s the default gains did better:

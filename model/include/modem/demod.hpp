@@ -417,7 +417,11 @@ private:
         // carrier loop filter, clamped per symbol (per chip in the spread mode)
         const double limit = from_int(config_.freq_limit >> code_shift(), nco_f);
         const int kp = tracking_ ? config_.carrier_kp : config_.acquire_kp;
-        const int ki = tracking_ ? config_.carrier_ki : config_.acquire_ki;
+
+        // The spread mode's frequency is per chip, so its tracking integral
+        // takes the code shift too. At the full gain the loop was underdamped
+        // per symbol, and its frequency walked off until lock dropped.
+        const int ki = tracking_ ? config_.carrier_ki + code_shift() : config_.acquire_ki;
         freq_ += gain(carrier_norm, ki);
         if (freq_ > limit) freq_ = limit;
         if (freq_ < -limit) freq_ = -limit;
