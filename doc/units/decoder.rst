@@ -181,14 +181,30 @@ Marker search and frame sync
 
 Combined symbols enter an 8-symbol FIFO and are processed one at a time in
 38 + b cycles, inside the 45 cycles of a symbol at 2 Msym/s. Each symbol
-is added to a history of the last 32 symbols, and the correlation
+is added to a history of the last 32 symbols, and the window of those 32
+symbols is compared with the marker. With j = 0 the oldest symbol, y(j, i)
+its bit i and s(j, i) = +1 when bit j b + i of the marker
+0x97C7DD627016DAE921B74707 (most significant bit first) is 0 and -1 when it
+is 1, the search forms
 
     C = sum over j = 0..31 and i = 0..b-1 of s(j, i) y(j, i)
 
-is formed, where j = 0 is the oldest symbol, y(j, i) is its bit i and
-s(j, i) is +1 when bit j b + i of the marker 0x97C7DD627016DAE921B74707
-(most significant bit first) is 0 and -1 when it is 1. C lies in -672 to
-+672. The correlation is valid once 32 symbols have arrived since reset.
+    E = sum over the same j and i of abs(y(j, i))
+
+    D = (E - C) / 2
+
+so E is the soft magnitude of the window and D the part of it whose sign
+disagrees with the marker. C lies in -672 to +672, E and D in 0 to 672. The
+window is valid once 32 symbols have arrived since reset. A valid window
+passes at setting s (0 to 3) when
+
+    E >= 32 and D 2^(s+1) <= E,
+
+which is C >= (1 - 2^-s) E. E and D are formed afresh from the history for
+every symbol, in the same pass as C, so they cost no cycles. An upset in
+them lasts one symbol, where a sum kept from symbol to symbol would carry
+it for good. The floor on E keeps a window of zero soft values from passing
+at every setting.
 
 .. list-table::
    :header-rows: 1
@@ -196,20 +212,77 @@ s(j, i) is +1 when bit j b + i of the marker 0x97C7DD627016DAE921B74707
    * - State
      - On each symbol
    * - search
-     - if C is valid and C >= ``ACQUIRE``, the next symbol starts a frame
-       (``ACQUISITIONS`` counts it)
+     - if the window passes at the ``ACQUIRE`` setting, the next symbol
+       starts a frame (``ACQUISITIONS`` counts it)
    * - data
      - the symbol's b bits are written to the deinterleaver. After 36 R / b
        data symbols the frame is handed to the Viterbi decoder and the state
        becomes marker.
    * - marker
-     - on the 32nd symbol, if C >= ``FLYWHEEL`` the next symbol starts a
-       frame and the miss count clears. Otherwise, if the miss count has
-       reached the miss limit, sync is lost (``SYNC_LOSSES``) and the state
-       returns to search, else the miss count rises and the next frame is
-       taken where it is expected.
+     - on the 32nd symbol, if the window passes at the ``FLYWHEEL`` setting,
+       the next symbol starts a frame and the miss count clears. Otherwise,
+       if the miss count has reached the miss limit, sync is lost
+       (``SYNC_LOSSES``) and the state returns to search, else the miss
+       count rises and the next frame is taken where it is expected.
 
 ``CORRELATION`` holds C of the last acquisition or marker check.
+
+The rule compares the marker's agreement with the level of the same window,
+so it does not depend on the soft-value scale. A fixed threshold fails both
+ways. At 1 bit per symbol with soft values saturated at 7, C >= 96 passes
+1.0 % of random data windows, so a search acquires on data long before it
+meets a marker. At 2 bits per symbol with soft values near 2, E is about
+128, and a threshold of 192 never passes a marker. In the DS-DQPSK chain at
+7.5 dB Eb/N0, C >= 192 missed 384 of 397 markers, and setting 2 missed
+none. Note that the float twin's soft values are not clipped, and the rule
+treats them alike.
+
+For random data whose soft values all have the same magnitude, the number
+of disagreeing bits in a window is binomial with 32 b trials and one half,
+and a window passes at setting s when at most 32 b / 2^(s+1) of them
+disagree. The table gives the chance that one data window passes, and the
+chance that a search acquires on data within one frame of R = 59 rows
+(36 R / b data windows). Windows with unequal magnitudes pass more often.
+On the combined stream of the CPFSK chain at 9 to 13 dB Eb/N0, 1.5e-5 to
+7.9e-5 of the data windows passed at setting 2, against 9.7e-6 in the
+table. At setting 3 none of 2.4 million passed in the fixed model and 2 of
+1.1 million (1.9e-6) in the float twin, so a search acquires on data within
+a frame with about 4e-3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - b
+     - Setting
+     - Disagreeing bits allowed
+     - Per data window
+     - Per frame in search
+   * - 1
+     - 1, 2, 3
+     - 8, 4, 2
+     - 3.5e-3, 9.7e-6, 1.2e-7
+     - 1.0, 0.020, 2.6e-4
+   * - 2
+     - 1, 2, 3
+     - 16, 8, 4
+     - 3.9e-5, 2.8e-10, 3.7e-14
+     - 0.040, 3.0e-7, 3.9e-11
+   * - 3
+     - 1, 2, 3
+     - 24, 12, 6
+     - 4.8e-7, 9.2e-15, 1.3e-20
+     - 3.4e-4, 6.5e-12, 8.9e-18
+
+Use ``ACQUIRE`` 3 at 1 bit per symbol and 2 at 2 and 3 bits per symbol, and
+``FLYWHEEL`` 1 in every mode. A marker check is made once per frame, where
+setting 1 passes a data window after a false acquisition with at most
+3.5e-3, so a false frame sync is lost within the miss limit. The search is
+entered only at start-up and after a sync loss, and at the settings above
+a false acquisition costs a frame in about 250 searches at most, so the
+first frame is handed on without waiting for the next marker. Setting 3
+misses some true markers near the CPFSK 1e-5 point (15 of 1,095 at 9 and
+10 dB Eb/N0 in both policies), which delays an acquisition by a frame.
+Setting 1 missed none of about 2,900 markers in the chain runs above.
 
 Deinterleaver
 -------------
@@ -347,16 +420,17 @@ value until ``BER_BITS`` is read again.
      - combiner shift k
    * - 0x03
      - ``ACQUIRE``
-     - 9:0
-     - 192
+     - 1:0
+     - 2
      - RW
-     - correlation threshold in search
+     - setting s in search, a window passes when E >= 32 and
+       D 2^(s+1) <= E
    * - 0x04
      - ``FLYWHEEL``
-     - 9:0
-     - 128
+     - 1:0
+     - 1
      - RW
-     - correlation threshold at an expected marker
+     - setting s at an expected marker, the same rule
    * - 0x05
      - ``COMMAND``
      - 0 datapath reset, 1 clear counters
@@ -484,13 +558,22 @@ held low over several frames (the delivered frames must be the model's in
 order, and ``FRAMES_DROPPED`` must count the rest), antennas half a
 symbol apart whose first pair is one symbol off (every data frame must
 still arrive), and the deinterleaver with forced scrub collisions and
-planted single-bit upsets. The collisions put the scrubber's read of a word one cycle ahead of and in the same cycle as the writer's
-write of that word, with a single-bit error in the old word, so a
+planted single-bit upsets. The collisions put the scrubber's read of a
+word one cycle ahead of and in the same cycle as the writer's write of that
+word, with a single-bit error in the old word, so a
 write-back that ignored the collision would overwrite new data. It also
-checks that each decode stays within 20 cycles per bit. ``make
+checks that each decode stays within 20 cycles per bit.
+
+Two cases cover the marker rule. At 1 bit per symbol, 2,500 symbols of
+random data saturated at 7 come ahead of the first marker, and the decoder
+must acquire once, on that marker, and deliver every frame. The testbench
+counts the windows of the same stream that C >= 96 would take (38, so the
+case fails with a fixed threshold). At 2 bits per symbol with soft values
+near 2 every frame must arrive, where C >= 192 takes none of the markers. ``make
 selftest-dec`` shows the testbench failing against a model with the wrong
-combiner scale, against a scrubber that drops its collision flag and
-against a combiner whose later branch cannot turn.
+combiner scale, against a scrubber that drops its collision flag, against a
+combiner whose later branch cannot turn and with ``ACQUIRE`` at setting 0
+on the saturated case.
 
 The model does not follow FIFO overflows or output drops, so the testbench
 keeps the symbol rate within the decoder's capacity and checks drops
@@ -514,7 +597,7 @@ output delay feeds the SECDED decoder directly and the decoder routes at
 
 Logic cells count one per LUT4 and two per CCU2C. The first column is the
 same flow run on the decoder of commit 7ab66c1, the second on commit
-6a778bf.
+6a778bf and the third on commit 2ac119f, which brought the marker rule.
 
 .. list-table::
    :header-rows: 1
@@ -522,20 +605,25 @@ same flow run on the decoder of commit 7ab66c1, the second on commit
    * - Figure
      - 7ab66c1
      - 6a778bf
+     - 2ac119f
      - Budget
    * - Logic cells (LUT4 + 2 CCU2C)
      - 4,119
      - 3,671
+     - 3,597
      - about 2,500
    * - TRELLIS_COMB after packing
      - 4,895
      - 4,415
+     - 4,337
      -
    * - TRELLIS_FF
      - 1,880
      - 1,886
+     - 1,833
      -
    * - LUT RAM (TRELLIS_RAMW)
+     - 59
      - 59
      - 59
      -
@@ -543,17 +631,21 @@ same flow run on the decoder of commit 7ab66c1, the second on commit
      - 7
      - 7
      - 7
+     - 7
    * - MULT18X18D
+     - 0
      - 0
      - 0
      - 0
    * - Fmax, seed 1
      - 122.77 MHz
      - 133.01 MHz
+     - 138.99 MHz
      - 120 MHz
    * - Fmax, seeds 2 and 3
      - 115.39 MHz, 127.98 MHz
      - 131.68 MHz, 137.78 MHz
+     - 132.50 MHz, not run
      - 120 MHz
 
 The cut comes from three changes. The frame sync ends its data state on the
@@ -567,11 +659,16 @@ compare. Note that the shared scrubber grew a check step between the two
 commits, which costs the deinterleaver about 60 cells and is included in
 the second column.
 
-The decoder is still 47 % over its budget line. By instance the largest
-parts are the add-compare-select with its path-metric banks, fetch,
-traceback and frame check (about 950 LUT4 equivalents), the two branch
-queues with pairing and combining (about 830), the marker search with its
-triplicated sync state (about 830), the deinterleaver with its scrubber
-(about 340) and the five configuration registers (about 290). The routed
-critical path at seed 1 (7.52 ns) runs from the bits-per-symbol field of
-``CONTROL`` into the symbol assembly of branch B.
+The marker rule adds 51 cells to the marker search (827 to 878), for the
+magnitude and disagreement sums, the setting shift and the compare, and
+takes 112 from ``ACQUIRE`` and ``FLYWHEEL``, whose 10-bit triplicated
+thresholds became 2-bit settings (73 to 17 cells each).
+
+The decoder is still 44 % over its budget line. By instance, at 2ac119f,
+the largest parts are the add-compare-select with its path-metric banks,
+fetch, traceback and frame check (about 1,000 LUT4 equivalents), the two
+branch queues with pairing and combining (about 840), the marker search
+with its triplicated sync state (about 880), the deinterleaver with its
+scrubber (about 350) and the five configuration registers (about 175). The
+routed critical path of 6a778bf at seed 1 (7.52 ns) runs from the
+bits-per-symbol field of ``CONTROL`` into the symbol assembly of branch B.

@@ -185,8 +185,8 @@ values. ``CompositeReceiver<P>`` tunes four receivers to the same stream.
 
 ``carrier_for(mode)`` gives the register settings the chains use. The soft
 shift and decoder scale put the mean Viterbi input near 3 to 5 from the 1e-5
-point up to 15 dB Eb/N0, where the fixed model rarely clips. The marker
-thresholds scale with the marker length.
+point up to 15 dB Eb/N0, where the fixed model rarely clips. The decoder's
+marker settings are those that its chapter gives per bits per symbol.
 
 .. list-table::
    :header-rows: 1
@@ -194,27 +194,36 @@ thresholds scale with the marker length.
    * - Mode
      - Demodulator soft shift
      - Decoder scale
-     - Acquire threshold
-     - Flywheel threshold
+     - ``ACQUIRE`` setting
+     - ``FLYWHEEL`` setting
    * - DQPSK
      - 6
      - 7
-     - 192
-     - 128
+     - 2
+     - 1
    * - DS-DQPSK (8 chips, code 0xB2)
      - 7
      - 8
-     - 192
-     - 128
+     - 2
+     - 1
    * - CPFSK
      - 6
      - 7
-     - 96
-     - 64
+     - 3
+     - 1
 
-Note that the decoder compares marker correlations with absolute thresholds in
-both policies. The float twin does not clip its soft values, so at much larger
-levels it acquires on data and loses frames that the fixed model keeps.
+The marker rule compares the correlation with the soft magnitude of the same
+window, so the float twin, whose soft values are not clipped, acquires as
+the fixed model does at every level.
+
+``build/model/tools/marker_stats`` runs one link as the sweep does (``--mode``,
+``--policy``, ``--ebn0``, ``--frames``, ``--seed``) and scores every 32-symbol
+window of the decoder's combined stream. It takes the marker windows to be
+the residue, modulo the frame length, with the largest mean correlation,
+and prints for each setting how many markers miss and how many data windows
+pass, beside the count for the fixed threshold C >= 96 b. You build it with
+``make build/model/tools/marker_stats``. The decoder chapter's measured
+figures come from it.
 
 Running the tests
 -----------------
