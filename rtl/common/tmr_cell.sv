@@ -7,7 +7,6 @@ module tmr_cell #(
   input  logic                clk,
   input  logic                rst,
   input  logic [W-1:0]        d,
-  input  logic                en,
   input  logic [2:0][W-1:0]   copies,
   output logic [W-1:0]        state,
   output logic [W-1:0]        voted
@@ -16,9 +15,9 @@ module tmr_cell #(
   // vote the three copies
   assign voted = (copies[0] & copies[1]) | (copies[0] & copies[2]) | (copies[1] & copies[2]);
 
-  // load or reload the vote
+  // load the next state
   always_ff @(posedge clk or posedge rst)
     if (rst) state <= RESET;
-    else state <= en ? d : voted;
+    else state <= d;
 
 endmodule
