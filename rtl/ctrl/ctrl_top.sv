@@ -7,6 +7,7 @@ module ctrl_top #(
   input  logic clk,
   input  logic [2:0] rst_tmr,
   input  logic rst,
+  input  logic power_reset,
 
   input  logic maint_rx,
   output logic maint_tx,
@@ -179,9 +180,12 @@ module ctrl_top #(
 
     // These copies feed reset synchronizers and synchronizers in other domains,
     // so each voted copy is registered once more to drive the crossing from a
-    // flop. The register has no reset because a reset of one ctrl copy must not
-    // reach the far side.
-    always_ff @(posedge clk) launch <= request_q[k];
+    // flop. Only the power-on reset sets the register, because a reset of one
+    // ctrl copy must not reach the far side, while power-on must reset every
+    // domain before the ctrl clock runs.
+    always_ff @(posedge clk or posedge power_reset)
+      if (power_reset) launch <= 4'b1111;
+      else launch <= request_q[k];
 
     assign hold[k] = launch[3];
     assign rx_reset_req[k] = launch[2];

@@ -97,7 +97,7 @@ module modem_top #(
   logic [31:0]              rx_br_rdata, dsp_br_rdata, loop_br_rdata;
 
   ctrl_top #(.FREE_W(8), .UNIT_RESETS(UNIT_RESETS)) ctrl (
-    .clk(clk_ctrl), .rst_tmr(rst_tmr_ctrl), .rst(rst_ctrl),
+    .clk(clk_ctrl), .rst_tmr(rst_tmr_ctrl), .rst(rst_ctrl), .power_reset(power_reset),
     .maint_rx(maint_rx), .maint_tx(maint_tx),
     .tm_clk(tm_clk), .tm_data(tm_data), .tc_clk(tc_clk), .tc_data(tc_data),
     .fr_valid(fr_valid), .fr_ready(fr_ready), .fr_data(fr_data), .fr_last(fr_last),
@@ -131,21 +131,16 @@ module modem_top #(
   assign unused_pins = ^{trx_miso, flash_miso, pll_spare, pll_intlock, pll_refclk, pll_feedback};
 
   // reset rx training on relock, keeping its configuration
-  logic [2:0] rx_req;
-
-  assign rx_req = rx_reset_req | {3{power_reset}};
-
-  reset_sync rx_reset (.clk(clk_rx), .rst_req(rx_req), .rst_tmr(rst_tmr_rx), .rst(rst_rx));
+  // The request register in ctrl is set by the power-on reset, so the request
+  // reaches the synchronizer from a flop with no gate in between.
+  reset_sync rx_reset (.clk(clk_rx), .rst_req(rx_reset_req), .rst_tmr(rst_tmr_rx), .rst(rst_rx));
 
   // reset dsp and loop datapaths, keeping their configuration
-  logic [2:0] dsp_req, loop_req, dsp_datapath_tmr, loop_datapath_tmr;
+  logic [2:0] dsp_datapath_tmr, loop_datapath_tmr;
   logic       rst_dsp, rst_loop;
 
-  assign dsp_req = dsp_reset_req | {3{power_reset}};
-  assign loop_req = loop_reset_req | {3{power_reset}};
-
-  reset_sync dsp_datapath (.clk(clk_dsp), .rst_req(dsp_req), .rst_tmr(dsp_datapath_tmr), .rst(rst_dsp));
-  reset_sync loop_datapath (.clk(clk_loop), .rst_req(loop_req), .rst_tmr(loop_datapath_tmr), .rst(rst_loop));
+  reset_sync dsp_datapath (.clk(clk_dsp), .rst_req(dsp_reset_req), .rst_tmr(dsp_datapath_tmr), .rst(rst_dsp));
+  reset_sync loop_datapath (.clk(clk_loop), .rst_req(loop_reset_req), .rst_tmr(loop_datapath_tmr), .rst(rst_loop));
 
   // bring unit resets, hold and loopback into their domains
   logic [RX_UNITS-1:0]   rx_unit_reset;

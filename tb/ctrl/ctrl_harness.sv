@@ -56,7 +56,7 @@ module ctrl_harness (
   assign rx_toggle = rx_divider[3];
 
   ctrl_top #(.FREE_W(8)) u_ctrl (
-    .clk(clk_ctrl), .rst_tmr(rst_tmr), .rst(rst),
+    .clk(clk_ctrl), .rst_tmr(rst_tmr), .rst(rst), .power_reset(board_reset),
     .maint_rx(maint_rx), .maint_tx(maint_tx),
     .tm_clk(tm_clk), .tm_data(tm_data), .tc_clk(tc_clk), .tc_data(tc_data),
     .fr_valid(fr_valid), .fr_ready(fr_ready), .fr_data(fr_data), .fr_last(fr_last),

@@ -23,7 +23,7 @@ module ctrl_xcheck;
   reset_sync u_reset (.clk(clk), .rst_req({3{board_reset}}), .rst_tmr(rst_tmr), .rst(rst));
 
   ctrl_top u_ctrl (
-    .clk(clk), .rst_tmr(rst_tmr), .rst(rst),
+    .clk(clk), .rst_tmr(rst_tmr), .rst(rst), .power_reset(board_reset),
     .maint_rx(1'b1), .maint_tx(maint_tx), .tm_clk(4'd0), .tm_data(4'd0), .tc_clk(tc_clk), .tc_data(tc_data),
     .fr_valid(4'd0), .fr_ready(fr_ready), .fr_data('0), .fr_last(4'd0),
     .mod_valid(mod_valid), .mod_ready(2'b11), .mod_data(mod_data), .mod_last(mod_last), .mod_free('0),
