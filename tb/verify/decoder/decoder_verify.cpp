@@ -10,6 +10,7 @@
 #include <functional>
 #include <memory>
 #include <random>
+#include <stdexcept>
 #include <string>
 #include <vector>
 
@@ -540,6 +541,179 @@ std::vector<std::vector<uint16_t>> sent_words(const std::vector<FrameSpec>& fram
     return words;
 }
 
+// Marker rule settings and their reset values
+constexpr int acquire_reset = 2;
+constexpr int flywheel_reset = 1;
+constexpr uint32_t setting_mask = 0x3;
+constexpr int soft_limit = 7;
+const char marker_hex[] = "97C7DD627016DAE921B74707";
+
+int magnitude_floor() { return plant == "floor" ? 31 : 32; }
+
+// Sign of marker bit n, +1 for a 0 bit
+int marker_sign_of(int n) {
+    const char digit = marker_hex[n / 4];
+    const int nibble = digit <= '9' ? digit - '0' : digit - 'A' + 10;
+    return (nibble >> (3 - n % 4)) & 1 ? -1 : 1;
+}
+
+struct WindowSums {
+    int correlation = 0;
+    int magnitude = 0;
+    int disagreement = 0;
+};
+
+// Sums over the 32 symbols that end with symbol last
+WindowSums window_sums(const std::vector<int>& values, size_t last, int bits) {
+    WindowSums sums;
+    const size_t first = last + 1 - marker_symbols;
+    for (int j = 0; j < marker_symbols; ++j)
+        for (int i = 0; i < bits; ++i) {
+            const int term = marker_sign_of(j * bits + i) * values[(first + j) * bits + i];
+            sums.correlation += term;
+            sums.magnitude += std::abs(term);
+        }
+    sums.disagreement = (sums.magnitude - sums.correlation) / 2;
+    return sums;
+}
+
+bool window_passes(const WindowSums& sums, int setting) {
+    return sums.magnitude >= magnitude_floor() && (sums.disagreement << (setting + 1)) <= sums.magnitude;
+}
+
+// Marker window with magnitude sum E and disagreement sum D, each part in as
+// few values as possible at shuffled places
+std::vector<int> marker_window(int bits, int magnitude, int disagreement, uint64_t seed) {
+    const int slots = marker_symbols * bits;
+    std::vector<int> order(slots);
+    for (int n = 0; n < slots; ++n) order[n] = n;
+    std::mt19937_64 rng(seed);
+    std::shuffle(order.begin(), order.end(), rng);
+    std::vector<int> window(slots, 0);
+    size_t next = 0;
+    for (int left = disagreement; left > 0; ++next) {
+        const int part = std::min(soft_limit, left);
+        window[order[next]] = -marker_sign_of(order[next]) * part;
+        left -= part;
+    }
+    for (int left = magnitude - disagreement; left > 0; ++next) {
+        if (next == order.size()) throw std::logic_error("marker window does not fit");
+        const int part = std::min(soft_limit, left);
+        window[order[next]] = marker_sign_of(order[next]) * part;
+        left -= part;
+    }
+    return window;
+}
+
+// Lower one agreeing value by one
+std::vector<int> lower_agreeing(std::vector<int> window) {
+    for (size_t n = 0; n < window.size(); ++n)
+        if (window[n] * marker_sign_of(static_cast<int>(n)) > 0) {
+            window[n] -= marker_sign_of(static_cast<int>(n));
+            return window;
+        }
+    throw std::logic_error("no agreeing value");
+}
+
+// Raise one disagreeing value by one, or start one at a zero value
+std::vector<int> raise_disagreeing(std::vector<int> window) {
+    for (int pass = 0; pass < 2; ++pass)
+        for (size_t n = 0; n < window.size(); ++n) {
+            const int sign = marker_sign_of(static_cast<int>(n));
+            const int against = -window[n] * sign;
+            if (pass == 0 ? against > 0 && against < soft_limit : window[n] == 0) {
+                window[n] -= sign;
+                return window;
+            }
+        }
+    throw std::logic_error("no value to raise");
+}
+
+// Symbols on antenna A alone at weight 8, which SCALE 3 passes through unchanged
+void append_symbols(std::vector<Port>& ports, const std::vector<int>& values, int bits) {
+    for (size_t s = 0; s < values.size() / bits; ++s) {
+        const size_t at = ports.size();
+        ports.resize(at + static_cast<size_t>(symbol_cycles));
+        for (size_t c = at; c < ports.size(); ++c) ports[c].a.lock = true;
+        for (int i = 0; i < bits; ++i) {
+            SoftInput& in = ports[at + i].a;
+            in.valid = true;
+            in.first = i == 0;
+            in.value = values[bits * s + i];
+            in.index = (index_step * (at / static_cast<size_t>(symbol_cycles))) & 0xFFFF;
+            in.amp = 8;
+        }
+    }
+}
+
+void append_idle(std::vector<Port>& ports, size_t count) {
+    const std::vector<Port> idle = idle_ports(count);
+    ports.insert(ports.end(), idle.begin(), idle.end());
+}
+
+// Frame sync as the chapter gives it, on a stream of combined values
+struct SyncEvent {
+    size_t symbol;
+    char kind;  // a acquired, k kept, m missed, l lost
+    int correlation;
+    bool operator==(const SyncEvent& other) const {
+        return symbol == other.symbol && kind == other.kind && correlation == other.correlation;
+    }
+};
+
+std::vector<SyncEvent> chapter_sync(const std::vector<int>& values, int bits, int rows, int acquire, int flywheel,
+                                    int miss_limit) {
+    enum class State { search, data, marker } state = State::search;
+    const int data_symbols = coded_bits(rows) / bits;
+    int count = 0, misses = 0;
+    std::vector<SyncEvent> events;
+    for (size_t n = 0; n < values.size() / bits; ++n) {
+        const bool valid = n + 1 >= size_t(marker_symbols);
+        const WindowSums sums = valid ? window_sums(values, n, bits) : WindowSums{};
+        if (state == State::search) {
+            if (valid && window_passes(sums, acquire)) {
+                events.push_back({n, 'a', sums.correlation});
+                state = State::data;
+                count = 0;
+                misses = 0;
+            }
+        } else if (state == State::data) {
+            if (++count == data_symbols) {
+                state = State::marker;
+                count = 0;
+            }
+        } else if (++count == marker_symbols) {
+            count = 0;
+            if (window_passes(sums, flywheel)) {
+                events.push_back({n, 'k', sums.correlation});
+                misses = 0;
+                state = State::data;
+            } else if (misses >= miss_limit) {
+                events.push_back({n, 'l', sums.correlation});
+                state = State::search;
+            } else {
+                events.push_back({n, 'm', sums.correlation});
+                ++misses;
+                state = State::data;
+            }
+        }
+    }
+    return events;
+}
+
+std::string describe(const std::vector<SyncEvent>& events) {
+    std::string text;
+    for (const SyncEvent& event : events)
+        text += " " + std::string(1, event.kind) + "@" + std::to_string(event.symbol) + "/" +
+                std::to_string(event.correlation);
+    return text;
+}
+
+int count_kind(const std::vector<SyncEvent>& events, char kind) {
+    return static_cast<int>(std::count_if(events.begin(), events.end(),
+                                          [kind](const SyncEvent& event) { return event.kind == kind; }));
+}
+
 std::string skip;
 
 bool wanted(const char* name) {
@@ -620,8 +794,8 @@ void test_fuzz(int runs) {
         const int bits = 1 + run % 3;
         const int rows = 8;
         DecoderConfig config = base_config(bits, rows);
-        config.acquire_threshold = bits == 1 ? 160 : 32 * bits * 3;
-        config.flywheel_threshold = bits == 1 ? 110 : 32 * bits * 2;
+        config.acquire_threshold = bits == 1 ? 3 : 2;
+        config.flywheel_threshold = 1;
         Bench bench;
         bench.power_on(config);
         bench.stall = 0.3;
@@ -667,68 +841,74 @@ void test_fuzz(int runs) {
         lost += bench.model->counters().symbols_lost;
     }
     check(lost > 0, "fuzz: %u symbols lost at a full branch queue in all runs", lost);
-    {
-    }
 }
 
-// Thresholds, flywheel and STATUS
+// Flywheel at expected markers and STATUS
 void test_sync() {
     const int rows = 8;
     DecoderConfig config = base_config(2, rows);
     config.enable_b = false;
     config.scale = 3;
+    config.acquire_threshold = acquire_reset;
+    config.flywheel_threshold = flywheel_reset;
     Bench bench;
-    bench.power_on(config);
+
+    // Leave ACQUIRE and FLYWHEEL at their reset settings
+    bench.power_on(config, false);
+    bench.write(reg_control, control_word(config));
+    bench.write(reg_rows, rows);
+    bench.write(reg_scale, config.scale);
     bench.stall = 0.2;
     if (plant == "flywheel") bench.write(reg_flywheel, config.flywheel_threshold + 1);
 
-    // Set marker magnitudes
+    // Set marker windows against ACQUIRE 2 (D 8 <= E) and FLYWHEEL 1 (D 4 <= E)
+    const int full = soft_limit * marker_bits(2);
     struct Mark {
-        int level;
-        bool one_low;
-        int sign;
-        int correlation;
+        const char* what;
+        std::vector<int> window;
     };
     const Mark marks[] = {
-        {3, true, 1, 191},    // one below ACQUIRE, no acquisition
-        {3, false, 1, 192},   // exactly ACQUIRE
-        {2, false, 1, 128},   // exactly FLYWHEEL, kept
-        {2, true, 1, 127},    // one below FLYWHEEL, first miss
-        {7, false, -1, -448}, // inverted, second miss
-        {7, false, -1, -448}, // third miss reaches the limit of 2, sync lost
-        {7, false, 1, 448},   // found again in search
+        {"one step below ACQUIRE", lower_agreeing(marker_window(2, full, full / 8, 11))},
+        {"exactly ACQUIRE", marker_window(2, full, full / 8, 12)},
+        {"exactly FLYWHEEL, kept", marker_window(2, full, full / 4, 13)},
+        {"exactly FLYWHEEL at the floor, kept", marker_window(2, 32, 8, 14)},
+        {"one step below FLYWHEEL, first miss", lower_agreeing(marker_window(2, full, full / 4, 15))},
+        {"one below the floor, second miss", marker_window(2, 31, 7, 16)},
+        {"inverted, third miss reaches the limit of 2, sync lost", marker_window(2, full, full, 17)},
+        {"found again in search", marker_window(2, full, 0, 18)},
     };
+    const size_t mark_count = sizeof marks / sizeof marks[0];
     std::mt19937_64 rng(9090);
-    const std::vector<FrameSpec> specs = random_frames(7, rows, rng);
-    std::vector<Port> ports = idle_ports(40);
-    std::vector<uint64_t> marker_at, data_at;
-    for (size_t f = 0; f < specs.size(); ++f) {
-        std::vector<int> soft;
-        const Bits mark = marker(2);
-        for (size_t i = 0; i < mark.size(); ++i) {
-            const int level = marks[f].one_low && i == 17 ? marks[f].level - 1 : marks[f].level;
-            soft.push_back((mark[i] ? -level : level) * marks[f].sign);
-        }
-        for (uint8_t bit : coded_bits_of(specs[f], rows)) soft.push_back(bit ? -7 : 7);
-        marker_at.push_back(ports.size());
-        data_at.push_back(ports.size() + 32 * static_cast<size_t>(symbol_cycles));
-        for (size_t sym = 0; sym < soft.size() / 2; ++sym) {
-            const size_t at = ports.size();
-            ports.resize(at + static_cast<size_t>(symbol_cycles));
-            for (size_t c = at; c < ports.size(); ++c) ports[c].a.lock = true;
-            for (int i = 0; i < 2; ++i) {
-                SoftInput& in = ports[at + i].a;
-                in.valid = true;
-                in.first = i == 0;
-                in.value = soft[2 * sym + i];
-                in.index = (4 * (at / 45)) & 0xFFFF;
-                in.amp = 8;
-            }
-        }
+    const std::vector<FrameSpec> specs = random_frames(mark_count, rows, rng);
+    std::vector<int> values;
+    std::vector<size_t> marker_end;
+    for (size_t f = 0; f < mark_count; ++f) {
+        values.insert(values.end(), marks[f].window.begin(), marks[f].window.end());
+        marker_end.push_back(values.size() / 2 - 1);
+        for (uint8_t bit : coded_bits_of(specs[f], rows)) values.push_back(bit ? -soft_limit : soft_limit);
     }
+
+    // Check the stimulus against the chapter's frame sync
+    std::vector<SyncEvent> designed;
+    const char kinds[] = {'a', 'k', 'k', 'm', 'm', 'l', 'a'};
+    for (size_t f = 1; f < mark_count; ++f)
+        designed.push_back({marker_end[f], kinds[f - 1], window_sums(values, marker_end[f], 2).correlation});
+    const std::vector<SyncEvent> events = chapter_sync(values, 2, rows, acquire_reset, flywheel_reset, 2);
+    std::string windows;
+    for (size_t f = 0; f < mark_count; ++f) {
+        const WindowSums sums = window_sums(values, marker_end[f], 2);
+        windows += " " + std::to_string(sums.correlation) + "/" + std::to_string(sums.magnitude);
+    }
+    check(events == designed, "sync: marker C/E%s give the chapter's events%s", windows.c_str(),
+          describe(events).c_str());
+
+    const size_t lead = 40;
+    std::vector<Port> ports = idle_ports(lead);
+    append_symbols(ports, values, 2);
     bench.load(ports);
-    const uint64_t origin = bench.cycle();
-    const size_t frame_cycles = (32 + coded_bits(rows) / 2) * static_cast<size_t>(symbol_cycles);
+    const uint64_t origin = bench.cycle() + lead;
+    const size_t cycles = static_cast<size_t>(symbol_cycles);
+    const size_t frame_symbols = 32 + coded_bits(rows) / 2;
 
     bench.run(10);
     const uint32_t idle_status = bench.read(reg_status);
@@ -737,19 +917,20 @@ void test_sync() {
 
     // Sample STATUS and CORRELATION
     std::string bad;
-    const unsigned want_state[] = {0, 1, 1, 1, 1, 0, 1};
-    const int want_correlation[] = {0, 192, 128, 127, -448, -448, 448};
-    for (size_t f = 0; f < specs.size(); ++f) {
-        bench.run_until(origin + data_at[f] + frame_cycles / 2);
+    const unsigned want_state[] = {0, 1, 1, 1, 1, 1, 0, 1};
+    for (size_t f = 0; f < mark_count; ++f) {
+        const int want_correlation = f == 0 ? 0 : window_sums(values, marker_end[f], 2).correlation;
+        bench.run_until(origin + (marker_end[f] + 1 + frame_symbols / 2) * cycles);
         const uint32_t status = bench.read(reg_status);
         const int32_t correlation = static_cast<int32_t>(bench.read(reg_correlation));
-        if ((status & 3u) != want_state[f] || correlation != want_correlation[f])
-            bad += " frame " + std::to_string(f) + ": state " + std::to_string(status & 3u) + " C " +
-                   std::to_string(correlation);
-        if (f + 1 < specs.size()) {
-            bench.run_until(origin + marker_at[f + 1] + 16 * static_cast<size_t>(symbol_cycles));
+        if ((status & 3u) != want_state[f] || correlation != want_correlation)
+            bad += " frame " + std::to_string(f) + " (" + marks[f].what + "): state " + std::to_string(status & 3u) +
+                   " C " + std::to_string(correlation) + ", expected " + std::to_string(want_state[f]) + " and " +
+                   std::to_string(want_correlation);
+        if (f + 1 < mark_count) {
+            bench.run_until(origin + (marker_end[f + 1] - 16) * cycles);
             const uint32_t between = bench.read(reg_status);
-            const unsigned want = f == 0 || f == 5 ? 0u : 2u;
+            const unsigned want = f == 0 || f == 6 ? 0u : 2u;
             if ((between & 3u) != want)
                 bad += " marker " + std::to_string(f + 1) + ": state " + std::to_string(between & 3u);
         }
@@ -760,12 +941,285 @@ void test_sync() {
     bench.compare_counters("sync");
 
     std::vector<std::vector<uint16_t>> want;
-    for (int f : {1, 2, 3, 4, 6}) want.push_back(frame_words(specs[f].header, specs[f].payload));
+    for (int f : {1, 2, 3, 4, 5, 7}) want.push_back(frame_words(specs[f].header, specs[f].payload));
     const uint32_t acquisitions = bench.read(reg_acquisitions);
     const uint32_t losses = bench.read(reg_sync_losses);
     check(bench.delivered == want && acquisitions == 2 && losses == 1,
-          "sync: frames 1 to 4 and 6 delivered (%zu), ACQUISITIONS %u, SYNC_LOSSES %u", bench.delivered.size(),
+          "sync: frames 1 to 5 and 7 delivered (%zu), ACQUISITIONS %u, SYNC_LOSSES %u", bench.delivered.size(),
           acquisitions, losses);
+}
+
+// Directed marker windows after a datapath reset, so that the window of the
+// first 32 symbols is the only one the search judges
+void test_marker_windows() {
+    const int rows = 8;
+    int resets = 0;
+    for (int bits = 1; bits <= 3; ++bits) {
+        DecoderConfig config = base_config(bits, rows);
+        config.enable_b = false;
+        config.scale = 3;
+        Bench bench;
+        bench.power_on(config);
+        for (int setting = 0; setting <= 3; ++setting) {
+            // Build the cases
+            const int step = 1 << (setting + 1);
+            const int full = soft_limit * marker_bits(bits);
+            const int middle = 100 * bits / step * step;
+            const uint64_t seed = 100 * bits + 10 * setting;
+            struct Case {
+                const char* name;
+                std::vector<int> values;
+            };
+            const std::vector<int> boundary = marker_window(bits, middle, middle / step, seed);
+            const std::vector<int> saturated = marker_window(bits, full, full / step, seed + 1);
+            const Case cases[] = {
+                {"at the boundary", boundary},
+                {"an agreeing value one lower", lower_agreeing(boundary)},
+                {"a disagreeing value one higher", raise_disagreeing(boundary)},
+                {"saturated at the boundary", saturated},
+                {"saturated, an agreeing value one lower", lower_agreeing(saturated)},
+                {"E at the floor and at the boundary", marker_window(bits, 32, 32 / step, seed + 2)},
+                {"E one below the floor", marker_window(bits, 31, 31 / step, seed + 3)},
+                {"E one below the floor, D 0", marker_window(bits, 31, 0, seed + 4)},
+                {"all zero", std::vector<int>(marker_bits(bits), 0)},
+            };
+
+            // Set the search and another flywheel setting, upper bits written as ones
+            const int written = plant == "acquire" ? setting ^ 1 : setting;
+            const int flywheel = 3 - setting;
+            bench.write(reg_acquire, uint32_t(written) | ~setting_mask);
+            bench.write(reg_flywheel, uint32_t(flywheel) | ~setting_mask);
+            std::string bad;
+            const uint32_t acquire_read = bench.read(reg_acquire);
+            const uint32_t flywheel_read = bench.read(reg_flywheel);
+            if (acquire_read != uint32_t(written) || flywheel_read != uint32_t(flywheel))
+                bad += " read back ACQUIRE " + std::to_string(acquire_read) + " FLYWHEEL " +
+                       std::to_string(flywheel_read);
+            bench.config.acquire_threshold = setting;
+            bench.config.flywheel_threshold = flywheel;
+
+            std::string passes, fails;
+            for (const Case& item : cases) {
+                // Restart the history, by COMMAND and by the datapath reset in turn
+                if (resets++ % 2) {
+                    bench.write(reg_command, 1);
+                } else {
+                    bench.set_reset(true, false);
+                    bench.run(3);
+                    bench.set_reset(false, false);
+                }
+                bench.restart_model();
+                std::vector<Port> ports = idle_ports(10);
+                append_symbols(ports, item.values, bits);
+                append_idle(ports, 300);
+                bench.load(ports);
+                bench.run(ports.size());
+
+                const WindowSums sums = window_sums(item.values, marker_symbols - 1, bits);
+                const bool expect = window_passes(sums, setting);
+                const uint32_t acquisitions = bench.read(reg_acquisitions);
+                const uint32_t state = bench.read(reg_status) & 3u;
+                const int32_t correlation = static_cast<int32_t>(bench.read(reg_correlation));
+                const MarkerMatch& match = bench.model->last_match();
+                const uint32_t model_acquisitions = bench.model->counters().acquisitions;
+                const std::vector<double>& combined = bench.model->combined();
+                const bool unchanged = combined == std::vector<double>(item.values.begin(), item.values.end());
+                const std::string figures = "C " + std::to_string(sums.correlation) + " E " +
+                                            std::to_string(sums.magnitude) + " D " + std::to_string(sums.disagreement);
+                std::string& list = expect ? passes : fails;
+                list += (list.empty() ? "" : ", ") + std::to_string(sums.correlation) + "/" +
+                        std::to_string(sums.magnitude);
+                if (acquisitions != uint32_t(expect) || state != (expect ? 1u : 0u) ||
+                    (expect && correlation != sums.correlation))
+                    bad += std::string(" ") + item.name + " (" + figures + ", expected " +
+                           (expect ? "acquired" : "not acquired") + "): ACQUISITIONS " + std::to_string(acquisitions) +
+                           " state " + std::to_string(state) + " CORRELATION " + std::to_string(correlation);
+                if (model_acquisitions != uint32_t(expect) || match.magnitude != sums.magnitude ||
+                    match.disagreement != sums.disagreement || !unchanged)
+                    bad += std::string(" ") + item.name + " (" + figures + "): model acquisitions " +
+                           std::to_string(model_acquisitions) + " E " + std::to_string(std::lround(match.magnitude)) +
+                           " D " + std::to_string(std::lround(match.disagreement)) + (unchanged ? "" : ", combined values changed");
+            }
+            check(bad.empty(), "marker, %d bit%s per symbol, ACQUIRE %d: acquires at C/E %s, not at %s%s", bits,
+                  bits > 1 ? "s" : "", setting, passes.c_str(), fails.c_str(), bad.c_str());
+        }
+    }
+}
+
+// Directed windows at the expected marker with the miss limit at 0, so a
+// window that fails the FLYWHEEL setting loses sync at once
+void test_flywheel_windows() {
+    const int rows = 4;
+    int resets = 0;
+    for (int bits = 1; bits <= 3; ++bits) {
+        DecoderConfig config = base_config(bits, rows);
+        config.enable_b = false;
+        config.scale = 3;
+        config.flywheel_misses = 0;
+        Bench bench;
+        bench.power_on(config);
+        std::mt19937_64 rng(4400 + bits);
+        const std::vector<FrameSpec> specs = random_frames(1, rows, rng);
+        std::vector<int> lead;
+        for (uint8_t bit : marker(bits)) lead.push_back(bit ? -soft_limit : soft_limit);
+        for (uint8_t bit : coded_bits_of(specs[0], rows)) lead.push_back(bit ? -soft_limit : soft_limit);
+
+        for (int setting = 0; setting <= 3; ++setting) {
+            const int step = 1 << (setting + 1);
+            const int middle = 100 * bits / step * step;
+            const uint64_t seed = 500 + 100 * bits + 10 * setting;
+            struct Case {
+                const char* name;
+                std::vector<int> values;
+            };
+            const std::vector<int> boundary = marker_window(bits, middle, middle / step, seed);
+            const Case cases[] = {
+                {"at the boundary", boundary},
+                {"an agreeing value one lower", lower_agreeing(boundary)},
+                {"a disagreeing value one higher", raise_disagreeing(boundary)},
+                {"E at the floor and at the boundary", marker_window(bits, 32, 32 / step, seed + 1)},
+                {"E one below the floor", marker_window(bits, 31, 31 / step, seed + 2)},
+                {"all zero", std::vector<int>(marker_bits(bits), 0)},
+            };
+
+            // Set the flywheel and another search setting
+            const int written = plant == "setting" ? setting ^ 1 : setting;
+            const int acquire = 3 - setting;
+            bench.write(reg_flywheel, uint32_t(written));
+            bench.write(reg_acquire, uint32_t(acquire));
+            bench.config.acquire_threshold = acquire;
+            bench.config.flywheel_threshold = setting;
+
+            std::string bad, kept, missed;
+            for (const Case& item : cases) {
+                // Restart, acquire on a clean marker, then send the case as the next marker
+                if (resets++ % 2) {
+                    bench.write(reg_command, 1);
+                } else {
+                    bench.set_reset(true, false);
+                    bench.run(3);
+                    bench.set_reset(false, false);
+                }
+                bench.restart_model();
+                bench.clear_outputs();
+                std::vector<int> values = lead;
+                values.insert(values.end(), item.values.begin(), item.values.end());
+                std::vector<Port> ports = idle_ports(10);
+                append_symbols(ports, values, bits);
+                append_idle(ports, 300);
+                bench.load(ports);
+                bench.run(ports.size());
+
+                const std::vector<SyncEvent> events =
+                    chapter_sync(values, bits, rows, acquire, setting, config.flywheel_misses);
+                const WindowSums sums = window_sums(values, values.size() / bits - 1, bits);
+                const bool expect = window_passes(sums, setting);
+                const uint32_t state = bench.read(reg_status) & 3u;
+                const uint32_t acquisitions = bench.read(reg_acquisitions);
+                const uint32_t losses = bench.read(reg_sync_losses);
+                const int32_t correlation = static_cast<int32_t>(bench.read(reg_correlation));
+                const uint32_t model_losses = bench.model->counters().sync_losses;
+                const std::string figures = "C " + std::to_string(sums.correlation) + " E " +
+                                            std::to_string(sums.magnitude) + " D " + std::to_string(sums.disagreement);
+                std::string& list = expect ? kept : missed;
+                list += (list.empty() ? "" : ", ") + std::to_string(sums.correlation) + "/" +
+                        std::to_string(sums.magnitude);
+                const bool designed = events.size() == 2 && events[0].kind == 'a' && events[0].symbol == 31 &&
+                                      events[1].kind == (expect ? 'k' : 'l');
+                if (!designed) bad += std::string(" ") + item.name + ": chapter events" + describe(events);
+                if (state != (expect ? 1u : 0u) || acquisitions != 1 || losses != (expect ? 0u : 1u) ||
+                    correlation != sums.correlation || model_losses != losses)
+                    bad += std::string(" ") + item.name + " (" + figures + ", expected " +
+                           (expect ? "kept" : "lost") + "): state " + std::to_string(state) + " ACQUISITIONS " +
+                           std::to_string(acquisitions) + " SYNC_LOSSES " + std::to_string(losses) + " (model " +
+                           std::to_string(model_losses) + ") CORRELATION " + std::to_string(correlation);
+            }
+            check(bad.empty(), "flywheel, %d bit%s per symbol, FLYWHEEL %d: keeps sync at C/E %s, loses it at %s%s",
+                  bits, bits > 1 ? "s" : "", setting, kept.c_str(), missed.c_str(), bad.c_str());
+        }
+    }
+}
+
+// Saturated random data at 1 bit per symbol ahead of the first marker
+void test_saturated_lead_in() {
+    const int rows = 8;
+    const int lead = 4000;
+    std::mt19937_64 rng(1717);
+    const std::vector<FrameSpec> specs = random_frames(4, rows, rng);
+    std::vector<int> values;
+    for (int s = 0; s < lead; ++s) values.push_back(rng() & 1u ? -soft_limit : soft_limit);
+    for (const FrameSpec& frame : specs) {
+        for (uint8_t bit : marker(1)) values.push_back(bit ? -soft_limit : soft_limit);
+        for (uint8_t bit : coded_bits_of(frame, rows)) values.push_back(bit ? -soft_limit : soft_limit);
+    }
+    const size_t marker_end = lead + marker_symbols - 1;
+
+    // Count the windows ahead of the marker's own
+    int passing[4] = {0, 0, 0, 0}, fixed = 0;
+    size_t first_pass = 0;
+    for (size_t last = marker_symbols - 1; last < marker_end; ++last) {
+        const WindowSums sums = window_sums(values, last, 1);
+        for (int setting = 0; setting < 4; ++setting) passing[setting] += window_passes(sums, setting);
+        if (!first_pass && window_passes(sums, 1)) first_pass = last;
+        fixed += sums.correlation >= 96;
+    }
+    note("saturated lead-in: of %zu windows ahead of the marker, %d pass at setting 0, %d at 1, %d at 2, %d at 3, "
+         "%d have C >= 96", marker_end - marker_symbols + 1, passing[0], passing[1], passing[2], passing[3], fixed);
+    check(passing[3] == 0 && first_pass > 0,
+          "saturated lead-in: no window of the %d random symbols passes at setting 3, the first at setting 1 ends "
+          "with symbol %zu", lead, first_pass);
+
+    const size_t idle = 20;
+    std::vector<Port> ports = idle_ports(idle);
+    append_symbols(ports, values, 1);
+    append_idle(ports, 3000);
+    const size_t cycles = static_cast<size_t>(symbol_cycles);
+
+    for (int setting : {3, 1}) {
+        DecoderConfig config = base_config(1, rows);
+        config.enable_b = false;
+        config.scale = 3;
+        config.acquire_threshold = setting;
+        config.flywheel_threshold = flywheel_reset;
+        const std::vector<SyncEvent> events = chapter_sync(values, 1, rows, setting, flywheel_reset, config.flywheel_misses);
+        const size_t expected_at = setting == 3 ? marker_end : first_pass;
+        const int expected_correlation = window_sums(values, expected_at, 1).correlation;
+        Bench bench;
+        bench.power_on(config);
+        if (plant == "leadin" && setting == 3) bench.write(reg_acquire, 1);
+        bench.stall = 0.2;
+        bench.load(ports);
+        const uint64_t origin = bench.cycle() + idle;
+
+        // Read ACQUISITIONS around the expected acquisition
+        bench.run_until(origin + expected_at * cycles);
+        const uint32_t before = bench.read(reg_acquisitions);
+        bench.run_until(origin + (expected_at + 3) * cycles);
+        const uint32_t after = bench.read(reg_acquisitions);
+        const uint32_t state = bench.read(reg_status) & 3u;
+        const int32_t correlation = static_cast<int32_t>(bench.read(reg_correlation));
+        char label[96];
+        std::snprintf(label, sizeof label, "saturated lead-in, ACQUIRE %d", setting);
+        check(!events.empty() && events.front().symbol == expected_at && before == 0 && after == 1 && state == 1 &&
+                  correlation == expected_correlation,
+              "%s: acquires on the window ending with symbol %zu (%s, C %d): ACQUISITIONS %u before and %u after, "
+              "state %u, CORRELATION %d", label, expected_at, setting == 3 ? "the marker" : "random data",
+              expected_correlation, before, after, state, correlation);
+
+        bench.drain(rows);
+        bench.compare_frames(label);
+        bench.compare_counters(label);
+        const uint32_t acquisitions = bench.read(reg_acquisitions);
+        const uint32_t losses = bench.read(reg_sync_losses);
+        const bool counts = acquisitions == uint32_t(count_kind(events, 'a')) && losses == uint32_t(count_kind(events, 'l'));
+        if (setting == 3)
+            check(counts && acquisitions == 1 && bench.delivered == sent_words(specs),
+                  "%s: ACQUISITIONS %u, SYNC_LOSSES %u, %zu of the %zu data frames delivered", label, acquisitions,
+                  losses, bench.delivered.size(), sent_words(specs).size());
+        else
+            check(counts, "%s: ACQUISITIONS %u and SYNC_LOSSES %u against the chapter's %d and %d", label,
+                  acquisitions, losses, count_kind(events, 'a'), count_kind(events, 'l'));
+    }
 }
 
 // Deinterleaver RAM events
@@ -876,8 +1330,8 @@ void test_copy_resets() {
     DecoderConfig config = base_config(3, rows);
     config.scale = 6;
     config.flywheel_misses = 3;
-    config.acquire_threshold = 400;
-    config.flywheel_threshold = 300;
+    config.acquire_threshold = 2;
+    config.flywheel_threshold = 1;
     std::mt19937_64 rng(7171);
     const std::vector<FrameSpec> specs = random_frames(8, rows, rng, 5, 0);
     Link link;
@@ -1001,8 +1455,10 @@ void test_random(int runs) {
         DecoderConfig config = base_config(bits, rows);
         config.scale = run == 4 ? 0 : run % 5 == 4 ? static_cast<int>(rng() % 16) : 5 + static_cast<int>(rng() % 3);
         config.flywheel_misses = static_cast<int>(rng() % 4);
-        config.acquire_threshold = 32 * bits * 3 + static_cast<int>(rng() % 40);
-        config.flywheel_threshold = 32 * bits * 2 + static_cast<int>(rng() % 40);
+        const uint32_t acquire_written = static_cast<uint32_t>(rng());
+        const uint32_t flywheel_written = static_cast<uint32_t>(rng());
+        config.acquire_threshold = static_cast<int>(acquire_written & setting_mask);
+        config.flywheel_threshold = static_cast<int>(flywheel_written & setting_mask);
         config.ber_enable = rng() & 1u;
         config.enable_a = run % 7 != 3;
         config.enable_b = run % 7 != 5;
@@ -1025,8 +1481,8 @@ void test_random(int runs) {
         bench.write(reg_control, control);
         bench.write(reg_rows, rows_written);
         bench.write(reg_scale, plant == "scale" ? config.scale + 1 : config.scale);
-        bench.write(reg_acquire, config.acquire_threshold);
-        bench.write(reg_flywheel, config.flywheel_threshold);
+        bench.write(reg_acquire, acquire_written);
+        bench.write(reg_flywheel, flywheel_written);
         bench.stall = 0.4 * std::generate_canonical<double, 32>(rng);
 
         const int frames = std::max(2, 12 - config.rows / 6);
@@ -1052,8 +1508,9 @@ void test_random(int runs) {
         bench.load(build_stream(link, specs, config.rows).ports);
         bench.drain(config.rows);
         char label[160];
-        std::snprintf(label, sizeof label, "random %d (%d bits, ROWS %u, CONTROL 0x%02x, SCALE %d)", run, bits,
-                      rows_written, control, config.scale);
+        std::snprintf(label, sizeof label, "random %d (%d bits, ROWS %u, CONTROL 0x%02x, SCALE %d, ACQUIRE %d, FLYWHEEL %d)",
+                      run, bits, rows_written, control, config.scale, config.acquire_threshold,
+                      config.flywheel_threshold);
         bench.compare_frames(label);
         bench.compare_counters(label);
     }
@@ -1073,8 +1530,8 @@ void test_registers() {
         {"CONTROL", reg_control, 0x4B, 0x7F},
         {"ROWS", reg_rows, 59, 0x3F},
         {"SCALE", reg_scale, 7, 0xF},
-        {"ACQUIRE", reg_acquire, 192, 0x3FF},
-        {"FLYWHEEL", reg_flywheel, 128, 0x3FF},
+        {"ACQUIRE", reg_acquire, acquire_reset, setting_mask},
+        {"FLYWHEEL", reg_flywheel, flywheel_reset, setting_mask},
     };
     std::string bad;
     for (const Reset& row : table) {
@@ -1103,6 +1560,21 @@ void test_registers() {
     }
     check(bad.empty(), "registers: every configuration field holds exactly its width%s", bad.c_str());
 
+    // Read back every marker setting
+    bad.clear();
+    for (unsigned offset : {reg_acquire, reg_flywheel})
+        for (uint32_t setting = 0; setting <= setting_mask; ++setting) {
+            bench.write(offset, setting | 0x5A5A5A58u);
+            const uint32_t got = bench.read(offset);
+            if (got != setting)
+                bad += " offset " + std::to_string(offset) + " setting " + std::to_string(setting) + "=" +
+                       std::to_string(got);
+        }
+    bench.write(reg_acquire, acquire_reset);
+    bench.write(reg_flywheel, flywheel_reset);
+    check(bad.empty(), "registers: ACQUIRE and FLYWHEEL read back each setting 0 to 3 written with bits 31:2 "
+          "mixed%s", bad.c_str());
+
     // Write through two copies
     bench.write(reg_scale, 3);
     bench.tick(0b011, reg_scale, 5);
@@ -1113,21 +1585,21 @@ void test_registers() {
     const uint32_t one = bench.read(reg_scale);
 
     // Outvote one copy's address or data
-    bench.write(reg_acquire, 200);
+    bench.write(reg_acquire, 3);
     bench.write_copies({reg_scale, reg_scale, reg_acquire}, {4, 4, 4});
     const uint32_t scale_voted = bench.read(reg_scale);
     const uint32_t acquire_kept = bench.read(reg_acquire);
-    bench.write_copies({reg_flywheel, reg_flywheel, reg_flywheel}, {100, 300, 100});
+    bench.write_copies({reg_flywheel, reg_flywheel, reg_flywheel}, {2, 3, 2});
     const uint32_t flywheel_voted = bench.read(reg_flywheel);
-    check(scale_voted == 4 && acquire_kept == 200 && flywheel_voted == 100,
+    check(scale_voted == 4 && acquire_kept == 3 && flywheel_voted == 2,
           "registers: a write with one copy's address or data astray lands by the vote (SCALE %u, ACQUIRE %u, "
           "FLYWHEEL %u)", scale_voted, acquire_kept, flywheel_voted);
 
     // Read right after a write
-    bench.tick(7, reg_acquire, 300);
+    bench.tick(7, reg_acquire, 1);
     const uint32_t next = bench.read(reg_acquire);
     const uint32_t later = bench.read(reg_acquire);
-    note("ACQUIRE read in the cycle after a write of 300 returns %u, one cycle later %u", next, later);
+    note("ACQUIRE read in the cycle after a write of 1 returns %u, one cycle later %u", next, later);
     check(two == 5 && one == 5, "registers: SCALE takes a two-copy write (%u) and ignores a one-copy write (%u)", two,
           one);
 }
@@ -1137,8 +1609,8 @@ void test_mode(int bits, int rows, int frames, double noise, double stall, uint6
     Bench bench;
     DecoderConfig config = base_config(bits, rows);
     if (bits == 1) {
-        config.acquire_threshold = 120;
-        config.flywheel_threshold = 80;
+        config.acquire_threshold = 3;
+        config.flywheel_threshold = 1;
     }
     bench.power_on(config);
     bench.stall = stall;
@@ -1519,7 +1991,7 @@ void test_hold() {
 void test_resets() {
     const int rows = 8;
     DecoderConfig config = base_config(2, rows);
-    config.acquire_threshold = 150;
+    config.acquire_threshold = 2;
     config.flywheel_misses = 1;
     std::mt19937_64 rng(5150);
     const std::vector<FrameSpec> specs = random_frames(9, rows, rng);
@@ -1851,6 +2323,9 @@ int main(int argc, char** argv) {
         test_full_frames(1, 1, "59 rows, 1 bit per symbol");
     }
     if (wanted("sync")) test_sync();
+    if (wanted("marker")) test_marker_windows();
+    if (wanted("flywheel")) test_flywheel_windows();
+    if (wanted("saturated")) test_saturated_lead_in();
     if (wanted("ecc")) test_ecc();
     if (wanted("ecc-clear")) test_ecc_clear();
     if (wanted("ecc-limit")) test_ecc_limit();
