@@ -109,25 +109,27 @@ full: lint test pnr-seeds
 OOC_MHZ ?= 170
 OOC_CLOCKS ?=
 OOC_BANDS ?= 1
+# OOC_TAG names a folder of its own, so that seeds can run side by side (OOC_TAG=-s2 PNR_SEED=2)
+OOC_TAG ?=
 OOC_PLACE := $(if $(filter 1,$(OOC_BANDS)),--placer static --pre-place flow/regions.py --pre-route flow/regions.py)
 
 ooc-%: $(MODEM_RTL)
-	@mkdir -p $(FLOW_BUILD)/ooc/$*
+	@mkdir -p $(FLOW_BUILD)/ooc/$*$(OOC_TAG)
 	@echo "=== out-of-context $* at $(OOC_MHZ) MHz, bands $(OOC_BANDS)"
-	yosys -q -l $(FLOW_BUILD)/ooc/$*/synth.log -p "read_slang --threads 1 --keep-hierarchy --unroll-limit 1048576 --empty-blackboxes \
-	  $(ECP5_CELLS) $(MODEM_RTL) --top $*; synth_ecp5 -nowidelut -top $* -json $(FLOW_BUILD)/ooc/$*/$*.json"
-	python3 scripts/unit_util.py $(FLOW_BUILD)/ooc/$*/$*.json $* > $(FLOW_BUILD)/ooc/$*/unit_util.txt
-	CROSSINGS_JSON=$(FLOW_BUILD)/ooc/$*/crossings.json \
-	$(NEXTPNR) --out-of-context --json $(FLOW_BUILD)/ooc/$*/$*.json --freq $(OOC_MHZ) --seed $(PNR_SEED) $(OOC_PLACE) \
+	yosys -q -l $(FLOW_BUILD)/ooc/$*$(OOC_TAG)/synth.log -p "read_slang --threads 1 --keep-hierarchy --unroll-limit 1048576 --empty-blackboxes \
+	  $(ECP5_CELLS) $(MODEM_RTL) --top $*; synth_ecp5 -nowidelut -top $* -json $(FLOW_BUILD)/ooc/$*$(OOC_TAG)/$*.json"
+	python3 scripts/unit_util.py $(FLOW_BUILD)/ooc/$*$(OOC_TAG)/$*.json $* > $(FLOW_BUILD)/ooc/$*$(OOC_TAG)/unit_util.txt
+	CROSSINGS_JSON=$(FLOW_BUILD)/ooc/$*$(OOC_TAG)/crossings.json \
+	$(NEXTPNR) --out-of-context --json $(FLOW_BUILD)/ooc/$*$(OOC_TAG)/$*.json --freq $(OOC_MHZ) --seed $(PNR_SEED) $(OOC_PLACE) \
 	  --post-route flow/crossings.py \
-	  --report $(FLOW_BUILD)/ooc/$*/report.json --write $(FLOW_BUILD)/ooc/$*/routed.json \
-	  --log $(FLOW_BUILD)/ooc/$*/pnr.log > $(FLOW_BUILD)/ooc/$*/pnr.out 2>&1 || { tail -30 $(FLOW_BUILD)/ooc/$*/pnr.log; exit 1; }
-	$(if $(filter 1,$(OOC_BANDS)),python3 scripts/check_regions.py $(FLOW_BUILD)/ooc/$*/routed.json --synth $(FLOW_BUILD)/ooc/$*/$*.json \
-	  > $(FLOW_BUILD)/ooc/$*/regions.txt || { tail -20 $(FLOW_BUILD)/ooc/$*/regions.txt; exit 1; }; tail -2 $(FLOW_BUILD)/ooc/$*/regions.txt)
-	python3 scripts/check_crossings.py $(FLOW_BUILD)/ooc/$*/crossings.json --log $(FLOW_BUILD)/ooc/$*/pnr.log $(addprefix --clock ,$(OOC_CLOCKS)) \
-	  > $(FLOW_BUILD)/ooc/$*/crossings.txt || { grep -E "^FAIL" $(FLOW_BUILD)/ooc/$*/crossings.txt | head -20; tail -1 $(FLOW_BUILD)/ooc/$*/crossings.txt; exit 1; }
-	tail -1 $(FLOW_BUILD)/ooc/$*/crossings.txt
-	python3 scripts/flow_report.py --pnr $(FLOW_BUILD)/ooc/$*/pnr.log --report $(FLOW_BUILD)/ooc/$*/report.json --target $(OOC_MHZ)
+	  --report $(FLOW_BUILD)/ooc/$*$(OOC_TAG)/report.json --write $(FLOW_BUILD)/ooc/$*$(OOC_TAG)/routed.json \
+	  --log $(FLOW_BUILD)/ooc/$*$(OOC_TAG)/pnr.log > $(FLOW_BUILD)/ooc/$*$(OOC_TAG)/pnr.out 2>&1 || { tail -30 $(FLOW_BUILD)/ooc/$*$(OOC_TAG)/pnr.log; exit 1; }
+	$(if $(filter 1,$(OOC_BANDS)),python3 scripts/check_regions.py $(FLOW_BUILD)/ooc/$*$(OOC_TAG)/routed.json --synth $(FLOW_BUILD)/ooc/$*$(OOC_TAG)/$*.json \
+	  > $(FLOW_BUILD)/ooc/$*$(OOC_TAG)/regions.txt || { tail -20 $(FLOW_BUILD)/ooc/$*$(OOC_TAG)/regions.txt; exit 1; }; tail -2 $(FLOW_BUILD)/ooc/$*$(OOC_TAG)/regions.txt)
+	python3 scripts/check_crossings.py $(FLOW_BUILD)/ooc/$*$(OOC_TAG)/crossings.json --log $(FLOW_BUILD)/ooc/$*$(OOC_TAG)/pnr.log $(addprefix --clock ,$(OOC_CLOCKS)) \
+	  > $(FLOW_BUILD)/ooc/$*$(OOC_TAG)/crossings.txt || { grep -E "^FAIL" $(FLOW_BUILD)/ooc/$*$(OOC_TAG)/crossings.txt | head -20; tail -1 $(FLOW_BUILD)/ooc/$*$(OOC_TAG)/crossings.txt; exit 1; }
+	tail -1 $(FLOW_BUILD)/ooc/$*$(OOC_TAG)/crossings.txt
+	python3 scripts/flow_report.py --pnr $(FLOW_BUILD)/ooc/$*$(OOC_TAG)/pnr.log --report $(FLOW_BUILD)/ooc/$*$(OOC_TAG)/report.json --target $(OOC_MHZ)
 
 # The run summary must pass a met run and a fitting pack, and fail a missed clock, a log without timing and an overfull pack
 selftest-flow:
