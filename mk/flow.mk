@@ -87,6 +87,7 @@ $(FLOW_BUILD)/seed$(PNR_SEED)/modem.config: $(FLOW_BUILD)/modem.json flow/modem.
 
 pnr: $(FLOW_BUILD)/seed$(PNR_SEED)/modem.config
 	ecppack --compress $< $(FLOW_BUILD)/seed$(PNR_SEED)/modem.bit
+	python3 scripts/placement_picture.py $(FLOW_BUILD)/seed$(PNR_SEED)/routed.json $(FLOW_BUILD)/seed$(PNR_SEED)/placement.png | tail -1
 	python3 scripts/check_regions.py $(FLOW_BUILD)/seed$(PNR_SEED)/routed.json --synth $(FLOW_BUILD)/modem.json > $(FLOW_BUILD)/seed$(PNR_SEED)/regions.txt; \
 	  status=$$?; tail -3 $(FLOW_BUILD)/seed$(PNR_SEED)/regions.txt; \
 	  python3 scripts/check_crossings.py $(FLOW_BUILD)/seed$(PNR_SEED)/crossings.json --log $(FLOW_BUILD)/seed$(PNR_SEED)/pnr.log \
