@@ -293,3 +293,25 @@ known-issues list repeats every open row.
        FIFO in reset is lost anyway.
      - test-common-afifo resets either side in mid-traffic
      - documented
+   * - V6
+     - serious
+     - Architecture change in the control domain. Synthesized with its
+       hierarchy kept, ``ctrl_top`` takes 18,653 logic cells, because
+       every telemetry input and telecommand reader builds its next-state
+       logic three times, twelve times in all. The whole image packs to
+       88,481 of 83,640 logic cells and cannot be placed.
+     - One framing engine for the four telemetry inputs and one reader
+       engine for the four telecommand readers, each built once per copy
+       and visiting the channels in turn from a rotating ring of
+       triplicated channel states (control chapter, Shared channel
+       engines). The cases it must survive: a bit edge in the cycle of a
+       visit, inputs at 10 MHz on all four channels at once, a RAM request
+       refused by a buffer write, a serializer or executor take in the
+       cycle of a visit, a slot released while the buffer commits one,
+       data clock loss in the middle of a send, a ctrl reset in mid-frame,
+       and an upset in any stage of a ring.
+     - test-ctrl-smoke (every case above except the upset, and four
+       inputs at 10 MHz together), test-ctrl-upsets (copy scrambles of
+       every ring stage and one flip of each new single register),
+       test-top-short and test-top-handover through the pins
+     - open

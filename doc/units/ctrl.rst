@@ -487,6 +487,135 @@ changes in the middle of a frame. Because the FIFO had room for the whole
 frame, a word that the FIFO refuses means that it is in reset and has
 flushed the words before, so the sender drops the rest of the frame.
 
+Shared channel engines
+----------------------
+
+The four telemetry inputs share one framing engine, and the four
+telecommand readers share one reader engine. Each engine is built once per
+copy, so its next-state logic exists three times instead of twelve. The
+state of every channel stays in triplicated registers of its own kind, and
+only the logic that computes the next state is shared. The frame buffers,
+the RS422 output serializers with their half-period timers and the input
+synchronizers stay per channel, because they must act in every cycle.
+
+Channel schedule
+^^^^^^^^^^^^^^^^
+
+Each engine keeps the four channel states in a ring of four triplicated
+stages that moves by one stage every cycle. The engine reads the last stage
+and writes its result into the first, so channel c is served in every
+cycle t with t mod 4 = c, once every 4 cycles (66.7 ns). This is the
+channel's visit. A triplicated 2-bit turn counter, cleared by reset with
+the ring, names the channel in the last stage, and it selects the per
+channel signals that the engine reads and the per channel strobes that it
+drives. The ring needs no select multiplexer and no hold multiplexer, so a
+channel state bit costs its three voters and nothing more. Every stage
+reloads the vote of the stage before it, so an upset in one copy is out
+voted one cycle later, as in any other ``tmr_reg``.
+
+.. list-table:: Ring stages, cycles after the visit in cycle t
+   :header-rows: 1
+
+   * - Cycle
+     - Telemetry engine
+     - Telecommand engine
+   * - t
+     - takes a pending bit, offers one word to the buffer
+     - requests one RAM word, advances the frame
+   * - t + 1
+     - applies the buffer's accept of the offer
+     - none
+   * - t + 2
+     - none
+     - captures the RAM word (count, header type or send word) and
+       updates the channel's CRC check
+   * - t + 4
+     - next visit
+     - next visit
+
+Telemetry inputs
+^^^^^^^^^^^^^^^^
+
+Each input keeps a front end of its own: the two-flop synchronizers, the
+previous clock level and a pending flag with the data bit, all
+triplicated. A rising edge sets the flag and stores the bit. The visit
+takes the bit, advances the bit position, closes words and frames and
+clears the flag. The payload length L = 18R - 38 is computed once from
+TM_ROWS for all four inputs.
+
+The edges of a 10 MHz input clock come 6 ctrl cycles apart, and 5 or 7
+after the synchronizers. A flag set after the edge in cycle r is visited in
+one of the cycles r + 1 to r + 4, and the next edge comes in cycle r + 5 or
+later, so a bit is always taken before the next one arrives. Two bits
+never meet in one visit as long as the rising edges as seen after the
+synchronizers are at least 5 cycles apart, which holds up to 12 MHz. A
+faster input loses bits. An edge in the cycle of a visit sets the flag
+again after the visit has taken the earlier bit.
+
+The visit offers at most one word, in the order word, CRC, header, as
+before. The offer reaches the buffer through the event voter one cycle
+later, and the buffer's accept in that cycle is applied between the first
+and second ring stage. The buffer is ready again three cycles after it
+takes a word, so an offer made at a visit is never refused outside reset.
+A frame end needs three offers, which take 12 cycles, well within the 16
+bit periods (at least 80 cycles) before the next word closes. A closed
+word stays in its shift register until the next bit is placed, and that
+update comes in the same cycle as the buffer takes the word or later. The
+shift register, CRC and held CRC of each input stay single and per
+channel, and they are loaded from the voted and registered event of the
+visit.
+
+Telecommand readers
+^^^^^^^^^^^^^^^^^^^
+
+A reader reads the word count of a stored frame, checks the CRC over the
+whole frame, decides on the frame and then reads every payload word again
+and offers it to the serializer or the executor, as before. The RAM port A
+of each buffer is shared by its writes and the reader's reads. The engine
+requests a word only in the channel's visit, with the address voted
+directly from the three copies, and the buffer grants it unless it writes
+in that cycle. A refused request is repeated at the next visit. Writes come
+at most two cycles in three (a data word and the count word of a frame
+end), and a steady stream writes every third cycle, which can refuse two
+visits in a row at most at a frame end. The word arrives two cycles after
+the request, and the ring captures it while the channel is in the second
+stage, because a buffer write in between changes the RAM output.
+
+A word takes two visits (8 cycles), one to request and one to advance, and
+a refusal adds one visit. A frame of W words (66 at most) is checked in
+about (2W + 4) x 4 cycles, 544 cycles (9.1 us) for W = 66, or 13.5 us with
+one refusal per word. The shortest frame period of a carrier is 370 us
+(D8PSK at 2 Msym/s), so the check of one frame ends long before the next
+one is stored. The CRC of each channel is one single 16-bit register,
+updated a word at a time from the captured word. Its control comes from
+the visit through a voter and two registers, so it meets the word in the
+capture cycle.
+
+Each channel has a triplicated offer register that holds one payload word
+with its bit count, last flag and type. The serializer and the executor
+take the word in any cycle, which empties the register. The visit sees the
+empty register and requests the next word, which is in the register again
+at most 18 cycles after the take (4 to see the take, 4 to request, 2 to
+capture, and up to 8 for refused requests). The serializer takes the next
+word at the last falling edge of a 16-bit word, and a 16-bit word lasts at
+least 96 cycles at 10 MHz, so the output clock keeps its exact half
+period through a frame. Only the last word of a frame can be shorter, and
+the output pauses after it anyway.
+
+When two events meet in one visit, the outcome is as follows.
+
+* A take in the cycle of the visit is seen at the next visit, because the
+  engine reads the offer register before the take clears it. The word is
+  taken once.
+* A buffer write in the cycle of a request refuses the request, which is
+  repeated at the next visit.
+* A slot released at a visit and a frame committed by the buffer in the
+  same cycle move the read and write slot pointers independently.
+* Data clock loss between the decision and the last word cuts the output,
+  and the reader still finishes the frame, as before.
+* A reset clears the ring, the turn counter and the offer registers of the
+  same copy together, so they restart aligned.
+
 Clock monitor
 -------------
 
