@@ -40,15 +40,27 @@ module mod_frames
   logic clear;
   assign clear = rst;
 
+  // frame positions, held once
+  // The positions restart with every frame, so an upset in them costs at
+  // most the frame being built or sent. Copy 0 computes their next value.
+  logic [POSITION_W-1:0] position;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [2:0][POSITION_W-1:0] position_next;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  always_ff @(posedge clk)
+    if (rst) position <= '0;
+    else position <= position_next[0];
+
   // RAM controls from the registered copies
   // The low bits of a copy's state are the delayed write address and enable,
   // the read enable, the write address and enable, and the sender's buffer,
-  // row and count, in that order.
+  // in that order. The sender's row and count come from the positions.
   for (genvar k = 0; k < 3; k++) begin : g_copy
     assign w_addr_raw[k] = state_tmr[k][8:0];
     assign w_en_raw[k] = state_tmr[k][9];
     assign read_tmr[k] = state_tmr[k][10];
-    assign read_addr_tmr[k] = {state_tmr[k][21], state_tmr[k][27:22], state_tmr[k][33:32]};
+    assign read_addr_tmr[k] = {state_tmr[k][21], position[5:0], position[11:10]};
   end
 
   // triplicated state, one copy per band
@@ -69,18 +81,21 @@ module mod_frames
   // block does not keep the same names.
   mod_frames_copy next_copy0 (
     .clk(clk), .voted(voted_tmr[0]), .own(state_tmr[0]), .next(next_tmr[0]),
+    .position(position), .position_next(position_next[0]),
     .clear(clear), .flush(flush), .restart_now(restart_tmr[0]), .rows_setting(rows_tmr[0]), .mode(mode_tmr[0]),
     .prbs_now(prbs_tmr[0]), .tm_valid(tm_valid), .tm_last(tm_last), .sym_valid(sym_valid), .fetch_done(fetch_done),
     .ready(ready_tmr[0]), .ctl(ctl_tmr[0]), .fetch(fetch_tmr[0]));
 
   mod_frames_copy next_copy1 (
     .clk(clk), .voted(voted_tmr[1]), .own(state_tmr[1]), .next(next_tmr[1]),
+    .position(position), .position_next(position_next[1]),
     .clear(clear), .flush(flush), .restart_now(restart_tmr[1]), .rows_setting(rows_tmr[1]), .mode(mode_tmr[1]),
     .prbs_now(prbs_tmr[1]), .tm_valid(tm_valid), .tm_last(tm_last), .sym_valid(sym_valid), .fetch_done(fetch_done),
     .ready(ready_tmr[1]), .ctl(ctl_tmr[1]), .fetch(fetch_tmr[1]));
 
   mod_frames_copy next_copy2 (
     .clk(clk), .voted(voted_tmr[2]), .own(state_tmr[2]), .next(next_tmr[2]),
+    .position(position), .position_next(position_next[2]),
     .clear(clear), .flush(flush), .restart_now(restart_tmr[2]), .rows_setting(rows_tmr[2]), .mode(mode_tmr[2]),
     .prbs_now(prbs_tmr[2]), .tm_valid(tm_valid), .tm_last(tm_last), .sym_valid(sym_valid), .fetch_done(fetch_done),
     .ready(ready_tmr[2]), .ctl(ctl_tmr[2]), .fetch(fetch_tmr[2]));

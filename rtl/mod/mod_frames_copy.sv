@@ -6,6 +6,8 @@ module mod_frames_copy
   input  logic [NEXT_W-1:0]    voted,
   input  logic [NEXT_W-1:0]    own,
   output logic [NEXT_W-1:0]    next,
+  input  logic [POSITION_W-1:0] position,
+  output logic [POSITION_W-1:0] position_next,
   input  logic                 clear,
   input  logic                 flush,
   input  logic                 restart_now,
@@ -50,12 +52,14 @@ module mod_frames_copy
 
   assign {now, w_en_voted, w_addr_voted, unused_controls} = voted;
 
-  // unpack the voted state
-  assign {e_state_now, e_src_now, e_pos_now, e_row_now, e_buf_now, e_last_now, in_frame_now, e_word_now,
-          s_wait_now, full_now, s_state_now, s_step_now, s_bit_now, s_count_now, s_row_now, s_buf_now} = now;
-  assign next = {e_state_next, e_src_next, e_pos_next, e_row_next, e_buf_next, e_last_next, in_frame_next,
-                 e_word_next, s_wait_next, full_next, s_state_next, s_step_next, s_bit_next, s_count_next,
-                 s_row_next, s_buf_next, w_en_next, w_addr_next, r_en_next, w_en_voted, w_addr_voted};
+  // unpack the voted state and the positions
+  assign {e_state_now, e_src_now, e_buf_now, e_last_now, in_frame_now, full_now, s_state_now, s_step_now,
+          s_buf_now} = now;
+  assign {e_pos_now, e_row_now, e_word_now, s_wait_now, s_bit_now, s_count_now, s_row_now} = position;
+  assign next = {e_state_next, e_src_next, e_buf_next, e_last_next, in_frame_next, full_next, s_state_next,
+                 s_step_next, s_buf_next, w_en_next, w_addr_next, r_en_next, w_en_voted, w_addr_voted};
+  assign position_next = {e_pos_next, e_row_next, e_word_next, s_wait_next, s_bit_next, s_count_next,
+                          s_row_next};
 
   logic [5:0] rows;
   logic       two_bits;
@@ -192,10 +196,7 @@ module mod_frames_copy
   // pull it towards the output voters. The output voters mask an upset.
   logic [3:0] own_state;
   logic [1:0] own_src;
-  logic [4:0] own_pos;
   logic [1:0] own_sender, own_step;
-  logic       own_bit;
-  logic [5:0] own_count;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [NEXT_W-1:0] own_rest;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -203,14 +204,13 @@ module mod_frames_copy
 
   assign own_state = own[NEXT_W-1 -: 4];
   assign own_src = own[NEXT_W-5 -: 2];
-  assign own_pos = own[NEXT_W-7 -: 5];
-  assign {own_sender, own_step, own_bit, own_count} = own[NEXT_W-STATE_W+7 +: 11];
+  assign {own_sender, own_step} = own[NEXT_W-STATE_W+1 +: 4];
   assign own_rest = own;
   assign own_go = own_state == E_HEADER || own_state == E_PAYLOAD || own_state == E_CRC || own_state == E_TAIL;
-  assign own_last_bit = !two_bits || own_bit;
+  assign own_last_bit = !two_bits || s_bit_now;
   assign ready = own_state == E_FETCH_HEADER || own_state == E_FETCH || own_state == E_DRAIN ||
                  own_state == E_SKIP;
-  assign ctl = {own_state, own_src, slot_of_pair(own_pos), own_go, ready && tm_valid};
+  assign ctl = {own_state, own_src, slot_of_pair(e_pos_now), own_go, ready && tm_valid};
 
   // decode sender positions
   // In the data state the count holds the column as word and bit.
@@ -314,6 +314,6 @@ module mod_frames_copy
 
   assign fetch = {own_step == 2'd0,
                   own_sender == S_DATA ? KIND_DATA : (own_sender == S_MARKER ? KIND_MARKER : KIND_ZERO),
-                  own_bit, own_sender == S_DATA ? {2'b00, own_count[3:0]} : own_count, own_last_bit};
+                  s_bit_now, own_sender == S_DATA ? {2'b00, s_count_now[3:0]} : s_count_now, own_last_bit};
 
 endmodule

@@ -34,10 +34,14 @@ localparam int FETCH_W = 1 + 2 + 1 + 6 + 1;
 
 // triplicated frame state, and its next value with the RAM controls and
 // the write controls a cycle later
-localparam int STATE_W = 4 + 2 + 5 + 6 + 1 + 1 + 1 + 4 + 3 + 2 + 2 + 2 + 1 + 6 + 6 + 1;
+localparam int STATE_W = 4 + 2 + 1 + 1 + 1 + 2 + 2 + 2 + 1;
 localparam int NEXT_W = STATE_W + 1 + 9 + 1 + 1 + 9;
-localparam logic [NEXT_W-1:0] STATE_RESET = {E_WAIT, 2'd0, 5'd0, 6'd0, 3'd0, 4'd0, 3'd0, 2'd0, S_IDLE, STEP_WAIT,
-                                             1'b0, 6'd0, 6'd0, 1'b0, 1'b0, 9'd0, 1'b0, 1'b0, 9'd0};
+localparam logic [NEXT_W-1:0] STATE_RESET = {E_WAIT, 2'd0, 3'd0, 2'd0, S_IDLE, STEP_WAIT, 1'b0,
+                                             1'b0, 9'd0, 1'b0, 1'b0, 9'd0};
+
+// frame positions, held once: builder pair, row and word bit, sender wait,
+// bit, count and row
+localparam int POSITION_W = 5 + 6 + 4 + 3 + 1 + 6 + 6;
 
 // word and slot of a coded pair
 function automatic logic [1:0] word_of_pair(input logic [4:0] pair);
