@@ -1,9 +1,8 @@
 # Decoder
 
 DEC_BUILD := $(BUILD)/dec
-DEC_OOC := $(DEC_BUILD)/ooc
+DEC_OOC := $(DEC_BUILD)/ooc$(OOC_TAG)
 DEC_OOC_MHZ := 120
-DEC_OOC_SEED := 1
 DEC_COMMON = $(COMMON_RTL)
 DEC_RTL := rtl/dec/dec_pkg.sv $(filter-out rtl/dec/dec_pkg.sv,$(sort $(wildcard rtl/dec/*.sv)))
 DEC_SOURCES := $(DEC_COMMON) $(DEC_RTL)
@@ -62,11 +61,13 @@ selftest-dec: $(DEC_BUILD)/tb/Vdecoder
 # Synthesis keeps the hierarchy as the whole-design flow does, so the three
 # copies stay apart. Placement runs without the band script, because the
 # static placer does not converge on the decoder's block RAMs within bands.
+# OOC_TAG gives a seed a folder of its own (PNR_SEED=2 OOC_TAG=-s2), so that
+# seeds run side by side.
 ooc-decoder:
 	@mkdir -p $(DEC_OOC)
 	yosys -q -l $(DEC_OOC)/yosys.log -p "read_slang --threads 1 --keep-hierarchy $(DEC_SOURCES) --top decoder; \
 	  synth_ecp5 -nowidelut -top decoder -json $(DEC_OOC)/decoder.json; tee -o $(DEC_OOC)/utilization.txt stat"
 	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --json $(DEC_OOC)/decoder.json \
-	  --freq $(DEC_OOC_MHZ) --seed $(DEC_OOC_SEED)  \
+	  --freq $(DEC_OOC_MHZ) --seed $(PNR_SEED) \
 	  --report $(DEC_OOC)/report.json --log $(DEC_OOC)/nextpnr.log > /dev/null 2>&1 || true
 	python3 rtl/dec/ooc_summary.py $(DEC_OOC)/nextpnr.log $(DEC_OOC)/decoder.json $(DEC_OOC_MHZ)

@@ -16,27 +16,18 @@ module dec_branch (
   output logic               usable,
   output logic               head_valid,
   output logic               head_deep,
-  output logic [23:0]        head_values,
   output logic [15:0]        head_index,
   output logic               head_fresh,
-  output logic [11:0]        head_amp,
+  output logic [23:0]        held_values,
+  output logic [11:0]        held_amp,
   output logic               lost
 );
 
-  localparam int ENTRY_W = 24 + 12;
-
   logic [1:0] count;
-  logic [23:0] values;
-  logic [15:0] index;
-  logic [11:0] amp;
   logic [2:0] depth;
-  logic [1:0] write_ptr, read_ptr;
-  logic [ENTRY_W-1:0] queue [4];
+  logic [2:0] write_ptr, read_ptr, held_ptr;
 
   logic take, complete, full;
-  logic [23:0] push_values;
-  logic [15:0] push_index;
-  logic [11:0] push_amp;
   logic [1:0] slot;
 
   // place the incoming bit
@@ -51,40 +42,50 @@ module dec_branch (
         slot = count;
       end
     end
-    push_values = values;
-    push_values[8*slot +: 8] = sb_value;
-    push_index = sb_first ? sb_index : index;
-    push_amp = sb_first ? sb_amp : amp;
     complete = take && slot + 2'd1 == bits_per_symbol;
     full = depth[2];
   end
 
-  // assemble bits into a symbol
+  always_ff @(posedge clk)
+    if (rst || !usable) count <= 2'd0;
+    else if (take) count <= complete ? 2'd0 : slot + 2'd1;
+
+  // Bits go straight into the entry at the write pointer, which joins the
+  // queue when the symbol completes. The queue holds at most four of the
+  // eight entries, so neither a symbol being assembled nor a full queue can
+  // reach the entry that was popped last and is still being combined.
+  logic [7:0] bits0 [8];
+  logic [7:0] bits1 [8];
+  logic [7:0] bits2 [8];
+  logic [11:0] amps [8];
+  logic [15:0] indices [8];
+
   always_ff @(posedge clk) begin
-    if (rst || !usable) begin
-      count <= 2'd0;
-    end else if (take) begin
-      values <= push_values;
-      index <= push_index;
-      amp <= push_amp;
-      count <= complete ? 2'd0 : slot + 2'd1;
+    if (take && slot == 2'd0) bits0[write_ptr] <= sb_value;
+    if (take && slot == 2'd1) bits1[write_ptr] <= sb_value;
+    if (take && slot == 2'd2) bits2[write_ptr] <= sb_value;
+    if (take && sb_first) begin
+      amps[write_ptr] <= sb_amp;
+      indices[write_ptr] <= sb_index;
     end
   end
 
-  // queue four symbols
-  always_ff @(posedge clk)
-    if (complete && !full) queue[write_ptr] <= {push_values, push_amp};
-
+  // A flush empties the queue where it stands, so that the popped entry
+  // stays out of reach.
   always_ff @(posedge clk) begin
-    if (rst || !usable) begin
-      write_ptr <= 2'd0;
-      read_ptr <= 2'd0;
+    if (rst) begin
+      write_ptr <= 3'd0;
+      read_ptr <= 3'd0;
+      depth <= 3'd0;
+    end else if (!usable) begin
+      write_ptr <= read_ptr;
       depth <= 3'd0;
     end else begin
-      if (complete && !full) write_ptr <= write_ptr + 2'd1;
-      if (pop) read_ptr <= read_ptr + 2'd1;
+      if (complete && !full) write_ptr <= write_ptr + 3'd1;
+      if (pop) read_ptr <= read_ptr + 3'd1;
       depth <= depth + {2'd0, complete && !full} - {2'd0, pop};
     end
+    if (pop) held_ptr <= read_ptr;
   end
 
   // follow lock and enable
@@ -93,30 +94,14 @@ module dec_branch (
     lost <= !rst && usable && complete && full;
   end
 
-  // Keep the head's index in a register, loaded with the entry that becomes
-  // the head, and flag a head that changed at the last clock edge.
-  logic [15:0] indices [4];
-  logic [15:0] head_index_next;
-  logic [15:0] next_index;
-
+  // flag a head that changed at the last clock edge
   always_ff @(posedge clk)
-    if (complete && !full) indices[write_ptr] <= push_index;
-
-  assign next_index = indices[read_ptr + 2'd1];
-
-  always_comb begin
-    head_index_next = head_index;
-    if (pop && depth > 3'd1) head_index_next = next_index;
-    else if ((depth == 3'd0 || (pop && depth == 3'd1)) && complete) head_index_next = push_index;
-  end
-
-  always_ff @(posedge clk) begin
-    head_index <= head_index_next;
     head_fresh <= !rst && usable && (pop || (depth == 3'd0 && complete));
-  end
 
   assign head_valid = usable && depth != 3'd0;
   assign head_deep = depth >= 3'd3;
-  assign {head_values, head_amp} = queue[read_ptr];
+  assign head_index = indices[read_ptr];
+  assign held_values = {bits2[held_ptr], bits1[held_ptr], bits0[held_ptr]};
+  assign held_amp = amps[held_ptr];
 
 endmodule

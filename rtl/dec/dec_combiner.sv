@@ -57,15 +57,15 @@ module dec_combiner (
     .clk(clk), .rst(rst), .enable(enable_a), .bits_per_symbol(bits_per_symbol),
     .sb_valid(in_valid_a), .sb_first(in_first_a), .sb_value(in_value_a), .sb_index(in_index_a),
     .sb_amp(in_amp_a), .sb_lock(in_lock_a),
-    .pop(pop_a), .usable(usable_a), .head_valid(valid_a), .head_deep(deep_a), .head_values(values_a),
-    .head_index(index_a), .head_fresh(fresh_a), .head_amp(amp_a), .lost(lost_a));
+    .pop(pop_a), .usable(usable_a), .head_valid(valid_a), .head_deep(deep_a), .head_index(index_a),
+    .head_fresh(fresh_a), .held_values(values_a), .held_amp(amp_a), .lost(lost_a));
 
   dec_branch branch_b (
     .clk(clk), .rst(rst), .enable(enable_b), .bits_per_symbol(bits_per_symbol),
     .sb_valid(in_valid_b), .sb_first(in_first_b), .sb_value(in_value_b), .sb_index(in_index_b),
     .sb_amp(in_amp_b), .sb_lock(in_lock_b),
-    .pop(pop_b), .usable(usable_b), .head_valid(valid_b), .head_deep(deep_b), .head_values(values_b),
-    .head_index(index_b), .head_fresh(fresh_b), .head_amp(amp_b), .lost(lost_b));
+    .pop(pop_b), .usable(usable_b), .head_valid(valid_b), .head_deep(deep_b), .head_index(index_b),
+    .head_fresh(fresh_b), .held_values(values_b), .held_amp(amp_b), .lost(lost_b));
 
   // sequencer state, triplicated: phase and bit
   logic [2:0][3:0] seq_next, seq_q;
@@ -138,16 +138,14 @@ module dec_combiner (
   assign pop_a = phase == IDLE && take_a && !rst;
   assign pop_b = phase == IDLE && take_b && !rst;
 
-  // hold the chosen heads
-  logic [23:0] held_a, held_b;
-  logic [11:0] held_amp_a, held_amp_b;
+  // The popped entries stay in the queues while they are combined, so only
+  // the choice is held.
+  logic chosen_a, chosen_b;
 
   always_ff @(posedge clk)
     if (phase == IDLE) begin
-      held_a <= take_a ? values_a : '0;
-      held_b <= take_b ? values_b : '0;
-      held_amp_a <= take_a ? amp_a : '0;
-      held_amp_b <= take_b ? amp_b : '0;
+      chosen_a <= take_a;
+      chosen_b <= take_b;
     end
 
   // Half a symbol apart, the later branch seen in close pairs decides which
@@ -162,7 +160,7 @@ module dec_combiner (
   always_comb begin
     differ = 2'd0;
     for (int i = 0; i < 3; i++)
-      if (i < int'(bits_per_symbol)) differ = differ + {1'b0, held_a[8*i+7] ^ held_b[8*i+7]};
+      if (i < int'(bits_per_symbol)) differ = differ + {1'b0, values_a[8*i+7] ^ values_b[8*i+7]};
     disagreements_next = disagreements + {4'd0, differ};
     case (bits_per_symbol)
       2'd1: limit = 5'd6;
@@ -195,16 +193,19 @@ module dec_combiner (
     end
   end
 
-  // scale both amplitudes to 4-bit weights
-  logic [11:0] larger;
+  // Scale both amplitudes to 4-bit weights. The top bit of the larger
+  // amplitude is the top bit of the two amplitudes ORed.
+  logic [11:0] held_amp_a, held_amp_b, either;
   logic [3:0] shift;
   logic [3:0] weight_a, weight_b;
 
   always_comb begin
-    larger = held_amp_a > held_amp_b ? held_amp_a : held_amp_b;
+    held_amp_a = chosen_a ? amp_a : 12'd0;
+    held_amp_b = chosen_b ? amp_b : 12'd0;
+    either = held_amp_a | held_amp_b;
     shift = 4'd0;
     for (int i = 4; i < 12; i++)
-      if (larger[i]) shift = 4'(i - 3);
+      if (either[i]) shift = 4'(i - 3);
   end
 
   always_ff @(posedge clk)
@@ -219,65 +220,105 @@ module dec_combiner (
   logic [1:0] pick_slot;
 
   always_ff @(posedge clk) begin
-    bit_a <= held_a[8*bit_index +: 8];
-    bit_b <= held_b[8*bit_index +: 8];
+    bit_a <= values_a[8*bit_index +: 8];
+    bit_b <= values_b[8*bit_index +: 8];
     pick_valid <= phase == MULTIPLY && !rst;
     pick_last <= bit_index + 2'd1 >= bits_per_symbol;
     pick_slot <= bit_index;
   end
 
   // Multiply by shift and add so that no DSP block is inferred.
-  function automatic logic signed [13:0] partial(logic signed [7:0] value, logic [1:0] weight, int offset);
-    logic signed [13:0] wide;
-    wide = {{6{value[7]}}, value};
-    return (weight[0] ? wide <<< offset : 14'sd0) + (weight[1] ? wide <<< (offset + 1) : 14'sd0);
+  function automatic logic signed [9:0] partial(logic signed [7:0] value, logic [1:0] weight);
+    logic signed [9:0] wide;
+    wide = {{2{value[7]}}, value};
+    return (weight[0] ? wide : 10'sd0) + (weight[1] ? wide <<< 1 : 10'sd0);
   endfunction
 
-  logic signed [13:0] low_a, high_a, low_b, high_b;
+  logic signed [9:0] low_a, high_a, low_b, high_b;
   logic part_valid, part_last;
   logic [1:0] part_slot;
 
   always_ff @(posedge clk) begin
-    low_a <= partial(bit_a, weight_a[1:0], 0);
-    high_a <= partial(bit_a, weight_a[3:2], 2);
-    low_b <= partial(bit_b, weight_b[1:0], 0);
-    high_b <= partial(bit_b, weight_b[3:2], 2);
+    low_a <= partial(bit_a, weight_a[1:0]);
+    high_a <= partial(bit_a, weight_a[3:2]);
+    low_b <= partial(bit_b, weight_b[1:0]);
+    high_b <= partial(bit_b, weight_b[3:2]);
     part_valid <= pick_valid && !rst;
     part_last <= pick_last;
     part_slot <= pick_slot;
   end
 
-  // weighted sum with the rounding offset
-  logic signed [14:0] rounded;
-  logic round_valid, round_last;
-  logic [1:0] round_slot;
+  // add the partial products, low and high weight bits apart
+  logic signed [10:0] low_sum, high_sum;
+  logic pair_valid, pair_last;
+  logic [1:0] pair_slot;
 
   always_ff @(posedge clk) begin
-    rounded <= 15'(low_a + high_a) + 15'(low_b + high_b) +
-               (scale == 4'd0 ? 15'sd0 : 15'sd1 <<< (scale - 4'd1));
-    round_valid <= part_valid && !rst;
-    round_last <= part_last;
-    round_slot <= part_slot;
+    low_sum <= 11'(low_a) + 11'(low_b);
+    high_sum <= 11'(high_a) + 11'(high_b);
+    pair_valid <= part_valid && !rst;
+    pair_last <= part_last;
+    pair_slot <= part_slot;
   end
 
-  // shift, then saturate to -7..+7
-  logic signed [14:0] shifted;
+  // weighted sum, doubled
+  logic signed [13:0] doubled;
+  logic sum_valid, sum_last;
+  logic [1:0] sum_slot;
+
+  always_ff @(posedge clk) begin
+    doubled <= {13'(low_sum) + (13'(high_sum) <<< 2), 1'b0};
+    sum_valid <= pair_valid && !rst;
+    sum_last <= pair_last;
+    sum_slot <= pair_slot;
+  end
+
+  // Rounding half up by 2^k equals halving (2 S >> k) + 1, so the shift keeps
+  // only five bits of 2 S >> k and flags any higher bit that leaves the sign.
+  logic signed [4:0] window;
+  logic beyond, below_zero;
   logic shift_valid, shift_last;
   logic [1:0] shift_slot;
-  logic signed [3:0] limited;
+
+  // bits 4 + k and up, as a table to keep the compares off carry chains
+  function automatic logic [143:0] upper_table();
+    logic [143:0] table_bits;
+    for (int k = 0; k < 16; k++)
+      for (int j = 0; j < 9; j++) table_bits[9*k + j] = j >= k;
+    return table_bits;
+  endfunction
+
+  localparam logic [143:0] UPPER = upper_table();
 
   always_ff @(posedge clk) begin
-    shifted <= rounded >>> scale;
-    shift_valid <= round_valid && !rst;
-    shift_last <= round_last;
-    shift_slot <= round_slot;
+    logic [18:0] extended;
+    logic [8:0] differs;
+    extended = {{5{doubled[13]}}, doubled};
+    differs = doubled[12:4] ^ {9{doubled[13]}};
+    window <= 5'(extended >> scale);
+    beyond <= |(differs & UPPER[9*scale +: 9]);
+    below_zero <= doubled[13];
+    shift_valid <= sum_valid && !rst;
+    shift_last <= sum_last;
+    shift_slot <= sum_slot;
   end
 
-  always_comb begin
-    if (shifted > 15'sd7) limited = 4'sd7;
-    else if (shifted < -15'sd7) limited = -4'sd7;
-    else limited = shifted[3:0];
-  end
+  // Round, then saturate to -7..+7. A table of the 32 windows keeps the
+  // increment and the compares off carry chains.
+  function automatic logic [127:0] halve_table();
+    logic [127:0] table_bits;
+    for (int w = -16; w < 16; w++)
+      table_bits[4*(w & 31) +: 4] = 4'(w >= 15 ? 7 : w < -15 ? -7 : (w + 1) >>> 1);
+    return table_bits;
+  endfunction
+
+  localparam logic [127:0] HALVED = halve_table();
+
+  logic signed [3:0] limited;
+
+  always_comb
+    if (beyond) limited = below_zero ? -4'sd7 : 4'sd7;
+    else limited = HALVED[4*$unsigned(window) +: 4];
 
   always_ff @(posedge clk) begin
     if (shift_valid) sym_values[4*shift_slot +: 4] <= limited;
