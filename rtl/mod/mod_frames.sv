@@ -7,8 +7,8 @@ module mod_frames
   input  logic              rst,
   input  logic              flush,
   input  logic [2:0]        restart_tmr,
-  input  logic [2:0][5:0]   rows_tmr,
-  input  logic [2:0][1:0]   mode_tmr,
+  input  logic [5:0]        rows,
+  input  logic [1:0]        mode,
   input  logic [2:0]        prbs_tmr,
 
   input  logic              tm_valid,
@@ -60,20 +60,31 @@ module mod_frames
     assign w_addr_raw[k] = state_tmr[k][8:0];
     assign w_en_raw[k] = state_tmr[k][9];
     assign read_tmr[k] = state_tmr[k][10];
-    assign read_addr_tmr[k] = {state_tmr[k][21], position[5:0], position[11:10]};
+    assign read_addr_tmr[k] = {state_tmr[k][NEXT_W-STATE_W], position[5:0], position[11:10]};
   end
 
+  // The row and word of the write are held once, a cycle behind the
+  // positions, and join each copy's buffer bit in its write address.
+  logic [7:0] row_third;
+
+  always_ff @(posedge clk) row_third <= {position[25:20], word_of_pair(position[30:26])};
+
   // triplicated state, one copy per band
-  logic [2:0][NEXT_W-1:0] voted_tmr, next_tmr;
+  logic [2:0][VOTE_W-1:0] state_voting, voted_tmr;
+  logic [2:0][NEXT_W-1:0] next_tmr;
+
+  for (genvar k = 0; k < 3; k++) begin : g_voting
+    assign state_voting[k] = state_tmr[k][NEXT_W-1 -: VOTE_W];
+  end
 
   mod_frames_state tmr_copy0 (
-    .clk(clk), .rst(rst_tmr[0]), .copies(state_tmr), .d(next_tmr[0]), .state(state_tmr[0]), .voted(voted_tmr[0]));
+    .clk(clk), .rst(rst_tmr[0]), .copies(state_voting), .d(next_tmr[0]), .state(state_tmr[0]), .voted(voted_tmr[0]));
 
   mod_frames_state tmr_copy1 (
-    .clk(clk), .rst(rst_tmr[1]), .copies(state_tmr), .d(next_tmr[1]), .state(state_tmr[1]), .voted(voted_tmr[1]));
+    .clk(clk), .rst(rst_tmr[1]), .copies(state_voting), .d(next_tmr[1]), .state(state_tmr[1]), .voted(voted_tmr[1]));
 
   mod_frames_state tmr_copy2 (
-    .clk(clk), .rst(rst_tmr[2]), .copies(state_tmr), .d(next_tmr[2]), .state(state_tmr[2]), .voted(voted_tmr[2]));
+    .clk(clk), .rst(rst_tmr[2]), .copies(state_voting), .d(next_tmr[2]), .state(state_tmr[2]), .voted(voted_tmr[2]));
 
   // next state per copy
   // This logic stays outside the copy instances, because the region check
@@ -81,22 +92,22 @@ module mod_frames
   // block does not keep the same names.
   mod_frames_copy next_copy0 (
     .clk(clk), .voted(voted_tmr[0]), .own(state_tmr[0]), .next(next_tmr[0]),
-    .position(position), .position_next(position_next[0]),
-    .clear(clear), .flush(flush), .restart_now(restart_tmr[0]), .rows_setting(rows_tmr[0]), .mode(mode_tmr[0]),
+    .position(position), .position_next(position_next[0]), .row_third(row_third),
+    .clear(clear), .flush(flush), .restart_now(restart_tmr[0]), .rows_setting(rows), .mode(mode),
     .prbs_now(prbs_tmr[0]), .tm_valid(tm_valid), .tm_last(tm_last), .sym_valid(sym_valid), .fetch_done(fetch_done),
     .ready(ready_tmr[0]), .ctl(ctl_tmr[0]), .fetch(fetch_tmr[0]));
 
   mod_frames_copy next_copy1 (
     .clk(clk), .voted(voted_tmr[1]), .own(state_tmr[1]), .next(next_tmr[1]),
-    .position(position), .position_next(position_next[1]),
-    .clear(clear), .flush(flush), .restart_now(restart_tmr[1]), .rows_setting(rows_tmr[1]), .mode(mode_tmr[1]),
+    .position(position), .position_next(position_next[1]), .row_third(row_third),
+    .clear(clear), .flush(flush), .restart_now(restart_tmr[1]), .rows_setting(rows), .mode(mode),
     .prbs_now(prbs_tmr[1]), .tm_valid(tm_valid), .tm_last(tm_last), .sym_valid(sym_valid), .fetch_done(fetch_done),
     .ready(ready_tmr[1]), .ctl(ctl_tmr[1]), .fetch(fetch_tmr[1]));
 
   mod_frames_copy next_copy2 (
     .clk(clk), .voted(voted_tmr[2]), .own(state_tmr[2]), .next(next_tmr[2]),
-    .position(position), .position_next(position_next[2]),
-    .clear(clear), .flush(flush), .restart_now(restart_tmr[2]), .rows_setting(rows_tmr[2]), .mode(mode_tmr[2]),
+    .position(position), .position_next(position_next[2]), .row_third(row_third),
+    .clear(clear), .flush(flush), .restart_now(restart_tmr[2]), .rows_setting(rows), .mode(mode),
     .prbs_now(prbs_tmr[2]), .tm_valid(tm_valid), .tm_last(tm_last), .sym_valid(sym_valid), .fetch_done(fetch_done),
     .ready(ready_tmr[2]), .ctl(ctl_tmr[2]), .fetch(fetch_tmr[2]));
 

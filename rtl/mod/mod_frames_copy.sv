@@ -3,11 +3,12 @@ module mod_frames_copy
   import mod_frames_pkg::*;
 (
   input  logic                 clk,
-  input  logic [NEXT_W-1:0]    voted,
+  input  logic [VOTE_W-1:0]    voted,
   input  logic [NEXT_W-1:0]    own,
   output logic [NEXT_W-1:0]    next,
   input  logic [POSITION_W-1:0] position,
   output logic [POSITION_W-1:0] position_next,
+  input  logic [7:0]           row_third,
   input  logic                 clear,
   input  logic                 flush,
   input  logic                 restart_now,
@@ -30,7 +31,6 @@ module mod_frames_copy
   logic e_buf_now, e_buf_next;
   logic e_last_now, e_last_next;
   logic w_en_next;
-  logic [8:0] w_addr_next;
   logic [1:0] full_now, full_next;
   logic [1:0] s_state_now, s_state_next;
   logic [1:0] s_step_now, s_step_next;
@@ -44,20 +44,17 @@ module mod_frames_copy
   logic       r_en_next;
 
   logic [STATE_W-1:0] now;
-  logic       w_en_voted;
-  logic [8:0] w_addr_voted;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [10:0] unused_controls;
-  /* verilator lint_on UNUSEDSIGNAL */
+  logic       w_en_voted, w_buf_voted;
 
-  assign {now, w_en_voted, w_addr_voted, unused_controls} = voted;
+  assign {now, w_en_voted, w_buf_voted} = voted;
 
   // unpack the voted state and the positions
   assign {e_state_now, e_src_now, e_buf_now, e_last_now, in_frame_now, full_now, s_state_now, s_step_now,
           s_buf_now} = now;
   assign {e_pos_now, e_row_now, e_word_now, s_wait_now, s_bit_now, s_count_now, s_row_now} = position;
   assign next = {e_state_next, e_src_next, e_buf_next, e_last_next, in_frame_next, full_next, s_state_next,
-                 s_step_next, s_buf_next, w_en_next, w_addr_next, r_en_next, w_en_voted, w_addr_voted};
+                 s_step_next, s_buf_next, w_en_next, e_buf_now, r_en_next, w_en_voted, w_buf_voted,
+                 row_third};
   assign position_next = {e_pos_next, e_row_next, e_word_next, s_wait_next, s_bit_next, s_count_next,
                           s_row_next};
 
@@ -65,7 +62,6 @@ module mod_frames_copy
   logic       two_bits;
   logic       header_end, payload_end, crc_end, tail_end, word_end;
   logic       bit_go, set_full, clear_full;
-  logic [1:0] third;
   logic [3:0] column_bit;
   logic       last_bit, data_end, marker_end, idle_done, column_last;
   logic [5:0] count_plus_one, count_plus_five, row_plus_one;
@@ -73,9 +69,9 @@ module mod_frames_copy
   logic [5:0] rows_last, rows_before_last;
   logic       e_row_last, e_row_before_last, s_row_last;
 
-  // Derived sizes are registered per copy to keep the clamp off the state
-  // paths, the clamp and the subtraction in separate cycles. An upset here
-  // spoils one copy only, and the vote masks it.
+  // Derived sizes are registered to keep the clamp off the state paths, the
+  // clamp and the subtraction in separate cycles. They come from the voted
+  // settings, so the copies share them, and an upset in them lasts a cycle.
   always_ff @(posedge clk) begin
     rows <= rows_setting < 6'd4 ? 6'd4 : (rows_setting > 6'd59 ? 6'd59 : rows_setting);
     rows_last <= rows - 6'd1;
@@ -99,7 +95,6 @@ module mod_frames_copy
   assign word_end = e_word_now == 4'd15;
   assign bit_go = e_state_now == E_HEADER || e_state_now == E_PAYLOAD || e_state_now == E_CRC ||
                   e_state_now == E_TAIL;
-  assign third = word_of_pair(e_pos_now);
   assign set_full = e_state_now == E_TAIL && tail_end;
 
   // builder
@@ -112,7 +107,6 @@ module mod_frames_copy
     e_last_next = e_last_now;
     e_word_next = e_word_now;
     w_en_next = 1'b0;
-    w_addr_next = {e_buf_now, e_row_now, third};
 
     if (bit_go) begin
       w_en_next = e_pos_now == 5'd5 || e_pos_now == 5'd11 || e_pos_now == 5'd17;

@@ -32,12 +32,13 @@ localparam logic [1:0] KIND_DATA = 2'd2;
 localparam int CTL_W = 4 + 2 + 3 + 1 + 1;
 localparam int FETCH_W = 1 + 2 + 1 + 6 + 1;
 
-// triplicated frame state, and its next value with the RAM controls and
-// the write controls a cycle later
+// triplicated frame state with the write enable and buffer, voted, then
+// the read enable and the write controls a cycle later, not voted
 localparam int STATE_W = 4 + 2 + 1 + 1 + 1 + 2 + 2 + 2 + 1;
-localparam int NEXT_W = STATE_W + 1 + 9 + 1 + 1 + 9;
+localparam int VOTE_W = STATE_W + 1 + 1;
+localparam int NEXT_W = VOTE_W + 1 + 1 + 9;
 localparam logic [NEXT_W-1:0] STATE_RESET = {E_WAIT, 2'd0, 3'd0, 2'd0, S_IDLE, STEP_WAIT, 1'b0,
-                                             1'b0, 9'd0, 1'b0, 1'b0, 9'd0};
+                                             1'b0, 1'b0, 1'b0, 1'b0, 9'd0};
 
 // frame positions, held once: builder pair, row and word bit, sender wait,
 // bit, count and row

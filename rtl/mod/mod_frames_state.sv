@@ -5,13 +5,15 @@ module mod_frames_state
 (
   input  logic                   clk,
   input  logic                   rst,
-  input  logic [2:0][NEXT_W-1:0] copies,
+  input  logic [2:0][VOTE_W-1:0] copies,
   input  logic [NEXT_W-1:0]      d,
   output logic [NEXT_W-1:0]      state,
-  output logic [NEXT_W-1:0]      voted
+  output logic [VOTE_W-1:0]      voted
 );
 
   // vote the three copies
+  // The low bits only pass the RAM controls on to the RAM voters, so they
+  // need no voter here.
   assign voted = (copies[0] & copies[1]) | (copies[0] & copies[2]) | (copies[1] & copies[2]);
 
   // The next value is always computed from the vote, so no load

@@ -35,8 +35,8 @@ module modulator (
   logic [2:0][31:0] frequency_tmr, code_tmr;
   logic [2:0][15:0] gain_tmr;
   logic [2:0][5:0]  length_tmr;
-  /* verilator lint_on UNUSEDSIGNAL */
   logic [2:0][5:0]  rows_tmr;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [2:0]       restart_tmr;
   logic [5:0]       mode_word;
   logic [5:0]       rows, code_length;
@@ -44,40 +44,51 @@ module modulator (
   logic [15:0]      gain;
   logic             restart;
 
-  cfg_reg #(.ADDR(REG_MODE), .W(6)) mode_reg (
-    .clk(clk), .rst_tmr(rst_tmr), .cfg_wr(cfg_wr), .cfg_addr(cfg_addr), .cfg_wdata(cfg_wdata),
-    .q_tmr(mode_tmr), .q(mode_word));
+  // decode writes once per copy
+  logic [7:0][2:0] write;
 
-  cfg_reg #(.ADDR(REG_ROWS), .W(6), .RESET(6'd59)) rows_reg (
-    .clk(clk), .rst_tmr(rst_tmr), .cfg_wr(cfg_wr), .cfg_addr(cfg_addr), .cfg_wdata(cfg_wdata),
-    .q_tmr(rows_tmr), .q(rows));
+  for (genvar k = 0; k < 3; k++) begin : g_decode
+    logic low;
+    assign low = cfg_wr[k] && cfg_addr[k][7:3] == 5'd0;
+    for (genvar r = 0; r < 8; r++) begin : g_offset
+      assign write[r][k] = low && cfg_addr[k][2:0] == 3'(r);
+    end
+  end
 
-  cfg_reg #(.ADDR(REG_FREQUENCY), .W(32)) frequency_reg (
-    .clk(clk), .rst_tmr(rst_tmr), .cfg_wr(cfg_wr), .cfg_addr(cfg_addr), .cfg_wdata(cfg_wdata),
-    .q_tmr(frequency_tmr), .q(frequency));
+  mod_setting #(.W(6)) mode_reg (
+    .clk(clk), .rst_tmr(rst_tmr), .write(write[REG_MODE[2:0]]),
+    .cfg_wdata(cfg_wdata), .q_tmr(mode_tmr), .q(mode_word));
 
-  cfg_reg #(.ADDR(REG_GAIN), .W(16), .RESET(16'd2048)) gain_reg (
-    .clk(clk), .rst_tmr(rst_tmr), .cfg_wr(cfg_wr), .cfg_addr(cfg_addr), .cfg_wdata(cfg_wdata),
-    .q_tmr(gain_tmr), .q(gain));
+  mod_setting #(.W(6), .RESET(6'd59)) rows_reg (
+    .clk(clk), .rst_tmr(rst_tmr), .write(write[REG_ROWS[2:0]]),
+    .cfg_wdata(cfg_wdata), .q_tmr(rows_tmr), .q(rows));
 
-  cfg_reg #(.ADDR(REG_CODE), .W(32), .RESET(32'h0F35A6C9)) code_reg (
-    .clk(clk), .rst_tmr(rst_tmr), .cfg_wr(cfg_wr), .cfg_addr(cfg_addr), .cfg_wdata(cfg_wdata),
-    .q_tmr(code_tmr), .q(code));
+  mod_setting #(.W(32)) frequency_reg (
+    .clk(clk), .rst_tmr(rst_tmr),
+    .write(write[REG_FREQUENCY[2:0]]),
+    .cfg_wdata(cfg_wdata), .q_tmr(frequency_tmr), .q(frequency));
 
-  cfg_reg #(.ADDR(REG_CODE_LENGTH), .W(6), .RESET(6'd16)) length_reg (
-    .clk(clk), .rst_tmr(rst_tmr), .cfg_wr(cfg_wr), .cfg_addr(cfg_addr), .cfg_wdata(cfg_wdata),
-    .q_tmr(length_tmr), .q(code_length));
+  mod_setting #(.W(16), .RESET(16'd2048)) gain_reg (
+    .clk(clk), .rst_tmr(rst_tmr), .write(write[REG_GAIN[2:0]]),
+    .cfg_wdata(cfg_wdata), .q_tmr(gain_tmr), .q(gain));
+
+  mod_setting #(.W(32), .RESET(32'h0F35A6C9)) code_reg (
+    .clk(clk), .rst_tmr(rst_tmr), .write(write[REG_CODE[2:0]]),
+    .cfg_wdata(cfg_wdata), .q_tmr(code_tmr), .q(code));
+
+  mod_setting #(.W(6), .RESET(6'd16)) length_reg (
+    .clk(clk), .rst_tmr(rst_tmr),
+    .write(write[REG_CODE_LENGTH[2:0]]),
+    .cfg_wdata(cfg_wdata), .q_tmr(length_tmr), .q(code_length));
 
   cfg_pulse #(.ADDR(REG_CONTROL), .BIT(0)) control (
     .clk(clk), .rst_tmr(rst_tmr), .cfg_wr(cfg_wr), .cfg_addr(cfg_addr), .cfg_wdata(cfg_wdata),
     .pulse_tmr(restart_tmr), .pulse(restart));
 
   // split fields per copy
-  logic [2:0][1:0] frame_mode_tmr;
-  logic [2:0]      prbs_tmr;
+  logic [2:0] prbs_tmr;
 
   for (genvar k = 0; k < 3; k++) begin : g_fields
-    assign frame_mode_tmr[k] = mode_tmr[k][1:0];
     assign prbs_tmr[k] = mode_tmr[k][5];
   end
 
@@ -97,7 +108,7 @@ module modulator (
 
   mod_frames frames (
     .clk(clk), .rst_tmr(rst_tmr), .rst(datapath_rst), .flush(domain_rst), .restart_tmr(restart_tmr),
-    .rows_tmr(rows_tmr), .mode_tmr(frame_mode_tmr), .prbs_tmr(prbs_tmr),
+    .rows(rows), .mode(mode_word[1:0]), .prbs_tmr(prbs_tmr),
     .tm_valid(tm_valid), .tm_ready(tm_ready), .tm_data(tm_data), .tm_last(tm_last),
     .sym_valid(sym_valid), .sym_bits(sym_bits), .sym_take(sym_take),
     .frame_input(frame_input), .frame_own(frame_own), .length_error(length_error),
