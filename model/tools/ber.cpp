@@ -115,10 +115,11 @@ int run(const Options& options) {
         }
         decoder.frames().clear();
 
+        // A CRC failure in the warm-up stays with the good frame before it,
+        // so the gap it leaves is not charged to the window as a lost frame.
         if (!counting && (decoded >= options.warmup || waited)) {
             counting = true;
             start = *counters;
-            bad_at_good = counters->frames_bad;
             sent_after_good = static_cast<long>(link.modulator().frames().size());
         }
         if (!counting) continue;
