@@ -5,7 +5,7 @@ module dec_acs (
   input  logic               start,
   input  logic               active,
   input  logic               deint_buffer,
-  input  logic [5:0]         rows,
+  input  logic [10:0]        last_step,
   input  logic [4:0]         rows_third_in,
   input  logic [1:0]         rows_rest_in,
 
@@ -21,14 +21,14 @@ module dec_acs (
 );
 
   // frame geometry
-  logic [10:0] steps;
+  logic [10:0] final_step;
   logic [4:0] rows_third;
   logic [1:0] rows_rest;
   logic buffer;
 
   always_ff @(posedge clk)
     if (start) begin
-      steps <= {1'b0, rows, 4'd0} + {4'd0, rows, 1'b0};
+      final_step <= last_step;
       rows_third <= rows_third_in;
       rows_rest <= rows_rest_in;
       buffer <= deint_buffer;
@@ -42,7 +42,7 @@ module dec_acs (
   logic [1:0] select;
   logic signed [3:0] first_value;
   logic pair_valid, take_pair;
-  logic [3:0][4:0] pair_metric;
+  logic signed [4:0] pair_sum, pair_difference;
 
   logic [2:0] rest_sum;
   assign rest_sum = {1'b0, t_rest} + {1'b0, rows_rest};
@@ -94,21 +94,14 @@ module dec_acs (
       // collect the two soft values of a step and their branch metrics
       if (rd_valid && waiting) begin
         logic signed [3:0] value;
-        logic [4:0] near0, far0, near1, far1;
         value = rd_data[4*select +: 4];
         waiting <= 1'b0;
         second <= !second;
         if (!second) begin
           first_value <= value;
         end else begin
-          near0 = 5'(5'sd7 - 5'(first_value));
-          far0 = 5'(5'sd7 + 5'(first_value));
-          near1 = 5'(5'sd7 - 5'(value));
-          far1 = 5'(5'sd7 + 5'(value));
-          pair_metric[0] <= near0 + near1;
-          pair_metric[1] <= near0 + far1;
-          pair_metric[2] <= far0 + near1;
-          pair_metric[3] <= far0 + far1;
+          pair_sum <= 5'(first_value) + 5'(value);
+          pair_difference <= 5'(first_value) - 5'(value);
           pair_valid <= 1'b1;
         end
       end
@@ -119,14 +112,14 @@ module dec_acs (
   logic [10:0] step;
   logic [3:0] cycle;
   logic go, finished;
-  logic [3:0][4:0] metric_held;
-  logic [3:0][4:0] metric;
+  logic signed [4:0] sum_held, difference_held, sum, difference;
 
   // Flag the last step as the step count advances, which keeps the 11-bit
   // compare off the path from the counters to the read start.
   assign go = active && !finished && (cycle != 4'd0 || pair_valid);
   assign take_pair = go && cycle == 4'd0;
-  assign metric = cycle == 4'd0 ? pair_metric : metric_held;
+  assign sum = cycle == 4'd0 ? pair_sum : sum_held;
+  assign difference = cycle == 4'd0 ? pair_difference : difference_held;
 
   always_ff @(posedge clk) begin
     if (rst || start) begin
@@ -137,10 +130,13 @@ module dec_acs (
       cycle <= cycle + 4'd1;
       if (cycle == 4'd15) begin
         step <= step + 11'd1;
-        finished <= step + 11'd1 == steps;
+        finished <= step == final_step;
       end
     end
-    if (take_pair) metric_held <= pair_metric;
+    if (take_pair) begin
+      sum_held <= pair_sum;
+      difference_held <= pair_difference;
+    end
   end
 
   // path metrics in four banks, two sets
@@ -157,14 +153,23 @@ module dec_acs (
   assign read_bank[2] = bank2[read_addr];
   assign read_bank[3] = bank3[read_addr];
 
+  // Branch metrics less 14 are +-(y0 + y1) for equal code bits and
+  // +-(y0 - y1) for unequal ones, and the two branches into a state take
+  // opposite signs. Every candidate of a step then drops by the same 14, so
+  // the decisions are those of the 0 to 28 metrics.
+
   // stage 1: old metrics of states 4c..4c+3 and the butterflies' metrics
   logic s1_valid;
   logic [3:0] s1_cycle;
   logic [10:0] s1_step;
   logic [3:0][8:0] s1_old;
-  logic [4:0] s1_same0, s1_swap0, s1_same1, s1_swap1;
+  logic signed [4:0] s1_metric0, s1_metric1;
+  logic s1_positive;
 
   always_ff @(posedge clk) begin
+    logic a, b;
+    a = cycle[3] ^ cycle[2] ^ cycle[1];
+    b = cycle[2] ^ cycle[1];
     s1_valid <= go && !rst;
     s1_cycle <= cycle;
     s1_step <= step;
@@ -172,74 +177,67 @@ module dec_acs (
       if (step == 11'd0) s1_old[l] <= (cycle == 4'd0 && l == 0) ? 9'd0 : 9'd64;
       else s1_old[l] <= read_bank[{l[1] ^ cycle[3], l[0]}];
     end
-    for (int h = 0; h < 2; h++) begin
-      logic a, b;
-      a = cycle[3] ^ cycle[2] ^ cycle[1];
-      b = cycle[2] ^ cycle[1] ^ 1'(h);
-      if (h == 0) begin
-        s1_same0 <= metric[{a, b}];
-        s1_swap0 <= metric[{!a, !b}];
-      end else begin
-        s1_same1 <= metric[{a, b}];
-        s1_swap1 <= metric[{!a, !b}];
-      end
-    end
+    s1_metric0 <= a == b ? sum : difference;
+    s1_metric1 <= a == b ? difference : sum;
+    s1_positive <= a;
   end
 
   // stage 2: add, compare modulo 512, select
-  function automatic logic [9:0] acs(logic [8:0] even, logic [4:0] even_metric, logic [8:0] odd,
-                                     logic [4:0] odd_metric);
+  function automatic logic [9:0] acs(logic [8:0] even, logic [8:0] odd, logic signed [4:0] metric, logic plus);
     logic [8:0] from_even, from_odd;
     logic odd_less;
-    from_even = even + {4'd0, even_metric};
-    from_odd = odd + {4'd0, odd_metric};
+    from_even = plus ? even + 9'(metric) : even - 9'(metric);
+    from_odd = plus ? odd - 9'(metric) : odd + 9'(metric);
     odd_less = 1'(9'(from_odd - from_even) >> 8);
     return odd_less ? {1'b1, from_odd} : {1'b0, from_even};
   endfunction
 
+  // The plus pair takes +m from the even state, the minus pair -m. With a
+  // positive metric they are the lower and upper new state, else swapped,
+  // which the bank write absorbs.
   logic s2_valid;
   logic [3:0] s2_cycle;
   logic [10:0] s2_step;
-  logic [1:0][8:0] s2_low, s2_high;
-  logic [3:0] s2_decisions;
+  logic [1:0][8:0] s2_plus, s2_minus;
+  logic [1:0] s2_plus_odd, s2_minus_odd;
+  logic s2_positive;
 
   always_ff @(posedge clk) begin
-    logic [9:0] low0, low1, high0, high1;
-    low0 = acs(s1_old[0], s1_same0, s1_old[1], s1_swap0);
-    high0 = acs(s1_old[0], s1_swap0, s1_old[1], s1_same0);
-    low1 = acs(s1_old[2], s1_same1, s1_old[3], s1_swap1);
-    high1 = acs(s1_old[2], s1_swap1, s1_old[3], s1_same1);
+    logic [9:0] plus0, plus1, minus0, minus1;
+    plus0 = acs(s1_old[0], s1_old[1], s1_metric0, 1'b1);
+    minus0 = acs(s1_old[0], s1_old[1], s1_metric0, 1'b0);
+    plus1 = acs(s1_old[2], s1_old[3], s1_metric1, 1'b1);
+    minus1 = acs(s1_old[2], s1_old[3], s1_metric1, 1'b0);
     s2_valid <= s1_valid && !rst;
     s2_cycle <= s1_cycle;
     s2_step <= s1_step;
-    s2_low[0] <= low0[8:0];
-    s2_low[1] <= low1[8:0];
-    s2_high[0] <= high0[8:0];
-    s2_high[1] <= high1[8:0];
-    s2_decisions <= {high1[9], high0[9], low1[9], low0[9]};
+    s2_positive <= s1_positive;
+    s2_plus[0] <= plus0[8:0];
+    s2_plus[1] <= plus1[8:0];
+    s2_minus[0] <= minus0[8:0];
+    s2_minus[1] <= minus1[8:0];
+    s2_plus_odd <= {plus1[9], plus0[9]};
+    s2_minus_odd <= {minus1[9], minus0[9]};
   end
 
   // write new states 2c, 2c+1 and 2c+32, 2c+33 into the other set
   logic [4:0] low_addr, high_addr;
-  logic low_upper;
+  logic low_upper, plus_first;
+  logic [3:0] s2_decisions;
 
   assign low_addr = {!s2_step[0], 1'b0, s2_cycle[3:1]};
   assign high_addr = {!s2_step[0], 1'b1, s2_cycle[3:1]};
   assign low_upper = s2_cycle[0];
+  assign plus_first = low_upper ^ s2_positive;
+
+  assign s2_decisions = s2_positive ? {s2_minus_odd, s2_plus_odd} : {s2_plus_odd, s2_minus_odd};
 
   always_ff @(posedge clk)
     if (s2_valid) begin
-      if (!low_upper) begin
-        bank0[low_addr] <= s2_low[0];
-        bank1[low_addr] <= s2_low[1];
-        bank2[high_addr] <= s2_high[0];
-        bank3[high_addr] <= s2_high[1];
-      end else begin
-        bank2[low_addr] <= s2_low[0];
-        bank3[low_addr] <= s2_low[1];
-        bank0[high_addr] <= s2_high[0];
-        bank1[high_addr] <= s2_high[1];
-      end
+      bank0[low_upper ? high_addr : low_addr] <= plus_first ? s2_plus[0] : s2_minus[0];
+      bank1[low_upper ? high_addr : low_addr] <= plus_first ? s2_plus[1] : s2_minus[1];
+      bank2[low_upper ? low_addr : high_addr] <= plus_first ? s2_minus[0] : s2_plus[0];
+      bank3[low_upper ? low_addr : high_addr] <= plus_first ? s2_minus[1] : s2_plus[1];
     end
 
   // decisions of states 2c, 2c+1, 2c+32, 2c+33

@@ -6,7 +6,9 @@ module dec_engine (
 
   input  logic               frame_start,
   input  logic               frame_buffer,
-  input  logic [5:0]         rows,
+  input  logic [10:0]        last_step,
+  input  logic [10:0]        last_info,
+  input  logic [10:0]        last_payload,
   input  logic [4:0]         rows_third,
   input  logic [1:0]         rows_rest,
   input  logic               ber_enable,
@@ -71,19 +73,19 @@ module dec_engine (
 
   dec_acs acs (
     .clk(clk), .rst(rst), .start(frame_start && phase == IDLE), .active(phase == ACS),
-    .deint_buffer(frame_buffer), .rows(rows), .rows_third_in(rows_third), .rows_rest_in(rows_rest),
+    .deint_buffer(frame_buffer), .last_step(last_step), .rows_third_in(rows_third), .rows_rest_in(rows_rest),
     .rd_en(rd_en), .rd_addr(rd_addr), .rd_valid(rd_valid), .rd_data(rd_data),
     .dec_we(acs_we), .dec_addr(acs_addr), .dec_data(acs_data), .done(acs_done));
 
   // frame sizes
-  logic [10:0] steps, info, payload_end;
+  logic [10:0] final_step, final_info, final_payload;
   logic buffer;
 
   always_ff @(posedge clk)
     if (frame_start && phase == IDLE) begin
-      steps <= {1'b0, rows, 4'd0} + {4'd0, rows, 1'b0};
-      info <= {1'b0, rows, 4'd0} + {4'd0, rows, 1'b0} - 11'd6;
-      payload_end <= {1'b0, rows, 4'd0} + {4'd0, rows, 1'b0} - 11'd22;
+      final_step <= last_step;
+      final_info <= last_info;
+      final_payload <= last_payload;
     end
 
   // claim the output buffer that is not being sent
@@ -104,46 +106,44 @@ module dec_engine (
   // Trace back from state zero, one step per cycle. The read address of step
   // m needs the decision of step m + 2 only, because the nibble holding a
   // state's decision is chosen by state bits 4..1, so reads run two steps
-  // ahead of the state register across the RAM's two-cycle latency.
+  // ahead of the state register across the RAM's two-cycle latency. The
+  // trace takes the read step and its flag two cycles late.
   logic [5:0] state;
-  logic [10:0] read_step, trace_step;
-  logic read_live, trace_live;
+  logic [10:0] read_step, read_step_late, trace_step;
+  logic read_live, read_live_late, trace_live;
   logic [3:0] pack;
   logic trace_we;
   logic [14:0] trace_waddr, trace_raddr;
   logic [3:0] trace_wdata;
   logic decision;
-  logic [1:0] warmup;
 
   assign decision = mem_rdata[{state[5], state[0]}];
 
   always_comb begin
-    if (warmup != 2'd2) trace_raddr = {read_step, 4'd0};
+    if (!trace_live) trace_raddr = {read_step, 4'd0};
     else trace_raddr = {read_step, state[2:0], decision};
   end
 
   always_ff @(posedge clk) begin
     trace_we <= 1'b0;
     trace_done <= 1'b0;
+    read_step_late <= read_step;
+    trace_step <= read_step_late;
+    read_live_late <= read_live && !rst;
+    trace_live <= read_live_late && !rst;
     if (rst) begin
       read_live <= 1'b0;
-      trace_live <= 1'b0;
     end else if (acs_done && phase == ACS) begin
       state <= 6'd0;
-      read_step <= steps - 11'd1;
-      trace_step <= steps - 11'd1;
+      read_step <= final_step;
       read_live <= 1'b1;
-      trace_live <= 1'b1;
-      warmup <= 2'd0;
       pack <= 4'd0;
     end else if (phase == TRACE) begin
       if (read_live) begin
         read_step <= read_step - 11'd1;
         if (read_step == 11'd0) read_live <= 1'b0;
       end
-      if (warmup != 2'd2) begin
-        warmup <= warmup + 2'd1;
-      end else if (trace_live) begin
+      if (trace_live) begin
         logic [3:0] packed_bits;
         packed_bits = pack;
         packed_bits[2'd3 - trace_step[1:0]] = state[5];
@@ -156,11 +156,7 @@ module dec_engine (
         end else begin
           pack <= packed_bits;
         end
-        trace_step <= trace_step - 11'd1;
-        if (trace_step == 11'd0) begin
-          trace_live <= 1'b0;
-          trace_done <= 1'b1;
-        end
+        if (trace_step == 11'd0) trace_done <= 1'b1;
       end
     end
   end
@@ -172,7 +168,7 @@ module dec_engine (
   logic [14:0] history;
   logic [15:0] crc;
   logic [1:0] frame_type;
-  logic y, x, fill;
+  logic y, x, fill, payload;
   logic [15:0] crc_step;
 
   assign y = mem_rdata[2'd3 - bit_count[1:0]];
@@ -197,6 +193,7 @@ module dec_engine (
       wait_count <= 2'd0;
       history <= 15'h7FFF;
       crc <= 16'hFFFF;
+      payload <= 1'b0;
     end else if (phase == VERIFY && !verify_done) begin
       if (wait_count != 2'd3) begin
         wait_count <= wait_count + 2'd1;
@@ -205,10 +202,12 @@ module dec_engine (
         crc <= crc_step;
         if (bit_count == 11'd2) frame_type[1] <= x;
         if (bit_count == 11'd3) frame_type[0] <= x;
-        prbs_valid <= ber_enable && !fill && bit_count >= 11'd16 && bit_count < payload_end;
+        prbs_valid <= ber_enable && !fill && payload;
         prbs_bit <= x;
         bit_count <= bit_count + 11'd1;
-        if (bit_count == info - 11'd1) begin
+        if (bit_count == 11'd15) payload <= 1'b1;
+        if (bit_count == final_payload) payload <= 1'b0;
+        if (bit_count == final_info) begin
           verify_done <= 1'b1;
           good <= crc_step == 16'd0;
           bad <= crc_step != 16'd0;

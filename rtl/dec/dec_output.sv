@@ -3,7 +3,8 @@ module dec_output (
   input  logic               clk,
   input  logic [2:0]         rst_tmr,
   input  logic               rst,
-  input  logic [5:0]         rows,
+  input  logic [10:0]        last_info,
+  input  logic [10:0]        last_payload,
 
   input  logic               claim,
   input  logic               ready,
@@ -77,14 +78,6 @@ module dec_output (
 
   assign out_buffer = !sent_view;
 
-  // frame sizes
-  logic [10:0] info, payload_end;
-
-  always_ff @(posedge clk) begin
-    info <= {1'b0, rows, 4'd0} + {4'd0, rows, 1'b0} - 11'd6;
-    payload_end <= {1'b0, rows, 4'd0} + {4'd0, rows, 1'b0} - 11'd22;
-  end
-
   // read, derandomize and pack bits into words
   localparam logic [2:0] IDLE = 3'd0;
   localparam logic [2:0] FETCH = 3'd1;
@@ -143,7 +136,7 @@ module dec_output (
             if (word_bits == 4'd15) begin
               fr_valid <= 1'b1;
               fr_data <= word_next;
-              fr_last <= phase == BITS && bit_count == info - 11'd1;
+              fr_last <= phase == BITS && bit_count == last_info;
             end
             if (phase == BITS) begin
               history <= {history[13:0], y};
@@ -151,9 +144,9 @@ module dec_output (
             end
 
             // pad the last payload word, fetch at nibble starts
-            if (phase == BITS && bit_count == info - 11'd1)
+            if (phase == BITS && bit_count == last_info)
               phase <= FINISH;
-            else if (phase == BITS && bit_count == payload_end - 11'd1 && word_bits != 4'd15)
+            else if (phase == BITS && bit_count == last_payload && word_bits != 4'd15)
               phase <= PAD;
             else if (phase == PAD && word_bits != 4'd15)
               phase <= PAD;

@@ -93,10 +93,17 @@ module decoder
 
   assign bits_per_symbol = bits_clamp(control[3:2]);
 
-  // register the clamped row count and its thirds
+  // register the clamped row count, its thirds and the frame's last step,
+  // information bit and payload bit
+  logic [10:0] steps, last_step, last_info, last_payload;
+
   always_ff @(posedge clk) begin
     rows <= rows_clamp(rows_raw);
     {rows_third, rows_rest} <= THIRDS[7*rows +: 7];
+    steps <= {1'b0, rows, 4'd0} + {4'd0, rows, 1'b0};
+    last_step <= steps - 11'd1;
+    last_info <= steps - 11'd7;
+    last_payload <= steps - 11'd23;
   end
 
   // pair and combine the antennas
@@ -160,7 +167,8 @@ module decoder
 
   dec_engine engine (
     .clk(clk), .rst_tmr(rst_tmr), .rst(rst_unit),
-    .frame_start(frame_done), .frame_buffer(frame_buffer), .rows(rows), .rows_third(rows_third),
+    .frame_start(frame_done), .frame_buffer(frame_buffer), .last_step(last_step), .last_info(last_info),
+    .last_payload(last_payload), .rows_third(rows_third),
     .rows_rest(rows_rest), .ber_enable(control[4]),
     .idle_tmr(engine_idle_tmr),
     .rd_en(rd_en), .rd_addr(rd_addr), .rd_valid(rd_valid), .rd_data(rd_data),
@@ -172,7 +180,7 @@ module decoder
   logic out_dropped;
 
   dec_output output_words (
-    .clk(clk), .rst_tmr(rst_tmr), .rst(rst_unit), .rows(rows),
+    .clk(clk), .rst_tmr(rst_tmr), .rst(rst_unit), .last_info(last_info), .last_payload(last_payload),
     .claim(claim), .ready(ready), .out_buffer(out_buffer), .dropped(out_dropped),
     .send_en(send_en), .send_addr(send_addr), .send_grant(send_grant), .send_data(send_data),
     .fr_valid(fr_valid), .fr_ready(fr_ready), .fr_data(fr_data), .fr_last(fr_last));
