@@ -4,7 +4,7 @@ Design review
 The plan was reviewed against the requirements before design work, by
 working concrete cases through it and recomputing its budgets. A second
 reading added cases S1 to S6, and verification of the design added V1 to
-V4. Every fault below was fixed in the specification as stated, and each
+V5. Every fault below was fixed in the specification as stated, and each
 one that held names the test or run that covers it. The column "Status" says whether that test exists and passes on
 the design as it stands. It is updated with the design, and the README's
 known-issues list repeats every open row.
@@ -293,6 +293,24 @@ known-issues list repeats every open row.
        FIFO in reset is lost anyway.
      - test-common-afifo resets either side in mid-traffic
      - documented
+   * - V5
+     - serious
+     - The marker search acquires when the correlation reaches a fixed
+       threshold. In CPFSK (1 bit per symbol) with soft values saturated
+       at 7, C >= 96 passes 1.0 % of random data windows, so after a sync
+       loss the search acquires on data before it meets a marker, and the
+       BER sweep held at 2e-4 or more from 12 to 14 dB Eb/N0. In DS-DQPSK
+       at 7.5 dB the soft values are smaller and C >= 192 missed 384 of
+       397 markers.
+     - A window passes when C >= (1 - 2^-s) E, with E the soft magnitude
+       of the same window and at least 32, and s a 2-bit setting in
+       ``ACQUIRE`` and ``FLYWHEEL``. At the chapter's settings a search
+       acquires on saturated data within a frame with 2.6e-4 at 1 bit per
+       symbol and 3.0e-7 at 2.
+     - test-dec (saturated random data ahead of the first marker, which
+       C >= 96 takes 38 times, and soft values near 2), selftest-dec, and
+       the BER sweep of runs/ber-2026-12-21-c.md
+     - fixed (test-dec, selftest-dec and test-verify-decoder pass)
    * - V6
      - serious
      - Architecture change in the control domain. Synthesized with its
