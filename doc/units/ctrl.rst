@@ -563,7 +563,10 @@ word stays in its shift register until the next bit is placed, and that
 update comes in the same cycle as the buffer takes the word or later. The
 shift register, CRC and held CRC of each input stay single and per
 channel, and they are loaded from the voted and registered event of the
-visit.
+visit. A word can close in the visit that offers the word before it only
+when TM_ROWS is lowered in the middle of a frame, because L is even. The
+visit then records no offer, so the accept does not clear the new word's
+flag.
 
 Telecommand readers
 ^^^^^^^^^^^^^^^^^^^
@@ -581,22 +584,26 @@ visits in a row at most at a frame end. The word arrives two cycles after
 the request, and the ring captures it while the channel is in the second
 stage, because a buffer write in between changes the RAM output.
 
-A word takes two visits (8 cycles), one to request and one to advance, and
-a refusal adds one visit. A frame of W words (66 at most) is checked in
-about (2W + 4) x 4 cycles, 544 cycles (9.1 us) for W = 66, or 13.5 us with
-one refusal per word. The shortest frame period of a carrier is 370 us
-(D8PSK at 2 Msym/s), so the check of one frame ends long before the next
-one is stored. The CRC of each channel is one single 16-bit register,
-updated a word at a time from the captured word. Its control comes from
-the visit through a voter and two registers, so it meets the word in the
-capture cycle.
+The CRC of each channel is checked in a single register, two bits per
+cycle, so a 16-bit word keeps it busy for 8 cycles. Every frame length L is
+even, so the last word always holds an even number of bits. The check takes
+its control from the visit through an output voter and one more register,
+so the control meets the word in the capture cycle. The engine requests the
+next word only when the check of its channel is idle, and it decides on the
+frame only then. A word therefore takes three visits (12 cycles) in the
+check, and a refused request adds one visit. A frame of W words (66 at
+most) is checked in (3W + 3) x 4 cycles, 804 cycles (13.4 us) for W = 66, or
+17.8 us with one refusal per word. The shortest frame period of a carrier is
+370 us (D8PSK at 2 Msym/s), so the check of one frame ends long before the
+next one is stored.
 
 Each channel has a triplicated offer register that holds one payload word
 with its bit count, last flag and type. The serializer and the executor
 take the word in any cycle, which empties the register. The visit sees the
-empty register and requests the next word, which is in the register again
-at most 18 cycles after the take (4 to see the take, 4 to request, 2 to
-capture, and up to 8 for refused requests). The serializer takes the next
+empty register in one of the four cycles after the take, requests the next
+word at the visit after that, and the word is loaded three cycles after the
+request, so it is in the register again at most 11 cycles after the take,
+or 19 with two refused requests. The serializer takes the next
 word at the last falling edge of a 16-bit word, and a 16-bit word lasts at
 least 96 cycles at 10 MHz, so the output clock keeps its exact half
 period through a frame. Only the last word of a frame can be shorter, and

@@ -266,14 +266,22 @@ module ctrl_top #(
     assign uncorrectable[4 + c] = uncorrectable_pair[1];
   end
 
+  logic [3:0][2:0] tc_head_valid;
+  logic [3:0][2:0] tc_rd_req;
+  logic [3:0][2:0][OW-1:0] tc_rd_offset;
+  logic [3:0][2:0] tc_rd_grant;
+  logic [3:0][2:0] tc_release;
+  logic [3:0][15:0] tc_rd_data;
+
+  tc_readers #(.SLOT_WORDS_LOG2(SLOT_WORDS_LOG2), .FRAME_WORDS_MAX(FRAME_WORDS_MAX)) u_tc (
+    .clk(clk), .rst_tmr(rst_tmr), .rst(rst),
+    .head_valid(tc_head_valid), .rd_req(tc_rd_req), .rd_offset(tc_rd_offset), .rd_grant(tc_rd_grant),
+    .rd_data(tc_rd_data), .release_slot(tc_release), .stopped(stopped),
+    .out_valid(tc_out_valid), .out_ready(tc_out_ready), .out_data(tc_out_data),
+    .out_bits(tc_out_bits), .out_last(tc_out_last), .out_command(tc_out_command),
+    .out_full_words(tc_full_words), .sent(tc_sent), .failed(tc_failed));
+
   for (genvar c = 0; c < 4; c++) begin : g_tc
-    logic [2:0] head_valid;
-    logic [2:0] rd_req;
-    logic [2:0][OW-1:0] rd_offset;
-    logic [2:0] rd_grant;
-    logic [2:0] release_slot;
-    logic [2:0] sent_copy;
-    logic [2:0] failed_copy;
     logic [2:0] serial_valid;
     logic [2:0] serial_ready;
     logic [2:0] line_clk;
@@ -282,19 +290,13 @@ module ctrl_top #(
     frame_buffer #(.SLOTS_LOG2(SLOTS_LOG2), .SLOT_WORDS_LOG2(SLOT_WORDS_LOG2)) u_buffer (
       .clk(clk), .rst_tmr(rst_tmr),
       .in_valid(fr_valid[c]), .in_ready(fr_ready[c]), .in_data(fr_data[c]), .in_last(fr_last[c]),
-      .head_valid(head_valid), .rd_req(rd_req), .rd_offset(rd_offset), .rd_grant(rd_grant),
-      .release_slot(release_slot),
+      .head_valid(tc_head_valid[c]), .rd_req(tc_rd_req[c]), .rd_offset(tc_rd_offset[c]),
+      .rd_grant(tc_rd_grant[c]), .release_slot(tc_release[c]),
       .ram_enable(ram_enable[c][0]), .ram_write(ram_write[c][0]), .ram_addr(ram_addr[c][0]),
       .ram_wdata(ram_wdata[c][0]),
       .stored_pulse(tc_stored[c]), .dropped_pulse(tc_dropped[c]));
 
-    tc_reader #(.SLOT_WORDS_LOG2(SLOT_WORDS_LOG2), .FRAME_WORDS_MAX(FRAME_WORDS_MAX)) u_reader (
-      .clk(clk), .rst_tmr(rst_tmr),
-      .head_valid(head_valid), .rd_req(rd_req), .rd_offset(rd_offset), .rd_grant(rd_grant),
-      .rd_data(ram_rdata[c][0]), .rd_valid(ram_rvalid[c][0]), .release_slot(release_slot), .stopped(stopped),
-      .out_valid(tc_out_valid[c]), .out_ready(tc_out_ready[c]), .out_data(tc_out_data[c]),
-      .out_bits(tc_out_bits[c]), .out_last(tc_out_last[c]), .out_command(tc_out_command[c]),
-      .out_full_words(tc_full_words[c]), .sent(sent_copy), .failed(failed_copy));
+    assign tc_rd_data[c] = ram_rdata[c][0];
 
     // steer commands to the executor
     for (genvar k = 0; k < 3; k++) begin : g_steer
@@ -311,8 +313,6 @@ module ctrl_top #(
 
     tmr_out #(.W(2)) u_line (.clk(clk), .d({{line_clk[2], line_data[2]}, {line_clk[1], line_data[1]},
                                              {line_clk[0], line_data[0]}}), .q({tc_clk[c], tc_data[c]}));
-    tmr_out #(.W(1)) u_sent (.clk(clk), .d(sent_copy), .q(tc_sent[c]));
-    tmr_out #(.W(1)) u_failed (.clk(clk), .d(failed_copy), .q(tc_failed[c]));
   end
 
   tc_executor u_executor (
@@ -335,23 +335,21 @@ module ctrl_top #(
   logic [1:0][2:0] sender_active;
   logic [1:0][2:0][1:0] sender_input;
 
+  logic [3:0] tm_in_valid;
+  logic [3:0] tm_in_ready;
+  logic [3:0][15:0] tm_in_data;
+  logic [3:0] tm_in_last;
+
+  tm_inputs u_tm (
+    .clk(clk), .rst_tmr(rst_tmr), .line_clk(tm_clk), .line_data(tm_data), .rows(rows),
+    .out_valid(tm_in_valid), .out_accept(tm_in_valid & tm_in_ready), .out_data(tm_in_data),
+    .out_last(tm_in_last), .built(tm_built));
+
   for (genvar i = 0; i < 4; i++) begin : g_tm
-    logic [2:0] built_copy;
-    logic in_valid;
-    logic in_ready;
-    logic [15:0] in_data;
-    logic in_last;
     logic [2:0] rd_req;
     logic [2:0][OW-1:0] rd_offset;
     logic [2:0] release_slot;
     logic unused_stored;
-
-    tm_input #(.CHANNEL(2'(i))) u_input (
-      .clk(clk), .rst_tmr(rst_tmr), .line_clk(tm_clk[i]), .line_data(tm_data[i]), .rows(rows),
-      .out_valid(in_valid), .out_accept(in_valid && in_ready), .out_data(in_data),
-      .out_last(in_last), .built(built_copy));
-
-    tmr_out #(.W(1)) u_built (.clk(clk), .d(built_copy), .q(tm_built[i]));
 
     // share the read port between the senders
     for (genvar k = 0; k < 3; k++) begin : g_port
@@ -366,7 +364,7 @@ module ctrl_top #(
 
     frame_buffer #(.SLOTS_LOG2(SLOTS_LOG2), .SLOT_WORDS_LOG2(SLOT_WORDS_LOG2)) u_buffer (
       .clk(clk), .rst_tmr(rst_tmr),
-      .in_valid(in_valid), .in_ready(in_ready), .in_data(in_data), .in_last(in_last),
+      .in_valid(tm_in_valid[i]), .in_ready(tm_in_ready[i]), .in_data(tm_in_data[i]), .in_last(tm_in_last[i]),
       .head_valid(tm_head_valid[i]), .rd_req(rd_req), .rd_offset(rd_offset),
       .rd_grant(tm_rd_grant[i]), .release_slot(release_slot),
       .ram_enable(ram_enable[i][1]), .ram_write(ram_write[i][1]), .ram_addr(ram_addr[i][1]),

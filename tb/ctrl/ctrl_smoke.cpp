@@ -52,7 +52,7 @@ bool plant = false;
 // every register write that the test asks for, by command frame or request,
 // and every bit sent to telemetry input 0
 std::vector<std::pair<uint16_t, uint32_t>> intended_writes;
-std::vector<uint8_t> telemetry_sent;
+std::vector<uint8_t> telemetry_sent[4];
 std::vector<std::pair<int, std::vector<uint16_t>>> telecommand_sent;
 
 void check(bool ok, const std::string& what) {
@@ -126,11 +126,11 @@ public:
     int uart_in_bits = 0;
     std::vector<uint8_t> uart_in;
 
-    // telemetry input 0
-    std::deque<int> tm_bits;
+    // telemetry inputs
+    std::deque<int> tm_bits[4];
     int tm_period = 12;
-    int tm_timer = 0;
-    bool tm_high = false;
+    int tm_timer[4] = {};
+    bool tm_high[4] = {};
 
     // decoded frame inputs
     std::deque<std::pair<uint16_t, bool>> fr_queue[4];
@@ -322,17 +322,20 @@ public:
             }
         }
 
-        // telemetry input 0, data changes on the falling edge
-        if (++tm_timer >= tm_period / 2) {
-            tm_timer = 0;
-            if (tm_high) {
-                tm_high = false;
-                if (!tm_bits.empty()) tm_bits.pop_front();
-                if (!tm_bits.empty()) top->tm_data = (top->tm_data & ~1u) | static_cast<unsigned>(tm_bits.front());
-            } else if (!tm_bits.empty()) {
-                tm_high = true;
+        // telemetry inputs, data changes on the falling edge
+        for (int i = 0; i < 4; ++i) {
+            if (++tm_timer[i] < tm_period / 2) continue;
+            const unsigned mask = 1u << i;
+            tm_timer[i] = 0;
+            if (tm_high[i]) {
+                tm_high[i] = false;
+                if (!tm_bits[i].empty()) tm_bits[i].pop_front();
+                if (!tm_bits[i].empty())
+                    top->tm_data = (top->tm_data & ~mask) | (static_cast<unsigned>(tm_bits[i].front()) << i);
+            } else if (!tm_bits[i].empty()) {
+                tm_high[i] = true;
             }
-            top->tm_clk = (top->tm_clk & ~1u) | (tm_high ? 1u : 0u);
+            top->tm_clk = (top->tm_clk & ~mask) | (tm_high[i] ? mask : 0u);
         }
 
         // decoded frames
@@ -367,11 +370,12 @@ public:
         if (tracing) log_outputs();
     }
 
-    void send_tm_bits(const modem::Bits& bits) {
-        const bool idle = tm_bits.empty();
-        for (uint8_t b : bits) tm_bits.push_back(b);
-        telemetry_sent.insert(telemetry_sent.end(), bits.begin(), bits.end());
-        if (idle) top->tm_data = (top->tm_data & ~1u) | static_cast<unsigned>(tm_bits.front());
+    void send_tm_bits(const modem::Bits& bits, int input = 0) {
+        const bool idle = tm_bits[input].empty();
+        for (uint8_t b : bits) tm_bits[input].push_back(b);
+        telemetry_sent[input].insert(telemetry_sent[input].end(), bits.begin(), bits.end());
+        if (idle)
+            top->tm_data = (top->tm_data & ~(1u << input)) | (static_cast<unsigned>(tm_bits[input].front()) << input);
     }
 
     void send_frame(int channel, const std::vector<uint16_t>& words) {
@@ -545,12 +549,12 @@ bool prefix_of(const std::vector<uint8_t>& part, const std::vector<uint8_t>& who
     return part.size() <= whole.size() && std::equal(part.begin(), part.end(), whole.begin());
 }
 
-// a telemetry payload that was sent to the input in one piece
+// a telemetry payload that was sent in one piece to the input its header names
 bool sent_payload(const std::vector<uint16_t>& words) {
-    const modem::Bits payload = parse(words).payload;
-    return !payload.empty() &&
-           std::search(telemetry_sent.begin(), telemetry_sent.end(), payload.begin(), payload.end()) !=
-               telemetry_sent.end();
+    const auto frame = parse(words);
+    const auto& sent = telemetry_sent[(frame.header >> 14) & 3u];
+    return !frame.payload.empty() &&
+           std::search(sent.begin(), sent.end(), frame.payload.begin(), frame.payload.end()) != sent.end();
 }
 
 bool good_frame(const std::vector<uint16_t>& words) { return parse(words).crc_ok; }
@@ -858,7 +862,7 @@ int main(int argc, char** argv) {
     bench.run(6);
     bench.top->board_reset = 1;
     for (auto& queue : bench.fr_queue) queue.clear();
-    bench.tm_bits.clear();
+    bench.tm_bits[0].clear();
     for (auto& words : bench.mod_words) words.clear();
     for (auto& frames : bench.mod_frames) frames.clear();
     bool ready_low = true;
@@ -956,6 +960,40 @@ int main(int argc, char** argv) {
     check(dropped && bench.mod_frames[1].size() == 1 && parse(bench.mod_frames[1][0]).crc_ok &&
               parse(bench.mod_frames[1][0]).payload == after_flush,
           "frame cut by a FIFO reset dropped, next frame whole");
+
+    // Start the inputs one to three cycles apart, so that their edges fall
+    // in every cycle of the framer's visit period.
+    std::printf("== four telemetry inputs at 10 MHz together\n");
+    bench.write(reg_tm_route, 0xC);
+    bench.run(200);
+    for (auto& frames : bench.mod_frames) frames.clear();
+    modem::Bits together[4];
+    for (int i = 0; i < 4; ++i) {
+        together[i] = pattern_bits(2 * modem::payload_bits(rows), 41 + i);
+        bench.send_tm_bits(together[i], i);
+        bench.run(1);
+    }
+    bench.wait_for([&] { return bench.mod_frames[0].size() >= 4 && bench.mod_frames[1].size() >= 4; }, 40000);
+    bench.run(2000);
+    int matched = 0;
+    int frames_seen = 0;
+    for (int m = 0; m < 2; ++m) {
+        for (const auto& words : bench.mod_frames[m]) {
+            const auto frame = parse(words);
+            const unsigned input = (frame.header >> 14) & 3u;
+            ++frames_seen;
+            if (frame.crc_ok && input / 2 == static_cast<unsigned>(m)) {
+                const size_t length = frame.payload.size();
+                const modem::Bits first(together[input].begin(), together[input].begin() + length);
+                const modem::Bits second(together[input].begin() + length, together[input].end());
+                if (frame.payload == first || frame.payload == second) ++matched;
+            }
+        }
+    }
+    std::printf("  %d frames on the modulators, %d with a good CRC and the payload sent\n", frames_seen, matched);
+    check(frames_seen == 8 && matched == 8, "two frames per input with good CRCs and their own payloads");
+    for (int i = 0; i < 4; ++i) bench.tm_bits[i].clear();
+    bench.run(200);
 
     // The ECC counts differ between clean and upset runs, so they are read
     // after the trace ends.

@@ -18,17 +18,17 @@ declaration = re.compile(
 ram = re.compile(r"^\s*VlUnpacked<(?:CData|SData|IData|QData)/\*(\d+):0\*/, (\d+)> (\w+__DOT__mem);")
 
 # single data registers, by instance and name
-single_kinds = ["u_input__DOT__bit_shift", "u_input__DOT__crc_sum", "u_input__DOT__crc_held",
-                "u_sender__DOT__word", "u_reader__DOT__check_word", "u_reader__DOT__crc_sum",
+single_kinds = ["u_data__DOT__bit_shift", "u_data__DOT__crc_sum", "u_data__DOT__crc_held",
+                "u_sender__DOT__word", "u_check__DOT__check_word", "u_check__DOT__crc_sum", "u_check__DOT__remaining",
                 "u_maint__DOT__rx_byte", "u_maint__DOT__sum", "u_maint__DOT__status",
                 "u_maint__DOT__response", "u_buffer__DOT__held_data"]
 single = re.compile(r"^\s*(?:CData|SData|IData)/\*(\d+):0\*/\s+(ctrl_harness__DOT__u_ctrl__DOT__(?:\w+__DOT__)?(?:"
                     + "|".join(single_kinds) + r"));")
 
-# The planted escape flips one bit of reader 2's send word (state bits 16:1)
-# in all three copies at once.
-plant_state = "ctrl_harness__DOT__u_ctrl__DOT__g_tc__BRA__2__KET____DOT__u_reader__DOT__u_state__DOT__tmr_copy%d__DOT__state"
-plant_width = 43
+# The planted escape flips one bit of channel 2's offered send word (state
+# bits 16:1) in all three copies at once.
+plant_state = "ctrl_harness__DOT__u_ctrl__DOT__u_tc__DOT__g_offer__BRA__2__KET____DOT__u_offer__DOT__tmr_copy%d__DOT__state"
+plant_width = 31
 
 members = {0: [], 1: [], 2: []}
 rams = []

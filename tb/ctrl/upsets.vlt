@@ -8,12 +8,13 @@ public_flat_rw -module "sync_bit" -var "sync_hold"
 public_flat_rw -module "reset_sync_copy" -var "sync_reset"
 public_flat_rw -module "dpram" -var "mem"
 // Single data registers, flipped one at a time
-public_flat_rw -module "tm_input" -var "bit_shift"
-public_flat_rw -module "tm_input" -var "crc_sum"
-public_flat_rw -module "tm_input" -var "crc_held"
+public_flat_rw -module "tm_input_data" -var "bit_shift"
+public_flat_rw -module "tm_input_data" -var "crc_sum"
+public_flat_rw -module "tm_input_data" -var "crc_held"
 public_flat_rw -module "tm_sender" -var "word"
-public_flat_rw -module "tc_reader" -var "check_word"
-public_flat_rw -module "tc_reader" -var "crc_sum"
+public_flat_rw -module "tc_check" -var "check_word"
+public_flat_rw -module "tc_check" -var "crc_sum"
+public_flat_rw -module "tc_check" -var "remaining"
 public_flat_rw -module "maint_port" -var "rx_byte"
 public_flat_rw -module "maint_port" -var "sum"
 public_flat_rw -module "maint_port" -var "status"
