@@ -20,7 +20,9 @@ module mod_setting #(
   tmr_reg #(.W(W), .RESET(RESET)) value (
     .clk(clk), .rst_tmr(rst_tmr), .d(d), .en(write), .q(q_tmr));
 
-  // voted copy for the datapath
-  tmr_out #(.W(W)) datapath (.clk(clk), .d(q_tmr), .q(q));
+  // The datapath copy registers the vote of copy 0 rather than a voter of
+  // its own. That voter already takes all three copies, so one upset is
+  // masked all the same, and the register keeps its net out of the datapath.
+  always_ff @(posedge clk) q <= q_tmr[0];
 
 endmodule

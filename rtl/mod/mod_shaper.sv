@@ -106,6 +106,7 @@ module mod_shaper
   logic [1:0] table_negative_i, table_negative_q;
   logic       pair_valid, pair_first, pair_last, pair_slot;
   logic signed [14:0] pair_i, pair_q;
+  logic       pair_negative_i, pair_negative_q;
   logic signed [14:0] sum_i, sum_q, total_i, total_q;
   logic [1:0][13:0] done_i, done_q;
   logic signed [13:0] shaped_i, shaped_q;
@@ -115,10 +116,6 @@ module mod_shaper
   assign tap_even = rrc_tap({tap_even_chip, phase});
   assign tap_odd = rrc_tap({tap_odd_chip, phase});
 
-  // A set line bit is a negative chip, so its tap is subtracted.
-  function automatic logic signed [14:0] signed_tap(input logic signed [13:0] tap, input logic negative);
-    return negative ? -15'(tap) : 15'(tap);
-  endfunction
 
   always_ff @(posedge clk)
     if (rst) begin
@@ -156,7 +153,15 @@ module mod_shaper
       table_negative_q <= {line_q[tap_odd_chip], line_q[tap_even_chip]};
     end
 
-  // sign and add the pair
+  // add the pair
+  // A set line bit is a negative chip, so its tap is subtracted. The sum and
+  // difference of the pair serve both rails, and the sign of the even tap is
+  // applied in the accumulator.
+  logic signed [14:0] pair_sum, pair_difference;
+
+  assign pair_sum = 15'(table_even) + 15'(table_odd);
+  assign pair_difference = 15'(table_even) - 15'(table_odd);
+
   always_ff @(posedge clk)
     if (rst) begin
       pair_valid <= 1'b0;
@@ -165,18 +170,33 @@ module mod_shaper
       pair_slot <= 1'b0;
       pair_i <= '0;
       pair_q <= '0;
+      pair_negative_i <= 1'b0;
+      pair_negative_q <= 1'b0;
     end else begin
       pair_valid <= table_valid;
       pair_first <= table_first;
       pair_last <= table_last;
       pair_slot <= table_slot;
-      pair_i <= signed_tap(table_even, table_negative_i[0]) + signed_tap(table_odd, table_negative_i[1]);
-      pair_q <= signed_tap(table_even, table_negative_q[0]) + signed_tap(table_odd, table_negative_q[1]);
+      pair_i <= ^table_negative_i ? pair_difference : pair_sum;
+      pair_q <= ^table_negative_q ? pair_difference : pair_sum;
+      pair_negative_i <= table_negative_i[0];
+      pair_negative_q <= table_negative_q[0];
     end
 
   // accumulate and park the sample
-  assign total_i = pair_first ? pair_i : sum_i + pair_i;
-  assign total_q = pair_first ? pair_q : sum_q + pair_q;
+  // The subtraction is an inverted operand with a carry in, placed below the
+  // lowest bit so that one adder does it.
+  logic signed [14:0] base_i, base_q;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [15:0] wide_i, wide_q;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign base_i = pair_first ? 15'sd0 : sum_i;
+  assign base_q = pair_first ? 15'sd0 : sum_q;
+  assign wide_i = {base_i, 1'b1} + {pair_i ^ {15{pair_negative_i}}, pair_negative_i};
+  assign wide_q = {base_q, 1'b1} + {pair_q ^ {15{pair_negative_q}}, pair_negative_q};
+  assign total_i = wide_i[15:1];
+  assign total_q = wide_q[15:1];
 
   always_ff @(posedge clk)
     if (rst) begin
@@ -212,6 +232,33 @@ module mod_shaper
   assign delta_i = 15'(shaped_i) - 15'(newest_i);
   assign delta_q = 15'(shaped_q) - 15'(newest_q);
 
+  // prepare the next step
+  // The shaped and newest samples hold from one boundary to the next, so the
+  // step of the next period is shifted into place one bit a cycle between
+  // them. It needs at most six cycles, and a period lasts at least 6 x 2^rate.
+  logic signed [20:0] pending_i, pending_q;
+  logic [2:0]         shifts_left;
+  logic               loading;
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      loading <= 1'b0;
+      shifts_left <= '0;
+      pending_i <= '0;
+      pending_q <= '0;
+    end else begin
+      loading <= boundary;
+      if (loading) begin
+        shifts_left <= shift;
+        pending_i <= 21'(delta_i) <<< 5;
+        pending_q <= 21'(delta_q) <<< 5;
+      end else if (shifts_left != 3'd0) begin
+        shifts_left <= shifts_left - 3'd1;
+        pending_i <= pending_i >>> 1;
+        pending_q <= pending_q >>> 1;
+      end
+    end
+
   always_ff @(posedge clk)
     if (rst) begin
       newest_i <= '0;
@@ -223,8 +270,8 @@ module mod_shaper
     end else if (boundary) begin
       ramp_i <= 21'(newest_i) <<< 6;
       ramp_q <= 21'(newest_q) <<< 6;
-      step_i <= 21'(delta_i) <<< (3'd5 - shift);
-      step_q <= 21'(delta_q) <<< (3'd5 - shift);
+      step_i <= pending_i;
+      step_q <= pending_q;
       newest_i <= shaped_i;
       newest_q <= shaped_q;
     end else if (tick) begin
