@@ -280,23 +280,28 @@ module dec_combiner (
   logic shift_valid, shift_last;
   logic [1:0] shift_slot;
 
-  // bits 4 + k and up, as a table to keep the compares off carry chains
-  function automatic logic [143:0] upper_table();
-    logic [143:0] table_bits;
-    for (int k = 0; k < 16; k++)
-      for (int j = 0; j < 9; j++) table_bits[9*k + j] = j >= k;
-    return table_bits;
+  // shift in four stages, keeping only the bits that reach the window
+  function automatic logic [4:0] window_of(logic signed [13:0] value, logic [3:0] amount);
+    logic [11:0] by8;
+    logic [7:0] by4;
+    logic [5:0] by2;
+    logic [4:0] by1;
+    logic [19:0] extended;
+    extended = {{6{value[13]}}, value};
+    for (int i = 0; i < 12; i++) by8[i] = amount[3] ? extended[i + 8] : extended[i];
+    for (int i = 0; i < 8; i++) by4[i] = amount[2] ? by8[i + 4] : by8[i];
+    for (int i = 0; i < 6; i++) by2[i] = amount[1] ? by4[i + 2] : by4[i];
+    for (int i = 0; i < 5; i++) by1[i] = amount[0] ? by2[i + 1] : by2[i];
+    return by1;
   endfunction
 
-  localparam logic [143:0] UPPER = upper_table();
-
   always_ff @(posedge clk) begin
-    logic [18:0] extended;
-    logic [8:0] differs;
-    extended = {{5{doubled[13]}}, doubled};
+    logic [8:0] differs, above;
     differs = doubled[12:4] ^ {9{doubled[13]}};
-    window <= 5'(extended >> scale);
-    beyond <= |(differs & UPPER[9*scale +: 9]);
+    above[8] = differs[8];
+    for (int j = 7; j >= 0; j--) above[j] = above[j + 1] | differs[j];
+    window <= window_of(doubled, scale);
+    beyond <= scale <= 4'd8 && above[scale[3:0]];
     below_zero <= doubled[13];
     shift_valid <= sum_valid && !rst;
     shift_last <= sum_last;

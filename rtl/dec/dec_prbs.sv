@@ -20,6 +20,12 @@ module dec_prbs (
   assign predicted = state[14] ^ state[13];
   assign miss = predicted != bit_value;
 
+  // Thresholds as equalities, which keep them off carry chains
+  logic run_long, window_poor;
+
+  assign run_long = run[5] || run[4:0] == 5'd31;
+  assign window_poor = window_errors[5] || (window_errors[4:0] == 5'd31 && miss);
+
   // lock flag, triplicated
   logic [2:0][0:0] lock_next, lock_q;
 
@@ -29,8 +35,8 @@ module dec_prbs (
     always_comb begin
       lock_next[k] = lock_q[k];
       if (bit_valid) begin
-        if (!lock_q[k]) lock_next[k] = run >= 6'd31 && !miss && state != 15'd0;
-        else if (window_bits == 7'd127 && {1'b0, window_errors} + {6'd0, miss} >= 7'd32) lock_next[k] = 1'b0;
+        if (!lock_q[k]) lock_next[k] = run_long && !miss && state != 15'd0;
+        else if (window_bits == 7'd127 && window_poor) lock_next[k] = 1'b0;
       end
       if (rst) lock_next[k] = 1'b0;
     end
@@ -56,7 +62,7 @@ module dec_prbs (
         window_bits <= window_bits + 7'd1;
         if (window_bits == 7'd127) begin
           window_errors <= 6'd0;
-          if ({1'b0, window_errors} + {6'd0, miss} >= 7'd32) run <= 6'd0;
+          if (window_poor) run <= 6'd0;
         end else if (miss && window_errors != 6'd63) begin
           window_errors <= window_errors + 6'd1;
         end

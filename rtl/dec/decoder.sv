@@ -32,46 +32,70 @@ module decoder
   output logic               fr_last
 );
 
-  // configuration
-  logic [2:0][6:0] control_tmr;
-  logic [2:0][5:0] rows_tmr;
+  // Decode the write once per copy for every setting. The settings sit at
+  // offsets 0 to 5, so the upper five address bits are shared.
+  logic [2:0][5:0] write_tmr;
+
+  for (genvar k = 0; k < 3; k++) begin : g_write
+    logic low_block;
+    assign low_block = cfg_wr[k] && cfg_addr[k][7:3] == 5'd0;
+    for (genvar n = 0; n < 6; n++) begin : g_offset
+      assign write_tmr[k][n] = low_block && cfg_addr[k][2:0] == 3'(n);
+    end
+  end
+
+  function automatic logic [2:0] writes(logic [2:0][5:0] decoded, logic [2:0] offset);
+    return {decoded[2][offset], decoded[1][offset], decoded[0][offset]};
+  endfunction
+
+  // settings, triplicated, with a registered vote for the datapath
+  logic [2:0][6:0] control_tmr, control_data;
+  logic [2:0][5:0] rows_tmr, rows_data;
+  logic [2:0][3:0] scale_tmr, scale_data;
+  logic [2:0][1:0] acquire_tmr, acquire_data, flywheel_tmr, flywheel_data;
+  logic [2:0][0:0] reset_tmr, reset_data, clear_tmr, clear_data;
   logic [6:0] control;
   logic [5:0] rows_raw;
   logic [3:0] scale;
   logic [1:0] acquire, flywheel;
-  logic [2:0][3:0] unused_scale_tmr;
-  logic [2:0][1:0] unused_acquire_tmr, unused_flywheel_tmr;
-
-  cfg_reg #(.ADDR(REG_CONTROL), .W(7), .RESET(7'h4B)) control_reg (
-    .clk(clk), .rst_tmr(rst_tmr), .cfg_wr(cfg_wr), .cfg_addr(cfg_addr), .cfg_wdata(cfg_wdata),
-    .q_tmr(control_tmr), .q(control));
-
-  cfg_reg #(.ADDR(REG_ROWS), .W(6), .RESET(6'd59)) rows_reg (
-    .clk(clk), .rst_tmr(rst_tmr), .cfg_wr(cfg_wr), .cfg_addr(cfg_addr), .cfg_wdata(cfg_wdata),
-    .q_tmr(rows_tmr), .q(rows_raw));
-
-  cfg_reg #(.ADDR(REG_SCALE), .W(4), .RESET(4'd7)) scale_reg (
-    .clk(clk), .rst_tmr(rst_tmr), .cfg_wr(cfg_wr), .cfg_addr(cfg_addr), .cfg_wdata(cfg_wdata),
-    .q_tmr(unused_scale_tmr), .q(scale));
-
-  cfg_reg #(.ADDR(REG_ACQUIRE), .W(2), .RESET(2'd2)) acquire_reg (
-    .clk(clk), .rst_tmr(rst_tmr), .cfg_wr(cfg_wr), .cfg_addr(cfg_addr), .cfg_wdata(cfg_wdata),
-    .q_tmr(unused_acquire_tmr), .q(acquire));
-
-  cfg_reg #(.ADDR(REG_FLYWHEEL), .W(2), .RESET(2'd1)) flywheel_reg (
-    .clk(clk), .rst_tmr(rst_tmr), .cfg_wr(cfg_wr), .cfg_addr(cfg_addr), .cfg_wdata(cfg_wdata),
-    .q_tmr(unused_flywheel_tmr), .q(flywheel));
-
   logic reset_pulse, clear_pulse;
-  logic [2:0] unused_reset_tmr, unused_clear_tmr;
 
-  cfg_pulse #(.ADDR(REG_COMMAND), .BIT(0)) reset_strobe (
-    .clk(clk), .rst_tmr(rst_tmr), .cfg_wr(cfg_wr), .cfg_addr(cfg_addr), .cfg_wdata(cfg_wdata),
-    .pulse_tmr(unused_reset_tmr), .pulse(reset_pulse));
+  for (genvar k = 0; k < 3; k++) begin : g_data
+    assign control_data[k] = cfg_wdata[k][6:0];
+    assign rows_data[k] = cfg_wdata[k][5:0];
+    assign scale_data[k] = cfg_wdata[k][3:0];
+    assign acquire_data[k] = cfg_wdata[k][1:0];
+    assign flywheel_data[k] = cfg_wdata[k][1:0];
+    assign reset_data[k] = write_tmr[k][REG_COMMAND[2:0]] && cfg_wdata[k][0];
+    assign clear_data[k] = write_tmr[k][REG_COMMAND[2:0]] && cfg_wdata[k][1];
+  end
 
-  cfg_pulse #(.ADDR(REG_COMMAND), .BIT(1)) clear_strobe (
-    .clk(clk), .rst_tmr(rst_tmr), .cfg_wr(cfg_wr), .cfg_addr(cfg_addr), .cfg_wdata(cfg_wdata),
-    .pulse_tmr(unused_clear_tmr), .pulse(clear_pulse));
+  tmr_reg #(.W(7), .RESET(7'h4B)) control_value (
+    .clk(clk), .rst_tmr(rst_tmr), .d(control_data), .en(writes(write_tmr, REG_CONTROL[2:0])), .q(control_tmr));
+  tmr_out #(.W(7)) control_vote (.clk(clk), .d(control_tmr), .q(control));
+
+  tmr_reg #(.W(6), .RESET(6'd59)) rows_value (
+    .clk(clk), .rst_tmr(rst_tmr), .d(rows_data), .en(writes(write_tmr, REG_ROWS[2:0])), .q(rows_tmr));
+  tmr_out #(.W(6)) rows_vote (.clk(clk), .d(rows_tmr), .q(rows_raw));
+
+  tmr_reg #(.W(4), .RESET(4'd7)) scale_value (
+    .clk(clk), .rst_tmr(rst_tmr), .d(scale_data), .en(writes(write_tmr, REG_SCALE[2:0])), .q(scale_tmr));
+  tmr_out #(.W(4)) scale_vote (.clk(clk), .d(scale_tmr), .q(scale));
+
+  tmr_reg #(.W(2), .RESET(2'd2)) acquire_value (
+    .clk(clk), .rst_tmr(rst_tmr), .d(acquire_data), .en(writes(write_tmr, REG_ACQUIRE[2:0])), .q(acquire_tmr));
+  tmr_out #(.W(2)) acquire_vote (.clk(clk), .d(acquire_tmr), .q(acquire));
+
+  tmr_reg #(.W(2), .RESET(2'd1)) flywheel_value (
+    .clk(clk), .rst_tmr(rst_tmr), .d(flywheel_data), .en(writes(write_tmr, REG_FLYWHEEL[2:0])), .q(flywheel_tmr));
+  tmr_out #(.W(2)) flywheel_vote (.clk(clk), .d(flywheel_tmr), .q(flywheel));
+
+  // command strobes, set by a write of a one and clear the cycle after
+  dec_tmr_reg #(.W(1)) reset_strobe (.clk(clk), .rst_tmr(rst_tmr), .d(reset_data), .q(reset_tmr));
+  tmr_out #(.W(1)) reset_vote (.clk(clk), .d(reset_tmr), .q(reset_pulse));
+
+  dec_tmr_reg #(.W(1)) clear_strobe (.clk(clk), .rst_tmr(rst_tmr), .d(clear_data), .q(clear_tmr));
+  tmr_out #(.W(1)) clear_vote (.clk(clk), .d(clear_tmr), .q(clear_pulse));
 
   // unit reset joins the datapath reset
   logic rst_unit;
