@@ -78,11 +78,15 @@ ci-flow: pack
 $(FLOW_BUILD)/seed$(PNR_SEED)/modem.config: $(FLOW_BUILD)/modem.json flow/modem.lpf flow/regions.py flow/crossings.py
 	@mkdir -p $(@D)
 	@echo "=== nextpnr seed $(PNR_SEED)"
+	rm -f $(@D)/routed.json $@.tmp
 	CROSSINGS_JSON=$(@D)/crossings.json \
 	$(NEXTPNR) --json $< --lpf flow/modem.lpf --placer static --pre-place flow/regions.py --pre-route flow/regions.py --seed $(PNR_SEED) \
 	  --post-route flow/crossings.py \
-	  --report $(@D)/report.json --write $(@D)/routed.json --log $(@D)/pnr.log --textcfg $@.tmp > $(@D)/pnr.out 2>&1 \
-	  || { tail -30 $(@D)/pnr.log; exit 1; }
+	  --report $(@D)/report.json --write $(@D)/routed.json --log $(@D)/pnr.log --textcfg $@.tmp > $(@D)/pnr.out 2>&1; \
+	  echo $$? > $(@D)/nextpnr.status
+	@# A run that misses a clock still writes its routed netlist, which the checks below read, so only a run
+	@# without one stops here. The pnr target fails later on the status and on the Fmax report.
+	test -s $(@D)/routed.json -a -s $@.tmp || { tail -30 $(@D)/pnr.log; exit 1; }
 	mv $@.tmp $@
 
 pnr: $(FLOW_BUILD)/seed$(PNR_SEED)/modem.config
@@ -94,7 +98,7 @@ pnr: $(FLOW_BUILD)/seed$(PNR_SEED)/modem.config
 	    > $(FLOW_BUILD)/seed$(PNR_SEED)/crossings.txt; \
 	  crossings=$$?; grep -E "^FAIL" $(FLOW_BUILD)/seed$(PNR_SEED)/crossings.txt | head -20; tail -1 $(FLOW_BUILD)/seed$(PNR_SEED)/crossings.txt; \
 	  python3 scripts/flow_report.py --pnr $(FLOW_BUILD)/seed$(PNR_SEED)/pnr.log --report $(FLOW_BUILD)/seed$(PNR_SEED)/report.json \
-	  && test $$status -eq 0 && test $$crossings -eq 0
+	  && test $$status -eq 0 && test $$crossings -eq 0 && test "$$(cat $(FLOW_BUILD)/seed$(PNR_SEED)/nextpnr.status)" = 0
 
 # The committed seed and three others
 pnr-seeds:
