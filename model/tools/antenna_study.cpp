@@ -24,6 +24,14 @@ constexpr int bad_crc_every = 7;
 constexpr uint64_t burst_words = 800;
 constexpr uint64_t words_per_us = 32;
 
+// Branch state trace for one carrier over a time window
+struct Trace {
+    int carrier = -1;
+    double from_us = 0.0, to_us = 0.0;
+    double now_us = 0.0;
+    int current = -1;
+} trace;
+
 struct Options {
     std::string channel = "dead";
     std::vector<std::string> rules = {"none"};
@@ -36,6 +44,7 @@ struct Options {
     long delay_words = 0;
     bool frames = false;
     bool plant = false;
+    bool lock_log = false;
 };
 
 Options parse(int argc, char** argv) {
@@ -64,6 +73,12 @@ Options parse(int argc, char** argv) {
         else if (name == "--delay") options.delay_words = std::stol(value());
         else if (name == "--frames") options.frames = true;
         else if (name == "--plant") options.plant = true;
+        else if (name == "--lock-log") options.lock_log = true;
+        else if (name == "--trace") {
+            const std::string text = value();
+            if (std::sscanf(text.c_str(), "%d,%lf,%lf", &trace.carrier, &trace.from_us, &trace.to_us) != 3)
+                throw std::invalid_argument("--trace wants carrier,from_us,to_us");
+        }
         else throw std::invalid_argument("unknown option " + name);
     }
     if (options.channel != "dead" && options.channel != "fade" && options.channel != "good" &&
@@ -86,6 +101,10 @@ struct Rule {
     int persist = 0;       // symbols of continuous lock before a branch counts
     int metric_shift = -1; // drop a branch whose lock metric is below the other's >> shift
     bool quality = false;  // weight from the lock metric instead of the amplitude
+    bool track = false;    // branch counts while its metric is above zero, not only while locked
+    int slow_shift = 0;    // set lock against an amplitude average of this time constant (shift)
+    int set_persist = 0;   // set lock only after the set condition held this many symbols in a row
+    int second = 0;        // symbols a branch must hold lock while the other branch is already locked
     bool b_off = false;
 
     static Rule from(const std::string& text) {
@@ -94,6 +113,13 @@ struct Rule {
         if (text == "none") return rule;
         if (text == "b-off") { rule.b_off = true; return rule; }
         if (text == "quality") { rule.quality = true; return rule; }
+        if (text == "track") { rule.quality = rule.track = true; return rule; }
+        if (text.rfind("slowamp", 0) == 0) {
+            rule.slow_shift = text.size() > 7 ? std::stoi(text.substr(7)) : 8;
+            return rule;
+        }
+        if (text.rfind("setpersist", 0) == 0) { rule.set_persist = std::stoi(text.substr(10)); return rule; }
+        if (text.rfind("second", 0) == 0) { rule.second = std::stoi(text.substr(6)); return rule; }
         if (text.rfind("persist", 0) == 0) { rule.persist = std::stoi(text.substr(7)); return rule; }
         if (text.rfind("metric", 0) == 0) { rule.metric_shift = std::stoi(text.substr(6)); return rule; }
         throw std::invalid_argument("unknown rule " + text);
@@ -105,6 +131,7 @@ struct TaggedBit {
     SoftBit bit;
     double lock_acc;
     double symbol_amp;
+    bool tracking;
 };
 
 // Branch figures per symbol, summed over a frame's air time
@@ -138,12 +165,17 @@ public:
             produced = true;
             bits_.clear();
             demod_[a].push(out->i, out->q, static_cast<uint16_t>(out->index), false, bits_);
-            for (const SoftBit& bit : bits_) pending_[a].push_back({bit, demod_[a].lock_acc(), demod_[a].symbol_amp()});
+            for (const SoftBit& bit : bits_) pending_[a].push_back({bit, demod_[a].lock_acc(), demod_[a].symbol_amp(), demod_[a].tracking()});
+            if (!bits_.empty() && trace.current == trace.carrier && trace.now_us >= trace.from_us && trace.now_us < trace.to_us)
+                std::printf("antenna_study: trace %.2f us antenna %d lock %d tracking %d metric %.4f amplitude %.4f port %.0f\n",
+                            trace.now_us, a, bits_.front().lock, demod_[a].tracking(), demod_[a].lock_acc(),
+                            demod_[a].symbol_amp(), bits_.front().amp);
         }
         if (produced) run_cycles();
     }
 
     Decoder<Fixed>& decoder() { return decoder_; }
+    long lock_rises() const { return lock_rises_; }
     Window take_window() {
         Window window = window_;
         window_ = {};
@@ -168,11 +200,32 @@ private:
                 port[a].value = static_cast<int>(std::lround(bit.value));
                 port[a].index = bit.index;
                 port[a].amp = static_cast<unsigned>(std::min(4095L, std::lround(bit.amp)));
-                port[a].lock = bit.lock;
+                port[a].lock = rule_.track ? tagged.tracking : bit.lock;
                 metric_[a] = tagged.lock_acc;
+
+                // lock set against a slow amplitude average, cleared as before
+                if (rule_.slow_shift > 0) {
+                    if (bit.first) {
+                        const double magnitude = tagged.symbol_amp - last_amp_[a] + std::ldexp(last_amp_[a], -4);
+                        last_amp_[a] = tagged.symbol_amp;
+                        slow_amp_[a] += magnitude - std::ldexp(slow_amp_[a], -rule_.slow_shift);
+                        const double threshold = std::ldexp(slow_amp_[a], 4 - rule_.slow_shift);
+                        slow_lock_[a] = slow_lock_[a] ? tagged.tracking : tagged.lock_acc > threshold && tagged.tracking;
+                    }
+                    port[a].lock = slow_lock_[a];
+                }
+
+                // lock set after the set condition held for a run of symbols, cleared as before
+                if (rule_.set_persist > 0) {
+                    if (bit.first) {
+                        run_[a] = tagged.lock_acc > tagged.symbol_amp ? run_[a] + 1 : 0;
+                        slow_lock_[a] = slow_lock_[a] ? tagged.tracking : run_[a] >= rule_.set_persist;
+                    }
+                    port[a].lock = slow_lock_[a];
+                }
                 if (plant_ && a == 1) port[a].value = -port[a].value;
                 if (bit.first) {
-                    held_[a] = bit.lock ? std::min(held_[a] + 1, 1 << 20) : 0;
+                    held_[a] = port[a].lock ? std::min(held_[a] + 1, 1 << 20) : 0;
                     amp_[a] = port[a].amp;
                 }
 
@@ -182,6 +235,7 @@ private:
                     port[a].amp = static_cast<unsigned>(std::min(4095.0, std::floor(scaled)));
                     if (bit.first) amp_[a] = port[a].amp;
                 }
+                if (a == 1 && port[a].lock && !lock_[a]) ++lock_rises_;
                 lock_[a] = port[a].lock;
             }
             apply_rule(port);
@@ -194,6 +248,7 @@ private:
         bool drop[antennas] = {false, false};
         for (int a = 0; a < antennas; ++a) {
             if (rule_.persist > 0 && held_[a] < rule_.persist) drop[a] = true;
+            if (rule_.second > 0 && held_[a] < rule_.second && held_[1 - a] > held_[a]) drop[a] = true;
             if (rule_.metric_shift >= 0 && lock_[1 - a] && metric_[a] < std::ldexp(metric_[1 - a], -rule_.metric_shift))
                 drop[a] = true;
         }
@@ -228,6 +283,11 @@ private:
     unsigned amp_[antennas] = {0, 0};
     double metric_[antennas] = {0.0, 0.0};
     Window window_;
+    long lock_rises_ = 0;
+    double last_amp_[antennas] = {0.0, 0.0};
+    double slow_amp_[antennas] = {0.0, 0.0};
+    bool slow_lock_[antennas] = {false, false};
+    int run_[antennas] = {0, 0};
 };
 
 // Transmitters and channel as the top-level testbench sets them
@@ -367,6 +427,7 @@ int main(int argc, char** argv) {
         std::vector<std::array<std::map<long, FrameRecord>, carriers>> records(rule_count);
         std::array<long, carriers> last_started{};
         std::array<long, carriers> first_counted{};
+        std::array<long, carriers> last_rises{};
         std::array<std::vector<long>, carriers> library_numbers, replica_numbers;
 
         const uint64_t words = static_cast<uint64_t>(options.traffic_us) * words_per_us;
@@ -379,6 +440,14 @@ int main(int argc, char** argv) {
 
             const bool started_late = static_cast<long>(n) >= options.delay_words;
             for (int c = 0; c < carriers; ++c) {
+                const long rises = study[0][c]->lock_rises();
+                if (options.lock_log && n > 0 && rises != last_rises[c])
+                    std::printf("antenna_study: seed %llu carrier %d branch B lock set at %.1f us, %.1f us after the last burst started\n",
+                                static_cast<unsigned long long>(seed), c, n / double(words_per_us),
+                                std::fmod(n / double(words_per_us) + 500.0, 1000.0));
+                last_rises[c] = rises;
+                trace.now_us = n / double(words_per_us);
+                trace.current = s == 0 && rules.size() > 0 ? c : -1;
                 reference[c]->push(index, a0, Complex(0.0, 0.0));
                 if (started_late) library[c]->push(index, a0, a1);
                 for (size_t r = 0; r < rule_count && started_late; ++r) study[r][c]->push(index, a0, a1);
