@@ -44,8 +44,31 @@ module dec_acs (
   logic pair_valid, take_pair;
   logic signed [4:0] pair_sum, pair_difference;
 
-  logic [2:0] rest_sum;
-  assign rest_sum = {1'b0, t_rest} + {1'b0, rows_rest};
+  // Step t by R, held as thirds and remainder. Each sum takes its carry
+  // through a low bit of the operands, so it builds one chain.
+  logic [1:0] step_rest, next_row_rest;
+  logic step_carry, row_carry;
+  logic [9:0] step_third, next_row_third;
+  logic unused_step_low, unused_row_low;
+
+  always_comb begin
+    case ({t_rest, rows_rest})
+      4'b00_00: {step_carry, step_rest} = 3'b0_00;
+      4'b00_01: {step_carry, step_rest} = 3'b0_01;
+      4'b00_10: {step_carry, step_rest} = 3'b0_10;
+      4'b01_00: {step_carry, step_rest} = 3'b0_01;
+      4'b01_01: {step_carry, step_rest} = 3'b0_10;
+      4'b01_10: {step_carry, step_rest} = 3'b1_00;
+      4'b10_00: {step_carry, step_rest} = 3'b0_10;
+      4'b10_01: {step_carry, step_rest} = 3'b1_00;
+      4'b10_10: {step_carry, step_rest} = 3'b1_01;
+      default: {step_carry, step_rest} = 3'b0_00;
+    endcase
+    row_carry = row_rest == 2'd2;
+    next_row_rest = row_carry ? 2'd0 : row_rest + 2'd1;
+    {step_third, unused_step_low} = {t_third, 1'b1} + {5'd0, rows_third, step_carry};
+    {next_row_third, unused_row_low} = {row_third, 1'b1} + {10'd0, row_carry};
+  end
 
   always_ff @(posedge clk) begin
     rd_en <= 1'b0;
@@ -69,25 +92,14 @@ module dec_acs (
         waiting <= 1'b1;
         if (column == 6'd35) begin
           column <= 6'd0;
-          if (row_rest == 2'd2) begin
-            row_rest <= 2'd0;
-            row_third <= row_third + 10'd1;
-            t_rest <= 2'd0;
-            t_third <= row_third + 10'd1;
-          end else begin
-            row_rest <= row_rest + 2'd1;
-            t_rest <= row_rest + 2'd1;
-            t_third <= row_third;
-          end
+          row_rest <= next_row_rest;
+          row_third <= next_row_third;
+          t_rest <= next_row_rest;
+          t_third <= next_row_third;
         end else begin
           column <= column + 6'd1;
-          if (rest_sum >= 3'd3) begin
-            t_rest <= 2'(rest_sum - 3'd3);
-            t_third <= t_third + {5'd0, rows_third} + 10'd1;
-          end else begin
-            t_rest <= rest_sum[1:0];
-            t_third <= t_third + {5'd0, rows_third};
-          end
+          t_rest <= step_rest;
+          t_third <= step_third;
         end
       end
 

@@ -39,8 +39,11 @@ module dec_engine (
   localparam logic [1:0] TRACE = 2'd2;
   localparam logic [1:0] VERIFY = 2'd3;
 
-  // output buffers sit above the decisions
-  localparam logic [14:0] OUT_BASE = 15'h4400;
+  // Output buffers sit above the decisions at 0x4400 and 0x4800, built
+  // from the bits so that no adder is made for the base.
+  function automatic logic [14:0] out_address(logic which, logic [8:0] nibble);
+    return {3'b100, which, !which, 1'b0, nibble};
+  endfunction
 
   logic acs_done, trace_done, verify_done;
 
@@ -150,7 +153,7 @@ module dec_engine (
         state <= {state[4:0], decision};
         if (trace_step[1:0] == 2'd0) begin
           trace_we <= 1'b1;
-          trace_waddr <= OUT_BASE + {4'd0, buffer, 1'b0, trace_step[10:2]};
+          trace_waddr <= out_address(buffer, trace_step[10:2]);
           trace_wdata <= packed_bits;
           pack <= 4'd0;
         end else begin
@@ -233,10 +236,10 @@ module dec_engine (
       mem_raddr = trace_raddr;
     end else if (phase == VERIFY) begin
       mem_re = verify_fetch;
-      mem_raddr = OUT_BASE + {4'd0, buffer, 1'b0, bit_count[10:2] + {8'd0, wait_count == 2'd3}};
+      mem_raddr = out_address(buffer, bit_count[10:2] + {8'd0, wait_count == 2'd3});
     end else begin
       mem_re = send_en;
-      mem_raddr = OUT_BASE + {4'd0, send_addr[9], 1'b0, send_addr[8:0]};
+      mem_raddr = out_address(send_addr[9], send_addr[8:0]);
     end
   end
 

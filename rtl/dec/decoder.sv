@@ -232,10 +232,10 @@ module decoder
     end else begin
       frames_good <= frames_good + {15'd0, good};
       frames_bad <= frames_bad + {15'd0, bad};
-      frames_dropped <= frames_dropped + {15'd0, sync_dropped} + {15'd0, out_dropped};
+      frames_dropped <= frames_dropped + 16'({1'b0, sync_dropped} + {1'b0, out_dropped});
       acquisitions <= acquisitions + {15'd0, acquired};
       sync_losses <= sync_losses + {15'd0, lost_sync};
-      symbols_lost <= symbols_lost + {15'd0, lost} + {15'd0, overflow};
+      symbols_lost <= symbols_lost + 16'({1'b0, lost} + {1'b0, overflow});
     end
   end
 
