@@ -132,7 +132,22 @@ module mod_frames
   // reset has already overruled them in the copies.
   tmr_out #(.W(CTL_W)) ctl_vote (.clk(clk), .d(ctl_tmr), .q(ctl));
   always_ff @(posedge clk) rst_late <= rst;
-  assign {ctl_state, ctl_src, ctl_slot, ctl_go, ctl_take} = rst_late ? '0 : ctl;
+  assign {ctl_state, ctl_src, ctl_go, ctl_take} = rst_late ? '0 : ctl;
+
+  // The fields taken from the positions are the same in every copy, so they
+  // are registered once beside the voted controls.
+  logic [2:0] pair_slot;
+  logic [5:0] sender_count;
+  logic       sender_bit, two_bits;
+
+  always_ff @(posedge clk) begin
+    pair_slot <= slot_of_pair(position[30:26]);
+    sender_count <= position[11:6];
+    sender_bit <= position[12];
+    two_bits <= mode != modem_pkg::MODE_CPFSK;
+  end
+
+  assign ctl_slot = rst_late ? '0 : pair_slot;
 
   always_ff @(posedge clk) begin
     take_data <= tm_data;
@@ -260,8 +275,18 @@ module mod_frames
   logic [3:0] wait_index;
 
   tmr_out #(.W(FETCH_W)) fetch_vote (.clk(clk), .d(fetch_tmr), .q(fetch));
-  assign {fetch_go, fetch_kind, fetch_slot, fetch_index, fetch_last} = rst_late ? '0 : fetch;
-  assign fetch_value = fetch_kind == KIND_MARKER && modem_pkg::MARKER[7'd95 - 7'(fetch_index)];
+  assign {fetch_go, fetch_kind} = rst_late ? '0 : fetch;
+  assign fetch_slot = !rst_late && sender_bit;
+  assign fetch_index = rst_late ? '0 : sender_count;
+  assign fetch_last = !rst_late && (!two_bits || sender_bit);
+  // Index the marker in sending order, so the lookup needs no subtraction.
+  function automatic logic [63:0] marker_order();
+    for (int n = 0; n < 64; n++) marker_order[n] = modem_pkg::MARKER[95 - n];
+  endfunction
+
+  localparam logic [63:0] MARKER_ORDER = marker_order();
+
+  assign fetch_value = fetch_kind == KIND_MARKER && MARKER_ORDER[fetch_index];
 
   // The first idle symbol is ready at reset, so the shaper never starts empty.
   always_ff @(posedge clk)

@@ -73,7 +73,7 @@ module mod_frames_copy
   // clamp and the subtraction in separate cycles. They come from the voted
   // settings, so the copies share them, and an upset in them lasts a cycle.
   always_ff @(posedge clk) begin
-    rows <= rows_setting < 6'd4 ? 6'd4 : (rows_setting > 6'd59 ? 6'd59 : rows_setting);
+    rows <= rows_setting[5:2] == 4'd0 ? 6'd4 : (rows_setting[5:2] == 4'hF ? 6'd59 : rows_setting);
     rows_last <= rows - 6'd1;
     rows_before_last <= rows - 6'd2;
     two_bits <= mode != modem_pkg::MODE_CPFSK;
@@ -194,17 +194,16 @@ module mod_frames_copy
   /* verilator lint_off UNUSEDSIGNAL */
   logic [NEXT_W-1:0] own_rest;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic       own_go, own_last_bit;
+  logic       own_go;
 
   assign own_state = own[NEXT_W-1 -: 4];
   assign own_src = own[NEXT_W-5 -: 2];
   assign {own_sender, own_step} = own[NEXT_W-STATE_W+1 +: 4];
   assign own_rest = own;
   assign own_go = own_state == E_HEADER || own_state == E_PAYLOAD || own_state == E_CRC || own_state == E_TAIL;
-  assign own_last_bit = !two_bits || s_bit_now;
   assign ready = own_state == E_FETCH_HEADER || own_state == E_FETCH || own_state == E_DRAIN ||
                  own_state == E_SKIP;
-  assign ctl = {own_state, own_src, slot_of_pair(e_pos_now), own_go, ready && tm_valid};
+  assign ctl = {own_state, own_src, own_go, ready && tm_valid};
 
   // decode sender positions
   // In the data state the count holds the column as word and bit.
@@ -307,7 +306,6 @@ module mod_frames_copy
   end
 
   assign fetch = {own_step == 2'd0,
-                  own_sender == S_DATA ? KIND_DATA : (own_sender == S_MARKER ? KIND_MARKER : KIND_ZERO),
-                  s_bit_now, own_sender == S_DATA ? {2'b00, s_count_now[3:0]} : s_count_now, own_last_bit};
+                  own_sender == S_DATA ? KIND_DATA : (own_sender == S_MARKER ? KIND_MARKER : KIND_ZERO)};
 
 endmodule

@@ -29,8 +29,8 @@ localparam logic [1:0] KIND_ZERO = 2'd0;
 localparam logic [1:0] KIND_MARKER = 2'd1;
 localparam logic [1:0] KIND_DATA = 2'd2;
 
-localparam int CTL_W = 4 + 2 + 3 + 1 + 1;
-localparam int FETCH_W = 1 + 2 + 1 + 6 + 1;
+localparam int CTL_W = 4 + 2 + 1 + 1;
+localparam int FETCH_W = 1 + 2;
 
 // triplicated frame state with the write enable and buffer, voted, then
 // the read enable and the write controls a cycle later, not voted

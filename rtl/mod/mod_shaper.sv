@@ -28,12 +28,24 @@ module mod_shaper
   logic [5:0] chips;
 
   // register derived settings
+  // The clamps test bit patterns rather than compare, because a compare
+  // maps to a carry chain.
+  logic rate_high;
+
+  assign rate_high = rate[2] && rate[1:0] != 2'd0;
+
   always_ff @(posedge clk) begin
     spread <= mode == modem_pkg::MODE_DSDQPSK;
     cpfsk <= mode == modem_pkg::MODE_CPFSK;
-    shift <= rate > 3'd4 ? 3'd4 : rate;
-    last_position <= 5'((6'd2 << (rate > 3'd4 ? 3'd4 : rate)) - 6'd1);
-    chips <= code_length < 6'd8 ? 6'd8 : (code_length > 6'd32 ? 6'd32 : code_length);
+    shift <= rate_high ? 3'd4 : rate;
+    case (rate_high ? 3'd4 : rate)
+      3'd0: last_position <= 5'd1;
+      3'd1: last_position <= 5'd3;
+      3'd2: last_position <= 5'd7;
+      3'd3: last_position <= 5'd15;
+      default: last_position <= 5'd31;
+    endcase
+    chips <= code_length[5:3] == 3'd0 ? 6'd8 : (code_length[5] && code_length[4:0] != 5'd0 ? 6'd32 : code_length);
   end
 
   // count interpolation periods

@@ -22,7 +22,7 @@ module mod_upconv
   logic [31:0] phase, deviation, step;
   logic [2:0]  shift;
 
-  assign shift = rate > 3'd4 ? 3'd4 : rate;
+  assign shift = rate[2] && rate[1:0] != 2'd0 ? 3'd4 : rate;
 
   // Both signs of the deviation are constants per rate, so a case gives them
   // without a shifter or a negation.
@@ -123,17 +123,23 @@ module mod_upconv
   end
 
   // unfold the quadrant
+  // Odd quadrants swap the two values, and each is negated as an inverted
+  // operand with a carry in, so one adder does it.
+  logic [14:0] sine_pick, cosine_pick;
+  logic        sine_negative, cosine_negative;
+
+  assign sine_pick = quadrant2[0] ? cosine_value : sine_value;
+  assign cosine_pick = quadrant2[0] ? sine_value : cosine_value;
+  assign sine_negative = quadrant2[1];
+  assign cosine_negative = quadrant2[0] ^ quadrant2[1];
+
   always_ff @(posedge clk)
     if (rst) begin
       sine3 <= '0;
       cosine3 <= '0;
     end else if (tick) begin
-      case (quadrant2)
-        2'd0: begin sine3 <= 16'(sine_value); cosine3 <= 16'(cosine_value); end
-        2'd1: begin sine3 <= 16'(cosine_value); cosine3 <= -16'(sine_value); end
-        2'd2: begin sine3 <= -16'(sine_value); cosine3 <= -16'(cosine_value); end
-        default: begin sine3 <= -16'(cosine_value); cosine3 <= 16'(sine_value); end
-      endcase
+      sine3 <= (16'(sine_pick) ^ {16{sine_negative}}) + 16'(sine_negative);
+      cosine3 <= (16'(cosine_pick) ^ {16{cosine_negative}}) + 16'(cosine_negative);
     end
 
   // apply the gain, 4096 is unity

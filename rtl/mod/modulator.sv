@@ -81,9 +81,17 @@ module modulator (
     .write(write[REG_CODE_LENGTH[2:0]]),
     .cfg_wdata(cfg_wdata), .q_tmr(length_tmr), .q(code_length));
 
-  cfg_pulse #(.ADDR(REG_CONTROL), .BIT(0)) control (
-    .clk(clk), .rst_tmr(rst_tmr), .cfg_wr(cfg_wr), .cfg_addr(cfg_addr), .cfg_wdata(cfg_wdata),
-    .pulse_tmr(restart_tmr), .pulse(restart));
+  // set the restart strobe on a write of a one, clear it the cycle after
+  logic [2:0] restart_next;
+
+  for (genvar k = 0; k < 3; k++) begin : g_restart
+    assign restart_next[k] = write[REG_CONTROL[2:0]][k] && cfg_wdata[k][0];
+  end
+
+  tmr_reg #(.W(1)) control (
+    .clk(clk), .rst_tmr(rst_tmr), .d(restart_next), .en(3'b111), .q(restart_tmr));
+
+  always_ff @(posedge clk) restart <= restart_tmr[0];
 
   // split fields per copy
   logic [2:0] prbs_tmr;
@@ -120,8 +128,9 @@ module modulator (
   logic       tick, push;
 
   // The tick is registered because it enables most of the datapath. It is
-  // decided on the queue level a cycle early, so at most two samples can be
-  // queued or on their way when it fires.
+  // decided on the queue level a cycle early, at most one sample can be
+  // queued then, and ticks are three cycles apart, so the queue never holds
+  // more than two samples.
   always_ff @(posedge clk)
     if (datapath_rst) begin
       gap <= '0;
@@ -129,7 +138,7 @@ module modulator (
       push <= 1'b0;
     end else begin
       gap <= tick ? 2'd0 : (gap == 2'd2 ? gap : gap + 2'd1);
-      tick <= !(rst | restart) && !tick && gap != 2'd0 && count <= 3'd1;
+      tick <= !(rst | restart) && !tick && gap != 2'd0 && count[2:1] == 2'd0;
       push <= tick;
     end
 
@@ -152,7 +161,7 @@ module modulator (
     .out_i(sample_i), .out_q(sample_q));
 
   // queue output samples
-  logic [3:0][23:0] queue;
+  logic [1:0][23:0] queue;
   logic [2:0]       head, tail;
   logic             pop;
 
@@ -160,7 +169,7 @@ module modulator (
   assign count = tail - head;
   assign pop = out_valid && out_ready;
   assign out_valid = count != 3'd0 && !datapath_rst;
-  assign {out_q, out_i} = queue[head[1:0]];
+  assign {out_q, out_i} = queue[head[0]];
 
   always_ff @(posedge clk)
     if (datapath_rst) begin
@@ -168,7 +177,7 @@ module modulator (
       tail <= '0;
     end else begin
       if (push) begin
-        queue[tail[1:0]] <= {sample_q, sample_i};
+        queue[tail[0]] <= {sample_q, sample_i};
         tail <= tail + 3'd1;
       end
       if (pop) head <= head + 3'd1;

@@ -41,7 +41,7 @@ std::vector<Field> fields(Vmodulator___024root* root) {
         {"gain", 16, COPIES(gain_reg__DOT__value)},
         {"code", 32, COPIES(code_reg__DOT__value)},
         {"code_length", 6, COPIES(length_reg__DOT__value)},
-        {"control", 1, COPIES(control__DOT__strobe)},
+        {"control", 1, COPIES(control)},
         {"frames", 29, COPIES(frames)},
     };
 }
