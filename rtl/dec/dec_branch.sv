@@ -1,5 +1,7 @@
 // Antenna symbol queue
-module dec_branch (
+module dec_branch
+  import dec_pkg::*;
+(
   input  logic               clk,
   input  logic               rst,
   input  logic               enable,
@@ -37,7 +39,7 @@ module dec_branch (
     if (sb_valid && usable) begin
       if (sb_first) begin
         take = 1'b1;
-      end else if (count != 2'd0 && count < bits_per_symbol) begin
+      end else if (count != 2'd0 && BELOW[{count, bits_per_symbol}]) begin
         take = 1'b1;
         slot = count;
       end
@@ -99,7 +101,7 @@ module dec_branch (
     head_fresh <= !rst && usable && (pop || (depth == 3'd0 && complete));
 
   assign head_valid = usable && depth != 3'd0;
-  assign head_deep = depth >= 3'd3;
+  assign head_deep = depth[2] || depth[1:0] == 2'd3;
   assign head_index = indices[read_ptr];
   assign held_values = {bits2[held_ptr], bits1[held_ptr], bits0[held_ptr]};
   assign held_amp = amps[held_ptr];

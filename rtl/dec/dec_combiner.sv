@@ -1,5 +1,7 @@
 // Antenna pairing and combining
-module dec_combiner (
+module dec_combiner
+  import dec_pkg::*;
+(
   input  logic               clk,
   input  logic [2:0]         rst_tmr,
   input  logic               rst,
@@ -121,7 +123,7 @@ module dec_combiner (
           WEIGH:
             seq_next[k] = {MULTIPLY, 2'd0};
           MULTIPLY:
-            if (bit_k + 2'd1 >= bits_per_symbol) seq_next[k] = {IDLE, 2'd0};
+            if (LAST_BIT[{bit_k, bits_per_symbol}]) seq_next[k] = {IDLE, 2'd0};
             else seq_next[k] = {MULTIPLY, bit_k + 2'd1};
           default:
             seq_next[k] = {IDLE, 2'd0};
@@ -223,7 +225,7 @@ module dec_combiner (
     bit_a <= values_a[8*bit_index +: 8];
     bit_b <= values_b[8*bit_index +: 8];
     pick_valid <= phase == MULTIPLY && !rst;
-    pick_last <= bit_index + 2'd1 >= bits_per_symbol;
+    pick_last <= LAST_BIT[{bit_index, bits_per_symbol}];
     pick_slot <= bit_index;
   end
 

@@ -41,16 +41,38 @@ package dec_pkg;
   localparam logic [31:0] MARKER_3_1 = marker_table(3, 1);
   localparam logic [31:0] MARKER_3_2 = marker_table(3, 2);
 
-  // Out-of-range settings are clamped
+  // Clamp out-of-range settings. Rows below 4 and above 59 are found from
+  // the top four bits, which keeps the compares off carry chains.
   function automatic logic [5:0] rows_clamp(logic [5:0] rows);
-    if (rows < 6'd4) return 6'd4;
-    if (rows > 6'd59) return 6'd59;
+    if (rows[5:2] == 4'd0) return 6'd4;
+    if (rows[5:2] == 4'd15) return 6'd59;
     return rows;
   endfunction
 
   function automatic logic [1:0] bits_clamp(logic [1:0] bits_per_symbol);
     return bits_per_symbol == 2'd0 ? 2'd1 : bits_per_symbol;
   endfunction
+
+  // True when bit position p is the last of a symbol of b bits, p + 1 >= b,
+  // as a table of the 16 cases
+  function automatic logic [15:0] last_bit_table();
+    logic [15:0] table_bits;
+    for (int p = 0; p < 4; p++)
+      for (int b = 0; b < 4; b++) table_bits[4*p + b] = p + 1 >= b;
+    return table_bits;
+  endfunction
+
+  localparam logic [15:0] LAST_BIT = last_bit_table();
+
+  // True when a count of c bits is below b, as a table of the 16 cases
+  function automatic logic [15:0] below_table();
+    logic [15:0] table_bits;
+    for (int c = 0; c < 4; c++)
+      for (int b = 0; b < 4; b++) table_bits[4*c + b] = c < b;
+    return table_bits;
+  endfunction
+
+  localparam logic [15:0] BELOW = below_table();
 
   // Row count split into thirds and remainder, as a table
   function automatic logic [447:0] thirds_table();
