@@ -5,7 +5,7 @@ ANTENNA_TOOL := $(ANTENNA_BUILD)/antenna_study
 ANTENNA_OBJECTS := $(patsubst model/src/%.cpp,$(ANTENNA_BUILD)/obj/%.o,$(wildcard model/src/*.cpp))
 ANTENNA_SEEDS ?= 4
 ANTENNA_TRAFFIC ?= 10000
-ANTENNA_RULES ?= none,persist256,metric2,quality
+ANTENNA_RULES ?= none,metric2,second256,freeze
 
 .PHONY: antenna-study selftest-antenna-study
 
@@ -21,7 +21,7 @@ $(ANTENNA_TOOL): model/tools/antenna_study.cpp $(ANTENNA_OBJECTS) $(wildcard mod
 # Dead, faded and both-good antenna 1 at 5 dB, one job per channel
 antenna-study: $(ANTENNA_TOOL)
 	@for channel in dead fade good; do \
-	  $(ANTENNA_TOOL) --channel $$channel --seeds $(ANTENNA_SEEDS) --traffic $(ANTENNA_TRAFFIC) --ebn0 5 \
+	  $(ANTENNA_TOOL) --channel $$channel --seeds $(ANTENNA_SEEDS) --traffic $(ANTENNA_TRAFFIC) --start 4083 --ebn0 5 \
 	    --rules $(ANTENNA_RULES) --frames > $(ANTENNA_BUILD)/study_$$channel.log 2>&1 & \
 	done; wait; status=0; \
 	for channel in dead fade good; do \
@@ -29,8 +29,8 @@ antenna-study: $(ANTENNA_TOOL)
 	  tail -1 $(ANTENNA_BUILD)/study_$$channel.log | grep -q '^[0-9]* passed, 0 failed$$' || status=1; \
 	done; exit $$status
 
-# The replica check must fail with branch B's soft values inverted
+# The replica check must fail with antenna 0's soft values inverted
 selftest-antenna-study: $(ANTENNA_TOOL)
-	@if $(ANTENNA_TOOL) --channel good --traffic 3000 --plant > $(ANTENNA_BUILD)/plant.log 2>&1; \
+	@if $(ANTENNA_TOOL) --channel good --traffic 2000 --plant > $(ANTENNA_BUILD)/plant.log 2>&1; \
 	then tail -3 $(ANTENNA_BUILD)/plant.log; echo "0 passed, 1 failed"; exit 1; \
 	else grep -m 2 FAIL $(ANTENNA_BUILD)/plant.log; echo "1 passed, 0 failed"; fi

@@ -100,11 +100,13 @@ struct Rule {
     std::string name = "none";
     int persist = 0;       // symbols of continuous lock before a branch counts
     int metric_shift = -1; // drop a branch whose lock metric is below the other's >> shift
+    bool younger = false;  // and only while its lock is younger than the other's
     bool quality = false;  // weight from the lock metric instead of the amplitude
     bool track = false;    // branch counts while its metric is above zero, not only while locked
     int slow_shift = 0;    // set lock against an amplitude average of this time constant (shift)
     int set_persist = 0;   // set lock only after the set condition held this many symbols in a row
     int second = 0;        // symbols a branch must hold lock while the other branch is already locked
+    bool freeze = false;   // lock accumulator takes no metric while the amplitude is twice its slow average
     bool b_off = false;
 
     static Rule from(const std::string& text) {
@@ -119,9 +121,15 @@ struct Rule {
             return rule;
         }
         if (text.rfind("setpersist", 0) == 0) { rule.set_persist = std::stoi(text.substr(10)); return rule; }
+        if (text == "freeze") { rule.freeze = true; return rule; }
         if (text.rfind("second", 0) == 0) { rule.second = std::stoi(text.substr(6)); return rule; }
         if (text.rfind("persist", 0) == 0) { rule.persist = std::stoi(text.substr(7)); return rule; }
         if (text.rfind("metric", 0) == 0) { rule.metric_shift = std::stoi(text.substr(6)); return rule; }
+        if (text.rfind("young", 0) == 0) {
+            rule.metric_shift = std::stoi(text.substr(5));
+            rule.younger = true;
+            return rule;
+        }
         throw std::invalid_argument("unknown rule " + text);
     }
 };
@@ -215,6 +223,23 @@ private:
                     port[a].lock = slow_lock_[a];
                 }
 
+                // lock from an accumulator that skips symbols of a sudden amplitude rise
+                if (rule_.freeze) {
+                    if (bit.first) {
+                        const double metric = tagged.lock_acc - last_acc_[a] + std::ldexp(last_acc_[a], -8);
+                        const double magnitude = tagged.symbol_amp - last_amp_[a] + std::ldexp(last_amp_[a], -4);
+                        last_acc_[a] = tagged.lock_acc;
+                        last_amp_[a] = tagged.symbol_amp;
+                        if (++symbols_[a] <= 16) slow_amp_[a] = std::ldexp(tagged.symbol_amp, 4);
+                        else slow_amp_[a] += magnitude - std::ldexp(slow_amp_[a], -8);
+                        const bool rise = tagged.symbol_amp > std::ldexp(slow_amp_[a], 1 - 4);
+                        shadow_[a] += (rise ? 0.0 : metric) - std::ldexp(shadow_[a], -8);
+                        slow_lock_[a] = slow_lock_[a] ? shadow_[a] > 0.0 : shadow_[a] > tagged.symbol_amp;
+                        frozen_ += rise;
+                    }
+                    port[a].lock = slow_lock_[a];
+                }
+
                 // lock set after the set condition held for a run of symbols, cleared as before
                 if (rule_.set_persist > 0) {
                     if (bit.first) {
@@ -223,7 +248,7 @@ private:
                     }
                     port[a].lock = slow_lock_[a];
                 }
-                if (plant_ && a == 1) port[a].value = -port[a].value;
+                if (plant_ && a == 0) port[a].value = -port[a].value;
                 if (bit.first) {
                     held_[a] = port[a].lock ? std::min(held_[a] + 1, 1 << 20) : 0;
                     amp_[a] = port[a].amp;
@@ -249,7 +274,8 @@ private:
         for (int a = 0; a < antennas; ++a) {
             if (rule_.persist > 0 && held_[a] < rule_.persist) drop[a] = true;
             if (rule_.second > 0 && held_[a] < rule_.second && held_[1 - a] > held_[a]) drop[a] = true;
-            if (rule_.metric_shift >= 0 && lock_[1 - a] && metric_[a] < std::ldexp(metric_[1 - a], -rule_.metric_shift))
+            if (rule_.metric_shift >= 0 && lock_[1 - a] && metric_[a] < std::ldexp(metric_[1 - a], -rule_.metric_shift) &&
+                (!rule_.younger || held_[a] < held_[1 - a]))
                 drop[a] = true;
         }
         for (int a = 0; a < antennas; ++a)
@@ -288,6 +314,10 @@ private:
     double slow_amp_[antennas] = {0.0, 0.0};
     bool slow_lock_[antennas] = {false, false};
     int run_[antennas] = {0, 0};
+    double last_acc_[antennas] = {0.0, 0.0};
+    double shadow_[antennas] = {0.0, 0.0};
+    long symbols_[antennas] = {0, 0};
+    long frozen_ = 0;
 };
 
 // Transmitters and channel as the top-level testbench sets them
