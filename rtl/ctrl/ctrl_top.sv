@@ -85,9 +85,9 @@ module ctrl_top #(
   logic [3:0][2:0] target_done;
   logic [3:0][2:0] target_err;
   logic [3:0][31:0] target_rdata;
-  logic [3:0][31:0] far_rdata;
-  logic [3:0][2:0] target_req;
-  logic [3:0][2:0] target_ack;
+  logic [3:1][31:0] far_rdata;
+  logic [3:1][2:0] target_req;
+  logic [3:1][2:0] target_ack;
 
   reg_bus u_bus (
     .clk(clk), .rst_tmr(rst_tmr), .rst(rst),
@@ -98,8 +98,8 @@ module ctrl_top #(
     .target_start(target_start), .target_done(target_done), .target_err(target_err),
     .target_rdata(target_rdata), .held_write(br_write), .held_addr(br_addr), .held_wdata(br_wdata));
 
-  // bridges
-  for (genvar t = 0; t < 4; t++) begin : g_bridge
+  // bridges to the far domains
+  for (genvar t = 1; t < 4; t++) begin : g_bridge
     cfg_bridge #(.TIMEOUT(BRIDGE_TIMEOUT)) u_bridge (
       .clk(clk), .rst_tmr(rst_tmr), .rst(rst), .start(target_start[t]), .done(target_done[t]),
       .err(target_err[t]), .rdata(target_rdata[t]), .br_req(target_req[t]), .br_ack(target_ack[t]),
@@ -123,10 +123,10 @@ module ctrl_top #(
   logic [LOCAL_UNITS-1:0] local_rd;
   logic [LOCAL_UNITS-1:0][31:0] local_rdata;
 
-  cfg_fanout #(.UNITS(LOCAL_UNITS), .BLOCKS(LOCAL_BLOCKS)) u_local (
+  local_target #(.UNITS(LOCAL_UNITS), .BLOCKS(LOCAL_BLOCKS)) u_local (
     .clk(clk), .rst_tmr(rst_tmr), .rst(rst),
-    .br_req(target_req[TARGET_LOCAL]), .br_write(br_write), .br_addr(br_addr), .br_wdata(br_wdata),
-    .br_ack(target_ack[TARGET_LOCAL]), .br_rdata(far_rdata[TARGET_LOCAL]),
+    .start(target_start[TARGET_LOCAL]), .done(target_done[TARGET_LOCAL]), .err(target_err[TARGET_LOCAL]),
+    .rdata(target_rdata[TARGET_LOCAL]), .held_write(br_write), .held_addr(br_addr), .held_wdata(br_wdata),
     .cfg_wr(local_wr), .cfg_addr(local_addr), .cfg_wdata(local_wdata),
     .cfg_rd(local_rd), .cfg_rdata(local_rdata));
 
@@ -212,8 +212,10 @@ module ctrl_top #(
   logic [3:0] tm_built;
   logic [3:0] tm_dropped;
   logic [1:0] tm_sent;
-  logic [7:0][15:0] corrected;
-  logic [7:0][15:0] uncorrectable;
+  logic [3:0][15:0] corrected_upper;
+  logic [3:0][15:0] uncorrectable_upper;
+  logic [3:0][15:0] ram_corrected;
+  logic [3:0][15:0] ram_uncorrectable;
 
   rs422_regs u_rs422 (
     .clk(clk), .rst_tmr(rst_tmr), .rst(rst),
@@ -222,7 +224,8 @@ module ctrl_top #(
     .rows(rows), .route(route), .half_period(half_period),
     .tc_stored(tc_stored), .tc_dropped(tc_dropped), .tc_sent(tc_sent), .tc_failed(tc_failed),
     .tm_built(tm_built), .tm_dropped(tm_dropped), .tm_sent(tm_sent),
-    .corrected(corrected), .uncorrectable(uncorrectable));
+    .corrected_total(ram_corrected), .uncorrectable_total(ram_uncorrectable),
+    .corrected_upper(corrected_upper), .uncorrectable_upper(uncorrectable_upper));
 
   // telecommand path
   logic [3:0][2:0] tc_out_valid;
@@ -246,24 +249,14 @@ module ctrl_top #(
   logic [3:0][1:0][15:0] ram_wdata;
   logic [3:0][1:0][15:0] ram_rdata;
   logic [3:0][1:0] ram_rvalid;
-  logic [3:0][15:0] ram_corrected;
-  logic [3:0][15:0] ram_uncorrectable;
 
   for (genvar c = 0; c < 4; c++) begin : g_store
-    logic [1:0][15:0] corrected_pair;
-    logic [1:0][15:0] uncorrectable_pair;
-
     frame_store #(.AW(AW)) u_store (
       .clk(clk), .rst_tmr(rst_tmr), .rst(rst),
       .ram_enable(ram_enable[c]), .ram_write(ram_write[c]), .ram_addr(ram_addr[c]), .ram_wdata(ram_wdata[c]),
       .rd_data(ram_rdata[c]), .rd_valid(ram_rvalid[c]),
-      .corrected_count(corrected_pair), .uncorrectable_count(uncorrectable_pair),
+      .corrected_upper(corrected_upper[c]), .uncorrectable_upper(uncorrectable_upper[c]),
       .corrected_total(ram_corrected[c]), .uncorrectable_total(ram_uncorrectable[c]));
-
-    assign corrected[c] = corrected_pair[0];
-    assign corrected[4 + c] = corrected_pair[1];
-    assign uncorrectable[c] = uncorrectable_pair[0];
-    assign uncorrectable[4 + c] = uncorrectable_pair[1];
   end
 
   logic [3:0][2:0] tc_head_valid;

@@ -14,8 +14,8 @@ module frame_store #(
   output logic [1:0][15:0] rd_data,
   output logic [1:0] rd_valid,
 
-  output logic [1:0][15:0] corrected_count,
-  output logic [1:0][15:0] uncorrectable_count,
+  output logic [15:0] corrected_upper,
+  output logic [15:0] uncorrectable_upper,
   output logic [15:0] corrected_total,
   output logic [15:0] uncorrectable_total
 );
@@ -39,9 +39,10 @@ module frame_store #(
     .scrub_addr(scrub_addr), .scrub_read(unused_scrub_read), .sweep_done(unused_sweep_done),
     .corrected_count(corrected_total), .uncorrectable_count(uncorrectable_total));
 
-  // Give each count step to the buffer whose half holds the scrubbed word.
-  // A step toggles the low bit of the RAM's count, and the address is still
-  // that of the decided word in the cycle the count moves.
+  // Count the steps of the RAM's counts that fall in the upper half. A step
+  // toggles the low bit of the RAM's count, and the address is still that of
+  // the decided word in the cycle the count moves. The lower half's count is
+  // the total less this one, because both stop when the total saturates.
   logic corrected_low_q;
   logic uncorrectable_low_q;
 
@@ -49,13 +50,12 @@ module frame_store #(
     corrected_low_q <= corrected_total[0];
     uncorrectable_low_q <= uncorrectable_total[0];
     if (rst) begin
-      corrected_count <= '0;
-      uncorrectable_count <= '0;
+      corrected_upper <= '0;
+      uncorrectable_upper <= '0;
     end else begin
-      if (corrected_total[0] != corrected_low_q)
-        corrected_count[scrub_addr[AW]] <= corrected_count[scrub_addr[AW]] + 1'b1;
-      if (uncorrectable_total[0] != uncorrectable_low_q)
-        uncorrectable_count[scrub_addr[AW]] <= uncorrectable_count[scrub_addr[AW]] + 1'b1;
+      if (corrected_total[0] != corrected_low_q && scrub_addr[AW]) corrected_upper <= corrected_upper + 1'b1;
+      if (uncorrectable_total[0] != uncorrectable_low_q && scrub_addr[AW])
+        uncorrectable_upper <= uncorrectable_upper + 1'b1;
     end
   end
 

@@ -21,8 +21,10 @@ module rs422_regs (
   input  logic [3:0] tm_built,
   input  logic [3:0] tm_dropped,
   input  logic [1:0] tm_sent,
-  input  logic [7:0][15:0] corrected,
-  input  logic [7:0][15:0] uncorrectable
+  input  logic [3:0][15:0] corrected_total,
+  input  logic [3:0][15:0] uncorrectable_total,
+  input  logic [3:0][15:0] corrected_upper,
+  input  logic [3:0][15:0] uncorrectable_upper
 );
 
   import ctrl_pkg::*;
@@ -81,11 +83,20 @@ module rs422_regs (
   // read registers
   logic [5:0] group;
   logic [1:0] index;
-  logic [2:0] buffer;
+  logic upper_half;
 
   assign group = cfg_addr[0][7:2];
   assign index = cfg_addr[0][1:0];
-  assign buffer = {cfg_addr[0][2], index};
+  assign upper_half = cfg_addr[0][2];
+
+  // Telecommand buffer b holds the lower half of RAM b and telemetry buffer
+  // b the upper half, so its count is the RAM's total less the upper one.
+  logic [15:0] corrected_count;
+  logic [15:0] uncorrectable_count;
+
+  assign corrected_count = upper_half ? corrected_upper[index] : corrected_total[index] - corrected_upper[index];
+  assign uncorrectable_count = upper_half ? uncorrectable_upper[index]
+                                         : uncorrectable_total[index] - uncorrectable_upper[index];
 
   always_ff @(posedge clk) begin
     if (rst) cfg_rdata <= '0;
@@ -103,7 +114,7 @@ module rs422_regs (
         P_TC_SENT[7:2]: cfg_rdata <= {tc_failed_count[index], tc_sent_count[index]};
         P_TM_BUILT[7:2]: cfg_rdata <= {tm_dropped_count[index], tm_built_count[index]};
         P_TM_SENT[7:2]: cfg_rdata <= index[1] ? 32'd0 : {16'd0, tm_sent_count[index[0]]};
-        P_ECC[7:2], P_ECC[7:2] + 6'd1: cfg_rdata <= {uncorrectable[buffer], corrected[buffer]};
+        P_ECC[7:2], P_ECC[7:2] + 6'd1: cfg_rdata <= {uncorrectable_count, corrected_count};
         default: cfg_rdata <= '0;
       endcase
     end
