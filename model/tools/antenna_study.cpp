@@ -107,9 +107,27 @@ struct Rule {
     int set_persist = 0;   // set lock only after the set condition held this many symbols in a row
     int second = 0;        // symbols a branch must hold lock while the other branch is already locked
     bool freeze = false;   // lock accumulator takes no metric while the amplitude is twice its slow average
+    bool normalized = false; // lock accumulator takes the metric shifted down by the amplitude exponent
     bool b_off = false;
 
+    // Rules joined by '+' apply together
     static Rule from(const std::string& text) {
+        const size_t plus = text.find('+');
+        if (plus != std::string::npos) {
+            Rule rule = from(text.substr(0, plus));
+            const Rule other = from(text.substr(plus + 1));
+            rule.name = text;
+            rule.persist = std::max(rule.persist, other.persist);
+            rule.metric_shift = std::max(rule.metric_shift, other.metric_shift);
+            rule.younger = rule.younger || other.younger;
+            rule.normalized = rule.normalized || other.normalized;
+            rule.second = std::max(rule.second, other.second);
+            return rule;
+        }
+        return single(text);
+    }
+
+    static Rule single(const std::string& text) {
         Rule rule;
         rule.name = text;
         if (text == "none") return rule;
@@ -122,6 +140,7 @@ struct Rule {
         }
         if (text.rfind("setpersist", 0) == 0) { rule.set_persist = std::stoi(text.substr(10)); return rule; }
         if (text == "freeze") { rule.freeze = true; return rule; }
+        if (text == "normalized") { rule.normalized = true; return rule; }
         if (text.rfind("second", 0) == 0) { rule.second = std::stoi(text.substr(6)); return rule; }
         if (text.rfind("persist", 0) == 0) { rule.persist = std::stoi(text.substr(7)); return rule; }
         if (text.rfind("metric", 0) == 0) { rule.metric_shift = std::stoi(text.substr(6)); return rule; }
@@ -175,9 +194,9 @@ public:
             demod_[a].push(out->i, out->q, static_cast<uint16_t>(out->index), false, bits_);
             for (const SoftBit& bit : bits_) pending_[a].push_back({bit, demod_[a].lock_acc(), demod_[a].symbol_amp(), demod_[a].tracking()});
             if (!bits_.empty() && trace.current == trace.carrier && trace.now_us >= trace.from_us && trace.now_us < trace.to_us)
-                std::printf("antenna_study: trace %.2f us antenna %d lock %d tracking %d metric %.4f amplitude %.4f port %.0f\n",
+                std::printf("antenna_study: trace %.2f us antenna %d lock %d tracking %d metric %.4f amplitude %.4f port %.0f timing step %.5f frequency %.6f\n",
                             trace.now_us, a, bits_.front().lock, demod_[a].tracking(), demod_[a].lock_acc(),
-                            demod_[a].symbol_amp(), bits_.front().amp);
+                            demod_[a].symbol_amp(), bits_.front().amp, demod_[a].timing_step(), demod_[a].freq());
         }
         if (produced) run_cycles();
     }
@@ -240,6 +259,21 @@ private:
                     port[a].lock = slow_lock_[a];
                 }
 
+                // lock from the metric over the amplitude exponent, so that a loud stretch weighs no more than a quiet one
+                if (rule_.normalized) {
+                    if (bit.first) {
+                        const double metric = tagged.lock_acc - last_acc_[a] + std::ldexp(last_acc_[a], -8);
+                        const int shift = exponent(std::ldexp(last_amp_[a], -4));
+                        last_acc_[a] = tagged.lock_acc;
+                        last_amp_[a] = tagged.symbol_amp;
+                        shadow_[a] += std::ldexp(metric, -shift) - std::ldexp(shadow_[a], -8);
+                        const double threshold = std::ldexp(tagged.symbol_amp, -shift);
+                        slow_lock_[a] = slow_lock_[a] ? shadow_[a] > 0.0 : shadow_[a] > threshold;
+                    }
+                    port[a].lock = slow_lock_[a];
+                    metric_[a] = shadow_[a];
+                }
+
                 // lock set after the set condition held for a run of symbols, cleared as before
                 if (rule_.set_persist > 0) {
                     if (bit.first) {
@@ -267,6 +301,15 @@ private:
             note(port);
             decoder_.cycle(port[0], port[1]);
         }
+    }
+
+    // Exponent of an amplitude held at F15, as the demodulator takes it
+    static int exponent(double amp) {
+        const double scaled = std::ldexp(amp, 15);
+        if (scaled < 1.0) return 0;
+        int e = 0;
+        std::frexp(scaled, &e);
+        return e - 1;
     }
 
     void apply_rule(SoftInput (&port)[antennas]) {
@@ -412,10 +455,11 @@ struct Tally {
     long symbols_b = 0;
     long usable_b = 0;
     long replica_differs = 0;
+    long stock = 0;
 };
 
 struct FrameRecord {
-    std::array<bool, 2> good{};
+    std::array<bool, 3> good{};
     Window window;
     bool closed = false;
 };
@@ -445,12 +489,17 @@ int main(int argc, char** argv) {
         for (uint64_t n = 0; n < lead_words; ++n) ground.next_word();
 
         std::array<std::unique_ptr<Receiver<Fixed>>, carriers> reference, library;
-        std::vector<std::array<std::unique_ptr<StudyReceiver>, carriers>> study(rule_count);
+        std::vector<std::array<std::unique_ptr<StudyReceiver>, carriers>> study(rule_count), alone_(rule_count);
         for (int c = 0; c < carriers; ++c) {
             reference[c] = std::make_unique<Receiver<Fixed>>(carrier_setting(c), false);
             library[c] = std::make_unique<Receiver<Fixed>>(carrier_setting(c), true);
             for (size_t r = 0; r < rule_count; ++r)
+            for (size_t r = 0; r < rule_count; ++r) {
                 study[r][c] = std::make_unique<StudyReceiver>(carrier_setting(c), rules[r], options.plant);
+                Rule alone = rules[r];
+                alone.b_off = true;
+                alone_[r][c] = std::make_unique<StudyReceiver>(carrier_setting(c), alone, false);
+            }
         }
 
         // frame records per rule and carrier, by sent number
@@ -481,6 +530,7 @@ int main(int argc, char** argv) {
                 reference[c]->push(index, a0, Complex(0.0, 0.0));
                 if (started_late) library[c]->push(index, a0, a1);
                 for (size_t r = 0; r < rule_count && started_late; ++r) study[r][c]->push(index, a0, a1);
+                for (size_t r = 0; r < rule_count; ++r) alone_[r][c]->push(index, a0, Complex(0.0, 0.0));
                 if (static_cast<long>(n) == options.delay_words) first_counted[c] = ground.started(c) + 1;
 
                 // close the branch window of every frame that has ended on the air
@@ -519,7 +569,15 @@ int main(int argc, char** argv) {
                     const WordFrame frame = parse_words(produced.front(), carrier_rows[c]);
                     produced.pop_front();
                     const long number = ground.find(c, frame.payload);
-                    for (size_t r = 0; r < rule_count && number >= 0; ++r) records[r][c][number].good[1] = true;
+                    for (size_t r = 0; r < rule_count && number >= 0; ++r) records[r][c][number].good[2] = true;
+                }
+                for (size_t r = 0; r < rule_count; ++r) {
+                    auto& from_alone = alone_[r][c]->decoder().frames();
+                    while (!from_alone.empty()) {
+                        const long number = ground.find(c, parse_words(from_alone.front(), carrier_rows[c]).payload);
+                        from_alone.pop_front();
+                        if (number >= 0) records[r][c][number].good[1] = true;
+                    }
                 }
             }
             if (n % (words / 4) == words / 4 - 1)
@@ -540,6 +598,7 @@ int main(int argc, char** argv) {
                     ++tally.sent;
                     tally.combined += record.good[0];
                     tally.reference += record.good[1];
+                    tally.stock += record.good[2];
                     if (record.good[0] && record.good[1]) ++tally.both;
                     else if (record.good[0]) ++tally.combined_only;
                     else if (record.good[1]) {
@@ -558,6 +617,10 @@ int main(int argc, char** argv) {
             }
 
         // the replica of the library receiver must decode what the library does
+        if (rules[0].name != "none") {
+            std::printf("antenna_study: FAIL replica check not run, the first rule is %s, not none\n", rules[0].name.c_str());
+            ++failed;
+        }
         for (int c = 0; c < carriers; ++c) {
             const bool same = rules[0].name != "none" || library_numbers[c] == replica_numbers[c];
             if (!same) ++totals[0][c].replica_differs;
@@ -575,20 +638,21 @@ int main(int argc, char** argv) {
     std::printf("antenna_study: channel %s, Eb/N0 %.1f dB, %d seeds from %llu, %ld us each, bursts %s\n",
                 options.channel.c_str(), options.ebn0_db, options.seeds, static_cast<unsigned long long>(options.seed),
                 options.traffic_us, options.bursts ? "on" : "off");
-    std::printf("%-10s %7s %6s %9s %9s %9s %9s %9s %9s\n", "rule", "carrier", "sent", "combined", "antenna0",
-                "comb.only", "ant0.only", "lost, B", "B usable");
+    std::printf("%-10s %7s %6s %9s %9s %9s %9s %9s %9s %9s\n", "rule", "carrier", "sent", "combined", "antenna0",
+                "stock a0", "comb.only", "ant0.only", "lost, B", "B usable");
     for (size_t r = 0; r < rule_count; ++r) {
         Tally sum;
         for (int c = 0; c <= carriers; ++c) {
             const Tally& t = c < carriers ? totals[r][c] : sum;
-            std::printf("%-10s %7s %6ld %9ld %9ld %9ld %9ld %9ld %8.1f%%\n", rules[r].name.c_str(),
-                        c < carriers ? std::to_string(c).c_str() : "all", t.sent, t.combined, t.reference,
+            std::printf("%-10s %7s %6ld %9ld %9ld %9ld %9ld %9ld %9ld %8.1f%%\n", rules[r].name.c_str(),
+                        c < carriers ? std::to_string(c).c_str() : "all", t.sent, t.combined, t.reference, t.stock,
                         t.combined_only, t.reference_only, t.lost_with_b,
                         t.symbols_b ? 100.0 * t.usable_b / t.symbols_b : 0.0);
             if (c < carriers) {
                 sum.sent += t.sent;
                 sum.combined += t.combined;
                 sum.reference += t.reference;
+                sum.stock += t.stock;
                 sum.combined_only += t.combined_only;
                 sum.reference_only += t.reference_only;
                 sum.lost_with_b += t.lost_with_b;
