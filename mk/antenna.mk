@@ -5,7 +5,7 @@ ANTENNA_TOOL := $(ANTENNA_BUILD)/antenna_study
 ANTENNA_OBJECTS := $(patsubst model/src/%.cpp,$(ANTENNA_BUILD)/obj/%.o,$(wildcard model/src/*.cpp))
 ANTENNA_SEEDS ?= 4
 ANTENNA_TRAFFIC ?= 10000
-ANTENNA_RULES ?= none,metric2,second256,freeze
+ANTENNA_RULES ?= none,metric2,second256,normalized,normalized+metric2
 
 SELFTEST_TARGETS += selftest-antenna-study
 
