@@ -197,14 +197,23 @@ module dec_combiner
 
   // Scale both amplitudes to 4-bit weights. The top bit of the larger
   // amplitude is the top bit of the two amplitudes ORed.
-  logic [11:0] held_amp_a, held_amp_b, either;
+  logic [11:0] either;
   logic [3:0] shift;
   logic [3:0] weight_a, weight_b;
 
+  // shift in stages, the amounts above 8 never occurring
+  function automatic logic [3:0] weight_of(logic [11:0] amp, logic [3:0] amount);
+    logic [7:0] by4;
+    logic [5:0] by2;
+    logic [3:0] by1;
+    for (int i = 0; i < 8; i++) by4[i] = amount[2] ? amp[i + 4] : amp[i];
+    for (int i = 0; i < 6; i++) by2[i] = amount[1] ? by4[i + 2] : by4[i];
+    for (int i = 0; i < 4; i++) by1[i] = amount[0] ? by2[i + 1] : by2[i];
+    return amount[3] ? amp[11:8] : by1;
+  endfunction
+
   always_comb begin
-    held_amp_a = chosen_a ? amp_a : 12'd0;
-    held_amp_b = chosen_b ? amp_b : 12'd0;
-    either = held_amp_a | held_amp_b;
+    either = (chosen_a ? amp_a : 12'd0) | (chosen_b ? amp_b : 12'd0);
     shift = 4'd0;
     for (int i = 4; i < 12; i++)
       if (either[i]) shift = 4'(i - 3);
@@ -212,8 +221,8 @@ module dec_combiner
 
   always_ff @(posedge clk)
     if (phase == WEIGH) begin
-      weight_a <= 4'(held_amp_a >> shift);
-      weight_b <= 4'(held_amp_b >> shift);
+      weight_a <= chosen_a ? weight_of(amp_a, shift) : 4'd0;
+      weight_b <= chosen_b ? weight_of(amp_b, shift) : 4'd0;
     end
 
   // pick one bit of each branch
