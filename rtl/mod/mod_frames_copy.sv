@@ -67,7 +67,7 @@ module mod_frames_copy
   logic [5:0] count_plus_one, count_plus_five, row_plus_one;
 
   logic [5:0] rows_last, rows_before_last;
-  logic       e_row_last, e_row_before_last, s_row_last;
+  logic       s_row_last;
 
   // Derived sizes are registered to keep the clamp off the state paths, the
   // clamp and the subtraction in separate cycles. They come from the voted
@@ -79,22 +79,46 @@ module mod_frames_copy
     two_bits <= mode != modem_pkg::MODE_CPFSK;
   end
 
-  // Rows change at most once in three cycles and are compared only several
-  // cycles after a change, so the compares are registered in the same way.
-  always_ff @(posedge clk) begin
-    e_row_last <= e_row_now == rows_last;
-    e_row_before_last <= e_row_now == rows_before_last;
-    s_row_last <= s_row_now == rows_last;
-  end
+  // The sender's row changes only at step 2 and is compared several cycles
+  // later, so its compare is registered in the same way.
+  always_ff @(posedge clk) s_row_last <= s_row_now == rows_last;
 
-  // decode frame positions
-  assign header_end = e_word_now == 4'd15;
-  assign payload_end = e_row_before_last && e_pos_now == 5'd13;
-  assign crc_end = e_row_last && e_pos_now == 5'd11;
-  assign tail_end = e_row_last && e_pos_now == 5'd17;
-  assign word_end = e_word_now == 4'd15;
+  // look ahead at the builder positions
+  // The ends are registered as they will be in the next cycle, from the
+  // positions and the state as they are, so that the next-state logic starts
+  // from flops. A position steps only in the bit states, and all restart at
+  // 0 in the start state and on a datapath reset.
+  logic start_now, pair_last, write_pair;
+
   assign bit_go = e_state_now == E_HEADER || e_state_now == E_PAYLOAD || e_state_now == E_CRC ||
                   e_state_now == E_TAIL;
+  assign start_now = e_state_now == E_START;
+
+  always_ff @(posedge clk)
+    if (clear || start_now) begin
+      word_end <= 1'b0;
+      payload_end <= 1'b0;
+      crc_end <= 1'b0;
+      pair_last <= 1'b0;
+      tail_end <= 1'b0;
+      write_pair <= 1'b0;
+    end else begin
+      word_end <= bit_go ? e_word_now == 4'd14 : e_word_now == 4'd15;
+      payload_end <= e_row_now == rows_before_last && (bit_go ? e_pos_now == 5'd12 : e_pos_now == 5'd13);
+      crc_end <= e_row_now == rows_last && (bit_go ? e_pos_now == 5'd10 : e_pos_now == 5'd11);
+      pair_last <= bit_go ? e_pos_now == 5'd16 : e_pos_now == 5'd17;
+      tail_end <= e_row_now == rows_last && (bit_go ? e_pos_now == 5'd16 : e_pos_now == 5'd17);
+      write_pair <= bit_go ? e_pos_now == 5'd4 || e_pos_now == 5'd10 || e_pos_now == 5'd16 :
+                             e_pos_now == 5'd5 || e_pos_now == 5'd11 || e_pos_now == 5'd17;
+    end
+
+  assign header_end = word_end;
+
+  // The source and last-word flags change at least 16 cycles before the
+  // header and payload ends test them, so their product is registered.
+  logic more_input;
+
+  always_ff @(posedge clk) more_input <= e_src_now == SRC_INPUT && !e_last_now;
   assign set_full = e_state_now == E_TAIL && tail_end;
 
   // builder
@@ -109,8 +133,8 @@ module mod_frames_copy
     w_en_next = 1'b0;
 
     if (bit_go) begin
-      w_en_next = e_pos_now == 5'd5 || e_pos_now == 5'd11 || e_pos_now == 5'd17;
-      if (e_pos_now == 5'd17) begin
+      w_en_next = write_pair;
+      if (pair_last) begin
         e_pos_next = 5'd0;
         e_row_next = e_row_now + 6'd1;
       end else e_pos_next = e_pos_now + 5'd1;
@@ -123,12 +147,16 @@ module mod_frames_copy
         else if (!full_now[e_buf_now]) begin
           e_state_next = E_START;
           e_src_next = prbs_now ? SRC_PRBS : (tm_valid ? SRC_INPUT : SRC_FILL);
-          e_pos_next = 5'd0;
-          e_row_next = 6'd0;
-          e_word_next = 4'd0;
           e_last_next = 1'b0;
         end
-      E_START: e_state_next = e_src_now == SRC_INPUT ? E_FETCH_HEADER : E_HEADER;
+      // The positions restart in the start state rather than on the way into
+      // it, so that their next value needs only a decode of the state.
+      E_START: begin
+        e_state_next = e_src_now == SRC_INPUT ? E_FETCH_HEADER : E_HEADER;
+        e_pos_next = 5'd0;
+        e_row_next = 6'd0;
+        e_word_next = 4'd0;
+      end
       E_FETCH_HEADER:
         if (tm_valid) begin
           e_state_next = E_HEADER;
@@ -136,7 +164,7 @@ module mod_frames_copy
         end
       E_HEADER:
         if (header_end)
-          e_state_next = e_src_now == SRC_INPUT && !e_last_now ? E_FETCH : E_PAYLOAD;
+          e_state_next = more_input ? E_FETCH : E_PAYLOAD;
       E_FETCH:
         if (tm_valid) begin
           e_state_next = E_PAYLOAD;
@@ -144,8 +172,8 @@ module mod_frames_copy
         end
       E_PAYLOAD:
         if (payload_end)
-          e_state_next = e_src_now == SRC_INPUT && !e_last_now ? E_DRAIN : E_CRC;
-        else if (word_end && e_src_now == SRC_INPUT && !e_last_now) e_state_next = E_FETCH;
+          e_state_next = more_input ? E_DRAIN : E_CRC;
+        else if (word_end && more_input) e_state_next = E_FETCH;
       E_DRAIN:
         if (tm_valid && tm_last) begin
           e_state_next = E_CRC;
@@ -227,74 +255,91 @@ module mod_frames_copy
   // Fetched idle symbols count to 63 after the one ready at reset, marker
   // bits count from 0, and a data column steps by 5 from bit 11 to the next
   // word.
-  always_comb begin
-    logic count_one, count_five, count_zero, count_top;
+  logic mark_start;
 
+  assign mark_start = s_step_now == STEP_WAIT && !sym_valid && s_state_now == S_IDLE && idle_done &&
+                      full_now[s_buf_now];
+
+  always_comb begin
     s_state_next = s_state_now;
     s_step_next = s_step_now;
-    s_bit_next = s_bit_now;
-    s_row_next = s_row_now;
     s_buf_next = s_buf_now;
-    s_wait_next = 3'd0;
-    count_one = 1'b0;
-    count_five = 1'b0;
-    count_zero = 1'b0;
-    count_top = 1'b0;
 
     case (s_step_now)
       STEP_WAIT:
-        if (!sym_valid) begin
-          if (s_state_now == S_IDLE && idle_done && full_now[s_buf_now]) begin
-            s_state_next = S_MARKER;
-            count_zero = 1'b1;
-          end else s_step_next = 2'd0;
-        end
+        if (mark_start) s_state_next = S_MARKER;
+        else if (!sym_valid) s_step_next = 2'd0;
       2'd0: s_step_next = 2'd1;
       // A lost done pulse or read would hold the sender for good, so it
       // moves on after eight cycles, far beyond the RAM's read latency.
-      2'd1:
-        if (fetch_done || s_wait_now == 3'd7) s_step_next = 2'd2;
-        else s_wait_next = s_wait_now + 3'd1;
+      2'd1: if (fetch_done || s_wait_now == 3'd7) s_step_next = 2'd2;
       default: begin
         s_step_next = last_bit ? STEP_WAIT : 2'd0;
-        s_bit_next = !last_bit;
         case (s_state_now)
-          S_IDLE: if (last_bit && !idle_done) count_one = 1'b1;
-          S_MARKER:
-            if (marker_end) begin
-              s_state_next = S_DATA;
-              s_row_next = 6'd0;
-              count_zero = 1'b1;
-            end else count_one = 1'b1;
+          S_IDLE: ;
+          S_MARKER: if (marker_end) s_state_next = S_DATA;
           default:
             if (data_end) begin
               s_state_next = S_IDLE;
               s_buf_next = !s_buf_now;
-              count_top = 1'b1;
-            end else if (s_row_last) begin
-              s_row_next = 6'd0;
-              count_five = column_last;
-              count_one = !column_last;
-            end else s_row_next = row_plus_one;
+            end
         endcase
       end
     endcase
 
-    // restart the count on a change of state
-    s_count_next = count_five ? count_plus_five : (count_one ? count_plus_one : s_count_now);
-    if (count_zero) s_count_next = 6'd0;
-    if (count_top) s_count_next = 6'd63;
-
     if (clear || restart_now) begin
       s_state_next = S_IDLE;
       s_step_next = STEP_WAIT;
-      s_bit_next = 1'b0;
-      s_count_next = 6'd0;
       s_buf_next = 1'b0;
     end
 
     // hold the read enable in a register of its own, ready for the voter
-    r_en_next = s_state_next == S_DATA && s_step_next == 2'd0;
+    // The read is issued in the cycle after step 0 from the state as it is,
+    // rather than from the next state, to keep it off the next-state paths.
+    r_en_next = s_state_now == S_DATA && s_step_now == 2'd0 && !(clear || restart_now);
+  end
+
+  // plan the sender positions of the next step 2
+  // The state, positions, ends and sums are steady from step 1 to step 2, so
+  // the positions that step 2 sets are registered a cycle ahead.
+  logic [5:0] plan_count, plan_row;
+
+  always_ff @(posedge clk) begin
+    plan_count <= s_count_now;
+    plan_row <= s_row_now;
+    case (s_state_now)
+      S_IDLE: if (last_bit && !idle_done) plan_count <= count_plus_one;
+      S_MARKER:
+        if (marker_end) begin
+          plan_count <= 6'd0;
+          plan_row <= 6'd0;
+        end else plan_count <= count_plus_one;
+      default:
+        if (data_end) plan_count <= 6'd63;
+        else if (s_row_last) begin
+          plan_count <= column_last ? count_plus_five : count_plus_one;
+          plan_row <= 6'd0;
+        end else plan_row <= row_plus_one;
+    endcase
+  end
+
+  // step the sender positions
+  always_comb begin
+    s_bit_next = s_bit_now;
+    s_count_next = s_count_now;
+    s_row_next = s_row_now;
+    s_wait_next = 3'd0;
+    if (s_step_now == 2'd1 && !fetch_done && s_wait_now != 3'd7) s_wait_next = s_wait_now + 3'd1;
+    if (s_step_now == 2'd2) begin
+      s_bit_next = !last_bit;
+      s_count_next = plan_count;
+      s_row_next = plan_row;
+    end
+    if (mark_start) s_count_next = 6'd0;
+    if (clear || restart_now) begin
+      s_bit_next = 1'b0;
+      s_count_next = 6'd0;
+    end
   end
 
   // set and clear buffer flags

@@ -174,6 +174,17 @@ module mod_upconv
   // mix, round and saturate
   logic signed [31:0] product_ic, product_qs, product_is, product_qc;
   logic signed [16:0] mixed_i, mixed_q;
+  logic signed [15:0] scaled_i_near, scaled_q_near, sine_near, cosine_near;
+
+  // The operands are copied every cycle into flops that can sit next to the
+  // multipliers. They change only on ticks, so the copies match them from
+  // the cycle after, well before the next tick.
+  always_ff @(posedge clk) begin
+    scaled_i_near <= scaled3_i;
+    scaled_q_near <= scaled3_q;
+    sine_near <= sine3;
+    cosine_near <= cosine3;
+  end
 
   // The sums keep only their bits from 16 up, and the rounding half is added
   // to them as a 17-bit increment.
@@ -197,10 +208,10 @@ module mod_upconv
       out_i <= '0;
       out_q <= '0;
     end else if (tick) begin
-      product_ic <= scaled3_i * cosine3;
-      product_qs <= scaled3_q * sine3;
-      product_is <= scaled3_i * sine3;
-      product_qc <= scaled3_q * cosine3;
+      product_ic <= scaled_i_near * cosine_near;
+      product_qs <= scaled_q_near * sine_near;
+      product_is <= scaled_i_near * sine_near;
+      product_qc <= scaled_q_near * cosine_near;
       mixed_i <= 17'((33'(product_ic) - 33'(product_qs)) >>> 16);
       mixed_q <= 17'((33'(product_is) + 33'(product_qc)) >>> 16);
       out_i <= saturate12(mixed_i);
