@@ -7,6 +7,7 @@ module tb_modem;
                                          input bit dead, input bit handover);
   import "DPI-C" function longint tbm_rx_word();
   import "DPI-C" function void tbm_arm();
+  import "DPI-C" function void tbm_port_reference();
   import "DPI-C" function void tbm_exempt(input bit open);
   import "DPI-C" function void tbm_disarm();
   import "DPI-C" function void tbm_telemetry_restart();
@@ -456,6 +457,7 @@ module tb_modem;
     void'($value$plusargs("fade=%f", fade_db));
     handover = $test$plusargs("handover");
     tbm_start(plant, seed, ebn0_db, fade_db, $test$plusargs("dead"), handover);
+    if ($test$plusargs("port_reference")) tbm_port_reference();
 
     // power up and configure through the maintenance port while the port trains
     $display("tb_modem: power-up");

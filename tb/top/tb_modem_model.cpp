@@ -39,6 +39,7 @@ struct Options {
     double fade_db = 0.0;
     bool dead = false;
     bool handover = false;
+    bool port_reference = false;
 };
 
 Options options;
@@ -378,6 +379,51 @@ std::array<TelemetryInput, inputs> telemetry;
 std::array<std::unique_ptr<Receiver<Fixed>>, carriers> reference;
 std::array<long, carriers> reference_frames{};
 
+// Antenna 0 alone on the design's own soft-bit port, started with the decoder under test
+struct PortReference {
+    std::unique_ptr<Decoder<Fixed>> decoder;
+    long frames = 0;
+
+    // planted view of the combined path with antenna 0 missing for a stretch
+    std::unique_ptr<Decoder<Fixed>> planted;
+    long planted_frames = 0;
+    uint64_t start_cycle = 0;
+};
+
+std::array<PortReference, carriers> port_reference;
+constexpr uint64_t port_drop_from_us = 500;
+constexpr uint64_t port_drop_to_us = 1000;
+
+long count_data_frames(Decoder<Fixed>& decoder) {
+    long count = 0;
+    auto& produced = decoder.frames();
+    while (!produced.empty()) {
+        if (unpack_header(produced.front().front()).type == FrameType::data) ++count;
+        produced.pop_front();
+    }
+    return count;
+}
+
+void restart_port_reference(int c) {
+    PortReference& entry = port_reference[c];
+    entry.decoder = std::make_unique<Decoder<Fixed>>(decoder_config(carrier_setting(c), false));
+    entry.start_cycle = loop_cycles;
+    if (options.plant == "port_drop")
+        entry.planted = std::make_unique<Decoder<Fixed>>(decoder_config(carrier_setting(c), true));
+}
+
+void cycle_port_reference(int c, const SoftInput& a, const SoftInput& b) {
+    PortReference& entry = port_reference[c];
+    if (!entry.decoder) return;
+    entry.decoder->cycle(a, SoftInput{});
+    entry.frames += count_data_frames(*entry.decoder);
+    if (!entry.planted) return;
+    const uint64_t since = loop_cycles - entry.start_cycle;
+    const bool dropped = since >= port_drop_from_us * loop_hz && since < port_drop_to_us * loop_hz;
+    entry.planted->cycle(dropped ? SoftInput{} : a, b);
+    entry.planted_frames += count_data_frames(*entry.planted);
+}
+
 struct TransmitChannel {
     std::unique_ptr<Modulator<Fixed>> model;
     std::vector<uint32_t> history;
@@ -561,6 +607,11 @@ void tbm_arm() {
     std::printf("tb_modem: at %.1f us model stages armed\n", now_us());
 }
 
+void tbm_port_reference() {
+    options.port_reference = true;
+    std::printf("tb_modem: antenna 0 port reference on, plant '%s'\n", options.plant.c_str());
+}
+
 // Drop every stage model ahead of a full reset, keeping the counts
 void tbm_disarm() {
     rx.armed = false;
@@ -572,6 +623,8 @@ void tbm_disarm() {
     }
     for (int c = 0; c < carriers; ++c) {
         rx.decoder[c].reset();
+        port_reference[c].decoder.reset();
+        port_reference[c].planted.reset();
         rx.frames[c] = {};
         rx.partial[c].clear();
         for (Expected& expected : rx.tc_expect[c]) expected.exempt = true;
@@ -726,6 +779,7 @@ void tbm_loop(int rst, int bb_take, const svBitVecVal* bb_data, unsigned char ho
     for (int c = 0; c < carriers; ++c) {
         if (rx.armed && ((rst >> (8 + c)) & 1)) {
             rx.decoder[c] = std::make_unique<Decoder<Fixed>>(decoder_config(carrier_setting(c), true));
+            if (options.port_reference) restart_port_reference(c);
             rx.frames[c].model.clear();
             rx.frames[c].rtl.clear();
             rx.partial[c].clear();
@@ -744,6 +798,7 @@ void tbm_loop(int rst, int bb_take, const svBitVecVal* bb_data, unsigned char ho
             port[side].lock = ((sb_lock >> n) & 1) != 0;
         }
         rx.decoder[c]->cycle(port[0], port[1]);
+        if (options.port_reference) cycle_port_reference(c, port[0], port[1]);
         take_model_frames(c);
         if ((dec_take >> c) & 1) {
             rx.partial[c].push_back(static_cast<uint16_t>(static_cast<uint64_t>(dec_data) >> (16 * c)));
@@ -888,10 +943,22 @@ void tbm_finish(int min_frames, int min_telemetry) {
         std::printf("tb_modem: carrier %d antenna 0 alone: %u good, %u bad, %u acquisitions, %u sync losses\n", c,
                     alone.frames_good, alone.frames_bad, alone.acquisitions, alone.sync_losses);
     }
-    for (int c = 0; c < carriers && reference[0]; ++c)
+    for (int c = 0; c < carriers && reference[0] && !options.port_reference; ++c)
         check(rx.decoded_model[c] + 1 >= reference_frames[c],
               "carrier " + std::to_string(c) + " with both antennas decoded " + std::to_string(rx.decoded_model[c]) +
                   " data frames, antenna 0 alone " + std::to_string(reference_frames[c]));
+
+    // Allow one frame, as for the independent receiver, because only one of the two may catch the first frame.
+    for (int c = 0; c < carriers && options.port_reference; ++c) {
+        const PortReference& entry = port_reference[c];
+        const long combined = entry.planted ? entry.planted_frames : rx.decoded_model[c];
+        const std::string independent =
+            reference[c] ? std::to_string(reference_frames[c]) : std::string("not run");
+        check(entry.decoder && combined + 1 >= entry.frames,
+              "carrier " + std::to_string(c) + " with both antennas decoded " + std::to_string(combined) +
+                  " data frames" + (entry.planted ? " (planted view)" : "") + ", the antenna 0 port alone " +
+                  std::to_string(entry.frames) + ", the independent antenna 0 receiver " + independent);
+    }
     check(rx.tc_tally.mismatched == 0, "RS422 frames equal the model's, " + std::to_string(rx.tc_tally.mismatched) +
                                            " differ");
     check(rx.bad_on_output == 0 && rx.unknown_on_output == 0 && rx.out_of_order == 0 && rx.partial_frames == 0,
