@@ -94,7 +94,10 @@ b - 1 soft bits, where b is the bits-per-symbol field. A new ``sb_first``
 restarts the symbol, and bits beyond b are ignored. The index and amplitude
 are taken with the first bit. A complete symbol enters the branch's queue of
 four. If the queue is full the symbol is lost and ``SYMBOLS_LOST`` counts
-it.
+it. Each bit is written straight into an entry of an 8-entry LUT RAM, which
+joins the queue when its symbol completes. A chosen entry stays in the RAM
+while it is combined, and the queue never holds more than four entries, so
+neither a new symbol nor a flush can reach it.
 
 The pairing sequencer chooses in an idle cycle, then spends one cycle on
 the weights and one cycle per bit, so it chooses again b + 2 cycles later.
@@ -329,7 +332,15 @@ one. Step 0 starts from metric 0 in state 0 and 64 in every other state.
 The add-compare-select runs two butterflies per cycle, 16 cycles per step,
 with the path metrics in four banks of LUT RAM. State s sits in bank
 (s1 xor s5, s0) at row s5..s2, and the banks alternate between two sets
-from step to step. The 64 decisions of a step are stored as 16 nibbles at
+from step to step.
+
+The hardware adds each branch metric less 14. For equal code bits that is
+y0 + y1 or its negative, for unequal ones y0 - y1 or its negative, and the
+two branches into a state take opposite signs, so one butterfly needs a
+single signed metric and its sign. Every candidate of a step drops by the
+same 14, so the comparisons and decisions are exactly those of the metrics
+above. Note that the stored path metrics therefore differ from the model's
+by 14 per step (modulo 512), and only the decisions can be compared. The 64 decisions of a step are stored as 16 nibbles at
 RAM address 16 step + c, nibble c holding the decisions of states 2c,
 2c + 1, 2c + 32 and 2c + 33 in bits 0 to 3.
 
@@ -587,40 +598,47 @@ Resources and timing
 ``make ooc-decoder`` synthesizes the decoder alone with ``read_slang
 --keep-hierarchy`` and ``synth_ecp5 -nowidelut``, as the whole-design flow
 does, so the three copies of every triplicated bit stay apart. It then
-places and routes the decoder out of context at 120 MHz with seed 1. The
-band script is not used here, because the static placer does not converge
-on the decoder's block RAMs within bands. The deinterleaver's ``ecc_ram``
-runs with its RAM output register (``PIPELINE``), which the Viterbi fetch
-absorbs because it waits for each read's valid flag. Without it the RAM's
-output delay feeds the SECDED decoder directly and the decoder routes at
-98.7 MHz.
+places and routes the decoder out of context at 120 MHz, with seed 1 unless
+you give ``PNR_SEED``, and ``OOC_TAG`` puts a run in a folder of its own
+(``make ooc-decoder PNR_SEED=2 OOC_TAG=-s2`` writes ``build/dec/ooc-s2``), so
+that seeds can run side by side. The band script is not used here, because
+the static placer does not converge on the decoder's block RAMs within
+bands. The deinterleaver's ``ecc_ram`` runs with its RAM output register
+(``PIPELINE``), which the Viterbi fetch absorbs because it waits for each
+read's valid flag. Without it the RAM's output delay feeds the SECDED
+decoder directly and the decoder routes at 98.7 MHz.
 
-Logic cells count one per LUT4 and two per CCU2C. The first column is the
-same flow run on the decoder of commit 7ab66c1, the second on commit
-6a778bf and the third on commit 2ac119f, which brought the marker rule.
+Logic cells count one per LUT4 and two per CCU2C. The table gives the same
+flow on commit 2ac119f, which brought the marker rule, on commit a26930b
+before the area work below and on commit 179368a after it.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - 7ab66c1
-     - 6a778bf
      - 2ac119f
+     - a26930b
+     - 179368a
      - Budget
    * - Logic cells (LUT4 + 2 CCU2C)
-     - 4,119
-     - 3,671
      - 3,597
-     - about 2,500
+     - 3,592
+     - 3,160
+     - 2,700 (about 2,500 in the architecture)
+   * - LUT4, CCU2C
+     -
+     - 2,632, 480
+     - 2,350, 405
+     -
    * - TRELLIS_COMB after packing
-     - 4,895
-     - 4,415
      - 4,337
+     - 4,332
+     - 3,824
      -
    * - TRELLIS_FF
-     - 1,880
-     - 1,886
      - 1,833
+     - 1,833
+     - 1,651
      -
    * - LUT RAM (TRELLIS_RAMW)
      - 59
@@ -638,37 +656,55 @@ same flow run on the decoder of commit 7ab66c1, the second on commit
      - 0
      - 0
    * - Fmax, seed 1
-     - 122.77 MHz
-     - 133.01 MHz
      - 138.99 MHz
+     - 139.43 MHz
+     - 130.23 MHz
      - 120 MHz
-   * - Fmax, seeds 2 and 3
-     - 115.39 MHz, 127.98 MHz
-     - 131.68 MHz, 137.78 MHz
-     - 132.50 MHz, not run
+   * - Fmax, seed 2
+     - 132.50 MHz
+     - 137.70 MHz
+     - 140.73 MHz
      - 120 MHz
 
-The cut comes from three changes. The frame sync ends its data state on the
-deinterleaver writer's word count, so its triplicated symbol count spans
-only the 32 marker symbols (5 bits instead of 12) and the frame length is
-held as an 8-bit word limit instead of a 20-bit geometry. State registers
-that load their next state every cycle use a copy cell without the hold
-multiplexer, which the common cell keeps behind its hierarchy even with the
-enable tied high. The deinterleaver RAM is built without the port B write
-compare. Note that the shared scrubber grew a check step between the two
-commits, which costs the deinterleaver about 60 cells and is included in
-the second column.
+The cut of 432 cells comes from these changes, each bit-exact with the
+model:
 
-The marker rule adds 51 cells to the marker search (827 to 878), for the
-magnitude and disagreement sums, the setting shift and the compare, and
-takes 112 from ``ACQUIRE`` and ``FLYWHEEL``, whose 10-bit triplicated
-thresholds became 2-bit settings (73 to 17 cells each).
+- The branch queues take each soft bit straight into a LUT RAM entry and
+  keep a chosen entry there while it is combined, so the symbol assembly
+  registers, their multiplexers and the held copies of the heads are gone.
+- The combiner forms the weight shift from the two amplitudes ORed, rounds
+  after a 5-bit window of 2 S shifted right by k (rounding half up by 2^k is
+  halving 2 S >> k plus one), and saturates through a table, which replaces
+  a 15-bit rounding add, a 15-bit barrel shifter and two carry-chain
+  compares.
+- The add-compare-select works on the branch metric less 14 (see the Viterbi
+  section), so two 5-bit sums replace four metrics and their 4:1
+  selection.
+- The frame's last step, information bit and payload bit are formed once
+  from the row count instead of in three units, the traceback takes its
+  step two cycles late from the read step, and the output buffer addresses
+  are wired instead of added to a base.
+- Thresholds and clamps that were carry-chain compares (the PRBS lock and
+  window, the row clamp, the last bit of a symbol, the payload window of the
+  check) are equalities or small tables.
+- The settings decode each copy's write once for all six offsets.
 
-The decoder is still 44 % over its budget line. By instance, at 2ac119f,
-the largest parts are the add-compare-select with its path-metric banks,
-fetch, traceback and frame check (about 1,000 LUT4 equivalents), the two
-branch queues with pairing and combining (about 840), the marker search
-with its triplicated sync state (about 880), the deinterleaver with its
-scrubber (about 350) and the five configuration registers (about 175). The
-routed critical path of 6a778bf at seed 1 (7.52 ns) runs from the
-bits-per-symbol field of ``CONTROL`` into the symbol assembly of branch B.
+By name prefix at 179368a, the marker search and frame sync take about 860
+cells (its triplicated next-state logic about 270), the engine with the
+add-compare-select about 700, the combiner about 650 with its branch
+queues, the deinterleaver with its scrubber about 345, the output 104, the
+PRBS checker 99, and the settings, read multiplexer and event counters
+about 410. Synthesis of the flattened top varies by a few tens of cells
+from one source change to the next, so figures below that are not
+meaningful for a single change.
+
+The decoder stays 17 % above the 2,700-cell target, and the target is
+listed in the known issues. The marker search and the deinterleaver (about
+1,200 cells together) were not part of this work. The add-compare-select
+arithmetic is at its floor for two butterflies per cycle (six 9-bit chains
+each), and the combiner's two products need seven carry chains. A counter
+RAM with one shared adder was tried for the six event counters and
+dropped, because its reads lag an event by a few cycles and the
+verification bench reads the counters right after a frame ends. The
+routed critical path at 179368a, seed 1 (7.68 ns), runs from the held
+entry of branch A through the sign check into the later-branch compare.
