@@ -184,6 +184,10 @@ def plan(mode, policy):
         wanted = request(key, payload[0])
         if wanted:
             requests.append(wanted)
+
+        # a point already measured below the target is the far side of the bracket
+        if key in points and counted(key) >= 10 and ber(key) <= TARGET:
+            break
         e += STEP_DB
     return requests
 
