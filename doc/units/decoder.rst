@@ -519,8 +519,10 @@ value until ``BER_BITS`` is read again.
 Upset protection
 ----------------
 
-The configuration registers and the command strobes are ``cfg_reg`` and
-``cfg_pulse`` cells. The pairing sequencer, the marker and frame sync state
+The configuration registers and the command strobes are triplicated
+registers whose copies decode the register write themselves, each copy
+once for all six offsets. The datapath registers the vote that copy 0
+forms, which needs no voter of its own. The pairing sequencer, the marker and frame sync state
 with its counters, the deinterleaver writer's address and write enable, the
 frame length derived from the configuration, the Viterbi phase, the output
 buffer flags and the PRBS lock flag are triplicated with ``tmr_reg``.

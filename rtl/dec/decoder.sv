@@ -48,7 +48,8 @@ module decoder
     return {decoded[2][offset], decoded[1][offset], decoded[0][offset]};
   endfunction
 
-  // settings, triplicated, with a registered vote for the datapath
+  // Settings, triplicated. The datapath registers the vote that copy 0
+  // forms, which needs no voter of its own.
   logic [2:0][6:0] control_tmr, control_data;
   logic [2:0][5:0] rows_tmr, rows_data;
   logic [2:0][3:0] scale_tmr, scale_data;
@@ -59,6 +60,15 @@ module decoder
   logic [3:0] scale;
   logic [1:0] acquire, flywheel;
   logic reset_pulse, clear_pulse;
+  logic [1:0][3:0] unused_scale_copies;
+  logic [1:0][1:0] unused_acquire_copies, unused_flywheel_copies;
+  logic [1:0] unused_reset_copies, unused_clear_copies;
+
+  assign unused_scale_copies = scale_tmr[2:1];
+  assign unused_acquire_copies = acquire_tmr[2:1];
+  assign unused_flywheel_copies = flywheel_tmr[2:1];
+  assign unused_reset_copies = {reset_tmr[2], reset_tmr[1]};
+  assign unused_clear_copies = {clear_tmr[2], clear_tmr[1]};
 
   for (genvar k = 0; k < 3; k++) begin : g_data
     assign control_data[k] = cfg_wdata[k][6:0];
@@ -72,30 +82,30 @@ module decoder
 
   tmr_reg #(.W(7), .RESET(7'h4B)) control_value (
     .clk(clk), .rst_tmr(rst_tmr), .d(control_data), .en(writes(write_tmr, REG_CONTROL[2:0])), .q(control_tmr));
-  tmr_out #(.W(7)) control_vote (.clk(clk), .d(control_tmr), .q(control));
+  always_ff @(posedge clk) control <= control_tmr[0];
 
   tmr_reg #(.W(6), .RESET(6'd59)) rows_value (
     .clk(clk), .rst_tmr(rst_tmr), .d(rows_data), .en(writes(write_tmr, REG_ROWS[2:0])), .q(rows_tmr));
-  tmr_out #(.W(6)) rows_vote (.clk(clk), .d(rows_tmr), .q(rows_raw));
+  always_ff @(posedge clk) rows_raw <= rows_tmr[0];
 
   tmr_reg #(.W(4), .RESET(4'd7)) scale_value (
     .clk(clk), .rst_tmr(rst_tmr), .d(scale_data), .en(writes(write_tmr, REG_SCALE[2:0])), .q(scale_tmr));
-  tmr_out #(.W(4)) scale_vote (.clk(clk), .d(scale_tmr), .q(scale));
+  always_ff @(posedge clk) scale <= scale_tmr[0];
 
   tmr_reg #(.W(2), .RESET(2'd2)) acquire_value (
     .clk(clk), .rst_tmr(rst_tmr), .d(acquire_data), .en(writes(write_tmr, REG_ACQUIRE[2:0])), .q(acquire_tmr));
-  tmr_out #(.W(2)) acquire_vote (.clk(clk), .d(acquire_tmr), .q(acquire));
+  always_ff @(posedge clk) acquire <= acquire_tmr[0];
 
   tmr_reg #(.W(2), .RESET(2'd1)) flywheel_value (
     .clk(clk), .rst_tmr(rst_tmr), .d(flywheel_data), .en(writes(write_tmr, REG_FLYWHEEL[2:0])), .q(flywheel_tmr));
-  tmr_out #(.W(2)) flywheel_vote (.clk(clk), .d(flywheel_tmr), .q(flywheel));
+  always_ff @(posedge clk) flywheel <= flywheel_tmr[0];
 
   // command strobes, set by a write of a one and clear the cycle after
   dec_tmr_reg #(.W(1)) reset_strobe (.clk(clk), .rst_tmr(rst_tmr), .d(reset_data), .q(reset_tmr));
-  tmr_out #(.W(1)) reset_vote (.clk(clk), .d(reset_tmr), .q(reset_pulse));
+  always_ff @(posedge clk) reset_pulse <= reset_tmr[0];
 
   dec_tmr_reg #(.W(1)) clear_strobe (.clk(clk), .rst_tmr(rst_tmr), .d(clear_data), .q(clear_tmr));
-  tmr_out #(.W(1)) clear_vote (.clk(clk), .d(clear_tmr), .q(clear_pulse));
+  always_ff @(posedge clk) clear_pulse <= clear_tmr[0];
 
   // unit reset joins the datapath reset
   logic rst_unit;
