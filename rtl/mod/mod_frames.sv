@@ -77,6 +77,11 @@ module mod_frames
     assign state_voting[k] = state_tmr[k][NEXT_W-1 -: VOTE_W];
   end
 
+  // The positions vote the copies with a voter of their own, placed freely.
+  logic [VOTE_W-1:0] position_voted;
+
+  tmr_voter #(.W(VOTE_W)) position_vote (.d(state_voting), .q(position_voted));
+
   mod_frames_state tmr_copy0 (
     .clk(clk), .rst(rst_tmr[0]), .copies(state_voting), .d(next_tmr[0]), .state(state_tmr[0]), .voted(voted_tmr[0]));
 
@@ -91,21 +96,21 @@ module mod_frames
   // pairs the copies' cells by name and a separately mapped copy of a large
   // block does not keep the same names.
   mod_frames_copy next_copy0 (
-    .clk(clk), .voted(voted_tmr[0]), .own(state_tmr[0]), .next(next_tmr[0]),
+    .clk(clk), .voted(voted_tmr[0]), .voted_position(position_voted), .own(state_tmr[0]), .next(next_tmr[0]),
     .position(position), .position_next(position_next[0]), .row_third(row_third),
     .clear(clear), .flush(flush), .restart_now(restart_tmr[0]), .rows_setting(rows), .mode(mode),
     .prbs_now(prbs_tmr[0]), .tm_valid(tm_valid), .tm_last(tm_last), .sym_valid(sym_valid), .fetch_done(fetch_done),
     .ready(ready_tmr[0]), .ctl(ctl_tmr[0]), .fetch(fetch_tmr[0]));
 
   mod_frames_copy next_copy1 (
-    .clk(clk), .voted(voted_tmr[1]), .own(state_tmr[1]), .next(next_tmr[1]),
+    .clk(clk), .voted(voted_tmr[1]), .voted_position(voted_tmr[1]), .own(state_tmr[1]), .next(next_tmr[1]),
     .position(position), .position_next(position_next[1]), .row_third(row_third),
     .clear(clear), .flush(flush), .restart_now(restart_tmr[1]), .rows_setting(rows), .mode(mode),
     .prbs_now(prbs_tmr[1]), .tm_valid(tm_valid), .tm_last(tm_last), .sym_valid(sym_valid), .fetch_done(fetch_done),
     .ready(ready_tmr[1]), .ctl(ctl_tmr[1]), .fetch(fetch_tmr[1]));
 
   mod_frames_copy next_copy2 (
-    .clk(clk), .voted(voted_tmr[2]), .own(state_tmr[2]), .next(next_tmr[2]),
+    .clk(clk), .voted(voted_tmr[2]), .voted_position(voted_tmr[2]), .own(state_tmr[2]), .next(next_tmr[2]),
     .position(position), .position_next(position_next[2]), .row_third(row_third),
     .clear(clear), .flush(flush), .restart_now(restart_tmr[2]), .rows_setting(rows), .mode(mode),
     .prbs_now(prbs_tmr[2]), .tm_valid(tm_valid), .tm_last(tm_last), .sym_valid(sym_valid), .fetch_done(fetch_done),

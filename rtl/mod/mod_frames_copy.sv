@@ -4,6 +4,7 @@ module mod_frames_copy
 (
   input  logic                 clk,
   input  logic [VOTE_W-1:0]    voted,
+  input  logic [VOTE_W-1:0]    voted_position,
   input  logic [NEXT_W-1:0]    own,
   output logic [NEXT_W-1:0]    next,
   input  logic [POSITION_W-1:0] position,
@@ -24,7 +25,7 @@ module mod_frames_copy
   output logic [FETCH_W-1:0]   fetch
 );
 
-  logic [3:0] e_state_now, e_state_next;
+  logic [E_STATES-1:0] e_state_now, e_state_next;
   logic [1:0] e_src_now, e_src_next;
   logic [4:0] e_pos_now, e_pos_next;
   logic [5:0] e_row_now, e_row_next;
@@ -32,8 +33,8 @@ module mod_frames_copy
   logic e_last_now, e_last_next;
   logic w_en_next;
   logic [1:0] full_now, full_next;
-  logic [1:0] s_state_now, s_state_next;
-  logic [1:0] s_step_now, s_step_next;
+  logic [2:0] s_state_now, s_state_next;
+  logic [3:0] s_step_now, s_step_next;
   logic s_bit_now, s_bit_next;
   logic [5:0] s_count_now, s_count_next;
   logic [5:0] s_row_now, s_row_next;
@@ -57,6 +58,19 @@ module mod_frames_copy
                  row_third};
   assign position_next = {e_pos_next, e_row_next, e_word_next, s_wait_next, s_bit_next, s_count_next,
                           s_row_next};
+
+  // The positions take the state from a voter of their own, so that their
+  // logic shares nothing with the next state of the copy.
+  logic [E_STATES-1:0] p_e_state;
+  logic [2:0] p_s_state;
+  logic [3:0] p_s_step;
+  logic [1:0] p_full;
+  logic       p_s_buf;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [6:0] p_rest;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign {p_e_state, p_rest[6:2], p_full, p_s_state, p_s_step, p_s_buf, p_rest[1:0]} = voted_position;
 
   logic [5:0] rows;
   logic       two_bits;
@@ -88,118 +102,120 @@ module mod_frames_copy
   // positions and the state as they are, so that the next-state logic starts
   // from flops. A position steps only in the bit states, and all restart at
   // 0 in the start state and on a datapath reset.
-  logic start_now, pair_last, write_pair;
+  logic start_now, pair_last, write_pair, p_bit_go, p_start;
 
-  assign bit_go = e_state_now == E_HEADER || e_state_now == E_PAYLOAD || e_state_now == E_CRC ||
-                  e_state_now == E_TAIL;
-  assign start_now = e_state_now == E_START;
+  assign bit_go = e_state_now[E_HEADER] || e_state_now[E_PAYLOAD] || e_state_now[E_CRC] ||
+                  e_state_now[E_TAIL];
+  assign start_now = e_state_now[E_START];
+  assign p_bit_go = p_e_state[E_HEADER] || p_e_state[E_PAYLOAD] || p_e_state[E_CRC] || p_e_state[E_TAIL];
+  assign p_start = p_e_state[E_START];
 
   always_ff @(posedge clk)
     if (clear || start_now) begin
       word_end <= 1'b0;
       payload_end <= 1'b0;
       crc_end <= 1'b0;
-      pair_last <= 1'b0;
       tail_end <= 1'b0;
       write_pair <= 1'b0;
     end else begin
       word_end <= bit_go ? e_word_now == 4'd14 : e_word_now == 4'd15;
       payload_end <= e_row_now == rows_before_last && (bit_go ? e_pos_now == 5'd12 : e_pos_now == 5'd13);
       crc_end <= e_row_now == rows_last && (bit_go ? e_pos_now == 5'd10 : e_pos_now == 5'd11);
-      pair_last <= bit_go ? e_pos_now == 5'd16 : e_pos_now == 5'd17;
       tail_end <= e_row_now == rows_last && (bit_go ? e_pos_now == 5'd16 : e_pos_now == 5'd17);
       write_pair <= bit_go ? e_pos_now == 5'd4 || e_pos_now == 5'd10 || e_pos_now == 5'd16 :
                              e_pos_now == 5'd5 || e_pos_now == 5'd11 || e_pos_now == 5'd17;
     end
 
+  always_ff @(posedge clk)
+    if (clear || p_start) pair_last <= 1'b0;
+    else pair_last <= p_bit_go ? e_pos_now == 5'd16 : e_pos_now == 5'd17;
+
   assign header_end = word_end;
+  assign set_full = e_state_now[E_TAIL] && tail_end;
 
   // The source and last-word flags change at least 16 cycles before the
   // header and payload ends test them, so their product is registered.
   logic more_input;
 
   always_ff @(posedge clk) more_input <= e_src_now == SRC_INPUT && !e_last_now;
-  assign set_full = e_state_now == E_TAIL && tail_end;
 
   // builder
+  // The state is one-hot, so that each next state is a short sum of terms.
+  logic halt, full_here, begin_frame, input_source, last_taken;
+
+  assign halt = clear || restart_now;
+  assign full_here = full_now[e_buf_now];
+  assign begin_frame = e_state_now[E_WAIT] && !in_frame_now && !full_here;
+  assign input_source = e_src_now == SRC_INPUT;
+  assign last_taken = tm_valid && tm_last;
+
   always_comb begin
-    e_state_next = e_state_now;
+    e_state_next = '0;
+    e_state_next[E_WAIT] = halt || (e_state_now[E_WAIT] && !in_frame_now && full_here) ||
+                           (e_state_now[E_TAIL] && tail_end) || (e_state_now[E_SKIP] && last_taken);
+    e_state_next[E_START] = !halt && begin_frame;
+    e_state_next[E_FETCH_HEADER] = !halt && ((e_state_now[E_START] && input_source) ||
+                                             (e_state_now[E_FETCH_HEADER] && !tm_valid));
+    e_state_next[E_HEADER] = !halt && ((e_state_now[E_START] && !input_source) ||
+                                       (e_state_now[E_FETCH_HEADER] && tm_valid) ||
+                                       (e_state_now[E_HEADER] && !header_end));
+    e_state_next[E_FETCH] = !halt && ((e_state_now[E_HEADER] && header_end && more_input) ||
+                                      (e_state_now[E_PAYLOAD] && !payload_end && word_end && more_input) ||
+                                      (e_state_now[E_FETCH] && !tm_valid));
+    e_state_next[E_PAYLOAD] = !halt && ((e_state_now[E_HEADER] && header_end && !more_input) ||
+                                        (e_state_now[E_FETCH] && tm_valid) ||
+                                        (e_state_now[E_PAYLOAD] && !payload_end && !(word_end && more_input)));
+    e_state_next[E_DRAIN] = !halt && ((e_state_now[E_PAYLOAD] && payload_end && more_input) ||
+                                      (e_state_now[E_DRAIN] && !last_taken));
+    e_state_next[E_CRC] = !halt && ((e_state_now[E_PAYLOAD] && payload_end && !more_input) ||
+                                    (e_state_now[E_DRAIN] && last_taken) || (e_state_now[E_CRC] && !crc_end));
+    e_state_next[E_TAIL] = !halt && ((e_state_now[E_CRC] && crc_end) || (e_state_now[E_TAIL] && !tail_end));
+    e_state_next[E_SKIP] = !halt && ((e_state_now[E_WAIT] && in_frame_now) ||
+                                     (e_state_now[E_SKIP] && !last_taken));
+  end
+
+  always_comb begin
     e_src_next = e_src_now;
+    e_last_next = e_last_now;
+    e_buf_next = e_buf_now;
+
+    if (begin_frame) begin
+      e_src_next = prbs_now ? SRC_PRBS : (tm_valid ? SRC_INPUT : SRC_FILL);
+      e_last_next = 1'b0;
+    end
+    if ((e_state_now[E_FETCH_HEADER] || e_state_now[E_FETCH]) && tm_valid) e_last_next = tm_last;
+    if (e_state_now[E_DRAIN] && last_taken) e_last_next = 1'b1;
+    if (set_full) e_buf_next = !e_buf_now;
+    if (halt) e_buf_next = 1'b0;
+  end
+
+  // step the builder positions
+  // The positions restart in the start state rather than on the way into
+  // it, so that their next value needs only a decode of the state.
+  always_comb begin
     e_pos_next = e_pos_now;
     e_row_next = e_row_now;
-    e_buf_next = e_buf_now;
-    e_last_next = e_last_now;
     e_word_next = e_word_now;
-    w_en_next = 1'b0;
-
-    if (bit_go) begin
-      w_en_next = write_pair;
+    if (p_bit_go) begin
       if (pair_last) begin
         e_pos_next = 5'd0;
         e_row_next = e_row_now + 6'd1;
       end else e_pos_next = e_pos_now + 5'd1;
       e_word_next = e_word_now + 4'd1;
     end
-
-    case (e_state_now)
-      E_WAIT:
-        if (in_frame_now) e_state_next = E_SKIP;
-        else if (!full_now[e_buf_now]) begin
-          e_state_next = E_START;
-          e_src_next = prbs_now ? SRC_PRBS : (tm_valid ? SRC_INPUT : SRC_FILL);
-          e_last_next = 1'b0;
-        end
-      // The positions restart in the start state rather than on the way into
-      // it, so that their next value needs only a decode of the state.
-      E_START: begin
-        e_state_next = e_src_now == SRC_INPUT ? E_FETCH_HEADER : E_HEADER;
-        e_pos_next = 5'd0;
-        e_row_next = 6'd0;
-        e_word_next = 4'd0;
-      end
-      E_FETCH_HEADER:
-        if (tm_valid) begin
-          e_state_next = E_HEADER;
-          e_last_next = tm_last;
-        end
-      E_HEADER:
-        if (header_end)
-          e_state_next = more_input ? E_FETCH : E_PAYLOAD;
-      E_FETCH:
-        if (tm_valid) begin
-          e_state_next = E_PAYLOAD;
-          e_last_next = tm_last;
-        end
-      E_PAYLOAD:
-        if (payload_end)
-          e_state_next = more_input ? E_DRAIN : E_CRC;
-        else if (word_end && more_input) e_state_next = E_FETCH;
-      E_DRAIN:
-        if (tm_valid && tm_last) begin
-          e_state_next = E_CRC;
-          e_last_next = 1'b1;
-        end
-      E_CRC: if (crc_end) e_state_next = E_TAIL;
-      E_TAIL:
-        if (tail_end) begin
-          e_state_next = E_WAIT;
-          e_buf_next = !e_buf_now;
-        end
-      E_SKIP: if (tm_valid && tm_last) e_state_next = E_WAIT;
-      default: e_state_next = E_WAIT;
-    endcase
-
-    if (clear || restart_now) begin
-      e_state_next = E_WAIT;
-      e_buf_next = 1'b0;
-      w_en_next = 1'b0;
+    if (p_start) begin
+      e_pos_next = 5'd0;
+      e_row_next = 6'd0;
+      e_word_next = 4'd0;
     end
   end
 
+  assign w_en_next = bit_go && write_pair && !halt;
+
   logic ready_now;
 
-  assign ready_now = e_state_now == E_FETCH_HEADER || e_state_now == E_FETCH || e_state_now == E_DRAIN ||
-                     e_state_now == E_SKIP;
+  assign ready_now = e_state_now[E_FETCH_HEADER] || e_state_now[E_FETCH] || e_state_now[E_DRAIN] ||
+                     e_state_now[E_SKIP];
 
   // A restart in the middle of an input frame leaves its tail in the FIFO,
   // so the frame position survives the restart and the tail is skipped.
@@ -208,7 +224,7 @@ module mod_frames_copy
 
   always_comb begin
     in_frame_next = in_frame_now;
-    if (take) in_frame_next = tm_last ? 1'b0 : (e_state_now == E_FETCH_HEADER || in_frame_now);
+    if (take) in_frame_next = tm_last ? 1'b0 : (e_state_now[E_FETCH_HEADER] || in_frame_now);
     if (flush) in_frame_next = 1'b0;
   end
 
@@ -216,22 +232,31 @@ module mod_frames_copy
   // The controls come from this copy's own flops rather than the vote, so
   // that their logic is not shared with the next-state logic and does not
   // pull it towards the output voters. The output voters mask an upset.
-  logic [3:0] own_state;
+  logic [E_STATES-1:0] own_state;
+  logic [3:0] own_code;
   logic [1:0] own_src;
-  logic [1:0] own_sender, own_step;
+  logic [2:0] own_sender;
+  logic [3:0] own_step;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [NEXT_W-1:0] own_rest;
   /* verilator lint_on UNUSEDSIGNAL */
   logic       own_go;
 
-  assign own_state = own[NEXT_W-1 -: 4];
-  assign own_src = own[NEXT_W-5 -: 2];
-  assign {own_sender, own_step} = own[NEXT_W-STATE_W+1 +: 4];
+  assign own_state = own[NEXT_W-1 -: E_STATES];
+  assign own_src = own[NEXT_W-E_STATES-1 -: 2];
+  assign {own_sender, own_step} = own[NEXT_W-STATE_W+1 +: 7];
   assign own_rest = own;
-  assign own_go = own_state == E_HEADER || own_state == E_PAYLOAD || own_state == E_CRC || own_state == E_TAIL;
-  assign ready = own_state == E_FETCH_HEADER || own_state == E_FETCH || own_state == E_DRAIN ||
-                 own_state == E_SKIP;
-  assign ctl = {own_state, own_src, own_go, ready && tm_valid};
+  assign own_go = own_state[E_HEADER] || own_state[E_PAYLOAD] || own_state[E_CRC] || own_state[E_TAIL];
+  assign ready = own_state[E_FETCH_HEADER] || own_state[E_FETCH] || own_state[E_DRAIN] || own_state[E_SKIP];
+
+  // encode the state for the datapath
+  always_comb begin
+    own_code = '0;
+    for (int n = 0; n < E_STATES; n++)
+      if (own_state[n]) own_code = own_code | 4'(n);
+  end
+
+  assign ctl = {own_code, own_src, own_go, ready && tm_valid};
 
   // decode sender positions
   // In the data state the count holds the column as word and bit.
@@ -249,55 +274,49 @@ module mod_frames_copy
     count_plus_five <= s_count_now + 6'd5;
     row_plus_one <= s_row_now + 6'd1;
   end
-  assign clear_full = s_state_now == S_DATA && s_step_now == 2'd2 && data_end;
 
   // sender
-  // Fetched idle symbols count to 63 after the one ready at reset, marker
-  // bits count from 0, and a data column steps by 5 from bit 11 to the next
-  // word.
-  logic mark_start;
+  // The state and the step are one-hot as well. Fetched idle symbols count
+  // to 63 after the one ready at reset, marker bits count from 0, and a data
+  // column steps by 5 from bit 11 to the next word.
+  logic mark_start, fetched, data_done, marker_done;
 
-  assign mark_start = s_step_now == STEP_WAIT && !sym_valid && s_state_now == S_IDLE && idle_done &&
+  assign mark_start = s_step_now[STEP_WAIT_BIT] && !sym_valid && s_state_now[S_IDLE_BIT] && idle_done &&
                       full_now[s_buf_now];
+  // A lost done pulse or read would hold the sender for good, so it moves
+  // on after eight cycles, far beyond the RAM's read latency.
+  assign fetched = fetch_done || s_wait_now == 3'd7;
+  assign data_done = s_state_now[S_DATA_BIT] && s_step_now[STEP_2_BIT] && data_end;
+  assign marker_done = s_state_now[S_MARKER_BIT] && s_step_now[STEP_2_BIT] && marker_end;
+  assign clear_full = data_done;
 
   always_comb begin
-    s_state_next = s_state_now;
-    s_step_next = s_step_now;
-    s_buf_next = s_buf_now;
+    s_step_next = '0;
+    s_step_next[STEP_WAIT_BIT] = halt || (s_step_now[STEP_WAIT_BIT] && (sym_valid || mark_start)) ||
+                                 (s_step_now[STEP_2_BIT] && last_bit);
+    s_step_next[STEP_0_BIT] = !halt && ((s_step_now[STEP_WAIT_BIT] && !sym_valid && !mark_start) ||
+                                        (s_step_now[STEP_2_BIT] && !last_bit));
+    s_step_next[STEP_1_BIT] = !halt && (s_step_now[STEP_0_BIT] || (s_step_now[STEP_1_BIT] && !fetched));
+    s_step_next[STEP_2_BIT] = !halt && s_step_now[STEP_1_BIT] && fetched;
 
-    case (s_step_now)
-      STEP_WAIT:
-        if (mark_start) s_state_next = S_MARKER;
-        else if (!sym_valid) s_step_next = 2'd0;
-      2'd0: s_step_next = 2'd1;
-      // A lost done pulse or read would hold the sender for good, so it
-      // moves on after eight cycles, far beyond the RAM's read latency.
-      2'd1: if (fetch_done || s_wait_now == 3'd7) s_step_next = 2'd2;
-      default: begin
-        s_step_next = last_bit ? STEP_WAIT : 2'd0;
-        case (s_state_now)
-          S_IDLE: ;
-          S_MARKER: if (marker_end) s_state_next = S_DATA;
-          default:
-            if (data_end) begin
-              s_state_next = S_IDLE;
-              s_buf_next = !s_buf_now;
-            end
-        endcase
-      end
-    endcase
+    s_state_next = '0;
+    s_state_next[S_IDLE_BIT] = halt || (s_state_now[S_IDLE_BIT] && !mark_start) || data_done;
+    s_state_next[S_MARKER_BIT] = !halt && (mark_start || (s_state_now[S_MARKER_BIT] && !marker_done));
+    s_state_next[S_DATA_BIT] = !halt && (marker_done || (s_state_now[S_DATA_BIT] && !data_done));
 
-    if (clear || restart_now) begin
-      s_state_next = S_IDLE;
-      s_step_next = STEP_WAIT;
-      s_buf_next = 1'b0;
-    end
+    s_buf_next = halt ? 1'b0 : s_buf_now ^ data_done;
 
     // hold the read enable in a register of its own, ready for the voter
     // The read is issued in the cycle after step 0 from the state as it is,
     // rather than from the next state, to keep it off the next-state paths.
-    r_en_next = s_state_now == S_DATA && s_step_now == 2'd0 && !(clear || restart_now);
+    r_en_next = s_state_now[S_DATA_BIT] && s_step_now[STEP_0_BIT] && !halt;
   end
+
+  logic p_mark_start, p_fetched;
+
+  assign p_mark_start = p_s_step[STEP_WAIT_BIT] && !sym_valid && p_s_state[S_IDLE_BIT] && idle_done &&
+                        p_full[p_s_buf];
+  assign p_fetched = fetch_done || s_wait_now == 3'd7;
 
   // plan the sender positions of the next step 2
   // The state, positions, ends and sums are steady from step 1 to step 2, so
@@ -307,20 +326,18 @@ module mod_frames_copy
   always_ff @(posedge clk) begin
     plan_count <= s_count_now;
     plan_row <= s_row_now;
-    case (s_state_now)
-      S_IDLE: if (last_bit && !idle_done) plan_count <= count_plus_one;
-      S_MARKER:
-        if (marker_end) begin
-          plan_count <= 6'd0;
-          plan_row <= 6'd0;
-        end else plan_count <= count_plus_one;
-      default:
-        if (data_end) plan_count <= 6'd63;
-        else if (s_row_last) begin
-          plan_count <= column_last ? count_plus_five : count_plus_one;
-          plan_row <= 6'd0;
-        end else plan_row <= row_plus_one;
-    endcase
+    if (p_s_state[S_IDLE_BIT]) begin
+      if (last_bit && !idle_done) plan_count <= count_plus_one;
+    end else if (p_s_state[S_MARKER_BIT]) begin
+      if (marker_end) begin
+        plan_count <= 6'd0;
+        plan_row <= 6'd0;
+      end else plan_count <= count_plus_one;
+    end else if (data_end) plan_count <= 6'd63;
+    else if (s_row_last) begin
+      plan_count <= column_last ? count_plus_five : count_plus_one;
+      plan_row <= 6'd0;
+    end else plan_row <= row_plus_one;
   end
 
   // step the sender positions
@@ -329,14 +346,14 @@ module mod_frames_copy
     s_count_next = s_count_now;
     s_row_next = s_row_now;
     s_wait_next = 3'd0;
-    if (s_step_now == 2'd1 && !fetch_done && s_wait_now != 3'd7) s_wait_next = s_wait_now + 3'd1;
-    if (s_step_now == 2'd2) begin
+    if (p_s_step[STEP_1_BIT] && !p_fetched) s_wait_next = s_wait_now + 3'd1;
+    if (p_s_step[STEP_2_BIT]) begin
       s_bit_next = !last_bit;
       s_count_next = plan_count;
       s_row_next = plan_row;
     end
-    if (mark_start) s_count_next = 6'd0;
-    if (clear || restart_now) begin
+    if (p_mark_start) s_count_next = 6'd0;
+    if (halt) begin
       s_bit_next = 1'b0;
       s_count_next = 6'd0;
     end
@@ -347,10 +364,10 @@ module mod_frames_copy
     full_next = full_now;
     if (set_full) full_next[e_buf_now] = 1'b1;
     if (clear_full) full_next[s_buf_now] = 1'b0;
-    if (clear || restart_now) full_next = 2'b00;
+    if (halt) full_next = 2'b00;
   end
 
-  assign fetch = {own_step == 2'd0,
-                  own_sender == S_DATA ? KIND_DATA : (own_sender == S_MARKER ? KIND_MARKER : KIND_ZERO)};
+  assign fetch = {own_step[STEP_0_BIT],
+                  own_sender[S_DATA_BIT] ? KIND_DATA : (own_sender[S_MARKER_BIT] ? KIND_MARKER : KIND_ZERO)};
 
 endmodule

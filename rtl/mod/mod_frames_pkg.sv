@@ -1,7 +1,8 @@
 // Modulator frame constants
 package mod_frames_pkg;
 
-// builder states
+// builder states, as codes for the datapath and as bits of the one-hot state
+localparam int E_STATES = 10;
 localparam logic [3:0] E_WAIT = 4'd0;
 localparam logic [3:0] E_START = 4'd1;
 localparam logic [3:0] E_FETCH_HEADER = 4'd2;
@@ -18,11 +19,14 @@ localparam logic [1:0] SRC_INPUT = 2'd0;
 localparam logic [1:0] SRC_FILL = 2'd1;
 localparam logic [1:0] SRC_PRBS = 2'd2;
 
-// sender states and steps
-localparam logic [1:0] S_IDLE = 2'd0;
-localparam logic [1:0] S_MARKER = 2'd1;
-localparam logic [1:0] S_DATA = 2'd2;
-localparam logic [1:0] STEP_WAIT = 2'd3;
+// bits of the one-hot sender state and step
+localparam int S_IDLE_BIT = 0;
+localparam int S_MARKER_BIT = 1;
+localparam int S_DATA_BIT = 2;
+localparam int STEP_WAIT_BIT = 0;
+localparam int STEP_0_BIT = 1;
+localparam int STEP_1_BIT = 2;
+localparam int STEP_2_BIT = 3;
 
 // sender bit kinds
 localparam logic [1:0] KIND_ZERO = 2'd0;
@@ -34,10 +38,10 @@ localparam int FETCH_W = 1 + 2;
 
 // triplicated frame state with the write enable and buffer, voted, then
 // the read enable and the write controls a cycle later, not voted
-localparam int STATE_W = 4 + 2 + 1 + 1 + 1 + 2 + 2 + 2 + 1;
+localparam int STATE_W = E_STATES + 2 + 1 + 1 + 1 + 2 + 3 + 4 + 1;
 localparam int VOTE_W = STATE_W + 1 + 1;
 localparam int NEXT_W = VOTE_W + 1 + 1 + 9;
-localparam logic [NEXT_W-1:0] STATE_RESET = {E_WAIT, 2'd0, 3'd0, 2'd0, S_IDLE, STEP_WAIT, 1'b0,
+localparam logic [NEXT_W-1:0] STATE_RESET = {10'b1, 2'd0, 3'd0, 2'd0, 3'b001, 4'b0001, 1'b0,
                                              1'b0, 1'b0, 1'b0, 1'b0, 9'd0};
 
 // frame positions, held once: builder pair, row and word bit, sender wait,

@@ -42,7 +42,7 @@ std::vector<Field> fields(Vmodulator___024root* root) {
         {"code", 32, COPIES(code_reg__DOT__value)},
         {"code_length", 6, COPIES(length_reg__DOT__value)},
         {"control", 1, COPIES(control)},
-        {"frames", 29, COPIES(frames)},
+        {"frames", 38, COPIES(frames)},
     };
 }
 
