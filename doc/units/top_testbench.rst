@@ -250,13 +250,46 @@ Faded antenna
 
 With ``+fade=18`` antenna 1 of every carrier is 18 dB below antenna 0, and
 with ``+dead`` it carries noise only. Both runs use an Eb/N0 of 5 dB, where
-frames are lost, and 2.5 ms of traffic without the resets. Beside the stage
-models, the bench runs a second model receiver per carrier on antenna 0
-alone (``Receiver`` with antenna 1 disabled), started when the
-down-converters restart. The run fails if the modem decodes more than one
-data frame fewer than that receiver on any carrier. The criterion allows one
-frame because the reference has its own timing from the down-converters on
-and may take one frame more at the start.
+frames are lost, and 2.5 ms of traffic without the resets. The requirement
+they check is that the combined decoder of each carrier loses no more frames
+than the good antenna alone. The bench has two references for antenna 0
+alone.
+
+The independent reference is a second model receiver per carrier
+(``Receiver`` with antenna 1 disabled), fed with antenna 0 of the sample
+words at the down-converter inputs and started when the down-converters
+restart. It has its own down-converter and demodulator, so it acquires on
+its own. At 5 dB an antenna 0 demodulator takes 600 to 1,426 symbols to
+assert lock for the first time after the restart, and frames that arrive
+before lock are lost on whichever receiver locks later. Its count therefore
+differs from the design's by a few frames in either direction, with the seed
+and with changes to the demodulator, and the comparison measures the lock
+timing of two receivers rather than the combining. ``test-top-fade`` and
+``test-top-dead`` check against this reference.
+
+With ``+port_reference`` the bench also runs a model ``Decoder`` per carrier
+on the design's own antenna 0 soft-bit port, with an idle antenna 1 port,
+cycled every loop cycle and restarted with the decoder under test. It sees
+exactly the antenna 0 soft bits that the combined decoder sees, so the two
+counts differ only by what antenna 1 adds or spoils. The run then checks
+against this port reference instead and prints the independent reference's
+count beside it. ``test-top-fade-port`` and ``test-top-dead-port`` are the
+two runs with this option.
+
+Either check fails if the modem decodes more than one data frame fewer than
+its reference on any carrier. The allowance of one frame covers a frame at
+the start that the reference may catch and the modem may not. The port
+check keeps the same allowance for the same start reason, although its
+counts have been equal to the modem's in every run listed under Results.
+
+``make selftest-top-port-reference`` runs the dead case with
+``+port_reference +plant=port_drop``. The plant adds a third decoder per
+carrier on both ports, with antenna 0 soft bits removed from 500 us to
+1,000 us after the decoder restart, and the port check counts its frames in
+place of the combined decoder's. This costs about five frames per carrier,
+and the selftest passes only if the port check fails on at least one
+carrier and the run ends with its summary line. Without the plant the same
+run is ``test-top-dead-port``, which passes.
 
 Command stream from two carriers
 --------------------------------
@@ -285,6 +318,8 @@ Running it
        450 us after each reset, in CI
    * - ``make test-top-fade``, ``make test-top-dead``
      - antenna 1 18 dB down or dead against antenna 0 alone, in CI
+   * - ``make test-top-fade-port``, ``make test-top-dead-port``
+     - the same runs against the decoder on the antenna 0 port, in CI
    * - ``make test-top-handover``
      - the command stream from two carriers, in CI
    * - ``make test-top-long``
@@ -293,6 +328,9 @@ Running it
      - a shortened run with a wrong expected RS422 bit (``+plant=expected``)
        and a wrong expected register value (``+plant=register``), each of
        which must fail
+   * - ``make selftest-top-port-reference``
+     - the dead run with antenna 0 dropped from the combined count
+       (``+plant=port_drop``), which must fail the port check
 
 The bench prints its progress every 200 us (matched RS422 frames per
 carrier, decoder frames, soft bits, transmit samples, telemetry frames and
@@ -323,11 +361,28 @@ run with the make targets.
        loop reset the decoders counted 7 or 8 CRC failures each, against
        about 2 sent with a bad CRC, so the bursts destroyed frames.
        Demodulator 4 locked 443 loop cycles (4.9 us) after its reset.
+       At 155cdab the run gives 38 passed, 1 failed, because the waiting rx
+       write lands 18 cycles after the reset ends against the bench's limit
+       of 16 (dsp 16, loop 12). It fails the same way at 5968d77 and with
+       all three writes late at c3c417c (26, 19 and 28 cycles)
    * - ``test-top-fade``
-     - 28 passed, 0 failed in 69 s. Data frames decoded with both antennas
-       against antenna 0 alone: 15 and 14, 16 and 16, 19 and 18, 13 and 12
+     - 28 passed, 0 failed at 155cdab. Data frames decoded with both
+       antennas against the independent reference: 13 and 8, 17 and 15, 15
+       and 14, 10 and 11. At 2502108 the antenna study measured 12 against
+       15 on carrier 2 and 12 against 14 on carrier 3, which failed
    * - ``test-top-dead``
-     - 28 passed, 0 failed in 67 s. The same counts as the faded run
+     - 28 passed, 0 failed at 155cdab. The same counts as the faded run
+   * - ``test-top-fade-port``, ``test-top-dead-port``
+     - 28 passed, 0 failed each at 155cdab, under 61 s. Data frames of the
+       combined decoder, the antenna 0 port reference and the independent
+       reference per carrier: 13, 13 and 8, then 17, 17 and 15, then 15, 15
+       and 14, then 10, 10 and 11, the same in both runs. The runs below
+       used the bench at 8267fe6 and the RTL at 179368a. With 10 ms of
+       traffic both runs gave 64, 64 and 59, then 67, 67 and 65, then 68, 68
+       and 68, then 50, 50 and 51. The dead run with seeds 2 and 3 (2.5 ms)
+       gave equal combined and port counts on
+       every carrier (16, 20, 15, 15 and 15, 17, 19, 13), against
+       independent counts of 15, 17, 15, 16 and 15, 13, 20, 13
    * - ``test-top-handover``
      - 32 passed, 0 failed, 12.5 ms simulated in 133 s. Writes 0xC0DE0001
        to 0xC0DE0004 in order, one refused frame
@@ -343,6 +398,10 @@ run with the make targets.
        clear of command frames.
    * - ``selftest-top-short``
      - both planted faults caught
+   * - ``selftest-top-port-reference``
+     - caught at 155cdab. The planted view counted 12 frames on carriers
+       1 and 2 against 17 and 15 on the port, so the port check failed on
+       those two carriers
 
 The waiting writes landed 12 dsp cycles, 9 loop cycles and 13 rx cycles
 after each domain reset ended. These are the bridge's synchronizer and
