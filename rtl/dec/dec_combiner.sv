@@ -238,35 +238,45 @@ module dec_combiner
     pick_slot <= bit_index;
   end
 
-  // Multiply by shift and add so that no DSP block is inferred.
-  function automatic logic signed [9:0] partial(logic signed [7:0] value, logic [1:0] weight);
-    logic signed [9:0] wide;
-    wide = {{2{value[7]}}, value};
-    return (weight[0] ? wide : 10'sd0) + (weight[1] ? wide <<< 1 : 10'sd0);
-  endfunction
-
-  logic signed [9:0] low_a, high_a, low_b, high_b;
+  // Multiply by shift and add so that no DSP block is inferred. Each weight
+  // bit j selects 0, vA, vB or vA + vB, so the two branches share the adds.
+  logic signed [7:0] both_a, both_b;
+  logic signed [8:0] both_sum;
+  logic [3:0] both_weight_a, both_weight_b;
   logic part_valid, part_last;
   logic [1:0] part_slot;
 
   always_ff @(posedge clk) begin
-    low_a <= partial(bit_a, weight_a[1:0]);
-    high_a <= partial(bit_a, weight_a[3:2]);
-    low_b <= partial(bit_b, weight_b[1:0]);
-    high_b <= partial(bit_b, weight_b[3:2]);
+    both_a <= bit_a;
+    both_b <= bit_b;
+    both_sum <= 9'(bit_a) + 9'(bit_b);
+    both_weight_a <= weight_a;
+    both_weight_b <= weight_b;
     part_valid <= pick_valid && !rst;
     part_last <= pick_last;
     part_slot <= pick_slot;
   end
 
-  // add the partial products, low and high weight bits apart
+  function automatic logic signed [8:0] term(logic signed [7:0] value_a, logic signed [7:0] value_b,
+                                             logic signed [8:0] sum, logic with_a, logic with_b);
+    case ({with_a, with_b})
+      2'b10: return 9'(value_a);
+      2'b01: return 9'(value_b);
+      2'b11: return sum;
+      default: return 9'sd0;
+    endcase
+  endfunction
+
+  // add the terms of weight bits 0 and 1, and of bits 2 and 3
   logic signed [10:0] low_sum, high_sum;
   logic pair_valid, pair_last;
   logic [1:0] pair_slot;
 
   always_ff @(posedge clk) begin
-    low_sum <= 11'(low_a) + 11'(low_b);
-    high_sum <= 11'(high_a) + 11'(high_b);
+    low_sum <= 11'(term(both_a, both_b, both_sum, both_weight_a[0], both_weight_b[0])) +
+               (11'(term(both_a, both_b, both_sum, both_weight_a[1], both_weight_b[1])) <<< 1);
+    high_sum <= 11'(term(both_a, both_b, both_sum, both_weight_a[2], both_weight_b[2])) +
+                (11'(term(both_a, both_b, both_sum, both_weight_a[3], both_weight_b[3])) <<< 1);
     pair_valid <= part_valid && !rst;
     pair_last <= part_last;
     pair_slot <= part_slot;
