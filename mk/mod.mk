@@ -73,7 +73,7 @@ test-mod-inject:
 
 # The testbench must fail when the model's gain is off by one step, the
 # table check when one tap differs, and the upset test when one bit flips in
-# two copies at once
+# two copies at once or when the sender step is cleared in all three
 selftest-mod: $(MOD_TB) $(MOD_GEN) $(MOD_INJECT)
 	@passed=0; failed=0; \
 	echo "=== planted gain error in the model"; \
@@ -90,4 +90,8 @@ selftest-mod: $(MOD_TB) $(MOD_GEN) $(MOD_INJECT)
 	if MOD_PLANT=1 timeout 600 $(MOD_INJECT) > $(MOD_BUILD)/inject/plant.log 2>&1; \
 	then echo "MISSED planted double upset"; failed=$$((failed+1)); \
 	else echo "caught planted double upset"; passed=$$((passed+1)); fi; \
+	echo "=== planted sender stop"; \
+	if MOD_PLANT=2 timeout 600 $(MOD_INJECT) > $(MOD_BUILD)/inject/plant_stop.log 2>&1; \
+	then echo "MISSED planted sender stop"; failed=$$((failed+1)); \
+	else echo "caught planted sender stop"; passed=$$((passed+1)); fi; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0

@@ -52,6 +52,7 @@ int main(int argc, char** argv) {
     Verilated::commandArgs(argc, argv);
     const char* plant_env = std::getenv("MOD_PLANT");
     const bool plant = plant_env && plant_env[0] == '1';
+    const bool plant_hang = plant_env && plant_env[0] == '2';
 
     // short frames at full rate, input and fill frames both in flight
     Case test;
@@ -71,6 +72,7 @@ int main(int argc, char** argv) {
     Vmodulator probe;
     const std::vector<Field> list = fields(probe.rootp);
     for (const Field& field : list) {
+        if (plant_hang) break;
         for (int bit = 0; bit < field.width; ++bit) {
             for (int copy = 0; copy < 3; ++copy) {
                 if (plant && (field.name != "frequency" || bit != 24 || copy != 0)) continue;
@@ -97,7 +99,7 @@ int main(int argc, char** argv) {
         }
     }
     // single-bit errors in interleaver words that hold the frames in flight
-    const int ram_runs = plant ? 1 : 60;
+    const int ram_runs = plant ? 1 : (plant_hang ? 0 : 60);
     for (int n = 0; n < ram_runs; ++n) {
         const uint64_t when = 500 + rng() % (test.samples * 3);
         const unsigned address = ((rng() & 1u) << 8) | ((rng() % 4) << 2) | (rng() % 3);
@@ -124,7 +126,51 @@ int main(int argc, char** argv) {
     }
     std::printf("  %d interleaver word errors done\n", ram_runs);
 
-    std::printf("%d flips, one at a time, output compared with the model\n", runs);
+    // One flip in each position held once may spoil the frame in flight, but
+    // the unit must go on building frames. The planted fault clears the
+    // sender step in all three copies, which no single upset can do, and
+    // stops the sender.
+    Case longer = test;
+    longer.samples = test.samples * 3;
+    Bench golden(longer, false, 700);
+    golden.run(longer.samples);
+    auto frames_of = [](Bench& bench) {
+        const uint32_t value = bench.read(mod_reg_frames);
+        return static_cast<int>((value & 0xFFFFu) + (value >> 16));
+    };
+    const int golden_frames = frames_of(golden);
+    std::printf("  %d frames built without an upset\n", golden_frames);
+    const int position_bits = plant ? 0 : (plant_hang ? 1 : 31);
+    for (int bit = 0; bit < position_bits; ++bit) {
+        const uint64_t when = 2000 + rng() % (longer.samples * 4);
+        Bench bench(longer, false, 1000 + static_cast<uint32_t>(bit));
+        bench.before_edge = [&, bit, when](uint64_t cycle, Vmodulator& dut) {
+            if (cycle != when) return;
+            auto* root = dut.rootp;
+            if (!plant_hang) {
+                root->modulator__DOT__frames__DOT__position ^= 1u << bit;
+                return;
+            }
+            const QData step = QData(0xF) << 14;
+            root->modulator__DOT__frames__DOT__tmr_copy0__DOT__state &= ~step;
+            root->modulator__DOT__frames__DOT__tmr_copy1__DOT__state &= ~step;
+            root->modulator__DOT__frames__DOT__tmr_copy2__DOT__state &= ~step;
+        };
+        bench.run(longer.samples);
+        const int built = frames_of(bench);
+        ++runs;
+        if (built >= golden_frames - 3) ++passed;
+        else {
+            ++failed;
+            std::printf("FAIL position bit %d at cycle %llu: %d frames built against %d\n", bit,
+                        static_cast<unsigned long long>(when), built, golden_frames);
+        }
+        std::fflush(stdout);
+    }
+    std::printf("  %d position flips done\n", position_bits);
+
+    std::printf("%d flips, one at a time, output compared with the model or, for the positions, frames counted\n",
+                runs);
     std::printf("%d passed, %d failed\n", passed, failed);
     return failed == 0 && passed > 0 ? 0 : 1;
 }
