@@ -221,3 +221,126 @@ narrower configuration fields, a one-hot frame position and state, sharing
 the shaper's pair adders between the I and Q rails, and moving the tables
 to block RAM with SECDED. Not checked here: seeds beyond three, the heap
 placer, and the unit inside the whole design.
+
+Area and frame state rework
+---------------------------
+
+These runs used ``make ooc-modulator OOC_MHZ=160 PNR_SEED=<seed>
+OOC_TAG=-<tag><seed>``, three seeds side by side, each on the commit named
+in the table unless it says otherwise. Logic cells are LUT4 with a CCU2C
+counted as two, from the rule's utilization report, and the quick synthesis
+of the same command gives the same figure.
+
+The area went first. The builder and sender positions (pair, row, word
+bit, count, row, bit and read wait) restart with every frame, so they are
+now held once instead of in the three copies, which took 31 bits out of
+each copy and the adders of two copies with them. Register writes are
+decoded once per copy, the delayed RAM write controls pass to the RAM voters
+without a voter of their own, and the datapath copy of each setting
+registers the vote of copy 0 instead of a separate voter. In the datapath
+the shaper adds the tap pair as a sum or difference shared by both rails,
+shifts the next interpolation step into place one bit a cycle between
+boundaries instead of through a barrel shifter (65 cells less), and the
+up-converter negates its quadrant values as an inverted operand with a
+carry in. The output queue holds two samples, because the tick rule never
+lets more than two wait.
+
+The frame state then limited the clock, as before, through the voter of
+one copy and five or six LUT levels of next-state logic::
+
+   routing  2.05  2.45 Net frames.ctl_tmr[23] (36,64) -> (36,30)
+   logic    0.18  2.63 Source frames.tmr_copy0.voted_LUT4_Z_17.F
+   ...
+   logic    0.18  7.09 Source frames.next_copy0.e_state_next_LUT4_Z_2.F
+   setup    0.00  7.20 Source frames.tmr_copy0.state_TRELLIS_FF_Q_13.DI
+
+The builder's ends are now registered one cycle ahead from the positions
+and the state, the positions restart in the start state instead of on the
+way into it, the sender plans its step-2 positions a cycle ahead, and the
+interleaver read is issued from the present state rather than the next.
+Then the builder state, the sender state and the sender step were made
+one-hot, and the positions were given a voter of their own, because the
+shared logic of copy 0's next state and the position controls had pulled
+them apart (two 0.84 ns hops on seed 1 of the one-hot run). Seeds 2 and 3
+then met 160 MHz::
+
+   clk                                         164.53   160.0  ok
+   groups: 336, missing a copy 0, sharing a band 0, outside a band 0
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - State
+     - Logic cells
+     - FF
+     - Fmax, seeds 1, 2, 3 (MHz)
+   * - 5e935bb
+     - before, from the section above
+     - 3,797
+     - 2,203
+     - 142.5, 137.6, 140.0
+   * - a26930b
+     - start, quick synthesis only
+     - 3,803
+     - 2,203
+     - not run
+   * - 441d646
+     - positions held once
+     - 3,495
+     - 2,106
+     - 140.3, 144.9, 134.9
+   * - 6ab86a8
+     - shared write decode, copy 0 vote for settings, shaper and
+       up-converter adders, two-word queue (730493c to 6ab86a8)
+     - 3,013
+     - 2,039
+     - 138.8, 145.3, 144.1
+   * - not committed
+     - read from the present state, positions restart in the start state
+     - 3,003
+     - 2,039
+     - 145.7, 151.2, 151.0
+   * - 57f65c7
+     - ends registered ahead, planned sender positions, mixer operand copies
+     - 3,066
+     - 2,132
+     - 148.0, 145.1, 143.9
+   * - not committed
+     - one-hot states
+     - 3,058
+     - 2,159
+     - 142.2, 152.7, 150.2
+   * - 060ee45
+     - one-hot states, voter of their own for the positions
+     - 3,072
+     - 2,159
+     - 153.3, 164.5, 166.7
+   * - not committed
+     - datapath controls from the positions' voter as well, dropped
+     - 3,064
+     - 2,159
+     - 160.2, 157.2, 150.7
+
+The message of 57f65c7 gives 150.3, 146.8 and 147.0 MHz. Those came from
+the run before its last two changes (the operand copies and the registered
+source flag), and the table gives the run of the commit itself.
+
+Seed 1 of 060ee45 misses at 153.3 MHz. Its worst path runs from the
+scrubber copy's write-back through the write enable voter into the address
+multiplexer of the shared SECDED RAM (``rtl/common/ecc_ram.sv``), outside
+this unit's own logic. The rule stopped before its region check on that
+seed, and the check run by hand passed with 336 groups. The figures move by
+5 to 10 MHz between runs of nearly the same netlist, as the last row shows,
+so two seeds out of three is a thin margin.
+
+The unit stays at 3,072 logic cells, above the 3,000 it should reach, the
+2,800 aimed at in this rework and the architecture's 2,200. The
+configuration registers still take about 600 cells, because a copy's voter
+and load multiplexer together need five inputs. The tap tables spelled out
+over chip pair and phase and the CPFSK level applied when a slot is read
+were tried and dropped, because the first cost 44 cells more and the second
+changed the first samples after a reset. Not tried: narrower setting
+fields, the tables in block RAM with SECDED, and the RAM and scrubber
+controls inside ``ecc_ram``. Not checked: seeds beyond three, the heap
+placer and the unit inside the whole design.

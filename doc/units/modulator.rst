@@ -160,11 +160,14 @@ offset. Unmapped offsets read as 0.
      - read
      - scrubber counts of the interleaver RAM
 
-The configuration registers are triplicated ``cfg_reg`` cells and CONTROL is
-a ``cfg_pulse``. The counters of 0x08 to 0x0A are datapath state and clear
-on a datapath reset. Change MODE, ROWS or CODE_LENGTH only together with a
-write to CONTROL, because the frame state in flight assumes the old values.
-FREQUENCY and GAIN take effect at once.
+Each configuration register is a triplicated ``mod_setting`` cell and
+CONTROL is a triplicated strobe. Writes are decoded once per copy for all of
+them. The datapath copy of a setting is a register loaded from the voter of
+copy 0, which takes all three copies, so the unit has no separate output
+voter for its settings. The counters of 0x08 to 0x0A are datapath state and
+clear on a datapath reset. Change MODE, ROWS or CODE_LENGTH only together
+with a write to CONTROL, because the frame state in flight assumes the old
+values. FREQUENCY and GAIN take effect at once.
 
 Operation
 ---------
@@ -226,9 +229,9 @@ The sender reads bit t at row t mod R, column t div R, after 32 marker
 symbols.
 
 Ticks. The unit advances in ticks, one per output sample. A tick happens at
-most every 3 cycles and only while the 4-word output queue has room. Every
-register below changes only on a tick, apart from the filter sum, which runs
-between ticks.
+most every 3 cycles and only while at most one sample waits in the output
+queue, so its two words never overflow. Every register below changes only
+on a tick, apart from the filter sum, which runs between ticks.
 
 Mapping. A symbol's bits (b0, b1) move the DQPSK phase state p (0 to 3, p
 standing for 45 + 90 p degrees) by 0, 1, 2 or 3 for 00, 01, 11 and 10. A
@@ -300,18 +303,34 @@ figures.
 Upset protection
 ----------------
 
-The builder and sender state machines, their counters and the buffer flags
-are triplicated. The flops and voter of each copy sit in a
-``mod_frames_state`` instance named ``tmr_copy<k>``, and the copy's
-next-state logic (``mod_frames_copy``) sits outside it. The logic is kept
-out because the region check pairs the three copies' cells by name, and
-three separately mapped copies of a block this large do not keep the same
-names. The controls passed to the datapath come from each copy's own flops,
-so their logic stays apart from the next-state logic. The interleaver read
-address and enable are votes of the registered copies themselves. The write
-address and enable pass one more triplicated stage, so that the write word
-can be registered, and are then voted in the same way. The datapath follows
-the copies through one output voter and register, one cycle behind them.
+The builder and sender states, the frame source, the last-word and
+half-read input flags, the buffer flags and the first stage of the
+interleaver write controls are triplicated. The three states are one-hot, so
+that each next-state bit is a short sum of terms behind its voter. The flops
+and voter of each copy sit in a ``mod_frames_state`` instance named
+``tmr_copy<k>``, and the copy's next-state logic (``mod_frames_copy``) sits
+outside it. The logic is kept out because the region check pairs the three
+copies' cells by name, and three separately mapped copies of a logic block
+do not keep the same names.
+
+The positions within a frame are held once. They are the builder's pair,
+row and word bit, and the sender's count, row, bit and read wait. Every
+frame start sets them to zero, so an upset in one of them spoils at most the
+frame being built or sent, and that frame can grow by at most one wrap of
+the position (64 steps or fewer). The positions follow the copies through
+``position_vote``, a voter placed freely that feeds no next state. The
+builder's ends are registered one cycle ahead from the positions and the
+state, and the sender's step-2 positions are planned a cycle ahead, so that
+no next-state path starts at a position compare.
+
+The interleaver read address and enable are votes of the registered copies
+themselves. The read is issued in the cycle after step 0 from the state as it
+is. The write enable and buffer bit pass one more triplicated stage, so that
+the write word can be registered, and the row and word of the write are held
+once beside them. All of them are then voted in the same way. The datapath
+controls take the state from each copy's own flops through one output voter
+and register, one cycle behind the copies, so that their logic stays apart
+from the next-state logic. Their position fields are registered once.
 
 The interleaver is one DP16KD of 512 words of 12 data and 6 check bits
 (``ecc_ram`` with ``B_WRITES`` off), scrubbed through port B between the
@@ -350,26 +369,29 @@ Results
        every 3 cycles at full rate
      - ``make test-mod``
      - 11 passed
-   * - One upset in each copy of each of the 167 triplicated bits in turn,
-       and 60 single-bit errors in interleaver words, output bit-exact
+   * - One upset in each copy of each of the 137 triplicated bits in turn
+       and 60 single-bit errors in interleaver words, output bit-exact, and
+       one upset in each of the 31 position bits, after which the unit must
+       build at least the frames of a run without an upset less 3 (12)
      - ``make test-mod-inject``
-     - 561 passed
+     - 502 passed
    * - Generated tables up to date
      - ``make test-mod-tables``
      - passed
    * - Planted faults (model gain off by one, one tap changed, one bit
-       flipped in two copies, two bits flipped in every interleaver word)
+       flipped in two copies and two bits in every interleaver word, the
+       sender step cleared in all three copies)
      - ``make selftest-mod``
-     - all three caught
+     - all four caught
    * - Lint in Verilator, Yosys read_slang and Icarus
      - ``make lint-mod``
      - clean
    * - Out-of-context synthesis and placement at 160 MHz with the bands
      - ``make ooc-modulator OOC_MHZ=160 PNR_SEED=<seed>``
-     - 142.5, 137.6 and 140.0 MHz on seeds 1 to 3, fails on all three
+     - 153.3, 164.5 and 166.7 MHz on seeds 1 to 3, met on seeds 2 and 3
    * - Region check of the routed result
      - ``scripts/check_regions.py routed.json --synth modulator.json``
-     - 506 groups of three copies, each in its own band, on every seed
+     - 336 groups of three copies, each in its own band, on every seed
 
 ``make ooc-modulator`` is the flow's out-of-context rule. It reads the RTL
 with ``--keep-hierarchy``, so that the three copies of every triplicated
@@ -378,7 +400,7 @@ nextpnr-ecp5 on the seed given by ``PNR_SEED``. The band constraints are on
 by default (``OOC_BANDS=1``), with the static placer, so every path from one
 copy to the voter of another crosses about 33 rows, which costs 1.9 to
 2.4 ns of the 6.25 ns period. The rule stops when the clock is missed, so
-the region check was run by hand on its routed netlist.
+the region check of seed 1 was run by hand on its routed netlist.
 
 .. list-table::
    :header-rows: 1
@@ -387,30 +409,32 @@ the region check was run by hand on its routed netlist.
      - Fmax
      - Worst path
    * - 1
-     - 142.5 MHz
-     - sender count, from copy 0 through the voter of copy 2 and its
-       next-state logic
+     - 153.3 MHz
+     - scrubber write-back of copy 1 through the write enable voter into
+       the RAM address multiplexer inside ``ecc_ram``
    * - 2
-     - 137.6 MHz
-     - builder row, from copy 0 through the voter of copy 2 and its
-       next-state logic
+     - 164.5 MHz
+     - interleaver write enable, from copy 0 through its voter into the RAM
+       address multiplexer inside ``ecc_ram``
    * - 3
-     - 140.0 MHz
-     - sender state, from copy 2 through the voter of copy 0 and its
-       next-state logic
+     - 166.7 MHz
+     - gain setting through the gain multiplier
 
-The unit misses its 160 MHz target on every seed and meets the 120 MHz dsp
-clock on all three. Each worst path crosses between bands once, through
-the voter and four or five LUTs of next-state logic:
+The unit meets its 160 MHz target on two of the three seeds and the 120 MHz
+dsp clock on all three. The worst path of seed 1 lies in the shared SECDED
+RAM, and no path through the frame state machines is the worst on any seed.
+Note that the default seed of ``make ooc-modulator`` is 1, so a run without
+``PNR_SEED`` still fails:
 
 .. code-block:: text
 
-   clk-to-q  0.40  0.40 Source frames.tmr_copy0.state_TRELLIS_FF_Q_38.Q
-   routing   2.05  2.45 Net frames.state_tmr[38] (50,31) -> (48,64)
-   routing   0.80  3.43 Net frames.voted_tmr[174] (48,64) -> (50,62)
+   clk-to-q  0.40  0.40 Source frames.interleaver.tmr_copy1.a_we_LUT4_C_Z_TRELLIS_FF_DI.Q
+   logic     0.18  2.25 Source frames.interleaver.tmr_copy1.write_back_LUT4_Z.F
+   routing   1.02  3.27 Net frames.interleaver.write_backs[1] (38,36) -> (38,45)
+   logic     0.18  3.45 Source frames.interleaver.we_vote.voter.q_LUT4_Z.F
    ...
-   setup     0.00  7.02 Source frames.tmr_copy2.state_TRELLIS_FF_Q_32.DI
-   1.65 ns logic, 5.36 ns routing
+   setup     0.20  6.53 Source frames.interleaver.ram.mem.0.0.ADA12
+   1.50 ns logic, 5.03 ns routing
 
 .. list-table::
    :header-rows: 1
@@ -419,10 +443,10 @@ the voter and four or five LUTs of next-state logic:
      - Used
      - Budget
    * - Logic cells, LUT4 with a CCU2C counted as two
-     - 3,797 (3,097 LUT4 and 350 CCU2C)
+     - 3,072 (2,496 LUT4 and 288 CCU2C)
      - 2,200 in the architecture, 3,000 as the unit's target
    * - Flip-flops
-     - 2,203
+     - 2,159
      -
    * - EBR
      - 1
@@ -431,9 +455,11 @@ the voter and four or five LUTs of next-state logic:
      - 8
      - 8
 
-The unit stays above both area figures. The configuration registers alone
-take about 700 logic cells, since every one of their 98 bits costs a voter
-and a load multiplexer in each copy and an output voter. The three copies of
-the frame state machines take about 890. The interpolator, mixer and
-saturation adders and the quarter-sine and tap tables make up most of the
-rest.
+The unit stays above both area figures, 72 cells over the unit's target.
+The configuration registers take about 600 logic cells, because each of
+their 99 bits needs a voter and a load multiplexer in every copy. Together
+they are a function of five inputs, which does not fit one LUT4. The
+interleaver RAM with its SECDED codec and triplicated scrubber takes about
+320, the three copies of the frame state and the positions about 400, the
+shaper 568 and the up-converter 549. The quarter-sine and tap tables, the interpolator and
+mixer adders and the register read multiplexer make up most of the rest.
