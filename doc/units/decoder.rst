@@ -612,7 +612,7 @@ decoder directly and the decoder routes at 98.7 MHz.
 
 Logic cells count one per LUT4 and two per CCU2C. The table gives the same
 flow on commit 2ac119f, which brought the marker rule, on commit a26930b
-before the area work below and on commit 179368a after it.
+before the area work below and on commit f2eaa70 after it.
 
 .. list-table::
    :header-rows: 1
@@ -620,27 +620,27 @@ before the area work below and on commit 179368a after it.
    * - Figure
      - 2ac119f
      - a26930b
-     - 179368a
+     - f2eaa70
      - Budget
    * - Logic cells (LUT4 + 2 CCU2C)
      - 3,597
      - 3,592
-     - 3,160
+     - 3,110
      - 2,700 (about 2,500 in the architecture)
    * - LUT4, CCU2C
      -
      - 2,632, 480
-     - 2,350, 405
+     - 2,334, 388
      -
    * - TRELLIS_COMB after packing
      - 4,337
      - 4,332
-     - 3,824
+     - 3,762
      -
    * - TRELLIS_FF
      - 1,833
      - 1,833
-     - 1,651
+     - 1,644
      -
    * - LUT RAM (TRELLIS_RAMW)
      - 59
@@ -660,15 +660,15 @@ before the area work below and on commit 179368a after it.
    * - Fmax, seed 1
      - 138.99 MHz
      - 139.43 MHz
-     - 130.23 MHz
+     - 135.96 MHz
      - 120 MHz
    * - Fmax, seed 2
      - 132.50 MHz
      - 137.70 MHz
-     - 140.73 MHz
+     - 140.85 MHz
      - 120 MHz
 
-The cut of 432 cells comes from these changes, each bit-exact with the
+The cut of 482 cells comes from these changes, each bit-exact with the
 model:
 
 - The branch queues take each soft bit straight into a LUT RAM entry and
@@ -678,7 +678,8 @@ model:
   after a 5-bit window of 2 S shifted right by k (rounding half up by 2^k is
   halving 2 S >> k plus one), and saturates through a table, which replaces
   a 15-bit rounding add, a 15-bit barrel shifter and two carry-chain
-  compares.
+  compares. Each weight bit selects 0, vA, vB or vA + vB, so the two
+  branches share the partial-product adds.
 - The add-compare-select works on the branch metric less 14 (see the Viterbi
   section), so two 5-bit sums replace four metrics and their 4:1
   selection.
@@ -689,24 +690,25 @@ model:
 - Thresholds and clamps that were carry-chain compares (the PRBS lock and
   window, the row clamp, the last bit of a symbol, the payload window of the
   check) are equalities or small tables.
-- The settings decode each copy's write once for all six offsets.
+- The settings decode each copy's write once for all six offsets, and the
+  datapath registers the vote of copy 0.
 
-By name prefix at 179368a, the marker search and frame sync take about 860
+By name prefix at f2eaa70, the marker search and frame sync take about 870
 cells (its triplicated next-state logic about 270), the engine with the
-add-compare-select about 700, the combiner about 650 with its branch
-queues, the deinterleaver with its scrubber about 345, the output 104, the
-PRBS checker 99, and the settings, read multiplexer and event counters
-about 410. Synthesis of the flattened top varies by a few tens of cells
-from one source change to the next, so figures below that are not
+add-compare-select about 670, the combiner with its branch queues about
+530, the deinterleaver with its scrubber about 340, the output about 90,
+the PRBS checker about 100, and the settings, read multiplexer and event
+counters about 480. Synthesis of the flattened top varies by a few tens of
+cells from one source change to the next, so figures below that are not
 meaningful for a single change.
 
-The decoder stays 17 % above the 2,700-cell target, and the target is
+The decoder stays 15 % above the 2,700-cell target, and the target is
 listed in the known issues. The marker search and the deinterleaver (about
 1,200 cells together) were not part of this work. The add-compare-select
 arithmetic is at its floor for two butterflies per cycle (six 9-bit chains
-each), and the combiner's two products need seven carry chains. A counter
+each), and the combiner's weighted sum takes four carry chains. A counter
 RAM with one shared adder was tried for the six event counters and
 dropped, because its reads lag an event by a few cycles and the
 verification bench reads the counters right after a frame ends. The
-routed critical path at 179368a, seed 1 (7.68 ns), runs from the held
-entry of branch A through the sign check into the later-branch compare.
+routed critical path at f2eaa70, seed 1 (7.36 ns), runs from the held
+entry of branch B through the sign check into the later-branch compare.
