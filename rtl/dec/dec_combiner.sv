@@ -201,7 +201,7 @@ module dec_combiner
   logic [3:0] shift;
   logic [3:0] weight_a, weight_b;
 
-  // shift in stages, the amounts above 8 never occurring
+  // shift in stages, amounts above 8 never occur
   function automatic logic [3:0] weight_of(logic [11:0] amp, logic [3:0] amount);
     logic [7:0] by4;
     logic [5:0] by2;
@@ -282,7 +282,7 @@ module dec_combiner
     pair_slot <= part_slot;
   end
 
-  // weighted sum, doubled
+  // add the weighted sum, doubled
   logic signed [13:0] doubled;
   logic sum_valid, sum_last;
   logic [1:0] sum_slot;

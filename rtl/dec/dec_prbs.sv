@@ -20,7 +20,7 @@ module dec_prbs (
   assign predicted = state[14] ^ state[13];
   assign miss = predicted != bit_value;
 
-  // Thresholds as equalities, which keep them off carry chains
+  // test the thresholds by bit pattern, off carry chains
   logic run_long, window_poor;
 
   assign run_long = run[5] || run[4:0] == 5'd31;
