@@ -321,6 +321,11 @@ then met 160 MHz::
      - 3,064
      - 2,159
      - 160.2, 157.2, 150.7
+   * - not committed
+     - positions' voter over the 20 bits it uses, dropped
+     - 3,062
+     - 2,159
+     - 158.5, 154.6, 154.1
 
 The message of 57f65c7 gives 150.3, 146.8 and 147.0 MHz. Those came from
 the run before its last two changes (the operand copies and the registered
@@ -331,8 +336,12 @@ scrubber copy's write-back through the write enable voter into the address
 multiplexer of the shared SECDED RAM (``rtl/common/ecc_ram.sv``), outside
 this unit's own logic. The rule stopped before its region check on that
 seed, and the check run by hand passed with 336 groups. The figures move by
-5 to 10 MHz between runs of nearly the same netlist, as the last row shows,
-so two seeds out of three is a thin margin.
+5 to 10 MHz between runs of nearly the same netlist, as the last two rows
+show, so two seeds out of three is a thin margin. In both dropped variants
+the worst path on most seeds was the same path inside ``ecc_ram``, from a
+scrubber copy's write-back through the write enable voter into the RAM
+address multiplexer (153 to 158 MHz), so a clear margin at 160 MHz needs
+that path registered inside the shared RAM.
 
 The unit stays at 3,072 logic cells, above the 3,000 it should reach, the
 2,800 aimed at in this rework and the architecture's 2,200. The

@@ -315,9 +315,10 @@ do not keep the same names.
 
 The positions within a frame are held once. They are the builder's pair,
 row and word bit, and the sender's count, row, bit and read wait. Every
-frame start sets them to zero, so an upset in one of them spoils at most the
-frame being built or sent, and that frame can grow by at most one wrap of
-the position (64 steps or fewer). The positions follow the copies through
+frame start sets them to zero (the sender's bit returns to zero at the end
+of every symbol and the wait at every step), so an upset in one of them
+spoils at most the frame being built or sent, and that frame can grow by at
+most one wrap of the position (64 steps or fewer). The positions follow the copies through
 ``position_vote``, a voter placed freely that feeds no next state. The
 builder's ends are registered one cycle ahead from the positions and the
 state, and the sender's step-2 positions are planned a cycle ahead, so that
