@@ -4,7 +4,7 @@ Design review
 The plan was reviewed against the requirements before design work, by
 working concrete cases through it and recomputing its budgets. A second
 reading added cases S1 to S6, and verification of the design added V1 to
-V5. Every fault below was fixed in the specification as stated, and each
+V6. Every fault below was fixed in the specification as stated, and each
 one that held names the test or run that covers it. The column "Status" says whether that test exists and passes on
 the design as it stands. It is updated with the design, and the README's
 known-issues list repeats every open row.
@@ -322,14 +322,21 @@ known-issues list repeats every open row.
        engine for the four telecommand readers, each built once per copy
        and visiting the channels in turn from a rotating ring of
        triplicated channel states (control chapter, Shared channel
-       engines). The cases it must survive: a bit edge in the cycle of a
-       visit, inputs at 10 MHz on all four channels at once, a RAM request
-       refused by a buffer write, a serializer or executor take in the
-       cycle of a visit, a slot released while the buffer commits one,
-       data clock loss in the middle of a send, a ctrl reset in mid-frame,
-       and an upset in any stage of a ring.
-     - test-ctrl-smoke (every case above except the upset, and four
-       inputs at 10 MHz together), test-ctrl-upsets (copy scrambles of
-       every ring stage and one flip of each new single register),
-       test-top-short and test-top-handover through the pins
-     - open
+       engines). A read of a frame buffer wins over its write, every send
+       word is read twice and offered only when both reads agree, a stop
+       of the outputs drops the rest of a cut frame, and the telemetry CRC
+       takes its bit from a register of its own. The cases it must
+       survive: a bit edge in the cycle of a visit, four inputs at 10 MHz
+       at once, a buffer write in the cycle of a read, a take in the cycle
+       of a visit, a slot released while the buffer commits one, a stop of
+       a few cycles in mid-frame, a ctrl reset in mid-frame, a flip of the
+       RAM read register at a send capture, a flip of the framer's event
+       register, and an upset in any stage of a ring.
+     - test-ctrl-smoke (four inputs at 10 MHz together, a PN check dip in
+       mid-frame, and the earlier cases), test-ctrl-upsets (copy scrambles
+       of every ring stage, one flip of each single register including the
+       framer's event registers, and 16 flips of a RAM read register at
+       send captures), test-top-short and test-top-handover through the
+       pins
+     - fixed (these tests pass); the size target of the control domain
+       is not met and stays listed as size-ctrl

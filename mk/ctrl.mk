@@ -73,8 +73,8 @@ CTRL_SIZE_CHECK = awk -v limit=$(2) '$$1 == "total" { found = 1; cells = $$2 } \
 
 $(CTRL_SIZE_JSON): $(CTRL_SOURCES)
 	@mkdir -p $(@D)
-	yosys -q -l $(@D)/synth.log -p "read_slang --threads 1 --keep-hierarchy --unroll-limit 1048576 \
-	  $(CTRL_SOURCES) --top ctrl_top; synth_ecp5 -nowidelut -top ctrl_top -json $@.tmp" > /dev/null
+	yosys -q -l $(@D)/synth.log -p "read_slang --threads 1 --keep-hierarchy --unroll-limit 1048576 --empty-blackboxes \
+	  $(ECP5_CELLS) $(MODEM_RTL) --top ctrl_top; synth_ecp5 -nowidelut -top ctrl_top -json $@.tmp" > /dev/null
 	mv $@.tmp $@
 
 size-ctrl: $(CTRL_SIZE_JSON)

@@ -426,7 +426,8 @@ registers. These counts stop when the count of their RAM reaches 65,535.
 
 A frame that arrives while all four slots are full is dropped whole and
 counted. A frame of more than 127 words is dropped and counted too. The
-buffer takes at most one word every three cycles. It holds ``fr_ready`` low
+buffer takes at most one word every three cycles, or every five when reads
+meet its write (see Shared channel engines). It holds ``fr_ready`` low
 while it is in reset and raises it in the second cycle after the reset
 ends, so a word offered across the reset release is taken then.
 
@@ -465,7 +466,8 @@ bit rate is 60 MHz / (2 x TC_HALF), so the highest rate is 10 MHz. The data
 line is set while the clock is low and the clock rises half a bit later, so
 the data changes only on the falling edge. Between frames, and while the
 data clock is lost, the clock stays low and the data stays high. A frame in
-progress when the clock is lost is cut off.
+progress when the outputs stop is cut off and never resumes, even when the
+stop lasts one cycle only.
 
 Telemetry path
 --------------
@@ -521,17 +523,21 @@ voted one cycle later, as in any other ``tmr_reg``.
      - Telecommand engine
    * - t
      - takes a pending bit, offers one word to the buffer
-     - requests one RAM word, advances the frame
+     - decides on one RAM read and advances the frame
    * - t + 1
      - applies the buffer's accept of the offer
-     - none
+     - reads the word, from the first stage
    * - t + 2
      - none
-     - captures the RAM word (count, header type or send word) and
-       updates the channel's CRC check
+     - reads a send word again, from the second stage
+   * - t + 3
+     - none
+     - captures the word (count or header type into the ring, send word
+       into the offer register) and loads the channel's CRC check
    * - t + 4
      - next visit
-     - next visit
+     - next visit, in the cycle that compares the second read of a send
+       word with the offer
 
 Telemetry inputs
 ^^^^^^^^^^^^^^^^
@@ -546,80 +552,98 @@ TM_ROWS for all four inputs.
 The edges of a 10 MHz input clock come 6 ctrl cycles apart, and 5 or 7
 after the synchronizers. A flag set after the edge in cycle r is visited in
 one of the cycles r + 1 to r + 4, and the next edge comes in cycle r + 5 or
-later, so a bit is always taken before the next one arrives. Two bits
-never meet in one visit as long as the rising edges as seen after the
-synchronizers are at least 5 cycles apart, which holds up to 12 MHz. A
-faster input loses bits. An edge in the cycle of a visit sets the flag
-again after the visit has taken the earlier bit.
+later, so a bit is always taken before the next one arrives. An edge in
+the cycle of a visit sets the flag again after the visit has taken the
+earlier bit, so two bits never meet in one visit as long as the rising
+edges as seen after the synchronizers are at least 4 cycles apart. That
+holds up to 12 MHz (5 cycles per bit, one cycle of sampling jitter). A
+faster input loses bits.
 
-The visit offers at most one word, in the order word, CRC, header, as
-before. The offer reaches the buffer through the event voter one cycle
-later, and the buffer's accept in that cycle is applied between the first
-and second ring stage. The buffer is ready again three cycles after it
-takes a word, so an offer made at a visit is never refused outside reset.
-A frame end needs three offers, which take 12 cycles, well within the 16
-bit periods (at least 80 cycles) before the next word closes. A closed
-word stays in its shift register until the next bit is placed, and that
-update comes in the same cycle as the buffer takes the word or later. The
-shift register, CRC and held CRC of each input stay single and per
+The visit offers at most one word, in the order word, CRC, header. The
+offer reaches the buffer through the event voter one cycle later, and the
+buffer's accept in that cycle is applied between the first and second ring
+stage. The buffer is ready again three cycles after it takes a word, or
+four when a sender's read delays the write (sender reads come at least
+three cycles apart), so an offer made at a visit is never refused outside
+reset. A frame end needs three offers, which take 12 cycles, well within
+the 16 bit periods (at least 80 cycles) before the next word closes. A
+closed word stays in its shift register until the next bit is placed, and
+that update comes in the same cycle as the buffer takes the word or later.
+The shift register, CRC and held CRC of each input stay single and per
 channel, and they are loaded from the voted and registered event of the
-visit. A word can close in the visit that offers the word before it only
-when TM_ROWS is lowered in the middle of a frame, because L is even. The
-visit then records no offer, so the accept does not clear the new word's
-flag.
+visit. The bit goes to the shift register from the event register and to
+the CRC from a voter and register of its own, so that one flip of either
+registered bit makes the word and the CRC disagree and the frame fails its
+CRC at the receiver.
+
+A word can close in the visit that offers the word before it only when
+TM_ROWS is lowered in the middle of a frame, because L is even. The visit
+then records no offer, so the accept does not clear the new word's flag.
 
 Telecommand readers
 ^^^^^^^^^^^^^^^^^^^
 
 A reader reads the word count of a stored frame, checks the CRC over the
 whole frame, decides on the frame and then reads every payload word again
-and offers it to the serializer or the executor, as before. The RAM port A
-of each buffer is shared by its writes and the reader's reads. The engine
-requests a word only in the channel's visit, with the address voted
-directly from the three copies, and the buffer grants it unless it writes
-in that cycle. A refused request is repeated at the next visit. Writes come
-at most two cycles in three (a data word and the count word of a frame
-end), and a steady stream writes every third cycle, which can refuse two
-visits in a row at most at a frame end. The word arrives two cycles after
-the request, and the ring captures it while the channel is in the second
+and offers it to the serializer or the executor (see Telecommand path).
+The RAM port A
+of each buffer is shared by its writes and the reader's reads. The visit
+decides on a read, and the first ring stage launches it in the next cycle,
+so the RAM address and enable come from voted registers through one
+multiplexer and the buffer's voter. A read wins over a write, which waits
+with ``fr_ready`` held low. Reads come in at most two cycles of every four,
+so a write waits at most two cycles, and a buffer then takes at most one
+word every five cycles instead of every three. The word arrives two cycles
+after the read, and the ring captures it while the channel is in the third
 stage, because a buffer write in between changes the RAM output.
 
 The CRC of each channel is checked in a single register, two bits per
 cycle, so a 16-bit word keeps it busy for 8 cycles. Every frame length L is
 even, so the last word always holds an even number of bits. The check takes
-its control from the visit through an output voter and one more register,
-so the control meets the word in the capture cycle. The engine requests the
+its control from the second ring stage through an output voter, whose
+register brings the control level with the word. The engine requests the
 next word only when the check of its channel is idle, and it decides on the
 frame only then. A word therefore takes three visits (12 cycles) in the
-check, and a refused request adds one visit. A frame of W words (66 at
-most) is checked in (3W + 3) x 4 cycles, 804 cycles (13.4 us) for W = 66, or
-17.8 us with one refusal per word. The shortest frame period of a carrier is
-370 us (D8PSK at 2 Msym/s), so the check of one frame ends long before the
-next one is stored.
+check. A frame of W words (66 at most) is checked in about (3W + 3) x 4
+cycles, 804 cycles (13.4 us) for W = 66. The shortest frame period of a
+carrier is 370 us (D8PSK at 2 Msym/s), so the check of one frame ends long
+before the next one is stored.
 
 Each channel has a triplicated offer register that holds one payload word
-with its bit count, last flag and type. The serializer and the executor
-take the word in any cycle, which empties the register. The visit sees the
-empty register in one of the four cycles after the take, requests the next
-word at the visit after that, and the word is loaded three cycles after the
-request, so it is in the register again at most 11 cycles after the take,
-or 19 with two refused requests. The serializer takes the next
-word at the last falling edge of a 16-bit word, and a 16-bit word lasts at
-least 96 cycles at 10 MHz, so the output clock keeps its exact half
-period through a frame. Only the last word of a frame can be shorter, and
-the output pauses after it anyway.
+with its bit count, last flag and type. The RAM's read data register behind
+its SECDED decoder is single, so every send word is read twice, in two
+cycles in a row. The first read loads the offer register, which is not yet
+offered, and the second is compared with it in the next cycle, the cycle of
+the channel's next visit, which therefore waits. Only equal reads make the
+word valid. A word that differs is replaced and read again at the next
+visit, so one flip of the read register can never reach an output or a
+register write. The first pass needs no second read, because a flip there
+fails the CRC check. The serializer and the executor take the word in any
+cycle, which empties the register. The visit sees the empty register in one
+of the four cycles after the take and decides on the next word at once, so
+the word is valid again at most 9 cycles after the take. The serializer
+takes the next word at the last falling edge of a 16-bit word, and a 16-bit
+word lasts at least 96 cycles at 10 MHz, so the output clock keeps its
+exact half period through a frame. Only the last word of a frame can be
+shorter, and the output pauses after it anyway. The executor takes three
+words per write, and the first of them is already waiting while the write
+before it is on the bus, so the next write is ready at most 19 cycles after
+the one before it ends.
 
 When two events meet in one visit, the outcome is as follows.
 
 * A take in the cycle of the visit is seen at the next visit, because the
   engine reads the offer register before the take clears it. The word is
   taken once.
-* A buffer write in the cycle of a request refuses the request, which is
-  repeated at the next visit.
+* A buffer write in the cycle of a read waits for the read, and ready stays
+  low until the write is done.
 * A slot released at a visit and a frame committed by the buffer in the
   same cycle move the read and write slot pointers independently.
-* Data clock loss between the decision and the last word cuts the output,
-  and the reader still finishes the frame, as before.
+* A stop of the outputs between the decision and the last word cuts the
+  frame, and the serializer drops its remaining words up to the last one,
+  while the reader still finishes the frame. This holds for a stop of a
+  single cycle too, such as a dip of ``pn_ok`` while running, so the output
+  never resumes inside a frame.
 * A reset clears the ring, the turn counter and the offer registers of the
   same copy together, so they restart aligned.
 
@@ -684,9 +708,13 @@ cycle after the copies take the step.
      - Unit
      - An upset is caught by
    * - ``bit_shift``, ``crc_sum``, ``crc_held``
-     - ``tm_input``
+     - ``tm_input_data``
      - the frame CRC at the receiver, because the word and the CRC are built
        from one voted bit and a flip in either makes them disagree
+   * - ``u_event.q``, ``u_crc_value.q``
+     - ``tm_inputs``
+     - the frame CRC at the receiver, because the word takes the bit from the
+       first and the CRC from the second
    * - ``word``
      - ``tm_sender``
      - the frame CRC at the receiver
@@ -694,9 +722,13 @@ cycle after the copies take the step.
      - ``frame_buffer``
      - the CRC check on leaving a telecommand buffer, which drops and counts
        the frame (TC_SENT), or the frame CRC at the receiver of telemetry
-   * - ``check_word``, ``crc_sum``
-     - ``tc_reader``
+   * - ``check_word``, ``crc_sum``, ``remaining``
+     - ``tc_check``
      - the failed check, which drops and counts the frame (TC_SENT)
+   * - ``a_rdata`` (port A read data)
+     - ``ecc_ram`` of each frame RAM
+     - the failed check in the first pass, and the second read of every send
+       word, which holds it back until two reads agree
    * - ``rx_byte``, ``sum``
      - ``maint_port``
      - the request checksum, and the request is refused with status 0x02
@@ -726,77 +758,85 @@ single as well, and an upset there costs one readback value.
 Resources
 ---------
 
-``make size-ctrl`` synthesizes ``ctrl_top`` by the project's flow rule
-(Yosys ``read_slang --threads 1 --keep-hierarchy --unroll-limit 1048576``,
-then ``synth_ecp5 -nowidelut``) and counts logic cells as LUT4 plus two per
-CCU2C. It runs outside CI and takes about 2.5 minutes. The kept hierarchy matters, because without it Yosys merges the three
-copies of every next-state function and reports about a third of the logic.
-The target fails above 10,000 logic cells.
+``make size-ctrl`` synthesizes ``ctrl_top`` by the project's flow rule and
+counts logic cells as LUT4 plus two per CCU2C. The rule is Yosys
+``read_slang --threads 1 --keep-hierarchy --unroll-limit 1048576
+--empty-blackboxes`` over the ECP5 cell library and every RTL file of the
+image, then ``synth_ecp5 -nowidelut``. It runs outside CI and takes about
+two minutes. The kept hierarchy matters, because without it Yosys merges
+the three copies of every next-state function and reports about a third of
+the logic. The target fails above 10,000 logic cells.
 
 .. list-table:: Logic cells by unit, flow rule
    :header-rows: 1
 
    * - Unit
-     - Commit 0bde926
-     - Commit d0b6c1f
-   * - Telecommand buffers, readers and outputs (4)
-     - 11,097 with their RAMs
-     - 7,527
+     - Commit a26930b
+     - Shared engines
+   * - Telecommand readers, buffers and outputs (4)
+     - 6,277
+     - 5,514
    * - Telemetry inputs and buffers (4)
-     - 8,893 with their RAMs
-     - 3,957
-   * - Frame RAMs with SECDED and scrubbers
-     - 8, counted above
-     - 2,239 for 4
-   * - RS422 and frame buffer registers
-     - 1,599
-     - 1,640
+     - 3,254
+     - 2,378
+   * - Frame RAMs with SECDED and scrubbers (4)
+     - 2,250
+     - 2,026
+   * - RS422 and global registers
+     - 2,171
+     - 2,152
    * - Maintenance port
-     - 1,780
-     - 1,318
+     - 1,029
+     - 1,030
    * - Telemetry senders (2)
-     - 1,525
-     - 1,106
+     - 1,006
+     - 980
    * - Telecommand executor
-     - 1,076
-     - 1,084
-   * - Bridges (4)
-     - 682
-     - 679
-   * - Global registers
-     - 819
-     - 668
-   * - Clock monitor
-     - 354
-     - 360
-   * - Bus, fan-out, output voters and counters
-     - 1,165
-     - 823
+     - 903
+     - 1,080
+   * - Bridges and local target
+     - 541
+     - 768
+   * - Bus, clock monitor, output voters and counters
+     - 1,244
+     - 921
    * - Total logic cells
-     - 28,990
-     - 21,401
+     - 18,675
+     - 16,849
    * - TRELLIS_FF
-     - 6,895
-     - 5,840
+     - 6,292
+     - 6,031
    * - DP16KD
-     - 16
+     - 8
      - 8
 
-The domain does not meet its limit of 10,000 logic cells, and ``size-ctrl``
-is listed as a known miss. Most of what remains is next-state logic that is
-built three times for each of the four telecommand paths and telemetry
-inputs. Every triplicated bit also costs three voter LUTs, so a path's cost
-follows its count of triplicated bits closely.
+Yosys places some logic near a unit boundary differently from run to run,
+so the split between neighbouring units moves by up to a few hundred cells,
+and only the total is held against the limit. At commit a26930b the local
+blocks were reached through a fourth bridge and a fan-out, counted in the
+last row.
 
-``make ooc-ctrl`` places and routes the same netlist out of context at
-60 MHz without the bands. On commit d0b6c1f it packed to 22,607
-TRELLIS_COMB and 5,840 TRELLIS_FF and reached 68.25 MHz on seed 1 in four
-and a half minutes. Only seed 1 was run. An earlier run reached 80.0 MHz,
-but on a netlist read without kept hierarchy, so that figure does not
-apply. With the band script, the static placer did not finish legalising in
-40 minutes and the heap placer could not place a carry cell, so the effect
-of the bands on the 60 MHz paths is not known yet. That band run was not
-repeated on the smaller netlist.
+The domain does not meet its limit of 10,000 logic cells, and ``size-ctrl``
+is listed as a known miss. The shared engines removed the per channel
+next-state logic of the telemetry framer and telecommand reader, but three
+kinds of cost remain. Every triplicated bit costs three voter LUTs, and the
+design holds 3,327 triplicated flops (the serializers 492, the reader
+offers 384, the two rings 696, the frame buffers 432, the maintenance port
+288, the executor 225 and the half-period registers 192). The four serializers and eight frame buffers
+still act in every cycle and keep their own next-state logic (about 3,100
+cells). The four frame RAMs each carry two SECDED decoders, two encoders
+and a triplicated scrubber (about 2,000 cells).
+
+``make ooc-ctrl_top OOC_MHZ=80`` places and routes the same netlist out of
+context with the band script, which holds every copy in its band. Seeds 1
+and 2 were run side by side. Both packed to 17,775 TRELLIS_COMB and 6,031
+TRELLIS_FF and reached 77.01 and 76.63 MHz, so the 80 MHz goal of the run
+was missed and nextpnr stopped there, while the ctrl clock of 60 MHz has
+28 % margin. The critical path of seed 2 runs from an offer register
+through the executor's write count check. The region check, run by hand on
+both routed netlists, found all 2,618 groups in three separate bands. The
+crossing check had nothing to check, because the unit has one clock.
+Seeds 3 and 4 were not run.
 
 Reset
 -----
@@ -823,7 +863,7 @@ Verification
 (``read_slang``) and Icarus. ``make test-ctrl-smoke`` builds a Verilator
 harness with ``ctrl_top``, a ``cfg_fanout`` with stand-in units in each far
 domain, an rx clock that can be stopped and a divider on it, and drives
-every pin from C++ with the frame model. It runs about 534,000 ctrl cycles
+every pin from C++ with the frame model. It runs about 673,000 ctrl cycles
 in under 15 seconds.
 
 .. list-table::
@@ -872,6 +912,16 @@ in under 15 seconds.
    * - modulator FIFO reset
      - ready held low for 20 cycles in the middle of a frame: the rest of the
        frame is dropped and the next frame arrives whole
+   * - four telemetry inputs together
+     - two frames on each input at 10 MHz, the inputs started one cycle
+       apart so that their edges meet every cycle of the visit period: all
+       eight frames reach their modulators with good CRCs and their own
+       payloads
+   * - PN check dip
+     - ``pn_ok`` low for 3 cycles while output 1 sends a frame: the frame is
+       cut and does not resume, and the next frame is sent whole (the output
+       resumed inside the frame, 78 of 106 bits, before the serializer's
+       drop flag)
 
 ``make selftest-ctrl`` runs the same test with corrupted frames and passes
 only if the test fails.
@@ -879,7 +929,7 @@ only if the test fails.
 ``make test-ctrl-upsets`` runs the smoke test twice in a build where the
 flops of every triplicated copy, the single data registers and the frame
 RAMs are writable (``tb/ctrl/upsets.vlt``). In the second run, every 1,009
-cycles all flops of one copy (107 registers, 1,925 bits, including the
+cycles all flops of one copy (113 registers, 1,967 bits, including the
 synchronizer and reset synchronizer copies of the harness) are XORed with
 random bits, taking the copies in turn, and every 4,099 cycles one bit of a
 random word is flipped in each of the four frame RAMs. The word flipped in
@@ -894,7 +944,7 @@ and their traces of all output pins, cycle by cycle, are equal. After the
 trace ends, it reads the ECC counts, which must show corrected words and no
 uncorrectable ones. Seeds 1 to 4 (``CTRL_SEED``) gave the same trace.
 
-The test then flips each of the 34 single data registers (every instance of
+The test then flips each of the 40 single data registers (every instance of
 the registers in the table under Upset protection) once, in its own run
 (``tb/ctrl/single_flips.py``). The flip lands one cycle after a randomly
 chosen change of the register, so the bit is live, or at a fixed cycle for a
@@ -911,13 +961,22 @@ got out, judged against a clean run and against what the test sent:
 
 The log of each run names what caught the flip, such as a telemetry frame
 with a bad CRC, a telecommand frame dropped and counted on leaving its
-buffer, or a request refused for its checksum. The seed (``CTRL_SEED``)
+buffer, or a request refused for its checksum.
+
+Sixteen more runs flip one bit of a frame RAM's port A read register in a
+cycle that ends with a send word capture, chosen at random among the
+captures of the clean run (``CTRL_SEND_FLIP``). The second read of every
+send word must hold the flipped word back, so these runs pass on the same
+rule. With the compare of the second read removed, 3 of the 16 runs let a
+wrong telecommand frame out on an RS422 output and fail, and the other 13
+are masked. The seed (``CTRL_SEED``)
 picks the change and the bit, and seeds 1 to 3 passed as well.
 
 The selftest scrambles two copies at once and flips two bits per RAM word,
-which must change the trace. It also flips one bit of the reader's send
-word in all three copies at once, once in a telecommand payload word and
-once in a command write, and both runs must be found as escapes.
+which must change the trace. It also flips one bit of channel 2's offered
+send word in all three copies at once, after the word has become valid,
+once in a telecommand payload word and once in a command write, and both
+runs must be found as escapes.
 
 ``make size-ctrl`` is described under Resources. ``make selftest-ctrl-size``
 feeds its check a total at the limit, one above it and a table without a
@@ -980,7 +1039,7 @@ crossing bits pass in 17 buses.
 ``make test-ctrl-xcheck`` runs ``ctrl_top`` in Icarus with four-state
 values and checks that every control output is known 20 cycles after reset.
 
-.. list-table:: Test results on the RTL of commit d0b6c1f
+.. list-table:: Test results on the RTL of the shared engines
    :header-rows: 1
 
    * - Target
@@ -988,23 +1047,30 @@ values and checks that every control output is known 20 cycles after reset.
    * - ``lint-ctrl``
      - 5 passed, 0 failed
    * - ``test-ctrl-smoke``
-     - 50 passed, 0 failed, 533,761 cycles
+     - 57 passed, 0 failed, 673,395 cycles
    * - ``test-ctrl-upsets``
-     - 439 copy scrambles, 108 RAM flip rounds, 50 passed, output trace
-       equal to the clean run; 34 single registers flipped, 34 passed
-       (18 caught, 16 masked or without effect on any frame)
+     - 577 copy scrambles, 142 RAM flip rounds (127 words corrected, none
+       uncorrectable), 57 passed, output trace equal to the clean run;
+       40 single registers flipped and 16 send captures, 56 passed
+       (32 caught, 24 masked or without effect on any frame)
    * - ``test-ctrl-bridge``
      - 948 passed, 0 failed
    * - ``test-ctrl-xcheck``
      - 8 passed, 0 failed
+   * - ``test-ctrl-crossings``
+     - 17 passed, 0 failed
    * - ``size-ctrl``
-     - 21,401 logic cells against 10,000, failed (known miss)
+     - 16,849 logic cells against 10,000, failed (known miss)
+   * - ``test-top-short``, ``test-top-handover``
+     - passed
    * - ``selftest-ctrl``, ``selftest-ctrl-upsets``, ``selftest-ctrl-bridge``,
        ``selftest-ctrl-xcheck``, ``selftest-ctrl-size``
      - each planted failure caught
 
-The single-flip runs put one flip in each register at one time. They do not
-flip the output voter registers, the counters, the read data registers or
-the per-copy crossing flops of the bridges and requests, which the copy
-scrambles do not reach either. The dsp and loop domain resets of the full
+The single-flip runs put one flip in each register at one time. Of the
+output voter registers they flip only the framer's event and CRC bit
+registers, and of the RAM read registers only port A at send captures.
+They do not flip the other output voter registers, the counters, the other
+read data registers or the per-copy crossing flops of the bridges and
+requests, which the copy scrambles do not reach either. The dsp and loop domain resets of the full
 design are left to the top-level testbench.

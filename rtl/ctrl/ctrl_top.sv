@@ -262,13 +262,13 @@ module ctrl_top #(
   logic [3:0][2:0] tc_head_valid;
   logic [3:0][2:0] tc_rd_req;
   logic [3:0][2:0][OW-1:0] tc_rd_offset;
-  logic [3:0][2:0] tc_rd_grant;
+  logic [3:0][2:0] tc_unused_grant;
   logic [3:0][2:0] tc_release;
   logic [3:0][15:0] tc_rd_data;
 
   tc_readers #(.SLOT_WORDS_LOG2(SLOT_WORDS_LOG2), .FRAME_WORDS_MAX(FRAME_WORDS_MAX)) u_tc (
     .clk(clk), .rst_tmr(rst_tmr), .rst(rst),
-    .head_valid(tc_head_valid), .rd_req(tc_rd_req), .rd_offset(tc_rd_offset), .rd_grant(tc_rd_grant),
+    .head_valid(tc_head_valid), .rd_req(tc_rd_req), .rd_offset(tc_rd_offset),
     .rd_data(tc_rd_data), .release_slot(tc_release), .stopped(stopped),
     .out_valid(tc_out_valid), .out_ready(tc_out_ready), .out_data(tc_out_data),
     .out_bits(tc_out_bits), .out_last(tc_out_last), .out_command(tc_out_command),
@@ -284,7 +284,7 @@ module ctrl_top #(
       .clk(clk), .rst_tmr(rst_tmr),
       .in_valid(fr_valid[c]), .in_ready(fr_ready[c]), .in_data(fr_data[c]), .in_last(fr_last[c]),
       .head_valid(tc_head_valid[c]), .rd_req(tc_rd_req[c]), .rd_offset(tc_rd_offset[c]),
-      .rd_grant(tc_rd_grant[c]), .release_slot(tc_release[c]),
+      .rd_grant(tc_unused_grant[c]), .release_slot(tc_release[c]),
       .ram_enable(ram_enable[c][0]), .ram_write(ram_write[c][0]), .ram_addr(ram_addr[c][0]),
       .ram_wdata(ram_wdata[c][0]),
       .stored_pulse(tc_stored[c]), .dropped_pulse(tc_dropped[c]));

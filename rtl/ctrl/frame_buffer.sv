@@ -68,16 +68,20 @@ module frame_buffer #(
     state_t cur, nxt;
     logic full;
     logic writing;
+    logic write_now;
 
     assign cur = state_t'(state_q[k]);
     assign full = cur.wr_ptr == {~cur.rd_ptr[PW-1], cur.rd_ptr[PW-2:0]};
     assign writing = cur.data_write || cur.count_write;
 
+    // A read wins over a write, which waits one cycle with ready held low.
+    // Reads come at most once every 4 cycles, so a write is never delayed
+    // more than one cycle.
+    assign write_now = writing && !rd_req[k];
+
     always_comb begin
       nxt = cur;
       nxt.started = 1'b1;
-      nxt.data_write = 1'b0;
-      nxt.count_write = 1'b0;
       stored_copy[k] = 1'b0;
       dropped_copy[k] = 1'b0;
 
@@ -99,13 +103,15 @@ module frame_buffer #(
       end
 
       // step offset after each write
-      if (cur.data_write) begin
+      if (cur.data_write && write_now) begin
+        nxt.data_write = 1'b0;
         nxt.offset = cur.offset + 1'b1;
         nxt.count_write = cur.data_last;
       end
 
       // commit the slot after its word count
-      if (cur.count_write) begin
+      if (cur.count_write && write_now) begin
+        nxt.count_write = 1'b0;
         nxt.offset = '0;
         nxt.wr_ptr = cur.wr_ptr + 1'b1;
         stored_copy[k] = 1'b1;
@@ -117,18 +123,18 @@ module frame_buffer #(
     assign state_d[k] = nxt;
 
     // Every accepted word takes one write cycle, so ready is held low for the
-    // cycle after an accept and through the count write. Ready also waits for
-    // the first cycle out of reset.
+    // cycle after an accept, while a write waits and through the count write.
+    // Ready also waits for the first cycle out of reset.
     assign ready_copy[k] = cur.started && !accept && !nxt.count_write && !cur.data_write;
 
     // drive port A per copy
-    assign write_copy[k] = writing;
+    assign write_copy[k] = write_now;
     assign enable_copy[k] = writing || rd_req[k];
-    assign addr_copy[k] = writing ? {cur.wr_ptr[PW-2:0], cur.count_write ? COUNT_OFFSET : cur.offset}
-                                  : {cur.rd_ptr[PW-2:0], rd_offset[k]};
+    assign addr_copy[k] = write_now ? {cur.wr_ptr[PW-2:0], cur.count_write ? COUNT_OFFSET : cur.offset}
+                                    : {cur.rd_ptr[PW-2:0], rd_offset[k]};
     assign count_copy[k] = cur.count_write;
     assign words_copy[k] = nxt.offset;
-    assign rd_grant[k] = rd_req[k] && !writing;
+    assign rd_grant[k] = rd_req[k];
     assign head_valid[k] = cur.wr_ptr != cur.rd_ptr;
   end
 

@@ -11,7 +11,6 @@ module tc_readers #(
   input  logic [CHANNELS-1:0][2:0] head_valid,
   output logic [CHANNELS-1:0][2:0] rd_req,
   output logic [CHANNELS-1:0][2:0][SLOT_WORDS_LOG2-1:0] rd_offset,
-  input  logic [CHANNELS-1:0][2:0] rd_grant,
   input  logic [CHANNELS-1:0][15:0] rd_data,
   output logic [CHANNELS-1:0][2:0] release_slot,
 
@@ -45,6 +44,8 @@ module tc_readers #(
     phase_t phase;
     logic waiting;
     logic fresh;
+    logic retry;
+    logic early;
     logic [OW-1:0] offset;
     logic [OW-1:0] words;
     logic count_bad;
@@ -60,6 +61,7 @@ module tc_readers #(
     logic last;
     logic command;
     logic [6:0] full_words;
+    logic held;
     logic [15:0] word;
     logic valid;
   } offer_t;
@@ -101,19 +103,19 @@ module tc_readers #(
 
   // per channel signals by copy
   logic [2:0][CHANNELS-1:0] head_copy;
-  logic [2:0][CHANNELS-1:0] grant_copy;
   logic [2:0][CHANNELS-1:0] full_copy;
+  logic [2:0][CHANNELS-1:0] held_copy;
   logic [CHANNELS-1:0] check_busy;
   logic [CHANNELS-1:0] crc_bad;
   logic [CHANNELS-1:0] high_zero;
   logic [CHANNELS-1:0][OW-1:0] data_count;
   logic [CHANNELS-1:0][1:0] data_type;
   logic [2:0][CHANNELS-1:0] load_offer;
+  logic [2:0][CHANNELS-1:0] verify_offer;
 
   for (genvar c = 0; c < CHANNELS; c++) begin : g_transpose
     for (genvar k = 0; k < 3; k++) begin : g_copy
       assign head_copy[k][c] = head_valid[c][k];
-      assign grant_copy[k][c] = rd_grant[c][k];
     end
     assign high_zero[c] = rd_data[c][15:OW] == '0;
     assign data_count[c] = rd_data[c][OW-1:0];
@@ -125,41 +127,37 @@ module tc_readers #(
   offer_t [2:0] capture_offer;
 
   for (genvar k = 0; k < 3; k++) begin : g_engine
-    channel_t cur, nxt, captured, stored;
+    channel_t cur, nxt;
     logic [CW-1:0] turn;
-    logic [CW-1:0] capture_turn;
     logic visit_head;
-    logic visit_grant;
     logic visit_full;
+    logic visit_held;
     logic visit_busy;
     logic visit_bad;
-    logic [3:0] word_pairs;
     logic fits;
     logic [4:0] table_bits;
     logic request;
     logic release_now;
     logic sent_now;
     logic failed_now;
-    logic [OW-1:0] word_count;
-    logic [1:0] word_type;
-    logic word_high_zero;
-    logic [4:0] stored_bits;
-    logic stored_last;
 
     assign turn = turn_q[k];
     assign turn_d[k] = turn + 1'b1;
     assign cur = channel_t'(ring_q[3][k]);
     assign visit_head = head_copy[k][turn];
-    assign visit_grant = grant_copy[k][turn];
     assign visit_full = full_copy[k][turn];
+    assign visit_held = held_copy[k][turn];
     assign visit_busy = check_busy[turn];
     assign visit_bad = crc_bad[turn];
     assign {fits, table_bits} = LAST_WORD[cur.words * 6 +: 6];
-    assign word_pairs = (cur.offset == cur.words - OW'(2)) ? cur.last_bits[4:1] : 4'd8;
 
+    // The visit decides on a read and the first stage launches it in the
+    // next cycle, so the RAM address comes from voted registers.
     always_comb begin
       nxt = cur;
       nxt.fresh = 1'b0;
+      nxt.retry = 1'b0;
+      nxt.early = 1'b0;
       request = 1'b0;
       release_now = 1'b0;
       sent_now = 1'b0;
@@ -176,8 +174,7 @@ module tc_readers #(
         T_COUNT: begin
           if (!cur.waiting) begin
             request = 1'b1;
-            nxt.waiting = visit_grant;
-            nxt.fresh = visit_grant;
+            nxt.waiting = 1'b1;
           end else if (cur.count_bad || !fits) begin
             failed_now = 1'b1;
             nxt.phase = T_RELEASE;
@@ -193,8 +190,7 @@ module tc_readers #(
         T_CHECK: begin
           if (!cur.waiting) begin
             request = !visit_busy;
-            nxt.waiting = !visit_busy && visit_grant;
-            nxt.fresh = !visit_busy && visit_grant;
+            nxt.waiting = !visit_busy;
           end else begin
             nxt.waiting = 1'b0;
             if (cur.offset == cur.words - 1'b1) nxt.phase = T_DECIDE;
@@ -215,18 +211,30 @@ module tc_readers #(
           end
         end
 
-        // read each payload word again once the offer is empty
+        // Read each payload word again into the offer, and once more in the
+        // next cycle to compare, so that one flip of the RAM's single read
+        // register cannot reach the offer unseen. The compare lands in the
+        // cycle of the next visit, which therefore waits. A word that
+        // differs is read again. The visit that sees the offer taken reads
+        // the next word at once.
         T_SEND: begin
           if (!cur.waiting) begin
-            request = !visit_full;
-            nxt.waiting = !visit_full && visit_grant;
-            nxt.fresh = !visit_full && visit_grant;
+            request = !visit_full && !visit_held;
+            nxt.waiting = request;
+          end else if (cur.early) begin
+            nxt.waiting = 1'b1;
+          end else if (visit_held) begin
+            request = 1'b1;
+            nxt.retry = 1'b1;
           end else if (!visit_full) begin
-            nxt.waiting = 1'b0;
             if (cur.offset == cur.words - OW'(2)) begin
               sent_now = 1'b1;
+              nxt.waiting = 1'b0;
               nxt.phase = T_RELEASE;
-            end else nxt.offset = cur.offset + 1'b1;
+            end else begin
+              request = 1'b1;
+              nxt.offset = cur.offset + 1'b1;
+            end
           end
         end
 
@@ -235,53 +243,94 @@ module tc_readers #(
           nxt.phase = T_IDLE;
         end
       endcase
+
+      nxt.fresh = request;
     end
 
     assign ring_d[0][k] = nxt;
-    assign ring_d[1][k] = ring_q[0][k];
 
-    for (genvar c = 0; c < CHANNELS; c++) begin : g_strobe
-      assign rd_req[c][k] = request && turn == CW'(c);
-      assign rd_offset[c][k] = cur.offset;
+    for (genvar c = 0; c < CHANNELS; c++) begin : g_release
       assign release_slot[c][k] = release_now && turn == CW'(c);
     end
 
-    // The CRC check registers take the word two cycles after the visit, so
-    // the control passes an output voter and one more register.
-    assign check_copy[k] = {turn, cur.phase == T_COUNT && nxt.fresh, cur.phase == T_CHECK && nxt.fresh, word_pairs};
+    // launch the read one cycle after the visit, and the compare read of a
+    // send word one cycle after that
+    channel_t launched, compared, stored, captured, checked;
+    logic [CW-1:0] launched_turn;
+    logic [CW-1:0] compared_turn;
+    logic early_request;
+
+    assign launched = channel_t'(ring_q[0][k]);
+    assign launched_turn = turn - CW'(1);
+    assign ring_d[1][k] = launched;
+
+    assign compared = channel_t'(ring_q[1][k]);
+    assign compared_turn = turn - CW'(2);
+    assign early_request = compared.fresh && compared.phase == T_SEND && !compared.retry;
+
+    // The two reads address two different channels.
+    for (genvar c = 0; c < CHANNELS; c++) begin : g_strobe
+      assign rd_req[c][k] = (launched.fresh && launched_turn == CW'(c)) || (early_request && compared_turn == CW'(c));
+      assign rd_offset[c][k] = launched_turn == CW'(c) ? launched.offset : compared.offset;
+    end
+
+    always_comb begin
+      stored = compared;
+      stored.early = early_request;
+    end
+
+    assign ring_d[2][k] = stored;
+
+    // The CRC check takes its control through an output voter, which adds
+    // the cycle that brings it level with the word.
+    logic [3:0] word_pairs;
+
+    assign word_pairs = (compared.offset == compared.words - OW'(2)) ? compared.last_bits[4:1] : 4'd8;
+    assign check_copy[k] = {compared_turn, compared.fresh && compared.phase == T_COUNT,
+                            compared.fresh && compared.phase == T_CHECK, word_pairs};
     assign event_copy[k] = {turn, sent_now, failed_now};
 
-    // capture the word two cycles after the request
-    assign stored = channel_t'(ring_q[1][k]);
-    assign capture_turn = turn - CW'(2);
+    // capture the word three cycles after the visit
+    logic [CW-1:0] capture_turn;
+    logic [OW-1:0] word_count;
+    logic [1:0] word_type;
+    logic word_high_zero;
+    logic [4:0] stored_bits;
+    logic stored_last;
+
+    assign checked = channel_t'(ring_q[2][k]);
+    assign capture_turn = turn - CW'(3);
     assign word_count = data_count[capture_turn];
     assign word_type = data_type[capture_turn];
     assign word_high_zero = high_zero[capture_turn];
 
     always_comb begin
-      captured = stored;
-      if (stored.fresh && stored.phase == T_COUNT) begin
+      captured = checked;
+      if (checked.fresh && checked.phase == T_COUNT) begin
         captured.words = word_count;
         captured.count_bad = !word_high_zero || word_count < OW'(3) || word_count > OW'(FRAME_WORDS_MAX);
       end
-      if (stored.fresh && stored.phase == T_CHECK && stored.offset == '0) captured.frame_type = word_type;
+      if (checked.fresh && checked.phase == T_CHECK && checked.offset == '0) captured.frame_type = word_type;
     end
 
-    assign ring_d[2][k] = captured;
-    assign ring_d[3][k] = ring_q[2][k];
+    assign ring_d[3][k] = captured;
 
     // offer fields of the captured send word
-    assign stored_last = stored.offset == stored.words - OW'(2);
-    assign stored_bits = stored_last ? stored.last_bits : 5'd16;
+    assign stored_last = checked.offset == checked.words - OW'(2);
+    assign stored_bits = stored_last ? checked.last_bits : 5'd16;
     assign capture_offer[k].bits = stored_bits;
     assign capture_offer[k].last = stored_last;
-    assign capture_offer[k].command = stored.frame_type == 2'd1;
-    assign capture_offer[k].full_words = 7'(stored.words - OW'(2) - OW'(stored.last_bits != 5'd16));
+    assign capture_offer[k].command = checked.frame_type == 2'd1;
+    assign capture_offer[k].full_words = 7'(checked.words - OW'(2) - OW'(checked.last_bits != 5'd16));
+    assign capture_offer[k].held = 1'b1;
     assign capture_offer[k].word = '0;
-    assign capture_offer[k].valid = 1'b1;
+    assign capture_offer[k].valid = 1'b0;
 
+    // The compare read lands while its channel is in the last stage.
     for (genvar c = 0; c < CHANNELS; c++) begin : g_load
-      assign load_offer[k][c] = stored.fresh && stored.phase == T_SEND && capture_turn == CW'(c);
+      assign load_offer[k][c] = checked.fresh && checked.phase == T_SEND && !checked.retry && capture_turn == CW'(c);
+      assign verify_offer[k][c] = (checked.fresh && checked.phase == T_SEND && checked.retry && capture_turn == CW'(c))
+                                  || (cur.early && cur.phase == T_SEND && turn == CW'(c));
     end
   end
 
@@ -297,17 +346,24 @@ module tc_readers #(
 
       assign cur = offer_t'(offer_q[k]);
 
-      // The engine loads only an empty register, so a load never meets a take.
+      // The engine loads and compares only while the offer is not valid, so
+      // neither meets a take. A word that differs from its second read is
+      // replaced and compared again.
       always_comb begin
         nxt = cur;
         if (load_offer[k][c]) begin
           nxt = capture_offer[k];
           nxt.word = rd_data[c];
+        end else if (verify_offer[k][c]) begin
+          nxt.word = rd_data[c];
+          nxt.held = rd_data[c] != cur.word;
+          nxt.valid = rd_data[c] == cur.word;
         end else if (cur.valid && out_ready[c][k]) nxt.valid = 1'b0;
       end
 
       assign offer_d[k] = nxt;
       assign full_copy[k][c] = cur.valid;
+      assign held_copy[k][c] = cur.held;
       assign out_valid[c][k] = cur.valid;
       assign out_data[c][k] = cur.word;
       assign out_bits[c][k] = cur.bits;
@@ -318,14 +374,11 @@ module tc_readers #(
   end
 
   // vote the check control and the frame events
-  logic [7:0] check_q;
   logic [7:0] check_step;
   logic [3:0] event_q;
 
-  tmr_out #(.W(8)) u_check_vote (.clk(clk), .d(check_copy), .q(check_q));
+  tmr_out #(.W(8)) u_check_vote (.clk(clk), .d(check_copy), .q(check_step));
   tmr_out #(.W(4)) u_event (.clk(clk), .d(event_copy), .q(event_q));
-
-  always_ff @(posedge clk) check_step <= check_q;
 
   for (genvar c = 0; c < CHANNELS; c++) begin : g_check
     logic mine;

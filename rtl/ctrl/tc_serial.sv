@@ -23,6 +23,7 @@ module tc_serial (
     logic [15:0] shift;
     logic [4:0] count;
     logic last;
+    logic dropping;
   } state_t;
 
   localparam int SW = $bits(state_t);
@@ -38,6 +39,7 @@ module tc_serial (
     logic tick;
     logic falling;
     logic wants;
+    logic take;
 
     assign cur = state_t'(state_q[k]);
 
@@ -48,6 +50,7 @@ module tc_serial (
 
     // take a word when idle, starved, or at the last falling edge of a word
     assign wants = !cur.active || cur.count == '0 || (falling && cur.count == 5'd1 && !cur.last);
+    assign take = in_valid[k] && in_ready[k];
 
     always_comb begin
       nxt = cur;
@@ -78,15 +81,20 @@ module tc_serial (
 
       // Drop everything while stopped. Words are still taken, so the reader
       // finishes its frame and the output resumes at the next one.
-      if (stopped[k]) begin
+      if (stopped[k] || cur.dropping) begin
         nxt.active = 1'b0;
         nxt.level = 1'b0;
         nxt.count = '0;
       end
+
+      // A stop that cuts a frame, even for one cycle, drops the rest of it
+      // up to its last word, so the output never resumes inside a frame.
+      nxt.dropping = (cur.dropping || (stopped[k] && cur.active && !cur.last) || (stopped[k] && take && !in_last[k]))
+                     && !(take && in_last[k]);
     end
 
     assign state_d[k] = nxt;
-    assign in_ready[k] = wants || stopped[k];
+    assign in_ready[k] = wants || stopped[k] || cur.dropping;
     assign line_clk[k] = cur.active && cur.level;
     assign line_data[k] = cur.active ? cur.shift[15] : 1'b1;
   end

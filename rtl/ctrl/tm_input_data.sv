@@ -9,6 +9,7 @@ module tm_input_data #(
   input  logic [3:0] slot,
   input  logic close_frame,
   input  logic value,
+  input  logic crc_value,
   input  logic [11:0] sequence_count,
   input  logic [1:0] kind,
 
@@ -33,7 +34,7 @@ module tm_input_data #(
 
   assign header = {CHANNEL, 2'b00, sequence_count};
   assign crc_start = first ? ctrl_pkg::crc16_word(16'hFFFF, header, 5'd16) : crc_sum;
-  assign crc_next = ctrl_pkg::crc16_bit(crc_start, value);
+  assign crc_next = ctrl_pkg::crc16_bit(crc_start, crc_value);
 
   // place each bit below the ones before it, so a short last word is already padded
   always_comb begin

@@ -122,6 +122,7 @@ module tm_inputs #(
   end
 
   logic [2:0][EW-1:0] event_copy;
+  logic [2:0] value_copy;
 
   for (genvar k = 0; k < 3; k++) begin : g_engine
     channel_t cur, nxt, offered_stage, accepted_stage;
@@ -213,11 +214,16 @@ module tm_inputs #(
     end
 
     assign event_copy[k] = bit_event;
+    assign value_copy[k] = value;
   end
 
+  // The CRC takes the bit from a voter and register of its own, so one flip
+  // of either registered bit makes the word and the CRC disagree.
   event_t event_q;
+  logic crc_value;
 
   tmr_out #(.W(EW)) u_event (.clk(clk), .d(event_copy), .q(event_q));
+  tmr_out #(.W(1)) u_crc_value (.clk(clk), .d(value_copy), .q(crc_value));
 
   // data registers per input
   for (genvar i = 0; i < INPUTS; i++) begin : g_input
@@ -227,7 +233,8 @@ module tm_inputs #(
 
     tm_input_data #(.CHANNEL(2'(i))) u_data (
       .clk(clk), .take(mine && event_q.take), .first(event_q.first), .slot(event_q.slot),
-      .close_frame(event_q.close_frame), .value(event_q.value), .sequence_count(event_q.sequence_count),
+      .close_frame(event_q.close_frame), .value(event_q.value), .crc_value(crc_value),
+      .sequence_count(event_q.sequence_count),
       .kind(mine ? event_q.kind : OFFER_NONE),
       .out_valid(out_valid[i]), .out_data(out_data[i]), .out_last(out_last[i]));
 

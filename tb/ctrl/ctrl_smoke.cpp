@@ -108,6 +108,12 @@ public:
     std::vector<uint64_t> single_changes;
     std::vector<uint64_t> single_last;
 
+    // one flip of a RAM read register in the cycle a send word is captured
+    uint64_t send_flip_at = 0;
+    uint64_t send_captures_seen = 0;
+    bool send_flipped = false;
+    int send_flip_channel = -1;
+
     // event log of the outputs that carry data
     std::vector<std::pair<int, std::vector<uint16_t>>> log_tm;
     std::vector<std::pair<int, std::vector<uint8_t>>> log_tc;
@@ -191,6 +197,7 @@ public:
         static const char* seed = std::getenv("CTRL_SEED");
         static std::mt19937_64 rng(seed ? std::strtoull(seed, nullptr, 10) : 12345);
         if (tracing && (single_count || single_index >= 0)) single_upset(rng);
+        if (tracing) send_upset(rng);
         if (scramble_copies == 0 || !tracing) return;
         if (cycles % 4099 == 0) {
             flip_ram_words(top->rootp, rng, scramble_copies);
@@ -217,13 +224,35 @@ public:
             single_last[index] = value;
         }
         if (single_count || single_flipped) return;
-        const bool due = single_at_change != 0 ? single_changes[single_index] == single_at_change
-                                               : cycles == single_at_cycle;
+        const bool plant_index = single_index == single_registers;
+        const bool due = single_at_change != 0
+                             ? (plant_index ? single_changes[single_index] >= single_at_change && plant_offered(top->rootp)
+                                            : single_changes[single_index] == single_at_change)
+                             : cycles == single_at_cycle;
         if (!due) return;
         const int bit = static_cast<int>(rng() % static_cast<uint64_t>(single_width(single_index)));
         single_flip(top->rootp, single_index, bit);
         single_last[single_index] = single_read(top->rootp, single_index);
         single_flipped = true;
+        single_flip_cycle = cycles;
+        top->eval();
+    }
+#endif
+
+#ifdef CTRL_INJECT
+    // Count the cycles that end with a send word capture, and flip one bit of
+    // that channel's RAM read register in the chosen one, before the capture.
+    void send_upset(std::mt19937_64& rng) {
+        const unsigned channels = send_captures(top->rootp);
+        if (channels == 0) return;
+        ++send_captures_seen;
+        if (send_flipped || send_flip_at == 0 || send_captures_seen != send_flip_at) return;
+        int channel = 0;
+        while (!((channels >> channel) & 1u)) ++channel;
+        send_flip(top->rootp, channel, static_cast<int>(rng() % 16));
+        send_flipped = true;
+        single_flipped = true;
+        send_flip_channel = channel;
         single_flip_cycle = cycles;
         top->eval();
     }
@@ -507,6 +536,7 @@ void write_log(const Bench& bench, const char* path) {
                                                         << response[2] << " " << response[3] << "\n";
     for (int index = 0; index <= single_registers; ++index)
         out << "changes " << index << " " << bench.single_changes[index] << " " << single_name(index) << "\n";
+    out << "captures " << bench.send_captures_seen << "\n";
 }
 
 EventLog read_log(const char* path) {
@@ -692,6 +722,11 @@ int main(int argc, char** argv) {
         if (const char* cycle = std::getenv("CTRL_SINGLE_CYCLE")) bench.single_at_cycle = std::strtoull(cycle, nullptr, 10);
         std::printf("flipping %s once\n", single_name(bench.single_index));
     }
+    if (const char* capture = std::getenv("CTRL_SEND_FLIP")) {
+        bench.send_flip_at = std::strtoull(capture, nullptr, 10);
+        std::printf("flipping a RAM read register at send capture %llu\n",
+                    static_cast<unsigned long long>(bench.send_flip_at));
+    }
 #else
     if (bench.scramble_copies != 0) {
         std::printf("this build has no upset hooks\n0 passed, 1 failed\n");
@@ -851,6 +886,26 @@ int main(int argc, char** argv) {
     check(bench.tc_bits[1] == tc_payload, "RS422 output resumes at the next frame");
     Response status = bench.read(reg_status);
     check((status.data & 0xF) == 0xB, "status shows clock present, running, not held, transmit enabled");
+
+    // A PN check dip of a few cycles stops the outputs only briefly, and the
+    // cut frame must not resume when they run again.
+    std::printf("== PN check dip in mid-frame\n");
+    const modem::Bits dip_payload = pattern_bits(modem::payload_bits(rows), 19);
+    bench.tc_bits[1].clear();
+    bench.send_frame(1, modem::frame_words(modem::pack_header({1, modem::FrameType::data, 6}), dip_payload));
+    bench.wait_for([&] { return bench.tc_bits[1].size() >= 20; }, 20000);
+    bench.top->pn_ok = 0;
+    bench.run(3);
+    bench.top->pn_ok = 1;
+    bench.run(20000);
+    const size_t dip_cut = bench.tc_bits[1].size();
+    std::printf("  %zu of %zu bits sent before the dip cut the frame\n", dip_cut, dip_payload.size());
+    const modem::Bits dip_prefix(dip_payload.begin(), dip_payload.begin() + std::min(dip_cut, dip_payload.size()));
+    check(dip_cut < dip_payload.size() && bench.tc_bits[1] == dip_prefix, "frame cut by the dip does not resume");
+    bench.tc_bits[1].clear();
+    bench.send_frame(1, modem::frame_words(modem::pack_header({1, modem::FrameType::data, 7}), tc_payload));
+    bench.wait_for([&] { return bench.tc_bits[1].size() >= tc_payload.size(); }, 40000);
+    check(bench.tc_bits[1] == tc_payload, "next frame sent whole after the dip");
 
     std::printf("== ctrl reset in mid-traffic\n");
     bench.write(reg_tc_half, 30);
@@ -1014,6 +1069,17 @@ int main(int argc, char** argv) {
     std::printf("output trace %016llx\n", static_cast<unsigned long long>(bench.trace));
 #ifdef CTRL_INJECT
     if (const char* path = std::getenv("CTRL_LOG")) write_log(bench, path);
+    if (bench.send_flip_at > 0) {
+        const char* clean = std::getenv("CTRL_CLEAN");
+        if (!clean || !bench.send_flipped) {
+            std::printf("no clean log given or no capture flipped\n0 passed, 1 failed\n");
+            return 1;
+        }
+        std::printf("flipped the read register of RAM %d at send capture %llu, cycle %llu\n", bench.send_flip_channel,
+                    static_cast<unsigned long long>(bench.send_flip_at),
+                    static_cast<unsigned long long>(bench.single_flip_cycle));
+        return judge_flip(bench, read_log(clean), false);
+    }
     if (bench.single_index >= 0) {
         const char* clean = std::getenv("CTRL_CLEAN");
         if (!clean) {

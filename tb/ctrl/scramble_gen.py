@@ -19,6 +19,7 @@ ram = re.compile(r"^\s*VlUnpacked<(?:CData|SData|IData|QData)/\*(\d+):0\*/, (\d+
 
 # single data registers, by instance and name
 single_kinds = ["u_data__DOT__bit_shift", "u_data__DOT__crc_sum", "u_data__DOT__crc_held",
+                "u_tm__DOT__u_event__DOT__q", "u_tm__DOT__u_crc_value__DOT__q",
                 "u_sender__DOT__word", "u_check__DOT__check_word", "u_check__DOT__crc_sum", "u_check__DOT__remaining",
                 "u_maint__DOT__rx_byte", "u_maint__DOT__sum", "u_maint__DOT__status",
                 "u_maint__DOT__response", "u_buffer__DOT__held_data"]
@@ -28,7 +29,14 @@ single = re.compile(r"^\s*(?:CData|SData|IData)/\*(\d+):0\*/\s+(ctrl_harness__DO
 # The planted escape flips one bit of channel 2's offered send word (state
 # bits 16:1) in all three copies at once.
 plant_state = "ctrl_harness__DOT__u_ctrl__DOT__u_tc__DOT__g_offer__BRA__2__KET____DOT__u_offer__DOT__tmr_copy%d__DOT__state"
-plant_width = 31
+plant_width = 32
+
+# send word captures and the port A read register of each frame RAM
+capture_names = ["ctrl_harness__DOT__u_ctrl__DOT__u_tc__DOT__load_offer",
+                 "ctrl_harness__DOT__u_ctrl__DOT__u_tc__DOT__verify_offer"]
+read_register = "ctrl_harness__DOT__u_ctrl__DOT__g_store__BRA__%d__KET____DOT__u_store__DOT__u_ram__DOT__a_rdata"
+declared = set()
+name_only = re.compile(r"^\s*(?:CData|SData|IData|QData)/\*\d+:0\*/\s+(\w+);")
 
 members = {0: [], 1: [], 2: []}
 rams = []
@@ -36,6 +44,9 @@ singles = []
 for header in sorted(model_dir.glob("*___024root.h")):
     print(f"reading {header.name}")
     for line in header.read_text().splitlines():
+        match = name_only.match(line)
+        if match:
+            declared.add(match.group(1))
         match = declaration.match(line)
         if match:
             kind, words, msb, name, copy = match.groups()
@@ -108,6 +119,29 @@ if min(found.values()) == 0 or len(plant_found) != 3 or any(width != plant_width
     print("missing single registers or planted state")
     print("0 passed, 1 failed")
     sys.exit(1)
+
+# Send word captures: the engine's load and compare strobes of copy 0 (bits 3
+# to 0, one per channel), and a flip of one channel's RAM read register.
+needed = capture_names + [read_register % c for c in range(4)]
+missing = [name for name in needed if name not in declared]
+if missing:
+    print("missing capture signals: " + ", ".join(missing))
+    print("0 passed, 1 failed")
+    sys.exit(1)
+lines += ["inline unsigned send_captures(Vctrl_harness___024root* root) {",
+          f"    return (root->{capture_names[0]} | root->{capture_names[1]}) & 0xfu;",
+          "}", "",
+          "inline void send_flip(Vctrl_harness___024root* root, int channel, int bit) {",
+          "    switch (channel) {"]
+for c in range(4):
+    lines.append(f"    case {c}: root->{read_register % c} ^= static_cast<uint16_t>(1u << bit); break;")
+lines += ["    default: break;", "    }", "}", ""]
+
+# The planted flip waits until the send word is offered in all three copies
+# (valid, bit 0), because a flip before that is caught by the second read.
+lines += ["inline bool plant_offered(Vctrl_harness___024root* root) {",
+          "    return " + " && ".join(f"(root->{plant_state % k} & 1u)" for k in range(3)) + ";",
+          "}", ""]
 
 lines += ["constexpr int single_registers = %d;" % len(singles),
           "",

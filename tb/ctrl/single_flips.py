@@ -46,7 +46,10 @@ if code != 0 or not re.search(r"^\d+ passed, 0 failed$", text, re.M) or not clea
 
 registers = []
 plant = None
+captures = 0
 for line in clean_log.read_text().splitlines():
+    if line.startswith("captures "):
+        captures = int(line.split()[1])
     match = re.match(r"changes (\d+) (\d+) (.*)", line)
     if match:
         index, changes, name = int(match.group(1)), int(match.group(2)), match.group(3)
@@ -54,7 +57,7 @@ for line in clean_log.read_text().splitlines():
             plant = (index, changes, name)
         else:
             registers.append((index, changes, name))
-if not registers or plant is None:
+if not registers or plant is None or captures == 0:
     print("no single registers in the clean log")
     print("0 passed, 1 failed")
     sys.exit(1)
@@ -75,12 +78,19 @@ else:
         else:
             cycle = 100000 + 1000 * index
             runs.append((index, name, {"CTRL_SINGLE_CYCLE": str(cycle)}, f"idle, cycle {cycle}"))
+    # A flip of a RAM read register in the cycle a send word is captured,
+    # which the second read of every send word must catch.
+    for capture in sorted(rng.sample(range(1, captures + 1), min(16, captures))):
+        runs.append((-capture, "RAM read register at a send capture", {"CTRL_SEND_FLIP": str(capture)},
+                     f"capture {capture} of {captures}"))
 print(f"{len(runs)} flip runs")
 
 
 def flip(item):
     index, name, environment, when = item
-    environment = dict(environment, CTRL_SINGLE=str(index), CTRL_CLEAN=str(clean_log))
+    environment = dict(environment, CTRL_CLEAN=str(clean_log))
+    if index >= 0:
+        environment["CTRL_SINGLE"] = str(index)
     code, text = run(environment, f"flip_{index}_{environment.get('CTRL_SINGLE_CHANGE', 'idle')}.out")
     outcome = "crashed or timed out"
     for line in text.splitlines():

@@ -11,6 +11,7 @@ public_flat_rw -module "dpram" -var "mem"
 public_flat_rw -module "tm_input_data" -var "bit_shift"
 public_flat_rw -module "tm_input_data" -var "crc_sum"
 public_flat_rw -module "tm_input_data" -var "crc_held"
+public_flat_rw -module "tmr_out" -var "q"
 public_flat_rw -module "tm_sender" -var "word"
 public_flat_rw -module "tc_check" -var "check_word"
 public_flat_rw -module "tc_check" -var "crc_sum"
@@ -20,6 +21,11 @@ public_flat_rw -module "maint_port" -var "sum"
 public_flat_rw -module "maint_port" -var "status"
 public_flat_rw -module "maint_port" -var "response"
 public_flat_rw -module "frame_buffer" -var "held_data"
+// Send word captures of the telecommand readers and the RAM read register
+// they load from
+public_flat_rw -module "ecc_ram" -var "a_rdata"
+public_flat_rd -module "tc_readers" -var "load_offer"
+public_flat_rd -module "tc_readers" -var "verify_offer"
 // Bridge accesses as the far sides see them
 public_flat_rd -module "ctrl_harness" -var "rx_br_req"
 public_flat_rd -module "ctrl_harness" -var "dsp_br_req"
