@@ -772,7 +772,7 @@ the logic. The target fails above 10,000 logic cells.
 
    * - Unit
      - Commit a26930b
-     - Shared engines
+     - Commit 85472c7
    * - Telecommand readers, buffers and outputs (4)
      - 6,277
      - 5,514
@@ -1039,7 +1039,7 @@ crossing bits pass in 17 buses.
 ``make test-ctrl-xcheck`` runs ``ctrl_top`` in Icarus with four-state
 values and checks that every control output is known 20 cycles after reset.
 
-.. list-table:: Test results on the RTL of the shared engines
+.. list-table:: Test results on the RTL of commit 85472c7
    :header-rows: 1
 
    * - Target
@@ -1062,7 +1062,9 @@ values and checks that every control output is known 20 cycles after reset.
    * - ``size-ctrl``
      - 16,849 logic cells against 10,000, failed (known miss)
    * - ``test-top-short``, ``test-top-handover``
-     - passed
+     - passed on a clean export of the commit, the writes queued behind the
+       dsp, loop and rx resets landing 8, 6 and 9 far cycles after the
+       resets ended
    * - ``selftest-ctrl``, ``selftest-ctrl-upsets``, ``selftest-ctrl-bridge``,
        ``selftest-ctrl-xcheck``, ``selftest-ctrl-size``
      - each planted failure caught
