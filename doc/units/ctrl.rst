@@ -836,7 +836,7 @@ was missed and nextpnr stopped there, while the ctrl clock of 60 MHz has
 through the executor's write count check. The region check, run by hand on
 both routed netlists, found all 2,618 groups in three separate bands. The
 crossing check had nothing to check, because the unit has one clock.
-Seeds 3 and 4 were not run.
+Seeds 3 and 4 were not run. The runs are recorded in ``runs/ctrl_ooc.rst``.
 
 Reset
 -----

@@ -1,0 +1,69 @@
+Control domain out-of-context runs
+==================================
+
+These runs placed and routed ``ctrl_top`` alone with ``make ooc-ctrl_top
+OOC_MHZ=80`` (Yosys 0.69 with the hierarchy kept, nextpnr-ecp5
+``--out-of-context --85k --package CABGA381 --speed 8 --placer static``
+with the band script), seeds 1 and 2 side by side. The ctrl clock runs at
+60 MHz, and the 80 MHz goal of the run leaves room for the bands of the
+full image.
+
+The first pair ran on a working tree that had the shared reader engine but
+not yet its registered read launch, so it was never committed. The visit
+decided a read and drove the RAM address in the same cycle, through the
+turn counter, the offer and check state of the visited channel and the
+buffer's write deferral, before the address voter::
+
+   Info:   clk-to-q  0.40  0.40 Source u_tc.u_turn.tmr_copy2.state_TRELLIS_FF_Q_1.Q
+   Info:    routing  1.65  15.81 Net ram_addr[54] (30,50) -> (51,46)
+   ERROR: Max frequency for clock 'clk': 62.46 MHz (FAIL at 80.00 MHz)
+
+The read is now launched one cycle after the visit from the first ring
+stage, so the RAM address comes from voted registers through one
+multiplexer and the buffer's voter, and the compare read of a send word
+follows from the second stage. The worst path of commit 85472c7 runs from
+an offer register through the executor's write count check::
+
+   Info:   clk-to-q  0.40  0.40 Source u_tc.g_offer[0].u_offer.tmr_copy2.state_TRELLIS_FF_Q_12.Q
+   ERROR: Max frequency for clock 'clk': 76.63 MHz (FAIL at 80.00 MHz)
+
+The same change fixed ``test-top-short``, which had found the writes
+queued behind a domain reset landing 24 to 34 far cycles after the reset
+ended, against its limit of 16. The reader then took up to 15 cycles to
+refill its offer register after each take, and a command write takes three
+words. With the launch and the compare read in consecutive cycles the
+refill takes at most 9 cycles, and the writes land 8, 6 and 9 cycles after
+the dsp, loop and rx resets. Holding a domain reset for 64 cycles instead
+was tried on a working tree and dropped, because the dsp and loop
+configuration is not reset with the datapath, so the write then landed
+inside the reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - Seed
+     - TRELLIS_COMB
+     - Max frequency (MHz)
+   * - combinational read launch (working tree)
+     - 1
+     - 17,721
+     - 69.09
+   * - combinational read launch (working tree)
+     - 2
+     - 17,721
+     - 62.46
+   * - commit 85472c7
+     - 1
+     - 17,775
+     - 77.01
+   * - commit 85472c7
+     - 2
+     - 17,775
+     - 76.63
+
+Both runs of commit 85472c7 missed the 80 MHz goal, so nextpnr stopped and
+the flow did not run its region and crossing checks. They were run by hand
+on the routed netlists. The region check found all 2,618 groups in three
+separate bands on both seeds. The crossing check found no crossing, because
+the unit has one clock, so it checked nothing. Seeds 3 and 4 were not run.
