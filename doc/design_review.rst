@@ -310,7 +310,8 @@ known-issues list repeats every open row.
      - test-dec (saturated random data ahead of the first marker, which
        C >= 96 takes 38 times, and soft values near 2), selftest-dec, and
        the BER sweep of runs/ber-2026-12-21-c.md
-     - fixed (test-dec, selftest-dec and test-verify-decoder pass)
+     - fixed (test-dec, selftest-dec and test-verify-decoder pass, and
+       the sweep meets the 0.5 dB limit in every mode)
    * - V6
      - serious
      - Architecture change in the control domain. Synthesized with its
