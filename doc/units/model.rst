@@ -272,7 +272,11 @@ and bits and errors are those of the decoder's own bit-error counter, after
 three warm-up frames. The counter sees nothing of a frame the decoder misses,
 so the tool finds lost frames from gaps in the sequence numbers of good
 frames, less the CRC failures between them, and the sweep charges each lost
-frame with half of its 1,024 payload bits in error.
+frame with half of its 1,024 payload bits in error. A CRC failure among the
+warm-up frames belongs to the warm-up, so the first gap of the window does
+not count it as lost. Note that the three warm-up frames are decoded
+frames, good or not, so a start-up event that outlasts them (a lock drop
+right after the first acquisition) falls inside the window.
 
 .. list-table::
    :header-rows: 1
@@ -312,7 +316,9 @@ The sweep (``scripts/ber_sweep.py``) first runs 400 frames at 4 to 14 dB in
 1 dB steps and takes the first pair of neighbours that brackets 1e-5. It then
 walks up a 0.25 dB grid from the lower of the two, two points at a time, and
 extends each point in 400-frame jobs with new seeds until it has at least 100
-errors or 30,000 frames. It gives up on a curve 1 dB past the coarse bracket.
+errors or 30,000 frames (``--max-frames``). The walk stops at a point already
+measured below 1e-5, since that point closes the bracket once it has its
+errors. It gives up on a curve 1 dB past the coarse bracket.
 The crossing is interpolated in log BER between the first two neighbouring
 points that bracket 1e-5 with at least 100 errors each, and a point that
 decoded no frame counts as BER 0.5. A mode whose crossing is not found in
