@@ -80,7 +80,7 @@ $(FLOW_BUILD)/seed$(PNR_SEED)/modem.config: $(FLOW_BUILD)/modem.json flow/modem.
 	@echo "=== nextpnr seed $(PNR_SEED)"
 	rm -f $(@D)/routed.json $@.tmp
 	CROSSINGS_JSON=$(@D)/crossings.json \
-	$(NEXTPNR) --json $< --lpf flow/modem.lpf --placer static --pre-place flow/regions.py --pre-route flow/regions.py --seed $(PNR_SEED) \
+	$(NEXTPNR) --json $< --lpf flow/modem.lpf --placer static --router router2 --pre-place flow/regions.py --pre-route flow/regions.py --seed $(PNR_SEED) \
 	  --post-route flow/crossings.py \
 	  --report $(@D)/report.json --write $(@D)/routed.json --log $(@D)/pnr.log --textcfg $@.tmp > $(@D)/pnr.out 2>&1; \
 	  echo $$? > $(@D)/nextpnr.status
