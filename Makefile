@@ -9,6 +9,8 @@ LINT_TARGETS :=
 TEST_TARGETS :=
 SELFTEST_TARGETS :=
 MODEL_TARGETS :=
+# Files that tests in several sub-makes read, built once ahead of the tests
+SHARED_TARGETS :=
 
 # Run one test, keep its log and verdict for the summary
 # $(1) name, $(2) command
@@ -32,6 +34,7 @@ lint: $(LINT_TARGETS)
 
 test:
 	@rm -rf $(RESULTS); mkdir -p $(RESULTS)
+	-@$(MAKE) --no-print-directory -k $(SHARED_TARGETS)
 	-@$(MAKE) --no-print-directory -k test-all
 	@python3 scripts/summarize.py $(RESULTS) tests/known_misses.txt $(TEST_TARGETS)
 

@@ -118,6 +118,7 @@ COMMON_NEXTPNR := nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json $(COMMO
   --pre-place flow/regions.py --pre-route flow/regions.py --lpf-allow-unconstrained --freq 120
 
 COMMON_REGION_SYNTH := --synth $(COMMON_PNR)/region_top.json
+SHARED_TARGETS += $(COMMON_PNR)/region_top.json $(COMMON_PNR)/region_top_flat.json
 
 $(COMMON_PNR)/region_top.json: tb/common/region_top.sv tb/common/region_top.ys $(COMMON_RTL)
 	@mkdir -p $(@D)

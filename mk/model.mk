@@ -20,6 +20,7 @@ SELFTEST_TARGETS += selftest-model
 
 # Library
 model-lib: $(MODEL_LIB)
+SHARED_TARGETS += $(MODEL_LIB)
 
 $(MODEL_DIR)/obj/%.o: model/src/%.cpp $(MODEL_HEADERS)
 	@mkdir -p $(@D)
