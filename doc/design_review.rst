@@ -270,9 +270,11 @@ known-issues list repeats every open row.
      - test-crossings on a three-clock test design, and the routed check
        at every full run
      - fixed in the bridges, FIFOs and request registers (test-crossings,
-       test-ctrl-crossings). Open for 18 bits at the top level, where the
-       power-on reset is ORed with the reset requests ahead of the reset
-       synchronizers.
+       test-ctrl-crossings). The 18 top-level reset request bits now come
+       straight from the request flops, which the power-on reset presets,
+       with no gate ahead of the reset synchronizers. The routed check has
+       not run on the whole design, because its routing has not finished
+       (runs/modem_full.rst).
    * - V3
      - minor
      - A demodulator fed noise only reports lock for a few tens of
