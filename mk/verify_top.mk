@@ -5,11 +5,12 @@ VERIFY_TOP_BENCH := $(VERIFY_TOP_BUILD)/tb_modem
 VERIFY_TOP_SOURCES := tb/io/ecp5_models.sv tb/top/tb_modem.sv
 
 TEST_TARGETS += test-top-short test-top-fade test-top-dead test-top-handover
-TEST_TARGETS += test-top-dead-port test-top-fade-port
-SELFTEST_TARGETS += selftest-top-short selftest-top-port-reference
+TEST_TARGETS += test-top-dead-port test-top-fade-port test-top-inject
+SELFTEST_TARGETS += selftest-top-short selftest-top-port-reference selftest-top-inject
 
 .PHONY: test-top-short test-top-fade test-top-dead test-top-handover test-top-long selftest-top-short
 .PHONY: test-top-dead-port test-top-fade-port selftest-top-port-reference
+.PHONY: test-top-inject inject-top-all selftest-top-inject
 
 $(VERIFY_TOP_BENCH): $(VERIFY_TOP_SOURCES) tb/top/tb_modem_model.cpp $(MODEM_RTL) $(MODEM_VLT) \
   $(wildcard model/include/modem/*.hpp) $(MODEL_LIB)
@@ -18,6 +19,17 @@ $(VERIFY_TOP_BENCH): $(VERIFY_TOP_SOURCES) tb/top/tb_modem_model.cpp $(MODEM_RTL
 	  -CFLAGS "-std=c++17 -O2 -I$(MODEL_INC)" -LDFLAGS "$(MODEL_LIB)" \
 	  $(MODEM_VLT) $(addprefix $(CURDIR)/,$(VERIFY_TOP_SOURCES) $(MODEM_RTL)) $(CURDIR)/tb/top/tb_modem_model.cpp \
 	  > $(@D)/build.log 2>&1 || { grep -E "%Error|error:" $(@D)/build.log | head -20; exit 1; }
+
+# The same bench with every copy flop and protected RAM array made writable
+VERIFY_TOP_INJECT := $(VERIFY_TOP_BUILD)/inject/tb_modem
+
+$(VERIFY_TOP_INJECT): $(VERIFY_TOP_SOURCES) tb/top/tb_modem_model.cpp tb/top/inject.vlt $(MODEM_RTL) $(MODEM_VLT) \
+  $(wildcard model/include/modem/*.hpp) $(MODEL_LIB)
+	@mkdir -p $(@D)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module tb_modem -Mdir $(@D)/obj -o $@ -j 4 \
+	  -CFLAGS "-std=c++17 -O2 -I$(MODEL_INC)" -LDFLAGS "$(MODEL_LIB)" \
+	  $(MODEM_VLT) tb/top/inject.vlt $(addprefix $(CURDIR)/,$(VERIFY_TOP_SOURCES) $(MODEM_RTL)) \
+	  $(CURDIR)/tb/top/tb_modem_model.cpp > $(@D)/build.log 2>&1 || { grep -E "%Error|error:" $(@D)/build.log | head -20; exit 1; }
 
 # Four carriers, telemetry, command frames and a reset of each domain
 test-top-short: test-model-lib
@@ -70,4 +82,51 @@ selftest-top-port-reference: $(VERIFY_TOP_BENCH)
 	elif grep 'FAIL carrier [0-3] with both antennas decoded .* (planted view), the antenna 0 port alone' $$log; \
 	then echo "caught port_drop"; passed=$$((passed+1)); \
 	else grep -m 4 'FAIL' $$log; echo "MISSED port_drop, another check failed"; failed=$$((failed+1)); fi; \
+	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
+# A copy bit flipped every 100 cycles of each clock, and a protected RAM word
+# every 16 flips, through the short run
+test-top-inject: test-model-lib
+	$(call run_test,test-top-inject,python3 tb/top/check_inject_map.py rtl tb/top/inject.vlt && \
+	  $(call build_once,$(VERIFY_TOP_INJECT)) && timeout 900 $(VERIFY_TOP_INJECT) +inject +inject_period=100 +verilator+quiet)
+
+# Every copy bit at least once, each run walking its own slice of one shuffled list, outside CI
+INJECT_PARTS ?= 6
+INJECT_ALL_PERIOD ?= 300
+INJECT_ALL_DIR := $(VERIFY_TOP_BUILD)/inject_all
+
+inject-top-all: model-lib
+	$(call run_test,inject-top-all,$(call build_once,$(VERIFY_TOP_INJECT)) && rm -rf $(INJECT_ALL_DIR) && \
+	  for part in $$(seq 0 $$(($(INJECT_PARTS) - 1))); do \
+	    mkdir -p $(INJECT_ALL_DIR)/part$$part; echo "part $$part of $(INJECT_PARTS) started"; \
+	    ( timeout 1800 $(VERIFY_TOP_INJECT) +inject +inject_period=$(INJECT_ALL_PERIOD) +inject_seed=1 \
+	        +inject_parts=$(INJECT_PARTS) +inject_part=$$part +inject_record=$(INJECT_ALL_DIR)/part$$part/record.txt \
+	        +verilator+quiet > $(INJECT_ALL_DIR)/part$$part/run.log 2>&1; \
+	      echo "part $$part ended: $$(tail -n 1 $(INJECT_ALL_DIR)/part$$part/run.log)" ) & \
+	  done; wait; python3 tb/top/inject_coverage.py $(INJECT_ALL_DIR)/part*)
+
+# A double upset on a modulator 0 frequency bit must change transmit channel 0,
+# a copy flop left out of the access file must fail its check, and a bit never
+# flipped must fail the coverage merge
+selftest-top-inject: $(VERIFY_TOP_INJECT)
+	@mkdir -p $(VERIFY_TOP_BUILD)/selftest; passed=0; failed=0; \
+	log=$(VERIFY_TOP_BUILD)/selftest/double_upset.log; \
+	echo "=== planted fault double_upset"; \
+	if timeout 900 $(VERIFY_TOP_INJECT) +quick +inject +inject_period=100 +plant=double_upset +verilator+quiet > $$log 2>&1; \
+	then echo "MISSED double_upset"; failed=$$((failed+1)); \
+	elif ! grep -q '^[0-9]* passed, [1-9][0-9]* failed$$' $$log; \
+	then echo "MISSED double_upset, the run did not finish"; failed=$$((failed+1)); \
+	elif grep 'planted double upset on' $$log && grep 'FAIL transmit channel 0' $$log; \
+	then echo "caught double_upset"; passed=$$((passed+1)); \
+	else grep -m 4 'FAIL' $$log; echo "MISSED double_upset, another check failed"; failed=$$((failed+1)); fi; \
+	echo "=== planted fault access_file"; \
+	grep -v '"sync_hold"' tb/top/inject.vlt > $(VERIFY_TOP_BUILD)/selftest/inject_planted.vlt; \
+	if python3 tb/top/check_inject_map.py rtl $(VERIFY_TOP_BUILD)/selftest/inject_planted.vlt | grep 'FAIL sync_bit'; \
+	then echo "caught access_file"; passed=$$((passed+1)); else echo "MISSED access_file"; failed=$$((failed+1)); fi; \
+	echo "=== planted fault coverage"; \
+	mkdir -p $(VERIFY_TOP_BUILD)/selftest/coverage; \
+	printf '1 passed, 0 failed\n' > $(VERIFY_TOP_BUILD)/selftest/coverage/run.log; \
+	printf 'bit 1 top a.tmr_copy0.state[0]\nbit 0 top a.tmr_copy1.state[0]\n' > $(VERIFY_TOP_BUILD)/selftest/coverage/record.txt; \
+	if python3 tb/top/inject_coverage.py $(VERIFY_TOP_BUILD)/selftest/coverage | grep 'FAIL coverage'; \
+	then echo "caught coverage"; passed=$$((passed+1)); else echo "MISSED coverage"; failed=$$((failed+1)); fi; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0

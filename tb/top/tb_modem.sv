@@ -29,6 +29,9 @@ module tb_modem;
                                            input int address1, input int data1, input bit bad);
   import "DPI-C" function void tbm_progress(input longint ns);
   import "DPI-C" function void tbm_finish(input int min_frames, input int min_telemetry);
+  import "DPI-C" function void tbm_inject_start(input int period, input int seed, input int parts, input int part,
+                                                input int ram_every, input string record);
+  import "DPI-C" function void tbm_inject(input int domain);
 
   localparam longint US = 1000000;
   localparam longint UART_BIT_PS = 1085069;
@@ -434,6 +437,25 @@ module tb_modem;
   endtask
 
 
+  // Flip one copy bit every inject_period cycles of each clock, on the falling
+  // edge so that the voters see it before the next rising edge. A domain held
+  // in reset takes its flip in the first cycle after the release instead.
+  bit inject = 1'b0;
+  int inject_period = 1000;
+  int inject_wait [4] = '{0, 0, 0, 0};
+
+  task automatic inject_tick(input int domain, input bit in_reset);
+    if (inject_wait[domain] < inject_period) inject_wait[domain]++;
+    if (inject_wait[domain] < inject_period || in_reset) return;
+    inject_wait[domain] = 0;
+    tbm_inject(domain);
+  endtask
+
+  always @(negedge dut.clk_rx) if (inject) inject_tick(0, |{dut.rst_tmr_rx, dut.rst_tmr_rx_cfg});
+  always @(negedge dut.clk_dsp) if (inject) inject_tick(1, |dut.rst_tmr_dsp);
+  always @(negedge dut.clk_loop) if (inject) inject_tick(2, |dut.rst_tmr_loop);
+  always @(negedge dut.clk_ctrl) if (inject) inject_tick(3, |dut.rst_tmr_ctrl);
+
   // end a run that hangs
   initial begin
     longint limit_us;
@@ -458,6 +480,23 @@ module tb_modem;
     handover = $test$plusargs("handover");
     tbm_start(plant, seed, ebn0_db, fade_db, $test$plusargs("dead"), handover);
     if ($test$plusargs("port_reference")) tbm_port_reference();
+    if ($test$plusargs("inject")) begin
+      int inject_seed, inject_parts, inject_part, inject_ram_every;
+      string inject_record;
+      inject_seed = seed;
+      inject_parts = 1;
+      inject_part = 0;
+      inject_ram_every = 16;
+      inject_record = "";
+      void'($value$plusargs("inject_period=%d", inject_period));
+      void'($value$plusargs("inject_seed=%d", inject_seed));
+      void'($value$plusargs("inject_parts=%d", inject_parts));
+      void'($value$plusargs("inject_part=%d", inject_part));
+      void'($value$plusargs("inject_ram_every=%d", inject_ram_every));
+      void'($value$plusargs("inject_record=%s", inject_record));
+      tbm_inject_start(inject_period, inject_seed, inject_parts, inject_part, inject_ram_every, inject_record);
+      inject = 1'b1;
+    end
 
     // power up and configure through the maintenance port while the port trains
     $display("tb_modem: power-up");

@@ -14,6 +14,8 @@
 #include <vector>
 
 #include "svdpi.h"
+#include "verilated.h"
+#include "verilated_syms.h"
 
 #include "modem/chain.hpp"
 
@@ -579,6 +581,211 @@ void pin_sample(int m, uint32_t sample) {
 
 }  // namespace
 
+// Upset injection
+namespace {
+
+enum Unit { unit_ddc, unit_demod, unit_decoder, unit_modulator, unit_control, unit_port, unit_top, units };
+const std::array<const char*, units> unit_names = {"down-converters", "demodulators", "decoders", "modulators",
+                                                   "control", "sample port", "top"};
+const std::array<const char*, units> unit_keys = {"ddc", "demod", "decoder", "modulator", "control", "port", "top"};
+enum Domain { domain_rx, domain_dsp, domain_loop, domain_ctrl, domains };
+const std::array<const char*, domains> domain_names = {"rx", "dsp", "loop", "ctrl"};
+
+// One flop of one copy, or one protected RAM
+struct CopyBit {
+    uint8_t* byte;
+    uint8_t mask;
+    int unit;
+    int domain;
+    std::string name;
+};
+
+struct ProtectedRam {
+    const VerilatedVar* var;
+    std::string name;
+    int unit;
+    int domain;
+    std::set<int> words_hit;
+};
+
+struct DomainWalk {
+    std::vector<int> order;
+    size_t first = 0;
+    size_t count = 0;
+    size_t next = 0;
+    long flips = 0;
+    std::vector<int> rams;
+    size_t next_ram = 0;
+};
+
+struct Injection {
+    bool active = false;
+    int ram_every = 16;
+    std::vector<CopyBit> bits;
+    std::vector<int> hit;
+    std::vector<ProtectedRam> rams;
+    std::array<DomainWalk, domains> walk;
+    std::array<long, units> unit_bits{};
+    std::array<long, units> unit_flips{};
+    std::array<long, units> unit_ram_flips{};
+    std::vector<std::string> unplaced;
+    std::mt19937_64 random;
+    bool double_done = false;
+    std::string record;
+};
+
+Injection injection;
+
+// Place a scope below the design top in its unit and clock domain
+bool place(const std::string& path, int& unit, int& domain) {
+    const std::string base = path.substr(0, path.find_first_of(".["));
+    static const std::map<std::string, std::pair<int, int>> places = {
+        {"g_ddc", {unit_ddc, domain_dsp}},         {"g_demod", {unit_demod, domain_loop}},
+        {"g_dec", {unit_decoder, domain_loop}},    {"g_mod", {unit_modulator, domain_dsp}},
+        {"ctrl", {unit_control, domain_ctrl}},     {"port", {unit_port, domain_rx}},
+        {"dsp_reset", {unit_top, domain_dsp}},     {"dsp_datapath", {unit_top, domain_dsp}},
+        {"dsp_fanout", {unit_top, domain_dsp}},    {"distribute", {unit_top, domain_dsp}},
+        {"loop_reset", {unit_top, domain_loop}},   {"loop_datapath", {unit_top, domain_loop}},
+        {"loop_fanout", {unit_top, domain_loop}},  {"hold_sync", {unit_top, domain_loop}},
+        {"ctrl_reset", {unit_top, domain_ctrl}},   {"rx_reset", {unit_top, domain_rx}},
+        {"rx_cfg_reset", {unit_top, domain_rx}},   {"rx_fanout", {unit_top, domain_rx}},
+    };
+    const auto found = places.find(base);
+    if (found == places.end()) return false;
+    unit = found->second.first;
+    domain = found->second.second;
+    return true;
+}
+
+bool is_copy(const std::string& path) {
+    for (const char* copy : {"tmr_copy0", "tmr_copy1", "tmr_copy2"}) {
+        const size_t at = path.find(copy);
+        if (at != std::string::npos && (at == 0 || path[at - 1] == '.')) return true;
+    }
+    return false;
+}
+
+// List every copy flop and protected RAM that the access file made public
+void list_targets() {
+    const std::string top = "tb_modem.dut.";
+    std::map<std::string, const VerilatedScope*> scopes;
+    for (const auto& entry : *Verilated::scopeNameMap()) scopes[entry.first] = entry.second;
+
+    for (const auto& [name, scope] : scopes) {
+        const size_t at = name.find(top);
+        if (at == std::string::npos || !scope->varsp()) continue;
+        const std::string path = name.substr(at + top.size());
+        int unit = 0, domain = 0;
+
+        // Take a dpram directly inside an ecc_ram as a protected RAM, the
+        // ecc_ram being known by its public error count.
+        const auto parent = scopes.find(name.substr(0, name.rfind('.')));
+        const VerilatedVar* mem = scope->varFind("mem");
+        if (mem && parent != scopes.end() && parent->second->varFind("corrected_count")) {
+            if (!place(path, unit, domain)) {
+                injection.unplaced.push_back(path);
+                continue;
+            }
+            injection.rams.push_back({mem, path, unit, domain, {}});
+            continue;
+        }
+
+        if (!is_copy(path)) continue;
+        if (!place(path, unit, domain)) {
+            injection.unplaced.push_back(path);
+            continue;
+        }
+        for (const auto& [var_name, var] : *scope->varsp()) {
+            if (var.udims() != 0 || !var.isPublicRW()) continue;
+            auto* data = static_cast<uint8_t*>(var.datap());
+            const int width = static_cast<int>(var.entBits());
+            for (int bit = 0; bit < width; ++bit)
+                injection.bits.push_back({data + bit / 8, static_cast<uint8_t>(1u << (bit % 8)), unit, domain,
+                                          path + "." + var_name + "[" + std::to_string(bit) + "]"});
+        }
+    }
+}
+
+// Flip one bit in a random word of the domain's next protected RAM, never a word twice
+void flip_ram(DomainWalk& walk) {
+    if (walk.rams.empty()) return;
+    ProtectedRam& ram = injection.rams[walk.rams[walk.next_ram++ % walk.rams.size()]];
+    const int depth = ram.var->elements(1);
+    if (static_cast<int>(ram.words_hit.size()) >= depth / 2) return;
+    int word = 0;
+    do word = static_cast<int>(injection.random() % depth);
+    while (ram.words_hit.count(word));
+    ram.words_hit.insert(word);
+    const int bit = static_cast<int>(injection.random() % ram.var->entBits());
+    auto* data = static_cast<uint8_t*>(ram.var->datapAdjustIndex(ram.var->datap(), 1, word + ram.var->low(1)));
+    data[bit / 8] ^= static_cast<uint8_t>(1u << (bit % 8));
+    ++injection.unit_ram_flips[ram.unit];
+}
+
+// Flip the same bit of copies 0 and 1 of a modulator 0 frequency bit, which the vote cannot mask
+bool flip_double() {
+    const std::string path = "g_mod[0].up.frequency_reg.value.tmr_copy";
+    const std::string var = ".state[24]";
+    int flipped = 0;
+    for (const CopyBit& target : injection.bits)
+        if (target.name == path + "0" + var || target.name == path + "1" + var) {
+            *target.byte ^= target.mask;
+            ++flipped;
+        }
+    std::printf("tb_modem: at %.1f us planted double upset on %s{0,1}%s, %d copies flipped\n", now_us(),
+                path.c_str(), var.c_str(), flipped);
+    return flipped == 2;
+}
+
+// Flips so far per unit, or at the end the distinct bits against the total
+void print_upsets(bool final) {
+    long flips = 0, rams = 0;
+    for (int unit = 0; unit < units; ++unit) {
+        flips += injection.unit_flips[unit];
+        rams += injection.unit_ram_flips[unit];
+    }
+    if (!final) {
+        std::printf("tb_modem: upsets: %ld copy flips (", flips);
+        for (int unit = 0; unit < units; ++unit)
+            std::printf("%s%s %ld", unit ? ", " : "", unit_names[unit], injection.unit_flips[unit]);
+        std::printf("), %ld RAM words\n", rams);
+        return;
+    }
+    std::array<long, units> distinct{};
+    for (size_t index = 0; index < injection.bits.size(); ++index)
+        distinct[injection.bits[index].unit] += injection.hit[index] > 0;
+    long covered = 0;
+    for (int unit = 0; unit < units; ++unit) {
+        covered += distinct[unit];
+        std::printf("tb_modem: upsets: %-15s %6ld of %6ld copy bits flipped (%5.1f %%), %6ld flips, %4ld RAM words\n",
+                    unit_names[unit], distinct[unit], injection.unit_bits[unit],
+                    injection.unit_bits[unit] ? 100.0 * distinct[unit] / injection.unit_bits[unit] : 0.0,
+                    injection.unit_flips[unit], injection.unit_ram_flips[unit]);
+    }
+    for (const ProtectedRam& ram : injection.rams)
+        std::printf("tb_modem: upsets: RAM %s: %zu words flipped\n", ram.name.c_str(), ram.words_hit.size());
+    std::printf("tb_modem: upsets: %ld of %zu copy bits flipped (%.1f %%), %ld flips, %ld RAM words\n", covered,
+                injection.bits.size(), injection.bits.empty() ? 0.0 : 100.0 * covered / injection.bits.size(), flips,
+                rams);
+
+    // write the flips of every bit and RAM for merging runs
+    if (injection.record.empty()) return;
+    FILE* file = std::fopen(injection.record.c_str(), "w");
+    if (!file) {
+        check(false, "upsets: record " + injection.record + " written");
+        return;
+    }
+    for (size_t index = 0; index < injection.bits.size(); ++index)
+        std::fprintf(file, "bit %d %s %s\n", injection.hit[index], unit_keys[injection.bits[index].unit],
+                     injection.bits[index].name.c_str());
+    for (const ProtectedRam& ram : injection.rams)
+        std::fprintf(file, "ram %zu %s %s\n", ram.words_hit.size(), unit_keys[ram.unit], ram.name.c_str());
+    std::fclose(file);
+    std::printf("tb_modem: upsets: record written to %s\n", injection.record.c_str());
+}
+
+}  // namespace
+
 extern "C" {
 
 void tbm_start(const char* plant, int seed, double ebn0_db, double fade_db, unsigned char dead,
@@ -880,6 +1087,73 @@ void tbm_tc_idle(int c) {
     rx.tc_bits[c].clear();
 }
 
+// Build the shuffled walk of every domain's copy bits
+void tbm_inject_start(int period, int seed, int parts, int part, int ram_every, const char* record) {
+    injection.active = true;
+    injection.record = record;
+    if (parts < 1 || part < 0 || part >= parts || period < 1) {
+        check(false, "upsets: part " + std::to_string(part) + " of " + std::to_string(parts) + " and period " +
+                         std::to_string(period) + " are out of range");
+        parts = 1;
+        part = 0;
+    }
+    injection.ram_every = ram_every;
+    injection.random.seed(static_cast<uint64_t>(seed) * 7919 + 17);
+    list_targets();
+    injection.hit.assign(injection.bits.size(), 0);
+    for (size_t index = 0; index < injection.bits.size(); ++index) {
+        const CopyBit& target = injection.bits[index];
+        injection.walk[target.domain].order.push_back(static_cast<int>(index));
+        ++injection.unit_bits[target.unit];
+    }
+    for (size_t index = 0; index < injection.rams.size(); ++index)
+        injection.walk[injection.rams[index].domain].rams.push_back(static_cast<int>(index));
+
+    // Each part walks its own slice of one shuffle, so parts with one seed cover the list together.
+    for (DomainWalk& walk : injection.walk) {
+        std::shuffle(walk.order.begin(), walk.order.end(), injection.random);
+        const size_t size = walk.order.size();
+        walk.first = size * static_cast<size_t>(part) / static_cast<size_t>(parts);
+        walk.count = size * static_cast<size_t>(part + 1) / static_cast<size_t>(parts) - walk.first;
+    }
+    injection.random.seed(static_cast<uint64_t>(seed) * 104729 + static_cast<uint64_t>(part));
+
+    for (int unit = 0; unit < units; ++unit) {
+        long rams = 0;
+        for (const ProtectedRam& ram : injection.rams) rams += ram.unit == unit;
+        std::printf("tb_modem: upsets: %-15s %6ld copy bits, %2ld protected RAMs\n", unit_names[unit],
+                    injection.unit_bits[unit], rams);
+    }
+    for (int domain = 0; domain < domains; ++domain)
+        std::printf("tb_modem: upsets: %-4s domain %6zu copy bits, part %d of %d walks %zu\n", domain_names[domain],
+                    injection.walk[domain].order.size(), part + 1, parts, injection.walk[domain].count);
+    for (const std::string& path : injection.unplaced)
+        std::printf("tb_modem: upsets: no unit or clock known for %s\n", path.c_str());
+    std::printf("tb_modem: upsets: %zu copy bits and %zu protected RAMs listed, a copy flip every %d cycles of "
+                "each clock, a RAM word flip every %d of them\n", injection.bits.size(), injection.rams.size(),
+                period, ram_every);
+    std::fflush(stdout);
+}
+
+// Flip the next copy bit of a domain, called on the falling edge of its clock
+void tbm_inject(int domain) {
+    DomainWalk& walk = injection.walk[domain];
+    if (walk.count == 0) return;
+    if (options.plant == "double_upset" && domain == domain_dsp && rx.armed && !injection.double_done) {
+        injection.double_done = true;
+        check(flip_double(), "planted double upset reached both copies");
+        return;
+    }
+    const int index = walk.order[walk.first + walk.next % walk.count];
+    ++walk.next;
+    CopyBit& target = injection.bits[index];
+    *target.byte ^= target.mask;
+    ++injection.hit[index];
+    ++injection.unit_flips[target.unit];
+    ++walk.flips;
+    if (injection.ram_every > 0 && walk.flips % injection.ram_every == 0) flip_ram(walk);
+}
+
 void tbm_check(unsigned char ok, const char* what) { check(ok != 0, what); }
 
 void tbm_burst() { ground->burst(); }
@@ -900,6 +1174,7 @@ void tbm_progress(long long ns) {
                 rx.ddc_tally.mismatched + rx.soft_tally.mismatched + rx.frame_tally.mismatched +
                     rx.tc_tally.mismatched + tx[0].tally.mismatched + tx[1].tally.mismatched +
                     telemetry_tally.mismatched);
+    if (injection.active) print_upsets(false);
     std::fflush(stdout);
 }
 
@@ -991,6 +1266,18 @@ void tbm_finish(int min_frames, int min_telemetry) {
               std::to_string(telemetry_tally.mismatched) + " differ");
     check(nonzero_untrusted == 0, "zero transmit samples while the port is not trusted (" +
                                       std::to_string(nonzero_untrusted) + " nonzero)");
+    if (injection.active) {
+        print_upsets(true);
+        bool every_unit = true;
+        for (int unit = 0; unit < units; ++unit) every_unit = every_unit && injection.unit_bits[unit] > 0;
+        long rams = 0;
+        for (long count : injection.unit_ram_flips) rams += count;
+        check(every_unit && injection.unplaced.empty(),
+              "upsets: copy bits listed in every unit, " + std::to_string(injection.unplaced.size()) +
+                  " copies without a unit or clock");
+        check(rams > 0 || injection.ram_every == 0, "upsets: " + std::to_string(rams) + " RAM words flipped in " +
+                                                        std::to_string(injection.rams.size()) + " protected RAMs");
+    }
     std::printf("%d passed, %d failed\n", passed, failed);
     std::fflush(stdout);
 

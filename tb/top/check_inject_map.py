@@ -1,0 +1,79 @@
+#!/usr/bin/env python3
+# Upset access file check
+import re
+import sys
+from pathlib import Path
+
+COPY_INSTANCE = re.compile(r"(\w+)\s*(?:#\s*\((?:[^()]|\([^()]*\))*\))?\s*tmr_copy[0-2]\s*\(")
+FLOP_LINE = re.compile(r"^\s*(?:if\s*\(.*\)\s*|else\s+)?(\w+)(?:\s*\[[^\]]*\])?\s*<=", re.M)
+ACCESS_LINE = re.compile(r'^public_flat_(rw|rd)\s+-module\s+"(\w+)"\s+-var\s+"(\w+)"', re.M)
+
+
+def module_text(sources, name):
+    for text in sources.values():
+        match = re.search(r"^\s*module\s+%s\b(.*?)^\s*endmodule" % name, text, re.M | re.S)
+        if match:
+            return match.group(1)
+    return None
+
+
+def main():
+    if len(sys.argv) != 3:
+        print("usage: check_inject_map.py <rtl folder> <access file>")
+        print("0 passed, 1 failed")
+        return 1
+    rtl, access_path = Path(sys.argv[1]), Path(sys.argv[2])
+    passed = failed = 0
+
+    # read the sources and the access file
+    sources = {path: path.read_text() for path in sorted(rtl.rglob("*.sv"))}
+    if not sources or not access_path.is_file():
+        print("FAIL no RTL under %s or no access file %s" % (rtl, access_path))
+        print("0 passed, 1 failed")
+        return 1
+    access = {(module, var): kind for kind, module, var in ACCESS_LINE.findall(access_path.read_text())}
+
+    # find every module instanced as a copy
+    copy_modules = set()
+    for text in sources.values():
+        copy_modules.update(COPY_INSTANCE.findall(text))
+    print("%d copy modules: %s" % (len(copy_modules), " ".join(sorted(copy_modules))))
+    if not copy_modules:
+        print("FAIL no module instanced as tmr_copy0, tmr_copy1 or tmr_copy2")
+        failed += 1
+
+    # every flop of a copy module must be writable
+    for module in sorted(copy_modules):
+        text = module_text(sources, module)
+        if text is None:
+            print("FAIL %s: source not found" % module)
+            failed += 1
+            continue
+        if not re.search(r"always_ff", text) and not re.search(r"always\s*@", text):
+            print("ok   %s: no flops" % module)
+            passed += 1
+            continue
+        flops = sorted(set(FLOP_LINE.findall(text)))
+        missing = [var for var in flops if access.get((module, var)) != "rw"]
+        if not flops or missing:
+            print("FAIL %s: flops %s, not writable %s" % (module, " ".join(flops), " ".join(missing) or "none"))
+            failed += 1
+        else:
+            print("ok   %s: %s" % (module, " ".join(flops)))
+            passed += 1
+
+    # the protected RAM arrays and their marker
+    for module, var, kind in (("dpram", "mem", "rw"), ("ecc_ram", "corrected_count", None)):
+        if (module, var) in access and (kind is None or access[(module, var)] == kind):
+            print("ok   %s.%s listed" % (module, var))
+            passed += 1
+        else:
+            print("FAIL %s.%s not listed" % (module, var))
+            failed += 1
+
+    print("%d passed, %d failed" % (passed, failed))
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
