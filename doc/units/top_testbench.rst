@@ -305,6 +305,142 @@ bridge and requires exactly the four values in order. It then reads
 ``CODE`` (0xC0DE0004), ``COMMAND_COUNTER`` (0x00010004) and
 ``COMMAND_STATS`` (four executed, one refused, the late copy).
 
+Upset injection
+---------------
+
+With ``+inject`` the bench flips triplicated state while the scenario runs,
+and its own checks decide whether any output changed. A single flip must be
+outvoted before it reaches an RS422 output, a register read or a transmit
+pin, so the run has to pass exactly as it does without the flips.
+
+The flips need write access to flops inside the design, which the normal
+bench does not have. ``tb/top/inject.vlt`` makes every flop of every copy
+cell writable (``public_flat_rw``), together with the array of every
+``dpram``. The injection bench is the same bench built with this file into
+``build/verify_top/inject/``. It runs about twice as slowly, so the other
+targets keep the normal build. Run with ``+inject``, the normal build finds
+no copy bits and fails its listing check.
+
+At start-up the bench walks Verilator's symbol table. Every flop in a scope
+below an instance named ``tmr_copy0``, ``tmr_copy1`` or ``tmr_copy2`` is one
+copy bit. These are the cells ``tmr_cell``, ``dec_tmr_cell``,
+``mod_frames_state``, ``ecc_scrub_copy``, ``sync_bit`` and
+``reset_sync_copy``. The sample port's ``port_step`` copies hold no flops,
+because their state sits in a ``tmr_reg``. A ``dpram`` directly inside an
+``ecc_ram`` is a protected RAM. The top-level instance name gives each copy
+its unit and clock, and a copy whose instance is not in that table fails
+the run.
+
+.. list-table:: Copy bits and protected RAMs
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Copy bits
+     - Protected RAMs
+   * - Down-converters
+     - dsp
+     - 864 (108 each)
+     - none
+   * - Demodulators
+     - loop
+     - 312 (39 each)
+     - none
+   * - Decoders
+     - loop
+     - 1,308 (327 each)
+     - 4 deinterleavers, 2,048 words
+   * - Modulators
+     - dsp
+     - 990 (495 each)
+     - 2 interleavers, 512 words
+   * - Control
+     - ctrl
+     - 3,759
+     - 4 frame stores
+   * - Sample port
+     - rx
+     - 237
+     - none
+   * - Top (reset synchronizers, fan-outs, hold)
+     - all four
+     - 174
+     - none
+   * - Total
+     -
+     - 7,644
+     - 10
+
+By clock the totals are 267 copy bits in rx, 1,956 in dsp, 1,656 in loop
+and 3,765 in ctrl. ``tb/top/check_inject_map.py`` reads the RTL for every
+module instanced as a copy and fails if one of its flops is missing from the
+access file, so a new copy cell cannot drop out of the list unseen.
+
+Each clock has its own shuffled list of its copy bits. Every
+``+inject_period`` cycles of that clock the bench flips the next bit of the
+list, walking round it again when it reaches the end. The flip is made on
+the falling edge, so the voters see it for half a cycle and the copy reloads
+the vote at the next rising edge. While any copy reset of the domain is
+asserted the flip waits, and it is made in the first cycle after the
+release. A flip in a reset synchronizer copy holds that copy of the whole
+domain in reset for two cycles, so flips in one domain must stay far more
+than three cycles apart. Every 16th flip of a domain also flips one bit of
+a random code word, check bits included, in one of the domain's protected
+RAMs, taken in turn. A run never flips the same word twice, because two
+flips in one word before the scrubber reaches it are a double error, and it
+stops at half of each RAM.
+
+.. list-table:: Injection plusargs
+   :header-rows: 1
+
+   * - Plusarg
+     - Default
+     - Effect
+   * - ``+inject``
+     - off
+     - list the copy bits and flip them
+   * - ``+inject_period=N``
+     - 1000
+     - cycles of each clock between flips
+   * - ``+inject_seed=S``
+     - ``+seed``
+     - shuffle of the lists and choice of RAM words
+   * - ``+inject_parts=P``, ``+inject_part=i``
+     - 1, 0
+     - walk only slice i of P of each shuffled list, so that P runs with one
+       seed share the list
+   * - ``+inject_ram_every=K``
+     - 16
+     - copy flips of a domain per RAM word flip (0 for none)
+   * - ``+inject_record=file``
+     - none
+     - write the flip count of every copy bit and RAM for
+       ``tb/top/inject_coverage.py``
+
+The progress lines every 200 us add the flips so far per unit. At the end
+the bench prints, per unit, the distinct copy bits flipped against the
+total, and the words flipped in each RAM. Two checks join the bench's own:
+every unit must have copy bits with none left without a clock, and at least
+one RAM word must have been flipped.
+
+``test-top-inject`` runs the scenario of ``test-top-short`` with a flip
+every 100 cycles. The ctrl list is the longest for its clock (3,765 bits at
+60 MHz). The 9.1 ms of the run give about 546,000 ctrl cycles, so a flip
+every 100 cycles walks that list 1.4 times, while the dsp and loop lists are
+walked about five times and the rx list about 40 times.
+``make inject-top-all`` runs six parts side by side with a flip every 300
+cycles and merges their records. Each part walks its sixth of every list,
+the ctrl slice of 627 or 628 bits 2.9 times. The target passes only if every
+run passes and every copy bit was flipped at least once.
+
+``make selftest-top-inject`` plants three faults. A quick run flips bit 24
+of the modulator 0 ``FREQUENCY`` register in copies 0 and 1 at once, as the
+traffic starts. The vote then takes the wrong value, transmit channel 0 no
+longer matches the model, and the selftest passes only if that check fails.
+It also runs the access file check on a copy of ``inject.vlt`` without the
+``sync_hold`` line, and the merge on a record with a bit never flipped, and
+each must fail.
+
 Running it
 ----------
 
@@ -331,6 +467,14 @@ Running it
    * - ``make selftest-top-port-reference``
      - the dead run with antenna 0 dropped from the combined count
        (``+plant=port_drop``), which must fail the port check
+   * - ``make test-top-inject``
+     - the short run with a copy flip every 100 cycles, in CI
+   * - ``make inject-top-all``
+     - six runs of the short scenario, each flipping its sixth of the copy
+       bits every 300 cycles, merged, outside CI
+   * - ``make selftest-top-inject``
+     - a double upset, an incomplete access file and an uncovered bit, each
+       of which must fail
 
 The bench prints its progress every 200 us (matched RS422 frames per
 carrier, decoder frames, soft bits, transmit samples, telemetry frames and
@@ -403,6 +547,30 @@ run with the make targets.
        1 and 2 against 17 and 15 on the port, so the port check failed on
        those two carriers
 
+The injection figures below come from commit 69da316, run in the working
+tree with the make targets.
+
+.. list-table:: Upset injection results
+   :header-rows: 1
+
+   * - Target
+     - Result
+   * - ``test-top-inject``
+     - 41 passed, 0 failed in 153 s. All 7,644 copy bits flipped, 35,555
+       flips in all (down-converters 4,755, demodulators 1,524, decoders
+       6,367, modulators 5,438, control 5,372, sample port 10,071, top
+       2,028), and 1,352 RAM words (84 in each frame store, 126 in each
+       deinterleaver, 256 in each interleaver)
+   * - ``inject-top-all``
+     - every part 41 passed, 0 failed, in 119 s for the six side by side.
+       7,644 of 7,644 copy bits flipped at least once, 71,112 flips, and
+       3,024 RAM words (168 in each frame store, 252 in each deinterleaver,
+       672 in each interleaver)
+   * - ``selftest-top-inject``
+     - all three plants caught. The double upset stopped transmit channel 0
+       from aligning with the model (0 samples compared) while channel 1
+       compared 27,669 samples equal
+
 The waiting writes landed 12 dsp cycles, 9 loop cycles and 13 rx cycles
 after each domain reset ended. These are the bridge's synchronizer and
 decode delays, so the access is the first that the bridge can present after
@@ -426,3 +594,18 @@ Not covered
   cycle from the pins.
 * Lost and returning data clocks are covered by ``test-relock``, not here.
 * Line coverage is not measured.
+* Upset injection flips only flops inside the copy cells and the arrays of
+  the ten SECDED RAMs. The single register after each output voter, the
+  datapath, the FIFOs, the Viterbi decision memory and the RAM read
+  registers are not flipped, because none of them is triplicated or
+  SECDED-protected.
+* The SPI sequencer script RAM and the flash page buffer are not injected,
+  because the RTL ties the SPI and flash pins off and has neither RAM. The
+  down-converter and modulator tables are constant ROMs, not RAMs.
+* Injection runs only the ``test-top-short`` scenario with channel seed 1.
+  The fade, handover, long and relock runs have no injection, so a copy
+  bit that matters only in another mode or rate (CPFSK, spreading, a lost
+  data clock) is flipped while that mode is idle.
+* The walk never puts a second upset into another copy of a bit before the
+  vote has repaired the first. Only the planted double upset shows what
+  such a pair does.

@@ -1,0 +1,60 @@
+# Whole-design upset injection
+
+This run flipped every triplicated bit of the whole modem at least once, and single bits of random words in every SECDED RAM, during the top-level testbench's short scenario, and no output changed. The scenario is that of test-top-short: four DQPSK carriers at 2 Msym/s on both antennas, telemetry on all four inputs, command frames, a reset of the dsp, loop and rx domains in mid-traffic, a demodulator reset, noise bursts and the drifting oscillator. Every check of the bench stayed in force. These checks compare the decoder frames, the four RS422 outputs, the register reads and both transmit sample streams with the model, bit for bit.
+
+The run used commit 69da316 in the working tree, built by make into build/verify_top/inject with tb/top/inject.vlt:
+
+```
+make inject-top-all
+```
+
+The target ran six processes side by side. Each walked its own sixth of one shuffled list per clock, with `+inject_period=300 +inject_seed=1 +inject_parts=6 +inject_part=0..5`, and the records were merged by tb/top/inject_coverage.py. The whole target took 119 s.
+
+## Bits per unit
+
+| Unit | Clock | Copy bits | Protected RAMs |
+|---|---|---|---|
+| Down-converters | dsp | 864 | none |
+| Demodulators | loop | 312 | none |
+| Decoders | loop | 1,308 | 4 deinterleavers |
+| Modulators | dsp | 990 | 2 interleavers |
+| Control | ctrl | 3,759 | 4 frame stores |
+| Sample port | rx | 237 | none |
+| Top | all four | 174 | none |
+| Total | | 7,644 | 10 |
+
+The list holds every flop inside an instance named tmr_copy0, tmr_copy1 or tmr_copy2, as found in Verilator's symbol table. The access file check confirmed that every flop of the six copy cells is in the file. By clock there are 267 bits in rx, 1,956 in dsp, 1,656 in loop and 3,765 in ctrl.
+
+## Outcome
+
+```
+ok   part0: 41 passed, 0 failed
+...
+ok   part5: 41 passed, 0 failed
+control      3759 of   3759 copy bits flipped
+7644 of 7644 copy bits flipped at least once, 3024 RAM words flipped in 10 RAMs
+7 passed, 0 failed
+```
+
+| | test-top-inject (CI) | inject-top-all |
+|---|---|---|
+| Runs | 1 | 6 side by side |
+| Flip period | 100 cycles | 300 cycles |
+| Copy bits flipped | 7,644 of 7,644 | 7,644 of 7,644 |
+| Copy flips | 35,555 | 71,112 |
+| RAM words flipped | 1,352 | 3,024 |
+| Words per frame store, deinterleaver, interleaver | 84, 126, 256 | 168, 252, 672 |
+| Checks | 41 passed, 0 failed | 6 x 41 passed, 0 failed |
+| Time | 153 s | 119 s |
+
+In each part the ctrl slice of 627 or 628 bits was walked 2.9 times. Control took 1,784 to 1,793 flips per part, and the sample port 3,181 to 3,439. The CI target walks the whole ctrl list 1.4 times in one run, so it alone also flipped every bit.
+
+A flip is made on the falling edge of its domain's clock. The selftest shows that the voters see it, because the planted double upset on bit 24 of the modulator 0 frequency register (copies 0 and 1 at once) stopped transmit channel 0 from ever matching the model, while channel 1 matched on 27,669 samples. The run ended with 26 passed, 1 failed.
+
+## Not covered
+
+- Only the short scenario with channel seed 1 ran under injection. CPFSK, spreading, the other symbol rates, the handover stream, the faded antenna and the lost data clock ran without flips, so the copy bits that serve them were flipped while their function was idle.
+- Flops outside the copy cells were not flipped. These are the single register after each output voter, the datapath, the FIFOs, the Viterbi decision memory and the RAM read registers, none of which is triplicated or SECDED-protected.
+- The RTL has no SPI sequencer script RAM or flash page buffer, so neither was injected. The down-converter and modulator tables are constant ROMs.
+- RAM flips never hit one word twice in a run, and the walk never flipped a second copy of a bit before the vote had repaired the first. Double errors are shown only by the planted double upset.
+- The run was made in the working tree at 69da316, not from a clean checkout.
