@@ -151,3 +151,201 @@ and queues. Placement and routing were not attempted, because no placement
 exists above 100 % of the logic cells. The routed region check, the
 crossing check and the bitstream therefore have no whole-design figures
 yet.
+
+First full-size placement, and routing that did not finish
+-----------------------------------------------------------
+
+The hold multiplexer of the triplicated register moved out of its kept
+cell (4a0c395), the control domain shares one framing engine and one
+reader engine across its channels (476efb1), and the decoders and
+modulators were cut (runs/ctrl_ooc.rst, doc/units/decoder.rst,
+runs/mod_ooc.rst). Synthesis and pack of a clean export of commit 2a1494e
+(``make synth pack``) then gave::
+
+   Info:           TRELLIS_FF:   48764/  83640    58%
+   Info:         TRELLIS_COMB:   83065/  83640    99%
+   Info:         TRELLIS_RAMW:     484/  10455     4%
+   Info:           MULT18X18D:      96/    156    61%
+   Info:               DP16KD:      68/    208    32%
+
+.. list-table:: Logic cells (LUT4 plus two per CCU2C) by unit, 275821f against 2a1494e
+   :header-rows: 1
+
+   * - Unit
+     - Estimate
+     - 275821f
+     - 2a1494e
+   * - Demodulators (8)
+     - 19,200
+     - 23,545
+     - 23,991
+   * - Control, frame buffers and their ECC
+     - 7,600
+     - 21,241
+     - 16,637
+   * - Decoders (4)
+     - 10,000
+     - 14,743
+     - 12,808
+   * - Down-converters (8)
+     - 10,400
+     - 11,098
+     - 11,048
+   * - Modulators (2)
+     - 4,400
+     - 7,397
+     - 6,027
+   * - Sample port
+     - 1,200
+     - 1,643
+     - 1,418
+   * - Fan-out, distribution, FIFOs, other
+     -
+     - 2,483
+     - 2,838
+   * - Total
+     - 52,800
+     - 82,150
+     - 74,767
+
+The packer adds about 11 % to that count, for the feed cells of carry
+chains and for LUT RAM, so the design fits with 575 logic cells to spare.
+``make pnr`` then ran on seeds 1 to 4 side by side (nextpnr-ecp5 0.11.1,
+``--placer static`` with the band script, one core each).
+
+Placement
+^^^^^^^^^
+
+The static placer finished on every seed in about 25 minutes, of which
+about 19 went to annealing (SA placement time 1,088 to 1,140 s). Its estimates
+after placement on seeds 1 to 4 were:
+
+.. list-table:: Fmax estimated after placement (MHz)
+   :header-rows: 1
+
+   * - Clock
+     - Target
+     - Seed 1
+     - Seed 2
+     - Seed 3
+     - Seed 4
+   * - rx
+     - 128
+     - 74.4
+     - 62.0
+     - 90.1
+     - 87.2
+   * - dsp
+     - 120
+     - 55.0
+     - 68.6
+     - 51.5
+     - 55.0
+   * - loop
+     - 90
+     - 67.8
+     - 49.8
+     - 65.6
+     - 65.1
+   * - ctrl
+     - 60
+     - 60.3
+     - 62.4
+     - 60.6
+     - 60.4
+
+The estimates come from the placer's own timing analysis. No path report
+is written before routing, so the paths behind them are not known yet.
+
+The band script constrains the 5,488 flip-flops and voter LUTs of each
+copy to its band (2,997 TRELLIS_COMB and 2,491 TRELLIS_FF a band in 219
+kept instances). After placement 2,741 to 3,143 of these cells were
+outside their band, up to 38 rows out, and the script could move only 181
+to 410 of them, because the bands had no free legal bel left. The other
+2,382 to 2,734 stayed out, most of them voter LUTs of the decoders' frame
+sync and of the control bridges. The region check on the placed netlist
+of seed 1, written by a run with ``--no-route``, which also skips the
+repair, ended with 3,580 groups passed and 1,908 failed::
+
+   FAIL ctrl.g_bridge[1].u_bridge.u_state.tmr_copy*.voted_LUT4_Z_5: two copies in one band; 2 outside their band
+   3580 passed, 1908 failed
+
+Routing
+^^^^^^^
+
+The default router (router1) was given 330,343 arcs. After about 1,100 s
+seeds 2 and 3 still had 297,505 and 296,764 arcs to route, and the rate
+fell with every batch::
+
+   Info:     106000 |    34833      71166 |  336   664 |    297505|      16.83    1039.29|
+   Info:     107000 |    35187      71812 |  354   646 |    297447|      12.86    1052.15|
+
+The runs were stopped, and the rule now uses router2 (0a1ab03), which
+spreads congestion over iterations. Placed again from the same netlist
+(seed 3 gave the same estimates as before, so the placement is the same),
+router2 stalled instead of converging, at 7 to 10 minutes an iteration
+(seed 3)::
+
+   Info:     iter=3 wires=1586707 overused=100656 overuse=110124 archfail=NA
+   Info:     iter=4 wires=1616920 overused=100174 overuse=109212 archfail=NA
+   Info:     iter=5 wires=1642004 overused=103957 overuse=113489 archfail=NA
+
+.. list-table:: Router2 overused wires by iteration
+   :header-rows: 1
+
+   * - Seed
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+   * - 1
+     - 140,113
+     - 114,521
+     - 105,480
+     - 105,351
+     -
+   * - 2
+     - 144,845
+     - 121,288
+     - 114,003
+     - 116,432
+     -
+   * - 3
+     - 138,705
+     - 111,497
+     - 100,656
+     - 100,174
+     - 103,957
+   * - 4
+     - 140,636
+     - 114,325
+     - 104,875
+     - 104,805
+     - 109,568
+
+The overuse stopped falling after the third iteration and rose again in
+the fifth, so the runs were stopped after about 40 minutes of routing.
+
+Cause and fix
+^^^^^^^^^^^^^
+
+At 99 % of the logic cells the router has almost no free site to detour
+through, and the band repair has no free bel to move a stray voter to.
+Neither the placer, the router nor the band script can make up for that,
+so no routed Fmax, hold figure, routed region check, crossing check or
+bitstream exists for the whole design yet. nextpnr-ecp5 does not report
+hold at all, so the routed runs will not give a hold figure either. The
+fix is area. The design has to come down to about 85 % of the logic cells
+(about 71,000 TRELLIS_COMB, some 12,000 fewer) before a full-size run can
+be expected to route and to leave the band repair room. The largest
+remaining excess is the control domain (16,637 against 7,600, where the
+serializers, frame buffers and scrubbed frame RAMs keep logic per channel),
+then the demodulators (about 600 a unit over their estimate) and the
+decoders (about 700 a unit over).
+
+The placement picture of seed 1 (``runs/modem_full_seed1.png``) was drawn
+from a run of the same seed with ``--no-route``. Each tile takes the colour
+of the unit with most cells in it (demodulators red, down-converters blue,
+decoders green, modulators orange, control purple, sample port brown,
+other grey), and the black lines are the band edges.
