@@ -10,7 +10,7 @@ SELFTEST_TARGETS += selftest-top-short selftest-top-port-reference selftest-top-
 
 .PHONY: test-top-short test-top-fade test-top-dead test-top-handover test-top-long selftest-top-short
 .PHONY: test-top-dead-port test-top-fade-port selftest-top-port-reference
-.PHONY: test-top-inject inject-top-all selftest-top-inject
+.PHONY: test-top-inject inject-top-all inject-top-pairs selftest-top-inject
 
 $(VERIFY_TOP_BENCH): $(VERIFY_TOP_SOURCES) tb/top/tb_modem_model.cpp $(MODEM_RTL) $(MODEM_VLT) \
   $(wildcard model/include/modem/*.hpp) $(MODEL_LIB)
@@ -104,6 +104,29 @@ inject-top-all: model-lib
 	        +verilator+quiet > $(INJECT_ALL_DIR)/part$$part/run.log 2>&1; \
 	      echo "part $$part ended: $$(tail -n 1 $(INJECT_ALL_DIR)/part$$part/run.log)" ) & \
 	  done; wait; python3 tb/top/inject_coverage.py $(INJECT_ALL_DIR)/part*)
+
+# Flips of the same bit in two copies, which the vote cannot mask, must change
+# an output for every kind of copy cell, outside CI. Without the pairs option
+# (INJECT_PAIRS=) every run passes and the target fails.
+INJECT_PAIRS ?= +inject_pairs
+INJECT_PAIR_KINDS := .sync_reset[ .sync_hold[ interleaver.tmr_copy frames.tmr_copy g_dec[ ctrl.
+INJECT_PAIRS_DIR := $(VERIFY_TOP_BUILD)/inject_pairs
+
+inject-top-pairs: $(VERIFY_TOP_INJECT)
+	@rm -rf $(INJECT_PAIRS_DIR); mkdir -p $(INJECT_PAIRS_DIR); kind=0; \
+	for only in $(INJECT_PAIR_KINDS); do \
+	  echo "=== pairs in $$only"; \
+	  ( timeout 1200 $(VERIFY_TOP_INJECT) +quick +limit=8000 +inject +inject_period=20 +inject_ram_every=1 \
+	      +inject_only=$$only $(INJECT_PAIRS) +verilator+quiet > $(INJECT_PAIRS_DIR)/kind$$kind.log 2>&1 ) & \
+	  kind=$$((kind + 1)); \
+	done; wait; passed=0; failed=0; kind=0; \
+	for only in $(INJECT_PAIR_KINDS); do \
+	  log=$(INJECT_PAIRS_DIR)/kind$$kind.log; kind=$$((kind + 1)); \
+	  outputs=$$(grep '^tb_modem: FAIL' $$log | grep -vc '^tb_modem: FAIL upsets:'); \
+	  if grep -q '^[0-9]* passed, [1-9][0-9]* failed$$' $$log && [ $$outputs -gt 0 ]; \
+	  then echo "caught $$only: $$outputs checks failed"; grep -m 2 '^tb_modem: FAIL' $$log; passed=$$((passed+1)); \
+	  else echo "MISSED $$only: $$(tail -n 1 $$log)"; failed=$$((failed+1)); fi; \
+	done; echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
 # A double upset on a modulator 0 frequency bit must change transmit channel 0,
 # a copy flop left out of the access file must fail its check, and a bit never

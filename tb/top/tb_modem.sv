@@ -30,7 +30,8 @@ module tb_modem;
   import "DPI-C" function void tbm_progress(input longint ns);
   import "DPI-C" function void tbm_finish(input int min_frames, input int min_telemetry);
   import "DPI-C" function void tbm_inject_start(input int period, input int seed, input int parts, input int part,
-                                                input int ram_every, input string record);
+                                                input int ram_every, input string record, input string only,
+                                                input bit pairs);
   import "DPI-C" function void tbm_inject(input int domain);
 
   localparam longint US = 1000000;
@@ -482,19 +483,22 @@ module tb_modem;
     if ($test$plusargs("port_reference")) tbm_port_reference();
     if ($test$plusargs("inject")) begin
       int inject_seed, inject_parts, inject_part, inject_ram_every;
-      string inject_record;
+      string inject_record, inject_only;
       inject_seed = seed;
       inject_parts = 1;
       inject_part = 0;
       inject_ram_every = 16;
       inject_record = "";
+      inject_only = "";
       void'($value$plusargs("inject_period=%d", inject_period));
       void'($value$plusargs("inject_seed=%d", inject_seed));
       void'($value$plusargs("inject_parts=%d", inject_parts));
       void'($value$plusargs("inject_part=%d", inject_part));
       void'($value$plusargs("inject_ram_every=%d", inject_ram_every));
       void'($value$plusargs("inject_record=%s", inject_record));
-      tbm_inject_start(inject_period, inject_seed, inject_parts, inject_part, inject_ram_every, inject_record);
+      void'($value$plusargs("inject_only=%s", inject_only));
+      tbm_inject_start(inject_period, inject_seed, inject_parts, inject_part, inject_ram_every, inject_record,
+                       inject_only, $test$plusargs("inject_pairs"));
       inject = 1'b1;
     end
 

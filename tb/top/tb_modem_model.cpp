@@ -632,6 +632,9 @@ struct Injection {
     std::mt19937_64 random;
     bool double_done = false;
     std::string record;
+    bool pairs = false;
+    std::vector<int> sibling;
+    bool every_unit = false;
 };
 
 Injection injection;
@@ -1088,9 +1091,11 @@ void tbm_tc_idle(int c) {
 }
 
 // Build the shuffled walk of every domain's copy bits
-void tbm_inject_start(int period, int seed, int parts, int part, int ram_every, const char* record) {
+void tbm_inject_start(int period, int seed, int parts, int part, int ram_every, const char* record,
+                      const char* only, unsigned char pairs) {
     injection.active = true;
     injection.record = record;
+    injection.pairs = pairs != 0;
     if (parts < 1 || part < 0 || part >= parts || period < 1) {
         check(false, "upsets: part " + std::to_string(part) + " of " + std::to_string(parts) + " and period " +
                          std::to_string(period) + " are out of range");
@@ -1100,6 +1105,33 @@ void tbm_inject_start(int period, int seed, int parts, int part, int ram_every, 
     injection.ram_every = ram_every;
     injection.random.seed(static_cast<uint64_t>(seed) * 7919 + 17);
     list_targets();
+    std::set<int> listed_units;
+    for (const CopyBit& target : injection.bits) listed_units.insert(target.unit);
+    injection.every_unit = static_cast<int>(listed_units.size()) == units;
+
+    // keep only the bits whose name holds the given text
+    if (only[0]) {
+        std::vector<CopyBit> kept;
+        for (const CopyBit& target : injection.bits)
+            if (target.name.find(only) != std::string::npos) kept.push_back(target);
+        injection.bits.swap(kept);
+        std::printf("tb_modem: upsets: %zu copy bits named with '%s' kept\n", injection.bits.size(), only);
+    }
+
+    // find the same bit in the next copy
+    if (injection.pairs) {
+        std::map<std::string, int> by_name;
+        for (size_t index = 0; index < injection.bits.size(); ++index)
+            by_name[injection.bits[index].name] = static_cast<int>(index);
+        for (const CopyBit& target : injection.bits) {
+            std::string name = target.name;
+            const size_t at = name.rfind("tmr_copy") + 8;
+            name[at] = static_cast<char>('0' + (name[at] - '0' + 1) % 3);
+            const auto found = by_name.find(name);
+            injection.sibling.push_back(found == by_name.end() ? -1 : found->second);
+        }
+        std::printf("tb_modem: upsets: every flip also flips the same bit of the next copy\n");
+    }
     injection.hit.assign(injection.bits.size(), 0);
     for (size_t index = 0; index < injection.bits.size(); ++index) {
         const CopyBit& target = injection.bits[index];
@@ -1148,6 +1180,10 @@ void tbm_inject(int domain) {
     ++walk.next;
     CopyBit& target = injection.bits[index];
     *target.byte ^= target.mask;
+    if (injection.pairs && injection.sibling[index] >= 0) {
+        const CopyBit& other = injection.bits[injection.sibling[index]];
+        *other.byte ^= other.mask;
+    }
     ++injection.hit[index];
     ++injection.unit_flips[target.unit];
     ++walk.flips;
@@ -1268,11 +1304,9 @@ void tbm_finish(int min_frames, int min_telemetry) {
                                       std::to_string(nonzero_untrusted) + " nonzero)");
     if (injection.active) {
         print_upsets(true);
-        bool every_unit = true;
-        for (int unit = 0; unit < units; ++unit) every_unit = every_unit && injection.unit_bits[unit] > 0;
         long rams = 0;
         for (long count : injection.unit_ram_flips) rams += count;
-        check(every_unit && injection.unplaced.empty(),
+        check(injection.every_unit && !injection.bits.empty() && injection.unplaced.empty(),
               "upsets: copy bits listed in every unit, " + std::to_string(injection.unplaced.size()) +
                   " copies without a unit or clock");
         check(rams > 0 || injection.ram_every == 0, "upsets: " + std::to_string(rams) + " RAM words flipped in " +
