@@ -416,6 +416,13 @@ stops at half of each RAM.
      - none
      - write the flip count of every copy bit and RAM for
        ``tb/top/inject_coverage.py``
+   * - ``+inject_only=text``
+     - none
+     - keep only the copy bits whose name contains the text
+   * - ``+inject_pairs``
+     - off
+     - flip the same bit in the next copy as well, which the vote cannot
+       mask
 
 The progress lines every 200 us add the flips so far per unit. At the end
 the bench prints, per unit, the distinct copy bits flipped against the
@@ -432,6 +439,17 @@ walked about five times and the rx list about 40 times.
 cycles and merges their records. Each part walks its sixth of every list,
 the ctrl slice of 627 or 628 bits 2.9 times. The target passes only if every
 run passes and every copy bit was flipped at least once.
+
+``make inject-top-pairs`` shows that the flips reach the voters of every
+kind of copy cell. It runs six quick runs side by side, each restricted with
+``+inject_only`` to one kind (reset synchronizer copies, synchronizer copies,
+the scrubber copies of the deinterleavers and interleavers, the modulator
+frame state, the decoders and the control domain). Each runs with
+``+inject_pairs``, a flip every 20 cycles and a RAM word flip after every
+copy flip, and each must fail a check other than the injection's own. The
+scrubber copies need the RAM flips, because a scrubber writes back only
+after it has found a single error. With ``INJECT_PAIRS=`` on the make line
+the same runs flip single bits and pass, so the target fails.
 
 ``make selftest-top-inject`` plants three faults. A quick run flips bit 24
 of the modulator 0 ``FREQUENCY`` register in copies 0 and 1 at once, as the
@@ -472,6 +490,9 @@ Running it
    * - ``make inject-top-all``
      - six runs of the short scenario, each flipping its sixth of the copy
        bits every 300 cycles, merged, outside CI
+   * - ``make inject-top-pairs``
+     - pairs of copies flipped together in six kinds of copy cell, each of
+       which must fail, outside CI
    * - ``make selftest-top-inject``
      - a double upset, an incomplete access file and an uncovered bit, each
        of which must fail
@@ -547,8 +568,10 @@ run with the make targets.
        1 and 2 against 17 and 15 on the port, so the port check failed on
        those two carriers
 
-The injection figures below come from commit 69da316, run in the working
-tree with the make targets.
+The injection figures below were run in the working tree with the make
+targets. ``inject-top-all`` ran at commit 69da316, ``inject-top-pairs`` and
+``selftest-top-inject`` at 9a8971d, and ``test-top-inject`` at both with the
+same figures.
 
 .. list-table:: Upset injection results
    :header-rows: 1
@@ -556,7 +579,7 @@ tree with the make targets.
    * - Target
      - Result
    * - ``test-top-inject``
-     - 41 passed, 0 failed in 153 s. All 7,644 copy bits flipped, 35,555
+     - 41 passed, 0 failed in 153 to 164 s. All 7,644 copy bits flipped, 35,555
        flips in all (down-converters 4,755, demodulators 1,524, decoders
        6,367, modulators 5,438, control 5,372, sample port 10,071, top
        2,028), and 1,352 RAM words (84 in each frame store, 126 in each
@@ -566,6 +589,14 @@ tree with the make targets.
        7,644 of 7,644 copy bits flipped at least once, 71,112 flips, and
        3,024 RAM words (168 in each frame store, 252 in each deinterleaver,
        672 in each interleaver)
+   * - ``inject-top-pairs``
+     - all six kinds caught in 143 s. The reset synchronizer, synchronizer
+       and control pairs stopped configuration (identity or down-converter
+       frequency read as zero, run ended by the 8 ms limit), the scrubber and
+       frame state pairs changed both transmit channels (19,793 and 27,171
+       samples differ on channel 0), and the decoder pairs spoiled 18
+       decoder frames. With ``INJECT_PAIRS=`` all six runs passed (26
+       passed, 0 failed each), so the target failed as it should
    * - ``selftest-top-inject``
      - all three plants caught. The double upset stopped transmit channel 0
        from aligning with the model (0 samples compared) while channel 1

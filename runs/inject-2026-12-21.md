@@ -45,11 +45,26 @@ control      3759 of   3759 copy bits flipped
 | RAM words flipped | 1,352 | 3,024 |
 | Words per frame store, deinterleaver, interleaver | 84, 126, 256 | 168, 252, 672 |
 | Checks | 41 passed, 0 failed | 6 x 41 passed, 0 failed |
-| Time | 153 s | 119 s |
+| Time | 153 s (164 s again at 9a8971d) | 119 s |
 
 In each part the ctrl slice of 627 or 628 bits was walked 2.9 times. Control took 1,784 to 1,793 flips per part, and the sample port 3,181 to 3,439. The CI target walks the whole ctrl list 1.4 times in one run, so it alone also flipped every bit.
 
-A flip is made on the falling edge of its domain's clock. The selftest shows that the voters see it, because the planted double upset on bit 24 of the modulator 0 frequency register (copies 0 and 1 at once) stopped transmit channel 0 from ever matching the model, while channel 1 matched on 27,669 samples. The run ended with 26 passed, 1 failed.
+## Are the flips seen
+
+A flip is made on the falling edge of its domain's clock, and a run in which nothing fails proves nothing unless the voters see the flipped value before the next rising edge. Two runs show that they do. In the selftest, the planted double upset on bit 24 of the modulator 0 frequency register (copies 0 and 1 at once) stopped transmit channel 0 from ever matching the model, while channel 1 matched on 27,669 samples. The run ended with 26 passed, 1 failed.
+
+At commit 9a8971d, `make inject-top-pairs` then flipped pairs of copies in six kinds of copy cell, each in a quick run of its own with a flip every 20 cycles and a RAM word flip after every copy flip. The same target with `INJECT_PAIRS=` flipped single bits at the same rate.
+
+| Kind (`+inject_only`) | Pairs | Single flips |
+|---|---|---|
+| reset synchronizer copies (`.sync_reset[`) | 6 checks failed, run ended by the 8 ms limit | 26 passed, 0 failed |
+| synchronizer copies (`.sync_hold[`) | 7 failed, identity read as 0 | 26 passed, 0 failed |
+| deinterleaver and interleaver scrubbers | 2 failed, 19,793 transmit samples differ | 26 passed, 0 failed |
+| modulator frame state (`frames.tmr_copy`) | 2 failed, 27,171 transmit samples differ | 26 passed, 0 failed |
+| decoders (`g_dec[`) | 5 failed, 18 decoder frames differ | 26 passed, 0 failed |
+| control (`ctrl.`) | 11 failed, identity read as 0 | 26 passed, 0 failed |
+
+The scrubber pairs changed no output in a first try with a flip every 300 cycles and no RAM flips (26 passed, 0 failed, 3,523 pair flips). A scrubber writes back only after it has found a single error, so a corrupted scrubber state is harmless while every word is clean. The target therefore runs with RAM flips.
 
 ## Not covered
 
@@ -57,4 +72,4 @@ A flip is made on the falling edge of its domain's clock. The selftest shows tha
 - Flops outside the copy cells were not flipped. These are the single register after each output voter, the datapath, the FIFOs, the Viterbi decision memory and the RAM read registers, none of which is triplicated or SECDED-protected.
 - The RTL has no SPI sequencer script RAM or flash page buffer, so neither was injected. The down-converter and modulator tables are constant ROMs.
 - RAM flips never hit one word twice in a run, and the walk never flipped a second copy of a bit before the vote had repaired the first. Double errors are shown only by the planted double upset.
-- The run was made in the working tree at 69da316, not from a clean checkout.
+- The runs were made in the working tree at 69da316 and 9a8971d, not from a clean checkout.
