@@ -352,7 +352,11 @@ The bridges, the request register of ``ctrl_top`` and ``afifo_flush`` were
 then changed so that a flop drives every crossing bit and the far side
 captures the held data in registers of its own (see the control chapter,
 Register bus). The second run found 1,354 crossing bits, 18 of them through
-logic.
+logic. These were the reset requests of the rx, dsp and loop domains, which
+passed an OR gate with the power-on reset. The request flops in
+``ctrl_top`` are now preset by the power-on reset and drive the reset
+synchronizers directly. No whole-design run of the script has checked
+that change yet.
 
 .. list-table::
    :header-rows: 1
