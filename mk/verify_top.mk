@@ -129,11 +129,14 @@ inject-top-pairs: $(VERIFY_TOP_INJECT)
 	done; echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
 # A double upset on a modulator 0 frequency bit must change transmit channel 0,
-# a copy flop left out of the access file must fail its check, and a bit never
-# flipped must fail the coverage merge
+# RAM flips that miss the arrays must fail the scrubber count, a copy flop left
+# out of the access file must fail its check, and a bit never flipped must fail
+# the coverage merge
 selftest-top-inject: $(VERIFY_TOP_INJECT)
 	@mkdir -p $(VERIFY_TOP_BUILD)/selftest; passed=0; failed=0; \
 	log=$(VERIFY_TOP_BUILD)/selftest/double_upset.log; \
+	miss=$(VERIFY_TOP_BUILD)/selftest/ram_miss.log; \
+	timeout 900 $(VERIFY_TOP_INJECT) +quick +inject +inject_period=100 +plant=ram_miss +verilator+quiet > $$miss 2>&1 & \
 	echo "=== planted fault double_upset"; \
 	if timeout 900 $(VERIFY_TOP_INJECT) +quick +inject +inject_period=100 +plant=double_upset +verilator+quiet > $$log 2>&1; \
 	then echo "MISSED double_upset"; failed=$$((failed+1)); \
@@ -142,6 +145,10 @@ selftest-top-inject: $(VERIFY_TOP_INJECT)
 	elif grep 'planted double upset on' $$log && grep 'FAIL transmit channel 0' $$log; \
 	then echo "caught double_upset"; passed=$$((passed+1)); \
 	else grep -m 4 'FAIL' $$log; echo "MISSED double_upset, another check failed"; failed=$$((failed+1)); fi; \
+	wait; echo "=== planted fault ram_miss"; \
+	if grep -q '^[0-9]* passed, [1-9][0-9]* failed$$' $$miss && grep 'FAIL upsets: .* 0 corrected' $$miss; \
+	then echo "caught ram_miss"; passed=$$((passed+1)); \
+	else grep -m 4 'FAIL' $$miss; tail -n 1 $$miss; echo "MISSED ram_miss"; failed=$$((failed+1)); fi; \
 	echo "=== planted fault access_file"; \
 	grep -v '"sync_hold"' tb/top/inject.vlt > $(VERIFY_TOP_BUILD)/selftest/inject_planted.vlt; \
 	if python3 tb/top/check_inject_map.py rtl $(VERIFY_TOP_BUILD)/selftest/inject_planted.vlt | grep 'FAIL sync_bit'; \

@@ -602,6 +602,7 @@ struct CopyBit {
 
 struct ProtectedRam {
     const VerilatedVar* var;
+    const VerilatedVar* corrected;
     std::string name;
     int unit;
     int domain;
@@ -689,7 +690,7 @@ void list_targets() {
                 injection.unplaced.push_back(path);
                 continue;
             }
-            injection.rams.push_back({mem, path, unit, domain, {}});
+            injection.rams.push_back({mem, parent->second->varFind("corrected_count"), path, unit, domain, {}});
             continue;
         }
 
@@ -721,6 +722,10 @@ void flip_ram(DomainWalk& walk) {
     ram.words_hit.insert(word);
     const int bit = static_cast<int>(injection.random() % ram.var->entBits());
     auto* data = static_cast<uint8_t*>(ram.var->datapAdjustIndex(ram.var->datap(), 1, word + ram.var->low(1)));
+
+    // The planted fault flips a spare word instead, as a flip that misses the array would.
+    static uint8_t spare[8];
+    if (options.plant == "ram_miss") data = spare;
     data[bit / 8] ^= static_cast<uint8_t>(1u << (bit % 8));
     ++injection.unit_ram_flips[ram.unit];
 }
@@ -738,6 +743,15 @@ bool flip_double() {
     std::printf("tb_modem: at %.1f us planted double upset on %s{0,1}%s, %d copies flipped\n", now_us(),
                 path.c_str(), var.c_str(), flipped);
     return flipped == 2;
+}
+
+// Read the scrubber's count of corrected words, which a reset clears
+uint32_t corrected(const ProtectedRam& ram) {
+    const auto* data = static_cast<const uint8_t*>(ram.corrected->datap());
+    uint32_t value = 0;
+    for (uint32_t bit = 0; bit < ram.corrected->entBits() && bit < 32; ++bit)
+        value |= static_cast<uint32_t>((data[bit / 8] >> (bit % 8)) & 1u) << bit;
+    return value;
 }
 
 // Flips so far per unit, or at the end the distinct bits against the total
@@ -766,7 +780,8 @@ void print_upsets(bool final) {
                     injection.unit_flips[unit], injection.unit_ram_flips[unit]);
     }
     for (const ProtectedRam& ram : injection.rams)
-        std::printf("tb_modem: upsets: RAM %s: %zu words flipped\n", ram.name.c_str(), ram.words_hit.size());
+        std::printf("tb_modem: upsets: RAM %s: %zu words flipped, %u corrected by the scrubber\n", ram.name.c_str(),
+                    ram.words_hit.size(), corrected(ram));
     std::printf("tb_modem: upsets: %ld of %zu copy bits flipped (%.1f %%), %ld flips, %ld RAM words\n", covered,
                 injection.bits.size(), injection.bits.empty() ? 0.0 : 100.0 * covered / injection.bits.size(), flips,
                 rams);
@@ -1304,13 +1319,17 @@ void tbm_finish(int min_frames, int min_telemetry) {
                                       std::to_string(nonzero_untrusted) + " nonzero)");
     if (injection.active) {
         print_upsets(true);
-        long rams = 0;
+        long rams = 0, fixed = 0;
         for (long count : injection.unit_ram_flips) rams += count;
+        for (const ProtectedRam& ram : injection.rams) fixed += corrected(ram);
         check(injection.every_unit && !injection.bits.empty() && injection.unplaced.empty(),
               "upsets: copy bits listed in every unit, " + std::to_string(injection.unplaced.size()) +
                   " copies without a unit or clock");
-        check(rams > 0 || injection.ram_every == 0, "upsets: " + std::to_string(rams) + " RAM words flipped in " +
-                                                        std::to_string(injection.rams.size()) + " protected RAMs");
+
+        // A flipped word that the scrubbers never count would mean the flips miss the arrays.
+        check((rams > 0 && fixed > 0) || injection.ram_every == 0,
+              "upsets: " + std::to_string(rams) + " RAM words flipped in " + std::to_string(injection.rams.size()) +
+                  " protected RAMs, " + std::to_string(fixed) + " corrected by the scrubbers since their last reset");
     }
     std::printf("%d passed, %d failed\n", passed, failed);
     std::fflush(stdout);
