@@ -383,9 +383,9 @@ the falling edge, so the voters see it for half a cycle and the copy reloads
 the vote at the next rising edge. While any copy reset of the domain is
 asserted the flip waits, and it is made in the first cycle after the
 release. A flip in a reset synchronizer copy holds that copy of the whole
-domain in reset for two cycles, so flips in one domain must stay far more
-than three cycles apart. Every 16th flip of a domain also flips one bit of
-a random code word, check bits included, in one of the domain's protected
+domain in reset for up to two cycles, so flips in one domain must stay far
+more than three cycles apart. Every 16th flip of a domain also flips one bit
+of a random code word, check bits included, in one of the domain's protected
 RAMs, taken in turn. A run never flips the same word twice, because two
 flips in one word before the scrubber reaches it are a double error, and it
 stops at half of each RAM.
@@ -426,9 +426,12 @@ stops at half of each RAM.
 
 The progress lines every 200 us add the flips so far per unit. At the end
 the bench prints, per unit, the distinct copy bits flipped against the
-total, and the words flipped in each RAM. Two checks join the bench's own:
-every unit must have copy bits with none left without a clock, and at least
-one RAM word must have been flipped.
+total, and the words flipped in each RAM. Two checks join the bench's own.
+Every unit must have copy bits, with none left without a clock. RAM words
+must have been flipped, and the scrubbers' counts of corrected words must
+then be nonzero, which shows that the flips land in the arrays. A datapath
+reset clears a scrubber's count, so the counts of the decoder and modulator
+RAMs, whose domains are reset in the scenario, fall below their flips.
 
 ``test-top-inject`` runs the scenario of ``test-top-short`` with a flip
 every 100 cycles. The ctrl list is the longest for its clock (3,765 bits at
@@ -451,11 +454,13 @@ scrubber copies need the RAM flips, because a scrubber writes back only
 after it has found a single error. With ``INJECT_PAIRS=`` on the make line
 the same runs flip single bits and pass, so the target fails.
 
-``make selftest-top-inject`` plants three faults. A quick run flips bit 24
+``make selftest-top-inject`` plants four faults. A quick run flips bit 24
 of the modulator 0 ``FREQUENCY`` register in copies 0 and 1 at once, as the
 traffic starts. The vote then takes the wrong value, transmit channel 0 no
 longer matches the model, and the selftest passes only if that check fails.
-It also runs the access file check on a copy of ``inject.vlt`` without the
+A second quick run (``+plant=ram_miss``) flips a spare word in place of
+every RAM word, and the scrubber count check must fail. The selftest also
+runs the access file check on a copy of ``inject.vlt`` without the
 ``sync_hold`` line, and the merge on a record with a bit never flipped, and
 each must fail.
 
@@ -494,8 +499,8 @@ Running it
      - pairs of copies flipped together in six kinds of copy cell, each of
        which must fail, outside CI
    * - ``make selftest-top-inject``
-     - a double upset, an incomplete access file and an uncovered bit, each
-       of which must fail
+     - a double upset, RAM flips that miss the arrays, an incomplete access
+       file and an uncovered bit, each of which must fail
 
 The bench prints its progress every 200 us (matched RS422 frames per
 carrier, decoder frames, soft bits, transmit samples, telemetry frames and
@@ -568,10 +573,11 @@ run with the make targets.
        1 and 2 against 17 and 15 on the port, so the port check failed on
        those two carriers
 
-The injection figures below were run in the working tree with the make
-targets. ``inject-top-all`` ran at commit 69da316, ``inject-top-pairs`` and
-``selftest-top-inject`` at 9a8971d, and ``test-top-inject`` at both with the
-same figures.
+The injection figures below come from the make targets.
+``inject-top-all`` ran on a clean export of commit 4ce19e0 and, with the
+same figures, in the working tree at 69da316. ``test-top-inject`` ran in the
+working tree at 69da316, 9a8971d and 4ce19e0 with the same figures,
+``inject-top-pairs`` at 9a8971d and ``selftest-top-inject`` at 4ce19e0.
 
 .. list-table:: Upset injection results
    :header-rows: 1
@@ -579,16 +585,21 @@ same figures.
    * - Target
      - Result
    * - ``test-top-inject``
-     - 41 passed, 0 failed in 153 to 164 s. All 7,644 copy bits flipped, 35,555
-       flips in all (down-converters 4,755, demodulators 1,524, decoders
+     - 41 passed, 0 failed in 153 to 169 s. All 7,644 copy bits flipped,
+       35,555 flips in all (down-converters 4,755, demodulators 1,524, decoders
        6,367, modulators 5,438, control 5,372, sample port 10,071, top
        2,028), and 1,352 RAM words (84 in each frame store, 126 in each
-       deinterleaver, 256 in each interleaver)
+       deinterleaver, 256 in each interleaver). At 4ce19e0 the scrubbers
+       counted 633 corrected words since their last reset, 82 to 84 in
+       each frame store, 37 to 43 in each deinterleaver and 68 or 69 in
+       each interleaver
    * - ``inject-top-all``
-     - every part 41 passed, 0 failed, in 119 s for the six side by side.
-       7,644 of 7,644 copy bits flipped at least once, 71,112 flips, and
-       3,024 RAM words (168 in each frame store, 252 in each deinterleaver,
-       672 in each interleaver)
+     - every part 41 passed, 0 failed, in 119 s for the six side by side
+       (164 s on the clean export, with the builds). 7,644 of 7,644 copy
+       bits flipped at least once, 71,112 flips, and 3,024 RAM words (168 in
+       each frame store, 252 in each deinterleaver, 672 in each
+       interleaver), of which the scrubbers counted 257 to 266 corrected per
+       part since their last reset
    * - ``inject-top-pairs``
      - all six kinds caught in 143 s. The reset synchronizer, synchronizer
        and control pairs stopped configuration (identity or down-converter
@@ -598,9 +609,10 @@ same figures.
        decoder frames. With ``INJECT_PAIRS=`` all six runs passed (26
        passed, 0 failed each), so the target failed as it should
    * - ``selftest-top-inject``
-     - all three plants caught. The double upset stopped transmit channel 0
-       from aligning with the model (0 samples compared) while channel 1
-       compared 27,669 samples equal
+     - all four plants caught at 4ce19e0. The double upset stopped
+       transmit channel 0 from aligning with the model (0 samples compared)
+       while channel 1 compared 27,669 samples equal. The RAM plant flipped
+       848 spare words, and the scrubbers counted none corrected
 
 The waiting writes landed 12 dsp cycles, 9 loop cycles and 13 rx cycles
 after each domain reset ended. These are the bridge's synchronizer and
