@@ -7,6 +7,8 @@ from pathlib import Path
 COPY_INSTANCE = re.compile(r"(\w+)\s*(?:#\s*\((?:[^()]|\([^()]*\))*\))?\s*tmr_copy[0-2]\s*\(")
 FLOP_LINE = re.compile(r"^\s*(?:if\s*\(.*\)\s*|else\s+)?(\w+)(?:\s*\[[^\]]*\])?\s*<=", re.M)
 ACCESS_LINE = re.compile(r'^public_flat_(rw|rd)\s+-module\s+"(\w+)"\s+-var\s+"(\w+)"', re.M)
+COPY_LOOP = re.compile(r"for\s*\(\s*genvar\s+(\w+)\s*=\s*0\s*;\s*\1\s*<\s*3\s*;[^)]*\)\s*begin\s*:\s*(\w+)")
+MODULE = re.compile(r"^\s*module\s+(\w+)(.*?)^\s*endmodule", re.M | re.S)
 
 
 def module_text(sources, name):
@@ -15,6 +17,15 @@ def module_text(sources, name):
         if match:
             return match.group(1)
     return None
+
+
+def block_body(text, start):
+    depth = 1
+    for token in re.finditer(r"\b(begin|end)\b", text[start:]):
+        depth += 1 if token.group(1) == "begin" else -1
+        if depth == 0:
+            return text[start:start + token.start()]
+    return text[start:]
 
 
 def main():
@@ -61,6 +72,23 @@ def main():
         else:
             print("ok   %s: %s" % (module, " ".join(flops)))
             passed += 1
+
+    # so must every flop of a generate block over the three copies
+    for text in sources.values():
+        for module, body in MODULE.findall(text):
+            for loop in COPY_LOOP.finditer(body):
+                block = block_body(body, loop.end())
+                if "always_ff" not in block:
+                    continue
+                flops = sorted(set(FLOP_LINE.findall(block)))
+                missing = [var for var in flops if access.get((module, var)) != "rw"]
+                if missing:
+                    print("FAIL %s.%s: flops %s, not writable %s" % (module, loop.group(2), " ".join(flops),
+                                                                   " ".join(missing)))
+                    failed += 1
+                else:
+                    print("ok   %s.%s: %s" % (module, loop.group(2), " ".join(flops)))
+                    passed += 1
 
     # the protected RAM arrays and their marker
     for module, var, kind in (("dpram", "mem", "rw"), ("ecc_ram", "corrected_count", None)):

@@ -17,3 +17,11 @@ public_flat_rw -module "reset_sync_copy" -var "sync_reset"
 public_flat_rw -module "dpram" -var "mem"
 // Marks the SECDED RAMs among the dpram instances
 public_flat_rd -module "ecc_ram" -var "corrected_count"
+// Copies held in generate blocks over the three copies rather than in a copy cell
+public_flat_rw -module "ctrl_top" -var "launch"
+public_flat_rw -module "reg_bus" -var "write_launch"
+public_flat_rw -module "reg_bus" -var "addr_launch"
+public_flat_rw -module "reg_bus" -var "wdata_launch"
+public_flat_rw -module "cfg_bridge" -var "req_launch"
+public_flat_rw -module "cfg_fanout" -var "ack_launch"
+public_flat_rw -module "cfg_fanout" -var "captured"

@@ -598,6 +598,7 @@ struct CopyBit {
     int unit;
     int domain;
     std::string name;
+    size_t copy_at;
 };
 
 struct ProtectedRam {
@@ -661,12 +662,19 @@ bool place(const std::string& path, int& unit, int& domain) {
     return true;
 }
 
-bool is_copy(const std::string& path) {
+// Find the copy number in a copy cell's path (tmr_copyK) or in a generate
+// block over the three copies (g_name[K]), giving its position or npos
+size_t copy_digit(const std::string& path) {
     for (const char* copy : {"tmr_copy0", "tmr_copy1", "tmr_copy2"}) {
         const size_t at = path.find(copy);
-        if (at != std::string::npos && (at == 0 || path[at - 1] == '.')) return true;
+        if (at != std::string::npos && (at == 0 || path[at - 1] == '.')) return at + 8;
     }
-    return false;
+    const size_t last = path.rfind('.') == std::string::npos ? 0 : path.rfind('.') + 1;
+    const size_t size = path.size();
+    if (path.compare(last, 2, "g_") == 0 && size >= last + 5 && path[size - 3] == '[' && path[size - 1] == ']' &&
+        path[size - 2] >= '0' && path[size - 2] <= '2')
+        return size - 2;
+    return std::string::npos;
 }
 
 // List every copy flop and protected RAM that the access file made public
@@ -694,7 +702,8 @@ void list_targets() {
             continue;
         }
 
-        if (!is_copy(path)) continue;
+        const size_t copy_at = copy_digit(path);
+        if (copy_at == std::string::npos) continue;
         if (!place(path, unit, domain)) {
             injection.unplaced.push_back(path);
             continue;
@@ -705,7 +714,7 @@ void list_targets() {
             const int width = static_cast<int>(var.entBits());
             for (int bit = 0; bit < width; ++bit)
                 injection.bits.push_back({data + bit / 8, static_cast<uint8_t>(1u << (bit % 8)), unit, domain,
-                                          path + "." + var_name + "[" + std::to_string(bit) + "]"});
+                                          path + "." + var_name + "[" + std::to_string(bit) + "]", copy_at});
         }
     }
 }
@@ -1140,7 +1149,7 @@ void tbm_inject_start(int period, int seed, int parts, int part, int ram_every, 
             by_name[injection.bits[index].name] = static_cast<int>(index);
         for (const CopyBit& target : injection.bits) {
             std::string name = target.name;
-            const size_t at = name.rfind("tmr_copy") + 8;
+            const size_t at = target.copy_at;
             name[at] = static_cast<char>('0' + (name[at] - '0' + 1) % 3);
             const auto found = by_name.find(name);
             injection.sibling.push_back(found == by_name.end() ? -1 : found->second);
