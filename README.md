@@ -83,10 +83,11 @@ planted faults were all caught.
    against 2,200 (3,000 as the unit's target) and the demodulators 2,988
    against 2,400. The packer adds about 11 % to the LUT4 count for carry
    chain feeds and LUT RAM.
-2. **Full-size timing is not met.** The first full-size run (`runs/modem_full.rst`, 2a1494e)
-   placed on four seeds, with the placer estimating 51.5 to 68.6 MHz for dsp
-   (target 120), 49.8 to 67.8 MHz for loop (90), 62.0 to 90.1 MHz for rx
-   (128) and 60.3 to 62.4 MHz for ctrl (60). Neither router converged at
+2. **The full-size image is placed but not routed.** The first full-size
+   run (`runs/modem_full.rst`, 2a1494e) placed on four seeds, with the
+   placer estimating 51.5 to 68.6 MHz for dsp (target 120), 49.8 to
+   67.8 MHz for loop (90), 62.0 to 90.1 MHz for rx (128) and 60.3 to
+   62.4 MHz for ctrl (60). Neither router converged at
    99 % of the logic cells, and 2,382 to 2,734 voter LUTs stayed outside
    their bands because the bands had no free bel, so the region check of
    the placed netlist fails (1,908 of 5,488 groups on seed 1). There is no
