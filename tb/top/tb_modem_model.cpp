@@ -608,6 +608,8 @@ struct ProtectedRam {
     int unit;
     int domain;
     std::set<int> words_hit;
+    uint32_t count_seen = 0;
+    long corrected_before = 0;
 };
 
 struct DomainWalk {
@@ -698,7 +700,7 @@ void list_targets() {
                 injection.unplaced.push_back(path);
                 continue;
             }
-            injection.rams.push_back({mem, parent->second->varFind("corrected_count"), path, unit, domain, {}});
+            injection.rams.push_back({mem, parent->second->varFind("corrected_count"), path, unit, domain, {}, 0, 0});
             continue;
         }
 
@@ -763,6 +765,14 @@ uint32_t corrected(const ProtectedRam& ram) {
     return value;
 }
 
+// Add up a scrubber's count across the datapath resets that clear it
+long corrected_total(ProtectedRam& ram) {
+    const uint32_t count = corrected(ram);
+    if (count < ram.count_seen) ram.corrected_before += ram.count_seen;
+    ram.count_seen = count;
+    return ram.corrected_before + count;
+}
+
 // Flips so far per unit, or at the end the distinct bits against the total
 void print_upsets(bool final) {
     long flips = 0, rams = 0;
@@ -788,9 +798,9 @@ void print_upsets(bool final) {
                     injection.unit_bits[unit] ? 100.0 * distinct[unit] / injection.unit_bits[unit] : 0.0,
                     injection.unit_flips[unit], injection.unit_ram_flips[unit]);
     }
-    for (const ProtectedRam& ram : injection.rams)
-        std::printf("tb_modem: upsets: RAM %s: %zu words flipped, %u corrected by the scrubber\n", ram.name.c_str(),
-                    ram.words_hit.size(), corrected(ram));
+    for (ProtectedRam& ram : injection.rams)
+        std::printf("tb_modem: upsets: RAM %s: %zu words flipped, %ld corrected by the scrubber\n", ram.name.c_str(),
+                    ram.words_hit.size(), corrected_total(ram));
     std::printf("tb_modem: upsets: %ld of %zu copy bits flipped (%.1f %%), %ld flips, %ld RAM words\n", covered,
                 injection.bits.size(), injection.bits.empty() ? 0.0 : 100.0 * covered / injection.bits.size(), flips,
                 rams);
@@ -1194,6 +1204,7 @@ void tbm_inject_start(int period, int seed, int parts, int part, int ram_every, 
 // Flip the next copy bit of a domain, called on the falling edge of its clock
 void tbm_inject(int domain) {
     DomainWalk& walk = injection.walk[domain];
+    for (int ram : walk.rams) corrected_total(injection.rams[ram]);
     if (walk.count == 0) return;
     if (options.plant == "double_upset" && domain == domain_dsp && rx.armed && !injection.double_done) {
         injection.double_done = true;
@@ -1330,7 +1341,7 @@ void tbm_finish(int min_frames, int min_telemetry) {
         print_upsets(true);
         long rams = 0, fixed = 0;
         for (long count : injection.unit_ram_flips) rams += count;
-        for (const ProtectedRam& ram : injection.rams) fixed += corrected(ram);
+        for (ProtectedRam& ram : injection.rams) fixed += corrected_total(ram);
         check(injection.every_unit && !injection.bits.empty() && injection.unplaced.empty(),
               "upsets: copy bits listed in every unit, " + std::to_string(injection.unplaced.size()) +
                   " copies without a unit or clock");
@@ -1338,7 +1349,7 @@ void tbm_finish(int min_frames, int min_telemetry) {
         // A flipped word that the scrubbers never count would mean the flips miss the arrays.
         check((rams > 0 && fixed > 0) || injection.ram_every == 0,
               "upsets: " + std::to_string(rams) + " RAM words flipped in " + std::to_string(injection.rams.size()) +
-                  " protected RAMs, " + std::to_string(fixed) + " corrected by the scrubbers since their last reset");
+                  " protected RAMs, " + std::to_string(fixed) + " corrected by the scrubbers");
     }
     std::printf("%d passed, %d failed\n", passed, failed);
     std::fflush(stdout);
