@@ -326,10 +326,14 @@ below an instance named ``tmr_copy0``, ``tmr_copy1`` or ``tmr_copy2`` is one
 copy bit. These are the cells ``tmr_cell``, ``dec_tmr_cell``,
 ``mod_frames_state``, ``ecc_scrub_copy``, ``sync_bit`` and
 ``reset_sync_copy``. The sample port's ``port_step`` copies hold no flops,
-because their state sits in a ``tmr_reg``. A ``dpram`` directly inside an
-``ecc_ram`` is a protected RAM. The top-level instance name gives each copy
-its unit and clock, and a copy whose instance is not in that table fails
-the run.
+because their state sits in a ``tmr_reg``. A few per-copy flops sit in a
+generate block over the three copies instead of a copy cell, and a flop in
+a block named ``g_...[k]`` is a copy bit too. These are the launch
+registers of the domain reset requests (``ctrl_top``), of the register bus
+and of the bridges, and the held accesses of the three fan-outs (618 bits
+in all). A ``dpram`` directly inside an ``ecc_ram`` is a protected RAM. The
+top-level instance name gives each copy its unit and clock, and a copy
+whose instance is not in that table fails the run.
 
 .. list-table:: Copy bits and protected RAMs
    :header-rows: 1
@@ -356,7 +360,7 @@ the run.
      - 2 interleavers, 512 words
    * - Control
      - ctrl
-     - 3,759
+     - 3,927
      - 4 frame stores
    * - Sample port
      - rx
@@ -364,17 +368,18 @@ the run.
      - none
    * - Top (reset synchronizers, fan-outs, hold)
      - all four
-     - 174
+     - 624
      - none
    * - Total
      -
-     - 7,644
+     - 8,262
      - 10
 
-By clock the totals are 267 copy bits in rx, 1,956 in dsp, 1,656 in loop
-and 3,765 in ctrl. ``tb/top/check_inject_map.py`` reads the RTL for every
-module instanced as a copy and fails if one of its flops is missing from the
-access file, so a new copy cell cannot drop out of the list unseen.
+By clock the totals are 417 copy bits in rx, 2,106 in dsp, 1,806 in loop
+and 3,933 in ctrl. ``tb/top/check_inject_map.py`` reads the RTL for every
+module instanced as a copy and every generate block over three copies, and
+fails if one of their flops is missing from the access file, so a new copy
+cell cannot drop out of the list unseen.
 
 Each clock has its own shuffled list of its copy bits. Every
 ``+inject_period`` cycles of that clock the bench flips the next bit of the
@@ -430,17 +435,17 @@ total, and the words flipped in each RAM. Two checks join the bench's own.
 Every unit must have copy bits, with none left without a clock. RAM words
 must have been flipped, and the scrubbers' counts of corrected words must
 then be nonzero, which shows that the flips land in the arrays. A datapath
-reset clears a scrubber's count, so the counts of the decoder and modulator
-RAMs, whose domains are reset in the scenario, fall below their flips.
+reset clears a scrubber's count, so the bench reads every count at each
+flip of its domain and adds up the counts across the resets.
 
 ``test-top-inject`` runs the scenario of ``test-top-short`` with a flip
-every 100 cycles. The ctrl list is the longest for its clock (3,765 bits at
+every 100 cycles. The ctrl list is the longest for its clock (3,933 bits at
 60 MHz). The 9.1 ms of the run give about 546,000 ctrl cycles, so a flip
 every 100 cycles walks that list 1.4 times, while the dsp and loop lists are
-walked about five times and the rx list about 40 times.
+walked four to five times and the rx list about 24 times.
 ``make inject-top-all`` runs six parts side by side with a flip every 300
 cycles and merges their records. Each part walks its sixth of every list,
-the ctrl slice of 627 or 628 bits 2.9 times. The target passes only if every
+the ctrl slice of 655 or 656 bits 2.7 times. The target passes only if every
 run passes and every copy bit was flipped at least once.
 
 ``make inject-top-pairs`` shows that the flips reach the voters of every
@@ -573,11 +578,8 @@ run with the make targets.
        1 and 2 against 17 and 15 on the port, so the port check failed on
        those two carriers
 
-The injection figures below come from the make targets.
-``inject-top-all`` ran on a clean export of commit 4ce19e0 and, with the
-same figures, in the working tree at 69da316. ``test-top-inject`` ran in the
-working tree at 69da316, 9a8971d and 4ce19e0 with the same figures,
-``inject-top-pairs`` at 9a8971d and ``selftest-top-inject`` at 4ce19e0.
+The injection figures below come from the make targets at commit 39bae12,
+``inject-top-all`` on a clean export and the others in the working tree.
 
 .. list-table:: Upset injection results
    :header-rows: 1
@@ -585,31 +587,32 @@ working tree at 69da316, 9a8971d and 4ce19e0 with the same figures,
    * - Target
      - Result
    * - ``test-top-inject``
-     - 41 passed, 0 failed in 153 to 169 s. All 7,644 copy bits flipped,
-       35,555 flips in all (down-converters 4,755, demodulators 1,524, decoders
-       6,367, modulators 5,438, control 5,372, sample port 10,071, top
-       2,028), and 1,352 RAM words (84 in each frame store, 126 in each
-       deinterleaver, 256 in each interleaver). At 4ce19e0 the scrubbers
-       counted 633 corrected words since their last reset, 82 to 84 in
-       each frame store, 37 to 43 in each deinterleaver and 68 or 69 in
-       each interleaver
+     - 41 passed, 0 failed in 153 to 169 s. All 8,262 copy bits flipped,
+       35,555 flips in all (down-converters 4,414, demodulators 1,404,
+       decoders 5,834, modulators 5,055, control 5,370, sample port 6,457,
+       top 7,021), and 1,352 RAM words (84 in each frame store, 126 in each
+       deinterleaver, 256 in each interleaver). The scrubbers counted 1,456
+       corrected words, 82 to 84 in each frame store, 121 to 130 in each
+       deinterleaver and 264 and 352 in the interleavers. A count can
+       exceed the words flipped, because a write-back that loses to a
+       functional access leaves the word in error and the scrubber counts
+       it again at its next read
    * - ``inject-top-all``
-     - every part 41 passed, 0 failed, in 119 s for the six side by side
-       (164 s on the clean export, with the builds). 7,644 of 7,644 copy
-       bits flipped at least once, 71,112 flips, and 3,024 RAM words (168 in
-       each frame store, 252 in each deinterleaver, 672 in each
-       interleaver), of which the scrubbers counted 257 to 266 corrected per
-       part since their last reset
+     - every part 41 passed, 0 failed, in 215 s for the six side by side
+       with the builds. 8,262 of 8,262 copy bits flipped at least once,
+       71,112 flips, and 3,024 RAM words (168 in each frame store, 252 in
+       each deinterleaver, 672 in each interleaver). The scrubbers counted
+       505 to 516 corrections per part
    * - ``inject-top-pairs``
-     - all six kinds caught in 143 s. The reset synchronizer, synchronizer
-       and control pairs stopped configuration (identity or down-converter
-       frequency read as zero, run ended by the 8 ms limit), the scrubber and
-       frame state pairs changed both transmit channels (19,793 and 27,171
-       samples differ on channel 0), and the decoder pairs spoiled 18
-       decoder frames. With ``INJECT_PAIRS=`` all six runs passed (26
-       passed, 0 failed each), so the target failed as it should
+     - all six kinds caught in 120 s. The reset synchronizer, synchronizer
+       and control pairs stopped configuration (identity read as zero, run
+       ended by the 8 ms limit), the scrubber and frame state pairs changed
+       both transmit channels (19,793 and 27,171 samples differ on channel
+       0), and the decoder pairs spoiled 18 decoder frames. With
+       ``INJECT_PAIRS=`` all six runs passed (26 passed, 0 failed each), so
+       the target failed as it should
    * - ``selftest-top-inject``
-     - all four plants caught at 4ce19e0. The double upset stopped
+     - all four plants caught. The double upset stopped
        transmit channel 0 from aligning with the model (0 samples compared)
        while channel 1 compared 27,669 samples equal. The RAM plant flipped
        848 spare words, and the scrubbers counted none corrected
@@ -649,6 +652,10 @@ Not covered
   The fade, handover, long and relock runs have no injection, so a copy
   bit that matters only in another mode or rate (CPFSK, spreading, a lost
   data clock) is flipped while that mode is idle.
+* The 618 copy bits held in generate blocks carry no ``tmr_copyK`` name,
+  so the band placement and the routed region check, which go by that
+  name, do not see them. Injection covers their voting, but not their
+  separation into bands.
 * The walk never puts a second upset into another copy of a bit before the
   vote has repaired the first. Only the planted double upset shows what
   such a pair does.
