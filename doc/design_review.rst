@@ -46,9 +46,12 @@ known-issues list repeats every open row.
        clears configuration.
      - Injection into every reset-synchronizer flop and every register on a
        reset request path, with no output change.
-     - partly: single-copy resets change no output in test-common-tmr,
-       test-verify-ddc and test-verify-decoder. The whole-design
-       injection campaign is not built.
+     - passes: single-copy resets change no output in test-common-tmr,
+       test-verify-ddc and test-verify-decoder, and test-top-inject flips
+       every copy flop of the image, the reset synchronizer copies and the
+       reset request launch flops included, during the short top-level run
+       with no output change (runs/inject-2026-12-21.md). Only the short
+       DQPSK run is injected.
    * - R3
      - serious
      - ecpmulti places 256 bytes of padding ahead of each image, so the
@@ -100,8 +103,9 @@ known-issues list repeats every open row.
      - RAM injection campaign over the deinterleavers. Lifetime table in
        the specification.
      - passes for the deinterleaver (test-dec and test-verify-decoder
-       plant single and double upsets). The whole-design RAM campaign is
-       not built.
+       plant single and double upsets), and test-top-inject flips single
+       bits of random words of all ten SECDED RAMs of the image with no
+       output change and the scrubbers counting the corrections.
    * - R7
      - moderate
      - The scrubber reads word A, the functional port writes new data to A

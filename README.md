@@ -62,7 +62,7 @@ planted faults were all caught.
 | Fixed against float at BER 1e-5 | met in every mode (`runs/ber-2026-12-21-c.md`, commit 359075b): DQPSK 7.82 against 7.76 dB (+0.07 dB), DS-DQPSK 8.00 against 7.74 dB (+0.26 dB), CPFSK 10.32 against 10.40 dB (-0.08 dB) |
 | RTL against the model | every unit bit-exact in its own and its independent testbench; the whole image bit-exact in DQPSK through its pins (`test-top-short`, four carriers per antenna) |
 | Faded and dead antenna | the combined decoder delivers exactly the frames of a decoder on the design's own antenna 0 port (`test-top-dead-port`, `test-top-fade-port`), and no fewer than the independent antenna 0 receiver less one frame (`test-top-dead`, `test-top-fade`) |
-| Upset injection | every one of the 7,644 copy bits of the image and 1,352 words of its ten SECDED RAMs flipped during the short run with no output change (`test-top-inject`, `runs/inject-2026-12-21.md`) |
+| Upset injection | every one of the 8,262 copy bits of the image and words of its ten SECDED RAMs flipped during the short run with no output change (`test-top-inject`, `make inject-top-all`, `runs/inject-2026-12-21.md`) |
 | Command counter | exactly-once across two carriers (`test-top-handover`), restart and wrap (`test-ctrl-smoke`), Murphi model passes |
 | Out of context (band script on) | down-converter 164-171 MHz (target 160), demodulator 124.7-133.6 MHz (target 120), decoder 136.0 and 140.9 MHz (target 120), modulator 153.3, 164.5 and 166.7 MHz (target 160, met on two of three seeds), sample port 131.8-138.5 MHz (target 170, missed), control 77.0 and 76.6 MHz (goal 80, missed) |
 | Fit | 83,065 of 83,640 logic cells (99 %) at commit 2a1494e (`runs/modem_full.rst`) |
@@ -151,11 +151,17 @@ planted faults were all caught.
     bandwidths cannot be changed by register.
 17. **The four-input 10 MHz smoke case of the control domain** has not been
     shown to fail on a bad design.
-18. **History does not build everywhere.** Commits 441d646 to the one
+18. **618 triplicated flops sit in generate blocks** outside the copy cells
+    (request and held-access launch registers of ctrl_top, the register
+    bus, the bridges and the fan-outs). They carry no `tmr_copy<k>` name, so
+    the band script does not place them and the region check does not count
+    them. The injection covers their voting, not their separation into
+    bands (`runs/inject-2026-12-21.md`).
+19. **History does not build everywhere.** Commits 441d646 to the one
     before 476efb1 lack `rtl/ctrl/tm_input.sv` or `rtl/ctrl/tc_reader.sv`
     and do not elaborate, because two commits took a staged deletion of
     another change with them. Every commit from 476efb1 on builds.
-19. **Release items not done**: 90 % line coverage, a smoke test on the
+20. **Release items not done**: 90 % line coverage, a smoke test on the
     synthesized netlist, full-length rate runs, and full-size timing closure
     on the committed seed and one other.
 
