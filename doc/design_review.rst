@@ -4,7 +4,7 @@ Design review
 The plan was reviewed against the requirements before design work, by
 working concrete cases through it and recomputing its budgets. A second
 reading added cases S1 to S6, and verification of the design added V1 to
-V6. Every fault below was fixed in the specification as stated, and each
+V7. Every fault below was fixed in the specification as stated, and each
 one that held names the test or run that covers it. The column "Status" says whether that test exists and passes on
 the design as it stands. It is updated with the design, and the README's
 known-issues list repeats every open row.
@@ -347,3 +347,23 @@ known-issues list repeats every open row.
        pins
      - fixed (these tests pass); the size target of the control domain
        is not met and stays listed as size-ctrl
+   * - V7
+     - serious
+     - Architecture change in placement. With the copies in three solid
+       bands of rows 1-31, 32-63 and 64-94, every voter reads copies from
+       all three bands, so the nets of copies 0 and 2 span the whole middle
+       band. In the placed image at 2a1494e the bounding boxes of about
+       11,000 nets cross each row from 31 to 63, against 3,000 to 5,000 in
+       the outer bands, and router2 stalled with about 105,000 overused
+       wires on four seeds.
+     - The bands are stripes four rows high, interleaved over rows 1 to 94
+       with stripe n in band n mod 3 (specification, Upset protection).
+       Copies of one bit still never share a stripe, and two copies come
+       no closer than adjacent rows, as at the border of two solid bands.
+       The band script, the routed region check and its selftest take the
+       same rule.
+     - test-common-regions-static, test-common-regions-heap,
+       test-common-regions-repair, test-common-check-regions, and the
+       full-size run record runs/modem_full.rst
+     - open (the small-design tests pass; the full-size run with stripes
+       is recorded in runs/modem_full.rst)

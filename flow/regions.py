@@ -11,14 +11,20 @@ for bel in ctx.getBels():
     rows = max(rows, location.y + 1)
     columns = max(columns, location.x + 1)
 
-# Split the rows between the top and bottom I/O rows into three bands. On the
-# LFE5U-85F (rows 0-95) this gives rows 1-31, 32-63 and 64-94.
-usable = rows - 2
-bands = []
-for copy in range(3):
-    first = 1 + round(copy * usable / 3)
-    last = round((copy + 1) * usable / 3)
-    bands.append((first, last))
+# Interleave the rows between the top and bottom I/O rows in stripes of four,
+# stripe n going to copy n mod 3. Three solid bands made every copy-to-voter
+# net of the image cross the middle band, about 11,000 nets over each of its
+# rows against 4,000 in the outer bands, and the router could not resolve it.
+STRIPE = 4
+first_row = 1
+last_row = rows - 2
+
+
+def band_of(row):
+    if not first_row <= row <= last_row:
+        return None
+    return ((row - first_row) // STRIPE) % 3
+
 
 # read the kept hierarchy
 nodes = {}
@@ -75,8 +81,15 @@ if not placed:
     # constrain every copy cell to its band
     counts = [{}, {}, {}]
     for copy in range(3):
-        ctx.createRectangularRegion("tmr_band%d" % copy, 0, bands[copy][0], columns - 1, bands[copy][1])
-        print("band %d: rows %d-%d" % (copy, bands[copy][0], bands[copy][1]))
+        top = first_row + copy * STRIPE
+        ctx.createRectangularRegion("tmr_band%d" % copy, 0, top, columns - 1, top + STRIPE - 1)
+    for bel in ctx.getBels():
+        copy = band_of(ctx.getBelLocation(bel).y)
+        if copy is not None:
+            ctx.addBelToRegion("tmr_band%d" % copy, bel)
+    for copy in range(3):
+        print("band %d: stripes of %d rows from row %d, every third to row %d"
+              % (copy, STRIPE, first_row + copy * STRIPE, last_row))
     for name, copy in copies:
         cell = ctx.cells[name]
         ctx.constrainCellToRegion(name, "tmr_band%d" % copy)
@@ -120,18 +133,19 @@ else:
     for name, copy in copies:
         cell = ctx.cells[name]
         row = ctx.getBelLocation(cell.bel).y
-        if not bands[copy][0] <= row <= bands[copy][1]:
+        if band_of(row) != copy:
             strays.append((name, copy))
-            farthest = max(farthest, bands[copy][0] - row, row - bands[copy][1])
+            own_rows = [r for r in range(first_row, last_row + 1) if band_of(r) == copy]
+            farthest = max(farthest, min(abs(row - r) for r in own_rows))
     print("cells outside their band after placement: %d, up to %d rows out" % (len(strays), farthest))
 
     free = {}
     if strays:
         for bel in ctx.getBels():
             location = ctx.getBelLocation(bel)
-            for copy in range(3):
-                if bands[copy][0] <= location.y <= bands[copy][1]:
-                    free.setdefault((copy, ctx.getBelType(bel)), []).append((bel, location.x, location.y))
+            copy = band_of(location.y)
+            if copy is not None:
+                free.setdefault((copy, ctx.getBelType(bel)), []).append((bel, location.x, location.y))
 
     # A LUT that feeds its flop's DI input moves with the flop, into the
     # matching LUT and flop bels of one slice.

@@ -8,24 +8,24 @@ import sys
 
 COPY = re.compile(r"tmr_copy([012])")
 BEL_ROW = re.compile(r"^X(\d+)/Y(\d+)/")
-DEFAULT_BANDS = "1-31,32-63,64-94"
+DEFAULT_BANDS = "1-94/4"
 
 
 def parse_bands(text):
-    bands = []
-    for part in text.split(","):
-        first, last = part.split("-")
-        bands.append((int(first), int(last)))
-    if len(bands) != 3:
-        raise ValueError("three bands expected")
+    """Rows first-last in stripes of the given height, stripe n in band n mod 3"""
+    span, stripe = text.split("/")
+    first, last = span.split("-")
+    bands = (int(first), int(last), int(stripe))
+    if bands[2] < 1 or bands[0] > bands[1]:
+        raise ValueError("bad band rule " + text)
     return bands
 
 
 def band_of(row, bands):
-    for index, (first, last) in enumerate(bands):
-        if first <= row <= last:
-            return index
-    return None
+    first, last, stripe = bands
+    if not first <= row <= last:
+        return None
+    return ((row - first) // stripe) % 3
 
 
 def top_module(design):
@@ -184,10 +184,11 @@ def check(design, synthesized, bands, verbose=True):
         failed = 1
 
     if verbose:
-        print(f"{'copy':>4} {'band rows':>10} {'cells':>6} {'flops':>6} {'luts':>6} {'outside':>8}")
+        print(f"{'copy':>4} {'first rows':>10} {'cells':>6} {'flops':>6} {'luts':>6} {'outside':>8}")
         for k in range(3):
             stats = per_copy[k]
-            rows = f"{bands[k][0]}-{bands[k][1]}"
+            top = bands[0] + k * bands[2]
+            rows = f"{top}-{top + bands[2] - 1}"
             print(f"{k:>4} {rows:>10} {stats['cells']:>6} {stats['flops']:>6} {stats['luts']:>6} {stats['outside']:>8}")
         print(f"copy instances: {len(instances)}, cells named tmr_copy<k> outside them: {lookalikes}")
         print(f"groups: {len(groups)}, missing a copy {missing}, sharing a band {shared}, outside a band {outside}")
@@ -215,7 +216,7 @@ def mutations(design, synthesized):
 
     shared = copy_module.deepcopy(design)
     bel = top_cells(shared)[victim]["attributes"]["NEXTPNR_BEL"]
-    top_cells(shared)[victim]["attributes"]["NEXTPNR_BEL"] = moved_row(bel, 10)
+    top_cells(shared)[victim]["attributes"]["NEXTPNR_BEL"] = moved_row(bel, 2)
     yield "copy 1 moved into band 0", shared, synthesized, True
 
     missing = copy_module.deepcopy(design)
@@ -275,7 +276,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist", help="routed JSON from nextpnr --write")
     parser.add_argument("--synth", required=True, help="synthesized JSON with the kept hierarchy, as given to nextpnr")
-    parser.add_argument("--bands", default=DEFAULT_BANDS, help="rows of bands 0, 1 and 2")
+    parser.add_argument("--bands", default=DEFAULT_BANDS, help="first-last/stripe: rows and stripe height of the bands")
     parser.add_argument("--selftest", action="store_true", help="also check that bad variants fail")
     args = parser.parse_args()
 

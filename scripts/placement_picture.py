@@ -49,7 +49,7 @@ def main():
     parser.add_argument("--scale", type=int, default=4, help="pixels per tile")
     parser.add_argument("--columns", type=int, default=127, help="tile columns of the device")
     parser.add_argument("--rows", type=int, default=96, help="tile rows of the device")
-    parser.add_argument("--bands", default="32,64", help="first rows of the second and third band")
+    parser.add_argument("--lines", default="", help="rows to mark with a line, comma-separated")
     args = parser.parse_args()
 
     # read placed cells
@@ -83,7 +83,7 @@ def main():
     # colour each tile by its most common unit
     width = max(max(x for x, _ in tiles) + 2, args.columns)
     height = max(max(y for _, y in tiles) + 2, args.rows)
-    bands = {int(row) for row in args.bands.split(",")}
+    bands = {int(row) for row in args.lines.split(",") if row}
     rows = []
     for y in range(height):
         line = []

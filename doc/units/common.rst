@@ -72,9 +72,11 @@ design is read with ``read_slang --keep-hierarchy``, because the plain
 file lists.
 
 ``flow/regions.py`` is given to nextpnr-ecp5 twice, as ``--pre-place`` and
-as ``--pre-route``. Before placement it creates three horizontal bands from
-the device's own row count. On the LFE5U-85F the bands are rows 1-31, 32-63
-and 64-94.
+as ``--pre-route``. Before placement it creates three bands from the
+device's own row count. The rows between the top and bottom I/O rows are
+cut into stripes of four rows, and stripe n belongs to band n mod 3. On the
+LFE5U-85F band 0 starts at rows 1-4, band 1 at rows 5-8 and band 2 at rows
+9-12, and the pattern repeats to row 94.
 
 A copy is a kept instance whose own instance name contains
 ``tmr_copy<k>``, and every cell below that instance belongs to copy k. The
@@ -121,7 +123,9 @@ check fails when any of the following holds:
 * a cell's ``tmr_copy`` attribute disagrees with the hierarchy
 
 It prints one line per copy, the number of copy instances and of look-alike
-names, and a summary line.
+names, and a summary line. The band rule is given as ``--bands
+first-last/stripe`` and defaults to ``1-94/4``, the rule of the band
+script.
 
 In the synthesized whole design (``make synth``) the rule finds the copy
 instances below, 10,539 synthesized cells in each copy, and no cell outside
