@@ -356,12 +356,15 @@ known-issues list repeats every open row.
        11,000 nets cross each row from 31 to 63, against 3,000 to 5,000 in
        the outer bands, and router2 stalled with about 105,000 overused
        wires on four seeds.
-     - The bands are stripes four rows high, interleaved over rows 1 to 94
-       with stripe n in band n mod 3 (specification, Upset protection).
-       Copies of one bit still never share a stripe, and two copies come
-       no closer than adjacent rows, as at the border of two solid bands.
-       The band script, the routed region check and its selftest take the
-       same rule.
+     - The bands are interleaved stripes of logic rows, stripe n in band n
+       mod 3, two rows high on the LFE5U-85F with single rows at both ends
+       (specification, Upset protection). Every logic row lies within
+       three rows of each band, because the refinement placer searches
+       three rows around a cell and never gives up, so four-row stripes
+       hung placement at full size. Copies of one bit still never share a
+       stripe, and two copies come no closer than adjacent rows, as at the
+       border of two solid bands. The band script, the routed region check
+       and its selftest take the same rule from ``flow/bands.py``.
      - test-common-regions-static, test-common-regions-heap,
        test-common-regions-repair, test-common-check-regions, and the
        full-size run record runs/modem_full.rst

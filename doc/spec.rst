@@ -425,14 +425,15 @@ of the three copies every cycle through its own voter.
 
 The three copies and their voters are placed in three bands of the fabric
 by a pre-place constraint on instance names containing ``tmr_copy0``,
-``tmr_copy1`` and ``tmr_copy2``. Each band is a set of horizontal stripes
-four rows high, interleaved over rows 1 to 94, so that band 0 holds rows 1
-to 4, 13 to 16 and so on, band 1 rows 5 to 8, 17 to 20, and band 2 rows 9
-to 12, 21 to 24. Three solid bands of a third of the rows each would send
-every copy-to-voter net of copies 0 and 2 across the whole middle band
-(review case V7). Stripes keep the nets short and spread them over the
-fabric. Copies of one bit never share a stripe, and the closest two copies
-can come is adjacent rows, as at the border of two solid bands. Where a triplicated value drives non-triplicated logic, one
+``tmr_copy1`` and ``tmr_copy2``. Each band is a set of horizontal stripes of logic rows,
+interleaved so that stripe n belongs to band n mod 3. On the LFE5U-85F the
+stripes are two logic rows high, with single rows at both ends, and each
+band has 28 or 29 of the 85 logic rows. Three solid bands of a third of the
+rows each would send every copy-to-voter net of copies 0 and 2 across the
+whole middle band (review case V7). Stripes keep the nets short and spread
+them over the fabric. Copies of one bit never share a stripe, and the
+closest two copies can come is adjacent rows, as at the border of two solid
+bands. Where a triplicated value drives non-triplicated logic, one
 output voter next to the consumer is followed by one register, so no long
 net and no voter sits inside a single-cycle datapath loop. RAM write enables
 and RAM addresses on any port that can write a protected RAM are the

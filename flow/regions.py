@@ -3,27 +3,25 @@ import re
 
 copy_instance = re.compile(r"tmr_copy([012])")
 
-# find the fabric size
-rows = 0
+# find the fabric size and the rows with logic slices
 columns = 0
+logic_rows = set()
 for bel in ctx.getBels():
     location = ctx.getBelLocation(bel)
-    rows = max(rows, location.y + 1)
     columns = max(columns, location.x + 1)
+    if ctx.getBelType(bel) == "TRELLIS_COMB":
+        logic_rows.add(location.y)
 
-# Interleave the rows between the top and bottom I/O rows in stripes of four,
-# stripe n going to copy n mod 3. Three solid bands made every copy-to-voter
-# net of the image cross the middle band, about 11,000 nets over each of its
-# rows against 4,000 in the outer bands, and the router could not resolve it.
-STRIPE = 4
-first_row = 1
-last_row = rows - 2
+# Interleave the logic rows in stripes, stripe n going to copy n mod 3. Three
+# solid bands made every copy-to-voter net of the image cross the middle band,
+# about 11,000 nets over each of its rows against 4,000 in the outer bands,
+# and the router could not resolve it.
+exec(open("flow/bands.py").read())
+row_band = row_bands(logic_rows)
 
 
 def band_of(row):
-    if not first_row <= row <= last_row:
-        return None
-    return ((row - first_row) // STRIPE) % 3
+    return row_band.get(row)
 
 
 # read the kept hierarchy
@@ -81,15 +79,15 @@ if not placed:
     # constrain every copy cell to its band
     counts = [{}, {}, {}]
     for copy in range(3):
-        top = first_row + copy * STRIPE
-        ctx.createRectangularRegion("tmr_band%d" % copy, 0, top, columns - 1, top + STRIPE - 1)
+        own = [row for row, band in row_band.items() if band == copy]
+        ctx.createRectangularRegion("tmr_band%d" % copy, 0, own[0], columns - 1, own[0])
     for bel in ctx.getBels():
         copy = band_of(ctx.getBelLocation(bel).y)
         if copy is not None:
             ctx.addBelToRegion("tmr_band%d" % copy, bel)
     for copy in range(3):
-        print("band %d: stripes of %d rows from row %d, every third to row %d"
-              % (copy, STRIPE, first_row + copy * STRIPE, last_row))
+        own = [row for row, band in row_band.items() if band == copy]
+        print("band %d: %d rows in stripes from row %d to row %d" % (copy, len(own), own[0], own[-1]))
     for name, copy in copies:
         cell = ctx.cells[name]
         ctx.constrainCellToRegion(name, "tmr_band%d" % copy)
@@ -129,15 +127,14 @@ else:
         return False
 
     strays = []
-    farthest = 0
+    distance = 0
     for name, copy in copies:
         cell = ctx.cells[name]
         row = ctx.getBelLocation(cell.bel).y
         if band_of(row) != copy:
             strays.append((name, copy))
-            own_rows = [r for r in range(first_row, last_row + 1) if band_of(r) == copy]
-            farthest = max(farthest, min(abs(row - r) for r in own_rows))
-    print("cells outside their band after placement: %d, up to %d rows out" % (len(strays), farthest))
+            distance = max(distance, min(abs(row - r) for r, band in row_band.items() if band == copy))
+    print("cells outside their band after placement: %d, up to %d rows out" % (len(strays), distance))
 
     free = {}
     if strays:

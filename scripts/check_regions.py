@@ -3,29 +3,18 @@
 import argparse
 import copy as copy_module
 import json
+import os
 import re
 import sys
 
 COPY = re.compile(r"tmr_copy([012])")
 BEL_ROW = re.compile(r"^X(\d+)/Y(\d+)/")
-DEFAULT_BANDS = "1-94/4"
-
-
-def parse_bands(text):
-    """Rows first-last in stripes of the given height, stripe n in band n mod 3"""
-    span, stripe = text.split("/")
-    first, last = span.split("-")
-    bands = (int(first), int(last), int(stripe))
-    if bands[2] < 1 or bands[0] > bands[1]:
-        raise ValueError("bad band rule " + text)
-    return bands
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow"))
+from bands import LFE5U_85F_LOGIC_ROWS, row_bands  # noqa: E402
 
 
 def band_of(row, bands):
-    first, last, stripe = bands
-    if not first <= row <= last:
-        return None
-    return ((row - first) // stripe) % 3
+    return bands.get(row)
 
 
 def top_module(design):
@@ -184,11 +173,11 @@ def check(design, synthesized, bands, verbose=True):
         failed = 1
 
     if verbose:
-        print(f"{'copy':>4} {'first rows':>10} {'cells':>6} {'flops':>6} {'luts':>6} {'outside':>8}")
+        print(f"{'copy':>4} {'rows':>10} {'cells':>6} {'flops':>6} {'luts':>6} {'outside':>8}")
         for k in range(3):
             stats = per_copy[k]
-            top = bands[0] + k * bands[2]
-            rows = f"{top}-{top + bands[2] - 1}"
+            own = [row for row, band in bands.items() if band == k]
+            rows = f"{own[0]}-{own[-1]}"
             print(f"{k:>4} {rows:>10} {stats['cells']:>6} {stats['flops']:>6} {stats['luts']:>6} {stats['outside']:>8}")
         print(f"copy instances: {len(instances)}, cells named tmr_copy<k> outside them: {lookalikes}")
         print(f"groups: {len(groups)}, missing a copy {missing}, sharing a band {shared}, outside a band {outside}")
@@ -276,12 +265,11 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist", help="routed JSON from nextpnr --write")
     parser.add_argument("--synth", required=True, help="synthesized JSON with the kept hierarchy, as given to nextpnr")
-    parser.add_argument("--bands", default=DEFAULT_BANDS, help="first-last/stripe: rows and stripe height of the bands")
     parser.add_argument("--selftest", action="store_true", help="also check that bad variants fail")
     args = parser.parse_args()
 
     try:
-        bands = parse_bands(args.bands)
+        bands = row_bands(LFE5U_85F_LOGIC_ROWS)
         with open(args.netlist) as handle:
             design = json.load(handle)
         with open(args.synth) as handle:
@@ -296,6 +284,14 @@ def main():
         # the real netlist must pass, every bad variant fail and the harmless one pass
         verdicts_passed = int(failed == 0)
         verdicts_failed = int(failed != 0)
+        # a lone logic row beyond the placer's reach of the others has no band rule
+        try:
+            row_bands(list(range(2, 8)) + [30] + list(range(50, 56)))
+            print("MISSED: band rule for a lone row 22 rows from the others")
+            verdicts_failed += 1
+        except ValueError as error:
+            print(f"caught: band rule for a lone row 22 rows from the others ({error})")
+            verdicts_passed += 1
         for label, variant, variant_synth, bad in mutations(design, synthesized):
             print(f"=== {label}")
             _, variant_failed, problems = check(variant, variant_synth, bands, verbose=False)

@@ -72,11 +72,18 @@ design is read with ``read_slang --keep-hierarchy``, because the plain
 file lists.
 
 ``flow/regions.py`` is given to nextpnr-ecp5 twice, as ``--pre-place`` and
-as ``--pre-route``. Before placement it creates three bands from the
-device's own row count. The rows between the top and bottom I/O rows are
-cut into stripes of four rows, and stripe n belongs to band n mod 3. On the
-LFE5U-85F band 0 starts at rows 1-4, band 1 at rows 5-8 and band 2 at rows
-9-12, and the pattern repeats to row 94.
+as ``--pre-route``. Before placement it creates three bands from the rows
+that hold logic slices (``flow/bands.py``). The logic rows are cut into
+stripes, and stripe n belongs to band n mod 3. The first three and the last
+few stripes are one row high, and the stripes between them are as tall as
+they can be, at most three rows, while every logic row stays within three
+rows of a row of each band. That bound matters because the refinement
+placer that follows the static placer looks for a new bel for a cell only
+within three rows of it and does not give up, so a copy cell left outside
+its band with no row of its own band in reach would stop placement for
+good. On the LFE5U-85F, whose logic rows are 2 to 93 less the block RAM and
+multiplier rows 10, 22, 34, 46, 58, 70 and 82, the stripes are two rows
+high and the bands have 29, 28 and 28 rows.
 
 A copy is a kept instance whose own instance name contains
 ``tmr_copy<k>``, and every cell below that instance belongs to copy k. The
@@ -123,9 +130,8 @@ check fails when any of the following holds:
 * a cell's ``tmr_copy`` attribute disagrees with the hierarchy
 
 It prints one line per copy, the number of copy instances and of look-alike
-names, and a summary line. The band rule is given as ``--bands
-first-last/stripe`` and defaults to ``1-94/4``, the rule of the band
-script.
+names, and a summary line. It takes the band of each row from
+``flow/bands.py`` for the LFE5U-85F's logic rows, as the band script does.
 
 In the synthesized whole design (``make synth``) the rule finds the copy
 instances below, 10,539 synthesized cells in each copy, and no cell outside

@@ -42,7 +42,7 @@ for name, cell in ctx.cells:
     if pair is None and copy == "2" and flop is not None and copy_of.get(flop.name) == "2":
         pair = [cell, flop]
 
-# move both into the first stripe of band 0, where neither belongs
+# move both into row 2, the first row of band 0, where neither belongs
 for group in (lone, pair):
     if group is None:
         print("plant: no candidate found")
@@ -51,7 +51,7 @@ for group in (lone, pair):
     strengths = [cell.belStrength for cell in group]
     for bel in old_bels:
         ctx.unbindBel(bel)
-    for bel in free_slice_bels(1, 4):
+    for bel in free_slice_bels(2, 2):
         targets = [bel] if len(group) == 1 else [bel, bel.replace(".K", ".FF")]
         if not all(ctx.checkBelAvail(target) for target in targets):
             continue
