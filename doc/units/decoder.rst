@@ -522,16 +522,21 @@ Upset protection
 The configuration registers and the command strobes are triplicated
 registers whose copies decode the register write themselves, each copy
 once for all six offsets. The datapath registers the vote that copy 0
-forms, which needs no voter of its own. The pairing sequencer, the marker and frame sync state
-with its counters, the deinterleaver writer's address and write enable, the
-frame length derived from the configuration, the Viterbi phase, the output
-buffer flags and the PRBS lock flag are triplicated with ``tmr_reg``.
-Non-triplicated logic reads a registered vote of the next state. The
-deinterleaver's write enable and address come directly from a voter of the
-registered copies. The later branch with its sign check, the branch
-queues, symbol FIFO, correlation history, path metrics, decision memory and
-output buffers hold less than a frame and are not protected, so an upset
-there costs at most the frame in flight, which its CRC flags.
+forms, which needs no voter of its own. The pairing sequencer, the frame
+sync's phase, state and miss count, the deinterleaver writer's word, slot,
+buffer and write enable, the Viterbi phase, the output buffer flags and the
+PRBS lock flag are triplicated with ``tmr_reg``. While a marker arrives,
+the writer's word counts its symbols, so the frame position needs no counter
+of its own, and each copy finds the frame's last word from its own vote of
+``ROWS``. Non-triplicated logic reads a registered vote of the next state.
+The deinterleaver's write enable and address come directly from a voter of
+the registered copies. The later branch with its sign check, the branch
+queues, symbol FIFO, correlation history and step, path metrics, decision
+memory and output buffers hold less than a frame and are not protected, so
+an upset there costs at most the frame in flight, which its CRC flags. The
+correlation step restarts with every symbol, and an upset in it spoils the
+window of that symbol only, which at worst costs one acquisition or one
+marker check.
 
 Verification
 ------------

@@ -36,12 +36,14 @@ module dec_sync
   localparam logic [2:0] CORRELATE = 3'd1;
   localparam logic [2:0] DRAIN = 3'd2;
   localparam logic [2:0] DECIDE = 3'd3;
-  localparam logic [2:0] WRITE = 3'd4;
-  localparam logic [2:0] HANDOFF = 3'd5;
+  localparam logic [2:0] WRITE0 = 3'd4;
+  localparam logic [2:0] WRITE2 = 3'd6;
+  localparam logic [2:0] HANDOFF = 3'd7;
 
-  // control state, triplicated
-  //   phase, step, sync, count, misses, we, buffer, word, slot, last
-  localparam int SW = 3 + 5 + 2 + 5 + 2 + 1 + 1 + 10 + 2 + 1;
+  // Control state, triplicated: phase, sync, misses, write enable, buffer,
+  // word and slot. The phases WRITE0 to WRITE2 carry the bit of the symbol,
+  // and the word counts the marker symbols while the marker arrives.
+  localparam int SW = 3 + 2 + 2 + 1 + 1 + 10 + 2;
   localparam int PW = 5;
 
   logic [2:0][SW-1:0] state_next, state_q;
@@ -74,22 +76,34 @@ module dec_sync
     end
   end
 
-  // datapath view of phase, step, sync, buffer and slot
-  logic [2:0][12:0] view_next;
-  logic [12:0] view;
+  // datapath view of phase, sync, buffer and slot
+  logic [2:0][7:0] view_next;
+  logic [7:0] view;
   logic [2:0] phase;
-  logic [4:0] step;
   logic [1:0] slot;
   logic view_buffer;
 
   for (genvar k = 0; k < 3; k++) begin : g_view
-    assign view_next[k] = {state_next[k][SW-1 -: 10], state_next[k][13], state_next[k][2:1]};
+    assign view_next[k] = {state_next[k][20:16], state_next[k][12], state_next[k][1:0]};
   end
 
-  tmr_out #(.W(13)) control_view (.clk(clk), .d(view_next), .q(view));
-  assign {phase, step, sync_state, view_buffer, slot} = view;
+  tmr_out #(.W(8)) control_view (.clk(clk), .d(view_next), .q(view));
+  assign {phase, sync_state, view_buffer, slot} = view;
 
   assign pop = phase == IDLE && fifo_ready && !rst;
+
+  // The correlation step restarts with every symbol, so it is not
+  // triplicated. An upset in it spoils one window only.
+  logic [4:0] step;
+  logic correlate_end, drain_end;
+
+  assign correlate_end = step == 5'd31;
+  assign drain_end = step[1:0] == 2'd3;
+
+  always_ff @(posedge clk)
+    if (rst) step <= 5'd0;
+    else if ((phase == CORRELATE && !correlate_end) || (phase == DRAIN && !drain_end)) step <= step + 5'd1;
+    else step <= 5'd0;
 
   // symbol history
   logic [11:0] history [32];
@@ -188,130 +202,93 @@ module dec_sync
   always_ff @(posedge clk)
     passed <= disagreement_scaled <= {4'd0, magnitude} && magnitude[9:5] != 5'd0;
 
-  // Last word of a frame per copy, 12 R - 1 held as 3 R - 1 above two ones,
-  // registered off the configuration. The data state ends on the word and
-  // slot count, so the symbol count only spans the marker.
-  logic [2:0][7:0] words_next, words_tmr;
-
-  for (genvar k = 0; k < 3; k++) begin : g_words
-    logic [5:0] rows_k;
-    assign rows_k = rows_clamp(rows_tmr[k]);
-    assign words_next[k] = {1'b0, rows_k, 1'b0} + {2'b00, rows_k} - 8'd1;
-  end
-
-  dec_tmr_reg #(.W(8)) frame_words (.clk(clk), .rst_tmr(rst_tmr), .d(words_next), .q(words_tmr));
-
-  // count comparisons per copy, one cycle ahead of the decision
-  logic [2:0][2:0] ends_next, ends_tmr;
-
-  for (genvar k = 0; k < 3; k++) begin : g_ends
-    logic [4:0] count_k;
-    logic [1:0] misses_k, slot_k, last_slot_k;
-    logic [9:0] word_k;
-    assign count_k = state_q[k][SW-11 -: 5];
-    assign misses_k = state_q[k][SW-16 -: 2];
-    assign word_k = state_q[k][12:3];
-    assign slot_k = state_q[k][2:1];
-    assign last_slot_k = 2'd3 - bits_clamp(bits_tmr[k]);
-    assign ends_next[k] = {word_k == {words_tmr[k], 2'b11} && slot_k == last_slot_k, count_k == 5'd31,
-                           misses_k >= misses_tmr[k]};
-  end
-
-  dec_tmr_reg #(.W(3)) count_ends (.clk(clk), .rst_tmr(rst_tmr), .d(ends_next), .q(ends_tmr));
-
   // next control state per copy
   for (genvar k = 0; k < 3; k++) begin : g_control
     logic [2:0] phase_k;
-    logic [4:0] step_k;
-    logic [1:0] sync_k;
-    logic [4:0] count_k;
-    logic [1:0] misses_k;
-    logic we_k, buffer_k, last_k;
-    logic [9:0] word_k;
-    logic [1:0] slot_k;
-    logic [1:0] bits_k;
+    logic [1:0] sync_k, misses_k, slot_k, bits_k;
+    logic we_k, buffer_k, frame_end_k;
+    logic [9:0] word_k, word_up_k;
+    logic [5:0] rows_k;
+    logic [7:0] words_third_k;
     logic done_k, drop_k, acquire_k, loss_k, capture_k;
 
-    assign {phase_k, step_k, sync_k, count_k, misses_k, we_k, buffer_k, word_k, slot_k, last_k} = state_q[k];
+    assign {phase_k, sync_k, misses_k, we_k, buffer_k, word_k, slot_k} = state_q[k];
     assign bits_k = bits_clamp(bits_tmr[k]);
+    assign word_up_k = word_k + 10'd1;
+
+    // The frame ends on the symbol that completes word 12 R - 1, so the
+    // word above it is 12 R.
+    assign rows_k = rows_clamp(rows_tmr[k]);
+    assign words_third_k = {1'b0, rows_k, 1'b0} + {2'b00, rows_k};
+    assign frame_end_k = word_up_k == {words_third_k, 2'b00} && slot_k == 2'd3 - bits_k;
 
     always_comb begin
       {done_k, drop_k, acquire_k, loss_k, capture_k} = '0;
       state_next[k] = state_q[k];
-      state_next[k][SW-1 -: 3] = phase_k;
 
       // one write per finished word, then advance
-      state_next[k][14] = 1'b0;
-      if (we_k) state_next[k][12:3] = word_k + 10'd1;
+      state_next[k][13] = 1'b0;
+      if (we_k) state_next[k][11:2] = word_up_k;
 
       case (phase_k)
         IDLE:
-          if (fifo_ready) state_next[k][SW-1 -: 8] = {CORRELATE, 5'd0};
+          if (fifo_ready) state_next[k][20:18] = CORRELATE;
         CORRELATE:
-          if (step_k == 5'd31) state_next[k][SW-1 -: 8] = {DRAIN, 5'd0};
-          else state_next[k][SW-4 -: 5] = step_k + 5'd1;
+          if (correlate_end) state_next[k][20:18] = DRAIN;
         DRAIN:
-          if (step_k == 5'd3) state_next[k][SW-1 -: 8] = {DECIDE, 5'd0};
-          else state_next[k][SW-4 -: 5] = step_k + 5'd1;
+          if (drain_end) state_next[k][20:18] = DECIDE;
         DECIDE: begin
-          state_next[k][SW-1 -: 8] = sync_k == SYNC_DATA ? {WRITE, 5'd0} : {IDLE, 5'd0};
+          state_next[k][20:18] = sync_k == SYNC_DATA ? WRITE0 : IDLE;
           case (sync_k)
             SYNC_SEARCH:
               if (full && passed) begin
                 acquire_k = 1'b1;
                 capture_k = 1'b1;
-                state_next[k][SW-9 -: 9] = {SYNC_DATA, 5'd0, 2'd0};
-                state_next[k][12:1] = '0;
+                state_next[k][17:14] = {SYNC_DATA, 2'd0};
+                state_next[k][11:0] = '0;
               end
             SYNC_DATA:
-              if (ends_tmr[k][2]) begin
-                state_next[k][SW-9 -: 2] = SYNC_MARKER;
-                state_next[k][0] = 1'b1;
-              end
+              if (frame_end_k) state_next[k][17:16] = SYNC_MARKER;
             default:
-              if (ends_tmr[k][1]) begin
+              if (word_k[4:0] == 5'd31) begin
                 capture_k = 1'b1;
-                state_next[k][SW-11 -: 5] = 5'd0;
-                state_next[k][12:1] = '0;
+                state_next[k][11:0] = '0;
                 if (passed) begin
-                  state_next[k][SW-9 -: 2] = SYNC_DATA;
-                  state_next[k][SW-16 -: 2] = 2'd0;
-                end else if (ends_tmr[k][0]) begin
+                  state_next[k][17:14] = {SYNC_DATA, 2'd0};
+                end else if (misses_k >= misses_tmr[k]) begin
                   loss_k = 1'b1;
-                  state_next[k][SW-9 -: 2] = SYNC_SEARCH;
+                  state_next[k][17:16] = SYNC_SEARCH;
                 end else begin
-                  state_next[k][SW-9 -: 2] = SYNC_DATA;
-                  state_next[k][SW-16 -: 2] = misses_k + 2'd1;
+                  state_next[k][17:14] = {SYNC_DATA, misses_k + 2'd1};
                 end
               end else begin
-                state_next[k][SW-11 -: 5] = count_k + 5'd1;
+                state_next[k][11:2] = word_up_k;
               end
           endcase
         end
-        WRITE: begin
-          if (slot_k == 2'd2) begin
-            state_next[k][14] = 1'b1;
-            state_next[k][2:1] = 2'd0;
-          end else begin
-            state_next[k][2:1] = slot_k + 2'd1;
-          end
-          if (step_k[4:2] != 3'd0 || step_k[1:0] >= bits_k - 2'd1)
-            state_next[k][SW-1 -: 8] = last_k ? {HANDOFF, 5'd0} : {IDLE, 5'd0};
-          else
-            state_next[k][SW-4 -: 5] = step_k + 5'd1;
-        end
         HANDOFF: begin
-          state_next[k][SW-1 -: 3] = IDLE;
-          state_next[k][0] = 1'b0;
+          state_next[k][20:18] = IDLE;
+          state_next[k][11:2] = '0;
           if (decoder_idle_tmr[k]) begin
             done_k = 1'b1;
-            state_next[k][13] = !buffer_k;
+            state_next[k][12] = !buffer_k;
           end else begin
             drop_k = 1'b1;
           end
         end
-        default:
-          state_next[k][SW-1 -: 3] = IDLE;
+        default: begin
+          // write the symbol's bits, the last symbol of a frame then hands off
+          if (slot_k == 2'd2) begin
+            state_next[k][13] = 1'b1;
+            state_next[k][1:0] = 2'd0;
+          end else begin
+            state_next[k][1:0] = slot_k + 2'd1;
+          end
+          if (phase_k == WRITE2 || phase_k[1:0] >= bits_k - 2'd1)
+            state_next[k][20:18] = sync_k == SYNC_MARKER ? HANDOFF : IDLE;
+          else
+            state_next[k][20:18] = phase_k + 3'd1;
+        end
       endcase
 
       if (rst) begin
@@ -340,10 +317,10 @@ module dec_sync
   logic [7:0] pack;
   logic [3:0] value;
 
-  assign value = current[4*step[1:0] +: 4];
+  assign value = current[4*phase[1:0] +: 4];
 
   always_ff @(posedge clk)
-    if (phase == WRITE) begin
+    if (phase[2] && phase != HANDOFF) begin
       if (slot == 2'd2) ram_wdata <= {value, pack};
       else pack[4*slot +: 4] <= value;
     end
@@ -353,8 +330,8 @@ module dec_sync
   logic [2:0] we_copies;
 
   for (genvar k = 0; k < 3; k++) begin : g_ram
-    assign we_copies[k] = state_q[k][14];
-    assign addr_copies[k] = state_q[k][13:3];
+    assign we_copies[k] = state_q[k][13];
+    assign addr_copies[k] = state_q[k][12:2];
   end
 
   tmr_vote_direct #(.W(1)) we_vote (.d(we_copies), .q(ram_we));

@@ -185,7 +185,9 @@ private:
 };
 
 // Sync writer fields
-constexpr int sync_phase_write = 4;
+constexpr unsigned sync_phase_write = 4;
+constexpr unsigned sync_phase_handoff = 7;
+constexpr uint64_t sync_copy_mask = (1u << 21) - 1;
 
 // Deinterleaver scrubber state per copy: write-back, dirty, step, address
 constexpr int scrub_step_lsb = 11;
@@ -359,14 +361,14 @@ bool run_case(const Case& test) {
 
         // force a scrub read of the word the writer stores next
         if (test.collisions) {
-            const auto& copies = root->decoder__DOT__sync__DOT__control__DOT__state;
-            const uint32_t state = copies[0];
-            const unsigned phase = (state >> 29) & 7u;
-            const unsigned slot = static_cast<unsigned>((state >> 1) & 3u);
-            const unsigned we = static_cast<unsigned>((state >> 14) & 1u);
-            const unsigned address = static_cast<unsigned>((state >> 3) & 0x7FFu);
+            const uint64_t copies = root->decoder__DOT__sync__DOT__control__DOT__state;
+            const uint32_t state = static_cast<uint32_t>(copies & sync_copy_mask);
+            const unsigned phase = (state >> 18) & 7u;
+            const unsigned slot = static_cast<unsigned>(state & 3u);
+            const unsigned we = static_cast<unsigned>((state >> 13) & 1u);
+            const unsigned address = static_cast<unsigned>((state >> 2) & 0x7FFu);
             // alternate a scrub read one cycle ahead of the write and one in the same cycle
-            const bool opportunity = phase == sync_phase_write && slot == 2 && !we;
+            const bool opportunity = phase >= sync_phase_write && phase < sync_phase_handoff && slot == 2 && !we;
             if (opportunity) ahead_next = !ahead_next;
             const bool ahead = opportunity && ahead_next;
             const bool same = we && !ahead_next;
