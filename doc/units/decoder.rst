@@ -176,8 +176,11 @@ Each bit i of the symbol is then combined as
 
 where k is the ``SCALE`` register, r = 2^(k-1) for k > 0 and 0 for k = 0,
 and a branch that is not chosen contributes zero. The sum fits 13 bits and
-the result is a 4-bit two's complement value. No multiplier block is used,
-because the products are formed by shifts and adds.
+the result is a 4-bit two's complement value. Each product is formed in a
+MULT18X18D block. A third block multiplies the sum by 2^(13 - k), or by 0
+for k of 14 or 15, so that the product's bits 16 to 12 hold 2 S >> k and the
+rounding takes the 5-bit window through a table. The value saturates when
+any bit above the window differs from the sign.
 
 Marker search and frame sync
 ----------------------------

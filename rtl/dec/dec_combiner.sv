@@ -238,99 +238,51 @@ module dec_combiner
     pick_slot <= bit_index;
   end
 
-  // Multiply by shift and add so that no DSP block is inferred. Each weight
-  // bit j selects 0, vA, vB or vA + vB, so the two branches share the adds.
-  logic signed [7:0] both_a, both_b;
-  logic signed [8:0] both_sum;
-  logic [3:0] both_weight_a, both_weight_b;
-  logic part_valid, part_last;
-  logic [1:0] part_slot;
+  // weigh each branch in a multiplier block
+  logic signed [12:0] product_a, product_b;
+  logic product_valid, product_last;
+  logic [1:0] product_slot;
 
   always_ff @(posedge clk) begin
-    both_a <= bit_a;
-    both_b <= bit_b;
-    both_sum <= 9'(bit_a) + 9'(bit_b);
-    both_weight_a <= weight_a;
-    both_weight_b <= weight_b;
-    part_valid <= pick_valid && !rst;
-    part_last <= pick_last;
-    part_slot <= pick_slot;
+    product_a <= 13'(bit_a) * 13'($signed({1'b0, weight_a}));
+    product_b <= 13'(bit_b) * 13'($signed({1'b0, weight_b}));
+    product_valid <= pick_valid && !rst;
+    product_last <= pick_last;
+    product_slot <= pick_slot;
   end
 
-  function automatic logic signed [8:0] term(logic signed [7:0] value_a, logic signed [7:0] value_b,
-                                             logic signed [8:0] sum, logic with_a, logic with_b);
-    case ({with_a, with_b})
-      2'b10: return 9'(value_a);
-      2'b01: return 9'(value_b);
-      2'b11: return sum;
-      default: return 9'sd0;
-    endcase
-  endfunction
-
-  // add the terms of weight bits 0 and 1, and of bits 2 and 3
-  logic signed [10:0] low_sum, high_sum;
-  logic pair_valid, pair_last;
-  logic [1:0] pair_slot;
+  // add the weighted branches
+  logic signed [12:0] weighted;
+  logic weighted_valid, weighted_last;
+  logic [1:0] weighted_slot;
 
   always_ff @(posedge clk) begin
-    low_sum <= 11'(term(both_a, both_b, both_sum, both_weight_a[0], both_weight_b[0])) +
-               (11'(term(both_a, both_b, both_sum, both_weight_a[1], both_weight_b[1])) <<< 1);
-    high_sum <= 11'(term(both_a, both_b, both_sum, both_weight_a[2], both_weight_b[2])) +
-                (11'(term(both_a, both_b, both_sum, both_weight_a[3], both_weight_b[3])) <<< 1);
-    pair_valid <= part_valid && !rst;
-    pair_last <= part_last;
-    pair_slot <= part_slot;
+    weighted <= product_a + product_b;
+    weighted_valid <= product_valid && !rst;
+    weighted_last <= product_last;
+    weighted_slot <= product_slot;
   end
 
-  // add the weighted sum, doubled
-  logic signed [13:0] doubled;
-  logic sum_valid, sum_last;
-  logic [1:0] sum_slot;
-
-  always_ff @(posedge clk) begin
-    doubled <= {13'(low_sum) + (13'(high_sum) <<< 2), 1'b0};
-    sum_valid <= pair_valid && !rst;
-    sum_last <= pair_last;
-    sum_slot <= pair_slot;
-  end
-
-  // Rounding half up by 2^k equals halving (2 S >> k) + 1, so the shift keeps
-  // only five bits of 2 S >> k and flags any higher bit that leaves the sign.
-  logic signed [4:0] window;
-  logic beyond, below_zero;
+  // Scale by 2^(13 - k) in a third multiplier block instead of shifting
+  // right by k, so that 2 S >> k is the product's bits 16 to 12 and every
+  // bit above them equals the sign unless the value saturates. A shift of
+  // 14 or 15 leaves zero, which rounds to zero as the shift would.
+  logic [13:0] scale_weight;
+  logic signed [27:0] scaled;
   logic shift_valid, shift_last;
   logic [1:0] shift_slot;
 
-  // shift in four stages, keeping only the bits that reach the window
-  function automatic logic [4:0] window_of(logic signed [13:0] value, logic [3:0] amount);
-    logic [11:0] by8;
-    logic [7:0] by4;
-    logic [5:0] by2;
-    logic [4:0] by1;
-    logic [19:0] extended;
-    extended = {{6{value[13]}}, value};
-    for (int i = 0; i < 12; i++) by8[i] = amount[3] ? extended[i + 8] : extended[i];
-    for (int i = 0; i < 8; i++) by4[i] = amount[2] ? by8[i + 4] : by8[i];
-    for (int i = 0; i < 6; i++) by2[i] = amount[1] ? by4[i + 2] : by4[i];
-    for (int i = 0; i < 5; i++) by1[i] = amount[0] ? by2[i + 1] : by2[i];
-    return by1;
-  endfunction
-
   always_ff @(posedge clk) begin
-    logic [8:0] differs, above;
-    differs = doubled[12:4] ^ {9{doubled[13]}};
-    above[8] = differs[8];
-    for (int j = 7; j >= 0; j--) above[j] = above[j + 1] | differs[j];
-    window <= window_of(doubled, scale);
-    beyond <= scale <= 4'd8 && above[scale[3:0]];
-    below_zero <= doubled[13];
-    shift_valid <= sum_valid && !rst;
-    shift_last <= sum_last;
-    shift_slot <= sum_slot;
+    scale_weight <= scale <= 4'd13 ? 14'd1 << (4'd13 - scale) : 14'd0;
+    scaled <= 28'(weighted) * 28'($signed({1'b0, scale_weight}));
+    shift_valid <= weighted_valid && !rst;
+    shift_last <= weighted_last;
+    shift_slot <= weighted_slot;
   end
 
-  // Round, then saturate to -7..+7. A table of the 32 windows keeps the
-  // increment and the compares off carry chains.
+  // Round half up by 2^k, which is halving (2 S >> k) + 1, then saturate
+  // to -7..+7. A table of the 32 windows keeps the increment and the
+  // compares off carry chains.
   function automatic logic [127:0] halve_table();
     logic [127:0] table_bits;
     for (int w = -16; w < 16; w++)
@@ -341,10 +293,17 @@ module dec_combiner
   localparam logic [127:0] HALVED = halve_table();
 
   logic signed [3:0] limited;
+  logic [4:0] window;
+  logic beyond;
+  logic [11:0] unused_scaled_low;
+
+  assign unused_scaled_low = scaled[11:0];
+  assign window = scaled[16:12];
+  assign beyond = !(&scaled[27:16] || !(|scaled[27:16]));
 
   always_comb
-    if (beyond) limited = below_zero ? -4'sd7 : 4'sd7;
-    else limited = HALVED[4*$unsigned(window) +: 4];
+    if (beyond) limited = scaled[27] ? -4'sd7 : 4'sd7;
+    else limited = HALVED[4*window +: 4];
 
   always_ff @(posedge clk) begin
     if (shift_valid) sym_values[4*shift_slot +: 4] <= limited;
