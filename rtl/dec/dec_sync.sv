@@ -187,40 +187,52 @@ module dec_sync
 
   always_ff @(posedge clk) setting <= sync_state == SYNC_SEARCH ? acquire_setting : flywheel_setting;
 
-  // pass while draining when D 2^(s+1) <= E and E >= 32
-  logic [13:0] disagreement_scaled;
+  // Pass while draining when D 2^(s+1) <= E and E >= 32. D is whole, so
+  // the test is D <= E >> (s+1), which keeps the compare at ten bits.
+  logic [8:0] magnitude_scaled;
   logic passed;
 
   always_comb
     case (setting)
-      2'd0: disagreement_scaled = {3'd0, disagreement, 1'b0};
-      2'd1: disagreement_scaled = {2'd0, disagreement, 2'd0};
-      2'd2: disagreement_scaled = {1'd0, disagreement, 3'd0};
-      default: disagreement_scaled = {disagreement, 4'd0};
+      2'd0: magnitude_scaled = magnitude[9:1];
+      2'd1: magnitude_scaled = {1'b0, magnitude[9:2]};
+      2'd2: magnitude_scaled = {2'b00, magnitude[9:3]};
+      default: magnitude_scaled = {3'b000, magnitude[9:4]};
     endcase
 
   always_ff @(posedge clk)
-    passed <= disagreement_scaled <= {4'd0, magnitude} && magnitude[9:5] != 5'd0;
+    passed <= disagreement <= {1'b0, magnitude_scaled} && magnitude[9:5] != 5'd0;
+
+  // Flag the frame's last symbol per copy, a cycle ahead of the decision.
+  // The frame ends on the symbol that completes word 12 R - 1, so the word
+  // above it is 12 R.
+  logic [2:0][0:0] ends_next, ends_tmr;
+
+  for (genvar k = 0; k < 3; k++) begin : g_ends
+    logic [5:0] rows_k;
+    logic [7:0] words_third_k;
+    logic [9:0] word_up_k;
+    logic [1:0] slot_k;
+    assign rows_k = rows_clamp(rows_tmr[k]);
+    assign words_third_k = {1'b0, rows_k, 1'b0} + {2'b00, rows_k};
+    assign word_up_k = state_q[k][11:2] + 10'd1;
+    assign slot_k = state_q[k][1:0];
+    assign ends_next[k] = word_up_k == {words_third_k, 2'b00} && slot_k == 2'd3 - bits_clamp(bits_tmr[k]);
+  end
+
+  dec_tmr_reg #(.W(1)) frame_ends (.clk(clk), .rst_tmr(rst_tmr), .d(ends_next), .q(ends_tmr));
 
   // next control state per copy
   for (genvar k = 0; k < 3; k++) begin : g_control
     logic [2:0] phase_k;
     logic [1:0] sync_k, misses_k, slot_k, bits_k;
-    logic we_k, buffer_k, frame_end_k;
+    logic we_k, buffer_k;
     logic [9:0] word_k, word_up_k;
-    logic [5:0] rows_k;
-    logic [7:0] words_third_k;
     logic done_k, drop_k, acquire_k, loss_k, capture_k;
 
     assign {phase_k, sync_k, misses_k, we_k, buffer_k, word_k, slot_k} = state_q[k];
     assign bits_k = bits_clamp(bits_tmr[k]);
     assign word_up_k = word_k + 10'd1;
-
-    // The frame ends on the symbol that completes word 12 R - 1, so the
-    // word above it is 12 R.
-    assign rows_k = rows_clamp(rows_tmr[k]);
-    assign words_third_k = {1'b0, rows_k, 1'b0} + {2'b00, rows_k};
-    assign frame_end_k = word_up_k == {words_third_k, 2'b00} && slot_k == 2'd3 - bits_k;
 
     always_comb begin
       {done_k, drop_k, acquire_k, loss_k, capture_k} = '0;
@@ -248,7 +260,7 @@ module dec_sync
                 state_next[k][11:0] = '0;
               end
             SYNC_DATA:
-              if (frame_end_k) state_next[k][17:16] = SYNC_MARKER;
+              if (ends_tmr[k]) state_next[k][17:16] = SYNC_MARKER;
             default:
               if (word_k[4:0] == 5'd31) begin
                 capture_k = 1'b1;
