@@ -94,10 +94,11 @@ b - 1 soft bits, where b is the bits-per-symbol field. A new ``sb_first``
 restarts the symbol, and bits beyond b are ignored. The index and amplitude
 are taken with the first bit. A complete symbol enters the branch's queue of
 four. If the queue is full the symbol is lost and ``SYMBOLS_LOST`` counts
-it. Each bit is written straight into an entry of an 8-entry LUT RAM, which
-joins the queue when its symbol completes. A chosen entry stays in the RAM
-while it is combined, and the queue never holds more than four entries, so
-neither a new symbol nor a flush can reach it.
+it. Each bit is written straight into its slot of an entry of an 8-entry LUT
+RAM, which joins the queue when its symbol completes, and the combiner
+reads each bit of a chosen entry from its slot. A chosen entry stays in the
+RAM while it is combined, and the queue never holds more than four entries,
+so neither a new symbol nor a flush can reach it.
 
 The pairing sequencer chooses in an idle cycle, then spends one cycle on
 the weights and one cycle per bit, so it chooses again b + 2 cycles later.
@@ -136,7 +137,9 @@ alone instead of pairing it one symbol off.
 The later branch can itself be wrong, after a reset between the two copies
 of a symbol or after an upset. For every 16 pairs at d = +2 or -2 the
 combiner counts the bits whose signs differ between A and B, and if 6 b or
-more of the 16 b bits differ it turns the later branch. A correct pairing
+more of the 16 b bits differ it turns the later branch. The signs are
+compared one bit per cycle as the bits are combined, and the window closes
+on the last bit of its 16th pair, before the next choice. A correct pairing
 differs in about 2p of its bits, where p is the bit error rate of one
 branch, while a pairing one symbol off differs in half of them. The pairing
 therefore recovers within a few windows, well inside one frame. The table

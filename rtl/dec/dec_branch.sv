@@ -15,12 +15,13 @@ module dec_branch
   input  logic               sb_lock,
 
   input  logic               pop,
+  input  logic [1:0]         bit_index,
   output logic               usable,
   output logic               head_valid,
   output logic               head_deep,
   output logic [15:0]        head_index,
   output logic               head_fresh,
-  output logic [23:0]        held_values,
+  output logic signed [7:0]  held_bit,
   output logic [11:0]        held_amp,
   output logic               lost
 );
@@ -56,16 +57,14 @@ module dec_branch
   // queue when the symbol completes. The queue holds at most four of the
   // eight entries, so neither a symbol being assembled nor a full queue can
   // reach the entry that was popped last and is still being combined.
-  logic [7:0] bits0 [8];
-  logic [7:0] bits1 [8];
-  logic [7:0] bits2 [8];
+  // Bits sit at entry and slot, so the combiner reads the bit it needs
+  // straight from the RAM.
+  logic [7:0] bits [32];
   logic [11:0] amps [8];
   logic [15:0] indices [8];
 
   always_ff @(posedge clk) begin
-    if (take && slot == 2'd0) bits0[write_ptr] <= sb_value;
-    if (take && slot == 2'd1) bits1[write_ptr] <= sb_value;
-    if (take && slot == 2'd2) bits2[write_ptr] <= sb_value;
+    if (take) bits[{write_ptr, slot}] <= sb_value;
     if (take && sb_first) begin
       amps[write_ptr] <= sb_amp;
       indices[write_ptr] <= sb_index;
@@ -103,7 +102,7 @@ module dec_branch
   assign head_valid = usable && depth != 3'd0;
   assign head_deep = depth[2] || depth[1:0] == 2'd3;
   assign head_index = indices[read_ptr];
-  assign held_values = {bits2[held_ptr], bits1[held_ptr], bits0[held_ptr]};
+  assign held_bit = bits[{held_ptr, bit_index}];
   assign held_amp = amps[held_ptr];
 
 endmodule

@@ -36,8 +36,10 @@ module dec_combiner
   localparam logic [1:0] MULTIPLY = 2'd2;
 
   logic pop_a, pop_b;
+  logic [1:0] phase;
+  logic [1:0] bit_index;
   logic valid_a, valid_b, deep_a, deep_b, lost_a, lost_b;
-  logic [23:0] values_a, values_b;
+  logic signed [7:0] held_bit_a, held_bit_b;
   logic [15:0] index_a, index_b;
   logic fresh_a, fresh_b;
   logic [11:0] amp_a, amp_b;
@@ -60,19 +62,17 @@ module dec_combiner
     .sb_valid(in_valid_a), .sb_first(in_first_a), .sb_value(in_value_a), .sb_index(in_index_a),
     .sb_amp(in_amp_a), .sb_lock(in_lock_a),
     .pop(pop_a), .usable(usable_a), .head_valid(valid_a), .head_deep(deep_a), .head_index(index_a),
-    .head_fresh(fresh_a), .held_values(values_a), .held_amp(amp_a), .lost(lost_a));
+    .head_fresh(fresh_a), .bit_index(bit_index), .held_bit(held_bit_a), .held_amp(amp_a), .lost(lost_a));
 
   dec_branch branch_b (
     .clk(clk), .rst(rst), .enable(enable_b), .bits_per_symbol(bits_per_symbol),
     .sb_valid(in_valid_b), .sb_first(in_first_b), .sb_value(in_value_b), .sb_index(in_index_b),
     .sb_amp(in_amp_b), .sb_lock(in_lock_b),
     .pop(pop_b), .usable(usable_b), .head_valid(valid_b), .head_deep(deep_b), .head_index(index_b),
-    .head_fresh(fresh_b), .held_values(values_b), .held_amp(amp_b), .lost(lost_b));
+    .head_fresh(fresh_b), .bit_index(bit_index), .held_bit(held_bit_b), .held_amp(amp_b), .lost(lost_b));
 
   // sequencer state, triplicated: phase and bit
   logic [2:0][3:0] seq_next, seq_q;
-  logic [1:0] phase;
-  logic [1:0] bit_index;
 
   dec_tmr_reg #(.W(4)) sequencer (.clk(clk), .rst_tmr(rst_tmr), .d(seq_next), .q(seq_q));
 
@@ -85,12 +85,18 @@ module dec_combiner
   // cycle after either head changed.
   assign difference = index_a - index_b;
 
+  // class d from its upper bits, all zero or all one, and its two lowest
+  logic high_zero, high_ones;
+
+  assign high_zero = difference[15:2] == 14'd0;
+  assign high_ones = &difference[15:2];
+
   always_ff @(posedge clk) begin
-    close <= difference == 16'd0 || difference == 16'd1 || difference == 16'hFFFF;
-    half_up <= difference == 16'd2;
-    half_down <= difference == 16'hFFFE;
-    late_up <= difference == 16'd1 || difference == 16'd2;
-    late_down <= difference == 16'hFFFF || difference == 16'hFFFE;
+    close <= (high_zero && !difference[1]) || (high_ones && difference[1:0] == 2'b11);
+    half_up <= high_zero && difference[1:0] == 2'b10;
+    half_down <= high_ones && difference[1:0] == 2'b10;
+    late_up <= high_zero && (difference[1] ^ difference[0]);
+    late_down <= high_ones && difference[1];
     negative <= difference[15];
   end
 
@@ -152,24 +158,23 @@ module dec_combiner
 
   // Half a symbol apart, the later branch seen in close pairs decides which
   // neighbour pairs. Sign disagreement over 16 such pairs above 6 per bit
-  // turns that choice, so the pairing recovers from any slip.
+  // turns that choice, so the pairing recovers from any slip. The signs are
+  // compared bit by bit as the combiner reads them, and the window closes on
+  // the symbol's last bit, ahead of the next choice.
   logic checking;
   logic [3:0] checked;
   logic [5:0] disagreements, disagreements_next;
-  logic [1:0] differ;
-  logic [4:0] limit;
+  logic poor;
 
-  always_comb begin
-    differ = 2'd0;
-    for (int i = 0; i < 3; i++)
-      if (i < int'(bits_per_symbol)) differ = differ + {1'b0, values_a[8*i+7] ^ values_b[8*i+7]};
-    disagreements_next = disagreements + {4'd0, differ};
+  assign disagreements_next = disagreements + {5'd0, held_bit_a[7] ^ held_bit_b[7]};
+
+  // test the limit of 6, 12 or 18 by bit pattern, off carry chains
+  always_comb
     case (bits_per_symbol)
-      2'd1: limit = 5'd6;
-      2'd2: limit = 5'd12;
-      default: limit = 5'd18;
+      2'd1: poor = disagreements_next[5:3] != 3'd0 || disagreements_next[2:1] == 2'b11;
+      2'd2: poor = disagreements_next[5:4] != 2'd0 || disagreements_next[3:2] == 2'b11;
+      default: poor = disagreements_next[5] || (disagreements_next[4] && disagreements_next[3:1] != 3'd0);
     endcase
-  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -184,12 +189,14 @@ module dec_combiner
         later_known <= 1'b1;
         later_a <= late_up;
       end
-      if (phase == WEIGH && checking) begin
-        checked <= checked + 4'd1;
+      if (phase == MULTIPLY && checking) begin
         disagreements <= disagreements_next;
-        if (checked == 4'd15) begin
-          disagreements <= 6'd0;
-          if (disagreements_next >= {1'b0, limit}) later_a <= !later_a;
+        if (LAST_BIT[{bit_index, bits_per_symbol}]) begin
+          checked <= checked + 4'd1;
+          if (checked == 4'd15) begin
+            disagreements <= 6'd0;
+            if (poor) later_a <= !later_a;
+          end
         end
       end
     end
@@ -231,8 +238,8 @@ module dec_combiner
   logic [1:0] pick_slot;
 
   always_ff @(posedge clk) begin
-    bit_a <= values_a[8*bit_index +: 8];
-    bit_b <= values_b[8*bit_index +: 8];
+    bit_a <= held_bit_a;
+    bit_b <= held_bit_b;
     pick_valid <= phase == MULTIPLY && !rst;
     pick_last <= LAST_BIT[{bit_index, bits_per_symbol}];
     pick_slot <= bit_index;
