@@ -74,15 +74,6 @@ package dec_pkg;
 
   localparam logic [15:0] BELOW = below_table();
 
-  // Row count split into thirds and remainder, as a table
-  function automatic logic [447:0] thirds_table();
-    logic [447:0] table_bits;
-    for (int r = 0; r < 64; r++) table_bits[7*r +: 7] = {5'(r / 3), 2'(r % 3)};
-    return table_bits;
-  endfunction
-
-  localparam logic [447:0] THIRDS = thirds_table();
-
   // Data symbols per frame, 36 R / b
   function automatic logic [11:0] data_symbols(logic [5:0] rows, logic [1:0] bits_per_symbol);
     case (bits_per_symbol)

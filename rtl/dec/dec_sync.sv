@@ -303,8 +303,10 @@ module dec_sync
         end
       endcase
 
+      // A datapath reset returns the phase, sync state, misses and write
+      // enable. Word, slot and buffer restart at the next acquisition.
       if (rst) begin
-        state_next[k] = '0;
+        state_next[k][20:13] = '0;
         {done_k, drop_k, acquire_k, loss_k, capture_k} = '0;
       end
       pulse_next[k] = {done_k, drop_k, acquire_k, loss_k, capture_k};

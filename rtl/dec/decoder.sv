@@ -127,14 +127,26 @@ module decoder
 
   assign bits_per_symbol = bits_clamp(control[3:2]);
 
-  // register the clamped row count, its thirds and the frame's last step,
-  // information bit and payload bit
+  // Register the clamped row count, its thirds and the frame's last step,
+  // information bit and payload bit. One multiplier block forms 18 R in bits
+  // 10 to 0 and 43 R in bits 22 to 11, and 43 R >> 7 is R div 3 for every
+  // R below 64. R mod 3 is then R + R div 3 modulo 4.
+  localparam logic [22:0] ROWS_FACTOR = 23'(18 + 43 * 2048);
+
+  logic [1:0] rows_low;
+  logic [22:0] rows_product;
   logic [10:0] steps, last_step, last_info, last_payload;
+  logic [6:0] unused_product_bits;
+
+  assign unused_product_bits = rows_product[17:11];
+  assign steps = rows_product[10:0];
 
   always_ff @(posedge clk) begin
     rows <= rows_clamp(rows_raw);
-    {rows_third, rows_rest} <= THIRDS[7*rows +: 7];
-    steps <= {1'b0, rows, 4'd0} + {4'd0, rows, 1'b0};
+    rows_low <= rows[1:0];
+    rows_product <= 23'(rows) * ROWS_FACTOR;
+    rows_third <= rows_product[22:18];
+    rows_rest <= rows_low + rows_product[19:18];
     last_step <= steps - 11'd1;
     last_info <= steps - 11'd7;
     last_payload <= steps - 11'd23;
