@@ -173,6 +173,8 @@ The weights come from the larger amplitude m of the chosen heads (a branch
 that is not chosen counts as zero). With p the position of the highest set
 bit of m (0 when m is 0), the shift is s = max(0, p - 3), and each weight is
 the chosen branch's amplitude shifted right by s, a 4-bit unsigned value.
+Each weight is formed in a MULT18X18D block as bits 11 to 8 of the
+amplitude times 2^(8 - s).
 Each bit i of the symbol is then combined as
 
     y_i = clamp(floor((v_A,i w_A + v_B,i w_B + r) / 2^k), -7, +7)

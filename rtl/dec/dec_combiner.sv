@@ -202,35 +202,41 @@ module dec_combiner
     end
   end
 
-  // Scale both amplitudes to 4-bit weights. The top bit of the larger
-  // amplitude is the top bit of the two amplitudes ORed.
-  logic [11:0] either;
-  logic [3:0] shift;
+  // Scale both amplitudes to 4-bit weights in two multiplier blocks. The
+  // top bit p of the larger amplitude is the top bit of the two amplitudes
+  // ORed, and the weight amp >> (p - 3) is bits 11 to 8 of amp 2^(11 - p),
+  // or of amp 2^8 below 16. The weights settle in the first bit's cycle, a
+  // cycle ahead of the first product.
+  logic [11:0] either, amp_held_a, amp_held_b;
+  logic [8:0] align, align_held;
+  logic [20:0] aligned_a, aligned_b;
   logic [3:0] weight_a, weight_b;
-
-  // shift in stages, amounts above 8 never occur
-  function automatic logic [3:0] weight_of(logic [11:0] amp, logic [3:0] amount);
-    logic [7:0] by4;
-    logic [5:0] by2;
-    logic [3:0] by1;
-    for (int i = 0; i < 8; i++) by4[i] = amount[2] ? amp[i + 4] : amp[i];
-    for (int i = 0; i < 6; i++) by2[i] = amount[1] ? by4[i + 2] : by4[i];
-    for (int i = 0; i < 4; i++) by1[i] = amount[0] ? by2[i + 1] : by2[i];
-    return amount[3] ? amp[11:8] : by1;
-  endfunction
+  logic [8:0] unused_aligned_high_a, unused_aligned_high_b;
+  logic [7:0] unused_aligned_low_a, unused_aligned_low_b;
 
   always_comb begin
     either = (chosen_a ? amp_a : 12'd0) | (chosen_b ? amp_b : 12'd0);
-    shift = 4'd0;
+    align = 9'd256;
     for (int i = 4; i < 12; i++)
-      if (either[i]) shift = 4'(i - 3);
+      if (either[i]) align = 9'd1 << (11 - i);
   end
 
   always_ff @(posedge clk)
     if (phase == WEIGH) begin
-      weight_a <= chosen_a ? weight_of(amp_a, shift) : 4'd0;
-      weight_b <= chosen_b ? weight_of(amp_b, shift) : 4'd0;
+      align_held <= align;
+      amp_held_a <= amp_a;
+      amp_held_b <= amp_b;
     end
+
+  assign aligned_a = 21'(amp_held_a) * 21'(align_held);
+  assign aligned_b = 21'(amp_held_b) * 21'(align_held);
+  assign {unused_aligned_high_a, unused_aligned_low_a} = {aligned_a[20:12], aligned_a[7:0]};
+  assign {unused_aligned_high_b, unused_aligned_low_b} = {aligned_b[20:12], aligned_b[7:0]};
+
+  always_ff @(posedge clk) begin
+    weight_a <= chosen_a ? aligned_a[11:8] : 4'd0;
+    weight_b <= chosen_b ? aligned_b[11:8] : 4'd0;
+  end
 
   // pick one bit of each branch
   logic signed [7:0] bit_a, bit_b;
@@ -275,13 +281,13 @@ module dec_combiner
   // bit above them equals the sign unless the value saturates. A shift of
   // 14 or 15 leaves zero, which rounds to zero as the shift would.
   logic [13:0] scale_weight;
-  logic signed [27:0] scaled;
+  logic signed [25:0] scaled;
   logic shift_valid, shift_last;
   logic [1:0] shift_slot;
 
   always_ff @(posedge clk) begin
     scale_weight <= scale <= 4'd13 ? 14'd1 << (4'd13 - scale) : 14'd0;
-    scaled <= 28'(weighted) * 28'($signed({1'b0, scale_weight}));
+    scaled <= 26'(weighted) * 26'($signed({1'b0, scale_weight}));
     shift_valid <= weighted_valid && !rst;
     shift_last <= weighted_last;
     shift_slot <= weighted_slot;
@@ -306,10 +312,10 @@ module dec_combiner
 
   assign unused_scaled_low = scaled[11:0];
   assign window = scaled[16:12];
-  assign beyond = !(&scaled[27:16] || !(|scaled[27:16]));
+  assign beyond = !(&scaled[25:16] || !(|scaled[25:16]));
 
   always_comb
-    if (beyond) limited = scaled[27] ? -4'sd7 : 4'sd7;
+    if (beyond) limited = scaled[25] ? -4'sd7 : 4'sd7;
     else limited = HALVED[4*window +: 4];
 
   always_ff @(posedge clk) begin
