@@ -36,7 +36,8 @@ module dec_acs (
 
   // walk the coded bits in Viterbi order, t = column R + row
   logic [5:0] column;
-  logic [9:0] t_third, row_third;
+  logic [9:0] t_third;
+  logic [4:0] row_third;
   logic [1:0] t_rest, row_rest;
   logic waiting, second;
   logic [1:0] select;
@@ -48,7 +49,8 @@ module dec_acs (
   // through a low bit of the operands, so it builds one chain.
   logic [1:0] step_rest, next_row_rest;
   logic step_carry, row_carry;
-  logic [9:0] step_third, next_row_third;
+  logic [9:0] step_third;
+  logic [4:0] next_row_third;
   logic unused_step_low, unused_row_low;
 
   always_comb begin
@@ -67,7 +69,7 @@ module dec_acs (
     row_carry = row_rest == 2'd2;
     next_row_rest = row_carry ? 2'd0 : row_rest + 2'd1;
     {step_third, unused_step_low} = {t_third, 1'b1} + {5'd0, rows_third, step_carry};
-    {next_row_third, unused_row_low} = {row_third, 1'b1} + {10'd0, row_carry};
+    {next_row_third, unused_row_low} = {row_third, 1'b1} + {5'd0, row_carry};
   end
 
   always_ff @(posedge clk) begin
@@ -76,7 +78,7 @@ module dec_acs (
       column <= 6'd0;
       t_third <= 10'd0;
       t_rest <= 2'd0;
-      row_third <= 10'd0;
+      row_third <= 5'd0;
       row_rest <= 2'd0;
       waiting <= 1'b0;
       second <= 1'b0;
@@ -95,7 +97,7 @@ module dec_acs (
           row_rest <= next_row_rest;
           row_third <= next_row_third;
           t_rest <= next_row_rest;
-          t_third <= next_row_third;
+          t_third <= {5'd0, next_row_third};
         end else begin
           column <= column + 6'd1;
           t_rest <= step_rest;

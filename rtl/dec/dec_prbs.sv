@@ -63,7 +63,7 @@ module dec_prbs (
         if (window_bits == 7'd127) begin
           window_errors <= 6'd0;
           if (window_poor) run <= 6'd0;
-        end else if (miss && window_errors != 6'd63) begin
+        end else if (miss && !window_errors[5]) begin
           window_errors <= window_errors + 6'd1;
         end
       end

@@ -109,24 +109,22 @@ module dec_sync
   logic [11:0] history [32];
   logic [11:0] current;
   logic [4:0] history_ptr;
-  logic [5:0] seen;
   logic full;
 
   always_ff @(posedge clk)
     if (pop) history[history_ptr] <= fifo[fifo_read];
 
+  // the window is full once the pointer has wrapped after reset
   always_ff @(posedge clk) begin
     if (rst) begin
       history_ptr <= 5'd0;
-      seen <= 6'd0;
+      full <= 1'b0;
     end else if (pop) begin
       history_ptr <= history_ptr + 5'd1;
-      if (!seen[5]) seen <= seen + 6'd1;
+      if (history_ptr == 5'd31) full <= 1'b1;
     end
     if (pop) current <= fifo[fifo_read];
   end
-
-  assign full = seen[5];
 
   // correlate oldest symbol first
   logic [11:0] entry;

@@ -149,7 +149,7 @@ module decoder
     rows_rest <= rows_low + rows_product[19:18];
     last_step <= steps - 11'd1;
     last_info <= steps - 11'd7;
-    last_payload <= steps - 11'd23;
+    last_payload <= {last_info[10:4] - 7'd1, last_info[3:0]};
   end
 
   // pair and combine the antennas
