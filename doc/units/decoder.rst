@@ -212,7 +212,11 @@ passes at setting s (0 to 3) when
     E >= 32 and D 2^(s+1) <= E,
 
 which is C >= (1 - 2^-s) E. E and D are formed afresh from the history for
-every symbol, in the same pass as C, so they cost no cycles. An upset in
+every symbol, in the same pass as C, so they cost no cycles. Each cycle adds
+one symbol's magnitudes to E and its disagreeing magnitudes to D, and each
+of the two sums is formed in a MULT18X18D block, with the three magnitudes
+five bits apart in one factor and the three flags five bits apart in reverse
+order in the other, so that the sum is the product's bits 14 to 10. An upset in
 them lasts one symbol, where a sum kept from symbol to symbol would carry
 it for good. The floor on E keeps a window of zero soft values from passing
 at every setting.

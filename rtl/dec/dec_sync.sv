@@ -146,30 +146,45 @@ module dec_sync
     endcase
   end
 
-  // split each bit into its magnitude and a disagreement flag
+  // split each bit into its magnitude and flags for use and disagreement
   logic [2:0][2:0] magnitude_bits;
-  logic [2:0] against;
+  logic [2:0] used, against;
   logic split_valid;
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 3; i++) begin
       logic [3:0] value;
       value = entry[4*i +: 4];
-      magnitude_bits[i] <= i < int'(bits_per_symbol) ? (value[3] ? 3'(-value) : value[2:0]) : 3'd0;
-      against[i] <= value[3] ^ sign[i];
+      magnitude_bits[i] <= value[3] ? 3'(-value) : value[2:0];
+      used[i] <= i < int'(bits_per_symbol);
+      against[i] <= i < int'(bits_per_symbol) && (value[3] ^ sign[i]);
     end
     split_valid <= entry_valid && !rst;
   end
 
-  // add the symbol's magnitudes, in all and where they disagree
+  // Sum the symbol's magnitudes, in all and where they disagree, in two
+  // multiplier blocks. One factor holds the magnitudes five bits apart and
+  // the other the flags five bits apart in reverse order, so bits 14 to 10
+  // of the product are the flagged sum and no lower field carries into them.
+  logic [12:0] magnitudes_spread;
+  logic [10:0] used_spread, against_spread;
+  logic [23:0] magnitude_product, disagreement_product;
   logic [4:0] magnitude_term, disagreement_term;
   logic term_valid;
   logic [9:0] magnitude, disagreement;
+  logic [18:0] unused_product_bits;
+
+  assign magnitudes_spread = {magnitude_bits[2], 2'b00, magnitude_bits[1], 2'b00, magnitude_bits[0]};
+  assign used_spread = {used[0], 4'd0, used[1], 4'd0, used[2]};
+  assign against_spread = {against[0], 4'd0, against[1], 4'd0, against[2]};
+  assign magnitude_product = 24'(magnitudes_spread) * 24'(used_spread);
+  assign disagreement_product = 24'(magnitudes_spread) * 24'(against_spread);
+  assign unused_product_bits = {magnitude_product[23:15], magnitude_product[9:0]} ^
+                               {disagreement_product[23:15], disagreement_product[9:0]};
 
   always_ff @(posedge clk) begin
-    magnitude_term <= 5'(magnitude_bits[0]) + 5'(magnitude_bits[1]) + 5'(magnitude_bits[2]);
-    disagreement_term <= (against[0] ? 5'(magnitude_bits[0]) : 5'd0) + (against[1] ? 5'(magnitude_bits[1]) : 5'd0) +
-                         (against[2] ? 5'(magnitude_bits[2]) : 5'd0);
+    magnitude_term <= magnitude_product[14:10];
+    disagreement_term <= disagreement_product[14:10];
     term_valid <= split_valid && !rst;
     if (pop) begin
       magnitude <= 10'd0;
