@@ -358,9 +358,10 @@ RAM address 16 step + c, nibble c holding the decisions of states 2c,
 
 The whole frame is traced back from state 0 after the 18 R steps,
 including the 6 tail steps, one step per cycle. The decoded bits are
-written as nibbles, bit 4n + i in bit 3 - i of nibble n, into an output
-buffer in the same RAM. The decision RAM and the two output buffers fill 5
-EBR of 4,096 x 4.
+written as nibbles, bit 4n + i in bit 3 - i of nibble n, into one of two
+output buffers of 512 nibbles. The decision RAM fills 5 EBR of 4,096 x 4,
+and the output buffers sit in an EBR of their own, so that neither RAM
+needs an address multiplexer for the other's users.
 
 Frame check and output
 ----------------------

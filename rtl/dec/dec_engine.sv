@@ -39,12 +39,6 @@ module dec_engine (
   localparam logic [1:0] TRACE = 2'd2;
   localparam logic [1:0] VERIFY = 2'd3;
 
-  // Output buffers sit above the decisions at 0x4400 and 0x4800, built
-  // from the bits so that no adder is made for the base.
-  function automatic logic [14:0] out_address(logic which, logic [8:0] nibble);
-    return {3'b100, which, !which, 1'b0, nibble};
-  endfunction
-
   logic acs_done, trace_done, verify_done;
 
   // phase, triplicated
@@ -97,14 +91,22 @@ module dec_engine (
     if (acs_done && phase == ACS) buffer <= out_buffer;
   end
 
-  // decision memory and output buffers
-  logic mem_we, mem_re;
-  logic [14:0] mem_waddr, mem_raddr;
-  logic [3:0] mem_wdata, mem_rdata;
+  // The decisions and the two output buffers sit in RAMs of their own, so
+  // that no port needs an address multiplexer for the other's users.
+  logic decisions_re, out_re;
+  logic [14:0] trace_raddr;
+  logic [9:0] trace_waddr, out_raddr;
+  logic [3:0] decisions_rdata, out_rdata;
+  logic trace_we;
+  logic [3:0] trace_wdata;
 
-  dec_ram #(.W(4), .DEPTH(20480)) decisions (
-    .clk(clk), .we(mem_we), .waddr(mem_waddr), .wdata(mem_wdata),
-    .re(mem_re), .raddr(mem_raddr), .rdata(mem_rdata));
+  dec_ram #(.W(4), .DEPTH(17408)) decisions (
+    .clk(clk), .we(acs_we), .waddr(acs_addr), .wdata(acs_data),
+    .re(decisions_re), .raddr(trace_raddr), .rdata(decisions_rdata));
+
+  dec_ram #(.W(4), .DEPTH(1024)) out_buffers (
+    .clk(clk), .we(trace_we), .waddr(trace_waddr), .wdata(trace_wdata),
+    .re(out_re), .raddr(out_raddr), .rdata(out_rdata));
 
   // Trace back from state zero, one step per cycle. The read address of step
   // m needs the decision of step m + 2 only, because the nibble holding a
@@ -115,12 +117,9 @@ module dec_engine (
   logic [10:0] read_step, read_step_late, trace_step;
   logic read_live, read_live_late, trace_live;
   logic [3:0] pack;
-  logic trace_we;
-  logic [14:0] trace_waddr, trace_raddr;
-  logic [3:0] trace_wdata;
   logic decision;
 
-  assign decision = mem_rdata[{state[5], state[0]}];
+  assign decision = decisions_rdata[{state[5], state[0]}];
 
   always_comb begin
     if (!trace_live) trace_raddr = {read_step, 4'd0};
@@ -153,7 +152,7 @@ module dec_engine (
         state <= {state[4:0], decision};
         if (trace_step[1:0] == 2'd0) begin
           trace_we <= 1'b1;
-          trace_waddr <= out_address(buffer, trace_step[10:2]);
+          trace_waddr <= {buffer, trace_step[10:2]};
           trace_wdata <= packed_bits;
           pack <= 4'd0;
         end else begin
@@ -174,7 +173,7 @@ module dec_engine (
   logic y, x, fill, payload;
   logic [15:0] crc_step;
 
-  assign y = mem_rdata[2'd3 - bit_count[1:0]];
+  assign y = out_rdata[2'd3 - bit_count[1:0]];
   assign x = y ^ history[13] ^ history[14];
   assign crc_step = {crc[14:0], 1'b0} ^ ((crc[15] ^ x) ? 16'h1021 : 16'h0000);
   assign fill = frame_type == 2'b10;
@@ -220,27 +219,21 @@ module dec_engine (
     end
   end
 
-  // memory ports, the output reader takes port B when the engine leaves it
+  // read ports, the output reader takes the buffers when the engine leaves them
   logic engine_reads;
 
   assign engine_reads = phase == TRACE || phase == VERIFY;
   assign send_grant = !engine_reads;
-  assign send_data = mem_rdata;
+  assign send_data = out_rdata;
+  assign decisions_re = phase == TRACE && read_live;
 
-  always_comb begin
-    mem_we = acs_we || trace_we;
-    mem_waddr = acs_we ? acs_addr : trace_waddr;
-    mem_wdata = acs_we ? acs_data : trace_wdata;
-    if (phase == TRACE) begin
-      mem_re = read_live;
-      mem_raddr = trace_raddr;
-    end else if (phase == VERIFY) begin
-      mem_re = verify_fetch;
-      mem_raddr = out_address(buffer, bit_count[10:2] + {8'd0, wait_count == 2'd3});
+  always_comb
+    if (phase == VERIFY) begin
+      out_re = verify_fetch;
+      out_raddr = {buffer, bit_count[10:2] + {8'd0, wait_count == 2'd3}};
     end else begin
-      mem_re = send_en;
-      mem_raddr = out_address(send_addr[9], send_addr[8:0]);
+      out_re = send_en && send_grant;
+      out_raddr = send_addr;
     end
-  end
 
 endmodule
