@@ -629,75 +629,72 @@ read's valid flag. Without it the RAM's output delay feeds the SECDED
 decoder directly and the decoder routes at 98.7 MHz.
 
 Logic cells count one per LUT4 and two per CCU2C. The table gives the same
-flow on commit 2ac119f, which brought the marker rule, on commit a26930b
-before the area work below and on commit f2eaa70 after it.
+flow on commit a26930b, before any area work, on commit f2eaa70 after the
+first round and on commit 40c2494 after the second.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - 2ac119f
      - a26930b
      - f2eaa70
+     - 40c2494
      - Budget
    * - Logic cells (LUT4 + 2 CCU2C)
-     - 3,597
      - 3,592
      - 3,110
+     - 2,651
      - 2,700 (about 2,500 in the architecture)
    * - LUT4, CCU2C
-     -
      - 2,632, 480
      - 2,334, 388
+     - 1,973, 339
      -
    * - TRELLIS_COMB after packing
-     - 4,337
      - 4,332
      - 3,762
+     - 3,227
      -
    * - TRELLIS_FF
      - 1,833
-     - 1,833
      - 1,644
+     - 1,610
      -
    * - LUT RAM (TRELLIS_RAMW)
      - 59
      - 59
-     - 59
+     - 55
      -
    * - DP16KD
      - 7
      - 7
-     - 7
-     - 7
+     - 8
+     - 8
    * - MULT18X18D
      - 0
      - 0
-     - 0
-     - 0
+     - 8
+     - 8
    * - Fmax, seed 1
-     - 138.99 MHz
      - 139.43 MHz
      - 135.96 MHz
+     - 138.12 MHz
      - 120 MHz
    * - Fmax, seed 2
-     - 132.50 MHz
      - 137.70 MHz
      - 140.85 MHz
+     - 139.02 MHz
      - 120 MHz
 
-The cut of 482 cells comes from these changes, each bit-exact with the
-model:
+The first round's cut of 482 cells came from these changes, each bit-exact
+with the model:
 
 - The branch queues take each soft bit straight into a LUT RAM entry and
   keep a chosen entry there while it is combined, so the symbol assembly
   registers, their multiplexers and the held copies of the heads are gone.
 - The combiner forms the weight shift from the two amplitudes ORed, rounds
   after a 5-bit window of 2 S shifted right by k (rounding half up by 2^k is
-  halving 2 S >> k plus one), and saturates through a table, which replaces
-  a 15-bit rounding add, a 15-bit barrel shifter and two carry-chain
-  compares. Each weight bit selects 0, vA, vB or vA + vB, so the two
-  branches share the partial-product adds.
+  halving 2 S >> k plus one), and saturates through a table.
 - The add-compare-select works on the branch metric less 14 (see the Viterbi
   section), so two 5-bit sums replace four metrics and their 4:1
   selection.
@@ -711,22 +708,80 @@ model:
 - The settings decode each copy's write once for all six offsets, and the
   datapath registers the vote of copy 0.
 
-By name prefix at f2eaa70, the marker search and frame sync take about 870
-cells (its triplicated next-state logic about 270), the engine with the
-add-compare-select about 670, the combiner with its branch queues about
-530, the deinterleaver with its scrubber about 340, the output about 90,
-the PRBS checker about 100, and the settings, read multiplexer and event
-counters about 480. Synthesis of the flattened top varies by a few tens of
-cells from one source change to the next, so figures below that are not
-meaningful for a single change.
+The second round's cut of 459 cells comes from these changes, also
+bit-exact:
 
-The decoder stays 15 % above the 2,700-cell target, and the target is
-listed in the known issues. The marker search and the deinterleaver (about
-1,200 cells together) were not part of this work. The add-compare-select
-arithmetic is at its floor for two butterflies per cycle (six 9-bit chains
-each), and the combiner's weighted sum takes four carry chains. A counter
-RAM with one shared adder was tried for the six event counters and
-dropped, because its reads lag an event by a few cycles and the
-verification bench reads the counters right after a frame ends. The
-routed critical path at f2eaa70, seed 1 (7.36 ns), runs from the held
-entry of branch B through the sign check into the later-branch compare.
+- The frame sync triplicates 21 bits instead of 43. The correlation step
+  leaves the triplicated state (see Upset protection), the phases WRITE0 to
+  WRITE2 carry the bit of the symbol, the writer's word counts the marker
+  symbols, and each copy registers its own frame-end flag. A datapath reset
+  clears the phase, state, misses and write enable only, because word, slot
+  and buffer restart at the next acquisition. This took the frame sync from
+  874 to about 690 cells.
+- The marker test compares D with E >> (s + 1), a ten-bit compare, and the
+  window-full flag follows the history pointer's first wrap.
+- Multiplier blocks take work that was LUT logic: the combiner's two branch
+  products and its 2^(13 - k) scale, the two weights, the marker search's
+  two sums per symbol and the row geometry. None of them uses the block's
+  registers, so they hold no state.
+- The branch RAM holds each bit at entry and slot, so the combiner reads
+  the bit it needs, and the sign check counts one bit per cycle.
+- The output buffers have an EBR of their own, which removes the decision
+  RAM's address multiplexers.
+- The head distance is classed from its upper bits, the row third of the
+  Viterbi fetch is five bits, the PRBS window error count stops at 32, and
+  the last payload bit is the last information bit less 16.
+
+The table below gives what each multiplier block saves. Its figures come
+from single changes, so they carry the few tens of cells by which synthesis
+of the flattened top varies.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Blocks
+     - Work
+     - Logic cells saved
+   * - 3
+     - branch products and the scale by 2^(13 - k)
+     - about 135
+   * - 1
+     - 18 R and R div 3
+     - about 30
+   * - 2
+     - weights
+     - about 35
+   * - 2
+     - magnitude and disagreement sums
+     - about 30
+
+The decoder's multiplier and EBR budgets move from 0 and 7 to 8 and 8, 32
+of each for the four decoders, which the OOC summary checks. If multiplier
+blocks run short across the design, the weights and the marker sums are the
+first to return to LUT logic, at about 16 cells per block.
+
+By name prefix at 40c2494, the marker search and frame sync take about 650
+cells (its triplicated next-state logic about 280, a quarter of it the
+frame-end compare of each copy), the engine with the add-compare-select
+about 630, the deinterleaver with its scrubber about 350, the combiner with
+its branch queues about 350, the PRBS checker about 130, the output about
+100, and the settings, read multiplexer and event counters about 440.
+Synthesis of the flattened top varies by a few tens of cells from one
+source change to the next, so figures below that are not meaningful for a
+single change.
+
+The decoder meets the 2,700-cell target and stays about 6 % above the
+architecture's 2,500. The deinterleaver's cells sit in the shared
+``ecc_ram``. With ``B_WRITES`` off, its port B write data still passes a
+multiplexer that only its own write enable needs, up to 18 LUTs, which is
+outside the decoder's files. The add-compare-select arithmetic is at its
+floor for two butterflies per cycle (six 9-bit chains each). Three changes
+were tried and dropped: kept hierarchy on the decoder's own units (2,776
+cells against 2,717 flattened), a scrub interval of 8 (no gain), and a
+single PRBS lock flag (7 cells, not worth its protection). A counter RAM with one shared adder was tried for
+the six event counters in the first round and dropped, because its reads
+lag an event by a few cycles and the verification bench reads the counters
+right after a frame ends. The routed critical path at 40c2494 runs on seed 1
+(7.24 ns) from the scale factor through its multiplier block into the
+saturation, and on seed 2 (7.19 ns, 5.36 ns of it routing) from a frame
+sync copy through its voter and next-state logic into the datapath vote.
