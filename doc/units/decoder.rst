@@ -595,6 +595,13 @@ word, with a single-bit error in the old word, so a
 write-back that ignored the collision would overwrite new data. It also
 checks that each decode stays within 20 cycles per bit.
 
+Two cases flip bits of the correlation step, which is not triplicated. In
+the data state no window is used, and 400 flips leave the run bit-exact. At
+every marker check a flip halfway through the window spoils it, so each
+frame must still arrive and every counter match except ``CORRELATION``. In
+that run 10 flips over 7 checks cost one check, which the flywheel covered,
+with no sync loss.
+
 Two cases cover the marker rule. At 1 bit per symbol, 2,500 symbols of
 random data saturated at 7 come ahead of the first marker, and the decoder
 must acquire once, on that marker, and deliver every frame. The testbench
@@ -603,8 +610,9 @@ case fails with a fixed threshold). At 2 bits per symbol with soft values
 near 2 every frame must arrive, where C >= 192 takes none of the markers. ``make
 selftest-dec`` shows the testbench failing against a model with the wrong
 combiner scale, against a scrubber that drops its collision flag, against a
-combiner whose later branch cannot turn and with ``ACQUIRE`` at setting 0
-on the saturated case.
+combiner whose later branch cannot turn, with ``ACQUIRE`` at setting 0
+on the saturated case, and with the data-state step case flipping the sign
+of a symbol being written instead of the step.
 
 The model does not follow FIFO overflows or output drops, so the testbench
 keeps the symbol rate within the decoder's capacity and checks drops

@@ -20,7 +20,8 @@ namespace {
 
 // Planted faults: 1 gives the model a wrong combiner scale, 2 drops the
 // scrubber's collision flag, 3 keeps the RTL's pairing side from turning,
-// 4 sets the acquire fraction to zero on both sides
+// 4 sets the acquire fraction to zero on both sides, 5 flips the symbol
+// being written where the step upsets flip the correlation step
 int plant_mode() {
     const char* value = std::getenv("DEC_PLANT");
     return value ? std::atoi(value) : 0;
@@ -62,6 +63,8 @@ struct Case {
     bool prbs = false;
     bool collisions = false;
     int upsets = 0;
+    int step_upsets = 0;
+    bool step_at_marker = false;
     long reset_at = -1;
     long block_from = -1;
     long block_to = -1;
@@ -188,6 +191,10 @@ private:
 constexpr unsigned sync_phase_write = 4;
 constexpr unsigned sync_phase_handoff = 7;
 constexpr uint64_t sync_copy_mask = (1u << 21) - 1;
+constexpr unsigned sync_phase_correlate = 1;
+constexpr unsigned sync_phase_drain = 2;
+constexpr unsigned sync_data = 1;
+constexpr unsigned sync_marker = 2;
 
 // Deinterleaver scrubber state per copy: write-back, dirty, step, address
 constexpr int scrub_step_lsb = 11;
@@ -260,7 +267,8 @@ bool run_case(const Case& test) {
     std::uniform_real_distribution<double> uniform(0.0, 1.0);
     std::mt19937 stall_rng(static_cast<unsigned>(test.seed + 99));
     std::mt19937 upset_rng(static_cast<unsigned>(test.seed + 77));
-    int forced = 0, cancelled = 0, upsets = 0;
+    int forced = 0, cancelled = 0, upsets = 0, step_flips = 0, marker_misses = 0;
+    unsigned last_misses = 0;
     bool ahead_next = false;
     long busy_cycles = 0, longest_decode = 0;
 
@@ -385,6 +393,31 @@ bool run_case(const Case& test) {
             if (((scrub >> scrub_step_lsb) & 7u) == scrub_decide && (scrub & scrub_dirty)) ++cancelled;
         }
 
+        // Flip one bit of the correlation step, which is not triplicated,
+        // in the data state, or at the frame's marker check. The marker
+        // check flips once per frame, halfway through the window.
+        if (test.step_upsets && step_flips < test.step_upsets) {
+            const uint64_t copies = root->decoder__DOT__sync__DOT__control__DOT__state;
+            const uint32_t state = static_cast<uint32_t>(copies & sync_copy_mask);
+            const unsigned phase = (state >> 18) & 7u;
+            const unsigned sync = (state >> 16) & 3u;
+            const unsigned word = (state >> 2) & 0x3FFu;
+            const unsigned step = root->decoder__DOT__sync__DOT__step;
+            const bool in_window = phase == sync_phase_correlate || phase == sync_phase_drain;
+            const bool flip = test.step_at_marker
+                                  ? sync == sync_marker && word == 31 && phase == sync_phase_correlate && step == 16
+                                  : sync == sync_data && in_window && cycle % 89 == 7;
+            const unsigned misses = (state >> 14) & 3u;
+            if (misses > last_misses) ++marker_misses;
+            last_misses = misses;
+            if (flip) {
+                const unsigned bit = upset_rng() % 5;
+                if (plant_mode() == 5) root->decoder__DOT__sync__DOT__current ^= 1u << (4 * (bit % 3) + 3);
+                else root->decoder__DOT__sync__DOT__step = step ^ (1u << bit);
+                ++step_flips;
+            }
+        }
+
         // flip single bits in stored deinterleaver words
         if (test.upsets && upsets < test.upsets && cycle % 997 == 500) {
             const unsigned word = upset_words[upsets];
@@ -501,7 +534,8 @@ bool run_case(const Case& test) {
         {"symbols lost", reg_symbols_lost, counters.symbols_lost, 0xFFFF},
         {"ber bits", reg_ber_bits, static_cast<uint32_t>(counters.ber_bits), 0xFFFFFFFF},
         {"ber errors", reg_ber_errors, static_cast<uint32_t>(counters.ber_errors), 0xFFFFFFFF},
-        {"correlation", reg_correlation, static_cast<uint32_t>(model.last_correlation()), 0xFFFFFFFF},
+        {"correlation", reg_correlation, static_cast<uint32_t>(model.last_correlation()),
+         test.step_at_marker ? 0u : 0xFFFFFFFF},
     };
     bool same_counters = true;
     std::printf("    ");
@@ -520,6 +554,11 @@ bool run_case(const Case& test) {
     }
     if (test.reset_at >= 0) {
         check(resets == 1 && first_read_ok, test.name + ": one-cycle unit reset, register read in the next cycle");
+    }
+    if (test.step_upsets) {
+        std::printf("     correlation step flips %d, marker checks missed %d, CORRELATION %d against %d\n", step_flips,
+                    marker_misses, static_cast<int32_t>(bench.read(reg_correlation)), model.last_correlation());
+        check(step_flips > 0, test.name + ": step flips planted");
     }
     if (test.upsets) {
         const uint32_t ecc = bench.read(reg_ecc);
@@ -624,6 +663,29 @@ int main(int argc, char** argv) {
     scrub.frames = 8;
     scrub.b.seed = 16;
     cases.push_back(scrub);
+
+    // Upsets in the correlation step, which restarts with every symbol. In
+    // the data state no window is used, so the run stays bit-exact. At a
+    // marker check a spoilt window can cost one check, which the flywheel
+    // covers, so every frame still arrives and only CORRELATION may differ.
+    Case step_data;
+    step_data.name = "correlation step upsets in the data state";
+    step_data.config = base(8, 2, 8);
+    step_data.step_upsets = 400;
+    step_data.frames = 8;
+    step_data.b.seed = 24;
+    step_data.every_frame = true;
+    cases.push_back(step_data);
+
+    Case step_marker;
+    step_marker.name = "correlation step upsets at every marker check";
+    step_marker.config = base(8, 2, 8);
+    step_marker.step_upsets = 20;
+    step_marker.step_at_marker = true;
+    step_marker.frames = 8;
+    step_marker.b.seed = 25;
+    step_marker.every_frame = true;
+    cases.push_back(step_marker);
 
     // unit reset while a frame arrives
     Case reset;
