@@ -94,10 +94,11 @@ b - 1 soft bits, where b is the bits-per-symbol field. A new ``sb_first``
 restarts the symbol, and bits beyond b are ignored. The index and amplitude
 are taken with the first bit. A complete symbol enters the branch's queue of
 four. If the queue is full the symbol is lost and ``SYMBOLS_LOST`` counts
-it. Each bit is written straight into an entry of an 8-entry LUT RAM, which
-joins the queue when its symbol completes. A chosen entry stays in the RAM
-while it is combined, and the queue never holds more than four entries, so
-neither a new symbol nor a flush can reach it.
+it. Each bit is written straight into its slot of an entry of an 8-entry LUT
+RAM, which joins the queue when its symbol completes, and the combiner
+reads each bit of a chosen entry from its slot. A chosen entry stays in the
+RAM while it is combined, and the queue never holds more than four entries,
+so neither a new symbol nor a flush can reach it.
 
 The pairing sequencer chooses in an idle cycle, then spends one cycle on
 the weights and one cycle per bit, so it chooses again b + 2 cycles later.
@@ -136,7 +137,9 @@ alone instead of pairing it one symbol off.
 The later branch can itself be wrong, after a reset between the two copies
 of a symbol or after an upset. For every 16 pairs at d = +2 or -2 the
 combiner counts the bits whose signs differ between A and B, and if 6 b or
-more of the 16 b bits differ it turns the later branch. A correct pairing
+more of the 16 b bits differ it turns the later branch. The signs are
+compared one bit per cycle as the bits are combined, and the window closes
+on the last bit of its 16th pair, before the next choice. A correct pairing
 differs in about 2p of its bits, where p is the bit error rate of one
 branch, while a pairing one symbol off differs in half of them. The pairing
 therefore recovers within a few windows, well inside one frame. The table
@@ -170,14 +173,19 @@ The weights come from the larger amplitude m of the chosen heads (a branch
 that is not chosen counts as zero). With p the position of the highest set
 bit of m (0 when m is 0), the shift is s = max(0, p - 3), and each weight is
 the chosen branch's amplitude shifted right by s, a 4-bit unsigned value.
+Each weight is formed in a MULT18X18D block as bits 11 to 8 of the
+amplitude times 2^(8 - s).
 Each bit i of the symbol is then combined as
 
     y_i = clamp(floor((v_A,i w_A + v_B,i w_B + r) / 2^k), -7, +7)
 
 where k is the ``SCALE`` register, r = 2^(k-1) for k > 0 and 0 for k = 0,
 and a branch that is not chosen contributes zero. The sum fits 13 bits and
-the result is a 4-bit two's complement value. No multiplier block is used,
-because the products are formed by shifts and adds.
+the result is a 4-bit two's complement value. Each product is formed in a
+MULT18X18D block. A third block multiplies the sum by 2^(13 - k), or by 0
+for k of 14 or 15, so that the product's bits 16 to 12 hold 2 S >> k and the
+rounding takes the 5-bit window through a table. The value saturates when
+any bit above the window differs from the sign.
 
 Marker search and frame sync
 ----------------------------
@@ -204,7 +212,11 @@ passes at setting s (0 to 3) when
     E >= 32 and D 2^(s+1) <= E,
 
 which is C >= (1 - 2^-s) E. E and D are formed afresh from the history for
-every symbol, in the same pass as C, so they cost no cycles. An upset in
+every symbol, in the same pass as C, so they cost no cycles. Each cycle adds
+one symbol's magnitudes to E and its disagreeing magnitudes to D, and each
+of the two sums is formed in a MULT18X18D block, with the three magnitudes
+five bits apart in one factor and the three flags five bits apart in reverse
+order in the other, so that the sum is the product's bits 14 to 10. An upset in
 them lasts one symbol, where a sum kept from symbol to symbol would carry
 it for good. The floor on E keeps a window of zero soft values from passing
 at every setting.
@@ -346,9 +358,10 @@ RAM address 16 step + c, nibble c holding the decisions of states 2c,
 
 The whole frame is traced back from state 0 after the 18 R steps,
 including the 6 tail steps, one step per cycle. The decoded bits are
-written as nibbles, bit 4n + i in bit 3 - i of nibble n, into an output
-buffer in the same RAM. The decision RAM and the two output buffers fill 5
-EBR of 4,096 x 4.
+written as nibbles, bit 4n + i in bit 3 - i of nibble n, into one of two
+output buffers of 512 nibbles. The decision RAM fills 5 EBR of 4,096 x 4,
+and the output buffers sit in an EBR of their own, so that neither RAM
+needs an address multiplexer for the other's users.
 
 Frame check and output
 ----------------------
@@ -522,16 +535,21 @@ Upset protection
 The configuration registers and the command strobes are triplicated
 registers whose copies decode the register write themselves, each copy
 once for all six offsets. The datapath registers the vote that copy 0
-forms, which needs no voter of its own. The pairing sequencer, the marker and frame sync state
-with its counters, the deinterleaver writer's address and write enable, the
-frame length derived from the configuration, the Viterbi phase, the output
-buffer flags and the PRBS lock flag are triplicated with ``tmr_reg``.
-Non-triplicated logic reads a registered vote of the next state. The
-deinterleaver's write enable and address come directly from a voter of the
-registered copies. The later branch with its sign check, the branch
-queues, symbol FIFO, correlation history, path metrics, decision memory and
-output buffers hold less than a frame and are not protected, so an upset
-there costs at most the frame in flight, which its CRC flags.
+forms, which needs no voter of its own. The pairing sequencer, the frame
+sync's phase, state and miss count, the deinterleaver writer's word, slot,
+buffer and write enable, the Viterbi phase, the output buffer flags and the
+PRBS lock flag are triplicated with ``tmr_reg``. While a marker arrives,
+the writer's word counts its symbols, so the frame position needs no counter
+of its own, and each copy finds the frame's last word from its own vote of
+``ROWS``. Non-triplicated logic reads a registered vote of the next state.
+The deinterleaver's write enable and address come directly from a voter of
+the registered copies. The later branch with its sign check, the branch
+queues, symbol FIFO, correlation history and step, path metrics, decision
+memory and output buffers hold less than a frame and are not protected, so
+an upset there costs at most the frame in flight, which its CRC flags. The
+correlation step restarts with every symbol, and an upset in it spoils the
+window of that symbol only, which at worst costs one acquisition or one
+marker check.
 
 Verification
 ------------
@@ -577,6 +595,13 @@ word, with a single-bit error in the old word, so a
 write-back that ignored the collision would overwrite new data. It also
 checks that each decode stays within 20 cycles per bit.
 
+Two cases flip bits of the correlation step, which is not triplicated. In
+the data state no window is used, and 400 flips leave the run bit-exact. At
+every marker check a flip halfway through the window spoils it, so each
+frame must still arrive and every counter match except ``CORRELATION``. In
+that run 10 flips over 7 checks cost one check, which the flywheel covered,
+with no sync loss.
+
 Two cases cover the marker rule. At 1 bit per symbol, 2,500 symbols of
 random data saturated at 7 come ahead of the first marker, and the decoder
 must acquire once, on that marker, and deliver every frame. The testbench
@@ -585,8 +610,9 @@ case fails with a fixed threshold). At 2 bits per symbol with soft values
 near 2 every frame must arrive, where C >= 192 takes none of the markers. ``make
 selftest-dec`` shows the testbench failing against a model with the wrong
 combiner scale, against a scrubber that drops its collision flag, against a
-combiner whose later branch cannot turn and with ``ACQUIRE`` at setting 0
-on the saturated case.
+combiner whose later branch cannot turn, with ``ACQUIRE`` at setting 0
+on the saturated case, and with the data-state step case flipping the sign
+of a symbol being written instead of the step.
 
 The model does not follow FIFO overflows or output drops, so the testbench
 keeps the symbol rate within the decoder's capacity and checks drops
@@ -611,75 +637,72 @@ read's valid flag. Without it the RAM's output delay feeds the SECDED
 decoder directly and the decoder routes at 98.7 MHz.
 
 Logic cells count one per LUT4 and two per CCU2C. The table gives the same
-flow on commit 2ac119f, which brought the marker rule, on commit a26930b
-before the area work below and on commit f2eaa70 after it.
+flow on commit a26930b, before any area work, on commit f2eaa70 after the
+first round and on commit 40c2494 after the second.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - 2ac119f
      - a26930b
      - f2eaa70
+     - 40c2494
      - Budget
    * - Logic cells (LUT4 + 2 CCU2C)
-     - 3,597
      - 3,592
      - 3,110
+     - 2,651
      - 2,700 (about 2,500 in the architecture)
    * - LUT4, CCU2C
-     -
      - 2,632, 480
      - 2,334, 388
+     - 1,973, 339
      -
    * - TRELLIS_COMB after packing
-     - 4,337
      - 4,332
      - 3,762
+     - 3,227
      -
    * - TRELLIS_FF
      - 1,833
-     - 1,833
      - 1,644
+     - 1,610
      -
    * - LUT RAM (TRELLIS_RAMW)
      - 59
      - 59
-     - 59
+     - 55
      -
    * - DP16KD
      - 7
      - 7
-     - 7
-     - 7
+     - 8
+     - 8
    * - MULT18X18D
      - 0
      - 0
-     - 0
-     - 0
+     - 8
+     - 8
    * - Fmax, seed 1
-     - 138.99 MHz
      - 139.43 MHz
      - 135.96 MHz
+     - 138.12 MHz
      - 120 MHz
    * - Fmax, seed 2
-     - 132.50 MHz
      - 137.70 MHz
      - 140.85 MHz
+     - 139.02 MHz
      - 120 MHz
 
-The cut of 482 cells comes from these changes, each bit-exact with the
-model:
+The first round's cut of 482 cells came from these changes, each bit-exact
+with the model:
 
 - The branch queues take each soft bit straight into a LUT RAM entry and
   keep a chosen entry there while it is combined, so the symbol assembly
   registers, their multiplexers and the held copies of the heads are gone.
 - The combiner forms the weight shift from the two amplitudes ORed, rounds
   after a 5-bit window of 2 S shifted right by k (rounding half up by 2^k is
-  halving 2 S >> k plus one), and saturates through a table, which replaces
-  a 15-bit rounding add, a 15-bit barrel shifter and two carry-chain
-  compares. Each weight bit selects 0, vA, vB or vA + vB, so the two
-  branches share the partial-product adds.
+  halving 2 S >> k plus one), and saturates through a table.
 - The add-compare-select works on the branch metric less 14 (see the Viterbi
   section), so two 5-bit sums replace four metrics and their 4:1
   selection.
@@ -693,22 +716,80 @@ model:
 - The settings decode each copy's write once for all six offsets, and the
   datapath registers the vote of copy 0.
 
-By name prefix at f2eaa70, the marker search and frame sync take about 870
-cells (its triplicated next-state logic about 270), the engine with the
-add-compare-select about 670, the combiner with its branch queues about
-530, the deinterleaver with its scrubber about 340, the output about 90,
-the PRBS checker about 100, and the settings, read multiplexer and event
-counters about 480. Synthesis of the flattened top varies by a few tens of
-cells from one source change to the next, so figures below that are not
-meaningful for a single change.
+The second round's cut of 459 cells comes from these changes, also
+bit-exact:
 
-The decoder stays 15 % above the 2,700-cell target, and the target is
-listed in the known issues. The marker search and the deinterleaver (about
-1,200 cells together) were not part of this work. The add-compare-select
-arithmetic is at its floor for two butterflies per cycle (six 9-bit chains
-each), and the combiner's weighted sum takes four carry chains. A counter
-RAM with one shared adder was tried for the six event counters and
-dropped, because its reads lag an event by a few cycles and the
-verification bench reads the counters right after a frame ends. The
-routed critical path at f2eaa70, seed 1 (7.36 ns), runs from the held
-entry of branch B through the sign check into the later-branch compare.
+- The frame sync triplicates 21 bits instead of 43. The correlation step
+  leaves the triplicated state (see Upset protection), the phases WRITE0 to
+  WRITE2 carry the bit of the symbol, the writer's word counts the marker
+  symbols, and each copy registers its own frame-end flag. A datapath reset
+  clears the phase, state, misses and write enable only, because word, slot
+  and buffer restart at the next acquisition. This took the frame sync from
+  874 to about 690 cells.
+- The marker test compares D with E >> (s + 1), a ten-bit compare, and the
+  window-full flag follows the history pointer's first wrap.
+- Multiplier blocks take work that was LUT logic: the combiner's two branch
+  products and its 2^(13 - k) scale, the two weights, the marker search's
+  two sums per symbol and the row geometry. None of them uses the block's
+  registers, so they hold no state.
+- The branch RAM holds each bit at entry and slot, so the combiner reads
+  the bit it needs, and the sign check counts one bit per cycle.
+- The output buffers have an EBR of their own, which removes the decision
+  RAM's address multiplexers.
+- The head distance is classed from its upper bits, the row third of the
+  Viterbi fetch is five bits, the PRBS window error count stops at 32, and
+  the last payload bit is the last information bit less 16.
+
+The table below gives what each multiplier block saves. Its figures come
+from single changes, so they carry the few tens of cells by which synthesis
+of the flattened top varies.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Blocks
+     - Work
+     - Logic cells saved
+   * - 3
+     - branch products and the scale by 2^(13 - k)
+     - about 135
+   * - 1
+     - 18 R and R div 3
+     - about 30
+   * - 2
+     - weights
+     - about 35
+   * - 2
+     - magnitude and disagreement sums
+     - about 30
+
+The decoder's multiplier and EBR budgets move from 0 and 7 to 8 and 8, 32
+of each for the four decoders, which the OOC summary checks. If multiplier
+blocks run short across the design, the weights and the marker sums are the
+first to return to LUT logic, at about 16 cells per block.
+
+By name prefix at 40c2494, the marker search and frame sync take about 650
+cells (its triplicated next-state logic about 280, a quarter of it the
+frame-end compare of each copy), the engine with the add-compare-select
+about 630, the deinterleaver with its scrubber about 350, the combiner with
+its branch queues about 350, the PRBS checker about 130, the output about
+100, and the settings, read multiplexer and event counters about 440.
+Synthesis of the flattened top varies by a few tens of cells from one
+source change to the next, so figures below that are not meaningful for a
+single change.
+
+The decoder meets the 2,700-cell target and stays about 6 % above the
+architecture's 2,500. The deinterleaver's cells sit in the shared
+``ecc_ram``. With ``B_WRITES`` off, its port B write data still passes a
+multiplexer that only its own write enable needs, up to 18 LUTs, which is
+outside the decoder's files. The add-compare-select arithmetic is at its
+floor for two butterflies per cycle (six 9-bit chains each). Three changes
+were tried and dropped: kept hierarchy on the decoder's own units (2,776
+cells against 2,717 flattened), a scrub interval of 8 (no gain), and a
+single PRBS lock flag (7 cells, not worth its protection). A counter RAM with one shared adder was tried for
+the six event counters in the first round and dropped, because its reads
+lag an event by a few cycles and the verification bench reads the counters
+right after a frame ends. The routed critical path at 40c2494 runs on seed 1
+(7.24 ns) from the scale factor through its multiplier block into the
+saturation, and on seed 2 (7.19 ns, 5.36 ns of it routing) from a frame
+sync copy through its voter and next-state logic into the datapath vote.

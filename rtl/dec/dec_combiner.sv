@@ -36,8 +36,10 @@ module dec_combiner
   localparam logic [1:0] MULTIPLY = 2'd2;
 
   logic pop_a, pop_b;
+  logic [1:0] phase;
+  logic [1:0] bit_index;
   logic valid_a, valid_b, deep_a, deep_b, lost_a, lost_b;
-  logic [23:0] values_a, values_b;
+  logic signed [7:0] held_bit_a, held_bit_b;
   logic [15:0] index_a, index_b;
   logic fresh_a, fresh_b;
   logic [11:0] amp_a, amp_b;
@@ -60,19 +62,17 @@ module dec_combiner
     .sb_valid(in_valid_a), .sb_first(in_first_a), .sb_value(in_value_a), .sb_index(in_index_a),
     .sb_amp(in_amp_a), .sb_lock(in_lock_a),
     .pop(pop_a), .usable(usable_a), .head_valid(valid_a), .head_deep(deep_a), .head_index(index_a),
-    .head_fresh(fresh_a), .held_values(values_a), .held_amp(amp_a), .lost(lost_a));
+    .head_fresh(fresh_a), .bit_index(bit_index), .held_bit(held_bit_a), .held_amp(amp_a), .lost(lost_a));
 
   dec_branch branch_b (
     .clk(clk), .rst(rst), .enable(enable_b), .bits_per_symbol(bits_per_symbol),
     .sb_valid(in_valid_b), .sb_first(in_first_b), .sb_value(in_value_b), .sb_index(in_index_b),
     .sb_amp(in_amp_b), .sb_lock(in_lock_b),
     .pop(pop_b), .usable(usable_b), .head_valid(valid_b), .head_deep(deep_b), .head_index(index_b),
-    .head_fresh(fresh_b), .held_values(values_b), .held_amp(amp_b), .lost(lost_b));
+    .head_fresh(fresh_b), .bit_index(bit_index), .held_bit(held_bit_b), .held_amp(amp_b), .lost(lost_b));
 
   // sequencer state, triplicated: phase and bit
   logic [2:0][3:0] seq_next, seq_q;
-  logic [1:0] phase;
-  logic [1:0] bit_index;
 
   dec_tmr_reg #(.W(4)) sequencer (.clk(clk), .rst_tmr(rst_tmr), .d(seq_next), .q(seq_q));
 
@@ -85,12 +85,18 @@ module dec_combiner
   // cycle after either head changed.
   assign difference = index_a - index_b;
 
+  // class d from its upper bits, all zero or all one, and its two lowest
+  logic high_zero, high_ones;
+
+  assign high_zero = difference[15:2] == 14'd0;
+  assign high_ones = &difference[15:2];
+
   always_ff @(posedge clk) begin
-    close <= difference == 16'd0 || difference == 16'd1 || difference == 16'hFFFF;
-    half_up <= difference == 16'd2;
-    half_down <= difference == 16'hFFFE;
-    late_up <= difference == 16'd1 || difference == 16'd2;
-    late_down <= difference == 16'hFFFF || difference == 16'hFFFE;
+    close <= (high_zero && !difference[1]) || (high_ones && difference[1:0] == 2'b11);
+    half_up <= high_zero && difference[1:0] == 2'b10;
+    half_down <= high_ones && difference[1:0] == 2'b10;
+    late_up <= high_zero && (difference[1] ^ difference[0]);
+    late_down <= high_ones && difference[1];
     negative <= difference[15];
   end
 
@@ -152,24 +158,23 @@ module dec_combiner
 
   // Half a symbol apart, the later branch seen in close pairs decides which
   // neighbour pairs. Sign disagreement over 16 such pairs above 6 per bit
-  // turns that choice, so the pairing recovers from any slip.
+  // turns that choice, so the pairing recovers from any slip. The signs are
+  // compared bit by bit as the combiner reads them, and the window closes on
+  // the symbol's last bit, ahead of the next choice.
   logic checking;
   logic [3:0] checked;
   logic [5:0] disagreements, disagreements_next;
-  logic [1:0] differ;
-  logic [4:0] limit;
+  logic poor;
 
-  always_comb begin
-    differ = 2'd0;
-    for (int i = 0; i < 3; i++)
-      if (i < int'(bits_per_symbol)) differ = differ + {1'b0, values_a[8*i+7] ^ values_b[8*i+7]};
-    disagreements_next = disagreements + {4'd0, differ};
+  assign disagreements_next = disagreements + {5'd0, held_bit_a[7] ^ held_bit_b[7]};
+
+  // test the limit of 6, 12 or 18 by bit pattern, off carry chains
+  always_comb
     case (bits_per_symbol)
-      2'd1: limit = 5'd6;
-      2'd2: limit = 5'd12;
-      default: limit = 5'd18;
+      2'd1: poor = disagreements_next[5:3] != 3'd0 || disagreements_next[2:1] == 2'b11;
+      2'd2: poor = disagreements_next[5:4] != 2'd0 || disagreements_next[3:2] == 2'b11;
+      default: poor = disagreements_next[5] || (disagreements_next[4] && disagreements_next[3:1] != 3'd0);
     endcase
-  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -184,46 +189,54 @@ module dec_combiner
         later_known <= 1'b1;
         later_a <= late_up;
       end
-      if (phase == WEIGH && checking) begin
-        checked <= checked + 4'd1;
+      if (phase == MULTIPLY && checking) begin
         disagreements <= disagreements_next;
-        if (checked == 4'd15) begin
-          disagreements <= 6'd0;
-          if (disagreements_next >= {1'b0, limit}) later_a <= !later_a;
+        if (LAST_BIT[{bit_index, bits_per_symbol}]) begin
+          checked <= checked + 4'd1;
+          if (checked == 4'd15) begin
+            disagreements <= 6'd0;
+            if (poor) later_a <= !later_a;
+          end
         end
       end
     end
   end
 
-  // Scale both amplitudes to 4-bit weights. The top bit of the larger
-  // amplitude is the top bit of the two amplitudes ORed.
-  logic [11:0] either;
-  logic [3:0] shift;
+  // Scale both amplitudes to 4-bit weights in two multiplier blocks. The
+  // top bit p of the larger amplitude is the top bit of the two amplitudes
+  // ORed, and the weight amp >> (p - 3) is bits 11 to 8 of amp 2^(11 - p),
+  // or of amp 2^8 below 16. The weights settle in the first bit's cycle, a
+  // cycle ahead of the first product.
+  logic [11:0] either, amp_held_a, amp_held_b;
+  logic [8:0] align, align_held;
+  logic [20:0] aligned_a, aligned_b;
   logic [3:0] weight_a, weight_b;
-
-  // shift in stages, amounts above 8 never occur
-  function automatic logic [3:0] weight_of(logic [11:0] amp, logic [3:0] amount);
-    logic [7:0] by4;
-    logic [5:0] by2;
-    logic [3:0] by1;
-    for (int i = 0; i < 8; i++) by4[i] = amount[2] ? amp[i + 4] : amp[i];
-    for (int i = 0; i < 6; i++) by2[i] = amount[1] ? by4[i + 2] : by4[i];
-    for (int i = 0; i < 4; i++) by1[i] = amount[0] ? by2[i + 1] : by2[i];
-    return amount[3] ? amp[11:8] : by1;
-  endfunction
+  logic [8:0] unused_aligned_high_a, unused_aligned_high_b;
+  logic [7:0] unused_aligned_low_a, unused_aligned_low_b;
 
   always_comb begin
     either = (chosen_a ? amp_a : 12'd0) | (chosen_b ? amp_b : 12'd0);
-    shift = 4'd0;
+    align = 9'd256;
     for (int i = 4; i < 12; i++)
-      if (either[i]) shift = 4'(i - 3);
+      if (either[i]) align = 9'd1 << (11 - i);
   end
 
   always_ff @(posedge clk)
     if (phase == WEIGH) begin
-      weight_a <= chosen_a ? weight_of(amp_a, shift) : 4'd0;
-      weight_b <= chosen_b ? weight_of(amp_b, shift) : 4'd0;
+      align_held <= align;
+      amp_held_a <= amp_a;
+      amp_held_b <= amp_b;
     end
+
+  assign aligned_a = 21'(amp_held_a) * 21'(align_held);
+  assign aligned_b = 21'(amp_held_b) * 21'(align_held);
+  assign {unused_aligned_high_a, unused_aligned_low_a} = {aligned_a[20:12], aligned_a[7:0]};
+  assign {unused_aligned_high_b, unused_aligned_low_b} = {aligned_b[20:12], aligned_b[7:0]};
+
+  always_ff @(posedge clk) begin
+    weight_a <= chosen_a ? aligned_a[11:8] : 4'd0;
+    weight_b <= chosen_b ? aligned_b[11:8] : 4'd0;
+  end
 
   // pick one bit of each branch
   logic signed [7:0] bit_a, bit_b;
@@ -231,106 +244,58 @@ module dec_combiner
   logic [1:0] pick_slot;
 
   always_ff @(posedge clk) begin
-    bit_a <= values_a[8*bit_index +: 8];
-    bit_b <= values_b[8*bit_index +: 8];
+    bit_a <= held_bit_a;
+    bit_b <= held_bit_b;
     pick_valid <= phase == MULTIPLY && !rst;
     pick_last <= LAST_BIT[{bit_index, bits_per_symbol}];
     pick_slot <= bit_index;
   end
 
-  // Multiply by shift and add so that no DSP block is inferred. Each weight
-  // bit j selects 0, vA, vB or vA + vB, so the two branches share the adds.
-  logic signed [7:0] both_a, both_b;
-  logic signed [8:0] both_sum;
-  logic [3:0] both_weight_a, both_weight_b;
-  logic part_valid, part_last;
-  logic [1:0] part_slot;
+  // weigh each branch in a multiplier block
+  logic signed [12:0] product_a, product_b;
+  logic product_valid, product_last;
+  logic [1:0] product_slot;
 
   always_ff @(posedge clk) begin
-    both_a <= bit_a;
-    both_b <= bit_b;
-    both_sum <= 9'(bit_a) + 9'(bit_b);
-    both_weight_a <= weight_a;
-    both_weight_b <= weight_b;
-    part_valid <= pick_valid && !rst;
-    part_last <= pick_last;
-    part_slot <= pick_slot;
+    product_a <= 13'(bit_a) * 13'($signed({1'b0, weight_a}));
+    product_b <= 13'(bit_b) * 13'($signed({1'b0, weight_b}));
+    product_valid <= pick_valid && !rst;
+    product_last <= pick_last;
+    product_slot <= pick_slot;
   end
 
-  function automatic logic signed [8:0] term(logic signed [7:0] value_a, logic signed [7:0] value_b,
-                                             logic signed [8:0] sum, logic with_a, logic with_b);
-    case ({with_a, with_b})
-      2'b10: return 9'(value_a);
-      2'b01: return 9'(value_b);
-      2'b11: return sum;
-      default: return 9'sd0;
-    endcase
-  endfunction
-
-  // add the terms of weight bits 0 and 1, and of bits 2 and 3
-  logic signed [10:0] low_sum, high_sum;
-  logic pair_valid, pair_last;
-  logic [1:0] pair_slot;
+  // add the weighted branches
+  logic signed [12:0] weighted;
+  logic weighted_valid, weighted_last;
+  logic [1:0] weighted_slot;
 
   always_ff @(posedge clk) begin
-    low_sum <= 11'(term(both_a, both_b, both_sum, both_weight_a[0], both_weight_b[0])) +
-               (11'(term(both_a, both_b, both_sum, both_weight_a[1], both_weight_b[1])) <<< 1);
-    high_sum <= 11'(term(both_a, both_b, both_sum, both_weight_a[2], both_weight_b[2])) +
-                (11'(term(both_a, both_b, both_sum, both_weight_a[3], both_weight_b[3])) <<< 1);
-    pair_valid <= part_valid && !rst;
-    pair_last <= part_last;
-    pair_slot <= part_slot;
+    weighted <= product_a + product_b;
+    weighted_valid <= product_valid && !rst;
+    weighted_last <= product_last;
+    weighted_slot <= product_slot;
   end
 
-  // add the weighted sum, doubled
-  logic signed [13:0] doubled;
-  logic sum_valid, sum_last;
-  logic [1:0] sum_slot;
-
-  always_ff @(posedge clk) begin
-    doubled <= {13'(low_sum) + (13'(high_sum) <<< 2), 1'b0};
-    sum_valid <= pair_valid && !rst;
-    sum_last <= pair_last;
-    sum_slot <= pair_slot;
-  end
-
-  // Rounding half up by 2^k equals halving (2 S >> k) + 1, so the shift keeps
-  // only five bits of 2 S >> k and flags any higher bit that leaves the sign.
-  logic signed [4:0] window;
-  logic beyond, below_zero;
+  // Scale by 2^(13 - k) in a third multiplier block instead of shifting
+  // right by k, so that 2 S >> k is the product's bits 16 to 12 and every
+  // bit above them equals the sign unless the value saturates. A shift of
+  // 14 or 15 leaves zero, which rounds to zero as the shift would.
+  logic [13:0] scale_weight;
+  logic signed [25:0] scaled;
   logic shift_valid, shift_last;
   logic [1:0] shift_slot;
 
-  // shift in four stages, keeping only the bits that reach the window
-  function automatic logic [4:0] window_of(logic signed [13:0] value, logic [3:0] amount);
-    logic [11:0] by8;
-    logic [7:0] by4;
-    logic [5:0] by2;
-    logic [4:0] by1;
-    logic [19:0] extended;
-    extended = {{6{value[13]}}, value};
-    for (int i = 0; i < 12; i++) by8[i] = amount[3] ? extended[i + 8] : extended[i];
-    for (int i = 0; i < 8; i++) by4[i] = amount[2] ? by8[i + 4] : by8[i];
-    for (int i = 0; i < 6; i++) by2[i] = amount[1] ? by4[i + 2] : by4[i];
-    for (int i = 0; i < 5; i++) by1[i] = amount[0] ? by2[i + 1] : by2[i];
-    return by1;
-  endfunction
-
   always_ff @(posedge clk) begin
-    logic [8:0] differs, above;
-    differs = doubled[12:4] ^ {9{doubled[13]}};
-    above[8] = differs[8];
-    for (int j = 7; j >= 0; j--) above[j] = above[j + 1] | differs[j];
-    window <= window_of(doubled, scale);
-    beyond <= scale <= 4'd8 && above[scale[3:0]];
-    below_zero <= doubled[13];
-    shift_valid <= sum_valid && !rst;
-    shift_last <= sum_last;
-    shift_slot <= sum_slot;
+    scale_weight <= scale <= 4'd13 ? 14'd1 << (4'd13 - scale) : 14'd0;
+    scaled <= 26'(weighted) * 26'($signed({1'b0, scale_weight}));
+    shift_valid <= weighted_valid && !rst;
+    shift_last <= weighted_last;
+    shift_slot <= weighted_slot;
   end
 
-  // Round, then saturate to -7..+7. A table of the 32 windows keeps the
-  // increment and the compares off carry chains.
+  // Round half up by 2^k, which is halving (2 S >> k) + 1, then saturate
+  // to -7..+7. A table of the 32 windows keeps the increment and the
+  // compares off carry chains.
   function automatic logic [127:0] halve_table();
     logic [127:0] table_bits;
     for (int w = -16; w < 16; w++)
@@ -341,10 +306,17 @@ module dec_combiner
   localparam logic [127:0] HALVED = halve_table();
 
   logic signed [3:0] limited;
+  logic [4:0] window;
+  logic beyond;
+  logic [11:0] unused_scaled_low;
+
+  assign unused_scaled_low = scaled[11:0];
+  assign window = scaled[16:12];
+  assign beyond = !(&scaled[25:16] || !(|scaled[25:16]));
 
   always_comb
-    if (beyond) limited = below_zero ? -4'sd7 : 4'sd7;
-    else limited = HALVED[4*$unsigned(window) +: 4];
+    if (beyond) limited = scaled[25] ? -4'sd7 : 4'sd7;
+    else limited = HALVED[4*window +: 4];
 
   always_ff @(posedge clk) begin
     if (shift_valid) sym_values[4*shift_slot +: 4] <= limited;
