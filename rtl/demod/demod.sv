@@ -251,11 +251,26 @@ module demod
     product_q <= pre_q * tap;
     product_k <= pre_k;
     product_on <= pre_on;
-    if (product_on) begin
-      acc_i <= (product_k == 4'd0 ? 39'sd0 : acc_i) + 39'(product_i);
-      acc_q <= (product_k == 4'd0 ? 39'sd0 : acc_q) + 39'(product_q);
-    end
   end
+
+  // Clear the sums by the flop reset outside a word and after its last tap,
+  // since a clear on the adder input costs a LUT per bit. The output takes
+  // the final sum straight from the adder.
+  logic signed [38:0] sum_i, sum_q;
+  logic               last_product;
+
+  assign sum_i = acc_i + 39'(product_i);
+  assign sum_q = acc_q + 39'(product_q);
+  assign last_product = product_on && product_k == 4'd9;
+
+  always_ff @(posedge clk)
+    if (!product_on || last_product) begin
+      acc_i <= '0;
+      acc_q <= '0;
+    end else begin
+      acc_i <= sum_i;
+      acc_q <= sum_q;
+    end
 
   // interpolator history
   logic signed [15:0] y_i, y_q;
@@ -267,11 +282,12 @@ module demod
   logic               mf_hold, window_hold;
   logic               clear_history, clear_loops;
 
-  // filter output, registered the cycle the sum settles
-  always_ff @(posedge clk) begin
-    y_i <= sat16(64'(acc_i >>> 17));
-    y_q <= sat16(64'(acc_q >>> 17));
-  end
+  // filter output
+  always_ff @(posedge clk)
+    if (last_product) begin
+      y_i <= sat16(64'(sum_i >>> 17));
+      y_q <= sat16(64'(sum_q >>> 17));
+    end
 
   // carry index and hold past the next accept
   always_ff @(posedge clk)
