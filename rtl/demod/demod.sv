@@ -169,7 +169,7 @@ module demod
   logic [31:0] older [0:15];
   logic [31:0] read_a, read_b;
   logic [3:0]  read_k;
-  logic        read_on;
+  logic        read_on, b_ok;
   logic [3:0]  address_a, address_b, older_address;
 
   always_comb begin
@@ -195,7 +195,8 @@ module demod
   always_ff @(posedge clk) begin
     older_address <= address_a;
     read_a <= recent[address_a];
-    read_b <= older[address_b];
+    // Clear a stale older sample by the flop reset rather than a gate.
+    read_b <= b_ok ? older[address_b] : '0;
     if (accept && !hold) recent[write_pointer] <= in_data[31:0];
     if (stage[10]) older[older_address] <= read_a;
   end
@@ -216,18 +217,18 @@ module demod
   logic [3:0]         pair_k, pre_k, product_k;
   logic               pair_on, pre_on, product_on;
   logic signed [16:0] pre_i, pre_q;
-  logic               a_ok, b_ok;
+  logic               a_ok;
   logic signed [15:0] a_i, a_q, b_i, b_q;
 
   // mask taps older than the last reset, decided at read time
-  always_ff @(posedge clk) begin
-    a_ok <= read_k == 4'd0 || 5'(read_k) <= fill_snap;
-    b_ok <= read_k <= 4'd8 && 5'd18 - 5'(read_k) <= fill_snap;
-  end
+  assign b_ok = read_k <= 4'd8 && 5'd18 - 5'(read_k) <= fill_snap;
+
+  always_ff @(posedge clk) a_ok <= read_k == 4'd0 || 5'(read_k) <= fill_snap;
+
   assign a_i = read_a[15:0];
   assign a_q = read_a[31:16];
-  assign b_i = b_ok ? read_b[15:0] : 16'sd0;
-  assign b_q = b_ok ? read_b[31:16] : 16'sd0;
+  assign b_i = read_b[15:0];
+  assign b_q = read_b[31:16];
 
   always_ff @(posedge clk) begin
     pair_k <= read_k;
