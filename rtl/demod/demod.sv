@@ -423,9 +423,9 @@ module demod
   logic [2:0]         norm_fine;
   logic               norm_by_p;
 
-  // timing error at 5, CPFSK cross product at 7, carrier error or CPFSK dot product at 9
-  assign norm_by_p = strobe_token[7] || strobe_token[9];
-  assign norm_in = ({50{strobe_token[7]}} & 50'(rotated_q)) | ({50{strobe_token[9]}} & 50'(detector))
+  // timing error at 5, CPFSK cross product at 7, CPFSK dot product at 9, carrier error at 10
+  assign norm_by_p = strobe_token[7] || strobe_token[9] || strobe_token[10];
+  assign norm_in = ({50{strobe_token[7]}} & 50'(rotated_q)) | ({50{strobe_token[9] || strobe_token[10]}} & 50'(detector))
                  | ({50{!norm_by_p}} & $signed({37'(m2) + 37'(m3), 13'd0}));
   assign norm_shift = norm_by_p ? 6'(amp_exponent) : {amp_exponent, 1'b0};
 
@@ -447,7 +447,7 @@ module demod
   endfunction
 
   always_ff @(posedge clk)
-    if (strobe_token[5] || strobe_token[7] || strobe_token[9]) begin
+    if (strobe_token[5] || strobe_token[7] || strobe_token[9] || strobe_token[10]) begin
       case (norm_shift[5:3])
         3'd0: begin
           norm_window <= norm_in[25:0];
@@ -533,6 +533,7 @@ module demod
   logic [17:0]        value_magnitude, real_magnitude;
   logic signed [22:0] tone_metric, real_weight;
   logic [17:0]        spread;
+  logic signed [18:0] magnitude_step;
   logic signed [17:0] cpfsk_value, cpfsk_real;
   logic signed [21:0] lock_metric;
   logic signed [29:0] lock_acc, lock_leak, lock_delta, lock_sum;
@@ -546,6 +547,7 @@ module demod
   logic               lock_step;
 
   assign lock_sum = lock_acc + lock_delta;
+  assign magnitude_step = 19'(magnitude_q) - 19'(magnitude_i);
   assign lock_step = cpfsk ? strobe_token[15] : strobe_token[12];
   assign lock_check = cpfsk ? strobe_token[16] : strobe_token[13];
   assign lock_above = !lock_acc[29] && (lock_acc[28:23] != '0 || lock_acc[22:0] > amp_acc);
@@ -612,27 +614,26 @@ module demod
 
       // normalized CPFSK values and carrier error
       if (strobe_token[8] && cpfsk) cpfsk_value <= norm18;
-      if (strobe_token[10]) begin
-        if (cpfsk) cpfsk_real <= norm18;
-        else carrier_norm <= norm16;
-      end
+      if (strobe_token[10] && cpfsk) cpfsk_real <= norm18;
+      if (strobe_token[11] && !cpfsk) carrier_norm <= norm16;
 
       // magnitudes and phase error
       if (strobe_token[8]) begin
         magnitude_i <= magnitude18(r_i);
         magnitude_q <= magnitude18(r_q);
       end
-      // The products still hold the CPFSK dot product at token 8.
-      if (strobe_token[8])
-        detector <= cpfsk ? rotated_i
-                          : 37'($signed({(r_i[17] ? -19'(r_q) : 19'(r_q)) - (r_q[17] ? -19'(r_i) : 19'(r_i)), 12'd0}));
+      // The products still hold the CPFSK dot product at token 8. The DQPSK
+      // error sgn(i) q - sgn(q) i equals +-(abs(q) - abs(i)), so it shares the
+      // magnitude difference with the spread.
+      if (strobe_token[8] && cpfsk) detector <= rotated_i;
+      if (strobe_token[9] && !cpfsk) detector <= 37'($signed({r_i[17] == r_q[17] ? magnitude_step : -magnitude_step, 12'd0}));
       if (strobe_token[8] && !cpfsk) begin
         last_sign_i <= r_i[17];
         last_sign_q <= r_q[17];
       end
       if (strobe_token[9]) begin
         symbol_magnitude <= 19'(magnitude_i) + 19'(magnitude_q);
-        spread <= magnitude_i > magnitude_q ? magnitude_i - magnitude_q : magnitude_q - magnitude_i;
+        spread <= 18'(magnitude_step[18] ? -magnitude_step : magnitude_step);
       end
 
       // soft bits from the products loaded at token 8
