@@ -517,6 +517,24 @@ module demod
     weight_limit <= 5'(soft_shift) + 5'd10;
   end
 
+  // Shift the weight on a multiplier of its own. A shift of 0 to 4 takes
+  // amplitude bits 17:0 and a larger one bits 22:5, because an unsaturated
+  // weight never reaches above bit SOFT_SHIFT + 13. Either way the weight
+  // lands in product bits 29:18.
+  logic        weight_low_shift;
+  logic [17:0] weight_scale, weight_in;
+  logic [11:0] weight_product;
+
+  always_ff @(posedge clk) begin
+    weight_low_shift <= soft_shift <= 4'd4;
+    weight_scale <= 18'd1 << (soft_shift <= 4'd4 ? 5'd16 - 5'(soft_shift) : 5'd21 - 5'(soft_shift));
+  end
+
+  always_ff @(posedge clk) begin
+    weight_in <= weight_low_shift ? amp_acc[17:0] : amp_acc[22:5];
+    weight_product <= 12'((36'(weight_in) * 36'(weight_scale)) >> 18);
+  end
+
   // timing loop filter
   logic signed [24:0] integral_sum, step_sum;
   logic               integral_high, integral_low;
@@ -672,7 +690,7 @@ module demod
 
       // Saturate the weight from the exponent, which settles by token 12
       if (strobe_token[16])
-        amp_out <= amp_exponent >= weight_limit ? 12'd4095 : 12'(amp_acc >> (5'(soft_shift) + 5'd2));
+        amp_out <= amp_exponent >= weight_limit ? 12'd4095 : weight_product;
 
       // carrier loop filter
       if (strobe_token[14]) begin
