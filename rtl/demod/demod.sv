@@ -298,9 +298,15 @@ module demod
     end
 
   // sums of the three older points, kept current
+  // Register the pair sums, since three operands in one expression build a
+  // LUT compressor ahead of the carry chain.
+  logic signed [17:0] pair_sum_i, pair_sum_q;
+
   always_ff @(posedge clk) begin
-    partial_s_i <= 18'(h0_i) + 18'(h1_i) - 18'(h2_i);
-    partial_s_q <= 18'(h0_q) + 18'(h1_q) - 18'(h2_q);
+    pair_sum_i <= 18'(h0_i) + 18'(h1_i);
+    pair_sum_q <= 18'(h0_q) + 18'(h1_q);
+    partial_s_i <= pair_sum_i - 18'(h2_i);
+    partial_s_q <= pair_sum_q - 18'(h2_q);
     diff_i <= $signed({17'(h0_i) - 17'(h1_i), 1'b0});
     diff_q <= $signed({17'(h0_q) - 17'(h1_q), 1'b0});
   end
@@ -552,6 +558,8 @@ module demod
   logic signed [22:0] tone_metric, real_weight;
   logic [17:0]        spread;
   logic signed [18:0] magnitude_step;
+  logic [22:0]        amp_leak;
+  logic [23:0]        phase_step;
   logic signed [17:0] cpfsk_value, cpfsk_real;
   logic signed [21:0] lock_metric;
   logic signed [29:0] lock_acc, lock_leak, lock_delta, lock_sum;
@@ -571,6 +579,9 @@ module demod
   assign lock_above = !lock_acc[29] && (lock_acc[28:23] != '0 || lock_acc[22:0] > amp_acc);
 
   always_ff @(posedge clk) amp_exponent <= exponent(amp_acc[22:4]);
+
+  // amplitude leak and phase step, each a register ahead of its second sum
+  always_ff @(posedge clk) amp_leak <= amp_acc - (amp_acc >> 4);
 
   always_ff @(posedge clk)
     if (datapath_rst || clear_loops) begin
@@ -662,7 +673,7 @@ module demod
 
       // amplitude and lock
       if (strobe_token[10]) begin
-        amp_acc <= amp_acc + 23'(symbol_magnitude) - (amp_acc >> 4);
+        amp_acc <= amp_leak + 23'(symbol_magnitude);
         lock_leak <= lock_acc >>> 8;
         if (cpfsk) value_magnitude <= magnitude18(cpfsk_value);
         else lock_metric <= 22'(symbol_magnitude) - 22'(symbol_magnitude >> 2) - 22'(spread) * 2;
@@ -704,7 +715,8 @@ module demod
       end
       if (strobe_token[16] && !cpfsk)
         freq <= freq_high ? 24'({1'b0, freq_limit, 14'd0}) : freq_low ? -24'({1'b0, freq_limit, 14'd0}) : 24'(freq_sum);
-      if (strobe_token[17] && !cpfsk) phase <= phase + 24'(freq) + carrier_p;
+      if (strobe_token[17]) phase_step <= 24'(freq) + carrier_p;
+      if (strobe_token[18] && !cpfsk) phase <= phase + phase_step;
     end
 
   // multiplier operands, each loaded a cycle ahead of its product
