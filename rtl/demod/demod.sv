@@ -580,6 +580,10 @@ module demod
 
   always_ff @(posedge clk) amp_exponent <= exponent(amp_acc[22:4]);
 
+  // Saturate the weight from the exponent on every cycle, so that the
+  // saturation is the flop's set. Both settle by token 13 and hold past 17.
+  always_ff @(posedge clk) amp_out <= amp_exponent >= weight_limit ? 12'd4095 : weight_product;
+
   // amplitude leak and phase step, each a register ahead of its second sum
   always_ff @(posedge clk) amp_leak <= amp_acc - (amp_acc >> 4);
 
@@ -699,10 +703,6 @@ module demod
       end
       if (lock_check) lock <= lock ? tracking : lock_above;
 
-      // Saturate the weight from the exponent, which settles by token 12
-      if (strobe_token[16])
-        amp_out <= amp_exponent >= weight_limit ? 12'd4095 : weight_product;
-
       // carrier loop filter
       if (strobe_token[14]) begin
         freq_sum <= 25'(freq) + 25'(tracking ? loop_gain(carrier_norm, CARRIER_KI) : loop_gain(carrier_norm, ACQUIRE_KI));
@@ -721,6 +721,7 @@ module demod
 
   // multiplier operands, each loaded a cycle ahead of its product
   logic               load_mu, load_u, load_grad, load_cos, load_sin, load_soft;
+  logic               soft_swap;
   logic signed [17:0] soft_rail_i, soft_rail_q, soft_unit_i, soft_unit_q;
 
   assign load_mu = stage[MF_DONE];
@@ -729,14 +730,19 @@ module demod
   assign load_cos = strobe_token[4];
   assign load_sin = strobe_token[5];
   assign load_soft = strobe_token[8];
-  assign soft_rail_i = cpfsk ? norm18 : last_sign_i != last_sign_q ? r_i : r_q;
-  assign soft_rail_q = last_sign_i != last_sign_q ? r_q : r_i;
+  assign soft_rail_i = cpfsk ? norm18 : r_i;
+  assign soft_rail_q = r_q;
   assign soft_unit_i = last_sign_i && !cpfsk ? soft_down : soft_up;
   assign soft_unit_q = last_sign_q ? soft_down : soft_up;
 
   // The load tokens never coincide, so the operands are an OR of gated sources.
   // At the Gardner load z still holds the previous interpolant, which is the
   // mid-point before a strobe, or zero after a reset.
+  // Equal previous signs take b0 from the Q rail and b1 from the I rail. The
+  // rails keep their multipliers and the output order swaps instead.
+  always_ff @(posedge clk)
+    if (load_soft) soft_swap <= !cpfsk && last_sign_i == last_sign_q;
+
   always_ff @(posedge clk) begin
     if (load_mu || load_grad || load_cos || load_soft) begin
       m2_a <= ({18{load_mu}} & 18'(mu_next)) | ({18{load_grad || load_cos}} & z_i) | ({18{load_soft}} & soft_rail_i);
@@ -765,12 +771,12 @@ module demod
     end else begin
       sb_valid <= strobe_token[17] || (strobe_token[18] && !cpfsk);
       sb_first <= strobe_token[17];
+      if (strobe_token[17] || strobe_token[18]) sb_value <= strobe_token[17] != soft_swap ? soft0_out : soft1_out;
       if (strobe_token[17]) begin
-        sb_value <= soft0_out;
         sb_index <= symbol_index;
         sb_amp <= amp_out;
         sb_lock <= lock;
-      end else if (strobe_token[18]) sb_value <= soft1_out;
+      end
     end
 
   // read back
