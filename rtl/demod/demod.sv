@@ -514,6 +514,7 @@ module demod
   // gives the shifted and signed soft value in product bits 35:16.
   logic signed [17:0] soft_up, soft_down;
   logic signed [7:0]  soft0_out, soft1_out;
+  logic signed [35:0] soft_product_i, soft_product_q;
   logic [22:0]        amp_acc;
   logic [4:0]         weight_limit;
 
@@ -671,8 +672,8 @@ module demod
 
       // soft bits from the products loaded at token 8
       if (strobe_token[10]) begin
-        soft0_out <= soft127(64'(m2 >>> 16));
-        soft1_out <= soft127(64'(m3 >>> 16));
+        soft0_out <= soft127(64'(soft_product_i >>> 16));
+        soft1_out <= soft127(64'(soft_product_q >>> 16));
       end
 
       // amplitude and lock
@@ -738,24 +739,35 @@ module demod
   // The load tokens never coincide, so the operands are an OR of gated sources.
   // At the Gardner load z still holds the previous interpolant, which is the
   // mid-point before a strobe, or zero after a reset.
-  // Equal previous signs take b0 from the Q rail and b1 from the I rail. The
-  // rails keep their multipliers and the output order swaps instead.
-  always_ff @(posedge clk)
-    if (load_soft) soft_swap <= !cpfsk && last_sign_i == last_sign_q;
+  always_ff @(posedge clk) begin
+    if (load_mu || load_grad || load_cos) begin
+      m2_a <= ({18{load_mu}} & 18'(mu_next)) | ({18{load_grad || load_cos}} & z_i);
+      m3_a <= ({18{load_mu}} & 18'(mu_next)) | ({18{load_grad || load_cos}} & z_q);
+    end
+    if (load_mu || load_u || load_grad || load_cos || load_sin) begin
+      m2_b <= ({18{load_mu}} & s_next_i) | ({18{load_u}} & u_next_i) | ({18{load_grad}} & grad_next_i)
+            | ({18{load_cos}} & (cpfsk ? last_i : 18'(cosine))) | ({18{load_sin}} & (cpfsk ? last_q : 18'(sine)));
+      m3_b <= ({18{load_mu}} & s_next_q) | ({18{load_u}} & u_next_q) | ({18{load_grad}} & grad_next_q)
+            | ({18{load_cos}} & (cpfsk ? last_i : 18'(cosine))) | ({18{load_sin}} & (cpfsk ? last_q : 18'(sine)));
+    end
+  end
+
+  // Scale the soft bits on a multiplier pair of their own, which keeps a
+  // fourth source off every window operand. Equal previous signs take b0 from
+  // the Q rail and b1 from the I rail, so the rails keep their multipliers and
+  // the output order swaps instead. The Q rail holds from token 8 to the next
+  // strobe's token 7 and needs no operand register.
+  logic signed [17:0] soft_a_i, soft_b_i, soft_b_q;
 
   always_ff @(posedge clk) begin
-    if (load_mu || load_grad || load_cos || load_soft) begin
-      m2_a <= ({18{load_mu}} & 18'(mu_next)) | ({18{load_grad || load_cos}} & z_i) | ({18{load_soft}} & soft_rail_i);
-      m3_a <= ({18{load_mu}} & 18'(mu_next)) | ({18{load_grad || load_cos}} & z_q) | ({18{load_soft}} & soft_rail_q);
+    if (load_soft) begin
+      soft_a_i <= soft_rail_i;
+      soft_b_i <= soft_unit_i;
+      soft_b_q <= soft_unit_q;
+      soft_swap <= !cpfsk && last_sign_i == last_sign_q;
     end
-    if (load_mu || load_u || load_grad || load_cos || load_sin || load_soft) begin
-      m2_b <= ({18{load_mu}} & s_next_i) | ({18{load_u}} & u_next_i) | ({18{load_grad}} & grad_next_i)
-            | ({18{load_cos}} & (cpfsk ? last_i : 18'(cosine))) | ({18{load_sin}} & (cpfsk ? last_q : 18'(sine)))
-            | ({18{load_soft}} & soft_unit_i);
-      m3_b <= ({18{load_mu}} & s_next_q) | ({18{load_u}} & u_next_q) | ({18{load_grad}} & grad_next_q)
-            | ({18{load_cos}} & (cpfsk ? last_i : 18'(cosine))) | ({18{load_sin}} & (cpfsk ? last_q : 18'(sine)))
-            | ({18{load_soft}} & soft_unit_q);
-    end
+    soft_product_i <= soft_a_i * soft_b_i;
+    soft_product_q <= soft_rail_q * soft_b_q;
   end
 
   // soft-bit output
