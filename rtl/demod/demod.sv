@@ -555,13 +555,11 @@ module demod
   logic signed [17:0] r_i, r_q;
   logic [17:0]        magnitude_i, magnitude_q;
   logic [18:0]        symbol_magnitude;
-  logic [17:0]        value_magnitude, real_magnitude;
   logic signed [22:0] tone_metric, real_weight;
   logic [17:0]        spread;
   logic signed [18:0] magnitude_step;
   logic [22:0]        amp_leak;
   logic [23:0]        phase_step;
-  logic signed [17:0] cpfsk_value, cpfsk_real;
   logic signed [21:0] lock_metric;
   logic signed [29:0] lock_acc, lock_leak, lock_delta, lock_sum;
   logic [4:0]         lock_count;
@@ -640,22 +638,22 @@ module demod
 
       // Derotate by the NCO, or in CPFSK by the previous strobe, whose
       // unshifted sums are the dot and cross products. CPFSK takes its
-      // amplitude from the strobe itself.
+      // amplitude from the strobe itself. The rails are free after token 8 in
+      // CPFSK, so they take the normalized v and w there and share their
+      // magnitudes.
       if (strobe_token[7]) begin
         r_i <= cpfsk ? z_i : sat18(64'(rotated_i >>> 11));
         r_q <= cpfsk ? z_q : sat18(64'(rotated_q >>> 11));
       end
+      if (strobe_token[8] && cpfsk) r_i <= norm18;
+      if (strobe_token[10] && cpfsk) r_q <= norm18;
 
-      // normalized CPFSK values and carrier error
-      if (strobe_token[8] && cpfsk) cpfsk_value <= norm18;
-      if (strobe_token[10] && cpfsk) cpfsk_real <= norm18;
+      // carrier error
       if (strobe_token[11] && !cpfsk) carrier_norm <= norm16;
 
-      // magnitudes and phase error
-      if (strobe_token[8]) begin
-        magnitude_i <= magnitude18(r_i);
-        magnitude_q <= magnitude18(r_q);
-      end
+      // magnitudes and phase error, then abs(v) at token 9 and abs(w) at 11
+      if (strobe_token[8] || (strobe_token[9] && cpfsk)) magnitude_i <= magnitude18(r_i);
+      if (strobe_token[8] || (strobe_token[11] && cpfsk)) magnitude_q <= magnitude18(r_q);
       // The products still hold the CPFSK dot product at token 8. The DQPSK
       // error sgn(i) q - sgn(q) i equals +-(abs(q) - abs(i)), so it shares the
       // magnitude difference with the spread.
@@ -680,16 +678,12 @@ module demod
       if (strobe_token[10]) begin
         amp_acc <= amp_leak + 23'(symbol_magnitude);
         lock_leak <= lock_acc >>> 8;
-        if (cpfsk) value_magnitude <= magnitude18(cpfsk_value);
-        else lock_metric <= 22'(symbol_magnitude) - 22'(symbol_magnitude >> 2) - 22'(spread) * 2;
+        if (!cpfsk) lock_metric <= 22'(symbol_magnitude) - 22'(symbol_magnitude >> 2) - 22'(spread) * 2;
       end
-      if (strobe_token[11]) begin
-        if (cpfsk) real_magnitude <= magnitude18(cpfsk_real);
-        else lock_delta <= 30'(lock_metric) - lock_leak;
-      end
+      if (strobe_token[11] && !cpfsk) lock_delta <= 30'(lock_metric) - lock_leak;
       if (strobe_token[12] && cpfsk) begin
-        tone_metric <= 23'(value_magnitude) + 23'({value_magnitude, 1'b0});
-        real_weight <= 23'(real_magnitude) + (cpfsk_real[17] ? 23'd0 : 23'({cpfsk_real, 3'b0}));
+        tone_metric <= 23'(magnitude_i) + 23'({magnitude_i, 1'b0});
+        real_weight <= 23'(magnitude_q) + (r_q[17] ? 23'd0 : 23'({r_q, 3'b0}));
       end
       if (strobe_token[13] && cpfsk) lock_metric <= lock_clamp((24'(tone_metric) - 24'(real_weight)) >>> 2);
       if (strobe_token[14] && cpfsk) lock_delta <= 30'(lock_metric) - lock_leak;
