@@ -424,27 +424,38 @@ module demod
   // shared normalizer: a detector output over the amplitude exponent, coarse then fine
   logic [4:0]         amp_exponent;
   logic signed [36:0] detector;
-  logic signed [49:0] norm_in;
+  logic signed [17:0] r_i, r_q;
+  logic signed [18:0] magnitude_step;
   logic [5:0]         norm_shift;
   logic [2:0]         norm_fine;
-  logic               norm_by_p;
 
-  // timing error at 5, CPFSK cross product at 7, CPFSK dot product at 9, carrier error at 10
-  assign norm_by_p = strobe_token[7] || strobe_token[9] || strobe_token[10];
-  assign norm_in = ({50{strobe_token[7]}} & 50'(rotated_q)) | ({50{strobe_token[9] || strobe_token[10]}} & 50'(detector))
-                 | ({50{!norm_by_p}} & $signed({37'(m2) + 37'(m3), 13'd0}));
-  assign norm_shift = norm_by_p ? 6'(amp_exponent) : {amp_exponent, 1'b0};
+  // Every detector output passes one register, so the normalizer has a
+  // single source. The register holds the timing error from token 5, the
+  // CPFSK cross product from 7 and dot product from 8, and the carrier error
+  // from 9. The timing error takes 2p - 13 and the others p, so both are
+  // offset by 16 to keep the shift positive.
+  logic signed [36:0] timing_error, norm_source;
+
+  always_ff @(posedge clk) if (strobe_token[5]) timing_error <= 37'(m2) + 37'(m3);
+
+  always_ff @(posedge clk)
+    if (strobe_token[7] && cpfsk) detector <= rotated_q;
+    else if (strobe_token[8] && cpfsk) detector <= rotated_i;
+    else if (strobe_token[9] && !cpfsk) detector <= 37'($signed({r_i[17] == r_q[17] ? magnitude_step : -magnitude_step, 12'd0}));
+
+  assign norm_source = strobe_token[6] ? timing_error : detector;
+  assign norm_shift = strobe_token[6] ? {amp_exponent, 1'b0} + 6'd3 : 6'(amp_exponent) + 6'd16;
 
   // Keep only a 26-bit window of the coarse shift and a flag that the bits
   // above it repeat its sign, since every result saturates to 18 bits or less.
   logic signed [25:0] norm_window;
   logic               norm_fits, norm_sign;
 
-  function automatic logic same_bits(input logic [24:0] x, input int width);
+  function automatic logic same_bits(input logic [27:0] x, input int width);
     logic ones, zeros;
     ones = 1'b1;
     zeros = 1'b1;
-    for (int k = 0; k < 25; k++)
+    for (int k = 0; k < 28; k++)
       if (k < width) begin
         ones &= x[k];
         zeros &= !x[k];
@@ -452,32 +463,33 @@ module demod
     return ones || zeros;
   endfunction
 
+  // coarse shift of the detector value placed 16 bits up
   always_ff @(posedge clk)
-    if (strobe_token[5] || strobe_token[7] || strobe_token[9] || strobe_token[10]) begin
+    if (strobe_token[6] || strobe_token[8] || strobe_token[9] || strobe_token[10]) begin
       case (norm_shift[5:3])
         3'd0: begin
-          norm_window <= norm_in[25:0];
-          norm_fits <= same_bits(norm_in[49:25], 25);
+          norm_window <= {norm_source[9:0], 16'd0};
+          norm_fits <= same_bits(norm_source[36:9], 28);
         end
         3'd1: begin
-          norm_window <= norm_in[33:8];
-          norm_fits <= same_bits(25'(norm_in[49:33]), 17);
+          norm_window <= {norm_source[17:0], 8'd0};
+          norm_fits <= same_bits(28'(norm_source[36:17]), 20);
         end
         3'd2: begin
-          norm_window <= norm_in[41:16];
-          norm_fits <= same_bits(25'(norm_in[49:41]), 9);
+          norm_window <= norm_source[25:0];
+          norm_fits <= same_bits(28'(norm_source[36:25]), 12);
         end
         3'd3: begin
-          norm_window <= norm_in[49:24];
-          norm_fits <= 1'b1;
+          norm_window <= norm_source[33:8];
+          norm_fits <= same_bits(28'(norm_source[36:33]), 4);
         end
         default: begin
-          norm_window <= 26'($signed(norm_in[49:32]));
+          norm_window <= 26'($signed(norm_source[36:16]));
           norm_fits <= 1'b1;
         end
       endcase
       norm_fine <= norm_shift[2:0];
-      norm_sign <= norm_in[49];
+      norm_sign <= norm_source[36];
     end
 
   // fine shift and saturation to 16 and 18 bits
@@ -552,12 +564,10 @@ module demod
   assign step_sum = 25'(timing_integral) + 25'(loop_gain(timing_norm, TIMING_KP));
 
   // detectors, amplitude and lock
-  logic signed [17:0] r_i, r_q;
   logic [17:0]        magnitude_i, magnitude_q;
   logic [18:0]        symbol_magnitude;
   logic signed [22:0] tone_metric, real_weight;
   logic [17:0]        spread;
-  logic signed [18:0] magnitude_step;
   logic [22:0]        amp_leak;
   logic [23:0]        phase_step;
   logic signed [21:0] lock_metric;
@@ -626,8 +636,8 @@ module demod
       end
 
       // timing detector and loop filter
+      if (strobe_token[7]) timing_norm <= norm16;
       if (strobe_token[6]) begin
-        timing_norm <= norm16;
         held2 <= m2;
         held3 <= m3;
         last_i <= z_i;
@@ -645,20 +655,15 @@ module demod
         r_i <= cpfsk ? z_i : sat18(64'(rotated_i >>> 11));
         r_q <= cpfsk ? z_q : sat18(64'(rotated_q >>> 11));
       end
-      if (strobe_token[8] && cpfsk) r_i <= norm18;
+      if (strobe_token[9] && cpfsk) r_i <= norm18;
       if (strobe_token[10] && cpfsk) r_q <= norm18;
 
       // carrier error
       if (strobe_token[11] && !cpfsk) carrier_norm <= norm16;
 
-      // magnitudes and phase error, then abs(v) at token 9 and abs(w) at 11
-      if (strobe_token[8] || (strobe_token[9] && cpfsk)) magnitude_i <= magnitude18(r_i);
+      // magnitudes, then abs(v) at token 10 and abs(w) at 11
+      if (strobe_token[8] || (strobe_token[10] && cpfsk)) magnitude_i <= magnitude18(r_i);
       if (strobe_token[8] || (strobe_token[11] && cpfsk)) magnitude_q <= magnitude18(r_q);
-      // The products still hold the CPFSK dot product at token 8. The DQPSK
-      // error sgn(i) q - sgn(q) i equals +-(abs(q) - abs(i)), so it shares the
-      // magnitude difference with the spread.
-      if (strobe_token[8] && cpfsk) detector <= rotated_i;
-      if (strobe_token[9] && !cpfsk) detector <= 37'($signed({r_i[17] == r_q[17] ? magnitude_step : -magnitude_step, 12'd0}));
       if (strobe_token[8] && !cpfsk) begin
         last_sign_i <= r_i[17];
         last_sign_q <= r_q[17];
@@ -668,8 +673,8 @@ module demod
         spread <= 18'(magnitude_step[18] ? -magnitude_step : magnitude_step);
       end
 
-      // soft bits from the products loaded at token 8
-      if (strobe_token[10]) begin
+      // soft bits from the products loaded at token 8 (CPFSK: 9)
+      if (strobe_token[11]) begin
         soft0_out <= soft127(64'(soft_product_i >>> 16));
         soft1_out <= soft127(64'(soft_product_q >>> 16));
       end
@@ -754,8 +759,8 @@ module demod
   logic signed [17:0] soft_a_i, soft_b_i, soft_b_q;
 
   always_ff @(posedge clk) begin
+    if (load_soft && !cpfsk || strobe_token[9] && cpfsk) soft_a_i <= soft_rail_i;
     if (load_soft) begin
-      soft_a_i <= soft_rail_i;
       soft_b_i <= soft_unit_i;
       soft_b_q <= soft_unit_q;
       soft_swap <= !cpfsk && last_sign_i == last_sign_q;
