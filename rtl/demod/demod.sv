@@ -369,26 +369,30 @@ module demod
   logic [23:0]        phase;
   logic signed [23:0] freq;
 
-  // phase to cosine and sine
+  // phase to cosine, then sine
   logic [8:0]         trig_index;
-  logic [23:0]        trig, trig_late;
-  logic signed [11:0] cosine, sine;
-
-  assign trig_index = phase[23:15];
+  logic [11:0]        trig, trig_late;
 
   // Look the phase up continuously in a full-wave table, three registers
   // deep. The table lands in block RAM, and the strobe takes the settled value.
+  // The sine is the cosine a quarter turn back, so the lookup a cycle after
+  // the cosine one gives it, and the rotation operand takes one source.
+  assign trig_index = phase[23:15] - (strobe_token[2] ? 9'd128 : 9'd0);
+
   always_ff @(posedge clk) begin
-    trig <= trig_table(trig_index);
+    trig <= 12'(trig_table(trig_index));
     trig_late <= trig;
-    cosine <= trig_late[11:0];
-    sine <= trig_late[23:12];
   end
 
   // interpolant and timing detector input
   logic signed [17:0] z_i, z_q, last_i, last_q;
   logic signed [17:0] v_i, v_q, z_next_i, z_next_q;
   logic signed [18:0] z_sum_i, z_sum_q, lag_i, lag_q;
+
+  // rotation operand: cosine at token 4 and sine at 5 (CPFSK: the previous strobe)
+  logic signed [17:0] rotor;
+
+  always_ff @(posedge clk) rotor <= cpfsk ? (strobe_token[3] ? last_i : last_q) : 18'($signed(trig_late));
 
   // mu is below one, so mu*u and mu*s keep the 18-bit range of u and s
   assign v_i = $signed(18'(m2 >>> 16));
@@ -745,9 +749,9 @@ module demod
     end
     if (load_mu || load_u || load_grad || load_cos || load_sin) begin
       m2_b <= ({18{load_mu}} & s_next_i) | ({18{load_u}} & u_next_i) | ({18{load_grad}} & grad_next_i)
-            | ({18{load_cos}} & (cpfsk ? last_i : 18'(cosine))) | ({18{load_sin}} & (cpfsk ? last_q : 18'(sine)));
+            | ({18{load_cos || load_sin}} & rotor);
       m3_b <= ({18{load_mu}} & s_next_q) | ({18{load_u}} & u_next_q) | ({18{load_grad}} & grad_next_q)
-            | ({18{load_cos}} & (cpfsk ? last_i : 18'(cosine))) | ({18{load_sin}} & (cpfsk ? last_q : 18'(sine)));
+            | ({18{load_cos || load_sin}} & rotor);
     end
   end
 
