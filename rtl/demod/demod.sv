@@ -380,7 +380,7 @@ module demod
   assign trig_index = phase[23:15] - (strobe_token[2] ? 9'd128 : 9'd0);
 
   always_ff @(posedge clk) begin
-    trig <= 12'(trig_table(trig_index));
+    trig <= cosine_table(trig_index);
     trig_late <= trig;
   end
 
