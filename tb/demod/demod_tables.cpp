@@ -1,5 +1,6 @@
 // Demodulator table generator
 #include <cstdio>
+#include <cstdlib>
 
 #include "modem/demod.hpp"
 
@@ -26,6 +27,7 @@ int main() {
 
     // Cosine only, since the sine is read a quarter turn back. Fail if the
     // model's sine ever differs from that.
+    const bool plant = std::getenv("DEMOD_TABLES_PLANT") != nullptr;
     const int entries = 1 << demod_fmt::trig_bits;
     const int mask = (1 << demod_fmt::trig_w) - 1;
     std::printf("  function automatic logic [%d:0] cosine_table(input logic [%d:0] k);\n", demod_fmt::trig_w - 1, demod_fmt::trig_bits - 1);
@@ -33,6 +35,7 @@ int main() {
     for (int k = 0; k < entries; ++k) {
         int cosine = 0, sine = 0, back = 0, unused = 0;
         demod_trig(k, cosine, sine);
+        if (plant && k == 5) ++sine;
         demod_trig((k - entries / 4 + entries) % entries, back, unused);
         if (sine != back) {
             std::fprintf(stderr, "demod_tables: sine %d at %d is not the cosine a quarter turn back (%d)\n", sine, k, back);
