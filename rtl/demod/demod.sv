@@ -387,7 +387,7 @@ module demod
   // interpolant and timing detector input
   logic signed [17:0] z_i, z_q, last_i, last_q;
   logic signed [17:0] v_i, v_q, z_next_i, z_next_q;
-  logic signed [18:0] z_sum_i, z_sum_q, lag_i, lag_q;
+  logic signed [18:0] z_sum_i, z_sum_q;
 
   // rotation operand: cosine at token 4 and sine at 5 (CPFSK: the previous strobe)
   logic signed [17:0] rotor;
@@ -416,8 +416,10 @@ module demod
 
   assign u_next_i = sat18((64'(ds_i) - 64'(v_i)) >>> 1);
   assign u_next_q = sat18((64'(ds_q) - 64'(v_q)) >>> 1);
-  assign grad_next_i = sat18((64'(lag_i) + 64'(v_i)) >>> 1);
-  assign grad_next_q = sat18((64'(lag_q) + 64'(v_q)) >>> 1);
+  // The Gardner difference x0 - last + v is the unsaturated interpolant less
+  // the previous strobe, so it reuses the interpolant sum.
+  assign grad_next_i = sat18((64'(z_sum_i) - 64'(last_i)) >>> 1);
+  assign grad_next_q = sat18((64'(z_sum_q) - 64'(last_q)) >>> 1);
 
   // rotation sums
   logic signed [36:0] rotated_i, rotated_q;
@@ -630,10 +632,6 @@ module demod
       end
 
       // interpolant
-      if (interp_token[1]) begin
-        lag_i <= 19'(x0_i) - 19'(last_i);
-        lag_q <= 19'(x0_q) - 19'(last_q);
-      end
       if (interp_token[3]) begin
         z_i <= z_next_i;
         z_q <= z_next_q;
