@@ -405,3 +405,177 @@ passed (39 groups, none missing a copy or sharing a band). The other seeds
 come from ``make ooc-demod-seeds``. The second row used a 32-symbol count,
 one flip-flop more than the committed 16.
 
+
+Cutting the logic toward 2,400 cells
+------------------------------------
+
+The whole modem packed to 83,065 of the device's 83,640 logic cells at
+2a1494e and the full-size router did not converge, so every unit was cut
+again. The demodulator started this round at 2,990 logic cells (LUT4 plus
+two per CCU2C, kept hierarchy, ``make -s flow-files`` read as in the flow),
+against the architecture's estimate of 2,400. Its cells were grouped by the
+register that each LUT and carry cell feeds. The largest groups were the
+normalizer's source multiplexer and coarse shift (about 250), the operand
+selection of the two window multipliers (about 480 with the adders that
+feed it), the post-derotation detectors with the lock and CPFSK metrics
+(about 400), and the combining weight shifter (80). Every step below kept
+``test-demod-rtl`` and ``test-verify-demod`` bit-exact against the model.
+
+The cuts, in commit order:
+
+* The matched filter sums clear by the flop reset outside a word and after
+  the last tap, and the output is registered from the adder, instead of a
+  clear gate on every sum bit (6394ddd). The older sample of a masked tap
+  pair is cleared by its read register's reset (9caa104).
+* The DQPSK phase error is formed as +-(abs(r_Q) - abs(r_I)) from the
+  magnitude difference that the spread already takes, one token later
+  (83c2c4e).
+* The weight is shifted on a fifth MULT18X18D, from amplitude bits 17:0 or
+  22:5 by the SOFT_SHIFT range (60061d6).
+* Yosys had merged four three-operand sums into LUT compressors ahead of one
+  carry chain. A register between the two additions of each (interpolator
+  pair sums, amplitude leak, carrier phase step) gave two plain chains
+  (120a462, 67 cells). The carrier phase now steps at token 18.
+* The soft-bit rails keep their multipliers and the output order swaps
+  when the previous signs are equal (ee4baf7), and the soft bits are scaled
+  on a multiplier pair of their own (96dfe69), which took a source off
+  every window operand.
+* In CPFSK the rails take v and w once their strobe values are used, so the
+  rail magnitude units give abs(v) and abs(w) (999b671, 55 cells).
+* The normalizer reads one of two registers, with every value placed 16
+  bits up so that one coarse shift serves the timing error's 2p - 13 and
+  the others' p (df8b9e1).
+* The sine is read from the cosine table a quarter turn back, one cycle
+  after the cosine, so one rotation register carries both (4205e42). The
+  table generator now emits the cosine only and stops if the model's sine
+  ever differs from the shifted cosine (622f046, ca332f7).
+* The Gardner difference is taken as the unsaturated interpolant sum less
+  the previous strobe, which removed the lag registers (4ea261d, 44 cells).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - LUT4
+     - CCU2C
+     - Logic
+     - Flip-flops
+     - MULT18X18D
+   * - 844cef5
+     - 1,922
+     - 534
+     - 2,990
+     - 1,900
+     - 4
+   * - 6394ddd
+     - 1,840
+     - 534
+     - 2,908
+     - 1,900
+     - 4
+   * - 9caa104
+     - 1,813
+     - 534
+     - 2,881
+     - 1,899
+     - 4
+   * - 83c2c4e
+     - 1,765
+     - 526
+     - 2,817
+     - 1,899
+     - 4
+   * - 60061d6
+     - 1,720
+     - 526
+     - 2,772
+     - 1,948
+     - 5
+   * - 120a462
+     - 1,573
+     - 566
+     - 2,705
+     - 2,029
+     - 5
+   * - ee4baf7
+     - 1,546
+     - 566
+     - 2,678
+     - 2,030
+     - 5
+   * - 96dfe69
+     - 1,509
+     - 566
+     - 2,641
+     - 2,124
+     - 7
+   * - 999b671
+     - 1,490
+     - 548
+     - 2,586
+     - 2,052
+     - 7
+   * - df8b9e1
+     - 1,467
+     - 551
+     - 2,569
+     - 2,089
+     - 7
+   * - 4205e42
+     - 1,445
+     - 551
+     - 2,547
+     - 2,071
+     - 7
+   * - 622f046
+     - 1,450
+     - 551
+     - 2,552
+     - 2,071
+     - 7
+   * - 4ea261d
+     - 1,446
+     - 531
+     - 2,508
+     - 2,033
+     - 7
+
+``make ooc-demod OOC_MHZ=120`` at 4ea261d, with seed 2 beside it under
+``OOC_TAG=-s2``, gave 129.4 and 136.5 MHz, and a third run at seed 3 gave
+126.2 MHz. The region check passed on both committed seeds with 26 groups,
+none missing a copy or sharing a band. The starting netlist, placed the
+same day with the same script, gave 134.1 and 128.6 MHz on seeds 1 and 2
+and also counted 26 groups, so the lower count against the 39 of 81af36b
+comes from the check, not the RTL. Seed 1 now ends on the older-tap mask,
+which drives the read register's reset::
+
+   Info:   clk-to-q  0.40  0.40 Source stage_TRELLIS_FF_Q_10.Q
+   Info:                          Sink read_b_TRELLIS_FF_Q_7.LSR
+   Info:      setup  0.29  7.73 Source read_b_TRELLIS_FF_Q_7.LSR
+   TRELLIS_COMB        2830   83640     3
+   clk                                         129.43   120.0  ok
+
+Taking that mask from a register a cycle ahead gave 142.8 MHz on seed 1 but
+synthesized to 2,554 cells, so it was left out. Synthesis moved unrelated
+logic by 20 to 60 cells on small changes (the rail registers alone swung by
+29 cells on that one), so each step was kept on its measured total only.
+Several ideas were tried and dropped on their totals: derotating on the
+dedicated pair in place of the soft bits (2,664 against 2,641), one halved
+and saturated difference for u and the Gardner input (22 cells more), one
+sum for the timing error and the CPFSK dot product (3 cells less, not worth
+the longer path), all four normalizer values through one register (2,622),
+a nibble decode of the read-back (8 more), the rails feeding the soft
+multipliers directly (16 to 32 more), and the frequency clamp's fraction
+bits as a flop reset (28 more). A tap table in a second block RAM,
+initialized from the tap functions in an ``initial`` loop, passed the
+Verilator test, but ``read_slang`` left the memory empty and Yosys removed
+every lane as constant zero, so it was dropped. The cosine table in the
+DP16KD of 4ea261d was read back from the netlist and matches the generated
+table in all 512 entries.
+
+Not run: seed 4 at 4ea261d, a gate-level simulation of the unit, and a
+full-size placement with these demodulators. The two seeds ran side by
+side, and one of them printed ``mv: cannot stat
+'build/flow/inputs.sha.new'`` from the shared input stamp, without effect
+on either run. The logic is 1.05 times the architecture's estimate, and the
+seven multipliers per instance are three more than the architecture's four.
