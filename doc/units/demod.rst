@@ -388,11 +388,13 @@ the product is read one cycle later:
      - magnitudes, soft-bit units and previous signs taken, CPFSK dot
        product registered, cross product normalized
    * - s9
-     - CPFSK v, DQPSK carrier error formed from the magnitudes
+     - CPFSK v taken and dot product normalized, DQPSK carrier error formed
+       from the magnitudes
    * - s10
-     - carrier error (CPFSK: w) normalized, amplitude
+     - CPFSK w taken, DQPSK carrier error normalized, amplitude
    * - s11
-     - soft bits taken from product bits 35:16 and clamped
+     - soft bits taken from product bits 35:16 and clamped, DQPSK carrier
+       error taken
    * - s11 to s18
      - lock, carrier loop (phase step s17, phase s18), weight
    * - s17, s18
