@@ -113,6 +113,12 @@ module demod
     return x[63] ? -8'sd127 : 8'sd127;
   endfunction
 
+  // rotation sum at F15 to an 18-bit rail, by its top nine bits
+  function automatic logic signed [17:0] rail18(input logic signed [25:0] x);
+    if (x[25:17] == {9{x[25]}}) return x[17:0];
+    return x[25] ? 18'sh20000 : 18'sh1FFFF;
+  endfunction
+
   // MSB position of an amplitude
   function automatic logic [4:0] exponent(input logic [18:0] amp);
     logic [4:0] position;
@@ -542,22 +548,18 @@ module demod
     weight_limit <= 5'(soft_shift) + 5'd10;
   end
 
-  // Shift the weight on a multiplier of its own. A shift of 0 to 4 takes
-  // amplitude bits 17:0 and a larger one bits 22:5, because an unsaturated
-  // weight never reaches above bit SOFT_SHIFT + 13. Either way the weight
-  // lands in product bits 29:18.
-  logic        weight_low_shift;
-  logic [17:0] weight_scale, weight_in;
+  // Shift the weight on a multiplier of its own, amplitude bits 22:5 times
+  // the soft-bit unit 2^(16-SOFT_SHIFT), so that product bits 24:13 hold the
+  // weight. Below SOFT_SHIFT 3 the weight's low bits come from amplitude bits
+  // 4:2, which the multiplier does not see.
   logic [11:0] weight_product;
+  logic [2:0]  weight_low;
 
   always_ff @(posedge clk) begin
-    weight_low_shift <= soft_shift <= 4'd4;
-    weight_scale <= 18'd1 << (soft_shift <= 4'd4 ? 5'd16 - 5'(soft_shift) : 5'd21 - 5'(soft_shift));
-  end
-
-  always_ff @(posedge clk) begin
-    weight_in <= weight_low_shift ? amp_acc[17:0] : amp_acc[22:5];
-    weight_product <= 12'((36'(weight_in) * 36'(weight_scale)) >> 18);
+    weight_product <= 12'((36'(amp_acc[22:5]) * 36'(soft_up)) >> 13);
+    weight_low[0] <= (soft_up[16] && amp_acc[2]) || (soft_up[15] && amp_acc[3]) || (soft_up[14] && amp_acc[4]);
+    weight_low[1] <= (soft_up[16] && amp_acc[3]) || (soft_up[15] && amp_acc[4]);
+    weight_low[2] <= soft_up[16] && amp_acc[4];
   end
 
   // timing loop filter
@@ -597,7 +599,7 @@ module demod
 
   // Saturate the weight from the exponent on every cycle, so that the
   // saturation is the flop's set. Both settle by token 13 and hold past 17.
-  always_ff @(posedge clk) amp_out <= amp_exponent >= weight_limit ? 12'd4095 : weight_product;
+  always_ff @(posedge clk) amp_out <= amp_exponent >= weight_limit ? 12'd4095 : weight_product | 12'(weight_low);
 
   // amplitude leak and phase step, each a register ahead of its second sum
   always_ff @(posedge clk) amp_leak <= amp_acc - (amp_acc >> 4);
@@ -654,8 +656,8 @@ module demod
       // CPFSK, so they take the normalized v and w there and share their
       // magnitudes.
       if (strobe_token[7]) begin
-        r_i <= cpfsk ? z_i : sat18(64'(rotated_i >>> 11));
-        r_q <= cpfsk ? z_q : sat18(64'(rotated_q >>> 11));
+        r_i <= cpfsk ? z_i : rail18(rotated_i[36:11]);
+        r_q <= cpfsk ? z_q : rail18(rotated_q[36:11]);
       end
       if (strobe_token[9] && cpfsk) r_i <= norm18;
       if (strobe_token[10] && cpfsk) r_q <= norm18;
