@@ -451,6 +451,10 @@ The cuts, in commit order:
   ever differs from the shifted cosine (622f046, ca332f7).
 * The Gardner difference is taken as the unsaturated interpolant sum less
   the previous strobe, which removed the lag registers (4ea261d, 44 cells).
+* The weight multiplier takes amplitude bits 22:5 straight and the soft-bit
+  unit 2^(16-SOFT_SHIFT) as its scale, with the low weight bits for
+  SOFT_SHIFT 0 to 2 taken from amplitude bits 4:2, and the rails saturate
+  through a narrow function of the rotation sum's top bits (1a5ec63).
 
 .. list-table::
    :header-rows: 1
@@ -539,26 +543,38 @@ The cuts, in commit order:
      - 2,508
      - 2,033
      - 7
+   * - 1a5ec63
+     - 1,422
+     - 531
+     - 2,484
+     - 1,999
+     - 7
 
-``make ooc-demod OOC_MHZ=120`` at 4ea261d, with seed 2 beside it under
-``OOC_TAG=-s2``, gave 129.4 and 136.5 MHz, and a third run at seed 3 gave
-126.2 MHz. The region check passed on both committed seeds with 26 groups,
-none missing a copy or sharing a band. The starting netlist, placed the
-same day with the same script, gave 134.1 and 128.6 MHz on seeds 1 and 2
-and also counted 26 groups, so the lower count against the 39 of 81af36b
-comes from the check, not the RTL. Seed 1 now ends on the older-tap mask,
-which drives the read register's reset::
+``make ooc-demod OOC_MHZ=120`` at 1a5ec63, with seed 2 beside it under
+``OOC_TAG=-s2``, gave 139.3 and 143.1 MHz. At 4ea261d the same pair gave
+129.4 and 136.5 MHz, and seed 3 gave 126.2 MHz. The region check passed on
+every run with 26 groups, none missing a copy or sharing a band. The
+starting netlist, placed the same day with the same script, gave 134.1 and
+128.6 MHz on seeds 1 and 2 and also counted 26 groups, so the lower count
+against the 39 of 81af36b comes from the check, not the RTL. Seed 1 ends on
+the older-tap mask, which drives the read register's reset::
 
    Info:   clk-to-q  0.40  0.40 Source stage_TRELLIS_FF_Q_10.Q
    Info:                          Sink read_b_TRELLIS_FF_Q_7.LSR
-   Info:      setup  0.29  7.73 Source read_b_TRELLIS_FF_Q_7.LSR
-   TRELLIS_COMB        2830   83640     3
-   clk                                         129.43   120.0  ok
+   Info:      setup  0.29  7.18 Source read_b_TRELLIS_FF_Q_7.LSR
+   TRELLIS_COMB        2806   83640     3
+   clk                                         139.33   120.0  ok
 
-Taking that mask from a register a cycle ahead gave 142.8 MHz on seed 1 but
-synthesized to 2,554 cells, so it was left out. Synthesis moved unrelated
-logic by 20 to 60 cells on small changes (the rail registers alone swung by
-29 cells on that one), so each step was kept on its measured total only.
+At 4ea261d, taking that mask from a register a cycle ahead gave 142.8 MHz
+on seed 1 but synthesized to 2,554 cells, so it was left out. Synthesis
+moved unrelated logic by 20 to 60 cells on small changes (the rail
+registers alone swung by 29 cells on that one), so each step was kept on
+its measured total only. The last step shows it plainly. The narrow rail
+function alone gave 2,572 cells and the weight change alone 2,524, while
+both together gave 2,484. Narrow forms of the other saturations (filter
+output, interpolant, soft bits) then gave 2,508, 2,549 and 2,527, and were
+not kept.
+
 Several ideas were tried and dropped on their totals: derotating on the
 dedicated pair in place of the soft bits (2,664 against 2,641), one halved
 and saturated difference for u and the Gardner input (22 cells more), one
@@ -570,12 +586,12 @@ bits as a flop reset (28 more). A tap table in a second block RAM,
 initialized from the tap functions in an ``initial`` loop, passed the
 Verilator test, but ``read_slang`` left the memory empty and Yosys removed
 every lane as constant zero, so it was dropped. The cosine table in the
-DP16KD of 4ea261d was read back from the netlist and matches the generated
+DP16KD of 1a5ec63 was read back from the netlist and matches the generated
 table in all 512 entries.
 
-Not run: seed 4 at 4ea261d, a gate-level simulation of the unit, and a
-full-size placement with these demodulators. The two seeds ran side by
+Not run: seeds 3 and 4 at 1a5ec63, a gate-level simulation of the unit,
+and a full-size placement with these demodulators. The two seeds ran side by
 side, and one of them printed ``mv: cannot stat
 'build/flow/inputs.sha.new'`` from the shared input stamp, without effect
-on either run. The logic is 1.05 times the architecture's estimate, and the
+on either run. The logic is 1.03 times the architecture's estimate, and the
 seven multipliers per instance are three more than the architecture's four.

@@ -684,13 +684,13 @@ to 4 side by side, without the region check.
    * - Figure
      - Value
    * - Fmax, seeds 1 and 2
-     - 129.4 and 136.5 MHz
+     - 139.3 and 143.1 MHz
    * - logic, LUT4 plus two per CCU2C
-     - 2,508 (1,446 LUT4 and 531 CCU2C)
+     - 2,484 (1,422 LUT4 and 531 CCU2C)
    * - logic cells after placement (``TRELLIS_COMB``)
-     - 2,830
+     - 2,806
    * - flip-flops
-     - 2,033
+     - 1,999
    * - MULT18X18D
      - 7 (matched filter 2, window 2, soft bits 2, weight 1)
    * - block RAM
@@ -698,10 +698,10 @@ to 4 side by side, without the region check.
    * - LUT RAM
      - 16 DPR16X4 (filter delay line)
 
-The run was made at commit 4ea261d, with the region check passing (26
+The run was made at commit 1a5ec63, with the region check passing (26
 groups, none missing a copy or sharing a band). Eight instances take about
-20,100 logic cells by the LUT4 measure, against 23,900 at 81af36b and
-35,300 before the first cuts in ``runs/demod_ooc.rst``. The logic is 1.05
+19,900 logic cells by the LUT4 measure, against 23,900 at 81af36b and
+35,300 before the first cuts in ``runs/demod_ooc.rst``. The logic is 1.03
 times the architecture's estimate of 2,400 LUT4 per demodulator, and the
 unit uses seven multipliers against the architecture's four, so eight
 instances take 24 of the device's spare MULT18X18D. What remains is mostly
@@ -713,7 +713,7 @@ selection, the lock metrics and the 13 triplicated configuration bits
 Known limits
 ------------
 
-* DS-DQPSK is in the model only, and the cuts above leave 492 logic cells
+* DS-DQPSK is in the model only, and the cuts above leave 516 logic cells
   of the 3,000 allowed per instance, too few for it. Its triplicated
   32-bit CODE register alone would take about 220. The RTL lacks the
   CODE and CODE_LENGTH registers, the store of the last N derotated chips,
@@ -725,7 +725,7 @@ Known limits
   At 5 dB symbol Es/N0 some 8,000-symbol runs of the float twin did not
   reach carrier lock (for example 13,552 of 14,000 bits unlocked with
   timing 10, 17), so its acquisition is not final either.
-* The logic is 2,508 cells by the LUT4 measure against the architecture's
+* The logic is 2,484 cells by the LUT4 measure against the architecture's
   estimate of about 2,400 per demodulator, and the unit uses seven
   MULT18X18D against the architecture's four.
 * The loop gains cannot be changed by register. A different set needs a
