@@ -699,7 +699,30 @@ to 4 side by side, without the region check.
      - 16 DPR16X4 (filter delay line)
 
 The run was made at commit 1a5ec63, with the region check passing (26
-groups, none missing a copy or sharing a band). Eight instances take about
+groups, none missing a copy or sharing a band). The table compares it with
+844cef5, where this round of cuts started. That netlist was placed again
+the same day with the same script.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 844cef5
+     - 1a5ec63
+   * - logic, LUT4 plus two per CCU2C
+     - 2,990
+     - 2,484
+   * - flip-flops
+     - 1,900
+     - 1,999
+   * - MULT18X18D
+     - 4
+     - 7
+   * - Fmax, seeds 1 and 2
+     - 134.1 and 128.6 MHz
+     - 139.3 and 143.1 MHz
+
+ Eight instances take about
 19,900 logic cells by the LUT4 measure, against 23,900 at 81af36b and
 35,300 before the first cuts in ``runs/demod_ooc.rst``. The logic is 1.03
 times the architecture's estimate of 2,400 LUT4 per demodulator, and the
