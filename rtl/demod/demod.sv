@@ -441,11 +441,12 @@ module demod
   logic [5:0]         norm_shift;
   logic [2:0]         norm_fine;
 
-  // Every detector output passes one register, so the normalizer has a
-  // single source. The register holds the timing error from token 5, the
-  // CPFSK cross product from 7 and dot product from 8, and the carrier error
-  // from 9. The timing error takes 2p - 13 and the others p, so both are
-  // offset by 16 to keep the shift positive.
+  // Every detector output passes a register, so the normalizer has two
+  // sources. The timing error has its own from token 5, and the shared one
+  // holds the CPFSK cross product from 7 and dot product from 8 (the sine
+  // products still hold then), and the carrier error from 9. The timing
+  // error takes 2p - 13 and the others p, so all are placed 16 bits up to
+  // keep the shift positive.
   logic signed [36:0] timing_error, norm_source;
 
   always_ff @(posedge clk) if (strobe_token[5]) timing_error <= 37'(m2) + 37'(m3);
@@ -758,8 +759,9 @@ module demod
   // Scale the soft bits on a multiplier pair of their own, which keeps a
   // fourth source off every window operand. Equal previous signs take b0 from
   // the Q rail and b1 from the I rail, so the rails keep their multipliers and
-  // the output order swaps instead. The Q rail holds from token 8 to the next
-  // strobe's token 7 and needs no operand register.
+  // the output order swaps instead. In DQPSK the Q rail holds from token 8
+  // to the next strobe's token 7, and CPFSK uses b0 only, so that rail
+  // needs no operand register.
   logic signed [17:0] soft_a_i, soft_b_i, soft_b_q;
 
   always_ff @(posedge clk) begin
