@@ -581,8 +581,10 @@ and saturated difference for u and the Gardner input (22 cells more), one
 sum for the timing error and the CPFSK dot product (3 cells less, not worth
 the longer path), all four normalizer values through one register (2,622),
 a nibble decode of the read-back (8 more), the rails feeding the soft
-multipliers directly (16 to 32 more), and the frequency clamp's fraction
-bits as a flop reset (28 more). A tap table in a second block RAM,
+multipliers directly (16 to 32 more), the frequency clamp's fraction bits
+as a flop reset (28 more), and the CPFSK lock terms 3 abs(v) and the w
+weight taken on the soft-bit pair after the soft bit (2,506 against 2,484,
+the operand selection outweighing the two adders it removed). A tap table in a second block RAM,
 initialized from the tap functions in an ``initial`` loop, passed the
 Verilator test, but ``read_slang`` left the memory empty and Yosys removed
 every lane as constant zero, so it was dropped. The cosine table in the
