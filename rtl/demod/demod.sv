@@ -602,7 +602,7 @@ module demod
   // saturation is the flop's set. Both settle by token 13 and hold past 17.
   always_ff @(posedge clk) amp_out <= amp_exponent >= weight_limit ? 12'd4095 : weight_product | 12'(weight_low);
 
-  // amplitude leak and phase step, each a register ahead of its second sum
+  // amplitude leak, a register ahead of its second sum like the phase step
   always_ff @(posedge clk) amp_leak <= amp_acc - (amp_acc >> 4);
 
   always_ff @(posedge clk)
