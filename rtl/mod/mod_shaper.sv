@@ -23,8 +23,7 @@ module mod_shaper
   localparam logic signed [13:0] CPFSK_LEVEL = 14'sd7168;
 
   logic       spread, cpfsk;
-  logic [2:0] shift;
-  logic [4:0] last_position;
+  logic [4:0] position_step;
   logic [5:0] chips;
 
   // register derived settings
@@ -37,19 +36,21 @@ module mod_shaper
   always_ff @(posedge clk) begin
     spread <= mode == modem_pkg::MODE_DSDQPSK;
     cpfsk <= mode == modem_pkg::MODE_CPFSK;
-    shift <= rate_high ? 3'd4 : rate;
     case (rate_high ? 3'd4 : rate)
-      3'd0: last_position <= 5'd1;
-      3'd1: last_position <= 5'd3;
-      3'd2: last_position <= 5'd7;
-      3'd3: last_position <= 5'd15;
-      default: last_position <= 5'd31;
+      3'd0: position_step <= 5'd16;
+      3'd1: position_step <= 5'd8;
+      3'd2: position_step <= 5'd4;
+      3'd3: position_step <= 5'd2;
+      default: position_step <= 5'd1;
     endcase
     chips <= code_length[5:3] == 3'd0 ? 6'd8 : (code_length[5] && code_length[4:0] != 5'd0 ? 6'd32 : code_length);
   end
 
   // count interpolation periods
+  // The position counts in 32nds of a period, stepping by 32 / 2^(rate + 1)
+  // each tick, so that it scales the interpolation step without a shifter.
   logic [4:0] position;
+  logic [5:0] position_sum;
   logic       boundary;
   logic [2:0] phase;
   logic       chip_event;
@@ -60,10 +61,11 @@ module mod_shaper
 
   assign boundary = tick && at_last;
   assign chip_event = boundary && phase_last;
+  assign position_sum = 6'(position) + 6'(position_step);
 
   always_ff @(posedge clk)
-    if (rst) position <= '0;
-    else if (tick) position <= boundary ? 5'd0 : position + 5'd1;
+    if (rst || boundary) position <= '0;
+    else if (tick) position <= position_sum[4:0];
 
   // map a symbol and spread it
   logic [1:0] point, point_next;
@@ -78,7 +80,7 @@ module mod_shaper
       phase_last <= 1'b1;
       chip_first <= 1'b1;
     end else begin
-      at_last <= position >= last_position;
+      at_last <= position_sum[5];
       phase_last <= phase == 3'd7;
       chip_first <= chip_index == 5'd0;
     end
@@ -113,10 +115,10 @@ module mod_shaper
   logic       issue_busy;
   logic [2:0] tap_even_chip, tap_odd_chip;
   logic signed [13:0] tap_even, tap_odd;
-  logic       table_valid, table_first, table_last, table_slot;
+  logic       table_valid, table_last, table_slot;
   logic signed [13:0] table_even, table_odd;
   logic [1:0] table_negative_i, table_negative_q;
-  logic       pair_valid, pair_first, pair_last, pair_slot;
+  logic       pair_valid, pair_last, pair_slot;
   logic signed [14:0] pair_i, pair_q;
   logic       pair_negative_i, pair_negative_q;
   logic signed [14:0] sum_i, sum_q, total_i, total_q;
@@ -147,7 +149,6 @@ module mod_shaper
   always_ff @(posedge clk)
     if (rst) begin
       table_valid <= 1'b0;
-      table_first <= 1'b0;
       table_last <= 1'b0;
       table_slot <= 1'b0;
       table_even <= '0;
@@ -156,7 +157,6 @@ module mod_shaper
       table_negative_q <= '0;
     end else begin
       table_valid <= issue_busy && !boundary;
-      table_first <= issue_count == 3'd0;
       table_last <= issue_count == 3'd3;
       table_slot <= phase[0];
       table_even <= tap_even;
@@ -167,8 +167,8 @@ module mod_shaper
 
   // add the pair
   // A set line bit is a negative chip, so its tap is subtracted. The sum and
-  // difference of the pair serve both rails, and the sign of the even tap is
-  // applied in the accumulator.
+  // difference of the pair serve both rails. The pair is inverted here for a
+  // negative even tap, and the accumulator adds the carry in.
   logic signed [14:0] pair_sum, pair_difference;
 
   assign pair_sum = 15'(table_even) + 15'(table_odd);
@@ -177,7 +177,6 @@ module mod_shaper
   always_ff @(posedge clk)
     if (rst) begin
       pair_valid <= 1'b0;
-      pair_first <= 1'b0;
       pair_last <= 1'b0;
       pair_slot <= 1'b0;
       pair_i <= '0;
@@ -186,39 +185,41 @@ module mod_shaper
       pair_negative_q <= 1'b0;
     end else begin
       pair_valid <= table_valid;
-      pair_first <= table_first;
       pair_last <= table_last;
       pair_slot <= table_slot;
-      pair_i <= ^table_negative_i ? pair_difference : pair_sum;
-      pair_q <= ^table_negative_q ? pair_difference : pair_sum;
+      pair_i <= (^table_negative_i ? pair_difference : pair_sum) ^ {15{table_negative_i[0]}};
+      pair_q <= (^table_negative_q ? pair_difference : pair_sum) ^ {15{table_negative_q[0]}};
       pair_negative_i <= table_negative_i[0];
       pair_negative_q <= table_negative_q[0];
     end
 
   // accumulate and park the sample
-  // The subtraction is an inverted operand with a carry in, placed below the
-  // lowest bit so that one adder does it.
-  logic signed [14:0] base_i, base_q;
+  // The carry in sits below the lowest bit so that one adder does it. The
+  // sum is cleared after the last pair of a sample, rather than masked at
+  // the first, so that the clear is the register's own reset.
   /* verilator lint_off UNUSEDSIGNAL */
   logic [15:0] wide_i, wide_q;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign base_i = pair_first ? 15'sd0 : sum_i;
-  assign base_q = pair_first ? 15'sd0 : sum_q;
-  assign wide_i = {base_i, 1'b1} + {pair_i ^ {15{pair_negative_i}}, pair_negative_i};
-  assign wide_q = {base_q, 1'b1} + {pair_q ^ {15{pair_negative_q}}, pair_negative_q};
+  assign wide_i = {sum_i, 1'b1} + {pair_i, pair_negative_i};
+  assign wide_q = {sum_q, 1'b1} + {pair_q, pair_negative_q};
   assign total_i = wide_i[15:1];
   assign total_q = wide_q[15:1];
 
   always_ff @(posedge clk)
-    if (rst) begin
+    if (rst || (pair_valid && pair_last)) begin
       sum_i <= '0;
       sum_q <= '0;
-      done_i <= '0;
-      done_q <= '0;
     end else if (pair_valid) begin
       sum_i <= total_i;
       sum_q <= total_q;
+    end
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      done_i <= '0;
+      done_q <= '0;
+    end else if (pair_valid) begin
       if (pair_last) begin
         done_i[pair_slot] <= cpfsk ? CPFSK_LEVEL : 14'(total_i);
         done_q[pair_slot] <= cpfsk ? 14'sd0 : 14'(total_q);
@@ -236,62 +237,44 @@ module mod_shaper
     end
 
   // interpolate linearly
-  logic signed [13:0] newest_i, newest_q;
-  logic signed [20:0] ramp_i, ramp_q;
-  logic signed [20:0] step_i, step_q;
+  // Start and delta hold for the whole period. The product and the level
+  // are registered every cycle, so a new position reaches the level two
+  // cycles after its tick, in time for the next one.
+  logic signed [13:0] newest_i, newest_q, start_i, start_q;
   logic signed [14:0] delta_i, delta_q;
+  logic signed [20:0] product_i, product_q;
+  logic signed [13:0] sum_level_i, sum_level_q;
 
-  assign delta_i = 15'(shaped_i) - 15'(newest_i);
-  assign delta_q = 15'(shaped_q) - 15'(newest_q);
-
-  // prepare the next step
-  // The shaped and newest samples hold from one boundary to the next, so the
-  // step of the next period is shifted into place one bit a cycle between
-  // them. It needs at most six cycles, and a period lasts at least 6 x 2^rate.
-  logic signed [20:0] pending_i, pending_q;
-  logic [2:0]         shifts_left;
-  logic               loading;
+  assign delta_i = 15'(newest_i) - 15'(start_i);
+  assign delta_q = 15'(newest_q) - 15'(start_q);
 
   always_ff @(posedge clk)
     if (rst) begin
-      loading <= 1'b0;
-      shifts_left <= '0;
-      pending_i <= '0;
-      pending_q <= '0;
-    end else begin
-      loading <= boundary;
-      if (loading) begin
-        shifts_left <= shift;
-        pending_i <= 21'(delta_i) <<< 5;
-        pending_q <= 21'(delta_q) <<< 5;
-      end else if (shifts_left != 3'd0) begin
-        shifts_left <= shifts_left - 3'd1;
-        pending_i <= pending_i >>> 1;
-        pending_q <= pending_q >>> 1;
-      end
-    end
-
-  always_ff @(posedge clk)
-    if (rst) begin
+      start_i <= '0;
+      start_q <= '0;
       newest_i <= '0;
       newest_q <= '0;
-      ramp_i <= '0;
-      ramp_q <= '0;
-      step_i <= '0;
-      step_q <= '0;
     end else if (boundary) begin
-      ramp_i <= 21'(newest_i) <<< 6;
-      ramp_q <= 21'(newest_q) <<< 6;
-      step_i <= pending_i;
-      step_q <= pending_q;
+      start_i <= newest_i;
+      start_q <= newest_q;
       newest_i <= shaped_i;
       newest_q <= shaped_q;
-    end else if (tick) begin
-      ramp_i <= ramp_i + step_i;
-      ramp_q <= ramp_q + step_q;
     end
 
-  assign level_i = 14'(ramp_i >>> 6);
-  assign level_q = 14'(ramp_q >>> 6);
+  assign sum_level_i = start_i + 14'(product_i >>> 5);
+  assign sum_level_q = start_q + 14'(product_q >>> 5);
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      product_i <= '0;
+      product_q <= '0;
+      level_i <= '0;
+      level_q <= '0;
+    end else begin
+      product_i <= 21'(delta_i) * $signed({1'b0, position});
+      product_q <= 21'(delta_q) * $signed({1'b0, position});
+      level_i <= sum_level_i;
+      level_q <= sum_level_q;
+    end
 
 endmodule
