@@ -237,16 +237,14 @@ module mod_shaper
     end
 
   // interpolate linearly
-  // Start and delta hold for the whole period. The product and the level
-  // are registered every cycle, so a new position reaches the level two
-  // cycles after its tick, in time for the next one.
+  // The delta is registered at the boundary from the samples before it, so
+  // that only a register feeds the multiplier. The product and the level are
+  // registered every cycle, and a new position reaches the level two cycles
+  // after its tick, in time for the next one.
   logic signed [13:0] newest_i, newest_q, start_i, start_q;
   logic signed [14:0] delta_i, delta_q;
   logic signed [20:0] product_i, product_q;
   logic signed [13:0] sum_level_i, sum_level_q;
-
-  assign delta_i = 15'(newest_i) - 15'(start_i);
-  assign delta_q = 15'(newest_q) - 15'(start_q);
 
   always_ff @(posedge clk)
     if (rst) begin
@@ -254,11 +252,15 @@ module mod_shaper
       start_q <= '0;
       newest_i <= '0;
       newest_q <= '0;
+      delta_i <= '0;
+      delta_q <= '0;
     end else if (boundary) begin
       start_i <= newest_i;
       start_q <= newest_q;
       newest_i <= shaped_i;
       newest_q <= shaped_q;
+      delta_i <= 15'(shaped_i) - 15'(newest_i);
+      delta_q <= 15'(shaped_q) - 15'(newest_q);
     end
 
   assign sum_level_i = start_i + 14'(product_i >>> 5);
