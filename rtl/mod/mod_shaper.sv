@@ -114,9 +114,8 @@ module mod_shaper
   logic [2:0] issue_count;
   logic       issue_busy;
   logic [2:0] tap_even_chip, tap_odd_chip;
-  logic signed [13:0] tap_even, tap_odd;
   logic       table_valid, table_last, table_slot;
-  logic signed [13:0] table_even, table_odd;
+  logic signed [14:0] table_sum, table_difference;
   logic [1:0] table_negative_i, table_negative_q;
   logic       pair_valid, pair_last, pair_slot;
   logic signed [14:0] pair_i, pair_q;
@@ -127,8 +126,19 @@ module mod_shaper
 
   assign tap_even_chip = {issue_count[1:0], 1'b0};
   assign tap_odd_chip = {issue_count[1:0], 1'b1};
-  assign tap_even = rrc_tap({tap_even_chip, phase});
-  assign tap_odd = rrc_tap({tap_odd_chip, phase});
+
+  // The sum and difference of each tap pair are tabled over chip pair and
+  // phase, so the pair needs no adder. A negative chip subtracts its tap.
+  function automatic logic [32*30-1:0] pair_table();
+    logic signed [14:0] even, odd;
+    for (int n = 0; n < 32; n++) begin
+      even = 15'(rrc_tap(6'({n[4:3], 1'b0, n[2:0]})));
+      odd = 15'(rrc_tap(6'({n[4:3], 1'b1, n[2:0]})));
+      pair_table[30*n +: 30] = {even + odd, even - odd};
+    end
+  endfunction
+
+  localparam logic [32*30-1:0] PAIR_TABLE = pair_table();
 
 
   always_ff @(posedge clk)
@@ -151,28 +161,22 @@ module mod_shaper
       table_valid <= 1'b0;
       table_last <= 1'b0;
       table_slot <= 1'b0;
-      table_even <= '0;
-      table_odd <= '0;
+      table_sum <= '0;
+      table_difference <= '0;
       table_negative_i <= '0;
       table_negative_q <= '0;
     end else begin
       table_valid <= issue_busy && !boundary;
       table_last <= issue_count == 3'd3;
       table_slot <= phase[0];
-      table_even <= tap_even;
-      table_odd <= tap_odd;
+      {table_sum, table_difference} <= PAIR_TABLE[30*{issue_count[1:0], phase} +: 30];
       table_negative_i <= {line_i[tap_odd_chip], line_i[tap_even_chip]};
       table_negative_q <= {line_q[tap_odd_chip], line_q[tap_even_chip]};
     end
 
-  // add the pair
-  // A set line bit is a negative chip, so its tap is subtracted. The sum and
-  // difference of the pair serve both rails. The pair is inverted here for a
-  // negative even tap, and the accumulator adds the carry in.
-  logic signed [14:0] pair_sum, pair_difference;
-
-  assign pair_sum = 15'(table_even) + 15'(table_odd);
-  assign pair_difference = 15'(table_even) - 15'(table_odd);
+  // sign the pair
+  // The pair is inverted here for a negative even tap, and the accumulator
+  // adds the carry in.
 
   always_ff @(posedge clk)
     if (rst) begin
@@ -187,8 +191,8 @@ module mod_shaper
       pair_valid <= table_valid;
       pair_last <= table_last;
       pair_slot <= table_slot;
-      pair_i <= (^table_negative_i ? pair_difference : pair_sum) ^ {15{table_negative_i[0]}};
-      pair_q <= (^table_negative_q ? pair_difference : pair_sum) ^ {15{table_negative_q[0]}};
+      pair_i <= (^table_negative_i ? table_difference : table_sum) ^ {15{table_negative_i[0]}};
+      pair_q <= (^table_negative_q ? table_difference : table_sum) ^ {15{table_negative_q[0]}};
       pair_negative_i <= table_negative_i[0];
       pair_negative_q <= table_negative_q[0];
     end
