@@ -20,7 +20,7 @@ module mod_shaper
   output logic               fsk_negative
 );
 
-  localparam logic signed [13:0] CPFSK_LEVEL = 14'sd7168;
+  localparam logic signed [14:0] CPFSK_PAIR = 15'sd1792;
 
   logic       spread, cpfsk;
   logic [4:0] position_step;
@@ -156,6 +156,9 @@ module mod_shaper
     end
 
   // look up a tap pair
+  // In CPFSK every pair of a sample adds a quarter of the constant level on
+  // I and nothing on Q, so the filter path gives the level without a
+  // multiplexer at its end.
   always_ff @(posedge clk)
     if (rst) begin
       table_valid <= 1'b0;
@@ -172,6 +175,10 @@ module mod_shaper
       {table_sum, table_difference} <= PAIR_TABLE[30*{issue_count[1:0], phase} +: 30];
       table_negative_i <= {line_i[tap_odd_chip], line_i[tap_even_chip]};
       table_negative_q <= {line_q[tap_odd_chip], line_q[tap_even_chip]};
+      if (cpfsk) begin
+        table_sum <= CPFSK_PAIR;
+        table_negative_i <= 2'b00;
+      end
     end
 
   // sign the pair
@@ -195,6 +202,10 @@ module mod_shaper
       pair_q <= (^table_negative_q ? table_difference : table_sum) ^ {15{table_negative_q[0]}};
       pair_negative_i <= table_negative_i[0];
       pair_negative_q <= table_negative_q[0];
+      if (cpfsk) begin
+        pair_q <= '0;
+        pair_negative_q <= 1'b0;
+      end
     end
 
   // accumulate and park the sample
@@ -225,8 +236,8 @@ module mod_shaper
       done_q <= '0;
     end else if (pair_valid) begin
       if (pair_last) begin
-        done_i[pair_slot] <= cpfsk ? CPFSK_LEVEL : 14'(total_i);
-        done_q[pair_slot] <= cpfsk ? 14'sd0 : 14'(total_q);
+        done_i[pair_slot] <= 14'(total_i);
+        done_q[pair_slot] <= 14'(total_q);
       end
     end
 
