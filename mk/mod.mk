@@ -95,3 +95,44 @@ selftest-mod: $(MOD_TB) $(MOD_GEN) $(MOD_INJECT)
 	then echo "MISSED planted sender stop"; failed=$$((failed+1)); \
 	else echo "caught planted sender stop"; passed=$$((passed+1)); fi; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
+# Size by the flow rule: hierarchy kept so the three copies stay, logic
+# cells counted as LUT4 plus two per CCU2C, against the architecture's figure
+MOD_SIZE_DIR := $(MOD_BUILD)/size
+MOD_SIZE_JSON := $(MOD_SIZE_DIR)/modulator.json
+MOD_SIZE_LIMIT := 2200
+
+# $(1) unit table, $(2) limit
+MOD_SIZE_CHECK = awk -v limit=$(2) '$$1 == "total" { seen = 1; cells = $$2 } \
+  END { if (!seen) { print "no total line"; print "0 passed, 1 failed"; exit 1 } \
+        print "modulator", cells, "logic cells against", limit; \
+        if (cells + 0 <= limit) print "1 passed, 0 failed"; else { print "0 passed, 1 failed"; exit 1 } }' $(1)
+
+.PHONY: size-modulator selftest-mod-size
+
+$(MOD_SIZE_JSON): $(MOD_SOURCES)
+	@mkdir -p $(@D)
+	yosys -q -l $(@D)/synth.log -p "read_slang --threads 1 --keep-hierarchy --unroll-limit 1048576 --empty-blackboxes \
+	  $(ECP5_CELLS) $(MODEM_RTL) --top modulator; synth_ecp5 -nowidelut -top modulator -json $@.tmp" > /dev/null
+	mv $@.tmp $@
+
+size-modulator: $(MOD_SIZE_JSON)
+	python3 scripts/unit_util.py $< modulator | tee $(MOD_SIZE_DIR)/unit_util.txt
+	@$(call MOD_SIZE_CHECK,$(MOD_SIZE_DIR)/unit_util.txt,$(MOD_SIZE_LIMIT))
+
+# The size check must take a total at the limit and refuse one above it or a
+# table without a total
+selftest-mod-size:
+	@mkdir -p $(MOD_SIZE_DIR); passed=0; failed=0; \
+	printf 'total 2200 2000 100\n' > $(MOD_SIZE_DIR)/at_limit.txt; \
+	printf 'total 2201 2001 100\n' > $(MOD_SIZE_DIR)/above.txt; \
+	printf 'unit_util: no module modulator\n' > $(MOD_SIZE_DIR)/missing.txt; \
+	if $(call MOD_SIZE_CHECK,$(MOD_SIZE_DIR)/at_limit.txt,2200) > /dev/null; \
+	then passed=$$((passed+1)); echo "total at the limit taken"; else failed=$$((failed+1)); echo "FAIL total at the limit refused"; fi; \
+	for case in above missing; do \
+	  if $(call MOD_SIZE_CHECK,$(MOD_SIZE_DIR)/$$case.txt,2200) > /dev/null; \
+	  then failed=$$((failed+1)); echo "MISSED $$case taken"; else passed=$$((passed+1)); echo "caught $$case"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
+SELFTEST_TARGETS += selftest-mod-size

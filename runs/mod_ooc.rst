@@ -353,3 +353,83 @@ changed the first samples after a reset. Not tried: narrower setting
 fields, the tables in block RAM with SECDED, and the RAM and scrubber
 controls inside ``ecc_ram``. Not checked: seeds beyond three, the heap
 placer and the unit inside the whole design.
+
+Interpolator and tap pair rework
+--------------------------------
+
+These runs used ``make ooc-modulator OOC_MHZ=160 PNR_SEED=1`` and
+``PNR_SEED=2 OOC_TAG=-s2`` side by side on the commit named in the table.
+Logic cells are LUT4 with a CCU2C counted as two, from the flow rule's
+synthesis (``make size-modulator`` gives the same figure).
+
+The shaper's interpolator now multiplies the delta of the period by a
+position that counts in 32nds of a period, so the step needs neither the
+bit-serial shifter nor the ramp accumulator. The tap sum is cleared after
+the last pair of a sample instead of being masked at the first. The first
+run of this change missed on both seeds, because the delta was subtracted
+and multiplied in one cycle::
+
+   routing  1.04  1.43 Net shaper.newest_q[6] (57,33) -> (55,35)
+   logic    3.07  6.31 Source shaper.position_MULT18X18D_B4.P12
+   routing  0.95  7.25 Net shaper.position_MULT18X18D_B4_P9[12] (54,34) -> (54,31)
+   ERROR: Max frequency for clock 'clk': 137.85 MHz (FAIL at 160.00 MHz)
+
+The delta is now registered at the boundary from the samples before it,
+which gives the same value a cycle earlier. The sum and difference of each
+tap pair then became a table built at elaboration from the generated taps,
+which took the two pair adders out, and in CPFSK the pairs carry a quarter
+of the constant level so that the parked sample needs no multiplexer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - State
+     - Logic cells
+     - FF
+     - Fmax, seeds 1, 2 (MHz)
+   * - 060ee45
+     - before, from the section above
+     - 3,072
+     - 2,159
+     - 153.3, 164.5
+   * - 7db531b
+     - interpolator on multipliers, tap sum cleared after the last pair
+     - 2,921
+     - 2,113
+     - 137.9, 138.8
+   * - 3ee2f5b
+     - delta registered at the boundary
+     - 2,917
+     - 2,143
+     - 157.7, 168.8
+   * - e262b08
+     - tap-pair sum and difference table
+     - 2,886
+     - 2,140
+     - not run
+   * - bbaa993
+     - CPFSK level through the tap pairs
+     - 2,867
+     - 2,141
+     - 161.6, 160.3
+
+Both seeds of bbaa993 passed the region check with 336 groups. The worst
+path of seed 1 runs from copy 2 of the frame state through the voter of
+copy 0 into its next state, and that of seed 2 through a mixer multiplier.
+
+Several smaller changes were measured in synthesis and dropped, because the
+mapping moved by more than they saved: the input CRC held in the CRC
+register (7 cells more), the header and payload word read by bit index
+instead of shifted (8 more), the positions' voter over its 20 bits (25
+more), the register read multiplexer gated by a map decode (21 and 26
+more), the builder state passed one-hot to the datapath (1 less, 5 more
+flip-flops) and the CPFSK level set as the reset value of each slot's flops
+(42 more). The configuration copies were also built on 3ee2f5b with the
+flop's preload input carrying the write data, which gave 2,649 cells in
+synthesis, but nextpnr-ecp5 stopped in packing on an internal check of the
+preload nets. A staged write, which clears a copy with its flop's
+synchronous reset and then loads the data through its voter, gives 2,644
+cells in synthesis on bbaa993 and needs an access file entry for its new copy module in the top-level
+upset injection, so it was not committed. Seed 3, the heap placer and the
+unit inside the whole design were not run.

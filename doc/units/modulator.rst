@@ -231,7 +231,8 @@ symbols.
 Ticks. The unit advances in ticks, one per output sample. A tick happens at
 most every 3 cycles and only while at most one sample waits in the output
 queue, so its two words never overflow. Every register below changes only
-on a tick, apart from the filter sum, which runs between ticks.
+on a tick, apart from the filter sum and the interpolator's product, which
+run between ticks.
 
 Mapping. A symbol's bits (b0, b1) move the DQPSK phase state p (0 to 3, p
 standing for 45 + 90 p degrees) by 0, 1, 2 or 3 for 00, 01, 11 and 10. A
@@ -389,10 +390,16 @@ Results
      - clean
    * - Out-of-context synthesis and placement at 160 MHz with the bands
      - ``make ooc-modulator OOC_MHZ=160 PNR_SEED=<seed>``
-     - 153.3, 164.5 and 166.7 MHz on seeds 1 to 3, met on seeds 2 and 3
+     - 161.6 and 160.3 MHz on seeds 1 and 2, met on both
    * - Region check of the routed result
      - ``scripts/check_regions.py routed.json --synth modulator.json``
-     - 336 groups of three copies, each in its own band, on every seed
+     - 336 groups of three copies, each in its own band, on both seeds
+   * - Logic cells by the flow rule against the architecture's 2,200
+     - ``make size-modulator``
+     - 2,867, not met (listed in ``tests/known_misses.txt``)
+   * - Planted totals for the size check (at the limit, above it, no total)
+     - ``make selftest-mod-size``
+     - 3 passed
 
 ``make ooc-modulator`` is the flow's out-of-context rule. It reads the RTL
 with ``--keep-hierarchy``, so that the three copies of every triplicated
@@ -400,8 +407,7 @@ cell survive, runs ``synth_ecp5 -nowidelut`` and places and routes with
 nextpnr-ecp5 on the seed given by ``PNR_SEED``. The band constraints are on
 by default (``OOC_BANDS=1``), with the static placer, so every path from one
 copy to the voter of another crosses about 33 rows, which costs 1.9 to
-2.4 ns of the 6.25 ns period. The rule stops when the clock is missed, so
-the region check of seed 1 was run by hand on its routed netlist.
+2.4 ns of the 6.25 ns period. Seed 3 was not run at this state.
 
 .. list-table::
    :header-rows: 1
@@ -410,32 +416,18 @@ the region check of seed 1 was run by hand on its routed netlist.
      - Fmax
      - Worst path
    * - 1
-     - 153.3 MHz
-     - scrubber write-back of copy 1 through the write enable voter into
-       the RAM address multiplexer inside ``ecc_ram``
+     - 161.6 MHz
+     - frame state of copy 2 through the voter of copy 0 into its next
+       state, across two bands
    * - 2
-     - 164.5 MHz
-     - interleaver write enable, from copy 0 through its voter into the RAM
-       address multiplexer inside ``ecc_ram``
-   * - 3
-     - 166.7 MHz
-     - gain setting through the gain multiplier
+     - 160.3 MHz
+     - mixer operand through its multiplier into the product register
 
-The unit meets its 160 MHz target on two of the three seeds and the 120 MHz
-dsp clock on all three. The worst path of seed 1 lies in the shared SECDED
-RAM, and no path through the frame state machines is the worst on any seed.
-Note that the default seed of ``make ooc-modulator`` is 1, so a run without
-``PNR_SEED`` still fails:
-
-.. code-block:: text
-
-   clk-to-q  0.40  0.40 Source frames.interleaver.tmr_copy1.a_we_LUT4_C_Z_TRELLIS_FF_DI.Q
-   logic     0.18  2.25 Source frames.interleaver.tmr_copy1.write_back_LUT4_Z.F
-   routing   1.02  3.27 Net frames.interleaver.write_backs[1] (38,36) -> (38,45)
-   logic     0.18  3.45 Source frames.interleaver.we_vote.voter.q_LUT4_Z.F
-   ...
-   setup     0.20  6.53 Source frames.interleaver.ram.mem.0.0.ADA12
-   1.50 ns logic, 5.03 ns routing
+The unit meets its 160 MHz target on both seeds, with little margin on
+seed 2, and the 120 MHz dsp clock by a wide one. Seed 1 of the state
+before the tap-pair table (3ee2f5b) ran at 157.7 MHz, limited by a
+scrubber write-back through the write enable voter into the RAM address
+multiplexer inside ``ecc_ram``, so the margin on seed 1 is thin as well.
 
 .. list-table::
    :header-rows: 1
@@ -444,23 +436,41 @@ Note that the default seed of ``make ooc-modulator`` is 1, so a run without
      - Used
      - Budget
    * - Logic cells, LUT4 with a CCU2C counted as two
-     - 3,072 (2,496 LUT4 and 288 CCU2C)
-     - 2,200 in the architecture, 3,000 as the unit's target
+     - 2,867 (2,345 LUT4 and 261 CCU2C)
+     - 2,200 in the architecture
    * - Flip-flops
-     - 2,159
+     - 2,141
      -
    * - EBR
      - 1
      - 5
    * - MULT18X18D
-     - 8
+     - 10
      - 8
 
-The unit stays above both area figures, 72 cells over the unit's target.
-The configuration registers take about 600 logic cells, because each of
-their 99 bits needs a voter and a load multiplexer in every copy. Together
+The unit stays 667 cells above the architecture's figure. The
+configuration registers take about 590 logic cells, because each of their
+98 bits needs a voter and a load multiplexer in every copy, and together
 they are a function of five inputs, which does not fit one LUT4. The
 interleaver RAM with its SECDED codec and triplicated scrubber takes about
-320, the three copies of the frame state and the positions about 400, the
-shaper 568 and the up-converter 549. The quarter-sine and tap tables, the interpolator and
-mixer adders and the register read multiplexer make up most of the rest.
+300, the three copies of the frame state with the positions about 340, the
+shaper 359 and the up-converter 554. The quarter-sine and tap-pair tables
+take about 290 of these as LUT ROM, and the mixer, oscillator and status
+counter adders and the register read multiplexer make up most of the
+rest.
+
+The interpolator uses two multipliers, which puts the unit two over its
+share of the multiplier budget. The position counts in 32nds of a period,
+so that the delta of the period times the position, shifted right by 5,
+gives the step of the level without a shifter. The device has spare
+multipliers, and the shaper rework that brought them in took 141 logic
+cells out.
+
+A staged register write would take the load multiplexer out of the
+configuration registers. Each copy registers its write strobe and data,
+clears itself with the flop's synchronous reset in the cycle after the
+strobe and takes the data through its voter in the next, so the voter
+and the data share one LUT4. In synthesis this gives 2,644 logic cells and
+about 400 more flip-flops. It adds copy flops in a new copy module, which
+the top-level upset injection reaches only through an entry in its access
+file, so it is not in this version.
