@@ -185,55 +185,57 @@ module mod_frames
     code_b = ^(window & modem_pkg::CONV_G2);
   end
 
+  // The registers that a frame start sets to their reset values take the
+  // start as part of their reset, so that it needs no multiplexer.
+  logic restart_bits;
+
+  assign restart_bits = rst || ctl_state == E_START;
+
+  // start a frame, take an input word and code one frame bit
   always_ff @(posedge clk)
     if (rst) begin
       word <= '0;
+      coded_word <= '0;
+      prbs <= 15'h7FFF;
+      sequence_count <= '0;
+    end else begin
+      if (ctl_state == E_START) begin
+        word <= {2'b00, ctl_src == SRC_PRBS ? modem_pkg::TYPE_DATA : modem_pkg::TYPE_FILL, sequence_count};
+        if (ctl_src != SRC_INPUT) sequence_count <= sequence_count + 12'd1;
+      end
+      if (ctl_take && (ctl_state == E_FETCH_HEADER || (ctl_state == E_FETCH && !take_last))) word <= take_data;
+      if (ctl_go) begin
+        if (ctl_state == E_HEADER || ctl_state == E_PAYLOAD) word <= word << 1;
+        if (ctl_state == E_PAYLOAD && ctl_src == SRC_PRBS) prbs <= {prbs[13:0], prbs[14] ^ prbs[13]};
+        coded_word[2 * ctl_slot] <= code_a;
+        coded_word[2 * ctl_slot + 1] <= code_b;
+      end
+    end
+
+  always_ff @(posedge clk)
+    if (restart_bits) begin
       word_zero <= 1'b0;
       crc <= modem_pkg::CRC_INIT;
       crc_word <= '0;
       history <= modem_pkg::RAND_SEED;
       code_state <= '0;
-      coded_word <= '0;
-      prbs <= 15'h7FFF;
-      sequence_count <= '0;
     end else begin
-      // start a frame
-      if (ctl_state == E_START) begin
-        word <= {2'b00, ctl_src == SRC_PRBS ? modem_pkg::TYPE_DATA : modem_pkg::TYPE_FILL, sequence_count};
-        word_zero <= 1'b0;
-        crc <= modem_pkg::CRC_INIT;
-        crc_word <= '0;
-        history <= modem_pkg::RAND_SEED;
-        code_state <= '0;
-        if (ctl_src != SRC_INPUT) sequence_count <= sequence_count + 12'd1;
-      end
-
-      // take an input word
       if (ctl_take) begin
-        if (ctl_state == E_FETCH_HEADER) begin
-          word <= take_data;
-          word_zero <= take_last;
-        end else if (take_last) begin
+        if (ctl_state == E_FETCH_HEADER) word_zero <= take_last;
+        else if (take_last) begin
           crc_word <= take_data;
           word_zero <= 1'b1;
-        end else if (ctl_state == E_FETCH) word <= take_data;
-      end
-
-      // code one frame bit
-      if (ctl_go) begin
-        if (ctl_state == E_HEADER || ctl_state == E_PAYLOAD) begin
-          word <= word << 1;
-          crc <= {crc[14:0], 1'b0} ^ (crc[15] ^ plain ? modem_pkg::CRC_POLY : 16'h0000);
         end
+      end
+      if (ctl_go) begin
+        if (ctl_state == E_HEADER || ctl_state == E_PAYLOAD)
+          crc <= {crc[14:0], 1'b0} ^ (crc[15] ^ plain ? modem_pkg::CRC_POLY : 16'h0000);
         if (ctl_state == E_CRC) begin
           crc <= crc << 1;
           crc_word <= crc_word << 1;
         end
-        if (ctl_state == E_PAYLOAD && ctl_src == SRC_PRBS) prbs <= {prbs[13:0], prbs[14] ^ prbs[13]};
         if (ctl_state != E_TAIL) history <= {history[13:0], channel};
         code_state <= window[6:1];
-        coded_word[2 * ctl_slot] <= code_a;
-        coded_word[2 * ctl_slot + 1] <= code_b;
       end
     end
 
