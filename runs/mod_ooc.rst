@@ -358,7 +358,8 @@ Interpolator and tap pair rework
 --------------------------------
 
 These runs used ``make ooc-modulator OOC_MHZ=160 PNR_SEED=1`` and
-``PNR_SEED=2 OOC_TAG=-s2`` side by side on the commit named in the table.
+``PNR_SEED=2 OOC_TAG=-s2`` side by side on the commit named in the table,
+and seed 3 (``OOC_TAG=-s3``) after them on the last one.
 Logic cells are LUT4 with a CCU2C counted as two, from the flow rule's
 synthesis (``make size-modulator`` gives the same figure).
 
@@ -378,7 +379,9 @@ The delta is now registered at the boundary from the samples before it,
 which gives the same value a cycle earlier. The sum and difference of each
 tap pair then became a table built at elaboration from the generated taps,
 which took the two pair adders out, and in CPFSK the pairs carry a quarter
-of the constant level so that the parked sample needs no multiplexer.
+of the constant level so that the parked sample needs no multiplexer. In
+the frame builder, the registers that a frame start sets to their reset
+values now take the start as part of their reset.
 
 .. list-table::
    :header-rows: 1
@@ -413,10 +416,24 @@ of the constant level so that the parked sample needs no multiplexer.
      - 2,867
      - 2,141
      - 161.6, 160.3
+   * - bf072a0
+     - frame start as part of the builder registers' reset
+     - 2,827
+     - 2,141
+     - 165.7, 159.7 (161.7 on seed 3)
 
-Both seeds of bbaa993 passed the region check with 336 groups. The worst
-path of seed 1 runs from copy 2 of the frame state through the voter of
-copy 0 into its next state, and that of seed 2 through a mixer multiplier.
+Every seed of bbaa993 and bf072a0 passed the region check with 336 groups
+(seed 2 of bf072a0 checked by hand, since the rule stops at the missed
+clock). On bbaa993 the worst path of seed 1 ran from copy 2 of the frame
+state through the voter of copy 0 into its next state, and that of seed 2
+through a mixer multiplier. On bf072a0 all three end at the interleaver
+block RAM, from the read enable or a scrubber write-back through their
+voters into the RAM controls of ``ecc_ram``, mostly wire::
+
+   clk-to-q  0.40  0.40 Source frames.interleaver.tmr_copy0.a_we_LUT4_C_Z_TRELLIS_FF_DI.Q
+   setup     0.20  6.26 Source frames.interleaver.ram.mem.0.0.ADA8
+   1.50 ns logic, 4.77 ns routing
+   ERROR: Max frequency for clock 'clk': 159.67 MHz (FAIL at 160.00 MHz)
 
 Several smaller changes were measured in synthesis and dropped, because the
 mapping moved by more than they saved: the input CRC held in the CRC
@@ -425,11 +442,13 @@ instead of shifted (8 more), the positions' voter over its 20 bits (25
 more), the register read multiplexer gated by a map decode (21 and 26
 more), the builder state passed one-hot to the datapath (1 less, 5 more
 flip-flops) and the CPFSK level set as the reset value of each slot's flops
-(42 more). The configuration copies were also built on 3ee2f5b with the
+(42 more). The position returns to zero as a clear of the position flops
+gave 2,815 but 158.8, 159.5 and 145.4 MHz on seeds 1 to 3, so it was
+dropped as well. The configuration copies were also built on 3ee2f5b with the
 flop's preload input carrying the write data, which gave 2,649 cells in
 synthesis, but nextpnr-ecp5 stopped in packing on an internal check of the
 preload nets. A staged write, which clears a copy with its flop's
-synchronous reset and then loads the data through its voter, gives 2,644
-cells in synthesis on bbaa993 and needs an access file entry for its new copy module in the top-level
-upset injection, so it was not committed. Seed 3, the heap placer and the
-unit inside the whole design were not run.
+synchronous reset and then loads the data through its voter, gives 2,580
+cells in synthesis on bf072a0 (2,644 on bbaa993) and needs an access file entry for its new copy module in the top-level
+upset injection, so it was not committed. Seed 3 of the earlier commits,
+the heap placer and the unit inside the whole design were not run.

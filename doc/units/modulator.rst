@@ -390,13 +390,13 @@ Results
      - clean
    * - Out-of-context synthesis and placement at 160 MHz with the bands
      - ``make ooc-modulator OOC_MHZ=160 PNR_SEED=<seed>``
-     - 161.6 and 160.3 MHz on seeds 1 and 2, met on both
+     - 165.7, 159.7 and 161.7 MHz on seeds 1 to 3, met on seeds 1 and 3
    * - Region check of the routed result
      - ``scripts/check_regions.py routed.json --synth modulator.json``
-     - 336 groups of three copies, each in its own band, on both seeds
+     - 336 groups of three copies, each in its own band, on every seed
    * - Logic cells by the flow rule against the architecture's 2,200
      - ``make size-modulator``
-     - 2,867, not met (listed in ``tests/known_misses.txt``)
+     - 2,827, not met (listed in ``tests/known_misses.txt``)
    * - Planted totals for the size check (at the limit, above it, no total)
      - ``make selftest-mod-size``
      - 3 passed
@@ -407,7 +407,8 @@ cell survive, runs ``synth_ecp5 -nowidelut`` and places and routes with
 nextpnr-ecp5 on the seed given by ``PNR_SEED``. The band constraints are on
 by default (``OOC_BANDS=1``), with the static placer, so every path from one
 copy to the voter of another crosses about 33 rows, which costs 1.9 to
-2.4 ns of the 6.25 ns period. Seed 3 was not run at this state.
+2.4 ns of the 6.25 ns period. The rule stops when the clock is missed, so
+the region check of seed 2 was run by hand on its routed netlist.
 
 .. list-table::
    :header-rows: 1
@@ -416,18 +417,23 @@ copy to the voter of another crosses about 33 rows, which costs 1.9 to
      - Fmax
      - Worst path
    * - 1
-     - 161.6 MHz
-     - frame state of copy 2 through the voter of copy 0 into its next
-       state, across two bands
+     - 165.7 MHz
+     - read enable of copy 0 through its voter and the RAM controls of
+       ``ecc_ram`` into the interleaver block RAM
    * - 2
-     - 160.3 MHz
-     - mixer operand through its multiplier into the product register
+     - 159.7 MHz
+     - scrubber write-back of copy 0 through the write enable voter into
+       the RAM address multiplexer inside ``ecc_ram``
+   * - 3
+     - 161.7 MHz
+     - read enable of copy 0 through its voter into the RAM address
+       multiplexer inside ``ecc_ram``
 
-The unit meets its 160 MHz target on both seeds, with little margin on
-seed 2, and the 120 MHz dsp clock by a wide one. Seed 1 of the state
-before the tap-pair table (3ee2f5b) ran at 157.7 MHz, limited by a
-scrubber write-back through the write enable voter into the RAM address
-multiplexer inside ``ecc_ram``, so the margin on seed 1 is thin as well.
+The unit meets its 160 MHz target on two of the three seeds and the
+120 MHz dsp clock on all three. On every seed the worst path ends at the
+interleaver block RAM, and most of its delay is wire (4.8 to 5.1 ns of
+6.0 to 6.3 ns). Note that ``make ooc-modulator PNR_SEED=2`` fails at
+159.7 MHz.
 
 .. list-table::
    :header-rows: 1
@@ -436,7 +442,7 @@ multiplexer inside ``ecc_ram``, so the margin on seed 1 is thin as well.
      - Used
      - Budget
    * - Logic cells, LUT4 with a CCU2C counted as two
-     - 2,867 (2,345 LUT4 and 261 CCU2C)
+     - 2,827 (2,305 LUT4 and 261 CCU2C)
      - 2,200 in the architecture
    * - Flip-flops
      - 2,141
@@ -448,13 +454,13 @@ multiplexer inside ``ecc_ram``, so the margin on seed 1 is thin as well.
      - 10
      - 8
 
-The unit stays 667 cells above the architecture's figure. The
+The unit stays 627 cells above the architecture's figure. The
 configuration registers take about 590 logic cells, because each of their
 98 bits needs a voter and a load multiplexer in every copy, and together
 they are a function of five inputs, which does not fit one LUT4. The
 interleaver RAM with its SECDED codec and triplicated scrubber takes about
 300, the three copies of the frame state with the positions about 340, the
-shaper 359 and the up-converter 554. The quarter-sine and tap-pair tables
+shaper 359 and the up-converter 550. The quarter-sine and tap-pair tables
 take about 290 of these as LUT ROM, and the mixer, oscillator and status
 counter adders and the register read multiplexer make up most of the
 rest.
@@ -470,7 +476,7 @@ A staged register write would take the load multiplexer out of the
 configuration registers. Each copy registers its write strobe and data,
 clears itself with the flop's synchronous reset in the cycle after the
 strobe and takes the data through its voter in the next, so the voter
-and the data share one LUT4. In synthesis this gives 2,644 logic cells and
+and the data share one LUT4. In synthesis this gives 2,580 logic cells and
 about 400 more flip-flops. It adds copy flops in a new copy module, which
 the top-level upset injection reaches only through an entry in its access
 file, so it is not in this version.
