@@ -448,7 +448,11 @@ dropped as well. The configuration copies were also built on 3ee2f5b with the
 flop's preload input carrying the write data, which gave 2,649 cells in
 synthesis, but nextpnr-ecp5 stopped in packing on an internal check of the
 preload nets. A staged write, which clears a copy with its flop's
-synchronous reset and then loads the data through its voter, gives 2,580
-cells in synthesis on bf072a0 (2,644 on bbaa993) and needs an access file entry for its new copy module in the top-level
-upset injection, so it was not committed. Seed 3 of the earlier commits,
+synchronous reset and then loads the data through its voter, gives 2,689
+cells in synthesis on bf072a0. That figure includes an output voter for
+each setting's datapath copy, which the staged data needs because it
+enters one copy's vote unvoted for a cycle (without it 2,580, but an upset
+in copy 0's staged data would reach the datapath). It also needs an
+access file entry for its new copy module in the top-level upset
+injection, so it was not committed. Seed 3 of the earlier commits,
 the heap placer and the unit inside the whole design were not run.

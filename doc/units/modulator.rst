@@ -476,7 +476,9 @@ A staged register write would take the load multiplexer out of the
 configuration registers. Each copy registers its write strobe and data,
 clears itself with the flop's synchronous reset in the cycle after the
 strobe and takes the data through its voter in the next, so the voter
-and the data share one LUT4. In synthesis this gives 2,580 logic cells and
-about 400 more flip-flops. It adds copy flops in a new copy module, which
-the top-level upset injection reaches only through an entry in its access
+and the data share one LUT4. The staged data then enters that copy's vote
+unvoted for a cycle, so the datapath copy of each setting needs an output
+voter of its own. In synthesis this gives 2,689 logic cells and about 400
+more flip-flops. It adds copy flops in a new copy module, which the
+top-level upset injection reaches only through an entry in its access
 file, so it is not in this version.
