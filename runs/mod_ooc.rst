@@ -443,8 +443,9 @@ more), the register read multiplexer gated by a map decode (21 and 26
 more), the builder state passed one-hot to the datapath (1 less, 5 more
 flip-flops) and the CPFSK level set as the reset value of each slot's flops
 (42 more). The position returns to zero as a clear of the position flops
-gave 2,815 but 158.8, 159.5 and 145.4 MHz on seeds 1 to 3, so it was
-dropped as well. The configuration copies were also built on 3ee2f5b with the
+gave 2,815 but 158.8, 159.5 and 145.4 MHz on seeds 1 to 3, and the CPFSK
+mode applied as the clear of the oscillator's deviation register gave
+2,813 but 163.3, 157.2 and 153.2 MHz, so both were dropped as well. The configuration copies were also built on 3ee2f5b with the
 flop's preload input carrying the write data, which gave 2,649 cells in
 synthesis, but nextpnr-ecp5 stopped in packing on an internal check of the
 preload nets. A staged write, which clears a copy with its flop's
