@@ -353,3 +353,107 @@ changed the first samples after a reset. Not tried: narrower setting
 fields, the tables in block RAM with SECDED, and the RAM and scrubber
 controls inside ``ecc_ram``. Not checked: seeds beyond three, the heap
 placer and the unit inside the whole design.
+
+Interpolator and tap pair rework
+--------------------------------
+
+These runs used ``make ooc-modulator OOC_MHZ=160 PNR_SEED=1`` and
+``PNR_SEED=2 OOC_TAG=-s2`` side by side on the commit named in the table,
+and seed 3 (``OOC_TAG=-s3``) after them on the last one.
+Logic cells are LUT4 with a CCU2C counted as two, from the flow rule's
+synthesis (``make size-modulator`` gives the same figure).
+
+The shaper's interpolator now multiplies the delta of the period by a
+position that counts in 32nds of a period, so the step needs neither the
+bit-serial shifter nor the ramp accumulator. The tap sum is cleared after
+the last pair of a sample instead of being masked at the first. The first
+run of this change missed on both seeds, because the delta was subtracted
+and multiplied in one cycle::
+
+   routing  1.04  1.43 Net shaper.newest_q[6] (57,33) -> (55,35)
+   logic    3.07  6.31 Source shaper.position_MULT18X18D_B4.P12
+   routing  0.95  7.25 Net shaper.position_MULT18X18D_B4_P9[12] (54,34) -> (54,31)
+   ERROR: Max frequency for clock 'clk': 137.85 MHz (FAIL at 160.00 MHz)
+
+The delta is now registered at the boundary from the samples before it,
+which gives the same value a cycle earlier. The sum and difference of each
+tap pair then became a table built at elaboration from the generated taps,
+which took the two pair adders out, and in CPFSK the pairs carry a quarter
+of the constant level so that the parked sample needs no multiplexer. In
+the frame builder, the registers that a frame start sets to their reset
+values now take the start as part of their reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - State
+     - Logic cells
+     - FF
+     - Fmax, seeds 1, 2 (MHz)
+   * - 060ee45
+     - before, from the section above
+     - 3,072
+     - 2,159
+     - 153.3, 164.5
+   * - 7db531b
+     - interpolator on multipliers, tap sum cleared after the last pair
+     - 2,921
+     - 2,113
+     - 137.9, 138.8
+   * - 3ee2f5b
+     - delta registered at the boundary
+     - 2,917
+     - 2,143
+     - 157.7, 168.8
+   * - e262b08
+     - tap-pair sum and difference table
+     - 2,886
+     - 2,140
+     - not run
+   * - bbaa993
+     - CPFSK level through the tap pairs
+     - 2,867
+     - 2,141
+     - 161.6, 160.3
+   * - bf072a0
+     - frame start as part of the builder registers' reset
+     - 2,827
+     - 2,141
+     - 165.7, 159.7 (161.7 on seed 3)
+
+Every seed of bbaa993 and bf072a0 passed the region check with 336 groups
+(seed 2 of bf072a0 checked by hand, since the rule stops at the missed
+clock). On bbaa993 the worst path of seed 1 ran from copy 2 of the frame
+state through the voter of copy 0 into its next state, and that of seed 2
+through a mixer multiplier. On bf072a0 all three end at the interleaver
+block RAM, from the read enable or a scrubber write-back through their
+voters into the RAM controls of ``ecc_ram``, mostly wire::
+
+   clk-to-q  0.40  0.40 Source frames.interleaver.tmr_copy0.a_we_LUT4_C_Z_TRELLIS_FF_DI.Q
+   setup     0.20  6.26 Source frames.interleaver.ram.mem.0.0.ADA8
+   1.50 ns logic, 4.77 ns routing
+   ERROR: Max frequency for clock 'clk': 159.67 MHz (FAIL at 160.00 MHz)
+
+Several smaller changes were measured in synthesis and dropped, because the
+mapping moved by more than they saved: the input CRC held in the CRC
+register (7 cells more), the header and payload word read by bit index
+instead of shifted (8 more), the positions' voter over its 20 bits (25
+more), the register read multiplexer gated by a map decode (21 and 26
+more), the builder state passed one-hot to the datapath (1 less, 5 more
+flip-flops) and the CPFSK level set as the reset value of each slot's flops
+(42 more). The position returns to zero as a clear of the position flops
+gave 2,815 but 158.8, 159.5 and 145.4 MHz on seeds 1 to 3, and the CPFSK
+mode applied as the clear of the oscillator's deviation register gave
+2,813 but 163.3, 157.2 and 153.2 MHz, so both were dropped as well. The configuration copies were also built on 3ee2f5b with the
+flop's preload input carrying the write data, which gave 2,649 cells in
+synthesis, but nextpnr-ecp5 stopped in packing on an internal check of the
+preload nets. A staged write, which clears a copy with its flop's
+synchronous reset and then loads the data through its voter, gives 2,689
+cells in synthesis on bf072a0. That figure includes an output voter for
+each setting's datapath copy, which the staged data needs because it
+enters one copy's vote unvoted for a cycle (without it 2,580, but an upset
+in copy 0's staged data would reach the datapath). It also needs an
+access file entry for its new copy module in the top-level upset
+injection, so it was not committed. Seed 3 of the earlier commits,
+the heap placer and the unit inside the whole design were not run.
