@@ -177,7 +177,7 @@ CTRL_UPSET_RUN = \
 
 CTRL_UPSET_TEST = $(MAKE) --no-print-directory $(CTRL_INJECT) \
   && { $(call CTRL_UPSET_RUN,1) && echo "1 passed, 0 failed" || { echo "0 passed, 1 failed"; false; }; } \
-  && python3 tb/ctrl/single_flips.py $(CTRL_INJECT) $(CTRL_INJECT_DIR)/single
+  && python3 tb/ctrl/single_flips.py --jobs 4 $(CTRL_INJECT) $(CTRL_INJECT_DIR)/single
 
 test-ctrl-upsets:
 	$(call run_test,test-ctrl-upsets,$(CTRL_UPSET_TEST))
@@ -190,7 +190,7 @@ selftest-ctrl-upsets: $(CTRL_INJECT)
 	  echo "MISSED two scrambled copies passed"; echo "0 passed, 1 failed"; exit 1; \
 	else echo "caught two scrambled copies"; echo "1 passed, 0 failed"; fi
 	@echo "=== planted escapes past the CRC check"
-	python3 tb/ctrl/single_flips.py --plant $(CTRL_INJECT) $(CTRL_INJECT_DIR)/plant
+	python3 tb/ctrl/single_flips.py --plant --jobs 4 $(CTRL_INJECT) $(CTRL_INJECT_DIR)/plant
 
 # Bridge writes while the far domain enters and leaves reset
 CTRL_BRIDGE_SOURCES := $(CTRL_COMMON) rtl/ctrl/ctrl_pkg.sv rtl/ctrl/cfg_bridge.sv rtl/ctrl/cfg_fanout.sv \

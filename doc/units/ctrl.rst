@@ -117,6 +117,13 @@ every other block to the local blocks in ctrl. A read of an unmapped block
 or offset returns zero and a write to one does nothing, and both complete
 without an error.
 
+The three far domains share one bridge engine. One access is outstanding on
+the bus, and a bridge access ends only after its acknowledge has fallen
+again, so the engine serves one domain at a time. Each domain keeps its own
+request, acknowledge synchronizer and read data input, and the engine follows
+the acknowledge of the domain it serves. In idle it follows the domain about
+to start, so a level left high there is not taken for a rising edge.
+
 A bridge raises its request with the held address and data already stable.
 The far side synchronizes the request, performs the access, captures the
 read data and raises its acknowledge, which is synchronized back. The
@@ -124,6 +131,12 @@ control side then drops the request and waits for the acknowledge to fall.
 Only a rising acknowledge completes an access, so an acknowledge left high
 by a far side that lost its clock cannot complete the next one. A round
 trip takes about 12 ctrl cycles to the dsp and loop domains.
+
+The local blocks decode the held access of each copy without a vote,
+because every register in them reloads the vote of its copies in the next
+cycle, so a write seen by one copy only is out voted. Only the low address
+byte that selects the read data is voted, and it drives copy 0 of
+``cfg_addr``.
 
 Every bit that leaves one domain for another is driven by a flop and
 captured by a flop, with no logic between them.
@@ -262,7 +275,9 @@ two bytes of a request, the port discards the partial request and takes the
 next byte as byte 0. You can use this to resynchronize after a line error.
 Bytes that arrive while a request is being served or its response is being
 sent are ignored, so you must wait for the response before sending the next
-request.
+request. A request that passed its checksum but whose held address or data
+changed before the bus took it is refused with status 0x02 as well (see
+Upset protection).
 
 Global registers (block 0x00)
 -----------------------------
@@ -423,6 +438,9 @@ few cycles per word, so the sweep stays far inside the specification's
 counts the errors that its scrubber finds, and each count step is given to
 the buffer whose half holds the scrubbed word, which gives the eight ECC
 registers. These counts stop when the count of their RAM reaches 65,535.
+ECC_CORRECTED and ECC_UNCORRECTABLE add up the count steps of the four RAMs
+as they come, one cycle after each count moves, so they always equal the sum
+of the four counts. A saturated count takes no more steps.
 
 A frame that arrives while all four slots are full is dropped whole and
 counted. A frame of more than 127 words is dropped and counted too. The
@@ -732,6 +750,10 @@ cycle after the copies take the step.
    * - ``rx_byte``, ``sum``
      - ``maint_port``
      - the request checksum, and the request is refused with status 0x02
+   * - ``addr_word``, ``data_word``
+     - ``maint_port``
+     - the sum of the held request compared with ``sum``, and the request is
+       refused with status 0x02
    * - ``status``, ``response``
      - ``maint_port``
      - nothing, and one readback value or status is wrong
@@ -748,9 +770,23 @@ the three captured copies before it decodes them, and the next access loads
 them again. The read data register of ``cfg_bridge`` is loaded on the vote
 of the copies' acknowledge edge, in the cycle the copies see the edge.
 
+The maintenance port holds the address and data of a request in single
+registers from their bytes until the bus takes them. The sum register keeps
+the first seven bytes of the request and stops there, so while the request
+waits for the bus the port sums the opcode and the six held bytes again and
+compares the result with it. A flip in the held bytes or in the sum makes
+the two differ, and the port then refuses the request with status 0x02
+instead of offering it, so a flipped address or data word never reaches the
+bus. A flip after the bus took the request changes nothing, because the bus
+has loaded its own copies. Synthesized alone, the port takes 829 logic
+cells and 264 flops this way, against 1,034 and 354 with the fields
+triplicated.
+
 The reader's send word, the RS422 output shift register and the executor's
 address and data stay triplicated. They hold data after its last CRC check,
 so a flip there would reach an output pin or a register write unseen. The
+RS422 outputs send the payload bits only, without the CRC, so the avionics
+could not tell a flipped bit from a good one. The
 read-only counters (TC_STORED, TC_SENT, TM_BUILT, TM_SENT, COMMAND_STATS,
 CLOCK_EVENTS, BUS_ERRORS and the ECC counts) and the read data registers are
 single as well, and an upset there costs one readback value.

@@ -1,20 +1,22 @@
 // Register bridge, control side
 module cfg_bridge #(
   parameter int TIMEOUT = 256,
-  parameter int GRACE = 32
+  parameter int GRACE = 32,
+  parameter int TARGETS = 1,
+  localparam int TW = TARGETS > 1 ? $clog2(TARGETS) : 1
 ) (
   input  logic clk,
   input  logic [2:0] rst_tmr,
   input  logic rst,
 
-  input  logic [2:0] start,
+  input  logic [TARGETS-1:0][2:0] start,
   output logic [2:0] done,
   output logic [2:0] err,
   output logic [31:0] rdata,
 
-  output logic [2:0] br_req,
-  input  logic [2:0] br_ack,
-  input  logic [31:0] br_rdata
+  output logic [TARGETS-1:0][2:0] br_req,
+  input  logic [TARGETS-1:0][2:0] br_ack,
+  input  logic [TARGETS-1:0][31:0] br_rdata
 );
 
   typedef logic [1:0] phase_t;
@@ -24,6 +26,7 @@ module cfg_bridge #(
 
   typedef struct packed {
     phase_t phase;
+    logic [TW-1:0] target;
     logic [7:0] timer;
     logic ack_last;
     logic failed;
@@ -33,23 +36,56 @@ module cfg_bridge #(
   localparam logic [7:0] LAST_CYCLE = 8'(TIMEOUT - 1);
 
   logic [2:0][SW-1:0] state_q, state_d;
-  logic [2:0] ack_sync;
+  logic [2:0][TARGETS-1:0] ack_copy;
+  logic [2:0][TARGETS-1:0] ack_sync;
   logic [2:0] ack_rise;
+  logic [TW-1:0] capture_target;
   logic capture;
 
-  // synchronize acknowledge
-  sync_tmr #(.W(1)) u_ack_sync (.clk(clk), .rst_tmr(rst_tmr), .d(br_ack), .q(ack_sync));
+  // Synchronize the acknowledges. One access is outstanding on the bus and
+  // it ends only after its acknowledge has fallen again, so the far domains
+  // share one engine, which serves one of them at a time.
+  for (genvar k = 0; k < 3; k++) begin : g_ack
+    for (genvar t = 0; t < TARGETS; t++) begin : g_target
+      assign ack_copy[k][t] = br_ack[t][k];
+    end
+  end
+
+  sync_tmr #(.W(TARGETS)) u_ack_sync (.clk(clk), .rst_tmr(rst_tmr), .d(ack_copy), .q(ack_sync));
 
   tmr_reg #(.W(SW), .RESET(SW'(0))) u_state (
     .clk(clk), .rst_tmr(rst_tmr), .d(state_d), .en(3'b111), .q(state_q));
 
   for (genvar k = 0; k < 3; k++) begin : g_copy
     state_t cur, nxt;
+    logic [TARGETS-1:0] acks;
+    logic [TARGETS-1:0] starts;
+    logic started;
+    logic [TW-1:0] start_target;
     logic ack;
-    logic req_launch;
+    logic [TARGETS-1:0] req_launch;
 
     assign cur = state_t'(state_q[k]);
-    assign ack = ctrl_pkg::majority(ack_sync);
+
+    for (genvar t = 0; t < TARGETS; t++) begin : g_target
+      assign acks[t] = ctrl_pkg::majority({ack_sync[2][t], ack_sync[1][t], ack_sync[0][t]});
+      assign starts[t] = start[t][k];
+    end
+
+    always_comb begin
+      started = 1'b0;
+      start_target = '0;
+      for (int t = 0; t < TARGETS; t++) begin
+        if (starts[t]) begin
+          started = 1'b1;
+          start_target = TW'(t);
+        end
+      end
+    end
+
+    // In idle the acknowledge of the target about to start is followed, so
+    // a level left high by that target is not taken for a rising edge.
+    assign ack = acks[cur.phase == B_IDLE ? start_target : cur.target];
 
     always_comb begin
       nxt = cur;
@@ -61,7 +97,8 @@ module cfg_bridge #(
         B_IDLE: begin
           nxt.timer = '0;
           nxt.failed = 1'b0;
-          if (start[k]) nxt.phase = B_REQUEST;
+          nxt.target = start_target;
+          if (started) nxt.phase = B_REQUEST;
         end
 
         // Only a rising acknowledge ends the request, so an acknowledge left high
@@ -84,7 +121,7 @@ module cfg_bridge #(
         default: begin
           nxt.timer = cur.timer + 1'b1;
           if (ack && !cur.ack_last) nxt.failed = 1'b0;
-          if (cur.timer == LAST_CYCLE || (!ack && (!cur.failed || cur.timer >= 8'(GRACE)))) begin
+          if (cur.timer == LAST_CYCLE || (!ack && (!cur.failed || !ctrl_pkg::below(16'(cur.timer), 16'(GRACE))))) begin
             done[k] = 1'b1;
             nxt.phase = B_IDLE;
           end
@@ -98,9 +135,16 @@ module cfg_bridge #(
     // Launch the request from a flop loaded with the next phase, so no decode
     // sits on the crossing and the request keeps its timing.
     always_ff @(posedge clk or posedge rst_tmr[k])
-      if (rst_tmr[k]) req_launch <= 1'b0;
-      else req_launch <= nxt.phase == B_REQUEST;
-    assign br_req[k] = req_launch;
+      if (rst_tmr[k]) req_launch <= '0;
+      else for (int t = 0; t < TARGETS; t++) req_launch[t] <= nxt.phase == B_REQUEST && nxt.target == TW'(t);
+
+    for (genvar t = 0; t < TARGETS; t++) begin : g_request
+      assign br_req[t][k] = req_launch[t];
+    end
+
+    if (k == 0) begin : g_capture_target
+      assign capture_target = cur.target;
+    end
   end
 
   // Capture the far read data on the rising acknowledge. The far side loads it
@@ -109,6 +153,6 @@ module cfg_bridge #(
 
   always_ff @(posedge clk)
     if (rst) rdata <= '0;
-    else if (capture) rdata <= br_rdata;
+    else if (capture) rdata <= br_rdata[capture_target];
 
 endmodule

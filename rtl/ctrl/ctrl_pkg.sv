@@ -66,6 +66,21 @@ package ctrl_pkg;
     return {crc[14:0], 1'b0} ^ ((crc[15] ^ bit_in) ? 16'h1021 : 16'h0000);
   endfunction
 
+  // Compare two values from the top bit down. With one of them constant this
+  // folds into a few LUTs, where a less-than operator is built as a carry
+  // chain with a feed-out cell.
+  function automatic logic below(input logic [15:0] value, input logic [15:0] limit);
+    logic less;
+    logic equal;
+    less = 1'b0;
+    equal = 1'b1;
+    for (int i = 15; i >= 0; i--) begin
+      less = less | (equal & !value[i] & limit[i]);
+      equal = equal & (value[i] == limit[i]);
+    end
+    return less;
+  endfunction
+
   // Majority of three bits
   function automatic logic majority(input logic [2:0] bits);
     return (bits[0] & bits[1]) | (bits[1] & bits[2]) | (bits[0] & bits[2]);

@@ -62,6 +62,7 @@ module ctrl_top #(
   logic [2:0] maint_write;
   logic [2:0][15:0] maint_addr;
   logic [2:0][31:0] maint_wdata;
+  logic [2:0] maint_taken;
   logic [2:0] maint_done;
   logic [2:0] bus_err;
   logic [31:0] bus_rdata;
@@ -72,7 +73,7 @@ module ctrl_top #(
   maint_port u_maint (
     .clk(clk), .rst_tmr(rst_tmr), .rx_line(maint_sync), .tx_line(maint_tx),
     .bus_req(maint_req), .bus_write(maint_write), .bus_addr(maint_addr), .bus_wdata(maint_wdata),
-    .bus_done(maint_done), .bus_err(bus_err), .bus_rdata(bus_rdata));
+    .bus_taken(maint_taken), .bus_done(maint_done), .bus_err(bus_err), .bus_rdata(bus_rdata));
 
 
   // register bus
@@ -92,18 +93,26 @@ module ctrl_top #(
   reg_bus u_bus (
     .clk(clk), .rst_tmr(rst_tmr), .rst(rst),
     .maint_req(maint_req), .maint_write(maint_write), .maint_addr(maint_addr),
-    .maint_wdata(maint_wdata), .maint_done(maint_done),
+    .maint_wdata(maint_wdata), .maint_taken(maint_taken), .maint_done(maint_done),
     .exec_req(exec_req), .exec_addr(exec_addr), .exec_wdata(exec_wdata), .exec_done(exec_done),
     .bus_err(bus_err), .bus_rdata(bus_rdata), .error_pulse(bus_error_pulse),
     .target_start(target_start), .target_done(target_done), .target_err(target_err),
     .target_rdata(target_rdata), .held_write(br_write), .held_addr(br_addr), .held_wdata(br_wdata));
 
   // bridges to the far domains
-  for (genvar t = 1; t < 4; t++) begin : g_bridge
-    cfg_bridge #(.TIMEOUT(BRIDGE_TIMEOUT)) u_bridge (
-      .clk(clk), .rst_tmr(rst_tmr), .rst(rst), .start(target_start[t]), .done(target_done[t]),
-      .err(target_err[t]), .rdata(target_rdata[t]), .br_req(target_req[t]), .br_ack(target_ack[t]),
-      .br_rdata(far_rdata[t]));
+  logic [2:0] bridge_done;
+  logic [2:0] bridge_err;
+  logic [31:0] bridge_rdata;
+
+  cfg_bridge #(.TIMEOUT(BRIDGE_TIMEOUT), .TARGETS(3)) u_bridge (
+    .clk(clk), .rst_tmr(rst_tmr), .rst(rst), .start(target_start[3:1]), .done(bridge_done),
+    .err(bridge_err), .rdata(bridge_rdata), .br_req(target_req), .br_ack(target_ack),
+    .br_rdata(far_rdata));
+
+  for (genvar t = 1; t < 4; t++) begin : g_far
+    assign target_done[t] = bridge_done;
+    assign target_err[t] = bridge_err;
+    assign target_rdata[t] = bridge_rdata;
   end
 
   assign rx_br_req = target_req[TARGET_RX];
@@ -216,6 +225,8 @@ module ctrl_top #(
   logic [3:0][15:0] uncorrectable_upper;
   logic [3:0][15:0] ram_corrected;
   logic [3:0][15:0] ram_uncorrectable;
+  logic [3:0] corrected_step;
+  logic [3:0] uncorrectable_step;
 
   rs422_regs u_rs422 (
     .clk(clk), .rst_tmr(rst_tmr), .rst(rst),
@@ -256,7 +267,8 @@ module ctrl_top #(
       .ram_enable(ram_enable[c]), .ram_write(ram_write[c]), .ram_addr(ram_addr[c]), .ram_wdata(ram_wdata[c]),
       .rd_data(ram_rdata[c]), .rd_valid(ram_rvalid[c]),
       .corrected_upper(corrected_upper[c]), .uncorrectable_upper(uncorrectable_upper[c]),
-      .corrected_total(ram_corrected[c]), .uncorrectable_total(ram_uncorrectable[c]));
+      .corrected_total(ram_corrected[c]), .uncorrectable_total(ram_uncorrectable[c]),
+      .corrected_step(corrected_step[c]), .uncorrectable_step(uncorrectable_step[c]));
   end
 
   logic [3:0][2:0] tc_head_valid;
@@ -401,33 +413,39 @@ module ctrl_top #(
   tmr_out #(.W(1)) u_executed (.clk(clk), .d(executed_copy), .q(executed_pulse));
   tmr_out #(.W(1)) u_refused (.clk(clk), .d(refused_copy), .q(refused_pulse));
 
-  // sum the ECC counts of the four RAMs
+  // Sum the ECC counts of the four RAMs by adding up their steps. A RAM
+  // count that has saturated takes no more steps, so the sum stays equal to
+  // the sum of the four counts.
   logic [17:0] corrected_sum;
   logic [17:0] uncorrectable_sum;
+  logic [2:0] corrected_steps;
+  logic [2:0] uncorrectable_steps;
 
-  assign corrected_sum = 18'(ram_corrected[0]) + 18'(ram_corrected[1]) + 18'(ram_corrected[2])
-                       + 18'(ram_corrected[3]);
-  assign uncorrectable_sum = 18'(ram_uncorrectable[0]) + 18'(ram_uncorrectable[1]) + 18'(ram_uncorrectable[2])
-                           + 18'(ram_uncorrectable[3]);
+  assign corrected_steps = 3'(corrected_step[0]) + 3'(corrected_step[1]) + 3'(corrected_step[2])
+                         + 3'(corrected_step[3]);
+  assign uncorrectable_steps = 3'(uncorrectable_step[0]) + 3'(uncorrectable_step[1])
+                             + 3'(uncorrectable_step[2]) + 3'(uncorrectable_step[3]);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       executed_count <= '0;
       refused_count <= '0;
       bus_error_count <= '0;
-      ecc_corrected <= '0;
-      ecc_uncorrectable <= '0;
+      corrected_sum <= '0;
+      uncorrectable_sum <= '0;
     end else begin
       if (executed_pulse) executed_count <= executed_count + 1'b1;
       if (refused_pulse) refused_count <= refused_count + 1'b1;
       if (bus_error_pulse) bus_error_count <= bus_error_count + 1'b1;
-      ecc_corrected <= 32'(corrected_sum);
-      ecc_uncorrectable <= 32'(uncorrectable_sum);
+      corrected_sum <= corrected_sum + 18'(corrected_steps);
+      uncorrectable_sum <= uncorrectable_sum + 18'(uncorrectable_steps);
     end
   end
 
+  assign ecc_corrected = 32'(corrected_sum);
+  assign ecc_uncorrectable = 32'(uncorrectable_sum);
   assign command_stats = {refused_count, executed_count};
   assign bus_errors = {16'd0, bus_error_count};
-    assign status = {28'd0, trx_tx_en, hold_read, monitor_status[1:0] == 2'd2, !rx_reset_read};
+  assign status = {28'd0, trx_tx_en, hold_read, monitor_status[1:0] == 2'd2, !rx_reset_read};
 
 endmodule

@@ -17,7 +17,9 @@ module frame_store #(
   output logic [15:0] corrected_upper,
   output logic [15:0] uncorrectable_upper,
   output logic [15:0] corrected_total,
-  output logic [15:0] uncorrectable_total
+  output logic [15:0] uncorrectable_total,
+  output logic corrected_step,
+  output logic uncorrectable_step
 );
 
   // The port flags are not used because the scrubber counts every error it finds.
@@ -46,6 +48,9 @@ module frame_store #(
   logic corrected_low_q;
   logic uncorrectable_low_q;
 
+  assign corrected_step = corrected_total[0] != corrected_low_q;
+  assign uncorrectable_step = uncorrectable_total[0] != uncorrectable_low_q;
+
   always_ff @(posedge clk) begin
     corrected_low_q <= corrected_total[0];
     uncorrectable_low_q <= uncorrectable_total[0];
@@ -53,9 +58,8 @@ module frame_store #(
       corrected_upper <= '0;
       uncorrectable_upper <= '0;
     end else begin
-      if (corrected_total[0] != corrected_low_q && scrub_addr[AW]) corrected_upper <= corrected_upper + 1'b1;
-      if (uncorrectable_total[0] != uncorrectable_low_q && scrub_addr[AW])
-        uncorrectable_upper <= uncorrectable_upper + 1'b1;
+      if (corrected_step && scrub_addr[AW]) corrected_upper <= corrected_upper + 1'b1;
+      if (uncorrectable_step && scrub_addr[AW]) uncorrectable_upper <= uncorrectable_upper + 1'b1;
     end
   end
 

@@ -31,11 +31,7 @@ module local_target #(
   localparam phase_t L_HOLD = 3'd4;
   localparam phase_t L_DONE = 3'd5;
 
-  localparam int HW = 1 + 16 + 32;
-
   logic [2:0][2:0] state_q, state_d;
-  logic [2:0][HW-1:0] held_copy;
-  logic [2:0][HW-1:0] held;
   logic [2:0][UNITS-1:0] read_copy;
   logic [2:0] read_any_copy;
   logic [UNITS-1:0] read_strobe;
@@ -43,6 +39,17 @@ module local_target #(
   logic read_any;
   logic read_any_delayed;
   logic [31:0] read_data;
+
+  // The blocks select their read data by copy 0's address, so that copy
+  // carries the vote of the three launch registers.
+  logic [2:0][7:0] addr_copy;
+  logic [7:0] read_addr;
+
+  for (genvar k = 0; k < 3; k++) begin : g_addr
+    assign addr_copy[k] = held_addr[k][7:0];
+  end
+
+  tmr_voter #(.W(8)) u_read_addr (.d(addr_copy), .q(read_addr));
 
   tmr_reg #(.W(3), .RESET(L_IDLE)) u_state (
     .clk(clk), .rst_tmr(rst_tmr), .d(state_d), .en(3'b111), .q(state_q));
@@ -67,11 +74,10 @@ module local_target #(
       endcase
     end
 
-    // The bus launches one register per copy, so the copies are voted
-    // before they are decoded.
-    assign held_copy[k] = {held_write[k], held_addr[k], held_wdata[k]};
-    tmr_voter #(.W(HW)) u_held_vote (.d(held_copy), .q(held[k]));
-    assign {write, addr, wdata} = held[k];
+    // Each copy decodes its own launch register without a vote. A flip there
+    // writes one copy only, and every target register reloads the vote of
+    // its copies in the next cycle, so the flip is out voted.
+    assign {write, addr, wdata} = {held_write[k], held_addr[k], held_wdata[k]};
 
     // decode unit block
     for (genvar u = 0; u < UNITS; u++) begin : g_unit
@@ -82,7 +88,7 @@ module local_target #(
     end
 
     assign read_any_copy[k] = cur == L_ACCESS && !write;
-    assign cfg_addr[k] = addr[7:0];
+    assign cfg_addr[k] = k == 0 ? read_addr : addr[7:0];
     assign cfg_wdata[k] = wdata;
     assign done[k] = cur == L_DONE;
     assign err[k] = 1'b0;

@@ -13,6 +13,7 @@ module maint_port #(
   output logic [2:0] bus_write,
   output logic [2:0][15:0] bus_addr,
   output logic [2:0][31:0] bus_wdata,
+  input  logic [2:0] bus_taken,
   input  logic [2:0] bus_done,
   input  logic [2:0] bus_err,
   input  logic [31:0] bus_rdata
@@ -48,8 +49,7 @@ module maint_port #(
     logic [2:0] position;
     logic write;
     logic known;
-    logic [15:0] addr;
-    logic [31:0] wdata;
+    logic launched;
     logic [GAP_W-1:0] gap;
     logic tx_active;
     logic [TIMER_W-1:0] tx_timer;
@@ -62,6 +62,7 @@ module maint_port #(
     logic sample;
     logic byte_taken;
     logic first_byte;
+    logic [2:0] position;
     logic respond;
     logic [1:0] status;
     logic with_data;
@@ -80,6 +81,11 @@ module maint_port #(
   logic checksum_ok;
   logic [7:0] rx_byte;
   logic [7:0] sum;
+  logic [15:0] addr_word;
+  logic [31:0] data_word;
+  logic [7:0] field_sum;
+  logic first_write;
+  logic fields_good;
   logic [7:0] status;
   logic [31:0] response;
   logic [7:0] checksum;
@@ -147,6 +153,7 @@ module maint_port #(
         if (byte_valid) begin
           step.byte_taken = 1'b1;
           step.first_byte = cur.position == 3'd0;
+          step.position = cur.position;
           nxt.gap = '0;
           nxt.position = cur.position + 1'b1;
           case (cur.position)
@@ -154,12 +161,7 @@ module maint_port #(
               nxt.write = rx_byte == OP_WRITE;
               nxt.known = rx_byte == OP_READ || rx_byte == OP_WRITE;
             end
-            3'd1: nxt.addr[15:8] = rx_byte;
-            3'd2: nxt.addr[7:0] = rx_byte;
-            3'd3: nxt.wdata[31:24] = rx_byte;
-            3'd4: nxt.wdata[23:16] = rx_byte;
-            3'd5: nxt.wdata[15:8] = rx_byte;
-            3'd6: nxt.wdata[7:0] = rx_byte;
+            3'd1, 3'd2, 3'd3, 3'd4, 3'd5, 3'd6: ;
             default: begin
               nxt.position = '0;
               if (!checksum_ok) begin
@@ -168,6 +170,7 @@ module maint_port #(
                 nxt.proto = P_SEND;
               end else if (cur.known) begin
                 nxt.proto = P_BUS;
+                nxt.launched = 1'b0;
               end else begin
                 step.respond = 1'b1;
                 step.status = STATUS_OPCODE[1:0];
@@ -178,12 +181,20 @@ module maint_port #(
         end
       end
 
-      // wait for the bus
-      if (cur.proto == P_BUS && bus_done[k]) begin
-        nxt.proto = P_SEND;
-        step.respond = 1'b1;
-        step.status = bus_err[k] ? STATUS_BUS[1:0] : STATUS_OK[1:0];
-        step.with_data = !bus_err[k] && !cur.write;
+      // Wait for the bus. A request whose single address or data changed
+      // before the bus took it is refused as a bad checksum.
+      if (cur.proto == P_BUS) begin
+        if (bus_taken[k]) nxt.launched = 1'b1;
+        if (bus_done[k]) begin
+          nxt.proto = P_SEND;
+          step.respond = 1'b1;
+          step.status = bus_err[k] ? STATUS_BUS[1:0] : STATUS_OK[1:0];
+          step.with_data = !bus_err[k] && !cur.write;
+        end else if (!cur.launched && !fields_good) begin
+          nxt.proto = P_SEND;
+          step.respond = 1'b1;
+          step.status = STATUS_CHECKSUM[1:0];
+        end
       end
 
       // send the response
@@ -213,20 +224,35 @@ module maint_port #(
     assign step_copy[k] = step;
 
     // drive the bus request
-    assign bus_req[k] = cur.proto == P_BUS;
+    assign bus_req[k] = cur.proto == P_BUS && !cur.launched && fields_good;
+    if (k == 0) begin : g_first
+      assign first_write = cur.write;
+    end
     assign bus_write[k] = cur.write;
-    assign bus_addr[k] = cur.addr;
-    assign bus_wdata[k] = cur.wdata;
+    assign bus_addr[k] = addr_word;
+    assign bus_wdata[k] = data_word;
   end
 
   tmr_out #(.W(EW)) u_step (.clk(clk), .d(step_copy), .q(step_q));
 
   // Data registers, single. The request checksum covers the received
-  // bytes, and an upset in the response costs one readback value.
+  // bytes and the address and data until the bus takes them, and an upset
+  // in the response costs one readback value.
 
   always_ff @(posedge clk) begin
     if (step_q.sample) rx_byte <= {line, rx_byte[7:1]};
-    if (step_q.byte_taken) sum <= step_q.first_byte ? rx_byte : sum + rx_byte;
+    if (step_q.byte_taken && step_q.position != 3'd7) sum <= step_q.first_byte ? rx_byte : sum + rx_byte;
+    if (step_q.byte_taken) begin
+      case (step_q.position)
+        3'd1: addr_word[15:8] <= rx_byte;
+        3'd2: addr_word[7:0] <= rx_byte;
+        3'd3: data_word[31:24] <= rx_byte;
+        3'd4: data_word[23:16] <= rx_byte;
+        3'd5: data_word[15:8] <= rx_byte;
+        3'd6: data_word[7:0] <= rx_byte;
+        default: ;
+      endcase
+    end
     if (step_q.respond) begin
       status <= {6'd0, step_q.status};
       response <= step_q.with_data ? bus_rdata : 32'd0;
@@ -235,6 +261,13 @@ module maint_port #(
 
   // The last byte is checked in the cycle it arrives, before the sum takes it.
   assign checksum_ok = 8'(sum + rx_byte) == 8'd0;
+
+  // The address and data wait for the bus in single registers. The sum
+  // keeps the first seven bytes, so the request is summed again from the
+  // registers, and one flip in them or in the sum makes the two disagree.
+  assign field_sum = (first_write ? OP_WRITE : OP_READ) + addr_word[15:8] + addr_word[7:0] + data_word[31:24]
+                   + data_word[23:16] + data_word[15:8] + data_word[7:0];
+  assign fields_good = field_sum == sum;
 
   // select the response byte
   assign checksum = 8'(-(status + response[31:24] + response[23:16] + response[15:8] + response[7:0]));

@@ -8,6 +8,7 @@ module reg_bus (
   input  logic [2:0] maint_write,
   input  logic [2:0][15:0] maint_addr,
   input  logic [2:0][31:0] maint_wdata,
+  output logic [2:0] maint_taken,
   output logic [2:0] maint_done,
 
   input  logic [2:0] exec_req,
@@ -127,6 +128,7 @@ module reg_bus (
     assign held_write[k] = write_launch;
     assign held_addr[k] = addr_launch;
     assign held_wdata[k] = wdata_launch;
+    assign maint_taken[k] = cur.phase == R_IDLE && maint_req[k];
     assign maint_done[k] = cur.phase == R_DONE && !cur.executor;
     assign exec_done[k] = cur.phase == R_DONE && cur.executor;
     assign bus_err[k] = cur.failed;

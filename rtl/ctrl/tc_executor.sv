@@ -121,7 +121,8 @@ module tc_executor #(
         E_COUNT: begin
           if (take) begin
             nxt.remaining = word[12:8];
-            if (newer && word[15:8] <= 8'(WRITES_MAX) && word[7:0] == 8'd0 && needed <= full_words) begin
+            if (newer && !ctrl_pkg::below(16'(WRITES_MAX), 16'(word[15:8])) && word[7:0] == 8'd0
+                && needed <= full_words) begin
               command_accept[k] = 1'b1;
               executed[k] = 1'b1;
               nxt.phase = word[15:8] == 8'd0 ? E_DRAIN : E_ADDR;

@@ -308,7 +308,8 @@ module tc_readers #(
       captured = checked;
       if (checked.fresh && checked.phase == T_COUNT) begin
         captured.words = word_count;
-        captured.count_bad = !word_high_zero || word_count < OW'(3) || word_count > OW'(FRAME_WORDS_MAX);
+        captured.count_bad = !word_high_zero || ctrl_pkg::below(16'(word_count), 16'd3)
+                             || ctrl_pkg::below(16'(FRAME_WORDS_MAX), 16'(word_count));
       end
       if (checked.fresh && checked.phase == T_CHECK && checked.offset == '0) captured.frame_type = word_type;
     end

@@ -43,8 +43,10 @@ module tc_serial (
 
     assign cur = state_t'(state_q[k]);
 
-    // clamp to 10 MHz and count each half period down from its length
-    assign half = half_period[k] < 16'd3 ? 16'd3 : half_period[k];
+    // Clamp to 10 MHz and count each half period down from its length. The
+    // clamp tests the bits directly, because a less-than compare is built as
+    // a carry chain.
+    assign half = half_period[k][15:2] == '0 && half_period[k][1:0] != 2'd3 ? 16'd3 : half_period[k];
     assign tick = cur.timer == 16'd1;
     assign falling = cur.active && cur.count != '0 && tick && cur.level;
 

@@ -71,8 +71,8 @@ module tm_inputs #(
 
     always_comb begin
       rows_clamped = rows[k];
-      if (rows[k] < 6'd4) rows_clamped = 6'd4;
-      if (rows[k] > 6'd59) rows_clamped = 6'd59;
+      if (ctrl_pkg::below(16'(rows[k]), 16'd4)) rows_clamped = 6'd4;
+      if (ctrl_pkg::below(16'd59, 16'(rows[k]))) rows_clamped = 6'd59;
     end
 
     assign payload_d[k] = {1'b0, rows_clamped, 4'd0} + {4'd0, rows_clamped, 1'b0} - 11'd38;

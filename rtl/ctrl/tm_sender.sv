@@ -117,7 +117,8 @@ module tm_sender #(
           if (arrived) begin
             nxt.words = data[OW-1:0];
             nxt.offset = '0;
-            if (data[15:OW] != '0 || data[OW-1:0] < OW'(3) || data[OW-1:0] > OW'(FRAME_WORDS_MAX))
+            if (data[15:OW] != '0 || ctrl_pkg::below(16'(data[OW-1:0]), 16'd3)
+                || ctrl_pkg::below(16'(FRAME_WORDS_MAX), 16'(data[OW-1:0])))
               nxt.phase = S_RELEASE;
             else nxt.phase = S_ROOM;
           end

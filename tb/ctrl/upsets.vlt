@@ -18,6 +18,8 @@ public_flat_rw -module "tc_check" -var "crc_sum"
 public_flat_rw -module "tc_check" -var "remaining"
 public_flat_rw -module "maint_port" -var "rx_byte"
 public_flat_rw -module "maint_port" -var "sum"
+public_flat_rw -module "maint_port" -var "addr_word"
+public_flat_rw -module "maint_port" -var "data_word"
 public_flat_rw -module "maint_port" -var "status"
 public_flat_rw -module "maint_port" -var "response"
 public_flat_rw -module "frame_buffer" -var "held_data"
