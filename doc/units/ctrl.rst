@@ -122,7 +122,10 @@ the bus, and a bridge access ends only after its acknowledge has fallen
 again, so the engine serves one domain at a time. Each domain keeps its own
 request, acknowledge synchronizer and read data input, and the engine follows
 the acknowledge of the domain it serves. In idle it follows the domain about
-to start, so a level left high there is not taken for a rising edge.
+to start, so a level left high there is not taken for a rising edge. The
+single read data register selects the served domain through an output voter
+and register, which is safe because the domain is chosen several cycles
+before its acknowledge can rise.
 
 A bridge raises its request with the held address and data already stable.
 The far side synchronizes the request, performs the access, captures the
@@ -750,14 +753,14 @@ cycle after the copies take the step.
    * - ``rx_byte``, ``sum``
      - ``maint_port``
      - the request checksum, and the request is refused with status 0x02
-   * - ``addr_word``, ``data_word``
+   * - ``addr_word``, ``data_word``, ``u_write.q``
      - ``maint_port``
      - the sum of the held request compared with ``sum``, and the request is
        refused with status 0x02
    * - ``status``, ``response``
      - ``maint_port``
      - nothing, and one readback value or status is wrong
-   * - ``rdata``
+   * - ``rdata``, ``u_target.q``
      - ``cfg_bridge``
      - nothing, and one readback value is wrong
 
@@ -774,7 +777,8 @@ The maintenance port holds the address and data of a request in single
 registers from their bytes until the bus takes them. The sum register keeps
 the first seven bytes of the request and stops there, so while the request
 waits for the bus the port sums the opcode and the six held bytes again and
-compares the result with it. A flip in the held bytes or in the sum makes
+compares the result with it. The opcode comes from the write flag through
+an output voter and register. A flip in the held bytes or in the sum makes
 the two differ, and the port then refuses the request with status 0x02
 instead of offering it, so a flipped address or data word never reaches the
 bus. A flip after the bus took the request changes nothing, because the bus
@@ -809,40 +813,53 @@ the logic. The target fails above 10,000 logic cells.
    * - Unit
      - Commit a26930b
      - Commit 85472c7
+     - Commit dc85285
    * - Telecommand readers, buffers and outputs (4)
      - 6,277
      - 5,514
+     - 5,335
    * - Telemetry inputs and buffers (4)
      - 3,254
      - 2,378
+     - 2,364
    * - Frame RAMs with SECDED and scrubbers (4)
      - 2,250
      - 2,026
+     - 2,084
    * - RS422 and global registers
      - 2,171
      - 2,152
+     - 2,052
    * - Maintenance port
      - 1,029
      - 1,030
+     - 873
    * - Telemetry senders (2)
      - 1,006
      - 980
+     - 920
    * - Telecommand executor
      - 903
      - 1,080
+     - 1,063
    * - Bridges and local target
      - 541
      - 768
+     - 294
    * - Bus, clock monitor, output voters and counters
      - 1,244
      - 921
+     - 843
    * - Total logic cells
      - 18,675
      - 16,849
+     - 15,828
    * - TRELLIS_FF
      - 6,292
      - 6,031
+     - 5,663
    * - DP16KD
+     - 8
      - 8
      - 8
 
@@ -853,15 +870,52 @@ blocks were reached through a fourth bridge and a fan-out, counted in the
 last row.
 
 The domain does not meet its limit of 10,000 logic cells, and ``size-ctrl``
-is listed as a known miss. The shared engines removed the per channel
-next-state logic of the telemetry framer and telecommand reader, but three
-kinds of cost remain. Every triplicated bit costs three voter LUTs, and the
-design holds 3,327 triplicated flops (the serializers 492, the reader
-offers 384, the two rings 696, the frame buffers 432, the maintenance port
-288, the executor 225 and the half-period registers 192). The four serializers and eight frame buffers
-still act in every cycle and keep their own next-state logic (about 3,100
-cells). The four frame RAMs each carry two SECDED decoders, two encoders
-and a triplicated scrubber (about 2,000 cells).
+is listed as a known miss. This round took out 804 cells in these steps,
+each measured by the flow rule:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Logic cells after
+   * - none (commit 85472c7)
+     - 16,849
+   * - local launch copies decoded without a vote, readbacks from copy 0,
+       half-period clamp without a carry chain
+     - 16,555
+   * - ECC totals added up from the count steps, word count from the voted
+       offset
+     - 16,365
+   * - single maintenance address and data under the second sum
+     - 16,206
+   * - one bridge engine for the three far domains
+     - 15,910
+   * - constant compares in plain logic (commit dc85285)
+     - 15,828
+   * - readbacks, the frame buffer's word count, the bridge's capture target
+       and the maintenance write flag through output voters and registers
+       again
+     - 16,045
+
+The last step takes back part of the first three and the bridge change,
+because a triplicated value that drives single logic must pass an output
+voter and a register next to its consumer. Commit dc85285 had taken those
+values from the voter of copy 0 instead.
+
+What remains is mostly triplicated state. The netlist holds 3,552 flops in
+copy instances (synchronizers and scrubber copies included), each with its
+voter LUT and its share of the next-state logic in every copy. The largest
+holders are the reader's ring and offers (738), the four serializers (492),
+the framer's ring and front ends (471), the eight frame buffers (432) and
+the four scrubbers (348). The serializer's shift register, count and timer
+stay triplicated, because the RS422 outputs carry no CRC and a flip there
+would reach the avionics as a wrong or shortened bit. One scrubber shared by
+the four frame RAMs would save an estimated 500 cells and still sweep every RAM in
+341 us, but it needs a SECDED RAM cell without its own scrubber, and the
+top-level upset injection finds the protected RAMs by the ``ecc_ram`` cell,
+so that change was not made in this round. Synthesized alone, a 16-bit
+configuration register with its copies, voters and hold multiplexers takes
+about 100 logic cells, and each of the 26 frame counters 16.
 
 ``make ooc-ctrl_top OOC_MHZ=80`` places and routes the same netlist out of
 context with the band script, which holds every copy in its band. Seeds 1
@@ -965,7 +1019,7 @@ only if the test fails.
 ``make test-ctrl-upsets`` runs the smoke test twice in a build where the
 flops of every triplicated copy, the single data registers and the frame
 RAMs are writable (``tb/ctrl/upsets.vlt``). In the second run, every 1,009
-cycles all flops of one copy (113 registers, 1,967 bits, including the
+cycles all flops of one copy (107 registers, 1,898 bits, including the
 synchronizer and reset synchronizer copies of the harness) are XORed with
 random bits, taking the copies in turn, and every 4,099 cycles one bit of a
 random word is flipped in each of the four frame RAMs. The word flipped in
@@ -980,7 +1034,7 @@ and their traces of all output pins, cycle by cycle, are equal. After the
 trace ends, it reads the ECC counts, which must show corrected words and no
 uncorrectable ones. Seeds 1 to 4 (``CTRL_SEED``) gave the same trace.
 
-The test then flips each of the 40 single data registers (every instance of
+The test then flips each of the 44 single data registers (every instance of
 the registers in the table under Upset protection) once, in its own run
 (``tb/ctrl/single_flips.py``). The flip lands one cycle after a randomly
 chosen change of the register, so the bit is live, or at a fixed cycle for a
@@ -1007,6 +1061,12 @@ rule. With the compare of the second read removed, 3 of the 16 runs let a
 wrong telecommand frame out on an RS422 output and fail, and the other 13
 are masked. The seed (``CTRL_SEED``)
 picks the change and the bit, and seeds 1 to 3 passed as well.
+
+The flips of the maintenance port's held address and data are refused for
+their checksum. A flip of ``addr_word`` after its change 21 of 67 is
+refused as well, and with the second sum of the held request removed on a
+working tree, the same flip changed maintenance response 15 and the run
+failed as an escape.
 
 The selftest scrambles two copies at once and flips two bits per RAM word,
 which must change the trace. It also flips one bit of channel 2's offered
@@ -1075,7 +1135,7 @@ crossing bits pass in 17 buses.
 ``make test-ctrl-xcheck`` runs ``ctrl_top`` in Icarus with four-state
 values and checks that every control output is known 20 cycles after reset.
 
-.. list-table:: Test results on the RTL of commit 85472c7
+.. list-table:: Test results on the RTL of commit dc85285
    :header-rows: 1
 
    * - Target
@@ -1083,12 +1143,13 @@ values and checks that every control output is known 20 cycles after reset.
    * - ``lint-ctrl``
      - 5 passed, 0 failed
    * - ``test-ctrl-smoke``
-     - 57 passed, 0 failed, 673,395 cycles
+     - 57 passed, 0 failed, 673,395 cycles, output trace 04b1a78e99120ac2,
+       the same cycle by cycle as at commit 85472c7
    * - ``test-ctrl-upsets``
      - 577 copy scrambles, 142 RAM flip rounds (127 words corrected, none
        uncorrectable), 57 passed, output trace equal to the clean run;
-       40 single registers flipped and 16 send captures, 56 passed
-       (32 caught, 24 masked or without effect on any frame)
+       44 single registers flipped and 16 send captures, 60 passed
+       (30 caught, 30 masked or without effect on any frame)
    * - ``test-ctrl-bridge``
      - 948 passed, 0 failed
    * - ``test-ctrl-xcheck``
@@ -1096,18 +1157,20 @@ values and checks that every control output is known 20 cycles after reset.
    * - ``test-ctrl-crossings``
      - 17 passed, 0 failed
    * - ``size-ctrl``
-     - 16,849 logic cells against 10,000, failed (known miss)
+     - 15,828 logic cells against 10,000, failed (known miss)
    * - ``test-top-short``, ``test-top-handover``
      - passed on a clean export of the commit, the writes queued behind the
        dsp, loop and rx resets landing 8, 6 and 9 far cycles after the
        resets ended
    * - ``selftest-ctrl``, ``selftest-ctrl-upsets``, ``selftest-ctrl-bridge``,
-       ``selftest-ctrl-xcheck``, ``selftest-ctrl-size``
+       ``selftest-ctrl-xcheck``, ``selftest-ctrl-crossings``,
+       ``selftest-ctrl-size``
      - each planted failure caught
 
 The single-flip runs put one flip in each register at one time. Of the
 output voter registers they flip only the framer's event and CRC bit
-registers, and of the RAM read registers only port A at send captures.
+registers, the maintenance write flag and the bridge's capture target, and
+of the RAM read registers only port A at send captures.
 They do not flip the other output voter registers, the counters, the other
 read data registers or the per-copy crossing flops of the bridges and
 requests, which the copy scrambles do not reach either. The dsp and loop domain resets of the full

@@ -39,6 +39,7 @@ module cfg_bridge #(
   logic [2:0][TARGETS-1:0] ack_copy;
   logic [2:0][TARGETS-1:0] ack_sync;
   logic [2:0] ack_rise;
+  logic [2:0][TW-1:0] target_copy;
   logic [TW-1:0] capture_target;
   logic capture;
 
@@ -142,10 +143,12 @@ module cfg_bridge #(
       assign br_req[t][k] = req_launch[t];
     end
 
-    if (k == 0) begin : g_capture_target
-      assign capture_target = cur.target;
-    end
+    assign target_copy[k] = cur.target;
   end
+
+  // The target is set several cycles before its acknowledge can rise, so
+  // the capture takes it from an output voter and register.
+  tmr_out #(.W(TW)) u_target (.clk(clk), .d(target_copy), .q(capture_target));
 
   // Capture the far read data on the rising acknowledge. The far side loads it
   // a cycle before it raises the acknowledge and holds it until the next read.

@@ -54,6 +54,7 @@ module frame_buffer #(
   logic [2:0] enable_copy;
   logic [2:0][AW-1:0] addr_copy;
   logic [2:0] count_copy;
+  logic [2:0][OW-1:0] words_copy;
   logic [OW-1:0] words;
   logic count_select;
   logic [15:0] held_data;
@@ -132,13 +133,8 @@ module frame_buffer #(
     assign addr_copy[k] = write_now ? {cur.wr_ptr[PW-2:0], cur.count_write ? COUNT_OFFSET : cur.offset}
                                     : {cur.rd_ptr[PW-2:0], rd_offset[k]};
     assign count_copy[k] = cur.count_write;
+    assign words_copy[k] = nxt.offset;
     assign rd_grant[k] = rd_req[k];
-
-    // The word count is the offset after the last data write. Copy 0 already
-    // carries the vote of the three.
-    if (k == 0) begin : g_words
-      assign words = cur.offset;
-    end
     assign head_valid[k] = cur.wr_ptr != cur.rd_ptr;
   end
 
@@ -146,6 +142,7 @@ module frame_buffer #(
   tmr_out #(.W(1)) u_ready (.clk(clk), .d(ready_copy), .q(in_ready));
   tmr_out #(.W(1)) u_stored (.clk(clk), .d(stored_copy), .q(stored_pulse));
   tmr_out #(.W(1)) u_dropped (.clk(clk), .d(dropped_copy), .q(dropped_pulse));
+  tmr_out #(.W(OW)) u_words (.clk(clk), .d(words_copy), .q(words));
 
   // vote RAM controls
   tmr_vote_direct #(.W(1)) u_write (.d(write_copy), .q(ram_write));

@@ -104,14 +104,17 @@ module global_regs #(
     assign command_valid[k] = cur.valid;
   end
 
-  // Read registers. Copy 0 already carries the vote of the three.
+  // read registers
   logic loopback_read;
   logic [15:0] last_read;
   logic valid_read;
+  logic [2:0][16:0] counter_copy;
 
-  assign loopback_read = loopback[0];
-  assign last_read = command_last[0];
-  assign valid_read = command_valid[0];
+  for (genvar k = 0; k < 3; k++) begin : g_read_copy
+    assign counter_copy[k] = {command_valid[k], command_last[k]};
+  end
+  tmr_out #(.W(17)) u_counter_read (.clk(clk), .d(counter_copy), .q({valid_read, last_read}));
+  tmr_out #(.W(1)) u_loopback_read (.clk(clk), .d(loopback), .q(loopback_read));
 
   always_ff @(posedge clk) begin
     if (rst) cfg_rdata <= '0;

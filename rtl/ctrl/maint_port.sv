@@ -84,7 +84,8 @@ module maint_port #(
   logic [15:0] addr_word;
   logic [31:0] data_word;
   logic [7:0] field_sum;
-  logic first_write;
+  logic [2:0] write_copy;
+  logic write_voted;
   logic fields_good;
   logic [7:0] status;
   logic [31:0] response;
@@ -225,9 +226,7 @@ module maint_port #(
 
     // drive the bus request
     assign bus_req[k] = cur.proto == P_BUS && !cur.launched && fields_good;
-    if (k == 0) begin : g_first
-      assign first_write = cur.write;
-    end
+    assign write_copy[k] = cur.write;
     assign bus_write[k] = cur.write;
     assign bus_addr[k] = addr_word;
     assign bus_wdata[k] = data_word;
@@ -265,7 +264,9 @@ module maint_port #(
   // The address and data wait for the bus in single registers. The sum
   // keeps the first seven bytes, so the request is summed again from the
   // registers, and one flip in them or in the sum makes the two disagree.
-  assign field_sum = (first_write ? OP_WRITE : OP_READ) + addr_word[15:8] + addr_word[7:0] + data_word[31:24]
+  tmr_out #(.W(1)) u_write (.clk(clk), .d(write_copy), .q(write_voted));
+
+  assign field_sum = (write_voted ? OP_WRITE : OP_READ) + addr_word[15:8] + addr_word[7:0] + data_word[31:24]
                    + data_word[23:16] + data_word[15:8] + data_word[7:0];
   assign fields_good = field_sum == sum;
 

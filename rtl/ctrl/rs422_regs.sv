@@ -32,9 +32,6 @@ module rs422_regs (
   logic [5:0] rows_read;
   logic [3:0] route_read;
   logic [3:0][15:0] half_read;
-  logic [5:0] unused_rows;
-  logic [3:0] unused_route;
-  logic [3:0][15:0] unused_half;
   logic [3:0][15:0] tc_stored_count;
   logic [3:0][15:0] tc_dropped_count;
   logic [3:0][15:0] tc_sent_count;
@@ -43,25 +40,20 @@ module rs422_regs (
   logic [3:0][15:0] tm_dropped_count;
   logic [1:0][15:0] tm_sent_count;
 
-  // Configuration. Reads take copy 0, whose value is already the vote of
-  // the three, so the voted datapath outputs go unused.
+  // configuration
   cfg_reg #(.ADDR(P_TM_ROWS), .W(6), .RESET(6'd59)) u_rows (
     .clk(clk), .rst_tmr(rst_tmr), .cfg_wr(cfg_wr), .cfg_addr(cfg_addr), .cfg_wdata(cfg_wdata),
-    .q_tmr(rows), .q(unused_rows));
+    .q_tmr(rows), .q(rows_read));
 
   cfg_reg #(.ADDR(P_TM_ROUTE), .W(4), .RESET(4'b1100)) u_route (
     .clk(clk), .rst_tmr(rst_tmr), .cfg_wr(cfg_wr), .cfg_addr(cfg_addr), .cfg_wdata(cfg_wdata),
-    .q_tmr(route), .q(unused_route));
+    .q_tmr(route), .q(route_read));
 
   for (genvar c = 0; c < 4; c++) begin : g_half
     cfg_reg #(.ADDR(P_TC_HALF + 8'(c)), .W(16), .RESET(16'd3)) u_half (
       .clk(clk), .rst_tmr(rst_tmr), .cfg_wr(cfg_wr), .cfg_addr(cfg_addr), .cfg_wdata(cfg_wdata),
-      .q_tmr(half_period[c]), .q(unused_half[c]));
-    assign half_read[c] = half_period[c][0];
+      .q_tmr(half_period[c]), .q(half_read[c]));
   end
-
-  assign rows_read = rows[0];
-  assign route_read = route[0];
 
   // count frame events
   always_ff @(posedge clk) begin
