@@ -46,6 +46,7 @@ module tc_executor #(
     logic [15:0] addr;
     logic [31:0] data;
     logic ended;
+    logic fits;
   } state_t;
 
   localparam int SW = $bits(state_t);
@@ -97,6 +98,12 @@ module tc_executor #(
       refused[k] = 1'b0;
       if (take && last) nxt.ended = 1'b1;
 
+      // Check the write count of the offered word a cycle ahead. The reader
+      // loads a word at least one cycle before it offers it, so the check is
+      // always of the word taken, and the long path from the offer through
+      // the count arithmetic ends in a register.
+      nxt.fits = !ctrl_pkg::below(16'(WRITES_MAX), 16'(word[15:8])) && word[7:0] == 8'd0 && needed <= full_words;
+
       case (cur.phase)
         // serve carriers in turn
         E_IDLE: begin
@@ -121,8 +128,7 @@ module tc_executor #(
         E_COUNT: begin
           if (take) begin
             nxt.remaining = word[12:8];
-            if (newer && !ctrl_pkg::below(16'(WRITES_MAX), 16'(word[15:8])) && word[7:0] == 8'd0
-                && needed <= full_words) begin
+            if (newer && cur.fits) begin
               command_accept[k] = 1'b1;
               executed[k] = 1'b1;
               nxt.phase = word[15:8] == 8'd0 ? E_DRAIN : E_ADDR;
