@@ -813,51 +813,51 @@ the logic. The target fails above 10,000 logic cells.
    * - Unit
      - Commit a26930b
      - Commit 85472c7
-     - Commit dc85285
+     - Commit b81c01b
    * - Telecommand readers, buffers and outputs (4)
      - 6,277
      - 5,514
-     - 5,335
+     - 5,369
    * - Telemetry inputs and buffers (4)
      - 3,254
      - 2,378
-     - 2,364
+     - 2,415
    * - Frame RAMs with SECDED and scrubbers (4)
      - 2,250
      - 2,026
-     - 2,084
+     - 2,088
    * - RS422 and global registers
      - 2,171
      - 2,152
-     - 2,052
+     - 1,425
    * - Maintenance port
      - 1,029
      - 1,030
-     - 873
+     - 858
    * - Telemetry senders (2)
      - 1,006
      - 980
-     - 920
+     - 898
    * - Telecommand executor
      - 903
      - 1,080
-     - 1,063
+     - 1,071
    * - Bridges and local target
      - 541
      - 768
-     - 294
+     - 296
    * - Bus, clock monitor, output voters and counters
      - 1,244
      - 921
-     - 843
+     - 1,540
    * - Total logic cells
      - 18,675
      - 16,849
-     - 15,828
+     - 15,960
    * - TRELLIS_FF
      - 6,292
      - 6,031
-     - 5,663
+     - 5,817
    * - DP16KD
      - 8
      - 8
@@ -867,10 +867,12 @@ Yosys places some logic near a unit boundary differently from run to run,
 so the split between neighbouring units moves by up to a few hundred cells,
 and only the total is held against the limit. At commit a26930b the local
 blocks were reached through a fourth bridge and a fan-out, counted in the
-last row.
+last row. At commit b81c01b about 700 cells of the register blocks were named
+after nets of the top level and count in the last row, so the two rows are
+best read together.
 
 The domain does not meet its limit of 10,000 logic cells, and ``size-ctrl``
-is listed as a known miss. This round took out 804 cells in these steps,
+is listed as a known miss. This round took out 889 cells in these steps,
 each measured by the flow rule:
 
 .. list-table::
@@ -896,37 +898,69 @@ each measured by the flow rule:
        and the maintenance write flag through output voters and registers
        again
      - 16,045
+   * - executor's write count checked a cycle ahead (commit b81c01b)
+     - 15,960
 
-The last step takes back part of the first three and the bridge change,
+The executor change adds three flops and is there for timing (see below),
+and the 85 cells it saves come from Yosys mapping the netlist differently.
+The step before it takes back part of the first three and the bridge change,
 because a triplicated value that drives single logic must pass an output
 voter and a register next to its consumer. Commit dc85285 had taken those
 values from the voter of copy 0 instead.
 
-What remains is mostly triplicated state. The netlist holds 3,552 flops in
+What remains is mostly triplicated state. The netlist holds 3,555 flops in
 copy instances (synchronizers and scrubber copies included), each with its
 voter LUT and its share of the next-state logic in every copy. The largest
 holders are the reader's ring and offers (738), the four serializers (492),
 the framer's ring and front ends (471), the eight frame buffers (432) and
 the four scrubbers (348). The serializer's shift register, count and timer
 stay triplicated, because the RS422 outputs carry no CRC and a flip there
-would reach the avionics as a wrong or shortened bit. One scrubber shared by
-the four frame RAMs would save an estimated 500 cells and still sweep every RAM in
-341 us, but it needs a SECDED RAM cell without its own scrubber, and the
-top-level upset injection finds the protected RAMs by the ``ecc_ram`` cell,
-so that change was not made in this round. Synthesized alone, a 16-bit
+would reach the avionics as a wrong or shortened bit. One scrubber shared
+by the four frame RAMs would save an estimated 500 cells and still sweep
+every RAM in 341 us, but it needs a SECDED RAM cell without its own
+scrubber, and the top-level upset injection finds the protected RAMs by the
+``ecc_ram`` cell, so that change was not made in this round. Synthesized alone, a 16-bit
 configuration register with its copies, voters and hold multiplexers takes
 about 100 logic cells, and each of the 26 frame counters 16.
 
 ``make ooc-ctrl_top OOC_MHZ=80`` places and routes the same netlist out of
 context with the band script, which holds every copy in its band. Seeds 1
-and 2 were run side by side. Both packed to 17,775 TRELLIS_COMB and 6,031
-TRELLIS_FF and reached 77.01 and 76.63 MHz, so the 80 MHz goal of the run
-was missed and nextpnr stopped there, while the ctrl clock of 60 MHz has
-28 % margin. The critical path of seed 2 runs from an offer register
-through the executor's write count check. The region check, run by hand on
-both routed netlists, found all 2,618 groups in three separate bands. The
-crossing check had nothing to check, because the unit has one clock.
-Seeds 3 and 4 were not run. The runs are recorded in ``runs/ctrl_ooc.rst``.
+and 2 of commit b81c01b were run side by side. Both packed to 16,754
+TRELLIS_COMB and 5,817 TRELLIS_FF.
+
+.. list-table:: Out-of-context runs at the 80 MHz goal
+   :header-rows: 1
+
+   * - Commit
+     - Seed 1 (MHz)
+     - Seed 2 (MHz)
+     - Worst path
+   * - 85472c7
+     - 77.01
+     - 76.63
+     - offer register through the executor's write count check
+   * - da25fbc
+     - 70.06
+     - 70.10
+     - the same, 14.27 ns with 11.1 ns of routing between the bands
+   * - b81c01b
+     - 83.11
+     - 80.14
+     - a sender's state through the telemetry buffer's port B address into a
+       frame RAM, 12.03 and 12.48 ns
+
+At da25fbc the executor still computed 3n + 2 from the offered count word
+and compared it with the frame's word count in the cycle it took the word,
+two carry chains between an offer register and the executed and refused
+pulses. It now checks every offered word one cycle ahead into a triplicated
+flag and decides on the flag. The reader loads a word at least one cycle
+before it offers it, so the flag always belongs to the word taken, and the
+smoke test's output trace is unchanged. Both seeds meet the 80 MHz goal,
+which leaves 33 % margin on the 60 MHz ctrl clock for the slower seed. The
+region check found all 2,482 groups in three separate bands on both seeds.
+The crossing check had nothing to check, because the unit has one clock.
+Seeds 3 and 4 were not run. The runs of commit 85472c7 are recorded in
+``runs/ctrl_ooc.rst``.
 
 Reset
 -----
@@ -1135,7 +1169,7 @@ crossing bits pass in 17 buses.
 ``make test-ctrl-xcheck`` runs ``ctrl_top`` in Icarus with four-state
 values and checks that every control output is known 20 cycles after reset.
 
-.. list-table:: Test results on the RTL of commit dc85285
+.. list-table:: Test results on the RTL of commit b81c01b
    :header-rows: 1
 
    * - Target
@@ -1157,11 +1191,16 @@ values and checks that every control output is known 20 cycles after reset.
    * - ``test-ctrl-crossings``
      - 17 passed, 0 failed
    * - ``size-ctrl``
-     - 15,828 logic cells against 10,000, failed (known miss)
-   * - ``test-top-short``, ``test-top-handover``
-     - passed on a clean export of the commit, the writes queued behind the
-       dsp, loop and rx resets landing 8, 6 and 9 far cycles after the
-       resets ended
+     - 15,960 logic cells against 10,000, failed (known miss)
+   * - ``test-top-short``, ``test-top-handover``, ``test-top-inject``,
+       ``test-x-check``
+     - passed on a clean export of the RTL (39, 32, 41 and 1 passed), the
+       writes queued behind the dsp, loop and rx resets landing 8, 6 and 9
+       far cycles after the resets ended, and the injection walking all
+       3,729 copy bits of the control domain
+   * - ``ooc-ctrl_top`` at 80 MHz
+     - 83.11 and 80.14 MHz on seeds 1 and 2, all 2,482 copy groups in three
+       bands
    * - ``selftest-ctrl``, ``selftest-ctrl-upsets``, ``selftest-ctrl-bridge``,
        ``selftest-ctrl-xcheck``, ``selftest-ctrl-crossings``,
        ``selftest-ctrl-size``
