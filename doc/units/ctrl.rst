@@ -117,6 +117,16 @@ every other block to the local blocks in ctrl. A read of an unmapped block
 or offset returns zero and a write to one does nothing, and both complete
 without an error.
 
+The three far domains share one bridge engine. One access is outstanding on
+the bus, and a bridge access ends only after its acknowledge has fallen
+again, so the engine serves one domain at a time. Each domain keeps its own
+request, acknowledge synchronizer and read data input, and the engine follows
+the acknowledge of the domain it serves. In idle it follows the domain about
+to start, so a level left high there is not taken for a rising edge. The
+single read data register selects the served domain through an output voter
+and register, which is safe because the domain is chosen several cycles
+before its acknowledge can rise.
+
 A bridge raises its request with the held address and data already stable.
 The far side synchronizes the request, performs the access, captures the
 read data and raises its acknowledge, which is synchronized back. The
@@ -124,6 +134,12 @@ control side then drops the request and waits for the acknowledge to fall.
 Only a rising acknowledge completes an access, so an acknowledge left high
 by a far side that lost its clock cannot complete the next one. A round
 trip takes about 12 ctrl cycles to the dsp and loop domains.
+
+The local blocks decode the held access of each copy without a vote,
+because every register in them reloads the vote of its copies in the next
+cycle, so a write seen by one copy only is out voted. Only the low address
+byte that selects the read data is voted, and it drives copy 0 of
+``cfg_addr``.
 
 Every bit that leaves one domain for another is driven by a flop and
 captured by a flop, with no logic between them.
@@ -262,7 +278,9 @@ two bytes of a request, the port discards the partial request and takes the
 next byte as byte 0. You can use this to resynchronize after a line error.
 Bytes that arrive while a request is being served or its response is being
 sent are ignored, so you must wait for the response before sending the next
-request.
+request. A request that passed its checksum but whose held address or data
+changed before the bus took it is refused with status 0x02 as well (see
+Upset protection).
 
 Global registers (block 0x00)
 -----------------------------
@@ -423,6 +441,9 @@ few cycles per word, so the sweep stays far inside the specification's
 counts the errors that its scrubber finds, and each count step is given to
 the buffer whose half holds the scrubbed word, which gives the eight ECC
 registers. These counts stop when the count of their RAM reaches 65,535.
+ECC_CORRECTED and ECC_UNCORRECTABLE add up the count steps of the four RAMs
+as they come, one cycle after each count moves, so they always equal the sum
+of the four counts. A saturated count takes no more steps.
 
 A frame that arrives while all four slots are full is dropped whole and
 counted. A frame of more than 127 words is dropped and counted too. The
@@ -732,10 +753,14 @@ cycle after the copies take the step.
    * - ``rx_byte``, ``sum``
      - ``maint_port``
      - the request checksum, and the request is refused with status 0x02
+   * - ``addr_word``, ``data_word``, ``u_write.q``
+     - ``maint_port``
+     - the sum of the held request compared with ``sum``, and the request is
+       refused with status 0x02
    * - ``status``, ``response``
      - ``maint_port``
      - nothing, and one readback value or status is wrong
-   * - ``rdata``
+   * - ``rdata``, ``u_target.q``
      - ``cfg_bridge``
      - nothing, and one readback value is wrong
 
@@ -748,9 +773,24 @@ the three captured copies before it decodes them, and the next access loads
 them again. The read data register of ``cfg_bridge`` is loaded on the vote
 of the copies' acknowledge edge, in the cycle the copies see the edge.
 
+The maintenance port holds the address and data of a request in single
+registers from their bytes until the bus takes them. The sum register keeps
+the first seven bytes of the request and stops there, so while the request
+waits for the bus the port sums the opcode and the six held bytes again and
+compares the result with it. The opcode comes from the write flag through
+an output voter and register. A flip in the held bytes or in the sum makes
+the two differ, and the port then refuses the request with status 0x02
+instead of offering it, so a flipped address or data word never reaches the
+bus. A flip after the bus took the request changes nothing, because the bus
+has loaded its own copies. Synthesized alone, the port takes 829 logic
+cells and 264 flops this way, against 1,034 and 354 with the fields
+triplicated.
+
 The reader's send word, the RS422 output shift register and the executor's
 address and data stay triplicated. They hold data after its last CRC check,
 so a flip there would reach an output pin or a register write unseen. The
+RS422 outputs send the payload bits only, without the CRC, so the avionics
+could not tell a flipped bit from a good one. The
 read-only counters (TC_STORED, TC_SENT, TM_BUILT, TM_SENT, COMMAND_STATS,
 CLOCK_EVENTS, BUS_ERRORS and the ECC counts) and the read data registers are
 single as well, and an upset there costs one readback value.
@@ -773,40 +813,53 @@ the logic. The target fails above 10,000 logic cells.
    * - Unit
      - Commit a26930b
      - Commit 85472c7
+     - Commit b81c01b
    * - Telecommand readers, buffers and outputs (4)
      - 6,277
      - 5,514
+     - 5,369
    * - Telemetry inputs and buffers (4)
      - 3,254
      - 2,378
+     - 2,415
    * - Frame RAMs with SECDED and scrubbers (4)
      - 2,250
      - 2,026
+     - 2,088
    * - RS422 and global registers
      - 2,171
      - 2,152
+     - 1,425
    * - Maintenance port
      - 1,029
      - 1,030
+     - 858
    * - Telemetry senders (2)
      - 1,006
      - 980
+     - 898
    * - Telecommand executor
      - 903
      - 1,080
+     - 1,071
    * - Bridges and local target
      - 541
      - 768
+     - 296
    * - Bus, clock monitor, output voters and counters
      - 1,244
      - 921
+     - 1,540
    * - Total logic cells
      - 18,675
      - 16,849
+     - 15,960
    * - TRELLIS_FF
      - 6,292
      - 6,031
+     - 5,817
    * - DP16KD
+     - 8
      - 8
      - 8
 
@@ -814,29 +867,100 @@ Yosys places some logic near a unit boundary differently from run to run,
 so the split between neighbouring units moves by up to a few hundred cells,
 and only the total is held against the limit. At commit a26930b the local
 blocks were reached through a fourth bridge and a fan-out, counted in the
-last row.
+last row. At commit b81c01b about 700 cells of the register blocks were named
+after nets of the top level and count in the last row, so the two rows are
+best read together.
 
 The domain does not meet its limit of 10,000 logic cells, and ``size-ctrl``
-is listed as a known miss. The shared engines removed the per channel
-next-state logic of the telemetry framer and telecommand reader, but three
-kinds of cost remain. Every triplicated bit costs three voter LUTs, and the
-design holds 3,327 triplicated flops (the serializers 492, the reader
-offers 384, the two rings 696, the frame buffers 432, the maintenance port
-288, the executor 225 and the half-period registers 192). The four serializers and eight frame buffers
-still act in every cycle and keep their own next-state logic (about 3,100
-cells). The four frame RAMs each carry two SECDED decoders, two encoders
-and a triplicated scrubber (about 2,000 cells).
+is listed as a known miss. This round took out 889 cells in these steps,
+each measured by the flow rule:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Logic cells after
+   * - none (commit 85472c7)
+     - 16,849
+   * - local launch copies decoded without a vote, readbacks from copy 0,
+       half-period clamp without a carry chain
+     - 16,555
+   * - ECC totals added up from the count steps, word count from the voted
+       offset
+     - 16,365
+   * - single maintenance address and data under the second sum
+     - 16,206
+   * - one bridge engine for the three far domains
+     - 15,910
+   * - constant compares in plain logic (commit dc85285)
+     - 15,828
+   * - readbacks, the frame buffer's word count, the bridge's capture target
+       and the maintenance write flag through output voters and registers
+       again
+     - 16,045
+   * - executor's write count checked a cycle ahead (commit b81c01b)
+     - 15,960
+
+The executor change adds three flops and is there for timing (see below),
+and the 85 cells it saves come from Yosys mapping the netlist differently.
+The step before it takes back part of the first three and the bridge change,
+because a triplicated value that drives single logic must pass an output
+voter and a register next to its consumer. Commit dc85285 had taken those
+values from the voter of copy 0 instead.
+
+What remains is mostly triplicated state. The netlist holds 3,555 flops in
+copy instances (synchronizers and scrubber copies included), each with its
+voter LUT and its share of the next-state logic in every copy. The largest
+holders are the reader's ring and offers (738), the four serializers (492),
+the framer's ring and front ends (471), the eight frame buffers (432) and
+the four scrubbers (348). The serializer's shift register, count and timer
+stay triplicated, because the RS422 outputs carry no CRC and a flip there
+would reach the avionics as a wrong or shortened bit. One scrubber shared
+by the four frame RAMs would save an estimated 500 cells and still sweep
+every RAM in 341 us, but it needs a SECDED RAM cell without its own
+scrubber, and the top-level upset injection finds the protected RAMs by the
+``ecc_ram`` cell, so that change was not made in this round. Synthesized alone, a 16-bit
+configuration register with its copies, voters and hold multiplexers takes
+about 100 logic cells, and each of the 26 frame counters 16.
 
 ``make ooc-ctrl_top OOC_MHZ=80`` places and routes the same netlist out of
 context with the band script, which holds every copy in its band. Seeds 1
-and 2 were run side by side. Both packed to 17,775 TRELLIS_COMB and 6,031
-TRELLIS_FF and reached 77.01 and 76.63 MHz, so the 80 MHz goal of the run
-was missed and nextpnr stopped there, while the ctrl clock of 60 MHz has
-28 % margin. The critical path of seed 2 runs from an offer register
-through the executor's write count check. The region check, run by hand on
-both routed netlists, found all 2,618 groups in three separate bands. The
-crossing check had nothing to check, because the unit has one clock.
-Seeds 3 and 4 were not run. The runs are recorded in ``runs/ctrl_ooc.rst``.
+and 2 of commit b81c01b were run side by side. Both packed to 16,754
+TRELLIS_COMB and 5,817 TRELLIS_FF.
+
+.. list-table:: Out-of-context runs at the 80 MHz goal
+   :header-rows: 1
+
+   * - Commit
+     - Seed 1 (MHz)
+     - Seed 2 (MHz)
+     - Worst path
+   * - 85472c7
+     - 77.01
+     - 76.63
+     - offer register through the executor's write count check
+   * - da25fbc
+     - 70.06
+     - 70.10
+     - the same, 14.27 ns with 11.1 ns of routing between the bands
+   * - b81c01b
+     - 83.11
+     - 80.14
+     - a sender's state through the telemetry buffer's port B address into a
+       frame RAM, 12.03 and 12.48 ns
+
+At da25fbc the executor still computed 3n + 2 from the offered count word
+and compared it with the frame's word count in the cycle it took the word,
+two carry chains between an offer register and the executed and refused
+pulses. It now checks every offered word one cycle ahead into a triplicated
+flag and decides on the flag. The reader loads a word at least one cycle
+before it offers it, so the flag always belongs to the word taken, and the
+smoke test's output trace is unchanged. Both seeds meet the 80 MHz goal,
+which leaves 33 % margin on the 60 MHz ctrl clock for the slower seed. The
+region check found all 2,482 groups in three separate bands on both seeds.
+The crossing check had nothing to check, because the unit has one clock.
+Seeds 3 and 4 were not run. The runs of commit 85472c7 are recorded in
+``runs/ctrl_ooc.rst``.
 
 Reset
 -----
@@ -929,7 +1053,7 @@ only if the test fails.
 ``make test-ctrl-upsets`` runs the smoke test twice in a build where the
 flops of every triplicated copy, the single data registers and the frame
 RAMs are writable (``tb/ctrl/upsets.vlt``). In the second run, every 1,009
-cycles all flops of one copy (113 registers, 1,967 bits, including the
+cycles all flops of one copy (107 registers, 1,898 bits, including the
 synchronizer and reset synchronizer copies of the harness) are XORed with
 random bits, taking the copies in turn, and every 4,099 cycles one bit of a
 random word is flipped in each of the four frame RAMs. The word flipped in
@@ -944,7 +1068,7 @@ and their traces of all output pins, cycle by cycle, are equal. After the
 trace ends, it reads the ECC counts, which must show corrected words and no
 uncorrectable ones. Seeds 1 to 4 (``CTRL_SEED``) gave the same trace.
 
-The test then flips each of the 40 single data registers (every instance of
+The test then flips each of the 44 single data registers (every instance of
 the registers in the table under Upset protection) once, in its own run
 (``tb/ctrl/single_flips.py``). The flip lands one cycle after a randomly
 chosen change of the register, so the bit is live, or at a fixed cycle for a
@@ -971,6 +1095,12 @@ rule. With the compare of the second read removed, 3 of the 16 runs let a
 wrong telecommand frame out on an RS422 output and fail, and the other 13
 are masked. The seed (``CTRL_SEED``)
 picks the change and the bit, and seeds 1 to 3 passed as well.
+
+The flips of the maintenance port's held address and data are refused for
+their checksum. A flip of ``addr_word`` after its change 21 of 67 is
+refused as well, and with the second sum of the held request removed on a
+working tree, the same flip changed maintenance response 15 and the run
+failed as an escape.
 
 The selftest scrambles two copies at once and flips two bits per RAM word,
 which must change the trace. It also flips one bit of channel 2's offered
@@ -1039,7 +1169,7 @@ crossing bits pass in 17 buses.
 ``make test-ctrl-xcheck`` runs ``ctrl_top`` in Icarus with four-state
 values and checks that every control output is known 20 cycles after reset.
 
-.. list-table:: Test results on the RTL of commit 85472c7
+.. list-table:: Test results on the RTL of commit b81c01b
    :header-rows: 1
 
    * - Target
@@ -1047,12 +1177,13 @@ values and checks that every control output is known 20 cycles after reset.
    * - ``lint-ctrl``
      - 5 passed, 0 failed
    * - ``test-ctrl-smoke``
-     - 57 passed, 0 failed, 673,395 cycles
+     - 57 passed, 0 failed, 673,395 cycles, output trace 04b1a78e99120ac2,
+       the same cycle by cycle as at commit 85472c7
    * - ``test-ctrl-upsets``
      - 577 copy scrambles, 142 RAM flip rounds (127 words corrected, none
        uncorrectable), 57 passed, output trace equal to the clean run;
-       40 single registers flipped and 16 send captures, 56 passed
-       (32 caught, 24 masked or without effect on any frame)
+       44 single registers flipped and 16 send captures, 60 passed
+       (30 caught, 30 masked or without effect on any frame)
    * - ``test-ctrl-bridge``
      - 948 passed, 0 failed
    * - ``test-ctrl-xcheck``
@@ -1060,18 +1191,25 @@ values and checks that every control output is known 20 cycles after reset.
    * - ``test-ctrl-crossings``
      - 17 passed, 0 failed
    * - ``size-ctrl``
-     - 16,849 logic cells against 10,000, failed (known miss)
-   * - ``test-top-short``, ``test-top-handover``
-     - passed on a clean export of the commit, the writes queued behind the
-       dsp, loop and rx resets landing 8, 6 and 9 far cycles after the
-       resets ended
+     - 15,960 logic cells against 10,000, failed (known miss)
+   * - ``test-top-short``, ``test-top-handover``, ``test-top-inject``,
+       ``test-x-check``
+     - passed on a clean export of the RTL (39, 32, 41 and 1 passed), the
+       writes queued behind the dsp, loop and rx resets landing 8, 6 and 9
+       far cycles after the resets ended, and the injection walking all
+       3,729 copy bits of the control domain
+   * - ``ooc-ctrl_top`` at 80 MHz
+     - 83.11 and 80.14 MHz on seeds 1 and 2, all 2,482 copy groups in three
+       bands
    * - ``selftest-ctrl``, ``selftest-ctrl-upsets``, ``selftest-ctrl-bridge``,
-       ``selftest-ctrl-xcheck``, ``selftest-ctrl-size``
+       ``selftest-ctrl-xcheck``, ``selftest-ctrl-crossings``,
+       ``selftest-ctrl-size``
      - each planted failure caught
 
 The single-flip runs put one flip in each register at one time. Of the
 output voter registers they flip only the framer's event and CRC bit
-registers, and of the RAM read registers only port A at send captures.
+registers, the maintenance write flag and the bridge's capture target, and
+of the RAM read registers only port A at send captures.
 They do not flip the other output voter registers, the counters, the other
 read data registers or the per-copy crossing flops of the bridges and
 requests, which the copy scrambles do not reach either. The dsp and loop domain resets of the full
