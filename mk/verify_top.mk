@@ -130,8 +130,8 @@ inject-top-pairs: $(VERIFY_TOP_INJECT)
 
 # A double upset on a modulator 0 frequency bit must change transmit channel 0,
 # RAM flips that miss the arrays must fail the scrubber count, a copy flop left
-# out of the access file must fail its check, and a bit never flipped must fail
-# the coverage merge
+# out of the access file or left in a generate block over the copies must fail
+# its check, and a bit never flipped must fail the coverage merge
 selftest-top-inject: $(VERIFY_TOP_INJECT)
 	@mkdir -p $(VERIFY_TOP_BUILD)/selftest; passed=0; failed=0; \
 	log=$(VERIFY_TOP_BUILD)/selftest/double_upset.log; \
@@ -153,6 +153,12 @@ selftest-top-inject: $(VERIFY_TOP_INJECT)
 	grep -v '"sync_hold"' tb/top/inject.vlt > $(VERIFY_TOP_BUILD)/selftest/inject_planted.vlt; \
 	if python3 tb/top/check_inject_map.py rtl $(VERIFY_TOP_BUILD)/selftest/inject_planted.vlt | grep 'FAIL sync_bit'; \
 	then echo "caught access_file"; passed=$$((passed+1)); else echo "MISSED access_file"; failed=$$((failed+1)); fi; \
+	echo "=== planted fault generate_flop"; \
+	rm -rf $(VERIFY_TOP_BUILD)/selftest/rtl_planted; cp -r rtl $(VERIFY_TOP_BUILD)/selftest/rtl_planted; \
+	printf 'module planted (input logic clk, input logic [2:0] d, output logic [2:0] q);\n  for (genvar k = 0; k < 3; k++) begin : g_copy\n    always_ff @(posedge clk) q[k] <= d[k];\n  end\nendmodule\n' \
+	  > $(VERIFY_TOP_BUILD)/selftest/rtl_planted/planted.sv; \
+	if python3 tb/top/check_inject_map.py $(VERIFY_TOP_BUILD)/selftest/rtl_planted tb/top/inject.vlt | grep 'FAIL planted.g_copy'; \
+	then echo "caught generate_flop"; passed=$$((passed+1)); else echo "MISSED generate_flop"; failed=$$((failed+1)); fi; \
 	echo "=== planted fault coverage"; \
 	mkdir -p $(VERIFY_TOP_BUILD)/selftest/coverage; \
 	printf '1 passed, 0 failed\n' > $(VERIFY_TOP_BUILD)/selftest/coverage/run.log; \

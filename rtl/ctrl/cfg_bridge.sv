@@ -42,6 +42,8 @@ module cfg_bridge #(
   logic [2:0][TW-1:0] target_copy;
   logic [TW-1:0] capture_target;
   logic capture;
+  logic [2:0][TARGETS-1:0] request_next;
+  logic [2:0][TARGETS-1:0] request_launch;
 
   // Synchronize the acknowledges. One access is outstanding on the bus and
   // it ends only after its acknowledge has fallen again, so the far domains
@@ -64,7 +66,6 @@ module cfg_bridge #(
     logic started;
     logic [TW-1:0] start_target;
     logic ack;
-    logic [TARGETS-1:0] req_launch;
 
     assign cur = state_t'(state_q[k]);
 
@@ -133,18 +134,18 @@ module cfg_bridge #(
     assign state_d[k] = nxt;
     assign ack_rise[k] = ack && !cur.ack_last;
 
-    // Launch the request from a flop loaded with the next phase, so no decode
-    // sits on the crossing and the request keeps its timing.
-    always_ff @(posedge clk or posedge rst_tmr[k])
-      if (rst_tmr[k]) req_launch <= '0;
-      else for (int t = 0; t < TARGETS; t++) req_launch[t] <= nxt.phase == B_REQUEST && nxt.target == TW'(t);
-
     for (genvar t = 0; t < TARGETS; t++) begin : g_request
-      assign br_req[t][k] = req_launch[t];
+      assign request_next[k][t] = nxt.phase == B_REQUEST && nxt.target == TW'(t);
+      assign br_req[t][k] = request_launch[k][t];
     end
 
     assign target_copy[k] = cur.target;
   end
+
+  // Launch the request from a flop loaded with the next phase, so no decode
+  // sits on the crossing and the request keeps its timing.
+  tmr_launch #(.W(TARGETS)) u_request (
+    .clk(clk), .rst(rst_tmr), .en(3'b111), .d(request_next), .q(request_launch));
 
   // The target is set several cycles before its acknowledge can rise, so
   // the capture takes it from an output voter and register.

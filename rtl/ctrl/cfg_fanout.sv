@@ -48,6 +48,10 @@ module cfg_fanout #(
   logic [UNITS-1:0] read_data_valid;
   logic capture;
   logic [31:0] read_data;
+  logic [2:0] ack_next;
+  logic [2:0] ack_launch;
+  logic [2:0] capture_load;
+  logic [2:0][HW-1:0] capture_next;
 
   // synchronize request
   sync_tmr #(.W(1)) u_req_sync (.clk(clk), .rst_tmr(rst_tmr), .d(br_req), .q(req_sync));
@@ -55,14 +59,23 @@ module cfg_fanout #(
   tmr_reg #(.W(SW), .RESET(SW'(F_IDLE))) u_state (
     .clk(clk), .rst_tmr(rst_tmr), .d(state_d), .en(3'b111), .q(state_q));
 
+  // Launch the acknowledge from a flop loaded with the next phase, so no
+  // decode sits on the crossing and the acknowledge keeps its timing.
+  tmr_launch #(.W(1)) u_ack (
+    .clk(clk), .rst(rst_tmr), .en(3'b111), .d(ack_next), .q(ack_launch));
+
+  // Capture the held access as the request arrives. The control side holds it
+  // from before the request until the acknowledge, and only these flops see
+  // the other domain.
+  tmr_launch #(.W(HW)) u_capture (
+    .clk(clk), .rst(rst_tmr), .en(capture_load), .d(capture_next), .q(held_copy));
+
   for (genvar k = 0; k < 3; k++) begin : g_copy
     phase_t cur, nxt;
     logic req;
     logic write;
     logic [15:0] addr;
     logic [31:0] wdata;
-    logic ack_launch;
-    logic [HW-1:0] captured;
 
     assign cur = phase_t'(state_q[k]);
     assign req = (req_sync[0] & req_sync[1]) | (req_sync[1] & req_sync[2]) | (req_sync[0] & req_sync[2]);
@@ -83,20 +96,10 @@ module cfg_fanout #(
 
     assign state_d[k] = nxt;
 
-    // Launch the acknowledge from a flop loaded with the next phase, so no
-    // decode sits on the crossing and the acknowledge keeps its timing.
-    always_ff @(posedge clk or posedge rst_tmr[k])
-      if (rst_tmr[k]) ack_launch <= 1'b0;
-      else ack_launch <= nxt >= F_ACK && nxt <= F_HELD;
-    assign br_ack[k] = ack_launch;
-
-    // Capture the held access as the request arrives. The control side holds it
-    // from before the request until the acknowledge, and only these flops see
-    // the other domain.
-    always_ff @(posedge clk or posedge rst_tmr[k])
-      if (rst_tmr[k]) captured <= '0;
-      else if (req && cur == F_IDLE) captured <= {br_write[k], br_addr[k], br_wdata[k]};
-    assign held_copy[k] = captured;
+    assign ack_next[k] = nxt >= F_ACK && nxt <= F_HELD;
+    assign br_ack[k] = ack_launch[k];
+    assign capture_load[k] = req && cur == F_IDLE;
+    assign capture_next[k] = {br_write[k], br_addr[k], br_wdata[k]};
 
     // vote captured copies
     tmr_voter #(.W(HW)) u_held_vote (.d(held_copy), .q(held[k]));

@@ -180,27 +180,25 @@ module ctrl_top #(
   // register reset requests and hold per copy
   logic [2:0][3:0] request_d;
   logic [2:0][3:0] request_q;
+  logic [2:0][3:0] launch;
 
   for (genvar k = 0; k < 3; k++) begin : g_request
-    logic [3:0] launch;
-
     assign request_d[k] = {monitor_hold[k], monitor_reset[k] || domain_reset[k][0], domain_reset[k][1],
                            domain_reset[k][2]};
 
-    // These copies feed reset synchronizers and synchronizers in other domains,
-    // so each voted copy is registered once more to drive the crossing from a
-    // flop. Only the power-on reset sets the register, because a reset of one
-    // ctrl copy must not reach the far side, while power-on must reset every
-    // domain before the ctrl clock runs.
-    always_ff @(posedge clk or posedge power_reset)
-      if (power_reset) launch <= 4'b1111;
-      else launch <= request_q[k];
-
-    assign hold[k] = launch[3];
-    assign rx_reset_req[k] = launch[2];
-    assign dsp_reset_req[k] = launch[1];
-    assign loop_reset_req[k] = launch[0];
+    assign hold[k] = launch[k][3];
+    assign rx_reset_req[k] = launch[k][2];
+    assign dsp_reset_req[k] = launch[k][1];
+    assign loop_reset_req[k] = launch[k][0];
   end
+
+  // These copies feed reset synchronizers and synchronizers in other domains,
+  // so each voted copy is registered once more to drive the crossing from a
+  // flop. Only the power-on reset sets the register, because a reset of one
+  // ctrl copy must not reach the far side, while power-on must reset every
+  // domain before the ctrl clock runs.
+  tmr_launch #(.W(4), .RESET(4'b1111)) u_launch (
+    .clk(clk), .rst({3{power_reset}}), .en(3'b111), .d(request_q), .q(launch));
 
   tmr_reg #(.W(4), .RESET(4'b1100)) u_requests (
     .clk(clk), .rst_tmr(rst_tmr), .d(request_d), .en(3'b111), .q(request_q));

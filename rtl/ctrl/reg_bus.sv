@@ -50,6 +50,9 @@ module reg_bus (
   logic [2:0][1:0] target_copy;
   logic [2:0] error_copy;
   logic [1:0] target_voted;
+  logic [2:0] held_load;
+  logic [2:0][48:0] held_next;
+  logic [2:0][48:0] held_launch;
 
   tmr_reg #(.W(SW), .RESET(SW'(0))) u_state (
     .clk(clk), .rst_tmr(rst_tmr), .d(state_d), .en(3'b111), .q(state_q));
@@ -107,27 +110,11 @@ module reg_bus (
       assign done_copy[t] = target_done[t][k];
       assign err_copy[t] = target_err[t][k];
     end
-    // Load the held access while idle and keep it until the next idle cycle.
-    // These flops drive the bridges, so no select sits on the crossing, and the
-    // masters hold their access until done, so the copy taken is the one served.
-    logic write_launch;
-    logic [15:0] addr_launch;
-    logic [31:0] wdata_launch;
+    assign held_load[k] = cur.phase == R_IDLE;
+    assign held_next[k] = {!maint_req[k] || maint_write[k], maint_req[k] ? maint_addr[k] : exec_addr[k],
+                           maint_req[k] ? maint_wdata[k] : exec_wdata[k]};
+    assign {held_write[k], held_addr[k], held_wdata[k]} = held_launch[k];
 
-    always_ff @(posedge clk or posedge rst_tmr[k])
-      if (rst_tmr[k]) begin
-        write_launch <= 1'b0;
-        addr_launch <= '0;
-        wdata_launch <= '0;
-      end else if (cur.phase == R_IDLE) begin
-        write_launch <= !maint_req[k] || maint_write[k];
-        addr_launch <= maint_req[k] ? maint_addr[k] : exec_addr[k];
-        wdata_launch <= maint_req[k] ? maint_wdata[k] : exec_wdata[k];
-      end
-
-    assign held_write[k] = write_launch;
-    assign held_addr[k] = addr_launch;
-    assign held_wdata[k] = wdata_launch;
     assign maint_taken[k] = cur.phase == R_IDLE && maint_req[k];
     assign maint_done[k] = cur.phase == R_DONE && !cur.executor;
     assign exec_done[k] = cur.phase == R_DONE && cur.executor;
@@ -135,6 +122,12 @@ module reg_bus (
     assign target_copy[k] = cur.target;
     assign error_copy[k] = cur.phase == R_DONE && cur.failed;
   end
+
+  // Load the held access while idle and keep it until the next idle cycle.
+  // These flops drive the bridges, so no select sits on the crossing, and the
+  // masters hold their access until done, so the copy taken is the one served.
+  tmr_launch #(.W(49)) u_held (
+    .clk(clk), .rst(rst_tmr), .en(held_load), .d(held_next), .q(held_launch));
 
   // select read data
   tmr_out #(.W(2)) u_target (.clk(clk), .d(target_copy), .q(target_voted));

@@ -73,22 +73,25 @@ def main():
             print("ok   %s: %s" % (module, " ".join(flops)))
             passed += 1
 
-    # so must every flop of a generate block over the three copies
-    for text in sources.values():
+    # Fail any flop in a generate block over the three copies, because it
+    # carries no tmr_copy<k> name and the bands and the region check miss it.
+    blocks = strays = 0
+    for path, text in sources.items():
         for module, body in MODULE.findall(text):
             for loop in COPY_LOOP.finditer(body):
+                blocks += 1
                 block = block_body(body, loop.end())
-                if "always_ff" not in block:
+                if "always_ff" not in block and not re.search(r"always\s*@", block):
                     continue
-                flops = sorted(set(FLOP_LINE.findall(block)))
-                missing = [var for var in flops if access.get((module, var)) != "rw"]
-                if missing:
-                    print("FAIL %s.%s: flops %s, not writable %s" % (module, loop.group(2), " ".join(flops),
-                                                                   " ".join(missing)))
-                    failed += 1
-                else:
-                    print("ok   %s.%s: %s" % (module, loop.group(2), " ".join(flops)))
-                    passed += 1
+                flops = sorted(set(FLOP_LINE.findall(block))) or ["(unparsed)"]
+                print("FAIL %s.%s in %s: copy flops outside a copy cell: %s" % (module, loop.group(2), path,
+                                                                            " ".join(flops)))
+                strays += 1
+    if strays:
+        failed += strays
+    else:
+        print("ok   %d generate blocks over the three copies, no flop in any" % blocks)
+        passed += 1
 
     # the protected RAM arrays and their marker
     for module, var, kind in (("dpram", "mem", "rw"), ("ecc_ram", "corrected_count", None)):

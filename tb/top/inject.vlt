@@ -2,6 +2,7 @@
 // Flops of every triplicated copy cell and the protected RAM arrays, written
 // by the upset injection
 public_flat_rw -module "tmr_cell" -var "state"
+public_flat_rw -module "tmr_launch_cell" -var "state"
 public_flat_rw -module "dec_tmr_cell" -var "state"
 public_flat_rw -module "mod_frames_state" -var "state"
 public_flat_rw -module "ecc_scrub_copy" -var "state"
@@ -17,11 +18,3 @@ public_flat_rw -module "reset_sync_copy" -var "sync_reset"
 public_flat_rw -module "dpram" -var "mem"
 // Marks the SECDED RAMs among the dpram instances
 public_flat_rd -module "ecc_ram" -var "corrected_count"
-// Copies held in generate blocks over the three copies rather than in a copy cell
-public_flat_rw -module "ctrl_top" -var "launch"
-public_flat_rw -module "reg_bus" -var "write_launch"
-public_flat_rw -module "reg_bus" -var "addr_launch"
-public_flat_rw -module "reg_bus" -var "wdata_launch"
-public_flat_rw -module "cfg_bridge" -var "req_launch"
-public_flat_rw -module "cfg_fanout" -var "ack_launch"
-public_flat_rw -module "cfg_fanout" -var "captured"
