@@ -435,7 +435,9 @@ them over the fabric. Copies of one bit never share a stripe, and the
 closest two copies can come is adjacent rows, as at the border of two solid
 bands. Where a triplicated value drives non-triplicated logic, one
 output voter next to the consumer is followed by one register, so no long
-net and no voter sits inside a single-cycle datapath loop. RAM write enables
+net and no voter sits inside a single-cycle datapath loop. The per-copy
+flops that launch or capture a crossing do not reload the vote, but they sit
+in copy instances too and are placed and counted like every other copy. RAM write enables
 and RAM addresses on any port that can write a protected RAM are the
 exception: they come directly from a voter of three registered copies, with
 no single register after the voter, because an upset in such a register

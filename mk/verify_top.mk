@@ -155,7 +155,7 @@ selftest-top-inject: $(VERIFY_TOP_INJECT)
 	then echo "caught access_file"; passed=$$((passed+1)); else echo "MISSED access_file"; failed=$$((failed+1)); fi; \
 	echo "=== planted fault generate_flop"; \
 	rm -rf $(VERIFY_TOP_BUILD)/selftest/rtl_planted; cp -r rtl $(VERIFY_TOP_BUILD)/selftest/rtl_planted; \
-	printf 'module planted (input logic clk, input logic [2:0] d, output logic [2:0] q);\n  for (genvar k = 0; k < 3; k++) begin : g_copy\n    always_ff @(posedge clk) q[k] <= d[k];\n  end\nendmodule\n' \
+	printf 'module planted (input logic clk, input logic [2:0] d, output logic [2:0] q);\n  for (genvar k = 0; k < 3; k++) begin : g_copy\n    always_ff @(posedge clk)\n      q[k] <= d[k];\n  end\nendmodule\n' \
 	  > $(VERIFY_TOP_BUILD)/selftest/rtl_planted/planted.sv; \
 	if python3 tb/top/check_inject_map.py $(VERIFY_TOP_BUILD)/selftest/rtl_planted tb/top/inject.vlt | grep 'FAIL planted.g_copy'; \
 	then echo "caught generate_flop"; passed=$$((passed+1)); else echo "MISSED generate_flop"; failed=$$((failed+1)); fi; \

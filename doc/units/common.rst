@@ -40,7 +40,7 @@ loop over k, reading ``q[k]`` and driving ``d[k]`` and ``en[k]``.
      - 3 x W
      - per-copy voted value, combinational from the three copies
 
-Three more cells complete the set:
+Four more cells complete the set:
 
 * ``tmr_out #(W)`` votes the three copies and registers the result. Place it
   next to the consumer wherever a triplicated value drives non-triplicated
@@ -50,6 +50,14 @@ Three more cells complete the set:
   RAM, because a single register after the voter would let one upset write a
   valid codeword to a wrong address.
 * ``tmr_voter #(W)`` is the bare majority gate that the other cells share.
+* ``tmr_launch #(W, RESET)`` holds one register of W bits per copy that
+  does not reload the vote, with a per-copy reset ``rst[k]`` to ``RESET`` and
+  a per-copy load enable ``en[k]``. Copy k is a kept ``tmr_launch_cell``
+  named ``tmr_copy<k>``. Use it for a per-copy flop that launches or
+  captures a crossing, which must come straight from a flop, so that the
+  flop is placed in its copy's band and counted by the region check. Never
+  write such a flop directly in a generate loop over k, because it then
+  carries no copy name.
 
 The next-state logic that you write around a ``tmr_reg`` is not inside a
 ``tmr_copy<k>`` instance, so the placer may put it between the bands, and a
@@ -62,14 +70,15 @@ next-state logic, the register and its voter of each copy in one module with
 Synthesis and placement
 -----------------------
 
-The copies survive synthesis only because ``tmr_cell``, ``tmr_voter``,
-``sync_bit``, ``reset_sync_copy``, ``ecc_scrub_copy`` and the sample port's
-``port_step`` carry ``keep_hierarchy``. Without it ``opt_merge`` merges the
-three identical voters into one. Yosys honours the attribute only when the
-design is read with ``read_slang --keep-hierarchy``, because the plain
-``read_slang`` flattens everything while it elaborates. Read with
-``--threads 1`` as well, since the parallel parse drops modules from long
-file lists.
+The copies survive synthesis only because ``tmr_cell``, ``tmr_launch_cell``,
+``tmr_voter``, ``sync_bit``, ``reset_sync_copy``, ``ecc_scrub_copy``, the
+decoder's ``dec_tmr_cell``, the modulator's ``mod_frames_state`` and the
+sample port's ``port_step`` carry ``keep_hierarchy``. Without it
+``opt_merge`` merges the three identical voters into one. Yosys honours the
+attribute only when the design is read with ``read_slang --keep-hierarchy``,
+because the plain ``read_slang`` flattens everything while it elaborates.
+Read with ``--threads 1`` as well, since the parallel parse drops modules
+from long file lists.
 
 ``flow/regions.py`` is given to nextpnr-ecp5 twice, as ``--pre-place`` and
 as ``--pre-route``. Before placement it creates three bands from the rows
@@ -134,29 +143,51 @@ names, and a summary line. It takes the band of each row from
 ``flow/bands.py`` for the LFE5U-85F's logic rows, as the band script does.
 
 In the synthesized whole design (``make synth``) the rule finds the copy
-instances below, 10,539 synthesized cells in each copy, and no cell outside
-them with a name like a copy.
+instances below, 5,343 synthesized cells in each copy (2,562 of them flops),
+and no cell outside them with a name like a copy. No flop is left in a
+generate block over the three copies outside a copy instance. Before the
+launch and capture flops of the bridges, the bus and the reset requests
+moved into ``tmr_launch_cell``, 206 flops of each copy sat outside every
+copy instance, and each copy had 5,137 cells in 208 instances.
 
 .. list-table::
    :header-rows: 1
 
    * - Kept module
-     - Copy instances
+     - Copy instances, all copies
+     - Flops in each copy
    * - ``tmr_cell``
-     - 690
+     - 432
+     - 1,830
+   * - ``dec_tmr_cell``
+     - 96
+     - 140
    * - ``sync_bit``
-     - 48
+     - 36
+     - 36
    * - ``ecc_scrub_copy``
-     - 42
+     - 30
+     - 260
+   * - ``tmr_launch_cell``
+     - 27
+     - 206
    * - ``reset_sync_copy``
      - 21
+     - 14
+   * - ``mod_frames_state``
+     - 6
+     - 76
    * - ``port_step``
      - 3
+     - 0
 
-``ctrl_top`` synthesized as in the flow has 177 copy instances, 59 per copy,
-and no cell outside them is named like a copy. Placed out of context at
-60 MHz with the static placer, it gives the figures below. Each band holds
-5,340 constrained cells (3,552 LUT and carry cells and 1,788 flops).
+In the whole design, ``ctrl_top`` holds 186 copy instances, 62 per copy.
+It had 177 before its bus, bridge and reset request launch registers moved
+into ``tmr_launch_cell``, and the out-of-context figures below were measured
+with those 177 instances and have not been repeated since. Placed out of
+context at 60 MHz with the static placer, it gave the figures below. Each
+band held 5,340 constrained cells (3,552 LUT and carry cells and 1,788
+flops).
 
 .. list-table::
    :header-rows: 1

@@ -170,6 +170,11 @@ captured by a flop, with no logic between them.
      - one flop per copy after that copy's voter in ``ctrl_top``
      - the reset synchronizers and the hold synchronizer of the top level
 
+Each of these per-copy flops is one copy of a ``tmr_launch`` register, so
+copy k sits in a kept ``tmr_launch_cell`` named ``tmr_copy<k>`` and is
+placed in band k with the rest of its copy. Only the read data registers are
+single.
+
 Because the request and acknowledge flops load the next phase, they change
 in the same cycle as the phase decode they replace, and the bridge timing is
 unchanged. The far side captures the held access in the cycle that starts

@@ -323,15 +323,15 @@ no copy bits and fails its listing check.
 
 At start-up the bench walks Verilator's symbol table. Every flop in a scope
 below an instance named ``tmr_copy0``, ``tmr_copy1`` or ``tmr_copy2`` is one
-copy bit. These are the cells ``tmr_cell``, ``dec_tmr_cell``,
-``mod_frames_state``, ``ecc_scrub_copy``, ``sync_bit`` and
+copy bit. These are the cells ``tmr_cell``, ``tmr_launch_cell``,
+``dec_tmr_cell``, ``mod_frames_state``, ``ecc_scrub_copy``, ``sync_bit`` and
 ``reset_sync_copy``. The sample port's ``port_step`` copies hold no flops,
-because their state sits in a ``tmr_reg``. A few per-copy flops sit in a
-generate block over the three copies instead of a copy cell, and a flop in
-a block named ``g_...[k]`` is a copy bit too. These are the launch
-registers of the domain reset requests (``ctrl_top``), of the register bus
-and of the bridges, and the held accesses of the three fan-outs (618 bits
-in all). A ``dpram`` directly inside an ``ecc_ram`` is a protected RAM. The
+because their state sits in a ``tmr_reg``. The ``tmr_launch_cell`` copies
+hold the launch registers of the domain reset requests (``ctrl_top``), of
+the register bus and of the bridges, and the held accesses of the three
+fan-outs (618 bits in all). A flop in a generate block named ``g_...[k]``
+is also taken as a copy bit of copy k, although no such flop is left in the
+RTL. A ``dpram`` directly inside an ``ecc_ram`` is a protected RAM. The
 top-level instance name gives each copy its unit and clock, and a copy
 whose instance is not in that table fails the run.
 
@@ -377,9 +377,11 @@ whose instance is not in that table fails the run.
 
 By clock the totals are 417 copy bits in rx, 2,106 in dsp, 1,806 in loop
 and 3,933 in ctrl. ``tb/top/check_inject_map.py`` reads the RTL for every
-module instanced as a copy and every generate block over three copies, and
-fails if one of their flops is missing from the access file, so a new copy
-cell cannot drop out of the list unseen.
+module instanced as a copy and fails if one of its flops is missing from the
+access file, so a new copy cell cannot drop out of the list unseen. It also
+fails on any flop in a generate block over three copies, because such a
+flop has no ``tmr_copy<k>`` name and the bands and the region check would
+miss it.
 
 Each clock has its own shuffled list of its copy bits. Every
 ``+inject_period`` cycles of that clock the bench flips the next bit of the
@@ -459,15 +461,16 @@ scrubber copies need the RAM flips, because a scrubber writes back only
 after it has found a single error. With ``INJECT_PAIRS=`` on the make line
 the same runs flip single bits and pass, so the target fails.
 
-``make selftest-top-inject`` plants four faults. A quick run flips bit 24
+``make selftest-top-inject`` plants five faults. A quick run flips bit 24
 of the modulator 0 ``FREQUENCY`` register in copies 0 and 1 at once, as the
 traffic starts. The vote then takes the wrong value, transmit channel 0 no
 longer matches the model, and the selftest passes only if that check fails.
 A second quick run (``+plant=ram_miss``) flips a spare word in place of
 every RAM word, and the scrubber count check must fail. The selftest also
 runs the access file check on a copy of ``inject.vlt`` without the
-``sync_hold`` line, and the merge on a record with a bit never flipped, and
-each must fail.
+``sync_hold`` line, the same check on a copy of the RTL with an added
+module that writes a flop inside a generate loop over three copies, and the
+merge on a record with a bit never flipped, and each must fail.
 
 Running it
 ----------
@@ -505,7 +508,8 @@ Running it
        which must fail, outside CI
    * - ``make selftest-top-inject``
      - a double upset, RAM flips that miss the arrays, an incomplete access
-       file and an uncovered bit, each of which must fail
+       file, a copy flop in a generate block and an uncovered bit, each of
+       which must fail
 
 The bench prints its progress every 200 us (matched RS422 frames per
 carrier, decoder frames, soft bits, transmit samples, telemetry frames and
@@ -652,10 +656,6 @@ Not covered
   The fade, handover, long and relock runs have no injection, so a copy
   bit that matters only in another mode or rate (CPFSK, spreading, a lost
   data clock) is flipped while that mode is idle.
-* The 618 copy bits held in generate blocks carry no ``tmr_copyK`` name,
-  so the band placement and the routed region check, which go by that
-  name, do not see them. Injection covers their voting, but not their
-  separation into bands.
 * The walk never puts a second upset into another copy of a bit before the
   vote has repaired the first. Only the planted double upset shows what
   such a pair does.

@@ -151,17 +151,11 @@ planted faults were all caught.
     bandwidths cannot be changed by register.
 17. **The four-input 10 MHz smoke case of the control domain** has not been
     shown to fail on a bad design.
-18. **618 triplicated flops sit in generate blocks** outside the copy cells
-    (request and held-access launch registers of ctrl_top, the register
-    bus, the bridges and the fan-outs). They carry no `tmr_copy<k>` name, so
-    the band script does not place them and the region check does not count
-    them. The injection covers their voting, not their separation into
-    bands (`runs/inject-2026-12-21.md`).
-19. **History does not build everywhere.** Commits 441d646 to the one
+18. **History does not build everywhere.** Commits 441d646 to the one
     before 476efb1 lack `rtl/ctrl/tm_input.sv` or `rtl/ctrl/tc_reader.sv`
     and do not elaborate, because two commits took a staged deletion of
     another change with them. Every commit from 476efb1 on builds.
-20. **Release items not done**: 90 % line coverage, a smoke test on the
+19. **Release items not done**: 90 % line coverage, a smoke test on the
     synthesized netlist, full-length rate runs, and full-size timing closure
     on the committed seed and one other.
 
