@@ -74,10 +74,6 @@ selftest-demod: $(DEMOD_SIM) $(DEMOD_BUILD)/demod_tables $(DEMOD_BUILD)/uncoded_
 	if diff -q $(DEMOD_BUILD)/demod_tables_planted.sv rtl/demod/demod_tables.sv > /dev/null; \
 	then echo "MISSED table check passed with its planted fault"; failed=$$((failed+1)); \
 	else echo "caught"; passed=$$((passed+1)); fi; \
-	echo "=== planted sine in the table generator"; \
-	if DEMOD_TABLES_PLANT=1 $(DEMOD_BUILD)/demod_tables > $(DEMOD_BUILD)/demod_tables_sine.sv 2> $(DEMOD_BUILD)/demod_tables_sine.log; \
-	then echo "MISSED generator accepted a sine that is not the shifted cosine"; failed=$$((failed+1)); \
-	else echo "caught"; passed=$$((passed+1)); fi; \
 	echo "=== planted decision errors in the uncoded comparison"; \
 	if DEMOD_UNCODED_PLANT=1 $(DEMOD_BUILD)/uncoded_ber > $(DEMOD_BUILD)/uncoded_plant.log 2>&1; \
 	then echo "MISSED uncoded comparison passed with its planted fault"; failed=$$((failed+1)); \

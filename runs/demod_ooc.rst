@@ -597,3 +597,62 @@ side, and one of them printed ``mv: cannot stat
 'build/flow/inputs.sha.new'`` from the shared input stamp, without effect
 on either run. The logic is 1.03 times the architecture's estimate, and the
 seven multipliers per instance are three more than the architecture's four.
+
+RTL set back to 60061d6
+-----------------------
+
+The whole image with these demodulators did not get through nextpnr-ecp5's
+strict legalisation of the logic cells. On an export of commit 9062e0d, at
+89 % of the logic cells, the static placer entered it and was still there
+after about 105 minutes on seed 1 and 46 minutes on seeds 2 and 3. An
+export of 9ec76fe, the same demodulators without the copy cells of the
+launch registers, did the same on three seeds for 60 minutes, and for 40
+minutes without the band script. The heap placer gave up after 10,001
+attempts on a flip-flop of a down-converter (9ec76fe, no bands) and on a
+hold multiplexer LUT of the control domain (9062e0d, bands). The netlist of
+2a1494e, at 99 % of the logic cells, had legalised in minutes.
+
+Exports of 9062e0d with the ``rtl/demod`` folder of an earlier commit
+located the change. Each ran ``make synth pack`` and the static placer with
+the band script on seed 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Demodulator RTL of
+     - Logic cells packed
+     - Strict legalisation of the logic
+   * - 844cef5 (before the cut)
+     - 78,915 (94 %)
+     - done within 5 minutes
+   * - 6394ddd
+     - 78,338 (93 %)
+     - done within 8 minutes
+   * - 9caa104
+     - 78,037 (93 %)
+     - done within 8 minutes
+   * - 83c2c4e
+     - 77,084 (92 %)
+     - done within 12 minutes
+   * - 60061d6
+     - 76,698 (91 %)
+     - done within 12 minutes
+   * - 120a462
+     - 76,346 (91 %)
+     - not done after 9 minutes, then stopped
+   * - 96dfe69
+     - 75,877 (90 %)
+     - not done after 9 minutes, then stopped
+   * - 873e3ee (the end of the cut)
+     - 74,826 (89 %)
+     - not done after 105 minutes, stopped
+
+The runs of 120a462 and 96dfe69 were stopped early to free the machine,
+and 9 minutes does not show that they would not have finished, since the
+passing runs took up to 12. The change that stops the legaliser lies after
+60061d6, and its cause was not found: the carry chains and LUT RAM of the unit do not mix
+resets or clocks among their flip-flops, which the device needs per tile.
+The demodulator RTL, testbench and chapter are therefore those of 60061d6,
+at 2,772 logic cells per instance by the flow rule and five multipliers
+each, and the commits from 120a462 on stay in the history for a later
+attempt.

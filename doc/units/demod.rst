@@ -254,9 +254,8 @@ listed are exact. ``sgn(x)`` is +1 for x >= 0.
      - phase wraps
    * - cosine, sine
      - 12 bits, F11
-     - phase bits [23:15] index a 512-entry cosine table, built from the
-       quarter-wave half-up of 2048 cos, peak 2047. The sine is the entry
-       128 places back, which the table generator checks against the model
+     - phase bits [23:15] index a 512-entry table of both, built from the
+       quarter-wave half-up of 2048 cos, peak 2047
    * - derotated r
      - 18 bits, F15
      - floor, sat of z (cos - j sin)
@@ -356,12 +355,12 @@ Slot schedule
 -------------
 
 A word accepted at cycle 0 is written into the filter delay line at once and
-filtered in cycles 1 to 13 on two multipliers (one pre-added tap pair per
-cycle). The filter output is registered at the end of cycle 13, straight
-from the last sum, and the word enters the interpolator history at cycle
-15. Its window runs from cycle 16 (s0) on the other two multipliers. Each
-multiplier operand is loaded one cycle before its product is formed, and
-the product is read one cycle later:
+filtered in cycles 1 to 14 on two multipliers (one pre-added tap pair per
+cycle). The filter output is registered at the end of cycle 14, and the
+word enters the interpolator history at cycle 15. Its window runs from
+cycle 16 (s0) on the other two multipliers. Each multiplier operand is
+loaded one cycle before its product is formed, and the product is read
+one cycle later:
 
 .. list-table::
    :header-rows: 1
@@ -377,51 +376,30 @@ the product is read one cycle later:
    * - s3
      - interpolant z, Gardner operands loaded
    * - s4, s5
-     - rotation operand loaded with the cosine, then the sine (CPFSK: the
-       previous strobe), z held
+     - derotation operands loaded, z held while cosine is replaced by sine
+       (CPFSK: the previous strobe)
    * - s5 to s9
-     - timing error registered (s5) and normalized (s6), integral (s8), new
-       step (written at the end of s9)
-   * - s7
-     - rails, CPFSK cross product registered
+     - timing error, integral (s8), new step (written at the end of s9)
+   * - s7 to s16
+     - rails, CPFSK v, magnitudes, carrier error, amplitude, lock, carrier
+       loop, weight scaling
    * - s8
-     - magnitudes, soft-bit units and previous signs taken, CPFSK dot
-       product registered, cross product normalized
-   * - s9
-     - CPFSK v taken and dot product normalized, DQPSK carrier error formed
-       from the magnitudes
+     - soft-bit operands loaded: the rail picked by the previous signs times
+       +-2^(16-SOFT_SHIFT) (CPFSK: v times 2^(16-SOFT_SHIFT))
    * - s10
-     - CPFSK w taken, DQPSK carrier error normalized, amplitude
-   * - s11
-     - soft bits taken from product bits 35:16 and clamped, DQPSK carrier
-       error taken
-   * - s11 to s18
-     - lock, carrier loop (phase step s17, phase s18), weight
+     - soft bits taken from product bits 35:16 and clamped
    * - s17, s18
      - soft bits out (b0, then b1)
 
 The timing loop closes inside the 10-cycle window, so the next word's step
-sees the new step. The carrier loop runs on until s18, which is safe
-because the next strobe is at least two windows later and its cosine
-lookup starts at its s1. The last window operand load is the sine at s5,
-before the next window's s-1, so no load falls between the next window's
-mu load and its product with u, which relies on mu being held. The soft
-bits are scaled on a multiplier pair of their own, loaded at s8 (CPFSK I
-rail: s9), and the combining weight is shifted on a fifth multiplier. The
-output latency from accept to b0 is 34 cycles.
-
-One normalizer serves every detector. It reads one of two registers, the
-timing error or a detector register that holds the CPFSK cross product,
-then the CPFSK dot product, or the DQPSK carrier error. Every value is
-placed 16 bits up, so that the timing error's shift 2p - 13 and the others'
-shift p become 2p + 3 and p + 16 and one coarse shift by 8 serves both. It
-keeps a 26-bit window of its coarse shift and a flag that the bits above
-repeat the sign, because every result saturates to 18 bits or less. The
-DQPSK carrier error sgn(r_I) r_Q - sgn(r_Q) r_I equals
-+-(abs(r_Q) - abs(r_I)), with the plus sign when the two signs agree, so it
-shares the magnitude difference with the lock metric's spread. In CPFSK the
-rails take v and w once their strobe values are used, and the rail
-magnitude units give abs(v) and abs(w).
+sees the new step. The carrier loop runs on until s17, which is safe
+because the next strobe is at least two windows later. Every operand load
+after s5 lies before the next window's s-1, so no load falls between the
+next window's mu load and its product with u, which relies on mu being held.
+The output latency from accept to b0 is 34 cycles. One normalizer serves
+every detector. It keeps a 26-bit window of its coarse shift and a flag
+that the bits above repeat the sign, because every result saturates to 18
+bits or less.
 
 Hold and reset
 --------------
@@ -617,10 +595,9 @@ Verification
      - ``selftest-demod``
      - a model with SOFT_SHIFT off by one, or one not reset where the RTL
        is, must fail the RTL comparison, a changed tap must fail the table
-       check, a sine that is not the cosine a quarter turn back must stop
-       the table generator, every 16th fixed decision inverted must fail
-       the uncoded comparison, and the out-of-context summary must fail
-       without a place-and-route report
+       check, every 16th fixed decision inverted must fail the uncoded
+       comparison, and the out-of-context summary must fail without a
+       place-and-route report
    * - lint
      - ``lint-demod``
      - Verilator ``-Wall``, Yosys ``read_slang``, Icarus ``-g2012``
@@ -639,7 +616,7 @@ Verification
    * - fixed against float
      - 4 passed, see the table below
    * - planted faults
-     - all six caught
+     - all five caught
 
 ``test-demod-uncoded`` gave these uncoded bit error rates. The coded 0.5 dB
 comparison at 1e-5 is the model-level BER run's job and was not repeated
@@ -683,61 +660,40 @@ to 4 side by side, without the region check.
 
    * - Figure
      - Value
-   * - Fmax, seeds 1 and 2
-     - 139.3 and 143.1 MHz
+   * - Fmax, seeds 1, 2, 3 and 4
+     - 131.6, 132.1, 133.6 and 124.7 MHz
    * - logic, LUT4 plus two per CCU2C
-     - 2,484 (1,422 LUT4 and 531 CCU2C)
+     - 2,988 (1,920 LUT4 and 534 CCU2C)
    * - logic cells after placement (``TRELLIS_COMB``)
-     - 2,806
+     - 3,310
    * - flip-flops
-     - 1,999
+     - 1,900
    * - MULT18X18D
-     - 7 (matched filter 2, window 2, soft bits 2, weight 1)
+     - 4
    * - block RAM
-     - 1 DP16KD (cosine table)
+     - 1 DP16KD (cosine and sine table)
    * - LUT RAM
      - 16 DPR16X4 (filter delay line)
 
-The run was made at commit 1a5ec63, with the region check passing (26
-groups, none missing a copy or sharing a band). The table compares it with
-844cef5, where this round of cuts started. That netlist was placed again
-the same day with the same script.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - 844cef5
-     - 1a5ec63
-   * - logic, LUT4 plus two per CCU2C
-     - 2,990
-     - 2,484
-   * - flip-flops
-     - 1,900
-     - 1,999
-   * - MULT18X18D
-     - 4
-     - 7
-   * - Fmax, seeds 1 and 2
-     - 134.1 and 128.6 MHz
-     - 139.3 and 143.1 MHz
-
- Eight instances take about
-19,900 logic cells by the LUT4 measure, against 23,900 at 81af36b and
-35,300 before the first cuts in ``runs/demod_ooc.rst``. The logic is 1.03
-times the architecture's estimate of 2,400 LUT4 per demodulator, and the
-unit uses seven multipliers against the architecture's four, so eight
-instances take 24 of the device's spare MULT18X18D. What remains is mostly
-the datapath itself (two rails of filter, interpolator and derotation
-sums), the normalizer and its two source registers, the window operand
-selection, the lock metrics and the 13 triplicated configuration bits
+The run was made at commit 81af36b, whose lock hysteresis (the comparison
+of L with A and the 16-symbol count) added 54 logic cells to the 2,934 of
+commit 330a0d8. Seed 1 of ``make ooc-demod`` first reached 116.8 MHz on a path
+from SOFT_SHIFT through the weight saturation limit (SOFT_SHIFT + 10) to the
+``sb_amp`` register, so that limit is now registered. Eight instances take
+about 23,900 logic
+by the LUT4 measure, against 4,417 per instance (35,300 for eight) before
+the cuts in ``runs/demod_ooc.rst``. The logic is still 1.2 times the
+architecture's estimate of 2,400 LUT4 per demodulator. What remains is
+mostly the datapath itself (two rails of filter, interpolator and
+derotation sums), the CPFSK detector and lock metric, the normalizer, the
+multiplier operand selection and the 13 triplicated configuration bits
 (MODE, FREQ_LIMIT, SOFT_SHIFT and the RESET strobe).
 
 Known limits
 ------------
 
-* DS-DQPSK is in the model only, and the cuts above leave 516 logic cells
-  of the 3,000 allowed per instance, too few for it. Its triplicated
+* DS-DQPSK is in the model only, and the cuts above leave 66 logic cells of
+  the 3,000 allowed per instance, far too few for it. Its triplicated
   32-bit CODE register alone would take about 220. The RTL lacks the
   CODE and CODE_LENGTH registers, the store of the last N derotated chips,
   the correlation of those chips with the code at every chip, the 32
@@ -748,9 +704,8 @@ Known limits
   At 5 dB symbol Es/N0 some 8,000-symbol runs of the float twin did not
   reach carrier lock (for example 13,552 of 14,000 bits unlocked with
   timing 10, 17), so its acquisition is not final either.
-* The logic is 2,484 cells by the LUT4 measure against the architecture's
-  estimate of about 2,400 per demodulator, and the unit uses seven
-  MULT18X18D against the architecture's four.
+* The logic is 2,934 cells by the LUT4 measure against the architecture's
+  estimate of about 2,400 per demodulator.
 * The loop gains cannot be changed by register. A different set needs a
   new build.
 * CPFSK has no carrier loop. Its differential detector takes a carrier

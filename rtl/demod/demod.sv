@@ -113,12 +113,6 @@ module demod
     return x[63] ? -8'sd127 : 8'sd127;
   endfunction
 
-  // rotation sum at F15 to an 18-bit rail, by its top nine bits
-  function automatic logic signed [17:0] rail18(input logic signed [25:0] x);
-    if (x[25:17] == {9{x[25]}}) return x[17:0];
-    return x[25] ? 18'sh20000 : 18'sh1FFFF;
-  endfunction
-
   // MSB position of an amplitude
   function automatic logic [4:0] exponent(input logic [18:0] amp);
     logic [4:0] position;
@@ -304,15 +298,9 @@ module demod
     end
 
   // sums of the three older points, kept current
-  // Register the pair sums, since three operands in one expression build a
-  // LUT compressor ahead of the carry chain.
-  logic signed [17:0] pair_sum_i, pair_sum_q;
-
   always_ff @(posedge clk) begin
-    pair_sum_i <= 18'(h0_i) + 18'(h1_i);
-    pair_sum_q <= 18'(h0_q) + 18'(h1_q);
-    partial_s_i <= pair_sum_i - 18'(h2_i);
-    partial_s_q <= pair_sum_q - 18'(h2_q);
+    partial_s_i <= 18'(h0_i) + 18'(h1_i) - 18'(h2_i);
+    partial_s_q <= 18'(h0_q) + 18'(h1_q) - 18'(h2_q);
     diff_i <= $signed({17'(h0_i) - 17'(h1_i), 1'b0});
     diff_q <= $signed({17'(h0_q) - 17'(h1_q), 1'b0});
   end
@@ -375,30 +363,26 @@ module demod
   logic [23:0]        phase;
   logic signed [23:0] freq;
 
-  // phase to cosine, then sine
+  // phase to cosine and sine
   logic [8:0]         trig_index;
-  logic [11:0]        trig, trig_late;
+  logic [23:0]        trig, trig_late;
+  logic signed [11:0] cosine, sine;
+
+  assign trig_index = phase[23:15];
 
   // Look the phase up continuously in a full-wave table, three registers
   // deep. The table lands in block RAM, and the strobe takes the settled value.
-  // The sine is the cosine a quarter turn back, so the lookup a cycle after
-  // the cosine one gives it, and the rotation operand takes one source.
-  assign trig_index = phase[23:15] - (strobe_token[2] ? 9'd128 : 9'd0);
-
   always_ff @(posedge clk) begin
-    trig <= cosine_table(trig_index);
+    trig <= trig_table(trig_index);
     trig_late <= trig;
+    cosine <= trig_late[11:0];
+    sine <= trig_late[23:12];
   end
 
   // interpolant and timing detector input
   logic signed [17:0] z_i, z_q, last_i, last_q;
   logic signed [17:0] v_i, v_q, z_next_i, z_next_q;
-  logic signed [18:0] z_sum_i, z_sum_q;
-
-  // rotation operand: cosine at token 4 and sine at 5 (CPFSK: the previous strobe)
-  logic signed [17:0] rotor;
-
-  always_ff @(posedge clk) rotor <= cpfsk ? (strobe_token[3] ? last_i : last_q) : 18'($signed(trig_late));
+  logic signed [18:0] z_sum_i, z_sum_q, lag_i, lag_q;
 
   // mu is below one, so mu*u and mu*s keep the 18-bit range of u and s
   assign v_i = $signed(18'(m2 >>> 16));
@@ -422,10 +406,8 @@ module demod
 
   assign u_next_i = sat18((64'(ds_i) - 64'(v_i)) >>> 1);
   assign u_next_q = sat18((64'(ds_q) - 64'(v_q)) >>> 1);
-  // The Gardner difference x0 - last + v is the unsaturated interpolant less
-  // the previous strobe, so it reuses the interpolant sum.
-  assign grad_next_i = sat18((64'(z_sum_i) - 64'(last_i)) >>> 1);
-  assign grad_next_q = sat18((64'(z_sum_q) - 64'(last_q)) >>> 1);
+  assign grad_next_i = sat18((64'(lag_i) + 64'(v_i)) >>> 1);
+  assign grad_next_q = sat18((64'(lag_q) + 64'(v_q)) >>> 1);
 
   // rotation sums
   logic signed [36:0] rotated_i, rotated_q;
@@ -436,39 +418,27 @@ module demod
   // shared normalizer: a detector output over the amplitude exponent, coarse then fine
   logic [4:0]         amp_exponent;
   logic signed [36:0] detector;
-  logic signed [17:0] r_i, r_q;
-  logic signed [18:0] magnitude_step;
+  logic signed [49:0] norm_in;
   logic [5:0]         norm_shift;
   logic [2:0]         norm_fine;
+  logic               norm_by_p;
 
-  // Every detector output passes a register, so the normalizer has two
-  // sources. The timing error has its own from token 5, and the shared one
-  // holds the CPFSK cross product from 7 and dot product from 8 (the sine
-  // products still hold then), and the carrier error from 9. The timing
-  // error takes 2p - 13 and the others p, so all are placed 16 bits up to
-  // keep the shift positive.
-  logic signed [36:0] timing_error, norm_source;
-
-  always_ff @(posedge clk) if (strobe_token[5]) timing_error <= 37'(m2) + 37'(m3);
-
-  always_ff @(posedge clk)
-    if (strobe_token[7] && cpfsk) detector <= rotated_q;
-    else if (strobe_token[8] && cpfsk) detector <= rotated_i;
-    else if (strobe_token[9] && !cpfsk) detector <= 37'($signed({r_i[17] == r_q[17] ? magnitude_step : -magnitude_step, 12'd0}));
-
-  assign norm_source = strobe_token[6] ? timing_error : detector;
-  assign norm_shift = strobe_token[6] ? {amp_exponent, 1'b0} + 6'd3 : 6'(amp_exponent) + 6'd16;
+  // timing error at 5, CPFSK cross product at 7, CPFSK dot product at 9, carrier error at 10
+  assign norm_by_p = strobe_token[7] || strobe_token[9] || strobe_token[10];
+  assign norm_in = ({50{strobe_token[7]}} & 50'(rotated_q)) | ({50{strobe_token[9] || strobe_token[10]}} & 50'(detector))
+                 | ({50{!norm_by_p}} & $signed({37'(m2) + 37'(m3), 13'd0}));
+  assign norm_shift = norm_by_p ? 6'(amp_exponent) : {amp_exponent, 1'b0};
 
   // Keep only a 26-bit window of the coarse shift and a flag that the bits
   // above it repeat its sign, since every result saturates to 18 bits or less.
   logic signed [25:0] norm_window;
   logic               norm_fits, norm_sign;
 
-  function automatic logic same_bits(input logic [27:0] x, input int width);
+  function automatic logic same_bits(input logic [24:0] x, input int width);
     logic ones, zeros;
     ones = 1'b1;
     zeros = 1'b1;
-    for (int k = 0; k < 28; k++)
+    for (int k = 0; k < 25; k++)
       if (k < width) begin
         ones &= x[k];
         zeros &= !x[k];
@@ -476,33 +446,32 @@ module demod
     return ones || zeros;
   endfunction
 
-  // coarse shift of the detector value placed 16 bits up
   always_ff @(posedge clk)
-    if (strobe_token[6] || strobe_token[8] || strobe_token[9] || strobe_token[10]) begin
+    if (strobe_token[5] || strobe_token[7] || strobe_token[9] || strobe_token[10]) begin
       case (norm_shift[5:3])
         3'd0: begin
-          norm_window <= {norm_source[9:0], 16'd0};
-          norm_fits <= same_bits(norm_source[36:9], 28);
+          norm_window <= norm_in[25:0];
+          norm_fits <= same_bits(norm_in[49:25], 25);
         end
         3'd1: begin
-          norm_window <= {norm_source[17:0], 8'd0};
-          norm_fits <= same_bits(28'(norm_source[36:17]), 20);
+          norm_window <= norm_in[33:8];
+          norm_fits <= same_bits(25'(norm_in[49:33]), 17);
         end
         3'd2: begin
-          norm_window <= norm_source[25:0];
-          norm_fits <= same_bits(28'(norm_source[36:25]), 12);
+          norm_window <= norm_in[41:16];
+          norm_fits <= same_bits(25'(norm_in[49:41]), 9);
         end
         3'd3: begin
-          norm_window <= norm_source[33:8];
-          norm_fits <= same_bits(28'(norm_source[36:33]), 4);
+          norm_window <= norm_in[49:24];
+          norm_fits <= 1'b1;
         end
         default: begin
-          norm_window <= 26'($signed(norm_source[36:16]));
+          norm_window <= 26'($signed(norm_in[49:32]));
           norm_fits <= 1'b1;
         end
       endcase
       norm_fine <= norm_shift[2:0];
-      norm_sign <= norm_source[36];
+      norm_sign <= norm_in[49];
     end
 
   // fine shift and saturation to 16 and 18 bits
@@ -539,7 +508,6 @@ module demod
   // gives the shifted and signed soft value in product bits 35:16.
   logic signed [17:0] soft_up, soft_down;
   logic signed [7:0]  soft0_out, soft1_out;
-  logic signed [35:0] soft_product_i, soft_product_q;
   logic [22:0]        amp_acc;
   logic [4:0]         weight_limit;
 
@@ -549,18 +517,22 @@ module demod
     weight_limit <= 5'(soft_shift) + 5'd10;
   end
 
-  // Shift the weight on a multiplier of its own, amplitude bits 22:5 times
-  // the soft-bit unit 2^(16-SOFT_SHIFT), so that product bits 24:13 hold the
-  // weight. Below SOFT_SHIFT 3 the weight's low bits come from amplitude bits
-  // 4:2, which the multiplier does not see.
+  // Shift the weight on a multiplier of its own. A shift of 0 to 4 takes
+  // amplitude bits 17:0 and a larger one bits 22:5, because an unsaturated
+  // weight never reaches above bit SOFT_SHIFT + 13. Either way the weight
+  // lands in product bits 29:18.
+  logic        weight_low_shift;
+  logic [17:0] weight_scale, weight_in;
   logic [11:0] weight_product;
-  logic [2:0]  weight_low;
 
   always_ff @(posedge clk) begin
-    weight_product <= 12'((36'(amp_acc[22:5]) * 36'(soft_up)) >> 13);
-    weight_low[0] <= (soft_up[16] && amp_acc[2]) || (soft_up[15] && amp_acc[3]) || (soft_up[14] && amp_acc[4]);
-    weight_low[1] <= (soft_up[16] && amp_acc[3]) || (soft_up[15] && amp_acc[4]);
-    weight_low[2] <= soft_up[16] && amp_acc[4];
+    weight_low_shift <= soft_shift <= 4'd4;
+    weight_scale <= 18'd1 << (soft_shift <= 4'd4 ? 5'd16 - 5'(soft_shift) : 5'd21 - 5'(soft_shift));
+  end
+
+  always_ff @(posedge clk) begin
+    weight_in <= weight_low_shift ? amp_acc[17:0] : amp_acc[22:5];
+    weight_product <= 12'((36'(weight_in) * 36'(weight_scale)) >> 18);
   end
 
   // timing loop filter
@@ -573,12 +545,14 @@ module demod
   assign step_sum = 25'(timing_integral) + 25'(loop_gain(timing_norm, TIMING_KP));
 
   // detectors, amplitude and lock
+  logic signed [17:0] r_i, r_q;
   logic [17:0]        magnitude_i, magnitude_q;
   logic [18:0]        symbol_magnitude;
+  logic [17:0]        value_magnitude, real_magnitude;
   logic signed [22:0] tone_metric, real_weight;
   logic [17:0]        spread;
-  logic [22:0]        amp_leak;
-  logic [23:0]        phase_step;
+  logic signed [18:0] magnitude_step;
+  logic signed [17:0] cpfsk_value, cpfsk_real;
   logic signed [21:0] lock_metric;
   logic signed [29:0] lock_acc, lock_leak, lock_delta, lock_sum;
   logic [4:0]         lock_count;
@@ -597,13 +571,6 @@ module demod
   assign lock_above = !lock_acc[29] && (lock_acc[28:23] != '0 || lock_acc[22:0] > amp_acc);
 
   always_ff @(posedge clk) amp_exponent <= exponent(amp_acc[22:4]);
-
-  // Saturate the weight from the exponent on every cycle, so that the
-  // saturation is the flop's set. Both settle by token 13 and hold past 17.
-  always_ff @(posedge clk) amp_out <= amp_exponent >= weight_limit ? 12'd4095 : weight_product | 12'(weight_low);
-
-  // amplitude leak, a register ahead of its second sum like the phase step
-  always_ff @(posedge clk) amp_leak <= amp_acc - (amp_acc >> 4);
 
   always_ff @(posedge clk)
     if (datapath_rst || clear_loops) begin
@@ -635,14 +602,18 @@ module demod
       end
 
       // interpolant
+      if (interp_token[1]) begin
+        lag_i <= 19'(x0_i) - 19'(last_i);
+        lag_q <= 19'(x0_q) - 19'(last_q);
+      end
       if (interp_token[3]) begin
         z_i <= z_next_i;
         z_q <= z_next_q;
       end
 
       // timing detector and loop filter
-      if (strobe_token[7]) timing_norm <= norm16;
       if (strobe_token[6]) begin
+        timing_norm <= norm16;
         held2 <= m2;
         held3 <= m3;
         last_i <= z_i;
@@ -653,22 +624,27 @@ module demod
 
       // Derotate by the NCO, or in CPFSK by the previous strobe, whose
       // unshifted sums are the dot and cross products. CPFSK takes its
-      // amplitude from the strobe itself. The rails are free after token 8 in
-      // CPFSK, so they take the normalized v and w there and share their
-      // magnitudes.
+      // amplitude from the strobe itself.
       if (strobe_token[7]) begin
-        r_i <= cpfsk ? z_i : rail18(rotated_i[36:11]);
-        r_q <= cpfsk ? z_q : rail18(rotated_q[36:11]);
+        r_i <= cpfsk ? z_i : sat18(64'(rotated_i >>> 11));
+        r_q <= cpfsk ? z_q : sat18(64'(rotated_q >>> 11));
       end
-      if (strobe_token[9] && cpfsk) r_i <= norm18;
-      if (strobe_token[10] && cpfsk) r_q <= norm18;
 
-      // carrier error
+      // normalized CPFSK values and carrier error
+      if (strobe_token[8] && cpfsk) cpfsk_value <= norm18;
+      if (strobe_token[10] && cpfsk) cpfsk_real <= norm18;
       if (strobe_token[11] && !cpfsk) carrier_norm <= norm16;
 
-      // magnitudes, then abs(v) at token 10 and abs(w) at 11
-      if (strobe_token[8] || (strobe_token[10] && cpfsk)) magnitude_i <= magnitude18(r_i);
-      if (strobe_token[8] || (strobe_token[11] && cpfsk)) magnitude_q <= magnitude18(r_q);
+      // magnitudes and phase error
+      if (strobe_token[8]) begin
+        magnitude_i <= magnitude18(r_i);
+        magnitude_q <= magnitude18(r_q);
+      end
+      // The products still hold the CPFSK dot product at token 8. The DQPSK
+      // error sgn(i) q - sgn(q) i equals +-(abs(q) - abs(i)), so it shares the
+      // magnitude difference with the spread.
+      if (strobe_token[8] && cpfsk) detector <= rotated_i;
+      if (strobe_token[9] && !cpfsk) detector <= 37'($signed({r_i[17] == r_q[17] ? magnitude_step : -magnitude_step, 12'd0}));
       if (strobe_token[8] && !cpfsk) begin
         last_sign_i <= r_i[17];
         last_sign_q <= r_q[17];
@@ -678,22 +654,26 @@ module demod
         spread <= 18'(magnitude_step[18] ? -magnitude_step : magnitude_step);
       end
 
-      // soft bits from the products loaded at token 8 (CPFSK: 9)
-      if (strobe_token[11]) begin
-        soft0_out <= soft127(64'(soft_product_i >>> 16));
-        soft1_out <= soft127(64'(soft_product_q >>> 16));
+      // soft bits from the products loaded at token 8
+      if (strobe_token[10]) begin
+        soft0_out <= soft127(64'(m2 >>> 16));
+        soft1_out <= soft127(64'(m3 >>> 16));
       end
 
       // amplitude and lock
       if (strobe_token[10]) begin
-        amp_acc <= amp_leak + 23'(symbol_magnitude);
+        amp_acc <= amp_acc + 23'(symbol_magnitude) - (amp_acc >> 4);
         lock_leak <= lock_acc >>> 8;
-        if (!cpfsk) lock_metric <= 22'(symbol_magnitude) - 22'(symbol_magnitude >> 2) - 22'(spread) * 2;
+        if (cpfsk) value_magnitude <= magnitude18(cpfsk_value);
+        else lock_metric <= 22'(symbol_magnitude) - 22'(symbol_magnitude >> 2) - 22'(spread) * 2;
       end
-      if (strobe_token[11] && !cpfsk) lock_delta <= 30'(lock_metric) - lock_leak;
+      if (strobe_token[11]) begin
+        if (cpfsk) real_magnitude <= magnitude18(cpfsk_real);
+        else lock_delta <= 30'(lock_metric) - lock_leak;
+      end
       if (strobe_token[12] && cpfsk) begin
-        tone_metric <= 23'(magnitude_i) + 23'({magnitude_i, 1'b0});
-        real_weight <= 23'(magnitude_q) + (r_q[17] ? 23'd0 : 23'({r_q, 3'b0}));
+        tone_metric <= 23'(value_magnitude) + 23'({value_magnitude, 1'b0});
+        real_weight <= 23'(real_magnitude) + (cpfsk_real[17] ? 23'd0 : 23'({cpfsk_real, 3'b0}));
       end
       if (strobe_token[13] && cpfsk) lock_metric <= lock_clamp((24'(tone_metric) - 24'(real_weight)) >>> 2);
       if (strobe_token[14] && cpfsk) lock_delta <= 30'(lock_metric) - lock_leak;
@@ -708,6 +688,10 @@ module demod
       end
       if (lock_check) lock <= lock ? tracking : lock_above;
 
+      // Saturate the weight from the exponent, which settles by token 12
+      if (strobe_token[16])
+        amp_out <= amp_exponent >= weight_limit ? 12'd4095 : weight_product;
+
       // carrier loop filter
       if (strobe_token[14]) begin
         freq_sum <= 25'(freq) + 25'(tracking ? loop_gain(carrier_norm, CARRIER_KI) : loop_gain(carrier_norm, ACQUIRE_KI));
@@ -720,13 +704,11 @@ module demod
       end
       if (strobe_token[16] && !cpfsk)
         freq <= freq_high ? 24'({1'b0, freq_limit, 14'd0}) : freq_low ? -24'({1'b0, freq_limit, 14'd0}) : 24'(freq_sum);
-      if (strobe_token[17]) phase_step <= 24'(freq) + carrier_p;
-      if (strobe_token[18] && !cpfsk) phase <= phase + phase_step;
+      if (strobe_token[17] && !cpfsk) phase <= phase + 24'(freq) + carrier_p;
     end
 
   // multiplier operands, each loaded a cycle ahead of its product
   logic               load_mu, load_u, load_grad, load_cos, load_sin, load_soft;
-  logic               soft_swap;
   logic signed [17:0] soft_rail_i, soft_rail_q, soft_unit_i, soft_unit_q;
 
   assign load_mu = stage[MF_DONE];
@@ -735,8 +717,8 @@ module demod
   assign load_cos = strobe_token[4];
   assign load_sin = strobe_token[5];
   assign load_soft = strobe_token[8];
-  assign soft_rail_i = cpfsk ? norm18 : r_i;
-  assign soft_rail_q = r_q;
+  assign soft_rail_i = cpfsk ? norm18 : last_sign_i != last_sign_q ? r_i : r_q;
+  assign soft_rail_q = last_sign_i != last_sign_q ? r_q : r_i;
   assign soft_unit_i = last_sign_i && !cpfsk ? soft_down : soft_up;
   assign soft_unit_q = last_sign_q ? soft_down : soft_up;
 
@@ -744,35 +726,18 @@ module demod
   // At the Gardner load z still holds the previous interpolant, which is the
   // mid-point before a strobe, or zero after a reset.
   always_ff @(posedge clk) begin
-    if (load_mu || load_grad || load_cos) begin
-      m2_a <= ({18{load_mu}} & 18'(mu_next)) | ({18{load_grad || load_cos}} & z_i);
-      m3_a <= ({18{load_mu}} & 18'(mu_next)) | ({18{load_grad || load_cos}} & z_q);
+    if (load_mu || load_grad || load_cos || load_soft) begin
+      m2_a <= ({18{load_mu}} & 18'(mu_next)) | ({18{load_grad || load_cos}} & z_i) | ({18{load_soft}} & soft_rail_i);
+      m3_a <= ({18{load_mu}} & 18'(mu_next)) | ({18{load_grad || load_cos}} & z_q) | ({18{load_soft}} & soft_rail_q);
     end
-    if (load_mu || load_u || load_grad || load_cos || load_sin) begin
+    if (load_mu || load_u || load_grad || load_cos || load_sin || load_soft) begin
       m2_b <= ({18{load_mu}} & s_next_i) | ({18{load_u}} & u_next_i) | ({18{load_grad}} & grad_next_i)
-            | ({18{load_cos || load_sin}} & rotor);
+            | ({18{load_cos}} & (cpfsk ? last_i : 18'(cosine))) | ({18{load_sin}} & (cpfsk ? last_q : 18'(sine)))
+            | ({18{load_soft}} & soft_unit_i);
       m3_b <= ({18{load_mu}} & s_next_q) | ({18{load_u}} & u_next_q) | ({18{load_grad}} & grad_next_q)
-            | ({18{load_cos || load_sin}} & rotor);
+            | ({18{load_cos}} & (cpfsk ? last_i : 18'(cosine))) | ({18{load_sin}} & (cpfsk ? last_q : 18'(sine)))
+            | ({18{load_soft}} & soft_unit_q);
     end
-  end
-
-  // Scale the soft bits on a multiplier pair of their own, which keeps a
-  // fourth source off every window operand. Equal previous signs take b0 from
-  // the Q rail and b1 from the I rail, so the rails keep their multipliers and
-  // the output order swaps instead. In DQPSK the Q rail holds from token 8
-  // to the next strobe's token 7, and CPFSK uses b0 only, so that rail
-  // needs no operand register.
-  logic signed [17:0] soft_a_i, soft_b_i, soft_b_q;
-
-  always_ff @(posedge clk) begin
-    if (load_soft && !cpfsk || strobe_token[9] && cpfsk) soft_a_i <= soft_rail_i;
-    if (load_soft) begin
-      soft_b_i <= soft_unit_i;
-      soft_b_q <= soft_unit_q;
-      soft_swap <= !cpfsk && last_sign_i == last_sign_q;
-    end
-    soft_product_i <= soft_a_i * soft_b_i;
-    soft_product_q <= soft_rail_q * soft_b_q;
   end
 
   // soft-bit output
@@ -788,12 +753,12 @@ module demod
     end else begin
       sb_valid <= strobe_token[17] || (strobe_token[18] && !cpfsk);
       sb_first <= strobe_token[17];
-      if (strobe_token[17] || strobe_token[18]) sb_value <= strobe_token[17] != soft_swap ? soft0_out : soft1_out;
       if (strobe_token[17]) begin
+        sb_value <= soft0_out;
         sb_index <= symbol_index;
         sb_amp <= amp_out;
         sb_lock <= lock;
-      end
+      end else if (strobe_token[18]) sb_value <= soft1_out;
     end
 
   // read back

@@ -1,6 +1,5 @@
 // Demodulator table generator
 #include <cstdio>
-#include <cstdlib>
 
 #include "modem/demod.hpp"
 
@@ -25,23 +24,16 @@ int main() {
     print_taps("rrc_tap", DemodMode::dqpsk);
     print_taps("lowpass_tap", DemodMode::cpfsk);
 
-    // Cosine only, since the sine is read a quarter turn back. Fail if the
-    // model's sine ever differs from that.
-    const bool plant = std::getenv("DEMOD_TABLES_PLANT") != nullptr;
+    // sine in the upper half, cosine in the lower
     const int entries = 1 << demod_fmt::trig_bits;
     const int mask = (1 << demod_fmt::trig_w) - 1;
-    std::printf("  function automatic logic [%d:0] cosine_table(input logic [%d:0] k);\n", demod_fmt::trig_w - 1, demod_fmt::trig_bits - 1);
+    std::printf("  function automatic logic [%d:0] trig_table(input logic [%d:0] k);\n", 2 * demod_fmt::trig_w - 1, demod_fmt::trig_bits - 1);
     std::printf("    case (k)\n");
     for (int k = 0; k < entries; ++k) {
-        int cosine = 0, sine = 0, back = 0, unused = 0;
+        int cosine = 0, sine = 0;
         demod_trig(k, cosine, sine);
-        if (plant && k == 5) ++sine;
-        demod_trig((k - entries / 4 + entries) % entries, back, unused);
-        if (sine != back) {
-            std::fprintf(stderr, "demod_tables: sine %d at %d is not the cosine a quarter turn back (%d)\n", sine, k, back);
-            return 1;
-        }
-        std::printf("      %d'd%d: return %d'h%03X;\n", demod_fmt::trig_bits, k, demod_fmt::trig_w, cosine & mask);
+        std::printf("      %d'd%d: return %d'h%06X;\n", demod_fmt::trig_bits, k, 2 * demod_fmt::trig_w,
+                    ((sine & mask) << demod_fmt::trig_w) | (cosine & mask));
     }
     std::printf("      default: return '0;\n    endcase\n  endfunction\n\nendpackage\n");
     return 0;
