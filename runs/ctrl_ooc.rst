@@ -67,3 +67,31 @@ the flow did not run its region and crossing checks. They were run by hand
 on the routed netlists. The region check found all 2,618 groups in three
 separate bands on both seeds. The crossing check found no crossing, because
 the unit has one clock, so it checked nothing. Seeds 3 and 4 were not run.
+
+Commit b81c01b
+--------------
+
+After the area cut of the control domain (15,960 logic cells by the flow
+rule, down from 16,849) the same command ran on seeds 1 and 2 side by side
+at commit b81c01b. Both met the 80 MHz goal, so the flow ran its region and
+crossing checks itself.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Seed
+     - Max frequency (MHz)
+     - Region check
+   * - b81c01b
+     - 1
+     - 83.11
+     - 2,482 groups in three bands
+   * - b81c01b
+     - 2
+     - 80.14
+     - 2,482 groups in three bands
+
+The bands of these runs were the three solid bands of rows 1-31, 32-63 and
+64-94, since the run came before the stripes of ``flow/bands.py``. Seeds 3
+and 4 were not run, and the runs were not repeated with the stripes.
