@@ -357,14 +357,15 @@ known-issues list repeats every open row.
        the outer bands, and router2 stalled with about 105,000 overused
        wires on four seeds.
      - The bands are interleaved stripes of logic rows, stripe n in band n
-       mod 3, two rows high on the LFE5U-85F with single rows at both ends
-       (specification, Upset protection). Every logic row lies within
-       three rows of each band, because the refinement placer searches
-       three rows around a cell and never gives up, so four-row stripes
-       hung placement at full size. Copies of one bit still never share a
-       stripe, and two copies come no closer than adjacent rows, as at the
-       border of two solid bands. The band script, the routed region check
-       and its selftest take the same rule from ``flow/bands.py``.
+       mod 3, one row high on the LFE5U-85F (specification, Upset
+       protection). Every logic row lies within two rows of each band,
+       because the refinement placer searches a few rows around a cell and
+       never gives up: four-row stripes hung placement at full size and
+       two-row stripes on the demodulator alone. Copies of one bit never
+       share a row, and two copies come no closer than adjacent rows, as at
+       the border of two solid bands, but most bits now have their copies
+       one or two rows apart. The band script, the routed region check and
+       its selftest take the same rule from ``flow/bands.py``.
      - test-common-regions-static, test-common-regions-heap,
        test-common-regions-repair, test-common-check-regions, and the
        full-size run record runs/modem_full.rst

@@ -426,14 +426,16 @@ of the three copies every cycle through its own voter.
 The three copies and their voters are placed in three bands of the fabric
 by a pre-place constraint on instance names containing ``tmr_copy0``,
 ``tmr_copy1`` and ``tmr_copy2``. Each band is a set of horizontal stripes of logic rows,
-interleaved so that stripe n belongs to band n mod 3. On the LFE5U-85F the
-stripes are two logic rows high, with single rows at both ends, and each
-band has 28 or 29 of the 85 logic rows. Three solid bands of a third of the
+interleaved so that stripe n belongs to band n mod 3. On the LFE5U-85F each
+stripe is a single logic row, so band k holds every third logic row, and
+each band has 28 or 29 of the 85 logic rows. Three solid bands of a third of the
 rows each would send every copy-to-voter net of copies 0 and 2 across the
 whole middle band (review case V7). Stripes keep the nets short and spread
-them over the fabric. Copies of one bit never share a stripe, and the
-closest two copies can come is adjacent rows, as at the border of two solid
-bands. Where a triplicated value drives non-triplicated logic, one
+them over the fabric. Copies of one bit never share a row, and the closest
+two copies can come is adjacent rows, as at the border of two solid bands.
+Unlike solid bands, single-row stripes put the copies of most bits one or
+two rows apart, so an event that upsets flip-flops in neighbouring rows at
+once can reach two copies. Where a triplicated value drives non-triplicated logic, one
 output voter next to the consumer is followed by one register, so no long
 net and no voter sits inside a single-cycle datapath loop. The per-copy
 flops that launch or capture a crossing do not reload the vote, but they sit

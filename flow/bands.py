@@ -1,9 +1,10 @@
 # Copy bands by row
 
-# The refinement placer looks for a new bel within three rows of a cell and
+# The refinement placer looks for a new bel only a few rows around a cell and
 # never gives up, so a copy cell left outside its band must have a row of its
-# own band within three rows, or placement hangs.
-REACH = 3
+# own band close by. Two-row stripes, with every row within three rows of all
+# bands, still hung it on a 2,500-cell unit, and single rows did not.
+REACH = 2
 
 
 def stripe_bands(logic_rows, height):

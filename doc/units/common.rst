@@ -85,14 +85,16 @@ as ``--pre-route``. Before placement it creates three bands from the rows
 that hold logic slices (``flow/bands.py``). The logic rows are cut into
 stripes, and stripe n belongs to band n mod 3. The first three and the last
 few stripes are one row high, and the stripes between them are as tall as
-they can be, at most three rows, while every logic row stays within three
+they can be, at most three rows, while every logic row stays within two
 rows of a row of each band. That bound matters because the refinement
-placer that follows the static placer looks for a new bel for a cell only
-within three rows of it and does not give up, so a copy cell left outside
-its band with no row of its own band in reach would stop placement for
-good. On the LFE5U-85F, whose logic rows are 2 to 93 less the block RAM and
-multiplier rows 10, 22, 34, 46, 58, 70 and 82, the stripes are two rows
-high and the bands have 29, 28 and 28 rows.
+placer that follows the static placer looks for a new bel for a cell only a
+few rows around it and does not give up, so a copy cell left outside its
+band with no row of its own band in reach stops placement for good.
+Two-row stripes, with every row within three rows of each band, hung it on
+the demodulator alone, and single rows did not. On the LFE5U-85F, whose
+logic rows are 2 to 93 less the block RAM and multiplier rows 10, 22, 34,
+46, 58, 70 and 82, every stripe is therefore one row, and the bands have
+29, 28 and 28 rows.
 
 A copy is a kept instance whose own instance name contains
 ``tmr_copy<k>``, and every cell below that instance belongs to copy k. The
