@@ -369,5 +369,5 @@ known-issues list repeats every open row.
      - test-common-regions-static, test-common-regions-heap,
        test-common-regions-repair, test-common-check-regions, and the
        full-size run record runs/modem_full.rst
-     - open (the small-design tests pass; the full-size run with stripes
-       is recorded in runs/modem_full.rst)
+     - open (the small-design tests pass; at full size the refinement
+       placer stalls with single-row stripes, runs/modem_full.rst)

@@ -349,3 +349,136 @@ from a run of the same seed with ``--no-route``. Each tile takes the colour
 of the unit with most cells in it (demodulators red, down-converters blue,
 decoders green, modulators orange, control purple, sample port brown,
 other grey), and the black lines are the band edges.
+
+Second full-size run: area cut, striped bands
+---------------------------------------------
+
+Every unit was cut again and the copy bands became interleaved stripes
+(review case V7). Synthesis and pack of the RTL of commit 6f4d0d1
+(``make synth pack`` on an export of 9062e0d with the ``rtl/demod`` folder of
+60061d6, whose RTL, flow rules and scripts are those of 6f4d0d1 apart from
+one comment in ``flow/bands.py``) gave::
+
+   Info:           TRELLIS_FF:   48545/  83640    58%
+   Info:         TRELLIS_COMB:   76698/  83640    91%
+   Info:         TRELLIS_RAMW:     468/  10455     4%
+   Info:           MULT18X18D:     140/    156    89%
+   Info:               DP16KD:      72/    208    34%
+
+.. list-table:: Logic cells (LUT4 plus two per CCU2C) by unit, 2a1494e against 6f4d0d1
+   :header-rows: 1
+
+   * - Unit
+     - Estimate
+     - 2a1494e
+     - 6f4d0d1
+     - Multipliers
+   * - Demodulators (8)
+     - 19,200
+     - 23,991
+     - 21,916
+     - 40
+   * - Control, frame buffers and their ECC
+     - 7,600
+     - 16,637
+     - 15,973
+     - 0
+   * - Down-converters (8)
+     - 10,400
+     - 11,048
+     - 11,023
+     - 48
+   * - Decoders (4)
+     - 10,000
+     - 12,808
+     - 10,504
+     - 32
+   * - Modulators (2)
+     - 4,400
+     - 6,027
+     - 5,546
+     - 20
+   * - Sample port
+     - 1,200
+     - 1,418
+     - 1,412
+     - 0
+   * - Whole image
+     - 52,800
+     - 74,767
+     - 69,132
+     - 140
+
+Three problems came up on the way, each found on a run of its own.
+
+* With three solid bands, every voter reads copies in all three bands, so
+  the nets of copies 0 and 2 cross the middle band. In the placed netlist
+  of 2a1494e (seed 1) about 11,000 net bounding boxes crossed each row from
+  31 to 63, against 3,000 to 5,000 in the outer bands. The same netlist
+  placed without bands routed down to about 27,000 overused wires and then
+  stalled, so at 99 % of the logic cells the bands were not the only cause.
+* Stripes of four rows hung the refinement placer that follows the static
+  placer (two seeds sat in its first pass for 25 minutes). It searches a
+  few rows around a cell and does not give up, and, as its source reads, with striped bands the
+  region's bounding box is the whole fabric, so it no longer clamps the
+  search into the band as it did for solid bands. Two-row stripes still
+  hung it on the demodulator alone (15 minutes, against 18 s with solid
+  bands), and single-row stripes placed the demodulator in 29 s, so the
+  bands are now every third logic row.
+* With the demodulator's whole area cut (RTL of 873e3ee, 89 % of the logic
+  cells) the static placer's strict legalisation of the logic did not end
+  in up to 105 minutes on three seeds, with or without the bands, and the
+  heap placer gave up on single cells. Exports with the demodulator of
+  earlier commits legalised in 5 to 12 minutes from 60061d6 back, so the
+  demodulator RTL was set back to 60061d6 (``runs/demod_ooc.rst``). The
+  cause was not found.
+
+Place and route, seeds 1 to 4
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+With the single-row bands of 6f4d0d1, four seeds ran side by side from
+23:09 (``nextpnr-ecp5 --placer static --router router2 --threads 3`` with
+the band script, as the ``pnr`` rule runs it apart from the thread count).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - Strict legalisation of the logic
+     - Refinement placer
+   * - 1
+     - not done after about 30 minutes
+     - not reached
+   * - 2
+     - done within 10 minutes (HPWL 990,189)
+     - passes 1 to 5 in about 5 minutes (wirelength 908,561), then no
+       progress for more than 20 minutes
+   * - 3
+     - done within 10 minutes (HPWL 1,069,674)
+     - reached pass 5 (wirelength 990,999), then no progress
+   * - 4
+     - done within 10 minutes (HPWL 996,186)
+     - reached pass 5 (wirelength 917,387), then no progress
+
+A profile of seed 2 after pass 5 spent 90 % of its samples in 61
+addresses of the binary, the narrow loop of the refinement placer's bel
+search that the four-row stripes had hung in from its first pass. The
+reading of the placer's source is that this search never gives up, that it
+starts from the cell's own position when the region's bounding box is the
+whole fabric, and that its radius shrinks to one row after a few passes.
+A copy cell that the legaliser left outside its band, with the nearest row
+of its band two rows away (next to a block RAM row, where a row has only one
+logic neighbour), can then never be moved. Whether the legaliser leaves
+such cells was not checked, since the band script's count of cells outside
+their bands runs only before routing, which no seed reached.
+
+So this run has no routed netlist, no Fmax for any clock, no routed region
+or crossing check, no bitstream and no placement picture. nextpnr-ecp5
+does not report hold in any case. The run was stopped when the work was
+landed.
+
+Next steps, in order: find out whether the legaliser leaves copy cells
+outside their bands, choose a band pattern under which every tile has
+all three bands within one row or column (an experiment with
+``band = (x div 2 + logic row index) mod 3`` was started at the end of this
+run and is not recorded), and route.

@@ -50,8 +50,8 @@ that passes does.
 ## Status
 
 Figures come from the run records named, on the commits they name. The
-whole suite (`bash .ci/run`) last ran on a fresh clone of commit 62ecfa1 in
-11.6 minutes and ended with 63 passed, 0 failed and 2 known misses
+whole suite (`bash .ci/run`) last ran on a fresh clone of commit 9833d10 in
+9.4 minutes and ended with 63 passed, 0 failed and 2 known misses
 (`test-model-composite`, `test-verify-modulator-second-frame`). The four
 planted faults were all caught.
 
@@ -64,59 +64,79 @@ planted faults were all caught.
 | Faded and dead antenna | the combined decoder delivers exactly the frames of a decoder on the design's own antenna 0 port (`test-top-dead-port`, `test-top-fade-port`), and no fewer than the independent antenna 0 receiver less one frame (`test-top-dead`, `test-top-fade`) |
 | Upset injection | every one of the 8,262 copy bits of the image and words of its ten SECDED RAMs flipped during the short run with no output change (`test-top-inject`, `make inject-top-all`, `runs/inject-2026-12-21.md`) |
 | Command counter | exactly-once across two carriers (`test-top-handover`), restart and wrap (`test-ctrl-smoke`), Murphi model passes |
-| Out of context (band script on) | down-converter 164-171 MHz (target 160), demodulator 124.7-133.6 MHz (target 120), decoder 136.0 and 140.9 MHz (target 120), modulator 153.3, 164.5 and 166.7 MHz (target 160, met on two of three seeds), sample port 131.8-138.5 MHz (target 170, missed), control 77.0 and 76.6 MHz (goal 80, missed) |
-| Fit | 83,065 of 83,640 logic cells (99 %) at commit 2a1494e (`runs/modem_full.rst`) |
-| Full-size place and route | placed on four seeds at 2a1494e, routing stalled with both routers at 99 % of the logic cells and about 2,400 voters left outside their bands (`runs/modem_full.rst`), so no routed Fmax, region, crossing or bitstream figure |
+| Out of context (band script on) | down-converter 164-171 MHz (target 160), demodulator 121.4 and 113.0 MHz at 6f4d0d1 with single-row bands (target 120, missed on seed 2), decoder 138.1 and 139.0 MHz at 40c2494 (target 120), modulator 165.7, 159.7 and 161.7 MHz at bf072a0 (target 160, met on two of three seeds), sample port 131.8-138.5 MHz (target 170, missed), control 83.1 and 80.1 MHz at b81c01b (goal 80, met) |
+| Fit | 76,698 of 83,640 logic cells (91 %), 140 of 156 multipliers, 72 of 208 block RAMs at commit 35bbb61 (`runs/modem_full.rst`) |
+| Full-size place and route | not routed: at 6f4d0d1 (91 %, single-row bands) three of four seeds legalised and then stalled in the refinement placer, the fourth was still legalising after 30 minutes (`runs/modem_full.rst`, second run); at 2a1494e (99 %, solid bands) four seeds placed and both routers stalled. No routed Fmax, region, crossing or bitstream figure |
 
 ## Known issues
 
-1. **The design fills 99 % of the logic cells** (83,065 of 83,640 at
-   2a1494e), which leaves the router almost no room. The units stand above
-   their estimates: the control domain is 16,849 logic cells (85472c7) against
-   5,000 for control plus 600 for the frame buffers and 2,000 for ECC, and
-   against the 10,000 that `size-ctrl` sets, because its 3,327
-   triplicated flops, four serializers, eight frame buffers and four
-   scrubbed frame RAMs keep their own logic; further cuts need the buffers
-   and serializers shared or state kept in LUT RAM, which changes the
-   architecture again. The decoders are 3,110 each against 2,500
-   (`size-decoder`, 2,700 as the unit's target), the modulators 3,072
-   against 2,200 (3,000 as the unit's target) and the demodulators 2,988
-   against 2,400. The packer adds about 11 % to the LUT4 count for carry
-   chain feeds and LUT RAM.
-2. **The full-size image is placed but not routed.** The first full-size
-   run (`runs/modem_full.rst`, 2a1494e) placed on four seeds, with the
-   placer estimating 51.5 to 68.6 MHz for dsp (target 120), 49.8 to
-   67.8 MHz for loop (90), 62.0 to 90.1 MHz for rx (128) and 60.3 to
-   62.4 MHz for ctrl (60). Neither router converged at
-   99 % of the logic cells, and 2,382 to 2,734 voter LUTs stayed outside
-   their bands because the bands had no free bel, so the region check of
-   the placed netlist fails (1,908 of 5,488 groups on seed 1). There is no
-   routed Fmax, routed region check, routed crossing check (review case V2)
-   or bitstream, and nextpnr-ecp5 reports no hold figure. The fix is area,
-   to about 85 % of the logic cells.
-3. **Sample port timing out of context** is 131.8-138.5 MHz with the bands
+1. **The design fills 91 % of the logic cells** (76,698 of 83,640 at
+   35bbb61), against the requirements' total of 52,800 LUTs. By the flow
+   rule of the whole image the units are: control 15,973 against 7,600 for
+   control, frame buffers and ECC (`size-ctrl`, 15,960 for `ctrl_top` alone
+   against 10,000), demodulators 2,740 each against 2,400, decoders 2,626
+   each against 2,500, modulators 2,773 each against 2,200
+   (`size-modulator`, 2,827 alone), down-converters 1,378 each against
+   1,300 and the sample port 1,412 against 1,200. The control domain keeps
+   most of its excess in triplicated state (3,555 copy flops at b81c01b, at three voter
+   LUTs each, four serializers, eight frame buffers and four scrubbers),
+   and a configuration bit with a write enable costs a voter and a load
+   multiplexer per copy because the two need five inputs. The packer adds
+   about 11 % to the LUT4 count. The image uses 140 of the 156 multipliers
+   against the 96 of the estimate, since the decoders, demodulators and
+   modulators moved arithmetic onto them.
+2. **The full-size image is not routed.** At 2a1494e (99 %, solid bands)
+   four seeds placed and neither router converged, and about 11,000 net
+   bounding boxes crossed each row of the middle band against 3,000 to
+   5,000 in the outer bands, because every voter reads all three bands
+   (review case V7). The bands became interleaved stripes of logic rows.
+   Four-row stripes hung nextpnr-ecp5's refinement placer in its first
+   pass and two-row stripes on the demodulator alone. With single rows
+   and the area cut (6f4d0d1, 91 %) three seeds legalised, ran five passes
+   of the refinement placer and then made no progress for over 20 minutes,
+   and the fourth was still legalising after 30 minutes
+   (`runs/modem_full.rst`, second run). The likely cause, read from the
+   placer's source and not shown, is a copy cell left outside its band two
+   rows from the nearest row of its band, which the refinement's search
+   cannot reach once its radius has shrunk to one row. So `make pnr` may
+   not finish, and there is no routed Fmax, routed region check, routed
+   crossing check (review case V2) or bitstream. nextpnr-ecp5 reports no
+   hold figure.
+3. **The demodulator's last area cut is set back.** The commits from
+   120a462 to 873e3ee took the demodulator from 2,772 to 2,484 logic
+   cells, but with them nextpnr-ecp5's strict legalisation of the whole
+   image did not finish in up to 105 minutes on three seeds, with or
+   without the bands, while the demodulator of 60061d6 legalised in minutes
+   (`runs/demod_ooc.rst`, RTL set back to 60061d6). The cause was not
+   found, and the runs that stopped at 120a462 and 96dfe69 were too short
+   to show which commit causes it.
+4. **Sample port timing out of context** is 131.8-138.5 MHz with the bands
    against its 170 MHz target (`runs/sample_port_ooc.rst`), 162.5 MHz
    without them.
-4. **Control timing out of context** is 77.0 and 76.6 MHz against the
-   80 MHz that leaves a third of margin at 60 MHz (`runs/ctrl_ooc.rst`).
-   The modulator meets 160 MHz on seeds 2 and 3 only (153.3 MHz on seed 1,
-   a path inside the shared `ecc_ram` from a scrubber write-back through
-   the write-enable voter, `runs/mod_ooc.rst`).
-5. **DS-DQPSK is not in the demodulator RTL.** Mode 1 runs as DQPSK on the
+5. **Demodulator and modulator timing out of context.** The modulator
+   meets 160 MHz on seeds 1 and 3 (165.7 and 161.7 MHz) and misses on seed 2 (159.7 MHz, a path inside the
+   shared `ecc_ram` from the interleaver RAM control, `runs/mod_ooc.rst`).
+   The demodulator, with the RTL of 60061d6 and the single-row bands of
+   6f4d0d1, reaches 121.4 MHz on seed 1 and 113.0 MHz on seed 2 against
+   120 (`make ooc-demod`), where the RTL of 81af36b with solid bands gave
+   124.7 to 133.6 MHz. The sample port, decoder, down-converter, modulator
+   and control figures above were taken with the solid bands and were not
+   repeated with the stripes.
+6. **DS-DQPSK is not in the demodulator RTL.** Mode 1 runs as DQPSK on the
    chips. The model has the despreader. D8PSK is reserved in the formats
    only.
-6. **Start-up events near BER 1e-5.** The BER gap is met in every mode,
+7. **Start-up events near BER 1e-5.** The BER gap is met in every mode,
    but in CPFSK 5 to 11 of the 62 to 75 jobs per point lose demodulator
    lock just after the first acquisition, and these jobs carry 48 to 96 %
    of the errors near 1e-5. One DS-DQPSK job locked at start-up on a code
    phase one chip off and carries 236 of the 309 errors at 8.00 dB fixed,
    most of the 0.26 dB gap (`runs/ber-2026-12-21-c.md`).
-7. **Four-carrier model test** (`test-model-composite`): the CPFSK carrier
+8. **Four-carrier model test** (`test-model-composite`): the CPFSK carrier
    at -3 MHz with channel seed 9 fails 3 frames at 30 dB because of the
    same start-up lock drop. After a lock drop the decoder keeps its
    alignment for three frames before it searches again, where returning to
    search would cost one.
-8. **A dead branch can lock on noise after a full-scale noise burst.** In
+9. **A dead branch can lock on noise after a full-scale noise burst.** In
    the model over 64 seeds (23,296 frames a carrier) the combined decoder
    lost 6 frames against antenna 0 alone, each after one of the 25 us
    bursts (`runs/antenna-study-2026-12-21.md`). The rules tried there
@@ -125,39 +145,50 @@ planted faults were all caught.
    `test-top-fade` locks at its own time after start-up, so their verdict
    moves with the seed and the commit. Both passed on a fresh clone of
    0a1ab03.
-9. **Modulator frame choice after a reset**
-   (`test-verify-modulator-second-frame`): the unit takes the second frame
-   as soon as the first is built, earlier than its chapter states. Samples
-   match the model.
-10. **SPI sequencer and flash controller not built.** Relock needs the
+10. **Modulator frame choice after a reset**
+    (`test-verify-modulator-second-frame`): the unit takes the second frame
+    as soon as the first is built, earlier than its chapter states. Samples
+    match the model.
+11. **SPI sequencer and flash controller not built.** Relock needs the
     transceiver to send its PN pattern after every rx reset, and the flash
     update and boot checks (review case R3) do not exist yet.
-11. **Whole-design injection covers the short DQPSK run only.** CPFSK,
+12. **Whole-design injection covers the short DQPSK run only.** CPFSK,
     spreading, the other rates, handover, the faded antenna and the lost
     data clock ran without flips (`runs/inject-2026-12-21.md`).
-12. **Demodulator reset in the top-level test lasts 267 ns**, not the
+    `test-ctrl-upsets` does not flip the launch and held-access copies of
+    `tmr_launch_cell`, which `test-top-inject` covers.
+13. **Demodulator reset in the top-level test lasts 267 ns**, not the
     10 us the review case S5 asks for, because a unit reset strobe is 16
     ctrl cycles and no register holds a unit in reset.
-13. **Pairing at exactly two index steps** relies on the later branch seen
+14. **Pairing at exactly two index steps** relies on the later branch seen
     earlier and a sign check; at a 10 % branch error rate about one
     16-pair window in twenty turns a correct pairing and costs a frame
     (`doc/units/decoder.rst`).
-14. **A whole-bit slip between data pairs** of the sample port is neither
+15. **A whole-bit slip between data pairs** of the sample port is neither
     corrected nor seen by the PN-9 check.
-15. **A word written into a crossing FIFO** in the few cycles before its
+16. **A word written into a crossing FIFO** in the few cycles before its
     writing side sees a reset of the reading side is accepted and flushed
     (review case V4).
-16. **Demodulator loop gains are fixed at build time**, so the loop
+17. **Demodulator loop gains are fixed at build time**, so the loop
     bandwidths cannot be changed by register.
-17. **The four-input 10 MHz smoke case of the control domain** has not been
+18. **The four-input 10 MHz smoke case of the control domain** has not been
     shown to fail on a bad design.
-18. **History does not build everywhere.** Commits 441d646 to the one
+19. **History does not build everywhere.** Commits 441d646 to the one
     before 476efb1 lack `rtl/ctrl/tm_input.sv` or `rtl/ctrl/tc_reader.sv`
     and do not elaborate, because two commits took a staged deletion of
     another change with them. Every commit from 476efb1 on builds.
-19. **Release items not done**: 90 % line coverage, a smoke test on the
+20. **Release items not done**: 90 % line coverage, a smoke test on the
     synthesized netlist, full-length rate runs, and full-size timing closure
     on the committed seed and one other.
+21. **The demodulator's cosine table sits in block RAM without SECDED.**
+    The specification's RAM lifetimes table asks for SECDED and a scrubber
+    wherever a table is held in block RAM, and the demodulator has kept its
+    carrier table in one DP16KD per instance since the table moved there.
+22. **The band repair test plants one stray only.** `test-common-regions-repair`
+    moves a lone voter LUT out of its band and sees it moved back, but its
+    second plant, a copy LUT packed with a flop of the same copy, finds no
+    candidate in the small design, so the repair of such a pair is not
+    tested.
 
 The X1 DDR input limit of the device is marked as assumed (500 Mb/s) in
 `doc/units/io.rst`, against 256 Mb/s per pair.
