@@ -356,16 +356,23 @@ known-issues list repeats every open row.
        11,000 nets cross each row from 31 to 63, against 3,000 to 5,000 in
        the outer bands, and router2 stalled with about 105,000 overused
        wires on four seeds.
-     - The bands are interleaved stripes of logic rows, stripe n in band n
-       mod 3, one row high on the LFE5U-85F (specification, Upset
-       protection). Every logic row lies within two rows of each band,
-       because the refinement placer searches a few rows around a cell and
-       never gives up: four-row stripes hung placement at full size and
-       two-row stripes on the demodulator alone. Copies of one bit never
-       share a row, and two copies come no closer than adjacent rows, as at
-       the border of two solid bands, but most bits now have their copies
-       one or two rows apart. The band script, the routed region check and
-       its selftest take the same rule from ``flow/bands.py``.
+     - The bands interleave tile by tile (specification, Upset
+       protection): rows with a logic row above and below take one band
+       each in turn, and the rows next to a block RAM row or the fabric
+       edge alternate the two bands their neighbour lacks in blocks of two
+       tiles, so every logic tile has all three bands among itself and its
+       eight neighbours. The refinement placer that follows the static
+       placer searches that 3 x 3 area once its diameter has shrunk to one
+       and never gives up, and its swaps move the displaced cell without
+       testing that cell's region, so a copy cell pushed into a tile with
+       no tile of its band in reach hangs it. Four-row stripes hung it at
+       full size, two-row stripes on the demodulator alone, and single-row
+       stripes at full size after the fifth pass, when the diameter reached
+       one (the rows next to a block RAM row see only two bands). Copies of
+       one bit never share a tile, but most bits have their copies in
+       neighbouring tiles. The band script, the routed region check and
+       its selftest take the same rule from ``flow/bands.py``, and the
+       selftest shows that single-row stripes leave tiles out of reach.
      - test-common-regions-static, test-common-regions-heap,
        test-common-regions-repair, test-common-check-regions, and the
        full-size run record runs/modem_full.rst

@@ -425,17 +425,22 @@ of the three copies every cycle through its own voter.
 
 The three copies and their voters are placed in three bands of the fabric
 by a pre-place constraint on instance names containing ``tmr_copy0``,
-``tmr_copy1`` and ``tmr_copy2``. Each band is a set of horizontal stripes of logic rows,
-interleaved so that stripe n belongs to band n mod 3. On the LFE5U-85F each
-stripe is a single logic row, so band k holds every third logic row, and
-each band has 28 or 29 of the 85 logic rows. Three solid bands of a third of the
-rows each would send every copy-to-voter net of copies 0 and 2 across the
-whole middle band (review case V7). Stripes keep the nets short and spread
-them over the fabric. Copies of one bit never share a row, and the closest
-two copies can come is adjacent rows, as at the border of two solid bands.
-Unlike solid bands, single-row stripes put the copies of most bits one or
-two rows apart, so an event that upsets flip-flops in neighbouring rows at
-once can reach two copies. Where a triplicated value drives non-triplicated logic, one
+``tmr_copy1`` and ``tmr_copy2``. Each band is a set of logic tiles, and
+the three bands interleave over the whole fabric. A logic row with a logic
+row above and below belongs to one band, and those rows take the bands in
+turn, so that rows y-1, y and y+1 hold all three. A logic row next to a
+block RAM row or the fabric edge has only one logic neighbour; it carries
+the two bands that its neighbour lacks, alternating along the row in
+blocks of two tiles. On the LFE5U-85F every logic tile then has a tile of
+each band among itself and its eight neighbours, and the bands hold 3,449,
+3,506 and 3,500 of the 10,455 logic tiles. Three solid bands of a third of
+the rows each would send every copy-to-voter net of copies 0 and 2 across
+the whole middle band (review case V7), and stripes of whole rows alone
+leave the rows next to a block RAM row out of the placer's reach of one
+band. The interleaving keeps the nets short and spreads them over the
+fabric. Copies of one bit never share a tile, but most bits have their
+copies in neighbouring tiles, so an event that upsets flip-flops in
+neighbouring tiles at once can reach two copies. Where a triplicated value drives non-triplicated logic, one
 output voter next to the consumer is followed by one register, so no long
 net and no voter sits inside a single-cycle datapath loop. The per-copy
 flops that launch or capture a crossing do not reload the vote, but they sit

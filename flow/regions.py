@@ -3,25 +3,30 @@ import re
 
 copy_instance = re.compile(r"tmr_copy([012])")
 
-# find the fabric size and the rows with logic slices
+# find the fabric size and the logic tiles
 columns = 0
-logic_rows = set()
+logic_tiles = {}
 for bel in ctx.getBels():
     location = ctx.getBelLocation(bel)
     columns = max(columns, location.x + 1)
     if ctx.getBelType(bel) == "TRELLIS_COMB":
-        logic_rows.add(location.y)
+        logic_tiles.setdefault(location.y, set()).add(location.x)
+logic_rows = sorted(logic_tiles)
+logic_columns = logic_tiles[logic_rows[0]]
+if any(logic_tiles[row] != logic_columns for row in logic_rows):
+    raise RuntimeError("logic rows with different logic columns: the band rule assumes one set")
 
-# Interleave the logic rows in stripes, stripe n going to copy n mod 3. Three
-# solid bands made every copy-to-voter net of the image cross the middle band,
-# about 11,000 nets over each of its rows against 4,000 in the outer bands,
-# and the router could not resolve it.
+# Interleave the bands tile by tile (flow/bands.py). Three solid bands made
+# every copy-to-voter net of the image cross the middle band, about 11,000
+# nets over each of its rows against 4,000 in the outer bands, and the router
+# could not resolve it; stripes of rows alone left tiles next to a block RAM
+# row out of the refinement placer's reach of one band.
 exec(open("flow/bands.py").read())
-row_band = row_bands(logic_rows)
+tile_band = tile_bands(logic_rows, logic_columns)
 
 
-def band_of(row):
-    return row_band.get(row)
+def band_of(x, y):
+    return tile_band.get((x, y))
 
 
 # read the kept hierarchy
@@ -79,15 +84,17 @@ if not placed:
     # constrain every copy cell to its band
     counts = [{}, {}, {}]
     for copy in range(3):
-        own = [row for row, band in row_band.items() if band == copy]
-        ctx.createRectangularRegion("tmr_band%d" % copy, 0, own[0], columns - 1, own[0])
+        x, y = min(tile for tile, band in tile_band.items() if band == copy)
+        ctx.createRectangularRegion("tmr_band%d" % copy, x, y, x, y)
     for bel in ctx.getBels():
-        copy = band_of(ctx.getBelLocation(bel).y)
+        location = ctx.getBelLocation(bel)
+        copy = band_of(location.x, location.y)
         if copy is not None:
             ctx.addBelToRegion("tmr_band%d" % copy, bel)
     for copy in range(3):
-        own = [row for row, band in row_band.items() if band == copy]
-        print("band %d: %d rows in stripes from row %d to row %d" % (copy, len(own), own[0], own[-1]))
+        own = [tile for tile, band in tile_band.items() if band == copy]
+        whole = len({y for _, y in own if all(tile_band[(x, y)] == copy for x in logic_columns)})
+        print("band %d: %d logic tiles, %d whole rows" % (copy, len(own), whole))
     for name, copy in copies:
         cell = ctx.cells[name]
         ctx.constrainCellToRegion(name, "tmr_band%d" % copy)
@@ -105,8 +112,9 @@ if not placed:
     print("cells named tmr_copy0/1/2 outside a copy instance, left free: %d/%d/%d" % tuple(lookalikes))
 
 else:
-    # The placers leave some copy LUTs a few rows past their band edge, so
-    # each is moved here to the nearest free legal bel inside the band.
+    # The refinement placer's swaps can push a copy cell out of its band (it
+    # tests the region of the cell it moves, not of the cell it displaces), so
+    # each stray is moved here to the nearest free legal bel inside its band.
     def partner(cell):
         for port, info in cell.ports:
             net = info.net
@@ -130,17 +138,18 @@ else:
     distance = 0
     for name, copy in copies:
         cell = ctx.cells[name]
-        row = ctx.getBelLocation(cell.bel).y
-        if band_of(row) != copy:
+        location = ctx.getBelLocation(cell.bel)
+        if band_of(location.x, location.y) != copy:
             strays.append((name, copy))
-            distance = max(distance, min(abs(row - r) for r, band in row_band.items() if band == copy))
-    print("cells outside their band after placement: %d, up to %d rows out" % (len(strays), distance))
+            distance = max(distance, min(max(abs(location.x - x), abs(location.y - y))
+                                         for (x, y), band in tile_band.items() if band == copy))
+    print("cells outside their band after placement: %d, up to %d tiles out" % (len(strays), distance))
 
     free = {}
     if strays:
         for bel in ctx.getBels():
             location = ctx.getBelLocation(bel)
-            copy = band_of(location.y)
+            copy = band_of(location.x, location.y)
             if copy is not None:
                 free.setdefault((copy, ctx.getBelType(bel)), []).append((bel, location.x, location.y))
 

@@ -8,13 +8,13 @@ import re
 import sys
 
 COPY = re.compile(r"tmr_copy([012])")
-BEL_ROW = re.compile(r"^X(\d+)/Y(\d+)/")
+BEL_TILE = re.compile(r"^X(\d+)/Y(\d+)/")
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow"))
-from bands import LFE5U_85F_LOGIC_ROWS, row_bands  # noqa: E402
+from bands import LFE5U_85F_LOGIC_COLUMNS, LFE5U_85F_LOGIC_ROWS, tile_bands, unreachable  # noqa: E402
 
 
-def band_of(row, bands):
-    return bands.get(row)
+def band_of(tile, bands):
+    return bands.get(tile)
 
 
 def top_module(design):
@@ -107,12 +107,12 @@ def check(design, synthesized, bands, verbose=True):
         if bel is None:
             problems.append(f"{name}: not placed")
             continue
-        row_match = BEL_ROW.match(bel)
-        if not row_match:
+        tile_match = BEL_TILE.match(bel)
+        if not tile_match:
             problems.append(f"{name}: unparsed bel {bel}")
             continue
-        row = int(row_match.group(2))
-        band = band_of(row, bands)
+        tile = (int(tile_match.group(1)), int(tile_match.group(2)))
+        band = band_of(tile, bands)
         stats = per_copy[copy]
         stats["cells"] += 1
         if cell["type"] == "TRELLIS_FF":
@@ -126,7 +126,7 @@ def check(design, synthesized, bands, verbose=True):
         head = instance.rsplit(".", 1)
         head[-1] = COPY.sub("tmr_copy*", head[-1])
         key = ".".join(head) + name[len(instance):]
-        groups.setdefault(key, {}).setdefault(copy, []).append((name, row, band))
+        groups.setdefault(key, {}).setdefault(copy, []).append((name, tile, band))
 
     # every copy leaf must reach the routed netlist
     for leaf in sorted(set(leaves) - found):
@@ -173,12 +173,11 @@ def check(design, synthesized, bands, verbose=True):
         failed = 1
 
     if verbose:
-        print(f"{'copy':>4} {'rows':>10} {'cells':>6} {'flops':>6} {'luts':>6} {'outside':>8}")
+        print(f"{'copy':>4} {'tiles':>6} {'cells':>6} {'flops':>6} {'luts':>6} {'outside':>8}")
         for k in range(3):
             stats = per_copy[k]
-            own = [row for row, band in bands.items() if band == k]
-            rows = f"{own[0]}-{own[-1]}"
-            print(f"{k:>4} {rows:>10} {stats['cells']:>6} {stats['flops']:>6} {stats['luts']:>6} {stats['outside']:>8}")
+            tiles = sum(1 for band in bands.values() if band == k)
+            print(f"{k:>4} {tiles:>6} {stats['cells']:>6} {stats['flops']:>6} {stats['luts']:>6} {stats['outside']:>8}")
         print(f"copy instances: {len(instances)}, cells named tmr_copy<k> outside them: {lookalikes}")
         print(f"groups: {len(groups)}, missing a copy {missing}, sharing a band {shared}, outside a band {outside}")
         for problem in problems[:20]:
@@ -188,7 +187,7 @@ def check(design, synthesized, bands, verbose=True):
     return passed, failed, problems
 
 
-def mutations(design, synthesized):
+def mutations(design, synthesized, bands):
     """Bad variants of a good netlist, and one harmless variant that must pass."""
     leaves, _ = copy_leaves(synthesized)
     cells = top_cells(design)
@@ -200,12 +199,14 @@ def mutations(design, synthesized):
     victim = names[0]
     partner = victim.replace("tmr_copy1", "tmr_copy0")
 
-    def moved_row(bel, row):
-        return BEL_ROW.sub(lambda m: f"X{m.group(1)}/Y{row}/", bel)
+    band0_x, band0_y = min(tile for tile, band in bands.items() if band == 0)
+
+    def moved_tile(bel, x, y):
+        return BEL_TILE.sub(lambda m: f"X{x}/Y{y}/", bel)
 
     shared = copy_module.deepcopy(design)
     bel = top_cells(shared)[victim]["attributes"]["NEXTPNR_BEL"]
-    top_cells(shared)[victim]["attributes"]["NEXTPNR_BEL"] = moved_row(bel, 2)
+    top_cells(shared)[victim]["attributes"]["NEXTPNR_BEL"] = moved_tile(bel, band0_x, band0_y)
     yield "copy 1 moved into band 0", shared, synthesized, True
 
     missing = copy_module.deepcopy(design)
@@ -239,7 +240,7 @@ def mutations(design, synthesized):
     lookalike = copy_module.deepcopy(design)
     stray = copy_module.deepcopy(cells[victim])
     stray["attributes"].pop("tmr_copy", None)
-    stray["attributes"]["NEXTPNR_BEL"] = moved_row(stray["attributes"]["NEXTPNR_BEL"], 10)
+    stray["attributes"]["NEXTPNR_BEL"] = moved_tile(stray["attributes"]["NEXTPNR_BEL"], band0_x, band0_y)
     top_cells(lookalike)[instance.replace("tmr_copy1", "") + "next_tmr_copy1_LUT4_Z"] = stray
     yield "unconstrained cell named tmr_copy1 in band 0 (must pass)", lookalike, synthesized, False
 
@@ -269,7 +270,7 @@ def main():
     args = parser.parse_args()
 
     try:
-        bands = row_bands(LFE5U_85F_LOGIC_ROWS)
+        bands = tile_bands(LFE5U_85F_LOGIC_ROWS, LFE5U_85F_LOGIC_COLUMNS)
         with open(args.netlist) as handle:
             design = json.load(handle)
         with open(args.synth) as handle:
@@ -286,13 +287,23 @@ def main():
         verdicts_failed = int(failed != 0)
         # a lone logic row beyond the placer's reach of the others has no band rule
         try:
-            row_bands(list(range(2, 8)) + [30] + list(range(50, 56)))
+            tile_bands(list(range(2, 8)) + [30] + list(range(50, 56)), LFE5U_85F_LOGIC_COLUMNS)
             print("MISSED: band rule for a lone row 22 rows from the others")
             verdicts_failed += 1
         except ValueError as error:
             print(f"caught: band rule for a lone row 22 rows from the others ({error})")
             verdicts_passed += 1
-        for label, variant, variant_synth, bad in mutations(design, synthesized):
+        # stripes of whole rows leave the rows next to a block RAM row out of reach of one band
+        rows = sorted(LFE5U_85F_LOGIC_ROWS)
+        stripes = {(x, y): index % 3 for index, y in enumerate(rows) for x in LFE5U_85F_LOGIC_COLUMNS}
+        lacking = unreachable(stripes)
+        if lacking:
+            print(f"caught: single-row stripes leave {len(lacking)} logic tiles out of reach of a band")
+            verdicts_passed += 1
+        else:
+            print("MISSED: single-row stripes leave no logic tile out of reach of a band")
+            verdicts_failed += 1
+        for label, variant, variant_synth, bad in mutations(design, synthesized, bands):
             print(f"=== {label}")
             _, variant_failed, problems = check(variant, variant_synth, bands, verbose=False)
             good = (variant_failed > 0) == bad

@@ -22,10 +22,20 @@ def driven_flop(cell):
     return None
 
 
-def free_slice_bels(row_first, row_last):
+# the logic tiles of band 0, by the band rule of the flow
+exec(open("flow/bands.py").read())
+logic_tiles = {}
+for bel in ctx.getBels():
+    if ctx.getBelType(bel) == "TRELLIS_COMB":
+        location = ctx.getBelLocation(bel)
+        logic_tiles.setdefault(location.y, set()).add(location.x)
+plant_bands = tile_bands(sorted(logic_tiles), logic_tiles[min(logic_tiles)])
+
+
+def free_slice_bels(band):
     for bel in ctx.getBels():
         location = ctx.getBelLocation(bel)
-        if row_first <= location.y <= row_last and ctx.getBelType(bel) == "TRELLIS_COMB":
+        if plant_bands.get((location.x, location.y)) == band and ctx.getBelType(bel) == "TRELLIS_COMB":
             yield bel
 
 
@@ -42,7 +52,7 @@ for name, cell in ctx.cells:
     if pair is None and copy == "2" and flop is not None and copy_of.get(flop.name) == "2":
         pair = [cell, flop]
 
-# move both into row 2, the first row of band 0, where neither belongs
+# move both into band 0, where neither belongs
 for group in (lone, pair):
     if group is None:
         print("plant: no candidate found")
@@ -51,7 +61,7 @@ for group in (lone, pair):
     strengths = [cell.belStrength for cell in group]
     for bel in old_bels:
         ctx.unbindBel(bel)
-    for bel in free_slice_bels(2, 2):
+    for bel in free_slice_bels(0):
         targets = [bel] if len(group) == 1 else [bel, bel.replace(".K", ".FF")]
         if not all(ctx.checkBelAvail(target) for target in targets):
             continue
