@@ -656,3 +656,38 @@ The demodulator RTL, testbench and chapter are therefore those of 60061d6,
 at 2,772 logic cells per instance by the flow rule and five multipliers
 each, and the commits from 120a462 on stay in the history for a later
 attempt.
+
+Tile bands, 4406ebf
+-------------------
+
+Commit 4406ebf replaced the single-row stripes by bands that interleave
+tile by tile (``flow/bands.py``, review case V7). The RTL is that of
+60061d6 (2,772 logic cells by the flow rule, five multipliers). Both seeds
+ran ``make ooc-demod OOC_MHZ=120`` on an export of 4406ebf (seed 2 with
+``OOC_TAG=-s2``), side by side, each on one thread.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - Placer estimate
+     - Routed Fmax
+     - Copy cells moved back by the band script
+     - Region check
+   * - 1
+     - 107.86 MHz
+     - 122.00 MHz (met)
+     - 10, each one tile out
+     - 26 passed, 0 failed
+   * - 2
+     - 115.38 MHz
+     - 126.36 MHz (met)
+     - 8, each one tile out
+     - 26 passed, 0 failed
+
+Both seeds meet 120 MHz, where the single-row stripes of 6f4d0d1 gave
+121.4 and 113.0 MHz. The refinement placer left 10 and 8 copy cells one
+tile outside their bands, as its source reads (its swaps do not test the
+region of the cell they displace), and the band script's pre-route repair
+moved each back. The crossing check found no crossing, since the unit has
+one clock.
