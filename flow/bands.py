@@ -1,19 +1,8 @@
 # Copy bands by logic tile
-#
-# nextpnr-ecp5's refinement placer (the simulated annealing pass that follows
-# the static placer) looks for a new bel for a cell in the 3 x 3 tiles around
-# it once its search diameter has shrunk to one, and loops until it finds one
-# inside the cell's region. Its swaps move the other cell to the old bel
-# without testing that cell's region, so a copy cell can land in any tile.
-# Every logic tile must therefore have a tile of every band among itself and
-# its eight neighbours, or the placer can hang on a copy cell pushed there.
-#
-# Rows with a logic row above and below take one band each, in stripes of one
-# row, so that rows y-1, y and y+1 hold the three bands. A row next to a block
-# RAM row or the fabric edge has one logic neighbour only; it alternates the
-# two bands that its neighbour lacks in blocks of two tiles along the row, so
-# that columns x-1, x and x+1 hold both (carry chains of a copy up to two
-# tiles long still fit in it).
+
+# nextpnr-ecp5's refinement placer loops until it finds a bel of the cell's
+# band in the 3 x 3 tiles around it, and its swaps move the displaced cell
+# without a region test, so every logic tile needs all three bands in reach.
 REACH = 1
 
 
@@ -58,6 +47,9 @@ def unreachable(tiles):
 def tile_bands(logic_rows, logic_columns):
     """Band of every logic tile (x, y) for a fabric whose logic rows all hold
     the same logic columns"""
+    # Give rows between two logic rows one band each in turn. A row next to a
+    # block RAM row or the edge alternates the two bands its neighbour lacks in
+    # blocks of two tiles, which still fits a copy's carry chain of two tiles.
     columns = sorted(logic_columns)
     if len(columns) < 3:
         raise ValueError("too few logic columns for three bands")
