@@ -5,7 +5,6 @@ module clock_monitor #(
 ) (
   input  logic clk,
   input  logic [2:0] rst_tmr,
-  input  logic rst,
 
   input  logic rx_toggle,
   input  logic pn_ok,
@@ -16,7 +15,8 @@ module clock_monitor #(
   output logic [2:0] outputs_stopped,
 
   output logic [31:0] status,
-  output logic [31:0] events
+  output logic lost_pulse,
+  output logic relock_pulse
 );
 
   typedef logic [1:0] phase_t;
@@ -43,10 +43,6 @@ module clock_monitor #(
   logic [2:0] lost_copy;
   logic [2:0] relock_copy;
   logic [1:0] phase_read;
-  logic lost_pulse;
-  logic relock_pulse;
-  logic [15:0] lost_count;
-  logic [15:0] relock_count;
 
   // synchronize toggle and PN pass
   sync_tmr #(.W(1)) u_toggle_sync (.clk(clk), .rst_tmr(rst_tmr), .d({3{rx_toggle}}), .q(toggle_sync));
@@ -104,22 +100,11 @@ module clock_monitor #(
     assign relock_copy[k] = cur.phase != M_RUN && nxt.phase == M_RUN;
   end
 
-  // count events
+  // vote the phase and the events
   tmr_out #(.W(2)) u_phase (.clk(clk), .d(phase_copy), .q(phase_read));
   tmr_out #(.W(1)) u_lost (.clk(clk), .d(lost_copy), .q(lost_pulse));
   tmr_out #(.W(1)) u_relock (.clk(clk), .d(relock_copy), .q(relock_pulse));
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      lost_count <= '0;
-      relock_count <= '0;
-    end else begin
-      if (lost_pulse) lost_count <= lost_count + 1'b1;
-      if (relock_pulse) relock_count <= relock_count + 1'b1;
-    end
-  end
-
   assign status = {30'd0, phase_read};
-  assign events = {relock_count, lost_count};
 
 endmodule

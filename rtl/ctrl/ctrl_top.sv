@@ -131,13 +131,14 @@ module ctrl_top #(
   logic [2:0][31:0] local_wdata;
   logic [LOCAL_UNITS-1:0] local_rd;
   logic [LOCAL_UNITS-1:0][31:0] local_rdata;
+  logic [31:0] count_rdata;
 
   local_target #(.UNITS(LOCAL_UNITS), .BLOCKS(LOCAL_BLOCKS)) u_local (
     .clk(clk), .rst_tmr(rst_tmr), .rst(rst),
     .start(target_start[TARGET_LOCAL]), .done(target_done[TARGET_LOCAL]), .err(target_err[TARGET_LOCAL]),
     .rdata(target_rdata[TARGET_LOCAL]), .held_write(br_write), .held_addr(br_addr), .held_wdata(br_wdata),
     .cfg_wr(local_wr), .cfg_addr(local_addr), .cfg_wdata(local_wdata),
-    .cfg_rd(local_rd), .cfg_rdata(local_rdata));
+    .cfg_rd(local_rd), .cfg_rdata(local_rdata), .shared_rdata(count_rdata));
 
   // clock monitor
   logic [2:0] monitor_reset;
@@ -145,12 +146,13 @@ module ctrl_top #(
   logic [2:0] monitor_tx_enable;
   logic [2:0] stopped;
   logic [31:0] monitor_status;
-  logic [31:0] monitor_events;
+  logic lost_pulse;
+  logic relock_pulse;
 
   clock_monitor u_monitor (
-    .clk(clk), .rst_tmr(rst_tmr), .rst(rst), .rx_toggle(rx_toggle), .pn_ok(pn_ok),
+    .clk(clk), .rst_tmr(rst_tmr), .rx_toggle(rx_toggle), .pn_ok(pn_ok),
     .rx_reset(monitor_reset), .hold(monitor_hold), .tx_enable(monitor_tx_enable),
-    .outputs_stopped(stopped), .status(monitor_status), .events(monitor_events));
+    .outputs_stopped(stopped), .status(monitor_status), .lost_pulse(lost_pulse), .relock_pulse(relock_pulse));
 
   // global registers
   logic [2:0][2:0] domain_reset;
@@ -161,10 +163,8 @@ module ctrl_top #(
   logic [2:0][15:0] command_last;
   logic [2:0] command_valid;
   logic [31:0] status;
-  logic [31:0] command_stats;
   logic [31:0] ecc_corrected;
   logic [31:0] ecc_uncorrectable;
-  logic [31:0] bus_errors;
 
   global_regs #(.UNIT_RESETS(UNIT_RESETS)) u_global (
     .clk(clk), .rst_tmr(rst_tmr), .rst(rst),
@@ -173,9 +173,8 @@ module ctrl_top #(
     .domain_reset(domain_reset), .unit_reset(unit_reset_copy), .loopback(loopback_copy),
     .command_accept(command_accept), .command_counter(command_counter),
     .command_last(command_last), .command_valid(command_valid),
-    .status(status), .clock_monitor(monitor_status), .clock_events(monitor_events),
-    .command_stats(command_stats), .ecc_corrected(ecc_corrected),
-    .ecc_uncorrectable(ecc_uncorrectable), .bus_errors(bus_errors));
+    .status(status), .clock_monitor(monitor_status), .ecc_corrected(ecc_corrected),
+    .ecc_uncorrectable(ecc_uncorrectable));
 
   // register reset requests and hold per copy
   logic [2:0][3:0] request_d;
@@ -231,8 +230,6 @@ module ctrl_top #(
     .cfg_wr(local_wr[1]), .cfg_addr(local_addr), .cfg_wdata(local_wdata),
     .cfg_rd(local_rd[1]), .cfg_rdata(local_rdata[1]),
     .rows(rows), .route(route), .half_period(half_period),
-    .tc_stored(tc_stored), .tc_dropped(tc_dropped), .tc_sent(tc_sent), .tc_failed(tc_failed),
-    .tm_built(tm_built), .tm_dropped(tm_dropped), .tm_sent(tm_sent),
     .corrected_total(ram_corrected), .uncorrectable_total(ram_uncorrectable),
     .corrected_upper(corrected_upper), .uncorrectable_upper(uncorrectable_upper));
 
@@ -404,9 +401,6 @@ module ctrl_top #(
 
   logic executed_pulse;
   logic refused_pulse;
-  logic [15:0] executed_count;
-  logic [15:0] refused_count;
-  logic [15:0] bus_error_count;
 
   tmr_out #(.W(1)) u_executed (.clk(clk), .d(executed_copy), .q(executed_pulse));
   tmr_out #(.W(1)) u_refused (.clk(clk), .d(refused_copy), .q(refused_pulse));
@@ -426,24 +420,62 @@ module ctrl_top #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      executed_count <= '0;
-      refused_count <= '0;
-      bus_error_count <= '0;
       corrected_sum <= '0;
       uncorrectable_sum <= '0;
     end else begin
-      if (executed_pulse) executed_count <= executed_count + 1'b1;
-      if (refused_pulse) refused_count <= refused_count + 1'b1;
-      if (bus_error_pulse) bus_error_count <= bus_error_count + 1'b1;
       corrected_sum <= corrected_sum + 18'(corrected_steps);
       uncorrectable_sum <= uncorrectable_sum + 18'(uncorrectable_steps);
     end
   end
 
+  // event counts in block RAM, two per word as read
+  logic [16:0][1:0] count_events;
+  logic count_read;
+  logic [4:0] count_word;
+  logic count_hit;
+  logic [31:0] count_data;
+  logic [7:0] read_offset;
+
+  for (genvar c = 0; c < 4; c++) begin : g_count
+    assign count_events[c] = {tc_dropped[c], tc_stored[c]};
+    assign count_events[4 + c] = {tc_failed[c], tc_sent[c]};
+    assign count_events[8 + c] = {tm_dropped[c], tm_built[c]};
+  end
+  assign count_events[12] = {1'b0, tm_sent[0]};
+  assign count_events[13] = {1'b0, tm_sent[1]};
+  assign count_events[14] = {refused_pulse, executed_pulse};
+  assign count_events[15] = {relock_pulse, lost_pulse};
+  assign count_events[16] = {1'b0, bus_error_pulse};
+
+  // The RS422 block's count registers lie in one run from TC_STORED, and
+  // they are words 0 to 13. The global ones follow.
+  logic [5:0] read_group;
+
+  assign read_offset = local_addr[0];
+  assign read_group = read_offset[7:2];
+  assign count_read = (local_rd[1] && (read_group == P_TC_STORED[7:2] || read_group == P_TC_SENT[7:2]
+                                       || read_group == P_TM_BUILT[7:2]
+                                       || (read_group == P_TM_SENT[7:2] && !read_offset[1])))
+                    || (local_rd[0] && (read_offset == G_COMMAND_STATS || read_offset == G_CLOCK_EVENTS
+                                        || read_offset == G_BUS_ERRORS));
+
+  always_comb begin
+    if (local_rd[1]) count_word = 5'(read_offset - P_TC_STORED);
+    else if (read_offset == G_COMMAND_STATS) count_word = 5'd14;
+    else if (read_offset == G_CLOCK_EVENTS) count_word = 5'd15;
+    else count_word = 5'd16;
+  end
+
+  count_bank #(.WORDS(17), .FAST(4)) u_counts (
+    .clk(clk), .rst_tmr(rst_tmr), .rst(rst), .events(count_events),
+    .rd(count_read), .rd_word(count_word), .rd_data(count_data));
+
+  always_ff @(posedge clk) count_hit <= count_read && !rst;
+
+  assign count_rdata = count_hit ? count_data : 32'd0;
+
   assign ecc_corrected = 32'(corrected_sum);
   assign ecc_uncorrectable = 32'(uncorrectable_sum);
-  assign command_stats = {refused_count, executed_count};
-  assign bus_errors = {16'd0, bus_error_count};
   assign status = {28'd0, trx_tx_en, hold_read, monitor_status[1:0] == 2'd2, !rx_reset_read};
 
 endmodule

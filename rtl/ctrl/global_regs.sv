@@ -24,11 +24,8 @@ module global_regs #(
 
   input  logic [31:0] status,
   input  logic [31:0] clock_monitor,
-  input  logic [31:0] clock_events,
-  input  logic [31:0] command_stats,
   input  logic [31:0] ecc_corrected,
-  input  logic [31:0] ecc_uncorrectable,
-  input  logic [31:0] bus_errors
+  input  logic [31:0] ecc_uncorrectable
 );
 
   import ctrl_pkg::*;
@@ -125,12 +122,10 @@ module global_regs #(
         G_STATUS: cfg_rdata <= status | {27'd0, valid_read, 4'd0};
         G_LOOPBACK: cfg_rdata <= {31'd0, loopback_read};
         G_CLOCK_MONITOR: cfg_rdata <= clock_monitor;
-        G_CLOCK_EVENTS: cfg_rdata <= clock_events;
         G_COMMAND_COUNTER: cfg_rdata <= {15'd0, valid_read, last_read};
-        G_COMMAND_STATS: cfg_rdata <= command_stats;
         G_ECC_CORRECTED: cfg_rdata <= ecc_corrected;
         G_ECC_UNCORRECTABLE: cfg_rdata <= ecc_uncorrectable;
-        G_BUS_ERRORS: cfg_rdata <= bus_errors;
+        // the event counts come from the counter bank
         default: cfg_rdata <= '0;
       endcase
     end

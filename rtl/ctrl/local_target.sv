@@ -20,7 +20,8 @@ module local_target #(
   output logic [2:0][7:0] cfg_addr,
   output logic [2:0][31:0] cfg_wdata,
   output logic [UNITS-1:0] cfg_rd,
-  input  logic [UNITS-1:0][31:0] cfg_rdata
+  input  logic [UNITS-1:0][31:0] cfg_rdata,
+  input  logic [31:0] shared_rdata
 );
 
   typedef logic [2:0] phase_t;
@@ -106,8 +107,9 @@ module local_target #(
 
   // Capture the read data two cycles before done, as a bridge does. An
   // unmapped block reads as zero because the capture does not wait for a hit.
+  // The shared read data is zero unless its own source was read.
   always_comb begin
-    read_data = '0;
+    read_data = shared_rdata;
     for (int u = 0; u < UNITS; u++) begin
       if (read_data_valid[u]) read_data = read_data | cfg_rdata[u];
     end

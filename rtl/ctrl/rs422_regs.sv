@@ -14,13 +14,6 @@ module rs422_regs (
   output logic [2:0][3:0] route,
   output logic [3:0][2:0][15:0] half_period,
 
-  input  logic [3:0] tc_stored,
-  input  logic [3:0] tc_dropped,
-  input  logic [3:0] tc_sent,
-  input  logic [3:0] tc_failed,
-  input  logic [3:0] tm_built,
-  input  logic [3:0] tm_dropped,
-  input  logic [1:0] tm_sent,
   input  logic [3:0][15:0] corrected_total,
   input  logic [3:0][15:0] uncorrectable_total,
   input  logic [3:0][15:0] corrected_upper,
@@ -32,13 +25,6 @@ module rs422_regs (
   logic [5:0] rows_read;
   logic [3:0] route_read;
   logic [3:0][15:0] half_read;
-  logic [3:0][15:0] tc_stored_count;
-  logic [3:0][15:0] tc_dropped_count;
-  logic [3:0][15:0] tc_sent_count;
-  logic [3:0][15:0] tc_failed_count;
-  logic [3:0][15:0] tm_built_count;
-  logic [3:0][15:0] tm_dropped_count;
-  logic [1:0][15:0] tm_sent_count;
 
   // configuration
   cfg_reg #(.ADDR(P_TM_ROWS), .W(6), .RESET(6'd59)) u_rows (
@@ -53,31 +39,6 @@ module rs422_regs (
     cfg_reg #(.ADDR(P_TC_HALF + 8'(c)), .W(16), .RESET(16'd3)) u_half (
       .clk(clk), .rst_tmr(rst_tmr), .cfg_wr(cfg_wr), .cfg_addr(cfg_addr), .cfg_wdata(cfg_wdata),
       .q_tmr(half_period[c]), .q(half_read[c]));
-  end
-
-  // count frame events
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      tc_stored_count <= '0;
-      tc_dropped_count <= '0;
-      tc_sent_count <= '0;
-      tc_failed_count <= '0;
-      tm_built_count <= '0;
-      tm_dropped_count <= '0;
-      tm_sent_count <= '0;
-    end else begin
-      for (int c = 0; c < 4; c++) begin
-        if (tc_stored[c]) tc_stored_count[c] <= tc_stored_count[c] + 1'b1;
-        if (tc_dropped[c]) tc_dropped_count[c] <= tc_dropped_count[c] + 1'b1;
-        if (tc_sent[c]) tc_sent_count[c] <= tc_sent_count[c] + 1'b1;
-        if (tc_failed[c]) tc_failed_count[c] <= tc_failed_count[c] + 1'b1;
-        if (tm_built[c]) tm_built_count[c] <= tm_built_count[c] + 1'b1;
-        if (tm_dropped[c]) tm_dropped_count[c] <= tm_dropped_count[c] + 1'b1;
-      end
-      for (int m = 0; m < 2; m++) begin
-        if (tm_sent[m]) tm_sent_count[m] <= tm_sent_count[m] + 1'b1;
-      end
-    end
   end
 
   // read registers
@@ -110,10 +71,7 @@ module rs422_regs (
           endcase
         end
         P_TC_HALF[7:2]: cfg_rdata <= {16'd0, half_read[index]};
-        P_TC_STORED[7:2]: cfg_rdata <= {tc_dropped_count[index], tc_stored_count[index]};
-        P_TC_SENT[7:2]: cfg_rdata <= {tc_failed_count[index], tc_sent_count[index]};
-        P_TM_BUILT[7:2]: cfg_rdata <= {tm_dropped_count[index], tm_built_count[index]};
-        P_TM_SENT[7:2]: cfg_rdata <= index[1] ? 32'd0 : {16'd0, tm_sent_count[index[0]]};
+        // the frame counts come from the counter bank
         P_ECC[7:2], P_ECC[7:2] + 6'd1: cfg_rdata <= {uncorrectable_count, corrected_count};
         default: cfg_rdata <= '0;
       endcase
