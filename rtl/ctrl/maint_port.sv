@@ -52,7 +52,6 @@ module maint_port #(
     logic launched;
     logic [GAP_W-1:0] gap;
     logic tx_active;
-    logic [TIMER_W-1:0] tx_timer;
     logic [3:0] tx_bit;
     logic [2:0] tx_byte;
   } state_t;
@@ -198,13 +197,14 @@ module maint_port #(
         end
       end
 
-      // send the response
+      // Send the response. The gap timer is idle while sending and starts
+      // from zero, so it times the bits.
       if (cur.proto == P_SEND) begin
         nxt.tx_active = 1'b1;
         if (cur.tx_active) begin
-          nxt.tx_timer = cur.tx_timer + 1'b1;
-          if (cur.tx_timer == LAST_TICK) begin
-            nxt.tx_timer = '0;
+          nxt.gap = cur.gap + 1'b1;
+          if (cur.gap[TIMER_W-1:0] == LAST_TICK) begin
+            nxt.gap = '0;
             nxt.tx_bit = cur.tx_bit + 1'b1;
             if (cur.tx_bit == 4'd9) begin
               nxt.tx_bit = '0;

@@ -44,7 +44,7 @@ module tc_executor #(
     logic [15:0] counter;
     logic [4:0] remaining;
     logic [15:0] addr;
-    logic [31:0] data;
+    logic [15:0] data_high;
     logic ended;
     logic fits;
   } state_t;
@@ -72,7 +72,9 @@ module tc_executor #(
     logic [CARRIERS-1:0][6:0] full_copy;
 
     assign cur = state_t'(state_q[k]);
-    assign wants = cur.phase != E_IDLE && cur.phase != E_BUS;
+    // The low data word stays in the reader's offer while the write is on
+    // the bus, and is taken when the bus is done with it.
+    assign wants = cur.phase == E_BUS ? bus_done[k] : cur.phase != E_IDLE && cur.phase != E_LOW;
     assign take = wants && valid_copy[cur.carrier];
     assign word = data_copy[cur.carrier];
     assign last = last_copy[cur.carrier];
@@ -145,20 +147,17 @@ module tc_executor #(
           nxt.phase = last ? E_IDLE : E_HIGH;
         end
         E_HIGH: if (take) begin
-          nxt.data[31:16] = word;
+          nxt.data_high = word;
           nxt.phase = last ? E_IDLE : E_LOW;
         end
-        E_LOW: if (take) begin
-          nxt.data[15:0] = word;
-          nxt.phase = E_BUS;
-        end
+        E_LOW: if (valid_copy[cur.carrier]) nxt.phase = E_BUS;
 
         // write through the register bus
         E_BUS: begin
           if (bus_done[k]) begin
             nxt.remaining = cur.remaining - 1'b1;
             if (cur.remaining != 5'd1) nxt.phase = E_ADDR;
-            else nxt.phase = cur.ended ? E_IDLE : E_DRAIN;
+            else nxt.phase = cur.ended || last ? E_IDLE : E_DRAIN;
           end
         end
 
@@ -172,7 +171,7 @@ module tc_executor #(
     assign command_counter[k] = cur.counter;
     assign bus_req[k] = cur.phase == E_BUS;
     assign bus_addr[k] = cur.addr;
-    assign bus_wdata[k] = cur.data;
+    assign bus_wdata[k] = {cur.data_high, word};
   end
 
 endmodule

@@ -107,7 +107,7 @@ module tc_readers #(
   logic [2:0][CHANNELS-1:0] held_copy;
   logic [CHANNELS-1:0] check_busy;
   logic [CHANNELS-1:0] crc_bad;
-  logic [CHANNELS-1:0] high_zero;
+  logic [CHANNELS-1:0] count_good;
   logic [CHANNELS-1:0][OW-1:0] data_count;
   logic [CHANNELS-1:0][1:0] data_type;
   logic [2:0][CHANNELS-1:0] load_offer;
@@ -117,8 +117,12 @@ module tc_readers #(
     for (genvar k = 0; k < 3; k++) begin : g_copy
       assign head_copy[k][c] = head_valid[c][k];
     end
-    assign high_zero[c] = rd_data[c][15:OW] == '0;
     assign data_count[c] = rd_data[c][OW-1:0];
+
+    // Check the word count once per channel on the RAM's read register,
+    // which every copy reads anyway.
+    assign count_good[c] = rd_data[c][15:OW] == '0 && !ctrl_pkg::below(16'(data_count[c]), 16'd3)
+                           && !ctrl_pkg::below(16'(FRAME_WORDS_MAX), 16'(data_count[c]));
     assign data_type[c] = rd_data[c][13:12];
   end
 
@@ -294,7 +298,7 @@ module tc_readers #(
     logic [CW-1:0] capture_turn;
     logic [OW-1:0] word_count;
     logic [1:0] word_type;
-    logic word_high_zero;
+    logic word_good;
     logic [4:0] stored_bits;
     logic stored_last;
 
@@ -302,14 +306,13 @@ module tc_readers #(
     assign capture_turn = turn - CW'(3);
     assign word_count = data_count[capture_turn];
     assign word_type = data_type[capture_turn];
-    assign word_high_zero = high_zero[capture_turn];
+    assign word_good = count_good[capture_turn];
 
     always_comb begin
       captured = checked;
       if (checked.fresh && checked.phase == T_COUNT) begin
         captured.words = word_count;
-        captured.count_bad = !word_high_zero || ctrl_pkg::below(16'(word_count), 16'd3)
-                             || ctrl_pkg::below(16'(FRAME_WORDS_MAX), 16'(word_count));
+        captured.count_bad = !word_good;
       end
       if (checked.fresh && checked.phase == T_CHECK && checked.offset == '0) captured.frame_type = word_type;
     end

@@ -67,18 +67,29 @@ module tm_sender #(
   tmr_reg #(.W(SW), .RESET(SW'(0))) u_state (
     .clk(clk), .rst_tmr(rst_tmr), .d(state_d), .en(3'b111), .q(state_q));
 
+  // Check each input's word count once. The copies read the same RAM
+  // register through their own select, so this adds no single path.
+  logic [INPUTS-1:0] count_good;
+  logic [INPUTS-1:0][OW-1:0] counts;
+
+  for (genvar i = 0; i < INPUTS; i++) begin : g_count
+    assign counts[i] = rd_data[i][OW-1:0];
+    assign count_good[i] = rd_data[i][15:OW] == '0 && !ctrl_pkg::below(16'(counts[i]), 16'd3)
+                           && !ctrl_pkg::below(16'(FRAME_WORDS_MAX), 16'(counts[i]));
+  end
+
   for (genvar k = 0; k < 3; k++) begin : g_copy
     state_t cur, nxt;
     logic reading;
     logic arrived;
-    logic [15:0] data;
+    logic [OW-1:0] offset_next;
     logic [INPUTS-1:0] grant_copy;
     logic [INPUTS-1:0] head_copy;
 
     assign cur = state_t'(state_q[k]);
     assign reading = cur.phase == S_COUNT || cur.phase == S_READ;
     assign arrived = reading && cur.step == R_DATA;
-    assign data = rd_data[cur.source];
+    assign offset_next = cur.offset + 1'b1;
     for (genvar i = 0; i < INPUTS; i++) begin : g_input
       assign grant_copy[i] = rd_grant[i][k];
       assign head_copy[i] = head_valid[i][k];
@@ -115,12 +126,9 @@ module tm_sender #(
 
         S_COUNT: begin
           if (arrived) begin
-            nxt.words = data[OW-1:0];
+            nxt.words = counts[cur.source];
             nxt.offset = '0;
-            if (data[15:OW] != '0 || ctrl_pkg::below(16'(data[OW-1:0]), 16'd3)
-                || ctrl_pkg::below(16'(FRAME_WORDS_MAX), 16'(data[OW-1:0])))
-              nxt.phase = S_RELEASE;
-            else nxt.phase = S_ROOM;
+            nxt.phase = count_good[cur.source] ? S_ROOM : S_RELEASE;
           end
         end
 
@@ -137,11 +145,11 @@ module tm_sender #(
         // in reset and has flushed the words before. The rest is dropped too.
         S_CHECK: begin
           if (!out_accept) nxt.phase = S_RELEASE;
-          else if (cur.offset == cur.words - 1'b1) begin
+          else if (offset_next == cur.words) begin
             sent[k] = 1'b1;
             nxt.phase = S_RELEASE;
           end else begin
-            nxt.offset = cur.offset + 1'b1;
+            nxt.offset = offset_next;
             nxt.step = R_REQUEST;
             nxt.phase = S_READ;
           end
@@ -159,7 +167,7 @@ module tm_sender #(
     assign rd_offset[k] = cur.offset;
     assign active[k] = cur.phase != S_IDLE;
     assign input_select[k] = cur.source;
-    assign offer_copy[k] = {cur.phase == S_OFFER, cur.offset == cur.words - 1'b1, cur.source};
+    assign offer_copy[k] = {cur.phase == S_OFFER, offset_next == cur.words, cur.source};
   end
 
   tmr_out #(.W(4)) u_offer (.clk(clk), .d(offer_copy), .q({offer_valid, offer_last, source_q}));
