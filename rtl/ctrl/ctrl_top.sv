@@ -236,11 +236,12 @@ module ctrl_top #(
   // telecommand path
   logic [3:0][2:0] tc_out_valid;
   logic [3:0][2:0] tc_out_ready;
+  logic [3:0][2:0] tc_out_shift;
   logic [3:0][2:0][15:0] tc_out_data;
   logic [3:0][2:0][4:0] tc_out_bits;
   logic [3:0][2:0] tc_out_last;
   logic [3:0][2:0] tc_out_command;
-  logic [3:0][2:0][6:0] tc_full_words;
+  logic [3:0][2:0] tc_fits;
   logic [3:0][2:0] exec_valid;
   logic [3:0][2:0] exec_ready;
   logic [2:0] executed_copy;
@@ -277,13 +278,14 @@ module ctrl_top #(
     .clk(clk), .rst_tmr(rst_tmr), .rst(rst),
     .head_valid(tc_head_valid), .rd_req(tc_rd_req), .rd_offset(tc_rd_offset),
     .rd_data(tc_rd_data), .release_slot(tc_release), .stopped(stopped),
-    .out_valid(tc_out_valid), .out_ready(tc_out_ready), .out_data(tc_out_data),
+    .out_valid(tc_out_valid), .out_ready(tc_out_ready), .out_shift(tc_out_shift), .out_data(tc_out_data),
     .out_bits(tc_out_bits), .out_last(tc_out_last), .out_command(tc_out_command),
-    .out_full_words(tc_full_words), .sent(tc_sent), .failed(tc_failed));
+    .out_fits(tc_fits), .sent(tc_sent), .failed(tc_failed));
 
   for (genvar c = 0; c < 4; c++) begin : g_tc
     logic [2:0] serial_valid;
     logic [2:0] serial_ready;
+    logic [2:0][2:0] serial_top;
     logic [2:0] line_clk;
     logic [2:0] line_data;
 
@@ -303,11 +305,12 @@ module ctrl_top #(
       assign serial_valid[k] = tc_out_valid[c][k] && !tc_out_command[c][k];
       assign exec_valid[c][k] = tc_out_valid[c][k] && tc_out_command[c][k];
       assign tc_out_ready[c][k] = tc_out_command[c][k] ? exec_ready[c][k] : serial_ready[k];
+      assign serial_top[k] = tc_out_data[c][k][15:13];
     end
 
     tc_serial u_serial (
       .clk(clk), .rst_tmr(rst_tmr), .half_period(half_period[c]), .stopped(stopped),
-      .in_valid(serial_valid), .in_ready(serial_ready), .in_data(tc_out_data[c]),
+      .in_valid(serial_valid), .in_ready(serial_ready), .in_shift(tc_out_shift[c]), .in_top(serial_top),
       .in_bits(tc_out_bits[c]), .in_last(tc_out_last[c]),
       .line_clk(line_clk), .line_data(line_data));
 
@@ -318,7 +321,7 @@ module ctrl_top #(
   tc_executor u_executor (
     .clk(clk), .rst_tmr(rst_tmr),
     .in_valid(exec_valid), .in_ready(exec_ready), .in_data(tc_out_data), .in_last(tc_out_last),
-    .in_full_words(tc_full_words),
+    .in_fits(tc_fits),
     .command_last(command_last), .command_valid(command_valid),
     .command_accept(command_accept), .command_counter(command_counter),
     .bus_req(exec_req), .bus_addr(exec_addr), .bus_wdata(exec_wdata), .bus_done(exec_done),

@@ -1,7 +1,6 @@
 // Telecommand executor
 module tc_executor #(
-  parameter int CARRIERS = 4,
-  parameter int WRITES_MAX = 20
+  parameter int CARRIERS = 4
 ) (
   input  logic clk,
   input  logic [2:0] rst_tmr,
@@ -10,7 +9,7 @@ module tc_executor #(
   output logic [CARRIERS-1:0][2:0] in_ready,
   input  logic [CARRIERS-1:0][2:0][15:0] in_data,
   input  logic [CARRIERS-1:0][2:0] in_last,
-  input  logic [CARRIERS-1:0][2:0][6:0] in_full_words,
+  input  logic [CARRIERS-1:0][2:0] in_fits,
 
   input  logic [2:0][15:0] command_last,
   input  logic [2:0] command_valid,
@@ -46,7 +45,6 @@ module tc_executor #(
     logic [15:0] addr;
     logic [15:0] data_high;
     logic ended;
-    logic fits;
   } state_t;
 
   localparam int SW = $bits(state_t);
@@ -62,14 +60,13 @@ module tc_executor #(
     logic take;
     logic [15:0] word;
     logic last;
-    logic [6:0] full_words;
+    logic fits;
     logic [15:0] ahead;
     logic newer;
-    logic [6:0] needed;
     logic [CARRIERS-1:0] valid_copy;
     logic [CARRIERS-1:0][15:0] data_copy;
     logic [CARRIERS-1:0] last_copy;
-    logic [CARRIERS-1:0][6:0] full_copy;
+    logic [CARRIERS-1:0] fits_copy;
 
     assign cur = state_t'(state_q[k]);
     // The low data word stays in the reader's offer while the write is on
@@ -78,19 +75,18 @@ module tc_executor #(
     assign take = wants && valid_copy[cur.carrier];
     assign word = data_copy[cur.carrier];
     assign last = last_copy[cur.carrier];
-    assign full_words = full_copy[cur.carrier];
+    assign fits = fits_copy[cur.carrier];
 
     // counter rule, modulo 65536
     assign ahead = cur.counter - command_last[k];
     assign newer = !command_valid[k] || (ahead != 16'd0 && !ahead[15]);
-    assign needed = {1'b0, word[12:8], 1'b0} + 7'(word[12:8]) + 7'd2;
 
     for (genvar c = 0; c < CARRIERS; c++) begin : g_ready
       assign in_ready[c][k] = wants && cur.carrier == CW'(c);
       assign valid_copy[c] = in_valid[c][k];
       assign data_copy[c] = in_data[c][k];
       assign last_copy[c] = in_last[c][k];
-      assign full_copy[c] = in_full_words[c][k];
+      assign fits_copy[c] = in_fits[c][k];
     end
 
     always_comb begin
@@ -100,11 +96,6 @@ module tc_executor #(
       refused[k] = 1'b0;
       if (take && last) nxt.ended = 1'b1;
 
-      // Check the write count of the offered word a cycle ahead. The reader
-      // loads a word at least one cycle before it offers it, so the check is
-      // always of the word taken, and the long path from the offer through
-      // the count arithmetic ends in a register.
-      nxt.fits = !ctrl_pkg::below(16'(WRITES_MAX), 16'(word[15:8])) && word[7:0] == 8'd0 && needed <= full_words;
 
       case (cur.phase)
         // serve carriers in turn
@@ -130,7 +121,7 @@ module tc_executor #(
         E_COUNT: begin
           if (take) begin
             nxt.remaining = word[12:8];
-            if (newer && cur.fits) begin
+            if (newer && fits) begin
               command_accept[k] = 1'b1;
               executed[k] = 1'b1;
               nxt.phase = word[15:8] == 8'd0 ? E_DRAIN : E_ADDR;

@@ -2,7 +2,8 @@
 module tc_readers #(
   parameter int CHANNELS = 4,
   parameter int SLOT_WORDS_LOG2 = 7,
-  parameter int FRAME_WORDS_MAX = 66
+  parameter int FRAME_WORDS_MAX = 66,
+  parameter int WRITES_MAX = 20
 ) (
   input  logic clk,
   input  logic [2:0] rst_tmr,
@@ -18,11 +19,12 @@ module tc_readers #(
 
   output logic [CHANNELS-1:0][2:0] out_valid,
   input  logic [CHANNELS-1:0][2:0] out_ready,
+  input  logic [CHANNELS-1:0][2:0] out_shift,
   output logic [CHANNELS-1:0][2:0][15:0] out_data,
   output logic [CHANNELS-1:0][2:0][4:0] out_bits,
   output logic [CHANNELS-1:0][2:0] out_last,
   output logic [CHANNELS-1:0][2:0] out_command,
-  output logic [CHANNELS-1:0][2:0][6:0] out_full_words,
+  output logic [CHANNELS-1:0][2:0] out_fits,
 
   output logic [CHANNELS-1:0] sent,
   output logic [CHANNELS-1:0] failed
@@ -60,7 +62,7 @@ module tc_readers #(
     logic [4:0] bits;
     logic last;
     logic command;
-    logic [6:0] full_words;
+    logic fits;
     logic held;
     logic [15:0] word;
     logic valid;
@@ -108,10 +110,13 @@ module tc_readers #(
   logic [CHANNELS-1:0] check_busy;
   logic [CHANNELS-1:0] crc_bad;
   logic [CHANNELS-1:0] count_good;
+  logic [CHANNELS-1:0] writes_good;
+  logic [CHANNELS-1:0][6:0] writes_words;
   logic [CHANNELS-1:0][OW-1:0] data_count;
   logic [CHANNELS-1:0][1:0] data_type;
   logic [2:0][CHANNELS-1:0] load_offer;
   logic [2:0][CHANNELS-1:0] verify_offer;
+  logic [2:0][CHANNELS-1:0] verify_capture;
 
   for (genvar c = 0; c < CHANNELS; c++) begin : g_transpose
     for (genvar k = 0; k < 3; k++) begin : g_copy
@@ -123,6 +128,11 @@ module tc_readers #(
     // which every copy reads anyway.
     assign count_good[c] = rd_data[c][15:OW] == '0 && !ctrl_pkg::below(16'(data_count[c]), 16'd3)
                            && !ctrl_pkg::below(16'(FRAME_WORDS_MAX), 16'(data_count[c]));
+
+    // Take every send word as a possible write count n of a command frame,
+    // with a zero low byte, and 3n + 2 payload words needed.
+    assign writes_good[c] = !ctrl_pkg::below(16'(WRITES_MAX), 16'(rd_data[c][15:8])) && rd_data[c][7:0] == 8'd0;
+    assign writes_words[c] = {1'b0, rd_data[c][12:8], 1'b0} + 7'(rd_data[c][12:8]) + 7'd2;
     assign data_type[c] = rd_data[c][13:12];
   end
 
@@ -220,7 +230,9 @@ module tc_readers #(
         // register cannot reach the offer unseen. The compare lands in the
         // cycle of the next visit, which therefore waits. A word that
         // differs is read again. The visit that sees the offer taken reads
-        // the next word at once.
+        // the next word at once. The frame ends as soon as its last word is
+        // in the offer, because the serializer holds a word there until two
+        // bits are left, and the next frame's check can then overlap them.
         T_SEND: begin
           if (!cur.waiting) begin
             request = !visit_full && !visit_held;
@@ -230,15 +242,13 @@ module tc_readers #(
           end else if (visit_held) begin
             request = 1'b1;
             nxt.retry = 1'b1;
+          end else if (cur.offset == cur.words - OW'(2)) begin
+            sent_now = 1'b1;
+            nxt.waiting = 1'b0;
+            nxt.phase = T_RELEASE;
           end else if (!visit_full) begin
-            if (cur.offset == cur.words - OW'(2)) begin
-              sent_now = 1'b1;
-              nxt.waiting = 1'b0;
-              nxt.phase = T_RELEASE;
-            end else begin
-              request = 1'b1;
-              nxt.offset = cur.offset + 1'b1;
-            end
+            request = 1'b1;
+            nxt.offset = cur.offset + 1'b1;
           end
         end
 
@@ -301,6 +311,7 @@ module tc_readers #(
     logic word_good;
     logic [4:0] stored_bits;
     logic stored_last;
+    logic [6:0] full_words;
 
     assign checked = channel_t'(ring_q[2][k]);
     assign capture_turn = turn - CW'(3);
@@ -325,7 +336,8 @@ module tc_readers #(
     assign capture_offer[k].bits = stored_bits;
     assign capture_offer[k].last = stored_last;
     assign capture_offer[k].command = checked.frame_type == 2'd1;
-    assign capture_offer[k].full_words = 7'(checked.words - OW'(2) - OW'(checked.last_bits != 5'd16));
+    assign full_words = 7'(checked.words - OW'(2) - OW'(checked.last_bits != 5'd16));
+    assign capture_offer[k].fits = writes_good[capture_turn] && writes_words[capture_turn] <= full_words;
     assign capture_offer[k].held = 1'b1;
     assign capture_offer[k].word = '0;
     assign capture_offer[k].valid = 1'b0;
@@ -333,8 +345,8 @@ module tc_readers #(
     // The compare read lands while its channel is in the last stage.
     for (genvar c = 0; c < CHANNELS; c++) begin : g_load
       assign load_offer[k][c] = checked.fresh && checked.phase == T_SEND && !checked.retry && capture_turn == CW'(c);
-      assign verify_offer[k][c] = (checked.fresh && checked.phase == T_SEND && checked.retry && capture_turn == CW'(c))
-                                  || (cur.early && cur.phase == T_SEND && turn == CW'(c));
+      assign verify_capture[k][c] = checked.fresh && checked.phase == T_SEND && checked.retry && capture_turn == CW'(c);
+      assign verify_offer[k][c] = verify_capture[k][c] || (cur.early && cur.phase == T_SEND && turn == CW'(c));
     end
   end
 
@@ -352,17 +364,24 @@ module tc_readers #(
 
       // The engine loads and compares only while the offer is not valid, so
       // neither meets a take. A word that differs from its second read is
-      // replaced and compared again.
+      // replaced and compared again. The serializer shifts a valid word out
+      // of the register in place.
       always_comb begin
         nxt = cur;
         if (load_offer[k][c]) begin
           nxt = capture_offer[k];
           nxt.word = rd_data[c];
         end else if (verify_offer[k][c]) begin
+          // A word that was read again after a difference gets its write
+          // count check again, since the one at the load may be of the flip.
+          if (verify_capture[k][c]) nxt.fits = capture_offer[k].fits;
           nxt.word = rd_data[c];
           nxt.held = rd_data[c] != cur.word;
           nxt.valid = rd_data[c] == cur.word;
-        end else if (cur.valid && out_ready[c][k]) nxt.valid = 1'b0;
+        end else begin
+          if (cur.valid && out_shift[c][k]) nxt.word = {cur.word[14:0], 1'b0};
+          if (cur.valid && out_ready[c][k]) nxt.valid = 1'b0;
+        end
       end
 
       assign offer_d[k] = nxt;
@@ -373,7 +392,7 @@ module tc_readers #(
       assign out_bits[c][k] = cur.bits;
       assign out_last[c][k] = cur.last;
       assign out_command[c][k] = cur.command;
-      assign out_full_words[c][k] = cur.full_words;
+      assign out_fits[c][k] = cur.fits;
     end
   end
 

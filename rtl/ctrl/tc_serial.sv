@@ -8,7 +8,8 @@ module tc_serial (
 
   input  logic [2:0] in_valid,
   output logic [2:0] in_ready,
-  input  logic [2:0][15:0] in_data,
+  output logic [2:0] in_shift,
+  input  logic [2:0][2:0] in_top,
   input  logic [2:0][4:0] in_bits,
   input  logic [2:0] in_last,
 
@@ -16,11 +17,16 @@ module tc_serial (
   output logic [2:0] line_data
 );
 
+  // The word is shifted out of the reader's offer register, which it owns
+  // until two bits are left. Those move to the tail, and the offer is
+  // released, so the reader has at least four half periods to offer the
+  // next word.
   typedef struct packed {
     logic active;
     logic level;
     logic [15:0] timer;
-    logic [15:0] shift;
+    logic owned;
+    logic [1:0] tail;
     logic [4:0] count;
     logic last;
     logic dropping;
@@ -39,6 +45,7 @@ module tc_serial (
     logic tick;
     logic falling;
     logic wants;
+    logic release_word;
     logic take;
 
     assign cur = state_t'(state_q[k]);
@@ -52,6 +59,10 @@ module tc_serial (
 
     // take a word when idle, starved, or at the last falling edge of a word
     assign wants = !cur.active || cur.count == '0 || (falling && cur.count == 5'd1 && !cur.last);
+
+    // release the offer with two bits left, at once for a two-bit word
+    assign release_word = (falling && cur.owned && cur.count == 5'd3) || (wants && in_bits[k] == 5'd2);
+    assign in_ready[k] = release_word || stopped[k] || cur.dropping;
     assign take = in_valid[k] && in_ready[k];
 
     always_comb begin
@@ -65,8 +76,12 @@ module tc_serial (
           nxt.level = !cur.level;
         end
         if (falling) begin
-          nxt.shift = {cur.shift[14:0], 1'b0};
           nxt.count = cur.count - 1'b1;
+          nxt.tail = {cur.tail[0], 1'b0};
+          if (cur.owned && cur.count == 5'd3) begin
+            nxt.owned = 1'b0;
+            nxt.tail = in_top[k][1:0];
+          end
           if (cur.count == 5'd1 && cur.last) nxt.active = 1'b0;
         end
       end
@@ -76,7 +91,8 @@ module tc_serial (
         nxt.active = 1'b1;
         nxt.level = 1'b0;
         nxt.timer = half;
-        nxt.shift = in_data[k];
+        nxt.owned = in_bits[k] != 5'd2;
+        nxt.tail = in_top[k][2:1];
         nxt.count = in_bits[k];
         nxt.last = in_last[k];
       end
@@ -86,6 +102,7 @@ module tc_serial (
       if (stopped[k] || cur.dropping) begin
         nxt.active = 1'b0;
         nxt.level = 1'b0;
+        nxt.owned = 1'b0;
         nxt.count = '0;
       end
 
@@ -96,9 +113,9 @@ module tc_serial (
     end
 
     assign state_d[k] = nxt;
-    assign in_ready[k] = wants || stopped[k] || cur.dropping;
+    assign in_shift[k] = falling && cur.owned;
     assign line_clk[k] = cur.active && cur.level;
-    assign line_data[k] = cur.active ? cur.shift[15] : 1'b1;
+    assign line_data[k] = cur.active ? (cur.owned ? in_top[k][2] : cur.tail[1]) : 1'b1;
   end
 
 endmodule

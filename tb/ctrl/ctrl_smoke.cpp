@@ -472,6 +472,22 @@ std::vector<uint16_t> command_frame(int channel, uint16_t counter, const std::ve
     return words;
 }
 
+// a command frame with its write count and zero byte set by hand
+std::vector<uint16_t> command_frame_raw(int channel, uint16_t counter, unsigned count, unsigned zero,
+                                        const std::vector<modem::RegisterWrite>& writes) {
+    modem::Command command;
+    command.counter = counter;
+    command.writes = writes;
+    for (const auto& write : writes) intended_writes.push_back({write.address, write.data});
+    modem::Bits bits = modem::command_payload(command, command_rows);
+    for (int i = 0; i < 8; ++i) {
+        bits[16 + i] = (count >> (7 - i)) & 1;
+        bits[24 + i] = (zero >> (7 - i)) & 1;
+    }
+    const uint16_t header = modem::pack_header({static_cast<unsigned>(channel), modem::FrameType::command, 1});
+    return modem::frame_words(header, bits);
+}
+
 // parse a frame of the test row count, or report a bad length as a bad CRC
 modem::WordFrame parse(const std::vector<uint16_t>& words) {
     if (static_cast<int>(words.size()) != modem::frame_word_count(rows)) return {};
@@ -814,6 +830,26 @@ int main(int argc, char** argv) {
     bench.run(3000);
     Response intact = bench.read(0x1000);
     check(intact.data == 0x66666666, "same frame executed when intact");
+
+    std::printf("== write counts that the payload cannot hold\n");
+    Response stats_before = bench.read(reg_command_stats);
+    bench.send_frame(3, command_frame_raw(3, 40002, 4, 0, {{0x1000, 0x88888888}}));
+    bench.run(3000);
+    bench.send_frame(3, command_frame_raw(3, 40002, 32, 0, {{0x1000, 0x88888888}}));
+    bench.run(3000);
+    bench.send_frame(3, command_frame_raw(3, 40002, 1, 1, {{0x1000, 0x88888888}}));
+    bench.run(3000);
+    Response refused_three = bench.read(0x1000);
+    Response stats_refused = bench.read(reg_command_stats);
+    check(refused_three.data == 0x66666666 && stats_refused.data == stats_before.data + 0x00030000,
+          "4 writes past the payload, 32 writes and a nonzero zero byte refused and counted");
+    bench.send_frame(3, command_frame(3, 40002, {{0x1000, 0x99999999}, {0x2600, 0x9999AAAA}, {0x1400, 0x9999BBBB}}));
+    bench.run(4000);
+    Response filled_first = bench.read(0x1000);
+    Response filled_last = bench.read(0x1400);
+    Response stats_filled = bench.read(reg_command_stats);
+    check(filled_first.data == 0x99999999 && filled_last.data == 0x9999BBBB
+              && stats_filled.data == stats_refused.data + 1, "3 writes filling the payload executed");
 
     std::printf("== command counter wraps from 65535 to 0\n");
     bench.write(reg_command_counter, 0x1FFFF);

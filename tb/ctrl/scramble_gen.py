@@ -30,7 +30,7 @@ single = re.compile(r"^\s*(?:CData|SData|IData)/\*(\d+):0\*/\s+(ctrl_harness__DO
 # The planted escape flips one bit of channel 2's offered send word (state
 # bits 16:1) in all three copies at once.
 plant_state = "ctrl_harness__DOT__u_ctrl__DOT__u_tc__DOT__g_offer__BRA__2__KET____DOT__u_offer__DOT__tmr_copy%d__DOT__state"
-plant_width = 32
+plant_width = 26
 
 # send word captures and the port A read register of each frame RAM
 capture_names = ["ctrl_harness__DOT__u_ctrl__DOT__u_tc__DOT__load_offer",

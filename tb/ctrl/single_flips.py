@@ -68,7 +68,7 @@ rng = random.Random(int(os.environ.get("CTRL_SEED", "12345")))
 runs = []
 if args.plant:
     # planted escapes: a payload word on output 2 and a command write
-    for change in (8, 16):
+    for change in (8, 105):
         runs.append((plant[0], plant[2], {"CTRL_SINGLE_CHANGE": str(change)}, f"change {change}"))
 else:
     for index, changes, name in registers:
