@@ -1,7 +1,7 @@
 // Status counter bank
 module count_bank #(
-  parameter int WORDS = 17,
-  parameter int FAST = 4
+  parameter int WORDS = 25,
+  parameter int ECC_FIRST = 17
 ) (
   input  logic clk,
   input  logic [2:0] rst_tmr,
@@ -14,23 +14,33 @@ module count_bank #(
   output logic [31:0] rd_data
 );
 
-  localparam int SLOTS = 32;
+  localparam int OTHERS = ECC_FIRST - 4;
 
-  // Every word visits once per sweep, and the slots past the last word
-  // visit the first FAST words again, which take the frame buffer events.
-  function automatic logic [4:0] word_of(input logic [4:0] slot);
-    return 32'(slot) < WORDS ? slot : 5'(32'(slot) % FAST);
+  // The sweep has 64 slots. Words 0 to 3 take the frame buffer events, which
+  // come fastest, and are visited in every slot with bit 2 clear, every 8
+  // cycles. The ECC words come next, every 32 cycles, then the other words
+  // once per sweep, and the slots left over visit words 0 to 3 again. Two
+  // slots in a row never hold one word.
+  function automatic logic [4:0] word_of(input logic [5:0] slot);
+    logic [3:0] index;
+    index = {slot[5], slot[3], slot[1:0]};
+    if (!slot[2]) return {3'd0, slot[1:0]};
+    if (!slot[4]) return 5'(ECC_FIRST) + {2'd0, slot[3], slot[1:0]};
+    if (32'(index) < OTHERS) return 5'(index) + 5'd4;
+    return {3'd0, slot[1:0]};
   endfunction
 
-  logic [4:0] slot;
+  logic [5:0] slot;
+  logic [4:0] slot_word;
   logic served_q;
   logic [4:0] served_word_q;
   logic write;
   logic [31:0] write_data;
-  logic [WORDS-1:0][1:0][1:0] pending;
+  logic [WORDS-1:0][1:0][2:0] pending;
 
-  // Clear every word at its first visit after reset, by reading it as zero.
-  // An upset of the flag would zero every count, so it is triplicated.
+  // After a reset the sweep visits every word once in order and reads it as
+  // zero, which clears it. An upset of the flag would zero every count, so
+  // it is triplicated.
   logic [2:0] clearing_q, clearing_d;
   logic clearing;
 
@@ -38,10 +48,11 @@ module count_bank #(
     .clk(clk), .rst_tmr(rst_tmr), .d(clearing_d), .en(3'b111), .q(clearing_q));
 
   for (genvar k = 0; k < 3; k++) begin : g_clearing
-    assign clearing_d[k] = rst || (clearing_q[k] && !(slot == 5'(WORDS - 1) && !rd));
+    assign clearing_d[k] = rst || (clearing_q[k] && !(slot == 6'(WORDS - 1) && !rd));
   end
 
   assign clearing = ctrl_pkg::majority(clearing_q);
+  assign slot_word = clearing ? slot[4:0] : word_of(slot);
 
   // Port B reads the swept word, or the word asked for, which then waits
   // one cycle. A read of the word being written back holds the write-back
@@ -54,34 +65,36 @@ module count_bank #(
       served_q <= !rd;
       if (!rd) slot <= slot + 1'b1;
     end
-    served_word_q <= word_of(slot);
+    served_word_q <= slot_word;
   end
 
   assign write = served_q && !(rd && rd_word == served_word_q);
 
   // add the pending events to both counts
   logic [31:0] stored;
-  logic [1:0][1:0] taken;
+  logic [1:0][2:0] taken;
 
   assign taken = pending[served_word_q];
   assign write_data[15:0] = stored[15:0] + 16'(taken[0]);
   assign write_data[31:16] = stored[31:16] + 16'(taken[1]);
 
-  (* ram_style = "block", no_rw_check *) logic [31:0] counts [SLOTS];
+  (* ram_style = "block", no_rw_check *) logic [31:0] counts [32];
 
   // Start from zero as the configured EBR does.
-  initial for (int i = 0; i < SLOTS; i++) counts[i] = '0;
+  initial for (int i = 0; i < 32; i++) counts[i] = '0;
 
   always_ff @(posedge clk) begin
     if (write) counts[served_word_q] <= write_data;
     if (clearing) stored <= '0;
-    else stored <= counts[rd ? rd_word : word_of(slot)];
+    else stored <= counts[rd ? rd_word : slot_word];
   end
 
   assign rd_data = stored;
 
-  // Hold up to three events per count until its word is written back.
+  // Hold the events of each count until its word is written back, up to
+  // three, or seven for the ECC counts.
   for (genvar w = 0; w < WORDS; w++) begin : g_word
+    localparam logic [2:0] FULL = w >= ECC_FIRST ? 3'd7 : 3'd3;
     logic taking;
 
     assign taking = write && served_word_q == 5'(w);
@@ -89,8 +102,8 @@ module count_bank #(
     for (genvar h = 0; h < 2; h++) begin : g_half
       always_ff @(posedge clk) begin
         if (rst) pending[w][h] <= '0;
-        else if (taking) pending[w][h] <= {1'b0, events[w][h]};
-        else if (events[w][h] && pending[w][h] != 2'd3) pending[w][h] <= pending[w][h] + 1'b1;
+        else if (taking) pending[w][h] <= {2'b0, events[w][h]};
+        else if (events[w][h] && pending[w][h] != FULL) pending[w][h] <= pending[w][h] + 1'b1;
       end
     end
   end

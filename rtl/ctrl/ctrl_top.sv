@@ -218,20 +218,15 @@ module ctrl_top #(
   logic [3:0] tm_built;
   logic [3:0] tm_dropped;
   logic [1:0] tm_sent;
-  logic [3:0][15:0] corrected_upper;
-  logic [3:0][15:0] uncorrectable_upper;
-  logic [3:0][15:0] ram_corrected;
-  logic [3:0][15:0] ram_uncorrectable;
   logic [3:0] corrected_step;
   logic [3:0] uncorrectable_step;
+  logic [3:0] step_upper;
 
   rs422_regs u_rs422 (
     .clk(clk), .rst_tmr(rst_tmr), .rst(rst),
     .cfg_wr(local_wr[1]), .cfg_addr(local_addr), .cfg_wdata(local_wdata),
     .cfg_rd(local_rd[1]), .cfg_rdata(local_rdata[1]),
-    .rows(rows), .route(route), .half_period(half_period),
-    .corrected_total(ram_corrected), .uncorrectable_total(ram_uncorrectable),
-    .corrected_upper(corrected_upper), .uncorrectable_upper(uncorrectable_upper));
+    .rows(rows), .route(route), .half_period(half_period));
 
   // telecommand path
   logic [3:0][2:0] tc_out_valid;
@@ -262,9 +257,7 @@ module ctrl_top #(
       .clk(clk), .rst_tmr(rst_tmr), .rst(rst),
       .ram_enable(ram_enable[c]), .ram_write(ram_write[c]), .ram_addr(ram_addr[c]), .ram_wdata(ram_wdata[c]),
       .rd_data(ram_rdata[c]), .rd_valid(ram_rvalid[c]),
-      .corrected_upper(corrected_upper[c]), .uncorrectable_upper(uncorrectable_upper[c]),
-      .corrected_total(ram_corrected[c]), .uncorrectable_total(ram_uncorrectable[c]),
-      .corrected_step(corrected_step[c]), .uncorrectable_step(uncorrectable_step[c]));
+      .corrected_step(corrected_step[c]), .uncorrectable_step(uncorrectable_step[c]), .step_upper(step_upper[c]));
   end
 
   logic [3:0][2:0] tc_head_valid;
@@ -432,7 +425,7 @@ module ctrl_top #(
   end
 
   // event counts in block RAM, two per word as read
-  logic [16:0][1:0] count_events;
+  logic [24:0][1:0] count_events;
   logic count_read;
   logic [4:0] count_word;
   logic count_hit;
@@ -443,6 +436,8 @@ module ctrl_top #(
     assign count_events[c] = {tc_dropped[c], tc_stored[c]};
     assign count_events[4 + c] = {tc_failed[c], tc_sent[c]};
     assign count_events[8 + c] = {tm_dropped[c], tm_built[c]};
+    assign count_events[17 + c] = {uncorrectable_step[c] && !step_upper[c], corrected_step[c] && !step_upper[c]};
+    assign count_events[21 + c] = {uncorrectable_step[c] && step_upper[c], corrected_step[c] && step_upper[c]};
   end
   assign count_events[12] = {1'b0, tm_sent[0]};
   assign count_events[13] = {1'b0, tm_sent[1]};
@@ -451,25 +446,27 @@ module ctrl_top #(
   assign count_events[16] = {1'b0, bus_error_pulse};
 
   // The RS422 block's count registers lie in one run from TC_STORED, and
-  // they are words 0 to 13. The global ones follow.
+  // they are words 0 to 13. The global ones follow, then the ECC ones.
   logic [5:0] read_group;
 
   assign read_offset = local_addr[0];
   assign read_group = read_offset[7:2];
   assign count_read = (local_rd[1] && (read_group == P_TC_STORED[7:2] || read_group == P_TC_SENT[7:2]
                                        || read_group == P_TM_BUILT[7:2]
-                                       || (read_group == P_TM_SENT[7:2] && !read_offset[1])))
+                                       || (read_group == P_TM_SENT[7:2] && !read_offset[1])
+                                       || read_group == P_ECC[7:2] || read_group == P_ECC[7:2] + 6'd1))
                     || (local_rd[0] && (read_offset == G_COMMAND_STATS || read_offset == G_CLOCK_EVENTS
                                         || read_offset == G_BUS_ERRORS));
 
   always_comb begin
-    if (local_rd[1]) count_word = 5'(read_offset - P_TC_STORED);
+    if (local_rd[1] && read_offset[5]) count_word = 5'd17 + {2'd0, read_offset[2:0]};
+    else if (local_rd[1]) count_word = 5'(read_offset - P_TC_STORED);
     else if (read_offset == G_COMMAND_STATS) count_word = 5'd14;
     else if (read_offset == G_CLOCK_EVENTS) count_word = 5'd15;
     else count_word = 5'd16;
   end
 
-  count_bank #(.WORDS(17), .FAST(4)) u_counts (
+  count_bank #(.WORDS(25), .ECC_FIRST(17)) u_counts (
     .clk(clk), .rst_tmr(rst_tmr), .rst(rst), .events(count_events),
     .rd(count_read), .rd_word(count_word), .rd_data(count_data));
 

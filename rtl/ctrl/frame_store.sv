@@ -14,12 +14,9 @@ module frame_store #(
   output logic [1:0][15:0] rd_data,
   output logic [1:0] rd_valid,
 
-  output logic [15:0] corrected_upper,
-  output logic [15:0] uncorrectable_upper,
-  output logic [15:0] corrected_total,
-  output logic [15:0] uncorrectable_total,
   output logic corrected_step,
-  output logic uncorrectable_step
+  output logic uncorrectable_step,
+  output logic step_upper
 );
 
   // The port flags are not used because the scrubber counts every error it finds.
@@ -30,6 +27,10 @@ module frame_store #(
   logic unused_scrub_read;
   logic unused_sweep_done;
   logic [AW:0] scrub_addr;
+  logic [15:0] corrected_total;
+  logic [15:0] uncorrectable_total;
+  logic [14:0] unused_corrected_high;
+  logic [14:0] unused_uncorrectable_high;
 
   // buffer 0 on port A in the lower half, buffer 1 on port B in the upper half
   ecc_ram #(.DATA_W(16), .DEPTH(2 << AW), .INTERVAL(SCRUB_INTERVAL), .COUNT_W(16)) u_ram (
@@ -41,26 +42,21 @@ module frame_store #(
     .scrub_addr(scrub_addr), .scrub_read(unused_scrub_read), .sweep_done(unused_sweep_done),
     .corrected_count(corrected_total), .uncorrectable_count(uncorrectable_total));
 
-  // Count the steps of the RAM's counts that fall in the upper half. A step
-  // toggles the low bit of the RAM's count, and the address is still that of
-  // the decided word in the cycle the count moves. The lower half's count is
-  // the total less this one, because both stop when the total saturates.
+  // Give each step of the RAM's counts to the half of the scrubbed word. A
+  // step toggles the low bit of the count, and the address is still that of
+  // the decided word in the cycle the count moves.
   logic corrected_low_q;
   logic uncorrectable_low_q;
 
   assign corrected_step = corrected_total[0] != corrected_low_q;
   assign uncorrectable_step = uncorrectable_total[0] != uncorrectable_low_q;
+  assign step_upper = scrub_addr[AW];
+  assign unused_corrected_high = corrected_total[15:1];
+  assign unused_uncorrectable_high = uncorrectable_total[15:1];
 
   always_ff @(posedge clk) begin
     corrected_low_q <= corrected_total[0];
     uncorrectable_low_q <= uncorrectable_total[0];
-    if (rst) begin
-      corrected_upper <= '0;
-      uncorrectable_upper <= '0;
-    end else begin
-      if (corrected_step && scrub_addr[AW]) corrected_upper <= corrected_upper + 1'b1;
-      if (uncorrectable_step && scrub_addr[AW]) uncorrectable_upper <= uncorrectable_upper + 1'b1;
-    end
   end
 
 endmodule

@@ -12,12 +12,7 @@ module rs422_regs (
 
   output logic [2:0][5:0] rows,
   output logic [2:0][3:0] route,
-  output logic [3:0][2:0][15:0] half_period,
-
-  input  logic [3:0][15:0] corrected_total,
-  input  logic [3:0][15:0] uncorrectable_total,
-  input  logic [3:0][15:0] corrected_upper,
-  input  logic [3:0][15:0] uncorrectable_upper
+  output logic [3:0][2:0][15:0] half_period
 );
 
   import ctrl_pkg::*;
@@ -44,20 +39,9 @@ module rs422_regs (
   // read registers
   logic [5:0] group;
   logic [1:0] index;
-  logic upper_half;
 
   assign group = cfg_addr[0][7:2];
   assign index = cfg_addr[0][1:0];
-  assign upper_half = cfg_addr[0][2];
-
-  // Telecommand buffer b holds the lower half of RAM b and telemetry buffer
-  // b the upper half, so its count is the RAM's total less the upper one.
-  logic [15:0] corrected_count;
-  logic [15:0] uncorrectable_count;
-
-  assign corrected_count = upper_half ? corrected_upper[index] : corrected_total[index] - corrected_upper[index];
-  assign uncorrectable_count = upper_half ? uncorrectable_upper[index]
-                                         : uncorrectable_total[index] - uncorrectable_upper[index];
 
   always_ff @(posedge clk) begin
     if (rst) cfg_rdata <= '0;
@@ -71,8 +55,7 @@ module rs422_regs (
           endcase
         end
         P_TC_HALF[7:2]: cfg_rdata <= {16'd0, half_read[index]};
-        // the frame counts come from the counter bank
-        P_ECC[7:2], P_ECC[7:2] + 6'd1: cfg_rdata <= {uncorrectable_count, corrected_count};
+        // the frame and ECC counts come from the counter bank
         default: cfg_rdata <= '0;
       endcase
     end

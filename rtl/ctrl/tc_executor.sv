@@ -43,7 +43,7 @@ module tc_executor #(
     logic [15:0] counter;
     logic [4:0] remaining;
     logic [15:0] addr;
-    logic [15:0] data_high;
+    logic [31:0] data;
     logic ended;
   } state_t;
 
@@ -69,9 +69,7 @@ module tc_executor #(
     logic [CARRIERS-1:0] fits_copy;
 
     assign cur = state_t'(state_q[k]);
-    // The low data word stays in the reader's offer while the write is on
-    // the bus, and is taken when the bus is done with it.
-    assign wants = cur.phase == E_BUS ? bus_done[k] : cur.phase != E_IDLE && cur.phase != E_LOW;
+    assign wants = cur.phase != E_IDLE && cur.phase != E_BUS;
     assign take = wants && valid_copy[cur.carrier];
     assign word = data_copy[cur.carrier];
     assign last = last_copy[cur.carrier];
@@ -138,17 +136,20 @@ module tc_executor #(
           nxt.phase = last ? E_IDLE : E_HIGH;
         end
         E_HIGH: if (take) begin
-          nxt.data_high = word;
+          nxt.data[31:16] = word;
           nxt.phase = last ? E_IDLE : E_LOW;
         end
-        E_LOW: if (valid_copy[cur.carrier]) nxt.phase = E_BUS;
+        E_LOW: if (take) begin
+          nxt.data[15:0] = word;
+          nxt.phase = E_BUS;
+        end
 
         // write through the register bus
         E_BUS: begin
           if (bus_done[k]) begin
             nxt.remaining = cur.remaining - 1'b1;
             if (cur.remaining != 5'd1) nxt.phase = E_ADDR;
-            else nxt.phase = cur.ended || last ? E_IDLE : E_DRAIN;
+            else nxt.phase = cur.ended ? E_IDLE : E_DRAIN;
           end
         end
 
@@ -162,7 +163,7 @@ module tc_executor #(
     assign command_counter[k] = cur.counter;
     assign bus_req[k] = cur.phase == E_BUS;
     assign bus_addr[k] = cur.addr;
-    assign bus_wdata[k] = {cur.data_high, word};
+    assign bus_wdata[k] = cur.data;
   end
 
 endmodule
