@@ -445,10 +445,11 @@ few cycles per word, so the sweep stays far inside the specification's
 10 ms limit. The RAM
 counts the errors that its scrubber finds, and each count step is given to
 the buffer whose half holds the scrubbed word, which gives the eight ECC
-registers. These counts stop when the count of their RAM reaches 65,535.
-ECC_CORRECTED and ECC_UNCORRECTABLE add up the count steps of the four RAMs
-as they come, one cycle after each count moves, so they always equal the sum
-of the four counts. A saturated count takes no more steps.
+registers (see Event counts). These counts stop when the count of their RAM
+reaches 65,535. ECC_CORRECTED and ECC_UNCORRECTABLE add up the count steps
+of the four RAMs as they come, one cycle after each count moves, so they
+always equal the sum of the four counts. A saturated count takes no more
+steps.
 
 A frame that arrives while all four slots are full is dropped whole and
 counted. A frame of more than 127 words is dropped and counted too. The
@@ -456,6 +457,49 @@ buffer takes at most one word every three cycles, or every five when reads
 meet its write (see Shared channel engines). It holds ``fr_ready`` low
 while it is in reset and raises it in the second cycle after the reset
 ends, so a word offered across the reset release is taken then.
+
+Event counts
+------------
+
+The frame, ECC, command, clock and bus error counts are kept in one block
+RAM of 32-bit words, two counts to a word in the layout of their register.
+Words 0 to 13 are RS422 block offsets 0x10 to 0x1D, words 14 to 16 are
+COMMAND_STATS, CLOCK_EVENTS and BUS_ERRORS, and words 17 to 24 are the ECC
+registers. A count event sets nothing but a small pending count. A sweep
+reads one word on port B in every cycle and writes it back on port A in the
+next with the pending events of both its counts added, which clears them.
+
+.. list-table:: Sweep of 64 cycles
+   :header-rows: 1
+
+   * - Words
+     - Visited every
+     - Events held
+     - Exact while events come at least
+   * - TC_STORED (buffer stores and drops)
+     - 8 cycles
+     - 3
+     - 3 cycles apart, which holds for frames of two words or more
+   * - ECC
+     - 32 cycles
+     - 7
+     - 5 cycles apart, the scrub step
+   * - all others
+     - 64 cycles
+     - 3
+     - 22 cycles apart, which holds for every frame length, though a PN
+       check flag that toggles faster than that would lose relocks
+
+A register read of a count takes port B for one cycle and holds the sweep
+for that cycle. A count shows an event at most 66 cycles (1.1 us) after it
+happened. When the read meets the write-back of its own word, the
+write-back waits for the next visit, because a read beside a write to one
+word returns undefined data.
+
+A reset clears the words by visiting each once in order and reading it as
+zero, in the first 25 cycles after the reset ends. No read can come that
+early, because a maintenance request takes thousands of cycles to arrive
+and telecommands only write.
 
 Telecommand path
 ----------------
@@ -636,25 +680,40 @@ carrier is 370 us (D8PSK at 2 Msym/s), so the check of one frame ends long
 before the next one is stored.
 
 Each channel has a triplicated offer register that holds one payload word
-with its bit count, last flag and type. The RAM's read data register behind
-its SECDED decoder is single, so every send word is read twice, in two
-cycles in a row. The first read loads the offer register, which is not yet
-offered, and the second is compared with it in the next cycle, the cycle of
-the channel's next visit, which therefore waits. Only equal reads make the
-word valid. A word that differs is replaced and read again at the next
-visit, so one flip of the read register can never reach an output or a
-register write. The first pass needs no second read, because a flip there
-fails the CRC check. The serializer and the executor take the word in any
-cycle, which empties the register. The visit sees the empty register in one
-of the four cycles after the take and decides on the next word at once, so
-the word is valid again at most 9 cycles after the take. The serializer
-takes the next word at the last falling edge of a 16-bit word, and a 16-bit
-word lasts at least 96 cycles at 10 MHz, so the output clock keeps its
-exact half period through a frame. Only the last word of a frame can be
-shorter, and the output pauses after it anyway. The executor takes three
+with its bit count, last flag, type and write count check. The RAM's read
+data register behind its SECDED decoder is single, so every send word is
+read twice, in two cycles in a row. The first read loads the offer register,
+which is not yet offered, and the second is compared with it in the next
+cycle, the cycle of the channel's next visit, which therefore waits. Only
+equal reads make the word valid. A word that differs is replaced and read
+again at the next visit, so one flip of the read register can never reach an
+output or a register write. The first pass needs no second read, because a
+flip there fails the CRC check. The executor takes the word in any cycle,
+which empties the register. The visit sees the empty register in one of the
+four cycles after the take and decides on the next word at once, so the word
+is valid again at most 9 cycles after the take. The executor takes three
 words per write, and the first of them is already waiting while the write
 before it is on the bus, so the next write is ready at most 19 cycles after
 the one before it ends.
+
+The RS422 output has no shift register of its own. It takes a word by
+owning the offer register and shifts the word out of it in place at every
+falling edge. With two bits left, it moves them to a two-bit tail and
+empties the register. Those two bits last at least four half periods (12
+cycles at 10 MHz), which is longer than the 9 cycles that the next word
+takes, so the output clock keeps its exact half period through a frame. A
+word of two bits goes to the tail at once. The reader ends a frame as soon
+as its last word is valid in the offer register, so the check of the next
+frame runs while the last word is being sent, as it would with a separate
+shift register.
+
+The executor refuses a frame whose write count n is above 20, whose zero
+byte is not zero, or whose 3n + 2 words do not fit in the full payload
+words of the frame. The reader checks every send word as if it were that
+count word, against the frame's number of full payload words, when it
+loads the word into the offer register and again when a second read
+replaces it, and keeps the result as one flag. The executor decides on the
+flag of the word that it takes second.
 
 When two events meet in one visit, the outcome is as follows.
 
@@ -666,8 +725,9 @@ When two events meet in one visit, the outcome is as follows.
 * A slot released at a visit and a frame committed by the buffer in the
   same cycle move the read and write slot pointers independently.
 * A stop of the outputs between the decision and the last word cuts the
-  frame, and the serializer drops its remaining words up to the last one,
-  while the reader still finishes the frame. This holds for a stop of a
+  frame, and the serializer gives up the word that it owns and drops the
+  remaining words up to the last one, while the reader still finishes the
+  frame. This holds for a stop of a
   single cycle too, such as a dip of ``pn_ok`` while running, so the output
   never resumes inside a frame.
 * A reset clears the ring, the turn counter and the offer registers of the
@@ -791,14 +851,20 @@ has loaded its own copies. Synthesized alone, the port takes 829 logic
 cells and 264 flops this way, against 1,034 and 354 with the fields
 triplicated.
 
-The reader's send word, the RS422 output shift register and the executor's
-address and data stay triplicated. They hold data after its last CRC check,
-so a flip there would reach an output pin or a register write unseen. The
-RS422 outputs send the payload bits only, without the CRC, so the avionics
-could not tell a flipped bit from a good one. The
-read-only counters (TC_STORED, TC_SENT, TM_BUILT, TM_SENT, COMMAND_STATS,
-CLOCK_EVENTS, BUS_ERRORS and the ECC counts) and the read data registers are
-single as well, and an upset there costs one readback value.
+The reader's offer register, out of which the RS422 output shifts its bits,
+the output's two-bit tail and the executor's address and data stay
+triplicated. They hold data after its last CRC check, so a flip there would
+reach an output pin or a register write unseen. The RS422 outputs send the
+payload bits only, without the CRC, so the avionics could not tell a
+flipped bit from a good one. The write count check flag in the offer
+register is triplicated for the same reason.
+
+The read-only counts (TC_STORED, TC_SENT, TM_BUILT, TM_SENT, COMMAND_STATS,
+CLOCK_EVENTS, BUS_ERRORS and the ECC counts) are single, in the block RAM
+of Event counts with its pending counts, sweep slot and read register, and
+so are the read data registers. An upset there costs one readback value.
+Only the flag that clears the counts after a reset is triplicated, because
+an upset in it would clear every count.
 
 Resources
 ---------
@@ -819,54 +885,67 @@ the logic. The target fails above 10,000 logic cells.
      - Commit a26930b
      - Commit 85472c7
      - Commit b81c01b
+     - Commit 7be8dc9
    * - Telecommand readers, buffers and outputs (4)
      - 6,277
      - 5,514
      - 5,369
+     - 5,194
    * - Telemetry inputs and buffers (4)
      - 3,254
      - 2,378
      - 2,415
+     - 2,402
    * - Frame RAMs with SECDED and scrubbers (4)
      - 2,250
      - 2,026
      - 2,088
+     - 1,945
    * - RS422 and global registers
      - 2,171
      - 2,152
      - 1,425
+     - 1,110
    * - Maintenance port
      - 1,029
      - 1,030
      - 858
+     - 735
    * - Telemetry senders (2)
      - 1,006
      - 980
      - 898
+     - 838
    * - Telecommand executor
      - 903
      - 1,080
      - 1,071
+     - 827
    * - Bridges and local target
      - 541
      - 768
      - 296
-   * - Bus, clock monitor, output voters and counters
+     - 310
+   * - Bus, clock monitor, output voters and event counts
      - 1,244
      - 921
      - 1,540
+     - 1,208
    * - Total logic cells
      - 18,675
      - 16,849
      - 15,960
+     - 14,569
    * - TRELLIS_FF
      - 6,292
      - 6,031
      - 5,817
+     - 5,069
    * - DP16KD
      - 8
      - 8
      - 8
+     - 9
 
 Yosys places some logic near a unit boundary differently from run to run,
 so the split between neighbouring units moves by up to a few hundred cells,
@@ -874,11 +953,14 @@ and only the total is held against the limit. At commit a26930b the local
 blocks were reached through a fourth bridge and a fan-out, counted in the
 last row. At commit b81c01b about 700 cells of the register blocks were named
 after nets of the top level and count in the last row, so the two rows are
-best read together.
+best read together. At commit 7be8dc9 the last row holds the block RAM of
+event counts with its sweep (484 cells), which replaced 39 counters and
+their read multiplexers in the register blocks, the frame RAMs and the top
+level.
 
 The domain does not meet its limit of 10,000 logic cells, and ``size-ctrl``
-is listed as a known miss. This round took out 889 cells in these steps,
-each measured by the flow rule:
+is listed as a known miss. The changes up to commit b81c01b took out 889
+cells in these steps, each measured by the flow rule:
 
 .. list-table::
    :header-rows: 1
@@ -913,25 +995,72 @@ because a triplicated value that drives single logic must pass an output
 voter and a register next to its consumer. Commit dc85285 had taken those
 values from the voter of copy 0 instead.
 
-What remains is mostly triplicated state. The netlist holds 3,555 flops in
+The changes after commit 6107e56 took out 1,368 more. Measured again at that
+commit, the same RTL gave 15,937 cells, 23 fewer than recorded above, which
+is within the run-to-run spread of Yosys.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Logic cells after
+     - Flops after
+   * - none (commit 6107e56)
+     - 15,937
+     - 5,817
+   * - frame, command, clock and bus counts in one block RAM (commit
+       94a050d)
+     - 15,320
+     - 5,385
+   * - word count checks once per input on the RAM read register, response
+       bits timed by the idle gap timer, sender offset compared after its
+       increment (commit 85a22c5, whose executor part was taken back later)
+     - 14,967
+     - 5,316
+   * - outputs shifting out of the reader's offer register, one write count
+       flag in place of the full word count (commit 13d0709)
+     - 14,647
+     - 5,085
+   * - ECC counts in the block RAM, executor holding its low data word again
+       (commit 7be8dc9)
+     - 14,569
+     - 5,069
+
+The block RAM of counts replaces 39 counters of 16 bits, the ECC readback
+subtraction and the read multiplexers with two 16-bit adders, 47 pending
+counts and one DP16KD. The output change removes the four 16-bit output
+shift registers (192 flops with their copies) for three bits of ownership
+and tail each, and gives the offer register a shift input instead. Commit 85a22c5 also left the executor's low data word in the offer
+register until the bus was done with it, which saved about 110 cells, but a
+command's second write then went on the bus about 18 cycles later, and in
+test-top-short the writes queued behind a domain reset landed 18 to 26 far
+cycles after the reset instead of 6 to 9, past the test's limit of 16.
+Commit 7be8dc9 takes that part back.
+
+What remains is mostly triplicated state. The netlist holds 3,474 flops in
 copy instances (synchronizers and scrubber copies included), each with its
 voter LUT and its share of the next-state logic in every copy. The largest
-holders are the reader's ring and offers (738), the four serializers (492),
-the framer's ring and front ends (471), the eight frame buffers (432) and
-the four scrubbers (348). The serializer's shift register, count and timer
-stay triplicated, because the RS422 outputs carry no CRC and a flip there
-would reach the avionics as a wrong or shortened bit. One scrubber shared
+holders are the reader's ring and offers (666), the framer's ring and front
+ends (423), the eight frame buffers (432), the four scrubbers (348), the
+four serializers (336) and the executor (225). The serializer's timer,
+count and tail stay triplicated, because the RS422 outputs carry no CRC and
+a flip there would reach the avionics as a wrong or shortened bit. At about
+three cells per triplicated bit for the voters alone and as much again for
+the next-state logic of the three copies, the 10,000-cell limit cannot be
+met without fewer triplicated bits, and the protection rules leave few that
+may be single. One scrubber shared
 by the four frame RAMs would save an estimated 500 cells and still sweep
 every RAM in 341 us, but it needs a SECDED RAM cell without its own
 scrubber, and the top-level upset injection finds the protected RAMs by the
-``ecc_ram`` cell, so that change was not made in this round. Synthesized alone, a 16-bit
+``ecc_ram`` cell, so that change was not made. Synthesized alone, a 16-bit
 configuration register with its copies, voters and hold multiplexers takes
-about 100 logic cells, and each of the 26 frame counters 16.
+about 100 logic cells.
 
 ``make ooc-ctrl_top OOC_MHZ=80`` places and routes the same netlist out of
 context with the band script, which holds every copy in its band. Seeds 1
 and 2 of commit b81c01b were run side by side. Both packed to 16,754
-TRELLIS_COMB and 5,817 TRELLIS_FF.
+TRELLIS_COMB and 5,817 TRELLIS_FF. Seed 1 of commit 7be8dc9 packed to
+15,179 TRELLIS_COMB, 5,069 TRELLIS_FF and 9 DP16KD.
 
 .. list-table:: Out-of-context runs at the 80 MHz goal
    :header-rows: 1
@@ -953,19 +1082,27 @@ TRELLIS_COMB and 5,817 TRELLIS_FF.
      - 80.14
      - a sender's state through the telemetry buffer's port B address into a
        frame RAM, 12.03 and 12.48 ns
+   * - 7be8dc9
+     - 92.55
+     - not run
+     - frame RAM 1's port B output through the SECDED decoder into its
+       double error flag, 10.81 ns (5.70 ns logic, 5.10 ns routing)
 
 At da25fbc the executor still computed 3n + 2 from the offered count word
 and compared it with the frame's word count in the cycle it took the word,
 two carry chains between an offer register and the executed and refused
-pulses. It now checks every offered word one cycle ahead into a triplicated
-flag and decides on the flag. The reader loads a word at least one cycle
-before it offers it, so the flag always belongs to the word taken, and the
-smoke test's output trace is unchanged. Both seeds meet the 80 MHz goal,
-which leaves 33 % margin on the 60 MHz ctrl clock for the slower seed. The
-region check found all 2,482 groups in three separate bands on both seeds.
-The crossing check had nothing to check, because the unit has one clock.
-Seeds 3 and 4 were not run. The runs of commit 85472c7 are recorded in
-``runs/ctrl_ooc.rst``.
+pulses. Commit b81c01b checked every offered word one cycle ahead into a
+triplicated flag of the executor, and commit 13d0709 moved the check into
+the reader, which loads its result into the offer register with the word, so
+the executor decides on a register bit. Both seeds of b81c01b met the 80 MHz
+goal, and seed 1 of 7be8dc9 meets it with 16 % margin, 54 % above the 60 MHz
+ctrl clock. Its worst path lies inside the common SECDED RAM cell and no
+longer in the control logic. The region check found all 2,482 groups in
+three separate bands on both seeds of b81c01b, and all 2,372 on seed 1 of
+7be8dc9, fewer because the changes removed triplicated bits. The crossing
+check had nothing to check, because the unit has one clock. Seed 2 of
+7be8dc9 and seeds 3 and 4 were not run. The runs of commit 85472c7 are
+recorded in ``runs/ctrl_ooc.rst``.
 
 Reset
 -----
@@ -992,7 +1129,7 @@ Verification
 (``read_slang``) and Icarus. ``make test-ctrl-smoke`` builds a Verilator
 harness with ``ctrl_top``, a ``cfg_fanout`` with stand-in units in each far
 domain, an rx clock that can be stopped and a divider on it, and drives
-every pin from C++ with the frame model. It runs about 673,000 ctrl cycles
+every pin from C++ with the frame model. It runs about 741,000 ctrl cycles
 in under 15 seconds.
 
 .. list-table::
@@ -1012,6 +1149,11 @@ in under 15 seconds.
        carrier 1, counter 40,000 refused after 5
    * - restart
      - valid flag cleared by reset, counter 40,000 accepted
+   * - write counts
+     - at R = 12 (11 full payload words), frames with 4 writes, with 32
+       writes and with a nonzero zero byte refused and counted, and 3
+       writes that fill the payload executed (a check that lets 4 writes
+       through fails this case)
    * - telemetry
      - two frames from input 0 at R = 8 reach modulator 0, the first equal
        to the model's words, the second with a good CRC and sequence 1
@@ -1058,7 +1200,7 @@ only if the test fails.
 ``make test-ctrl-upsets`` runs the smoke test twice in a build where the
 flops of every triplicated copy, the single data registers and the frame
 RAMs are writable (``tb/ctrl/upsets.vlt``). In the second run, every 1,009
-cycles all flops of one copy (107 registers, 1,898 bits, including the
+cycles all flops of one copy (108 registers, 1,816 bits, including the
 synchronizer and reset synchronizer copies of the harness) are XORed with
 random bits, taking the copies in turn, and every 4,099 cycles one bit of a
 random word is flipped in each of the four frame RAMs. The word flipped in
@@ -1110,8 +1252,11 @@ failed as an escape.
 The selftest scrambles two copies at once and flips two bits per RAM word,
 which must change the trace. It also flips one bit of channel 2's offered
 send word in all three copies at once, after the word has become valid,
-once in a telecommand payload word and once in a command write, and both
-runs must be found as escapes.
+once in a telecommand payload word (change 8) and once in a command write
+(change 105), and both runs must be found as escapes. Every shift of a word
+being sent counts as a change of the register, and a flip of a bit that has
+already been shifted out changes nothing, so the two changes are ones where
+the flipped bit is still to be sent or written.
 
 ``make size-ctrl`` is described under Resources. ``make selftest-ctrl-size``
 feeds its check a total at the limit, one above it and a table without a
@@ -1174,7 +1319,7 @@ crossing bits pass in 17 buses.
 ``make test-ctrl-xcheck`` runs ``ctrl_top`` in Icarus with four-state
 values and checks that every control output is known 20 cycles after reset.
 
-.. list-table:: Test results on the RTL of commit b81c01b
+.. list-table:: Test results on the RTL of commit 7be8dc9
    :header-rows: 1
 
    * - Target
@@ -1182,13 +1327,15 @@ values and checks that every control output is known 20 cycles after reset.
    * - ``lint-ctrl``
      - 5 passed, 0 failed
    * - ``test-ctrl-smoke``
-     - 57 passed, 0 failed, 673,395 cycles, output trace 04b1a78e99120ac2,
-       the same cycle by cycle as at commit 85472c7
+     - 59 passed, 0 failed, 740,703 cycles, output trace 0da690238b02369c,
+       the same cycle by cycle as the RTL of commit 85a22c5 gives with this
+       test; before the write count case was added, every step after
+       commit 6107e56 gave 04b1a78e99120ac2, the trace of commit b81c01b
    * - ``test-ctrl-upsets``
-     - 577 copy scrambles, 142 RAM flip rounds (127 words corrected, none
-       uncorrectable), 57 passed, output trace equal to the clean run;
+     - 644 copy scrambles, 158 RAM flip rounds (126 words corrected, none
+       uncorrectable), 59 passed, output trace equal to the clean run;
        44 single registers flipped and 16 send captures, 60 passed
-       (30 caught, 30 masked or without effect on any frame)
+       (29 caught, 31 masked or without effect on any frame)
    * - ``test-ctrl-bridge``
      - 948 passed, 0 failed
    * - ``test-ctrl-xcheck``
@@ -1196,16 +1343,15 @@ values and checks that every control output is known 20 cycles after reset.
    * - ``test-ctrl-crossings``
      - 17 passed, 0 failed
    * - ``size-ctrl``
-     - 15,960 logic cells against 10,000, failed (known miss)
+     - 14,569 logic cells against 10,000, failed (known miss)
    * - ``test-top-short``, ``test-top-handover``, ``test-top-inject``,
        ``test-x-check``
      - passed on a clean export of the RTL (39, 32, 41 and 1 passed), the
        writes queued behind the dsp, loop and rx resets landing 8, 6 and 9
        far cycles after the resets ended, and the injection walking all
-       3,729 copy bits of the control domain
+       3,474 copy bits of the control domain
    * - ``ooc-ctrl_top`` at 80 MHz
-     - 83.11 and 80.14 MHz on seeds 1 and 2, all 2,482 copy groups in three
-       bands
+     - 92.55 MHz on seed 1, all 2,372 copy groups in three bands
    * - ``selftest-ctrl``, ``selftest-ctrl-upsets``, ``selftest-ctrl-bridge``,
        ``selftest-ctrl-xcheck``, ``selftest-ctrl-crossings``,
        ``selftest-ctrl-size``
