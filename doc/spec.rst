@@ -502,6 +502,12 @@ RAM lifetimes
      - microseconds
      - none. Frame FIFOs carry the frame CRC, which is checked again
        downstream.
+   * - Event and ECC counts
+     - control
+     - until read or reset
+     - none. They are status counters that are only read, as single
+       registers would be, so an upset changes one readback value and
+       nothing else.
 
 Word layouts fill the EBR width: 29 data and 7 check bits in a 36-bit word,
 or 12 data and 6 check bits in an 18-bit word. Each scrubber reads every
