@@ -95,3 +95,29 @@ crossing checks itself.
 The bands of these runs were the three solid bands of rows 1-31, 32-63 and
 64-94, since the run came before the stripes of ``flow/bands.py``. Seeds 3
 and 4 were not run, and the runs were not repeated with the stripes.
+
+Count bank and offer-register outputs, 7be8dc9
+----------------------------------------------
+
+Commits 94a050d to 7be8dc9 moved the event and ECC counts into one block
+RAM and let the telecommand outputs shift out of the reader's offer
+register, which took ``ctrl_top`` from 15,937 to 14,569 logic cells by the
+flow rule (``doc/units/ctrl.rst``). ``make ooc-ctrl_top OOC_MHZ=80`` ran on
+an export whose RTL is that of 7be8dc9, with the tile bands of 4406ebf.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Seed
+     - Placer estimate (MHz)
+     - Max frequency (MHz)
+     - Region check
+   * - 7be8dc9
+     - 1
+     - 84.35
+     - 92.55
+     - 2,372 groups in three bands
+
+The refinement placer left 765 copy cells one tile outside their bands, and
+the band script moved all of them back before routing. Seed 2 was not run.
