@@ -276,9 +276,11 @@ known-issues list repeats every open row.
      - fixed in the bridges, FIFOs and request registers (test-crossings,
        test-ctrl-crossings). The 18 top-level reset request bits now come
        straight from the request flops, which the power-on reset presets,
-       with no gate ahead of the reset synchronizers. The routed check has
-       not run on the whole design, because its routing has not finished
-       (runs/modem_full.rst).
+       with no gate ahead of the reset synchronizers. The routed check of
+       the whole image (runs/modem_full.rst, third run) passed 184 crossing
+       groups and failed 3: the bridge selects the read data of the rx, dsp
+       and loop domains before its capturing flop, so those crossings pass
+       through one or two logic cells. Open for the bridge read data.
    * - V3
      - minor
      - A demodulator fed noise only reports lock for a few tens of
@@ -376,5 +378,6 @@ known-issues list repeats every open row.
      - test-common-regions-static, test-common-regions-heap,
        test-common-regions-repair, test-common-check-regions, and the
        full-size run record runs/modem_full.rst
-     - open (the small-design tests pass; at full size the refinement
-       placer stalls with single-row stripes, runs/modem_full.rst)
+     - fixed (the small-design tests pass; at full size three seeds
+       placed with the tile bands, and the routed region check of seed 1
+       passed for all 5,428 copy groups, runs/modem_full.rst)

@@ -75,12 +75,15 @@ ci-flow: pack
 
 # Place, route and pack the bitstream on one seed
 # The band script prints its counts on stdout, which is kept in pnr.out.
+# Router1 is used because router2 stalled near 36,000 overused wires on the
+# whole image, where router1 finished in about three hours.
+# The thread count is that of the recorded runs.
 $(FLOW_BUILD)/seed$(PNR_SEED)/modem.config: $(FLOW_BUILD)/modem.json flow/modem.lpf flow/regions.py flow/crossings.py
 	@mkdir -p $(@D)
 	@echo "=== nextpnr seed $(PNR_SEED)"
 	rm -f $(@D)/routed.json $@.tmp
 	CROSSINGS_JSON=$(@D)/crossings.json \
-	$(NEXTPNR) --json $< --lpf flow/modem.lpf --placer static --router router2 --pre-place flow/regions.py --pre-route flow/regions.py --seed $(PNR_SEED) \
+	$(NEXTPNR) --json $< --lpf flow/modem.lpf --placer static --threads 3 --router router1 --pre-place flow/regions.py --pre-route flow/regions.py --seed $(PNR_SEED) \
 	  --post-route flow/crossings.py \
 	  --report $(@D)/report.json --write $(@D)/routed.json --log $(@D)/pnr.log --textcfg $@.tmp > $(@D)/pnr.out 2>&1; \
 	  echo $$? > $(@D)/nextpnr.status

@@ -482,3 +482,221 @@ outside their bands, choose a band pattern under which every tile has
 all three bands within one row or column (an experiment with
 ``band = (x div 2 + logic row index) mod 3`` was started at the end of this
 run and is not recorded), and route.
+
+Third full-size run: tile bands
+-------------------------------
+
+The refinement stall of the second run had the cause that its record
+suspected. The refinement placer's swap moves the cell it displaces to the
+old bel without testing that cell's region, so a copy cell can land outside
+its band, and its bel search then loops until it finds a bel of its band
+among the 3 x 3 tiles around it. With single-row stripes a row next to a
+block RAM row sees only two bands in that area. Commit 4406ebf gave every
+logic tile all three bands in reach (``flow/bands.py``, review case V7), and
+from then on every placement that got through the strict legalisation also
+got through the refinement.
+
+All runs below used the netlist of the RTL of 6f4d0d1 (``make synth`` at
+4406ebf gives the same file, 76,698 logic cells packed, 91 %), nextpnr-ecp5
+0.11.1 with the static placer, the band script and three threads each, side
+by side. Placement and routing ran as two invocations, so that one
+placement could be routed several ways: ``--no-route --write placed.json``,
+then ``--no-pack --no-place`` on that file with the band repair before
+routing. A placed netlist keeps the ``router`` setting of its first
+invocation, which overrides the command line, so it was removed from the
+file before router2 runs.
+
+.. list-table:: Placement with the tile bands
+   :header-rows: 1
+
+   * - Seed
+     - Strict legalisation of the logic
+     - Refinement
+     - Copy cells moved back before routing
+   * - 1
+     - done, HPWL 1,033,563
+     - 27 passes, 319 s, wirelength 934,383
+     - 2,448, each one tile out
+   * - 2
+     - not done after 69 minutes, stopped
+     - not reached
+     -
+   * - 3
+     - done, HPWL 1,034,311
+     - 249 s
+     - 2,346, each one tile out
+   * - 4
+     - done, HPWL 992,457
+     - 380 s
+     - 2,505, each one tile out
+   * - 5
+     - not done after 44 minutes, stopped
+     - not reached
+     -
+   * - Seed 1 without bands
+     - not done after 61 minutes, stopped
+     - not reached
+     -
+
+Seeds 1, 3 and 4 placed in 15, 11 and 13 minutes. Three runs sat in the
+strict legalisation for 44 to 69 minutes and were stopped, one of them
+without the band script, so that stall comes with the density and the seed,
+not with the bands. The netlist with the demodulator cut of 873e3ee (74,826
+logic cells and 156 of 156 multipliers) sat there for 45 minutes on seeds 1
+and 2 with the tile bands and was stopped. A placement with
+``--no-tmdriv`` never reached legalisation, because the block RAM overlap
+of the static placer stayed at 15.3 %, above its 15 % threshold, for over
+5,000 iterations. The heap placer gave up on a flip-flop of a
+down-converter's filter accumulator after 10,001 attempts. With solid
+bands (an experiment on seed 1, with three solid bands of 29, 28 and 28
+logic rows in place of the band rule) the image placed too, at a wirelength
+of 1,033,305. The refinement left 1,584 copy cells outside their bands, up
+to 25 rows out, of which the repair could move 1,250, and router2 stood at
+118,468 overused wires after three iterations, against 61,747 with the tile
+bands.
+
+The placer's estimates on seed 1 were 48.49 MHz for ``clk_loop`` (90 MHz
+target), 53.09 MHz for ``clk_dsp`` (120), 97.70 MHz for ``rx_clk`` (128) and
+78.98 MHz for ``clk_ctrl`` (60); seed 3 gave 48.36, 56.36, 122.99 and 80.93 MHz.
+
+Routing
+^^^^^^^
+
+Seed 1 went to both routers. With router2, the flow's router, the overused
+wires fell from 124,272 to 45,410 in six iterations and then rose again, to
+57,928 at the tenth, when the run was stopped. With ``--router2-alt-weights``
+they fell more slowly and stopped falling near 36,000 (36,096 at iteration
+23, 36,637 at 24). Router2's congestion map (``--router2-heatmap``,
+iteration 3) shows why: the overuse lies over the whole fabric, between
+372 and 2,236 wires per row with a median of 1,319, highest in rows 57 to 61
+and 35 and 36 next to the multiplier rows 58 and 34, and between 335 and
+1,528 per column. It is spread over about 52,000 nets, the largest being
+the constant nets (470 and 258 wires) and the reset and local address
+fanouts. So the image is congested everywhere at 91 % of the logic cells,
+with the multiplier rows (140 of 156 multipliers used) the worst.
+
+Router1 works arc by arc and kept gaining where router2 stalled. Seeds 1, 3
+and 4 each went to router1 on one thread after the band repair, which moved
+2,448, 2,346 and 2,505 copy cells back into their bands, every one from one
+tile outside.
+
+.. list-table:: Router1, arcs left to route (315,148 arcs in all)
+   :header-rows: 1
+
+   * - Seed
+     - 30 minutes
+     - 60 minutes
+     - 90 minutes
+     - 120 minutes
+     - 150 minutes
+     - End
+   * - 1
+     - 106,761
+     - 67,616
+     - 45,237
+     - 24,669
+     - 7,700
+     - routed after 2 h 50 min (10,210 s)
+   * - 3
+     - 96,502
+     - 59,975
+     - 33,669
+     - 14,387
+     - 6,717 at 129 minutes
+     - still routing when this record was written
+   * - 4
+     - 114,559
+     - 85,433
+     - 72,163 at 80 minutes
+     -
+     -
+     - still routing when this record was written
+
+Seed 1 routed, so the image has a full-size routed netlist and a bitstream
+(``ecppack --compress``, 1,688,130 bytes). nextpnr-ecp5 reports no hold
+figure. The routed clocks are:
+
+.. list-table:: Routed Fmax, seed 1
+   :header-rows: 1
+
+   * - Clock
+     - Target
+     - Placer estimate
+     - Routed
+     - Critical path
+   * - ``clk_ctrl``
+     - 60 MHz
+     - 78.98 MHz
+     - 87.90 MHz (met)
+     - frame store block RAM read through its SECDED decoder, 6.06 ns
+       logic and 5.31 ns routing
+   * - ``rx_clk``
+     - 128 MHz
+     - 97.70 MHz
+     - 113.06 MHz (missed)
+     - a configuration copy of ``rx_fanout`` to the sample port's read
+       data, 2.38 ns logic and 6.47 ns routing
+   * - ``clk_dsp``
+     - 120 MHz
+     - 53.09 MHz
+     - 79.19 MHz (missed)
+     - the flush reset of a baseband FIFO to its full flag, 2.52 ns logic
+       and 10.11 ns routing
+   * - ``clk_loop``
+     - 90 MHz
+     - 48.49 MHz
+     - 68.64 MHz (missed)
+     - a demodulator register to the synchronous clear (LSR) of its soft
+       output, 1.76 ns logic and 12.81 ns routing
+
+Three clocks miss, and on each the critical path is mostly routing: a
+reset or clear that fans out over a unit spread across a congested fabric.
+The units met their targets out of context, so the cause lies in the full
+image's density and the reach of these fanouts, not in their logic depth.
+
+The routed region check (``scripts/check_regions.py`` of 4406ebf on the
+routed netlist, with the synthesized netlist for the hierarchy) passed::
+
+   copy  tiles  cells  flops   luts  outside
+      0   3449   5428   2562   2866        0
+      1   3506   5428   2562   2866        0
+      2   3500   5428   2562   2866        0
+   copy instances: 651, cells named tmr_copy<k> outside them: 0
+   groups: 5428, missing a copy 0, sharing a band 0, outside a band 0
+   5428 passed, 0 failed
+
+The routed crossing check ran in the routing invocation (``flow/crossings.py``
+as the post-route script). The placed netlist that this invocation read has
+lost the kept hierarchy, so the check saw every cell in the top module, did
+not know the synchronizer cells and failed 98 of 167 crossing groups for
+that reason alone. The module names were then restored from the kept
+instances of the synthesized netlist by the longest instance path of each
+cell (an experiment script, not part of the flow), and
+``scripts/check_crossings.py`` on the result gave 184 passed and 3 failed.
+The three failures are real. The control domain's bridge selects the read
+data of the rx, dsp and loop domains (32 bits each) with a multiplexer
+before its capturing flop (``rtl/ctrl/cfg_bridge.sv``), so each crossing
+passes through one or two logic cells::
+
+   FAIL  loop_br_rdata -> ctrl.bridge_rdata  clk_loop -> clk_ctrl  32 bits  passes through 1 logic cells
+   FAIL  dsp_br_rdata -> ctrl.bridge_rdata   clk_dsp -> clk_ctrl   32 bits  passes through 2 logic cells
+   FAIL  rx_br_rdata -> ctrl.bridge_rdata    rx_clk -> clk_ctrl    32 bits  passes through 2 logic cells
+
+The far side holds the data and the select is set several cycles before
+the capture, so the capture itself is safe, but the rule of review case V2
+allows no logic on a crossing. The fix is a capture register per domain
+with the selection after it.
+
+The placement picture of this run is ``runs/modem_full_tile_seed1.png``
+(colours as in the first run's picture; the white lines are the block RAM
+and multiplier rows).
+
+The ``pnr`` rule now places and routes in one invocation with router1
+and three threads (``mk/flow.mk``). That rule itself has not been run at
+full size; the figures above come from the two-step runs described at the
+top of this section.
+
+Not done in this run: routing on a second seed to the end, a hold
+figure (nextpnr-ecp5 reports none), and a routed run of the netlists after
+6f4d0d1 (the control domain's cut at 7be8dc9 brings the image to 75,177
+logic cells, 90 %).

@@ -64,16 +64,16 @@ planted faults were all caught.
 | Faded and dead antenna | the combined decoder delivers exactly the frames of a decoder on the design's own antenna 0 port (`test-top-dead-port`, `test-top-fade-port`), and no fewer than the independent antenna 0 receiver less one frame (`test-top-dead`, `test-top-fade`) |
 | Upset injection | every one of the 8,262 copy bits of the image and words of its ten SECDED RAMs flipped during the short run with no output change (`test-top-inject`, `make inject-top-all`, `runs/inject-2026-12-21.md`) |
 | Command counter | exactly-once across two carriers (`test-top-handover`), restart and wrap (`test-ctrl-smoke`), Murphi model passes |
-| Out of context (band script on) | down-converter 164-171 MHz (target 160), demodulator 121.4 and 113.0 MHz at 6f4d0d1 with single-row bands (target 120, missed on seed 2), decoder 138.1 and 139.0 MHz at 40c2494 (target 120), modulator 165.7, 159.7 and 161.7 MHz at bf072a0 (target 160, met on two of three seeds), sample port 131.8-138.5 MHz (target 170, missed), control 83.1 and 80.1 MHz at b81c01b (goal 80, met) |
-| Fit | 76,698 of 83,640 logic cells (91 %), 140 of 156 multipliers, 72 of 208 block RAMs at commit 35bbb61 (`runs/modem_full.rst`) |
-| Full-size place and route | not routed: at 6f4d0d1 (91 %, single-row bands) three of four seeds legalised and then stalled in the refinement placer, the fourth was still legalising after 30 minutes (`runs/modem_full.rst`, second run); at 2a1494e (99 %, solid bands) four seeds placed and both routers stalled. No routed Fmax, region, crossing or bitstream figure |
+| Out of context (band script on) | down-converter 164-171 MHz (target 160), demodulator 122.00 and 126.36 MHz at 4406ebf with the tile bands (target 120, met), decoder 138.1 and 139.0 MHz at 40c2494 (target 120), modulator 165.7, 159.7 and 161.7 MHz at bf072a0 (target 160, met on two of three seeds), sample port 131.8-138.5 MHz (target 170, missed), control 92.55 MHz at 7be8dc9 (seed 1, goal 80, met) |
+| Fit | 75,177 of 83,640 logic cells (90 %), 140 of 156 multipliers, 73 of 208 block RAMs at commit 31c3fad (`make pack`); the full-size runs below used the netlist of 6f4d0d1, 76,698 cells (91 %) |
+| Full-size place and route | routed once: the netlist of 6f4d0d1 (91 %) with the tile bands of 4406ebf, seed 1, static placer and router1 (2 h 50 min of routing), bitstream written (`runs/modem_full.rst`, third run). Routed Fmax: `clk_ctrl` 87.90 MHz (60, met), `rx_clk` 113.06 MHz (128, missed), `clk_dsp` 79.19 MHz (120, missed), `clk_loop` 68.64 MHz (90, missed). Routed region check: 5,428 copy groups in three bands, 0 failed. Routed crossing check: 184 groups passed, 3 failed (bridge read data). No hold figure (nextpnr-ecp5 reports none) |
 
 ## Known issues
 
-1. **The design fills 91 % of the logic cells** (76,698 of 83,640 at
-   35bbb61), against the requirements' total of 52,800 LUTs. By the flow
-   rule of the whole image the units are: control 15,973 against 7,600 for
-   control, frame buffers and ECC (`size-ctrl`, 15,960 for `ctrl_top` alone
+1. **The design fills 90 % of the logic cells** (75,177 of 83,640 at
+   31c3fad), against the requirements' total of 52,800 LUTs. By the flow
+   rule of the whole image the units are: control 14,566 against 7,600 for
+   control, frame buffers and ECC (`size-ctrl`, 14,569 for `ctrl_top` alone
    against 10,000), demodulators 2,740 each against 2,400, decoders 2,626
    each against 2,500, modulators 2,773 each against 2,200
    (`size-modulator`, 2,827 alone), down-converters 1,378 each against
@@ -82,26 +82,27 @@ planted faults were all caught.
    LUTs each, four serializers, eight frame buffers and four scrubbers),
    and a configuration bit with a write enable costs a voter and a load
    multiplexer per copy because the two need five inputs. The packer adds
-   about 11 % to the LUT4 count. The image uses 140 of the 156 multipliers
+   about 11 % to the LUT4 count. Of that, 2,378 CCU2C (4,756 logic cells,
+   measured on the placed netlist of 6f4d0d1) are the feed-in and feed-out
+   cells that nextpnr-ecp5 adds to 1,189 carry chains whose carry-in comes
+   from logic and whose carry-out is used (the few read were counters and
+   comparisons). 406 of these chains are in the control domain. The image uses 140 of the 156 multipliers
    against the 96 of the estimate, since the decoders, demodulators and
    modulators moved arithmetic onto them.
-2. **The full-size image is not routed.** At 2a1494e (99 %, solid bands)
-   four seeds placed and neither router converged, and about 11,000 net
-   bounding boxes crossed each row of the middle band against 3,000 to
-   5,000 in the outer bands, because every voter reads all three bands
-   (review case V7). The bands became interleaved stripes of logic rows.
-   Four-row stripes hung nextpnr-ecp5's refinement placer in its first
-   pass and two-row stripes on the demodulator alone. With single rows
-   and the area cut (6f4d0d1, 91 %) three seeds legalised, ran five passes
-   of the refinement placer and then made no progress for over 20 minutes,
-   and the fourth was still legalising after 30 minutes
-   (`runs/modem_full.rst`, second run). The likely cause, read from the
-   placer's source and not shown, is a copy cell left outside its band two
-   rows from the nearest row of its band, which the refinement's search
-   cannot reach once its radius has shrunk to one row. So `make pnr` may
-   not finish, and there is no routed Fmax, routed region check, routed
-   crossing check (review case V2) or bitstream. nextpnr-ecp5 reports no
-   hold figure.
+2. **Full-size timing is not met.** The one routed run (seed 1, netlist
+   of 6f4d0d1 at 91 %, `runs/modem_full.rst`, third run) misses three
+   clocks: `clk_dsp` 79.19 MHz against 120, `clk_loop` 68.64 against 90
+   and `rx_clk` 113.06 against 128. Each critical path is 73 to 88 %
+   routing, a reset or clear fanning out across a congested fabric. Router2
+   stalled near 36,000 overused wires with congestion over the whole
+   fabric, worst beside the multiplier rows, and router1 needed 2 h 50 min,
+   so the image is at the router's limit; the `pnr` rule now uses router1
+   and has not itself been run at full size. Of seven placement runs
+   (seeds 1 to 5 with the tile bands, seed 1 with solid bands and seed 1
+   without bands), three sat in the static placer's strict legalisation
+   for over 40 minutes and were stopped (one of them without bands). Seeds 3 and 4 were
+   still routing when the record was written. nextpnr-ecp5 reports no hold
+   figure.
 3. **The demodulator's last area cut is set back.** The commits from
    120a462 to 873e3ee took the demodulator from 2,772 to 2,484 logic
    cells, but with them nextpnr-ecp5's strict legalisation of the whole
@@ -109,19 +110,23 @@ planted faults were all caught.
    without the bands, while the demodulator of 60061d6 legalised in minutes
    (`runs/demod_ooc.rst`, RTL set back to 60061d6). The cause was not
    found, and the runs that stopped at 120a462 and 96dfe69 were too short
-   to show which commit causes it.
+   to show which commit causes it. With the tile bands the netlist of that
+   cut (74,826 logic cells, 89 %, and 156 of 156 multipliers) again sat in
+   the strict legalisation for 45 minutes on seeds 1 and 2. The current
+   netlist also stalls there on some seeds (three of seven runs, one of them
+   without bands, `runs/modem_full.rst`), so the stall comes with density
+   and seed, and the full multiplier rows of the cut may add to it.
 4. **Sample port timing out of context** is 131.8-138.5 MHz with the bands
    against its 170 MHz target (`runs/sample_port_ooc.rst`), 162.5 MHz
    without them.
-5. **Demodulator and modulator timing out of context.** The modulator
+5. **Modulator timing out of context.** The modulator
    meets 160 MHz on seeds 1 and 3 (165.7 and 161.7 MHz) and misses on seed 2 (159.7 MHz, a path inside the
    shared `ecc_ram` from the interleaver RAM control, `runs/mod_ooc.rst`).
-   The demodulator, with the RTL of 60061d6 and the single-row bands of
-   6f4d0d1, reaches 121.4 MHz on seed 1 and 113.0 MHz on seed 2 against
-   120 (`make ooc-demod`), where the RTL of 81af36b with solid bands gave
-   124.7 to 133.6 MHz. The sample port, decoder, down-converter, modulator
-   and control figures above were taken with the solid bands and were not
-   repeated with the stripes.
+   The demodulator meets 120 MHz with the tile bands (122.00 and 126.36 MHz
+   at 4406ebf, `runs/demod_ooc.rst`) and the control domain its 80 MHz
+   goal (92.55 MHz at 7be8dc9, seed 1 only). The sample port, decoder,
+   down-converter and modulator figures above were taken with the solid
+   bands and were not repeated with the tile bands.
 6. **DS-DQPSK is not in the demodulator RTL.** Mode 1 runs as DQPSK on the
    chips. The model has the despreader. D8PSK is reserved in the formats
    only.
@@ -189,6 +194,23 @@ planted faults were all caught.
     second plant, a copy LUT packed with a flop of the same copy, finds no
     candidate in the small design, so the repair of such a pair is not
     tested.
+23. **Event counts are approximate under bursts.** The control domain's
+    31 event counts and eight ECC counts live in one block RAM that a sweep
+    updates in turn (`doc/units/ctrl.rst`), so a count shows an event up to
+    66 cycles late and stays exact only while its events are at least 3,
+    5 or 22 cycles apart; a PN-check flag toggling faster than every 22
+    cycles loses relock counts. The bank has no SECDED (status counters
+    that are only read, specification, RAM lifetimes), so an upset changes
+    one readback value, and `test-top-inject` does not flip it.
+24. **Bridge read data cross through logic.** The routed crossing check
+    of the whole image fails three groups: the control domain's bridge
+    selects the read data of the rx, dsp and loop domains with a
+    multiplexer ahead of its capturing flop (`rtl/ctrl/cfg_bridge.sv`),
+    against review case V2. The far side holds the data and the select is
+    set several cycles before the capture, so the capture is safe in
+    practice, but the rule is not met. The same check counted 98 false
+    failures before the module names lost by the two-step run were restored
+    from the synthesized netlist by an experiment script.
 
 The X1 DDR input limit of the device is marked as assumed (500 Mb/s) in
 `doc/units/io.rst`, against 256 Mb/s per pair.
