@@ -17,7 +17,7 @@ every RAM whose contents outlive a frame is SECDED-protected and scrubbed.
 | `doc/design_review.rst` | design review table with the test that covers each case and its status |
 | `doc/pins.rst`, `doc/pin_table.rst` | pin and bank plan, generated from the Trellis database by `scripts/pin_plan.py` |
 | `doc/units/*.rst` | one chapter per unit: ports, registers, exact arithmetic, results; `spi_flash.rst` specifies the two units not built yet, `protocols.rst` the protocol models, `model.rst` the reference model, `top_testbench.rst` the top-level testbench |
-| `runs/` | run records: BER sweeps, out-of-context runs, full-size synthesis and pack |
+| `runs/` | run records: BER sweeps, out-of-context runs, full-size synthesis, place and route |
 
 ## Building and testing
 
