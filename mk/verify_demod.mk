@@ -36,7 +36,7 @@ test-verify-demod:
 
 # Checks kept apart while they fail, one group each
 test-verify-demod-noise-lock: test-verify-demod-%:
-	$(call run_test,test-verify-demod-$*,$(MAKE) --no-print-directory $(VERIFY_DEMOD_BENCH) && \
+	$(call run_test,test-verify-demod-$*,$(call build_once,$(VERIFY_DEMOD_BENCH)) && \
 	  timeout 300 $(VERIFY_DEMOD_BENCH) --group=$*)
 
 # Every planted fault must make the bench fail
