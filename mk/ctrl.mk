@@ -222,7 +222,7 @@ selftest-ctrl-bridge: $(CTRL_BRIDGE_PLANT)
 	  echo "MISSED late writes passed"; echo "0 passed, 1 failed"; exit 1; \
 	else grep -m3 FAIL $(CTRL_BUILD)/bridge/plant.log; echo "caught late writes"; echo "1 passed, 0 failed"; fi
 
-# Routed crossings of a bridge, its far side and a FIFO between ctrl and dsp
+# Routed crossings of a bridge, its two far sides and a FIFO between ctrl and dsp
 CTRL_CROSS := $(CTRL_BUILD)/crossings
 CTRL_CROSS_SOURCES := $(CTRL_COMMON) rtl/ctrl/ctrl_pkg.sv rtl/ctrl/cfg_bridge.sv rtl/ctrl/cfg_fanout.sv \
   tb/ctrl/bridge_cross_top.sv
@@ -249,13 +249,29 @@ $(CTRL_CROSS)/routed/crossings.json: $(CTRL_CROSS_SOURCES) tb/ctrl/bridge_clocks
 $(CTRL_CROSS)/planted/crossings.json: $(CTRL_CROSS_SOURCES) tb/ctrl/bridge_clocks.py flow/crossings.py
 	$(call ctrl_cross_run,$(@D),1)
 
+$(CTRL_CROSS)/select/crossings.json: $(CTRL_CROSS_SOURCES) tb/ctrl/bridge_clocks.py flow/crossings.py
+	$(call ctrl_cross_run,$(@D),2)
+
 test-ctrl-crossings:
 	$(call run_test,test-ctrl-crossings,$(call build_once,$(CTRL_CROSS)/routed/crossings.json) && \
 	  python3 scripts/check_crossings.py $(CTRL_CROSS)/routed/crossings.json --log $(CTRL_CROSS)/routed/pnr.log)
 
-# A request gated on its way over must fail as logic
-selftest-ctrl-crossings: $(CTRL_CROSS)/planted/crossings.json
-	@echo "=== bridge request through a planted gate"
-	@if python3 scripts/check_crossings.py $< --log $(CTRL_CROSS)/planted/pnr.log > $(CTRL_CROSS)/planted/check.txt; then \
-	  echo "MISSED planted gate passed"; echo "0 passed, 1 failed"; exit 1; \
-	else grep -E "^FAIL" $(CTRL_CROSS)/planted/check.txt | head -3; echo "caught planted gate"; echo "1 passed, 0 failed"; fi
+# A request gated on its way over, and far read data selected ahead of the
+# capture, must each fail as logic
+selftest-ctrl-crossings: $(CTRL_CROSS)/planted/crossings.json $(CTRL_CROSS)/select/crossings.json
+	@passed=0; failed=0; \
+	echo "=== bridge request through a planted gate"; \
+	if python3 scripts/check_crossings.py $(CTRL_CROSS)/planted/crossings.json --log $(CTRL_CROSS)/planted/pnr.log \
+	  > $(CTRL_CROSS)/planted/check.txt; then \
+	  failed=$$((failed+1)); echo "MISSED planted gate passed"; \
+	else grep -E "^FAIL" $(CTRL_CROSS)/planted/check.txt | head -3; passed=$$((passed+1)); echo "caught planted gate"; fi; \
+	echo "=== far read data selected ahead of the capture"; \
+	python3 scripts/check_crossings.py $(CTRL_CROSS)/select/crossings.json --log $(CTRL_CROSS)/select/pnr.log \
+	  > $(CTRL_CROSS)/select/check.txt; \
+	if grep -E "^FAIL .*g_capture.* passes through [0-9]+ logic cells" $(CTRL_CROSS)/select/check.txt \
+	  | grep -q clk_dsp && grep -E "^FAIL .*g_capture.* passes through [0-9]+ logic cells" \
+	  $(CTRL_CROSS)/select/check.txt | grep -q clk_loop; then \
+	  grep -E "^FAIL .*g_capture" $(CTRL_CROSS)/select/check.txt | head -4; passed=$$((passed+1)); \
+	  echo "caught read select from both far domains"; \
+	else failed=$$((failed+1)); echo "MISSED read select, no logic failure from both far domains"; fi; \
+	echo "$$passed passed, $$failed failed"; test $$failed -eq 0

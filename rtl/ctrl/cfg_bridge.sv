@@ -42,6 +42,8 @@ module cfg_bridge #(
   logic [2:0][TW-1:0] target_copy;
   logic [TW-1:0] capture_target;
   logic capture;
+  logic [TARGETS-1:0][31:0] selected;
+  logic [TW-1:0] read_target;
   logic [2:0][TARGETS-1:0] request_next;
   logic [2:0][TARGETS-1:0] request_launch;
 
@@ -151,12 +153,31 @@ module cfg_bridge #(
   // the capture takes it from an output voter and register.
   tmr_out #(.W(TW)) u_target (.clk(clk), .d(target_copy), .q(capture_target));
 
-  // Capture the far read data on the rising acknowledge. The far side loads it
-  // a cycle before it raises the acknowledge and holds it until the next read.
+  // Capture each far word in its own register, on the rising acknowledge of
+  // its target, and select among them in ctrl, so no logic sits on the
+  // crossing. The far side loads the word a cycle before it raises the
+  // acknowledge and holds it until the next read.
   assign capture = ctrl_pkg::majority(ack_rise);
 
+  for (genvar t = 0; t < TARGETS; t++) begin : g_capture
+    logic [31:0] word;
+
+    always_ff @(posedge clk)
+      if (rst) word <= '0;
+      else if (capture && capture_target == TW'(t)) word <= br_rdata[t];
+
+    assign selected[t] = read_target == TW'(t) ? word : '0;
+  end
+
+  // Keep the target of the last capture, so rdata holds the last word read
+  // until the next capture.
   always_ff @(posedge clk)
-    if (rst) rdata <= '0;
-    else if (capture) rdata <= br_rdata[capture_target];
+    if (rst) read_target <= '0;
+    else if (capture) read_target <= capture_target;
+
+  always_comb begin
+    rdata = '0;
+    for (int t = 0; t < TARGETS; t++) rdata |= selected[t];
+  end
 
 endmodule

@@ -1125,7 +1125,8 @@ int main(int argc, char** argv) {
         const std::string name = single_name(bench.single_index);
         const bool response_register = name.find("u_maint.status") != std::string::npos ||
                                        name.find("u_maint.response") != std::string::npos ||
-                                       name.find("u_bridge.u_target") != std::string::npos;
+                                       name.find("u_bridge.u_target") != std::string::npos ||
+                                       name.find("u_bridge.read_target") != std::string::npos;
         return judge_flip(bench, read_log(clean), response_register);
     }
 #endif

@@ -22,7 +22,8 @@ single_kinds = ["u_data__DOT__bit_shift", "u_data__DOT__crc_sum", "u_data__DOT__
                 "u_tm__DOT__u_event__DOT__q", "u_tm__DOT__u_crc_value__DOT__q",
                 "u_sender__DOT__word", "u_check__DOT__check_word", "u_check__DOT__crc_sum", "u_check__DOT__remaining",
                 "u_maint__DOT__rx_byte", "u_maint__DOT__sum", "u_maint__DOT__addr_word", "u_maint__DOT__data_word",
-                "u_maint__DOT__u_write__DOT__q", "u_bridge__DOT__u_target__DOT__q", "u_maint__DOT__status",
+                "u_maint__DOT__u_write__DOT__q", "u_bridge__DOT__u_target__DOT__q", "u_bridge__DOT__read_target",
+                "u_maint__DOT__status",
                 "u_maint__DOT__response", "u_buffer__DOT__held_data"]
 single = re.compile(r"^\s*(?:CData|SData|IData)/\*(\d+):0\*/\s+(ctrl_harness__DOT__u_ctrl__DOT__(?:\w+__DOT__)?(?:"
                     + "|".join(single_kinds) + r"));")

@@ -23,6 +23,7 @@ public_flat_rw -module "maint_port" -var "data_word"
 public_flat_rw -module "maint_port" -var "status"
 public_flat_rw -module "maint_port" -var "response"
 public_flat_rw -module "frame_buffer" -var "held_data"
+public_flat_rw -module "cfg_bridge" -var "read_target"
 // Send word captures of the telecommand readers and the RAM read register
 // they load from
 public_flat_rw -module "ecc_ram" -var "a_rdata"
