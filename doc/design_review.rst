@@ -276,9 +276,13 @@ known-issues list repeats every open row.
      - fixed in the bridges, FIFOs and request registers (test-crossings,
        test-ctrl-crossings). The 18 top-level reset request bits now come
        straight from the request flops, which the power-on reset presets,
-       with no gate ahead of the reset synchronizers. The routed check has
-       not run on the whole design, because its routing has not finished
-       (runs/modem_full.rst).
+       with no gate ahead of the reset synchronizers. The routed check had
+       not run on the whole design by then, because its routing had not
+       finished (runs/modem_full.rst). A later routed check of the whole image
+       failed the bridge's far read data, selected ahead of one shared
+       capture register, so each far domain now has its own capture
+       register with the select after it (test-ctrl-crossings, whose
+       selftest plants the old select and must fail).
    * - V3
      - minor
      - A demodulator fed noise only reports lock for a few tens of

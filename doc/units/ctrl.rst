@@ -122,10 +122,15 @@ the bus, and a bridge access ends only after its acknowledge has fallen
 again, so the engine serves one domain at a time. Each domain keeps its own
 request, acknowledge synchronizer and read data input, and the engine follows
 the acknowledge of the domain it serves. In idle it follows the domain about
-to start, so a level left high there is not taken for a rising edge. The
-single read data register selects the served domain through an output voter
-and register, which is safe because the domain is chosen several cycles
-before its acknowledge can rise.
+to start, so a level left high there is not taken for a rising edge. Each
+far domain has its own 32-bit read data register in ``cfg_bridge``, loaded
+on the rising acknowledge when that domain is the capture target. The
+capture target comes through an output voter and register, which is safe
+because the domain is chosen several cycles before its acknowledge can rise.
+A 2-bit register keeps the target of the last capture, and ``rdata``
+selects that domain's word after the capture flops, so no logic sits on
+the read data crossing. ``rdata`` changes in the cycle after the rising
+acknowledge and holds the last word read until the next capture.
 
 A bridge raises its request with the held address and data already stable.
 The far side synchronizes the request, performs the access, captures the
@@ -164,8 +169,9 @@ captured by a flop, with no logic between them.
      - the acknowledge synchronizer of ``cfg_bridge``
    * - ``*_br_rdata``
      - the read data register of ``cfg_fanout``
-     - a register in ``cfg_bridge``, loaded on the rising acknowledge (the
-       vote of the three copies' edge detect)
+     - that domain's own register in ``cfg_bridge`` (``g_capture[t].word``),
+       loaded on the rising acknowledge (the vote of the three copies' edge
+       detect) while the domain is the capture target
    * - ``rx_reset_req``, ``dsp_reset_req``, ``loop_reset_req``, ``hold``
      - one flop per copy after that copy's voter in ``ctrl_top``
      - the reset synchronizers and the hold synchronizer of the top level
@@ -179,7 +185,7 @@ Because the request and acknowledge flops load the next phase, they change
 in the same cycle as the phase decode they replace, and the bridge timing is
 unchanged. The far side captures the held access in the cycle that starts
 the access, so the unit strobes come at the same far cycles as before. The
-read data register is loaded at least two ctrl cycles before the bridge
+read data registers are loaded at least two ctrl cycles before the bridge
 reports done. The reset and hold requests leave ``ctrl_top`` one ctrl cycle
 later than the request register changes.
 
@@ -825,7 +831,7 @@ cycle after the copies take the step.
    * - ``status``, ``response``
      - ``maint_port``
      - nothing, and one readback value or status is wrong
-   * - ``rdata``, ``u_target.q``
+   * - ``g_capture[t].word``, ``read_target``, ``u_target.q``
      - ``cfg_bridge``
      - nothing, and one readback value is wrong
 
@@ -835,7 +841,7 @@ flops load a new value every cycle, and the held access flops of
 ``reg_bus`` load again in every idle cycle, so an upset in one of them
 changes one copy at the far side for at most one access. The far side votes
 the three captured copies before it decodes them, and the next access loads
-them again. The read data register of ``cfg_bridge`` is loaded on the vote
+them again. The read data registers of ``cfg_bridge`` are loaded on the vote
 of the copies' acknowledge edge, in the cycle the copies see the edge.
 
 The maintenance port holds the address and data of a request in single
@@ -1025,6 +1031,10 @@ is within the run-to-run spread of Yosys.
        (commit 7be8dc9)
      - 14,569
      - 5,069
+   * - bridge read data captured per far domain, selected after capture
+       (commit 982647e)
+     - 14,541
+     - 5,135
 
 The block RAM of counts replaces 39 counters of 16 bits, the ECC readback
 subtraction and the read multiplexers with two 16-bit adders, 47 pending
@@ -1036,6 +1046,11 @@ command's second write then went on the bus about 18 cycles later, and in
 test-top-short the writes queued behind a domain reset landed 18 to 26 far
 cycles after the reset instead of 6 to 9, past the test's limit of 16.
 Commit 7be8dc9 takes that part back.
+
+The bridge change adds two 32-bit capture registers and the 2-bit read
+target (66 flops). The bridge itself goes from 171 to 176 logic cells,
+because the three-way select moves from ahead of one register to after
+three, and the drop in the total is Yosys mapping the rest differently.
 
 What remains is mostly triplicated state. The netlist holds 3,474 flops in
 copy instances (synchronizers and scrubber copies included), each with its
@@ -1275,12 +1290,16 @@ wait and must find a failed write in the register.
 
 ``make test-ctrl-crossings`` places and routes
 ``tb/ctrl/bridge_cross_top.sv`` out of context and runs the crossing check
-(see the common cells chapter) with ctrl at 60 MHz and dsp at 120 MHz. The
-design holds a bridge, its far side with one ``cfg_reg``, and a 16-word
-FIFO from ctrl to dsp. Its held access comes from one register per copy, as
-in ``reg_bus``. The selftest gates the request with a ctrl input on its way
-over and must see the three request bits fail as logic. On seed 1 the 215
-crossing bits pass in 17 buses.
+(see the common cells chapter) with ctrl at 60 MHz, dsp at 120 MHz and loop
+at 90 MHz. The design holds a bridge with two targets, a far side with one
+``cfg_reg`` in each of the dsp and loop domains, and a 16-word FIFO from
+ctrl to dsp. Its held access comes from one register per copy, as in
+``reg_bus``. The selftest builds the design twice more with a planted
+fault. The first gates the request with a ctrl input on its way over and
+must see the request bits fail as logic. The second selects the read data
+of the two far sides by a ctrl input ahead of the bridge's capture
+registers, and must see both capture registers fail as logic from both far
+clocks. On seed 1 the 400 crossing bits pass in 27 buses.
 
 .. list-table::
    :header-rows: 1
@@ -1290,24 +1309,24 @@ crossing bits pass in 17 buses.
      - Bits
      - Skew (ns)
      - Bound (ns)
-   * - held write, address and data into ``cfg_fanout`` (three buses)
+   * - held write, address and data into each ``cfg_fanout`` (six buses)
      - held
-     - 147
-     - 0.343 to 0.637
-     - 8.333
-   * - read data into ``cfg_bridge``
+     - 294
+     - 0.142 to 0.876
+     - 8.333 (dsp), 11.111 (loop)
+   * - read data into ``cfg_bridge``, one bus per far domain (two buses)
      - held
-     - 32
-     - 0.607
+     - 64
+     - 0.412 to 0.433
      - 16.666
    * - FIFO gray pointers (two buses)
      - gray
      - 10
-     - 0.208 to 0.473
+     - 0.192 to 0.205
      - 8.333
-   * - bridge request and acknowledge, FIFO flush request and acknowledge
+   * - bridge requests and acknowledges, FIFO flush request and acknowledge
      - sync
-     - 10
+     - 16
      - none
      - none
    * - FIFO read
@@ -1319,7 +1338,7 @@ crossing bits pass in 17 buses.
 ``make test-ctrl-xcheck`` runs ``ctrl_top`` in Icarus with four-state
 values and checks that every control output is known 20 cycles after reset.
 
-.. list-table:: Test results on the RTL of commit 7be8dc9
+.. list-table:: Test results on the RTL of commit 982647e
    :header-rows: 1
 
    * - Target
@@ -1328,39 +1347,39 @@ values and checks that every control output is known 20 cycles after reset.
      - 5 passed, 0 failed
    * - ``test-ctrl-smoke``
      - 59 passed, 0 failed, 740,703 cycles, output trace 0da690238b02369c,
-       the same cycle by cycle as the RTL of commit 85a22c5 gives with this
-       test; before the write count case was added, every step after
-       commit 6107e56 gave 04b1a78e99120ac2, the trace of commit b81c01b
+       the same as the RTL of commit 7be8dc9 gives with this test
    * - ``test-ctrl-upsets``
      - 644 copy scrambles, 158 RAM flip rounds (126 words corrected, none
        uncorrectable), 59 passed, output trace equal to the clean run;
-       44 single registers flipped and 16 send captures, 60 passed
-       (29 caught, 31 masked or without effect on any frame)
+       45 single registers flipped and 16 send captures, 61 passed
+       (29 caught, 32 masked or without effect on any frame)
    * - ``test-ctrl-bridge``
      - 948 passed, 0 failed
    * - ``test-ctrl-xcheck``
      - 8 passed, 0 failed
    * - ``test-ctrl-crossings``
-     - 17 passed, 0 failed
+     - 27 passed, 0 failed
    * - ``size-ctrl``
-     - 14,569 logic cells against 10,000, failed (known miss)
+     - 14,541 logic cells against 10,000, failed (known miss)
    * - ``test-top-short``, ``test-top-handover``, ``test-top-inject``,
        ``test-x-check``
-     - passed on a clean export of the RTL (39, 32, 41 and 1 passed), the
-       writes queued behind the dsp, loop and rx resets landing 8, 6 and 9
-       far cycles after the resets ended, and the injection walking all
-       3,474 copy bits of the control domain
+     - 39, 32, 41 and 1 passed, the writes queued behind the dsp, loop
+       and rx resets landing 8, 6 and 9 far cycles after the resets ended,
+       and the injection walking all 3,474 copy bits of the control domain
    * - ``ooc-ctrl_top`` at 80 MHz
-     - 92.55 MHz on seed 1, all 2,372 copy groups in three bands
-   * - ``selftest-ctrl``, ``selftest-ctrl-upsets``, ``selftest-ctrl-bridge``,
-       ``selftest-ctrl-xcheck``, ``selftest-ctrl-crossings``,
-       ``selftest-ctrl-size``
+     - not run again, 92.55 MHz on seed 1 at commit 7be8dc9 with all
+       2,372 copy groups in three bands
+   * - ``selftest-ctrl-bridge``, ``selftest-ctrl-crossings``
      - each planted failure caught
+   * - ``selftest-ctrl``, ``selftest-ctrl-upsets``, ``selftest-ctrl-xcheck``,
+       ``selftest-ctrl-size``
+     - not run again, each planted failure caught at commit 7be8dc9
 
 The single-flip runs put one flip in each register at one time. Of the
 output voter registers they flip only the framer's event and CRC bit
-registers, the maintenance write flag and the bridge's capture target, and
-of the RAM read registers only port A at send captures.
+registers, the maintenance write flag and the bridge's capture target, of
+the bridge's read data only its read target, and of the RAM read registers
+only port A at send captures.
 They do not flip the other output voter registers, the counters, the other
 read data registers or the per-copy crossing flops of the bridges and
 requests, which the copy scrambles do not reach either. The dsp and loop domain resets of the full
