@@ -1033,7 +1033,7 @@ is within the run-to-run spread of Yosys.
      - 5,069
    * - bridge read data captured per far domain, selected after capture
        (commit 982647e)
-     - 14,541
+     - 14,558
      - 5,135
 
 The block RAM of counts replaces 39 counters of 16 bits, the ECC readback
@@ -1048,9 +1048,10 @@ cycles after the reset instead of 6 to 9, past the test's limit of 16.
 Commit 7be8dc9 takes that part back.
 
 The bridge change adds two 32-bit capture registers and the 2-bit read
-target (66 flops). The bridge itself goes from 171 to 176 logic cells,
+target (66 flops). The bridge itself goes from 171 to 178 logic cells,
 because the three-way select moves from ahead of one register to after
-three, and the drop in the total is Yosys mapping the rest differently.
+three, and the small drop in the total is Yosys mapping the rest
+differently.
 
 What remains is mostly triplicated state. The netlist holds 3,474 flops in
 copy instances (synchronizers and scrubber copies included), each with its
@@ -1360,7 +1361,7 @@ values and checks that every control output is known 20 cycles after reset.
    * - ``test-ctrl-crossings``
      - 27 passed, 0 failed
    * - ``size-ctrl``
-     - 14,541 logic cells against 10,000, failed (known miss)
+     - 14,558 logic cells against 10,000, failed (known miss)
    * - ``test-top-short``, ``test-top-handover``, ``test-top-inject``,
        ``test-x-check``
      - 39, 32, 41 and 1 passed, the writes queued behind the dsp, loop
@@ -1369,11 +1370,10 @@ values and checks that every control output is known 20 cycles after reset.
    * - ``ooc-ctrl_top`` at 80 MHz
      - not run again, 92.55 MHz on seed 1 at commit 7be8dc9 with all
        2,372 copy groups in three bands
-   * - ``selftest-ctrl-bridge``, ``selftest-ctrl-crossings``
-     - each planted failure caught
-   * - ``selftest-ctrl``, ``selftest-ctrl-upsets``, ``selftest-ctrl-xcheck``,
+   * - ``selftest-ctrl``, ``selftest-ctrl-upsets``, ``selftest-ctrl-bridge``,
+       ``selftest-ctrl-xcheck``, ``selftest-ctrl-crossings``,
        ``selftest-ctrl-size``
-     - not run again, each planted failure caught at commit 7be8dc9
+     - each planted failure caught
 
 The single-flip runs put one flip in each register at one time. Of the
 output voter registers they flip only the framer's event and CRC bit
