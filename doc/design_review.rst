@@ -277,10 +277,14 @@ known-issues list repeats every open row.
        test-ctrl-crossings). The 18 top-level reset request bits now come
        straight from the request flops, which the power-on reset presets,
        with no gate ahead of the reset synchronizers. The routed check of
-       the whole image (runs/modem_full.rst, third run) passed 184 crossing
-       groups and failed 3: the bridge selects the read data of the rx, dsp
-       and loop domains before its capturing flop, so those crossings pass
-       through one or two logic cells. Open for the bridge read data.
+       the whole image (runs/modem_full.rst, third run, RTL of 6f4d0d1)
+       passed 184 crossing groups and failed 3: the bridge selected the
+       read data of the rx, dsp and loop domains ahead of one shared
+       capture register, so those crossings passed through one or two
+       logic cells. Each far domain now has its own capture register with
+       the select after it (test-ctrl-crossings, whose selftest plants the
+       old select and must fail); the whole image has not been routed again
+       since.
    * - V3
      - minor
      - A demodulator fed noise only reports lock for a few tens of
