@@ -603,18 +603,21 @@ tile outside.
      - 33,669
      - 14,387
      - 6,717 at 129 minutes
-     - still routing when this record was written
+     - routed after 2 h 17 min (8,237 s)
    * - 4
      - 114,559
      - 85,433
      - 72,163 at 80 minutes
      -
      -
-     - still routing when this record was written
+     - stopped at 88 minutes with 69,950 arcs left, to free the machine
 
-Seed 1 routed, so the image has a full-size routed netlist and a bitstream
-(``ecppack --compress``, 1,688,130 bytes). nextpnr-ecp5 reports no hold
-figure. The routed clocks are:
+Seeds 1 and 3 routed, so the image has full-size routed netlists and
+bitstreams (``ecppack --compress``, 1,688,130 and 1,683,589 bytes).
+nextpnr-ecp5 reports no hold figure. Seed 3 reached 85.48 MHz for
+``clk_ctrl``, 115.05 for ``rx_clk``, 84.37 for ``clk_dsp`` and 66.96 for
+``clk_loop``, so it misses the same three clocks. The routed clocks of
+seed 1 are:
 
 .. list-table:: Routed Fmax, seed 1
    :header-rows: 1
@@ -655,7 +658,8 @@ The units met their targets out of context, so the cause lies in the full
 image's density and the reach of these fanouts, not in their logic depth.
 
 The routed region check (``scripts/check_regions.py`` of 4406ebf on the
-routed netlist, with the synthesized netlist for the hierarchy) passed::
+routed netlist, with the synthesized netlist for the hierarchy) passed on
+both seeds, on seed 1 with::
 
    copy  tiles  cells  flops   luts  outside
       0   3449   5428   2562   2866        0
@@ -672,7 +676,8 @@ not know the synchronizer cells and failed 98 of 167 crossing groups for
 that reason alone. The module names were then restored from the kept
 instances of the synthesized netlist by the longest instance path of each
 cell (an experiment script, not part of the flow), and
-``scripts/check_crossings.py`` on the result gave 184 passed and 3 failed.
+``scripts/check_crossings.py`` on the result gave 184 passed and 3 failed
+on both seeds.
 The three failures are real. The control domain's bridge selects the read
 data of the rx, dsp and loop domains (32 bits each) with a multiplexer
 before its capturing flop (``rtl/ctrl/cfg_bridge.sv``), so each crossing
@@ -684,8 +689,10 @@ passes through one or two logic cells::
 
 The far side holds the data and the select is set several cycles before
 the capture, so the capture itself is safe, but the rule of review case V2
-allows no logic on a crossing. The fix is a capture register per domain
-with the selection after it.
+allows no logic on a crossing. The bridge now has a capture register per
+domain with the selection after it (merged in 011ab0b, covered by
+``test-ctrl-crossings`` and its selftest); the whole image has not been
+routed with that change.
 
 The placement picture of this run is ``runs/modem_full_tile_seed1.png``
 (colours as in the first run's picture; the white lines are the block RAM
@@ -696,7 +703,6 @@ and three threads (``mk/flow.mk``). That rule itself has not been run at
 full size; the figures above come from the two-step runs described at the
 top of this section.
 
-Not done in this run: routing on a second seed to the end, a hold
-figure (nextpnr-ecp5 reports none), and a routed run of the netlists after
+Not done in this run: a hold figure (nextpnr-ecp5 reports none), and a routed run of the netlists after
 6f4d0d1 (the control domain's cut at 7be8dc9 brings the image to 75,177
 logic cells, 90 %).

@@ -66,14 +66,14 @@ planted faults were all caught.
 | Command counter | exactly-once across two carriers (`test-top-handover`), restart and wrap (`test-ctrl-smoke`), Murphi model passes |
 | Out of context (band script on) | down-converter 164-171 MHz (target 160), demodulator 122.00 and 126.36 MHz at 4406ebf with the tile bands (target 120, met), decoder 138.1 and 139.0 MHz at 40c2494 (target 120), modulator 165.7, 159.7 and 161.7 MHz at bf072a0 (target 160, met on two of three seeds), sample port 131.8-138.5 MHz (target 170, missed), control 92.55 MHz at 7be8dc9 (seed 1, goal 80, met) |
 | Fit | 75,177 of 83,640 logic cells (90 %), 140 of 156 multipliers, 73 of 208 block RAMs at commit 31c3fad (`make pack`); the full-size runs below used the netlist of 6f4d0d1, 76,698 cells (91 %) |
-| Full-size place and route | routed once: the netlist of 6f4d0d1 (91 %) with the tile bands of 4406ebf, seed 1, static placer and router1 (2 h 50 min of routing), bitstream written (`runs/modem_full.rst`, third run). Routed Fmax: `clk_ctrl` 87.90 MHz (60, met), `rx_clk` 113.06 MHz (128, missed), `clk_dsp` 79.19 MHz (120, missed), `clk_loop` 68.64 MHz (90, missed). Routed region check: 5,428 copy groups in three bands, 0 failed. Routed crossing check: 184 groups passed, 3 failed (bridge read data). No hold figure (nextpnr-ecp5 reports none) |
+| Full-size place and route | routed on two seeds: the netlist of 6f4d0d1 (91 %) with the tile bands of 4406ebf, static placer and router1 (2 h 50 min and 2 h 17 min of routing), bitstreams written (`runs/modem_full.rst`, third run). Routed Fmax, seeds 1 and 3: `clk_ctrl` 87.90 and 85.48 MHz (60, met), `rx_clk` 113.06 and 115.05 MHz (128, missed), `clk_dsp` 79.19 and 84.37 MHz (120, missed), `clk_loop` 68.64 and 66.96 MHz (90, missed). Routed region check: 5,428 copy groups in three bands on both seeds. Routed crossing check: 184 groups passed, 3 failed (bridge read data, fixed in the RTL since at 011ab0b, not routed again). No hold figure (nextpnr-ecp5 reports none) |
 
 ## Known issues
 
 1. **The design fills 90 % of the logic cells** (75,177 of 83,640 at
    31c3fad), against the requirements' total of 52,800 LUTs. By the flow
    rule of the whole image the units are: control 14,566 against 7,600 for
-   control, frame buffers and ECC (`size-ctrl`, 14,569 for `ctrl_top` alone
+   control, frame buffers and ECC (`size-ctrl`, 14,558 for `ctrl_top` alone
    against 10,000), demodulators 2,740 each against 2,400, decoders 2,626
    each against 2,500, modulators 2,773 each against 2,200
    (`size-modulator`, 2,827 alone), down-converters 1,378 each against
@@ -89,10 +89,10 @@ planted faults were all caught.
    comparisons). 406 of these chains are in the control domain. The image uses 140 of the 156 multipliers
    against the 96 of the estimate, since the decoders, demodulators and
    modulators moved arithmetic onto them.
-2. **Full-size timing is not met.** The one routed run (seed 1, netlist
-   of 6f4d0d1 at 91 %, `runs/modem_full.rst`, third run) misses three
-   clocks: `clk_dsp` 79.19 MHz against 120, `clk_loop` 68.64 against 90
-   and `rx_clk` 113.06 against 128. Each critical path is 73 to 88 %
+2. **Full-size timing is not met.** The two routed runs (seeds 1 and 3,
+   netlist of 6f4d0d1 at 91 %, `runs/modem_full.rst`, third run) miss three
+   clocks: `clk_dsp` 79.19 and 84.37 MHz against 120, `clk_loop` 68.64 and
+   66.96 against 90 and `rx_clk` 113.06 and 115.05 against 128. Each critical path is 73 to 88 %
    routing, a reset or clear fanning out across a congested fabric. Router2
    stalled near 36,000 overused wires with congestion over the whole
    fabric, worst beside the multiplier rows, and router1 needed 2 h 50 min,
@@ -100,9 +100,9 @@ planted faults were all caught.
    and has not itself been run at full size. Of seven placement runs
    (seeds 1 to 5 with the tile bands, seed 1 with solid bands and seed 1
    without bands), three sat in the static placer's strict legalisation
-   for over 40 minutes and were stopped (one of them without bands). Seeds 3 and 4 were
-   still routing when the record was written. nextpnr-ecp5 reports no hold
-   figure.
+   for over 40 minutes and were stopped (one of them without bands). Seed 4 was stopped while
+   routing. The netlist after the control cut and the bridge fix (90 %) has
+   not been routed. nextpnr-ecp5 reports no hold figure.
 3. **The demodulator's last area cut is set back.** The commits from
    120a462 to 873e3ee took the demodulator from 2,772 to 2,484 logic
    cells, but with them nextpnr-ecp5's strict legalisation of the whole
@@ -202,15 +202,15 @@ planted faults were all caught.
     cycles loses relock counts. The bank has no SECDED (status counters
     that are only read, specification, RAM lifetimes), so an upset changes
     one readback value, and `test-top-inject` does not flip it.
-24. **Bridge read data cross through logic.** The routed crossing check
-    of the whole image fails three groups: the control domain's bridge
-    selects the read data of the rx, dsp and loop domains with a
-    multiplexer ahead of its capturing flop (`rtl/ctrl/cfg_bridge.sv`),
-    against review case V2. The far side holds the data and the select is
-    set several cycles before the capture, so the capture is safe in
-    practice, but the rule is not met. The same check counted 98 false
-    failures before the module names lost by the two-step run were restored
-    from the synthesized netlist by an experiment script.
+24. **The bridge fix is not routed.** The routed crossing check of the
+    whole image (RTL of 6f4d0d1) failed three groups, the read data of the
+    rx, dsp and loop domains selected ahead of the bridge's capture flop.
+    Each domain now has its own capture register (011ab0b,
+    `test-ctrl-crossings` and its selftest), but the whole image has not
+    been routed with it. The two-step run also lost the kept hierarchy, so
+    the routed check saw 98 false failures until an experiment script
+    restored the module names from the synthesized netlist; the `pnr` rule
+    routes in one invocation and keeps them.
 
 The X1 DDR input limit of the device is marked as assumed (500 Mb/s) in
 `doc/units/io.rst`, against 256 Mb/s per pair.
