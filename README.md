@@ -50,8 +50,8 @@ that passes does.
 ## Status
 
 Figures come from the run records named, on the commits they name. The
-whole suite (`bash .ci/run`) last ran on a fresh clone of commit af09d86 in
-8.1 minutes and ended with 63 passed, 0 failed and 2 known misses
+whole suite (`bash .ci/run`) last ran on a fresh clone of commit 840147d in
+7.3 minutes and ended with 63 passed, 0 failed and 2 known misses
 (`test-model-composite`, `test-verify-modulator-second-frame`). The four
 planted faults were all caught.
 
