@@ -535,7 +535,7 @@ module demod
   logic next_gardner, next_soft;
 
   assign next_gardner = strobe_token[4] && !ds;
-  assign next_soft = ds && (strobe_token[14] || strobe_token[15]) && symbol_chip;
+  assign next_soft = ds ? (strobe_token[14] || strobe_token[15]) && symbol_chip : strobe_token[10] || strobe_token[11] && !cpfsk;
 
   always_ff @(posedge clk) begin
     norm_gardner <= next_gardner;
@@ -626,17 +626,13 @@ module demod
     return 24'($signed({error, 12'd0}) >>> shift);
   endfunction
 
-  // Scale soft bits on the window multipliers. A rail times +-2^(16-SOFT_SHIFT)
-  // gives the shifted and signed soft value in product bits 35:16.
-  logic signed [17:0] soft_up, soft_down;
+  // soft-bit scale and weight limit
   logic signed [7:0]  soft0_out, soft1_out;
   logic [27:0]        amp_acc;
   logic [4:0]         weight_limit;
 
   always_ff @(posedge clk) begin
     soft_norm_shift <= 6'(soft_shift) + 6'd12;
-    soft_up <= 18'sd1 <<< (5'd16 - 5'(soft_shift));
-    soft_down <= -soft_up;
     weight_limit <= 5'(soft_shift) + 5'd10;
   end
 
@@ -727,7 +723,7 @@ module demod
   logic [11:0]        amp_out;
   logic               last_sign_i, last_sign_q;
   logic signed [24:0] freq_sum;
-  logic               freq_high, freq_low;
+  logic               freq_high, freq_low, freq_over;
   logic signed [23:0] carrier_p, carrier_i;
   logic               lock_step, lock_counted;
   logic signed [22:0] soft_rail;
@@ -735,6 +731,10 @@ module demod
   logic signed [15:0] soft_norm;
   logic signed [24:0] detector_in;
   logic               detector_negate;
+
+  // Test both clamp limits on one compare. With t the sum or its complement,
+  // the sum lies outside exactly when 2 limit < 2 t + sign.
+  assign freq_over = {4'd0, freq_limit_word, 1'b0} < {freq_sum[23:0] ^ {24{freq_sum[24]}}, freq_sum[24]};
 
   assign lock_sum = lock_acc + lock_delta;
   assign magnitude_step = 24'(magnitude_q) - 24'(magnitude_i);
@@ -761,16 +761,18 @@ module demod
   // The loads are decoded a cycle ahead into registers, like the normalizer's.
   // The rail of a spread soft bit is picked a cycle ahead too, from rails
   // held since s10 and signs held until s15.
-  logic detector_load, detector_soft, next_second;
+  logic detector_load, detector_soft, next_second, next_rail;
 
-  assign next_second = strobe_token[14];
+  assign next_rail = ds ? strobe_token[13] && symbol_decision || strobe_token[14] && symbol_chip
+                        : strobe_token[9] || strobe_token[10] && !cpfsk;
+
+  assign next_second = ds ? strobe_token[14] : strobe_token[10];
 
   always_ff @(posedge clk) begin
-    detector_load <= (ds ? strobe_token[10] : strobe_token[8] && !cpfsk)
-                   || ds && (strobe_token[13] && symbol_decision || strobe_token[14] && symbol_chip);
-    detector_soft <= ds && (strobe_token[13] && symbol_decision || strobe_token[14] && symbol_chip);
-    soft_rail <= next_second ^ (last_sign_i != last_sign_q) ? r_i : r_q;
-    soft_negate <= next_second ? last_sign_q : last_sign_i;
+    detector_load <= (ds ? strobe_token[10] : strobe_token[8] && !cpfsk) || next_rail;
+    detector_soft <= next_rail;
+    soft_rail <= cpfsk ? 23'(cpfsk_value) : next_second ^ (last_sign_i != last_sign_q) ? r_i : r_q;
+    soft_negate <= !cpfsk && (next_second ? last_sign_q : last_sign_i);
   end
 
   assign detector_in = detector_soft ? 25'(soft_rail) : 25'(magnitude_step);
@@ -855,7 +857,7 @@ module demod
       if (strobe_token[8] && cpfsk) detector <= 49'(rotated_i);
       if (detector_load) detector <= 49'($signed({detector_negate ? -detector_in : detector_in, 12'd0}));
       if (late_load) detector <= late_product;
-      if (strobe_token[8] && !cpfsk && !ds || ds && sym[11]) begin
+      if (sym[11] && !cpfsk) begin
         last_sign_i <= r_i[22];
         last_sign_q <= r_q[22];
       end
@@ -864,14 +866,10 @@ module demod
         spread <= 23'(magnitude_step[23] ? -magnitude_step : magnitude_step);
       end
 
-      // soft bits from the products loaded at token 8, or from the normalizer
-      if (strobe_token[10] && !ds) begin
-        soft0_out <= soft127(64'(m2 >>> 16));
-        soft1_out <= soft127(64'(m3 >>> 16));
-      end
-      if (ds && (sym[12] || sym[13])) soft_norm <= norm16;
-      if (ds && sym[13]) soft0_out <= soft127(64'(soft_norm));
-      if (ds && sym[14]) soft1_out <= soft127(64'(soft_norm));
+      // soft bits from the normalizer
+      if (sym[12] || sym[13]) soft_norm <= norm16;
+      if (sym[13]) soft0_out <= soft127(64'(soft_norm));
+      if (sym[14]) soft1_out <= soft127(64'(soft_norm));
 
       // amplitude and lock
       if (sym[10]) begin
@@ -914,8 +912,8 @@ module demod
         carrier_p <= tracking ? loop_gain(carrier_norm, CARRIER_KP) : loop_gain(carrier_norm, ACQUIRE_KP);
       end
       if (sym[15]) begin
-        freq_high <= freq_sum > $signed({5'd0, freq_limit_word});
-        freq_low <= freq_sum < -$signed({5'd0, freq_limit_word});
+        freq_high <= freq_over && !freq_sum[24];
+        freq_low <= freq_over && freq_sum[24];
       end
       if (sym[16] && !cpfsk)
         freq <= freq_high ? 24'(freq_limit_word) : freq_low ? -24'(freq_limit_word) : 24'(freq_sum);
@@ -1242,35 +1240,27 @@ module demod
     end
 
   // multiplier operands, each loaded a cycle ahead of its product
-  logic               load_mu, load_u, load_grad, load_cos, load_sin, load_soft;
-  logic signed [17:0] soft_rail_i, soft_rail_q, soft_unit_i, soft_unit_q;
+  logic               load_mu, load_u, load_grad, load_cos, load_sin;
 
   assign load_mu = stage[MF_DONE];
   assign load_u = interp_token[1];
   assign load_grad = interp_token[3];
   assign load_cos = strobe_token[4];
   assign load_sin = strobe_token[5];
-  assign load_soft = strobe_token[8] && !ds;
-  assign soft_rail_i = cpfsk ? norm18 : last_sign_i != last_sign_q ? r_i[17:0] : r_q[17:0];
-  assign soft_rail_q = last_sign_i != last_sign_q ? r_q[17:0] : r_i[17:0];
-  assign soft_unit_i = last_sign_i && !cpfsk ? soft_down : soft_up;
-  assign soft_unit_q = last_sign_q ? soft_down : soft_up;
 
   // The load tokens never coincide, so the operands are an OR of gated sources.
   // At the Gardner load z still holds the previous interpolant, which is the
   // mid-point before a strobe, or zero after a reset.
   always_ff @(posedge clk) begin
-    if (load_mu || load_grad || load_cos || load_soft) begin
-      m2_a <= ({18{load_mu}} & 18'(mu_next)) | ({18{load_grad || load_cos}} & z_i) | ({18{load_soft}} & soft_rail_i);
-      m3_a <= ({18{load_mu}} & 18'(mu_next)) | ({18{load_grad || load_cos}} & z_q) | ({18{load_soft}} & soft_rail_q);
+    if (load_mu || load_grad || load_cos) begin
+      m2_a <= ({18{load_mu}} & 18'(mu_next)) | ({18{load_grad || load_cos}} & z_i);
+      m3_a <= ({18{load_mu}} & 18'(mu_next)) | ({18{load_grad || load_cos}} & z_q);
     end
-    if (load_mu || load_u || load_grad || load_cos || load_sin || load_soft) begin
+    if (load_mu || load_u || load_grad || load_cos || load_sin) begin
       m2_b <= ({18{load_mu}} & s_next_i) | ({18{load_u}} & u_next_i) | ({18{load_grad}} & grad_next_i)
-            | ({18{load_cos}} & (cpfsk ? last_i : 18'(trig_value))) | ({18{load_sin}} & (cpfsk ? last_q : 18'(trig_value)))
-            | ({18{load_soft}} & soft_unit_i);
+            | ({18{load_cos}} & (cpfsk ? last_i : 18'(trig_value))) | ({18{load_sin}} & (cpfsk ? last_q : 18'(trig_value)));
       m3_b <= ({18{load_mu}} & s_next_q) | ({18{load_u}} & u_next_q) | ({18{load_grad}} & grad_next_q)
-            | ({18{load_cos}} & (cpfsk ? last_i : 18'(trig_value))) | ({18{load_sin}} & (cpfsk ? last_q : 18'(trig_value)))
-            | ({18{load_soft}} & soft_unit_q);
+            | ({18{load_cos}} & (cpfsk ? last_i : 18'(trig_value))) | ({18{load_sin}} & (cpfsk ? last_q : 18'(trig_value)));
     end
   end
 
