@@ -63,6 +63,18 @@ $(DEMOD_LINE_COLLIDE)/Vdemod: $(DEMOD_RTL) tb/demod/demod.vlt tb/demod/demod_tes
 	  tb/demod/demod.vlt $(filter-out rtl/demod/demod.sv,$(DEMOD_RTL)) $(@D)/demod.sv $(CURDIR)/tb/demod/demod_test.cpp $(CURDIR)/model/src/demod.cpp \
 	  > $(@D)/build.log 2>&1 || { tail -40 $(@D)/build.log; exit 1; }
 
+# A copy whose combining weight wraps instead of stopping at 4095
+DEMOD_WEIGHT_WRAP := $(DEMOD_BUILD)/weight_wrap
+$(DEMOD_WEIGHT_WRAP)/Vdemod: $(DEMOD_RTL) tb/demod/demod.vlt tb/demod/demod_test.cpp model/src/demod.cpp model/include/modem/demod.hpp
+	@mkdir -p $(@D)
+	sed -e "s/amp_out <= |norm18\[17:12\] ? 12'd4095 : 12'(norm18);/amp_out <= 12'(norm18);/" \
+	  rtl/demod/demod.sv > $(@D)/demod.sv
+	@if cmp -s $(@D)/demod.sv rtl/demod/demod.sv; then echo "weight plant did not change the RTL"; exit 1; fi
+	verilator --cc --exe --build -j 4 -Wall -Wno-DECLFILENAME --x-assign unique --x-initial unique \
+	  -CFLAGS "-std=c++17 -O1 -I$(CURDIR)/model/include" --top-module demod -Mdir $(@D) -o Vdemod \
+	  tb/demod/demod.vlt $(filter-out rtl/demod/demod.sv,$(DEMOD_RTL)) $(@D)/demod.sv $(CURDIR)/tb/demod/demod_test.cpp $(CURDIR)/model/src/demod.cpp \
+	  > $(@D)/build.log 2>&1 || { tail -40 $(@D)/build.log; exit 1; }
+
 # The committed tables must match their generator
 $(DEMOD_BUILD)/demod_tables: tb/demod/demod_tables.cpp model/src/demod.cpp model/include/modem/demod.hpp
 	@mkdir -p $(@D)
@@ -106,7 +118,8 @@ test-demod-uncoded:
 	$(call run_test,test-demod-uncoded,$(call build_once,$(DEMOD_BUILD)/uncoded_ber) && $(DEMOD_BUILD)/uncoded_ber)
 
 # The testbench and the table check must fail on planted faults
-selftest-demod: $(DEMOD_SIM) $(DEMOD_BUILD)/demod_tables $(DEMOD_BUILD)/uncoded_ber $(DEMOD_COLLIDE)/Vdemod $(DEMOD_LINE_COLLIDE)/Vdemod
+selftest-demod: $(DEMOD_SIM) $(DEMOD_BUILD)/demod_tables $(DEMOD_BUILD)/uncoded_ber $(DEMOD_COLLIDE)/Vdemod $(DEMOD_LINE_COLLIDE)/Vdemod \
+  $(DEMOD_WEIGHT_WRAP)/Vdemod
 	@passed=0; failed=0; \
 	echo "=== chip write planted on the slot the pass reads"; \
 	$(DEMOD_COLLIDE)/Vdemod > $(DEMOD_BUILD)/plant_collide.log 2>&1; \
@@ -118,6 +131,11 @@ selftest-demod: $(DEMOD_SIM) $(DEMOD_BUILD)/demod_tables $(DEMOD_BUILD)/uncoded_
 	if grep -q "^FAIL .*no used block RAM read meets a write" $(DEMOD_BUILD)/plant_line_collide.log; \
 	then echo "caught"; passed=$$((passed+1)); \
 	else echo "MISSED delay line collision check passed with its planted fault"; failed=$$((failed+1)); fi; \
+	echo "=== combining weight planted to wrap above 4095"; \
+	$(DEMOD_WEIGHT_WRAP)/Vdemod > $(DEMOD_BUILD)/plant_weight.log 2>&1; \
+	if grep -q "^FAIL dqpsk shift 0: bit-exact" $(DEMOD_BUILD)/plant_weight.log; \
+	then echo "caught"; passed=$$((passed+1)); \
+	else echo "MISSED weight limit passed with its planted fault"; failed=$$((failed+1)); fi; \
 	echo "=== planted soft-shift fault in the demodulator testbench"; \
 	if DEMOD_PLANT=1 $(DEMOD_SIM) > $(DEMOD_BUILD)/plant.log 2>&1; \
 	then echo "MISSED testbench passed with its planted fault"; failed=$$((failed+1)); \

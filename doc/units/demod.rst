@@ -436,11 +436,13 @@ one cycle later:
    * - s7 to s16
      - rails, CPFSK v, magnitudes, carrier error, amplitude, lock, carrier
        loop, weight scaling
-   * - s8
-     - soft-bit operands loaded: the rail picked by the previous signs times
-       +-2^(16-SOFT_SHIFT) (CPFSK: v times 2^(16-SOFT_SHIFT))
-   * - s10
-     - soft bits taken from product bits 35:16 and clamped
+   * - s10, s11
+     - soft-bit rails loaded into the detector register: the rail picked by
+       the previous signs, negated when its sign was negative (CPFSK: v at
+       s10 only)
+   * - s11, s12
+     - soft bits shifted right by SOFT_SHIFT on the normalizer, then clamped
+       at s13 and s14
    * - s17, s18
      - soft bits out (b0, then b1)
 
@@ -455,7 +457,10 @@ because the next strobe is at least two windows later. Every operand load
 after s5 lies before the next window's s-1, so no load falls between the
 next window's mu load and its product with u, which relies on mu being held.
 The output latency from accept to b0 is 34 cycles. One normalizer serves
-every detector. It keeps a 26-bit window of its coarse shift and a flag
+every detector. The soft bits take no multiplier. The picked rail is negated
+on the adder of the carrier error, enters the normalizer 12 bits up and is
+shifted right by SOFT_SHIFT + 12, and the previous symbol's signs are
+replaced only at s11, after the second pick. It keeps a 26-bit window of its coarse shift and a flag
 that the bits above repeat the sign, because every result saturates to 18
 bits or less.
 
@@ -526,10 +531,7 @@ have its rails.
      - soft bits out (b0, then b1)
 
 The latency from accept to b0 is 38 cycles. The soft bits are scaled on the
-normalizer. The rail picked by the previous signs is negated on the adder
-of the carrier error and shifted right by SOFT_SHIFT, because a load on the
-window multipliers this late could fall between a later window's mu load
-and its product.
+normalizer as in the other modes, four cycles later.
 
 Once the pass of a symbol chip has read the next mid-point, a serial radix-2
 Booth multiplier over the prompt forms D_I P_I + D_Q P_Q in 24 cycles. The

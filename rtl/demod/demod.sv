@@ -345,7 +345,7 @@ module demod
   logic signed [15:0] y_i, y_q;
   logic signed [15:0] h0_i, h1_i, h2_i, h0_q, h1_q, h2_q;
   logic signed [17:0] partial_s_i, partial_s_q, diff_i, diff_q;
-  logic signed [18:0] ds_i, ds_q;
+  logic signed [18:0] base_i, base_q;
   logic signed [15:0] x0_i, x0_q;
   logic [15:0]        mf_index, window_index, symbol_index;
   logic               mf_hold, window_hold;
@@ -467,7 +467,7 @@ module demod
   // interpolant and timing detector input
   logic signed [17:0] z_i, z_q, last_i, last_q;
   logic signed [17:0] v_i, v_q, z_next_i, z_next_q;
-  logic signed [18:0] z_sum_i, z_sum_q, lag_i, lag_q;
+  logic signed [18:0] z_sum_i, z_sum_q;
 
   // mu is below one, so mu*u and mu*s keep the 18-bit range of u and s
   assign v_i = $signed(18'(m2 >>> 16));
@@ -478,21 +478,28 @@ module demod
   assign z_next_q = sat18(64'(z_sum_q));
 
   // operand terms
-  logic signed [17:0] s_next_i, s_next_q, u_next_i, u_next_q, grad_next_i, grad_next_q;
+  logic signed [17:0] s_next_i, s_next_q, slope_next_i, slope_next_q;
+  logic signed [19:0] slope_sum_i, slope_sum_q;
 
   assign s_next_i = partial_s_i - 18'(y_i);
   assign s_next_q = partial_s_q - 18'(y_q);
-  // ds = s + 2(h0 - h1), from the s operand while diff still holds the old points
+  // One register and one adder serve u and the Gardner input. It holds
+  // ds = s + 2(h0 - h1) from s0, taken from the s operand while diff still
+  // holds the old points, and the lag x0 - z_prev from s1, after u is loaded.
   always_ff @(posedge clk)
     if (stage[W0]) begin
-      ds_i <= 19'(m2_b) + 19'(diff_i);
-      ds_q <= 19'(m3_b) + 19'(diff_q);
+      base_i <= 19'(m2_b) + 19'(diff_i);
+      base_q <= 19'(m3_b) + 19'(diff_q);
+    end else if (interp_token[1] && !(datapath_rst || clear_loops)) begin
+      base_i <= 19'(x0_i) - 19'(last_i);
+      base_q <= 19'(x0_q) - 19'(last_q);
     end
 
-  assign u_next_i = sat18((64'(ds_i) - 64'(v_i)) >>> 1);
-  assign u_next_q = sat18((64'(ds_q) - 64'(v_q)) >>> 1);
-  assign grad_next_i = sat18((64'(lag_i) + 64'(v_i)) >>> 1);
-  assign grad_next_q = sat18((64'(lag_q) + 64'(v_q)) >>> 1);
+  // u = ds - v at s1, g = lag + v at s3
+  assign slope_sum_i = 20'(({20'(base_i), 1'b1} + {20'(v_i) ^ {20{interp_token[1]}}, interp_token[1]}) >> 1);
+  assign slope_sum_q = 20'(({20'(base_q), 1'b1} + {20'(v_q) ^ {20{interp_token[1]}}, interp_token[1]}) >> 1);
+  assign slope_next_i = sat18(64'(slope_sum_i >>> 1));
+  assign slope_next_q = sat18(64'(slope_sum_q >>> 1));
 
   // rotation sums
   logic signed [36:0] rotated_i, rotated_q;
@@ -519,11 +526,12 @@ module demod
   logic signed [49:0] norm_in;
   logic [5:0]         norm_shift;
   logic [2:0]         norm_fine;
-  logic               norm_gardner, norm_cross, norm_detector, norm_load;
+  logic               norm_gardner, norm_cross, norm_detector, norm_amp, norm_load;
 
   // Gardner error at 5, CPFSK cross product at 7, CPFSK dot product at 9
-  // and carrier error at 10. In mode 1 the carrier error and both soft bits
-  // at symbol tokens 10 to 12, and the early-late error when it is ready.
+  // and carrier error at 10, soft bits at 11 and 12 and the weight at 13.
+  // In mode 1 the same from the carrier error at symbol token 10, and the
+  // early-late error when it is ready.
   // The selects are registered from the tokens a cycle earlier, so that
   // the wide input gating and the coarse shift see flop outputs.
   logic symbol_decision;
@@ -532,24 +540,29 @@ module demod
   // within a cycle, so the exponent a cycle earlier is the same. Its sources
   // are one-hot and OR-ed, because a constant bit under a select became a
   // set or reset from logic.
-  logic next_gardner, next_soft;
+  logic next_gardner, next_soft, next_amp;
+  logic [5:0] amp_norm_shift;
+  logic [27:0] amp_acc;
 
   assign next_gardner = strobe_token[4] && !ds;
   assign next_soft = ds ? (strobe_token[14] || strobe_token[15]) && symbol_chip : strobe_token[10] || strobe_token[11] && !cpfsk;
+  assign next_amp = sym[12];
 
   always_ff @(posedge clk) begin
     norm_gardner <= next_gardner;
     norm_cross <= strobe_token[6] && !ds;
     norm_detector <= (strobe_token[8] || strobe_token[9]) && !ds || ds && strobe_token[13] && symbol_decision
                    || next_soft || late_load;
+    norm_amp <= next_amp;
     late_norm <= late_load;
     norm_shift <= ({6{next_gardner}} & {amp_exponent, 1'b0}) | ({6{late_load}} & late_shift)
-                | ({6{next_soft}} & soft_norm_shift) | ({6{!(next_gardner || late_load || next_soft)}} & 6'(amp_exponent));
+                | ({6{next_soft}} & soft_norm_shift) | ({6{next_amp}} & amp_norm_shift)
+                | ({6{!(next_gardner || late_load || next_soft || next_amp)}} & 6'(amp_exponent));
   end
 
-  assign norm_load = norm_gardner || norm_cross || norm_detector;
+  assign norm_load = norm_gardner || norm_cross || norm_detector || norm_amp;
   assign norm_in = ({50{norm_cross}} & 50'(rotated_q)) | ({50{norm_detector}} & 50'(detector))
-                 | ({50{norm_gardner}} & $signed({37'(m2) + 37'(m3), 13'd0}));
+                 | ({50{norm_gardner}} & $signed({37'(m2) + 37'(m3), 13'd0})) | ({50{norm_amp}} & 50'(amp_acc));
 
   // Keep only a 26-bit window of the coarse shift and a flag that the bits
   // above it repeat its sign, since every result saturates to 18 bits or less.
@@ -626,34 +639,12 @@ module demod
     return 24'($signed({error, 12'd0}) >>> shift);
   endfunction
 
-  // soft-bit scale and weight limit
+  // soft-bit and weight shifts
   logic signed [7:0]  soft0_out, soft1_out;
-  logic [27:0]        amp_acc;
-  logic [4:0]         weight_limit;
 
   always_ff @(posedge clk) begin
     soft_norm_shift <= 6'(soft_shift) + 6'd12;
-    weight_limit <= 5'(soft_shift) + 5'd10;
-  end
-
-  // Shift the weight on a multiplier of its own. A shift of 0 to 4 takes
-  // amplitude bits 17:0, 5 to 9 bits 22:5 and a larger one bits 27:10,
-  // because an unsaturated weight never reaches above bit SOFT_SHIFT + 13.
-  // Either way the weight lands in product bits 29:18.
-  logic [1:0]  weight_range;
-  logic [4:0]  weight_shift;
-  logic [17:0] weight_scale, weight_in;
-  logic [11:0] weight_product;
-
-  always_ff @(posedge clk) begin
-    weight_range <= soft_shift <= 4'd4 ? 2'd0 : soft_shift <= 4'd9 ? 2'd1 : 2'd2;
-    weight_shift <= (soft_shift <= 4'd4 ? 5'd16 : soft_shift <= 4'd9 ? 5'd21 : 5'd26) - 5'(soft_shift);
-    weight_scale <= 18'd1 << weight_shift;
-  end
-
-  always_ff @(posedge clk) begin
-    weight_in <= weight_range == 2'd0 ? amp_acc[17:0] : weight_range == 2'd1 ? amp_acc[22:5] : amp_acc[27:10];
-    weight_product <= 12'((36'(weight_in) * 36'(weight_scale)) >> 18);
+    amp_norm_shift <= 6'(soft_shift) + 6'd2;
   end
 
   // timing loop filter
@@ -812,10 +803,6 @@ module demod
       end
 
       // interpolant
-      if (interp_token[1]) begin
-        lag_i <= 19'(x0_i) - 19'(last_i);
-        lag_q <= 19'(x0_q) - 19'(last_q);
-      end
       if (interp_token[3]) begin
         z_i <= z_next_i;
         z_q <= z_next_q;
@@ -902,9 +889,8 @@ module demod
       if (lock_step && cpfsk) last_sign_i <= cpfsk_value[17];
       if (lock_check) lock <= lock ? tracking : lock_above;
 
-      // Saturate the weight from the exponent, which settles by token 12
-      if (sym[16])
-        amp_out <= amp_exponent >= weight_limit ? 12'd4095 : weight_product;
+      // weight from the normalizer, limited to 12 bits
+      if (sym[14]) amp_out <= |norm18[17:12] ? 12'd4095 : 12'(norm18);
 
       // carrier loop filter
       if (sym[14]) begin
@@ -1172,8 +1158,8 @@ module demod
   end
   assign late_product = {late_high, late_low};
   // The product goes through the detector register, which a symbol path
-  // uses from s11 to s15, and the normalizer, which it uses at s14 to s16.
-  assign late_load = late_state == LATE_NORM && !(|strobe_token[15:11]);
+  // uses from s11 to s15, and the normalizer, which it uses at s14 to s17.
+  assign late_load = late_state == LATE_NORM && !(|strobe_token[16:11]);
 
 
   always_ff @(posedge clk)
@@ -1257,9 +1243,9 @@ module demod
       m3_a <= ({18{load_mu}} & 18'(mu_next)) | ({18{load_grad || load_cos}} & z_q);
     end
     if (load_mu || load_u || load_grad || load_cos || load_sin) begin
-      m2_b <= ({18{load_mu}} & s_next_i) | ({18{load_u}} & u_next_i) | ({18{load_grad}} & grad_next_i)
+      m2_b <= ({18{load_mu}} & s_next_i) | ({18{load_u || load_grad}} & slope_next_i)
             | ({18{load_cos}} & (cpfsk ? last_i : 18'(trig_value))) | ({18{load_sin}} & (cpfsk ? last_q : 18'(trig_value)));
-      m3_b <= ({18{load_mu}} & s_next_q) | ({18{load_u}} & u_next_q) | ({18{load_grad}} & grad_next_q)
+      m3_b <= ({18{load_mu}} & s_next_q) | ({18{load_u || load_grad}} & slope_next_q)
             | ({18{load_cos}} & (cpfsk ? last_i : 18'(trig_value))) | ({18{load_sin}} & (cpfsk ? last_q : 18'(trig_value)));
     end
   end

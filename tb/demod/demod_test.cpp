@@ -355,6 +355,11 @@ int main(int argc, char** argv) {
     const auto below = waveform(DemodMode::dqpsk, 1500, -0.012, -50e-6, 0.05, 5);
     run_case("dqpsk lower clamp", DemodMode::dqpsk, below, {{demod_reg::freq_limit, 5}}, -1, -1);
 
+    // soft bits and weight at their limits, and the largest shift
+    const auto limits = waveform(DemodMode::dqpsk, 800, 0.002, 50e-6, 0.05, 6);
+    run_case("dqpsk shift 0", DemodMode::dqpsk, limits, {{demod_reg::soft_shift, 0}}, -1, -1);
+    run_case("dqpsk shift 15", DemodMode::dqpsk, limits, {{demod_reg::soft_shift, 15}}, -1, -1);
+
     // unit reset by register and datapath reset by rst in mid-traffic
     run_case("dqpsk resets", DemodMode::dqpsk, dqpsk, {}, -1, -1, 3001, 6003);
 
@@ -364,6 +369,7 @@ int main(int argc, char** argv) {
     // CPFSK
     const auto cpfsk = waveform(DemodMode::cpfsk, 2000, 0.002, 100e-6, 0.05, 3);
     run_case("cpfsk", DemodMode::cpfsk, cpfsk, {{demod_reg::mode, 2}}, 3000, 3050);
+    run_case("cpfsk shift 0", DemodMode::cpfsk, cpfsk, {{demod_reg::mode, 2}, {demod_reg::soft_shift, 0}}, -1, -1);
 
     // DS-DQPSK, 8 chips, carrier and clock offsets, a hold in mid-stream
     const uint32_t code8 = 0xB5;
