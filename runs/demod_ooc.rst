@@ -979,3 +979,134 @@ hold analysis that its runs did not make. Its runs now make one, and
 ``make ooc-demod-seeds DEMOD_SEEDS="1 2" OOC_MHZ=120`` at 13867d8 gave the
 same 125.06 and 134.70 MHz with 0 hold violations (2 passed, 0 failed). It
 runs no region check, so the figures above come from ``make ooc-demod``.
+
+Cutting the unit with the despreader, 5fd38c6 and 7b6a019
+---------------------------------------------------------
+
+The image packs to about 108 % of the logic cells, and the goal for this
+unit was 3,900 logic cells by the flow rule, every mode bit-exact, at
+120 MHz out of context. The starting point is main a876302, whose
+demodulator RTL is that of 13867d8 (4,770 cells). Each step was measured
+with the synthesis of ``make ooc-demod-seeds`` (kept hierarchy, carry map,
+``scripts/unit_util.py``), and its cells were grouped by the register that
+each LUT and carry cell feeds. Copies with one block tied off gave the
+cost of each part at 7b6a019 (4,496 cells).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy of 7b6a019
+     - Logic
+     - The part costs
+   * - mode 1 tied off
+     - 3,541
+     - 955
+   * - CPFSK tied off
+     - 4,171
+     - 325
+   * - early-late error never started (Booth, prompt and early-minus-late
+       sums, two chip histories)
+     - 4,091
+     - 405
+   * - register read-back tied to zero (with the ECC counts it alone reads)
+     - 4,343
+     - 153
+
+At 5fd38c6 the coarse shift of the normalizer cost 81 cells, its fine
+shift 64 and its saturation 35.
+
+Two steps were kept:
+
+* The soft bits of DQPSK and CPFSK are scaled on the normalizer as in
+  mode 1, so the window multipliers lose the soft operands and ``soft_up``,
+  ``soft_down`` and their sign selection go. The previous symbol's signs are
+  replaced at s11, after the second rail pick. Both frequency clamp limits
+  are tested on one comparison of the sum or its complement (5fd38c6, 200
+  cells, of which the clamp alone gave 9).
+* The u operand and the Gardner input share one register, adder and
+  saturation, the register holding ds from s0 and the lag from s1 (25
+  cells), and the combining weight is shifted on the normalizer at symbol
+  token 13 with a 4095 limit on the top six result bits, in place of its
+  own multiplier and range selection (18 cells and one MULT18X18D). The
+  early-late product waits one more token for the normalizer in mode 1
+  (7b6a019).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - LUT4
+     - CCU2C
+     - Logic
+     - Flip-flops
+     - MULT18X18D
+     - ``TRELLIS_COMB`` placed
+     - Fmax, seeds 1 and 2
+   * - a876302
+     - 3,044
+     - 863
+     - 4,770
+     - 2,960
+     - 5
+     - 4,772
+     - 125.06, 134.70 MHz (at 13867d8)
+   * - 5fd38c6
+     - 2,892
+     - 839
+     - 4,570
+     - 2,924
+     - 5
+     - 4,572
+     - 126.21, 130.92 MHz
+   * - 7b6a019
+     - 2,868
+     - 814
+     - 4,496
+     - 2,832
+     - 4
+     - 4,498
+     - 127.58, 134.32 MHz
+
+Both rows of this work come from ``make ooc-demod-seeds DEMOD_SEEDS="1 2"
+OOC_MHZ=120``, two seeds side by side, every run with 0 hold violations.
+Seven DP16KD throughout. At 7b6a019 the run ends::
+
+   --- seed 2
+   TRELLIS_COMB        4498   83640     5
+   clk                                         134.32   120.0  ok
+   hold analysis: 5786 endpoints, 0 violations
+
+Tried and dropped on their totals (synthesis of the same kind of edit moved
+unrelated logic by 10 to 30 cells):
+
+* CPFSK v and w written into the rails, so that the rail magnitude units
+  give abs(v) and abs(w): 4,581 against 4,570, the third rail source
+  outweighing the two magnitude units. Selecting v and w into the
+  magnitude inputs instead gave 4,493 against 4,496.
+* The DQPSK lock metric on one add-or-subtract of the magnitude difference
+  without the spread register: 4,573 against 4,570. The frequency limit
+  kept as 12 bits over 8 zero bits gave 4,600 with it.
+* The timing step written as 0.5 plus the integral by its sign bit, and
+  the wrap of tau left out: 4,575 against 4,570, since Yosys folds both
+  already.
+* The filter sums at 34 bits (the taps' absolute sum keeps them within
+  2^33): 4,513 against 4,496. One flag in place of the pass's mid-point
+  skip count: 4,488.
+* The despread sum scaled by the code length ahead of the symbol path,
+  with the rails, magnitudes, amplitude and phase energies at the DQPSK
+  widths, in a copy that is not bit-exact: 4,559 against 4,570. The shift
+  by the code length costs about what the narrower path saves, so the
+  model change and its fixed-against-float run in mode 1 were not made.
+* A register between the two additions of the amplitude update, the
+  carrier phase step (phase stepped at token 18, 22 in mode 1) and the
+  interpolator pair sum, so that each becomes two plain chains: 4,435
+  against 4,496 (amplitude 17, phase 28, pair sums 11). This is the change
+  of 120a462, the first commit after which the image stopped in the strict
+  legalisation (see RTL set back to 60061d6), so it was left out until a
+  placement of the whole image can test it. The same split of the DQPSK
+  lock metric, with the lock update a token later, gave 4,517.
+
+The goal is not met. Mode 1 alone costs 955 cells, so the unit without it
+would already be at 3,541. Not run: seeds 3 and 4, the region check of
+``make ooc-demod`` at 7b6a019, and any placement of the whole image with
+these demodulators.

@@ -435,7 +435,7 @@ one cycle later:
      - timing error, integral (s8), new step (written at the end of s9)
    * - s7 to s16
      - rails, CPFSK v, magnitudes, carrier error, amplitude, lock, carrier
-       loop, weight scaling
+       loop
    * - s10, s11
      - soft-bit rails loaded into the detector register: the rail picked by
        the previous signs, negated when its sign was negative (CPFSK: v at
@@ -443,6 +443,9 @@ one cycle later:
    * - s11, s12
      - soft bits shifted right by SOFT_SHIFT on the normalizer, then clamped
        at s13 and s14
+   * - s13
+     - amplitude A shifted right by SOFT_SHIFT + 2 on the normalizer, taken
+       at s14 and limited to 4095
    * - s17, s18
      - soft bits out (b0, then b1)
 
@@ -457,12 +460,16 @@ because the next strobe is at least two windows later. Every operand load
 after s5 lies before the next window's s-1, so no load falls between the
 next window's mu load and its product with u, which relies on mu being held.
 The output latency from accept to b0 is 34 cycles. One normalizer serves
-every detector. The soft bits take no multiplier. The picked rail is negated
-on the adder of the carrier error, enters the normalizer 12 bits up and is
-shifted right by SOFT_SHIFT + 12, and the previous symbol's signs are
-replaced only at s11, after the second pick. It keeps a 26-bit window of its coarse shift and a flag
-that the bits above repeat the sign, because every result saturates to 18
-bits or less.
+every detector and the weight. It keeps a 26-bit window of its coarse shift
+and a flag that the bits above repeat the sign, because every result
+saturates to 18 bits or less. The soft bits and the weight take no
+multiplier. The picked rail is negated on the adder of the carrier error,
+enters the normalizer 12 bits up and is shifted right by SOFT_SHIFT + 12,
+and the previous symbol's signs are replaced only at s11, after the second
+pick. The u operand and the Gardner input share one register, adder and
+saturation. The register holds ds from s0 and the lag x0 - z_prev from s1,
+after u is loaded, and the adder takes v off for u and adds it for the
+Gardner input.
 
 Despreader
 ----------
@@ -523,8 +530,8 @@ have its rails.
      - phase choice, energy written back, symbol decision
    * - s14 to s22
      - on a symbol chip the DQPSK symbol path, four cycles later than in
-       DQPSK. The normalizer takes the carrier error at s14 and the two
-       soft bits at s15 and s16
+       DQPSK. The normalizer takes the carrier error at s14, the two soft
+       bits at s15 and s16 and the weight at s17
    * - s21
      - phase plus f, plus G(e, kp) on a symbol chip
    * - s21, s22
@@ -893,9 +900,11 @@ Out of context (``make ooc-demod OOC_MHZ=120``: Yosys ``synth_ecp5
 --package CABGA381 --speed 8`` with the band script, 120 MHz target),
 seeds 1 to 4 run two at a time. The first three columns are the unit
 without the despreader, the fourth is the despreader merged onto 57705c9
-with the SECDED cosine table (71e95f4), and the last is the despreader with
+with the SECDED cosine table (71e95f4), the fifth is the despreader with
 the filter delay line in block RAM after the area changes of
-``runs/demod_ooc.rst`` (13867d8, seeds 1 and 2 only).
+``runs/demod_ooc.rst`` (13867d8, seeds 1 and 2 only), and the last has the
+soft bits and the weight scaled on the normalizer (7b6a019, seeds 1 and 2
+from ``make ooc-demod-seeds``, no region check).
 
 .. list-table::
    :header-rows: 1
@@ -906,47 +915,55 @@ the filter delay line in block RAM after the area changes of
      - Commit 57705c9
      - Commit 71e95f4
      - Commit 13867d8
+     - Commit 7b6a019
    * - Fmax, seeds 1, 2, 3 and 4
      - 122.00, 126.36, 117.16 and 125.45 MHz
      - 129.32, 118.20, 118.65 and 126.25 MHz
      - 122.85, 127.55, 130.43 and 131.98 MHz
      - 125.82, 127.94, 126.53 and 129.17 MHz
      - 125.06 and 134.70 MHz (seeds 1 and 2)
+     - 127.58 and 134.32 MHz (seeds 1 and 2)
    * - logic, LUT4 plus two per CCU2C
      - 2,772 (1,720 LUT4 and 526 CCU2C)
      - 3,100 (1,984 LUT4 and 558 CCU2C)
      - 3,110 (1,994 LUT4 and 558 CCU2C)
      - 4,778 (3,052 LUT4 and 863 CCU2C)
      - 4,770 (3,044 LUT4 and 863 CCU2C)
+     - 4,496 (2,868 LUT4 and 814 CCU2C)
    * - logic cells after placement (``TRELLIS_COMB``)
      - 3,090
      - 3,438
      - 3,448
      - 4,876
      - 4,772
+     - 4,498
    * - flip-flops
      - 1,948
      - 2,095
      - 2,095
      - 3,041
      - 2,960
+     - 2,832
    * - MULT18X18D
      - 5
      - 5
      - 5
      - 5
      - 5
+     - 4
    * - block RAM
      - 1 DP16KD (cosine and sine table)
      - 1 DP16KD (cosine and sine table with SECDED)
      - the same
      - 5 DP16KD (and the three chip histories and the phase energies)
      - 7 DP16KD (and the two halves of the filter delay line)
+     - the same
    * - LUT RAM
      - 16 DPR16X4 (filter delay line)
      - 16 DPR16X4 (filter delay line)
      - the same
      - the same
+     - none
      - none
 
 Commit 1f9deb9 holds the RTL of 60061d6 (see ``runs/demod_ooc.rst``). Commit
@@ -982,11 +999,11 @@ copy groups).
 Known limits
 ------------
 
-* The despreader makes the unit 1.5 times larger (4,770 against 3,110
+* The despreader makes the unit 1.4 times larger (4,496 against 3,110
   logic cells, see Implementation), so eight instances no longer fit the
   device beside the other units (``test-fit``). With mode 1 tied off the
-  unit still synthesizes to 3,728 cells, because the CODE register and the
-  symbol path at the widths of the despread sum remain. Of the additions, the
+  unit still synthesizes to 3,541 cells at 7b6a019, because the CODE
+  register and the symbol path at the widths of the despread sum remain. Of the additions, the
   triplicated CODE register takes about 220 cells, the six pass
   accumulators with the prompt and early-minus-late path about 490, the
   phase energies about 200, the clamp division and the raised tracking ki
@@ -994,8 +1011,9 @@ Known limits
   path most of the rest. The pass cannot be time-shared further, because
   a 32-chip pass takes 33 of the 45 cycles of a chip at 2 Mchip/s. Scaling
   the despread sum down by the code length before the symbol path would
-  keep that path at the DQPSK widths, but it changes the model and needs
-  a new fixed-against-float comparison in mode 1.
+  keep that path at the DQPSK widths, but a copy that did so synthesized
+  only 11 cells smaller, because the shift by the code length costs about
+  what the narrower path saves (``runs/demod_ooc.rst``).
 * Mode 1 needs TIMING_KP of 6 or more, because the despreader relies on
   strobes at least three words apart.
 * A change of MODE away from 1 is exact against the model only from the
@@ -1010,7 +1028,7 @@ Known limits
 * At 5 dB symbol Es/N0 some 8,000-symbol runs of the float twin in mode 1
   did not reach carrier lock (for example 13,552 of 14,000 bits unlocked
   with timing 10, 17), so its acquisition is not final either.
-* The logic is 4,770 cells by the LUT4 measure against the architecture's
+* The logic is 4,496 cells by the LUT4 measure against the architecture's
   estimate of about 2,400 per demodulator.
 * Out of context the delay line's tap mask limited some seeds to just below
   120 MHz (118.20 and 118.65 MHz at 390b5ff), although all four seeds met

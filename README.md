@@ -100,15 +100,14 @@ not get through placement (`runs/modem_full.rst`).
 1. **The despreader does not fit the device.** Mode 1 despreads codes of
    8 to 32 chips set by `CODE` and `CODE_LENGTH`, bit-exact with the model
    in the unit and independent benches and at the top level with 8 and 32
-   chips. Each demodulator synthesizes to 4,770 logic cells by the flow
-   rule against 3,110 without the despreader, and the image packs to
-   90,667 of 83,640 `TRELLIS_COMB` (108 %) at 13867d8, so `test-fit` is a
-   listed miss. The despreader's own logic is about 1,050 cells, and the
-   unit with mode 1 tied off still takes 3,728, above the 3,610 at which
-   eight instances would fit. The cuts tried at 13867d8 saved 26 cells a
-   unit (`runs/demod_ooc.rst`). Scaling the despread sum down by the code
-   length would keep the symbol path at the DQPSK widths, but it changes
-   the model and needs a new fixed-against-float run in mode 1. In CI the
+   chips. Each demodulator synthesizes to 4,496 logic cells by the flow
+   rule at 7b6a019 (4,770 at 13867d8) against 3,110 without the
+   despreader, and the image packs to 90,667 of 83,640 `TRELLIS_COMB`
+   (108 %) at 13867d8, so `test-fit` is a listed miss. Mode 1 costs about
+   955 cells, and the unit with it tied off still takes 3,541, near the
+   3,610 at which eight instances would fit. Scaling the despread sum down
+   by the code length saved only 11 cells in a trial copy
+   (`runs/demod_ooc.rst`). In CI the
    top-level DS-DQPSK runs are at 2 Mchip/s, and the modulators use only
    their 16-chip reset code.
    D8PSK is reserved in the formats only.
