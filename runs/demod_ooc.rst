@@ -1069,12 +1069,22 @@ Two steps were kept:
 
 Both rows of this work come from ``make ooc-demod-seeds DEMOD_SEEDS="1 2"
 OOC_MHZ=120``, two seeds side by side, every run with 0 hold violations.
-Seven DP16KD throughout. At 7b6a019 the run ends::
+Seven DP16KD throughout. ``make ooc-demod OOC_MHZ=120 PNR_SEED=n
+OOC_TAG=-sn`` at 7b6a019, seeds 1 and 2 side by side, gave the same 127.58
+and 134.32 MHz and passed the region check (181 groups, none missing a
+copy or sharing a band). At 7b6a019 the seeds run ends::
 
    --- seed 2
    TRELLIS_COMB        4498   83640     5
    clk                                         134.32   120.0  ok
    hold analysis: 5786 endpoints, 0 violations
+
+At 7b6a019 ``test-demod-rtl`` passed 92 checks with three new cases at
+SOFT_SHIFT 0 and 15, whose weight reaches the 4095 limit, and
+``selftest-demod`` catches a copy whose weight wraps instead (9 passed).
+``test-verify-demod`` passed 53, ``lint-demod`` 3, ``test-top-short`` 57,
+``test-top-modes``, ``test-top-modes-ds`` and ``test-top-modes-ds32`` 26
+each, ``test-top-inject`` 59, and ``lint-top`` passed.
 
 Tried and dropped on their totals (synthesis of the same kind of edit moved
 unrelated logic by 10 to 30 cells):
@@ -1107,6 +1117,5 @@ unrelated logic by 10 to 30 cells):
   lock metric, with the lock update a token later, gave 4,517.
 
 The goal is not met. Mode 1 alone costs 955 cells, so the unit without it
-would already be at 3,541. Not run: seeds 3 and 4, the region check of
-``make ooc-demod`` at 7b6a019, and any placement of the whole image with
-these demodulators.
+would already be at 3,541. Not run: seeds 3 and 4, and any placement of
+the whole image with these demodulators.

@@ -904,7 +904,7 @@ with the SECDED cosine table (71e95f4), the fifth is the despreader with
 the filter delay line in block RAM after the area changes of
 ``runs/demod_ooc.rst`` (13867d8, seeds 1 and 2 only), and the last has the
 soft bits and the weight scaled on the normalizer (7b6a019, seeds 1 and 2
-from ``make ooc-demod-seeds``, no region check).
+only, region check passed with 181 copy groups).
 
 .. list-table::
    :header-rows: 1
