@@ -1086,6 +1086,13 @@ SOFT_SHIFT 0 and 15, whose weight reaches the 4095 limit, and
 ``test-top-modes``, ``test-top-modes-ds`` and ``test-top-modes-ds32`` 26
 each, ``test-top-inject`` 59, and ``lint-top`` passed.
 
+``make test-fit`` at 7b6a019 (about 50 minutes of synthesis beside the
+other runs) packed the whole image to 88,660 of 83,640 ``TRELLIS_COMB``
+(106 %) with 150 DP16KD and 132 MULT18X18D, where a876302 gave about 90,700.
+The eight demodulators take 35,975 logic cells by the flow rule in the
+kept hierarchy. ``test-demod-table-init`` passed on that netlist and its
+selftest caught the changed sine.
+
 Tried and dropped on their totals (synthesis of the same kind of edit moved
 unrelated logic by 10 to 30 cells):
 

@@ -102,8 +102,9 @@ not get through placement (`runs/modem_full.rst`).
    in the unit and independent benches and at the top level with 8 and 32
    chips. Each demodulator synthesizes to 4,496 logic cells by the flow
    rule at 7b6a019 (4,770 at 13867d8) against 3,110 without the
-   despreader, and the image packs to 90,667 of 83,640 `TRELLIS_COMB`
-   (108 %) at 13867d8, so `test-fit` is a listed miss. Mode 1 costs about
+   despreader, and the image packs to 88,660 of 83,640 `TRELLIS_COMB`
+   (106 %) at 7b6a019 (90,667 at 13867d8), so `test-fit` is a listed
+   miss. Mode 1 costs about
    955 cells, and the unit with it tied off still takes 3,541, near the
    3,610 at which eight instances would fit. Scaling the despread sum down
    by the code length saved only 11 cells in a trial copy
