@@ -744,14 +744,14 @@ module demod
   assign r_other_i = ds ? spread_i : 23'(z_i);
   assign r_other_q = ds ? spread_q : 23'(z_q);
 
-  // The carrier error sgn(i) q - sgn(q) i equals +-(abs(q) - abs(i)). A spread
-  // soft bit is the rail picked by the previous signs, negated on the same
-  // adder and scaled on the normalizer. Both enter 12 bits up, so the
+  // The carrier error sgn(i) q - sgn(q) i equals +-(abs(q) - abs(i)). A soft
+  // bit is the rail picked by the previous signs (CPFSK: v), negated on the
+  // same adder and scaled on the normalizer. Both enter 12 bits up, so the
   // negation and the source selection span 25 bits, and the soft shift
   // takes 12 more.
   // The loads are decoded a cycle ahead into registers, like the normalizer's.
-  // The rail of a spread soft bit is picked a cycle ahead too, from rails
-  // held since s10 and signs held until s15.
+  // The rail of a soft bit is picked a cycle ahead too, and the signs are
+  // replaced only after the second pick.
   logic detector_load, detector_soft, next_second, next_rail;
 
   assign next_rail = ds ? strobe_token[13] && symbol_decision || strobe_token[14] && symbol_chip
