@@ -38,7 +38,7 @@ column 4 in the order given, and block RAM row 22.
      - row 70, as antenna 0
    * - decoders 0 to 3, then modulators 0 and 1
      - row 10, from column 4
-     - row 22, decoders from column 4, modulators from column 96
+     - row 22, decoders from column 4, modulators from column 114
    * - control domain, frame and sample FIFOs
      - none
      - free
@@ -47,8 +47,8 @@ A unit takes the next free sites to the right of the previous unit of its
 group. Row 10 is full (32 decoder and 20 modulator multipliers in 52 sites),
 and each carrier has one spare multiplier site in its three blocks, so a
 decoder or modulator that gains a multiplier, or a carrier that gains two,
-no longer fits. Row 22 holds the decoders' 40 block RAMs in columns 4 to
-93 and the modulators' two in columns 96 and 98, so ten sites are spare.
+no longer fits. Row 22 holds the decoders' 48 block RAMs in columns 4 to
+111 and the modulators' two in columns 114 and 116, so two sites are spare.
 ``test-floorplan`` replays the allocation on the synthesized image in CI and fails in that case, or when a fixed unit is missing or
 renamed (its selftest plants both). The pre-place script stops the run with
 the same message.

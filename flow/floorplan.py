@@ -35,7 +35,7 @@ for antenna, (multiplier_row, ram_row) in enumerate(((34, 46), (58, 70))):
 DECODERS = ["g_dec[%d]" % carrier for carrier in range(4)]
 MODULATORS = ["g_mod[%d]" % channel for channel in range(2)]
 GROUPS[(MULTIPLIER, 10)] = [(4, DECODERS + MODULATORS)]
-GROUPS[(RAM, 22)] = [(4, DECODERS), (96, MODULATORS)]
+GROUPS[(RAM, 22)] = [(4, DECODERS), (114, MODULATORS)]
 
 FIXED_UNITS = sorted({unit for groups in GROUPS.values() for _, units in groups for unit in units})
 UNIT_NAME = re.compile(r"^(g_\w+\[\d+\])")

@@ -153,26 +153,46 @@ module dec_acs (
     end
   end
 
-  // path metrics in four banks, two sets
-  logic [8:0] bank0 [32];
-  logic [8:0] bank1 [32];
-  logic [8:0] bank2 [32];
-  logic [8:0] bank3 [32];
-  logic [3:0][8:0] read_bank;
-  logic [4:0] read_addr;
+  // Path metrics in four banks, two sets. Banks 0 and 1 share a write
+  // address and so do banks 2 and 3, so each pair is one block RAM word.
+  // Each read is registered in the block RAM a stage ahead of its use, and
+  // a row is rewritten at least eight cycles before the next step reads it,
+  // so the RAMs need no bypass.
+  (* ram_style = "block", no_rw_check *) logic [17:0] banks_low [32];
+  (* ram_style = "block", no_rw_check *) logic [17:0] banks_high [32];
+  logic [17:0] read_low, read_high;
 
-  assign read_addr = {step[0], cycle};
-  assign read_bank[0] = bank0[read_addr];
-  assign read_bank[1] = bank1[read_addr];
-  assign read_bank[2] = bank2[read_addr];
-  assign read_bank[3] = bank3[read_addr];
+  always_ff @(posedge clk) begin
+    read_low <= banks_low[{step[0], cycle}];
+    read_high <= banks_high[{step[0], cycle}];
+  end
+
+  // stage 0: butterflies' metrics while the old metrics are read
+  logic s0_valid, s0_first;
+  logic [3:0] s0_cycle;
+  logic [10:0] s0_step;
+  logic signed [4:0] s0_metric0, s0_metric1;
+  logic s0_positive;
+
+  always_ff @(posedge clk) begin
+    logic a, b;
+    a = cycle[3] ^ cycle[2] ^ cycle[1];
+    b = cycle[2] ^ cycle[1];
+    s0_valid <= go && !rst;
+    s0_first <= step == 11'd0;
+    s0_cycle <= cycle;
+    s0_step <= step;
+    s0_metric0 <= a == b ? sum : difference;
+    s0_metric1 <= a == b ? difference : sum;
+    s0_positive <= a;
+  end
 
   // Branch metrics less 14 are +-(y0 + y1) for equal code bits and
   // +-(y0 - y1) for unequal ones, and the two branches into a state take
   // opposite signs. Every candidate of a step then drops by the same 14, so
   // the decisions are those of the 0 to 28 metrics.
 
-  // stage 1: old metrics of states 4c..4c+3 and the butterflies' metrics
+  // stage 1: old metrics of states 4c..4c+3, banks swapped in the upper half
   logic s1_valid;
   logic [3:0] s1_cycle;
   logic [10:0] s1_step;
@@ -181,19 +201,18 @@ module dec_acs (
   logic s1_positive;
 
   always_ff @(posedge clk) begin
-    logic a, b;
-    a = cycle[3] ^ cycle[2] ^ cycle[1];
-    b = cycle[2] ^ cycle[1];
-    s1_valid <= go && !rst;
-    s1_cycle <= cycle;
-    s1_step <= step;
+    logic [3:0][8:0] banks;
+    banks = s0_cycle[3] ? {read_low, read_high} : {read_high, read_low};
+    s1_valid <= s0_valid && !rst;
+    s1_cycle <= s0_cycle;
+    s1_step <= s0_step;
     for (int l = 0; l < 4; l++) begin
-      if (step == 11'd0) s1_old[l] <= (cycle == 4'd0 && l == 0) ? 9'd0 : 9'd64;
-      else s1_old[l] <= read_bank[{l[1] ^ cycle[3], l[0]}];
+      if (s0_first) s1_old[l] <= (s0_cycle == 4'd0 && l == 0) ? 9'd0 : 9'd64;
+      else s1_old[l] <= banks[l];
     end
-    s1_metric0 <= a == b ? sum : difference;
-    s1_metric1 <= a == b ? difference : sum;
-    s1_positive <= a;
+    s1_metric0 <= s0_metric0;
+    s1_metric1 <= s0_metric1;
+    s1_positive <= s0_positive;
   end
 
   // stage 2: add, compare modulo 512, select
@@ -248,10 +267,8 @@ module dec_acs (
 
   always_ff @(posedge clk)
     if (s2_valid) begin
-      bank0[low_upper ? high_addr : low_addr] <= plus_first ? s2_plus[0] : s2_minus[0];
-      bank1[low_upper ? high_addr : low_addr] <= plus_first ? s2_plus[1] : s2_minus[1];
-      bank2[low_upper ? low_addr : high_addr] <= plus_first ? s2_minus[0] : s2_plus[0];
-      bank3[low_upper ? low_addr : high_addr] <= plus_first ? s2_minus[1] : s2_plus[1];
+      banks_low[low_upper ? high_addr : low_addr] <= plus_first ? {s2_plus[1], s2_plus[0]} : {s2_minus[1], s2_minus[0]};
+      banks_high[low_upper ? low_addr : high_addr] <= plus_first ? {s2_minus[1], s2_minus[0]} : {s2_plus[1], s2_plus[0]};
     end
 
   // decisions of states 2c, 2c+1, 2c+32, 2c+33
@@ -260,6 +277,6 @@ module dec_acs (
   assign dec_data = s2_decisions;
 
   always_ff @(posedge clk)
-    done <= active && !start && finished && !s1_valid && !s2_valid && !rst;
+    done <= active && !start && finished && !s0_valid && !s1_valid && !s2_valid && !rst;
 
 endmodule

@@ -74,7 +74,7 @@ for name in ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D
 checks = [
     (final >= target, f"Fmax {final:.2f} MHz >= {target:.0f} MHz"),
     (int(usage.get("MULT18X18D", "0")) <= 8, "at most 8 multipliers"),
-    (int(usage.get("DP16KD", "0")) <= 10, "at most 10 EBR"),
+    (int(usage.get("DP16KD", "0")) <= 12, "at most 12 EBR"),
 ]
 for ok, what in checks:
     print(("ok   " if ok else "FAIL ") + what)
