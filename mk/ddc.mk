@@ -86,15 +86,18 @@ selftest-ddc: $(DDC_TB)
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
 # Out-of-context timing and utilization
+# OOC_TAG gives a seed a folder of its own (PNR_SEED=2 OOC_TAG=-s2), so that
+# seeds run side by side.
 DDC_OOC_MHZ := 160
-DDC_OOC_SEED := 1
+DDC_OOC_SEED ?= $(PNR_SEED)
+DDC_OOC := $(DDC_BUILD)/ooc$(OOC_TAG)
 
 ooc-ddc:
-	@mkdir -p $(DDC_BUILD)/ooc
-	yosys -l $(DDC_BUILD)/ooc/yosys.log -p "read_slang --threads 1 $(DDC_SOURCES) --top ddc; \
-	  $(call ECP5_SYNTH,ddc,$(DDC_BUILD)/ooc/ddc.json)" > /dev/null
-	$(call CARRY_ENDS,$(DDC_BUILD)/ooc/ddc.json)
-	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --json $(DDC_BUILD)/ooc/ddc.json \
-	  --freq $(DDC_OOC_MHZ) --seed $(DDC_OOC_SEED) --report $(DDC_BUILD)/ooc/report.json \
-	  --log $(DDC_BUILD)/ooc/nextpnr.log > /dev/null 2>&1 || { tail -20 $(DDC_BUILD)/ooc/nextpnr.log; exit 1; }
-	python3 rtl/ddc/ooc_summary.py $(DDC_BUILD)/ooc/yosys.log $(DDC_BUILD)/ooc/report.json $(DDC_OOC_MHZ)
+	@mkdir -p $(DDC_OOC)
+	yosys -l $(DDC_OOC)/yosys.log -p "read_slang --threads 1 $(DDC_SOURCES) --top ddc; \
+	  $(call ECP5_SYNTH,ddc,$(DDC_OOC)/ddc.json)" > /dev/null
+	$(call CARRY_ENDS,$(DDC_OOC)/ddc.json)
+	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --json $(DDC_OOC)/ddc.json \
+	  --freq $(DDC_OOC_MHZ) --seed $(DDC_OOC_SEED) --report $(DDC_OOC)/report.json \
+	  --log $(DDC_OOC)/nextpnr.log > /dev/null 2>&1 || { tail -20 $(DDC_OOC)/nextpnr.log; exit 1; }
+	python3 rtl/ddc/ooc_summary.py $(DDC_OOC)/yosys.log $(DDC_OOC)/report.json $(DDC_OOC_MHZ)

@@ -55,8 +55,10 @@ module ddc_fir (
     end
 
   // The line is not cleared by reset, so the first passes after a reset
-  // also see the samples written before it.
-  (* ram_style = "block" *) logic [33:0] line [32];
+  // also see the samples written before it. A pass reads the 24 newest
+  // slots while at most two newer samples arrive, so no read meets the
+  // write and the RAM needs no collision logic (no_rw_check).
+  (* ram_style = "block", no_rw_check *) logic [33:0] line [32];
   logic [4:0]  newer_address, older_address;
   logic [33:0] newer, older;
 
