@@ -116,11 +116,22 @@ module ddc_cic #(
   logic signed [17:0] rounded;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign window = log2_decimation == 3'd1 ? comb_out[ORDER][19:2]
-                : log2_decimation == 3'd2 ? comb_out[ORDER][22:5]
-                : log2_decimation == 3'd3 ? comb_out[ORDER][25:8]
-                : log2_decimation == 3'd4 ? comb_out[ORDER][28:11]
-                : comb_out[ORDER][31:14];
+  // The shift follows a setting, so its choice is registered one-hot, which
+  // makes each window bit an AND-OR of five in three LUTs instead of a
+  // five-way multiplexer in four.
+  logic [4:0] window_select;
+
+  always_ff @(posedge clk) begin
+    window_select <= 5'b10000;
+    for (int j = 0; j < 4; j++)
+      if (log2_decimation == 3'(j + 1)) window_select <= 5'b00001 << j;
+  end
+
+  always_comb begin
+    window = '0;
+    for (int j = 0; j < 5; j++)
+      if (window_select[j]) window = window | comb_out[ORDER][3*j+2 +: 18];
+  end
 
   assign rounded = window + 18'sd1;
 
