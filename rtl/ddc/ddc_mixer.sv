@@ -80,17 +80,22 @@ module ddc_mixer #(
   always_ff @(posedge clk)
     if (valid[1]) delta <= delta_full[26:9];
 
-  // read sine at step 1 and cosine at step 2 from one table
+  // Read sine at step 1 and cosine at step 2 from one table. Each entry plus
+  // one is registered beside it, and the corrections below take their
+  // rounding half from it, so that each is a sum of two operands.
   logic [5:0]  table_address;
-  logic [16:0] table_value;
+  logic [16:0] table_value, table_rounded;
   logic [16:0] table_sine;
 
   assign table_address = valid[2] ? ~phase[29:24] : phase[29:24];
 
-  always_ff @(posedge clk) table_value <= sine(table_address);
+  always_ff @(posedge clk) begin
+    table_value <= sine(table_address);
+    table_rounded <= sine(table_address) + 17'd1;
+  end
 
   always_ff @(posedge clk)
-    if (valid[2]) table_sine <= table_value;
+    if (valid[2]) table_sine <= table_rounded;
 
   // slope products, delta times sine then delta times cosine
   logic signed [35:0] slope_product;
@@ -103,8 +108,8 @@ module ddc_mixer #(
   /* verilator lint_on UNUSEDSIGNAL */
   logic signed [17:0] cosine_part, sine_part;
 
-  assign cosine_sum = $signed({2'b0, table_value, 3'b0}) - 22'(slope_product >>> 20) + 22'sd8;
-  assign sine_sum = $signed({2'b0, table_sine, 3'b0}) + 22'(slope_product >>> 20) + 22'sd8;
+  assign cosine_sum = $signed({2'b0, table_rounded, 3'b0}) - 22'(slope_product >>> 20);
+  assign sine_sum = $signed({2'b0, table_sine, 3'b0}) + 22'(slope_product >>> 20);
 
   always_ff @(posedge clk) begin
     if (valid[3]) cosine_part <= cosine_sum[21:4];
