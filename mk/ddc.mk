@@ -2,7 +2,7 @@
 
 DDC_BUILD := $(BUILD)/ddc
 DDC_COMMON := rtl/common/tmr_voter.sv rtl/common/tmr_cell.sv rtl/common/tmr_reg.sv rtl/common/tmr_out.sv \
-  rtl/common/cfg_reg.sv rtl/common/cfg_pulse.sv
+  rtl/common/cfg_pulse.sv
 DDC_RTL := rtl/ddc/ddc_rom_pkg.sv rtl/ddc/ddc_mixer.sv rtl/ddc/ddc_cic.sv rtl/ddc/ddc_fir.sv rtl/ddc/ddc.sv
 DDC_SOURCES := $(DDC_RTL) $(DDC_COMMON)
 DDC_TB := $(DDC_BUILD)/tb/Vddc

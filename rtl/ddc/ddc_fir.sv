@@ -6,7 +6,8 @@ module ddc_fir (
   input  logic                    in_rail,
   input  logic signed [16:0]      in_value,
   input  logic                    in_odd,
-  input  logic [15:0]             in_index,
+  input  logic [19:0]             in_index,
+  input  logic [2:0]              index_shift,
   output logic                    out_valid,
   output logic [47:0]             out_data
 );
@@ -34,7 +35,8 @@ module ddc_fir (
   logic        run;
   logic [3:0]  pair;
   logic [4:0]  base;
-  logic [15:0] pass_index;
+  logic [19:0] pass_index;
+  logic [2:0]  shifts_left;
 
   always_ff @(posedge clk)
     if (rst) begin
@@ -49,9 +51,16 @@ module ddc_fir (
     end
 
   always_ff @(posedge clk)
+    if (write && in_odd) base <= write_address;
+
+  // finish the index shift, one bit a cycle, long before the pass ends
+  always_ff @(posedge clk)
     if (write && in_odd) begin
-      base <= write_address;
       pass_index <= in_index;
+      shifts_left <= index_shift;
+    end else if (shifts_left != 3'd0) begin
+      pass_index <= pass_index >> 1;
+      shifts_left <= shifts_left - 3'd1;
     end
 
   // The line is not cleared by reset, so the first passes after a reset
@@ -149,7 +158,7 @@ module ddc_fir (
   logic [15:0] tail_index;
 
   always_ff @(posedge clk)
-    if (run && pair == 4'(PAIRS - 1)) tail_index <= pass_index;
+    if (run && pair == 4'(PAIRS - 1)) tail_index <= pass_index[15:0];
 
   always_ff @(posedge clk) begin
     if (rst) out_valid <= 1'b0;

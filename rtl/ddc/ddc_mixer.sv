@@ -80,18 +80,20 @@ module ddc_mixer #(
   always_ff @(posedge clk)
     if (valid[1]) delta <= delta_full[26:9];
 
-  // Read sine at step 1 and cosine at step 2 from one table. Each entry plus
-  // one is registered beside it, and the corrections below take their
-  // rounding half from it, so that each is a sum of two operands.
+  // Read sine at step 1 and cosine at step 2 from one table. The table is
+  // read a cycle ahead, the sine from the phase as it is loaded, so that the
+  // entry plus one can be formed from a register. The corrections below take
+  // their rounding half from it, so that each is a sum of two operands.
   logic [5:0]  table_address;
-  logic [16:0] table_value, table_rounded;
+  logic [16:0] table_early, table_value, table_rounded;
   logic [16:0] table_sine;
 
-  assign table_address = valid[2] ? ~phase[29:24] : phase[29:24];
+  assign table_address = valid[1] ? ~phase[29:24] : phase_acc[29:24];
 
   always_ff @(posedge clk) begin
-    table_value <= sine(table_address);
-    table_rounded <= sine(table_address) + 17'd1;
+    table_early <= sine(table_address);
+    table_value <= table_early;
+    table_rounded <= table_early + 17'd1;
   end
 
   always_ff @(posedge clk)
