@@ -75,3 +75,84 @@ multiplier (5.95 ns). The triplicated configuration alone takes about 270
 of the 1,302 LUT4.
 These runs are out of context, so the routing to the sample distribution
 and to the output FIFO is not included.
+
+Area round of cd962f1
+---------------------
+
+The whole image did not fit the LFE5U-85F, so the unit was searched for
+logic that does no work. Grouping the cells of the flattened netlist by
+the signal they drive showed three causes. The filter line had no
+``no_rw_check``, so Yosys emulated the read-before-write order of the two
+read ports with 68 LUT4 of address compares and bypass multiplexers,
+although a pass reads the 24 newest slots while at most two newer samples
+are written. The CIC window and the output index were five-way
+multiplexers on a setting, and the oscillator corrections were sums of
+three operands, the third being the rounding half.
+
+The fixes keep every output bit-exact with the model. The line takes
+``no_rw_check``. The window is chosen by a registered one-hot select, an
+AND-OR of five per bit. The index bits 21 to 2 travel with the sample, and
+the filter shifts them right one bit a cycle during its pass. The table is
+read a cycle ahead and its entry plus one is registered beside it, so that
+each correction is a sum of two operands. The datapath registers the vote
+that copy 0 of FREQUENCY and DECIMATION forms, in place of two output
+voters.
+
+The first form of the corrections added the one behind the table LUTs, and
+seed 1 then missed::
+
+   ERROR: Max frequency for clock 'clk': 148.02 MHz (FAIL at 160.00 MHz)
+
+with six LUT levels of the table and the 17-bit increment on the critical
+path. Reading the table a cycle ahead, from the phase as it is loaded, put
+a register between them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - LUT4 (ooc-ddc)
+     - Flip-flops
+     - Fmax, seeds 1 and 2
+   * - a876302
+     - before the round
+     - 1,307
+     - 1,672
+     - 171.2 MHz (seed 1)
+   * - b96c530
+     - filter line without collision logic
+     - 1,227
+     - 1,596
+     - 164.7, 171.8 MHz
+   * - 4e0b42d
+     - one-hot CIC window
+     - 1,208
+     - 1,601
+     - 174.1, 169.9 MHz
+   * - b3354f5
+     - corrections as two-operand sums
+     - 1,133
+     - 1,618
+     - 165.9, 165.8 MHz
+   * - cd962f1
+     - index shifted in the filter, copy 0 votes, table read ahead
+     - 1,109
+     - 1,670
+     - 168.3, 175.0 MHz (167.5 on seed 3)
+
+By the flow rule with the copies kept apart (``--keep-hierarchy``, as the
+whole-design flow synthesizes), the unit went from 1,409 logic cells at
+a876302 to 1,181 at cd962f1, 1,824 for the eight. ``test-ddc`` (20 passed),
+``test-verify-ddc`` (105 passed), ``test-ddc-xcheck`` (4 passed),
+``test-ddc-tables``, ``lint-ddc`` and ``selftest-ddc`` (4 caught) pass at
+cd962f1.
+
+A staged write for FREQUENCY was tried and not kept. Each copy held the
+write data in a flop of its own, cleared itself with the flop's synchronous
+reset in the next cycle and ORed the staged data into its vote in the cycle
+after, so that each bit took one LUT4 in each copy instead of two. It saved
+60 logic cells a unit, but the new frequency then reached the mixer four
+cycles after the write strobe instead of the two that the specification
+states, and ``test-verify-ddc`` failed its register and frequency-write
+cases (91 passed, 14 failed).

@@ -285,15 +285,23 @@ write position and the pass counter are datapath state and are not
 triplicated. Each of them is overwritten by the following samples, so an
 upset costs at most a phase step or a few output samples, which the
 demodulator loops recover within the frame. The pass counter restarts with
-every odd sample and stops by itself after 12 cycles, and the out_index
-travels with each sample, so neither can stay wrong.
+every odd sample and stops by itself after 12 cycles. Bits 21 to 2 of the
+sample index travel with each sample, and the filter shifts them right k - 1
+more times during its pass, with a count that it loads at the start of
+every pass. Neither can stay wrong.
+
+The datapath registers the vote that copy 0 of FREQUENCY and DECIMATION
+forms, with no output voter of its own. That voter takes all three copies,
+so one upset is masked all the same.
 
 Resources and timing
 --------------------
 
 The figures below are from ``make ooc-ddc`` (Yosys 0.69 ``synth_ecp5
 -nowidelut``, nextpnr-ecp5 0.11.1 ``--out-of-context`` at 160 MHz) at commit
-acf9006 on 2026-12-21. A CCU2C is counted as two LUT4.
+cd962f1. A CCU2C is counted as two LUT4. ``make ooc-ddc`` flattens the
+unit. The whole-design flow keeps the copy cells apart (``--keep-hierarchy``),
+which gives 1,181 logic cells at cd962f1 against 1,409 at a876302.
 
 .. list-table::
    :header-rows: 1
@@ -302,10 +310,10 @@ acf9006 on 2026-12-21. A CCU2C is counted as two LUT4.
      - Used
      - Budget
    * - LUT4
-     - 1,302 (814 LUT4 and 244 CCU2C)
+     - 1,109 (605 LUT4 and 252 CCU2C)
      - about 1,300
    * - Flip-flops
-     - 1,672
+     - 1,670
      -
    * - MULT18X18D
      - 6
@@ -321,16 +329,16 @@ acf9006 on 2026-12-21. A CCU2C is counted as two LUT4.
      - LUT4
      - Flip-flops
    * - Oscillator and mixer
-     - 456
-     - 423
+     - 416
+     - 472
    * - CIC
-     - 295
-     - 563
+     - 249
+     - 580
    * - Filter
-     - 275
-     - 509
+     - 226
+     - 441
    * - Registers, reset, read-back and index labels
-     - 276
+     - 218
      - 177
 
 .. list-table::
@@ -339,19 +347,18 @@ acf9006 on 2026-12-21. A CCU2C is counted as two LUT4.
    * - Seed
      - Fmax
    * - 1
-     - 168.2 MHz
+     - 168.3 MHz
    * - 2
-     - 171.1 MHz
+     - 175.0 MHz
    * - 3
-     - 165.7 MHz
-   * - 4
-     - 164.1 MHz
+     - 167.5 MHz
 
-The critical path runs from the phase register through the residual
-multiplier into the correction angle register d (5.95 ns at seed 1). The
-LUT4 count meets the budget of about 1,300. The triplicated configuration
-takes about 270 LUT4 of it, because each of the 35 register bits has three
-copies, each with its own vote and write select.
+The critical path on seed 1 runs from the phase register through the
+residual multiplier (5.94 ns, 2.30 ns of it routing). The triplicated
+configuration takes about 230 LUT4 in the whole-design flow, because each
+of the 35 register bits has three copies, each with its own vote and write
+select, and the read-back multiplexer about 40. ``runs/ddc_ooc.rst`` lists
+the changes that took the unit from 1,302 to 1,109 LUT4.
 
 Verification
 ------------
@@ -361,7 +368,7 @@ Verification
 
    * - Target
      - What it checks
-     - Result at commit 56c6b0d
+     - Result at commit cd962f1
    * - ``test-model-ddc``
      - model tuning, gain, decimation phase, rejection, saturation, fixed
        against float, oscillator error

@@ -363,9 +363,13 @@ odd predecessor only when it is strictly smaller, so a tie takes the even
 one. Step 0 starts from metric 0 in state 0 and 64 in every other state.
 
 The add-compare-select runs two butterflies per cycle, 16 cycles per step,
-with the path metrics in four banks of LUT RAM. State s sits in bank
-(s1 xor s5, s0) at row s5..s2, and the banks alternate between two sets
-from step to step.
+with the path metrics in four banks. State s sits in bank (s1 xor s5, s0)
+at row s5..s2, and the banks alternate between two sets from step to step.
+Banks 0 and 1 are always written at the same row, and so are banks 2 and 3,
+so each pair is one block RAM of 18-bit words. The rows of a step are read
+a cycle ahead of the butterflies that use them, through the block RAM's
+read register. A row is rewritten at least eight cycles before the next
+step reads it, so the RAMs need no bypass.
 
 The hardware adds each branch metric less 14. For equal code bits that is
 y0 + y1 or its negative, for unequal ones y0 - y1 or its negative, and the
@@ -673,7 +677,8 @@ decoder directly and the decoder routes at 98.7 MHz.
 Logic cells count one per LUT4 and two per CCU2C. The table gives the same
 flow on commit a26930b, before any area work, on commit f2eaa70 after the
 first round, on commit 40c2494 after the second, on commit 97ccb17 before
-the branch queues moved into block RAM and on commit 24a59bf after it.
+the branch queues moved into block RAM, on commit 24a59bf after it and on
+commit dec0085 with the path metrics in block RAM.
 
 .. list-table::
    :header-rows: 1
@@ -684,6 +689,7 @@ the branch queues moved into block RAM and on commit 24a59bf after it.
      - 40c2494
      - 97ccb17
      - 24a59bf
+     - dec0085
      - Budget
    * - Logic cells (LUT4 + 2 CCU2C)
      - 3,592
@@ -691,6 +697,7 @@ the branch queues moved into block RAM and on commit 24a59bf after it.
      - 2,651
      - 2,663
      - 2,647
+     - 2,603
      - 2,700 (about 2,500 in the architecture)
    * - LUT4, CCU2C
      - 2,632, 480
@@ -698,6 +705,7 @@ the branch queues moved into block RAM and on commit 24a59bf after it.
      - 1,973, 339
      - 1,979, 342
      - 1,963, 342
+     - 1,919, 342
      -
    * - TRELLIS_COMB after packing
      - 4,332
@@ -705,6 +713,7 @@ the branch queues moved into block RAM and on commit 24a59bf after it.
      - 3,227
      - 3,001
      - 2,901
+     - 2,713
      -
    * - TRELLIS_FF
      - 1,833
@@ -712,6 +721,7 @@ the branch queues moved into block RAM and on commit 24a59bf after it.
      - 1,610
      - 1,618
      - 1,652
+     - 1,680
      -
    * - LUT RAM (TRELLIS_RAMW)
      - 59
@@ -719,6 +729,7 @@ the branch queues moved into block RAM and on commit 24a59bf after it.
      - 55
      - 56
      - 42
+     - 18
      -
    * - DP16KD
      - 7
@@ -726,10 +737,12 @@ the branch queues moved into block RAM and on commit 24a59bf after it.
      - 8
      - 8
      - 10
-     - 10
+     - 12
+     - 12
    * - MULT18X18D
      - 0
      - 0
+     - 8
      - 8
      - 8
      - 8
@@ -740,6 +753,7 @@ the branch queues moved into block RAM and on commit 24a59bf after it.
      - 138.12 MHz
      - 140.59 MHz
      - 135.91 MHz
+     - 140.41 MHz
      - 120 MHz
    * - Fmax, seed 2
      - 137.70 MHz
@@ -747,6 +761,7 @@ the branch queues moved into block RAM and on commit 24a59bf after it.
      - 139.02 MHz
      - 141.10 MHz
      - 131.54 MHz
+     - 138.70 MHz
      - 120 MHz
 
 The packer turns each TRELLIS_DPR16X4 into six logic cells, so the flow
@@ -769,6 +784,19 @@ entry indices of the two branch queues (8). The indices stay in LUT RAM,
 because the pairing reads the head's index in the cycle after the head
 changes and a registered read would need a bypass for a symbol completing
 into an empty queue.
+
+At dec0085 the path metric banks are two DP16KD, one for banks 0 and 1 and
+one for banks 2 and 3, in place of 24 LUT RAMs. Their reads are issued a
+stage ahead, so a frame's decode takes one cycle more (2,608 against
+2,607 cycles for the longest decode of ``test-dec``, 18.11 cycles per
+decoded bit against the 20 allowed), and the bank swap of the upper
+half of a step stays one LUT level behind the read register. Out of
+context this takes 188 packed cells and 24 LUT RAMs out of each decoder for
+two block RAMs and 28 flip-flops. The 18 LUT RAMs left are the marker
+search history and symbol FIFO (10) and the entry indices (8). The history
+would fit a block RAM as well, since its read is registered, but the four
+decoders' 48 block RAMs and the modulators' two leave two free sites in
+block RAM row 22 of the floorplan (``doc/floorplan.rst``).
 
 The first round's cut of 482 cells came from these changes, each bit-exact
 with the model:
@@ -840,8 +868,9 @@ of the flattened top varies.
      - about 30
 
 The decoder's multiplier and EBR budgets move from 0 and 7 to 8 and 8, 32
-of each for the four decoders, and the EBR budget to 10 with the branch
-queues, 40 for the four decoders. The OOC summary checks both. If multiplier
+of each for the four decoders, the EBR budget to 10 with the branch
+queues, 40 for the four decoders, and to 12 with the path metrics, 48 for
+the four decoders. The OOC summary checks both. If multiplier
 blocks run short across the design, the weights and the marker sums are the
 first to return to LUT logic, at about 16 cells per block.
 
