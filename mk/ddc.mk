@@ -2,7 +2,7 @@
 
 DDC_BUILD := $(BUILD)/ddc
 DDC_COMMON := rtl/common/tmr_voter.sv rtl/common/tmr_cell.sv rtl/common/tmr_reg.sv rtl/common/tmr_out.sv \
-  rtl/common/cfg_pulse.sv
+  rtl/common/tmr_setting_cell.sv rtl/common/tmr_setting.sv rtl/common/cfg_pulse.sv
 DDC_RTL := rtl/ddc/ddc_rom_pkg.sv rtl/ddc/ddc_mixer.sv rtl/ddc/ddc_cic.sv rtl/ddc/ddc_fir.sv rtl/ddc/ddc.sv
 DDC_SOURCES := $(DDC_RTL) $(DDC_COMMON)
 DDC_TB := $(DDC_BUILD)/tb/Vddc
@@ -21,7 +21,7 @@ ddc-tables:
 # Lint in all three readers
 lint-ddc:
 	@mkdir -p $(DDC_BUILD)/lint; passed=0; failed=0; \
-	if verilator --lint-only -Wall $(DDC_SOURCES) --top-module ddc > $(DDC_BUILD)/lint/verilator.log 2>&1; \
+	if verilator --lint-only -Wall rtl/common/tmr_setting.vlt $(DDC_SOURCES) --top-module ddc > $(DDC_BUILD)/lint/verilator.log 2>&1; \
 	then passed=$$((passed+1)); echo "verilator ddc ok"; \
 	else failed=$$((failed+1)); echo "verilator ddc FAILED"; cat $(DDC_BUILD)/lint/verilator.log; fi; \
 	if yosys -q -p "read_slang --threads 1 $(DDC_SOURCES) --top ddc; hierarchy -check -top ddc" > $(DDC_BUILD)/lint/yosys.log 2>&1; \

@@ -3,7 +3,7 @@
 VERIFY_DDC_BUILD := $(BUILD)/verify_ddc
 VERIFY_DDC_SOURCES := rtl/ddc/ddc_rom_pkg.sv rtl/ddc/ddc_mixer.sv rtl/ddc/ddc_cic.sv rtl/ddc/ddc_fir.sv rtl/ddc/ddc.sv \
   rtl/common/tmr_voter.sv rtl/common/tmr_cell.sv rtl/common/tmr_reg.sv rtl/common/tmr_out.sv \
-  rtl/common/cfg_reg.sv rtl/common/cfg_pulse.sv
+  rtl/common/tmr_setting_cell.sv rtl/common/tmr_setting.sv rtl/common/cfg_pulse.sv
 VERIFY_DDC_BENCH := $(VERIFY_DDC_BUILD)/obj/Vddc_verify
 VERIFY_DDC_PLANTS := frequency frequency-delay word pair-index first-sample line-clear spacing
 

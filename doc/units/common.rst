@@ -59,6 +59,42 @@ Four more cells complete the set:
   write such a flop directly in a generate loop over k, because it then
   carries no copy name.
 
+A ``tmr_reg`` bit takes two LUT4 in each copy, a voter and a load select,
+because together they are a function of five inputs. A wide setting that
+only the datapath reads can use ``tmr_setting #(W, RESET)`` instead, which
+takes one LUT4 a bit in each copy. Copy k is a kept ``tmr_setting_cell``
+named ``tmr_copy<k>``. A write strobe loads the copy's staged register with
+the data and takes the copy to ``RESET`` through the flop's synchronous
+set/reset. In the next cycle the copy loads its vote ORed with the staged
+data where ``RESET`` is 0 and ANDed with it where ``RESET`` is 1, and the
+staged register returns to ``RESET``, where it leaves the vote unchanged.
+The register has one output, ``q``, the registered vote of the three
+copies' next values, which holds the written data from two cycles after
+the strobe, as a ``tmr_reg`` read through copy 0's vote does.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Single upset
+     - Effect
+   * - A copy flop
+     - repaired by the copy's vote at the next edge, and outvoted in ``q``
+   * - A staged flop at rest
+     - one copy is wrong for a cycle and then repaired, ``q`` is outvoted
+   * - A write strobe lost in one copy
+     - that copy's next value is ``RESET`` for a cycle, the other two carry
+       the data into ``q``, and the copy takes it from their vote a cycle
+       later
+   * - A write strobe added in one copy
+     - that copy takes its staged data for a cycle, ``q`` is outvoted, and
+       the copy is repaired by its vote
+
+The copy reset of a ``tmr_setting`` is synchronous, while the other copy
+cells take the same reset asynchronously. ``rtl/common/tmr_setting.vlt``
+waives Verilator's warning about that, and every lint rule that reads a
+unit with a ``tmr_setting`` includes it. The down-converter's FREQUENCY and
+the modulator's FREQUENCY, GAIN and CODE use it.
+
 The next-state logic that you write around a ``tmr_reg`` is not inside a
 ``tmr_copy<k>`` instance, so the placer may put it between the bands, and a
 path from one copy through a voter and that logic back into another band

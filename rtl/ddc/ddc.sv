@@ -23,7 +23,6 @@ module ddc (
   // configuration
   /* verilator lint_off UNUSEDSIGNAL */
   logic [2:0]       reset_tmr;
-  logic [2:0][31:0] frequency_tmr;
   logic [2:0][2:0]  decimation_tmr;
   /* verilator lint_on UNUSEDSIGNAL */
   logic             reset_pulse;
@@ -44,18 +43,17 @@ module ddc (
     assign decimation_data[k] = cfg_wdata[k][2:0];
   end
 
-  tmr_reg #(.W(32)) frequency_reg (
-    .clk(clk), .rst_tmr(rst_tmr), .d(cfg_wdata), .en(frequency_write), .q(frequency_tmr));
+  // The wide frequency takes a staged write, which needs one LUT4 a bit in
+  // each copy instead of two.
+  tmr_setting #(.W(32)) frequency_reg (
+    .clk(clk), .rst_tmr(rst_tmr), .d(cfg_wdata), .en(frequency_write), .q(frequency));
 
   tmr_reg #(.W(3)) decimation_reg (
     .clk(clk), .rst_tmr(rst_tmr), .d(decimation_data), .en(decimation_write), .q(decimation_tmr));
 
   // The datapath registers the vote that copy 0 forms. That voter takes all
   // three copies, so one upset is masked without an output voter of its own.
-  always_ff @(posedge clk) begin
-    frequency <= frequency_tmr[0];
-    decimation <= decimation_tmr[0];
-  end
+  always_ff @(posedge clk) decimation <= decimation_tmr[0];
 
   // read back
   logic [7:0] read_address;

@@ -38,14 +38,18 @@ module ddc_mixer #(
   // hold the sample, steps 1 to 3
   logic signed [11:0] first_i, first_q;
   logic [TAG_W-1:0]   first_tag;
-  logic [31:14]       phase;
+  logic [31:24]       phase;
+  logic signed [9:0]  residual;
 
+  // The residual is held with its sign bit already inverted, so that the
+  // multiplier takes it straight from the flops.
   always_ff @(posedge clk)
     if (in_valid) begin
       first_i <= in_i;
       first_q <= in_q;
       first_tag <= in_tag;
-      phase <= phase_acc[31:14];
+      phase <= phase_acc[31:24];
+      residual <= {~phase_acc[23], phase_acc[22:14]};
     end
 
   // hold the sample, steps 4 to 6
@@ -68,13 +72,11 @@ module ddc_mixer #(
     if (valid[6]) third_tag <= second_tag;
 
   // residual angle times pi
-  logic signed [9:0]  residual;
   /* verilator lint_off UNUSEDSIGNAL */
   logic signed [27:0] delta_full;
   /* verilator lint_on UNUSEDSIGNAL */
   logic signed [17:0] delta;
 
-  assign residual = {~phase[23], phase[22:14]};
   assign delta_full = residual * PI_WORD;
 
   always_ff @(posedge clk)

@@ -2,6 +2,8 @@
 // Flops of every triplicated copy cell and the protected RAM arrays, written
 // by the upset injection
 public_flat_rw -module "tmr_cell" -var "state"
+public_flat_rw -module "tmr_setting_cell" -var "state"
+public_flat_rw -module "tmr_setting_cell" -var "staged"
 public_flat_rw -module "tmr_launch_cell" -var "state"
 public_flat_rw -module "dec_tmr_cell" -var "state"
 public_flat_rw -module "mod_frames_state" -var "state"
