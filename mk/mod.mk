@@ -3,9 +3,9 @@
 MOD_BUILD := $(BUILD)/mod
 MOD_COMMON := rtl/common/secded_pkg.sv $(filter-out rtl/common/secded_pkg.sv,$(wildcard rtl/common/*.sv))
 MOD_RTL := rtl/pkg/modem_pkg.sv rtl/mod/mod_tables_pkg.sv rtl/mod/mod_frames_pkg.sv rtl/mod/mod_frames_copy.sv rtl/mod/mod_frames_state.sv rtl/mod/mod_frames.sv rtl/mod/mod_shaper.sv \
-  rtl/mod/mod_upconv.sv rtl/mod/mod_setting.sv rtl/mod/modulator.sv
+  rtl/mod/mod_upconv.sv rtl/mod/mod_setting.sv rtl/mod/mod_wide_setting.sv rtl/mod/modulator.sv
 MOD_SOURCES := $(MOD_RTL) $(MOD_COMMON)
-MOD_WAIVERS := rtl/mod/mod_waivers.vlt
+MOD_WAIVERS := rtl/mod/mod_waivers.vlt rtl/common/tmr_setting.vlt
 MOD_TB := $(MOD_BUILD)/tb/Vmodulator
 MOD_INJECT := $(MOD_BUILD)/inject/Vmodulator
 MOD_GEN := $(MOD_BUILD)/gen_mod_tables

@@ -453,10 +453,10 @@ interleaver block RAM, and most of its delay is wire (4.8 to 5.1 ns of
      - Used
      - Budget
    * - Logic cells, LUT4 with a CCU2C counted as two
-     - 2,827 (2,305 LUT4 and 261 CCU2C)
+     - 2,707 (2,183 LUT4 and 262 CCU2C)
      - 2,200 in the architecture
    * - Flip-flops
-     - 2,141
+     - 2,380
      -
    * - EBR
      - 1
@@ -465,10 +465,12 @@ interleaver block RAM, and most of its delay is wire (4.8 to 5.1 ns of
      - 10
      - 8
 
-The unit stays 627 cells above the architecture's figure. The
-configuration registers take about 590 logic cells, because each of their
-98 bits needs a voter and a load multiplexer in every copy, and together
-they are a function of five inputs, which does not fit one LUT4. The
+The unit stays 507 cells above the architecture's figure. The
+configuration registers take about 460 logic cells. Each of the 18 bits of
+MODE, ROWS and CODE_LENGTH needs a voter and a load multiplexer in every
+copy, which together are a function of five inputs and do not fit one
+LUT4, and each of the 80 bits of the staged settings one LUT4 in every copy
+and an output voter. The
 interleaver RAM with its SECDED codec and triplicated scrubber takes about
 300, the three copies of the frame state with the positions about 340, the
 shaper 359 and the up-converter 550. The quarter-sine and tap-pair tables
@@ -483,13 +485,13 @@ gives the step of the level without a shifter. The device has spare
 multipliers, and the shaper rework that brought them in took 141 logic
 cells out.
 
-A staged register write would take the load multiplexer out of the
-configuration registers. Each copy registers its write strobe and data,
-clears itself with the flop's synchronous reset in the cycle after the
-strobe and takes the data through its voter in the next, so the voter
-and the data share one LUT4. The staged data then enters that copy's vote
-unvoted for a cycle, so the datapath copy of each setting needs an output
-voter of its own. In synthesis this gives 2,689 logic cells and about 400
-more flip-flops. It adds copy flops in a new copy module, which the
-top-level upset injection reaches only through an entry in its access
-file, so it is not in this version.
+FREQUENCY, GAIN and CODE take a staged write (``tmr_setting``, described
+in ``doc/units/common.rst``), so each of their 80 bits needs one LUT4 in
+each copy and one output voter instead of a voter and a load multiplexer
+in every copy. This took the unit from 2,844 to 2,707 logic cells and
+added 240 flip-flops, the staged registers of the three copies. The
+datapath copy still holds the written value from two cycles after the
+strobe, so FREQUENCY and GAIN take effect as before. ``test-mod-inject``
+flips the staged bits of the three settings in each copy as well (742
+passed). MODE, ROWS and CODE_LENGTH stay in ``tmr_reg``, because the
+frame builder reads their copies one by one.

@@ -32,8 +32,6 @@ module modulator (
   // configuration
   /* verilator lint_off UNUSEDSIGNAL */
   logic [2:0][5:0]  mode_tmr;
-  logic [2:0][31:0] frequency_tmr, code_tmr;
-  logic [2:0][15:0] gain_tmr;
   logic [2:0][5:0]  length_tmr;
   logic [2:0][5:0]  rows_tmr;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -63,18 +61,16 @@ module modulator (
     .clk(clk), .rst_tmr(rst_tmr), .write(write[REG_ROWS[2:0]]),
     .cfg_wdata(cfg_wdata), .q_tmr(rows_tmr), .q(rows));
 
-  mod_setting #(.W(32)) frequency_reg (
-    .clk(clk), .rst_tmr(rst_tmr),
-    .write(write[REG_FREQUENCY[2:0]]),
-    .cfg_wdata(cfg_wdata), .q_tmr(frequency_tmr), .q(frequency));
+  // The wide settings take a staged write, which needs one LUT4 a bit in
+  // each copy instead of two.
+  mod_wide_setting #(.W(32)) frequency_reg (
+    .clk(clk), .rst_tmr(rst_tmr), .write(write[REG_FREQUENCY[2:0]]), .cfg_wdata(cfg_wdata), .q(frequency));
 
-  mod_setting #(.W(16), .RESET(16'd2048)) gain_reg (
-    .clk(clk), .rst_tmr(rst_tmr), .write(write[REG_GAIN[2:0]]),
-    .cfg_wdata(cfg_wdata), .q_tmr(gain_tmr), .q(gain));
+  mod_wide_setting #(.W(16), .RESET(16'd2048)) gain_reg (
+    .clk(clk), .rst_tmr(rst_tmr), .write(write[REG_GAIN[2:0]]), .cfg_wdata(cfg_wdata), .q(gain));
 
-  mod_setting #(.W(32), .RESET(32'h0F35A6C9)) code_reg (
-    .clk(clk), .rst_tmr(rst_tmr), .write(write[REG_CODE[2:0]]),
-    .cfg_wdata(cfg_wdata), .q_tmr(code_tmr), .q(code));
+  mod_wide_setting #(.W(32), .RESET(32'h0F35A6C9)) code_reg (
+    .clk(clk), .rst_tmr(rst_tmr), .write(write[REG_CODE[2:0]]), .cfg_wdata(cfg_wdata), .q(code));
 
   mod_setting #(.W(6), .RESET(6'd16)) length_reg (
     .clk(clk), .rst_tmr(rst_tmr),

@@ -33,6 +33,13 @@ void flip(void* state, int width, int bit) {
             &root->modulator__DOT__##path##__DOT__tmr_copy2__DOT__state       \
     }
 
+#define STAGED(path)                                                          \
+    {                                                                         \
+        &root->modulator__DOT__##path##__DOT__tmr_copy0__DOT__staged,         \
+            &root->modulator__DOT__##path##__DOT__tmr_copy1__DOT__staged,     \
+            &root->modulator__DOT__##path##__DOT__tmr_copy2__DOT__staged      \
+    }
+
 std::vector<Field> fields(Vmodulator___024root* root) {
     return {
         {"mode", 6, COPIES(mode_reg__DOT__value)},
@@ -40,6 +47,9 @@ std::vector<Field> fields(Vmodulator___024root* root) {
         {"frequency", 32, COPIES(frequency_reg__DOT__value)},
         {"gain", 16, COPIES(gain_reg__DOT__value)},
         {"code", 32, COPIES(code_reg__DOT__value)},
+        {"frequency staged", 32, STAGED(frequency_reg__DOT__value)},
+        {"gain staged", 16, STAGED(gain_reg__DOT__value)},
+        {"code staged", 32, STAGED(code_reg__DOT__value)},
         {"code_length", 6, COPIES(length_reg__DOT__value)},
         {"control", 1, COPIES(control)},
         {"frames", 38, COPIES(frames)},
