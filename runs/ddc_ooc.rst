@@ -148,11 +148,52 @@ a876302 to 1,181 at cd962f1, 1,824 for the eight. ``test-ddc`` (20 passed),
 ``test-ddc-tables``, ``lint-ddc`` and ``selftest-ddc`` (4 caught) pass at
 cd962f1.
 
-A staged write for FREQUENCY was tried and not kept. Each copy held the
-write data in a flop of its own, cleared itself with the flop's synchronous
-reset in the next cycle and ORed the staged data into its vote in the cycle
-after, so that each bit took one LUT4 in each copy instead of two. It saved
-60 logic cells a unit, but the new frequency then reached the mixer four
-cycles after the write strobe instead of the two that the specification
-states, and ``test-verify-ddc`` failed its register and frequency-write
-cases (91 passed, 14 failed).
+A staged write for FREQUENCY was then tried in two forms. In the first,
+each copy held the write data in a flop of its own, cleared itself with the
+flop's synchronous reset in the next cycle and ORed the staged data into
+its vote in the cycle after, so that each bit took one LUT4 in each copy
+instead of two, and the datapath held its copy while the copies were clear.
+It saved 60 logic cells a unit, but the new frequency reached the mixer
+four cycles after the write strobe instead of the two that the
+specification states, and ``test-verify-ddc`` failed its register and
+frequency-write cases (91 passed, 14 failed). It was not committed.
+
+The second form, kept at 585a544 (``tmr_setting``, ``doc/units/common.rst``),
+clears the copies with the write strobe itself and lets the datapath
+register the vote of the copies' next states instead of their states. The
+next states hold the written data in the cycle after the strobe, so the
+frequency reaches the mixer two cycles after the strobe as before, and the
+bench passes (105 passed, its seven planted faults caught). By the flow rule
+the unit went from 1,181 to 1,118 logic cells, 1,126 with the residual
+register below.
+
+The first placement of the second form missed on seed 1 (155.40 MHz) on
+the unit's known critical path, from the phase register through the
+inverter of the residual's sign bit into the residual multiplier, while
+seeds 2 to 4 gave 170.0, 176.7 and 170.9 MHz. The residual is now held in
+its own register with the sign bit inverted, so the multiplier takes it
+straight from flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Logic cells, flow rule
+     - LUT4 (ooc-ddc)
+     - Flip-flops
+     - Fmax, seeds 1 to 4
+   * - cd962f1
+     - 1,181
+     - 1,109
+     - 1,670
+     - 168.3, 175.0, 167.5 MHz, seed 4 not run
+   * - 585a544
+     - 1,126
+     - 1,116
+     - 1,766
+     - 174.6, 170.9, 173.5, 164.8 MHz
+
+``make ooc-ddc`` flattens the unit, and the old registers' voters and load
+selects then merge with the datapath copy, so the staged setting shows
+there as 7 LUT4 more. In the whole-design flow, which keeps the copy cells
+apart, it saves 63 logic cells a unit, about 500 for the eight.

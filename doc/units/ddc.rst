@@ -290,18 +290,21 @@ sample index travel with each sample, and the filter shifts them right k - 1
 more times during its pass, with a count that it loads at the start of
 every pass. Neither can stay wrong.
 
-The datapath registers the vote that copy 0 of FREQUENCY and DECIMATION
-forms, with no output voter of its own. That voter takes all three copies,
-so one upset is masked all the same.
+FREQUENCY is a staged-write setting (``tmr_setting``,
+``doc/units/common.rst``), whose copies take one LUT4 a bit, and the
+datapath registers the vote of its copies' next states. The datapath
+registers the vote that copy 0 of DECIMATION forms, with no output voter of
+its own. That voter takes all three copies, so one upset is masked all the
+same.
 
 Resources and timing
 --------------------
 
 The figures below are from ``make ooc-ddc`` (Yosys 0.69 ``synth_ecp5
 -nowidelut``, nextpnr-ecp5 0.11.1 ``--out-of-context`` at 160 MHz) at commit
-cd962f1. A CCU2C is counted as two LUT4. ``make ooc-ddc`` flattens the
+585a544. A CCU2C is counted as two LUT4. ``make ooc-ddc`` flattens the
 unit. The whole-design flow keeps the copy cells apart (``--keep-hierarchy``),
-which gives 1,181 logic cells at cd962f1 against 1,409 at a876302.
+which gives 1,126 logic cells at 585a544 against 1,409 at a876302.
 
 .. list-table::
    :header-rows: 1
@@ -310,10 +313,10 @@ which gives 1,181 logic cells at cd962f1 against 1,409 at a876302.
      - Used
      - Budget
    * - LUT4
-     - 1,109 (605 LUT4 and 252 CCU2C)
+     - 1,116 (612 LUT4 and 252 CCU2C)
      - about 1,300
    * - Flip-flops
-     - 1,670
+     - 1,766
      -
    * - MULT18X18D
      - 6
@@ -329,17 +332,17 @@ which gives 1,181 logic cells at cd962f1 against 1,409 at a876302.
      - LUT4
      - Flip-flops
    * - Oscillator and mixer
-     - 416
+     - 410
      - 472
    * - CIC
-     - 249
+     - 258
      - 580
    * - Filter
-     - 226
+     - 222
      - 441
    * - Registers, reset, read-back and index labels
-     - 218
-     - 177
+     - 226
+     - 273
 
 .. list-table::
    :header-rows: 1
@@ -347,18 +350,21 @@ which gives 1,181 logic cells at cd962f1 against 1,409 at a876302.
    * - Seed
      - Fmax
    * - 1
-     - 168.3 MHz
+     - 174.6 MHz
    * - 2
-     - 175.0 MHz
+     - 170.9 MHz
    * - 3
-     - 167.5 MHz
+     - 173.5 MHz
+   * - 4
+     - 164.8 MHz
 
-The critical path on seed 1 runs from the phase register through the
-residual multiplier (5.94 ns, 2.30 ns of it routing). The triplicated
-configuration takes about 230 LUT4 in the whole-design flow, because each
-of the 35 register bits has three copies, each with its own vote and write
-select, and the read-back multiplexer about 40. ``runs/ddc_ooc.rst`` lists
-the changes that took the unit from 1,302 to 1,109 LUT4.
+The critical path on seed 1 runs from the phase accumulator through the
+table address selection and the sine table into its register. The
+triplicated configuration takes about 170 LUT4 in the whole-design flow.
+Each of the 32 FREQUENCY bits takes one LUT4 in each copy and an output
+voter, and each of the 3 DECIMATION bits a vote and a write select in each
+copy. The read-back multiplexer takes about 40. ``runs/ddc_ooc.rst`` lists
+the changes that took the unit from 1,302 to 1,116 LUT4.
 
 Verification
 ------------
@@ -368,7 +374,7 @@ Verification
 
    * - Target
      - What it checks
-     - Result at commit cd962f1
+     - Result at commit 585a544
    * - ``test-model-ddc``
      - model tuning, gain, decimation phase, rejection, saturation, fixed
        against float, oscillator error
