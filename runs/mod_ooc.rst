@@ -457,3 +457,45 @@ in copy 0's staged data would reach the datapath). It also needs an
 access file entry for its new copy module in the top-level upset
 injection, so it was not committed. Seed 3 of the earlier commits,
 the heap placer and the unit inside the whole design were not run.
+
+Staged-write settings (f149424)
+-------------------------------
+
+FREQUENCY, GAIN and CODE moved into ``tmr_setting`` (``doc/units/common.rst``),
+which the down-converter took first. Unlike the staged write above, each
+copy is cleared by the write strobe itself and the datapath registers the
+vote of the copies' next states, which hold the written data in the cycle
+after the strobe. No staged data reaches the datapath unvoted, so no upset
+of one copy does, and the datapath copy holds the written value from two
+cycles after the strobe, as it did through copy 0's vote. The new copy
+module has its state and staged flops in ``tb/top/inject.vlt``, and
+``test-mod-inject`` flips the staged bits of the three settings as well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - a876302
+     - f149424
+   * - Logic cells (``make size-modulator``)
+     - 2,844
+     - 2,707
+   * - Flip-flops
+     - 2,140
+     - 2,380
+   * - Fmax, seed 1 (``make ooc-modulator OOC_MHZ=160``)
+     - 165.7 MHz (bf072a0)
+     - 160.13 MHz
+   * - Fmax, seed 2
+     - 159.7 MHz (bf072a0)
+     - 168.49 MHz
+
+Seed 1 passes with 0.13 MHz to spare, on a path from the shaper's position
+register through its multiplier into the product register (3.46 ns logic),
+which the change did not touch. The region check found 423 groups of three
+copies, each in its own band, and the hold analysis 4,317 endpoints with no
+violation. ``test-mod``, ``test-verify-modulator`` (47 passed),
+``test-verify-modulator-second-frame``, ``test-mod-inject`` (742 passed) and
+``selftest-mod`` (4 caught) pass. The unit is still 507 cells above the
+architecture's 2,200, and ``size-modulator`` stays in
+``tests/known_misses.txt``.

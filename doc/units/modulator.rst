@@ -380,12 +380,13 @@ Results
        every 3 cycles at full rate
      - ``make test-mod``
      - 11 passed
-   * - One upset in each copy of each of the 137 triplicated bits in turn
-       and 60 single-bit errors in interleaver words, output bit-exact, and
+   * - One upset in each copy of each of the 137 triplicated bits and 80
+       staged bits in turn and 60 single-bit errors in interleaver words,
+       output bit-exact, and
        one upset in each of the 31 position bits, after which the unit must
        build at least the frames of a run without an upset less 3 (12)
      - ``make test-mod-inject``
-     - 502 passed
+     - 742 passed
    * - Generated tables up to date
      - ``make test-mod-tables``
      - passed
@@ -399,15 +400,16 @@ Results
      - clean
    * - Out-of-context synthesis and placement at 160 MHz with the bands
      - ``make ooc-modulator OOC_MHZ=160 PNR_SEED=<seed>``
-     - 165.7, 159.7 and 161.7 MHz on seeds 1 to 3, met on seeds 1 and 3
+     - 160.13 and 168.49 MHz on seeds 1 and 2 at f149424 (165.7, 159.7 and
+       161.7 MHz on seeds 1 to 3 before the staged settings)
    * - Region check of the routed result
      - ``scripts/check_regions.py routed.json --synth modulator.json``
-     - 336 groups of three copies, each in its own band, on every seed
+     - 423 groups of three copies, each in its own band, on seed 1 at
+       f149424
    * - Logic cells by the flow rule against the architecture's 2,200
      - ``make size-modulator``
-     - 2,827, not met (listed in ``tests/known_misses.txt``), and 2,868
-       with the carry map of ``doc/units/flow.rst``, which packs to 2,870
-       logic cells where the stock map packed to 2,953
+     - 2,707 at f149424, not met (listed in ``tests/known_misses.txt``),
+       2,844 before the staged settings
    * - Planted totals for the size check (at the limit, above it, no total)
      - ``make selftest-mod-size``
      - 3 passed
