@@ -71,15 +71,16 @@ module sample_dist #(
     if (pick_q) s_word <= picked_q;
   end
 
-  // count samples in three copies
+  // Count samples in three copies. The pick is added as the carry in, so
+  // each copy loads every cycle and needs no hold multiplexer.
   logic [2:0][23:0] index_d, index_q;
 
   for (genvar k = 0; k < 3; k++) begin : g_index
-    assign index_d[k] = index_q[k] + 1'b1;
+    assign index_d[k] = index_q[k] + 24'(pick_q);
   end
 
   tmr_reg #(.W(24)) index_reg (
-    .clk(clk), .rst_tmr(rst_tmr), .d(index_d), .en({3{pick_q}}), .q(index_q));
+    .clk(clk), .rst_tmr(rst_tmr), .d(index_d), .en(3'b111), .q(index_q));
 
   // vote the index of the word being passed on
   tmr_out #(.W(24)) index_vote (.clk(clk), .d(index_q), .q(s_index));
