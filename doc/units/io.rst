@@ -328,7 +328,10 @@ read side sets the rate at exactly 32 MS/s. When the ``LOOPBACK`` register is
 set, each transmit word also replaces the receive word (channel m to antenna
 m), and the receive FIFO is still drained.
 
-A triplicated 24-bit counter numbers the samples passed on. Its vote is
+A triplicated 24-bit counter numbers the samples passed on. Each copy adds
+the registered pick as its carry in and loads every cycle, so it needs no
+hold select (231 logic cells for the unit by the flow rule at 17e20a2,
+against 300 with the select). Its vote is
 registered together with the sample, so every down-converter sees a sample
 and its index in the same cycle. A taken word and its pick are registered
 once before they load the counter and the output, so a sample reaches the
