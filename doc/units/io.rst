@@ -330,13 +330,14 @@ m), and the receive FIFO is still drained.
 
 A triplicated 24-bit counter numbers the samples passed on. Each copy adds
 the registered pick as its carry in and loads every cycle, so it needs no
-hold select (231 logic cells for the unit by the flow rule at 17e20a2,
-against 300 with the select). Its vote is
+hold select. The vote that copy 0 forms, which takes all three copies, is
 registered together with the sample, so every down-converter sees a sample
 and its index in the same cycle. A taken word and its pick are registered
 once before they load the counter and the output, so a sample reaches the
 down-converters two dsp cycles after it leaves a FIFO. Antenna 0 feeds down-converters 0 to 3 and
-antenna 1 feeds 4 to 7.
+antenna 1 feeds 4 to 7. The unit takes 207 logic cells by the flow rule,
+against 300 at a876302, when its index copies had a hold select and the
+index an output voter of its own.
 
 FIFO sizes
 ^^^^^^^^^^

@@ -82,7 +82,9 @@ module sample_dist #(
   tmr_reg #(.W(24)) index_reg (
     .clk(clk), .rst_tmr(rst_tmr), .d(index_d), .en(3'b111), .q(index_q));
 
-  // vote the index of the word being passed on
-  tmr_out #(.W(24)) index_vote (.clk(clk), .d(index_q), .q(s_index));
+  // Register the index of the word being passed on from the vote that copy
+  // 0 forms. That voter takes all three copies, so one upset is masked
+  // without an output voter of its own.
+  always_ff @(posedge clk) s_index <= index_q[0];
 
 endmodule
