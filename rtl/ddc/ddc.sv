@@ -60,14 +60,18 @@ module ddc (
 
   tmr_voter #(.W(8)) read_vote (.d(cfg_addr), .q(read_address));
 
-  always_ff @(posedge clk)
-    if (!cfg_rd) cfg_rdata <= '0;
-    else
-      case (read_address)
-        REG_FREQUENCY: cfg_rdata <= frequency;
-        REG_DECIMATION: cfg_rdata <= {29'd0, decimation};
-        default: cfg_rdata <= '0;
-      endcase
+  // Only FREQUENCY has bits above 2, so they load it or clear through the
+  // flops' set/reset and need no LUT of their own.
+  logic read_frequency, read_decimation;
+
+  assign read_frequency = cfg_rd && read_address == REG_FREQUENCY;
+  assign read_decimation = cfg_rd && read_address == REG_DECIMATION;
+
+  always_ff @(posedge clk) begin
+    if (read_frequency) cfg_rdata[31:3] <= frequency[31:3];
+    else cfg_rdata[31:3] <= '0;
+    cfg_rdata[2:0] <= (read_frequency ? frequency[2:0] : 3'd0) | (read_decimation ? decimation : 3'd0);
+  end
 
   // The mixer takes the reset at once, so that a sample in the first cycle
   // after it is accepted, and the rest of the datapath a cycle later to
