@@ -192,8 +192,19 @@ straight from flops.
      - 1,116
      - 1,766
      - 174.6, 170.9, 173.5, 164.8 MHz
+   * - 325f606
+     - 1,089
+     - 1,105
+     - 1,766
+     - 174.5, 173.0 MHz, seeds 3 and 4 not run
 
 ``make ooc-ddc`` flattens the unit, and the old registers' voters and load
 selects then merge with the datapath copy, so the staged setting shows
 there as 7 LUT4 more. In the whole-design flow, which keeps the copy cells
 apart, it saves 63 logic cells a unit, about 500 for the eight.
+
+At 325f606 the read-back register takes FREQUENCY bits 31 to 3 through its
+flops' set/reset, since no other register has bits there, which saved 37
+logic cells a unit by the flow rule. ``test-ddc`` (20 passed),
+``test-verify-ddc`` (105 passed, with its register reads) and
+``test-ddc-xcheck`` (4 passed) pass.

@@ -302,9 +302,9 @@ Resources and timing
 
 The figures below are from ``make ooc-ddc`` (Yosys 0.69 ``synth_ecp5
 -nowidelut``, nextpnr-ecp5 0.11.1 ``--out-of-context`` at 160 MHz) at commit
-585a544. A CCU2C is counted as two LUT4. ``make ooc-ddc`` flattens the
+325f606. A CCU2C is counted as two LUT4. ``make ooc-ddc`` flattens the
 unit. The whole-design flow keeps the copy cells apart (``--keep-hierarchy``),
-which gives 1,126 logic cells at 585a544 against 1,409 at a876302.
+which gives 1,089 logic cells at 325f606 against 1,409 at a876302.
 
 .. list-table::
    :header-rows: 1
@@ -313,7 +313,7 @@ which gives 1,126 logic cells at 585a544 against 1,409 at a876302.
      - Used
      - Budget
    * - LUT4
-     - 1,116 (612 LUT4 and 252 CCU2C)
+     - 1,105 (601 LUT4 and 252 CCU2C)
      - about 1,300
    * - Flip-flops
      - 1,766
@@ -350,21 +350,19 @@ which gives 1,126 logic cells at 585a544 against 1,409 at a876302.
    * - Seed
      - Fmax
    * - 1
-     - 174.6 MHz
+     - 174.5 MHz
    * - 2
-     - 170.9 MHz
-   * - 3
-     - 173.5 MHz
-   * - 4
-     - 164.8 MHz
+     - 173.0 MHz
 
 The critical path on seed 1 runs from the phase accumulator through the
 table address selection and the sine table into its register. The
 triplicated configuration takes about 170 LUT4 in the whole-design flow.
 Each of the 32 FREQUENCY bits takes one LUT4 in each copy and an output
 voter, and each of the 3 DECIMATION bits a vote and a write select in each
-copy. The read-back multiplexer takes about 40. ``runs/ddc_ooc.rst`` lists
-the changes that took the unit from 1,302 to 1,116 LUT4.
+copy. The read-back register loads FREQUENCY bits 31 to 3 or clears them
+through the flops' set/reset, so only its three low bits take LUTs.
+``runs/ddc_ooc.rst`` lists the changes that took the unit from 1,302 to
+1,105 LUT4.
 
 Verification
 ------------
