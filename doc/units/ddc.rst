@@ -285,15 +285,26 @@ write position and the pass counter are datapath state and are not
 triplicated. Each of them is overwritten by the following samples, so an
 upset costs at most a phase step or a few output samples, which the
 demodulator loops recover within the frame. The pass counter restarts with
-every odd sample and stops by itself after 12 cycles, and the out_index
-travels with each sample, so neither can stay wrong.
+every odd sample and stops by itself after 12 cycles. Bits 21 to 2 of the
+sample index travel with each sample, and the filter shifts them right k - 1
+more times during its pass, with a count that it loads at the start of
+every pass. Neither can stay wrong.
+
+FREQUENCY is a staged-write setting (``tmr_setting``,
+``doc/units/common.rst``), whose copies take one LUT4 a bit, and the
+datapath registers the vote of its copies' next states. The datapath
+registers the vote that copy 0 of DECIMATION forms, with no output voter of
+its own. That voter takes all three copies, so one upset is masked all the
+same.
 
 Resources and timing
 --------------------
 
 The figures below are from ``make ooc-ddc`` (Yosys 0.69 ``synth_ecp5
 -nowidelut``, nextpnr-ecp5 0.11.1 ``--out-of-context`` at 160 MHz) at commit
-acf9006 on 2026-12-21. A CCU2C is counted as two LUT4.
+325f606. A CCU2C is counted as two LUT4. ``make ooc-ddc`` flattens the
+unit. The whole-design flow keeps the copy cells apart (``--keep-hierarchy``),
+which gives 1,089 logic cells at 325f606 against 1,409 at a876302.
 
 .. list-table::
    :header-rows: 1
@@ -302,10 +313,10 @@ acf9006 on 2026-12-21. A CCU2C is counted as two LUT4.
      - Used
      - Budget
    * - LUT4
-     - 1,302 (814 LUT4 and 244 CCU2C)
+     - 1,105 (601 LUT4 and 252 CCU2C)
      - about 1,300
    * - Flip-flops
-     - 1,672
+     - 1,766
      -
    * - MULT18X18D
      - 6
@@ -321,17 +332,17 @@ acf9006 on 2026-12-21. A CCU2C is counted as two LUT4.
      - LUT4
      - Flip-flops
    * - Oscillator and mixer
-     - 456
-     - 423
+     - 410
+     - 472
    * - CIC
-     - 295
-     - 563
+     - 258
+     - 580
    * - Filter
-     - 275
-     - 509
+     - 222
+     - 441
    * - Registers, reset, read-back and index labels
-     - 276
-     - 177
+     - 226
+     - 273
 
 .. list-table::
    :header-rows: 1
@@ -339,19 +350,19 @@ acf9006 on 2026-12-21. A CCU2C is counted as two LUT4.
    * - Seed
      - Fmax
    * - 1
-     - 168.2 MHz
+     - 174.5 MHz
    * - 2
-     - 171.1 MHz
-   * - 3
-     - 165.7 MHz
-   * - 4
-     - 164.1 MHz
+     - 173.0 MHz
 
-The critical path runs from the phase register through the residual
-multiplier into the correction angle register d (5.95 ns at seed 1). The
-LUT4 count meets the budget of about 1,300. The triplicated configuration
-takes about 270 LUT4 of it, because each of the 35 register bits has three
-copies, each with its own vote and write select.
+The critical path on seed 1 runs from the phase accumulator through the
+table address selection and the sine table into its register. The
+triplicated configuration takes about 170 LUT4 in the whole-design flow.
+Each of the 32 FREQUENCY bits takes one LUT4 in each copy and an output
+voter, and each of the 3 DECIMATION bits a vote and a write select in each
+copy. The read-back register loads FREQUENCY bits 31 to 3 or clears them
+through the flops' set/reset, so only its three low bits take LUTs.
+``runs/ddc_ooc.rst`` lists the changes that took the unit from 1,302 to
+1,105 LUT4.
 
 Verification
 ------------
@@ -361,7 +372,7 @@ Verification
 
    * - Target
      - What it checks
-     - Result at commit 56c6b0d
+     - Result at commit 585a544
    * - ``test-model-ddc``
      - model tuning, gain, decimation phase, rejection, saturation, fixed
        against float, oscillator error

@@ -380,12 +380,13 @@ Results
        every 3 cycles at full rate
      - ``make test-mod``
      - 11 passed
-   * - One upset in each copy of each of the 137 triplicated bits in turn
-       and 60 single-bit errors in interleaver words, output bit-exact, and
+   * - One upset in each copy of each of the 137 triplicated bits and 80
+       staged bits in turn and 60 single-bit errors in interleaver words,
+       output bit-exact, and
        one upset in each of the 31 position bits, after which the unit must
        build at least the frames of a run without an upset less 3 (12)
      - ``make test-mod-inject``
-     - 502 passed
+     - 742 passed
    * - Generated tables up to date
      - ``make test-mod-tables``
      - passed
@@ -399,15 +400,16 @@ Results
      - clean
    * - Out-of-context synthesis and placement at 160 MHz with the bands
      - ``make ooc-modulator OOC_MHZ=160 PNR_SEED=<seed>``
-     - 165.7, 159.7 and 161.7 MHz on seeds 1 to 3, met on seeds 1 and 3
+     - 160.13 and 168.49 MHz on seeds 1 and 2 at f149424 (165.7, 159.7 and
+       161.7 MHz on seeds 1 to 3 before the staged settings)
    * - Region check of the routed result
      - ``scripts/check_regions.py routed.json --synth modulator.json``
-     - 336 groups of three copies, each in its own band, on every seed
+     - 423 groups of three copies, each in its own band, on seed 1 at
+       f149424
    * - Logic cells by the flow rule against the architecture's 2,200
      - ``make size-modulator``
-     - 2,827, not met (listed in ``tests/known_misses.txt``), and 2,868
-       with the carry map of ``doc/units/flow.rst``, which packs to 2,870
-       logic cells where the stock map packed to 2,953
+     - 2,707 at f149424, not met (listed in ``tests/known_misses.txt``),
+       2,844 before the staged settings
    * - Planted totals for the size check (at the limit, above it, no total)
      - ``make selftest-mod-size``
      - 3 passed
@@ -453,10 +455,10 @@ interleaver block RAM, and most of its delay is wire (4.8 to 5.1 ns of
      - Used
      - Budget
    * - Logic cells, LUT4 with a CCU2C counted as two
-     - 2,827 (2,305 LUT4 and 261 CCU2C)
+     - 2,707 (2,183 LUT4 and 262 CCU2C)
      - 2,200 in the architecture
    * - Flip-flops
-     - 2,141
+     - 2,380
      -
    * - EBR
      - 1
@@ -465,10 +467,12 @@ interleaver block RAM, and most of its delay is wire (4.8 to 5.1 ns of
      - 10
      - 8
 
-The unit stays 627 cells above the architecture's figure. The
-configuration registers take about 590 logic cells, because each of their
-98 bits needs a voter and a load multiplexer in every copy, and together
-they are a function of five inputs, which does not fit one LUT4. The
+The unit stays 507 cells above the architecture's figure. The
+configuration registers take about 460 logic cells. Each of the 18 bits of
+MODE, ROWS and CODE_LENGTH needs a voter and a load multiplexer in every
+copy, which together are a function of five inputs and do not fit one
+LUT4, and each of the 80 bits of the staged settings one LUT4 in every copy
+and an output voter. The
 interleaver RAM with its SECDED codec and triplicated scrubber takes about
 300, the three copies of the frame state with the positions about 340, the
 shaper 359 and the up-converter 550. The quarter-sine and tap-pair tables
@@ -483,13 +487,13 @@ gives the step of the level without a shifter. The device has spare
 multipliers, and the shaper rework that brought them in took 141 logic
 cells out.
 
-A staged register write would take the load multiplexer out of the
-configuration registers. Each copy registers its write strobe and data,
-clears itself with the flop's synchronous reset in the cycle after the
-strobe and takes the data through its voter in the next, so the voter
-and the data share one LUT4. The staged data then enters that copy's vote
-unvoted for a cycle, so the datapath copy of each setting needs an output
-voter of its own. In synthesis this gives 2,689 logic cells and about 400
-more flip-flops. It adds copy flops in a new copy module, which the
-top-level upset injection reaches only through an entry in its access
-file, so it is not in this version.
+FREQUENCY, GAIN and CODE take a staged write (``tmr_setting``, described
+in ``doc/units/common.rst``), so each of their 80 bits needs one LUT4 in
+each copy and one output voter instead of a voter and a load multiplexer
+in every copy. This took the unit from 2,844 to 2,707 logic cells and
+added 240 flip-flops, the staged registers of the three copies. The
+datapath copy still holds the written value from two cycles after the
+strobe, so FREQUENCY and GAIN take effect as before. ``test-mod-inject``
+flips the staged bits of the three settings in each copy as well (742
+passed). MODE, ROWS and CODE_LENGTH stay in ``tmr_reg``, because the
+frame builder reads their copies one by one.

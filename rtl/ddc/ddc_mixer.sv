@@ -38,14 +38,18 @@ module ddc_mixer #(
   // hold the sample, steps 1 to 3
   logic signed [11:0] first_i, first_q;
   logic [TAG_W-1:0]   first_tag;
-  logic [31:14]       phase;
+  logic [31:24]       phase;
+  logic signed [9:0]  residual;
 
+  // The residual is held with its sign bit already inverted, so that the
+  // multiplier takes it straight from the flops.
   always_ff @(posedge clk)
     if (in_valid) begin
       first_i <= in_i;
       first_q <= in_q;
       first_tag <= in_tag;
-      phase <= phase_acc[31:14];
+      phase <= phase_acc[31:24];
+      residual <= {~phase_acc[23], phase_acc[22:14]};
     end
 
   // hold the sample, steps 4 to 6
@@ -68,29 +72,34 @@ module ddc_mixer #(
     if (valid[6]) third_tag <= second_tag;
 
   // residual angle times pi
-  logic signed [9:0]  residual;
   /* verilator lint_off UNUSEDSIGNAL */
   logic signed [27:0] delta_full;
   /* verilator lint_on UNUSEDSIGNAL */
   logic signed [17:0] delta;
 
-  assign residual = {~phase[23], phase[22:14]};
   assign delta_full = residual * PI_WORD;
 
   always_ff @(posedge clk)
     if (valid[1]) delta <= delta_full[26:9];
 
-  // read sine at step 1 and cosine at step 2 from one table
+  // Read sine at step 1 and cosine at step 2 from one table. The table is
+  // read a cycle ahead, the sine from the phase as it is loaded, so that the
+  // entry plus one can be formed from a register. The corrections below take
+  // their rounding half from it, so that each is a sum of two operands.
   logic [5:0]  table_address;
-  logic [16:0] table_value;
+  logic [16:0] table_early, table_value, table_rounded;
   logic [16:0] table_sine;
 
-  assign table_address = valid[2] ? ~phase[29:24] : phase[29:24];
+  assign table_address = valid[1] ? ~phase[29:24] : phase_acc[29:24];
 
-  always_ff @(posedge clk) table_value <= sine(table_address);
+  always_ff @(posedge clk) begin
+    table_early <= sine(table_address);
+    table_value <= table_early;
+    table_rounded <= table_early + 17'd1;
+  end
 
   always_ff @(posedge clk)
-    if (valid[2]) table_sine <= table_value;
+    if (valid[2]) table_sine <= table_rounded;
 
   // slope products, delta times sine then delta times cosine
   logic signed [35:0] slope_product;
@@ -103,8 +112,8 @@ module ddc_mixer #(
   /* verilator lint_on UNUSEDSIGNAL */
   logic signed [17:0] cosine_part, sine_part;
 
-  assign cosine_sum = $signed({2'b0, table_value, 3'b0}) - 22'(slope_product >>> 20) + 22'sd8;
-  assign sine_sum = $signed({2'b0, table_sine, 3'b0}) + 22'(slope_product >>> 20) + 22'sd8;
+  assign cosine_sum = $signed({2'b0, table_rounded, 3'b0}) - 22'(slope_product >>> 20);
+  assign sine_sum = $signed({2'b0, table_sine, 3'b0}) + 22'(slope_product >>> 20);
 
   always_ff @(posedge clk) begin
     if (valid[3]) cosine_part <= cosine_sum[21:4];
