@@ -502,7 +502,7 @@ parity with a syndrome that names no bit is reported as a double error.
 Scrubbed RAM
 ------------
 
-``ecc_ram #(DATA_W, DEPTH, INTERVAL, COUNT_W, PIPELINE, B_WRITES, INIT)`` combines the
+``ecc_ram #(DATA_W, DEPTH, INTERVAL, COUNT_W, PIPELINE, B_WRITES, SATURATE, INIT)`` combines the
 dual-port RAM, an encoder and a decoder per port, and the scrubber. It has
 ``clk``, ``rst_tmr`` and ``rst`` and the ports below. Port A is functional.
 Port B is functional too, and the scrubber uses it in every cycle in which
@@ -555,7 +555,10 @@ scrubbed word on any cycle from the read to the write-back. It also yields
 to any access on either port in the write-back cycle, and the word is then
 visited again at once. ``corrected_count`` and ``uncorrectable_count`` count
 the single and double errors that the sweeps find, saturate, and clear on
-``rst``. A word with a double error is left as it is and counted again on
+``rst``. With ``SATURATE`` cleared they wrap instead, so a one-bit count
+toggles at every find. A user that only passes the finds on as steps (the
+frame RAMs of the control domain) takes them that way and saves two
+counters. A word with a double error is left as it is and counted again on
 every sweep.
 
 The scrubber state (write enable, collision flag, step and address) is

@@ -466,7 +466,7 @@ RS422 and frame buffer registers (block 0x02)
    * - 0x04 + c
      - TC_HALF
      - [15:0] half bit period of telecommand output c in ctrl cycles,
-       values below 3 act as 3
+       values below 3 are stored as 3
      - 3
      - RW
    * - 0x10 + c
@@ -513,14 +513,15 @@ offset are triplicated, and the offset restarts at every frame.
 The scrubber visits one word every 5 cycles, so it sweeps a RAM in 5,120
 cycles (85 us) while port B is idle. A telemetry buffer uses port B for a
 few cycles per word, so the sweep stays far inside the specification's
-10 ms limit. The RAM
-counts the errors that its scrubber finds, and each count step is given to
-the buffer whose half holds the scrubbed word, which gives the eight ECC
-registers (see Event counts). These counts stop when the count of their RAM
-reaches 65,535. ECC_CORRECTED and ECC_UNCORRECTABLE add up the count steps
-of the four RAMs and of the SPI script RAM as they come, one cycle after
-each count moves, so they always equal the sum of the five counts. A
-saturated count takes no more steps.
+10 ms limit. Each
+error that the scrubber finds is one count step, given to the buffer whose
+half holds the scrubbed word, which gives the eight ECC registers (see
+Event counts). The RAM keeps no count of its own, only a flag that toggles
+at every find, so these registers wrap after 65,535 like the other event
+counts. ECC_CORRECTED and ECC_UNCORRECTABLE add up the count steps of the
+four RAMs and of the SPI script RAM as they come, one cycle after each
+count moves. They equal the sum of the eight buffer counts and the SPI
+count as long as the SPI count, which saturates, has not reached 65,535.
 
 A frame that arrives while all four slots are full is dropped whole and
 counted. A frame of more than 127 words is dropped and counted too. The
@@ -1316,7 +1317,9 @@ in under 15 seconds.
      - hold and transmit disable after reset, rx reset for 100 us, release
        only after the PN pass
    * - maintenance
-     - ID read, loopback write and read, writes and reads through the dsp
+     - ID read, loopback write and read, UNIT_RESET_TIME and TC_HALF
+       written below their least value and read back clamped, writes and
+       reads through the dsp
        and loop bridges, bad checksum, unknown opcode, a partial request
        dropped after the gap, SPI_RELOCK and script word 0 read back with
        their reset and configured values, a flash page buffer word written

@@ -8,6 +8,7 @@ module ecc_ram
   parameter int COUNT_W = 16,
   parameter bit PIPELINE = 1'b0,
   parameter bit B_WRITES = 1'b1,
+  parameter bit SATURATE = 1'b1,
   parameter logic [DEPTH*DATA_W-1:0] INIT = 0,
   localparam int AW = $clog2(DEPTH),
   localparam int CODE_W = DATA_W + hamming_bits(DATA_W) + 1
@@ -187,14 +188,15 @@ module ecc_ram
   always_ff @(posedge clk)
     if (decide) scrub_code <= fixed_b_q;
 
-  // count what the sweep finds
+  // Count what the sweep finds. Without SATURATE the counts wrap, so that a
+  // one-bit count toggles at every find for a user that takes the steps.
   always_ff @(posedge clk)
     if (rst) begin
       corrected_count <= '0;
       uncorrectable_count <= '0;
     end else if (decide) begin
-      if (single_b_q && corrected_count != '1) corrected_count <= corrected_count + 1'b1;
-      if (double_b_q && uncorrectable_count != '1) uncorrectable_count <= uncorrectable_count + 1'b1;
+      if (single_b_q && (!SATURATE || corrected_count != '1)) corrected_count <= corrected_count + 1'b1;
+      if (double_b_q && (!SATURATE || uncorrectable_count != '1)) uncorrectable_count <= uncorrectable_count + 1'b1;
     end
 
   // status

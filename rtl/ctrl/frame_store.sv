@@ -27,13 +27,12 @@ module frame_store #(
   logic unused_scrub_read;
   logic unused_sweep_done;
   logic [AW:0] scrub_addr;
-  logic [15:0] corrected_total;
-  logic [15:0] uncorrectable_total;
-  logic [14:0] unused_corrected_high;
-  logic [14:0] unused_uncorrectable_high;
+  logic corrected_total;
+  logic uncorrectable_total;
 
   // buffer 0 on port A in the lower half, buffer 1 on port B in the upper half
-  ecc_ram #(.DATA_W(16), .DEPTH(2 << AW), .INTERVAL(SCRUB_INTERVAL), .COUNT_W(16)) u_ram (
+  // one-bit counts that toggle at every find
+  ecc_ram #(.DATA_W(16), .DEPTH(2 << AW), .INTERVAL(SCRUB_INTERVAL), .COUNT_W(1), .SATURATE(1'b0)) u_ram (
     .clk(clk), .rst_tmr(rst_tmr), .rst(rst),
     .a_en(ram_enable[0]), .a_we(ram_write[0]), .a_addr({1'b0, ram_addr[0]}), .a_wdata(ram_wdata[0]),
     .a_rvalid(rd_valid[0]), .a_rdata(rd_data[0]), .a_single(unused_a_single), .a_double(unused_a_double),
@@ -43,20 +42,18 @@ module frame_store #(
     .corrected_count(corrected_total), .uncorrectable_count(uncorrectable_total));
 
   // Give each step of the RAM's counts to the half of the scrubbed word. A
-  // step toggles the low bit of the count, and the address is still that of
-  // the decided word in the cycle the count moves.
+  // step toggles the count, and the address is still that of the decided
+  // word in the cycle the count moves.
   logic corrected_low_q;
   logic uncorrectable_low_q;
 
-  assign corrected_step = corrected_total[0] != corrected_low_q;
-  assign uncorrectable_step = uncorrectable_total[0] != uncorrectable_low_q;
+  assign corrected_step = corrected_total != corrected_low_q;
+  assign uncorrectable_step = uncorrectable_total != uncorrectable_low_q;
   assign step_upper = scrub_addr[AW];
-  assign unused_corrected_high = corrected_total[15:1];
-  assign unused_uncorrectable_high = uncorrectable_total[15:1];
 
   always_ff @(posedge clk) begin
-    corrected_low_q <= corrected_total[0];
-    uncorrectable_low_q <= uncorrectable_total[0];
+    corrected_low_q <= corrected_total;
+    uncorrectable_low_q <= uncorrectable_total;
   end
 
 endmodule

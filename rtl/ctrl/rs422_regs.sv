@@ -30,9 +30,17 @@ module rs422_regs (
     .clk(clk), .rst_tmr(rst_tmr), .cfg_wr(cfg_wr), .cfg_addr(cfg_addr), .cfg_wdata(cfg_wdata),
     .q_tmr(route), .q(route_read));
 
+  // Store a half period below 3 as 3, setting the two low bits of a value
+  // below 4, so the four outputs need no clamp of their own.
+  logic [2:0][31:0] half_wdata;
+
+  for (genvar k = 0; k < 3; k++) begin : g_clamp
+    assign half_wdata[k] = {cfg_wdata[k][31:2], cfg_wdata[k][1:0] | {2{cfg_wdata[k][15:2] == 14'd0}}};
+  end
+
   for (genvar c = 0; c < 4; c++) begin : g_half
     cfg_reg #(.ADDR(P_TC_HALF + 8'(c)), .W(16), .RESET(16'd3)) u_half (
-      .clk(clk), .rst_tmr(rst_tmr), .cfg_wr(cfg_wr), .cfg_addr(cfg_addr), .cfg_wdata(cfg_wdata),
+      .clk(clk), .rst_tmr(rst_tmr), .cfg_wr(cfg_wr), .cfg_addr(cfg_addr), .cfg_wdata(half_wdata),
       .q_tmr(half_period[c]), .q(half_read[c]));
   end
 

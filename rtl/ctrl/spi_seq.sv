@@ -233,8 +233,8 @@ module spi_seq #(
     assign mask = cur.shift[15:8];
     assign expected = a_rdata[7:0];
 
-    // clamp the half period at 3
-    assign half = half_copy[k][7:2] == 6'd0 ? 10'd3 : {2'd0, half_copy[k]};
+    // clamp the half period at 3 by setting the two low bits of a value below 4
+    assign half = {2'd0, half_copy[k][7:2], half_copy[k][1:0] | {2{half_copy[k][7:2] == 6'd0}}};
 
     assign start_write = cfg_wr[k] && cfg_addr[k] == S_START;
     assign single_write = cfg_wr[k] && cfg_addr[k] == S_SINGLE;

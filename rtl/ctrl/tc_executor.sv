@@ -40,7 +40,6 @@ module tc_executor #(
   typedef struct packed {
     phase_t phase;
     logic [CW-1:0] carrier;
-    logic [15:0] counter;
     logic [4:0] remaining;
     logic [15:0] addr;
     logic [31:0] data;
@@ -75,8 +74,9 @@ module tc_executor #(
     assign last = last_copy[cur.carrier];
     assign fits = fits_copy[cur.carrier];
 
-    // counter rule, modulo 65536
-    assign ahead = cur.counter - command_last[k];
+    // The command counter is held in the address field, which it leaves
+    // before the first address is taken.
+    assign ahead = cur.addr - command_last[k];
     assign newer = !command_valid[k] || (ahead != 16'd0 && !ahead[15]);
 
     for (genvar c = 0; c < CARRIERS; c++) begin : g_ready
@@ -109,7 +109,7 @@ module tc_executor #(
 
         E_COUNTER: begin
           if (take) begin
-            nxt.counter = word;
+            nxt.addr = word;
             nxt.phase = last ? E_IDLE : E_COUNT;
             if (last) refused[k] = 1'b1;
           end
@@ -160,7 +160,7 @@ module tc_executor #(
     end
 
     assign state_d[k] = nxt;
-    assign command_counter[k] = cur.counter;
+    assign command_counter[k] = cur.addr;
     assign bus_req[k] = cur.phase == E_BUS;
     assign bus_addr[k] = cur.addr;
     assign bus_wdata[k] = cur.data;

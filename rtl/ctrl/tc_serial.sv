@@ -51,10 +51,8 @@ module tc_serial (
 
     assign cur = state_t'(state_q[k]);
 
-    // Clamp to 10 MHz and count each half period down from its length. The
-    // clamp tests the bits directly, because a less-than compare is built as
-    // a carry chain.
-    assign half = half_period[k][15:2] == '0 && half_period[k][1:0] != 2'd3 ? 16'd3 : half_period[k];
+    // count each half period down from its length, clamped to 3 by the register
+    assign half = half_period[k];
     assign tick = cur.timer == 16'd1;
     assign falling = cur.active && cur.count != '0 && tick && cur.level;
 
@@ -72,13 +70,13 @@ module tc_serial (
     always_comb begin
       nxt = cur;
 
+      // The timer runs on while idle, where its value is never used, and is
+      // reloaded at every load and tick.
+      nxt.timer = tick || (wants && in_valid[k]) ? half : cur.timer - 1'b1;
+
       // shift bits out
       if (cur.active && cur.count != '0) begin
-        nxt.timer = cur.timer - 1'b1;
-        if (tick) begin
-          nxt.timer = half;
-          nxt.level = !cur.level;
-        end
+        if (tick) nxt.level = !cur.level;
         if (falling) begin
           nxt.count = cur.count - 1'b1;
           nxt.tail = {cur.tail[0], 1'b0};
@@ -94,7 +92,6 @@ module tc_serial (
       if (wants && in_valid[k]) begin
         nxt.active = 1'b1;
         nxt.level = 1'b0;
-        nxt.timer = half;
         nxt.owned = in_bits[k] != 5'd2;
         nxt.tail = in_top[k][2:1];
         nxt.count = in_bits[k];

@@ -846,6 +846,9 @@ int main(int argc, char** argv) {
     bench.write(reg_unit_reset_time, 7);
     Response clamped = bench.read(reg_unit_reset_time);
     check(clamped.data == 16, "UNIT_RESET_TIME below 16 reads 16");
+    bench.write(reg_tc_half + 2, 1);
+    Response half_clamped = bench.read(reg_tc_half + 2);
+    check(half_clamped.data == 3, "TC_HALF below 3 reads 3");
     Response far = bench.write(0x1300, 0xCAFEF00D);
     Response back = bench.read(0x1300);
     Response block = bench.read(0x3201);

@@ -816,9 +816,16 @@ uint32_t corrected(const ProtectedRam& ram) {
     return value;
 }
 
-// Add up a scrubber's count across the datapath resets that clear it
+// Add up a scrubber's count across the datapath resets that clear it. A
+// one-bit count toggles at every find and is read at every clock, so each
+// change is one find.
 long corrected_total(ProtectedRam& ram) {
     const uint32_t count = corrected(ram);
+    if (ram.corrected->entBits() == 1) {
+        if (count != ram.count_seen) ++ram.corrected_before;
+        ram.count_seen = count;
+        return ram.corrected_before;
+    }
     if (count < ram.count_seen) ram.corrected_before += ram.count_seen;
     ram.count_seen = count;
     return ram.corrected_before + count;
