@@ -6,7 +6,8 @@ working concrete cases through it and recomputing its budgets. A second
 reading added cases S1 to S6, and the design and its verification added V1
 to V12. Rows V13 to V16 belong to a change of the reset plan, and V17 to V21
 come from the review of that change. Row V22 closes the protection of two long-lived RAMs, and V23 comes from the routed crossing check. V24 is the review of the pair alignment and slip check, and V25 and V26 come from the top-level lost data clock test. The review of the floorplan added P1
-to P5. Every fault below was fixed in the specification as stated, and each
+to P5, and A1 is the review of a proposal to cut the control domain's
+logic by taking frame data out of triplication. Every fault below was fixed in the specification as stated, and each
 one that held names the test or run that covers it. The column "Status" says whether that test exists and passes on
 the design as it stands. It is updated with the design, and the README's
 known-issues list repeats every open row.
@@ -738,6 +739,27 @@ known-issues list repeats every open row.
        allowed exactly the bits left of its frame, planted one bit short in
        selftest-top-lostclk), test-ctrl-smoke (clock loss and PN check dip)
      - fixed (test-top-lostclk at 710745a: 0 frames cut)
+   * - A1
+     - serious
+     - Proposal, control domain. The telecommand offer words, the RS422
+       serializers' data bits, the executor's address and data and the SPI
+       shift register are made single, as frame data in flight. A word
+       leaves its last CRC check when its second read makes it valid in
+       the offer register, and the RS422 outputs send the payload without
+       its CRC, so a flip there reaches the avionics as a wrong bit that
+       nothing flags. In a command frame the same flip changes a register
+       write, and in the SPI shift register it writes a wrong value into a
+       transceiver register. On the telemetry side a single data bit ahead
+       of the CRC would enter the word and the CRC alike and pass the
+       check at the ground.
+     - Not built. These registers stay triplicated. The frame data that
+       lies ahead of a CRC check or under the maintenance checksum, and
+       feeds the word and the check from separate registers, was already
+       single, so the proposal leaves nothing else to move.
+     - test-ctrl-upsets and selftest-ctrl-upsets (a flip of an offered
+       word and of the SPI shift register in all three copies is found as
+       an escape)
+     - closed, the protection is unchanged
    * - P1
      - serious
      - Floorplan, first form. Fixing the control domain's block RAMs in row

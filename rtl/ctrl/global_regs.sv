@@ -67,7 +67,9 @@ module global_regs #(
       // count down reset strobes
       if (cur.domain_timer != '0) nxt.domain_timer = cur.domain_timer - 1'b1;
       else nxt.domain_mask = '0;
-      if (cur.unit_timer != '0) nxt.unit_timer = cur.unit_timer - 1'b1;
+      // The unit timer starts at the full time and stops at 1, which saves
+      // a subtraction at the start.
+      if (cur.unit_timer[15:1] != '0) nxt.unit_timer = cur.unit_timer - 1'b1;
       else nxt.unit_mask = '0;
 
       // take executed command
@@ -85,7 +87,7 @@ module global_regs #(
           end
           G_UNIT_RESET: begin
             nxt.unit_mask = cur.unit_mask | value[UNIT_RESETS-1:0];
-            nxt.unit_timer = cur.unit_time - 1'b1;
+            nxt.unit_timer = cur.unit_time;
           end
           G_UNIT_RESET_TIME: nxt.unit_time = below(value[15:0], 16'(STRETCH)) ? 16'(STRETCH) : value[15:0];
           G_LOOPBACK: nxt.loopback = value[0];

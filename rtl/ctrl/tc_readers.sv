@@ -50,6 +50,7 @@ module tc_readers #(
     logic early;
     logic [OW-1:0] offset;
     logic [OW-1:0] words;
+    logic last_word;
     logic count_bad;
     logic [4:0] last_bits;
     logic [1:0] frame_type;
@@ -207,7 +208,7 @@ module tc_readers #(
             nxt.waiting = !visit_busy;
           end else begin
             nxt.waiting = 1'b0;
-            if (cur.offset == cur.words - 1'b1) nxt.phase = T_DECIDE;
+            if (cur.offset + 1'b1 == cur.words) nxt.phase = T_DECIDE;
             else nxt.offset = cur.offset + 1'b1;
           end
         end
@@ -242,7 +243,7 @@ module tc_readers #(
           end else if (visit_held) begin
             request = 1'b1;
             nxt.retry = 1'b1;
-          end else if (cur.offset == cur.words - OW'(2)) begin
+          end else if (cur.last_word) begin
             sent_now = 1'b1;
             nxt.waiting = 1'b0;
             nxt.phase = T_RELEASE;
@@ -259,6 +260,10 @@ module tc_readers #(
       endcase
 
       nxt.fresh = request;
+
+      // Mark the last payload word once at the visit, so that the stages
+      // after it need no subtraction of their own.
+      nxt.last_word = nxt.offset == cur.words - OW'(2);
     end
 
     assign ring_d[0][k] = nxt;
@@ -299,7 +304,7 @@ module tc_readers #(
     // the cycle that brings it level with the word.
     logic [3:0] word_pairs;
 
-    assign word_pairs = (compared.offset == compared.words - OW'(2)) ? compared.last_bits[4:1] : 4'd8;
+    assign word_pairs = compared.last_word ? compared.last_bits[4:1] : 4'd8;
     assign check_copy[k] = {compared_turn, compared.fresh && compared.phase == T_COUNT,
                             compared.fresh && compared.phase == T_CHECK, word_pairs};
     assign event_copy[k] = {turn, sent_now, failed_now};
@@ -331,7 +336,7 @@ module tc_readers #(
     assign ring_d[3][k] = captured;
 
     // offer fields of the captured send word
-    assign stored_last = checked.offset == checked.words - OW'(2);
+    assign stored_last = checked.last_word;
     assign stored_bits = stored_last ? checked.last_bits : 5'd16;
     assign capture_offer[k].bits = stored_bits;
     assign capture_offer[k].last = stored_last;
