@@ -25,6 +25,7 @@ module tc_serial (
     logic active;
     logic level;
     logic [15:0] timer;
+    logic tick;
     logic owned;
     logic [1:0] tail;
     logic [4:0] count;
@@ -42,7 +43,7 @@ module tc_serial (
   for (genvar k = 0; k < 3; k++) begin : g_copy
     state_t cur, nxt;
     logic [15:0] half;
-    logic tick;
+    logic reload;
     logic falling;
     logic wants;
     logic release_word;
@@ -53,8 +54,7 @@ module tc_serial (
 
     // count each half period down from its length, clamped to 3 by the register
     assign half = half_period[k];
-    assign tick = cur.timer == 16'd1;
-    assign falling = cur.active && cur.count != '0 && tick && cur.level;
+    assign falling = cur.active && cur.count != '0 && cur.tick && cur.level;
 
     // take a word when idle, starved, or at the last falling edge of a word
     assign wants = !cur.active || cur.count == '0 || (falling && cur.count == 5'd1 && !cur.last);
@@ -66,17 +66,21 @@ module tc_serial (
     assign quiet = stopped[k] && !cur.active;
     assign in_ready[k] = release_word || quiet || cur.dropping;
     assign take = in_valid[k] && in_ready[k];
+    assign reload = cur.tick || (wants && in_valid[k]);
 
     always_comb begin
       nxt = cur;
 
       // The timer runs on while idle, where its value is never used, and is
-      // reloaded at every load and tick.
-      nxt.timer = tick || (wants && in_valid[k]) ? half : cur.timer - 1'b1;
+      // reloaded at every load and tick. The tick is registered one cycle
+      // ahead, to keep the timer compare out of the reload path, and a
+      // reload never ticks next because the half period is at least 3.
+      nxt.timer = reload ? half : cur.timer - 1'b1;
+      nxt.tick = !reload && cur.timer == 16'd2;
 
       // shift bits out
       if (cur.active && cur.count != '0) begin
-        if (tick) nxt.level = !cur.level;
+        if (cur.tick) nxt.level = !cur.level;
         if (falling) begin
           nxt.count = cur.count - 1'b1;
           nxt.tail = {cur.tail[0], 1'b0};
