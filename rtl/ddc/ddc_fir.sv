@@ -53,13 +53,15 @@ module ddc_fir (
   always_ff @(posedge clk)
     if (write && in_odd) base <= write_address;
 
-  // finish the index shift, one bit a cycle, long before the pass ends
+  // Finish the index shift, one bit a cycle, long before the pass ends. The
+  // top bit is repeated rather than cleared, which keeps a small reset off
+  // it, and reaches only bits that are not used.
   always_ff @(posedge clk)
     if (write && in_odd) begin
       pass_index <= in_index;
       shifts_left <= index_shift;
     end else if (shifts_left != 3'd0) begin
-      pass_index <= pass_index >> 1;
+      pass_index <= {pass_index[19], pass_index[19:1]};
       shifts_left <= shifts_left - 3'd1;
     end
 
