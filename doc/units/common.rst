@@ -75,6 +75,28 @@ the strobe, as a ``tmr_reg`` read through copy 0's vote does.
 .. list-table::
    :header-rows: 1
 
+   * - Port
+     - Width
+     - Meaning
+   * - ``clk``
+     - 1
+     - clock
+   * - ``rst_tmr``
+     - 3
+     - per-copy reset, synchronous, copy k set to ``RESET``
+   * - ``d``
+     - 3 x W
+     - per-copy write data
+   * - ``en``
+     - 3
+     - per-copy write strobe
+   * - ``q``
+     - W
+     - registered vote of the copies' next values, for the datapath
+
+.. list-table::
+   :header-rows: 1
+
    * - Single upset
      - Effect
    * - A copy flop
