@@ -197,6 +197,11 @@ straight from flops.
      - 1,105
      - 1,766
      - 174.5, 173.0 MHz, seeds 3 and 4 not run
+   * - f8a4e87
+     - 1,093
+     - 1,094
+     - 1,766
+     - 172.5, 175.8 MHz, seeds 3 and 4 not run
 
 ``make ooc-ddc`` flattens the unit, and the old registers' voters and load
 selects then merge with the datapath copy, so the staged setting shows

@@ -302,9 +302,9 @@ Resources and timing
 
 The figures below are from ``make ooc-ddc`` (Yosys 0.69 ``synth_ecp5
 -nowidelut``, nextpnr-ecp5 0.11.1 ``--out-of-context`` at 160 MHz) at commit
-325f606. A CCU2C is counted as two LUT4. ``make ooc-ddc`` flattens the
+f8a4e87. A CCU2C is counted as two LUT4. ``make ooc-ddc`` flattens the
 unit. The whole-design flow keeps the copy cells apart (``--keep-hierarchy``),
-which gives 1,089 logic cells at 325f606 against 1,409 at a876302.
+which gives 1,093 logic cells at f8a4e87 against 1,409 at a876302.
 
 .. list-table::
    :header-rows: 1
@@ -313,7 +313,7 @@ which gives 1,089 logic cells at 325f606 against 1,409 at a876302.
      - Used
      - Budget
    * - LUT4
-     - 1,105 (601 LUT4 and 252 CCU2C)
+     - 1,094 (590 LUT4 and 252 CCU2C)
      - about 1,300
    * - Flip-flops
      - 1,766
@@ -332,16 +332,16 @@ which gives 1,089 logic cells at 325f606 against 1,409 at a876302.
      - LUT4
      - Flip-flops
    * - Oscillator and mixer
-     - 410
+     - 414
      - 472
    * - CIC
-     - 258
+     - 255
      - 580
    * - Filter
-     - 222
+     - 225
      - 441
    * - Registers, reset, read-back and index labels
-     - 226
+     - 200
      - 273
 
 .. list-table::
@@ -350,9 +350,9 @@ which gives 1,089 logic cells at 325f606 against 1,409 at a876302.
    * - Seed
      - Fmax
    * - 1
-     - 174.5 MHz
+     - 172.5 MHz
    * - 2
-     - 173.0 MHz
+     - 175.8 MHz
 
 The critical path on seed 1 runs from the phase accumulator through the
 table address selection and the sine table into its register. The
@@ -362,7 +362,7 @@ voter, and each of the 3 DECIMATION bits a vote and a write select in each
 copy. The read-back register loads FREQUENCY bits 31 to 3 or clears them
 through the flops' set/reset, so only its three low bits take LUTs.
 ``runs/ddc_ooc.rst`` lists the changes that took the unit from 1,302 to
-1,105 LUT4.
+1,094 LUT4.
 
 Verification
 ------------
@@ -372,7 +372,7 @@ Verification
 
    * - Target
      - What it checks
-     - Result at commit 585a544
+     - Result at commit f8a4e87
    * - ``test-model-ddc``
      - model tuning, gain, decimation phase, rejection, saturation, fixed
        against float, oscillator error
