@@ -279,3 +279,74 @@ decoder into the double error flag (12.35 ns, 6.06 ns of it logic with the
 block RAM's 4.26 ns clock-to-output), the path that the run of 23db9a6
 named too. The band script moved 944 copy cells back into their bands.
 Seed 2 was not run.
+
+Area steps, 111ae34 and 284fc20
+-------------------------------
+
+The area steps after a876302 (``doc/units/ctrl.rst``, Area steps after
+commit a876302) were placed and routed with ``make ooc-ctrl_top OOC_MHZ=80
+PNR_SEED=n OOC_TAG=-sn`` on clean exports of each commit, seeds 1 and 2 side
+by side, and a876302 once on seed 1 for comparison.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Seed
+     - Logic cells (flow rule)
+     - Max frequency (MHz)
+     - Region check
+   * - a876302
+     - 1
+     - 19,331
+     - 84.82
+     - 2,941 groups in three bands
+   * - 111ae34
+     - 1
+     - 18,816
+     - 82.79
+     - 2,903 groups passed, 12 failed on names
+   * - 111ae34
+     - 2
+     - 18,816
+     - 76.12 (missed)
+     - not run, the rule stops at the timing failure
+   * - 284fc20
+     - 1
+     - 18,799
+     - 87.94
+     - 2,917 groups passed, 18 failed on names
+   * - 284fc20
+     - 2
+     - 18,799
+     - 84.60
+     - 2,917 groups passed, 18 failed on names
+
+Seed 2 of 111ae34 missed the goal on a telecommand output. The path ran
+from a copy's state through its voter, the four LUTs of the 16-bit timer
+compare, 2.72 ns of routing between bands and the timer's reload select:
+
+.. code-block:: text
+
+   Info:   clk-to-q  0.40  0.40 Source g_tc[3].u_serial.u_state.tmr_copy2.state_TRELLIS_FF_Q_17.Q
+   Info:    routing  2.72  6.76 Net g_tc[3].u_serial.u_state.load_LUT4_Z_54_C_LUT4_Z_D[1] (71,50) -> (33,71)
+   ERROR: Max frequency for clock 'clk': 76.12 MHz (FAIL at 80.00 MHz)
+
+Commit 284fc20 registers the tick a cycle ahead, so the compare feeds a
+flop and the reload select starts from a register. Both seeds then meet
+the goal. The worst path of seed 1 runs from a copy of the local target's
+state into the SPI sequencer's state (11.37 ns, 8.82 ns of it routing),
+and that of seed 2 through the flash page buffer's SECDED decoder (11.82
+ns, with the block RAM's 4.26 ns clock-to-output), the kind of path named
+at 03da94e. Both packed to 18,801 TRELLIS_COMB, 6,397 TRELLIS_FF and 14
+DP16KD, against 19,333 TRELLIS_COMB and 6,541 TRELLIS_FF at a876302.
+
+The region check failed on both seeds of 284fc20, and the flow stopped
+there, as at 0136093 and 03da94e. The 18 groups are next-state cells of
+the scrubber copies of frame RAM 1, which Yosys named differently in copy
+0 than in copies 1 and 2. The check reported no group with two copies in
+one band and no cell outside its band, so the failure is one of naming.
+The crossing and hold stages of the rule were then run by hand on the
+routed netlists: no crossing (one clock), and 0 hold violations over 8,292
+endpoints on each seed, the worst hold slack 0.407 ns. Seeds 3 and 4 were
+not run.

@@ -1218,6 +1218,65 @@ scrubber, and the top-level upset injection finds the protected RAMs by the
 configuration register with its copies, voters and hold multiplexers takes
 about 100 logic cells.
 
+Area steps after commit a876302
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The steps below took ``ctrl_top`` from 19,331 to 18,799 logic cells by the
+flow rule, with every function kept and the protection unchanged (design
+review, row A1). Each was synthesized with the flow rule's commands on the
+ctrl sources, which gave the same total as ``make size-ctrl`` at a876302.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Logic cells after
+     - Commit
+   * - none
+     - 19,331
+     - a876302
+   * - the executor holds the command counter in its address field, and
+       each frame RAM passes its ECC finds as a one-bit toggle instead of
+       two saturating 16-bit counts
+     - 19,084
+     - 111ae34
+   * - TC_HALF clamped when it is written, and each telecommand output
+       reloads its timer through one select and lets it run while idle
+     - 18,816
+     - 111ae34
+   * - the unit reset timer starts at the full time, and the reader marks
+       the last payload word once at the visit instead of in three ring
+       stages
+     - 18,694
+     - fe4203a
+   * - the telecommand output's tick registered a cycle ahead, for timing
+     - 18,799
+     - 284fc20
+
+The last step changes one output from 342 to 339 cells on its own, and
+its total shows the spread of Yosys between runs, which moved the
+unchanged SPI sequencer and RS422 registers by 83 and 39 cells. The
+executor needs the command counter only until it accepts the frame, and
+it takes the frame's first address after that. The frame RAMs only passed
+their finds on to the count bank, which keeps the eight buffer counts. A
+TC_HALF value is now clamped at the write, as UNIT_RESET_TIME already was,
+so one zero test per copy serves all four outputs.
+
+The domain still misses its limit, by 8,799 cells, and the goal of 12,000
+by 6,799. About 5,200 cells are the protection itself: 3,459 voter LUTs in
+the copies of 1,153 triplicated bits, 660 output voters and 1,071 cells of
+triplicated scrubbers. Most of the rest is next-state logic built three
+times, and the SECDED encoders and decoders. These larger steps remain:
+
+* one scrubber for the four frame RAMs, estimated at 450 cells fewer, which
+  needs its own collision test for the write-back rule,
+* one write engine for the eight frame buffers, shared in time as the
+  readers share theirs (the buffers and their voters take about 2,000
+  cells),
+* frame data in flight made single, which row A1 of the design review
+  rejects, because the RS422 outputs and the register writes carry no
+  check after the reader's last CRC check.
+
 ``make ooc-ctrl_top OOC_MHZ=80`` places and routes the same netlist out of
 context with the band script, which holds every copy in its band. Seeds 1
 and 2 of commit b81c01b were run side by side. Both packed to 16,754
@@ -1260,6 +1319,13 @@ TRELLIS_COMB and 5,817 TRELLIS_FF. Seed 1 of commit 7be8dc9 packed to
      - the flash page buffer's port B output through its SECDED decoder,
        12.06 ns (6.24 ns logic, 5.82 ns routing). The region check failed
        16 groups on cell names (``runs/ctrl_ooc.rst``)
+   * - 284fc20 (area steps)
+     - 87.94
+     - 84.60
+     - a copy of the local target's state into the SPI sequencer's state
+       (seed 1, 11.37 ns), the flash page buffer's SECDED decoder (seed 2,
+       11.82 ns). The region check failed 18 groups on cell names on both
+       seeds (``runs/ctrl_ooc.rst``)
 
 At da25fbc the executor still computed 3n + 2 from the offered count word
 and compared it with the frame's word count in the cycle it took the word,
