@@ -1640,6 +1640,43 @@ values and checks that every control output is known 20 cycles after reset.
    * - ``selftest-ctrl-crossings``
      - not run again, the bridge and its test design are unchanged
 
+.. list-table:: Test results on commit 284fc20, after the area steps
+   :header-rows: 1
+
+   * - Target
+     - Result
+   * - ``lint-ctrl``, ``lint-top``
+     - 5 passed, 0 failed, and ``lint-top`` passed in all three readers
+   * - ``test-ctrl-smoke``
+     - 67 passed, 0 failed, output trace e3c3941dc4f2d91b. Before the
+       TC_HALF check was added the trace was 73e543cc615b7e2d, that of
+       710745a, and each later step left e3c3941dc4f2d91b unchanged. With
+       the write clamp removed the TC_HALF check failed (66 passed, 1
+       failed)
+   * - ``test-ctrl-upsets``
+     - scramble trace equal to the clean run, 64 single flips passed
+   * - ``test-ctrl-spi``, ``test-ctrl-bridge``, ``test-ctrl-xcheck``
+     - 73, 1,030 and 10 passed, 0 failed
+   * - ``test-flash``, ``test-flash-verilator``
+     - 53 and 53 passed, 0 failed
+   * - ``test-common-ecc-ram``, ``test-common-ecc-ram-pipeline``
+     - 10 and 10 passed, 0 failed
+   * - ``selftest-ctrl``, ``selftest-ctrl-upsets``, ``selftest-ctrl-bridge``,
+       ``selftest-ctrl-xcheck``, ``selftest-ctrl-size``,
+       ``selftest-ctrl-spi``, ``selftest-flash``,
+       ``selftest-flash-verilator``
+     - each planted failure caught
+   * - ``test-top-short``, ``test-top-handover``, ``test-top-inject``,
+       ``test-top-loopback``, ``test-top-flash-update``, ``test-top-modes``
+     - 57, 34, 59, 11, 52 and 26 passed, 0 failed
+   * - ``size-ctrl``
+     - 18,799 logic cells against 10,000, failed (known miss)
+   * - ``ooc-ctrl_top`` at 80 MHz
+     - 87.94 and 84.60 MHz on seeds 1 and 2, region check failed 18 groups
+       on names (``runs/ctrl_ooc.rst``)
+   * - ``test-ctrl-crossings``, ``selftest-ctrl-crossings``
+     - not run again, the bridge and its test design are unchanged
+
 The single-flip runs put one flip in each register at one time. Of the
 output voter registers they flip only the framer's event and CRC bit
 registers, the maintenance write flag and the bridge's capture target, of
