@@ -6,7 +6,8 @@ working concrete cases through it and recomputing its budgets. A second
 reading added cases S1 to S6, and the design and its verification added V1
 to V12. Rows V13 to V16 belong to a change of the reset plan, and V17 to V21
 come from the review of that change. Row V22 closes the protection of two long-lived RAMs, and V23 comes from the routed crossing check. V24 is the review of the pair alignment and slip check, and V25 and V26 come from the top-level lost data clock test. The review of the floorplan added P1
-to P5. Every fault below was fixed in the specification as stated, and each
+to P5, and A2 is the review of taking a configuration register's datapath
+copy from its copy 0 vote. Every fault below was fixed in the specification as stated, and each
 one that held names the test or run that covers it. The column "Status" says whether that test exists and passes on
 the design as it stands. It is updated with the design, and the README's
 known-issues list repeats every open row.
@@ -793,4 +794,19 @@ known-issues list repeats every open row.
        place and a missing unit are errors, and a design without the fixed
        units prints that nothing was fixed.
      - test-floorplan and its selftest
+     - fixed
+   * - A2
+     - minor
+     - Proposal. ``cfg_reg`` and ``cfg_pulse`` give the datapath a register
+       of copy 0's vote in place of a fourth voter over the three votes.
+       Cases worked: a flip in any copy leaves copy 0's vote at the
+       majority, as the fourth voter did; a flip in the datapath register
+       lasts one cycle, as before, since it reloads every cycle; the path
+       from the copies through copy 0's voter to the register is one cycle,
+       as before, and copy 0's voter lies within one tile of every
+       consumer because the bands interleave tile by tile. No failing case
+       was found. The voter was redundant, and it cost one LUT a bit
+       (about 440 logic cells over the eight demodulators).
+     - built as proposed
+     - test-top-inject, test-common-tmr, test-demod-rtl
      - fixed

@@ -594,9 +594,11 @@ Configuration cells
 ``cfg_reg #(ADDR, W, RESET)`` is one triplicated register on the ``cfg``
 port. Copy k loads ``cfg_wdata[k][W-1:0]`` when ``cfg_wr[k]`` is high and
 ``cfg_addr[k]`` equals ``ADDR``. It gives the per-copy votes ``q_tmr`` for
-triplicated logic and the voted, registered ``q`` for the datapath.
+triplicated logic and, for the datapath, ``q``, a register of copy 0's
+vote. That vote is already the majority of the three copies, so no fourth
+voter is needed (review case A2).
 ``cfg_pulse #(ADDR, BIT)`` gives a one-cycle strobe when a one is written to
-bit ``BIT`` at ``ADDR``. The strobe is voted and registered (``pulse``), for
+bit ``BIT`` at ``ADDR``. Copy 0's vote of the strobe is registered (``pulse``), for
 example for a unit's datapath reset (``rst | pulse``).
 
 You build the read side of a unit's block with one registered multiplexer
