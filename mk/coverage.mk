@@ -8,7 +8,8 @@ COVERAGE_MINIMUM := 90
 # the longest first
 COVERAGE_TESTS := test-top-inject test-top-modes-slow test-top-short test-top-fade test-top-dead test-top-handover \
   test-top-dead-port test-top-fade-port test-top-modes test-top-modes-ds test-top-slip test-top-loopback \
-  test-top-flash-update test-relock \
+  test-top-flash-update test-relock test-top-unit-resets test-top-modulator-reset test-top-ctrl-resets \
+  test-top-maintenance \
   test-mod-inject test-ctrl-upsets test-ctrl-smoke test-ctrl-spi test-flash-verilator \
   test-mod test-verify-modulator test-verify-modulator-second-frame \
   test-dec test-verify-decoder test-verify-decoder-ecc-clear test-verify-decoder-pairing-slip \

@@ -2,7 +2,7 @@
 
 VERIFY_TOP_BUILD := $(CURDIR)/$(BUILD)/verify_top
 VERIFY_TOP_BENCH := $(VERIFY_TOP_BUILD)/tb_modem
-VERIFY_TOP_SOURCES := tb/io/ecp5_models.sv tb/top/trx_spi.sv tb/top/tb_modem.sv
+VERIFY_TOP_SOURCES := tb/io/ecp5_models.sv tb/top/trx_spi.sv tb/top/spi_flash.sv tb/top/tb_modem.sv
 
 TEST_TARGETS += test-top-short test-top-fade test-top-dead test-top-handover
 TEST_TARGETS += test-top-dead-port test-top-fade-port test-top-inject
@@ -471,3 +471,60 @@ selftest-netlist-models: $(MODEL_CHECK_BUILD)/ram_shapes.v
 	  echo "MISSED narrow words over parity bits passed"; echo "0 passed, 1 failed"; exit 1; \
 	elif grep -m 2 "FAIL" $(MODEL_CHECK_BUILD)/plant/run.log; then echo "caught narrow words over parity bits"; echo "1 passed, 0 failed"; \
 	else tail -3 $(MODEL_CHECK_BUILD)/plant/run.log; echo "MISSED, the run did not finish"; echo "0 passed, 1 failed"; exit 1; fi
+
+# Each unit reset alone in mid-traffic with a write from the first ctrl cycle
+# after it, the control domain reset three times with a first-cycle access to
+# the SPI sequencer, the flash controller and the count bank, and a flash
+# update and SPI script over the maintenance port beside traffic. The
+# modulator reset runs apart because it stops the other transmit channel.
+TOP_UNIT_RESETS := +quick +unit_resets=dmkp
+TOP_MODULATOR_RESET := +quick +unit_resets=t
+TOP_CTRL_RESETS := +quick +ctrl_resets
+TOP_MAINTENANCE := +quick +maintenance
+TOP_MAINTENANCE_LONG := +quick +maintenance +flash_pages=8 +seed=2 +traffic=1000
+TEST_TARGETS += test-top-unit-resets test-top-modulator-reset test-top-ctrl-resets test-top-maintenance
+SELFTEST_TARGETS += selftest-top-resets
+.PHONY: test-top-unit-resets test-top-modulator-reset test-top-ctrl-resets test-top-maintenance
+.PHONY: test-top-maintenance-long selftest-top-resets
+
+test-top-unit-resets: test-model-lib
+	$(call run_test,test-top-unit-resets,$(call build_once,$(VERIFY_TOP_BENCH)) && timeout 600 $(VERIFY_TOP_BENCH) $(TOP_UNIT_RESETS) +verilator+quiet)
+
+test-top-modulator-reset: test-model-lib
+	$(call run_test,test-top-modulator-reset,$(call build_once,$(VERIFY_TOP_BENCH)) && timeout 600 $(VERIFY_TOP_BENCH) $(TOP_MODULATOR_RESET) +verilator+quiet)
+
+test-top-ctrl-resets: test-model-lib
+	$(call run_test,test-top-ctrl-resets,$(call build_once,$(VERIFY_TOP_BENCH)) && timeout 600 $(VERIFY_TOP_BENCH) $(TOP_CTRL_RESETS) +verilator+quiet)
+
+test-top-maintenance: test-model-lib
+	$(call run_test,test-top-maintenance,$(call build_once,$(VERIFY_TOP_BENCH)) && timeout 600 $(VERIFY_TOP_BENCH) $(TOP_MAINTENANCE) +verilator+quiet)
+
+# Eight body pages and more traffic, outside CI
+test-top-maintenance-long: model-lib
+	$(call run_test,test-top-maintenance-long,$(call build_once,$(VERIFY_TOP_BENCH)) && timeout 1800 $(VERIFY_TOP_BENCH) $(TOP_MAINTENANCE_LONG) +verilator+quiet)
+
+# A write launched a cycle late, a frame missing on a carrier that the reset
+# does not reach, a port taking a word in reset, a stale count after the ctrl
+# reset, a transfer the SPI script does not send and a flash byte the update
+# does not write must each fail their own check. Three runs at a time.
+RESETS_PLANTS := late_access unit_loss reset_port ctrl_access spi_script flash_page
+
+selftest-top-resets: $(VERIFY_TOP_BENCH)
+	@mkdir -p $(VERIFY_TOP_BUILD)/selftest; dir=$(VERIFY_TOP_BUILD)/selftest; \
+	printf '%s\n' $(RESETS_PLANTS) | xargs -P 3 -I PLANT bash -c ' \
+	  case PLANT in late_access|unit_loss|reset_port) args="+quick +unit_resets=d";; \
+	    ctrl_access) args="$(TOP_CTRL_RESETS)";; *) args="$(TOP_MAINTENANCE)";; esac; \
+	  timeout 600 $(VERIFY_TOP_BENCH) $$args +plant=PLANT +verilator+quiet > '$$dir'/PLANT.log 2>&1; \
+	  echo "PLANT ran: $$(tail -n 1 '$$dir'/PLANT.log)"'; \
+	passed=0; failed=0; for plant in $(RESETS_PLANTS); do \
+	  log=$$dir/$$plant.log; echo "=== planted fault $$plant"; \
+	  case $$plant in late_access) pattern='FAIL down-converter 1: write to 1101 launched 1 ctrl cycles after';; \
+	    unit_loss) pattern='FAIL down-converter 1 reset: carrier 0 .* 1 good frames lost, limit 0';; \
+	    reset_port) pattern='FAIL down-converter 0 output: [1-9][0-9]* transfers';; \
+	    ctrl_access) pattern='FAIL BUS_ERRORS read offered 0 ctrl cycles after the ctrl reset ended reads 0';; \
+	    spi_script) pattern='FAIL [1-9][0-9]* transceiver control port errors';; \
+	    *) pattern='FAIL flash slot equals the update, [1-9][0-9]* bytes differ';; esac; \
+	  if ! grep -q '^[0-9]* passed, [1-9][0-9]* failed$$' $$log; then echo "MISSED $$plant, the run did not finish or passed"; failed=$$((failed+1)); \
+	  elif grep "$$pattern" $$log; then echo "caught $$plant"; passed=$$((passed+1)); \
+	  else grep -m 3 FAIL $$log; echo "MISSED $$plant, its own check did not fail"; failed=$$((failed+1)); fi; \
+	done; echo "$$passed passed, $$failed failed"; test $$failed -eq 0

@@ -41,6 +41,10 @@ module tb_modem;
   import "DPI-C" function void tbm_clock_stop();
   import "DPI-C" function void tbm_clock_back();
   import "DPI-C" function void tbm_clock_check(input real span_us);
+  import "DPI-C" function void tbm_watch_start();
+  import "DPI-C" function void tbm_watch_check(input real span_us, input real allowance_us, input int affected,
+                                               input string what);
+  import "DPI-C" function longint tbm_transmit_count(input int m, input int what);
   import "DPI-C" function void tbm_modes(input string receive, input int receive_rate, input int transmit0,
                                          input int transmit1, input int chips, input int unsigned code);
 
@@ -71,7 +75,7 @@ module tb_modem;
   logic rx_frame;
   logic [5:0] rx_data, tx_data;
   logic reboot_n, tx_clk, tx_frame, trx_sclk, trx_mosi, trx_miso, trx_csn, trx_tx_en, trx_reset_n;
-  logic maint_tx, flash_csn, flash_mosi;
+  logic maint_tx, flash_csn, flash_mosi, flash_miso;
   logic [3:0] tc_clk, tc_data;
 
   assign rx_data = pin[5:0];
@@ -85,7 +89,15 @@ module tb_modem;
     .trx_tx_en(trx_tx_en), .trx_reset_n(trx_reset_n),
     .tm_clk(tm_clk), .tm_data(tm_data), .tc_clk(tc_clk), .tc_data(tc_data),
     .maint_rx(maint_rx), .maint_tx(maint_tx),
-    .flash_csn(flash_csn), .flash_mosi(flash_mosi), .flash_miso(1'b0));
+    .flash_csn(flash_csn), .flash_mosi(flash_mosi), .flash_miso(flash_miso));
+
+  // The flash clock leaves through USRMCLK, which has no output in the primitive model.
+  logic flash_sclk;
+
+  assign flash_sclk = dut.flash_clock.USRMCLKI && !dut.flash_clock.USRMCLKTS;
+
+  spi_flash #(.NAME("tb_modem: flash"), .PROGRAM_PS(20_000_000), .BLOCK_ERASE_PS(100_000_000)) flash (
+    .csn(flash_csn), .sclk(flash_sclk), .mosi(flash_mosi), .miso(flash_miso));
 
   // drift the shared oscillator slowly around +30 ppm
   function automatic real ppm_at(input real t_ps);
@@ -204,6 +216,12 @@ module tb_modem;
     if (pn_mode) tbm_rx_flush();
   end
 
+  // A port reset drops the words in flight, so the order list restarts with its end.
+  always @(negedge dut.rst_port) begin
+    settle(3);
+    tbm_rx_flush();
+  end
+
   // The port passes words on as soon as it is trusted, before the transceiver leaves its test mode.
   always @(posedge dut.pn_ok) settle(5);
 
@@ -224,6 +242,12 @@ module tb_modem;
   int untrusted_words = 0;
   longint tx_words = 0;
 
+  // A reset of the sample port alone leaves it trusted but cuts its transmit
+  // words, so the channels are realigned from 1 us after it.
+  longint port_quiet_until = 0;
+
+  always @(dut.rst_port) if (port_quiet_until < $time + US) port_quiet_until = $time + US;
+
   task automatic tx_sample();
     logic [6:0] pins;
     pins = {tx_frame, tx_data};
@@ -232,7 +256,7 @@ module tb_modem;
       logic [47:0] word;
       for (int pair = 0; pair < 6; pair++) word[8 * pair +: 8] = tx_history[pair];
       untrusted_words = dut.pn_ok ? 0 : untrusted_words + 1;
-      tbm_tx_word(longint'(word), dut.pn_ok, untrusted_words > 4);
+      tbm_tx_word(longint'(word), dut.pn_ok && !dut.rst_port && $time >= port_quiet_until, untrusted_words > 4);
       tx_words++;
     end
   endtask
@@ -379,6 +403,212 @@ module tb_modem;
       loop_since++;
     end
   end
+
+  // Count the transfers that each unit port takes while the logic behind it
+  // is in reset, and the cycles in which a ready that the unit drives is high.
+  // Every unit registers its reset input once before its logic, so that logic
+  // is in reset one edge after the input, and an output register is loaded
+  // under reset one edge later still. An input port is therefore checked at
+  // every edge whose previous edge saw the unit's reset, and an output port at
+  // every edge whose two previous edges saw it. Transfers near the reset that
+  // these rules leave out are counted apart and printed.
+  int port_reset_cycles [string];
+  int port_reset_taken [string];
+  int port_edge_taken [string];
+
+  function automatic void reset_port(input string port, input bit in_reset, input bit near_reset, input bit taken);
+    if (!port_reset_cycles.exists(port)) begin
+      port_reset_cycles[port] = 0;
+      port_reset_taken[port] = 0;
+      port_edge_taken[port] = 0;
+    end
+
+    // The planted fault takes down-converter 0 for a unit held in reset.
+    if (plant == "reset_port" && port == "down-converter 0 output") in_reset = 1'b1;
+    if (!in_reset) begin
+      if (near_reset && taken) port_edge_taken[port]++;
+      return;
+    end
+    port_reset_cycles[port]++;
+    if (taken) port_reset_taken[port]++;
+  endfunction
+
+  logic [9:0] dsp_unit_was = '0, dsp_unit_was2 = '0;
+  logic [11:0] loop_unit_was = '0, loop_unit_was2 = '0;
+  logic [1:0] port_was = '0, ctrl_was = '0;
+
+  always @(posedge dut.clk_dsp) begin
+    logic [9:0] input_reset, output_reset, near;
+    input_reset = dsp_unit_was;
+    output_reset = dsp_unit_was & dsp_unit_was2;
+    near = dut.rst_dsp_unit | dsp_unit_was | dsp_unit_was2;
+    for (int n = 0; n < 8; n++)
+      reset_port($sformatf("down-converter %0d output", n), output_reset[n], near[n], dut.ddc_valid[n]);
+    for (int m = 0; m < 2; m++) begin
+      reset_port($sformatf("modulator %0d telemetry input", m), input_reset[8 + m], near[8 + m],
+                 dut.frame_valid[m] && dut.frame_ready[m]);
+      reset_port($sformatf("modulator %0d telemetry ready", m), input_reset[8 + m], near[8 + m], dut.frame_ready[m]);
+      reset_port($sformatf("modulator %0d sample output", m), output_reset[8 + m], near[8 + m],
+                 dut.mod_valid[m] && dut.mod_ready);
+    end
+    dsp_unit_was2 = dsp_unit_was;
+    dsp_unit_was = dut.rst_dsp_unit;
+  end
+
+  always @(posedge dut.clk_loop) begin
+    logic [11:0] input_reset, output_reset, near;
+    input_reset = loop_unit_was;
+    output_reset = loop_unit_was & loop_unit_was2;
+    near = dut.rst_loop_unit | loop_unit_was | loop_unit_was2;
+    for (int n = 0; n < 8; n++) begin
+      reset_port($sformatf("demodulator %0d input", n), input_reset[n], near[n], dut.bb_valid[n] && dut.bb_ready[n]);
+      reset_port($sformatf("demodulator %0d input ready", n), input_reset[n], near[n], dut.bb_ready[n]);
+      reset_port($sformatf("demodulator %0d soft bits", n), output_reset[n], near[n], dut.sb_valid[n]);
+    end
+    for (int c = 0; c < 4; c++)
+      reset_port($sformatf("decoder %0d frame output", c), output_reset[8 + c], near[8 + c],
+                 dut.dec_valid[c] && dut.dec_ready[c]);
+    loop_unit_was2 = loop_unit_was;
+    loop_unit_was = dut.rst_loop_unit;
+  end
+
+  always @(posedge dut.clk_rx) begin
+    logic near;
+    near = dut.rst_port || |port_was;
+    // The port takes its reset straight into its logic.
+    reset_port("sample port receive words", port_was[0], near, dut.rx_word_valid && dut.rx_word_ready);
+    reset_port("sample port transmit words", dut.rst_port, near, dut.tx_word_valid && dut.tx_word_ready);
+    reset_port("sample port transmit ready", dut.rst_port, near, dut.tx_word_ready);
+    port_was = {port_was[0], dut.rst_port};
+  end
+
+  always @(posedge dut.clk_ctrl) begin
+    logic near;
+    near = dut.rst_ctrl || |ctrl_was;
+    for (int c = 0; c < 4; c++) begin
+      reset_port($sformatf("telecommand buffer %0d input", c), ctrl_was[0], near, dut.fr_valid[c] && dut.fr_ready[c]);
+      reset_port($sformatf("telecommand buffer %0d ready", c), ctrl_was[0], near, dut.fr_ready[c]);
+    end
+    for (int m = 0; m < 2; m++)
+      reset_port($sformatf("telemetry sender %0d output", m), &ctrl_was, near, dut.tm_valid[m] && dut.tm_ready[m]);
+    ctrl_was = {ctrl_was[0], dut.rst_ctrl};
+  end
+
+  task automatic check_reset_ports();
+    foreach (port_reset_cycles[port])
+      check(port_reset_cycles[port] > 0 && port_reset_taken[port] == 0,
+            $sformatf("%s: %0d transfers or ready cycles in %0d cycles of its unit's reset, %0d at the edges around it",
+                      port, port_reset_taken[port], port_reset_cycles[port], port_edge_taken[port]));
+  endtask
+
+  // Drive the register bus from the bench in place of the idle maintenance
+  // port, so that an access starts in a chosen ctrl cycle. A request over the
+  // port pins cannot be timed to one cycle. The access is offered from the
+  // falling edge of cycle at_cycle (the next one if it has passed).
+  longint ctrl_cycle = 0;
+  longint forced_cycle = -1;
+  int forced_errors = 0;
+
+  always @(posedge dut.clk_ctrl) ctrl_cycle++;
+
+  task automatic forced_access(input bit write, input logic [15:0] address, input logic [31:0] data,
+                               input longint at_cycle, output logic [31:0] read_data, output logic [2:0] error);
+    int cycles;
+    @(negedge dut.clk_ctrl);
+    while (ctrl_cycle < at_cycle) @(negedge dut.clk_ctrl);
+    forced_cycle = ctrl_cycle;
+    force dut.ctrl.maint_write = {3{write}};
+    force dut.ctrl.maint_addr = {3{address}};
+    force dut.ctrl.maint_wdata = {3{data}};
+    force dut.ctrl.maint_req = 3'b111;
+
+    // look for the take after the request has settled, ahead of the edge that takes it
+    cycles = 0;
+    forever begin
+      #1;
+      if (dut.ctrl.maint_taken === 3'b111 || cycles >= 1000) break;
+      @(negedge dut.clk_ctrl);
+      cycles++;
+    end
+    @(posedge dut.clk_ctrl);
+    #1;
+    force dut.ctrl.maint_req = 3'b000;
+    while (dut.ctrl.maint_done !== 3'b111 && cycles < 1000) begin
+      @(negedge dut.clk_ctrl);
+      cycles++;
+    end
+    read_data = dut.ctrl.bus_rdata;
+    error = dut.ctrl.bus_err;
+    if (cycles >= 1000 || dut.ctrl.bus_err !== 3'b000) begin
+      forced_errors++;
+      $display("tb_modem: bench access to %04x failed after %0d cycles", address, cycles);
+    end
+    @(negedge dut.clk_ctrl);
+    release dut.ctrl.maint_req;
+    release dut.ctrl.maint_write;
+    release dut.ctrl.maint_addr;
+    release dut.ctrl.maint_wdata;
+  endtask
+
+  task automatic forced_write(input logic [15:0] address, input logic [31:0] data);
+    logic [31:0] ignored;
+    logic [2:0] error;
+    forced_access(1'b1, address, data, -1, ignored, error);
+  endtask
+
+  task automatic forced_read(input logic [15:0] address, output logic [31:0] data);
+    logic [2:0] error;
+    forced_access(1'b0, address, 32'h0, -1, data, error);
+  endtask
+
+  // note the ctrl cycle in which a bridge request rises and a unit reset request falls
+  longint request_cycle = -1, unit_rise_cycle = -1, unit_fall_cycle = -1;
+  int watch_bit = -1;
+  logic request_was = 1'b0, unit_request_was = 1'b0;
+
+  always @(negedge dut.clk_ctrl) begin
+    logic request;
+    request = |{dut.rx_br_req, dut.dsp_br_req, dut.loop_br_req};
+    if (request && !request_was) request_cycle = ctrl_cycle;
+    request_was = request;
+    if (watch_bit >= 0) begin
+      if (dut.unit_reset[watch_bit] && !unit_request_was) unit_rise_cycle = ctrl_cycle;
+      if (!dut.unit_reset[watch_bit] && unit_request_was) unit_fall_cycle = ctrl_cycle;
+      unit_request_was = dut.unit_reset[watch_bit];
+    end
+  end
+
+  // Count the far cycles from the end of the watched unit's reset to the first
+  // write strobe it sees. Zero is the first edge at which its reset reads low.
+  int watch_domain = -1, watch_unit = 0;
+  int unit_since = -1, unit_landed = -1;
+  logic [7:0] landed_address;
+  logic [31:0] landed_data;
+
+  function automatic void unit_edge(input bit in_reset, input bit written, input logic [7:0] address,
+                                    input logic [31:0] data);
+    if (in_reset) begin
+      unit_since = 0;
+      unit_landed = -1;
+    end else if (unit_since >= 0) begin
+      if (written && unit_landed < 0) begin
+        unit_landed = unit_since;
+        landed_address = address;
+        landed_data = data;
+      end
+      unit_since++;
+    end
+  endfunction
+
+  always @(posedge dut.clk_rx)
+    if (watch_domain == 0) unit_edge(dut.rst_port, |dut.rx_cfg_wr, dut.rx_cfg_addr[0], dut.rx_cfg_wdata[0]);
+  always @(posedge dut.clk_dsp)
+    if (watch_domain == 1)
+      unit_edge(dut.rst_dsp_unit[watch_unit], |dut.dsp_cfg_wr[watch_unit], dut.dsp_cfg_addr[0], dut.dsp_cfg_wdata[0]);
+  always @(posedge dut.clk_loop)
+    if (watch_domain == 2)
+      unit_edge(dut.rst_loop_unit[watch_unit], |dut.loop_cfg_wr[watch_unit], dut.loop_cfg_addr[0],
+                dut.loop_cfg_wdata[0]);
 
   // maintenance port, 8N1 at 921,600 baud
   task automatic uart_send(input logic [7:0] value);
@@ -840,6 +1070,358 @@ module tb_modem;
     expect_configuration("after the stop");
   endtask
 
+  // Reset one unit alone in mid-traffic for reset_time ctrl cycles, write one
+  // of its registers from the first ctrl cycle after the reset request ends,
+  // and read it back. The carriers in the affected mask may lose the frames
+  // of the reset and of one reacquisition, every other carrier none.
+  localparam real SPEC_FRAME_US = 547.0;
+  int reset_time = 600;
+
+  task automatic unit_reset_case(input int unit_bit, input string name, input int domain, input int unit,
+                                 input logic [15:0] address, input logic [31:0] value, input int affected);
+    logic [31:0] read_value, underruns;
+    logic [2:0] error;
+    longint launch_cycles, restarts [2], alignments [2], compared [2], frames_in [2];
+    int demod, us;
+
+    // time the bus-to-bridge launch on a read of the same register
+    read_register(16'h0109, underruns);
+    forced_read(address, read_value);
+    launch_cycles = request_cycle - forced_cycle;
+    for (int m = 0; m < 2; m++) begin
+      restarts[m] = tbm_transmit_count(m, 0);
+      alignments[m] = tbm_transmit_count(m, 1);
+      compared[m] = tbm_transmit_count(m, 2);
+      frames_in[m] = tbm_transmit_count(m, 4);
+    end
+    demod = unit_bit >= 8 && unit_bit < 16 ? unit_bit - 8 : -1;
+    if (demod >= 0) relock_cycles[demod] = -1;
+
+    // request the reset and watch its end
+    $display("tb_modem: %s reset alone at %0d us", name, $time / US);
+    tbm_watch_start();
+    if (unit_bit == 22) settle(20);
+    watch_bit = unit_bit;
+    watch_domain = domain;
+    watch_unit = unit;
+    unit_since = -1;
+    unit_landed = -1;
+    unit_rise_cycle = -1;
+    unit_fall_cycle = -1;
+    forced_write(16'h0004, 32'(1) << unit_bit);
+    while (unit_rise_cycle < 0) @(negedge dut.clk_ctrl);
+
+    // launch the write so that its bridge request rises as the reset request falls
+    request_cycle = -1;
+    forced_access(1'b1, address, value,
+                  unit_rise_cycle + reset_time - launch_cycles + (plant == "late_access" ? 1 : 0), read_value, error);
+    us = 0;
+    while (unit_landed < 0 && us < 20) begin
+      wait_us(1);
+      us++;
+    end
+    check(unit_fall_cycle - unit_rise_cycle == reset_time,
+          $sformatf("%s: reset request held %0d ctrl cycles, UNIT_RESET_TIME %0d", name,
+                    unit_fall_cycle - unit_rise_cycle, reset_time));
+    check(request_cycle == unit_fall_cycle && error == 3'b000,
+          $sformatf("%s: write to %04x launched %0d ctrl cycles after the reset request ended, bus error %b", name,
+                    address, request_cycle - unit_fall_cycle, error));
+    check(unit_landed >= 0 && unit_landed <= 1 && landed_address == address[7:0] && landed_data == value,
+          $sformatf("%s: write of %08x to offset %02x reached the unit %0d cycles after its reset ended", name,
+                    landed_data, landed_address, unit_landed));
+    forced_read(address, read_value);
+    check(read_value == value, $sformatf("%s: %04x reads %08x after the reset, written %08x", name, address,
+                                         read_value, value));
+    watch_bit = -1;
+    watch_domain = -1;
+
+    // frames after the reset, with no burst, as the model decodes them
+    tbm_clock_back();
+    wait_us(700);
+    tbm_watch_check(real'(reset_time) / 60.0, SPEC_FRAME_US, affected, $sformatf("%s reset", name));
+
+    // The reset modulator restarts and both channels realign after a port
+    // reset. Otherwise the transmit words run on with no gap.
+    read_register(16'h0109, read_value);
+    check(unit_bit == 22 || read_value[15:0] == underruns[15:0],
+          $sformatf("%s reset: %0d transmit sample periods without a word at the port", name,
+                    read_value[15:0] - underruns[15:0]));
+    for (int m = 0; m < 2; m++) begin
+      bit reset_here;
+      reset_here = unit_bit == 20 + m;
+      check(tbm_transmit_count(m, 0) - restarts[m] == (reset_here ? 1 : 0) &&
+            tbm_transmit_count(m, 1) - alignments[m] == (reset_here || unit_bit == 22 ? 1 : 0) &&
+            tbm_transmit_count(m, 2) - compared[m] > 10000 && tbm_transmit_count(m, 3) == 0,
+            $sformatf("%s reset: transmit channel %0d %0d restarts, %0d alignments, %0d samples equal to the model after it, %0d differ in all",
+                      name, m, tbm_transmit_count(m, 0) - restarts[m], tbm_transmit_count(m, 1) - alignments[m],
+                      tbm_transmit_count(m, 2) - compared[m], tbm_transmit_count(m, 3)));
+      if (reset_here)
+        check(tbm_transmit_count(m, 4) - frames_in[m] >= 2,
+              $sformatf("%s reset: %0d telemetry frames taken after it", name, tbm_transmit_count(m, 4) - frames_in[m]));
+    end
+    if (demod >= 0)
+      check(relock_cycles[demod] >= 0 && relock_cycles[demod] < 547 * 90,
+            $sformatf("%s locked again %0d loop cycles (%0d symbols) after its reset", name, relock_cycles[demod],
+                      relock_cycles[demod] / 45));
+  endtask
+
+  // Reset a down-converter, a demodulator, a decoder, a modulator and the
+  // sample port alone, one after another, with no noise burst.
+  // The letters of +unit_resets pick the cases: d down-converter 1, m
+  // demodulator 6, k decoder 2, t modulator 1, p sample port.
+  task automatic unit_reset_traffic();
+    string cases;
+    void'($value$plusargs("unit_resets=%s", cases));
+    check(cases.len() > 0, $sformatf("unit reset cases '%s' given", cases));
+    write_register(16'h000D, reset_time);
+    for (int k = 0; k < cases.len(); k++)
+      case (cases[k])
+        "d": unit_reset_case(1, "down-converter 1", 1, 1, 16'h1101, DDC_FREQUENCY[1], 4'b0010);
+        "m": unit_reset_case(14, "demodulator 6", 2, 6, 16'h2605, 32'd5, 4'b0100);
+        "k": unit_reset_case(18, "decoder 2", 2, 10, 16'h3201, DECODER_ROWS[2], 4'b0100);
+        "t": unit_reset_case(21, "modulator 1", 1, 9, 16'h4104, 32'h5EED0041, 4'b0000);
+        "p": unit_reset_case(22, "sample port", 0, 0, 16'h0100, 32'd1, 4'b1111);
+        default: check(1'b0, $sformatf("unit reset case letter %s known", cases.substr(k, k)));
+      endcase
+    write_register(16'h000D, 32'd16);
+  endtask
+
+  // The control domain leaves reset only with every other domain, after the
+  // board reset pin or a loss of PLL lock. Pulse one of them for 1 us and
+  // return in the first ctrl cycle with the voted ctrl reset low.
+  task automatic ctrl_reset(input bit pll);
+    if (pll) $display("tb_modem: ctrl reset by a loss of PLL lock at %0d us", $time / US);
+    else $display("tb_modem: ctrl reset by the board reset pin at %0d us", $time / US);
+    if (pll) force dut.pll_lock = 1'b0;
+    else rst_n = 1'b0;
+    wait_us(1);
+    if (pll) release dut.pll_lock;
+    else rst_n = 1'b1;
+    @(negedge dut.rst_ctrl);
+  endtask
+
+  // Access the SPI sequencer, the flash controller and the count bank from
+  // the first ctrl cycle after three control resets in a row, in mid-traffic.
+  // The resets come within 500 us, so the first two cut the initialization
+  // script before its first transfer and the transceiver sees one script.
+  task automatic ctrl_reset_traffic();
+    logic [31:0] value;
+    logic [2:0] error;
+    longint released;
+
+    // stop the telemetry clocks and drop the stages, as for the board reset
+    tm_run = 1'b0;
+    wait_us(20);
+    tbm_disarm();
+    tbm_exempt(1'b1);
+    settle(10);
+
+    // SPI_HALF written in the first cycle takes effect
+    ctrl_reset(1'b0);
+    released = ctrl_cycle;
+    forced_access(1'b1, 16'h0303, 32'd4, -1, value, error);
+    check(forced_cycle == released && error == 3'b000,
+          $sformatf("SPI_HALF write offered %0d ctrl cycles after the ctrl reset ended, bus error %b",
+                    forced_cycle - released, error));
+    forced_read(16'h0303, value);
+    check(value == 32'd4, $sformatf("SPI_HALF reads %0d after its write in the first cycle", value));
+    forced_read(16'h0301, value);
+    check(value[0] && value[15:8] == 8'd0, $sformatf("SPI_STATUS %08x, initialization script running at word 0", value));
+    wait_us(20);
+
+    // FLASH_ADDRESS written in the first cycle after a loss of lock
+    ctrl_reset(1'b1);
+    released = ctrl_cycle;
+    forced_access(1'b1, 16'h0501, 32'h00200300, -1, value, error);
+    check(forced_cycle == released && error == 3'b000,
+          $sformatf("FLASH_ADDRESS write offered %0d ctrl cycles after the ctrl reset ended, bus error %b",
+                    forced_cycle - released, error));
+    forced_read(16'h0501, value);
+    check(value == 32'h00200300, $sformatf("FLASH_ADDRESS reads %08x after its write in the first cycle", value));
+    forced_read(16'h0502, value);
+    check(value == 32'h0, $sformatf("FLASH_STATUS %08x, idle with the slot closed", value));
+    forced_read(16'h0303, value);
+    check(value == 32'd3, $sformatf("SPI_HALF back to %0d after the second reset", value));
+
+    // an access to the rx domain in reset fails and is counted
+    forced_access(1'b0, 16'h0102, 32'h0, -1, value, error);
+    check(error != 3'b000, $sformatf("sample port read while the rx domain is in reset ends with bus error %b", error));
+    forced_errors--;
+    wait_us(2);
+    forced_read(16'h000C, value);
+    check(value == 32'd1, $sformatf("BUS_ERRORS reads %0d before the third reset", value));
+    wait_us(5);
+
+    // a count read in the first cycle returns the cleared count
+    ctrl_reset(1'b0);
+    released = ctrl_cycle;
+    forced_access(1'b0, 16'h000C, 32'h0, -1, value, error);
+    check(forced_cycle == released && error == 3'b000 && value == (plant == "ctrl_access" ? 32'd1 : 32'd0),
+          $sformatf("BUS_ERRORS read offered %0d ctrl cycles after the ctrl reset ended reads %0d, bus error %b",
+                    forced_cycle - released, value, error));
+    forced_read(16'h0000, value);
+    check(value == 32'h4D444C4B, $sformatf("identity %08x after the ctrl resets", value));
+    wait_us(4);
+
+    // configure again and restart the stages, as at power-up
+    expect_register(16'h1001, 32'h0, "down-converter 0 frequency cleared by the ctrl reset");
+    configure();
+    tbm_exempt(1'b0);
+    tbm_telemetry_restart();
+    tbm_arm();
+    write_register(16'h0004, 32'h003FFFFF);
+    tm_run = 1'b1;
+    $display("tb_modem: traffic again at %0d us", $time / US);
+    traffic(traffic_us);
+  endtask
+
+  // Run a script and two single transfers of the SPI sequencer from the bus
+  // while traffic runs. The transceiver model checks each transfer in order.
+  localparam logic [14:0] SCRATCH = 15'h0123;
+
+  task automatic wait_spi(input string what, output logic [31:0] status);
+    int polls;
+    polls = 0;
+    do begin
+      read_register(16'h0301, status);
+      polls++;
+    end while (status[0] && polls < 20);
+    check(!status[0] && status[3:1] == 3'b000,
+          $sformatf("%s: SPI_STATUS %08x after %0d polls, idle with no error or refusal", what, status, polls));
+  endtask
+
+  task automatic spi_traffic();
+    logic [31:0] status;
+
+    // transfer, transfer and compare with its mask, wait 5 us, end
+    write_register(16'h0410, {6'd0, 2'd1, 1'b0, SCRATCH, 8'hA5});
+    write_register(16'h0411, {6'd0, 2'd2, 1'b1, SCRATCH, 8'hA5});
+    write_register(16'h0412, 32'h000000FF);
+    write_register(16'h0413, {6'd0, 2'd3, 8'd0, 16'd5});
+    write_register(16'h0414, 32'h0);
+    control.expect_write(SCRATCH, plant == "spi_script" ? 8'hA4 : 8'hA5);
+    control.expect_read(SCRATCH, 1'b0);
+    write_register(16'h0300, 32'h10);
+    wait_spi("script from word 16", status);
+    check(status[15:8] == 8'h14 && status[23:16] == 8'hA5,
+          $sformatf("script ended at word %02x with read data %02x", status[15:8], status[23:16]));
+
+    // single write, then a single read of it
+    control.expect_write(SCRATCH + 1'b1, 8'h5A);
+    write_register(16'h0302, {1'b0, SCRATCH + 15'd1, 8'h5A});
+    wait_spi("single write", status);
+    control.expect_read(SCRATCH + 1'b1, 1'b0);
+    write_register(16'h0302, {1'b1, SCRATCH + 15'd1, 8'h00});
+    wait_spi("single read", status);
+    check(status[23:16] == 8'h5A, $sformatf("single read returned %02x, written 5a", status[23:16]));
+  endtask
+
+  // Update the primary slot over the maintenance port while traffic runs:
+  // open the slot with the preamble sector's erase, program and read back
+  // the body pages, set FLASH_FINAL, program the preamble page last. Each
+  // page has a few words written into a buffer read from an erased page,
+  // because a full page over the port takes 19 ms.
+  localparam int unsigned FLASH_SLOT = 32'h200000;
+  localparam int unsigned FLASH_PREAMBLE_PAGE = 32'h200100;
+  int flash_pages = 1;
+  logic [7:0] flash_expected [int unsigned];
+
+  task automatic flash_command(input logic [2:0] code, input int unsigned address, output logic [31:0] status);
+    int polls;
+    write_register(16'h0501, address);
+    write_register(16'h0500, code);
+    polls = 0;
+    do begin
+      read_register(16'h0502, status);
+      polls++;
+    end while (status[0] && polls < 100);
+  endtask
+
+  // fill a page from an erased one with words that differ per page
+  task automatic flash_page(input int unsigned page, input int words [$], output logic [31:0] status);
+    logic [31:0] value;
+    flash_command(3'd1, page, status);
+    foreach (words[k]) begin
+      logic [15:0] word;
+      word = 16'(page >> 8) ^ 16'(32'h1111 * (k + 1));
+      if (page == FLASH_PREAMBLE_PAGE && k < 2) word = k == 0 ? 16'hFFBD : 16'hB3FF;
+      write_register(16'h0600 + 16'(words[k]), {16'd0, word});
+      flash_expected[page + 2 * words[k]] = word[15:8];
+      flash_expected[page + 2 * words[k] + 1] = word[7:0];
+    end
+    if (plant == "flash_page" && page != FLASH_PREAMBLE_PAGE) flash_expected[page + 2 * words[0]] ^= 8'h01;
+    flash_command(3'd2, page, status);
+
+    // read the page back through the buffer
+    if (page != FLASH_PREAMBLE_PAGE) begin
+      logic [31:0] read_status;
+      flash_command(3'd1, page, read_status);
+      foreach (words[k]) begin
+        read_register(16'h0600 + 16'(words[k]), value);
+        check(value[15:8] == flash_expected[page + 2 * words[k]] && value[7:0] == flash_expected[page + 2 * words[k] + 1],
+              $sformatf("page %06x word %02x reads back %04x", page, words[k], value[15:0]));
+      end
+    end
+  endtask
+
+  task automatic flash_traffic();
+    logic [31:0] status, value;
+    int words [$];
+    words = '{3, 64, 127};
+
+    expect_register(16'h0503, FLASH_PREAMBLE_PAGE, "FLASH_PREAMBLE");
+    flash_command(3'd3, FLASH_PREAMBLE_PAGE, status);
+    check(status[4] && status[3:1] == 3'b000, $sformatf("preamble sector erased, slot open (status %08x)", status));
+    for (int p = 0; p < flash_pages; p++) begin
+      flash_page(FLASH_SLOT + 32'h200 + 32'(p) * 32'h100, words, status);
+      check(status[3:1] == 3'b000, $sformatf("page %06x programmed and verified (status %08x)",
+                                             FLASH_SLOT + 32'h200 + 32'(p) * 32'h100, status));
+    end
+    write_register(16'h0504, {2'b00, 14'(flash_pages), 16'h0001});
+    read_register(16'h0504, value);
+    check(value[0] && value[29:16] == flash_pages, $sformatf("FLASH_FINAL with %0d pages reads %08x", flash_pages,
+                                                             value));
+    words = '{15, 16, 40};
+    flash_page(FLASH_PREAMBLE_PAGE, words, status);
+    check(status[4:1] == 4'b0000, $sformatf("preamble page programmed last, slot closed (status %08x)", status));
+
+    // the slot in the flash model, byte for byte
+    begin
+      int differ;
+      differ = 0;
+      for (int unsigned a = FLASH_SLOT; a < FLASH_SLOT + 32'h200 + 32'(flash_pages) * 32'h100; a++) begin
+        logic [7:0] expected;
+        expected = flash_expected.exists(a) ? flash_expected[a] : 8'hFF;
+        if (flash.peek(a) != expected) begin
+          if (differ < 4) $display("tb_modem: flash %06x holds %02x, expected %02x", a, flash.peek(a), expected);
+          differ++;
+        end
+      end
+      check(differ == 0 && flash.errors == 0 && flash.refused == 0,
+            $sformatf("flash slot equals the update, %0d bytes differ, %0d protocol errors, %0d commands ignored, %0d programs, %0d erases",
+                      differ, flash.errors, flash.refused, flash.programs, flash.erases));
+    end
+  endtask
+
+  // The update and the script beside traffic, with no burst, cost no frame
+  // on any carrier and no transmit restart.
+  task automatic maintenance_traffic();
+    longint restarts [2];
+    for (int m = 0; m < 2; m++) restarts[m] = tbm_transmit_count(m, 0) + tbm_transmit_count(m, 1);
+    void'($value$plusargs("flash_pages=%d", flash_pages));
+    tbm_watch_start();
+    tbm_clock_back();
+    $display("tb_modem: SPI script and flash update beside traffic at %0d us", $time / US);
+    spi_traffic();
+    flash_traffic();
+    wait_us(100);
+    tbm_watch_check(0.0, 0.0, 0, "SPI script and flash update");
+    for (int m = 0; m < 2; m++)
+      check(tbm_transmit_count(m, 0) + tbm_transmit_count(m, 1) == restarts[m],
+            $sformatf("transmit channel %0d neither restarted nor realigned during the update", m));
+    traffic(traffic_us);
+  endtask
+
   // progress and limits
   initial forever begin
     #(200 * US);
@@ -951,7 +1533,7 @@ module tb_modem;
     // expect one relock per rx reset
     control.set_read(15'h0005, 8'h01);
     expect_transceiver(1'b1, quick ? 1 : 2);
-    if (board_reset) expect_transceiver(1'b1, 1);
+    if (board_reset || $test$plusargs("ctrl_resets")) expect_transceiver(1'b1, 1);
 
     // power up and configure through the maintenance port while the port trains
     $display("tb_modem: power-up");
@@ -971,6 +1553,9 @@ module tb_modem;
     traffic(traffic_us);
     if ($test$plusargs("slip_pair")) slip_traffic();
     if ($test$plusargs("rxclk_stop_ns")) lost_clock_traffic();
+    if ($test$plusargs("unit_resets")) unit_reset_traffic();
+    if ($test$plusargs("maintenance")) maintenance_traffic();
+    if ($test$plusargs("ctrl_resets")) ctrl_reset_traffic();
 
     if (!quick) begin
       // dsp reset and a write that waits across its release
@@ -1118,7 +1703,9 @@ module tb_modem;
     check(control.expected.size() == 0, $sformatf("%0d expected transceiver transfers not seen",
                                                   control.expected.size()));
     expect_register(16'h000C, 32'h0, "no bus errors");
-    check(bus_errors == 0, $sformatf("%0d maintenance accesses failed", bus_errors));
+    check(bus_errors == 0 && forced_errors == 0, $sformatf("%0d maintenance accesses and %0d bench accesses failed",
+                                                           bus_errors, forced_errors));
+    check_reset_ports();
     tbm_progress($time / 1000);
     tbm_finish(min_frames >= 0 ? min_frames : handover ? 1 : quick ? 3 : 15, quick ? 1 : 3);
   end
