@@ -323,7 +323,9 @@ Sample distribution
 once every three dsp cycles, because a down-converter accepts one sample per
 three cycles. It writes a transmit word when both modulators have a sample,
 the transmit FIFO holds fewer than 8 words and three cycles have passed since
-the last write. The transmit FIFO therefore sits near half full, and its
+the last write. A modulator in its own unit reset, and until its first sample
+after it, stands in with zero samples (``mod_held``), so that the reset of one
+modulator does not stop the other channel. The transmit FIFO therefore sits near half full, and its
 read side sets the rate at exactly 32 MS/s. When the ``LOOPBACK`` register is
 set, each transmit word also replaces the receive word (channel m to antenna
 m), and the receive FIFO is still drained.

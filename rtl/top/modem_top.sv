@@ -300,7 +300,7 @@ module modem_top #(
   sample_dist #(.LEVEL_W(TX_LEVEL_W), .HALF(8)) distribute (
     .clk(clk_dsp), .rst_tmr(rst_tmr_distribute), .rst(rst_dsp), .loopback(dsp_loopback),
     .rx_valid(dsp_rx_valid), .rx_ready(dsp_rx_ready), .rx_word(dsp_rx_word),
-    .mod_valid(mod_valid), .mod_ready(mod_ready), .mod_i(mod_i), .mod_q(mod_q),
+    .mod_valid(mod_valid), .mod_held(rst_dsp_unit[9:8]), .mod_ready(mod_ready), .mod_i(mod_i), .mod_q(mod_q),
     .tx_valid(dsp_tx_valid), .tx_ready(dsp_tx_ready), .tx_word(dsp_tx_word), .tx_level(dsp_tx_level),
     .s_valid(s_valid), .s_index(s_index), .s_word(s_word));
 

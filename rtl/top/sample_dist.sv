@@ -13,6 +13,7 @@ module sample_dist #(
   input  logic [47:0]        rx_word,
 
   input  logic [1:0]         mod_valid,
+  input  logic [1:0]         mod_held,
   output logic               mod_ready,
   input  logic [1:0][11:0]   mod_i,
   input  logic [1:0][11:0]   mod_q,
@@ -34,10 +35,20 @@ module sample_dist #(
   assign rx_ready = rx_gap == 2'd0 && !rst;
   assign rx_take = rx_valid && rx_ready;
 
-  assign tx_valid = &mod_valid && tx_level < LEVEL_W'(HALF) && tx_gap == 2'd0 && !rst;
+  // A modulator in its own reset, and until its first sample after it,
+  // stands in with zero samples, so that the unit reset of one modulator
+  // does not stop the other channel.
+  logic [1:0] mod_started, mod_offered;
+
+  // The clear is kept in the D logic, so it adds no small reset net.
+  always_ff @(posedge clk) mod_started <= (mod_started | mod_valid) & ~(mod_held | {2{rst}});
+
+  assign mod_offered = mod_valid | ~mod_started;
+
+  assign tx_valid = &mod_offered && tx_level < LEVEL_W'(HALF) && tx_gap == 2'd0 && !rst;
   assign tx_take = tx_valid && tx_ready;
   assign mod_ready = tx_take;
-  assign tx_word = {mod_q[1], mod_i[1], mod_q[0], mod_i[0]};
+  assign tx_word = {mod_valid[1] ? {mod_q[1], mod_i[1]} : 24'd0, mod_valid[0] ? {mod_q[0], mod_i[0]} : 24'd0};
 
   always_ff @(posedge clk)
     if (rst) begin
