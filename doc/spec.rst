@@ -290,7 +290,11 @@ and the frame each modulator is sending, and the modulator restarts at a
 frame start. Resetting loop loses the frame each decoder holds. The sample
 index is counted ahead of the down-converters and is triplicated
 configuration-class state, so a datapath reset of one branch never
-misaligns the two antennas of a carrier.
+misaligns the two antennas of a carrier. A unit reset touches only the
+carriers or the transmit channel that its unit serves. The two transmit
+channels share each sample word, so while one modulator is in its own reset
+the sample distribution sends zero samples in its place and the other
+channel runs on.
 
 Proposed change: reset, clear and bridge fanout
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^

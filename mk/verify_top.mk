@@ -476,7 +476,7 @@ selftest-netlist-models: $(MODEL_CHECK_BUILD)/ram_shapes.v
 # after it, the control domain reset three times with a first-cycle access to
 # the SPI sequencer, the flash controller and the count bank, and a flash
 # update and SPI script over the maintenance port beside traffic. The
-# modulator reset runs apart because it stops the other transmit channel.
+# modulator reset has a run of its own, so that each run stays short.
 TOP_UNIT_RESETS := +quick +unit_resets=dmkp
 TOP_MODULATOR_RESET := +quick +unit_resets=t
 TOP_CTRL_RESETS := +quick +ctrl_resets

@@ -264,6 +264,278 @@ reads back and the down-converter frequency and command counter are cleared,
 configures again and restarts the stages as at power-up. Frames decoded
 between the board reset and the restart are not compared.
 
+Resets alone
+------------
+
+Three options run one reset, or one kind of maintenance traffic, at a time
+while every carrier and both transmit channels carry traffic. They all use
+``+quick``, so no command frame and no domain reset of the default
+scenario runs beside them, and they run no noise burst while a reset or an
+update is watched, so that every frame that is lost is lost to the reset.
+
+Bench accesses on the register bus
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A request from the maintenance pins cannot be placed in a chosen ctrl
+cycle, because its bytes are sampled by the port's own oversampling. For
+the accesses that must start in the first cycle after a reset, the bench
+drives the register bus itself, as ``test-top-flash-update`` does. It forces
+the maintenance port's request, write flag, address and data inside
+``ctrl_top`` while the port is idle, offers the request from the falling
+edge of the chosen ctrl cycle, and releases the lines once the bus reports
+the access done. An access that ends with a bus error or takes 1,000
+cycles counts as failed, unless the bench expects the error.
+
+Unit resets
+^^^^^^^^^^^
+
+With ``+unit_resets=letters`` the bench writes 600 to ``UNIT_RESET_TIME``
+(10 us) and resets the units that the letters name, one after another:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Letter
+     - Unit
+     - ``UNIT_RESET`` bit
+     - Register written after the reset
+     - Carriers that may lose frames
+   * - ``d``
+     - down-converter 1 (antenna 0, carrier 1)
+     - 1
+     - ``FREQUENCY`` (0x1101), 0xE8000000
+     - 1
+   * - ``m``
+     - demodulator 6 (antenna 1, carrier 2)
+     - 14
+     - ``SOFT_SHIFT`` (0x2605), 5
+     - 2
+   * - ``k``
+     - decoder 2
+     - 18
+     - ``ROWS`` (0x3201), 8
+     - 2
+   * - ``t``
+     - modulator 1
+     - 21
+     - ``CODE`` (0x4104), 0x5EED0041
+     - none
+   * - ``p``
+     - sample port
+     - 22
+     - ``CONTROL`` (0x0100), 1
+     - all four
+
+For each unit the bench first reads the register through the bus and
+counts the ctrl cycles from the offered request to the rising bridge
+request. It then writes ``UNIT_RESET`` through the bus and offers the write
+so that its bridge request rises in the first ctrl cycle in which the
+unit's reset request is low. The down-converter, demodulator, decoder and
+sample port writes carry the value that the register already holds,
+because another value would change the traffic that the model compares.
+The bench therefore also checks the write where it reaches the unit, with
+its offset and data. The modulator's ``CODE`` is unused in DQPSK and takes
+a new value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Passes when
+   * - Reset length
+     - the unit's bit of ``unit_reset`` is high for exactly
+       ``UNIT_RESET_TIME`` ctrl cycles
+   * - First cycle
+     - the bridge request of the write rises in the first ctrl cycle after
+       the reset request has fallen, and the access ends without a bus
+       error
+   * - Landing
+     - the unit sees the write strobe, with the offset and data written,
+       at its first or second clock edge with its reset low. The request
+       and the end of the reset leave ctrl in the same cycle and cross
+       through synchronizers of equal depth, and the bridge's far side
+       decodes for one cycle more, so the strobe comes at the second edge.
+   * - Read-back
+     - a bus read after it returns the value written
+   * - Frames lost
+     - counted on each RS422 output over the good data frames sent from
+       the last frame delivered before the reset to the last one delivered
+       700 us later. A carrier that the unit serves may lose
+       ceil((T + 547 us) / P) + 1, with T the reset (10 us) and P the
+       bench's frame period (88 us at R = 8, 106 us at R = 10), so 8 on
+       carriers 0 to 2 and 7 on carrier 3. Every other carrier must lose
+       none.
+   * - Transmit
+     - the port's ``TX_UNDERRUNS`` does not grow (except for a port
+       reset), the reset modulator restarts and realigns once, every
+       other channel neither restarts nor realigns (both realign after a
+       port reset, whose transmit words stop), and every compared sample
+       equals the model
+   * - Relock
+     - a reset demodulator locks again within 547 us
+
+The frame limit applies the specification's rule that an upset in filter
+and loop state costs at most the frame in flight and that the loops
+reacquire within that frame. The frame there is one of the specification's
+length, 1,094 symbols (547 us) at 2 Msym/s. The bench's frames are shorter,
+so the reacquisition time is counted in its frames, and the frame in
+flight is the one more.
+
+A sample port reset drops the words in its receive FIFO, so the order list
+of the sent words restarts when the port leaves reset, with 3 us of
+settling. The transmit words stop while the port is in reset and the
+transceiver still sees the port as trusted, so the transmit comparison
+starts again 1 us after the reset ends.
+
+Ports in reset
+^^^^^^^^^^^^^^
+
+In every run the bench counts, for each port of every unit, the transfers
+that it takes while the logic behind it is in reset, and for a ready that
+the unit drives, the cycles in which it is high. Each unit registers its
+reset input once before its logic. The logic is therefore in reset from the
+edge after the one at which its reset input is first seen, and an output
+register is loaded under reset from that edge, so its value shows at the
+edge after. An input port is checked at every edge whose previous edge saw
+the reset, and an output port at every edge whose two previous edges saw
+it. The sample port takes its reset straight into its logic and is checked
+an edge earlier. The transfers near a reset that these rules leave out are
+printed with each result.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Ports checked
+   * - Down-converter n
+     - output valid
+   * - Demodulator n
+     - input transfer, input ready, soft-bit valid
+   * - Decoder c
+     - frame output transfer
+   * - Modulator m
+     - telemetry input transfer and ready, sample output transfer
+   * - Sample port
+     - receive word transfer, transmit word transfer and ready
+   * - Control domain
+     - telecommand buffer input transfer and ready, telemetry sender
+       output transfer
+
+A port with no reset cycle in the run fails, so a check that did not run
+does not pass. Every run has the restart of all units after configuration.
+
+Control domain resets
+^^^^^^^^^^^^^^^^^^^^^
+
+The control domain has no reset of its own. It is reset with every other
+domain by the power-on reset, which the board reset pin and a loss of PLL
+lock assert. With ``+ctrl_resets`` the bench stops the telemetry clocks
+after the first traffic period, drops the stage models as the board reset
+of ``test-top-long`` does, and resets three times in a row:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Access from the first cycle after it
+     - Expected
+   * - ``rst_n`` low for 1 us
+     - write of 4 to ``SPI_HALF`` (0x0303)
+     - served, reads 4, and ``SPI_STATUS`` shows the initialization script
+       running at word 0
+   * - ``pll_lock`` forced low for 1 us, 22 us later
+     - write of 0x200300 to ``FLASH_ADDRESS`` (0x0501)
+     - served, reads 0x200300, ``FLASH_STATUS`` reads 0 and ``SPI_HALF`` is
+       back at 3
+   * - ``rst_n`` low for 1 us, 13 us later
+     - read of ``BUS_ERRORS`` (0x000C), a word of the count bank
+     - 0, where it read 1 before the reset after a read of the sample port
+       while the rx domain was in reset
+
+The first cycle is the one in which the voted ctrl reset has fallen, and
+the bench offers each request from its falling edge. The three resets come
+within 40 us, well inside the 500 us wait at the start of the
+initialization script, so the transceiver sees one script and one relock
+after them. The bench then configures the modem again, restarts the units
+and the stage models, and runs the traffic period once more with every
+check of the default run.
+
+SPI script and flash update beside traffic
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+With ``+maintenance`` the bench uses only the maintenance port pins. It
+writes a script at word 16 of the script RAM, starts it and polls
+``SPI_STATUS``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Content
+   * - 16
+     - transfer: write 0xA5 to transceiver register 0x0123
+   * - 17, 18
+     - transfer and compare: read 0x0123, expect 0xA5 under mask 0xFF
+   * - 19
+     - wait 5 us
+   * - 20
+     - end
+
+It then sends a single write of 0x5A to 0x0124 and a single read of it
+through ``SPI_SINGLE``. The transceiver model expects exactly these four
+transfers in this order, and the run requires ``SPI_STATUS`` idle with no
+compare error, word error or refusal after each, word 20 reached, and the
+read data 0xA5 and 0x5A.
+
+The flash update follows the update order of the flash controller: erase
+the preamble's sector and check that the slot is open, then for each body
+page (0x200200 on) read the erased page into the page buffer, write three
+words of it, program it, read it back into the buffer and compare the three
+words, then write ``FLASH_FINAL`` with the page count and check it, and
+program the preamble page (0xFFBD and 0xB3FF at words 15 and 16, the
+preamble 0xFFFFBDB3 at 0x20011D) last, after which the slot must be
+closed. A page over the port takes about 20 ms, so each page carries only
+three written words on a buffer of 0xFF. The flash model's slot must then
+equal the update byte for byte, with no protocol error and no ignored
+command. ``test-top-maintenance`` programs one body page and
+``test-top-maintenance-long`` eight.
+
+The script and the update take about 6 ms with one body page. From before
+the script to 100 us after the update, no carrier may lose a good frame
+and neither transmit channel may restart or realign, and every stage
+equals the model throughout.
+
+Planted faults
+^^^^^^^^^^^^^^
+
+``make selftest-top-resets`` runs six plants, three at a time, and each must
+fail its own check:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plant
+     - Run
+     - Check that must fail
+   * - ``late_access``
+     - down-converter 1 reset
+     - the write launched one ctrl cycle after the reset request ended
+   * - ``unit_loss``
+     - down-converter 1 reset
+     - carrier 0 with its first frame after the reset taken as lost
+   * - ``reset_port``
+     - down-converter 1 reset
+     - down-converter 0 output taken as a unit held in reset
+   * - ``ctrl_access``
+     - control resets
+     - ``BUS_ERRORS`` expected to keep its count through the reset
+   * - ``spi_script``
+     - SPI script and flash update
+     - the transceiver model expecting 0xA4 in place of the script's 0xA5
+   * - ``flash_page``
+     - SPI script and flash update
+     - one expected byte of the body page changed
+
 Faded antenna
 -------------
 
@@ -1006,6 +1278,21 @@ Running it
      - the 100 us stop with the transmitter seen enabled and with a
        configuration register changed after the relock, each of which must
        fail
+   * - ``make test-top-unit-resets``
+     - down-converter 1, demodulator 6, decoder 2 and the sample port reset
+       alone in turn (``+unit_resets=dmkp``), in CI
+   * - ``make test-top-modulator-reset``
+     - modulator 1 reset alone (``+unit_resets=t``), in CI
+   * - ``make test-top-ctrl-resets``
+     - three control domain resets with first-cycle accesses, in CI
+   * - ``make test-top-maintenance``
+     - an SPI script, two single transfers and a one-page flash update over
+       the maintenance port beside traffic, in CI
+   * - ``make test-top-maintenance-long``
+     - the same with eight body pages, channel seed 2 and 1 ms traffic
+       periods, outside CI
+   * - ``make selftest-top-resets``
+     - the six plants of Resets alone, each of which must fail
    * - ``make selftest-top-modes``
      - the test-top-modes run with demodulator 1 left in DQPSK
        (``+plant=mode_register``) and with model modulator 1 one rate code
@@ -1282,9 +1569,19 @@ Not covered
   Rate codes 1 to 3 run only in ``test-top-modes-matrix``, outside CI,
   and code lengths other than 8 and 32 (receive) and 16 (transmit) are
   not run.
-* After the board reset the first access is a maintenance read 4 us after
-  the release, because a maintenance request cannot be timed to a ctrl
-  cycle from the pins.
+* After the board reset of ``test-top-long`` the first access is a
+  maintenance read 4 us after the release, because a maintenance request
+  cannot be timed to a ctrl cycle from the pins. The first-cycle accesses of
+  Resets alone come from the bench on the register bus, not from a master
+  of the design, and the unit reset writes other than the modulator's carry
+  the value the register already holds.
+* Only one unit of each kind is reset alone, and every unit reset lasts
+  10 us. The control resets follow each other within 40 us, so the
+  transceiver sees neither a script cut in the middle of a transfer nor a
+  relock cut by a reset.
+* The flash update over the maintenance port writes three words of each
+  page, not an image, and nothing boots it. The boot of an updated image is
+  checked by ``test-top-flash-update``, whose accesses come from the bench.
 * A data clock that starts late at power-up is covered by ``test-relock``,
   not here. The stops of the Lost data clock section run in the ``+quick``
   scenario only, one stop per run, at the end of the first traffic span.

@@ -80,8 +80,8 @@ not get through placement (`runs/modem_full.rst`).
 | RTL against the model | every unit bit-exact in its own and its independent testbench in the modes it has; the whole image bit-exact in DQPSK through its pins (`test-top-short`, four carriers per antenna), and with CPFSK on two carriers and DS-DQPSK on carrier 2 with 8 and with 32 chips (`test-top-modes`, `test-top-modes-ds`, `test-top-modes-ds32`, 26 passed each at 13867d8) |
 | Faded and dead antenna | the combined decoder delivers exactly the frames of a decoder on the design's own antenna 0 port (`test-top-dead-port`, `test-top-fade-port`), and no fewer than the independent antenna 0 receiver less one frame (`test-top-dead`, `test-top-fade`) |
 | Upset injection | `test-top-inject` flips every copy bit that its short DQPSK run reaches (9,564 of 9,564 at 710745a) and random words of the SECDED RAMs with no output change; `make inject-top-all` last ran at 39bae12 (8,262 copy bits, ten SECDED RAMs, `runs/inject-2026-12-21.md`) |
-| Demodulator unit reset | held for `UNIT_RESET_TIME` (review case S5); `test-top-short` holds antenna 1's demodulators in reset for 10 us while antenna 0 stays locked |
-| Transceiver control | the benches send PN only while the SPI sequencer holds the transceiver model in its test mode, and check every transfer against its expected order (`test-trx-spi-model`, `test-relock`, `test-top-short`) |
+| Resets alone | `test-top-short` resets rx, dsp and loop alone in mid-traffic and holds antenna 1's demodulators in reset for 10 us while antenna 0 stays locked (review case S5); `test-top-unit-resets` and `test-top-modulator-reset` reset one down-converter, demodulator, decoder, modulator and the sample port alone with a write in the first ctrl cycle after each, and `test-top-ctrl-resets` the control domain three times with a first-cycle access to the SPI sequencer, the flash controller and the count bank (`doc/units/top_testbench.rst`, Resets alone) |
+| Transceiver control | the benches send PN only while the SPI sequencer holds the transceiver model in its test mode, and check every transfer against its expected order (`test-trx-spi-model`, `test-relock`, `test-top-short`); a script and two single transfers started over the maintenance port beside traffic (`test-top-maintenance`) |
 | Lost data clock | `rx_clk` stopped in mid-traffic for 100 us (`test-top-lostclk`, as an RS422 output starts a frame) and 5 ms (`test-top-lostclk-long`, outside CI): loss declared 4.1 us after the stop, transmitter off throughout, no partial RS422 frame, relock through the SPI sequencer's PN command, all eight demodulators restarted and locked again, 26 registers unchanged, frames equal to the model after it, 4, 4, 4 and 3 frames lost at 100 us (710745a, `runs/lostclk-fix-2026-12-22.md`); a 1 us stop is a listed miss (item 8) |
 | Pair slip | a data pair slipped one bit late in mid-traffic is seen 16 us after the slip, the port relocks and training aligns the pair to the majority of the six, and frames after it equal the model (`test-top-slip` at 8e63494); pair lags read in `LAGS` |
 | Four-state run | Icarus from the end of each domain's reset with the transceiver model on the sample port, every output pin and the flash clock checked for unknown values until 60 us after the port is trusted (`test-x-check`, 3c895bf); a flop without reset or initial value is caught (`selftest-x-check`) |
@@ -158,15 +158,28 @@ not get through placement (`runs/modem_full.rst`).
    PN-9 sequence on all pairs in step. In traffic only a slip one bit late
    of pairs 1, 2, 4 or 5 is detected, from the headroom of the samples.
    Early slips and slips of pairs 0 and 3 wait for the next training.
-7. **Top-level tests missing.** No test runs a flash update or an SPI
-   script beside traffic. `test-top-short` resets rx, dsp and loop alone in
-   mid-traffic with a write landing after each, and holds antenna 1's
-   demodulators in reset for 10 us, but no decoder, modulator,
-   down-converter or the port is reset alone in mid-traffic, and the
-   control domain, which only the board reset or a loss of PLL lock
-   resets, is reset only in `test-top-long`, so no access in the first
-   cycle after it is checked for the SPI sequencer, the flash controller
-   or the count bank.
+7. **Resets alone at the top level.** `test-top-unit-resets` resets
+   down-converter 1, demodulator 6, decoder 2 and the sample port alone in
+   mid-traffic, and `test-top-modulator-reset` modulator 1, each for 10 us
+   with a write launched in the first ctrl cycle after its reset request
+   ends and read back, and checks that only the carriers the unit serves
+   lose frames. `test-top-ctrl-resets` resets the control domain three
+   times in a row (board reset pin, loss of PLL lock, pin) with an access
+   from the first cycle after each to the SPI sequencer, the flash
+   controller and the count bank. Every run of the top-level bench checks
+   that no unit port takes a transfer, or raises a ready it drives, while
+   the logic behind it is in reset. Not tested: one unit of each kind only
+   and 10 us resets only; the first-cycle accesses come from the bench,
+   which drives the register bus in place of the maintenance port, and
+   the writes other than the modulator's carry the value the register
+   already holds; the control domain has no reset of its own, so it is
+   reset only with every other domain; the rx, dsp and loop domain resets
+   of `test-top-short` take their waiting write 7 to 10 far cycles after
+   the release, the first that the bridge can present, not in the first
+   cycle. A port is checked from the edge after its unit's reset input
+   rises (from the second edge for outputs), because every unit registers
+   its reset once inside, so a transfer at the first edge of a reset is
+   printed, not failed.
 8. **A data clock stop below the loss threshold costs extra frames.** A
    1 us stop of `rx_clk` passes unnoticed, as the monitor requires, but its
    two missing symbols shift every carrier, and each decoder flywheels over
@@ -241,13 +254,17 @@ not get through placement (`runs/modem_full.rst`).
     RAMs only.
 21. **Flash.** Fallback after a power cut during the preamble page program
     rests on the boot model's CRC check (review case V12), and the boot
-    model has not been checked against a device. The flash update test
-    drives the register bus inside `ctrl_top` directly, so no top-level
-    test sends an update over the maintenance port, and the controller's
-    status timeout is never reached. Late telecommand copies after a ctrl
-    restart are refused only once the station has set COMMAND_COUNTER
-    (review case V11). `make flash-image` has been run on small designs
-    only.
+    model has not been checked against a device. `test-top-maintenance`
+    sends an update over the maintenance port beside traffic (erase of the
+    preamble's sector, one body page programmed and read back,
+    FLASH_FINAL, the preamble page last) and compares the flash model's
+    slot byte for byte, with no frame lost, but each page carries only
+    three written words and nothing boots it. The boot of an updated image
+    is checked by `test-top-flash-update`, which drives the register bus
+    inside `ctrl_top` directly. The controller's status timeout is never
+    reached. Late telecommand copies after a ctrl restart are refused only
+    once the station has set COMMAND_COUNTER (review case V11). `make
+    flash-image` has been run on small designs only.
 22. **The SPI script RAM takes two DP16KD**, because a block RAM written on
     both ports is at most 18 bits wide.
 23. **Hold relies on nextpnr's delay model**, which puts no skew on a
