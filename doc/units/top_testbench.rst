@@ -272,6 +272,8 @@ while every carrier and both transmit channels carry traffic. They all use
 ``+quick``, so no command frame and no domain reset of the default
 scenario runs beside them, and they run no noise burst while a reset or an
 update is watched, so that every frame that is lost is lost to the reset.
+The first watch starts 300 us after the burst of the first traffic period,
+when the decoders have recovered from it.
 
 Bench accesses on the register bus
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -481,26 +483,27 @@ writes a script at word 16 of the script RAM, starts it and polls
    * - 20
      - end
 
-It then sends a single write of 0x5A to 0x0124 and a single read of it
-through ``SPI_SINGLE``. The transceiver model expects exactly these four
-transfers in this order, and the run requires ``SPI_STATUS`` idle with no
-compare error, word error or refusal after each, word 20 reached, and the
-read data 0xA5 and 0x5A.
+It then sends a single read of 0x0123 through ``SPI_SINGLE``. The
+transceiver model expects exactly these three transfers in this order, and
+the run requires ``SPI_STATUS`` idle with no compare error, word error or
+refusal after each, word 20 reached, and the read data 0xA5 after the
+script and after the single read.
 
 The flash update follows the update order of the flash controller: erase
 the preamble's sector and check that the slot is open, then for each body
-page (0x200200 on) read the erased page into the page buffer, write three
-words of it, program it, read it back into the buffer and compare the three
-words, then write ``FLASH_FINAL`` with the page count and check it, and
-program the preamble page (0xFFBD and 0xB3FF at words 15 and 16, the
-preamble 0xFFFFBDB3 at 0x20011D) last, after which the slot must be
+page (0x200200 on) read the erased page into the page buffer, write two
+words of it (3 and 127), program it, read it back into the buffer and
+compare the two words, then write ``FLASH_FINAL`` with the page count and
+check it, and program the preamble page (0xFFBD and 0xB3FF at words 15 and
+16, the preamble 0xFFFFBDB3 at 0x20011D) last, after which the slot must be
 closed. A page over the port takes about 20 ms, so each page carries only
-three written words on a buffer of 0xFF. The flash model's slot must then
-equal the update byte for byte, with no protocol error and no ignored
-command. ``test-top-maintenance`` programs one body page and
+two written words on a buffer of 0xFF. ``FLASH_ADDRESS`` is written only
+when it changes. The flash model's slot must then equal the update byte for
+byte, with no protocol error and no ignored command.
+``test-top-maintenance`` programs one body page and
 ``test-top-maintenance-long`` eight.
 
-The script and the update take about 6 ms with one body page. From before
+The script and the update take about 7 ms with one body page. From before
 the script to 100 us after the update, no carrier may lose a good frame
 and neither transmit channel may restart or realign, and every stage
 equals the model throughout.
@@ -1286,7 +1289,7 @@ Running it
    * - ``make test-top-ctrl-resets``
      - three control domain resets with first-cycle accesses, in CI
    * - ``make test-top-maintenance``
-     - an SPI script, two single transfers and a one-page flash update over
+     - an SPI script, a single transfer and a one-page flash update over
        the maintenance port beside traffic, in CI
    * - ``make test-top-maintenance-long``
      - the same with eight body pages, channel seed 2 and 1 ms traffic
@@ -1312,7 +1315,10 @@ Results
 -------
 
 The figures below come from a clean export of the repository, built and
-run with the make targets.
+run with the make targets. The rows of the unit, control and maintenance
+runs and of ``test-top-short`` with the port checks come from the make
+targets in a checkout of 5486d77 with nothing changed in it, and those of
+the maintenance runs at 3a1c0de, which has fewer accesses.
 
 .. list-table::
    :header-rows: 1
@@ -1334,6 +1340,51 @@ run with the make targets.
        decoders counted 17, 19, 19 and 15 good frames across and after the
        reset. Before this change the bench reset demodulator 4 alone for
        267 ns and saw it lock again after 443 loop cycles
+   * - ``test-top-unit-resets``
+     - 131 passed, 0 failed at 5486d77, 9.4 ms simulated. Each write was
+       launched in the first ctrl cycle after its 600-cycle reset request
+       and reached its unit at the second edge out of reset. Frames lost:
+       2 on carrier 1 at the down-converter 1 reset, none at the
+       demodulator 6 reset (locked again after 90 symbols), 1 on carrier 2
+       at the decoder 2 reset and 3 on every carrier at the sample port
+       reset, against limits of 8 (7 on carrier 3), and none on any other
+       carrier. The port reset left 3 transmit sample periods without a
+       word, the others none. Every stage, every RS422 frame and 166,600
+       samples per transmit channel equalled the model
+   * - ``test-top-modulator-reset``
+     - 95 passed, 0 failed at 5486d77, 6.3 ms simulated. Channel 1
+       restarted and realigned once, channel 0 neither, with no transmit
+       sample period without a word and 4 telemetry frames taken after the
+       reset. At 63c7e8e, before the sample distribution stood in for a
+       modulator in reset, the run failed two checks: the port ran 315
+       sample periods (9.8 us) without a word and channel 0 realigned
+   * - ``test-top-ctrl-resets``
+     - 93 passed, 0 failed at 5486d77, 9.8 ms simulated. The three
+       accesses were offered in the first cycle after each release.
+       ``SPI_HALF`` read 4 and ``SPI_STATUS`` showed the script at word 0,
+       ``FLASH_ADDRESS`` read 0x200300 and ``FLASH_STATUS`` 0, and
+       ``BUS_ERRORS`` read 1 before the third reset and 0 in the first
+       cycle after it. The transceiver saw one script and one relock after
+       the resets, and the traffic after the new configuration equalled
+       the model
+   * - ``test-top-maintenance``
+     - 100 passed, 0 failed at 3a1c0de, 11.8 ms simulated in 191 s (189 s
+       of CPU). The script ended at word 20 with read data 0xA5 and the
+       single read returned 0xA5. The slot opened, page 0x200200 was
+       verified and read back, ``FLASH_FINAL`` read 0x00010001 and the
+       preamble page closed the slot. The flash model's slot equalled the
+       update (2 programs, 1 erase, no protocol error, no ignored command),
+       and no carrier lost a good frame in the 6.6 ms of the script and
+       the update
+   * - ``test-top-maintenance-long``
+     - 121 passed, 0 failed at 3a1c0de, 29.1 ms simulated in 468 s. Eight
+       body pages (9 programs) in about 23 ms, no good frame lost, 797,199
+       samples per transmit channel equal to the model
+   * - ``test-top-short`` with the port checks
+     - 112 passed, 0 failed at 5486d77. No port took a transfer in reset.
+       At the first edge of a reset the demodulators' input ready was high
+       4 or 5 times each, the sample port's transmit ready twice and each
+       telecommand buffer's ready once, with no transfer
    * - ``test-top-fade``
      - 28 passed, 0 failed at 155cdab. Data frames decoded with both
        antennas against the independent reference: 13 and 8, 17 and 15, 15
@@ -1579,7 +1630,7 @@ Not covered
   10 us. The control resets follow each other within 40 us, so the
   transceiver sees neither a script cut in the middle of a transfer nor a
   relock cut by a reset.
-* The flash update over the maintenance port writes three words of each
+* The flash update over the maintenance port writes two words of each
   page, not an image, and nothing boots it. The boot of an updated image is
   checked by ``test-top-flash-update``, whose accesses come from the bench.
 * A data clock that starts late at power-up is covered by ``test-relock``,

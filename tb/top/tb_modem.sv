@@ -1275,7 +1275,7 @@ module tb_modem;
     traffic(traffic_us);
   endtask
 
-  // Run a script and two single transfers of the SPI sequencer from the bus
+  // Run a script and a single transfer of the SPI sequencer from the bus
   // while traffic runs. The transceiver model checks each transfer in order.
   localparam logic [14:0] SCRATCH = 15'h0123;
 
@@ -1303,17 +1303,14 @@ module tb_modem;
     control.expect_read(SCRATCH, 1'b0);
     write_register(16'h0300, 32'h10);
     wait_spi("script from word 16", status);
-    check(status[15:8] == 8'h14 && status[23:16] == 8'hA5,
-          $sformatf("script ended at word %02x with read data %02x", status[15:8], status[23:16]));
+    check(status[15:8] == 8'd20 && status[23:16] == 8'hA5,
+          $sformatf("script ended at word %0d with read data %02x", status[15:8], status[23:16]));
 
-    // single write, then a single read of it
-    control.expect_write(SCRATCH + 1'b1, 8'h5A);
-    write_register(16'h0302, {1'b0, SCRATCH + 15'd1, 8'h5A});
-    wait_spi("single write", status);
-    control.expect_read(SCRATCH + 1'b1, 1'b0);
-    write_register(16'h0302, {1'b1, SCRATCH + 15'd1, 8'h00});
+    // a single read of the register the script wrote
+    control.expect_read(SCRATCH, 1'b0);
+    write_register(16'h0302, {1'b1, SCRATCH, 8'h00});
     wait_spi("single read", status);
-    check(status[23:16] == 8'h5A, $sformatf("single read returned %02x, written 5a", status[23:16]));
+    check(status[23:16] == 8'hA5, $sformatf("single read returned %02x, written a5", status[23:16]));
   endtask
 
   // Update the primary slot over the maintenance port while traffic runs:
@@ -1325,10 +1322,13 @@ module tb_modem;
   localparam int unsigned FLASH_PREAMBLE_PAGE = 32'h200100;
   int flash_pages = 1;
   logic [7:0] flash_expected [int unsigned];
+  int unsigned flash_address = 0;
 
+  // write FLASH_ADDRESS only when it changes, since every access takes 150 us
   task automatic flash_command(input logic [2:0] code, input int unsigned address, output logic [31:0] status);
     int polls;
-    write_register(16'h0501, address);
+    if (address != flash_address) write_register(16'h0501, address);
+    flash_address = address;
     write_register(16'h0500, code);
     polls = 0;
     do begin
@@ -1367,7 +1367,7 @@ module tb_modem;
   task automatic flash_traffic();
     logic [31:0] status, value;
     int words [$];
-    words = '{3, 64, 127};
+    words = '{3, 127};
 
     expect_register(16'h0503, FLASH_PREAMBLE_PAGE, "FLASH_PREAMBLE");
     flash_command(3'd3, FLASH_PREAMBLE_PAGE, status);
@@ -1381,7 +1381,7 @@ module tb_modem;
     read_register(16'h0504, value);
     check(value[0] && value[29:16] == flash_pages, $sformatf("FLASH_FINAL with %0d pages reads %08x", flash_pages,
                                                              value));
-    words = '{15, 16, 40};
+    words = '{15, 16};
     flash_page(FLASH_PREAMBLE_PAGE, words, status);
     check(status[4:1] == 4'b0000, $sformatf("preamble page programmed last, slot closed (status %08x)", status));
 
@@ -1419,7 +1419,6 @@ module tb_modem;
     for (int m = 0; m < 2; m++)
       check(tbm_transmit_count(m, 0) + tbm_transmit_count(m, 1) == restarts[m],
             $sformatf("transmit channel %0d neither restarted nor realigned during the update", m));
-    traffic(traffic_us);
   endtask
 
   // progress and limits

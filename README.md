@@ -81,7 +81,7 @@ not get through placement (`runs/modem_full.rst`).
 | Faded and dead antenna | the combined decoder delivers exactly the frames of a decoder on the design's own antenna 0 port (`test-top-dead-port`, `test-top-fade-port`), and no fewer than the independent antenna 0 receiver less one frame (`test-top-dead`, `test-top-fade`) |
 | Upset injection | `test-top-inject` flips every copy bit that its short DQPSK run reaches (9,564 of 9,564 at 710745a) and random words of the SECDED RAMs with no output change; `make inject-top-all` last ran at 39bae12 (8,262 copy bits, ten SECDED RAMs, `runs/inject-2026-12-21.md`) |
 | Resets alone | `test-top-short` resets rx, dsp and loop alone in mid-traffic and holds antenna 1's demodulators in reset for 10 us while antenna 0 stays locked (review case S5); `test-top-unit-resets` and `test-top-modulator-reset` reset one down-converter, demodulator, decoder, modulator and the sample port alone with a write in the first ctrl cycle after each, and `test-top-ctrl-resets` the control domain three times with a first-cycle access to the SPI sequencer, the flash controller and the count bank (`doc/units/top_testbench.rst`, Resets alone) |
-| Transceiver control | the benches send PN only while the SPI sequencer holds the transceiver model in its test mode, and check every transfer against its expected order (`test-trx-spi-model`, `test-relock`, `test-top-short`); a script and two single transfers started over the maintenance port beside traffic (`test-top-maintenance`) |
+| Transceiver control | the benches send PN only while the SPI sequencer holds the transceiver model in its test mode, and check every transfer against its expected order (`test-trx-spi-model`, `test-relock`, `test-top-short`); a script and a single transfer started over the maintenance port beside traffic (`test-top-maintenance`) |
 | Lost data clock | `rx_clk` stopped in mid-traffic for 100 us (`test-top-lostclk`, as an RS422 output starts a frame) and 5 ms (`test-top-lostclk-long`, outside CI): loss declared 4.1 us after the stop, transmitter off throughout, no partial RS422 frame, relock through the SPI sequencer's PN command, all eight demodulators restarted and locked again, 26 registers unchanged, frames equal to the model after it, 4, 4, 4 and 3 frames lost at 100 us (710745a, `runs/lostclk-fix-2026-12-22.md`); a 1 us stop is a listed miss (item 8) |
 | Pair slip | a data pair slipped one bit late in mid-traffic is seen 16 us after the slip, the port relocks and training aligns the pair to the majority of the six, and frames after it equal the model (`test-top-slip` at 8e63494); pair lags read in `LAGS` |
 | Four-state run | Icarus from the end of each domain's reset with the transceiver model on the sample port, every output pin and the flash clock checked for unknown values until 60 us after the port is trusted (`test-x-check`, 3c895bf); a flop without reset or initial value is caught (`selftest-x-check`) |
@@ -259,7 +259,7 @@ not get through placement (`runs/modem_full.rst`).
     preamble's sector, one body page programmed and read back,
     FLASH_FINAL, the preamble page last) and compares the flash model's
     slot byte for byte, with no frame lost, but each page carries only
-    three written words and nothing boots it. The boot of an updated image
+    two written words and nothing boots it. The boot of an updated image
     is checked by `test-top-flash-update`, which drives the register bus
     inside `ctrl_top` directly. The controller's status timeout is never
     reached. Late telecommand copies after a ctrl restart are refused only
