@@ -1318,7 +1318,7 @@ The figures below come from a clean export of the repository, built and
 run with the make targets. The rows of the unit, control and maintenance
 runs and of ``test-top-short`` with the port checks come from the make
 targets in a checkout of 5486d77 with nothing changed in it, and those of
-the maintenance runs at 3a1c0de, which has fewer accesses.
+the maintenance runs at fca969b, which has fewer accesses.
 
 .. list-table::
    :header-rows: 1
@@ -1368,7 +1368,7 @@ the maintenance runs at 3a1c0de, which has fewer accesses.
        the resets, and the traffic after the new configuration equalled
        the model
    * - ``test-top-maintenance``
-     - 100 passed, 0 failed at 3a1c0de, 11.8 ms simulated in 191 s (189 s
+     - 100 passed, 0 failed at fca969b, 11.8 ms simulated in 191 s (189 s
        of CPU). The script ended at word 20 with read data 0xA5 and the
        single read returned 0xA5. The slot opened, page 0x200200 was
        verified and read back, ``FLASH_FINAL`` read 0x00010001 and the
@@ -1377,7 +1377,7 @@ the maintenance runs at 3a1c0de, which has fewer accesses.
        and no carrier lost a good frame in the 6.6 ms of the script and
        the update
    * - ``test-top-maintenance-long``
-     - 121 passed, 0 failed at 3a1c0de, 29.1 ms simulated in 468 s. Eight
+     - 121 passed, 0 failed at fca969b, 29.1 ms simulated in 468 s. Eight
        body pages (9 programs) in about 23 ms, no good frame lost, 797,199
        samples per transmit channel equal to the model
    * - ``test-top-short`` with the port checks
