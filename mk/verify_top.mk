@@ -485,7 +485,7 @@ TOP_MAINTENANCE_LONG := +quick +maintenance +flash_pages=8 +seed=2 +traffic=1000
 TEST_TARGETS += test-top-unit-resets test-top-modulator-reset test-top-ctrl-resets test-top-maintenance
 SELFTEST_TARGETS += selftest-top-resets
 .PHONY: test-top-unit-resets test-top-modulator-reset test-top-ctrl-resets test-top-maintenance
-.PHONY: test-top-maintenance-long selftest-top-resets
+.PHONY: test-top-maintenance-long test-top-unit-resets-all selftest-top-resets
 
 test-top-unit-resets: test-model-lib
 	$(call run_test,test-top-unit-resets,$(call build_once,$(VERIFY_TOP_BENCH)) && timeout 600 $(VERIFY_TOP_BENCH) $(TOP_UNIT_RESETS) +verilator+quiet)
@@ -495,6 +495,10 @@ test-top-modulator-reset: test-model-lib
 
 test-top-ctrl-resets: test-model-lib
 	$(call run_test,test-top-ctrl-resets,$(call build_once,$(VERIFY_TOP_BENCH)) && timeout 600 $(VERIFY_TOP_BENCH) $(TOP_CTRL_RESETS) +verilator+quiet)
+
+# Every unit of the register map reset alone in turn, outside CI
+test-top-unit-resets-all: model-lib
+	$(call run_test,test-top-unit-resets-all,$(call build_once,$(VERIFY_TOP_BENCH)) && timeout 3600 $(VERIFY_TOP_BENCH) +quick +unit_resets=a +verilator+quiet)
 
 test-top-maintenance: test-model-lib
 	$(call run_test,test-top-maintenance,$(call build_once,$(VERIFY_TOP_BENCH)) && timeout 600 $(VERIFY_TOP_BENCH) $(TOP_MAINTENANCE) +verilator+quiet)

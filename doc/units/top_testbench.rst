@@ -292,7 +292,9 @@ Unit resets
 ^^^^^^^^^^^
 
 With ``+unit_resets=letters`` the bench writes 600 to ``UNIT_RESET_TIME``
-(10 us) and resets the units that the letters name, one after another:
+(10 us) and resets the units that the letters name, one after another. The
+letter ``a`` resets all 23 units in turn, each with the register of its
+kind below (modulator m ``CODE`` takes 0x5EED0040 + m):
 
 .. list-table::
    :header-rows: 1
@@ -1294,6 +1296,9 @@ Running it
    * - ``make test-top-maintenance-long``
      - the same with eight body pages, channel seed 2 and 1 ms traffic
        periods, outside CI
+   * - ``make test-top-unit-resets-all``
+     - every unit of the register map reset alone in turn
+       (``+unit_resets=a``), outside CI
    * - ``make selftest-top-resets``
      - the six plants of Resets alone, each of which must fail
    * - ``make selftest-top-modes``
@@ -1341,7 +1346,8 @@ the maintenance runs at fca969b, which has fewer accesses.
        reset. Before this change the bench reset demodulator 4 alone for
        267 ns and saw it lock again after 443 loop cycles
    * - ``test-top-unit-resets``
-     - 131 passed, 0 failed at 5486d77, 9.4 ms simulated. Each write was
+     - 131 passed, 0 failed at 5486d77, 9.4 ms simulated in 185 s of CPU
+       (278 s on the loaded machine). Each write was
        launched in the first ctrl cycle after its 600-cycle reset request
        and reached its unit at the second edge out of reset. Frames lost:
        2 on carrier 1 at the down-converter 1 reset, none at the
@@ -1352,14 +1358,15 @@ the maintenance runs at fca969b, which has fewer accesses.
        word, the others none. Every stage, every RS422 frame and 166,600
        samples per transmit channel equalled the model
    * - ``test-top-modulator-reset``
-     - 95 passed, 0 failed at 5486d77, 6.3 ms simulated. Channel 1
+     - 95 passed, 0 failed at 5486d77, 6.3 ms simulated in 148 s. Channel 1
        restarted and realigned once, channel 0 neither, with no transmit
        sample period without a word and 4 telemetry frames taken after the
        reset. At 63c7e8e, before the sample distribution stood in for a
        modulator in reset, the run failed two checks: the port ran 315
        sample periods (9.8 us) without a word and channel 0 realigned
    * - ``test-top-ctrl-resets``
-     - 93 passed, 0 failed at 5486d77, 9.8 ms simulated. The three
+     - 93 passed, 0 failed at 5486d77, 9.8 ms simulated in 189 s of CPU
+       (268 s on the loaded machine). The three
        accesses were offered in the first cycle after each release.
        ``SPI_HALF`` read 4 and ``SPI_STATUS`` showed the script at word 0,
        ``FLASH_ADDRESS`` read 0x200300 and ``FLASH_STATUS`` 0, and
@@ -1380,6 +1387,14 @@ the maintenance runs at fca969b, which has fewer accesses.
      - 121 passed, 0 failed at fca969b, 29.1 ms simulated in 468 s. Eight
        body pages (9 programs) in about 23 ms, no good frame lost, 797,199
        samples per transmit channel equal to the model
+   * - ``selftest-top-resets``
+     - 6 passed, 0 failed at 01da09e (the bench of fca969b) in 506 s. The
+       late write was launched 1 ctrl cycle after the reset request and
+       landed 3 cycles after the reset, carrier 0 counted 1 lost frame
+       against 0, down-converter 0 gave 44,301 outputs counted as in
+       reset, ``BUS_ERRORS`` read 0 where the plant expected 1, the
+       transceiver model reported 1 error in 7 transfers, and 1 byte of
+       the flash slot differed
    * - ``test-top-short`` with the port checks
      - 112 passed, 0 failed at 5486d77. No port took a transfer in reset.
        At the first edge of a reset the demodulators' input ready was high

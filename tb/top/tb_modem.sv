@@ -1167,8 +1167,23 @@ module tb_modem;
 
   // Reset a down-converter, a demodulator, a decoder, a modulator and the
   // sample port alone, one after another, with no noise burst.
+  // every unit in turn
+  task automatic unit_reset_all();
+    for (int n = 0; n < 8; n++)
+      unit_reset_case(n, $sformatf("down-converter %0d", n), 1, n, 16'h1001 + 16'(n * 256), DDC_FREQUENCY[n % 4],
+                      1 << (n % 4));
+    for (int n = 0; n < 8; n++)
+      unit_reset_case(8 + n, $sformatf("demodulator %0d", n), 2, n, 16'h2005 + 16'(n * 256), 32'd5, 1 << (n % 4));
+    for (int c = 0; c < 4; c++)
+      unit_reset_case(16 + c, $sformatf("decoder %0d", c), 2, 8 + c, 16'h3001 + 16'(c * 256), DECODER_ROWS[c],
+                      1 << c);
+    for (int m = 0; m < 2; m++)
+      unit_reset_case(20 + m, $sformatf("modulator %0d", m), 1, 8 + m, 16'h4004 + 16'(m * 256), 32'h5EED0040 + m, 0);
+    unit_reset_case(22, "sample port", 0, 0, 16'h0100, 32'd1, 4'b1111);
+  endtask
+
   // The letters of +unit_resets pick the cases: d down-converter 1, m
-  // demodulator 6, k decoder 2, t modulator 1, p sample port.
+  // demodulator 6, k decoder 2, t modulator 1, p sample port, a every unit.
   task automatic unit_reset_traffic();
     string cases;
     void'($value$plusargs("unit_resets=%s", cases));
@@ -1181,6 +1196,7 @@ module tb_modem;
         "k": unit_reset_case(18, "decoder 2", 2, 10, 16'h3201, DECODER_ROWS[2], 4'b0100);
         "t": unit_reset_case(21, "modulator 1", 1, 9, 16'h4104, 32'h5EED0041, 4'b0000);
         "p": unit_reset_case(22, "sample port", 0, 0, 16'h0100, 32'd1, 4'b1111);
+        "a": unit_reset_all();
         default: check(1'b0, $sformatf("unit reset case letter %s known", cases.substr(k, k)));
       endcase
     write_register(16'h000D, 32'd16);
