@@ -1387,6 +1387,16 @@ the maintenance runs at fca969b, which has fewer accesses.
      - 121 passed, 0 failed at fca969b, 29.1 ms simulated in 468 s. Eight
        body pages (9 programs) in about 23 ms, no good frame lost, 797,199
        samples per transmit channel equal to the model
+   * - ``test-top-unit-resets-all``
+     - 368 passed, 0 failed at bd3c877, 28.6 ms simulated in 597 s with
+       the build. All 23 writes were launched in the first ctrl cycle after
+       their reset requests and reached their units at the second edge out
+       of reset. Frames lost on the carrier served: down-converters 0 to 7
+       2, 2, 3, 0, 0, 0, 3 and 1, demodulators none (locked again after 43
+       to 300 symbols), decoders 1, 2, 1 and 1, the sample port 4, 4, 4
+       and 3, against limits of 8 (7 on carrier 3), none on any other
+       carrier, and neither transmit channel was touched by the other
+       modulator's reset
    * - ``selftest-top-resets``
      - 6 passed, 0 failed at 01da09e (the bench of fca969b) in 506 s. The
        late write was launched 1 ctrl cycle after the reset request and

@@ -168,8 +168,12 @@ not get through placement (`runs/modem_full.rst`).
    from the first cycle after each to the SPI sequencer, the flash
    controller and the count bank. Every run of the top-level bench checks
    that no unit port takes a transfer, or raises a ready it drives, while
-   the logic behind it is in reset. Not tested: one unit of each kind only
-   and 10 us resets only; the first-cycle accesses come from the bench,
+   the logic behind it is in reset. `test-top-unit-resets-all` (outside CI)
+   resets all 23 units in turn, and at bd3c877 no carrier lost more than 4
+   frames against the limit of 8 and none lost a frame to another unit's
+   reset. The modulator reset found that the other transmit channel
+   stopped for 9.8 us, fixed in the sample distribution at 72500f0. Not
+   tested: 10 us resets only; the first-cycle accesses come from the bench,
    which drives the register bus in place of the maintenance port, and
    the writes other than the modulator's carry the value the register
    already holds; the control domain has no reset of its own, so it is
