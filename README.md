@@ -136,7 +136,9 @@ not get through placement (`runs/modem_full.rst`).
    register read multiplexer after the voted read address and the
    combiner's pairing decision through its LUT RAM (`clk_loop`), and a
    synchronous clear from logic on the sample port's transmit shift
-   register (`rx_clk`, seed 3). None of them is pipelined yet. The sixth
+   register (`rx_clk`, seed 3). None of them is pipelined yet. The zero
+   stand-in for a modulator in reset (72500f0) adds a term to the transmit
+   valid on the `clk_dsp` path and has not been placed and routed. The sixth
    run (`make pnr-seeds` on 97ccb17, no despreader, 93 % of the logic
    cells) did not place: the static placer's strict legalisation ran for 78
    minutes on all four seeds and was stopped. Earlier netlists legalised on
@@ -180,10 +182,10 @@ not get through placement (`runs/modem_full.rst`).
    reset only with every other domain; the rx, dsp and loop domain resets
    of `test-top-short` take their waiting write 7 to 10 far cycles after
    the release, the first that the bridge can present, not in the first
-   cycle. A port is checked from the edge after its unit's reset input
-   rises (from the second edge for outputs), because every unit registers
-   its reset once inside, so a transfer at the first edge of a reset is
-   printed, not failed.
+   cycle. An input port is checked from the second edge of its unit's
+   reset and an output port from the third, because every unit registers
+   its reset once inside, so a transfer at an earlier edge is printed, not
+   failed.
 8. **A data clock stop below the loss threshold costs extra frames.** A
    1 us stop of `rx_clk` passes unnoticed, as the monitor requires, but its
    two missing symbols shift every carrier, and each decoder flywheels over
