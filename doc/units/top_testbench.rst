@@ -1405,6 +1405,14 @@ the maintenance runs at fca969b, which has fewer accesses.
        reset, ``BUS_ERRORS`` read 0 where the plant expected 1, the
        transceiver model reported 1 error in 7 transfers, and 1 byte of
        the flash slot differed
+   * - Other benches on the RTL of 72500f0, with the zero stand-in for a
+       modulator in reset
+     - all passed with 0 failed, in checkouts of 72500f0 to 3cf7da2 with
+       nothing changed: ``test-relock`` 21, ``test-top-loopback`` 11,
+       ``test-top-smoke`` 7, ``test-top-modes`` 81, ``test-top-modes-ds32``
+       81, ``test-top-modes-slow`` 81, ``test-top-handover`` 89,
+       ``test-top-lostclk`` 131, ``test-top-slip`` 90, ``test-top-inject``
+       114 and ``test-x-check`` 4 passed
    * - ``test-top-short`` with the port checks
      - 112 passed, 0 failed at 5486d77. No port took a transfer in reset.
        At the first edge of a reset the demodulators' input ready was high
