@@ -12,24 +12,26 @@ SELFTEST_TARGETS += selftest-top-short selftest-top-port-reference selftest-top-
 .PHONY: test-top-dead-port test-top-fade-port selftest-top-port-reference
 .PHONY: test-top-inject inject-top-all inject-top-pairs selftest-top-inject
 
-$(VERIFY_TOP_BENCH): $(VERIFY_TOP_SOURCES) tb/top/tb_modem_model.cpp $(MODEM_RTL) $(MODEM_VLT) \
+VERIFY_TOP_MODEL := tb/top/tb_modem_model.cpp tb/top/upsets.cpp
+
+$(VERIFY_TOP_BENCH): $(VERIFY_TOP_SOURCES) $(VERIFY_TOP_MODEL) tb/top/upsets.hpp $(MODEM_RTL) $(MODEM_VLT) \
   $(wildcard model/include/modem/*.hpp) $(MODEL_LIB)
 	@mkdir -p $(@D)
 	verilator $(call bench_binary,tb_modem) --timing -Wno-fatal -Wno-lint -Wno-style --top-module tb_modem -Mdir $(@D)/obj -o $@ -j 4 \
 	  -CFLAGS "-std=c++17 -O2 -I$(MODEL_INC)" -LDFLAGS "$(MODEL_LIB)" \
-	  $(MODEM_VLT) $(addprefix $(CURDIR)/,$(VERIFY_TOP_SOURCES) $(MODEM_RTL)) $(CURDIR)/tb/top/tb_modem_model.cpp \
+	  $(MODEM_VLT) $(addprefix $(CURDIR)/,$(VERIFY_TOP_SOURCES) $(MODEM_RTL) $(VERIFY_TOP_MODEL)) \
 	  > $(@D)/build.log 2>&1 || { grep -E "%Error|error:" $(@D)/build.log | head -20; exit 1; }
 
 # The same bench with every copy flop and protected RAM array made writable
 VERIFY_TOP_INJECT := $(VERIFY_TOP_BUILD)/inject/tb_modem
 
-$(VERIFY_TOP_INJECT): $(VERIFY_TOP_SOURCES) tb/top/tb_modem_model.cpp tb/top/inject.vlt $(MODEM_RTL) $(MODEM_VLT) \
+$(VERIFY_TOP_INJECT): $(VERIFY_TOP_SOURCES) $(VERIFY_TOP_MODEL) tb/top/upsets.hpp tb/top/inject.vlt $(MODEM_RTL) $(MODEM_VLT) \
   $(wildcard model/include/modem/*.hpp) $(MODEL_LIB)
 	@mkdir -p $(@D)
 	verilator $(call bench_binary,tb_modem) --timing -Wno-fatal -Wno-lint -Wno-style --top-module tb_modem -Mdir $(@D)/obj -o $@ -j 4 \
 	  -CFLAGS "-std=c++17 -O2 -I$(MODEL_INC)" -LDFLAGS "$(MODEL_LIB)" \
-	  $(MODEM_VLT) tb/top/inject.vlt $(addprefix $(CURDIR)/,$(VERIFY_TOP_SOURCES) $(MODEM_RTL)) \
-	  $(CURDIR)/tb/top/tb_modem_model.cpp > $(@D)/build.log 2>&1 || { grep -E "%Error|error:" $(@D)/build.log | head -20; exit 1; }
+	  $(MODEM_VLT) tb/top/inject.vlt $(addprefix $(CURDIR)/,$(VERIFY_TOP_SOURCES) $(MODEM_RTL) $(VERIFY_TOP_MODEL)) \
+	  > $(@D)/build.log 2>&1 || { grep -E "%Error|error:" $(@D)/build.log | head -20; exit 1; }
 
 # Four carriers, telemetry, command frames and a reset of each domain
 test-top-short: test-model-lib
@@ -90,20 +92,86 @@ test-top-inject: test-model-lib
 	$(call run_test,test-top-inject,python3 tb/top/check_inject_map.py rtl tb/top/inject.vlt && \
 	  $(call build_once,$(VERIFY_TOP_INJECT)) && timeout 900 $(VERIFY_TOP_INJECT) +inject +inject_period=100 +verilator+quiet)
 
-# Every copy bit at least once, each run walking its own slice of one shuffled list, outside CI
-INJECT_PARTS ?= 6
-INJECT_ALL_PERIOD ?= 300
+# Every copy bit flipped at least once in each scenario, with RAM words of
+# every protected RAM, outside CI. The SPI sequencer's own bits are also
+# walked every 7 cycles (spi.focus), so that flips meet its transfers.
+INJECT_ALL_PERIOD ?= 60
+INJECT_ALL_JOBS ?= 3
 INJECT_ALL_DIR := $(VERIFY_TOP_BUILD)/inject_all
+INJECT_SCENARIOS := short modes modes-ds handover lostclk spi spi.focus flash
+INJECT_ARGS_short := +inject_period=100
+INJECT_ARGS_modes := $(subst +traffic=3000,+traffic=2000,$(TOP_MODES_SHORT))
+INJECT_ARGS_modes-ds := $(subst +traffic=3000,+traffic=2000,$(TOP_MODES_DS))
+INJECT_ARGS_handover := +quick +handover +traffic=300
+INJECT_ARGS_lostclk := $(TOP_LOSTCLK)
+INJECT_ARGS_spi := +quick +spi_sequence +traffic=1000
+INJECT_ARGS_spi.focus := +quick +spi_sequence +traffic=1000 +inject_only=ctrl.u_spi. +inject_period=7
+INJECT_ARGS_flash :=
+.PHONY: $(addprefix inject-top-all-run-,$(INJECT_SCENARIOS))
+
+$(addprefix inject-top-all-run-,$(INJECT_SCENARIOS)): inject-top-all-run-%:
+	@mkdir -p $(INJECT_ALL_DIR)/$*; echo "scenario $* started"; \
+	timeout 3600 $(if $(filter flash,$*),$(FLASH_UPDATE_INJECT),$(VERIFY_TOP_INJECT)) +inject $(INJECT_ARGS_$*) \
+	  +inject_period=$(INJECT_ALL_PERIOD) +inject_record=$(INJECT_ALL_DIR)/$*/record.txt +verilator+quiet \
+	  > $(INJECT_ALL_DIR)/$*/run.log 2>&1; echo "scenario $* ended: $$(tail -n 1 $(INJECT_ALL_DIR)/$*/run.log)"
 
 inject-top-all: model-lib
-	$(call run_test,inject-top-all,$(call build_once,$(VERIFY_TOP_INJECT)) && rm -rf $(INJECT_ALL_DIR) && \
-	  for part in $$(seq 0 $$(($(INJECT_PARTS) - 1))); do \
-	    mkdir -p $(INJECT_ALL_DIR)/part$$part; echo "part $$part of $(INJECT_PARTS) started"; \
-	    ( timeout 1800 $(VERIFY_TOP_INJECT) +inject +inject_period=$(INJECT_ALL_PERIOD) +inject_seed=1 \
-	        +inject_parts=$(INJECT_PARTS) +inject_part=$$part +inject_record=$(INJECT_ALL_DIR)/part$$part/record.txt \
-	        +verilator+quiet > $(INJECT_ALL_DIR)/part$$part/run.log 2>&1; \
-	      echo "part $$part ended: $$(tail -n 1 $(INJECT_ALL_DIR)/part$$part/run.log)" ) & \
-	  done; wait; python3 tb/top/inject_coverage.py $(INJECT_ALL_DIR)/part*)
+	$(call run_test,inject-top-all,$(call build_once,$(VERIFY_TOP_INJECT)) && $(call build_once,$(FLASH_UPDATE_INJECT)) && \
+	  rm -rf $(INJECT_ALL_DIR) && $(MAKE) --no-print-directory -j$(INJECT_ALL_JOBS) \
+	    $(addprefix inject-top-all-run-,$(INJECT_SCENARIOS)) && \
+	  python3 tb/top/inject_coverage.py $(addprefix $(INJECT_ALL_DIR)/,$(INJECT_SCENARIOS)))
+
+# Single registers flipped one per segment against a golden run of the same
+# scenario without flips, outside CI: the loop state and a sample of 200
+# filter bits of demodulator 0 (DQPSK) and demodulator 1 (CPFSK), and one
+# random bit of every register after an output voter. Each list is split into
+# parts run side by side, and the golden run logs the longest part's times.
+SEGMENT_DIR := $(VERIFY_TOP_BUILD)/inject_segments
+SEGMENT_PARTS ?= 3
+SEGMENT_START ?= 1000
+SEGMENT_DQPSK := +quick +port_reference +sites_unit=0
+SEGMENT_CPFSK := +quick +modes=qfqf +tx_modes=fs +port_reference +sites_unit=1
+# gap in us (three 88 us DQPSK frames, two 160 us CPFSK frames), sites per part, the longest list of the mode
+SEGMENT_GAP_dqpsk := 264
+SEGMENT_GAP_cpfsk := 320
+SEGMENT_GAP_voted := 200
+SEGMENT_SAMPLE_loop := 0
+SEGMENT_SAMPLE_filter := 200
+SEGMENT_SAMPLE_voted := -1
+SEGMENT_LONGEST_dqpsk := 200
+SEGMENT_LONGEST_cpfsk := 200
+SEGMENT_LONGEST_voted := 233
+segment_traffic = $$(( $(SEGMENT_START) + ($(SEGMENT_LONGEST_$(1)) + $(SEGMENT_PARTS) - 1) / $(SEGMENT_PARTS) * $(SEGMENT_GAP_$(1)) + 1200 ))
+SEGMENT_RUNS := $(foreach mode,dqpsk cpfsk,golden.$(mode) $(foreach kind,loop filter,$(foreach part,$(shell seq 0 $$(($(SEGMENT_PARTS) - 1))),$(kind).$(mode).$(part)))) \
+  golden.voted $(foreach part,$(shell seq 0 $$(($(SEGMENT_PARTS) - 1))),voted.voted.$(part))
+.PHONY: inject-top-segments $(addprefix inject-segment-,$(SEGMENT_RUNS))
+
+# golden.MODE, or KIND.MODE.PART
+$(addprefix inject-segment-,$(SEGMENT_RUNS)): inject-segment-%:
+	@mkdir -p $(SEGMENT_DIR)/$*; echo "segment run $* started"; \
+	set -- $(subst ., ,$*); \
+	if [ $$1 = golden ]; then mode=$$2; kind=$$(if [ $$mode = voted ]; then echo voted; else echo filter; fi); part=0; dry=+sites_dry; \
+	else kind=$$1; mode=$$2; part=$$3; dry=; fi; \
+	case $$mode in dqpsk) args="$(SEGMENT_DQPSK)"; gap=$(SEGMENT_GAP_dqpsk); traffic=$(call segment_traffic,dqpsk);; \
+	  cpfsk) args="$(SEGMENT_CPFSK)"; gap=$(SEGMENT_GAP_cpfsk); traffic=$(call segment_traffic,cpfsk);; \
+	  *) args="+quick"; gap=$(SEGMENT_GAP_voted); traffic=$(call segment_traffic,voted);; esac; \
+	case $$kind in loop) sample=$(SEGMENT_SAMPLE_loop);; filter) sample=$(SEGMENT_SAMPLE_filter);; *) sample=$(SEGMENT_SAMPLE_voted);; esac; \
+	timeout 7200 $(VERIFY_TOP_INJECT) $$args +sites=$$kind +sites_sample=$$sample +sites_parts=$(SEGMENT_PARTS) \
+	  +sites_part=$$part +sites_gap=$$gap +sites_start=$(SEGMENT_START) +traffic=$$traffic +limit=$$((traffic + 20000)) $$dry \
+	  +sites_record=$(SEGMENT_DIR)/$*/record.txt +verilator+quiet > $(SEGMENT_DIR)/$*/run.log 2>&1; \
+	echo "segment run $* ended: $$(tail -n 1 $(SEGMENT_DIR)/$*/run.log)"
+
+segment_parts = $(addprefix $(SEGMENT_DIR)/,$(filter $(1).$(2).%,$(SEGMENT_RUNS)))
+segment_records = $(addsuffix /record.txt,$(call segment_parts,$(1),$(2)))
+
+inject-top-segments: model-lib
+	$(call run_test,inject-top-segments,$(call build_once,$(VERIFY_TOP_INJECT)) && rm -rf $(SEGMENT_DIR) && \
+	  $(MAKE) --no-print-directory -j$(INJECT_ALL_JOBS) $(addprefix inject-segment-,$(SEGMENT_RUNS)); \
+	  failed=0; for check in "loop dqpsk 0" "filter dqpsk 0" "loop cpfsk 1" "filter cpfsk 1" "voted voted 0"; do \
+	    set -- $$check; echo "=== $$1 state, $$2 run"; \
+	    python3 tb/top/upset_segments.py $$1 $(SEGMENT_DIR)/golden.$$2/record.txt \
+	      $$(ls $(SEGMENT_DIR)/$$1.$$2.*/record.txt) --unit $$3 | tee $(SEGMENT_DIR)/$$1.$$2.txt || failed=$$((failed+1)); \
+	  done; echo "$$((5 - failed)) passed, $$failed failed"; test $$failed -eq 0)
 
 # Flips of the same bit in two copies, which the vote cannot mask, must change
 # an output for every kind of copy cell, outside CI. Without the pairs option
@@ -131,7 +199,10 @@ inject-top-pairs: $(VERIFY_TOP_INJECT)
 # A double upset on a modulator 0 frequency bit must change transmit channel 0,
 # RAM flips that miss the arrays must fail the scrubber count, a copy flop left
 # out of the access file or left in a generate block over the copies must fail
-# its check, and a bit never flipped must fail the coverage merge
+# its check, a bit never flipped must fail the coverage merge, a scenario that
+# misses a bit or a RAM without a flipped word must fail it too, and a flip
+# that costs three frames must fail the segment checks of the loop state and
+# of the registers after the voters
 selftest-top-inject: $(VERIFY_TOP_INJECT)
 	@mkdir -p $(VERIFY_TOP_BUILD)/selftest; passed=0; failed=0; \
 	log=$(VERIFY_TOP_BUILD)/selftest/double_upset.log; \
@@ -165,6 +236,29 @@ selftest-top-inject: $(VERIFY_TOP_INJECT)
 	printf 'bit 1 top a.tmr_copy0.state[0]\nbit 0 top a.tmr_copy1.state[0]\n' > $(VERIFY_TOP_BUILD)/selftest/coverage/record.txt; \
 	if python3 tb/top/inject_coverage.py $(VERIFY_TOP_BUILD)/selftest/coverage | grep 'FAIL coverage'; \
 	then echo "caught coverage"; passed=$$((passed+1)); else echo "MISSED coverage"; failed=$$((failed+1)); fi; \
+	echo "=== planted fault scenario_coverage"; \
+	for run in a.all b.all; do mkdir -p $(VERIFY_TOP_BUILD)/selftest/scenarios/$$run; \
+	  printf '1 passed, 0 failed\n' > $(VERIFY_TOP_BUILD)/selftest/scenarios/$$run/run.log; done; \
+	printf 'bit 1 top a.tmr_copy0.state[0] 1\nbit 1 top a.tmr_copy1.state[0] 1\nram 3 control ctrl.r 3\n' \
+	  > $(VERIFY_TOP_BUILD)/selftest/scenarios/a.all/record.txt; \
+	printf 'bit 2 top a.tmr_copy0.state[0] 2\nbit 0 top a.tmr_copy1.state[0] 0\nram 0 control ctrl.r 0\n' \
+	  > $(VERIFY_TOP_BUILD)/selftest/scenarios/b.all/record.txt; \
+	if python3 tb/top/inject_coverage.py $(VERIFY_TOP_BUILD)/selftest/scenarios/a.all $(VERIFY_TOP_BUILD)/selftest/scenarios/b.all \
+	  | grep 'FAIL scenario b: 1 of 2'; \
+	then echo "caught scenario_coverage"; passed=$$((passed+1)); else echo "MISSED scenario_coverage"; failed=$$((failed+1)); fi; \
+	echo "=== planted fault ram_coverage"; \
+	if python3 tb/top/inject_coverage.py $(VERIFY_TOP_BUILD)/selftest/scenarios/b.all | grep 'FAIL RAM coverage: 1 of 1'; \
+	then echo "caught ram_coverage"; passed=$$((passed+1)); else echo "MISSED ram_coverage"; failed=$$((failed+1)); fi; \
+	echo "=== planted fault segment_loss"; \
+	cases=$(VERIFY_TOP_BUILD)/selftest/segments; rm -rf $$cases; python3 tb/top/segment_cases.py $$cases; \
+	if python3 tb/top/upset_segments.py loop $$cases/golden/record.txt $$cases/clean/record.txt | grep 'ok   0 of 3 flips' && \
+	   ! python3 tb/top/upset_segments.py loop $$cases/golden/record.txt $$cases/lost/record.txt > $$cases/lost.txt && \
+	   grep 'BREACH .* 3 frames lost on carrier 0 (0:5,6,7)' $$cases/lost.txt; \
+	then echo "caught segment_loss"; passed=$$((passed+1)); else echo "MISSED segment_loss"; failed=$$((failed+1)); fi; \
+	echo "=== planted fault voted_change"; \
+	if ! python3 tb/top/upset_segments.py voted $$cases/golden/record.txt $$cases/lost/record.txt > $$cases/voted.txt && \
+	   grep 'CHANGED .* 3 frames lost' $$cases/voted.txt; \
+	then echo "caught voted_change"; passed=$$((passed+1)); else echo "MISSED voted_change"; failed=$$((failed+1)); fi; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
 # Transceiver control port model against its own driver
@@ -253,6 +347,16 @@ $(FLASH_UPDATE_BENCH): $(FLASH_UPDATE_SOURCES) $(MODEM_RTL) $(MODEM_VLT)
 	verilator $(call bench_binary,tb_flash_update) --timing -Wno-fatal -Wno-lint -Wno-style --top-module tb_flash_update -Mdir $(@D)/obj -o $@ -j 4 \
 	  $(MODEM_VLT) $(addprefix $(CURDIR)/,$(FLASH_UPDATE_SOURCES) $(MODEM_RTL)) \
 	  > $(@D)/build.log 2>&1 || { grep -E "%Error" $(@D)/build.log | head -20; exit 1; }
+
+# The same bench with the copy flops and protected RAMs writable, for the upset injection
+FLASH_UPDATE_INJECT := $(VERIFY_TOP_BUILD)/flash_update_inject/tb_flash_update
+
+$(FLASH_UPDATE_INJECT): $(FLASH_UPDATE_SOURCES) tb/top/upsets.cpp tb/top/upsets.hpp tb/top/inject.vlt $(MODEM_RTL) $(MODEM_VLT)
+	@mkdir -p $(@D)
+	verilator $(call bench_binary,tb_flash_update) --timing -Wno-fatal -Wno-lint -Wno-style --top-module tb_flash_update -Mdir $(@D)/obj -o $@ -j 4 \
+	  -DUPSETS -CFLAGS "-std=c++17 -O2" $(MODEM_VLT) tb/top/inject.vlt \
+	  $(addprefix $(CURDIR)/,$(FLASH_UPDATE_SOURCES) $(MODEM_RTL) tb/top/upsets.cpp) \
+	  > $(@D)/build.log 2>&1 || { grep -E "%Error|error:" $(@D)/build.log | head -20; exit 1; }
 
 # A reduced image of 15 frames (10 pages) in CI
 test-top-flash-update:

@@ -5,6 +5,16 @@ module tb_flash_update;
 
   import ecp5_boot_pkg::*;
 
+`ifdef UPSETS
+  import "DPI-C" function void tbm_inject_prefix(input string prefix);
+  import "DPI-C" function void tbm_inject_start(input int period, input int seed, input int parts, input int part,
+                                                input int ram_every, input string record, input string only,
+                                                input bit pairs);
+  import "DPI-C" function void tbm_inject(input int domain);
+  import "DPI-C" function void tbm_inject_progress();
+  import "DPI-C" function int tbm_inject_finish();
+`endif
+
   localparam longint US = 1000000;
 
   int passed = 0;
@@ -408,10 +418,65 @@ module tb_flash_update;
     check(flash.errors == 0 && flash.refused == 0, $sformatf("%0d flash protocol errors, %0d commands ignored",
                                                              flash.errors, flash.refused));
     check(bus_errors == 0, $sformatf("%0d register accesses failed", bus_errors));
+    finish_upsets();
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "tb_flash_update: failed");
     $finish;
   end
+
+`ifdef UPSETS
+  // Flip one copy bit every inject_period cycles of each clock, as the
+  // top-level bench does, while the update runs
+  bit inject = 1'b0;
+  int inject_period = 1000;
+  int inject_wait [4] = '{0, 0, 0, 0};
+
+  task automatic inject_tick(input int domain, input bit in_reset);
+    if (inject_wait[domain] < inject_period) inject_wait[domain]++;
+    if (inject_wait[domain] < inject_period || in_reset) return;
+    inject_wait[domain] = 0;
+    tbm_inject(domain);
+  endtask
+
+  always @(negedge dut.clk_rx) if (inject) inject_tick(0, |{dut.rst_tmr_rx, dut.rst_tmr_rx_cfg});
+  always @(negedge dut.clk_dsp) if (inject) inject_tick(1, |dut.rst_tmr_dsp);
+  always @(negedge dut.clk_loop) if (inject) inject_tick(2, |dut.rst_tmr_loop);
+  always @(negedge dut.clk_ctrl) if (inject) inject_tick(3, |dut.rst_tmr_ctrl);
+
+  initial if ($test$plusargs("inject")) begin
+    int inject_seed, inject_parts, inject_part, inject_ram_every;
+    string inject_record, inject_only;
+    inject_seed = 1;
+    inject_parts = 1;
+    inject_part = 0;
+    inject_ram_every = 16;
+    inject_record = "";
+    inject_only = "";
+    void'($value$plusargs("inject_period=%d", inject_period));
+    void'($value$plusargs("inject_seed=%d", inject_seed));
+    void'($value$plusargs("inject_parts=%d", inject_parts));
+    void'($value$plusargs("inject_part=%d", inject_part));
+    void'($value$plusargs("inject_ram_every=%d", inject_ram_every));
+    void'($value$plusargs("inject_record=%s", inject_record));
+    void'($value$plusargs("inject_only=%s", inject_only));
+    tbm_inject_prefix("tb_flash_update");
+    tbm_inject_start(inject_period, inject_seed, inject_parts, inject_part, inject_ram_every, inject_record,
+                     inject_only, 1'b0);
+    inject = 1'b1;
+    forever begin
+      #(longint'(500) * US);
+      tbm_inject_progress();
+    end
+  end
+
+  // add the injection's own checks to the verdict
+  task automatic finish_upsets();
+    if (inject) failed += tbm_inject_finish();
+  endtask
+`else
+  task automatic finish_upsets();
+  endtask
+`endif
 
   // stop a hung run
   initial begin

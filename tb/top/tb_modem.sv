@@ -37,6 +37,12 @@ module tb_modem;
                                                 input int ram_every, input string record, input string only,
                                                 input bit pairs);
   import "DPI-C" function void tbm_inject(input int domain);
+  import "DPI-C" function int tbm_sites_start(input string kind, input int unit, input int sample, input int seed,
+                                              input int parts, input int part);
+  import "DPI-C" function int tbm_site_domain();
+  import "DPI-C" function void tbm_site_flip(input bit dry);
+  import "DPI-C" function void tbm_site_mark();
+  import "DPI-C" function void tbm_sites_output(input string path);
   import "DPI-C" function void tbm_rx_skip(input longint count);
   import "DPI-C" function void tbm_clock_stop();
   import "DPI-C" function void tbm_clock_back();
@@ -902,6 +908,58 @@ module tb_modem;
   always @(negedge dut.clk_loop) if (inject) inject_tick(2, |dut.rst_tmr_loop);
   always @(negedge dut.clk_ctrl) if (inject) inject_tick(3, |dut.rst_tmr_ctrl);
 
+  // Flip one single register every sites_gap_us from sites_start_us after
+  // the datapath restart, each on the falling edge of its own clock. A golden
+  // run (sites_dry) logs the same registers at the same times and flips none.
+  string sites_kind = "";
+  longint sites_start_us = 1000;
+  longint sites_gap_us = 300;
+  bit sites_dry = 1'b0;
+
+  task automatic site_walk();
+    int domain;
+    wait_us(sites_start_us);
+    forever begin
+      domain = tbm_site_domain();
+      if (domain < 0) break;
+      case (domain)
+        0: @(negedge dut.clk_rx);
+        1: @(negedge dut.clk_dsp);
+        2: @(negedge dut.clk_loop);
+        default: @(negedge dut.clk_ctrl);
+      endcase
+      tbm_site_flip(sites_dry);
+      tbm_site_mark();
+      wait_us(sites_gap_us);
+    end
+    $display("tb_modem: sites: walk ended at %0d us", $time / US);
+  endtask
+
+  // Send single transfers through the SPI sequencer in mid-traffic, read
+  // them back, and run the initialization script again from word 0.
+  localparam logic [15:0] SPI_START = 16'h0300, SPI_STATUS = 16'h0301, SPI_SINGLE = 16'h0302;
+
+  task automatic spi_sequence();
+    logic [31:0] value;
+    $display("tb_modem: SPI sequence at %0d us", $time / US);
+    for (int k = 0; k < 4; k++) begin
+      control.expect_write(15'h0100 + 15'(k), 8'hA0 + 8'(k));
+      write_register(SPI_SINGLE, {8'h00, 1'b0, 15'h0100 + 15'(k), 8'hA0 + 8'(k)});
+    end
+    for (int k = 0; k < 4; k++) begin
+      control.expect_read(15'h0100 + 15'(k), 1'b0);
+      write_register(SPI_SINGLE, {8'h00, 1'b1, 15'h0100 + 15'(k), 8'h00});
+      read_register(SPI_STATUS, value);
+      check(!value[0] && value[23:16] == 8'hA0 + 8'(k),
+            $sformatf("SPI single read of transceiver register %03x: SPI_STATUS %08x", 16'h0100 + k, value));
+    end
+    expect_transceiver(1'b1, 0);
+    write_register(SPI_START, 32'h0);
+    wait_us(50);
+    read_register(SPI_STATUS, value);
+    check(value[3:0] == 4'h0, $sformatf("initialization script run again from word 0: SPI_STATUS %08x", value));
+  endtask
+
   // end a run that hangs
   initial begin
     longint limit_us;
@@ -947,6 +1005,27 @@ module tb_modem;
                        inject_only, $test$plusargs("inject_pairs"));
       inject = 1'b1;
     end
+    if ($value$plusargs("sites=%s", sites_kind)) begin
+      int sites_unit, sites_sample, sites_seed, sites_parts, sites_part;
+      string sites_record;
+      sites_unit = 0;
+      sites_sample = 0;
+      sites_seed = seed;
+      sites_parts = 1;
+      sites_part = 0;
+      sites_record = "";
+      void'($value$plusargs("sites_unit=%d", sites_unit));
+      void'($value$plusargs("sites_sample=%d", sites_sample));
+      void'($value$plusargs("sites_seed=%d", sites_seed));
+      void'($value$plusargs("sites_parts=%d", sites_parts));
+      void'($value$plusargs("sites_part=%d", sites_part));
+      void'($value$plusargs("sites_start=%d", sites_start_us));
+      void'($value$plusargs("sites_gap=%d", sites_gap_us));
+      void'($value$plusargs("sites_record=%s", sites_record));
+      sites_dry = $test$plusargs("sites_dry");
+      tbm_sites_output(sites_record);
+      void'(tbm_sites_start(sites_kind, sites_unit, sites_sample, sites_seed, sites_parts, sites_part));
+    end
 
     // expect one relock per rx reset
     control.set_read(15'h0005, 8'h01);
@@ -968,7 +1047,12 @@ module tb_modem;
     write_register(16'h0004, 32'h003FFFFF);
     tm_run = 1'b1;
     $display("tb_modem: traffic at %0d us", $time / US);
+    if (sites_kind != "") fork site_walk(); join_none
     traffic(traffic_us);
+    if ($test$plusargs("spi_sequence")) begin
+      spi_sequence();
+      traffic(traffic_us);
+    end
     if ($test$plusargs("slip_pair")) slip_traffic();
     if ($test$plusargs("rxclk_stop_ns")) lost_clock_traffic();
 

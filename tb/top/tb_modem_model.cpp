@@ -19,6 +19,7 @@
 #include "verilated_syms.h"
 
 #include "modem/chain.hpp"
+#include "upsets.hpp"
 
 using namespace modem;
 
@@ -139,6 +140,7 @@ struct SentFrame {
     long number = 0;
     bool bad = false;
     bool command = false;
+    double queued_us = 0.0;
 };
 
 class Ground {
@@ -221,6 +223,7 @@ private:
         SentFrame sent;
         sent.carrier = c;
         sent.number = number;
+        sent.queued_us = now_us();
         Bits payload;
         FrameType type = FrameType::data;
         if (!commands_[c].empty()) {
@@ -457,11 +460,29 @@ void restart_port_reference(int c) {
         entry.planted = std::make_unique<Decoder<Fixed>>(decoder_config(carrier_setting(c), true));
 }
 
+// Good data frames of the antenna 0 port by number, for the segment runs
+std::array<std::vector<long>, carriers> port_numbers;
+
+long count_port_frames(int c, Decoder<Fixed>& decoder) {
+    long count = 0;
+    auto& produced = decoder.frames();
+    while (!produced.empty()) {
+        const std::vector<uint16_t>& words = produced.front();
+        if (unpack_header(words.front()).type == FrameType::data) {
+            ++count;
+            const SentFrame* sent = ground->find(c, parse_words(words, carrier_rows[c]).payload);
+            if (sent && !sent->bad) port_numbers[c].push_back(sent->number);
+        }
+        produced.pop_front();
+    }
+    return count;
+}
+
 void cycle_port_reference(int c, const SoftInput& a, const SoftInput& b) {
     PortReference& entry = port_reference[c];
     if (!entry.decoder) return;
     entry.decoder->cycle(a, SoftInput{});
-    entry.frames += count_data_frames(*entry.decoder);
+    entry.frames += count_port_frames(c, *entry.decoder);
     if (!entry.planted) return;
     const uint64_t since = loop_cycles - entry.start_cycle;
     const bool dropped = since >= port_drop_from_us * loop_hz && since < port_drop_to_us * loop_hz;
@@ -625,261 +646,90 @@ void pin_sample(int m, uint32_t sample) {
     }
 }
 
-}  // namespace
-
-// Upset injection
-namespace {
-
-enum Unit { unit_ddc, unit_demod, unit_decoder, unit_modulator, unit_control, unit_port, unit_top, units };
-const std::array<const char*, units> unit_names = {"down-converters", "demodulators", "decoders", "modulators",
-                                                   "control", "sample port", "top"};
-const std::array<const char*, units> unit_keys = {"ddc", "demod", "decoder", "modulator", "control", "port", "top"};
-enum Domain { domain_rx, domain_dsp, domain_loop, domain_ctrl, domains };
-const std::array<const char*, domains> domain_names = {"rx", "dsp", "loop", "ctrl"};
-
-// One flop of one copy, or one protected RAM
-struct CopyBit {
-    uint8_t* byte;
-    uint8_t mask;
-    int unit;
-    int domain;
-    std::string name;
-    size_t copy_at;
+// Segment runs: the output counts at each single-register flip, the lock of
+// every demodulator and the frames delivered, for a comparison with a run
+// without flips
+struct SiteRecord {
+    std::string path;
+    std::vector<std::string> marks;
+    std::array<int, 8> lock{};
+    std::vector<std::string> locks;
 };
 
-struct ProtectedRam {
-    const VerilatedVar* var;
-    const VerilatedVar* corrected;
-    std::string name;
-    int unit;
-    int domain;
-    std::set<int> words_hit;
-    uint32_t count_seen = 0;
-    long corrected_before = 0;
-};
+SiteRecord site_record;
 
-struct DomainWalk {
-    std::vector<int> order;
-    size_t first = 0;
-    size_t count = 0;
-    size_t next = 0;
-    long flips = 0;
-    std::vector<int> rams;
-    size_t next_ram = 0;
-};
-
-struct Injection {
-    bool active = false;
-    int ram_every = 16;
-    std::vector<CopyBit> bits;
-    std::vector<int> hit;
-    std::vector<ProtectedRam> rams;
-    std::array<DomainWalk, domains> walk;
-    std::array<long, units> unit_bits{};
-    std::array<long, units> unit_flips{};
-    std::array<long, units> unit_ram_flips{};
-    std::vector<std::string> unplaced;
-    std::mt19937_64 random;
-    bool double_done = false;
-    std::string record;
-    bool pairs = false;
-    std::vector<int> sibling;
-    bool every_unit = false;
-};
-
-Injection injection;
-
-// Place a scope below the design top in its unit and clock domain
-bool place(const std::string& path, int& unit, int& domain) {
-    const std::string base = path.substr(0, path.find_first_of(".["));
-    static const std::map<std::string, std::pair<int, int>> places = {
-        {"g_ddc", {unit_ddc, domain_dsp}},         {"g_demod", {unit_demod, domain_loop}},
-        {"g_dec", {unit_decoder, domain_loop}},    {"g_mod", {unit_modulator, domain_dsp}},
-        {"ctrl", {unit_control, domain_ctrl}},     {"port", {unit_port, domain_rx}},
-        {"dsp_reset", {unit_top, domain_dsp}},     {"dsp_datapath", {unit_top, domain_dsp}},
-        {"dsp_fanout", {unit_top, domain_dsp}},    {"distribute", {unit_top, domain_dsp}},
-        {"loop_reset", {unit_top, domain_loop}},   {"loop_datapath", {unit_top, domain_loop}},
-        {"loop_fanout", {unit_top, domain_loop}},  {"hold_sync", {unit_top, domain_loop}},
-        {"ctrl_reset", {unit_top, domain_ctrl}},   {"rx_reset", {unit_top, domain_rx}},
-        {"rx_cfg_reset", {unit_top, domain_rx}},   {"rx_fanout", {unit_top, domain_rx}},
-        {"dsp_fanout_reset", {unit_top, domain_dsp}}, {"distribute_reset", {unit_top, domain_dsp}},
-        {"loop_fanout_reset", {unit_top, domain_loop}}, {"hold_reset", {unit_top, domain_loop}},
-    };
-    const auto found = places.find(base);
-    if (found == places.end()) return false;
-    unit = found->second.first;
-    domain = found->second.second;
-    return true;
+std::string output_counts() {
+    char text[256];
+    std::snprintf(text, sizeof text, "%ld %ld %ld %ld %ld %ld %ld %ld %ld %ld %d", rx.tc_tally.mismatched,
+                  tx[0].tally.mismatched, tx[1].tally.mismatched, telemetry_tally.mismatched, rx.unknown_on_output,
+                  rx.bad_on_output, rx.out_of_order, rx.frame_tally.mismatched, rx.soft_tally.mismatched,
+                  rx.ddc_tally.mismatched, failed);
+    return text;
 }
 
-// Find the copy number in a copy cell's path (tmr_copyK) or in a generate
-// block over the three copies (g_name[K]), giving its position or npos
-size_t copy_digit(const std::string& path) {
-    for (const char* copy : {"tmr_copy0", "tmr_copy1", "tmr_copy2"}) {
-        const size_t at = path.find(copy);
-        if (at != std::string::npos && (at == 0 || path[at - 1] == '.')) return at + 8;
-    }
-    const size_t last = path.rfind('.') == std::string::npos ? 0 : path.rfind('.') + 1;
-    const size_t size = path.size();
-    if (path.compare(last, 2, "g_") == 0 && size >= last + 5 && path[size - 3] == '[' && path[size - 1] == ']' &&
-        path[size - 2] >= '0' && path[size - 2] <= '2')
-        return size - 2;
-    return std::string::npos;
-}
-
-// List every copy flop and protected RAM that the access file made public
-void list_targets() {
-    const std::string top = "tb_modem.dut.";
-    std::map<std::string, const VerilatedScope*> scopes;
-    for (const auto& entry : *Verilated::scopeNameMap()) scopes[entry.first] = entry.second;
-
-    for (const auto& [name, scope] : scopes) {
-        const size_t at = name.find(top);
-        if (at == std::string::npos || !scope->varsp()) continue;
-        const std::string path = name.substr(at + top.size());
-        int unit = 0, domain = 0;
-
-        // Take a dpram directly inside an ecc_ram as a protected RAM, the
-        // ecc_ram being known by its public error count. The count bank holds
-        // its array and its count in one scope.
-        const auto parent = scopes.find(name.substr(0, name.rfind('.')));
-        const VerilatedVar* mem = scope->varFind("mem");
-        const VerilatedVar* count = scope->varFind("corrected_count");
-        if (mem && !count && parent != scopes.end()) count = parent->second->varFind("corrected_count");
-        if (mem && count) {
-            if (!place(path, unit, domain)) {
-                injection.unplaced.push_back(path);
-                continue;
-            }
-            injection.rams.push_back({mem, count, path, unit, domain, {}, 0, 0});
-            continue;
-        }
-
-        const size_t copy_at = copy_digit(path);
-        if (copy_at == std::string::npos) continue;
-        if (!place(path, unit, domain)) {
-            injection.unplaced.push_back(path);
-            continue;
-        }
-        for (const auto& [var_name, var] : *scope->varsp()) {
-            if (var.udims() != 0 || !var.isPublicRW()) continue;
-            auto* data = static_cast<uint8_t*>(var.datap());
-            const int width = static_cast<int>(var.entBits());
-            for (int bit = 0; bit < width; ++bit)
-                injection.bits.push_back({data + bit / 8, static_cast<uint8_t>(1u << (bit % 8)), unit, domain,
-                                          path + "." + var_name + "[" + std::to_string(bit) + "]", copy_at});
-        }
+void note_locks(int sb_valid, int sb_lock) {
+    if (!upsets::sites_active()) return;
+    for (int n = 0; n < 8; ++n) {
+        if (!((sb_valid >> n) & 1)) continue;
+        const int lock = (sb_lock >> n) & 1;
+        if (lock == site_record.lock[n]) continue;
+        site_record.lock[n] = lock;
+        char text[64];
+        std::snprintf(text, sizeof text, "lock %d %.3f %d", n, now_us(), lock);
+        site_record.locks.push_back(text);
     }
 }
 
-// Flip one bit in a random word of the domain's next protected RAM, never a word twice
-void flip_ram(DomainWalk& walk) {
-    if (walk.rams.empty()) return;
-    ProtectedRam& ram = injection.rams[walk.rams[walk.next_ram++ % walk.rams.size()]];
-    const int depth = ram.var->elements(1);
-    if (static_cast<int>(ram.words_hit.size()) >= depth / 2) return;
-    int word = 0;
-    do word = static_cast<int>(injection.random() % depth);
-    while (ram.words_hit.count(word));
-    ram.words_hit.insert(word);
-    const int bit = static_cast<int>(injection.random() % ram.var->entBits());
-    auto* data = static_cast<uint8_t*>(ram.var->datapAdjustIndex(ram.var->datap(), 1, word + ram.var->low(1)));
-
-    // The planted fault flips a spare word instead, as a flip that misses the array would.
-    static uint8_t spare[8];
-    if (options.plant == "ram_miss") data = spare;
-    data[bit / 8] ^= static_cast<uint8_t>(1u << (bit % 8));
-    ++injection.unit_ram_flips[ram.unit];
-}
-
-// Flip the same bit of copies 0 and 1 of a modulator 0 frequency bit, which the vote cannot mask
-bool flip_double() {
-    const std::string path = "g_mod[0].up.frequency_reg.value.tmr_copy";
-    const std::string var = ".state[24]";
-    int flipped = 0;
-    for (const CopyBit& target : injection.bits)
-        if (target.name == path + "0" + var || target.name == path + "1" + var) {
-            *target.byte ^= target.mask;
-            ++flipped;
-        }
-    std::printf("tb_modem: at %.1f us planted double upset on %s{0,1}%s, %d copies flipped\n", now_us(),
-                path.c_str(), var.c_str(), flipped);
-    return flipped == 2;
-}
-
-// Read the scrubber's count of corrected words, which a reset clears
-uint32_t corrected(const ProtectedRam& ram) {
-    const auto* data = static_cast<const uint8_t*>(ram.corrected->datap());
-    uint32_t value = 0;
-    for (uint32_t bit = 0; bit < ram.corrected->entBits() && bit < 32; ++bit)
-        value |= static_cast<uint32_t>((data[bit / 8] >> (bit % 8)) & 1u) << bit;
-    return value;
-}
-
-// Add up a scrubber's count across the datapath resets that clear it
-long corrected_total(ProtectedRam& ram) {
-    const uint32_t count = corrected(ram);
-    if (count < ram.count_seen) ram.corrected_before += ram.count_seen;
-    ram.count_seen = count;
-    return ram.corrected_before + count;
-}
-
-// Flips so far per unit, or at the end the distinct bits against the total
-void print_upsets(bool final) {
-    long flips = 0, rams = 0;
-    for (int unit = 0; unit < units; ++unit) {
-        flips += injection.unit_flips[unit];
-        rams += injection.unit_ram_flips[unit];
-    }
-    if (!final) {
-        std::printf("tb_modem: upsets: %ld copy flips (", flips);
-        for (int unit = 0; unit < units; ++unit)
-            std::printf("%s%s %ld", unit ? ", " : "", unit_names[unit], injection.unit_flips[unit]);
-        std::printf("), %ld RAM words\n", rams);
+void write_sites() {
+    if (!upsets::sites_active()) return;
+    if (site_record.path.empty()) {
+        check(false, "sites: no record file given");
         return;
     }
-    std::array<long, units> distinct{};
-    for (size_t index = 0; index < injection.bits.size(); ++index)
-        distinct[injection.bits[index].unit] += injection.hit[index] > 0;
-    long covered = 0;
-    for (int unit = 0; unit < units; ++unit) {
-        covered += distinct[unit];
-        std::printf("tb_modem: upsets: %-15s %6ld of %6ld copy bits flipped (%5.1f %%), %6ld flips, %4ld RAM words\n",
-                    unit_names[unit], distinct[unit], injection.unit_bits[unit],
-                    injection.unit_bits[unit] ? 100.0 * distinct[unit] / injection.unit_bits[unit] : 0.0,
-                    injection.unit_flips[unit], injection.unit_ram_flips[unit]);
-    }
-    for (ProtectedRam& ram : injection.rams)
-        std::printf("tb_modem: upsets: RAM %s: %zu words flipped, %ld corrected by the scrubber\n", ram.name.c_str(),
-                    ram.words_hit.size(), corrected_total(ram));
-    std::printf("tb_modem: upsets: %ld of %zu copy bits flipped (%.1f %%), %ld flips, %ld RAM words\n", covered,
-                injection.bits.size(), injection.bits.empty() ? 0.0 : 100.0 * covered / injection.bits.size(), flips,
-                rams);
-
-    // write the flips of every bit and RAM for merging runs
-    if (injection.record.empty()) return;
-    FILE* file = std::fopen(injection.record.c_str(), "w");
+    FILE* file = std::fopen(site_record.path.c_str(), "w");
     if (!file) {
-        check(false, "upsets: record " + injection.record + " written");
+        check(false, "sites: record " + site_record.path + " written");
         return;
     }
-    for (size_t index = 0; index < injection.bits.size(); ++index)
-        std::fprintf(file, "bit %d %s %s\n", injection.hit[index], unit_keys[injection.bits[index].unit],
-                     injection.bits[index].name.c_str());
-    for (const ProtectedRam& ram : injection.rams)
-        std::fprintf(file, "ram %zu %s %s\n", ram.words_hit.size(), unit_keys[ram.unit], ram.name.c_str());
+    std::fprintf(file, "counts rs422 tx0 tx1 telemetry unknown bad order frames soft ddc failed\n");
+    const auto& flips = upsets::site_flips();
+    for (size_t k = 0; k < flips.size(); ++k) {
+        const upsets::SiteFlip& flip = flips[k];
+        std::fprintf(file, "flip %d %.3f %d %s %s %s %d %s\n", flip.index, flip.time_us, flip.domain,
+                     flip.kind.c_str(), flip.group.c_str(), flip.name.c_str(), flip.dry ? 1 : 0,
+                     k < site_record.marks.size() ? site_record.marks[k].c_str() : "");
+    }
+    for (int c = 0; c < carriers; ++c) {
+        for (long n = 0; n < ground->frames(c); ++n) {
+            const SentFrame& sent = ground->sent(c, n);
+            std::fprintf(file, "sent %d %ld %.3f %d %d\n", c, n, sent.queued_us, sent.bad ? 1 : 0,
+                         sent.command ? 1 : 0);
+        }
+        for (long n : rx.delivered[c]) std::fprintf(file, "out %d %ld\n", c, n);
+        for (long n : port_numbers[c]) std::fprintf(file, "port %d %ld\n", c, n);
+    }
+    for (const std::string& line : site_record.locks) std::fprintf(file, "%s\n", line.c_str());
+    std::fprintf(file, "end %.3f %s\n", now_us(), output_counts().c_str());
     std::fclose(file);
-    std::printf("tb_modem: upsets: record written to %s\n", injection.record.c_str());
+    std::printf("tb_modem: sites: %zu flips, record written to %s\n", flips.size(), site_record.path.c_str());
 }
 
 }  // namespace
+
 
 extern "C" {
+
+// Record file of a segment run, and the output counts right after each flip
+void tbm_sites_output(const char* path) { site_record.path = path; }
+
+void tbm_site_mark() { site_record.marks.push_back(output_counts()); }
+
 
 void tbm_start(const char* plant, int seed, double ebn0_db, double fade_db, unsigned char dead,
                unsigned char handover) {
     options.handover = handover != 0;
     options.plant = plant;
+    upsets::bind({"tb_modem", options.plant, check});
     options.seed = static_cast<uint64_t>(seed);
     options.ebn0_db = ebn0_db;
     options.fade_db = fade_db;
@@ -924,6 +774,7 @@ long long tbm_rx_word() {
 
 void tbm_arm() {
     rx.armed = true;
+    upsets::traffic(true);
     std::printf("tb_modem: at %.1f us model stages armed\n", now_us());
 }
 
@@ -935,6 +786,7 @@ void tbm_port_reference() {
 // Drop every stage model ahead of a full reset, keeping the counts
 void tbm_disarm() {
     rx.armed = false;
+    upsets::traffic(false);
     for (int n = 0; n < 8; ++n) {
         rx.ddc[n].reset();
         rx.demod[n].reset();
@@ -1061,6 +913,7 @@ void tbm_loop(int rst, int bb_take, const svBitVecVal* bb_data, unsigned char ho
               long long sb_value, const svBitVecVal* sb_index, const svBitVecVal* sb_amp, int sb_lock,
               int dec_take, long long dec_data, int dec_last) {
     ++loop_cycles;
+    note_locks(sb_valid, sb_lock);
 
     // demodulators
     for (int n = 0; n < 8; ++n) {
@@ -1255,107 +1108,6 @@ void tbm_tc_idle(int c) {
     rx.tc_bits[c].clear();
 }
 
-// Build the shuffled walk of every domain's copy bits
-void tbm_inject_start(int period, int seed, int parts, int part, int ram_every, const char* record,
-                      const char* only, unsigned char pairs) {
-    injection.active = true;
-    injection.record = record;
-    injection.pairs = pairs != 0;
-    if (parts < 1 || part < 0 || part >= parts || period < 1) {
-        check(false, "upsets: part " + std::to_string(part) + " of " + std::to_string(parts) + " and period " +
-                         std::to_string(period) + " are out of range");
-        parts = 1;
-        part = 0;
-    }
-    injection.ram_every = ram_every;
-    injection.random.seed(static_cast<uint64_t>(seed) * 7919 + 17);
-    list_targets();
-    std::set<int> listed_units;
-    for (const CopyBit& target : injection.bits) listed_units.insert(target.unit);
-    injection.every_unit = static_cast<int>(listed_units.size()) == units;
-
-    // keep only the bits whose name holds the given text
-    if (only[0]) {
-        std::vector<CopyBit> kept;
-        for (const CopyBit& target : injection.bits)
-            if (target.name.find(only) != std::string::npos) kept.push_back(target);
-        injection.bits.swap(kept);
-        std::printf("tb_modem: upsets: %zu copy bits named with '%s' kept\n", injection.bits.size(), only);
-    }
-
-    // find the same bit in the next copy
-    if (injection.pairs) {
-        std::map<std::string, int> by_name;
-        for (size_t index = 0; index < injection.bits.size(); ++index)
-            by_name[injection.bits[index].name] = static_cast<int>(index);
-        for (const CopyBit& target : injection.bits) {
-            std::string name = target.name;
-            const size_t at = target.copy_at;
-            name[at] = static_cast<char>('0' + (name[at] - '0' + 1) % 3);
-            const auto found = by_name.find(name);
-            injection.sibling.push_back(found == by_name.end() ? -1 : found->second);
-        }
-        std::printf("tb_modem: upsets: every flip also flips the same bit of the next copy\n");
-    }
-    injection.hit.assign(injection.bits.size(), 0);
-    for (size_t index = 0; index < injection.bits.size(); ++index) {
-        const CopyBit& target = injection.bits[index];
-        injection.walk[target.domain].order.push_back(static_cast<int>(index));
-        ++injection.unit_bits[target.unit];
-    }
-    for (size_t index = 0; index < injection.rams.size(); ++index)
-        injection.walk[injection.rams[index].domain].rams.push_back(static_cast<int>(index));
-
-    // Each part walks its own slice of one shuffle, so parts with one seed cover the list together.
-    for (DomainWalk& walk : injection.walk) {
-        std::shuffle(walk.order.begin(), walk.order.end(), injection.random);
-        const size_t size = walk.order.size();
-        walk.first = size * static_cast<size_t>(part) / static_cast<size_t>(parts);
-        walk.count = size * static_cast<size_t>(part + 1) / static_cast<size_t>(parts) - walk.first;
-    }
-    injection.random.seed(static_cast<uint64_t>(seed) * 104729 + static_cast<uint64_t>(part));
-
-    for (int unit = 0; unit < units; ++unit) {
-        long rams = 0;
-        for (const ProtectedRam& ram : injection.rams) rams += ram.unit == unit;
-        std::printf("tb_modem: upsets: %-15s %6ld copy bits, %2ld protected RAMs\n", unit_names[unit],
-                    injection.unit_bits[unit], rams);
-    }
-    for (int domain = 0; domain < domains; ++domain)
-        std::printf("tb_modem: upsets: %-4s domain %6zu copy bits, part %d of %d walks %zu\n", domain_names[domain],
-                    injection.walk[domain].order.size(), part + 1, parts, injection.walk[domain].count);
-    for (const std::string& path : injection.unplaced)
-        std::printf("tb_modem: upsets: no unit or clock known for %s\n", path.c_str());
-    std::printf("tb_modem: upsets: %zu copy bits and %zu protected RAMs listed, a copy flip every %d cycles of "
-                "each clock, a RAM word flip every %d of them\n", injection.bits.size(), injection.rams.size(),
-                period, ram_every);
-    std::fflush(stdout);
-}
-
-// Flip the next copy bit of a domain, called on the falling edge of its clock
-void tbm_inject(int domain) {
-    DomainWalk& walk = injection.walk[domain];
-    for (int ram : walk.rams) corrected_total(injection.rams[ram]);
-    if (walk.count == 0) return;
-    if (options.plant == "double_upset" && domain == domain_dsp && rx.armed && !injection.double_done) {
-        injection.double_done = true;
-        check(flip_double(), "planted double upset reached both copies");
-        return;
-    }
-    const int index = walk.order[walk.first + walk.next % walk.count];
-    ++walk.next;
-    CopyBit& target = injection.bits[index];
-    *target.byte ^= target.mask;
-    if (injection.pairs && injection.sibling[index] >= 0) {
-        const CopyBit& other = injection.bits[injection.sibling[index]];
-        *other.byte ^= other.mask;
-    }
-    ++injection.hit[index];
-    ++injection.unit_flips[target.unit];
-    ++walk.flips;
-    if (injection.ram_every > 0 && walk.flips % injection.ram_every == 0) flip_ram(walk);
-}
-
 void tbm_check(unsigned char ok, const char* what) { check(ok != 0, what); }
 
 void tbm_burst() { ground->burst(); }
@@ -1376,7 +1128,7 @@ void tbm_progress(long long ns) {
                 rx.ddc_tally.mismatched + rx.soft_tally.mismatched + rx.frame_tally.mismatched +
                     rx.tc_tally.mismatched + tx[0].tally.mismatched + tx[1].tally.mismatched +
                     telemetry_tally.mismatched);
-    if (injection.active) print_upsets(false);
+    upsets::progress();
     std::fflush(stdout);
 }
 
@@ -1469,20 +1221,8 @@ void tbm_finish(int min_frames, int min_telemetry) {
               std::to_string(telemetry_tally.mismatched) + " differ");
     check(nonzero_untrusted == 0, "zero transmit samples while the port is not trusted (" +
                                       std::to_string(nonzero_untrusted) + " nonzero)");
-    if (injection.active) {
-        print_upsets(true);
-        long rams = 0, fixed = 0;
-        for (long count : injection.unit_ram_flips) rams += count;
-        for (ProtectedRam& ram : injection.rams) fixed += corrected_total(ram);
-        check(injection.every_unit && !injection.bits.empty() && injection.unplaced.empty(),
-              "upsets: copy bits listed in every unit, " + std::to_string(injection.unplaced.size()) +
-                  " copies without a unit or clock");
-
-        // A flipped word that the scrubbers never count would mean the flips miss the arrays.
-        check((rams > 0 && fixed > 0) || injection.ram_every == 0,
-              "upsets: " + std::to_string(rams) + " RAM words flipped in " + std::to_string(injection.rams.size()) +
-                  " protected RAMs, " + std::to_string(fixed) + " corrected by the scrubbers");
-    }
+    upsets::finish();
+    write_sites();
     std::printf("%d passed, %d failed\n", passed, failed);
     std::fflush(stdout);
 
