@@ -131,17 +131,18 @@ SEGMENT_PARTS ?= 3
 SEGMENT_START ?= 1000
 SEGMENT_DQPSK := +quick +port_reference +sites_unit=0
 SEGMENT_CPFSK := +quick +modes=qfqf +tx_modes=fs +port_reference +sites_unit=1
-# gap in us (three 88 us DQPSK frames, two 160 us CPFSK frames), sites per part, the longest list of the mode
+# Gap in us (three 88 us DQPSK frames, two 160 us CPFSK frames) and sample of
+# each kind, with the sites listed of each, which set the traffic of a part.
+# The golden run takes the filter list, the longest of its mode.
 SEGMENT_GAP_dqpsk := 264
 SEGMENT_GAP_cpfsk := 320
 SEGMENT_GAP_voted := 200
 SEGMENT_SAMPLE_loop := 0
 SEGMENT_SAMPLE_filter := 200
 SEGMENT_SAMPLE_voted := -1
-SEGMENT_LONGEST_dqpsk := 200
-SEGMENT_LONGEST_cpfsk := 200
-SEGMENT_LONGEST_voted := 233
-segment_traffic = $$(( $(SEGMENT_START) + ($(SEGMENT_LONGEST_$(1)) + $(SEGMENT_PARTS) - 1) / $(SEGMENT_PARTS) * $(SEGMENT_GAP_$(1)) + 1200 ))
+SEGMENT_SITES_loop := 174
+SEGMENT_SITES_filter := 200
+SEGMENT_SITES_voted := 233
 SEGMENT_RUNS := $(foreach mode,dqpsk cpfsk,golden.$(mode) $(foreach kind,loop filter,$(foreach part,$(shell seq 0 $$(($(SEGMENT_PARTS) - 1))),$(kind).$(mode).$(part)))) \
   golden.voted $(foreach part,$(shell seq 0 $$(($(SEGMENT_PARTS) - 1))),voted.voted.$(part))
 .PHONY: inject-top-segments $(addprefix inject-segment-,$(SEGMENT_RUNS))
@@ -152,10 +153,12 @@ $(addprefix inject-segment-,$(SEGMENT_RUNS)): inject-segment-%:
 	set -- $(subst ., ,$*); \
 	if [ $$1 = golden ]; then mode=$$2; kind=$$(if [ $$mode = voted ]; then echo voted; else echo filter; fi); part=0; dry=+sites_dry; \
 	else kind=$$1; mode=$$2; part=$$3; dry=; fi; \
-	case $$mode in dqpsk) args="$(SEGMENT_DQPSK)"; gap=$(SEGMENT_GAP_dqpsk); traffic=$(call segment_traffic,dqpsk);; \
-	  cpfsk) args="$(SEGMENT_CPFSK)"; gap=$(SEGMENT_GAP_cpfsk); traffic=$(call segment_traffic,cpfsk);; \
-	  *) args="+quick"; gap=$(SEGMENT_GAP_voted); traffic=$(call segment_traffic,voted);; esac; \
-	case $$kind in loop) sample=$(SEGMENT_SAMPLE_loop);; filter) sample=$(SEGMENT_SAMPLE_filter);; *) sample=$(SEGMENT_SAMPLE_voted);; esac; \
+	case $$kind in loop) sample=$(SEGMENT_SAMPLE_loop); sites=$(SEGMENT_SITES_loop);; \
+	  filter) sample=$(SEGMENT_SAMPLE_filter); sites=$(SEGMENT_SITES_filter);; \
+	  *) sample=$(SEGMENT_SAMPLE_voted); sites=$(SEGMENT_SITES_voted);; esac; \
+	case $$mode in dqpsk) args="$(SEGMENT_DQPSK)"; gap=$(SEGMENT_GAP_dqpsk);; cpfsk) args="$(SEGMENT_CPFSK)"; gap=$(SEGMENT_GAP_cpfsk);; \
+	  *) args="+quick"; gap=$(SEGMENT_GAP_voted);; esac; \
+	traffic=$$(( $(SEGMENT_START) + ($$sites + $(SEGMENT_PARTS) - 1) / $(SEGMENT_PARTS) * $$gap + 1200 )); \
 	timeout 7200 $(VERIFY_TOP_INJECT) $$args +sites=$$kind +sites_sample=$$sample +sites_parts=$(SEGMENT_PARTS) \
 	  +sites_part=$$part +sites_gap=$$gap +sites_start=$(SEGMENT_START) +traffic=$$traffic +limit=$$((traffic + 20000)) $$dry \
 	  +sites_record=$(SEGMENT_DIR)/$*/record.txt +verilator+quiet > $(SEGMENT_DIR)/$*/run.log 2>&1; \
