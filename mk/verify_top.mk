@@ -171,10 +171,10 @@ inject-top-segments: model-lib
 	$(call run_test,inject-top-segments,$(call build_once,$(VERIFY_TOP_INJECT)) && rm -rf $(SEGMENT_DIR) && \
 	  $(MAKE) --no-print-directory -j$(INJECT_ALL_JOBS) $(addprefix inject-segment-,$(SEGMENT_RUNS)); \
 	  failed=0; for check in "loop dqpsk 0" "filter dqpsk 0" "loop cpfsk 1" "filter cpfsk 1" "voted voted 0"; do \
-	    set -- $$check; echo "=== $$1 state, $$2 run"; \
+	    set -- $$check; echo "=== $$1 state in the $$2 run"; \
 	    python3 tb/top/upset_segments.py $$1 $(SEGMENT_DIR)/golden.$$2/record.txt \
 	      $$(ls $(SEGMENT_DIR)/$$1.$$2.*/record.txt) --unit $$3 | tee $(SEGMENT_DIR)/$$1.$$2.txt || failed=$$((failed+1)); \
-	  done; echo "$$((5 - failed)) passed, $$failed failed"; test $$failed -eq 0)
+	  done; echo "$$((5 - failed)) passed$(comma) $$failed failed"; test $$failed -eq 0)
 
 # Flips of the same bit in two copies, which the vote cannot mask, must change
 # an output for every kind of copy cell, outside CI. Without the pairs option
