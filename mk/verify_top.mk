@@ -33,6 +33,19 @@ $(VERIFY_TOP_INJECT): $(VERIFY_TOP_SOURCES) $(VERIFY_TOP_MODEL) tb/top/upsets.hp
 	  $(MODEM_VLT) tb/top/inject.vlt $(addprefix $(CURDIR)/,$(VERIFY_TOP_SOURCES) $(MODEM_RTL) $(VERIFY_TOP_MODEL)) \
 	  > $(@D)/build.log 2>&1 || { grep -E "%Error|error:" $(@D)/build.log | head -20; exit 1; }
 
+# The same bench with the single registers after the output voters and the
+# loop and filter state of the demodulators and down-converters writable too,
+# for the segment runs. It builds far more slowly and runs about a third slower.
+VERIFY_TOP_SITES := $(VERIFY_TOP_BUILD)/sites/tb_modem
+
+$(VERIFY_TOP_SITES): $(VERIFY_TOP_SOURCES) $(VERIFY_TOP_MODEL) tb/top/upsets.hpp tb/top/inject.vlt tb/top/inject_sites.vlt \
+  $(MODEM_RTL) $(MODEM_VLT) $(wildcard model/include/modem/*.hpp) $(MODEL_LIB)
+	@mkdir -p $(@D)
+	verilator $(call bench_binary,tb_modem) --timing -Wno-fatal -Wno-lint -Wno-style --top-module tb_modem -Mdir $(@D)/obj -o $@ -j 4 \
+	  -CFLAGS "-std=c++17 -O2 -I$(MODEL_INC)" -LDFLAGS "$(MODEL_LIB)" \
+	  $(MODEM_VLT) tb/top/inject.vlt tb/top/inject_sites.vlt $(addprefix $(CURDIR)/,$(VERIFY_TOP_SOURCES) $(MODEM_RTL) $(VERIFY_TOP_MODEL)) \
+	  > $(@D)/build.log 2>&1 || { grep -E "%Error|error:" $(@D)/build.log | head -20; exit 1; }
+
 # Four carriers, telemetry, command frames and a reset of each domain
 test-top-short: test-model-lib
 	$(call run_test,test-top-short,$(call build_once,$(VERIFY_TOP_BENCH)) && timeout 600 $(VERIFY_TOP_BENCH) +verilator+quiet)
@@ -159,7 +172,7 @@ $(addprefix inject-segment-,$(SEGMENT_RUNS)): inject-segment-%:
 	case $$mode in dqpsk) args="$(SEGMENT_DQPSK)"; gap=$(SEGMENT_GAP_dqpsk);; cpfsk) args="$(SEGMENT_CPFSK)"; gap=$(SEGMENT_GAP_cpfsk);; \
 	  *) args="+quick"; gap=$(SEGMENT_GAP_voted);; esac; \
 	traffic=$$(( $(SEGMENT_START) + ($$sites + $(SEGMENT_PARTS) - 1) / $(SEGMENT_PARTS) * $$gap + 1200 )); \
-	timeout 7200 $(VERIFY_TOP_INJECT) $$args +sites=$$kind +sites_sample=$$sample +sites_parts=$(SEGMENT_PARTS) \
+	timeout 7200 $(VERIFY_TOP_SITES) $$args +sites=$$kind +sites_sample=$$sample +sites_parts=$(SEGMENT_PARTS) \
 	  +sites_part=$$part +sites_gap=$$gap +sites_start=$(SEGMENT_START) +traffic=$$traffic +limit=$$((traffic + 20000)) $$dry \
 	  +sites_record=$(SEGMENT_DIR)/$*/record.txt +verilator+quiet > $(SEGMENT_DIR)/$*/run.log 2>&1; \
 	echo "segment run $* ended: $$(tail -n 1 $(SEGMENT_DIR)/$*/run.log)"
@@ -168,7 +181,7 @@ segment_parts = $(addprefix $(SEGMENT_DIR)/,$(filter $(1).$(2).%,$(SEGMENT_RUNS)
 segment_records = $(addsuffix /record.txt,$(call segment_parts,$(1),$(2)))
 
 inject-top-segments: model-lib
-	$(call run_test,inject-top-segments,$(call build_once,$(VERIFY_TOP_INJECT)) && rm -rf $(SEGMENT_DIR) && \
+	$(call run_test,inject-top-segments,$(call build_once,$(VERIFY_TOP_SITES)) && rm -rf $(SEGMENT_DIR) && \
 	  $(MAKE) --no-print-directory -j$(INJECT_ALL_JOBS) $(addprefix inject-segment-,$(SEGMENT_RUNS)); \
 	  failed=0; for check in "loop dqpsk 0" "filter dqpsk 0" "loop cpfsk 1" "filter cpfsk 1" "voted voted 0"; do \
 	    set -- $$check; echo "=== $$1 state in the $$2 run"; \
