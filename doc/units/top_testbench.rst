@@ -564,7 +564,10 @@ cell writable (``public_flat_rw``), together with the array of every
 ``dpram``. The injection bench is the same bench built with this file into
 ``build/verify_top/inject/``. It runs about twice as slowly, so the other
 targets keep the normal build. Run with ``+inject``, the normal build finds
-no copy bits and fails its listing check.
+no copy bits and fails its listing check. The injection itself sits in
+``tb/top/upsets.cpp``, which the flash update bench links as well (built
+with ``-DUPSETS`` into ``build/verify_top/flash_update_inject/``), so that
+the same walk runs while the flash controller programs its slot.
 
 At start-up the bench walks Verilator's symbol table. Every flop in a scope
 below an instance named ``tmr_copy0``, ``tmr_copy1`` or ``tmr_copy2`` is one
@@ -590,42 +593,40 @@ whose instance is not in that table fails the run.
      - Protected RAMs
    * - Down-converters
      - dsp
-     - 864 (108 each)
+     - 888 (111 each)
      - none
    * - Demodulators
      - loop
-     - 1,008 (126 each)
+     - 1,968 (246 each)
      - 8 cosine tables, 1,024 words
    * - Decoders
      - loop
-     - 1,056 (264 each)
+     - 1,068 (267 each)
      - 4 deinterleavers, 2,048 words
    * - Modulators
      - dsp
-     - 990 (495 each)
+     - 996 (498 each)
      - 2 interleavers, 512 words
    * - Control
      - ctrl
-     - 3,942
-     - 4 frame stores, the SPI script RAM, the count bank (25 words)
+     - 4,284
+     - 4 frame stores, the SPI script RAM, the flash page buffer, the count
+       bank
    * - Sample port
      - rx
-     - 237
+     - 279
      - none
    * - Top (reset synchronizers, fan-outs, hold)
      - all four
-     - 624
+     - 1,065
      - none
    * - Total
      -
-     - 8,721
-     - 20
+     - 10,548
+     - 21
 
-By clock the totals are 417 copy bits in rx, 2,106 in dsp, 2,250 in loop
-and 3,948 in ctrl. The cosine table scrubbers add 87 copy bits to each
-demodulator, the count bank's write-back copies and UNIT_RESET_TIME add 117
-to the control domain and the SPI sequencer 351, against 7,557 copy bits and
-10 RAMs at commit 1f9deb9. ``tb/top/check_inject_map.py`` reads the RTL for every
+By clock the totals are 582 copy bits in rx, 2,292 in dsp, 3,384 in loop
+and 4,290 in ctrl, as the bench listed them at commit 432d2d8. ``tb/top/check_inject_map.py`` reads the RTL for every
 module instanced as a copy and fails if one of its flops is missing from the
 access file, so a new copy cell cannot drop out of the list unseen. It also
 fails on any flop in a generate block over three copies, because such a
@@ -679,6 +680,11 @@ stops at half of each RAM.
      - off
      - flip the same bit in the next copy as well, which the vote cannot
        mask
+   * - ``+spi_sequence``
+     - off
+     - after the first traffic span, send four single writes and four
+       single reads through ``SPI_SINGLE`` and run the initialization
+       script again from word 0, then a second traffic span
 
 The progress lines every 200 us add the flips so far per unit. At the end
 the bench prints, per unit, the distinct copy bits flipped against the
@@ -690,14 +696,59 @@ reset clears a scrubber's count, so the bench reads every count at each
 flip of its domain and adds up the counts across the resets.
 
 ``test-top-inject`` runs the scenario of ``test-top-short`` with a flip
-every 100 cycles. The ctrl list is the longest for its clock (3,948 bits at
+every 100 cycles. The ctrl list is the longest for its clock (4,290 bits at
 60 MHz). The 11.4 ms of the run give about 685,000 ctrl cycles, so a flip
-every 100 cycles walks that list 1.7 times, while the loop and dsp lists are
-walked about four and six times and the rx list about 35 times.
-``make inject-top-all`` runs six parts side by side with a flip every 300
-cycles and merges their records. Each part walks its sixth of every list,
-the ctrl slice of 655 or 656 bits 2.7 times. The target passes only if every
-run passes and every copy bit was flipped at least once.
+every 100 cycles walks that list 1.6 times, while the loop and dsp lists are
+walked about three and six times and the rx list about 25 times.
+
+``make inject-top-all`` runs the injection in eight scenarios, three at a
+time (``INJECT_ALL_JOBS``), and merges their records with
+``tb/top/inject_coverage.py``:
+
+.. list-table:: Injection scenarios
+   :header-rows: 1
+
+   * - Run
+     - Scenario
+     - Flip period
+   * - ``short``
+     - ``test-top-short``
+     - 100 cycles
+   * - ``modes``
+     - ``test-top-modes`` (CPFSK on carriers 1 and 3, modulators in CPFSK
+       and DS-DQPSK) with 2 ms of traffic
+     - 60 cycles
+   * - ``modes-ds``
+     - ``test-top-modes-ds`` (DS-DQPSK on carrier 2) with 2 ms of traffic
+     - 60 cycles
+   * - ``handover``
+     - ``test-top-handover``
+     - 60 cycles
+   * - ``lostclk``
+     - ``test-top-lostclk``, the 100 us stop and relock
+     - 60 cycles
+   * - ``spi``
+     - ``+quick +spi_sequence``
+     - 60 cycles
+   * - ``spi.focus``
+     - the same, with ``+inject_only=ctrl.u_spi.`` (the sequencer's 351
+       copy bits)
+     - 7 cycles
+   * - ``flash``
+     - ``test-top-flash-update`` in the flash update bench
+     - 60 cycles
+
+A flip every 60 cycles walks the ctrl list once in 4.3 ms, so each of
+these runs walks every list at least once. A transfer of the SPI sequencer
+takes 144 ctrl cycles, which a flip every 60 cycles meets once or twice, so
+``spi.focus`` flips the sequencer's own bits every 7 cycles while it runs.
+The record of each run holds, per copy bit, its flips and its flips during
+traffic (after the datapath restart that starts the traffic), and per RAM
+the words flipped and the corrections counted. The merge passes only if
+every run passes, every scenario (the part of a run's name before the dot)
+flipped every copy bit of the full list, and every protected RAM took
+flipped words. It prints the bits flipped against the bits listed and the
+RAM words per RAM for each run.
 
 ``make inject-top-pairs`` shows that the flips reach the voters of every
 kind of copy cell. It runs six quick runs side by side, each restricted with
@@ -710,7 +761,7 @@ scrubber copies need the RAM flips, because a scrubber writes back only
 after it has found a single error. With ``INJECT_PAIRS=`` on the make line
 the same runs flip single bits and pass, so the target fails.
 
-``make selftest-top-inject`` plants five faults. A quick run flips bit 24
+``make selftest-top-inject`` plants nine faults. A quick run flips bit 24
 of the modulator 0 ``FREQUENCY`` register in copies 0 and 1 at once, as the
 traffic starts. The vote then takes the wrong value, transmit channel 0 no
 longer matches the model, and the selftest passes only if that check fails.
@@ -719,7 +770,127 @@ every RAM word, and the scrubber count check must fail. The selftest also
 runs the access file check on a copy of ``inject.vlt`` without the
 ``sync_hold`` line, the same check on a copy of the RTL with an added
 module that writes a flop inside a generate loop over three copies, and the
-merge on a record with a bit never flipped, and each must fail.
+merge on a record with a bit never flipped, and each must fail. The merge
+must also fail on two scenarios of which one leaves a bit unflipped, and on
+a RAM without a flipped word. Last, ``tb/top/segment_cases.py`` writes a
+golden segment record and two runs with three flips on demodulator 0 (see
+below). The checks of the loop state and of the voted registers must pass
+the run that loses no frame and fail the run that loses frames 5 to 7 after
+a flip inside frame 5, where one frame is allowed.
+
+Single registers and unprotected state
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Three kinds of flop are not triplicated and are flipped one at a time in
+segment runs. The register after each output voter (``tmr_out``) is loaded
+from the vote in every cycle, so a flip there lasts one cycle, but that
+cycle reaches a single consumer. The loop state of a demodulator (``tau``,
+``step``, ``timing_integral``, ``phase``, ``freq``, ``lock_acc``,
+``amp_acc``, ``lock_count``, ``tracking`` and ``lock``, 174 bits) and the
+filter state of the demodulator and of its down-converter (the matched
+filter's sample line and sums, the interpolator history, the mixer phase,
+the CIC integrators and combs, and the FIR line and sums, 2,934 bits) keep
+a flip until the loops or the data flush it. ``tb/top/inject_sites.vlt``
+makes them writable in a build of its own (``build/verify_top/sites/``),
+because public datapath flops slow both the build and the run.
+
+.. list-table:: Segment run plusargs
+   :header-rows: 1
+
+   * - Plusarg
+     - Default
+     - Effect
+   * - ``+sites=kind``
+     - none
+     - flip single registers of one kind: ``voted``, ``loop`` or
+       ``filter``
+   * - ``+sites_unit=n``
+     - 0
+     - demodulator n and down-converter n for the loop and filter kinds
+   * - ``+sites_sample=k``
+     - 0
+     - 0 takes every bit, a negative value one random bit of each
+       register, a positive one k random bits
+   * - ``+sites_parts=P``, ``+sites_part=i``
+     - 1, 0
+     - flip only slice i of P of the shuffled list
+   * - ``+sites_start=us``, ``+sites_gap=us``
+     - 1000, 300
+     - first flip after the datapath restart, and the time between flips
+   * - ``+sites_dry``
+     - off
+     - log the same registers at the same times without flipping them
+   * - ``+sites_record=file``
+     - none
+     - write the flips, the output counts at each flip, the frames sent,
+       the frames on each RS422 output and on the antenna 0 port, and the
+       lock changes of every demodulator
+
+Each flip is made on the falling edge of its register's clock, and the
+output counts (RS422 frames unlike the model's, transmit samples of either
+channel, telemetry frames, unknown, bad-CRC and out-of-order frames on an
+output) are taken right after it. ``+port_reference`` runs the model
+decoder on the antenna 0 port, which shows what the flipped demodulator
+alone delivers, because the combined decoder can ride on antenna 1.
+
+``tb/top/upset_segments.py`` compares each run with a golden run of the
+same scenario made with ``+sites_dry``. A good frame is lost if the golden
+run delivered it on its RS422 output (or on the antenna 0 port) and the
+run with flips did not. A lost frame is charged to the last flip made
+before the frame left the demodulator, taken as 5 us after the ground sent
+its last symbol. The ground sends frame n from the time at which it queues
+frame n + 1, since it queues a frame as the previous one starts.
+
+The rule for the loop and filter state allows the frame in flight, that is
+one frame on the flipped demodulator's carrier. It allows two frames if the
+flip lands within one marker (32 symbols, 16 us at 2 Msym/s) either side of
+a frame's start, because the flip then meets the end of one frame and the
+marker that the decoder needs for the next. If the flipped demodulator's
+lock falls in a segment where the golden run's does not, it must rise again
+before the allowed frames have left the demodulator. A flip that breaks
+either rule is listed as a breach. A single register after a voter changes
+an output if any carrier loses a frame that the golden run delivered, or if
+an output count grows in its segment by more than the golden run's. An
+output count that keeps growing into the next segments is charged to the
+first one only, so that later flips are not blamed for it.
+
+``make inject-top-segments`` runs the segments in three parts per list, three
+runs at a time, with the golden run of each scenario taking the longest
+list's times:
+
+.. list-table:: Segment runs
+   :header-rows: 1
+
+   * - Kind
+     - Scenario
+     - Sites
+     - Gap
+   * - loop, demodulator 0
+     - ``+quick +port_reference``, four DQPSK carriers
+     - all 174 bits
+     - 264 us, three 88 us frames
+   * - filter, demodulator and down-converter 0
+     - the same
+     - 200 random bits of 2,934
+     - 264 us
+   * - loop, demodulator 1
+     - ``+quick +modes=qfqf +tx_modes=fs +port_reference``, CPFSK on
+       carrier 1
+     - all 174 bits
+     - 320 us, two 160 us frames
+   * - filter, demodulator and down-converter 1
+     - the same
+     - 200 random bits of 2,934
+     - 320 us
+   * - voted
+     - ``+quick``
+     - one random bit of each of the 233 registers (1,344 bits)
+     - 200 us
+
+The target fails if any loop or filter flip breaks the rule, or if any
+voted flip changes an output. Its summary per register group gives the
+flips, the worst frames lost on the carrier and on the antenna 0 port, and
+the breaches.
 
 Modes and rates
 ---------------
@@ -948,15 +1119,22 @@ Running it
    * - ``make test-top-inject``
      - the short run with a copy flip every 100 cycles, in CI
    * - ``make inject-top-all``
-     - six runs of the short scenario, each flipping its sixth of the copy
-       bits every 300 cycles, merged, outside CI
+     - every copy bit flipped in each of eight scenarios (DQPSK, CPFSK,
+       DS-DQPSK, handover, lost clock and relock, SPI sequence twice, flash
+       update), merged, outside CI
+   * - ``make inject-top-segments``
+     - single registers after the voters and the loop and filter state of
+       one demodulator flipped one per segment against a golden run, in a
+       DQPSK and a CPFSK run, outside CI
    * - ``make inject-top-pairs``
      - pairs of copies flipped together in six kinds of copy cell, each of
        which must fail, outside CI
    * - ``make selftest-top-inject``
      - a double upset, RAM flips that miss the arrays, an incomplete access
-       file, a copy flop in a generate block and an uncovered bit, each of
-       which must fail
+       file, a copy flop in a generate block, an uncovered bit, a scenario
+       with an uncovered bit, a RAM without a flipped word and a segment run
+       losing three frames (checked as loop state and as a voted register),
+       each of which must fail
    * - ``make test-trx-spi-model``, ``make selftest-trx-spi-model``
      - the transceiver control port model against its own master, in CI,
        and two writes out of order, which must fail

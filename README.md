@@ -40,7 +40,8 @@ inputs changes.
 | `make ooc-<module>` | out-of-context place and route of one unit with the band script (`PNR_SEED=n OOC_TAG=-sn` for seeds side by side) |
 | `make packed-report` | carry cells, packer feed cells and flip-flop groups of the packed image |
 | `make pnr PNR_SEED=n`, `make pnr-seeds` | full-size place and route with the floorplan, region, crossing and hold checks, bitstream; `pnr-seeds` runs seeds 1 to 4 side by side (`PNR_THREADS`, `PNR_JOBS`, outside CI) |
-| `make inject-top-all` | every triplicated bit of the image flipped at least once in six top-level runs side by side (outside CI) |
+| `make inject-top-all` | every triplicated bit of the image flipped at least once in each of eight scenarios (DQPSK, CPFSK, DS-DQPSK, handover, lost clock, two SPI sequence runs, flash update), with words of all 21 SECDED RAMs (outside CI) |
+| `make inject-top-segments` | the registers after the output voters and the loop and filter state of one demodulator flipped one per segment in a DQPSK and a CPFSK run, frames lost counted against a golden run (outside CI) |
 | `make flash-image` | flash image of a golden and a primary bitstream assembled with ecpmulti and its layout and boot addresses checked, with two planted bad images (outside CI) |
 | `make equiv-dec-combiner` | the decoder's combiner against its form at 97ccb17, every output in every cycle, and `selftest-equiv-dec-combiner` with a planted late read (outside CI, reads the git history) |
 | `make coverage` | every Verilator bench of RTL rebuilt with line coverage under `build/coverage`, the tests that use them run, and the lines reached per file, unit and in total reported against 90 % (`runs/coverage.rst`, outside CI) |
