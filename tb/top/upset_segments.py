@@ -9,6 +9,29 @@ from pathlib import Path
 OUTPUTS = ["rs422", "tx0", "tx1", "telemetry", "unknown", "bad", "order"]
 VERDICT = re.compile(r"^\d+ passed, \d+ failed$")
 
+# Output events that the bench logs with their time: transceiver port
+# errors, chip select pulses and RS422 frames cut short
+EVENTS = [(re.compile(r"transceiver: (error: .*|chip select pulse without a clock) at (\d+) ps"), 1e-6),
+          (re.compile(r"at ([\d.]+) us (RS422 output \d stopped after \d+ bits)"), 1.0)]
+
+
+def read_events(log):
+    """Timed output events of a run log, and its FAIL lines."""
+    events, fails = [], []
+    lines = log.read_text(errors="replace").splitlines() if log.is_file() else []
+    for line in lines:
+        if ": FAIL " in line:
+            fails.append(line.split(": FAIL ", 1)[1])
+        for pattern, scale in EVENTS:
+            match = pattern.search(line)
+            if not match:
+                continue
+            if scale == 1.0:
+                events.append((float(match.group(1)), match.group(2)))
+            else:
+                events.append((float(match.group(2)) * scale, re.sub(r" at \d+ ps", "", match.group(1))))
+    return events, fails
+
 
 class Record:
     """One segment run: its flips, the frames sent and delivered, the lock changes."""
@@ -128,7 +151,10 @@ def main():
     breaches = []
     latency = args.latency_us
 
+    golden_events, golden_fails = read_events(Path(golden.path).with_name("run.log"))
     for record in runs:
+        events, fails = read_events(Path(record.path).with_name("run.log"))
+        new_events = [event for event in events if event not in golden_events]
         flips = [flip for flip in record.flips if not flip["dry"]]
         if not flips:
             print("FAIL %s: no flip made" % record.path)
@@ -151,6 +177,11 @@ def main():
                     lost[k][c].append(n)
                 if n in golden.port[c] and n not in record.port[c]:
                     lost_port[k][c].append(n)
+
+        # checks that fail here and not in the golden run, which the end of the run makes
+        for line in fails:
+            if line not in golden_fails and args.kind == "voted":
+                print("RUN %s: %s" % (Path(record.path).parent.name, line))
 
         # output counts that grow in a segment where the golden run's do not
         growing = defaultdict(bool)
@@ -197,8 +228,11 @@ def main():
                 lost_on_port, allowed)
 
             if args.kind == "voted":
-                if lost_out or grown:
-                    changes.append(detail + (", outputs " + " ".join(grown) if grown else ""))
+                next_time = flips[k + 1]["time"] if k + 1 < len(flips) else end
+                seen = [text for at, text in new_events if time <= at < next_time]
+                if lost_out or grown or seen:
+                    changes.append(detail + (", outputs " + " ".join(grown) if grown else "") +
+                                   ("".join(", " + text for text in seen[:3])))
                     entry[3] += 1
                 continue
 
