@@ -177,6 +177,34 @@ $(addprefix inject-segment-,$(SEGMENT_RUNS)): inject-segment-%:
 	  +sites_record=$(SEGMENT_DIR)/$*/record.txt +verilator+quiet > $(SEGMENT_DIR)/$*/run.log 2>&1; \
 	echo "segment run $* ended: $$(tail -n 1 $(SEGMENT_DIR)/$*/run.log)"
 
+# One site alone in a run of its own, SEGMENT_ALONE_GAP after the start of the
+# flips, to separate an effect that outlasts the gap from the next flip. Each
+# entry is KIND.MODE.INDEX, the index counting in the shuffled list of the
+# kind (part p of 3 flips indices 58 p on for the loop kind), and the
+# golden run of the mode must be there. Outside CI, after inject-top-segments.
+SEGMENT_ALONE ?=
+SEGMENT_ALONE_GAP ?= 2400
+.PHONY: inject-segments-alone $(addprefix inject-alone-,$(SEGMENT_ALONE))
+
+$(addprefix inject-alone-,$(SEGMENT_ALONE)): inject-alone-%:
+	@mkdir -p $(SEGMENT_DIR)/alone.$*; set -- $(subst ., ,$*); kind=$$1; mode=$$2; index=$$3; \
+	case $$kind in loop) sample=$(SEGMENT_SAMPLE_loop); sites=$(SEGMENT_SITES_loop);; \
+	  filter) sample=$(SEGMENT_SAMPLE_filter); sites=$(SEGMENT_SITES_filter);; \
+	  *) sample=$(SEGMENT_SAMPLE_voted); sites=$(SEGMENT_SITES_voted);; esac; \
+	case $$mode in dqpsk) args="$(SEGMENT_DQPSK)";; cpfsk) args="$(SEGMENT_CPFSK)";; *) args="+quick";; esac; \
+	traffic=$$(( $(SEGMENT_START) + $(SEGMENT_ALONE_GAP) )); echo "alone run $* started"; \
+	timeout 3600 $(VERIFY_TOP_SITES) $$args +sites=$$kind +sites_sample=$$sample +sites_parts=$$sites +sites_part=$$index \
+	  +sites_gap=$(SEGMENT_ALONE_GAP) +sites_start=$(SEGMENT_START) +traffic=$$traffic +sites_record=$(SEGMENT_DIR)/alone.$*/record.txt \
+	  +verilator+quiet > $(SEGMENT_DIR)/alone.$*/run.log 2>&1; echo "alone run $* ended: $$(tail -n 1 $(SEGMENT_DIR)/alone.$*/run.log)"
+
+inject-segments-alone: $(VERIFY_TOP_SITES)
+	@$(MAKE) --no-print-directory -j$(INJECT_ALL_JOBS) $(addprefix inject-alone-,$(SEGMENT_ALONE)); failed=0; \
+	for entry in $(SEGMENT_ALONE); do set -- $$(echo $$entry | tr . ' '); \
+	  unit=$$(case $$2 in cpfsk) echo 1;; *) echo 0;; esac); echo "=== $$entry"; \
+	  python3 tb/top/upset_segments.py $$1 $(SEGMENT_DIR)/golden.$$2/record.txt $(SEGMENT_DIR)/alone.$$entry/record.txt \
+	    --unit $$unit | tail -n 4 || failed=$$((failed+1)); \
+	done; echo "$$(( $(words $(SEGMENT_ALONE)) - failed )) passed, $$failed failed"; test $$failed -eq 0
+
 segment_parts = $(addprefix $(SEGMENT_DIR)/,$(filter $(1).$(2).%,$(SEGMENT_RUNS)))
 segment_records = $(addsuffix /record.txt,$(call segment_parts,$(1),$(2)))
 

@@ -243,16 +243,18 @@ def main():
             relock = ""
             late = False
             if drops and not golden_drops:
-                back = [at for at, value in record.lock_changes(args.unit, drops[0], next_time) if value == 1]
+                back = [at for at, value in record.lock_changes(args.unit, drops[0], end) if value == 1]
                 if back:
                     relock = ", lock lost %.1f us after the flip and back %.1f us after it" % (drops[0] - time,
                                                                                             back[0] - time)
                     late = in_flight_end is None or back[0] > in_flight_end
                 else:
-                    relock = ", lock lost %.1f us after the flip and not back before the next" % (drops[0] - time)
+                    relock = ", lock lost %.1f us after the flip and not back" % (drops[0] - time)
                     late = True
             if lost_out > allowed or lost_on_port > allowed or late:
-                breaches.append(detail + relock)
+                # An effect can outlast the gap, so the flip before is named too.
+                before = ", after %s at %.1f us" % (flips[k - 1]["name"], flips[k - 1]["time"]) if k else ""
+                breaches.append(detail + relock + before)
                 entry[3] += 1
 
     # figures per site group
