@@ -1467,32 +1467,29 @@ Not covered
   not here. The stops of the Lost data clock section run in the ``+quick``
   scenario only, one stop per run, at the end of the first traffic span.
 * Line coverage is not measured.
-* Upset injection flips only flops inside the copy cells and the arrays of
-  the twelve SECDED RAMs. The single register after each output voter, the
-  datapath, the FIFOs, the Viterbi decision memory and the RAM read
-  registers are not flipped, because none of them is triplicated or
-  SECDED-protected.
-* The SPI script RAM and the flash page buffer are injected like the other
-  RAMs, but the short run leaves the flash controller idle. The
-  down-converter and modulator tables are constant ROMs, not RAMs.
-  the 20 SECDED RAMs. The single register after each output voter, the
-  datapath, the FIFOs, the Viterbi decision memory and the RAM read
-  registers are not flipped, because none of them is triplicated or
-  SECDED-protected.
-* The flash controller's page buffer is not injected here, because the
-  flash controller is not merged on this line. The down-converter and
-  modulator tables are constant ROMs in LUTs, not RAMs. The pending event
-  counts of the count bank and the registers of its write-back stage are
-  single and not flipped.
+* Upset injection walks the copy cells and the arrays of the 21 SECDED
+  RAMs. Outside them, the segment runs flip one random bit of each register
+  after an output voter and the loop state and 200 filter bits of
+  demodulators 0 and 1 and their down-converters. The other demodulators
+  and down-converters, the other bits of the voted registers, the rest of
+  the datapath, the FIFOs, the Viterbi decision memory, the branch queues,
+  the RAM read registers, and the pending event counts and write-back
+  registers of the count bank are not flipped.
+* The down-converter and modulator tables are constant ROMs in LUTs, not
+  RAMs.
+* The segment runs see only what the bench checks. A one-cycle pulse on a
+  pin that the bench does not follow cycle by cycle (``trx_tx_en``, the
+  flash pins, ``trx_mosi`` and ``trx_sclk`` while ``trx_csn`` is high) is
+  not counted as an output change.
 * The boot model follows the rules under Flash update and boot. They were
   read from the device documentation and have not been checked on a device,
   and compressed bitstreams are not parsed.
 * The flash model's busy times are microseconds, not the milliseconds of a
   real flash, so the controller's status timeout is not reached.
-* Injection runs only the ``test-top-short`` scenario with channel seed 1.
-  The fade, handover, long and relock runs have no injection, so a copy
-  bit that matters only in another mode or rate (CPFSK, spreading, a lost
-  data clock) is flipped while that mode is idle.
+* Injection runs with channel seed 1 in the eight scenarios of
+  ``inject-top-all``. The faded and dead antenna, long, slow-rate, 32-chip,
+  slip, glitch and 5 ms lost clock runs, the relock bench and the loopback
+  bench have no injection.
 * The walk never puts a second upset into another copy of a bit before the
   vote has repaired the first. Only the planted double upset shows what
   such a pair does.
