@@ -346,8 +346,17 @@ module tb_modem;
   // record the writes that reach modulator 0 CODE
   logic [31:0] code_writes [$];
 
-  always @(posedge dut.clk_dsp)
-    if (|dut.dsp_cfg_wr[8] && dut.dsp_cfg_addr[0] == 8'h04) code_writes.push_back(dut.dsp_cfg_wdata[0]);
+  // A write counts when two of the three copies strobe it, because each copy
+  // of the register reloads the vote, so a flip that strobes one copy alone
+  // rewrites nothing.
+  always @(posedge dut.clk_dsp) begin
+    int strobes;
+    strobes = 0;
+    for (int k = 0; k < 3; k++) strobes += int'(dut.dsp_cfg_wr[8][k] && dut.dsp_cfg_addr[k] == 8'h04);
+    if (strobes >= 2)
+      code_writes.push_back((dut.dsp_cfg_wdata[0] & dut.dsp_cfg_wdata[1]) | (dut.dsp_cfg_wdata[0] & dut.dsp_cfg_wdata[2]) |
+                            (dut.dsp_cfg_wdata[1] & dut.dsp_cfg_wdata[2]));
+  end
 
   // measure how soon a waiting access lands after each domain reset
   int rx_since = -1, dsp_since = -1, loop_since = -1;
