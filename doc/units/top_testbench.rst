@@ -684,7 +684,8 @@ stops at half of each RAM.
      - off
      - after the first traffic span, send four single writes and four
        single reads through ``SPI_SINGLE`` and run the initialization
-       script again from word 0, then a second traffic span
+       script again from word 0, polling ``SPI_STATUS`` until it is done,
+       then a second traffic span
 
 The progress lines every 200 us add the flips so far per unit. At the end
 the bench prints, per unit, the distinct copy bits flipped against the
@@ -716,10 +717,10 @@ time (``INJECT_ALL_JOBS``), and merges their records with
      - 100 cycles
    * - ``modes``
      - ``test-top-modes`` (CPFSK on carriers 1 and 3, modulators in CPFSK
-       and DS-DQPSK) with 2 ms of traffic
+       and DS-DQPSK)
      - 60 cycles
    * - ``modes-ds``
-     - ``test-top-modes-ds`` (DS-DQPSK on carrier 2) with 2 ms of traffic
+     - ``test-top-modes-ds`` (DS-DQPSK on carrier 2)
      - 60 cycles
    * - ``handover``
      - ``test-top-handover``

@@ -962,10 +962,13 @@ module tb_modem;
       check(!value[0] && value[23:16] == 8'hA0 + 8'(k),
             $sformatf("SPI single read of transceiver register %03x: SPI_STATUS %08x", 16'h0100 + k, value));
     end
+    // The initialization script waits for the transceiver, so poll until it is done.
     expect_transceiver(1'b1, 0);
     write_register(SPI_START, 32'h0);
-    wait_us(50);
-    read_register(SPI_STATUS, value);
+    for (int tries = 0; tries < 10; tries++) begin
+      read_register(SPI_STATUS, value);
+      if (!value[0]) break;
+    end
     check(value[3:0] == 4'h0, $sformatf("initialization script run again from word 0: SPI_STATUS %08x", value));
   endtask
 
