@@ -50,6 +50,7 @@ def main():
         ok, verdict, fails, bits, traffic, run_units, rams, unparsed = read_run(folder)
         ok = ok and unparsed == 0 and bool(bits)
         scenario = folder.name.split(".")[0]
+        scenario_bits[scenario]
         print("%s %s: %s" % ("ok  " if ok else "FAIL", folder.name, verdict or "no summary line"))
         for line in fails:
             print("     " + line)
