@@ -183,8 +183,10 @@ def main():
             if line not in golden_fails and args.kind == "voted":
                 print("RUN %s: %s" % (Path(record.path).parent.name, line))
 
-        # output counts that grow in a segment where the golden run's do not
-        growing = defaultdict(bool)
+        # Output counts that grow in a segment where the golden run's do not.
+        # After the first growth the bench has lost step with that stream, so
+        # it is charged to that flip alone and left unjudged from there on.
+        spoiled = {}
         for k, flip in enumerate(flips):
             next_counts = flips[k + 1]["counts"] if k + 1 < len(flips) else record.end_counts
             golden_flips = golden.flips
@@ -196,12 +198,9 @@ def main():
                     continue
                 delta = next_counts[position] - flip["counts"][position]
                 expected = golden_next[position] - golden_now[position]
-                if delta > expected:
-                    if not growing[name]:
-                        grown.append("%s +%d" % (name, delta - expected))
-                    growing[name] = True
-                else:
-                    growing[name] = False
+                if delta > expected and name not in spoiled:
+                    grown.append("%s +%d" % (name, delta - expected))
+                    spoiled[name] = flip["name"]
 
             # the frame in flight, or two when the flip lands within a marker length of a frame start
             time = flip["time"]
@@ -231,7 +230,7 @@ def main():
                 next_time = flips[k + 1]["time"] if k + 1 < len(flips) else end
                 seen = [text for at, text in new_events if time <= at < next_time]
                 if lost_out or grown or seen:
-                    changes.append(detail + (", outputs " + " ".join(grown) if grown else "") +
+                    changes.append(Path(record.path).parent.name + " " + detail + (", outputs " + " ".join(grown) if grown else "") +
                                    ("".join(", " + text for text in seen[:3])))
                     entry[3] += 1
                 continue
@@ -256,6 +255,9 @@ def main():
                 before = ", after %s at %.1f us" % (flips[k - 1]["name"], flips[k - 1]["time"]) if k else ""
                 breaches.append(detail + relock + before)
                 entry[3] += 1
+
+        for name, culprit in spoiled.items():
+            print("SPOILED %s: %s unjudged after %s" % (Path(record.path).parent.name, name, culprit))
 
     # figures per site group
     print("%-36s %6s %12s %12s %9s" % ("site", "flips", "worst lost", "worst port", "breaches"))
