@@ -113,8 +113,8 @@ INJECT_ALL_JOBS ?= 3
 INJECT_ALL_DIR := $(VERIFY_TOP_BUILD)/inject_all
 INJECT_SCENARIOS := short modes modes-ds handover lostclk spi spi.focus flash
 INJECT_ARGS_short := +inject_period=100
-INJECT_ARGS_modes = $(TOP_MODES_SHORT)
-INJECT_ARGS_modes-ds = $(TOP_MODES_DS)
+INJECT_ARGS_modes = $(TOP_MODES_SHORT) +inject_period=40
+INJECT_ARGS_modes-ds = $(TOP_MODES_DS) +inject_period=40
 INJECT_ARGS_handover := +quick +handover +traffic=300
 INJECT_ARGS_lostclk = $(TOP_LOSTCLK)
 INJECT_ARGS_spi := +quick +spi_sequence +traffic=1000

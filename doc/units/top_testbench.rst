@@ -718,10 +718,10 @@ time (``INJECT_ALL_JOBS``), and merges their records with
    * - ``modes``
      - ``test-top-modes`` (CPFSK on carriers 1 and 3, modulators in CPFSK
        and DS-DQPSK)
-     - 60 cycles
+     - 40 cycles
    * - ``modes-ds``
      - ``test-top-modes-ds`` (DS-DQPSK on carrier 2)
-     - 60 cycles
+     - 40 cycles
    * - ``handover``
      - ``test-top-handover``
      - 60 cycles
@@ -740,7 +740,9 @@ time (``INJECT_ALL_JOBS``), and merges their records with
      - 60 cycles
 
 A flip every 60 cycles walks the ctrl list once in 4.3 ms, so each of
-these runs walks every list at least once. A transfer of the SPI sequencer
+these runs walks every list at least once. The two mode runs have 3 ms of
+traffic after 4.2 ms of configuration, so they flip every 40 cycles, which
+walks the ctrl list within 2.9 ms of that traffic. A transfer of the SPI sequencer
 takes 144 ctrl cycles, which a flip every 60 cycles meets once or twice, so
 ``spi.focus`` flips the sequencer's own bits every 7 cycles while it runs.
 The record of each run holds, per copy bit, its flips and its flips during
