@@ -1300,12 +1300,12 @@ run with the make targets.
        ``selftest-top-flash-update``
      - every plant caught (the flash update plants on the trial merge)
 
-The injection figures below come from the make targets at commit 39bae12,
-``inject-top-all`` on a clean export and the others in the working tree,
-except ``test-top-inject``, run again at 57705c9, and
-``selftest-top-inject``, run again at c146721, both in the working tree. ``inject-top-all`` and
-``inject-top-pairs`` were not run again after the cosine tables and the
-count bank joined the RAM injection.
+The injection figures below come from the make targets in the working
+tree. ``test-top-inject`` and ``selftest-top-inject`` ran at 83e97be,
+``inject-top-all`` and ``inject-top-segments`` with the bench commits that
+``runs/inject-2026-12-23.md`` gives per run, and ``inject-top-pairs`` at
+39bae12, before the cosine tables and the count bank joined the RAM
+injection.
 
 .. list-table:: Upset injection results
    :header-rows: 1
@@ -1313,24 +1313,21 @@ count bank joined the RAM injection.
    * - Target
      - Result
    * - ``test-top-inject``
-     - 57 passed, 0 failed at 57705c9. All 8,721 copy bits flipped, 45,303
-       flips in all (down-converters 5,617, demodulators 4,618, decoders
-       4,810, modulators 6,427, control 6,839, sample port 8,232, top
-       8,760), and 1,523 RAM words in the 20 SECDED RAMs (53 or 54 in each
-       cosine table, 54 in each deinterleaver, 71 or 72 in each frame
-       store, 71 in the script RAM, 256 in each interleaver and 12 in the
-       count bank). The scrubbers counted 1,626 corrected words. The count
-       bank's sweep found 11 of its 12 flipped words, because a flip that
-       lands between a visit's read and its write-back is overwritten by
-       the corrected word unseen. A count can exceed the words flipped,
-       because a write-back that loses to a functional access leaves the
-       word in error and the scrubber counts it again at its next read
+     - 59 passed, 0 failed at 83e97be in 6 min 10 s on a loaded machine.
+       All 10,548 copy bits flipped, 45,330 flips in all, and 1,533 RAM
+       words in the 21 SECDED RAMs, of which the scrubbers counted 1,570
+       corrected
    * - ``inject-top-all``
-     - every part 41 passed, 0 failed, in 215 s for the six side by side
-       with the builds. 8,262 of 8,262 copy bits flipped at least once,
-       71,112 flips, and 3,024 RAM words (168 in each frame store, 252 in
-       each deinterleaver, 672 in each interleaver). The scrubbers counted
-       505 to 516 corrections per part
+     - every scenario 10,548 of 10,548 copy bits, every run passed (59,
+       28, 28, 36, 78, 33, 33 and 52 checks), 16,554 RAM words over the 21
+       RAMs, from 96 in the count bank to 1,792 in each interleaver. The
+       sequencer's own 351 bits took 77,139 flips in ``spi.focus``
+   * - ``inject-top-segments``
+     - fails on design faults, listed in the README. The filter state lost
+       no frame in 400 flips. Of the 174 loop bits, 12 flips in DQPSK and 1
+       in CPFSK broke the rule of the frame in flight, and of the 233
+       registers after a voter, 17 flips were charged with an output
+       change, of which reruns of single sites cleared some
    * - ``inject-top-pairs``
      - all six kinds caught in 120 s. The reset synchronizer, synchronizer
        and control pairs stopped configuration (identity read as zero, run
@@ -1340,12 +1337,12 @@ count bank joined the RAM injection.
        ``INJECT_PAIRS=`` all six runs passed (26 passed, 0 failed each), so
        the target failed as it should
    * - ``selftest-top-inject``
-     - all five plants caught at c146721. The double upset stopped
-       transmit channel 0 from aligning with the model (0 samples compared)
-       while channel 1 compared 27,670 samples equal. The RAM plant flipped
-       823 spare words in place of words of the 19 RAMs, and the scrubbers
-       counted none corrected, where the double upset run, whose RAM
-       flips land in the arrays, counted 922
+     - all nine plants caught at 83e97be. The double upset stopped
+       transmit channel 0 from aligning with the model (0 samples
+       compared). The RAM plant flipped 833 spare words in place of words
+       of the 21 RAMs, and the scrubbers counted none corrected. The merge
+       failed on the scenario and the RAM left uncovered, and the segment
+       checks on the run that lost frames 5 to 7
    * - ``test-top-modes``
      - 26 passed, 0 failed at 6a29c8e, and with the same counts at
        13867d8. 78,358 soft bits and 83 decoder frames equal to the model,
