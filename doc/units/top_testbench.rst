@@ -841,7 +841,10 @@ cell writable (``public_flat_rw``), together with the array of every
 ``dpram``. The injection bench is the same bench built with this file into
 ``build/verify_top/inject/``. It runs about twice as slowly, so the other
 targets keep the normal build. Run with ``+inject``, the normal build finds
-no copy bits and fails its listing check.
+no copy bits and fails its listing check. The injection itself sits in
+``tb/top/upsets.cpp``, which the flash update bench links as well (built
+with ``-DUPSETS`` into ``build/verify_top/flash_update_inject/``), so that
+the same walk runs while the flash controller programs its slot.
 
 At start-up the bench walks Verilator's symbol table. Every flop in a scope
 below an instance named ``tmr_copy0``, ``tmr_copy1`` or ``tmr_copy2`` is one
@@ -867,42 +870,40 @@ whose instance is not in that table fails the run.
      - Protected RAMs
    * - Down-converters
      - dsp
-     - 864 (108 each)
+     - 888 (111 each)
      - none
    * - Demodulators
      - loop
-     - 1,008 (126 each)
+     - 1,968 (246 each)
      - 8 cosine tables, 1,024 words
    * - Decoders
      - loop
-     - 1,056 (264 each)
+     - 1,068 (267 each)
      - 4 deinterleavers, 2,048 words
    * - Modulators
      - dsp
-     - 990 (495 each)
+     - 996 (498 each)
      - 2 interleavers, 512 words
    * - Control
      - ctrl
-     - 3,942
-     - 4 frame stores, the SPI script RAM, the count bank (25 words)
+     - 4,284
+     - 4 frame stores, the SPI script RAM, the flash page buffer, the count
+       bank
    * - Sample port
      - rx
-     - 237
+     - 279
      - none
    * - Top (reset synchronizers, fan-outs, hold)
      - all four
-     - 624
+     - 1,065
      - none
    * - Total
      -
-     - 8,721
-     - 20
+     - 10,548
+     - 21
 
-By clock the totals are 417 copy bits in rx, 2,106 in dsp, 2,250 in loop
-and 3,948 in ctrl. The cosine table scrubbers add 87 copy bits to each
-demodulator, the count bank's write-back copies and UNIT_RESET_TIME add 117
-to the control domain and the SPI sequencer 351, against 7,557 copy bits and
-10 RAMs at commit 1f9deb9. ``tb/top/check_inject_map.py`` reads the RTL for every
+By clock the totals are 582 copy bits in rx, 2,292 in dsp, 3,384 in loop
+and 4,290 in ctrl, as the bench listed them at commit 432d2d8. ``tb/top/check_inject_map.py`` reads the RTL for every
 module instanced as a copy and fails if one of its flops is missing from the
 access file, so a new copy cell cannot drop out of the list unseen. It also
 fails on any flop in a generate block over three copies, because such a
@@ -956,6 +957,12 @@ stops at half of each RAM.
      - off
      - flip the same bit in the next copy as well, which the vote cannot
        mask
+   * - ``+spi_sequence``
+     - off
+     - after the first traffic span, send four single writes and four
+       single reads through ``SPI_SINGLE`` and run the initialization
+       script again from word 0, polling ``SPI_STATUS`` until it is done,
+       then a second traffic span
 
 The progress lines every 200 us add the flips so far per unit. At the end
 the bench prints, per unit, the distinct copy bits flipped against the
@@ -967,14 +974,61 @@ reset clears a scrubber's count, so the bench reads every count at each
 flip of its domain and adds up the counts across the resets.
 
 ``test-top-inject`` runs the scenario of ``test-top-short`` with a flip
-every 100 cycles. The ctrl list is the longest for its clock (3,948 bits at
+every 100 cycles. The ctrl list is the longest for its clock (4,290 bits at
 60 MHz). The 11.4 ms of the run give about 685,000 ctrl cycles, so a flip
-every 100 cycles walks that list 1.7 times, while the loop and dsp lists are
-walked about four and six times and the rx list about 35 times.
-``make inject-top-all`` runs six parts side by side with a flip every 300
-cycles and merges their records. Each part walks its sixth of every list,
-the ctrl slice of 655 or 656 bits 2.7 times. The target passes only if every
-run passes and every copy bit was flipped at least once.
+every 100 cycles walks that list 1.6 times, while the loop and dsp lists are
+walked about three and six times and the rx list about 25 times.
+
+``make inject-top-all`` runs the injection in eight scenarios, three at a
+time (``INJECT_ALL_JOBS``), and merges their records with
+``tb/top/inject_coverage.py``:
+
+.. list-table:: Injection scenarios
+   :header-rows: 1
+
+   * - Run
+     - Scenario
+     - Flip period
+   * - ``short``
+     - ``test-top-short``
+     - 100 cycles
+   * - ``modes``
+     - ``test-top-modes`` (CPFSK on carriers 1 and 3, modulators in CPFSK
+       and DS-DQPSK)
+     - 40 cycles
+   * - ``modes-ds``
+     - ``test-top-modes-ds`` (DS-DQPSK on carrier 2)
+     - 40 cycles
+   * - ``handover``
+     - ``test-top-handover``
+     - 60 cycles
+   * - ``lostclk``
+     - ``test-top-lostclk``, the 100 us stop and relock
+     - 60 cycles
+   * - ``spi``
+     - ``+quick +spi_sequence``
+     - 60 cycles
+   * - ``spi.focus``
+     - the same, with ``+inject_only=ctrl.u_spi.`` (the sequencer's 351
+       copy bits)
+     - 7 cycles
+   * - ``flash``
+     - ``test-top-flash-update`` in the flash update bench
+     - 60 cycles
+
+A flip every 60 cycles walks the ctrl list once in 4.3 ms, so each of
+these runs walks every list at least once. The two mode runs have 3 ms of
+traffic after 4.2 ms of configuration, so they flip every 40 cycles, which
+walks the ctrl list within 2.9 ms of that traffic. A transfer of the SPI sequencer
+takes 144 ctrl cycles, which a flip every 60 cycles meets once or twice, so
+``spi.focus`` flips the sequencer's own bits every 7 cycles while it runs.
+The record of each run holds, per copy bit, its flips and its flips during
+traffic (after the datapath restart that starts the traffic), and per RAM
+the words flipped and the corrections counted. The merge passes only if
+every run passes, every scenario (the part of a run's name before the dot)
+flipped every copy bit of the full list, and every protected RAM took
+flipped words. It prints the bits flipped against the bits listed and the
+RAM words per RAM for each run.
 
 ``make inject-top-pairs`` shows that the flips reach the voters of every
 kind of copy cell. It runs six quick runs side by side, each restricted with
@@ -987,7 +1041,7 @@ scrubber copies need the RAM flips, because a scrubber writes back only
 after it has found a single error. With ``INJECT_PAIRS=`` on the make line
 the same runs flip single bits and pass, so the target fails.
 
-``make selftest-top-inject`` plants five faults. A quick run flips bit 24
+``make selftest-top-inject`` plants nine faults. A quick run flips bit 24
 of the modulator 0 ``FREQUENCY`` register in copies 0 and 1 at once, as the
 traffic starts. The vote then takes the wrong value, transmit channel 0 no
 longer matches the model, and the selftest passes only if that check fails.
@@ -996,7 +1050,127 @@ every RAM word, and the scrubber count check must fail. The selftest also
 runs the access file check on a copy of ``inject.vlt`` without the
 ``sync_hold`` line, the same check on a copy of the RTL with an added
 module that writes a flop inside a generate loop over three copies, and the
-merge on a record with a bit never flipped, and each must fail.
+merge on a record with a bit never flipped, and each must fail. The merge
+must also fail on two scenarios of which one leaves a bit unflipped, and on
+a RAM without a flipped word. Last, ``tb/top/segment_cases.py`` writes a
+golden segment record and two runs with three flips on demodulator 0 (see
+below). The checks of the loop state and of the voted registers must pass
+the run that loses no frame and fail the run that loses frames 5 to 7 after
+a flip inside frame 5, where one frame is allowed.
+
+Single registers and unprotected state
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Three kinds of flop are not triplicated and are flipped one at a time in
+segment runs. The register after each output voter (``tmr_out``) is loaded
+from the vote in every cycle, so a flip there lasts one cycle, but that
+cycle reaches a single consumer. The loop state of a demodulator (``tau``,
+``step``, ``timing_integral``, ``phase``, ``freq``, ``lock_acc``,
+``amp_acc``, ``lock_count``, ``tracking`` and ``lock``, 174 bits) and the
+filter state of the demodulator and of its down-converter (the matched
+filter's sample line and sums, the interpolator history, the mixer phase,
+the CIC integrators and combs, and the FIR line and sums, 2,934 bits) keep
+a flip until the loops or the data flush it. ``tb/top/inject_sites.vlt``
+makes them writable in a build of its own (``build/verify_top/sites/``),
+because public datapath flops slow both the build and the run.
+
+.. list-table:: Segment run plusargs
+   :header-rows: 1
+
+   * - Plusarg
+     - Default
+     - Effect
+   * - ``+sites=kind``
+     - none
+     - flip single registers of one kind: ``voted``, ``loop`` or
+       ``filter``
+   * - ``+sites_unit=n``
+     - 0
+     - demodulator n and down-converter n for the loop and filter kinds
+   * - ``+sites_sample=k``
+     - 0
+     - 0 takes every bit, a negative value one random bit of each
+       register, a positive one k random bits
+   * - ``+sites_parts=P``, ``+sites_part=i``
+     - 1, 0
+     - flip only slice i of P of the shuffled list
+   * - ``+sites_start=us``, ``+sites_gap=us``
+     - 1000, 300
+     - first flip after the datapath restart, and the time between flips
+   * - ``+sites_dry``
+     - off
+     - log the same registers at the same times without flipping them
+   * - ``+sites_record=file``
+     - none
+     - write the flips, the output counts at each flip, the frames sent,
+       the frames on each RS422 output and on the antenna 0 port, and the
+       lock changes of every demodulator
+
+Each flip is made on the falling edge of its register's clock, and the
+output counts (RS422 frames unlike the model's, transmit samples of either
+channel, telemetry frames, unknown, bad-CRC and out-of-order frames on an
+output) are taken right after it. ``+port_reference`` runs the model
+decoder on the antenna 0 port, which shows what the flipped demodulator
+alone delivers, because the combined decoder can ride on antenna 1.
+
+``tb/top/upset_segments.py`` compares each run with a golden run of the
+same scenario made with ``+sites_dry``. A good frame is lost if the golden
+run delivered it on its RS422 output (or on the antenna 0 port) and the
+run with flips did not. A lost frame is charged to the last flip made
+before the frame left the demodulator, taken as 5 us after the ground sent
+its last symbol. The ground sends frame n from the time at which it queues
+frame n + 1, since it queues a frame as the previous one starts.
+
+The rule for the loop and filter state allows the frame in flight, that is
+one frame on the flipped demodulator's carrier. It allows two frames if the
+flip lands within one marker (32 symbols, 16 us at 2 Msym/s) either side of
+a frame's start, because the flip then meets the end of one frame and the
+marker that the decoder needs for the next. If the flipped demodulator's
+lock falls in a segment where the golden run's does not, it must rise again
+before the allowed frames have left the demodulator. A flip that breaks
+either rule is listed as a breach. A single register after a voter changes
+an output if any carrier loses a frame that the golden run delivered, or if
+an output count grows in its segment by more than the golden run's. An
+output count that keeps growing into the next segments is charged to the
+first one only, so that later flips are not blamed for it.
+
+``make inject-top-segments`` runs the segments in three parts per list, three
+runs at a time, with the golden run of each scenario taking the longest
+list's times:
+
+.. list-table:: Segment runs
+   :header-rows: 1
+
+   * - Kind
+     - Scenario
+     - Sites
+     - Gap
+   * - loop, demodulator 0
+     - ``+quick +port_reference``, four DQPSK carriers
+     - all 174 bits
+     - 264 us, three 88 us frames
+   * - filter, demodulator and down-converter 0
+     - the same
+     - 200 random bits of 2,934
+     - 264 us
+   * - loop, demodulator 1
+     - ``+quick +modes=qfqf +tx_modes=fs +port_reference``, CPFSK on
+       carrier 1
+     - all 174 bits
+     - 320 us, two 160 us frames
+   * - filter, demodulator and down-converter 1
+     - the same
+     - 200 random bits of 2,934
+     - 320 us
+   * - voted
+     - ``+quick``
+     - one random bit of each of the 233 registers (1,344 bits)
+     - 200 us
+
+The target fails if any loop or filter flip breaks the rule, or if any
+voted flip changes an output. Its summary per register group gives the
+flips, the worst frames lost on the carrier and on the antenna 0 port, and
+the breaches.
 
 Modes and rates
 ---------------
@@ -1225,15 +1399,22 @@ Running it
    * - ``make test-top-inject``
      - the short run with a copy flip every 100 cycles, in CI
    * - ``make inject-top-all``
-     - six runs of the short scenario, each flipping its sixth of the copy
-       bits every 300 cycles, merged, outside CI
+     - every copy bit flipped in each of eight scenarios (DQPSK, CPFSK,
+       DS-DQPSK, handover, lost clock and relock, SPI sequence twice, flash
+       update), merged, outside CI
+   * - ``make inject-top-segments``
+     - single registers after the voters and the loop and filter state of
+       one demodulator flipped one per segment against a golden run, in a
+       DQPSK and a CPFSK run, outside CI
    * - ``make inject-top-pairs``
      - pairs of copies flipped together in six kinds of copy cell, each of
        which must fail, outside CI
    * - ``make selftest-top-inject``
      - a double upset, RAM flips that miss the arrays, an incomplete access
-       file, a copy flop in a generate block and an uncovered bit, each of
-       which must fail
+       file, a copy flop in a generate block, an uncovered bit, a scenario
+       with an uncovered bit, a RAM without a flipped word and a segment run
+       losing three frames (checked as loop state and as a voted register),
+       each of which must fail
    * - ``make test-trx-spi-model``, ``make selftest-trx-spi-model``
      - the transceiver control port model against its own master, in CI,
        and two writes out of order, which must fail
@@ -1490,12 +1671,12 @@ the maintenance runs at fca969b, which has fewer accesses.
        ``selftest-top-flash-update``
      - every plant caught (the flash update plants on the trial merge)
 
-The injection figures below come from the make targets at commit 39bae12,
-``inject-top-all`` on a clean export and the others in the working tree,
-except ``test-top-inject``, run again at 57705c9, and
-``selftest-top-inject``, run again at c146721, both in the working tree. ``inject-top-all`` and
-``inject-top-pairs`` were not run again after the cosine tables and the
-count bank joined the RAM injection.
+The injection figures below come from the make targets in the working
+tree. ``test-top-inject`` and ``selftest-top-inject`` ran at 83e97be,
+``inject-top-all`` and ``inject-top-segments`` with the bench commits that
+``runs/inject-2026-12-23.md`` gives per run, and ``inject-top-pairs`` at
+39bae12, before the cosine tables and the count bank joined the RAM
+injection.
 
 .. list-table:: Upset injection results
    :header-rows: 1
@@ -1503,24 +1684,21 @@ count bank joined the RAM injection.
    * - Target
      - Result
    * - ``test-top-inject``
-     - 57 passed, 0 failed at 57705c9. All 8,721 copy bits flipped, 45,303
-       flips in all (down-converters 5,617, demodulators 4,618, decoders
-       4,810, modulators 6,427, control 6,839, sample port 8,232, top
-       8,760), and 1,523 RAM words in the 20 SECDED RAMs (53 or 54 in each
-       cosine table, 54 in each deinterleaver, 71 or 72 in each frame
-       store, 71 in the script RAM, 256 in each interleaver and 12 in the
-       count bank). The scrubbers counted 1,626 corrected words. The count
-       bank's sweep found 11 of its 12 flipped words, because a flip that
-       lands between a visit's read and its write-back is overwritten by
-       the corrected word unseen. A count can exceed the words flipped,
-       because a write-back that loses to a functional access leaves the
-       word in error and the scrubber counts it again at its next read
+     - 59 passed, 0 failed at 83e97be in 6 min 10 s on a loaded machine.
+       All 10,548 copy bits flipped, 45,330 flips in all, and 1,533 RAM
+       words in the 21 SECDED RAMs, of which the scrubbers counted 1,570
+       corrected
    * - ``inject-top-all``
-     - every part 41 passed, 0 failed, in 215 s for the six side by side
-       with the builds. 8,262 of 8,262 copy bits flipped at least once,
-       71,112 flips, and 3,024 RAM words (168 in each frame store, 252 in
-       each deinterleaver, 672 in each interleaver). The scrubbers counted
-       505 to 516 corrections per part
+     - every scenario 10,548 of 10,548 copy bits, every run passed (59,
+       28, 28, 36, 78, 33, 33 and 52 checks), 16,554 RAM words over the 21
+       RAMs, from 96 in the count bank to 1,792 in each interleaver. The
+       sequencer's own 351 bits took 77,139 flips in ``spi.focus``
+   * - ``inject-top-segments``
+     - fails on design faults, listed in the README. The filter state lost
+       no frame in 400 flips. Of the 174 loop bits, 12 flips in DQPSK and 1
+       in CPFSK broke the rule of the frame in flight, and of the 233
+       registers after a voter, 17 flips were charged with an output
+       change, of which reruns of single sites cleared some
    * - ``inject-top-pairs``
      - all six kinds caught in 120 s. The reset synchronizer, synchronizer
        and control pairs stopped configuration (identity read as zero, run
@@ -1530,12 +1708,12 @@ count bank joined the RAM injection.
        ``INJECT_PAIRS=`` all six runs passed (26 passed, 0 failed each), so
        the target failed as it should
    * - ``selftest-top-inject``
-     - all five plants caught at c146721. The double upset stopped
-       transmit channel 0 from aligning with the model (0 samples compared)
-       while channel 1 compared 27,670 samples equal. The RAM plant flipped
-       823 spare words in place of words of the 19 RAMs, and the scrubbers
-       counted none corrected, where the double upset run, whose RAM
-       flips land in the arrays, counted 922
+     - all nine plants caught at 83e97be. The double upset stopped
+       transmit channel 0 from aligning with the model (0 samples
+       compared). The RAM plant flipped 833 spare words in place of words
+       of the 21 RAMs, and the scrubbers counted none corrected. The merge
+       failed on the scenario and the RAM left uncovered, and the segment
+       checks on the run that lost frames 5 to 7
    * - ``test-top-modes``
      - 26 passed, 0 failed at 6a29c8e, and with the same counts at
        13867d8. 78,358 soft bits and 83 decoder frames equal to the model,
@@ -1670,32 +1848,29 @@ Not covered
   not here. The stops of the Lost data clock section run in the ``+quick``
   scenario only, one stop per run, at the end of the first traffic span.
 * Line coverage is not measured.
-* Upset injection flips only flops inside the copy cells and the arrays of
-  the twelve SECDED RAMs. The single register after each output voter, the
-  datapath, the FIFOs, the Viterbi decision memory and the RAM read
-  registers are not flipped, because none of them is triplicated or
-  SECDED-protected.
-* The SPI script RAM and the flash page buffer are injected like the other
-  RAMs, but the short run leaves the flash controller idle. The
-  down-converter and modulator tables are constant ROMs, not RAMs.
-  the 20 SECDED RAMs. The single register after each output voter, the
-  datapath, the FIFOs, the Viterbi decision memory and the RAM read
-  registers are not flipped, because none of them is triplicated or
-  SECDED-protected.
-* The flash controller's page buffer is not injected here, because the
-  flash controller is not merged on this line. The down-converter and
-  modulator tables are constant ROMs in LUTs, not RAMs. The pending event
-  counts of the count bank and the registers of its write-back stage are
-  single and not flipped.
+* Upset injection walks the copy cells and the arrays of the 21 SECDED
+  RAMs. Outside them, the segment runs flip one random bit of each register
+  after an output voter and the loop state and 200 filter bits of
+  demodulators 0 and 1 and their down-converters. The other demodulators
+  and down-converters, the other bits of the voted registers, the rest of
+  the datapath, the FIFOs, the Viterbi decision memory, the branch queues,
+  the RAM read registers, and the pending event counts and write-back
+  registers of the count bank are not flipped.
+* The down-converter and modulator tables are constant ROMs in LUTs, not
+  RAMs.
+* The segment runs see only what the bench checks. A one-cycle pulse on a
+  pin that the bench does not follow cycle by cycle (``trx_tx_en``, the
+  flash pins, ``trx_mosi`` and ``trx_sclk`` while ``trx_csn`` is high) is
+  not counted as an output change.
 * The boot model follows the rules under Flash update and boot. They were
   read from the device documentation and have not been checked on a device,
   and compressed bitstreams are not parsed.
 * The flash model's busy times are microseconds, not the milliseconds of a
   real flash, so the controller's status timeout is not reached.
-* Injection runs only the ``test-top-short`` scenario with channel seed 1.
-  The fade, handover, long and relock runs have no injection, so a copy
-  bit that matters only in another mode or rate (CPFSK, spreading, a lost
-  data clock) is flipped while that mode is idle.
+* Injection runs with channel seed 1 in the eight scenarios of
+  ``inject-top-all``. The faded and dead antenna, long, slow-rate, 32-chip,
+  slip, glitch and 5 ms lost clock runs, the relock bench and the loopback
+  bench have no injection.
 * The walk never puts a second upset into another copy of a bit before the
   vote has repaired the first. Only the planted double upset shows what
   such a pair does.
