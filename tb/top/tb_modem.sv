@@ -41,6 +41,8 @@ module tb_modem;
   import "DPI-C" function void tbm_clock_stop();
   import "DPI-C" function void tbm_clock_back();
   import "DPI-C" function void tbm_clock_check(input real span_us);
+  import "DPI-C" function void tbm_rows(input int rows);
+  import "DPI-C" function void tbm_rate_latency(input int carrier, input real limit_us);
   import "DPI-C" function void tbm_modes(input string receive, input int receive_rate, input int transmit0,
                                          input int transmit1, input int chips, input int unsigned code);
 
@@ -294,7 +296,7 @@ module tb_modem;
 
   // clock the telemetry inputs with stalls
   bit tm_run = 1'b0;
-  localparam longint TM_HALF_PS [4] = '{250000, 500000, 1000000, 2000000};
+  longint tm_half_ps [4] = '{250000, 500000, 1000000, 2000000};
 
   for (genvar i = 0; i < 4; i++) begin : g_tm
     initial begin
@@ -303,9 +305,9 @@ module tb_modem;
       forever begin
         wait (tm_run);
         tm_data[i] = 1'(tbm_tm_bit(i));
-        #(TM_HALF_PS[i]);
+        #(tm_half_ps[i]);
         tm_clk[i] = 1'b1;
-        #(TM_HALF_PS[i]);
+        #(tm_half_ps[i]);
         tm_clk[i] = 1'b0;
         bits++;
         if (bits % 48 == 0) #((4 + i) * US);
@@ -587,18 +589,19 @@ module tb_modem;
 
   // register values of the scenario
   localparam logic [31:0] DDC_FREQUENCY [4] = '{32'hB8000000, 32'hE8000000, 32'h18000000, 32'h48000000};
-  localparam logic [31:0] DECODER_ROWS [4] = '{8, 8, 8, 10};
+  logic [31:0] decoder_rows [4] = '{8, 8, 8, 10};
+  logic [31:0] frame_rows = 8;
   localparam logic [31:0] MOD_FREQUENCY [2] = '{32'hD8000000, 32'h20000000};
 
   task automatic configure();
     for (int n = 0; n < 8; n++) write_register(16'h1001 + 16'(n * 256), DDC_FREQUENCY[n % 4]);
     for (int n = 0; n < 8; n++) write_register(16'h2005 + 16'(n * 256), 32'd5);
-    for (int c = 0; c < 4; c++) write_register(16'h3001 + 16'(c * 256), DECODER_ROWS[c]);
+    for (int c = 0; c < 4; c++) write_register(16'h3001 + 16'(c * 256), decoder_rows[c]);
     for (int m = 0; m < 2; m++) begin
-      write_register(16'h4001 + 16'(m * 256), 32'd8);
+      write_register(16'h4001 + 16'(m * 256), frame_rows);
       write_register(16'h4002 + 16'(m * 256), MOD_FREQUENCY[m]);
     end
-    write_register(16'h0200, 32'd8);
+    write_register(16'h0200, frame_rows);
     configure_modes();
 
     // carrier 2 at 125 ksym/s on both antennas
@@ -712,12 +715,12 @@ module tb_modem;
     for (int n = 0; n < 8; n++)
       expect_register(16'h2005 + 16'(n * 256), 32'd5, $sformatf("%s: demodulator %0d soft shift", when, n));
     for (int c = 0; c < 4; c++)
-      expect_register(16'h3001 + 16'(c * 256), DECODER_ROWS[c], $sformatf("%s: decoder %0d rows", when, c));
+      expect_register(16'h3001 + 16'(c * 256), decoder_rows[c], $sformatf("%s: decoder %0d rows", when, c));
     for (int m = 0; m < 2; m++) begin
-      expect_register(16'h4001 + 16'(m * 256), 32'd8, $sformatf("%s: modulator %0d rows", when, m));
+      expect_register(16'h4001 + 16'(m * 256), frame_rows, $sformatf("%s: modulator %0d rows", when, m));
       expect_register(16'h4002 + 16'(m * 256), MOD_FREQUENCY[m], $sformatf("%s: modulator %0d frequency", when, m));
     end
-    expect_register(16'h0200, 32'd8, $sformatf("%s: telemetry rows", when));
+    expect_register(16'h0200, frame_rows, $sformatf("%s: telemetry rows", when));
     expect_register(16'h0100, 32'd1, $sformatf("%s: sample port automatic training", when));
   endtask
 
@@ -851,13 +854,15 @@ module tb_modem;
   endtask
 
   // run traffic with a noise burst in the middle of every millisecond
+  bit bursts = 1'b1;
+
   task automatic traffic(input longint us);
     longint done, step;
     done = 0;
     while (done < us) begin
       step = us - done < 1000 ? us - done : 1000;
       wait_us(step / 2);
-      tbm_burst();
+      if (bursts) tbm_burst();
       wait_us(step - step / 2);
       done = done + step;
     end
@@ -902,6 +907,261 @@ module tb_modem;
   always @(negedge dut.clk_loop) if (inject) inject_tick(2, |dut.rst_tmr_loop);
   always @(negedge dut.clk_ctrl) if (inject) inject_tick(3, |dut.rst_tmr_ctrl);
 
+  // Rates at full length. Maxima are taken from the start of traffic and
+  // rates over a window that opens rate_settle_us later, once every path has locked.
+  bit rates = 1'b0;
+  bit rates_armed = 1'b0;
+  bit measuring = 1'b0;
+  longint rate_settle_us = 1500;
+  longint window_from_ps = 0, window_to_ps = 0;
+  longint window_words = 0, tx_words_from = 0, tx_words_to = 0;
+  longint symbols [8] = '{default: 0};
+
+  // planted fault: every stated rate, budget, depth and limit lowered
+  real plant_scale = 1.0;
+
+  function automatic int bits_per_symbol(input byte mode);
+    return mode == "f" ? 1 : 2;
+  endfunction
+
+  function automatic real symbol_us(input byte mode, input int rate, input int code_chips);
+    return real'(1 << rate) / 2.0 * (mode == "s" ? real'(code_chips) : 1.0);
+  endfunction
+
+  // 32 marker symbols and 36R coded bits
+  function automatic real frame_us(input byte mode, input int rate, input int code_chips, input int rows);
+    return (32.0 + 36.0 * rows / bits_per_symbol(mode)) * symbol_us(mode, rate, code_chips);
+  endfunction
+
+  // one rate against its stated value, within a relative tolerance
+  task automatic check_rate(input string what, input real measured, input real stated, input real tolerance,
+                            input string unit);
+    real error;
+    error = stated > 0.0 ? (measured - stated) / stated : 1.0;
+    check(error <= tolerance && error >= -tolerance,
+          $sformatf("rate: %s %.6g %s against %.6g stated (%s%.3f %%, limit %.2f %%)", what, measured, unit, stated,
+                    error < 0.0 ? "-" : "+", 100.0 * (error < 0.0 ? -error : error), 100.0 * tolerance));
+  endtask
+
+  always @(posedge dut.clk_dsp) if (measuring && dut.s_valid) window_words++;
+
+  always @(posedge dut.clk_loop) if (measuring)
+    for (int n = 0; n < 8; n++) if (dut.sb_valid[n] && dut.sb_first[n]) symbols[n]++;
+
+  // decoders: decodes in the window, busy run of the engine per frame, drops
+  int decodes [4] = '{default: 0};
+  longint decode_first_ps [4] = '{default: -1};
+  longint decode_last_ps [4] = '{default: -1};
+  int busy_run [4] = '{default: 0};
+  int busy_max [4] = '{default: 0};
+  int busy_frames [4] = '{default: 0};
+  int dropped_from [4] = '{default: 0};
+  int dropped_count [4] = '{default: 0};
+
+  for (genvar c = 0; c < 4; c++) begin : g_rate_dec
+    always @(posedge dut.clk_loop) if (rates_armed) begin
+      dropped_count[c] = int'(dut.g_dec[c].decode.frames_dropped);
+      if (!dut.g_dec[c].decode.engine_idle_tmr[0]) busy_run[c]++;
+      else if (busy_run[c] > 0) begin
+        if (busy_run[c] > busy_max[c]) busy_max[c] = busy_run[c];
+        busy_frames[c]++;
+        busy_run[c] = 0;
+      end
+      if (measuring && (dut.g_dec[c].decode.good || dut.g_dec[c].decode.bad)) begin
+        if (decode_first_ps[c] < 0) decode_first_ps[c] = $time;
+        decode_last_ps[c] = $time;
+        decodes[c]++;
+      end
+    end
+  end
+
+  // FIFO levels as their writing side sees them, and words refused to writers that cannot wait
+  int rx_high = 0, tx_high = 0, rx_refused = 0;
+  int bb_high [8] = '{default: 0};
+  int bb_refused [8] = '{default: 0};
+  int fr_high [4] = '{default: 0};
+  int tm_high [2] = '{default: 0};
+
+  always @(posedge dut.clk_rx) if (rates_armed) begin
+    if (int'(dut.rx_fifo.w_level) > rx_high) rx_high = int'(dut.rx_fifo.w_level);
+    if (dut.rx_word_valid && !dut.rx_word_ready) rx_refused++;
+  end
+
+  always @(posedge dut.clk_dsp) if (rates_armed)
+    if (int'(dut.tx_fifo.w_level) > tx_high) tx_high = int'(dut.tx_fifo.w_level);
+
+  for (genvar n = 0; n < 8; n++) begin : g_rate_bb
+    always @(posedge dut.clk_dsp) if (rates_armed) begin
+      if (int'(dut.g_bb_fifo[n].fifo.w_level) > bb_high[n]) bb_high[n] = int'(dut.g_bb_fifo[n].fifo.w_level);
+      if (dut.ddc_valid[n] && !dut.g_bb_fifo[n].room) bb_refused[n]++;
+    end
+  end
+
+  for (genvar c = 0; c < 4; c++) begin : g_rate_fr
+    always @(posedge dut.clk_loop) if (rates_armed)
+      if (int'(dut.g_fr_fifo[c].fifo.w_level) > fr_high[c]) fr_high[c] = int'(dut.g_fr_fifo[c].fifo.w_level);
+  end
+
+  for (genvar m = 0; m < 2; m++) begin : g_rate_tm
+    always @(posedge dut.clk_ctrl) if (rates_armed)
+      if (int'(dut.g_tm_fifo[m].fifo.w_level) > tm_high[m]) tm_high[m] = int'(dut.g_tm_fifo[m].fifo.w_level);
+  end
+
+  // modulators: telemetry frames taken in the window
+  int tx_frames [2] = '{default: 0};
+  longint tx_first_ps [2] = '{default: -1};
+  longint tx_last_ps [2] = '{default: -1};
+
+  always @(posedge dut.clk_dsp) if (measuring)
+    for (int m = 0; m < 2; m++)
+      if (dut.frame_valid[m] && dut.frame_ready[m] && dut.frame_last[m]) begin
+        if (tx_first_ps[m] < 0) tx_first_ps[m] = $time;
+        tx_last_ps[m] = $time;
+        tx_frames[m]++;
+      end
+
+  // RS422 outputs: bit rate within each frame and time on the line in the window
+  int tc_bits [4] = '{default: 0};
+  longint tc_start_ps [4] = '{default: 0};
+  longint tc_previous_ps [4] = '{default: 0};
+  longint tc_line_ps [4] = '{default: 0};
+  int tc_window_frames [4] = '{default: 0};
+  real tc_rate_low [4] = '{default: 1.0e12};
+  real tc_rate_high [4] = '{default: 0.0};
+
+  for (genvar c = 0; c < 4; c++) begin : g_rate_tc
+    always @(posedge tc_clk[c]) if (rates_armed) begin
+      int length;
+      length = 18 * int'(decoder_rows[c]) - 38;
+      if ($time - tc_previous_ps[c] > US) begin
+        tc_bits[c] = 0;
+        tc_start_ps[c] = $time;
+      end
+      tc_previous_ps[c] = $time;
+      tc_bits[c]++;
+      if (tc_bits[c] == length) begin
+        real rate;
+        rate = real'(length - 1) * 1.0e12 / real'($time - tc_start_ps[c]);
+        if (measuring) begin
+          if (rate < tc_rate_low[c]) tc_rate_low[c] = rate;
+          if (rate > tc_rate_high[c]) tc_rate_high[c] = rate;
+          tc_line_ps[c] += ($time - tc_start_ps[c]) * length / (length - 1);
+          tc_window_frames[c]++;
+        end
+      end
+    end
+  end
+
+  task automatic rate_window(input bit open);
+    measuring = open;
+    if (open) begin
+      window_from_ps = $time;
+      tx_words_from = tx_words;
+      for (int c = 0; c < 4; c++) dropped_from[c] = dropped_count[c];
+    end else begin
+      window_to_ps = $time;
+      tx_words_to = tx_words;
+    end
+  endtask
+
+  // Compare every path with the specification's figures at the end of a run.
+  task automatic rate_checks();
+    real window_s, stated, measured, budget;
+    int depth, air_frames;
+    window_s = real'(window_to_ps - window_from_ps) * 1.0e-12;
+    $display("tb_modem: rate window %.1f us from %.1f us, rows %0d, plant scale %.2f", window_s * 1.0e6,
+             real'(window_from_ps) / real'(US), frame_rows, plant_scale);
+
+    // sample port, both directions, 32 MS/s per antenna
+    check_rate("sample port receive words into the down-converters", real'(window_words) / window_s / 1.0e6,
+               32.0 * plant_scale, 0.0005, "MS/s");
+    check_rate("sample port transmit words at the pins", real'(tx_words_to - tx_words_from) / window_s / 1.0e6,
+               32.0 * plant_scale, 0.0005, "MS/s");
+
+    // every receive path at its symbol or chip rate
+    for (int n = 0; n < 8; n++) begin
+      byte mode;
+      mode = carrier_modes[n % 4];
+      stated = 1.0 / symbol_us(mode, carrier_rate, chips) * plant_scale;
+      check_rate($sformatf("demodulator %0d symbols (%s)", n, mode == "s" ? "DS-DQPSK" : mode == "f" ? "CPFSK" : "DQPSK"),
+                 real'(symbols[n]) / window_s / 1.0e6, stated, 0.0005, "Msym/s");
+    end
+
+    // decoders: every frame on the air decoded, in its budget
+    for (int c = 0; c < 4; c++) begin
+      int dropped;
+      real period;
+      period = frame_us(carrier_modes[c], carrier_rate, chips, int'(decoder_rows[c]));
+      stated = 1.0e6 / period * plant_scale;
+      dropped = dropped_count[c] - dropped_from[c];
+      measured = decodes[c] < 2 ? 0.0 :
+                 real'(decodes[c] - 1) * 1.0e12 / real'(decode_last_ps[c] - decode_first_ps[c]);
+      check_rate($sformatf("decoder %0d frames decoded (%0d in the window, %0d dropped)", c, decodes[c], dropped),
+                 measured, stated, 0.005, "frames/s");
+      // The planted fault doubles the frames expected here, since a lower count would pass.
+      air_frames = int'($floor(window_s * 1.0e6 / period / plant_scale));
+      check(decodes[c] >= 3 && decodes[c] >= air_frames - 1 && dropped == 0,
+            $sformatf("rate: decoder %0d decoded %0d frames in the window and dropped %0d, %0d on the air (%0d frame periods)",
+                      c, decodes[c], dropped, air_frames, int'($floor(window_s * 1.0e6 / period))));
+      budget = 20.0 * 18.0 * real'(decoder_rows[c]) * plant_scale;
+      check(busy_frames[c] >= 3 && real'(busy_max[c]) <= budget,
+            $sformatf("rate: decoder %0d busy at most %0d loop cycles (%.1f us) per frame over %0d frames, budget %.0f (%.1f us)",
+                      c, busy_max[c], real'(busy_max[c]) / 90.0, busy_frames[c], budget, budget / 90.0));
+    end
+
+    // FIFOs never full where the writer cannot wait, and never past their depth elsewhere
+    depth = plant_scale < 1.0 ? 1 : 16;
+    check(rx_high < depth && rx_refused == 0,
+          $sformatf("rate: FIFO rx to dsp high-water %0d of %0d words, %0d words refused", rx_high, depth, rx_refused));
+    check(tx_high <= depth,
+          $sformatf("rate: FIFO dsp to rx high-water %0d of %0d words", tx_high, depth));
+    for (int n = 0; n < 8; n++)
+      check(bb_high[n] < depth && bb_refused[n] == 0,
+            $sformatf("rate: FIFO dsp to loop %0d high-water %0d of %0d words, %0d words refused", n, bb_high[n], depth,
+                      bb_refused[n]));
+    depth = plant_scale < 1.0 ? 1 : 256;
+    for (int c = 0; c < 4; c++)
+      check(fr_high[c] < depth,
+            $sformatf("rate: FIFO loop to ctrl %0d high-water %0d of %0d words", c, fr_high[c], depth));
+    depth = plant_scale < 1.0 ? 1 : 128;
+    for (int m = 0; m < 2; m++)
+      check(tm_high[m] <= depth,
+            $sformatf("rate: FIFO ctrl to dsp %0d high-water %0d of %0d words", m, tm_high[m], depth));
+
+    // modulators: a telemetry frame in every frame slot
+    for (int m = 0; m < 2; m++) begin
+      real period;
+      byte mode;
+      mode = transmit_modes[m];
+      period = frame_us(mode, transmit_rate, 16, int'(frame_rows));
+      stated = 1.0e6 / period * plant_scale;
+      measured = tx_frames[m] < 2 ? 0.0 : real'(tx_frames[m] - 1) * 1.0e12 / real'(tx_last_ps[m] - tx_first_ps[m]);
+      check_rate($sformatf("modulator %0d telemetry frames taken (%0d in the window)", m, tx_frames[m]), measured, stated,
+                 0.005, "frames/s");
+      $display("tb_modem: rate: modulator %0d payload %.3f Mb/s", m, measured * real'(18 * frame_rows - 38) / 1.0e6);
+    end
+
+    // RS422 outputs at their configured rate, and on the line no longer than one frame per air frame
+    for (int c = 0; c < 4; c++) begin
+      real line_share, limit, period;
+      int length;
+      length = 18 * int'(decoder_rows[c]) - 38;
+      period = frame_us(carrier_modes[c], carrier_rate, chips, int'(decoder_rows[c]));
+      stated = 60.0 / (2.0 * 3.0) * plant_scale;
+      check(tc_window_frames[c] >= 2 &&
+            tc_rate_low[c] / 1.0e6 >= stated * 0.999 && tc_rate_high[c] / 1.0e6 <= stated * 1.001,
+            $sformatf("rate: RS422 output %0d bit rate %.4f to %.4f MHz over %0d frames, configured %.4f MHz", c,
+                      tc_rate_low[c] / 1.0e6, tc_rate_high[c] / 1.0e6, tc_window_frames[c], stated));
+      // Allow one frame more than the window holds, as a frame may end on each side of it.
+      line_share = real'(tc_line_ps[c]) * 1.0e-12 / window_s;
+      limit = real'(length) / 10.0e6 * ($floor(window_s / (period * 1.0e-6)) + 1.0) / window_s * plant_scale;
+      check(line_share <= limit && line_share >= limit / 2.0,
+            $sformatf("rate: RS422 output %0d occupancy %.2f %% (%0d frames), one frame per air frame is %.2f %%", c,
+                      100.0 * line_share, tc_window_frames[c], 100.0 * limit));
+      tbm_rate_latency(c, (20.0 * 18.0 * real'(decoder_rows[c]) / 90.0 + real'(length) / 10.0 + 60.0) * plant_scale);
+    end
+  endtask
+
   // end a run that hangs
   initial begin
     longint limit_us;
@@ -924,6 +1184,15 @@ module tb_modem;
     void'($value$plusargs("ebn0=%f", ebn0_db));
     void'($value$plusargs("fade=%f", fade_db));
     handover = $test$plusargs("handover");
+    if ($value$plusargs("rows=%d", frame_rows)) begin
+      for (int c = 0; c < 4; c++) decoder_rows[c] = frame_rows;
+      tbm_rows(int'(frame_rows));
+    end
+    if ($value$plusargs("tm_half_ps=%d", tm_half_ps[0])) for (int i = 1; i < 4; i++) tm_half_ps[i] = tm_half_ps[0];
+    bursts = !$test$plusargs("no_bursts");
+    rates = $test$plusargs("rates");
+    void'($value$plusargs("rate_settle=%d", rate_settle_us));
+    if (plant == "rates") plant_scale = 0.5;
     mode_plusargs();
     tbm_start(plant, seed, ebn0_db, fade_db, $test$plusargs("dead"), handover);
     if ($test$plusargs("port_reference")) tbm_port_reference();
@@ -968,7 +1237,13 @@ module tb_modem;
     write_register(16'h0004, 32'h003FFFFF);
     tm_run = 1'b1;
     $display("tb_modem: traffic at %0d us", $time / US);
-    traffic(traffic_us);
+    if (rates) begin
+      rates_armed = 1'b1;
+      traffic(rate_settle_us);
+      rate_window(1'b1);
+      traffic(traffic_us - rate_settle_us);
+      rate_window(1'b0);
+    end else traffic(traffic_us);
     if ($test$plusargs("slip_pair")) slip_traffic();
     if ($test$plusargs("rxclk_stop_ns")) lost_clock_traffic();
 
@@ -1119,6 +1394,7 @@ module tb_modem;
                                                   control.expected.size()));
     expect_register(16'h000C, 32'h0, "no bus errors");
     check(bus_errors == 0, $sformatf("%0d maintenance accesses failed", bus_errors));
+    if (rates) rate_checks();
     tbm_progress($time / 1000);
     tbm_finish(min_frames >= 0 ? min_frames : handover ? 1 : quick ? 3 : 15, quick ? 1 : 3);
   end

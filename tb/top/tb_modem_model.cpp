@@ -26,13 +26,14 @@ namespace {
 
 constexpr int carriers = 4;
 constexpr int inputs = 4;
-constexpr int telemetry_rows = 8;
-constexpr std::array<int, carriers> carrier_rows = {8, 8, 8, 10};
+int telemetry_rows = 8;
+std::array<int, carriers> carrier_rows = {8, 8, 8, 10};
 constexpr std::array<double, 2> transmit_hz = {-5e6, 4e6};
 constexpr int bad_crc_every = 7;
 constexpr uint64_t burst_words = 800;  // 25 us, 50 symbols at 2 Msym/s
 constexpr uint64_t loop_hz = 90;  // cycles per microsecond
 constexpr int ddc_line_outputs = 12;
+constexpr double tc_bits_per_us = 10.0;
 
 // Options from the plusargs
 struct Options {
@@ -346,6 +347,7 @@ struct ReceiveMirror {
     Tally frame_tally{"decoder frame"};
     Tally tc_tally{"RS422 frame"};
     std::array<long, carriers> tc_frames{};
+    std::array<double, carriers> tc_latency_us{};
     std::array<long, carriers> tc_matched{};
     std::array<long, carriers> tc_exempt_lost{};
     std::array<long, carriers> decoded_model{};
@@ -1232,6 +1234,8 @@ void tbm_tc_bit(int c, int value) {
         const bool ok = queue.front().payload == bits;
         rx.tc_tally.add(ok, "carrier " + std::to_string(c) + " payload differs from the model's next frame");
         if (ok) ++rx.tc_matched[c];
+        const double latency = static_cast<double>(loop_cycles - queue.front().cycle) / loop_hz;
+        if (ok && latency > rx.tc_latency_us[c]) rx.tc_latency_us[c] = latency;
         queue.pop_front();
     }
     bits.clear();
@@ -1358,6 +1362,22 @@ void tbm_inject(int domain) {
 
 void tbm_check(unsigned char ok, const char* what) { check(ok != 0, what); }
 
+// Set the interleaver rows of every carrier and of telemetry, ahead of tbm_start
+void tbm_rows(int rows) {
+    carrier_rows.fill(rows);
+    telemetry_rows = rows;
+    std::printf("tb_modem: frames of %d rows, %d payload bits\n", rows, payload_bits(rows));
+}
+
+// The last payload bit of every frame on an output within the limit after the frame's last symbol,
+// where the model decodes at once
+void tbm_rate_latency(int c, double limit_us) {
+    char text[220];
+    std::snprintf(text, sizeof text, "rate: RS422 output %d last bit at most %.1f us after the frame's last symbol over %ld frames, limit %.1f us (decode budget, line time and 60 us)",
+                  c, rx.tc_latency_us[c], rx.tc_matched[c], limit_us);
+    check(rx.tc_matched[c] > 0 && rx.tc_latency_us[c] <= limit_us, text);
+}
+
 void tbm_burst() { ground->burst(); }
 
 void tbm_command(int c, int counter, int address0, int data0, int address1, int data1, unsigned char bad) {
@@ -1383,9 +1403,13 @@ void tbm_progress(long long ns) {
 void tbm_finish(int min_frames, int min_telemetry) {
     // frames the model decoded that never reached the output, less the last few in flight
     std::array<long, carriers> lost{};
-    for (int c = 0; c < carriers; ++c)
+    for (int c = 0; c < carriers; ++c) {
+        // Give a long frame twice its time on a 10 MHz line, which leaves the 60 us of short frames as it was.
+        const double wait_us = std::max(60.0, 2.0 * payload_bits(carrier_rows[c]) / tc_bits_per_us);
         for (const Expected& expected : rx.tc_expect[c])
-            if (!expected.exempt && loop_cycles - expected.cycle > 60 * loop_hz) ++lost[c];
+            if (!expected.exempt && static_cast<double>(loop_cycles - expected.cycle) > wait_us * loop_hz)
+                ++lost[c];
+    }
 
     check(word_order.unexplained == 0,
           "sample words reach the down-converters in order: " + std::to_string(ground->words()) + " sent, " +
