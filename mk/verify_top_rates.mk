@@ -27,10 +27,10 @@ rate-runs: model-lib
 	    timeout $(RATE_TIMEOUT) $(VERIFY_TOP_BENCH) $(RATE_OPTIONS) +modes=$$modes +tx_modes=$$transmit \
 	      +traffic=$$traffic +rate_settle=$$settle +limit=$$((traffic + 20000)) > $(RATES_DIR)/$$name.log 2>&1; \
 	    echo "wall time $$(( $$(date +%s) - start )) s" >> $(RATES_DIR)/$$name.log; \
-	    echo "$$name: $$(grep -E "^[0-9]+ passed, [0-9]+ failed$$" $(RATES_DIR)/$$name.log || echo did not finish)"' ; \
+	    echo "$$name: $$(grep -E "^[0-9]+ passed$(comma) [0-9]+ failed$$" $(RATES_DIR)/$$name.log || echo did not finish)"' ; \
 	  passed=0; failed=0; for run in $(RATE_RUNS); do name=$${run%%:*}; log=$(RATES_DIR)/$$name.log; \
 	    echo "=== $$name"; grep -E 'rate:|wall time' $$log; \
-	    if grep -q '^[0-9]* passed, 0 failed$$' $$log; then passed=$$((passed+1)); \
+	    if grep -q '^[0-9]* passed$(comma) 0 failed$$' $$log; then passed=$$((passed+1)); \
 	    else failed=$$((failed+1)); echo "FAIL $$name"; grep FAIL $$log | head -20; fi; \
 	  done; echo "$$passed passed$(comma) $$failed failed"; test $$failed -eq 0)
 

@@ -324,6 +324,108 @@ bridge and requires exactly the four values in order. It then reads
 ``CODE`` (0xC0DE0004), ``COMMAND_COUNTER`` (0x00010004) and
 ``COMMAND_STATS`` (four executed, one refused, the late copy).
 
+Full-length rates
+-----------------
+
+``make rate-runs`` runs the whole image with frames of the product's length
+on every path at once, outside CI. With ``+rows=59`` every decoder,
+modulator and ``TM_ROWS`` uses R = 59, so a frame carries 1,024 payload bits
+and takes 1,094 symbols in DQPSK. ``+no_bursts`` leaves out the noise bursts
+so that every frame on the air can be decoded, and ``+tm_half_ps=50000``
+clocks all four telemetry inputs at 10 MHz, still with the stall of 4 + i us
+after every 48 bits. Two inputs then offer each modulator about 10 Mb/s
+against the 1.87 Mb/s that its frames carry, so every frame slot finds a
+telemetry frame waiting. The telecommand outputs keep the reset value of
+``TC_HALF`` (10 MHz). The target makes three runs side by side, one per
+mode, each with all four carriers and both modulators in that mode at rate
+code 0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Carriers
+     - Modulators
+     - Traffic
+     - Rate window opens after
+   * - ``dqpsk``
+     - DQPSK, 2 Msym/s
+     - DQPSK
+     - 7 ms
+     - 1.5 ms
+   * - ``cpfsk``
+     - CPFSK, 2 Msym/s
+     - CPFSK
+     - 12 ms
+     - 3 ms
+   * - ``dsdqpsk``
+     - DS-DQPSK, 2 Mchip/s, 8 chips
+     - DS-DQPSK, 2 Mchip/s, 16 chips (the reset ``CODE_LENGTH``)
+     - 36 ms
+     - 9 ms
+
+With ``+rates`` the bench measures every path from the start of traffic
+and checks it against the specification's figures at the end. Rates are
+taken over a window that opens once every path has locked and closes with
+the traffic. A frame rate is the number of frame events in the window less
+one, divided by the time from the first to the last. The stated frame
+period is (32 + 36R / b) symbol periods for b bits per symbol, which gives
+the frame times of the specification (547, 1,078 and 4,376 us at R = 59).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Measured
+     - Passes when
+   * - Sample port
+     - words into the down-converters and words at the transmit pins per
+       second in the window
+     - both within 0.05 % of 32 MS/s
+   * - Demodulators
+     - symbols per second of each of the eight (soft bits with the first flag)
+     - within 0.05 % of the symbol rate (2 Msym/s, or 2 Mchip/s divided by the
+       code length)
+   * - Decoders
+     - frames decoded per second (good or bad CRC, at the engine), frames on
+       the air in the window, ``frames_dropped``
+     - within 0.5 % of the frame rate, at least 3 decoded and no fewer than
+       the whole frame periods in the window less one, none dropped
+   * - Decoder engines
+     - the longest run of cycles out of idle for one frame, from the start of
+       traffic
+     - at most 20 loop cycles per decoded bit, 20 x 18R = 21,240 cycles
+       (236 us) at R = 59, over at least 3 frames
+   * - Crossing FIFOs
+     - the highest level that each writing side saw, from the start of
+       traffic, and the words refused to a writer that cannot wait
+     - rx to dsp and the eight dsp to loop FIFOs below their 16 words and
+       nothing refused, the loop to ctrl FIFOs below 256 words, the dsp to
+       rx FIFO at most 16 words and the ctrl to dsp FIFOs at most 128
+   * - Modulators
+     - telemetry frames taken from the ctrl to dsp FIFO per second
+     - within 0.5 % of the modulator's frame rate, so no slot sends a fill
+       frame
+   * - RS422 outputs
+     - bit rate within each frame, share of the window with a frame on the
+       line, and the time from a frame's last symbol (where the model
+       decodes it) to its last bit on the output
+     - bit rate within 0.1 % of 60 MHz / (2 x ``TC_HALF``), share at most
+       one frame per frame period (one frame more than the window holds)
+       and at least half that, time at most the decode budget plus the
+       frame's line time plus 60 us (398.4 us at R = 59)
+
+Every other check of the bench runs as usual, so the rate runs are also
+bit-exact runs of full-length frames. A long frame is counted as lost if it
+has not left its output after twice its line time at 10 MHz (204.8 us at R
+= 59), and the 60 us of the short frames are kept.
+
+``make selftest-rate-runs`` runs a short DQPSK rate run with
+``+plant=rates``, which halves every stated rate, the decoder budget and the
+RS422 limits, doubles the frames expected in the window and takes every
+FIFO depth as one word. It passes only if each of the 15 kinds of rate check
+fails at least once.
+
 Transceiver control port
 ------------------------
 

@@ -42,6 +42,7 @@ inputs changes.
 | `make pnr PNR_SEED=n`, `make pnr-seeds` | full-size place and route with the floorplan, region, crossing and hold checks, bitstream; `pnr-seeds` runs seeds 1 to 4 side by side (`PNR_THREADS`, `PNR_JOBS`, outside CI) |
 | `make inject-top-all` | every triplicated bit of the image flipped at least once in six top-level runs side by side (outside CI) |
 | `make flash-image` | flash image of a golden and a primary bitstream assembled with ecpmulti and its layout and boot addresses checked, with two planted bad images (outside CI) |
+| `make rate-runs` | the whole image with frames of 1,024 payload bits at the top rate on every path at once, one run each in DQPSK, CPFSK and DS-DQPSK, every path's rate, the decoder busy time, the FIFO high-water marks and the RS422 occupancy checked against the specification, and `selftest-rate-runs` with every stated figure halved (outside CI, `runs/rates-2026-12-23.md`) |
 | `make equiv-dec-combiner` | the decoder's combiner against its form at 97ccb17, every output in every cycle, and `selftest-equiv-dec-combiner` with a planted late read (outside CI, reads the git history) |
 | `make coverage` | every Verilator bench of RTL rebuilt with line coverage under `build/coverage`, the tests that use them run, and the lines reached per file, unit and in total reported against 90 % (`runs/coverage.rst`, outside CI) |
 | `make antenna-study` | the combining study of the dead and faded antenna cases in the model (outside CI) |
