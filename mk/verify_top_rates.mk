@@ -17,6 +17,7 @@ RATE_PLANT_CHECKS := 'sample port receive' 'sample port transmit' 'demodulator [
   'modulator [01] telemetry frames' 'RS422 output [0-3] bit rate' 'RS422 output [0-3] occupancy' \
   'RS422 output [0-3] last bit'
 
+SELFTEST_TARGETS += selftest-rate-runs
 .PHONY: rate-runs selftest-rate-runs
 
 rate-runs: model-lib
