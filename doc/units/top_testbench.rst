@@ -255,7 +255,8 @@ exempt if it was waiting for its RS422 output when a window opened, or was
 decoded while a window was open, or was waiting when its own decoder was
 reset. An exempt frame may be missing from the RS422 output, but if it
 appears it must match and keep its order. A frame that is not exempt and has
-not appeared 60 us after the model decoded it is counted as lost.
+not appeared 60 us after the model decoded it is counted as lost. A frame of
+more than 300 payload bits gets twice its line time at 10 MHz instead.
 
 With ``+board_reset`` (the long test) the bench also pulses ``rst_n`` in
 mid-traffic. The board reset clears every register, so the bench stops the
@@ -416,9 +417,7 @@ the frame times of the specification (547, 1,078 and 4,376 us at R = 59).
        frame's line time plus 60 us (398.4 us at R = 59)
 
 Every other check of the bench runs as usual, so the rate runs are also
-bit-exact runs of full-length frames. A long frame is counted as lost if it
-has not left its output after twice its line time at 10 MHz (204.8 us at R
-= 59), and the 60 us of the short frames are kept.
+bit-exact runs of full-length frames.
 
 ``make selftest-rate-runs`` runs a short DQPSK rate run with
 ``+plant=rates``, which halves every stated rate, the decoder budget and the
