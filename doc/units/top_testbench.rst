@@ -1407,9 +1407,11 @@ the maintenance runs at fca969b, which has fewer accesses.
        the flash slot differed
    * - Other benches on the RTL of 72500f0, with the zero stand-in for a
        modulator in reset
-     - all passed with 0 failed, run between 72500f0 and 3cf7da2, whose
+     - all passed with 0 failed, run between 72500f0 and 898ab79, whose
        RTL is the same: ``test-relock`` 21, ``test-top-loopback`` 11,
-       ``test-top-smoke`` 7, ``test-top-modes`` 81, ``test-top-modes-ds32``
+       ``test-top-smoke`` 7, ``test-top-modes`` 81, ``test-top-modes-ds`` 81,
+       ``test-top-fade-port`` 85, ``test-top-dead-port`` 85,
+       ``test-top-modes-ds32``
        81, ``test-top-modes-slow`` 81, ``test-top-handover`` 89,
        ``test-top-lostclk`` 131, ``test-top-slip`` 90, ``test-top-inject``
        114 and ``test-x-check`` 4 passed
