@@ -1193,7 +1193,7 @@ module tb_modem;
     for (int n = 0; n < 8; n++)
       unit_reset_case(8 + n, $sformatf("demodulator %0d", n), 2, n, 16'h2005 + 16'(n * 256), 32'd5, 1 << (n % 4));
     for (int c = 0; c < 4; c++)
-      unit_reset_case(16 + c, $sformatf("decoder %0d", c), 2, 8 + c, 16'h3001 + 16'(c * 256), DECODER_ROWS[c],
+      unit_reset_case(16 + c, $sformatf("decoder %0d", c), 2, 8 + c, 16'h3001 + 16'(c * 256), decoder_rows[c],
                       1 << c);
     for (int m = 0; m < 2; m++)
       unit_reset_case(20 + m, $sformatf("modulator %0d", m), 1, 8 + m, 16'h4004 + 16'(m * 256), 32'h5EED0040 + m, 0);
@@ -1211,7 +1211,7 @@ module tb_modem;
       case (cases[k])
         "d": unit_reset_case(1, "down-converter 1", 1, 1, 16'h1101, DDC_FREQUENCY[1], 4'b0010);
         "m": unit_reset_case(14, "demodulator 6", 2, 6, 16'h2605, 32'd5, 4'b0100);
-        "k": unit_reset_case(18, "decoder 2", 2, 10, 16'h3201, DECODER_ROWS[2], 4'b0100);
+        "k": unit_reset_case(18, "decoder 2", 2, 10, 16'h3201, decoder_rows[2], 4'b0100);
         "t": unit_reset_case(21, "modulator 1", 1, 9, 16'h4104, 32'h5EED0041, 4'b0000);
         "p": unit_reset_case(22, "sample port", 0, 0, 16'h0100, 32'd1, 4'b1111);
         "a": unit_reset_all();
