@@ -1030,6 +1030,53 @@ void tbm_clock_check(double span_us) {
     }
 }
 
+// Frames lost around a unit or domain reset, with the bookkeeping of the lost clock
+void tbm_watch_start() { tbm_clock_stop(); }
+
+// A carrier in the affected mask may lose the frames on the air while its unit is in reset, plus the
+// frame in flight and those of the reacquisition allowance. Every other carrier must lose none. Frames
+// are counted up to the last one delivered, so a loss after the first frame back is counted too.
+void tbm_watch_check(double span_us, double allowance_us, int affected, const char* what) {
+    rx.clock_watch = false;
+    check(rx.clock_cut == 0, std::string(what) + ": no RS422 frame cut (" + std::to_string(rx.clock_cut) + " cut)");
+    bool planted = false;
+    for (int c = 0; c < carriers; ++c) {
+        const bool hit = ((affected >> c) & 1) != 0;
+        const double period_us = samples_per_frame(carrier_setting(c)) / 32.0;
+        const long limit = hit ? static_cast<long>(std::ceil((span_us + allowance_us) / period_us)) + 1 : 0;
+
+        // plant one frame missing on the first carrier that the reset does not reach
+        if (options.plant == "unit_loss" && !hit && !planted && rx.first_back[c] >= 0) {
+            rx.delivered[c].erase(rx.first_back[c]);
+            planted = true;
+        }
+        long lost = 0;
+        for (long n = rx.before_stop[c] + 1; n <= rx.last_number[c]; ++n) {
+            const SentFrame& sent = ground->sent(c, n);
+            if (!sent.bad && !sent.command && !rx.delivered[c].count(n)) ++lost;
+        }
+        char text[320];
+        std::snprintf(text, sizeof text,
+                      "%s: carrier %d last frame before %ld, first after %ld (%.1f us after the start), last %ld, "
+                      "%ld good frames lost, limit %ld",
+                      what, c, rx.before_stop[c], rx.first_back[c], rx.first_back_us[c] - rx.clock_stop_us,
+                      rx.last_number[c], lost, limit);
+        check(rx.first_back[c] >= 0 && lost <= limit, text);
+    }
+}
+
+// Restarts, alignments, compared samples, mismatches and input frames of a transmit channel
+long long tbm_transmit_count(int m, int what) {
+    const TransmitChannel& channel = tx[m];
+    switch (what) {
+        case 0: return channel.restarts;
+        case 1: return channel.alignments;
+        case 2: return channel.compared;
+        case 3: return channel.tally.mismatched;
+        default: return channel.frames_in;
+    }
+}
+
 void tbm_tx_word(long long word, unsigned char trusted, unsigned char zero_expected) {
     for (int m = 0; m < 2; ++m) {
         const uint32_t sample = static_cast<uint32_t>(static_cast<uint64_t>(word) >> (24 * m)) & 0xFFFFFFu;
