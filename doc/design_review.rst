@@ -7,8 +7,9 @@ reading added cases S1 to S6, and the design and its verification added V1
 to V12. Rows V13 to V16 belong to a change of the reset plan, and V17 to V21
 come from the review of that change. Row V22 closes the protection of two long-lived RAMs, and V23 comes from the routed crossing check. V24 is the review of the pair alignment and slip check, and V25 and V26 come from the top-level lost data clock test. The review of the floorplan added P1
 to P5. A1 is the review of a proposal to cut the control domain's
-logic by taking frame data out of triplication, and A2 the review of taking
-a configuration register's datapath copy from its copy 0 vote. Every fault below was fixed in the specification as stated, and each
+logic by taking frame data out of triplication, A2 the review of taking
+a configuration register's datapath copy from its copy 0 vote, and A3 the
+review of the staged-write setting cell. Every fault below was fixed in the specification as stated, and each
 one that held names the test or run that covers it. The column "Status" says whether that test exists and passes on
 the design as it stands. It is updated with the design, and the README's
 known-issues list repeats every open row.
@@ -831,4 +832,22 @@ known-issues list repeats every open row.
        (about 440 logic cells over the eight demodulators).
      - built as proposed
      - test-top-inject, test-common-tmr, test-demod-rtl
+     - fixed
+   * - A3
+     - minor
+     - Proposal. A setting that only the datapath and the read-back use is
+       held in ``tmr_setting``: a write takes every copy to its reset value
+       through the flop's synchronous set/reset and stages the data, and
+       the next cycle each copy loads its vote combined with the staged
+       data, one LUT4 a bit and copy against two. Cases worked, one upset
+       each: a copy flop; a staged flop at rest; a write strobe lost or
+       added in one copy; a flip in the cycle after a write, when all three
+       copies hold the reset value and the data sits in the three staged
+       flops. In each the vote of the three next values, which the
+       datapath register takes, is unchanged. Logic that reads the copies
+       themselves would see the reset value for the cycle after a write, so
+       the cell has no per-copy output.
+     - built as proposed, with its single-upset table in the common cells
+       chapter
+     - test-top-inject, test-demod-rtl, test-ddc, test-mod-inject
      - fixed

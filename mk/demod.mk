@@ -3,6 +3,7 @@
 DEMOD_BUILD := $(BUILD)/demod
 DEMOD_RTL := rtl/common/secded_pkg.sv rtl/common/tmr_voter.sv rtl/common/tmr_cell.sv rtl/common/tmr_reg.sv \
   rtl/common/tmr_out.sv rtl/common/tmr_vote_direct.sv rtl/common/cfg_reg.sv rtl/common/cfg_pulse.sv \
+  rtl/common/tmr_setting_cell.sv rtl/common/tmr_setting.sv rtl/common/cfg_setting.sv \
   rtl/common/secded_enc.sv rtl/common/secded_dec.sv rtl/common/dpram.sv rtl/common/ecc_scrub_copy.sv \
   rtl/common/ecc_ram.sv rtl/demod/demod_tables.sv rtl/demod/demod.sv
 DEMOD_SIM := $(DEMOD_BUILD)/sim/Vdemod
@@ -16,7 +17,7 @@ SELFTEST_TARGETS += selftest-demod
 # Lint in all three readers
 lint-demod:
 	@mkdir -p $(DEMOD_BUILD)/lint; passed=0; failed=0; \
-	if verilator --lint-only -Wall $(DEMOD_RTL) --top-module demod > $(DEMOD_BUILD)/lint/verilator.log 2>&1; \
+	if verilator --lint-only -Wall rtl/common/tmr_setting.vlt $(DEMOD_RTL) --top-module demod > $(DEMOD_BUILD)/lint/verilator.log 2>&1; \
 	then passed=$$((passed+1)); echo "verilator demod ok"; \
 	else failed=$$((failed+1)); echo "verilator demod FAILED"; cat $(DEMOD_BUILD)/lint/verilator.log; fi; \
 	if yosys -q -p "read_slang --threads 1 $(DEMOD_RTL) --top demod; hierarchy -check -top demod" > $(DEMOD_BUILD)/lint/yosys.log 2>&1; \
@@ -33,7 +34,7 @@ $(DEMOD_SIM): $(DEMOD_RTL) tb/demod/demod.vlt tb/demod/demod_test.cpp model/src/
 	@mkdir -p $(@D)
 	verilator --cc --exe $(BENCH_COVERAGE) --build -j 4 -Wall -Wno-DECLFILENAME --x-assign unique --x-initial unique \
 	  -CFLAGS "-std=c++17 -O1 -I$(CURDIR)/model/include" --top-module demod -Mdir $(@D) -o Vdemod \
-	  tb/demod/demod.vlt $(DEMOD_RTL) $(CURDIR)/tb/demod/demod_test.cpp $(CURDIR)/model/src/demod.cpp > $(@D)/build.log 2>&1 || \
+	  tb/demod/demod.vlt rtl/common/tmr_setting.vlt $(DEMOD_RTL) $(CURDIR)/tb/demod/demod_test.cpp $(CURDIR)/model/src/demod.cpp > $(@D)/build.log 2>&1 || \
 	  { tail -40 $(@D)/build.log; exit 1; }
 
 test-demod-rtl:
@@ -48,7 +49,7 @@ $(DEMOD_COLLIDE)/Vdemod: $(DEMOD_RTL) tb/demod/demod.vlt tb/demod/demod_test.cpp
 	@if cmp -s $(@D)/demod.sv rtl/demod/demod.sv; then echo "collision plant did not change the RTL"; exit 1; fi
 	verilator --cc --exe --build -j 4 -Wall -Wno-DECLFILENAME --x-assign unique --x-initial unique \
 	  -CFLAGS "-std=c++17 -O1 -I$(CURDIR)/model/include" --top-module demod -Mdir $(@D) -o Vdemod \
-	  tb/demod/demod.vlt $(filter-out rtl/demod/demod.sv,$(DEMOD_RTL)) $(@D)/demod.sv $(CURDIR)/tb/demod/demod_test.cpp $(CURDIR)/model/src/demod.cpp \
+	  tb/demod/demod.vlt rtl/common/tmr_setting.vlt $(filter-out rtl/demod/demod.sv,$(DEMOD_RTL)) $(@D)/demod.sv $(CURDIR)/tb/demod/demod_test.cpp $(CURDIR)/model/src/demod.cpp \
 	  > $(@D)/build.log 2>&1 || { tail -40 $(@D)/build.log; exit 1; }
 
 # A copy that writes each sample into the delay line slot being read
@@ -60,7 +61,7 @@ $(DEMOD_LINE_COLLIDE)/Vdemod: $(DEMOD_RTL) tb/demod/demod.vlt tb/demod/demod_tes
 	@if cmp -s $(@D)/demod.sv rtl/demod/demod.sv; then echo "delay line plant did not change the RTL"; exit 1; fi
 	verilator --cc --exe --build -j 4 -Wall -Wno-DECLFILENAME --x-assign unique --x-initial unique \
 	  -CFLAGS "-std=c++17 -O1 -I$(CURDIR)/model/include" --top-module demod -Mdir $(@D) -o Vdemod \
-	  tb/demod/demod.vlt $(filter-out rtl/demod/demod.sv,$(DEMOD_RTL)) $(@D)/demod.sv $(CURDIR)/tb/demod/demod_test.cpp $(CURDIR)/model/src/demod.cpp \
+	  tb/demod/demod.vlt rtl/common/tmr_setting.vlt $(filter-out rtl/demod/demod.sv,$(DEMOD_RTL)) $(@D)/demod.sv $(CURDIR)/tb/demod/demod_test.cpp $(CURDIR)/model/src/demod.cpp \
 	  > $(@D)/build.log 2>&1 || { tail -40 $(@D)/build.log; exit 1; }
 
 # A copy whose combining weight wraps instead of stopping at 4095
@@ -72,7 +73,7 @@ $(DEMOD_WEIGHT_WRAP)/Vdemod: $(DEMOD_RTL) tb/demod/demod.vlt tb/demod/demod_test
 	@if cmp -s $(@D)/demod.sv rtl/demod/demod.sv; then echo "weight plant did not change the RTL"; exit 1; fi
 	verilator --cc --exe --build -j 4 -Wall -Wno-DECLFILENAME --x-assign unique --x-initial unique \
 	  -CFLAGS "-std=c++17 -O1 -I$(CURDIR)/model/include" --top-module demod -Mdir $(@D) -o Vdemod \
-	  tb/demod/demod.vlt $(filter-out rtl/demod/demod.sv,$(DEMOD_RTL)) $(@D)/demod.sv $(CURDIR)/tb/demod/demod_test.cpp $(CURDIR)/model/src/demod.cpp \
+	  tb/demod/demod.vlt rtl/common/tmr_setting.vlt $(filter-out rtl/demod/demod.sv,$(DEMOD_RTL)) $(@D)/demod.sv $(CURDIR)/tb/demod/demod_test.cpp $(CURDIR)/model/src/demod.cpp \
 	  > $(@D)/build.log 2>&1 || { tail -40 $(@D)/build.log; exit 1; }
 
 # The committed tables must match their generator

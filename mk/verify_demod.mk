@@ -20,7 +20,7 @@ define verify_demod_build
 	@mkdir -p $(1)
 	verilator --cc --exe $(BENCH_COVERAGE) --build -j 4 -O2 --top-module demod -Mdir $(1) -o Vdemod_verify \
 	  $(addprefix -G,$(2)) -CFLAGS "-std=c++17 -O2 -I$(MODEL_INC) $(addprefix -D,$(2))" -LDFLAGS "$(MODEL_LIB)" \
-	  tb/verify/demod/observe.vlt $(VERIFY_DEMOD_SOURCES) $(CURDIR)/tb/verify/demod/demod_verify.cpp \
+	  tb/verify/demod/observe.vlt rtl/common/tmr_setting.vlt $(VERIFY_DEMOD_SOURCES) $(CURDIR)/tb/verify/demod/demod_verify.cpp \
 	  > $(1)/build.log 2>&1 || { tail -40 $(1)/build.log; exit 1; }
 endef
 

@@ -115,7 +115,10 @@ The copy reset of a ``tmr_setting`` is synchronous, while the other copy
 cells take the same reset asynchronously. ``rtl/common/tmr_setting.vlt``
 waives Verilator's warning about that, and every lint rule that reads a
 unit with a ``tmr_setting`` includes it. The down-converter's FREQUENCY and
-the modulator's FREQUENCY, GAIN and CODE use it.
+the modulator's FREQUENCY, GAIN and CODE use it, and ``cfg_setting #(ADDR,
+W, RESET)`` wraps it with the ``cfg`` port's address decode for a register
+that only the datapath and the read-back use (the demodulator's MODE,
+FREQ_LIMIT, SOFT_SHIFT, CODE and CODE_LENGTH).
 
 The next-state logic that you write around a ``tmr_reg`` is not inside a
 ``tmr_copy<k>`` instance, so the placer may put it between the bands, and a

@@ -116,8 +116,9 @@ Registers
 ---------
 
 Block 0x2000 + 0x100*n, with n the down-converter number (antenna*4 +
-carrier). Every writable register is a triplicated ``cfg_reg``, and the
-datapath reads only its registered vote. Unmapped offsets read 0.
+carrier). Every writable register is a triplicated ``cfg_setting``, and
+the datapath and the read-back take only its registered vote. Unmapped
+offsets read 0.
 
 .. list-table::
    :header-rows: 1

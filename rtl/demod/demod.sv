@@ -55,11 +55,6 @@ module demod
   // configuration, the datapath takes only the voted copies
   /* verilator lint_off UNUSEDSIGNAL */
   logic [2:0]       reset_tmr;
-  logic [2:0][1:0]  mode_tmr;
-  logic [2:0][5:0]  freq_limit_tmr;
-  logic [2:0][3:0]  soft_shift_tmr;
-  logic [2:0][31:0] code_tmr;
-  logic [2:0][5:0]  code_length_tmr;
   logic [2:0]       code_write_tmr;
   /* verilator lint_on UNUSEDSIGNAL */
   logic             reset_pulse, code_pulse;
@@ -73,25 +68,25 @@ module demod
     .clk(clk), .rst_tmr(rst_tmr), .cfg_wr(cfg_wr), .cfg_addr(cfg_addr), .cfg_wdata(cfg_wdata),
     .pulse_tmr(reset_tmr), .pulse(reset_pulse));
 
-  cfg_reg #(.ADDR(REG_MODE), .W(2)) mode_reg (
+  cfg_setting #(.ADDR(REG_MODE), .W(2)) mode_reg (
     .clk(clk), .rst_tmr(rst_tmr), .cfg_wr(cfg_wr), .cfg_addr(cfg_addr), .cfg_wdata(cfg_wdata),
-    .q_tmr(mode_tmr), .q(mode));
+    .q(mode));
 
-  cfg_reg #(.ADDR(REG_FREQ_LIMIT), .W(6), .RESET(6'd32)) freq_limit_reg (
+  cfg_setting #(.ADDR(REG_FREQ_LIMIT), .W(6), .RESET(6'd32)) freq_limit_reg (
     .clk(clk), .rst_tmr(rst_tmr), .cfg_wr(cfg_wr), .cfg_addr(cfg_addr), .cfg_wdata(cfg_wdata),
-    .q_tmr(freq_limit_tmr), .q(freq_limit));
+    .q(freq_limit));
 
-  cfg_reg #(.ADDR(REG_SOFT_SHIFT), .W(4), .RESET(4'd8)) soft_shift_reg (
+  cfg_setting #(.ADDR(REG_SOFT_SHIFT), .W(4), .RESET(4'd8)) soft_shift_reg (
     .clk(clk), .rst_tmr(rst_tmr), .cfg_wr(cfg_wr), .cfg_addr(cfg_addr), .cfg_wdata(cfg_wdata),
-    .q_tmr(soft_shift_tmr), .q(soft_shift));
+    .q(soft_shift));
 
-  cfg_reg #(.ADDR(REG_CODE), .W(32)) code_reg (
+  cfg_setting #(.ADDR(REG_CODE), .W(32)) code_reg (
     .clk(clk), .rst_tmr(rst_tmr), .cfg_wr(cfg_wr), .cfg_addr(cfg_addr), .cfg_wdata(cfg_wdata),
-    .q_tmr(code_tmr), .q(code));
+    .q(code));
 
-  cfg_reg #(.ADDR(REG_CODE_LENGTH), .W(6), .RESET(6'd8)) code_length_reg (
+  cfg_setting #(.ADDR(REG_CODE_LENGTH), .W(6), .RESET(6'd8)) code_length_reg (
     .clk(clk), .rst_tmr(rst_tmr), .cfg_wr(cfg_wr), .cfg_addr(cfg_addr), .cfg_wdata(cfg_wdata),
-    .q_tmr(code_length_tmr), .q(code_length));
+    .q(code_length));
 
   // A code write resets the datapath like RESET, because the chip history,
   // the phase energies and the partial sums all belong to the old code.
