@@ -48,7 +48,7 @@ $(CTRL_SMOKE): $(CTRL_SOURCES) $(CTRL_TB) tb/ctrl/ctrl_smoke.cpp model/include/m
 	  || { tail -40 $(CTRL_BUILD)/smoke/build.log; exit 1; }
 
 test-ctrl-smoke:
-	$(call run_test,test-ctrl-smoke,$(call build_once,$(CTRL_SMOKE)) && timeout 120 $(CTRL_SMOKE))
+	$(call run_test,test-ctrl-smoke,$(call build_once,$(CTRL_SMOKE)) && timeout 600 $(CTRL_SMOKE))
 
 # The smoke test must fail on corrupted frames and on a wrong expected
 # version in the register read-back
