@@ -447,15 +447,17 @@ one cycle later:
      - amplitude A shifted right by SOFT_SHIFT + 2 on the normalizer, taken
        at s14 and limited to 4095
    * - s17, s18
+     - phase step f + G(e, kp) summed, then added to the phase
+   * - s17, s18
      - soft bits out (b0, then b1)
 
 The table reads at s1 and s2 return their words at s4 and s5, exactly where
 the derotation operands are loaded, so the SECDED decoder of the table
-added no cycle to the schedule. The phase they read was last written at s17
+added no cycle to the schedule. The phase they read was last written at s18
 of the previous strobe.
 
 The timing loop closes inside the 10-cycle window, so the next word's step
-sees the new step. The carrier loop runs on until s17, which is safe
+sees the new step. The carrier loop runs on until s18, which is safe
 because the next strobe is at least two windows later. Every operand load
 after s5 lies before the next window's s-1, so no load falls between the
 next window's mu load and its product with u, which relies on mu being held.
@@ -532,8 +534,9 @@ have its rails.
      - on a symbol chip the DQPSK symbol path, four cycles later than in
        DQPSK. The normalizer takes the carrier error at s14, the two soft
        bits at s15 and s16 and the weight at s17
-   * - s21
-     - phase plus f, plus G(e, kp) on a symbol chip
+   * - s21, s22
+     - phase step f, plus G(e, kp) on a symbol chip, summed, then added to
+       the phase
    * - s21, s22
      - soft bits out (b0, then b1)
 

@@ -366,9 +366,15 @@ module demod
     end
 
   // sums of the three older points, kept current
+  // Register the pair sums, since a three-operand sum builds a LUT
+  // compressor ahead of its carry chain.
+  logic signed [17:0] pair_sum_i, pair_sum_q;
+
   always_ff @(posedge clk) begin
-    partial_s_i <= 18'(h0_i) + 18'(h1_i) - 18'(h2_i);
-    partial_s_q <= 18'(h0_q) + 18'(h1_q) - 18'(h2_q);
+    pair_sum_i <= 18'(h0_i) + 18'(h1_i);
+    pair_sum_q <= 18'(h0_q) + 18'(h1_q);
+    partial_s_i <= pair_sum_i - 18'(h2_i);
+    partial_s_q <= pair_sum_q - 18'(h2_q);
     diff_i <= $signed({17'(h0_i) - 17'(h1_i), 1'b0});
     diff_q <= $signed({17'(h0_q) - 17'(h1_q), 1'b0});
   end
@@ -772,6 +778,12 @@ module demod
 
   always_ff @(posedge clk) amp_exponent <= exponent(amp_acc[27:4]);
 
+  // amplitude leak, a register ahead of its second sum
+  logic [27:0] amp_leak;
+  logic [23:0] phase_step;
+
+  always_ff @(posedge clk) amp_leak <= amp_acc - (amp_acc >> 4);
+
   always_ff @(posedge clk)
     if (datapath_rst || clear_loops) begin
       tau <= '0;
@@ -860,7 +872,7 @@ module demod
 
       // amplitude and lock
       if (sym[10]) begin
-        amp_acc <= amp_acc + 28'(symbol_magnitude) - (amp_acc >> 4);
+        amp_acc <= amp_leak + 28'(symbol_magnitude);
         lock_leak <= lock_acc >>> 8;
         if (cpfsk) value_magnitude <= magnitude18(cpfsk_value);
         else lock_metric <= lock_clamp(26'(symbol_magnitude) - 26'(symbol_magnitude >> 2) - 26'(spread) * 2);
@@ -905,12 +917,15 @@ module demod
         freq <= freq_high ? 24'(freq_limit_word) : freq_low ? -24'(freq_limit_word) : 24'(freq_sum);
 
       // The spread mode steps the phase by the frequency on every chip and
-      // adds the proportional term on a symbol chip only.
-      if (strobe_token[17] && !cpfsk && !ds) phase <= phase + 24'(freq) + carrier_p;
+      // adds the proportional term on a symbol chip only. The step is summed
+      // a cycle ahead of the phase.
+      if (strobe_token[17] && !ds) phase_step <= 24'(freq) + carrier_p;
+      if (strobe_token[18] && !cpfsk && !ds) phase <= phase + phase_step;
       if (strobe_token[21] && ds) begin
-        phase <= phase + 24'(freq) + carrier_p;
+        phase_step <= 24'(freq) + carrier_p;
         carrier_p <= '0;
       end
+      if (strobe_token[22] && ds) phase <= phase + phase_step;
     end
 
   // Chip histories in block RAM, 64 slots so that the next chip's mid-point
