@@ -170,10 +170,6 @@ module demod
     return position;
   endfunction
 
-  function automatic logic [17:0] magnitude18(input logic signed [17:0] x);
-    return x[17] ? 18'(-x) : 18'(x);
-  endfunction
-
   function automatic logic [22:0] magnitude23(input logic signed [22:0] x);
     return x[22] ? 23'(-x) : 23'(x);
   endfunction
@@ -778,6 +774,14 @@ module demod
 
   always_ff @(posedge clk) amp_exponent <= exponent(amp_acc[27:4]);
 
+  // One magnitude unit takes the spread at s9, or in CPFSK abs(v) at s10 and
+  // abs(w) at s11.
+  logic signed [23:0] shared_in;
+  logic [22:0]        shared_magnitude;
+
+  assign shared_in = cpfsk ? 24'(sym[11] ? cpfsk_real : cpfsk_value) : magnitude_step;
+  assign shared_magnitude = 23'(shared_in[23] ? -shared_in : shared_in);
+
   // amplitude leak, a register ahead of its second sum
   logic [27:0] amp_leak;
   logic [23:0] phase_step;
@@ -862,7 +866,7 @@ module demod
       end
       if (sym[9]) begin
         symbol_magnitude <= 24'(magnitude_i) + 24'(magnitude_q);
-        spread <= 23'(magnitude_step[23] ? -magnitude_step : magnitude_step);
+        spread <= shared_magnitude;
       end
 
       // soft bits from the normalizer
@@ -874,11 +878,11 @@ module demod
       if (sym[10]) begin
         amp_acc <= amp_leak + 28'(symbol_magnitude);
         lock_leak <= lock_acc >>> 8;
-        if (cpfsk) value_magnitude <= magnitude18(cpfsk_value);
+        if (cpfsk) value_magnitude <= 18'(shared_magnitude);
         else lock_metric <= lock_clamp(26'(symbol_magnitude) - 26'(symbol_magnitude >> 2) - 26'(spread) * 2);
       end
       if (sym[11]) begin
-        if (cpfsk) real_magnitude <= magnitude18(cpfsk_real);
+        if (cpfsk) real_magnitude <= 18'(shared_magnitude);
         else lock_delta <= 30'(lock_metric) - lock_leak;
       end
       if (strobe_token[12] && cpfsk) begin
