@@ -1126,3 +1126,109 @@ unrelated logic by 10 to 30 cells):
 The goal is not met. Mode 1 alone costs 955 cells, so the unit without it
 would already be at 3,541. Not run: seeds 3 and 4, and any placement of
 the whole image with these demodulators.
+
+Cutting the unit further, 75defab and 8dd0dea
+---------------------------------------------
+
+This work started at 91a6aaa, whose demodulator RTL is that of 7b6a019
+(4,496 logic cells by the flow rule), with a goal of 4,150 cells, every
+mode bit-exact and 120 MHz out of context on two seeds. The figures of the two
+new commits in the table come from ``make ooc-demod OOC_MHZ=120 PNR_SEED=n
+OOC_TAG=-sn``, seeds 1 and 2 side by side, and those of 7b6a019 from the
+section above. The trials below it were synthesized only,
+with the synthesis commands of ``make ooc-demod-seeds`` and
+``scripts/unit_util.py``, and were not placed.
+
+Two steps were kept:
+
+* A register sits between the two additions of the interpolator pair sums,
+  of the amplitude update and of the carrier phase step, so each becomes
+  two plain carry chains instead of a LUT compressor ahead of one chain
+  (75defab, 60 cells). The phase step is summed at s17 and added to the
+  phase at s18, or at s21 and s22 in mode 1. This is the change of
+  120a462 applied to the current unit.
+* One magnitude unit takes the spread of DQPSK and mode 1 at s9 and the
+  two CPFSK values abs(v) and abs(w) at s10 and s11. These uses fall on
+  different tokens, or in different modes, so two of the three negations
+  go (8dd0dea, 32 cells).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - LUT4
+     - CCU2C
+     - Logic
+     - Flip-flops
+     - ``TRELLIS_COMB`` placed
+     - Fmax, seeds 1 and 2
+   * - 7b6a019
+     - 2,868
+     - 814
+     - 4,496
+     - 2,832
+     - 4,498
+     - 127.58, 134.32 MHz
+   * - 75defab
+     - 2,724
+     - 856
+     - 4,436
+     - 2,918
+     - 4,438
+     - 121.64, 120.86 MHz
+   * - 8dd0dea
+     - 2,728
+     - 838
+     - 4,404
+     - 2,918
+     - 4,406
+     - 128.50, 127.16 MHz
+
+Every run used 4 MULT18X18D and 7 DP16KD, passed the region check (181
+copy groups, none missing a copy or sharing a band) and had no hold
+violation. Both seeds of 75defab ended on the Gardner sum through the
+normalizer's coarse shift, a path that the change did not touch::
+
+   Info:   clk-to-q  0.40  0.40 Source m3_TRELLIS_FF_Q_8.Q
+   Info:      setup  0.00  8.22 Source norm_fits_TRELLIS_FF_Q.DI
+   Info: Max frequency for clock 'clk': 121.64 MHz (PASS at 120.00 MHz)
+
+Tried and dropped on their totals:
+
+* The early-late error as four partial products of 17-bit halves on the
+  two window multipliers, I on one and Q on the other, loaded only in
+  cycles where no window holds an operand (from the mu load to the sine
+  load) and summed on the Gardner pair sum into a 37-bit accumulator that
+  moves down 17 bits ahead of steps 1 and 3. It gave 4,476 against 4,436,
+  because the two new sources on each of the four operand registers (about
+  90 cells) and the accumulator with its shift (about 75) outweigh the
+  Booth adders and the prompt shift registers (about 150). It was not
+  simulated. A split at bit 6 or 7, which puts one source on most operand
+  bits, needs a different shift for every step, and its estimate stayed
+  above the Booth's.
+* Register read-back: with the read multiplexer tied off (``cfg_rdata``
+  holding the ECC counts only) the unit synthesizes to 4,294 against
+  4,436, so the multiplexer costs 142 cells. Decoding the offsets 0x00 to
+  0x07 and 0x10 to 0x13 as two groups gave 4,440. Every source that a read
+  returns is already a single registered value, so no cut was found that
+  keeps what a read returns.
+* The negated frequency limit held in a register beside the limit: 4,449
+  against 4,436.
+* One lock clamp for the DQPSK and CPFSK metrics, selected by the mode:
+  4,438 against 4,422 for the same source with one CPFSK magnitude unit.
+* The Q rail's magnitude on the shared unit as well, at s8: 4,409 against
+  4,400 for the same source without it (4,404 as committed, whose shared
+  magnitude is one bit narrower).
+
+At 8dd0dea ``test-demod-rtl`` passed 92 checks, ``test-verify-demod``
+53, ``selftest-demod`` 9 and ``lint-demod`` 3, and at the top level
+``test-top-short`` passed 57, ``test-top-modes``, ``test-top-modes-ds``
+and ``test-top-modes-ds32`` 26 each and ``test-top-inject`` 59, with
+``lint-top`` passing. 75defab passed the same tests except
+``selftest-demod`` and ``test-top-modes-ds32``, which were not run on
+it.
+
+The goal is not met: 4,404 cells against 4,150. Not run: seeds 3 and 4,
+``make test-fit`` and any placement of the whole
+image with these units. No arithmetic changed, so no fixed-against-float
+run was made.
