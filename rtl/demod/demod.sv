@@ -786,6 +786,12 @@ module demod
   logic [27:0] amp_leak;
   logic [23:0] phase_step;
 
+  // One adder gives the frequency sum with G(e, ki) at s14 and the phase
+  // step with G(e, kp) at s17 (s18 and s21 in mode 1).
+  logic signed [24:0] freq_add;
+
+  assign freq_add = 25'(freq) + 25'(sym[14] ? carrier_i : carrier_p);
+
   always_ff @(posedge clk) amp_leak <= amp_acc - (amp_acc >> 4);
 
   always_ff @(posedge clk)
@@ -910,7 +916,7 @@ module demod
 
       // carrier loop filter
       if (sym[14]) begin
-        freq_sum <= 25'(freq) + 25'(carrier_i);
+        freq_sum <= freq_add;
         carrier_p <= tracking ? loop_gain(carrier_norm, CARRIER_KP) : loop_gain(carrier_norm, ACQUIRE_KP);
       end
       if (sym[15]) begin
@@ -923,10 +929,10 @@ module demod
       // The spread mode steps the phase by the frequency on every chip and
       // adds the proportional term on a symbol chip only. The step is summed
       // a cycle ahead of the phase.
-      if (strobe_token[17] && !ds) phase_step <= 24'(freq) + carrier_p;
+      if (strobe_token[17] && !ds) phase_step <= 24'(freq_add);
       if (strobe_token[18] && !cpfsk && !ds) phase <= phase + phase_step;
       if (strobe_token[21] && ds) begin
-        phase_step <= 24'(freq) + carrier_p;
+        phase_step <= 24'(freq_add);
         carrier_p <= '0;
       end
       if (strobe_token[22] && ds) phase <= phase + phase_step;
