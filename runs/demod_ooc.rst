@@ -1127,19 +1127,19 @@ The goal is not met. Mode 1 alone costs 955 cells, so the unit without it
 would already be at 3,541. Not run: seeds 3 and 4, and any placement of
 the whole image with these demodulators.
 
-Cutting the unit further, 75defab and 8dd0dea
----------------------------------------------
+Cutting the unit further, 75defab to 34e1318
+--------------------------------------------
 
 This work started at 91a6aaa, whose demodulator RTL is that of 7b6a019
 (4,496 logic cells by the flow rule), with a goal of 4,150 cells, every
-mode bit-exact and 120 MHz out of context on two seeds. The figures of the two
+mode bit-exact and 120 MHz out of context on two seeds. The figures of the
 new commits in the table come from ``make ooc-demod OOC_MHZ=120 PNR_SEED=n
 OOC_TAG=-sn``, seeds 1 and 2 side by side, and those of 7b6a019 from the
 section above. The trials below it were synthesized only,
 with the synthesis commands of ``make ooc-demod-seeds`` and
 ``scripts/unit_util.py``, and were not placed.
 
-Two steps were kept:
+Three steps were kept:
 
 * A register sits between the two additions of the interpolator pair sums,
   of the amplitude update and of the carrier phase step, so each becomes
@@ -1151,6 +1151,9 @@ Two steps were kept:
   two CPFSK values abs(v) and abs(w) at s10 and s11. These uses fall on
   different tokens, or in different modes, so two of the three negations
   go (8dd0dea, 32 cells).
+* One adder gives the frequency sum with G(e, ki) at s14 and the phase
+  step with G(e, kp) at s17, or at s18 and s21 in mode 1 (34e1318, 12
+  cells). Strobes are at least two windows apart, so the two never meet.
 
 .. list-table::
    :header-rows: 1
@@ -1183,6 +1186,13 @@ Two steps were kept:
      - 2,918
      - 4,406
      - 128.50, 127.16 MHz
+   * - 34e1318
+     - 2,736
+     - 828
+     - 4,392
+     - 2,918
+     - 4,394
+     - 127.53, 133.87 MHz
 
 Every run used 4 MULT18X18D and 7 DP16KD, passed the region check (181
 copy groups, none missing a copy or sharing a band) and had no hold
@@ -1219,8 +1229,13 @@ Tried and dropped on their totals:
 * The Q rail's magnitude on the shared unit as well, at s8: 4,409 against
   4,400 for the same source without it (4,404 as committed, whose shared
   magnitude is one bit narrower).
+* One adder for the timing integral and the new step, with the gain shift
+  selected: 4,425 against 4,404.
+* The Gardner pair sum and the derotation's I sum on one adder, with the
+  held product selected: 4,396 against 4,404. It was left out, because
+  the Gardner sum into the normalizer is already the longest path.
 
-At 8dd0dea ``test-demod-rtl`` passed 92 checks, ``test-verify-demod``
+At 8dd0dea and 34e1318 ``test-demod-rtl`` passed 92 checks, ``test-verify-demod``
 53, ``selftest-demod`` 9 and ``lint-demod`` 3, and at the top level
 ``test-top-short`` passed 57, ``test-top-modes``, ``test-top-modes-ds``
 and ``test-top-modes-ds32`` 26 each and ``test-top-inject`` 59, with
@@ -1228,7 +1243,7 @@ and ``test-top-modes-ds32`` 26 each and ``test-top-inject`` 59, with
 ``selftest-demod`` and ``test-top-modes-ds32``, which were not run on
 it.
 
-The goal is not met: 4,404 cells against 4,150. Not run: seeds 3 and 4,
+The goal is not met: 4,392 cells against 4,150. Not run: seeds 3 and 4,
 ``make test-fit`` and any placement of the whole
 image with these units. No arithmetic changed, so no fixed-against-float
 run was made.

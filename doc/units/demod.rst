@@ -462,10 +462,11 @@ because the next strobe is at least two windows later. Every operand load
 after s5 lies before the next window's s-1, so no load falls between the
 next window's mu load and its product with u, which relies on mu being held.
 The output latency from accept to b0 is 34 cycles. One normalizer serves
-every detector and the weight. One magnitude unit takes the spread at s9,
-or in CPFSK abs(v) at s10 and abs(w) at s11. It keeps a 26-bit window of its coarse shift
+every detector and the weight. It keeps a 26-bit window of its coarse shift
 and a flag that the bits above repeat the sign, because every result
-saturates to 18 bits or less. The soft bits and the weight take no
+saturates to 18 bits or less. One magnitude unit takes the spread at s9,
+or in CPFSK abs(v) at s10 and abs(w) at s11, and one adder gives the
+frequency sum at s14 and the phase step at s17. The soft bits and the weight take no
 multiplier. The picked rail is negated on the adder of the carrier error,
 enters the normalizer 12 bits up and is shifted right by SOFT_SHIFT + 12,
 and the previous symbol's signs are replaced only at s11, after the second
@@ -908,8 +909,9 @@ with the SECDED cosine table (71e95f4), the fifth is the despreader with
 the filter delay line in block RAM after the area changes of
 ``runs/demod_ooc.rst`` (13867d8, seeds 1 and 2 only), the sixth has the
 soft bits and the weight scaled on the normalizer (7b6a019), and the last is
-the unit with its three-operand sums split by a register and one magnitude
-unit shared by the spread and the CPFSK values (8dd0dea). The last two ran
+the unit with its three-operand sums split by a register, one magnitude
+unit shared by the spread and the CPFSK values and one adder shared by the
+frequency sum and the phase step (34e1318). The last two ran
 seeds 1 and 2 only, and their region checks passed with 181 copy
 groups.
 
@@ -923,7 +925,7 @@ groups.
      - Commit 71e95f4
      - Commit 13867d8
      - Commit 7b6a019
-     - Commit 8dd0dea
+     - Commit 34e1318
    * - Fmax, seeds 1, 2, 3 and 4
      - 122.00, 126.36, 117.16 and 125.45 MHz
      - 129.32, 118.20, 118.65 and 126.25 MHz
@@ -931,7 +933,7 @@ groups.
      - 125.82, 127.94, 126.53 and 129.17 MHz
      - 125.06 and 134.70 MHz (seeds 1 and 2)
      - 127.58 and 134.32 MHz (seeds 1 and 2)
-     - 128.50 and 127.16 MHz (seeds 1 and 2)
+     - 127.53 and 133.87 MHz (seeds 1 and 2)
    * - logic, LUT4 plus two per CCU2C
      - 2,772 (1,720 LUT4 and 526 CCU2C)
      - 3,100 (1,984 LUT4 and 558 CCU2C)
@@ -939,7 +941,7 @@ groups.
      - 4,778 (3,052 LUT4 and 863 CCU2C)
      - 4,770 (3,044 LUT4 and 863 CCU2C)
      - 4,496 (2,868 LUT4 and 814 CCU2C)
-     - 4,404 (2,728 LUT4 and 838 CCU2C)
+     - 4,392 (2,736 LUT4 and 828 CCU2C)
    * - logic cells after placement (``TRELLIS_COMB``)
      - 3,090
      - 3,438
@@ -947,7 +949,7 @@ groups.
      - 4,876
      - 4,772
      - 4,498
-     - 4,406
+     - 4,394
    * - flip-flops
      - 1,948
      - 2,095
@@ -1014,7 +1016,7 @@ copy groups).
 Known limits
 ------------
 
-* The despreader makes the unit 1.4 times larger (4,404 against 3,110
+* The despreader makes the unit 1.4 times larger (4,392 against 3,110
   logic cells, see Implementation), so eight instances no longer fit the
   device beside the other units (``test-fit``). With mode 1 tied off the
   unit still synthesizes to 3,541 cells at 7b6a019, because the CODE
@@ -1043,7 +1045,7 @@ Known limits
 * At 5 dB symbol Es/N0 some 8,000-symbol runs of the float twin in mode 1
   did not reach carrier lock (for example 13,552 of 14,000 bits unlocked
   with timing 10, 17), so its acquisition is not final either.
-* The logic is 4,404 cells by the LUT4 measure (8dd0dea) against the architecture's
+* The logic is 4,392 cells by the LUT4 measure (34e1318) against the architecture's
   estimate of about 2,400 per demodulator.
 * Out of context the delay line's tap mask limited some seeds to just below
   120 MHz (118.20 and 118.65 MHz at 390b5ff), although all four seeds met

@@ -100,8 +100,8 @@ not get through placement (`runs/modem_full.rst`).
 1. **The despreader does not fit the device.** Mode 1 despreads codes of
    8 to 32 chips set by `CODE` and `CODE_LENGTH`, bit-exact with the model
    in the unit and independent benches and at the top level with 8 and 32
-   chips. Each demodulator synthesizes to 4,404 logic cells by the flow
-   rule at 8dd0dea (4,496 at 7b6a019, 4,770 at 13867d8) against 3,110 without the
+   chips. Each demodulator synthesizes to 4,392 logic cells by the flow
+   rule at 34e1318 (4,496 at 7b6a019, 4,770 at 13867d8) against 3,110 without the
    despreader, and the image packs to 88,660 of 83,640 `TRELLIS_COMB`
    (106 %) at 7b6a019 (90,667 at 13867d8), so `test-fit` is a listed
    miss. Mode 1 costs about
