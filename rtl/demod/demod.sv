@@ -165,10 +165,6 @@ module demod
     return position;
   endfunction
 
-  function automatic logic [17:0] magnitude18(input logic signed [17:0] x);
-    return x[17] ? 18'(-x) : 18'(x);
-  endfunction
-
   function automatic logic [22:0] magnitude23(input logic signed [22:0] x);
     return x[22] ? 23'(-x) : 23'(x);
   endfunction
@@ -361,9 +357,15 @@ module demod
     end
 
   // sums of the three older points, kept current
+  // Register the pair sums, since a three-operand sum builds a LUT
+  // compressor ahead of its carry chain.
+  logic signed [17:0] pair_sum_i, pair_sum_q;
+
   always_ff @(posedge clk) begin
-    partial_s_i <= 18'(h0_i) + 18'(h1_i) - 18'(h2_i);
-    partial_s_q <= 18'(h0_q) + 18'(h1_q) - 18'(h2_q);
+    pair_sum_i <= 18'(h0_i) + 18'(h1_i);
+    pair_sum_q <= 18'(h0_q) + 18'(h1_q);
+    partial_s_i <= pair_sum_i - 18'(h2_i);
+    partial_s_q <= pair_sum_q - 18'(h2_q);
     diff_i <= $signed({17'(h0_i) - 17'(h1_i), 1'b0});
     diff_q <= $signed({17'(h0_q) - 17'(h1_q), 1'b0});
   end
@@ -767,6 +769,26 @@ module demod
 
   always_ff @(posedge clk) amp_exponent <= exponent(amp_acc[27:4]);
 
+  // One magnitude unit takes the spread at s9, or in CPFSK abs(v) at s10 and
+  // abs(w) at s11.
+  logic signed [23:0] shared_in;
+  logic [22:0]        shared_magnitude;
+
+  assign shared_in = cpfsk ? 24'(sym[11] ? cpfsk_real : cpfsk_value) : magnitude_step;
+  assign shared_magnitude = 23'(shared_in[23] ? -shared_in : shared_in);
+
+  // amplitude leak, a register ahead of its second sum
+  logic [27:0] amp_leak;
+  logic [23:0] phase_step;
+
+  // One adder gives the frequency sum with G(e, ki) at s14 and the phase
+  // step with G(e, kp) at s17 (s18 and s21 in mode 1).
+  logic signed [24:0] freq_add;
+
+  assign freq_add = 25'(freq) + 25'(sym[14] ? carrier_i : carrier_p);
+
+  always_ff @(posedge clk) amp_leak <= amp_acc - (amp_acc >> 4);
+
   always_ff @(posedge clk)
     if (datapath_rst || clear_loops) begin
       tau <= '0;
@@ -845,7 +867,7 @@ module demod
       end
       if (sym[9]) begin
         symbol_magnitude <= 24'(magnitude_i) + 24'(magnitude_q);
-        spread <= 23'(magnitude_step[23] ? -magnitude_step : magnitude_step);
+        spread <= shared_magnitude;
       end
 
       // soft bits from the normalizer
@@ -855,13 +877,13 @@ module demod
 
       // amplitude and lock
       if (sym[10]) begin
-        amp_acc <= amp_acc + 28'(symbol_magnitude) - (amp_acc >> 4);
+        amp_acc <= amp_leak + 28'(symbol_magnitude);
         lock_leak <= lock_acc >>> 8;
-        if (cpfsk) value_magnitude <= magnitude18(cpfsk_value);
+        if (cpfsk) value_magnitude <= 18'(shared_magnitude);
         else lock_metric <= lock_clamp(26'(symbol_magnitude) - 26'(symbol_magnitude >> 2) - 26'(spread) * 2);
       end
       if (sym[11]) begin
-        if (cpfsk) real_magnitude <= magnitude18(cpfsk_real);
+        if (cpfsk) real_magnitude <= 18'(shared_magnitude);
         else lock_delta <= 30'(lock_metric) - lock_leak;
       end
       if (strobe_token[12] && cpfsk) begin
@@ -889,7 +911,7 @@ module demod
 
       // carrier loop filter
       if (sym[14]) begin
-        freq_sum <= 25'(freq) + 25'(carrier_i);
+        freq_sum <= freq_add;
         carrier_p <= tracking ? loop_gain(carrier_norm, CARRIER_KP) : loop_gain(carrier_norm, ACQUIRE_KP);
       end
       if (sym[15]) begin
@@ -900,12 +922,15 @@ module demod
         freq <= freq_high ? 24'(freq_limit_word) : freq_low ? -24'(freq_limit_word) : 24'(freq_sum);
 
       // The spread mode steps the phase by the frequency on every chip and
-      // adds the proportional term on a symbol chip only.
-      if (strobe_token[17] && !cpfsk && !ds) phase <= phase + 24'(freq) + carrier_p;
+      // adds the proportional term on a symbol chip only. The step is summed
+      // a cycle ahead of the phase.
+      if (strobe_token[17] && !ds) phase_step <= 24'(freq_add);
+      if (strobe_token[18] && !cpfsk && !ds) phase <= phase + phase_step;
       if (strobe_token[21] && ds) begin
-        phase <= phase + 24'(freq) + carrier_p;
+        phase_step <= 24'(freq_add);
         carrier_p <= '0;
       end
+      if (strobe_token[22] && ds) phase <= phase + phase_step;
     end
 
   // Chip histories in block RAM, 64 slots so that the next chip's mid-point
