@@ -201,7 +201,7 @@ Every crossing is listed here. No combinational logic crosses a domain.
      - rx
      - transmit words, 48 bits at 32 MS/s
      - gray-pointer FIFO, kept half full by the dsp side
-     - 32 words. An empty FIFO sends zero samples.
+     - 16 words, kept at 8. An empty FIFO sends zero samples.
    * - dsp
      - loop
      - eight baseband streams at up to 8 MS/s, 48 bits with the index
