@@ -6,8 +6,9 @@ working concrete cases through it and recomputing its budgets. A second
 reading added cases S1 to S6, and the design and its verification added V1
 to V12. Rows V13 to V16 belong to a change of the reset plan, and V17 to V21
 come from the review of that change. Row V22 closes the protection of two long-lived RAMs, and V23 comes from the routed crossing check. V24 is the review of the pair alignment and slip check, and V25 and V26 come from the top-level lost data clock test. The review of the floorplan added P1
-to P5, and A1 is the review of a proposal to cut the control domain's
-logic by taking frame data out of triplication. Every fault below was fixed in the specification as stated, and each
+to P5, A1 is the review of a proposal to cut the control domain's
+logic by taking frame data out of triplication, and A2 that of one
+scrubber shared by the four frame RAMs. Every fault below was fixed in the specification as stated, and each
 one that held names the test or run that covers it. The column "Status" says whether that test exists and passes on
 the design as it stands. It is updated with the design, and the README's
 known-issues list repeats every open row.
@@ -760,6 +761,34 @@ known-issues list repeats every open row.
        word and of the SPI shift register in all three copies is found as
        an escape)
      - closed, the protection is unchanged
+   * - A2
+     - serious
+     - Proposal, control domain. One triplicated scrubber serves the four
+       frame RAMs in turn instead of one each. A scrub reads word w of RAM 2
+       and finds a single error, and the telecommand buffer of RAM 2
+       writes w on port A two cycles later. The scrubber must see that
+       write and not the writes to w in RAMs 0, 1 and 3, which go on at
+       the same time, or the stale corrected word is written over the new
+       one. A copy whose RAM number is upset compares against the wrong
+       RAM, and a single RAM number after a voter would send a write-back
+       into another RAM. A telemetry buffer that keeps port B busy now
+       holds the scrub of all four RAMs, and every RAM is visited four
+       times less often.
+     - The RAM number is the top of the scrub address, held and stepped in
+       each copy like the word address, so a sweep of RAM 0 runs into RAM
+       1. The ports of the RAM being scrubbed are selected by the voted RAM
+       number and sampled by each copy as before, so the cancel and the
+       busy hold work as on a RAM of its own. Each RAM takes its write-back
+       from the direct vote of the three offers and the direct vote of
+       the RAM number, with no register after the voters. Every RAM is
+       swept in 20,480 cycles (341 us at 60 MHz) while port B is idle, and
+       a telemetry buffer takes port B for a few cycles per word, so the
+       10 ms limit holds.
+     - test-common-ecc-ram-shared (a write on either port of each of the
+       four RAMs at every step from the scrub read to the write-back,
+       planted as a write that bypasses the ports in selftest-common),
+       test-ctrl-upsets, test-top-inject
+     - open until the tests pass on the shared scrubber
    * - P1
      - serious
      - Floorplan, first form. Fixing the control domain's block RAMs in row
