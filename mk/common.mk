@@ -4,7 +4,7 @@ COMMON_BUILD := $(BUILD)/common
 COMMON_PKG := rtl/common/secded_pkg.sv
 COMMON_RTL := $(COMMON_PKG) $(filter-out $(COMMON_PKG),$(sort $(wildcard rtl/common/*.sv)))
 COMMON_TOPS := tmr_reg tmr_launch tmr_out tmr_vote_direct reset_sync reset_branch sync_bit sync_tmr afifo dpram \
-  secded_enc secded_dec ecc_ram cfg_reg cfg_pulse
+  secded_enc secded_dec ecc_ram ecc_ram_shared ecc_scrub_shared cfg_reg cfg_pulse
 
 LINT_TARGETS += lint-common
 
@@ -94,6 +94,8 @@ $(COMMON_BUILD)/ecc_ram_pipeline/Vecc_ram_tb: $(COMMON_RTL) tb/common/ecc_ram_tb
 	  $(COMMON_RTL) tb/common/ecc_ram_tb.sv $(CURDIR)/tb/common/ecc_ram_test.cpp > $(@D)/build.log 2>&1 || \
 	  { tail -40 $(@D)/build.log; exit 1; }
 
+$(eval $(call common_bench,ecc_ram_shared,ecc_ram_shared_tb,--public-flat-rw))
+
 TEST_TARGETS += test-common-ecc-ram test-common-ecc-ram-pipeline
 .PHONY: test-common-ecc-ram test-common-ecc-ram-pipeline
 
@@ -104,6 +106,14 @@ test-common-ecc-ram:
 test-common-ecc-ram-pipeline:
 	$(call run_test,test-common-ecc-ram-pipeline,$(call build_once,$(COMMON_BUILD)/ecc_ram_pipeline/Vecc_ram_tb) && \
 	  $(COMMON_BUILD)/ecc_ram_pipeline/Vecc_ram_tb)
+
+TEST_TARGETS += test-common-ecc-ram-shared
+.PHONY: test-common-ecc-ram-shared
+
+# One scrubber on four RAMs: sweep of each, collisions on every RAM and port
+test-common-ecc-ram-shared:
+	$(call run_test,test-common-ecc-ram-shared,$(call build_once,$(COMMON_BUILD)/ecc_ram_shared/Vecc_ram_shared_tb) && \
+	  $(COMMON_BUILD)/ecc_ram_shared/Vecc_ram_shared_tb)
 
 TEST_TARGETS += test-common-ram-map
 .PHONY: test-common-ram-map
@@ -216,7 +226,7 @@ test-common-xcheck:
 	  $(call common_xcheck,))
 
 # Planted faults, one target each, every one of which must fail
-COMMON_PLANTS += secded tmr afifo ecc-ram ecc-ram-pipeline ram-map xcheck tmr-synth
+COMMON_PLANTS += secded tmr afifo ecc-ram ecc-ram-pipeline ecc-ram-shared ram-map xcheck tmr-synth
 .PHONY: $(addprefix plant-common-,$(COMMON_PLANTS))
 
 plant-common-secded: $(COMMON_BUILD)/secded/Vsecded_tb
@@ -233,6 +243,9 @@ plant-common-ecc-ram: $(COMMON_BUILD)/ecc_ram/Vecc_ram_tb
 
 plant-common-ecc-ram-pipeline: $(COMMON_BUILD)/ecc_ram_pipeline/Vecc_ram_tb
 	$(COMMON_BUILD)/ecc_ram_pipeline/Vecc_ram_tb --plant
+
+plant-common-ecc-ram-shared: $(COMMON_BUILD)/ecc_ram_shared/Vecc_ram_shared_tb
+	$(COMMON_BUILD)/ecc_ram_shared/Vecc_ram_shared_tb --plant
 
 plant-common-ram-map:
 	python3 tb/common/check_ram_map.py --plant

@@ -279,11 +279,42 @@ module ctrl_top #(
   logic [3:0][1:0][15:0] ram_rdata;
   logic [3:0][1:0] ram_rvalid;
 
+  // one scrubber for the four frame RAMs, each on its port B
+  logic [3:0] scrub_selected;
+  logic [3:0] scrub_single;
+  logic [3:0][AW:0] port_a_addr;
+  logic [3:0][AW:0] port_b_addr;
+  logic [1:0] scrub_ram;
+  logic [AW:0] scrub_addr;
+  logic scrub_write;
+  logic scrub_decide;
+  logic unused_scrub_read;
+  logic unused_sweep_done;
+
+  for (genvar c = 0; c < 4; c++) begin : g_port
+    assign port_a_addr[c] = {1'b0, ram_addr[c][0]};
+    assign port_b_addr[c] = {1'b1, ram_addr[c][1]};
+    assign scrub_selected[c] = scrub_ram == 2'(c);
+  end
+
+  ecc_scrub_shared #(.RAMS(4), .AW(AW + 1)) u_scrub (
+    .clk(clk), .rst_tmr(rst_tmr),
+    .a_en({ram_enable[3][0], ram_enable[2][0], ram_enable[1][0], ram_enable[0][0]}),
+    .a_we({ram_write[3][0], ram_write[2][0], ram_write[1][0], ram_write[0][0]}),
+    .a_addr(port_a_addr),
+    .b_en({ram_enable[3][1], ram_enable[2][1], ram_enable[1][1], ram_enable[0][1]}),
+    .b_we({ram_write[3][1], ram_write[2][1], ram_write[1][1], ram_write[0][1]}),
+    .b_addr(port_b_addr), .single_error(scrub_single),
+    .scrub_ram(scrub_ram), .scrub_addr(scrub_addr), .write_back(scrub_write), .decide(scrub_decide),
+    .scrub_read(unused_scrub_read), .sweep_done(unused_sweep_done));
+
   for (genvar c = 0; c < 4; c++) begin : g_store
     frame_store #(.AW(AW)) u_store (
-      .clk(clk), .rst_tmr(rst_tmr), .rst(rst),
+      .clk(clk), .rst(rst),
       .ram_enable(ram_enable[c]), .ram_write(ram_write[c]), .ram_addr(ram_addr[c]), .ram_wdata(ram_wdata[c]),
       .rd_data(ram_rdata[c]), .rd_valid(ram_rvalid[c]),
+      .scrub_selected(scrub_selected[c]), .scrub_addr(scrub_addr), .scrub_write(scrub_write),
+      .scrub_decide(scrub_decide), .scrub_single(scrub_single[c]),
       .corrected_step(corrected_step[c]), .uncorrectable_step(uncorrectable_step[c]), .step_upper(step_upper[c]));
   end
 

@@ -1193,8 +1193,10 @@ int main(int argc, char** argv) {
     bench.run(200);
 
     // The ECC counts differ between clean and upset runs, so they are read
-    // after the trace ends.
+    // after the trace ends. Wait one sweep of the shared frame RAM scrubber
+    // (20,480 cycles) first, so that no flip is corrected between the reads.
     bench.tracing = false;
+    bench.run(21000);
     Response corrected = bench.read(0x000A);
     Response uncorrectable = bench.read(0x000B);
     Response bank = bench.read(reg_count_ecc);

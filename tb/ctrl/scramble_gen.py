@@ -99,15 +99,20 @@ lines += ["    default:", "        break;", "    }", "}", ""]
 lines += ["constexpr int scramble_rams = %d;" % len(rams),
           "",
           "inline void flip_ram_words(Vctrl_harness___024root* root, std::mt19937_64& rng, int bits) {"]
-# Move a flip off the word flipped in the previous round, because rounds are
-# 4,099 cycles apart and a sweep takes 5,120, so the scrubber may not have
-# corrected that word yet and a second flip would make a double error.
+# Keep a flip off the words flipped in the last six rounds. Rounds are 4,099
+# cycles apart and the shared scrubber of the frame RAMs visits a word every
+# 20,480 cycles, so a word flipped again before its visit would hold a
+# double error.
+history = 6
 for width, depth, name in rams:
     lines.append("    {")
-    lines.append(f"        static unsigned previous = {depth};")
+    lines.append(f"        static unsigned recent[{history}] = {{" + ", ".join([str(depth)] * history) + "};")
     lines.append(f"        unsigned word = static_cast<unsigned>(rng() % {depth});")
-    lines.append(f"        if (word == previous) word = (word + 1) % {depth};")
-    lines.append("        previous = word;")
+    lines.append(f"        for (int pass = 0; pass < {history}; ++pass)")
+    lines.append(f"            for (unsigned taken : recent)")
+    lines.append(f"                if (word == taken) word = (word + 1) % {depth};")
+    lines.append(f"        for (int k = {history - 1}; k > 0; --k) recent[k] = recent[k - 1];")
+    lines.append("        recent[0] = word;")
     lines.append(f"        for (int bit = 0; bit < bits; ++bit)")
     lines.append(f"            root->{name}[word] ^= uint64_t{{1}} << (static_cast<unsigned>(rng() >> 8) % {width});")
     lines.append("    }")

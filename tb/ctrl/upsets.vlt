@@ -30,6 +30,7 @@ public_flat_rw -module "spi_seq" -var "last_read"
 // Send word captures of the telecommand readers and the RAM read register
 // they load from
 public_flat_rw -module "ecc_ram" -var "a_rdata"
+public_flat_rw -module "ecc_ram_shared" -var "a_rdata"
 public_flat_rd -module "tc_readers" -var "load_offer"
 public_flat_rd -module "tc_readers" -var "verify_offer"
 // Bridge accesses as the far sides see them

@@ -95,6 +95,7 @@ def main():
 
     # the protected RAM arrays and their marker
     for module, var, kind in (("dpram", "mem", "rw"), ("ecc_ram", "corrected_count", None),
+                              ("ecc_ram_shared", "corrected_count", None),
                               ("count_bank", "mem", "rw"), ("count_bank", "corrected_count", None)):
         if (module, var) in access and (kind is None or access[(module, var)] == kind):
             print("ok   %s.%s listed" % (module, var))

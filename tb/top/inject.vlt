@@ -20,4 +20,5 @@ public_flat_rw -module "dpram" -var "mem"
 public_flat_rw -module "count_bank" -var "mem"
 // Marks the SECDED RAMs among the dpram instances, and the count bank
 public_flat_rd -module "ecc_ram" -var "corrected_count"
+public_flat_rd -module "ecc_ram_shared" -var "corrected_count"
 public_flat_rd -module "count_bank" -var "corrected_count"
