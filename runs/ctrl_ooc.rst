@@ -350,3 +350,45 @@ The crossing and hold stages of the rule were then run by hand on the
 routed netlists: no crossing (one clock), and 0 hold violations over 8,292
 endpoints on each seed, the worst hold slack 0.407 ns. Seeds 3 and 4 were
 not run.
+
+Shared frame RAM scrubber, 24abfed
+----------------------------------
+
+Commit 24abfed gives the four frame RAMs one triplicated scrubber, which
+took ``ctrl_top`` from 18,799 to 18,231 logic cells by the flow rule. The
+same command ran on seeds 1 and 2 side by side on the RTL of that commit,
+with the flow's region, crossing and hold checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Seed
+     - Logic cells (flow rule)
+     - Placer estimate (MHz)
+     - Max frequency (MHz)
+     - Region check
+   * - 24abfed
+     - 1
+     - 18,231
+     - 84.75
+     - 87.50
+     - 2,658 groups passed, 0 failed
+   * - 24abfed
+     - 2
+     - 18,231
+     - 84.71
+     - 88.08
+     - 2,658 groups passed, 0 failed
+
+Both seeds packed to 18,233 TRELLIS_COMB, 6,148 TRELLIS_FF and 14 DP16KD,
+against 18,801 and 6,397 at 284fc20. The worst path of seed 1 runs from a
+copy of telemetry sender 1's state through the telemetry buffer into the
+port B address of frame RAM 1 (11.43 ns, 9.06 ns of it routing), and that
+of seed 2 from a copy of the flash controller's state through its
+next-state carry chain (11.35 ns, 8.07 ns routing). The region check
+passed on both seeds, so the naming failure of the scrubber copies of frame
+RAM 1 seen at 284fc20 (18 groups) did not occur on this netlist. The
+crossing check found no crossing, because the unit has one clock, and the
+hold check found 0 violations over 8,043 endpoints on each seed, the worst
+hold slack 0.407 ns. Seeds 3 and 4 were not run.
