@@ -788,7 +788,8 @@ known-issues list repeats every open row.
        four RAMs at every step from the scrub read to the write-back,
        planted as a write that bypasses the ports in selftest-common),
        test-ctrl-upsets, test-top-inject
-     - open until the tests pass on the shared scrubber
+     - fixed (test-common-ecc-ram-shared, test-ctrl-upsets and
+       test-top-inject pass at 24abfed)
    * - P1
      - serious
      - Floorplan, first form. Fixing the control domain's block RAMs in row

@@ -950,7 +950,10 @@ or 12 data and 6 check bits in an 18-bit word. Each scrubber reads every
 word through the second port, or in idle cycles where both ports are used,
 writes back corrected words and sweeps its RAM within 10 ms. It cancels its
 write-back when a functional write hits the same address between its read
-and its write. Corrected and uncorrectable counts are readable.
+and its write. Corrected and uncorrectable counts are readable. The four
+frame RAMs of the control domain share one scrubber, which visits a word
+every 5 ctrl cycles and the RAMs in turn, so each RAM is swept every 20,480
+cycles (341 us at 60 MHz) while its port B is idle.
 
 Unprotected state
 ^^^^^^^^^^^^^^^^^

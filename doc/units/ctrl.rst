@@ -265,10 +265,13 @@ Scrubber and functional port on one word
 
 Each frame RAM serves a telecommand buffer on port A and a telemetry buffer
 on port B, and it is scrubbed on port B in the cycles that the telemetry
-buffer leaves free. The scrubber cancels its write-back when either buffer
-writes the same word between the scrub read and the write-back, and the
-write-back yields to any buffer access in its own cycle, so a functional
-write is never lost and a functional read never meets a scrub write.
+buffer leaves free. One scrubber (``ecc_scrub_shared``) serves the four
+RAMs in turn, and it watches the ports of the RAM it is scrubbing. It
+cancels its write-back when either buffer of that RAM writes the same word
+between the scrub read and the write-back, and the write-back yields to any
+access of that RAM in its own cycle, so a functional write is never lost and
+a functional read never meets a scrub write. Writes to the other three RAMs
+do not affect the visit.
 
 Maintenance port
 ----------------
@@ -510,10 +513,14 @@ is written to offset 127 after its last word, which commits the slot. The
 longest frame (R = 59) has 66 words. Only the slot pointers and the write
 offset are triplicated, and the offset restarts at every frame.
 
-The scrubber visits one word every 5 cycles, so it sweeps a RAM in 5,120
-cycles (85 us) while port B is idle. A telemetry buffer uses port B for a
-few cycles per word, so the sweep stays far inside the specification's
-10 ms limit. Each
+The shared scrubber visits one word every 5 cycles and sweeps the four RAMs
+one after the other, so each RAM is swept once in 20,480 cycles (341 us)
+while port B is idle. The RAM number is the top of the scrub address in
+each of the three copies, and every RAM takes its write-back from the
+direct vote of the copies' offers and RAM numbers. A port B access of the
+RAM being scrubbed holds the scrub read, which stops the sweep of all four
+RAMs for those cycles. A telemetry buffer uses port B for a few cycles per
+word, so the sweep stays far inside the specification's 10 ms limit. Each
 error that the scrubber finds is one count step, given to the buffer whose
 half holds the scrubbed word, which gives the eight ECC registers (see
 Event counts). The RAM keeps no count of its own, only a flag that toggles
@@ -1210,20 +1217,18 @@ a flip there would reach the avionics as a wrong or shortened bit. At about
 three cells per triplicated bit for the voters alone and as much again for
 the next-state logic of the three copies, the 10,000-cell limit cannot be
 met without fewer triplicated bits, and the protection rules leave few that
-may be single. One scrubber shared
-by the four frame RAMs would save an estimated 500 cells and still sweep
-every RAM in 341 us, but it needs a SECDED RAM cell without its own
-scrubber, and the top-level upset injection finds the protected RAMs by the
-``ecc_ram`` cell, so that change was not made. Synthesized alone, a 16-bit
+may be single. The frame RAMs now share one scrubber (see Area steps
+after commit a876302). Synthesized alone, a 16-bit
 configuration register with its copies, voters and hold multiplexers takes
 about 100 logic cells.
 
 Area steps after commit a876302
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The steps below took ``ctrl_top`` from 19,331 to 18,799 logic cells by the
-flow rule, with every function kept and the protection unchanged (design
-review, row A1). Each was synthesized with the flow rule's commands on the
+The steps below took ``ctrl_top`` from 19,331 to 18,231 logic cells by the
+flow rule, with every function kept. The first four leave the protection
+unchanged (design review, row A1), and the shared scrubber changes it as
+row A2 states. Each was synthesized with the flow rule's commands on the
 ctrl sources, which gave the same total as ``make size-ctrl`` at a876302.
 
 .. list-table::
@@ -1252,6 +1257,9 @@ ctrl sources, which gave the same total as ``make size-ctrl`` at a876302.
    * - the telecommand output's tick registered a cycle ahead, for timing
      - 18,799
      - 284fc20
+   * - one scrubber for the four frame RAMs
+     - 18,231
+     - 24abfed
 
 The last step changes one output from 342 to 339 cells on its own, and
 its total shows the spread of Yosys between runs, which moved the
@@ -1262,14 +1270,24 @@ their finds on to the count bank, which keeps the eight buffer counts. A
 TC_HALF value is now clamped at the write, as UNIT_RESET_TIME already was,
 so one zero test per copy serves all four outputs.
 
-The domain still misses its limit, by 8,799 cells, and the goal of 12,000
-by 6,799. About 5,200 cells are the protection itself: 3,459 voter LUTs in
+The shared scrubber takes the frame RAMs with their scrubbing from 1,732
+to 1,222 logic cells (the four ``g_store`` cells 928 and ``u_scrub`` 294),
+and their flops from 620 to 371. Its three copies hold 17 bits each, with
+two bits of RAM number above the word address, in place of four times
+three copies of 15 bits. Each copy still samples one pair of ports, which
+the voted RAM number selects from the four pairs, so the write-back cancel
+works as on a RAM of its own. The total fell by 568 cells, and the rest of
+the difference is Yosys's spread in the unchanged units.
+
+At 284fc20 the domain missed its limit by 8,799 cells, and the goal of
+12,000 by 6,799. About 5,200 cells are the protection itself: 3,459 voter LUTs in
 the copies of 1,153 triplicated bits, 660 output voters and 1,071 cells of
 triplicated scrubbers. Most of the rest is next-state logic built three
 times, and the SECDED encoders and decoders. These larger steps remain:
 
 * one scrubber for the four frame RAMs, estimated at 450 cells fewer, which
-  needs its own collision test for the write-back rule,
+  needs its own collision test for the write-back rule (made at 24abfed,
+  568 cells fewer),
 * one write engine for the eight frame buffers, shared in time as the
   readers share theirs (the buffers and their voters take about 2,000
   cells),
@@ -1458,17 +1476,19 @@ cycles all flops of one copy (118 registers, 2,021 bits, including the
 synchronizer and reset synchronizer copies of the harness) are XORed with
 random bits, taking the copies in turn, and every 4,099 cycles one bit of a
 random word is flipped in each of the four frame RAMs, the SPI script RAM
-and the flash page buffer. The word flipped in
-the previous round of a RAM is skipped, because the scrubber takes 5,120
-cycles to sweep a RAM and a second flip there before the scrub is a double
-error. Without the skip, word 846 of RAM 1 was flipped in two rounds in a
-row and was counted as uncorrectable on every later sweep (25 counts). The
+and the flash page buffer. The words flipped in
+the last six rounds of a RAM are skipped, because the shared scrubber
+visits a frame RAM word every 20,480 cycles and a second flip there before
+the scrub is a double error. With only the previous round skipped and a
+scrubber for each RAM (5,120 cycles), word 846 of RAM 1 was once flipped in
+two rounds in a row and was counted as uncorrectable on every later sweep
+(25 counts). The
 rx side of the
 harness is left alone while its clock is stopped, because a copy is only
 repaired by a clock edge. This part passes when both runs pass every check
 and their traces of all output pins, cycle by cycle, are equal. After the
-trace ends, it reads the ECC counts, which must show corrected words and no
-uncorrectable ones. Seeds 1 to 4 (``CTRL_SEED``) gave the same trace.
+trace ends, it waits one sweep of the shared scrubber and then reads the
+ECC counts, which must show corrected words and no uncorrectable ones. Seeds 1 to 4 (``CTRL_SEED``) gave the same trace.
 
 The test then flips each of the 48 single data registers (every instance of
 the registers in the table under Upset protection) once, in its own run
@@ -1676,6 +1696,55 @@ values and checks that every control output is known 20 cycles after reset.
        on names (``runs/ctrl_ooc.rst``)
    * - ``test-ctrl-crossings``, ``selftest-ctrl-crossings``
      - not run again, the bridge and its test design are unchanged
+
+.. list-table:: Test results on commit 24abfed, one scrubber for the four frame RAMs
+   :header-rows: 1
+
+   * - Target
+     - Result
+   * - ``lint-ctrl``, ``lint-common``, ``lint-top``
+     - 5 and 35 passed, 0 failed, and ``lint-top`` passed in all three
+       readers
+   * - ``test-ctrl-smoke``
+     - 67 passed, 0 failed, output trace e3c3941dc4f2d91b, that of 284fc20
+   * - ``test-ctrl-upsets``
+     - scramble trace equal to the clean run, 64 single flips passed.
+       Before the counts were read one sweep after the trace, the
+       scrambled run failed the check that the buffer, script RAM and
+       count bank counts add up to the summary (66 passed, 1 failed),
+       because words flipped in the last rounds were corrected between
+       the reads
+   * - ``test-ctrl-spi``, ``test-ctrl-bridge``, ``test-ctrl-xcheck``,
+       ``test-ctrl-crossings``
+     - 73, 1,030, 10 and 39 passed, 0 failed
+   * - ``test-flash``, ``test-flash-verilator``
+     - 52 and 53, and 52 and 53 passed, 0 failed
+   * - ``test-common-ecc-ram``, ``test-common-ecc-ram-pipeline``,
+       ``test-common-ecc-ram-shared``
+     - 10, 10 and 9 passed, 0 failed. The shared test kept 190 of 190
+       functional writes in collisions on both ports of the four RAMs,
+       rewrote 16 of 16 words beside writes to the same word of the other
+       RAMs, and read 34,570 words right under traffic with 173
+       scrub-state and 186 port-sample flips. With the scrubber watching
+       RAM 0's port A enable for every RAM it kept 154 of 190 writes
+       (a trial on the working tree)
+   * - ``selftest-ctrl``, ``selftest-ctrl-xcheck``, ``selftest-ctrl-size``,
+       ``selftest-ctrl-bridge``, ``selftest-ctrl-spi``, ``selftest-flash``,
+       ``selftest-flash-verilator``
+     - each planted failure caught
+   * - ``plant-common-ecc-ram-shared``
+     - caught, 8 passed and 1 failed (a write that bypasses the ports of
+       RAM 2 is lost)
+   * - ``test-top-short``, ``test-top-handover``, ``test-top-inject``,
+       ``test-top-loopback``, ``test-top-flash-update``
+     - 57, 34, 59, 11 and 52 passed, 0 failed. The injection found the
+       four frame RAMs by ``ecc_ram_shared`` and flipped 61 or 62 words in
+       each, of which 57 to 60 were corrected by the scrubber
+   * - ``size-ctrl``
+     - 18,231 logic cells against 10,000, failed (known miss)
+   * - ``ooc-ctrl_top`` at 80 MHz
+     - 87.50 and 88.08 MHz on seeds 1 and 2, 2,658 region groups passed
+       (``runs/ctrl_ooc.rst``)
 
 The single-flip runs put one flip in each register at one time. Of the
 output voter registers they flip only the framer's event and CRC bit

@@ -90,7 +90,7 @@ not get through placement (`runs/modem_full.rst`).
 | Flash update and boot | every cut of an update, after and during each step, boots the old primary, the golden image or the new primary in the boot model, which is a model of the device and not a device run (`test-flash-boot-model`, and through the flash controller `test-top-flash-update`); `make flash-image` assembles and checks an image of two small designs |
 | Command counter | exactly-once across two carriers (`test-top-handover`), restart and wrap (`test-ctrl-smoke`), Murphi models pass |
 | Fit | does not fit: 90,673 of 83,640 logic cells (108 %), 57,932 flops, 140 of 156 multipliers and 150 of 208 block RAMs with the despreader (`test-fit` in the fresh-clone CI run of 919423b, a listed miss); without the despreader 78,154 (93 %) at 97ccb17 |
-| Out of context (band script on) | down-converter 164-171 MHz (target 160), demodulator 122.85, 127.55, 130.43 and 131.98 MHz on seeds 1 to 4 with the SECDED cosine table (57705c9, target 120, met) and with the despreader 125.06 and 134.70 MHz on seeds 1 and 2 (13867d8, met), decoder 135.91 and 131.54 MHz on seeds 1 and 2 at 24a59bf with its branch queues in block RAM (target 120), modulator 165.7, 159.7 and 161.7 MHz at bf072a0 (target 160), sample port 174.95 and 171.56 MHz on seeds 1 and 2 with the slip check at 8e63494 (target 170), control 81.00 MHz at 57705c9 (seed 1, goal 80) |
+| Out of context (band script on) | down-converter 164-171 MHz (target 160), demodulator 122.85, 127.55, 130.43 and 131.98 MHz on seeds 1 to 4 with the SECDED cosine table (57705c9, target 120, met) and with the despreader 125.06 and 134.70 MHz on seeds 1 and 2 (13867d8, met), decoder 135.91 and 131.54 MHz on seeds 1 and 2 at 24a59bf with its branch queues in block RAM (target 120), modulator 165.7, 159.7 and 161.7 MHz at bf072a0 (target 160), sample port 174.95 and 171.56 MHz on seeds 1 and 2 with the slip check at 8e63494 (target 170), control 87.50 and 88.08 MHz on seeds 1 and 2 at 24abfed with one scrubber for the four frame RAMs (goal 80) |
 | Line coverage | 99.0 % of the 2,946 RTL lines with line points in 60 files (`make -j3 coverage` on 0d0da94, same RTL as 97ccb17, `runs/coverage.rst`); the run failed because `test-top-inject` reached its 900 s time-out under coverage, and alone it passed in 717 s and added no line |
 | Full-size place and route | best routed figures on an integration of 791379b with the carry map and the first reset changes, 73,348 logic cells (87 %), seeds 1 to 3 (`runs/modem_full.rst`, fifth run): `clk_ctrl` 85.40, 80.85 and 83.25 MHz (60, met), `rx_clk` 151.56, 153.92 and 95.81 MHz (128, met on two seeds), `clk_dsp` 75.48, 92.61 and 78.24 MHz (120, missed), `clk_loop` 80.85, 84.50 and 84.27 MHz (90, missed); region check 5,683 copy groups and crossing check 219 crossings passed on every seed. The sixth run (97ccb17, 93 %, no despreader) did not get through placement on any of four seeds, and the current tree does not fit |
 | Hold | `flow/hold.py` times every same-clock register input after routing and the flow fails on a violation (`test-hold`, `selftest-hold`); worst hold slack 0.326 ns on `clk_loop` and 0.407 ns elsewhere on the routed netlist of 1f9deb9, seed 3 (`runs/signoff_checks.rst`) |
