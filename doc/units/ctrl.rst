@@ -1729,12 +1729,14 @@ values and checks that every control output is known 20 cycles after reset.
        RAM 0's port A enable for every RAM it kept 154 of 190 writes
        (a trial on the working tree)
    * - ``selftest-ctrl``, ``selftest-ctrl-xcheck``, ``selftest-ctrl-size``,
-       ``selftest-ctrl-bridge``, ``selftest-ctrl-spi``, ``selftest-flash``,
-       ``selftest-flash-verilator``
+       ``selftest-ctrl-bridge``, ``selftest-ctrl-spi``,
+       ``selftest-ctrl-upsets``, ``selftest-ctrl-crossings``,
+       ``selftest-flash``, ``selftest-flash-verilator``
      - each planted failure caught
-   * - ``plant-common-ecc-ram-shared``
-     - caught, 8 passed and 1 failed (a write that bypasses the ports of
-       RAM 2 is lost)
+   * - ``selftest-common``
+     - 12 passed, 0 failed, the new plant ``ecc-ram-shared`` caught with
+       8 passed and 1 failed (a write that bypasses the ports of RAM 2 is
+       lost)
    * - ``test-top-short``, ``test-top-handover``, ``test-top-inject``,
        ``test-top-loopback``, ``test-top-flash-update``
      - 57, 34, 59, 11 and 52 passed, 0 failed. The injection found the
