@@ -80,7 +80,7 @@ not get through placement (`runs/modem_full.rst`).
 | Fixed against float at BER 1e-5 | met in every mode (`runs/ber-2026-12-21-c.md`, commit 359075b): DQPSK 7.82 against 7.76 dB (+0.07 dB), DS-DQPSK 8.00 against 7.74 dB (+0.26 dB), CPFSK 10.32 against 10.40 dB (-0.08 dB) |
 | RTL against the model | every unit bit-exact in its own and its independent testbench in the modes it has; the whole image bit-exact in DQPSK through its pins (`test-top-short`, four carriers per antenna), and with CPFSK on two carriers and DS-DQPSK on carrier 2 with 8 and with 32 chips (`test-top-modes`, `test-top-modes-ds`, `test-top-modes-ds32`, 26 passed each at 13867d8) |
 | Faded and dead antenna | the combined decoder delivers exactly the frames of a decoder on the design's own antenna 0 port (`test-top-dead-port`, `test-top-fade-port`), and no fewer than the independent antenna 0 receiver less one frame (`test-top-dead`, `test-top-fade`) |
-| Upset injection | `test-top-inject` flips every copy bit that its short DQPSK run reaches (9,564 of 9,564 at 710745a) and random words of the SECDED RAMs with no output change; `make inject-top-all` last ran at 39bae12 (8,262 copy bits, ten SECDED RAMs, `runs/inject-2026-12-21.md`) |
+| Upset injection | every one of the 10,548 copy bits flipped in each of eight scenarios (DQPSK with resets, CPFSK, DS-DQPSK, handover, lost clock and relock, SPI sequence, flash update) with 16,554 words of all 21 SECDED RAMs and no output change (`make inject-top-all`, bench commits 432d2d8 to a1084b2); `test-top-inject` 59 passed at 83e97be; flips outside the copies break the rule of the frame in flight (`make inject-top-segments` fails, items 9 and 29, `runs/inject-2026-12-23.md`) |
 | Demodulator unit reset | held for `UNIT_RESET_TIME` (review case S5); `test-top-short` holds antenna 1's demodulators in reset for 10 us while antenna 0 stays locked |
 | Transceiver control | the benches send PN only while the SPI sequencer holds the transceiver model in its test mode, and check every transfer against its expected order (`test-trx-spi-model`, `test-relock`, `test-top-short`) |
 | Lost data clock | `rx_clk` stopped in mid-traffic for 100 us (`test-top-lostclk`, as an RS422 output starts a frame) and 5 ms (`test-top-lostclk-long`, outside CI): loss declared 4.1 us after the stop, transmitter off throughout, no partial RS422 frame, relock through the SPI sequencer's PN command, all eight demodulators restarted and locked again, 26 registers unchanged, frames equal to the model after it, 4, 4, 4 and 3 frames lost at 100 us (710745a, `runs/lostclk-fix-2026-12-22.md`); a 1 us stop is a listed miss (item 8) |
@@ -176,13 +176,22 @@ not get through placement (`runs/modem_full.rst`).
    (`test-top-lostclk-glitch`, a listed miss, at 710745a). A declared loss
    restarts the demodulators and lets each RS422 output finish the frame
    on its line before it goes quiet (review rows V25 and V26).
-9. **Upset injection across modes is not run.** The injection runs only
-   during the short DQPSK run. CPFSK, spreading, handover, lost clock and
-   relock, an SPI sequence and a flash update ran without flips, the newer
-   SECDED RAMs (cosine tables, count bank, script RAM, page buffer) have
-   not been recorded as injected by `make inject-top-all`, and no flip
-   has been put into the unprotected filter and loop state, so the rule
-   that such an upset costs at most the frame in flight is unshown.
+9. **Loop state upsets cost more than the frame in flight.** The copy
+   bits and SECDED RAMs pass in every scenario (status table), and the
+   filter state of a demodulator and its down-converter lost no frame in
+   400 flips. The loop state of one demodulator broke the rule in 12 of 174
+   flips in DQPSK and 1 of 174 in CPFSK (`make inject-top-segments`, bench
+   at 432d2d8). Run alone (`inject-segments-alone`, 83e97be), a flip of the
+   timing step's top bit (`step[24]`) lost 3 frames on the carrier's RS422
+   output, `step[23]` nearly stopped the timing NCO and lost 9 frames on
+   the antenna 0 port, the sign bit of the lock accumulator (`lock_acc[29]`)
+   held lock low for 831 us and lost 8 frames on the port (2.2 ms in
+   CPFSK), and a top bit of the carrier frequency (`freq[23]`) left the
+   loop at its clamp until lock fell 269 us later and returned 89 us after
+   that. Antenna 1 carried the carrier in all but the `step[24]` case. The
+   step and the lock accumulator take a flipped value as a valid state for
+   hundreds of symbols, so a clamp of the step near its nominal value and
+   a floor of zero on the lock accumulator would be the places to start.
 10. **Release checks not complete.** There is no full-length rate run. The pins-only smoke run
    passes on the RTL (`test-top-smoke`), but its netlist form
    (`test-top-smoke-netlist`) has never finished. Verilator turns the
@@ -267,12 +276,18 @@ not get through placement (`runs/modem_full.rst`).
     shown to fail on a bad design.
 28. **History does not build everywhere.** Commits 441d646 to the one
     before 476efb1 do not elaborate. Every commit from 476efb1 on builds.
-29. **Lost clock.** The demodulator restart on a declared loss comes from
-    one register after the hold's voter, so an upset in it restarts all
-    eight demodulators. That register, like every register after a voter,
-    is not in the injection. An RS422 output keeps sending for up to one
-    frame after the loss is declared, and top-level runs used only 10 MHz
-    outputs.
+29. **Registers after the voters are single.** One random bit of each of
+    the 233 registers after an output voter was flipped in segment runs
+    (`runs/inject-2026-12-23.md`). The register after the hold's voter,
+    which restarts the demodulators on a declared loss, restarted all eight
+    and lost two frames on every carrier. The datapath reset registers of
+    the dsp and loop domains did the same, the rx reset register zeroed
+    both transmit channels for 200 us, a down-converter's restart pulse
+    and a decoder's sync pulses cost a frame or put frames out of order on
+    an RS422 output, and flips of an RS422 line register and of the SPI
+    chip select put a pulse on the pins. An RS422 output keeps sending for
+    up to one frame after the loss is declared, and top-level runs used
+    only 10 MHz outputs.
 30. **The 32-chip top-level case is marginal.** `test-top-modes-ds32`
     decodes 1 of the 5 frames of its DS-DQPSK carrier, and the test asks
     for one frame per carrier.
