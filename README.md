@@ -188,10 +188,11 @@ not get through placement (`runs/modem_full.rst`).
    held lock low for 831 us and lost 8 frames on the port (2.2 ms in
    CPFSK), and a top bit of the carrier frequency (`freq[23]`) left the
    loop at its clamp until lock fell 269 us later and returned 89 us after
-   that. Antenna 1 carried the carrier in all but the `step[24]` case. The
-   step and the lock accumulator take a flipped value as a valid state for
-   hundreds of symbols, so a clamp of the step near its nominal value and
-   a floor of zero on the lock accumulator would be the places to start.
+   that. Antenna 1 carried the carrier in all but the `step[24]` case. A
+   step far from its nominal value adds or withholds symbols, which the
+   decoder probably carries through its flywheel as in item 8, and a
+   negative lock accumulator takes hundreds of symbols to leak back. These
+   are design faults, and the RTL was not changed.
 10. **Release checks not complete.** There is no full-length rate run. The pins-only smoke run
    passes on the RTL (`test-top-smoke`), but its netlist form
    (`test-top-smoke-netlist`) has never finished. Verilator turns the
