@@ -70,13 +70,56 @@ carrier 1) were flipped 264 us and 320 us apart, and 200 random bits of the
 lost if the golden run delivered it and the run with flips did not, on the
 carrier's RS422 output or on the antenna 0 port alone.
 
-LOOP_TABLE
+Worst frames lost per register group, in the segment runs (bench
+432d2d8). Carrier is the RS422 output of the flipped demodulator's carrier,
+port the model decoder on that demodulator's own soft bits. A breach is a
+loss above the allowance (one frame, two within 16 us of a frame start) or
+a lock that falls and returns after the allowed frames.
+
+| Register | Bits | DQPSK worst carrier, port | DQPSK breaches | CPFSK worst carrier, port | CPFSK breaches |
+|---|---|---|---|---|---|
+| `tau` | 24 | 0, 3 | 1 | 0, 0 | 0 |
+| `step` | 25 | 2, 2 | 3 | 1, 2 | 0 |
+| `timing_integral` | 12 | 0, 2 | 1 | 0, 0 | 0 |
+| `phase` | 24 | 0, 0 | 0 | 0, 0 | 0 |
+| `freq` | 24 | 0, 3 | 5 | 0, 2 | 0 |
+| `lock_acc` | 30 | 1, 3 | 1 | 0, 2 | 1 |
+| `amp_acc` | 28 | 0, 1 | 1 | 0, 1 | 0 |
+| `lock_count`, `tracking`, `lock` | 7 | 0, 0 | 0 | 0, 0 | 0 |
+| filter state, 200 of 2,934 bits | 200 | 0, 0 | 0 | 0, 0 | 0 |
+
+```
+FAIL 12 of 174 flips cost more than the frames allowed or reacquired late   (loop, DQPSK)
+FAIL 1 of 174 flips cost more than the frames allowed or reacquired late    (loop, CPFSK)
+ok   0 of 200 flips cost more than the frames allowed or reacquired late    (filter, each mode)
+```
+
+Some breaches sit one flip after the site that caused them, because a
+frequency flip drops lock about 265 us later and the DQPSK gap is 264 us,
+and a long lock loss spills over two or three later flips. The sites
+behind the breaches were therefore run alone, one flip with 2.4 ms after
+it, against the same golden run (sites bench rebuilt at 83e97be):
+
+ALONE_TABLE
 
 The filter state met the rule everywhere: 400 flips, no frame lost on the
 carrier or on the port (mixer phase, CIC integrators and combs, FIR line
 and sums, matched filter line and sums, interpolator history).
 
-LOOP_CAUSES
+A flip of the top bits of the timing step is the worst case. `step` is
+2^23 plus the loop's correction, so bit 24 triples the NCO rate and bit 23
+all but stops it until the next strobe rewrites it. The first adds symbols
+and lost three frames on the combined output, the second withholds them
+and lost nine frames on the antenna 0 port. A flip of the sign bit of the
+30-bit lock accumulator makes it hugely negative, and it leaks back at
+1/256 per symbol, so lock stays low for 831 us in DQPSK and 2,186 us in
+CPFSK, where only symbols with a change of tone count. A top bit of the
+carrier frequency is clamped at the next update to the frequency limit,
+the lock average falls about 265 us later, and the loop reacquires with
+its acquisition gains 89 us after that. Antenna 1
+kept the carrier's RS422 output whole in all of these but the `step[24]`
+case, so a receiver with one usable antenna would lose the frames counted
+on the port.
 
 ## Cause and fix
 
@@ -130,7 +173,7 @@ start cover it.
 | Copy bits listed | 8,262 | 10,548 |
 | SECDED RAMs injected | 10 | 21 (cosine tables, count bank, script RAM, page buffer added) |
 | Single registers flipped | none | 233 voted registers, 174 loop bits twice, 400 filter bits |
-| Frames lost per loop or filter flip | not measured | LOOP_WORST |
+| Frames lost per loop or filter flip | not measured | 3 on the carrier (`step[24]`), 9 on the antenna 0 port (`step[23]`), 0 for the filter state |
 
 ## Not covered and failed
 
