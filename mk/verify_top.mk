@@ -202,7 +202,7 @@ inject-segments-alone: $(VERIFY_TOP_SITES)
 	for entry in $(SEGMENT_ALONE); do set -- $$(echo $$entry | tr . ' '); \
 	  unit=$$(case $$2 in cpfsk) echo 1;; *) echo 0;; esac); echo "=== $$entry"; \
 	  python3 tb/top/upset_segments.py $$1 $(SEGMENT_DIR)/golden.$$2/record.txt $(SEGMENT_DIR)/alone.$$entry/record.txt \
-	    --unit $$unit | tail -n 4 || failed=$$((failed+1)); \
+	    --unit $$unit > $(SEGMENT_DIR)/alone.$$entry/check.txt || failed=$$((failed+1)); tail -n 4 $(SEGMENT_DIR)/alone.$$entry/check.txt; \
 	done; echo "$$(( $(words $(SEGMENT_ALONE)) - failed )) passed, $$failed failed"; test $$failed -eq 0
 
 segment_parts = $(addprefix $(SEGMENT_DIR)/,$(filter $(1).$(2).%,$(SEGMENT_RUNS)))

@@ -48,7 +48,7 @@ loses to a functional access leaves the word in error and is counted again.
 
 | RAM | Count | Words flipped, all runs |
 |---|---|---|
-| Frame stores (telemetry and telecommand) | 4 | 1,169 to 1,173 each |
+| Frame stores | 4 | 1,169 to 1,173 each |
 | Count bank | 1 | 96 |
 | SPI script RAM | 1 | 782 |
 | Flash page buffer | 1 | 506 |
@@ -100,7 +100,20 @@ and a long lock loss spills over two or three later flips. The sites
 behind the breaches were therefore run alone, one flip with 2.4 ms after
 it, against the same golden run (sites bench rebuilt at 83e97be):
 
-ALONE_TABLE
+| Site alone (DQPSK) | Carrier lost | Port lost | Lock | Breach |
+|---|---|---|---|---|
+| `freq[23]` | 0 | 1 | lost 268.5 us after the flip, back at 357.0 us | yes, late relock |
+| `step[24]` | 3 (frames 55 to 57) | 3 | not dropped | yes |
+| `step[23]` | 0 | 9 | not dropped | yes |
+| `lock_acc[29]` | 0 | 8 | lost at 0.6 us, back at 831.0 us | yes |
+| `tau[12]` | 0 | 0 | not dropped | no, charged for `step[23]` before it |
+| `timing_integral[4]` | 0 | 0 | not dropped | no, charged for `freq[23]` before it |
+CPFSK_ALONE
+
+The segment breaches at `freq[2]`, `freq[16]`, `freq[18]` and `amp_acc[14]`
+follow `freq[22]`, `lock_acc[29]` and `freq[20]` in the same way and were
+not rerun, nor were `freq[21]` and `step[22]`, whose breaches have no such
+neighbour and are taken as their own.
 
 The filter state met the rule everywhere: 400 flips, no frame lost on the
 carrier or on the port (mixer phase, CIC integrators and combs, FIR line
