@@ -1323,11 +1323,16 @@ injection.
        RAMs, from 96 in the count bank to 1,792 in each interleaver. The
        sequencer's own 351 bits took 77,139 flips in ``spi.focus``
    * - ``inject-top-segments``
-     - fails on design faults, listed in the README. The filter state lost
-       no frame in 400 flips. Of the 174 loop bits, 12 flips in DQPSK and 1
-       in CPFSK broke the rule of the frame in flight, and of the 233
-       registers after a voter, 17 flips were charged with an output
-       change, of which reruns of single sites cleared some
+     - fails on design faults, listed in the README (items 9 and 29). The
+       filter state lost no frame in 400 flips. Of the 174 loop bits, 12
+       flips in DQPSK and 1 in CPFSK broke the rule of the frame in flight.
+       Of the 233 registers after a voter, 17 flips were charged with an
+       output change, and six of them changed nothing when rerun alone
+   * - ``inject-segments-alone``
+     - ``step[24]`` lost 3 frames on the carrier, ``step[23]`` 9 and
+       ``lock_acc[29]`` 8 on the antenna 0 port (10 in CPFSK, with lock
+       low for 1.8 ms), ``freq[23]`` dropped lock 268.5 us after the flip.
+       ``tau[12]`` and ``timing_integral[4]`` lost nothing alone
    * - ``inject-top-pairs``
      - all six kinds caught in 120 s. The reset synchronizer, synchronizer
        and control pairs stopped configuration (identity read as zero, run

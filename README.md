@@ -185,8 +185,8 @@ not get through placement (`runs/modem_full.rst`).
    timing step's top bit (`step[24]`) lost 3 frames on the carrier's RS422
    output, `step[23]` nearly stopped the timing NCO and lost 9 frames on
    the antenna 0 port, the sign bit of the lock accumulator (`lock_acc[29]`)
-   held lock low for 831 us and lost 8 frames on the port (2.2 ms in
-   CPFSK), and a top bit of the carrier frequency (`freq[23]`) left the
+   held lock low for 831 us and lost 8 frames on the port (1.8 to 2.2 ms
+   and 10 frames in CPFSK), and a top bit of the carrier frequency (`freq[23]`) left the
    loop at its clamp until lock fell 269 us later and returned 89 us after
    that. Antenna 1 carried the carrier in all but the `step[24]` case. A
    step far from its nominal value adds or withholds symbols, which the
@@ -285,8 +285,10 @@ not get through placement (`runs/modem_full.rst`).
     the dsp and loop domains did the same, the rx reset register zeroed
     both transmit channels for 200 us, a down-converter's restart pulse
     and a decoder's sync pulses cost a frame or put frames out of order on
-    an RS422 output, and flips of an RS422 line register and of the SPI
-    chip select put a pulse on the pins. An RS422 output keeps sending for
+    an RS422 output, flips of an RS422 line register and of the SPI chip
+    select put a pulse on the pins, one of the telemetry offer register
+    changed 11 of 63 frames into modulator 1, and one of the bus error
+    pulse made `BUS_ERRORS` read 1. An RS422 output keeps sending for
     up to one frame after the loss is declared, and top-level runs used
     only 10 MHz outputs.
 30. **The 32-chip top-level case is marginal.** `test-top-modes-ds32`

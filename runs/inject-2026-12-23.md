@@ -60,7 +60,35 @@ loses to a functional access leaves the word in error and is counted again.
 
 One random bit of each of the 233 registers after an output voter (1,344
 bits) was flipped 200 us apart in three parts, against a golden run.
-VOTED_SUMMARY
+The check charged 17 flips with an output change (`FAIL 17 of 233
+single-register flips changed an output`). Eight of them were rerun alone
+with 2.4 ms after the flip. Six changed nothing alone and had inherited a
+loss from the flip before them, since a domain or down-converter restart
+also drops the frame that the decoder holds at the time: `code_write_out`
+of demodulator 7, `u_route`, the telemetry buffer 0 `u_dropped` pulse,
+`SPI_STATUS` (`u_status`), the loop fan-out read strobe of decoder 3 and
+the `DECIMATION` register of down-converter 5.
+
+| Register after the voter | Run | Seen | Alone |
+|---|---|---|---|
+| `hold_vote` (demodulator restart on a lost clock) | first flip of part 0 | 2 frames lost on every carrier | not rerun |
+| `dsp_datapath.datapath` (dsp datapath reset) | segment | 2 frames lost on every carrier | not rerun |
+| `loop_datapath.datapath` (loop datapath reset) | segment | 1 frame lost on every carrier | not rerun |
+| `rx_reset.datapath` (rx reset) | segment | 6,399 and 6,395 transmit samples differ on the two channels | not rerun |
+| `g_ddc[3]`, `g_ddc[6]` `control.datapath` (restart pulse) | segment | 2 and 1 frames lost on the carrier | not rerun |
+| `g_dec[1]`, `g_dec[2]` `sync.pulse_view` (sync events) | segment | RS422 frames differing and out of order | not rerun |
+| `g_tc[0].u_line` (RS422 output 0 clock and data) | segment | output 0 stopped after 1 bit | not rerun |
+| `u_spi.u_pins` (transceiver chip select) | segment | chip select pulse without a clock at the transceiver | not rerun |
+| `g_sender[1].u_sender.u_offer` (telemetry offer) | segment | transmit channel 1 differs | 11 of 63 telemetry frames into modulator 1 differ |
+| `u_bus.u_error` (bus error pulse) | segment, end of run | `BUS_ERRORS` reads 1 | `BUS_ERRORS` reads 1 |
+
+After its first change an output stream is left unjudged for the rest of
+that run, which took transmit channel 1, the telemetry stream and the
+RS422 frames of part 0, and both transmit channels and the RS422 frames of
+part 2 out of the check. The flip of the sample port's output register
+(`port.out_vote`) fell in part 2 after that and changed the transmit
+channels too (6,399 samples each in the first pass of the check), but it is
+not counted.
 
 ## Loop and filter state
 
@@ -108,10 +136,11 @@ it, against the same golden run (sites bench rebuilt at 83e97be):
 | `lock_acc[29]` | 0 | 8 | lost at 0.6 us, back at 831.0 us | yes |
 | `tau[12]` | 0 | 0 | not dropped | no, charged for `step[23]` before it |
 | `timing_integral[4]` | 0 | 0 | not dropped | no, charged for `freq[23]` before it |
-CPFSK_ALONE
+| `lock_acc[29]` (CPFSK, demodulator 1) | 1 (frame 43) | 10 | lost at 0.8 us, back at 1,800.9 us | yes |
 
 The segment breaches at `freq[2]`, `freq[16]`, `freq[18]` and `amp_acc[14]`
-follow `freq[22]`, `lock_acc[29]` and `freq[20]` in the same way and were
+follow `freq[22]`, `lock_acc[29]` (two flips back for `freq[16]`) and
+`freq[20]` in the same way and were
 not rerun, nor were `freq[21]` and `step[22]`, whose breaches have no such
 neighbour and are taken as their own.
 
@@ -124,15 +153,16 @@ A flip of the top bits of the timing step is the worst case. `step` is
 all but stops it until the next strobe rewrites it. The first adds symbols
 and lost three frames on the combined output, the second withholds them
 and lost nine frames on the antenna 0 port. A flip of the sign bit of the
-30-bit lock accumulator makes it hugely negative, and it leaks back at
-1/256 per symbol, so lock stays low for 831 us in DQPSK and 2,186 us in
-CPFSK, where only symbols with a change of tone count. A top bit of the
+30-bit lock accumulator makes it hugely negative, and it leaks back with a
+time constant of 256 symbols, so lock stays low for 831 us in DQPSK and
+1.8 to 2.2 ms in CPFSK, where only symbols with a change of tone count. A top bit of the
 carrier frequency is clamped at the next update to the frequency limit,
 the lock average falls about 265 us later, and the loop reacquires with
 its acquisition gains 89 us after that. Antenna 1
-kept the carrier's RS422 output whole in all of these but the `step[24]`
-case, so a receiver with one usable antenna would lose the frames counted
-on the port.
+kept the carrier's RS422 output within the allowance in all of these but
+the `step[24]` case (the CPFSK `lock_acc[29]` run lost one frame on the
+carrier), so a receiver with one usable antenna would lose the frames
+counted on the port.
 
 ## Cause and fix
 
@@ -174,7 +204,8 @@ bench built from the 432d2d8 sources before the split, which lists the
 same registers.
 
 Flips are timed by simulation time and frames and lock changes by the loop
-clock count, which runs up to 1 us ahead over 20 ms. The 5 us allowance
+clock count, which gains about 0.6 us over 20 ms from the oscillator's
+30 ppm. The 5 us allowance
 from the ground to the demodulator and the 16 us either side of a frame
 start cover it.
 
@@ -186,13 +217,17 @@ start cover it.
 | Copy bits listed | 8,262 | 10,548 |
 | SECDED RAMs injected | 10 | 21 (cosine tables, count bank, script RAM, page buffer added) |
 | Single registers flipped | none | 233 voted registers, 174 loop bits twice, 400 filter bits |
-| Frames lost per loop or filter flip | not measured | 3 on the carrier (`step[24]`), 9 on the antenna 0 port (`step[23]`), 0 for the filter state |
+| Frames lost per loop or filter flip | not measured | 3 on the carrier (`step[24]`), 10 on the antenna 0 port (`lock_acc[29]`, CPFSK), 0 for the filter state |
 
 ## Not covered and failed
 
-- `inject-top-segments` fails, by design of the check, on the loop
-  breaches and the voted registers listed above (4 passed, 1 failed per
-  kind as shown). Nothing was changed to make it pass.
+- `inject-top-segments` failed (2 passed, 3 failed: the loop state in
+  DQPSK and in CPFSK and the voted registers, while the filter state passed
+  in both modes) on the design faults above. Nothing was changed to make it
+  pass. The first `inject-segments-alone` runs reported 7 and 8 passed,
+  because the target took the status of the `tail` that showed each check.
+  The verdicts above are the check's own, and the target counts them from
+  the commit after.
 - The voted runs flip one random bit of each register, not all 1,344, and
   see only what the bench checks. A one-cycle pulse on `trx_tx_en`, on the
   flash pins, or on `trx_mosi` and `trx_sclk` while `trx_csn` is high is
@@ -203,5 +238,10 @@ start cover it.
   filter flips, 200 of 2,934 filter bits each, at 2 Msym/s with seed 1.
   DS-DQPSK loop state, the decoder's unprotected state, the FIFOs and the
   Viterbi decision memory were not flipped.
-- The bench commits differ between runs as the table says, and none of the
-  runs was made from a clean export.
+- The bench commits differ between runs as the tables say, and none of the
+  runs was made from a clean export. `test-top-short` (57 passed, 0 failed)
+  ran on the normal bench at 432d2d8 and `test-top-handover` (34 passed) at
+  2d91084. The other top-level tests in CI were not run again after the
+  bench changes, which touch only the handover count and the
+  `+spi_sequence`, `+sites` and `+inject` options. `selftest-top-inject`
+  (9 passed, 0 failed at 83e97be) adds only Python checks to CI.
