@@ -1129,6 +1129,9 @@ Running it
      - single registers after the voters and the loop and filter state of
        one demodulator flipped one per segment against a golden run, in a
        DQPSK and a CPFSK run, outside CI
+   * - ``make inject-segments-alone SEGMENT_ALONE="kind.mode.index ..."``
+     - each chosen site flipped alone with 2.4 ms after it, against the
+       golden run of ``inject-top-segments``, outside CI
    * - ``make inject-top-pairs``
      - pairs of copies flipped together in six kinds of copy cell, each of
        which must fail, outside CI
