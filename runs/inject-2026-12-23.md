@@ -131,6 +131,8 @@ it, against the same golden run (sites bench rebuilt at 83e97be):
 | Site alone (DQPSK) | Carrier lost | Port lost | Lock | Breach |
 |---|---|---|---|---|
 | `freq[23]` | 0 | 1 | lost 268.5 us after the flip, back at 357.0 us | yes, late relock |
+| `freq[21]` | 0 | 1 | lost 259.5 us after the flip, back at 337.0 us | yes, late relock |
+| `step[22]` | 0 | 0 | not dropped | no |
 | `step[24]` | 3 (frames 55 to 57) | 3 | not dropped | yes |
 | `step[23]` | 0 | 9 | not dropped | yes |
 | `lock_acc[29]` | 0 | 8 | lost at 0.6 us, back at 831.0 us | yes |
@@ -140,9 +142,9 @@ it, against the same golden run (sites bench rebuilt at 83e97be):
 
 The segment breaches at `freq[2]`, `freq[16]`, `freq[18]` and `amp_acc[14]`
 follow `freq[22]`, `lock_acc[29]` (two flips back for `freq[16]`) and
-`freq[20]` in the same way and were
-not rerun, nor were `freq[21]` and `step[22]`, whose breaches have no such
-neighbour and are taken as their own.
+`freq[20]` in the same way and were not rerun. `step[22]` lost 2 frames on
+the port in its segment but nothing alone, so that breach is not
+confirmed, and it is counted in the 12 above only.
 
 The filter state met the rule everywhere: 400 flips, no frame lost on the
 carrier or on the port (mixer phase, CIC integrators and combs, FIR line
