@@ -185,14 +185,15 @@ not get through placement (`runs/modem_full.rst`).
    timing step's top bit (`step[24]`) lost 3 frames on the carrier's RS422
    output, `step[23]` nearly stopped the timing NCO and lost 9 frames on
    the antenna 0 port, the sign bit of the lock accumulator (`lock_acc[29]`)
-   held lock low for 831 us and lost 8 frames on the port (1.8 to 2.2 ms
-   and 10 frames in CPFSK), and a top bit of the carrier frequency (`freq[23]`) left the
-   loop at its clamp until lock fell 269 us later and returned 89 us after
-   that. Antenna 1 carried the carrier in all but the `step[24]` case. A
-   step far from its nominal value adds or withholds symbols, which the
-   decoder probably carries through its flywheel as in item 8, and a
-   negative lock accumulator takes hundreds of symbols to leak back. These
-   are design faults, and the RTL was not changed.
+   held lock low for 831 us and lost 8 frames on the port (1.8 ms and 10
+   frames in CPFSK), and a top bit of the carrier frequency (`freq[23]`,
+   `freq[21]`) dropped lock about 265 us after the flip, which returned
+   about 80 us later. Antenna 1 kept the carrier's output within the frame
+   allowed in all but the `step[24]` case. A step far from its nominal
+   value adds or withholds symbols, which the decoder probably carries
+   through its flywheel as in item 8, and a negative lock accumulator takes
+   hundreds of symbols to leak back. These are design faults, and the RTL
+   was not changed.
 10. **Release checks not complete.** There is no full-length rate run. The pins-only smoke run
    passes on the RTL (`test-top-smoke`), but its netlist form
    (`test-top-smoke-netlist`) has never finished. Verilator turns the
@@ -279,18 +280,19 @@ not get through placement (`runs/modem_full.rst`).
     before 476efb1 do not elaborate. Every commit from 476efb1 on builds.
 29. **Registers after the voters are single.** One random bit of each of
     the 233 registers after an output voter was flipped in segment runs
-    (`runs/inject-2026-12-23.md`). The register after the hold's voter,
-    which restarts the demodulators on a declared loss, restarted all eight
-    and lost two frames on every carrier. The datapath reset registers of
-    the dsp and loop domains did the same, the rx reset register zeroed
-    both transmit channels for 200 us, a down-converter's restart pulse
-    and a decoder's sync pulses cost a frame or put frames out of order on
-    an RS422 output, flips of an RS422 line register and of the SPI chip
-    select put a pulse on the pins, one of the telemetry offer register
-    changed 11 of 63 frames into modulator 1, and one of the bus error
-    pulse made `BUS_ERRORS` read 1. An RS422 output keeps sending for
-    up to one frame after the loss is declared, and top-level runs used
-    only 10 MHz outputs.
+    (`runs/inject-2026-12-23.md`). A flip of the register after the hold's
+    voter, which restarts all eight demodulators on a declared loss, lost
+    two frames on every carrier. The datapath reset registers of the dsp
+    and loop domains cost two and one frames on every carrier, the rx reset
+    register changed about 6,400 samples (200 us) on both transmit
+    channels, a down-converter's restart pulse and a decoder's sync pulses
+    cost a frame or put frames out of order on an RS422 output, and flips
+    of an RS422 line register and of the SPI chip select put a pulse on the
+    pins. Run alone, a flip of the telemetry offer register changed 11 of
+    63 frames into modulator 1, and one of the bus error pulse made
+    `BUS_ERRORS` read 1. An RS422 output keeps sending for up to one frame
+    after the loss is declared, and top-level runs used only 10 MHz
+    outputs.
 30. **The 32-chip top-level case is marginal.** `test-top-modes-ds32`
     decodes 1 of the 5 frames of its DS-DQPSK carrier, and the test asks
     for one frame per carrier.
