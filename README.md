@@ -82,7 +82,7 @@ not get through placement (`runs/modem_full.rst`).
 | RTL against the model | every unit bit-exact in its own and its independent testbench in the modes it has; the whole image bit-exact in DQPSK through its pins (`test-top-short`, four carriers per antenna), and with CPFSK on two carriers and DS-DQPSK on carrier 2 with 8 and with 32 chips (`test-top-modes`, `test-top-modes-ds`, `test-top-modes-ds32`, 26 passed each at 13867d8) |
 | Faded and dead antenna | the combined decoder delivers exactly the frames of a decoder on the design's own antenna 0 port (`test-top-dead-port`, `test-top-fade-port`), and no fewer than the independent antenna 0 receiver less one frame (`test-top-dead`, `test-top-fade`) |
 | Full-length rates | every path at the specification's rate with frames of 1,024 payload bits, one run each in DQPSK, CPFSK and DS-DQPSK (8 chips) at 2 Msym/s or 2 Mchip/s with all eight receive paths, both modulators, four telemetry inputs at 10 MHz and four telecommand outputs at 10 MHz (`make rate-runs` on ca56eaf, 78 passed, 0 failed in each, `runs/rates-2026-12-23.md`): frames decoded within 0.01 % of 1,828.15, 927.64 and 228.52 per second with none dropped, decoder busy at most 19,131 loop cycles (212.6 us) per frame against 21,240 (236 us), FIFO high-water marks 2 of 16 (rx to dsp), 4 of 16 (dsp to loop), 1 of 256 (loop to ctrl) and 90 of 128 (ctrl to dsp), a telemetry frame in every transmit frame slot (1.872 Mb/s per modulator in DQPSK), RS422 outputs at 10.0004 MHz and 14.89 % busy in DQPSK; `selftest-rate-runs` catches all 15 kinds of rate check |
-| Upset injection | `test-top-inject` flips every copy bit that its short DQPSK run reaches (9,564 of 9,564 at 710745a) and random words of the SECDED RAMs with no output change; `make inject-top-all` last ran at 39bae12 (8,262 copy bits, ten SECDED RAMs, `runs/inject-2026-12-21.md`) |
+| Upset injection | every one of the 10,548 copy bits flipped in each of eight scenarios (DQPSK with resets, CPFSK, DS-DQPSK, handover, lost clock and relock, SPI sequence, flash update) with 16,554 words of all 21 SECDED RAMs and no output change (`make inject-top-all`, bench commits 432d2d8 to a1084b2); `test-top-inject` 59 passed at 83e97be; flips outside the copies break the rule of the frame in flight (`make inject-top-segments` fails, items 9 and 29, `runs/inject-2026-12-23.md`) |
 | Resets alone | `test-top-short` resets rx, dsp and loop alone in mid-traffic and holds antenna 1's demodulators in reset for 10 us while antenna 0 stays locked (review case S5); `test-top-unit-resets` and `test-top-modulator-reset` reset one down-converter, demodulator, decoder, modulator and the sample port alone with a write in the first ctrl cycle after each, and `test-top-ctrl-resets` the control domain three times with a first-cycle access to the SPI sequencer, the flash controller and the count bank (`doc/units/top_testbench.rst`, Resets alone) |
 | Transceiver control | the benches send PN only while the SPI sequencer holds the transceiver model in its test mode, and check every transfer against its expected order (`test-trx-spi-model`, `test-relock`, `test-top-short`); a script and a single transfer started over the maintenance port beside traffic (`test-top-maintenance`) |
 | Lost data clock | `rx_clk` stopped in mid-traffic for 100 us (`test-top-lostclk`, as an RS422 output starts a frame) and 5 ms (`test-top-lostclk-long`, outside CI): loss declared 4.1 us after the stop, transmitter off throughout, no partial RS422 frame, relock through the SPI sequencer's PN command, all eight demodulators restarted and locked again, 26 registers unchanged, frames equal to the model after it, 4, 4, 4 and 3 frames lost at 100 us (710745a, `runs/lostclk-fix-2026-12-22.md`); a 1 us stop is a listed miss (item 8) |
@@ -197,13 +197,24 @@ not get through placement (`runs/modem_full.rst`).
    (`test-top-lostclk-glitch`, a listed miss, at 710745a). A declared loss
    restarts the demodulators and lets each RS422 output finish the frame
    on its line before it goes quiet (review rows V25 and V26).
-9. **Upset injection across modes is not run.** The injection runs only
-   during the short DQPSK run. CPFSK, spreading, handover, lost clock and
-   relock, an SPI sequence and a flash update ran without flips, the newer
-   SECDED RAMs (cosine tables, count bank, script RAM, page buffer) have
-   not been recorded as injected by `make inject-top-all`, and no flip
-   has been put into the unprotected filter and loop state, so the rule
-   that such an upset costs at most the frame in flight is unshown.
+9. **Loop state upsets cost more than the frame in flight.** The copy
+   bits and SECDED RAMs pass in every scenario (status table), and the
+   filter state of a demodulator and its down-converter lost no frame in
+   400 flips. The loop state of one demodulator broke the rule in 12 of 174
+   flips in DQPSK and 1 of 174 in CPFSK (`make inject-top-segments`, bench
+   at 432d2d8). Run alone (`inject-segments-alone`, 83e97be), a flip of the
+   timing step's top bit (`step[24]`) lost 3 frames on the carrier's RS422
+   output, `step[23]` nearly stopped the timing NCO and lost 9 frames on
+   the antenna 0 port, the sign bit of the lock accumulator (`lock_acc[29]`)
+   held lock low for 831 us and lost 8 frames on the port (1.8 ms and 10
+   frames in CPFSK), and a top bit of the carrier frequency (`freq[23]`,
+   `freq[21]`) dropped lock about 265 us after the flip, which returned
+   about 80 us later. Antenna 1 kept the carrier's output within the frame
+   allowed in all but the `step[24]` case. A step far from its nominal
+   value adds or withholds symbols, which the decoder probably carries
+   through its flywheel as in item 8, and a negative lock accumulator takes
+   hundreds of symbols to leak back. These are design faults, and the RTL
+   was not changed.
 10. **Release checks not complete.** The full-length rate runs (`make
    rate-runs`) cover one mode at a time at rate code 0 on a clean channel,
    DS-DQPSK with 8 chips on receive and the modulators' 16 only, and the RTL
@@ -297,11 +308,20 @@ not get through placement (`runs/modem_full.rst`).
     shown to fail on a bad design.
 28. **History does not build everywhere.** Commits 441d646 to the one
     before 476efb1 do not elaborate. Every commit from 476efb1 on builds.
-29. **Lost clock.** The demodulator restart on a declared loss comes from
-    one register after the hold's voter, so an upset in it restarts all
-    eight demodulators. That register, like every register after a voter,
-    is not in the injection. An RS422 output keeps sending for up to one
-    frame after the loss is declared, and top-level runs used only 10 MHz
+29. **Registers after the voters are single.** One random bit of each of
+    the 233 registers after an output voter was flipped in segment runs
+    (`runs/inject-2026-12-23.md`). A flip of the register after the hold's
+    voter, which restarts all eight demodulators on a declared loss, lost
+    two frames on every carrier. The datapath reset registers of the dsp
+    and loop domains cost two and one frames on every carrier, the rx reset
+    register changed about 6,400 samples (200 us) on both transmit
+    channels, a down-converter's restart pulse and a decoder's sync pulses
+    cost a frame or put frames out of order on an RS422 output, and flips
+    of an RS422 line register and of the SPI chip select put a pulse on the
+    pins. Run alone, a flip of the telemetry offer register changed 11 of
+    63 frames into modulator 1, and one of the bus error pulse made
+    `BUS_ERRORS` read 1. An RS422 output keeps sending for up to one frame
+    after the loss is declared, and top-level runs used only 10 MHz
     outputs.
 30. **The 32-chip top-level case is marginal.** `test-top-modes-ds32`
     decodes 1 of the 5 frames of its DS-DQPSK carrier, and the test asks
