@@ -59,7 +59,7 @@ tb_modem: FAIL rate: decoder 0 decoded 5 frames in the window and dropped 0, 9 o
 tb_modem: FAIL rate: FIFO dsp to loop 0 high-water 1 of 1 words, 0 words refused
 ```
 
-`test-top-short` passed with the changed bench (57 passed, 0 failed), the same as before.
+The CI runs of the same bench kept their results with the changed bench of 20894df: `test-top-short` 57 passed, `test-top-modes` 26 passed, `test-top-lostclk` 76 passed, `test-top-handover` 34 passed and `test-top-inject` 59 passed, each with 0 failed, and `selftest-top-short` caught both plants. The other top-level tests were not rerun.
 
 ## Not covered
 
