@@ -6,7 +6,7 @@
 # settling time before the rate window opens, both in microseconds.
 RATES_DIR := $(VERIFY_TOP_BUILD)/rates
 RATE_OPTIONS := +quick +rows=59 +rates +no_bursts +tm_half_ps=50000 +verilator+quiet
-RATE_RUNS ?= dqpsk:qqqq:qq:7000:1500 cpfsk:ffff:ff:12000:3000 dsdqpsk:ssss:ss:36000:9000
+RATE_RUNS ?= dqpsk:qqqq:qq:7000:1500 cpfsk:ffff:ff:12000:3000 dsdqpsk:ssss:ss:36000:9000 mixed:qfsq:qf:36000:9000
 RATE_TIMEOUT ?= 5400
 RATE_JOBS ?= 3
 
