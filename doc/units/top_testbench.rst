@@ -256,7 +256,9 @@ decoded while a window was open, or was waiting when its own decoder was
 reset. An exempt frame may be missing from the RS422 output, but if it
 appears it must match and keep its order. A frame that is not exempt and has
 not appeared 60 us after the model decoded it is counted as lost. A frame of
-more than 300 payload bits gets twice its line time at 10 MHz instead.
+more than 300 payload bits gets the decoder's budget, its line time at 10
+MHz and 60 us instead (398.4 us at R = 59), because the model decodes a
+frame as its last symbol arrives and the decoder up to its budget later.
 
 With ``+board_reset`` (the long test) the bench also pulses ``rst_n`` in
 mid-traffic. The board reset clears every register, so the bench stops the
@@ -337,9 +339,9 @@ clocks all four telemetry inputs at 10 MHz, still with the stall of 4 + i us
 after every 48 bits. Two inputs then offer each modulator about 10 Mb/s
 against the 1.87 Mb/s that its frames carry, so every frame slot finds a
 telemetry frame waiting. The telecommand outputs keep the reset value of
-``TC_HALF`` (10 MHz). The target makes three runs side by side, one per
-mode, each with all four carriers and both modulators in that mode at rate
-code 0:
+``TC_HALF`` (10 MHz). The target makes one run per mode, each with all
+four carriers and both modulators in that mode at rate code 0, and one with
+the modes mixed, three runs at a time:
 
 .. list-table::
    :header-rows: 1
@@ -362,6 +364,11 @@ code 0:
    * - ``dsdqpsk``
      - DS-DQPSK, 2 Mchip/s, 8 chips
      - DS-DQPSK, 2 Mchip/s, 16 chips (the reset ``CODE_LENGTH``)
+     - 36 ms
+     - 9 ms
+   * - ``mixed``
+     - DQPSK, CPFSK, DS-DQPSK and DQPSK on carriers 0 to 3
+     - DQPSK and CPFSK
      - 36 ms
      - 9 ms
 

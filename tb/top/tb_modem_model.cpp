@@ -1404,8 +1404,11 @@ void tbm_finish(int min_frames, int min_telemetry) {
     // frames the model decoded that never reached the output, less the last few in flight
     std::array<long, carriers> lost{};
     for (int c = 0; c < carriers; ++c) {
-        // Give a long frame twice its time on a 10 MHz line, which leaves the 60 us of short frames as it was.
-        const double wait_us = std::max(60.0, 2.0 * payload_bits(carrier_rows[c]) / tc_bits_per_us);
+        // The model decodes at the frame's last symbol and the RTL up to its budget later, so a frame of
+        // more than 300 payload bits gets the decode budget, its 10 MHz line time and 60 us.
+        const int length = payload_bits(carrier_rows[c]);
+        const double decode_us = 20.0 * 18.0 * carrier_rows[c] / loop_hz;
+        const double wait_us = length > 300 ? decode_us + length / tc_bits_per_us + 60.0 : 60.0;
         for (const Expected& expected : rx.tc_expect[c])
             if (!expected.exempt && static_cast<double>(loop_cycles - expected.cycle) > wait_us * loop_hz)
                 ++lost[c];
