@@ -1376,8 +1376,8 @@ after each domain reset ended. These are the bridge's synchronizer and
 decode delays, so the access is the first that the bridge can present after
 the release, not one placed by hand in the first cycle.
 
-The rate runs below were made with the make targets at ca56eaf, whose
-bench is that of 20894df (``runs/rates-2026-12-23.md``).
+The rate runs below were made with the make targets at d342718
+(``runs/rates-2026-12-23.md``).
 
 .. list-table:: Full-length rate results
    :header-rows: 1
@@ -1385,18 +1385,21 @@ bench is that of 20894df (``runs/rates-2026-12-23.md``).
    * - Target
      - Result
    * - ``rate-runs``
-     - 3 passed, 0 failed. The DQPSK, CPFSK and DS-DQPSK runs each ended
-       with 78 passed, 0 failed, after 11.43, 19.15 and 44.97 ms simulated
-       in 168, 318 and 635 s. Frames were decoded at 1,828.10 to 1,828.29,
-       927.63 to 927.70 and 228.52 to 228.53 per second against 1,828.15,
-       927.64 and 228.52 with none dropped, and each decoder engine was
-       busy at most 19,131 loop cycles (212.6 us) per frame. The highest
-       FIFO levels were 2 of 16 (rx to dsp), 8 of 16 (dsp to rx), 1 or 4
-       of 16 (dsp to loop), 1 of 256 (loop to ctrl) and 90 of 128 (ctrl to
-       dsp). Each modulator took a telemetry frame for every frame slot,
-       and each RS422 output ran at 10.0004 MHz, was busy 14.89, 7.96 and
-       2.28 % of the window and sent a frame's last bit 349.7 us after its
-       last symbol reached the decoder
+     - 4 passed, 0 failed. The DQPSK, CPFSK, DS-DQPSK and mixed runs each
+       ended with 78 passed, 0 failed, after 11.43, 19.15, 44.97 and 42.25
+       ms simulated in 179, 297, 780 and 767 s. Frames were decoded at
+       1,828.10 to 1,828.29, 927.63 to 927.70 and 228.52 to 228.53 per
+       second against 1,828.15, 927.64 and 228.52 with none dropped, and
+       each decoder engine was busy at most 19,131 loop cycles (212.6 us)
+       per frame. The highest FIFO levels were 2 of 16 (rx to dsp), 8 of
+       16 (dsp to rx), 1 or 4 of 16 (dsp to loop), 1 of 256 (loop to ctrl)
+       and 90 of 128 (ctrl to dsp). Each modulator took a telemetry frame
+       for every frame slot, and each RS422 output ran at 10.0004 MHz, was
+       busy 14.89, 7.96 and 2.28 % of the window in the three single-mode
+       runs and sent a frame's last bit at most 349.8 us after its last
+       symbol reached the decoder. At a3727b1 the mixed run counted the
+       last frame of carriers 0 and 3 as lost (76 passed, 2 failed),
+       because the wait for long frames was shorter than the decode time
    * - ``selftest-rate-runs``
      - 15 passed, 0 failed, each kind of rate check failed on the planted
        figures

@@ -42,7 +42,7 @@ inputs changes.
 | `make pnr PNR_SEED=n`, `make pnr-seeds` | full-size place and route with the floorplan, region, crossing and hold checks, bitstream; `pnr-seeds` runs seeds 1 to 4 side by side (`PNR_THREADS`, `PNR_JOBS`, outside CI) |
 | `make inject-top-all` | every triplicated bit of the image flipped at least once in six top-level runs side by side (outside CI) |
 | `make flash-image` | flash image of a golden and a primary bitstream assembled with ecpmulti and its layout and boot addresses checked, with two planted bad images (outside CI) |
-| `make rate-runs` | the whole image with frames of 1,024 payload bits at the top rate on every path at once, one run each in DQPSK, CPFSK and DS-DQPSK, every path's rate, the decoder busy time, the FIFO high-water marks and the RS422 occupancy checked against the specification, and `selftest-rate-runs` with every stated figure halved (outside CI, `runs/rates-2026-12-23.md`) |
+| `make rate-runs` | the whole image with frames of 1,024 payload bits at the top rate on every path at once, one run each in DQPSK, CPFSK and DS-DQPSK and one with the modes mixed, every path's rate, the decoder busy time, the FIFO high-water marks and the RS422 occupancy checked against the specification, and `selftest-rate-runs` with every stated figure halved (outside CI, `runs/rates-2026-12-23.md`) |
 | `make equiv-dec-combiner` | the decoder's combiner against its form at 97ccb17, every output in every cycle, and `selftest-equiv-dec-combiner` with a planted late read (outside CI, reads the git history) |
 | `make coverage` | every Verilator bench of RTL rebuilt with line coverage under `build/coverage`, the tests that use them run, and the lines reached per file, unit and in total reported against 90 % (`runs/coverage.rst`, outside CI) |
 | `make antenna-study` | the combining study of the dead and faded antenna cases in the model (outside CI) |
@@ -80,7 +80,7 @@ not get through placement (`runs/modem_full.rst`).
 | Fixed against float at BER 1e-5 | met in every mode (`runs/ber-2026-12-21-c.md`, commit 359075b): DQPSK 7.82 against 7.76 dB (+0.07 dB), DS-DQPSK 8.00 against 7.74 dB (+0.26 dB), CPFSK 10.32 against 10.40 dB (-0.08 dB) |
 | RTL against the model | every unit bit-exact in its own and its independent testbench in the modes it has; the whole image bit-exact in DQPSK through its pins (`test-top-short`, four carriers per antenna), and with CPFSK on two carriers and DS-DQPSK on carrier 2 with 8 and with 32 chips (`test-top-modes`, `test-top-modes-ds`, `test-top-modes-ds32`, 26 passed each at 13867d8) |
 | Faded and dead antenna | the combined decoder delivers exactly the frames of a decoder on the design's own antenna 0 port (`test-top-dead-port`, `test-top-fade-port`), and no fewer than the independent antenna 0 receiver less one frame (`test-top-dead`, `test-top-fade`) |
-| Full-length rates | every path at the specification's rate with frames of 1,024 payload bits, one run each in DQPSK, CPFSK and DS-DQPSK (8 chips) at 2 Msym/s or 2 Mchip/s with all eight receive paths, both modulators, four telemetry inputs at 10 MHz and four telecommand outputs at 10 MHz (`make rate-runs` on ca56eaf, 78 passed, 0 failed in each, `runs/rates-2026-12-23.md`): frames decoded within 0.01 % of 1,828.15, 927.64 and 228.52 per second with none dropped, decoder busy at most 19,131 loop cycles (212.6 us) per frame against 21,240 (236 us), FIFO high-water marks 2 of 16 (rx to dsp), 4 of 16 (dsp to loop), 1 of 256 (loop to ctrl) and 90 of 128 (ctrl to dsp), a telemetry frame in every transmit frame slot (1.872 Mb/s per modulator in DQPSK), RS422 outputs at 10.0004 MHz and 14.89 % busy in DQPSK; `selftest-rate-runs` catches all 15 kinds of rate check |
+| Full-length rates | every path at the specification's rate with frames of 1,024 payload bits, one run each in DQPSK, CPFSK and DS-DQPSK (8 chips) at 2 Msym/s or 2 Mchip/s and one with the modes mixed, with all eight receive paths, both modulators, four telemetry inputs at 10 MHz and four telecommand outputs at 10 MHz (`make rate-runs` on d342718, 78 passed, 0 failed in each, `runs/rates-2026-12-23.md`): frames decoded within 0.01 % of 1,828.15, 927.64 and 228.52 per second with none dropped, decoder busy at most 19,131 loop cycles (212.6 us) per frame against 21,240 (236 us), FIFO high-water marks 2 of 16 (rx to dsp), 4 of 16 (dsp to loop), 1 of 256 (loop to ctrl) and 90 of 128 (ctrl to dsp), a telemetry frame in every transmit frame slot (1.872 Mb/s per modulator in DQPSK), RS422 outputs at 10.0004 MHz and 14.89 % busy in DQPSK; `selftest-rate-runs` catches all 15 kinds of rate check |
 | Upset injection | `test-top-inject` flips every copy bit that its short DQPSK run reaches (9,564 of 9,564 at 710745a) and random words of the SECDED RAMs with no output change; `make inject-top-all` last ran at 39bae12 (8,262 copy bits, ten SECDED RAMs, `runs/inject-2026-12-21.md`) |
 | Demodulator unit reset | held for `UNIT_RESET_TIME` (review case S5); `test-top-short` holds antenna 1's demodulators in reset for 10 us while antenna 0 stays locked |
 | Transceiver control | the benches send PN only while the SPI sequencer holds the transceiver model in its test mode, and check every transfer against its expected order (`test-trx-spi-model`, `test-relock`, `test-top-short`) |
@@ -185,11 +185,11 @@ not get through placement (`runs/modem_full.rst`).
    has been put into the unprotected filter and loop state, so the rule
    that such an upset costs at most the frame in flight is unshown.
 10. **Release checks not complete.** The full-length rate runs (`make
-   rate-runs`) cover one mode at a time at rate code 0 on a clean channel,
-   DS-DQPSK with 8 chips on receive and the modulators' 16 only, and the RTL
-   with ideal clocks, and D8PSK, 32 chips, mixed modes, lower rate codes at
-   full length, bursts and resets during a rate run are not run
-   (`runs/rates-2026-12-23.md`). The pins-only smoke run
+   rate-runs`) cover rate code 0 on a clean channel, one run per mode and
+   one mixed run, DS-DQPSK with 8 chips on receive and the modulators' 16
+   only, and the RTL with ideal clocks. D8PSK, 32 chips, lower rate codes at
+   full length, bursts, command frames and resets during a rate run are not
+   run (`runs/rates-2026-12-23.md`). The pins-only smoke run
    passes on the RTL (`test-top-smoke`), but its netlist form
    (`test-top-smoke-netlist`) has never finished. Verilator turns the
    netlist of `test-fit` with the Yosys cell models into 683 MB of C++,
