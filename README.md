@@ -67,7 +67,9 @@ and 5 known misses. The two failures (`test-demod-table-init` and
 `test-reset-tree`) came from two tests that synthesized the netlist side
 by side under different locks, and 23d6446 makes the packed files take the
 netlist's own lock. Its seven flow tests ran side by side (`make -j8`) on a clone of 23d6446 with an empty build folder, synthesized the netlist once, and ended with five passed and the listed misses `test-fit` (90,673 logic cells) and `test-lsr-small`; the whole CI was not run again on it. The commits after
-23d6446 change this README only. An earlier fresh-clone run of 919423b
+23d6446 up to a876302 change this README only, and the full-length rate
+runs after them change the top-level bench, its make targets and the
+documents, not the RTL. An earlier fresh-clone run of 919423b
 found `test-top-dead` and `test-top-fade` failing, and they are now listed.
 With the despreader the image does not fit the device, so it has not been
 placed, and the sixth full-size run on 97ccb17, without the despreader, did
