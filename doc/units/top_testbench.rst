@@ -256,7 +256,9 @@ decoded while a window was open, or was waiting when its own decoder was
 reset. An exempt frame may be missing from the RS422 output, but if it
 appears it must match and keep its order. A frame that is not exempt and has
 not appeared 60 us after the model decoded it is counted as lost. A frame of
-more than 300 payload bits gets twice its line time at 10 MHz instead.
+more than 300 payload bits gets the decoder's budget, its line time at 10
+MHz and 60 us instead (398.4 us at R = 59), because the model decodes a
+frame as its last symbol arrives and the decoder up to its budget later.
 
 With ``+board_reset`` (the long test) the bench also pulses ``rst_n`` in
 mid-traffic. The board reset clears every register, so the bench stops the
@@ -614,9 +616,9 @@ clocks all four telemetry inputs at 10 MHz, still with the stall of 4 + i us
 after every 48 bits. Two inputs then offer each modulator about 10 Mb/s
 against the 1.87 Mb/s that its frames carry, so every frame slot finds a
 telemetry frame waiting. The telecommand outputs keep the reset value of
-``TC_HALF`` (10 MHz). The target makes three runs side by side, one per
-mode, each with all four carriers and both modulators in that mode at rate
-code 0:
+``TC_HALF`` (10 MHz). The target makes one run per mode, each with all
+four carriers and both modulators in that mode at rate code 0, and one with
+the modes mixed, three runs at a time:
 
 .. list-table::
    :header-rows: 1
@@ -639,6 +641,11 @@ code 0:
    * - ``dsdqpsk``
      - DS-DQPSK, 2 Mchip/s, 8 chips
      - DS-DQPSK, 2 Mchip/s, 16 chips (the reset ``CODE_LENGTH``)
+     - 36 ms
+     - 9 ms
+   * - ``mixed``
+     - DQPSK, CPFSK, DS-DQPSK and DQPSK on carriers 0 to 3
+     - DQPSK and CPFSK
      - 36 ms
      - 9 ms
 
@@ -1928,8 +1935,8 @@ after each domain reset ended. These are the bridge's synchronizer and
 decode delays, so the access is the first that the bridge can present after
 the release, not one placed by hand in the first cycle.
 
-The rate runs below were made with the make targets at ca56eaf, whose
-bench is that of 20894df (``runs/rates-2026-12-23.md``).
+The rate runs below were made with the make targets at d342718
+(``runs/rates-2026-12-23.md``).
 
 .. list-table:: Full-length rate results
    :header-rows: 1
@@ -1937,18 +1944,21 @@ bench is that of 20894df (``runs/rates-2026-12-23.md``).
    * - Target
      - Result
    * - ``rate-runs``
-     - 3 passed, 0 failed. The DQPSK, CPFSK and DS-DQPSK runs each ended
-       with 78 passed, 0 failed, after 11.43, 19.15 and 44.97 ms simulated
-       in 168, 318 and 635 s. Frames were decoded at 1,828.10 to 1,828.29,
-       927.63 to 927.70 and 228.52 to 228.53 per second against 1,828.15,
-       927.64 and 228.52 with none dropped, and each decoder engine was
-       busy at most 19,131 loop cycles (212.6 us) per frame. The highest
-       FIFO levels were 2 of 16 (rx to dsp), 8 of 16 (dsp to rx), 1 or 4
-       of 16 (dsp to loop), 1 of 256 (loop to ctrl) and 90 of 128 (ctrl to
-       dsp). Each modulator took a telemetry frame for every frame slot,
-       and each RS422 output ran at 10.0004 MHz, was busy 14.89, 7.96 and
-       2.28 % of the window and sent a frame's last bit 349.7 us after its
-       last symbol reached the decoder
+     - 4 passed, 0 failed. The DQPSK, CPFSK, DS-DQPSK and mixed runs each
+       ended with 78 passed, 0 failed, after 11.43, 19.15, 44.97 and 42.25
+       ms simulated in 179, 297, 780 and 767 s. Frames were decoded at
+       1,828.10 to 1,828.29, 927.63 to 927.70 and 228.52 to 228.53 per
+       second against 1,828.15, 927.64 and 228.52 with none dropped, and
+       each decoder engine was busy at most 19,131 loop cycles (212.6 us)
+       per frame. The highest FIFO levels were 2 of 16 (rx to dsp), 8 of
+       16 (dsp to rx), 1 or 4 of 16 (dsp to loop), 1 of 256 (loop to ctrl)
+       and 90 of 128 (ctrl to dsp). Each modulator took a telemetry frame
+       for every frame slot, and each RS422 output ran at 10.0004 MHz, was
+       busy 14.89, 7.96 and 2.28 % of the window in the three single-mode
+       runs and sent a frame's last bit at most 349.8 us after its last
+       symbol reached the decoder. At a3727b1 the mixed run counted the
+       last frame of carriers 0 and 3 as lost (76 passed, 2 failed),
+       because the wait for long frames was shorter than the decode time
    * - ``selftest-rate-runs``
      - 15 passed, 0 failed, each kind of rate check failed on the planted
        figures

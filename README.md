@@ -43,7 +43,7 @@ inputs changes.
 | `make inject-top-all` | every triplicated bit of the image flipped at least once in each of eight scenarios (DQPSK, CPFSK, DS-DQPSK, handover, lost clock, two SPI sequence runs, flash update), with words of all 21 SECDED RAMs (outside CI) |
 | `make inject-top-segments` | the registers after the output voters and the loop and filter state of one demodulator flipped one per segment in a DQPSK and a CPFSK run, frames lost counted against a golden run (outside CI) |
 | `make flash-image` | flash image of a golden and a primary bitstream assembled with ecpmulti and its layout and boot addresses checked, with two planted bad images (outside CI) |
-| `make rate-runs` | the whole image with frames of 1,024 payload bits at the top rate on every path at once, one run each in DQPSK, CPFSK and DS-DQPSK, every path's rate, the decoder busy time, the FIFO high-water marks and the RS422 occupancy checked against the specification, and `selftest-rate-runs` with every stated figure halved (outside CI, `runs/rates-2026-12-23.md`) |
+| `make rate-runs` | the whole image with frames of 1,024 payload bits at the top rate on every path at once, one run each in DQPSK, CPFSK and DS-DQPSK and one with the modes mixed, every path's rate, the decoder busy time, the FIFO high-water marks and the RS422 occupancy checked against the specification, and `selftest-rate-runs` with every stated figure halved (outside CI, `runs/rates-2026-12-23.md`) |
 | `make equiv-dec-combiner` | the decoder's combiner against its form at 97ccb17, every output in every cycle, and `selftest-equiv-dec-combiner` with a planted late read (outside CI, reads the git history) |
 | `make coverage` | every Verilator bench of RTL rebuilt with line coverage under `build/coverage`, the tests that use them run, and the lines reached per file, unit and in total reported against 90 % (`runs/coverage.rst`, outside CI) |
 | `make antenna-study` | the combining study of the dead and faded antenna cases in the model (outside CI) |
@@ -68,7 +68,9 @@ and 5 known misses. The two failures (`test-demod-table-init` and
 `test-reset-tree`) came from two tests that synthesized the netlist side
 by side under different locks, and 23d6446 makes the packed files take the
 netlist's own lock. Its seven flow tests ran side by side (`make -j8`) on a clone of 23d6446 with an empty build folder, synthesized the netlist once, and ended with five passed and the listed misses `test-fit` (90,673 logic cells) and `test-lsr-small`; the whole CI was not run again on it. The commits after
-23d6446 change this README only. An earlier fresh-clone run of 919423b
+23d6446 up to a876302 change this README only, and the full-length rate
+runs after them change the top-level bench, its make targets and the
+documents, not the RTL. An earlier fresh-clone run of 919423b
 found `test-top-dead` and `test-top-fade` failing, and they are now listed.
 With the despreader the image does not fit the device, so it has not been
 placed, and the sixth full-size run on 97ccb17, without the despreader, did
@@ -81,7 +83,7 @@ not get through placement (`runs/modem_full.rst`).
 | Fixed against float at BER 1e-5 | met in every mode (`runs/ber-2026-12-21-c.md`, commit 359075b): DQPSK 7.82 against 7.76 dB (+0.07 dB), DS-DQPSK 8.00 against 7.74 dB (+0.26 dB), CPFSK 10.32 against 10.40 dB (-0.08 dB) |
 | RTL against the model | every unit bit-exact in its own and its independent testbench in the modes it has; the whole image bit-exact in DQPSK through its pins (`test-top-short`, four carriers per antenna), and with CPFSK on two carriers and DS-DQPSK on carrier 2 with 8 and with 32 chips (`test-top-modes`, `test-top-modes-ds`, `test-top-modes-ds32`, 26 passed each at 13867d8) |
 | Faded and dead antenna | the combined decoder delivers exactly the frames of a decoder on the design's own antenna 0 port (`test-top-dead-port`, `test-top-fade-port`), and no fewer than the independent antenna 0 receiver less one frame (`test-top-dead`, `test-top-fade`) |
-| Full-length rates | every path at the specification's rate with frames of 1,024 payload bits, one run each in DQPSK, CPFSK and DS-DQPSK (8 chips) at 2 Msym/s or 2 Mchip/s with all eight receive paths, both modulators, four telemetry inputs at 10 MHz and four telecommand outputs at 10 MHz (`make rate-runs` on ca56eaf, 78 passed, 0 failed in each, `runs/rates-2026-12-23.md`): frames decoded within 0.01 % of 1,828.15, 927.64 and 228.52 per second with none dropped, decoder busy at most 19,131 loop cycles (212.6 us) per frame against 21,240 (236 us), FIFO high-water marks 2 of 16 (rx to dsp), 4 of 16 (dsp to loop), 1 of 256 (loop to ctrl) and 90 of 128 (ctrl to dsp), a telemetry frame in every transmit frame slot (1.872 Mb/s per modulator in DQPSK), RS422 outputs at 10.0004 MHz and 14.89 % busy in DQPSK; `selftest-rate-runs` catches all 15 kinds of rate check |
+| Full-length rates | every path at the specification's rate with frames of 1,024 payload bits, one run each in DQPSK, CPFSK and DS-DQPSK (8 chips) at 2 Msym/s or 2 Mchip/s and one with the modes mixed, with all eight receive paths, both modulators, four telemetry inputs at 10 MHz and four telecommand outputs at 10 MHz (`make rate-runs` on d342718, 78 passed, 0 failed in each, `runs/rates-2026-12-23.md`): frames decoded within 0.01 % of 1,828.15, 927.64 and 228.52 per second with none dropped, decoder busy at most 19,131 loop cycles (212.6 us) per frame against 21,240 (236 us), FIFO high-water marks 2 of 16 (rx to dsp), 4 of 16 (dsp to loop), 1 of 256 (loop to ctrl) and 90 of 128 (ctrl to dsp), a telemetry frame in every transmit frame slot (1.872 Mb/s per modulator in DQPSK), RS422 outputs at 10.0004 MHz and 14.89 % busy in DQPSK; `selftest-rate-runs` catches all 15 kinds of rate check |
 | Upset injection | every one of the 10,548 copy bits flipped in each of eight scenarios (DQPSK with resets, CPFSK, DS-DQPSK, handover, lost clock and relock, SPI sequence, flash update) with 16,554 words of all 21 SECDED RAMs and no output change (`make inject-top-all`, bench commits 432d2d8 to a1084b2); `test-top-inject` 59 passed at 83e97be; flips outside the copies break the rule of the frame in flight (`make inject-top-segments` fails, items 9 and 29, `runs/inject-2026-12-23.md`) |
 | Resets alone | `test-top-short` resets rx, dsp and loop alone in mid-traffic and holds antenna 1's demodulators in reset for 10 us while antenna 0 stays locked (review case S5); `test-top-unit-resets` and `test-top-modulator-reset` reset one down-converter, demodulator, decoder, modulator and the sample port alone with a write in the first ctrl cycle after each, and `test-top-ctrl-resets` the control domain three times with a first-cycle access to the SPI sequencer, the flash controller and the count bank (`doc/units/top_testbench.rst`, Resets alone) |
 | Transceiver control | the benches send PN only while the SPI sequencer holds the transceiver model in its test mode, and check every transfer against its expected order (`test-trx-spi-model`, `test-relock`, `test-top-short`); a script and a single transfer started over the maintenance port beside traffic (`test-top-maintenance`) |
@@ -216,11 +218,11 @@ not get through placement (`runs/modem_full.rst`).
    hundreds of symbols to leak back. These are design faults, and the RTL
    was not changed.
 10. **Release checks not complete.** The full-length rate runs (`make
-   rate-runs`) cover one mode at a time at rate code 0 on a clean channel,
-   DS-DQPSK with 8 chips on receive and the modulators' 16 only, and the RTL
-   with ideal clocks, and D8PSK, 32 chips, mixed modes, lower rate codes at
-   full length, bursts and resets during a rate run are not run
-   (`runs/rates-2026-12-23.md`). The pins-only smoke run
+   rate-runs`) cover rate code 0 on a clean channel, one run per mode and
+   one mixed run, DS-DQPSK with 8 chips on receive and the modulators' 16
+   only, and the RTL with ideal clocks. D8PSK, 32 chips, lower rate codes at
+   full length, bursts, command frames and resets during a rate run are not
+   run (`runs/rates-2026-12-23.md`). The pins-only smoke run
    passes on the RTL (`test-top-smoke`), but its netlist form
    (`test-top-smoke-netlist`) has never finished. Verilator turns the
    netlist of `test-fit` with the Yosys cell models into 683 MB of C++,
