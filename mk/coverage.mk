@@ -17,7 +17,7 @@ COVERAGE_TESTS := test-top-inject test-top-modes-slow test-top-short test-top-fa
   test-ddc test-verify-ddc \
   test-sample-port test-sample-port-stuck test-xinit-sample-port \
   test-common-secded test-common-tmr test-common-afifo test-common-afifo-block \
-  test-common-ecc-ram test-common-ecc-ram-pipeline test-xinit-afifo
+  test-common-ecc-ram test-common-ecc-ram-pipeline test-common-ecc-ram-shared test-xinit-afifo
 
 # Their benches, built ahead of the runs so that no run waits on another's
 # build, the whole-design benches first
@@ -27,7 +27,7 @@ COVERAGE_BENCHES = $(VERIFY_TOP_BENCH) $(VERIFY_TOP_INJECT) $(RELOCK_TB) $(LOOPB
   $(DEC_BUILD)/tb/Vdecoder $(VERIFY_DECODER_BENCH) $(DEMOD_SIM) $(VERIFY_DEMOD_BENCH) $(VERIFY_DEMOD_WIDE) \
   $(DDC_TB) $(VERIFY_DDC_BENCH) $(IO_BUILD)/tb_sample_port $(XINIT_IO)/tb_sample_port_xinit \
   $(addprefix $(COMMON_BUILD)/,secded/Vsecded_tb tmr/Vtmr_tb afifo/Vafifo_tb afifo_block/Vafifo_tb \
-    ecc_ram/Vecc_ram_tb ecc_ram_pipeline/Vecc_ram_tb)
+    ecc_ram/Vecc_ram_tb ecc_ram_pipeline/Vecc_ram_tb ecc_ram_shared/Vecc_ram_shared_tb)
 
 # Tests left out, by reason: Icarus has no line coverage, the two bench
 # models contain no RTL, and the rest are synthesis, place and route,
