@@ -407,11 +407,14 @@ SMOKE_PLANT = log=$(2); \
 selftest-top-smoke: $(SMOKE_BENCH)
 	@$(call SMOKE_PLANT,$(SMOKE_BENCH),$(SMOKE_BUILD)/rtl/plant.log,1200,8000)
 
-# The netlist of test-fit written as Verilog and run on the ECP5 cell models of
-# Yosys, with bench models of the block RAM and the multiplier, outside CI
+# The netlist of test-fit flattened through the ECP5 cell models of Yosys into
+# gates, flops and small RAMs, with bench models of the block RAM and the
+# multiplier, outside CI
 SMOKE_NETLIST := $(SMOKE_BUILD)/netlist/modem_netlist.v
+SMOKE_GATES := $(SMOKE_BUILD)/netlist/modem_gates.v
 SMOKE_NETLIST_BENCH := $(SMOKE_BUILD)/netlist/tb_smoke
 ECP5_SIM_DIR := $(shell yosys-config --datdir 2>/dev/null)/ecp5
+SMOKE_FLOPS = select -count t:\$$_DFF_P_ t:\$$_DFF_PP0_ t:\$$_DFF_PP1_ t:\$$_DFFE_* t:\$$_SDFF*
 
 # The carry chain ends that the flow leaves open come out as constant carry
 # outputs, which Verilator refuses, so they are written unconnected.
@@ -421,14 +424,34 @@ $(SMOKE_NETLIST): $(FLOW_BUILD)/modem.json
 	sed "s/\.COUT(1'hx)/.COUT()/" $@.tmp > $@
 	rm $@.tmp
 
-$(SMOKE_NETLIST_BENCH): $(SMOKE_NETLIST) $(SMOKE_SOURCES) tb/top/ecp5_netlist_models.sv
-	@mkdir -p $(@D)
+# Keep every flop of a TRELLIS_FF model, because opt_clean would drop the few
+# whose outputs reach no pin, and check that their count is unchanged. The
+# flops that proc makes for the write ports of TRELLIS_DPR16X4 are unused and go.
+$(SMOKE_GATES): $(SMOKE_NETLIST)
 	@test -f $(ECP5_SIM_DIR)/common_sim.vh && test -f $(ECP5_SIM_DIR)/ccu2c_sim.vh || \
 	  { echo "Yosys ECP5 cell models not found in $(ECP5_SIM_DIR)"; exit 1; }
-	printf '`include "common_sim.vh"\n`include "ccu2c_sim.vh"\n' > $(@D)/yosys_cells.v
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module tb_smoke -Mdir $(@D)/obj -o $@ -j 3 \
-	  -I$(ECP5_SIM_DIR) $(@D)/yosys_cells.v $(addprefix $(CURDIR)/,tb/top/ecp5_netlist_models.sv $(SMOKE_SOURCES)) \
-	  $(SMOKE_NETLIST) > $(@D)/build.log 2>&1 || { grep -E "%Error" $(@D)/build.log | head -20; exit 1; }
+	@echo "=== flatten the netlist through the cell models"
+	yosys -q -l $(@D)/gates.log -p "read_verilog $<; \
+	  read_verilog -noblackbox $(ECP5_SIM_DIR)/common_sim.vh $(ECP5_SIM_DIR)/ccu2c_sim.vh; hierarchy -top modem_top; \
+	  tee -q -o $(@D)/cells_mapped.txt select -count t:*TRELLIS_FF; setattr -mod -unset keep_hierarchy; proc; \
+	  setattr -set keep 1 *TRELLIS_FF/t:\$$dff *TRELLIS_FF/t:\$$adff; flatten; \
+	  select -assert-none t:LUT4 t:LUT2 t:CCU2C t:TRELLIS_FF t:TRELLIS_DPR16X4; \
+	  techmap; opt_expr -mux_bool -fine; opt_clean -purge; tee -q -o $(@D)/gates_stat.txt stat; \
+	  tee -q -o $(@D)/cells_gates.txt $(SMOKE_FLOPS); rename -hide w:* x:* %d; splitnets; write_verilog -noattr $@.tmp"
+	@mapped=$$(grep -o '[0-9]* objects' $(@D)/cells_mapped.txt | cut -d' ' -f1); \
+	gates=$$(grep -o '[0-9]* objects' $(@D)/cells_gates.txt | cut -d' ' -f1); \
+	echo "$$mapped TRELLIS_FF cells, $$gates flops after flattening"; \
+	test -n "$$mapped" && test "$$mapped" = "$$gates" || { echo "FAIL flop count changed"; exit 1; }
+	mv $@.tmp $@
+
+# Verilator keeps the C++ small with output splitting and compiles at -O1.
+$(SMOKE_NETLIST_BENCH): $(SMOKE_GATES) $(SMOKE_SOURCES) tb/top/ecp5_netlist_models.sv
+	@mkdir -p $(@D)
+	@echo "=== verilate the gate netlist"
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module tb_smoke -Mdir $(@D)/obj -o $@ \
+	  -j 4 --build-jobs 4 --output-split 20000 -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0" \
+	  $(addprefix $(CURDIR)/,tb/top/ecp5_netlist_models.sv $(SMOKE_SOURCES)) $(CURDIR)/$(SMOKE_GATES) \
+	  > $(@D)/build.log 2>&1 || { grep -E "%Error|error:" $(@D)/build.log | head -20; exit 1; }
 
 test-top-smoke-netlist:
 	$(call run_test,test-top-smoke-netlist,$(call build_once,$(FLOW_BUILD)/modem.json) && \
