@@ -450,15 +450,17 @@ $(SMOKE_NETLIST_BENCH): $(SMOKE_GATES) $(SMOKE_SOURCES) tb/top/ecp5_netlist_mode
 	@echo "=== verilate the gate netlist"
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module tb_smoke -Mdir $(@D)/obj -o $@ \
 	  -j 4 --build-jobs 4 --output-split 20000 -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0" \
-	  $(addprefix $(CURDIR)/,tb/top/ecp5_netlist_models.sv $(SMOKE_SOURCES)) $(CURDIR)/$(SMOKE_GATES) \
+	  $(addprefix $(CURDIR)/,tb/top/ecp5_netlist_models.sv $(SMOKE_SOURCES)) $(SMOKE_GATES) \
 	  > $(@D)/build.log 2>&1 || { grep -E "%Error|error:" $(@D)/build.log | head -20; exit 1; }
 
 test-top-smoke-netlist:
 	$(call run_test,test-top-smoke-netlist,$(call build_once,$(FLOW_BUILD)/modem.json) && \
-	  $(call build_once,$(SMOKE_NETLIST_BENCH)) && timeout 1800 $(SMOKE_NETLIST_BENCH) +verilator+quiet)
+	  $(call build_once,$(SMOKE_NETLIST_BENCH)) && timeout 5400 stdbuf -oL $(SMOKE_NETLIST_BENCH) +verilator+quiet)
 
+# The netlist runs about 2 us of design time per second, so the planted run
+# of 8 ms takes about an hour.
 selftest-top-smoke-netlist: $(SMOKE_NETLIST_BENCH)
-	@$(call SMOKE_PLANT,$(SMOKE_NETLIST_BENCH),$(SMOKE_BUILD)/netlist/plant.log,1800,8000)
+	@$(call SMOKE_PLANT,$(SMOKE_NETLIST_BENCH),$(SMOKE_BUILD)/netlist/plant.log,5400,8000)
 
 # The block RAM model against the RAM shapes of the image after synth_ecp5
 MODEL_CHECK_BUILD := $(SMOKE_BUILD)/ram_shapes

@@ -441,10 +441,44 @@ down-converter 0 to +1 MHz, one carrier away from the modulator, and
 must fail on the checker lock.
 
 For the netlist run the JSON of ``test-fit`` is written as Verilog and
-simulated with the ECP5 cell models of Yosys (``common_sim.vh`` and
-``ccu2c_sim.vh`` in ``yosys-config --datdir``/ecp5). The cells that Yosys
-models only as black boxes, and the I/O and clock primitives, take bench
-models:
+flattened by Yosys through its own ECP5 cell models (``common_sim.vh`` and
+``ccu2c_sim.vh`` in ``yosys-config --datdir``/ecp5) into single-bit gates,
+flops and 16-word RAMs, which Verilator then compiles. Every ``LUT4``,
+``CCU2C``, ``TRELLIS_FF`` and ``TRELLIS_DPR16X4`` of the mapped netlist is
+simulated with the behaviour of its Yosys model. The design's RTL is not
+read. The steps are chosen so that the function at every flop, RAM and pin
+stays as the models define it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Effect
+   * - ``read_verilog`` of the written netlist, with the open carry-out
+       ends of the flow left unconnected
+     - the same cells and nets as the JSON
+   * - ``hierarchy``, ``proc``
+     - one module per parameter set of each cell model. A ``LUT4`` becomes
+       its tree of multiplexers over ``INIT``, a ``TRELLIS_FF`` a flop with
+       the enable, set or reset and initial value of its parameters
+   * - ``flatten``
+     - every model instance and the design's hierarchy inlined
+   * - ``techmap``, ``opt_expr -mux_bool -fine``
+     - single-bit cells, and multiplexers and gates with constant inputs
+       folded by Boolean identities (a multiplexer between 0 and 1 becomes
+       its select, for example)
+   * - ``opt_clean -purge``
+     - wires with no reader and logic that reaches no flop, RAM or pin
+       removed. The flops of the ``TRELLIS_FF`` models are marked to be
+       kept, and their count must equal the number of ``TRELLIS_FF`` cells
+   * - ``rename -hide``, ``splitnets``
+     - internal names shortened and vectors split into bits, so that
+       Verilator sees no false loops through the bits of one vector
+
+No step merges equal cells (``opt_merge``), moves logic into flops
+(``opt_dff``) or maps it again (``abc``), because the first would merge the
+three copies of every triplicated register. The cells that Yosys models
+only as black boxes, and the I/O and clock primitives, take bench models:
 
 .. list-table::
    :header-rows: 1
@@ -463,9 +497,37 @@ models:
      - ``tb/io/ecp5_models.sv``, as in the RTL benches (ideal PLL clocks
        with lock after 64 reference edges, 25 ps delay steps)
 
-The netlist run has not finished yet. Verilator writes about 700 MB of C++
-for the netlist, whether the cells are kept or flattened by Yosys, and
-the compile takes hours at three jobs.
+The netlist is simulated without delays, and Verilator has two states, so
+the run checks function only. ``make test-top-smoke-netlist`` builds the
+netlist from ``$(BUILD)/flow/modem.json`` (30 minutes of synthesis when
+that file is stale), and the two netlist steps and the Verilator build
+print their progress. Verilator is given output splitting and builds its
+C++ at ``-O1`` with four jobs. Each step's figures on the netlist of
+a876302 were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - netlist written from the JSON
+     - 80 MB of Verilog, about 1 minute
+   * - flattened through the cell models
+     - 47 MB, 493,387 cells (266,219 multiplexers, 57,932 flops,
+       150 ``DP16KD``, 140 ``MULT18X18D``, 192 RAMs), 7.2 minutes
+   * - Verilator build
+     - 173 MB of C++ in 244 files, 24.7 minutes (10.6 of them in
+       Verilator itself)
+   * - smoke run
+     - 7 passed, 0 failed in 40.1 minutes, with the same log as the RTL
+       run line for line (port trusted at 2450 us, checker locked at
+       4061 us, 0 errors in 1590 bits)
+
+The Verilog written by Yosys straight from the cells, with the models left
+to Verilator, gave 683 MB of C++ that did not compile in 40 minutes. The
+netlist runs about 2 us of design time per second against about 40 us on
+the RTL, so the planted run of ``selftest-top-smoke-netlist``, which runs to
+its 8 ms limit, takes about an hour.
 
 ``test-netlist-models`` checks the block RAM model on a small design with
 ROMs of 4, 9, 18 and 36 bits and a 4-bit RAM after ``synth_ecp5``. Every
