@@ -445,6 +445,8 @@ $(SMOKE_GATES): $(SMOKE_NETLIST)
 	mv $@.tmp $@
 
 # Verilator keeps the C++ small with output splitting and compiles at -O1.
+# Functions are not split further (--output-split-cfuncs), because a split
+# part of the bench's main initial block lost its fork variable in the C++.
 $(SMOKE_NETLIST_BENCH): $(SMOKE_GATES) $(SMOKE_SOURCES) tb/top/ecp5_netlist_models.sv
 	@mkdir -p $(@D)
 	@echo "=== verilate the gate netlist"

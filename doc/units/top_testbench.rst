@@ -516,7 +516,7 @@ a876302 were:
      - 47 MB, 493,387 cells (266,219 multiplexers, 57,932 flops,
        150 ``DP16KD``, 140 ``MULT18X18D``, 192 RAMs), 7.2 minutes
    * - Verilator build
-     - 173 MB of C++ in 244 files, 24.7 minutes (10.6 of them in
+     - 173 MB of C++ in 243 files, 24.7 minutes (12.4 of them in
        Verilator itself)
    * - smoke run
      - 7 passed, 0 failed in 40.1 minutes, with the same log as the RTL

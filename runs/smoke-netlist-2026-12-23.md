@@ -6,14 +6,14 @@ The pins-only smoke run of `tb/top/tb_smoke.sv` passes on the synthesized netlis
 
 The netlist form of the test had never finished. Yosys wrote the cells as instances of the ECP5 cell models with their parameters, and Verilator made one module per parameter set of 65,307 LUT4 and 57,932 TRELLIS_FF instances and wrote 683 MB of C++, which did not compile in 40 minutes. A flattening through the same models without any constant folding gave 700 MB.
 
-Yosys now flattens the netlist through its own models and folds the constants of every LUT's INIT into the multiplexer tree (`techmap`, `opt_expr -mux_bool -fine`), so that a LUT becomes a few gates and a flop a plain flop with its enable, set or reset and initial value. Long internal names are hidden and vectors are split into bits. Nothing is merged or mapped again, so the three copies of each triplicated register stay apart, and the flops of the TRELLIS_FF models are kept even where they reach no pin. The steps and the reason each one keeps the logic are in doc/units/top_testbench.rst, Smoke run at the pins. Verilator then writes 173 MB of C++ in 244 files and builds it at `-O1` with output splitting and four jobs.
+Yosys now flattens the netlist through its own models and folds the constants of every LUT's INIT into the multiplexer tree (`techmap`, `opt_expr -mux_bool -fine`), so that a LUT becomes a few gates and a flop a plain flop with its enable, set or reset and initial value. Long internal names are hidden and vectors are split into bits. Nothing is merged or mapped again, so the three copies of each triplicated register stay apart, and the flops of the TRELLIS_FF models are kept even where they reach no pin. The steps and the reason each one keeps the logic are in doc/units/top_testbench.rst, Smoke run at the pins. Verilator then writes 173 MB of C++ in 243 files and builds it at `-O1` with output splitting and four jobs.
 
 The first Verilator build with `--output-split-cfuncs 2000` failed in the C++ compile, because a split function of the bench's main `initial` block referred to a fork variable of another (`'__Vfork_5__sync' was not declared in this scope`). The option was dropped.
 
 ```
 57932 TRELLIS_FF cells, 57932 flops after flattening
-- Verilator: Built from 45.121 MB sources in 13 modules, into 173.446 MB in 244 C++ files needing 0.069 MB
-- Verilator: Walltime 1454.415 s (elab=49.365, cvt=636.407, bld=732.674); cpu 727.900 s on 4 threads; allocated 3660.324 MB
+- Verilator: Built from 44.957 MB sources in 13 modules, into 173.166 MB in 243 C++ files needing 0.069 MB
+- Verilator: Walltime 1478.459 s (elab=54.978, cvt=686.950, bld=689.923); cpu 787.175 s on 4 threads; allocated 3591.707 MB
 tb_smoke: ok   PRBS checker locked at 4061 us (STATUS 2e)
 tb_smoke: ok   0 errors in 1590 bits after lock
 tb_smoke: ok   checker still locked (STATUS 0d)
@@ -27,8 +27,8 @@ tb_smoke: 5525 changes on the telecommand outputs
 |---|---|---|
 | Netlist to Verilog | | 80 MB, about 1 min |
 | Flattened gate netlist | | 47 MB, 493,387 cells, 7.2 min |
-| Verilator build | 1.2 min | 24.7 min (10.6 min verilation) |
-| C++ written | | 173 MB in 244 files |
+| Verilator build | 1.2 min | 24.7 min (12.4 min in Verilator, 11.5 min C++) |
+| C++ written | | 173 MB in 243 files |
 | Port trusted | 2450 us | 2450 us |
 | PRBS checker locked | 4061 us (STATUS 2e) | 4061 us (STATUS 2e) |
 | Errors after lock | 0 in 1590 bits | 0 in 1590 bits |
@@ -44,6 +44,6 @@ The machine was shared with place-and-route runs at a load of 12 to 35 on 15 cor
 
 ## Not checked
 
-The planted run (`selftest-top-smoke-netlist`, down-converter 0 one carrier off tune, limit 8 ms) was started on the same build as the passing run but had not reached its limit by the end of the session. At that point it had passed the port training and configuration, and the checker had not locked. The `make test-top-smoke-netlist` run on the target's own build was also still running.
+The planted run (`selftest-top-smoke-netlist`, down-converter 0 one carrier off tune, limit 8 ms) was started on the same build as the passing run but had not reached its limit when this record was written. At that point it had passed the port training and configuration, and the checker had not locked. The `make test-top-smoke-netlist` run on the target's own build was also still running.
 
 The netlist is simulated without delays and in two states, so timing and unknown values are not checked. The multiplier model is checked only through this run, and the block RAM model treats `RESETMODE` ASYNC as a synchronous output reset, as before. The Icarus form of the run was not tried.
