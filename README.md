@@ -86,7 +86,7 @@ not get through placement (`runs/modem_full.rst`).
 | Pair slip | a data pair slipped one bit late in mid-traffic is seen 16 us after the slip, the port relocks and training aligns the pair to the majority of the six, and frames after it equal the model (`test-top-slip` at 8e63494); pair lags read in `LAGS` |
 | Four-state run | Icarus from the end of each domain's reset with the transceiver model on the sample port, every output pin and the flash clock checked for unknown values until 60 us after the port is trusted (`test-x-check`, 3c895bf); a flop without reset or initial value is caught (`selftest-x-check`) |
 | PRBS loopback | the bit-error counter reads exactly 1, 3 and 7 errors planted at known payload bits through the digital loopback (`test-top-loopback`) |
-| Smoke run at the pins | PRBS through the digital loopback with no error after the port trains with its built-in lengths, on the RTL (`test-top-smoke`) and on the synthesized netlist of a876302 flattened through the Yosys cell models (`test-top-smoke-netlist`, 7 passed, 0 failed, the same log as the RTL run, 25 minutes of build and 40 of run, `runs/smoke-netlist-2026-12-23.md`); its planted run (`selftest-top-smoke-netlist`) did not finish on the netlist |
+| Smoke run at the pins | PRBS through the digital loopback with no error after the port trains with its built-in lengths, on the RTL (`test-top-smoke`) and on the synthesized netlist of a876302 flattened through the Yosys cell models (`test-top-smoke-netlist`, 7 passed, 0 failed, the same log as the RTL run, 25 minutes of build and 40 of run, `runs/smoke-netlist-2026-12-23.md`); the off-tune plant of `selftest-top-smoke-netlist` fails there on the checker lock, run by hand |
 | Flash update and boot | every cut of an update, after and during each step, boots the old primary, the golden image or the new primary in the boot model, which is a model of the device and not a device run (`test-flash-boot-model`, and through the flash controller `test-top-flash-update`); `make flash-image` assembles and checks an image of two small designs |
 | Command counter | exactly-once across two carriers (`test-top-handover`), restart and wrap (`test-ctrl-smoke`), Murphi models pass |
 | Fit | does not fit: 90,673 of 83,640 logic cells (108 %), 57,932 flops, 140 of 156 multipliers and 150 of 208 block RAMs with the despreader (`test-fit` in the fresh-clone CI run of 919423b, a listed miss); without the despreader 78,154 (93 %) at 97ccb17 |
@@ -187,9 +187,9 @@ not get through placement (`runs/modem_full.rst`).
    (`test-top-smoke-netlist`, outside CI), which Yosys flattens through
    its ECP5 cell models and folds into gates before Verilator compiles it.
    The netlist build takes about 33 minutes and the run 40 on a loaded
-   machine. The planted run of the netlist bench (`selftest-top-smoke-netlist`)
-   runs to 8 ms of design time, about an hour, and has not been seen to
-   finish. The four-state run (`test-x-check`) drives
+   machine. The planted off-tune run of the netlist bench fails on the checker lock
+   as it must, but takes about an hour, and `selftest-top-smoke-netlist`
+   itself has not been run. The four-state run (`test-x-check`) drives
    the sample port with the transceiver model, checks every output from
    the end of its domain's reset and takes about 20 minutes in Icarus. It
    makes no maintenance access, so `maint_tx` is seen idle only. The

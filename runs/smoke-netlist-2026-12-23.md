@@ -34,7 +34,7 @@ tb_smoke: 5525 changes on the telecommand outputs
 | Errors after lock | 0 in 1590 bits | 0 in 1590 bits |
 | Result | 7 passed, 0 failed | 7 passed, 0 failed |
 | Run time | 2.3 min | 40.1 min |
-| Planted off-tune down-converter | caught | not finished |
+| Planted off-tune down-converter | caught | caught, checker not locked at 8078 us (STATUS 08) |
 
 The netlist log equals the RTL log line for line, down to the lock time, the bit counts and the 5525 changes on the telecommand outputs. The netlist runs 2.25 us of design time per second against 39 us on the RTL.
 
@@ -44,6 +44,13 @@ The machine was shared with place-and-route runs at a load of 12 to 35 on 15 cor
 
 ## Not checked
 
-The planted run (`selftest-top-smoke-netlist`, down-converter 0 one carrier off tune, limit 8 ms) was started on the same build as the passing run but had not reached its limit when this record was written. At that point it had passed the port training and configuration, and the checker had not locked. The `make test-top-smoke-netlist` run on the target's own build was also still running.
+The planted run (down-converter 0 one carrier off tune, `+plant=off_tune +frames=4 +limit=8000`, the options of `selftest-top-smoke-netlist`) was run by hand on the same build as the passing run and failed on the checker lock, which is what the selftest looks for. It ended with 4 passed, 3 failed and a non-zero exit in 65.1 minutes. The selftest target itself was not run. The `make test-top-smoke-netlist` run on the target's own build had passed the port training, the configuration and the checker lock at 4061 us when it was stopped at the end of the work, short of its error count.
+
+```
+tb_smoke: FAIL PRBS checker locked at 8078 us (STATUS 08)
+tb_smoke: FAIL 0 errors in 0 bits after lock
+tb_smoke: FAIL checker still locked (STATUS 00)
+4 passed, 3 failed
+```
 
 The netlist is simulated without delays and in two states, so timing and unknown values are not checked. The multiplier model is checked only through this run, and the block RAM model treats `RESETMODE` ASYNC as a synchronous output reset, as before. The Icarus form of the run was not tried.
