@@ -44,7 +44,7 @@ The machine was shared with place-and-route runs at a load of 12 to 35 on 15 cor
 
 ## Not checked
 
-The planted run (down-converter 0 one carrier off tune, `+plant=off_tune +frames=4 +limit=8000`, the options of `selftest-top-smoke-netlist`) was run by hand on the same build as the passing run and failed on the checker lock, which is what the selftest looks for. It ended with 4 passed, 3 failed and a non-zero exit in 65.1 minutes. The selftest target itself was not run. The `make test-top-smoke-netlist` run on the target's own build had passed the port training, the configuration and the checker lock at 4061 us when it was stopped at the end of the work, short of its error count.
+The planted run (down-converter 0 one carrier off tune, `+plant=off_tune +frames=4 +limit=8000`, the options of `selftest-top-smoke-netlist`) was run by hand on the same build as the passing run and failed on the checker lock, which is what the selftest looks for. It ended with 4 passed, 3 failed and a non-zero exit in 65.1 minutes. The selftest target itself was not run. The `make test-top-smoke-netlist` run on the target's own build had passed the port training, the configuration and the checker lock at 4061 us, with the same lines as the RTL run up to 12 frames at 5419 us, when it was stopped at the end of the work, short of its final checks (40 minutes in).
 
 ```
 tb_smoke: FAIL PRBS checker locked at 8078 us (STATUS 08)
