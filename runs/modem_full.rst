@@ -932,3 +932,89 @@ stores and the demodulators' 128 delay-line cells can go to block RAM, of
 which 114 are free.
 
 Not run: routing, the sign-off checks and the bitstream, on any seed.
+
+Area work on every unit, and two placement trials
+-------------------------------------------------
+
+No full-size place and route ran for this tree. The work cut logic cells
+in every unit, because the image with the despreader packed to 108 % and
+the sixth run had shown that the static placer's strict legalisation
+stops converging between 91 and 93 %. ``make synth`` and the pack ran on
+main at a876302 and on the merged tree at 27d4308, on a loaded machine (30
+and 42 minutes of synthesis)::
+
+   a876302   Info:     TRELLIS_COMB:   90673/  83640   108%
+   27d4308   Info:     TRELLIS_COMB:   82709/  83640    98%
+   27d4308   Info:       TRELLIS_FF:   59858/  83640    71%
+   27d4308   Info:           DP16KD:     158/    208    75%
+   27d4308   Info:       MULT18X18D:     132/    156    84%
+
+.. list-table:: Logic cells by unit (LUT4 plus two per CCU2C, ``unit_util.txt``)
+   :header-rows: 1
+
+   * - Unit
+     - a876302
+     - 27d4308
+     - Main steps
+   * - eight demodulators
+     - 37,961
+     - 34,225
+     - soft bits and weight on the normalizer, shared adders and
+       magnitude, one multiplier fewer, settings in ``cfg_setting``
+       (``runs/demod_ooc.rst``)
+   * - control domain
+     - 19,405
+     - 18,738
+     - command counter in the executor's address field, timer reloads;
+       one scrubber for the four frame RAMs came after 27d4308 (18,799 to
+       18,231 by ``make size-ctrl``, ``runs/ctrl_ooc.rst``)
+   * - four decoders
+     - 10,534 and 168 LUT RAMs
+     - 10,422 and 72 LUT RAMs
+     - path metrics in block RAM (``runs/decoder_ooc.rst``)
+   * - eight down-converters
+     - 11,091
+     - 8,620
+     - no collision logic on the filter line, index shifted in the filter
+       pass, staged-write FREQUENCY (``runs/ddc_ooc.rst``)
+   * - two modulators
+     - 5,624
+     - 5,335
+     - staged-write FREQUENCY, GAIN and CODE (``runs/mod_ooc.rst``)
+   * - sample port
+     - 1,932
+     - 1,908
+     -
+   * - total
+     - 89,519
+     - 82,131
+     -
+
+The packed image adds six logic cells per ``TRELLIS_DPR16X4``, so 96 LUT
+RAMs cost 576 cells at 27d4308 against 1,152 before. ``test-fit`` passes on
+this image, but it is still above the density at which legalisation has
+converged, so it was not placed.
+
+Two trials on the netlist of 97ccb17 (93 %, the sixth run) looked for a
+placer setting that legalises at that density. Neither did:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Result
+   * - ``--placer static`` without the region script (``--no-route``, seed 1)
+     - reached strict legalisation of 76,944 cells after about 35 minutes
+       and gave no output for the next 30, when it was stopped
+   * - ``--placer heap --placer-heap-beta 0.98`` with the region script
+     - stopped with ``Unable to find legal placement for cell
+       'g_demod[4].detect.read_k...' of type 'TRELLIS_FF' after 10001
+       attempts``
+
+The first trial shows that the stall does not come from the copy bands,
+since it stalls the same way without them. The cause stays density, and
+the image must lose about another 7,000 logic cells (to about 89 %) before
+the next full-size run.
+
+Not run: place and route, the sign-off checks and the bitstream of this
+tree, and any trial on the netlist of 27d4308.
