@@ -7,7 +7,8 @@ COVERAGE_MINIMUM := 90
 # Tests run under coverage, every one that builds a Verilator bench of RTL,
 # the longest first
 COVERAGE_TESTS := test-top-inject test-top-modes-slow test-top-short test-top-fade test-top-dead test-top-handover \
-  test-top-dead-port test-top-fade-port test-top-modes test-top-modes-ds test-top-slip test-top-loopback \
+  test-top-dead-port test-top-fade-port test-top-modes test-top-modes-ds test-top-modes-ds32 test-top-slip test-top-loopback \
+  test-top-lostclk test-top-lostclk-glitch test-top-smoke \
   test-top-flash-update test-relock test-top-unit-resets test-top-modulator-reset test-top-ctrl-resets \
   test-top-maintenance \
   test-mod-inject test-ctrl-upsets test-ctrl-smoke test-ctrl-spi test-flash-verilator \
@@ -15,13 +16,13 @@ COVERAGE_TESTS := test-top-inject test-top-modes-slow test-top-short test-top-fa
   test-dec test-verify-decoder test-verify-decoder-ecc-clear test-verify-decoder-pairing-slip \
   test-demod-rtl test-verify-demod test-verify-demod-noise-lock \
   test-ddc test-verify-ddc \
-  test-sample-port test-sample-port-stuck test-xinit-sample-port \
+  test-sample-port test-sample-port-stuck test-sample-port-skew test-sample-port-slip test-xinit-sample-port \
   test-common-secded test-common-tmr test-common-afifo test-common-afifo-block \
   test-common-ecc-ram test-common-ecc-ram-pipeline test-common-ecc-ram-shared test-xinit-afifo
 
 # Their benches, built ahead of the runs so that no run waits on another's
 # build, the whole-design benches first
-COVERAGE_BENCHES = $(VERIFY_TOP_BENCH) $(VERIFY_TOP_INJECT) $(RELOCK_TB) $(LOOPBACK_BENCH) $(FLASH_UPDATE_BENCH) \
+COVERAGE_BENCHES = $(VERIFY_TOP_BENCH) $(VERIFY_TOP_INJECT) $(SMOKE_BENCH) $(RELOCK_TB) $(LOOPBACK_BENCH) $(FLASH_UPDATE_BENCH) \
   $(CTRL_INJECT) $(CTRL_SMOKE) $(CTRL_SPI_DIR)/clean/Vspi_tb $(FLASH_VERILATOR)/main/flash_tb \
   $(FLASH_VERILATOR)/short/flash_tb $(MOD_TB) $(MOD_INJECT) $(VERIFY_MOD_BENCH) \
   $(DEC_BUILD)/tb/Vdecoder $(VERIFY_DECODER_BENCH) $(DEMOD_SIM) $(VERIFY_DEMOD_BENCH) $(VERIFY_DEMOD_WIDE) \
@@ -34,12 +35,12 @@ COVERAGE_BENCHES = $(VERIFY_TOP_BENCH) $(VERIFY_TOP_INJECT) $(RELOCK_TB) $(LOOPB
 # script, table and model checks
 COVERAGE_ICARUS := test-common-xcheck test-ctrl-xcheck test-ctrl-bridge test-ddc-xcheck test-flash test-x-check
 COVERAGE_NO_RTL := test-trx-spi-model test-flash-boot-model
-COVERAGE_OTHER := test-common-tmr-synth test-common-ram-map test-common-regions-static test-common-regions-heap \
+COVERAGE_OTHER = test-common-tmr-synth test-common-ram-map test-common-regions-static test-common-regions-heap \
   test-common-check-regions test-common-regions-flat test-common-regions-repair test-common-ecc-ram-timing \
   test-ctrl-crossings test-ddc-tables test-demod-tables test-demod-uncoded test-demod-table-init test-fit \
   test-flow-carry-map test-floorplan test-hold test-crossings test-mod-tables test-planted-faults test-lsr-small \
-  test-reset-tree test-pins test-pin-plan test-pins-netlist $(filter test-model-%,$(TEST_TARGETS))
-COVERAGE_UNSORTED := $(filter-out $(COVERAGE_TESTS) $(COVERAGE_ICARUS) $(COVERAGE_NO_RTL) $(COVERAGE_OTHER),$(TEST_TARGETS))
+  test-reset-tree test-pins test-pin-plan test-pins-netlist test-netlist-models $(filter test-model-%,$(TEST_TARGETS))
+COVERAGE_UNSORTED = $(filter-out $(COVERAGE_TESTS) $(COVERAGE_ICARUS) $(COVERAGE_NO_RTL) $(COVERAGE_OTHER),$(TEST_TARGETS))
 
 .PHONY: coverage coverage-check-list coverage-benches selftest-coverage
 SELFTEST_TARGETS += selftest-coverage

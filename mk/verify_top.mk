@@ -538,7 +538,7 @@ SELFTEST_TARGETS += selftest-top-smoke
 
 $(SMOKE_BENCH): $(SMOKE_SOURCES) $(MODEM_RTL) $(MODEM_VLT)
 	@mkdir -p $(@D)
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module tb_smoke -Mdir $(@D)/obj -o $@ -j 4 \
+	verilator $(call bench_binary,tb_smoke) --timing -Wno-fatal -Wno-lint -Wno-style --top-module tb_smoke -Mdir $(@D)/obj -o $@ -j 4 \
 	  $(MODEM_VLT) $(addprefix $(CURDIR)/,$(SMOKE_SOURCES) $(MODEM_RTL)) \
 	  > $(@D)/build.log 2>&1 || { grep -E "%Error" $(@D)/build.log | head -20; exit 1; }
 

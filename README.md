@@ -91,47 +91,46 @@ not get through placement (`runs/modem_full.rst`).
 | Pair slip | a data pair slipped one bit late in mid-traffic is seen 16 us after the slip, the port relocks and training aligns the pair to the majority of the six, and frames after it equal the model (`test-top-slip` at 8e63494); pair lags read in `LAGS` |
 | Four-state run | Icarus from the end of each domain's reset with the transceiver model on the sample port, every output pin and the flash clock checked for unknown values until 60 us after the port is trusted (`test-x-check`, 3c895bf); a flop without reset or initial value is caught (`selftest-x-check`) |
 | PRBS loopback | the bit-error counter reads exactly 1, 3 and 7 errors planted at known payload bits through the digital loopback (`test-top-loopback`) |
-| Smoke run at the pins | PRBS through the digital loopback with no error after the port trains with its built-in lengths, on the RTL (`test-top-smoke`) and on the synthesized netlist of a876302 flattened through the Yosys cell models (`test-top-smoke-netlist`, 7 passed, 0 failed, the same log as the RTL run, 25 minutes of build and 40 of run, `runs/smoke-netlist-2026-12-23.md`); the off-tune plant of `selftest-top-smoke-netlist` fails there on the checker lock, run by hand |
+| Smoke run at the pins | PRBS through the digital loopback with no error after the port trains with its built-in lengths, on the RTL (`test-top-smoke`) and on the synthesized netlist of a876302 flattened through the Yosys cell models (`test-top-smoke-netlist`, outside CI): 7 passed, 0 failed, with the same log as the RTL run, from a hand build that keeps 2,304 unread RAM write-port register bits which the target drops; the target's own run matched the RTL log until it was stopped about a minute before its end (`runs/smoke-netlist-2026-12-23.md`); the off-tune plant fails on the checker lock, run by hand |
 | Flash update and boot | every cut of an update, after and during each step, boots the old primary, the golden image or the new primary in the boot model, which is a model of the device and not a device run (`test-flash-boot-model`, and through the flash controller `test-top-flash-update`); `make flash-image` assembles and checks an image of two small designs |
 | Command counter | exactly-once across two carriers (`test-top-handover`), restart and wrap (`test-ctrl-smoke`), Murphi models pass |
-| Fit | does not fit: 90,673 of 83,640 logic cells (108 %), 57,932 flops, 140 of 156 multipliers and 150 of 208 block RAMs with the despreader (`test-fit` in the fresh-clone CI run of 919423b, a listed miss); without the despreader 78,154 (93 %) at 97ccb17 |
-| Out of context (band script on) | down-converter 164-171 MHz (target 160), demodulator 122.85, 127.55, 130.43 and 131.98 MHz on seeds 1 to 4 with the SECDED cosine table (57705c9, target 120, met) and with the despreader 125.06 and 134.70 MHz on seeds 1 and 2 (13867d8, met), decoder 135.91 and 131.54 MHz on seeds 1 and 2 at 24a59bf with its branch queues in block RAM (target 120), modulator 165.7, 159.7 and 161.7 MHz at bf072a0 (target 160), sample port 174.95 and 171.56 MHz on seeds 1 and 2 with the slip check at 8e63494 (target 170), control 87.50 and 88.08 MHz on seeds 1 and 2 at 24abfed with one scrubber for the four frame RAMs (goal 80) |
+| Fit | fits by count: 82,709 of 83,640 logic cells (98.9 %), 59,858 flops, 132 of 156 multipliers and 158 of 208 block RAMs at 27d4308 (`test-fit`), against 90,673 (108 %) at a876302; too dense to place (item 2) |
+| Out of context (band script on) | down-converter 172.5 and 175.8 MHz on seeds 1 and 2 at f8a4e87 (target 160), demodulator 127.53 and 133.87 MHz on seeds 1 and 2 at 34e1318 (target 120), decoder 140.41 and 138.70 MHz at dec0085 (target 120), modulator 160.13 and 168.49 MHz at f149424 (target 160), sample port 174.95 and 171.56 MHz on seeds 1 and 2 with the slip check at 8e63494 (target 170), control 87.50 and 88.08 MHz on seeds 1 and 2 at 24abfed with one scrubber for the four frame RAMs (goal 80); the settings in `cfg_setting` and copy 0's datapath vote (e67db3e, 45b2de1) came after the demodulator's timing runs and have not been timed out of context |
 | Line coverage | 99.0 % of the 2,946 RTL lines with line points in 60 files (`make -j3 coverage` on 0d0da94, same RTL as 97ccb17, `runs/coverage.rst`); the run failed because `test-top-inject` reached its 900 s time-out under coverage, and alone it passed in 717 s and added no line |
-| Full-size place and route | best routed figures on an integration of 791379b with the carry map and the first reset changes, 73,348 logic cells (87 %), seeds 1 to 3 (`runs/modem_full.rst`, fifth run): `clk_ctrl` 85.40, 80.85 and 83.25 MHz (60, met), `rx_clk` 151.56, 153.92 and 95.81 MHz (128, met on two seeds), `clk_dsp` 75.48, 92.61 and 78.24 MHz (120, missed), `clk_loop` 80.85, 84.50 and 84.27 MHz (90, missed); region check 5,683 copy groups and crossing check 219 crossings passed on every seed. The sixth run (97ccb17, 93 %, no despreader) did not get through placement on any of four seeds, and the current tree does not fit |
+| Full-size place and route | best routed figures on an integration of 791379b with the carry map and the first reset changes, 73,348 logic cells (87 %), seeds 1 to 3 (`runs/modem_full.rst`, fifth run): `clk_ctrl` 85.40, 80.85 and 83.25 MHz (60, met), `rx_clk` 151.56, 153.92 and 95.81 MHz (128, met on two seeds), `clk_dsp` 75.48, 92.61 and 78.24 MHz (120, missed), `clk_loop` 80.85, 84.50 and 84.27 MHz (90, missed); region check 5,683 copy groups and crossing check 219 crossings passed on every seed. The sixth run (97ccb17, 93 %, no despreader) did not get through placement on any of four seeds, and the tree of 27d4308 (98.9 %) has not been placed |
 | Hold | `flow/hold.py` times every same-clock register input after routing and the flow fails on a violation (`test-hold`, `selftest-hold`); worst hold slack 0.326 ns on `clk_loop` and 0.407 ns elsewhere on the routed netlist of 1f9deb9, seed 3 (`runs/signoff_checks.rst`) |
 
 ## Known issues
 
-1. **The despreader does not fit the device.** Mode 1 despreads codes of
-   8 to 32 chips set by `CODE` and `CODE_LENGTH`, bit-exact with the model
-   in the unit and independent benches and at the top level with 8 and 32
-   chips. Each demodulator synthesizes to 4,392 logic cells by the flow
-   rule at 34e1318 (4,496 at 7b6a019, 4,770 at 13867d8) against 3,110 without the
-   despreader, and the image packs to 88,660 of 83,640 `TRELLIS_COMB`
-   (106 %) at 7b6a019 (90,667 at 13867d8), so `test-fit` is a listed
-   miss. Mode 1 costs about
-   955 cells, and the unit with it tied off still takes 3,541, near the
-   3,610 at which eight instances would fit. Scaling the despread sum down
-   by the code length saved only 11 cells in a trial copy
-   (`runs/demod_ooc.rst`). In CI the
-   top-level DS-DQPSK runs are at 2 Mchip/s, and the modulators use only
-   their 16-chip reset code.
-   D8PSK is reserved in the formats only.
-2. **The design is too large for the device.** Without the despreader it
-   filled 93 % of the logic cells (78,154 of 83,640 at 97ccb17), and with
-   it the image needs 90,673 of 83,640 (108 % at 919423b), against the requirements' total of 52,800
-   LUTs. At cfdeedf (94 %) By the kept
-   hierarchy of that netlist (LUT4 plus two per CCU2C) the demodulators
-   take 22,763, the control domain 14,187, the down-converters 9,886, the
-   decoders 9,002 and the modulators 4,417; the packer adds six logic
-   cells per LUT RAM (472 `TRELLIS_DPR16X4`). The control domain keeps most
-   of its excess in triplicated state at three voter LUTs per bit and their
-   next-state logic in three copies (`size-ctrl`, a listed miss), and
-   `size-modulator` is a listed miss too. The image uses 140 of the 156
-   multipliers against the 96 of the estimate. The decoders' branch queues
-   moved to block RAM (about 470 packed cells fewer), which takes the
-   decoders to 40 block RAMs against the 28 of the estimate; the decoders'
-   branch indices, path metrics and sync history stay in LUT RAM.
+1. **The despreader is the largest part of the demodulator.** Mode 1
+   despreads codes of 8 to 32 chips set by `CODE` and `CODE_LENGTH`,
+   bit-exact with the model in the unit and independent benches and at the
+   top level with 8 and 32 chips. Each demodulator synthesizes to 4,278
+   logic cells in the image of 27d4308 (4,770 at 13867d8) against 3,110
+   without the despreader, and mode 1 costs about 955 of them
+   (`runs/demod_ooc.rst`). Scaling the despread sum down by the code
+   length saved only 11 cells in a trial copy, and the early-late product
+   on a shared multiplier cost 40 cells more than its serial multiplier.
+   In CI the top-level DS-DQPSK runs are at 2 Mchip/s, and the modulators
+   use only their 16-chip reset code. D8PSK is reserved in the formats
+   only.
+2. **The design is too dense to place.** The image of 27d4308 packs to
+   82,709 of 83,640 logic cells (98.9 %), so `test-fit` passes, but the
+   static placer's strict legalisation has converged only at or below
+   about 91 % (item 3), against the requirements' total of 52,800 LUTs.
+   By the kept hierarchy (LUT4 plus two per CCU2C) the demodulators take
+   34,225, the control domain 18,738, the down-converters 8,620, the
+   decoders 10,422 and the modulators 5,335 (`runs/modem_full.rst`, area
+   work). Three rounds of cuts on every unit took 7,964 packed cells off
+   the image of a876302 (90,673). The control domain keeps most of its
+   excess in about 1,150 triplicated bits at three voter LUTs each and
+   their next-state logic in three copies, and the review of taking frame
+   data out of triplication found that a flip there would reach the
+   avionics unflagged, since the RS422 outputs carry no CRC (review case
+   A1), so `size-ctrl` stays a listed miss (18,231 at 24abfed against
+   10,000), as does `size-modulator`. The image uses 132 of the 156
+   multipliers against the 96 of the estimate, and 158 block RAMs against
+   120. About 7,000 more cells must go before the next full-size run.
 3. **Full-size timing is not met.** The best routed netlist (fifth run of
    `runs/modem_full.rst`) misses `clk_dsp` (best 92.61 MHz against 120)
    and `clk_loop` (best 84.50 against 90), and `rx_clk` on one of three
@@ -147,9 +146,11 @@ not get through placement (`runs/modem_full.rst`).
    run (`make pnr-seeds` on 97ccb17, no despreader, 93 % of the logic
    cells) did not place: the static placer's strict legalisation ran for 78
    minutes on all four seeds and was stopped. Earlier netlists legalised on
-   3 of 3 seeds at 87 %, 1 of 1 at 89 % and 3 of 5 at 91 %, so the image
-   must come down to about 89 % before timing can be measured again, and
-   the tree with the despreader cannot be placed at all.
+   3 of 3 seeds at 87 %, 1 of 1 at 89 % and 3 of 5 at 91 %. On the 93 %
+   netlist the static placer stalled the same way without the region
+   script, and the heap placer at a density limit of 0.98 could not place a
+   flip-flop, so the cause is density and not the copy bands. The tree of
+   27d4308 (98.9 %) has not been placed.
 4. **Sets and resets from logic.** `test-lsr-small` is a listed miss: on
    the image of 13867d8 five sites (`g_dec[n] decode.combiner.halved`,
    `g_mod[n] up.frames.next_copy0.position` and the despreader's
@@ -240,9 +241,10 @@ not get through placement (`runs/modem_full.rst`).
    bitstream of the current tree has not been packed. `make coverage` last
    ran on the RTL of 97ccb17 (99.0 % of 2,946 line points, line coverage
    only, five Icarus benches not measured) and failed there because
-   `test-top-inject` reached its time-out under coverage; the tests added
-   since (`test-top-modes-ds32`, the lost-clock, slip and smoke tests) are
-   not in its list, so the target fails until they are added.
+   `test-top-inject` reached its time-out under coverage. Its list check
+   read the tests of `make test` before every makefile had added its own,
+   so six tests had been left off unseen; it now reads the whole list, the
+   six are in, and `make coverage` has not been run again.
 11. **The CI run is long.** `bash .ci/run` took 95 minutes on a fresh
     clone of fe4795b, against the 20-minute aim. The four-state run alone
     takes about 20 minutes in Icarus.
