@@ -57,24 +57,17 @@ that passes does.
 ## Status
 
 Figures come from the run records named, on the commits they name. No
-release is marked. The tree merges the despreader in all eight
-demodulators, the pair alignment and slip check of the sample port, the
-lost-clock fixes (demodulator restart, whole RS422 frames), the decoder's
-branch queues in block RAM, the mixed-mode, DS-DQPSK, lost-clock, slip and
-pins-only smoke tests of the top level, the four-state run with the
-transceiver model and the coverage build. `bash .ci/run` on a fresh clone
-of fe4795b ran in 95 minutes on 15 cores and ended with 85 passed, 2 failed
-and 5 known misses. The two failures (`test-demod-table-init` and
-`test-reset-tree`) came from two tests that synthesized the netlist side
-by side under different locks, and 23d6446 makes the packed files take the
-netlist's own lock. Its seven flow tests ran side by side (`make -j8`) on a clone of 23d6446 with an empty build folder, synthesized the netlist once, and ended with five passed and the listed misses `test-fit` (90,673 logic cells) and `test-lsr-small`; the whole CI was not run again on it. The commits after
-23d6446 up to a876302 change this README only, and the full-length rate
-runs after them change the top-level bench, its make targets and the
-documents, not the RTL. An earlier fresh-clone run of 919423b
-found `test-top-dead` and `test-top-fade` failing, and they are now listed.
-With the despreader the image does not fit the device, so it has not been
-placed, and the sixth full-size run on 97ccb17, without the despreader, did
-not get through placement (`runs/modem_full.rst`).
+release is marked. This tree adds area cuts in every unit, which take the
+packed image from 90,673 logic cells (108 %) at a876302 to 82,116 (98.2 %)
+at 10b3443, so it fits the device by count but is still too dense to
+place (items 2 and 3). It also adds top-level tests of each unit and domain
+reset alone in mid-traffic and of a flash update and SPI transfers over
+the maintenance port beside traffic, upset injection in eight scenarios
+with the loop and filter state of one demodulator, full-length rate runs,
+and the smoke run on the synthesized netlist. `bash .ci/run` on a fresh
+clone of 10b3443 ran in 42 minutes on 15 cores and ended with 92 passed,
+1 failed and 4 known misses. The failure was `test-fit`, listed as a miss
+and now passing, and abf9997 takes it off the list. RUN3_SENTENCE
 
 | Item | State |
 |---|---|
@@ -94,10 +87,10 @@ not get through placement (`runs/modem_full.rst`).
 | Smoke run at the pins | PRBS through the digital loopback with no error after the port trains with its built-in lengths, on the RTL (`test-top-smoke`) and on the synthesized netlist of a876302 flattened through the Yosys cell models (`test-top-smoke-netlist`, outside CI): 7 passed, 0 failed, with the same log as the RTL run, from a hand build that keeps 2,304 unread RAM write-port register bits which the target drops; the target's own run matched the RTL log until it was stopped about a minute before its end (`runs/smoke-netlist-2026-12-23.md`); the off-tune plant fails on the checker lock, run by hand |
 | Flash update and boot | every cut of an update, after and during each step, boots the old primary, the golden image or the new primary in the boot model, which is a model of the device and not a device run (`test-flash-boot-model`, and through the flash controller `test-top-flash-update`); `make flash-image` assembles and checks an image of two small designs |
 | Command counter | exactly-once across two carriers (`test-top-handover`), restart and wrap (`test-ctrl-smoke`), Murphi models pass |
-| Fit | fits by count: 82,709 of 83,640 logic cells (98.9 %), 59,858 flops, 132 of 156 multipliers and 158 of 208 block RAMs at 27d4308 (`test-fit`), against 90,673 (108 %) at a876302; too dense to place (item 2) |
+| Fit | fits by count: 82,116 of 83,640 logic cells (98.2 %), 59,609 flops, 132 of 156 multipliers and 158 of 208 block RAMs (`test-fit` in the fresh-clone CI run of 10b3443), against 90,673 (108 %) at a876302; too dense to place (item 2) |
 | Out of context (band script on) | down-converter 172.5 and 175.8 MHz on seeds 1 and 2 at f8a4e87 (target 160), demodulator 127.53 and 133.87 MHz on seeds 1 and 2 at 34e1318 (target 120), decoder 140.41 and 138.70 MHz at dec0085 (target 120), modulator 160.13 and 168.49 MHz at f149424 (target 160), sample port 174.95 and 171.56 MHz on seeds 1 and 2 with the slip check at 8e63494 (target 170), control 87.50 and 88.08 MHz on seeds 1 and 2 at 24abfed with one scrubber for the four frame RAMs (goal 80); the settings in `cfg_setting` and copy 0's datapath vote (e67db3e, 45b2de1) came after the demodulator's timing runs and have not been timed out of context |
 | Line coverage | 99.0 % of the 2,946 RTL lines with line points in 60 files (`make -j3 coverage` on 0d0da94, same RTL as 97ccb17, `runs/coverage.rst`); the run failed because `test-top-inject` reached its 900 s time-out under coverage, and alone it passed in 717 s and added no line |
-| Full-size place and route | best routed figures on an integration of 791379b with the carry map and the first reset changes, 73,348 logic cells (87 %), seeds 1 to 3 (`runs/modem_full.rst`, fifth run): `clk_ctrl` 85.40, 80.85 and 83.25 MHz (60, met), `rx_clk` 151.56, 153.92 and 95.81 MHz (128, met on two seeds), `clk_dsp` 75.48, 92.61 and 78.24 MHz (120, missed), `clk_loop` 80.85, 84.50 and 84.27 MHz (90, missed); region check 5,683 copy groups and crossing check 219 crossings passed on every seed. The sixth run (97ccb17, 93 %, no despreader) did not get through placement on any of four seeds, and the tree of 27d4308 (98.9 %) has not been placed |
+| Full-size place and route | best routed figures on an integration of 791379b with the carry map and the first reset changes, 73,348 logic cells (87 %), seeds 1 to 3 (`runs/modem_full.rst`, fifth run): `clk_ctrl` 85.40, 80.85 and 83.25 MHz (60, met), `rx_clk` 151.56, 153.92 and 95.81 MHz (128, met on two seeds), `clk_dsp` 75.48, 92.61 and 78.24 MHz (120, missed), `clk_loop` 80.85, 84.50 and 84.27 MHz (90, missed); region check 5,683 copy groups and crossing check 219 crossings passed on every seed. The sixth run (97ccb17, 93 %, no despreader) did not get through placement on any of four seeds, and the tree of 10b3443 (98.2 %) has not been placed |
 | Hold | `flow/hold.py` times every same-clock register input after routing and the flow fails on a violation (`test-hold`, `selftest-hold`); worst hold slack 0.326 ns on `clk_loop` and 0.407 ns elsewhere on the routed netlist of 1f9deb9, seed 3 (`runs/signoff_checks.rst`) |
 
 ## Known issues
@@ -105,8 +98,8 @@ not get through placement (`runs/modem_full.rst`).
 1. **The despreader is the largest part of the demodulator.** Mode 1
    despreads codes of 8 to 32 chips set by `CODE` and `CODE_LENGTH`,
    bit-exact with the model in the unit and independent benches and at the
-   top level with 8 and 32 chips. Each demodulator synthesizes to 4,278
-   logic cells in the image of 27d4308 (4,770 at 13867d8) against 3,110
+   top level with 8 and 32 chips. Each demodulator synthesizes to 4,277
+   logic cells in the image of 10b3443 (4,770 at 13867d8) against 3,110
    without the despreader, and mode 1 costs about 955 of them
    (`runs/demod_ooc.rst`). Scaling the despread sum down by the code
    length saved only 11 cells in a trial copy, and the early-late product
@@ -114,15 +107,15 @@ not get through placement (`runs/modem_full.rst`).
    In CI the top-level DS-DQPSK runs are at 2 Mchip/s, and the modulators
    use only their 16-chip reset code. D8PSK is reserved in the formats
    only.
-2. **The design is too dense to place.** The image of 27d4308 packs to
-   82,709 of 83,640 logic cells (98.9 %), so `test-fit` passes, but the
+2. **The design is too dense to place.** The image of 10b3443 packs to
+   82,116 of 83,640 logic cells (98.2 %), so `test-fit` passes, but the
    static placer's strict legalisation has converged only at or below
    about 91 % (item 3), against the requirements' total of 52,800 LUTs.
    By the kept hierarchy (LUT4 plus two per CCU2C) the demodulators take
-   34,225, the control domain 18,738, the down-converters 8,620, the
-   decoders 10,422 and the modulators 5,335 (`runs/modem_full.rst`, area
-   work). Three rounds of cuts on every unit took 7,964 packed cells off
-   the image of a876302 (90,673). The control domain keeps most of its
+   34,216, the control domain 18,189, the down-converters 8,593, the
+   decoders 10,400 and the modulators 5,331 at 10b3443
+   (`runs/modem_full.rst`, area work). The cuts on every unit took 8,557
+   packed cells off the image of a876302 (90,673). The control domain keeps most of its
    excess in about 1,150 triplicated bits at three voter LUTs each and
    their next-state logic in three copies, and the review of taking frame
    data out of triplication found that a flip there would reach the
@@ -150,13 +143,18 @@ not get through placement (`runs/modem_full.rst`).
    netlist the static placer stalled the same way without the region
    script, and the heap placer at a density limit of 0.98 could not place a
    flip-flop, so the cause is density and not the copy bands. The tree of
-   27d4308 (98.9 %) has not been placed.
+   10b3443 (98.2 %) has not been placed.
 4. **Sets and resets from logic.** `test-lsr-small` is a listed miss: on
-   the image of 13867d8 five sites (`g_dec[n] decode.combiner.halved`,
-   `g_mod[n] up.frames.next_copy0.position` and the despreader's
-   `g_demod[n] detect.code_shift`, `detect.due_seen` and
-   `detect.freq_limit_word`) are not in `tests/cases/lsr/open_sites.txt`,
-   and 35 listed sites remain (231 small LSR nets from logic on 401 flops).
+   the image of 10b3443 19 sites are not in
+   `tests/cases/lsr/open_sites.txt` (318 small LSR nets from logic on 678
+   flops at 50 sites, against 231 on 401 at 40 sites at 13867d8). Twelve of
+   them are the demodulators' staged-write MODE and SOFT_SHIFT settings,
+   whose write takes each copy through its flop's set/reset by design
+   (review case A3), so the area they save is paid in control sets that
+   the packer must keep apart, which has not been weighed in a placement.
+   The others are the decoder's `combiner.halved`, the down-converter's
+   `cic.window_select`, the sample port's `lag_code` and `slip_found`
+   and the despreader's `code_shift`, `due_seen` and `freq_limit_word`.
    Synthesis of unchanged logic can move a site after an unrelated change.
 5. **Datapath reset trees are not built.** Only the copy resets of dsp and
    loop are split into leaves (review V16). The datapath resets took 3 to
