@@ -243,9 +243,11 @@ and now passing, and abf9997 takes it off the list. RUN3_SENTENCE
    read the tests of `make test` before every makefile had added its own,
    so six tests had been left off unseen; it now reads the whole list, the
    six are in, and `make coverage` has not been run again.
-11. **The CI run is long.** `bash .ci/run` took 95 minutes on a fresh
-    clone of fe4795b, against the 20-minute aim. The four-state run alone
-    takes about 20 minutes in Icarus.
+11. **The CI run is long.** `bash .ci/run` took 42 minutes on a fresh
+    clone of 10b3443 on 15 cores (95 at fe4795b on a loaded machine),
+    against the 20-minute aim. Synthesis of the whole design alone takes
+    30 to 42 minutes in one Yosys thread, and the four-state run about 20
+    minutes in Icarus.
 12. **Start-up events near BER 1e-5.** In CPFSK 5 to 11 of the 62 to 75
     jobs per point lose demodulator lock just after the first acquisition
     and carry 48 to 96 % of the errors near 1e-5. One DS-DQPSK job locked
@@ -308,7 +310,9 @@ and now passing, and abf9997 takes it off the list. RUN3_SENTENCE
     figures are assumed.
 25. **The region check groups copies by cell name**, and Yosys sometimes
     names the cells of one copy differently, so an out-of-context run of
-    the control domain has failed groups whose three copies were present.
+    the control domain has failed groups whose three copies were present
+    (18 groups of a frame RAM's scrubber at 284fc20, none with the shared
+    scrubber at 24abfed, though the cause is not fixed).
 26. **The band repair test plants one stray only**; its second plant finds
     no candidate in the small design.
 27. **The four-input 10 MHz smoke case of the control domain** has not been
