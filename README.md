@@ -88,7 +88,7 @@ and now passing, and abf9997 takes it off the list. RUN3_SENTENCE
 | Flash update and boot | every cut of an update, after and during each step, boots the old primary, the golden image or the new primary in the boot model, which is a model of the device and not a device run (`test-flash-boot-model`, and through the flash controller `test-top-flash-update`); `make flash-image` assembles and checks an image of two small designs |
 | Command counter | exactly-once across two carriers (`test-top-handover`), restart and wrap (`test-ctrl-smoke`), Murphi models pass |
 | Fit | fits by count: 82,116 of 83,640 logic cells (98.2 %), 59,609 flops, 132 of 156 multipliers and 158 of 208 block RAMs (`test-fit` in the fresh-clone CI run of 10b3443), against 90,673 (108 %) at a876302; too dense to place (item 2) |
-| Out of context (band script on) | down-converter 172.5 and 175.8 MHz on seeds 1 and 2 at f8a4e87 (target 160), demodulator 127.53 and 133.87 MHz on seeds 1 and 2 at 34e1318 (target 120), decoder 140.41 and 138.70 MHz at dec0085 (target 120), modulator 160.13 and 168.49 MHz at f149424 (target 160), sample port 174.95 and 171.56 MHz on seeds 1 and 2 with the slip check at 8e63494 (target 170), control 87.50 and 88.08 MHz on seeds 1 and 2 at 24abfed with one scrubber for the four frame RAMs (goal 80); the settings in `cfg_setting` and copy 0's datapath vote (e67db3e, 45b2de1) came after the demodulator's timing runs and have not been timed out of context |
+| Out of context (band script on) | down-converter 172.5 and 175.8 MHz on seeds 1 and 2 at f8a4e87 (target 160), demodulator 126.09 and 124.42 MHz on seeds 1 and 2 with 4,295 packed cells on the RTL of 10b3443 (target 120), decoder 140.41 and 138.70 MHz at dec0085 (target 120), modulator 160.13 and 168.49 MHz at f149424 (target 160), sample port 174.95 and 171.56 MHz on seeds 1 and 2 with the slip check at 8e63494 (target 170), control 87.50 and 88.08 MHz on seeds 1 and 2 at 24abfed with one scrubber for the four frame RAMs (goal 80); the down-converter, decoder and modulator figures predate the copy 0 datapath vote of 45b2de1, which has not been timed in them |
 | Line coverage | 99.0 % of the 2,946 RTL lines with line points in 60 files (`make -j3 coverage` on 0d0da94, same RTL as 97ccb17, `runs/coverage.rst`); the run failed because `test-top-inject` reached its 900 s time-out under coverage, and alone it passed in 717 s and added no line |
 | Full-size place and route | best routed figures on an integration of 791379b with the carry map and the first reset changes, 73,348 logic cells (87 %), seeds 1 to 3 (`runs/modem_full.rst`, fifth run): `clk_ctrl` 85.40, 80.85 and 83.25 MHz (60, met), `rx_clk` 151.56, 153.92 and 95.81 MHz (128, met on two seeds), `clk_dsp` 75.48, 92.61 and 78.24 MHz (120, missed), `clk_loop` 80.85, 84.50 and 84.27 MHz (90, missed); region check 5,683 copy groups and crossing check 219 crossings passed on every seed. The sixth run (97ccb17, 93 %, no despreader) did not get through placement on any of four seeds, and the tree of 10b3443 (98.2 %) has not been placed |
 | Hold | `flow/hold.py` times every same-clock register input after routing and the flow fails on a violation (`test-hold`, `selftest-hold`); worst hold slack 0.326 ns on `clk_loop` and 0.407 ns elsewhere on the routed netlist of 1f9deb9, seed 3 (`runs/signoff_checks.rst`) |
