@@ -67,7 +67,11 @@ with the loop and filter state of one demodulator, full-length rate runs,
 and the smoke run on the synthesized netlist. `bash .ci/run` on a fresh
 clone of 10b3443 ran in 42 minutes on 15 cores and ended with 92 passed,
 1 failed and 4 known misses. The failure was `test-fit`, listed as a miss
-and now passing, and abf9997 takes it off the list. RUN3_SENTENCE
+and now passing, and abf9997 takes it off the list. `bash .ci/run` on a fresh clone of e087f5d, which
+carries it, ran in 27 minutes and ended with 93 passed, 0 failed and 4
+known misses (`test-lsr-small`, `test-top-dead`, `test-top-fade`,
+`test-top-lostclk-glitch`), and the commits after e087f5d change this
+README only.
 
 | Item | State |
 |---|---|
@@ -243,8 +247,9 @@ and now passing, and abf9997 takes it off the list. RUN3_SENTENCE
    read the tests of `make test` before every makefile had added its own,
    so six tests had been left off unseen; it now reads the whole list, the
    six are in, and `make coverage` has not been run again.
-11. **The CI run is long.** `bash .ci/run` took 42 minutes on a fresh
-    clone of 10b3443 on 15 cores (95 at fe4795b on a loaded machine),
+11. **The CI run is long.** `bash .ci/run` took 27 minutes on a fresh
+    clone of e087f5d and 42 on one of 10b3443, on 15 cores (95 at fe4795b
+    on a loaded machine),
     against the 20-minute aim. Synthesis of the whole design alone takes
     30 to 42 minutes in one Yosys thread, and the four-state run about 20
     minutes in Icarus.
