@@ -226,9 +226,14 @@ void Decoder<P>::symbol(const std::array<double, 3>& values, bool gap) {
     const int bits_per_symbol = config_.bits_per_symbol;
     for (int i = 0; i < bits_per_symbol; ++i) combined_.push_back(values[i]);
 
-    // correlate the last 32 symbols with the marker, and sum their magnitudes
-    history_.push_back(values);
-    if (history_.size() > marker_symbols) history_.pop_front();
+    // Correlate the last 32 symbols with the marker, and sum their magnitudes.
+    // A flagged symbol empties the window and takes no part in it.
+    if (gap) {
+        history_.clear();
+    } else {
+        history_.push_back(values);
+        if (history_.size() > marker_symbols) history_.pop_front();
+    }
     const bool full = history_.size() == marker_symbols;
     MarkerMatch match;
     for (int j = 0; full && j < marker_symbols; ++j)

@@ -109,7 +109,7 @@ module dec_sync
   // symbol history
   logic [11:0] history [32];
   logic [11:0] current;
-  logic [4:0] history_ptr;
+  logic [4:0] history_ptr, fill;
   logic full;
 
   logic current_gap;
@@ -117,14 +117,22 @@ module dec_sync
   always_ff @(posedge clk)
     if (pop) history[history_ptr] <= fifo[fifo_read][11:0];
 
-  // the window is full once the pointer has wrapped after reset
+  // Fill the window again after a flagged symbol. The symbols before the
+  // flag are cut by the missing ones and could pass a marker off its place.
   always_ff @(posedge clk) begin
     if (rst) begin
       history_ptr <= 5'd0;
+      fill <= 5'd0;
       full <= 1'b0;
     end else if (pop) begin
       history_ptr <= history_ptr + 5'd1;
-      if (history_ptr == 5'd31) full <= 1'b1;
+      if (fifo[fifo_read][12]) begin
+        fill <= 5'd0;
+        full <= 1'b0;
+      end else begin
+        fill <= fill + 5'd1;
+        if (fill == 5'd31) full <= 1'b1;
+      end
     end
     if (pop) {current_gap, current} <= fifo[fifo_read];
   end

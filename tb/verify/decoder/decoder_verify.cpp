@@ -673,8 +673,10 @@ std::vector<SyncEvent> chapter_sync(const std::vector<int>& values, int bits, in
     const int data_symbols = coded_bits(rows) / bits;
     int count = 0, misses = 0;
     std::vector<SyncEvent> events;
+    // The first symbol carries the flag of the time before traffic, so it
+    // takes no part in any window
     for (size_t n = 0; n < values.size() / bits; ++n) {
-        const bool valid = n + 1 >= size_t(marker_symbols);
+        const bool valid = n >= size_t(marker_symbols);
         const WindowSums sums = valid ? window_sums(values, n, bits) : WindowSums{};
         if (state == State::search) {
             if (valid && window_passes(sums, acquire)) {
@@ -1015,8 +1017,11 @@ void test_marker_windows() {
                     bench.set_reset(false, false);
                 }
                 bench.restart_model();
+                // Lead with one zero symbol, which carries the flag of the idle time
+                std::vector<int> values(bits, 0);
+                values.insert(values.end(), item.values.begin(), item.values.end());
                 std::vector<Port> ports = idle_ports(10);
-                append_symbols(ports, item.values, bits);
+                append_symbols(ports, values, bits);
                 append_idle(ports, 300);
                 bench.load(ports);
                 bench.run(ports.size());
@@ -1029,7 +1034,7 @@ void test_marker_windows() {
                 const MarkerMatch& match = bench.model->last_match();
                 const uint32_t model_acquisitions = bench.model->counters().acquisitions;
                 const std::vector<double>& combined = bench.model->combined();
-                const bool unchanged = combined == std::vector<double>(item.values.begin(), item.values.end());
+                const bool unchanged = combined == std::vector<double>(values.begin(), values.end());
                 const std::string figures = "C " + std::to_string(sums.correlation) + " E " +
                                             std::to_string(sums.magnitude) + " D " + std::to_string(sums.disagreement);
                 std::string& list = expect ? passes : fails;
@@ -1066,7 +1071,7 @@ void test_flywheel_windows() {
         bench.power_on(config);
         std::mt19937_64 rng(4400 + bits);
         const std::vector<FrameSpec> specs = random_frames(1, rows, rng);
-        std::vector<int> lead;
+        std::vector<int> lead(bits, 0);
         for (uint8_t bit : marker(bits)) lead.push_back(bit ? -soft_limit : soft_limit);
         for (uint8_t bit : coded_bits_of(specs[0], rows)) lead.push_back(bit ? -soft_limit : soft_limit);
 
@@ -1130,7 +1135,7 @@ void test_flywheel_windows() {
                 std::string& list = expect ? kept : missed;
                 list += (list.empty() ? "" : ", ") + std::to_string(sums.correlation) + "/" +
                         std::to_string(sums.magnitude);
-                const bool designed = events.size() == 2 && events[0].kind == 'a' && events[0].symbol == 31 &&
+                const bool designed = events.size() == 2 && events[0].kind == 'a' && events[0].symbol == 32 &&
                                       events[1].kind == (expect ? 'k' : 'l');
                 if (!designed) bad += std::string(" ") + item.name + ": chapter events" + describe(events);
                 if (state != (expect ? 1u : 0u) || acquisitions != 1 || losses != (expect ? 0u : 1u) ||
@@ -2339,8 +2344,10 @@ void test_resets() {
 
 // Soft values of one frame sent on antenna A alone at weight 8 and SCALE 3,
 // which the combiner passes through unchanged
-void append_frame(std::vector<Port>& ports, const std::vector<int>& data) {
+void append_frame(std::vector<Port>& ports, const std::vector<int>& data, bool lead = false) {
+    // A leading zero symbol carries the flag of the idle time before it
     std::vector<int> soft;
+    if (lead) soft = {0, 0};
     for (uint8_t bit : marker(2)) soft.push_back(bit ? -7 : 7);
     soft.insert(soft.end(), data.begin(), data.end());
     for (size_t s = 0; s < soft.size() / 2; ++s) {
@@ -2388,7 +2395,7 @@ void test_collision() {
     }
 
     std::vector<Port> old_frames = idle_ports(20);
-    append_frame(old_frames, inverse);
+    append_frame(old_frames, inverse, true);
     append_frame(old_frames, inverse);
     const std::vector<Port> settle = idle_ports(8000);
     const uint64_t reset_cycles = 4;
@@ -2406,7 +2413,7 @@ void test_collision() {
         bench.restart_model();
         start = bench.cycle();
         std::vector<Port> ports = idle_ports(8 + lead);
-        if (frame) append_frame(ports, *frame);
+        if (frame) append_frame(ports, *frame, true);
         bench.load(ports);
         bench.run(ports.size() + after);
     };
