@@ -285,7 +285,9 @@ to a domain in reset or without its clock ends with an error response after
 a reset ends is served normally.
 
 The effect of a datapath reset of one domain alone on traffic is bounded to
-the frames in flight. Resetting dsp loses the samples in the down-converters
+the frames in flight and to the frames that start while the demodulators
+lock or pull in again, up to about 400 symbols after the reset on a clean
+channel. Resetting dsp loses the samples in the down-converters
 and the frame each modulator is sending, and the modulator restarts at a
 frame start. Resetting loop loses the frame each decoder holds. The sample
 index is counted ahead of the down-converters and is triplicated
@@ -1076,7 +1078,9 @@ sent in this way were decoded with a good CRC before the clock stopped.
 A stop is declared once the flag has stood still for 4 us. The flag changes
 level every 125 ns, so it stands still for up to 125 ns longer than the
 clock. A stop that is not declared pauses the transmit stream with the
-clock, and the stream resumes with no sample lost.
+clock, and the stream resumes with no sample lost. On the receive side it
+costs the frame on the air and the frames that start while the
+demodulators pull in again, up to about 400 symbols later.
 
 Telecommand execution
 ---------------------

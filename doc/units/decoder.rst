@@ -294,7 +294,8 @@ is 1, the search forms
 
 so E is the soft magnitude of the window and D the part of it whose sign
 disagrees with the marker. C lies in -672 to +672, E and D in 0 to 672. The
-window is valid once 32 symbols have arrived since reset. A valid window
+window is valid once 32 symbols have arrived since reset or since the last
+flagged symbol (see below), which is not counted. A valid window
 passes at setting s (0 to 3) when
 
     E >= 32 and D 2^(s+1) <= E,
@@ -338,11 +339,15 @@ usable since the last chosen symbol, and when every branch with a head
 were lost ahead of it on both antennas, as after a dsp reset or a stop of
 the data clock below the loss threshold. If the flagged symbol finds the
 sync in the data or marker state, the state returns to search at once
-(``SYNC_LOSSES`` counts it), the frame in flight is dropped without being
-decoded, and the symbol takes no part in the search. A lone branch whose
-demodulator loses lock, or which loses samples, thus costs the frame in
-flight and at most the next, where the flywheel alone kept the old count
-through three marker checks and failed three frames. A branch that drops
+(``SYNC_LOSSES`` counts it) and the frame in flight is dropped without being
+decoded. In every state a flagged symbol empties the window, so the search
+judges only windows of 32 symbols that all arrived after it. A window that
+still held the symbols before the flag could pass on a marker that the
+missing samples have cut and start the frame one or two symbols off. A lone
+branch whose demodulator loses lock, or which loses samples, thus costs the
+frame in flight and the frames that start while its demodulator locks or
+pulls in again, where the flywheel alone kept the old count through three
+marker checks and failed three frames. A branch that drops
 or loses samples while the other stays usable sets no flag, because the
 other branch carries every symbol.
 
@@ -660,7 +665,7 @@ The deinterleaver's write enable and address come directly from a voter of
 the registered copies. The later branch with its sign check, the last
 index consumed from each branch with its memory and rejoin flags, the
 latest amplitudes with the faint and protected flags, the branch queues, symbol FIFO,
-correlation history and step, path metrics, decision memory and output
+correlation history, window fill and step, path metrics, decision memory and output
 buffers hold less than a frame and are not protected, so an upset there
 costs at most the frame in flight, which its CRC flags. Those of the
 combiner can drop or add a symbol. The last index and its memory flag are
@@ -674,7 +679,10 @@ faint flag lasts until the next first bit and can flush a branch, whose
 symbols the other branch then carries. The
 correlation step restarts with every symbol, and an upset in it spoils the
 window of that symbol only, which at worst costs one acquisition or one
-marker check.
+marker check. An upset in the window fill can hold the search back for at
+most 32 symbols, or let it judge windows that still hold symbols from
+before a flag until 32 symbols have arrived after it, which at worst costs
+one acquisition.
 
 Verification
 ------------
@@ -1010,8 +1018,7 @@ bit-exact:
   clears the phase, state, misses and write enable only, because word, slot
   and buffer restart at the next acquisition. This took the frame sync from
   874 to about 690 cells.
-- The marker test compares D with E >> (s + 1), a ten-bit compare, and the
-  window-full flag follows the history pointer's first wrap.
+- The marker test compares D with E >> (s + 1), a ten-bit compare.
 - Multiplier blocks take work that was LUT logic: the combiner's two branch
   products and its 2^(13 - k) scale, the two weights, the marker search's
   two sums per symbol and the row geometry. None of them uses the block's
