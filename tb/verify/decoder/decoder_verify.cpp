@@ -1585,6 +1585,10 @@ struct StrobeExpect {
     int sync_losses = 0;
     bool every_frame = true;
     int faint_within = 0;
+
+    // After the flagged symbol the search acquires only on a window of 32
+    // symbols that all follow it, and no frame fails its CRC.
+    bool fresh_search = false;
 };
 
 // Run one strobe case: frames word for word with the model, every combined
@@ -1606,10 +1610,23 @@ void run_strobes(const char* name, const StrobeLink& link, int frames, double ev
     size_t symbols = 0;
     int gaps = 0;
     uint64_t faint_cycle = 0;
+
+    // Number the symbols as the sync takes them from its FIFO, in arrival
+    // order. The acquisition strobe is read ahead of the pop count, because
+    // the next pop can be due in the cycle of the strobe.
+    size_t popped = 0, flagged = 0;
+    unsigned bad_at_flag = 0;
+    std::vector<size_t> acquired_at;
     bench.probe = [&]() {
         auto& root = bench.root();
+        if (root.decoder__DOT__acquired) acquired_at.push_back(popped);
+        if (root.decoder__DOT__sync__DOT__pop) ++popped;
         if (root.decoder__DOT__sym_valid) {
-            if (symbols > 0 && root.decoder__DOT__sym_gap) ++gaps;
+            if (symbols > 0 && root.decoder__DOT__sym_gap) {
+                ++gaps;
+                flagged = symbols + 1;
+                bad_at_flag = root.decoder__DOT__frames_bad;
+            }
             ++symbols;
         }
         if (faint_cycle == 0 && strobes.event_cycle && bench.cycle() > strobes.event_cycle &&
@@ -1629,6 +1646,23 @@ void run_strobes(const char* name, const StrobeLink& link, int frames, double ev
     check(gaps == expect.gaps && static_cast<int>(losses) == expect.sync_losses,
           "%s: %d symbols flagged after missing ones and SYNC_LOSSES %u, expected %d and %d", name, gaps, losses,
           expect.gaps, expect.sync_losses);
+
+    // acquisitions and bad frames after the flagged symbol
+    if (expect.fresh_search) {
+        long first = -1;
+        int early = 0;
+        for (size_t at : acquired_at) {
+            if (at < flagged) continue;
+            if (first < 0) first = static_cast<long>(at - flagged);
+            early += at < flagged + static_cast<size_t>(marker_symbols);
+        }
+        check(flagged > 0 && first >= 0 && early == 0,
+              "%s: first acquisition on symbol %+ld from the flagged symbol %zu, %d acquisitions within its 32 "
+              "successors, none allowed",
+              name, first, flagged, early);
+        const unsigned bad = bench.read(reg_frames_bad) - bad_at_flag;
+        check(flagged > 0 && bad == 0, "%s: FRAMES_BAD rises by %u after the flagged symbol, expected 0", name, bad);
+    }
 
     // data frames starting after the event, or every data frame
     int wanted_frames = 0, found = 0;
@@ -1693,7 +1727,18 @@ void test_strobes() {
     searched.gaps = 1;
     searched.sync_losses = 1;
     searched.every_frame = false;
+    searched.fresh_search = true;
     run_strobes("strobes, both antennas lose 5 samples", both, 12, both.a.lose_at, searched);
+
+    // Both lose 5 samples, and with them symbol 28 of the marker of frame 5
+    // (symbols 560 to 591), while the sync checks that marker. A window
+    // reaching back across the flagged symbol holds 28 marker symbols in
+    // place and passes one symbol late.
+    StrobeLink marker_loss = link;
+    marker_loss.a.lose_at = marker_loss.b.lose_at = 588 * symbol_time;
+    marker_loss.a.lose = marker_loss.b.lose = 5;
+    run_strobes("strobes, both antennas lose 5 samples late in a marker", marker_loss, 12, marker_loss.a.lose_at,
+                searched);
 
     // A alone, with B unlocked, loses 5 samples
     StrobeLink lone = both;

@@ -13,3 +13,8 @@ public_flat_rw -module "dpram" -var "mem"
 public_flat_rw -module "decoder" -var "sym_valid"
 public_flat_rw -module "decoder" -var "sym_gap"
 public_flat_rw -module "decoder" -var "usable_b"
+// Keep the acquisition strobe, the symbol pop and FRAMES_BAD visible, for the
+// check that a search after a flagged symbol waits for a fresh window.
+public_flat_rw -module "decoder" -var "acquired"
+public_flat_rw -module "decoder" -var "frames_bad"
+public_flat_rw -module "dec_sync" -var "pop"
