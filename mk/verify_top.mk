@@ -728,15 +728,18 @@ selftest-top-resets: $(VERIFY_TOP_BENCH)
 # and delay of antenna 1, the carrier offset and the event time come from the
 # seed. Down-converter 1 is reset three times, 800 us apart and more,
 # because a single reset lost no frame on the unmended RTL with two seeds of
-# four. The four-seed runs sit outside CI, with antenna 1 and antenna 0
-# silent in turn.
+# four. The aimed dsp reset sets antenna 1 to GAIN 800 and the carrier to
+# 0 Hz and rises 15 to 21 us after a frame starts on the air, while its marker
+# reaches the decoders, and may lose that frame only. The multi-seed runs
+# sit outside CI, with antenna 1 and antenna 0 silent in turn.
 TOP_EVENT := +quick +single_carrier +traffic=100
 TOP_EVENT_DDC := +repeat=3 +watch=800
+TOP_EVENT_MARKER := +gain1=800 +offset_hz=0
 TOP_EVENT_DIR := $(VERIFY_TOP_BUILD)/events
 TOP_EVENT_JOBS ?= 4
-TEST_TARGETS += test-top-antenna-silence test-top-ddc-reset-one test-top-dsp-reset
-.PHONY: test-top-antenna-silence test-top-ddc-reset-one test-top-dsp-reset
-.PHONY: test-top-antenna-silence-all test-top-ddc-reset-one-all test-top-dsp-reset-all
+TEST_TARGETS += test-top-antenna-silence test-top-ddc-reset-one test-top-dsp-reset test-top-dsp-reset-marker
+.PHONY: test-top-antenna-silence test-top-ddc-reset-one test-top-dsp-reset test-top-dsp-reset-marker
+.PHONY: test-top-antenna-silence-all test-top-ddc-reset-one-all test-top-dsp-reset-all test-top-dsp-reset-marker-all
 
 test-top-antenna-silence: test-model-lib
 	$(call run_test,test-top-antenna-silence,$(call build_once,$(VERIFY_TOP_BENCH)) && \
@@ -749,6 +752,10 @@ test-top-ddc-reset-one: test-model-lib
 test-top-dsp-reset: test-model-lib
 	$(call run_test,test-top-dsp-reset,$(call build_once,$(VERIFY_TOP_BENCH)) && \
 	  timeout 600 $(VERIFY_TOP_BENCH) $(TOP_EVENT) +event=dsp_reset +verilator+quiet)
+
+test-top-dsp-reset-marker: test-model-lib
+	$(call run_test,test-top-dsp-reset-marker,$(call build_once,$(VERIFY_TOP_BENCH)) && \
+	  timeout 600 $(VERIFY_TOP_BENCH) $(TOP_EVENT) $(TOP_EVENT_MARKER) +event=dsp_reset_marker +seed=2 +verilator+quiet)
 
 # $(1) target, $(2) runs as seed:event, $(3) more plusargs, each run logged in its own file
 TOP_EVENT_SEEDS = $(call run_test,$(1),$(call build_once,$(VERIFY_TOP_BENCH)) && rm -rf $(TOP_EVENT_DIR)/$(1) && \
@@ -769,3 +776,6 @@ test-top-ddc-reset-one-all: model-lib
 
 test-top-dsp-reset-all: model-lib
 	$(call TOP_EVENT_SEEDS,test-top-dsp-reset-all,1:dsp_reset 2:dsp_reset 3:dsp_reset 4:dsp_reset)
+
+test-top-dsp-reset-marker-all: model-lib
+	$(call TOP_EVENT_SEEDS,test-top-dsp-reset-marker-all,1:dsp_reset_marker 2:dsp_reset_marker 3:dsp_reset_marker 4:dsp_reset_marker 5:dsp_reset_marker 6:dsp_reset_marker,$(TOP_EVENT_MARKER))

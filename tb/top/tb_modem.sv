@@ -63,6 +63,8 @@ module tb_modem;
   import "DPI-C" function void tbm_silence(input int antenna);
   import "DPI-C" function longint tbm_air_word();
   import "DPI-C" function int tbm_air_frame(input longint word);
+  import "DPI-C" function longint tbm_air_start(input int frame);
+  import "DPI-C" function int tbm_first_delivered(input int after, input int c);
   import "DPI-C" function void tbm_loss_check(input int after, input longint event_word, input int outputs,
                                               input string what);
 
@@ -1522,6 +1524,38 @@ module tb_modem;
     end
   end
 
+  // first acquisition of each decoder after the watched reset rose
+  bit acquire_watch = 1'b0;
+  longint acquired_ps [4] = '{default: -1};
+
+  for (genvar c = 0; c < 4; c++) begin : g_event_acquired
+    always @(posedge dut.clk_loop)
+      if (acquire_watch && event_rise_ps >= 0 && acquired_ps[c] < 0 && dut.g_dec[c].decode.acquired)
+        acquired_ps[c] = $time;
+  end
+
+  // The rise of rst_dsp follows the start of a DOMAIN_RESET write over the
+  // maintenance port by 86.40 us (eight UART bytes, the bus write and the
+  // reset synchronizer), which is 2,765 sample words on the pins.
+  localparam longint DSP_RESET_LEAD_WORDS = 2765;
+
+  // Hold the write until its reset will rise aim_us after a frame starts on
+  // the air. Frames follow each other without a gap, so the next starts one
+  // frame period after the current one.
+  task automatic aim_dsp_reset(input real aim_us, output int frame, output longint aim_word);
+    longint word, start, period;
+    word = tbm_air_word();
+    frame = tbm_air_frame(word);
+    start = tbm_air_start(frame);
+    period = start - tbm_air_start(frame - 1);
+    aim_word = start + longint'(aim_us * 32.0);
+    while (aim_word - DSP_RESET_LEAD_WORDS < word + 32) begin
+      aim_word += period;
+      frame++;
+    end
+    while (tbm_air_word() < aim_word - DSP_RESET_LEAD_WORDS) @(posedge rx_clk);
+  endtask
+
   // first soft bit without lock of each demodulator after the event
   bit lock_watch = 1'b0;
   longint unlocked_ps [8] = '{default: -1};
@@ -1534,6 +1568,9 @@ module tb_modem;
   // later, set one antenna's signal to zero, reset down-converter 1 for 10 us
   // or reset the dsp domain over the maintenance port. Every good frame that
   // starts on the air after the frames in flight must then reach every output.
+  // The aimed dsp reset (dsp_reset_marker) rises a seeded 15 to 21 us after a
+  // frame starts on the air, while its marker reaches the decoders, and only
+  // the frame on the air at the rise may be lost.
   task automatic event_traffic();
     string kind, what;
     logic [31:0] value;
@@ -1609,12 +1646,25 @@ module tb_modem;
                           what, watch_us, returned, polls));
         end
 
-        "ddc1_reset", "dsp_reset": begin
+        "ddc1_reset", "dsp_reset", "dsp_reset_marker": begin
+          int aim_frame;
+          longint aim_word;
+          real aim_us, landed_us;
           event_reset = kind == "ddc1_reset" ? 0 : 1;
           what = kind == "ddc1_reset" ? "down-converter 1 reset" : "dsp domain reset";
           if (repeats > 1) what = $sformatf("%s %0d", what, round + 1);
           event_rise_ps = -1;
           event_fall_ps = -1;
+          for (int c = 0; c < 4; c++) acquired_ps[c] = -1;
+          acquire_watch = 1'b1;
+
+          // Aim 0.2 us inside the window, as the rise lands within 0.05 us of its aim.
+          if (kind == "dsp_reset_marker") begin
+            aim_us = tbm_uniform(15.2, 20.8);
+            aim_dsp_reset(aim_us, aim_frame, aim_word);
+            $display("tb_modem: %s aimed at sample word %0d, %.2f us after frame %0d starts on the air", what,
+                     aim_word, aim_us, aim_frame);
+          end
           $display("tb_modem: %s requested over the maintenance port at %0d ns, %0d ns after %s", what, $time / 1000,
                    delay_ns, since);
           if (kind == "ddc1_reset") write_register(16'h0004, 32'h2);
@@ -1627,10 +1677,17 @@ module tb_modem;
           check(event_fall_ps >= 0, $sformatf("%s seen and ended", what));
           event_ps = event_rise_ps;
           event_word = event_rise_word;
-          after = tbm_air_frame(event_fall_word);
+          after = tbm_air_frame(kind == "dsp_reset_marker" ? event_rise_word : event_fall_word);
           $display("tb_modem: %s from %0d ns for %.2f us, frames %0d to %0d on the air", what, event_rise_ps / 1000,
-                   real'(event_fall_ps - event_rise_ps) / real'(US), tbm_air_frame(event_rise_word), after);
-          if (kind == "dsp_reset") close_window(30);
+                   real'(event_fall_ps - event_rise_ps) / real'(US), tbm_air_frame(event_rise_word),
+                   tbm_air_frame(event_fall_word));
+          if (kind == "dsp_reset_marker") begin
+            landed_us = real'(event_rise_word - tbm_air_start(after)) / 32.0;
+            check(after == aim_frame && landed_us >= 15.0 && landed_us <= 21.0,
+                  $sformatf("%s rose %.2f us after frame %0d started on the air, aimed at %.2f us into frame %0d, window 15 to 21 us",
+                            what, landed_us, after, aim_us, aim_frame));
+          end
+          if (kind != "ddc1_reset") close_window(30);
           event_reset = -1;
         end
 
@@ -1646,14 +1703,44 @@ module tb_modem;
       // frames after the watch, and the decoder counts that tell why one was lost
       while ($time - event_ps < watch_us * US) wait_us(1);
       lock_watch = 1'b0;
+      acquire_watch = 1'b0;
       tbm_loss_check(after, event_word, 4'hF, what);
       for (int c = 0; c < 4; c++) begin
-        logic [31:0] bad, losses, lost_symbols;
+        logic [31:0] bad, acquisitions, losses, lost_symbols;
         forced_read(16'h3012 + 16'(c * 256), bad);
+        forced_read(16'h3014 + 16'(c * 256), acquisitions);
         forced_read(16'h3015 + 16'(c * 256), losses);
         forced_read(16'h3016 + 16'(c * 256), lost_symbols);
-        $display("tb_modem: %s: decoder %0d FRAMES_BAD %0d, SYNC_LOSSES %0d, SYMBOLS_LOST %0d", what, c, bad[15:0],
-                 losses[15:0], lost_symbols[15:0]);
+        $display("tb_modem: %s: decoder %0d FRAMES_BAD %0d, ACQUISITIONS %0d, SYNC_LOSSES %0d, SYMBOLS_LOST %0d", what,
+                 c, bad[15:0], acquisitions[15:0], losses[15:0], lost_symbols[15:0]);
+      end
+
+      // Report the latest decoder's first acquisition and the latest output's
+      // first frame after the reset, -1 where a decoder or output has none.
+      if (kind == "dsp_reset_marker") begin
+        string acquired_text, delivered_text;
+        longint acquired_ns, delivered_ns, ns;
+        int first;
+        acquired_ns = 0;
+        delivered_ns = 0;
+        acquired_text = "";
+        delivered_text = "";
+        for (int c = 0; c < 4; c++) begin
+          ns = acquired_ps[c] < 0 ? -1 : (acquired_ps[c] - event_ps) / 1000;
+          acquired_text = {acquired_text, ns < 0 ? " none" : $sformatf(" %.2f", real'(ns) / 1000.0)};
+          if (ns < 0 || acquired_ns < 0) acquired_ns = -1;
+          else if (ns > acquired_ns) acquired_ns = ns;
+          first = tbm_first_delivered(after, c);
+          ns = first < 0 ? -1 : (tbm_air_start(first) - event_word) * 125 / 4;
+          delivered_text = {delivered_text, first < 0 ? " none" : $sformatf(" %0d at %.2f", first, real'(ns) / 1000.0)};
+          if (ns < 0 || delivered_ns < 0) delivered_ns = -1;
+          else if (ns > delivered_ns) delivered_ns = ns;
+        end
+        $display("tb_modem: %s: first acquisition after it (decoders 0 to 3, us):%s", what, acquired_text);
+        $display("tb_modem: %s: first frame delivered after it and its start (outputs 0 to 3, us):%s", what,
+                 delivered_text);
+        $display("figure dsp_reset_marker_acquisition_ns %0d", acquired_ns);
+        $display("figure dsp_reset_marker_first_frame_ns %0d", delivered_ns);
       end
     end
     if (kind == "ddc1_reset") write_register(16'h000D, 32'd16);

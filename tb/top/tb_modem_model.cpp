@@ -886,6 +886,19 @@ int tbm_air_frame(long long word) {
     return source && word > 0 ? static_cast<int>(source->frame_at(static_cast<uint64_t>(word - 1))) : -1;
 }
 
+// First sample word of a frame of the single carrier, -1 before the modulator takes it
+long long tbm_air_start(int frame) {
+    SingleSource* source = ground->single_source();
+    return source ? static_cast<long long>(source->start(frame)) : -1;
+}
+
+// First frame after `after` that an output has delivered, -1 if none
+int tbm_first_delivered(int after, int c) {
+    if (c < 0 || c >= carriers) return -1;
+    auto found = rx.delivered[c].upper_bound(after);
+    return found == rx.delivered[c].end() ? -1 : static_cast<int>(*found);
+}
+
 // Every good data frame that the single carrier started after frame `after`, and
 // that each output in the mask has had time to deliver, must be on that output. A
 // frame is due once the next frame has started and the decode budget, its line time
