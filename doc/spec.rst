@@ -287,7 +287,8 @@ a reset ends is served normally.
 The effect of a datapath reset of one domain alone on traffic is bounded to
 the frames in flight and to the frames that start while the demodulators
 lock or pull in again, up to about 400 symbols after the reset on a clean
-channel. Resetting dsp loses the samples in the down-converters
+channel (396 symbols, the longest time to lock at 12 dB Es/N0 in the lock
+table of the demodulator chapter). Resetting dsp loses the samples in the down-converters
 and the frame each modulator is sending, and the modulator restarts at a
 frame start. Resetting loop loses the frame each decoder holds. The sample
 index is counted ahead of the down-converters and is triplicated

@@ -1518,10 +1518,11 @@ without having appeared. On a carrier with no frame after the relock, every
 such frame sent since the stop is lost. T runs from the stop to the relock,
 when the demodulators are released, and P is the carrier's frame period (88
 us at R = 8, 106 us at R = 10). The limit is the number of frames that can
-be on the air during T, which applies the specification's rule that a
-datapath reset costs only the frames in flight, with the loops reacquiring
-within that frame. The specification gives no figure of its own for frames
-lost to a lost clock. Each carrier's count is printed as ``figure
+be on the air during T, so the loops must reacquire within the frame in
+flight. The specification gives no figure of its own for frames lost to a
+declared loss, and for a stop below the threshold it also allows the frames
+that start while the demodulators pull in again (Lost clock and relock), so
+the limit is stricter than the specification there. Each carrier's count is printed as ``figure
 carrier<c>_frames_lost <n> <=<limit>``.
 
 A stop of 3.5 us or less is below the monitor's threshold and must pass
@@ -1599,6 +1600,12 @@ then makes one event:
    * - ``dsp_reset``
      - ``DOMAIN_RESET`` = 2 over the maintenance port, with the exempt window
        of a domain reset
+   * - ``dsp_reset_marker``
+     - the same write, timed so that ``rst_dsp`` rises a seeded 15 to 21 us
+       after a frame starts on the air, while its marker reaches the
+       decoders. The write leads the rise by 2,765 sample words (86.4 us),
+       and a rise outside the window fails the run. Only the frame on the
+       air at the rise is in flight
 
 ``+watch=us`` (1,000 by default) sets the traffic time after the event
 before the frames are counted. ``+repeat=n`` makes a reset event n times,
@@ -1636,8 +1643,10 @@ between the pins and the down-converters are not counted.
    * - Traffic
      - every check of the ``+quick`` run, with every stage equal to the model
 
-The frames lost rule is the specification's rule for resets (Resets):
-traffic loses at most the frames in flight. For the dsp reset these are the
+The frames lost rule is that traffic loses at most the frames in flight.
+It is stricter than the specification's rule for resets (Resets), which
+also allows the frames that start while the demodulators lock or pull in
+again. For the dsp reset these are the
 frame on the air and the frame held for decoding, and for a silent antenna
 or a unit reset the frame on the air, or two when a 10 us reset crosses a
 frame start. A frame that starts after them had no symbol on the air during
@@ -1791,10 +1800,15 @@ Running it
        (``+repeat=3 +watch=800``), channel seed 1, in CI
    * - ``make test-top-dsp-reset``
      - one carrier at 0 Hz, a dsp domain reset, channel seed 1, in CI
+   * - ``make test-top-dsp-reset-marker``
+     - one carrier at 0 Hz, GAIN 800 on antenna 1, the dsp reset aimed at a
+       marker (``dsp_reset_marker``), channel seed 2, in CI
    * - ``make test-top-antenna-silence-all``, ``make test-top-ddc-reset-one-all``,
        ``make test-top-dsp-reset-all``
      - the same with seeds 1 to 4, four runs at a time (``TOP_EVENT_JOBS``),
        antennas 1, 0, 1 and 0 silent, outside CI
+   * - ``make test-top-dsp-reset-marker-all``
+     - the aimed dsp reset with seeds 1 to 6, outside CI
    * - ``make selftest-top-modes``
      - the test-top-modes run with demodulator 1 left in DQPSK
        (``+plant=mode_register``) and with model modulator 1 one rate code
@@ -2204,6 +2218,31 @@ not by the bench.
    * - ``test-top-dsp-reset-all``
      - 0 passed, 4 failed. Seeds 1 to 4 lost 2, 1, 2 and 2 frames that
        started after the frame in flight, on every output
+
+The aimed dsp reset was run with seeds 1 to 6 on the RTL of b067d56, before
+the frame sync emptied its window at a flagged symbol, and on 7534802,
+after it.
+
+.. list-table:: Dsp reset aimed at a marker
+   :header-rows: 1
+
+   * - RTL
+     - Result
+   * - b067d56
+     - 0 passed, 6 failed. The reset rose 16.00 to 18.97 us into the frame
+       on the air. Every decoder acquired on the cut marker, the last 3.1
+       to 6.0 us after the reset, and lost sync twice, and the three frames that started
+       33 to 140 us after the reset were lost on every output (2 or 3 good
+       data frames, because every seventh frame is sent with a bad CRC).
+       With seed 2 the reset rose 17.47 us into frame 87, and frames 88,
+       89 and 90, which started 34.5, 86.5 and 138.5 us after it, were
+       lost. The first frame delivered started 189 to 192 us after the
+       reset
+   * - 7534802
+     - 6 passed, 0 failed, with the same rise times. Every decoder lost
+       sync once and acquired on the marker of the next frame, the last
+       54.6 to 57.5 us after the reset, and every good data frame that started
+       after the reset was delivered on every output
 
 Not covered
 -----------
