@@ -1117,3 +1117,8 @@ rejoin flags with their next-state logic and the rejoin terms of the
 registered protected flags, 12 cells more in this run. ``make ooc-decoder OOC_MHZ=120``, the flow's
 run in the copy regions, gives 130.89 and 133.78 MHz on seeds 1 and 2 with
 the region check passed (14 copy groups, closest copies 2 tiles apart).
+At 7534802 the window fill of the frame sync (a 5-bit count that restarts
+at a flagged symbol) is added, and the decoder takes 2,717 cells, 17 over
+the target, at 142.51 MHz out of context without the regions on seed 1. In
+the copy regions it gives 132.87 and 132.61 MHz on seeds 1 and 2, with the
+region check passed as before.

@@ -45,7 +45,7 @@ inputs changes.
 | `make inject-top-segments` | the registers after the output voters and the loop and filter state of one demodulator flipped one per segment in a DQPSK and a CPFSK run, frames lost counted against a golden run (outside CI) |
 | `make flash-image` | flash image of a golden and a primary bitstream assembled with ecpmulti and its layout and boot addresses checked, with two planted bad images (outside CI) |
 | `make rate-runs` | the whole image with frames of 1,024 payload bits at the top rate on every path at once, one run each in DQPSK, CPFSK and DS-DQPSK and one with the modes mixed, every path's rate, the decoder busy time, the FIFO high-water marks and the RS422 occupancy checked against the specification, and `selftest-rate-runs` with every stated figure halved (outside CI, `runs/rates-2026-12-23.md`) |
-| `make test-top-antenna-silence-all`, `make test-top-ddc-reset-one-all`, `make test-top-dsp-reset-all`, `make test-top-lostclk-glitch-lengths` | four seeds of each one-carrier event (one antenna silent, a down-converter reset, a dsp reset) and data clock stops of 0.46, 2.0 and 2.9 us (outside CI) |
+| `make test-top-antenna-silence-all`, `make test-top-ddc-reset-one-all`, `make test-top-dsp-reset-all`, `make test-top-dsp-reset-marker-all`, `make test-top-lostclk-glitch-lengths` | four seeds of each one-carrier event (one antenna silent, a down-converter reset, a dsp reset), six seeds of a dsp reset aimed at the marker of the frame on the air, and data clock stops of 0.46, 2.0 and 2.9 us (outside CI) |
 | `make equiv-dec-combiner` | the decoder's combiner against its form at 7a041b7, every output in every cycle, and `selftest-equiv-dec-combiner` with a planted late read (outside CI, reads the git history) |
 | `make coverage` | every Verilator bench of RTL rebuilt with line coverage under `build/coverage`, the tests that use them run, and the lines reached per file, unit and in total reported against 90 % (`runs/coverage.rst`, outside CI) |
 | `make antenna-study` | the combining study of the dead and faded antenna cases in the model (outside CI) |
@@ -68,8 +68,12 @@ strobes do not line up with a usable other branch no longer adds symbols,
 a branch whose signal goes stops counting as usable within about 28 us,
 and samples lost on both antennas (a dsp reset, or a data clock stop below
 the loss threshold, which now steps the sample index) send the frame sync
-back to search, so only the frame in flight is lost
-(`runs/decoder-events-2026-12-24.md`). The three copies of every
+back to search (`runs/decoder-events-2026-12-24.md`). A symbol flagged in
+this way now empties the marker window, so the search judges only symbols
+that arrived after it and never acquires on a marker that the lost samples
+have cut. A dsp reset aimed at the marker of the frame on the air lost
+three frames after that one on six seeds of six before the mend, and none
+after it (`runs/sync-window-2026-12-24.md`). The three copies of every
 triplicated group are placed at least two logic tiles apart, with a routed
 check of that distance (`runs/regions-2026-12-24.md`), and each listed
 miss is judged by the figures its entry states. The image packs to 82,879
@@ -87,7 +91,7 @@ the commits after 7203078 change this README and
 | Fixed against float at BER 1e-5 | met in every mode (`runs/ber-2026-12-21-c.md`, commit 359075b): DQPSK 7.82 against 7.76 dB (+0.07 dB), DS-DQPSK 8.00 against 7.74 dB (+0.26 dB), CPFSK 10.32 against 10.40 dB (-0.08 dB) |
 | RTL against the model | every unit bit-exact in its own and its independent testbench in the modes it has; the whole image bit-exact in DQPSK through its pins (`test-top-short`, four carriers per antenna), and with CPFSK on two carriers and DS-DQPSK on carrier 2 with 8 and with 32 chips (`test-top-modes`, `test-top-modes-ds`, `test-top-modes-ds32`, 26 passed each at 13867d8) |
 | Faded and dead antenna | the combined decoder delivers exactly the frames of a decoder on the design's own antenna 0 port (`test-top-dead-port`, `test-top-fade-port`), and no fewer than the independent antenna 0 receiver less one frame (`test-top-dead`, `test-top-fade`) |
-| One antenna lost, one unit or domain reset | at R = 4 on one DQPSK carrier that every decoder hears, no frame after the one in flight is lost when one antenna's signal goes to zero, when down-converter 1 is reset for 10 us three times, or when the dsp domain is reset, on four seeds each (`test-top-antenna-silence-all`, `test-top-ddc-reset-one-all`, `test-top-dsp-reset-all` at e0c7b60, one seed of each in CI); the silent branch stops counting as usable 24.0 to 27.7 us after its signal goes, against 52 us (`runs/decoder-events-2026-12-24.md`) |
+| One antenna lost, one unit or domain reset | at R = 4 on one DQPSK carrier that every decoder hears, no frame after the one in flight is lost when one antenna's signal goes to zero, when down-converter 1 is reset for 10 us three times, or when the dsp domain is reset, on four seeds each (`test-top-antenna-silence-all`, `test-top-ddc-reset-one-all`, `test-top-dsp-reset-all` at e0c7b60, one seed of each in CI), nor when the dsp reset lands 16.0 to 19.0 us into a frame, while its marker reaches the decoders, on six seeds (`test-top-dsp-reset-marker-all` at 77ad905, seed 2 in CI, `runs/sync-window-2026-12-24.md`); the silent branch stops counting as usable 24.0 to 27.7 us after its signal goes, against 52 us (`runs/decoder-events-2026-12-24.md`) |
 | Full-length rates | every path at the specification's rate with frames of 1,024 payload bits, one run each in DQPSK, CPFSK and DS-DQPSK (8 chips) at 2 Msym/s or 2 Mchip/s and one with the modes mixed, with all eight receive paths, both modulators, four telemetry inputs at 10 MHz and four telecommand outputs at 10 MHz (`make rate-runs` on d342718, 78 passed, 0 failed in each, `runs/rates-2026-12-23.md`): frames decoded within 0.01 % of 1,828.15, 927.64 and 228.52 per second with none dropped, decoder busy at most 19,131 loop cycles (212.6 us) per frame against 21,240 (236 us), FIFO high-water marks 2 of 16 (rx to dsp), 4 of 16 (dsp to loop), 1 of 256 (loop to ctrl) and 90 of 128 (ctrl to dsp), a telemetry frame in every transmit frame slot (1.872 Mb/s per modulator in DQPSK), RS422 outputs at 10.0004 MHz and 14.89 % busy in DQPSK; `selftest-rate-runs` catches all 15 kinds of rate check |
 | Upset injection | every one of the 12,747 copy bits flipped in each of eight scenarios (DQPSK with resets, CPFSK, DS-DQPSK, handover, lost clock and relock, SPI sequence, flash update) with 16,554 words of all 21 SECDED RAMs and no output change (`make inject-top-all` on cb06218, 17 passed, 0 failed, 10 minutes with 8 jobs; 10,548 copy bits at 7348eaf); `test-top-inject` 59 passed at 83e97be; flips outside the copies break the rule of the frame in flight (`make inject-top-segments` fails, items 9 and 29, `runs/inject-2026-12-23.md`) |
 | Resets alone | `test-top-short` resets rx, dsp and loop alone in mid-traffic and holds antenna 1's demodulators in reset for 10 us while antenna 0 stays locked (review case S5); `test-top-unit-resets` and `test-top-modulator-reset` reset one down-converter, demodulator, decoder, modulator and the sample port alone with a write in the first ctrl cycle after each, and `test-top-ctrl-resets` the control domain three times with a first-cycle access to the SPI sequencer, the flash controller and the count bank (`doc/units/top_testbench.rst`, Resets alone) |
@@ -383,11 +387,14 @@ the commits after 7203078 change this README and
     the next-state logic around a `tmr_reg`, sits in the free tiles and is
     not under the distance rule, so it can lie next to a copy of another
     number.
-33. **The decoder misses its cell target by 32.** It takes 2,732 logic
-    cells at 7a041b7 against the 2,700 of its chapter (about 2,500 in the
-    plan), against 2,608 at 7348eaf. The pairing memory, the faint rule and
-    the skip flags took 98 cells, writing four clears in the D logic with
-    the function unchanged 14, and the rejoin rule 12
+33. **The decoder misses its cell target by 17.** It takes 2,717 logic
+    cells at 7534802 (`make ooc-decoder-local`) against the 2,700 of its
+    chapter (about 2,500 in the plan), against 2,732 at 7a041b7 and 2,608
+    at 7348eaf. The pairing memory, the faint rule and the skip flags took
+    98 cells, writing four clears in the D logic with the function
+    unchanged 14, and the rejoin rule 12. The frame sync's window fill (a
+    5-bit count) came in at 7534802, and the total fell by 15, within the
+    variation of synthesis that the chapter describes
     (`doc/units/decoder.rst`, Resources and timing).
 34. **The one-carrier event tests cover one case each.** The silence,
     down-converter reset and dsp reset tests run one DQPSK carrier with no
