@@ -760,7 +760,10 @@ to the strobe's time, scaled down by the strobe's distance from that
 symbol's centre, at frames of 4 rows. Antenna A stays clean in every case.
 Every case checks the frames and counters against the model, that the RTL
 and the model combine exactly one symbol per strobe of A, the number of
-flagged symbols and ``SYNC_LOSSES``, and the data frames delivered.
+flagged symbols and ``SYNC_LOSSES``, and the data frames delivered. Where a
+symbol is flagged, the bench also requires an acquisition after it, none
+within the 32 symbols that follow it, and no rise of ``FRAMES_BAD`` after
+it.
 
 .. list-table::
    :header-rows: 1
@@ -782,6 +785,9 @@ flagged symbols and ``SYNC_LOSSES``, and the data frames delivered.
        after the loss
    * - A alone, B unlocked, A loses 5 samples
      - as above
+   * - both antennas lose 5 samples, and with them symbol 28 of a marker
+       that the sync is checking
+     - as above
    * - B's signal goes, its amplitude falls by 1/16 per symbol, its lock
        stays and its strobes drift 0.06 index steps per symbol
      - no flag, every data frame, B not usable within 48 symbols
@@ -793,7 +799,10 @@ B stays usable for 857 symbols. On the combiner of 7210023, which
 protected only the branch with the larger amplitude, the stronger B that
 comes back half a symbol off turns the later branch on its random signs, A
 loses a head at the turn, and the run loses 3 of the 12 frames with one
-sync loss. The selftest plants clear the skip flags (``skip``) and keep the silent antenna's amplitude (``faint``). With the
+sync loss. On the frame sync of b067d56, whose window stayed valid across a
+flagged symbol, the loss in a marker acquires 3 symbols after the flag on
+the cut marker, one symbol late, and the run loses sync twice and 3 of the
+6 data frames after the loss. The selftest plants clear the skip flags (``skip``) and keep the silent antenna's amplitude (``faint``). With the
 amplitude kept, the silent branch turns the later branch at equal
 amplitudes and the run loses 8 of 12 frames, so the faint rule is what
 protects such a branch.
