@@ -799,10 +799,7 @@ B stays usable for 857 symbols. On the combiner of 7210023, which
 protected only the branch with the larger amplitude, the stronger B that
 comes back half a symbol off turns the later branch on its random signs, A
 loses a head at the turn, and the run loses 3 of the 12 frames with one
-sync loss. On the frame sync of b067d56, whose window stayed valid across a
-flagged symbol, the loss in a marker acquires 3 symbols after the flag on
-the cut marker, one symbol late, and the run loses sync twice and 3 of the
-6 data frames after the loss. The selftest plants clear the skip flags (``skip``) and keep the silent antenna's amplitude (``faint``). With the
+sync loss. The selftest plants clear the skip flags (``skip``) and keep the silent antenna's amplitude (``faint``). With the
 amplitude kept, the silent branch turns the later branch at equal
 amplitudes and the run loses 8 of 12 frames, so the faint rule is what
 protects such a branch.
@@ -1126,8 +1123,8 @@ rejoin flags with their next-state logic and the rejoin terms of the
 registered protected flags, 12 cells more in this run. ``make ooc-decoder OOC_MHZ=120``, the flow's
 run in the copy regions, gives 130.89 and 133.78 MHz on seeds 1 and 2 with
 the region check passed (14 copy groups, closest copies 2 tiles apart).
-At 7534802 the window fill of the frame sync (a 5-bit count that restarts
-at a flagged symbol) is added, and the decoder takes 2,717 cells, 17 over
-the target, at 142.51 MHz out of context without the regions on seed 1. In
-the copy regions it gives 132.87 and 132.61 MHz on seeds 1 and 2, with the
-region check passed as before.
+With the frame sync's window fill (a 5-bit count that restarts at a
+flagged symbol), the decoder of 7534802 takes 2,717 cells, 17 over the
+target, and runs at 142.51 MHz out of context without the regions on seed
+1, and at 132.87 and 132.61 MHz on seeds 1 and 2 in the copy regions with
+the region check passed.

@@ -2219,30 +2219,12 @@ not by the bench.
      - 0 passed, 4 failed. Seeds 1 to 4 lost 2, 1, 2 and 2 frames that
        started after the frame in flight, on every output
 
-The aimed dsp reset was run with seeds 1 to 6 on the RTL of b067d56, before
-the frame sync emptied its window at a flagged symbol, and on 7534802,
-after it.
-
-.. list-table:: Dsp reset aimed at a marker
-   :header-rows: 1
-
-   * - RTL
-     - Result
-   * - b067d56
-     - 0 passed, 6 failed. The reset rose 16.00 to 18.97 us into the frame
-       on the air. Every decoder acquired on the cut marker, the last 3.1
-       to 6.0 us after the reset, and lost sync twice, and the three frames that started
-       33 to 140 us after the reset were lost on every output (2 or 3 good
-       data frames, because every seventh frame is sent with a bad CRC).
-       With seed 2 the reset rose 17.47 us into frame 87, and frames 88,
-       89 and 90, which started 34.5, 86.5 and 138.5 us after it, were
-       lost. The first frame delivered started 189 to 192 us after the
-       reset
-   * - 7534802
-     - 6 passed, 0 failed, with the same rise times. Every decoder lost
-       sync once and acquired on the marker of the next frame, the last
-       54.6 to 57.5 us after the reset, and every good data frame that started
-       after the reset was delivered on every output
+``make test-top-dsp-reset-marker-all`` at 77ad905 passed with seeds 1 to
+6, the reset rising 16.00 to 18.97 us into the frame on the air. Every
+decoder lost sync once and acquired on the marker of the next frame, the
+last 54.6 to 57.5 us after the reset, and every good data frame that
+started after the reset reached every output
+(``runs/sync-window-2026-12-24.md``).
 
 Not covered
 -----------

@@ -71,9 +71,8 @@ the loss threshold, which now steps the sample index) send the frame sync
 back to search (`runs/decoder-events-2026-12-24.md`). A symbol flagged in
 this way now empties the marker window, so the search judges only symbols
 that arrived after it and never acquires on a marker that the lost samples
-have cut. A dsp reset aimed at the marker of the frame on the air lost
-three frames after that one on six seeds of six before the mend, and none
-after it (`runs/sync-window-2026-12-24.md`). The three copies of every
+have cut. A dsp reset aimed at the marker of the frame on the air loses no
+frame after that one on six seeds (`runs/sync-window-2026-12-24.md`). The three copies of every
 triplicated group are placed at least two logic tiles apart, with a routed
 check of that distance (`runs/regions-2026-12-24.md`), and each listed
 miss is judged by the figures its entry states. The image packs to 82,879
@@ -82,8 +81,8 @@ logic cells (99.1 %) and is still too dense to place (items 2, 3 and 32).
 beside two out-of-context runs, and ended with 99 passed, 0 failed and 5
 known misses (`size-ctrl`, `size-modulator`, `test-lsr-small`,
 `test-top-dead`, `test-top-fade`). The commits after b5e25e9 change this
-README, `doc/units/decoder.rst` and `runs/sync-window-2026-12-24.md`
-only.
+README, `doc/units/decoder.rst`, `doc/units/top_testbench.rst` and
+`runs/sync-window-2026-12-24.md` only.
 
 | Item | State |
 |---|---|
