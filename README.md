@@ -77,12 +77,10 @@ triplicated group are placed at least two logic tiles apart, with a routed
 check of that distance (`runs/regions-2026-12-24.md`), and each listed
 miss is judged by the figures its entry states. The image packs to 82,879
 logic cells (99.1 %) and is still too dense to place (items 2, 3 and 32).
-`bash .ci/run` on a fresh clone of b5e25e9 ran in 23 minutes on 15 cores,
-beside two out-of-context runs, and ended with 99 passed, 0 failed and 5
-known misses (`size-ctrl`, `size-modulator`, `test-lsr-small`,
-`test-top-dead`, `test-top-fade`). The commits after b5e25e9 change this
-README, `doc/units/decoder.rst`, `doc/units/top_testbench.rst` and
-`runs/sync-window-2026-12-24.md` only.
+`bash .ci/run` on a fresh clone of 2f735f7 ran in 15 minutes on 15 cores
+and ended with 99 passed, 0 failed and 5 known misses (`size-ctrl`,
+`size-modulator`, `test-lsr-small`, `test-top-dead`, `test-top-fade`), and
+the commits after 2f735f7 change this README only.
 
 | Item | State |
 |---|---|
@@ -267,7 +265,8 @@ README, `doc/units/decoder.rst`, `doc/units/top_testbench.rst` and
    six are in, and `make coverage` has not been run again.
 11. **The CI time depends on the machine.** `bash .ci/run` took 16
     minutes on a fresh clone of 7203078 on 15 cores, within the 20-minute
-    aim, and 23 on b5e25e9 with two out-of-context runs beside it, but 27 minutes on e087f5d and 42 on 10b3443 on an earlier machine
+    aim, 15 on 2f735f7 and 23 on b5e25e9 with two out-of-context runs
+    beside it, but 27 minutes on e087f5d and 42 on 10b3443 on an earlier machine
     (95 at fe4795b on a loaded one). The whole-design synthesis in one
     Yosys thread and the four-state run in Icarus are the longest steps,
     so a slower machine misses the aim again.
